@@ -271,10 +271,11 @@ lowest threshold. The model and the hardware use this same rule.
 6.9 Tables
 ~~~~~~~~~~
 
-Every table is a DP16KD used without its output register. The sizes per
-instance are given in the following table. The feature instance keeps no
-statistics in the core, because the feature path holds its moments in its own
-table (5.5). The blob instance keeps the 137-bit record of 6.10.1.
+The tables of the core are listed per instance in the following table. Every
+table is a DP16KD used without its output register. The feature instance
+keeps no statistics in the core, because the feature path holds its moments
+in its own table (5.5). The blob instance keeps the 137-bit record of 6.10.1
+and the edge flag of the region in one word.
 
 ================  ==================  ===============  ===================  =======  ====
 Table             Index               Width            Mode                 Feature  Blob
@@ -286,8 +287,9 @@ Root state        label, 1,024        leftmost run 9,  1K x 18, read A,     1   
                                       overflow 1,
                                       edge 1,
                                       generation 6
-Statistics        label, 1,024        none or 137      1K x 18 each,        0        8
-                                                       read A, write B
+Statistics        label, 1,024        none, or         1K x 18 each,        0        8
+                                      record 137 and   read A, write and
+                                      edge 1           record read B
 Last run          parity and label,   run 9            2K x 9, read A,      1        1
                   2 x 1,024                            write B
 Run table         parity and run,     parent flag 1,   1K x 18, read A,     1        1
@@ -304,6 +306,12 @@ Total                                                                       7   
 The totals are those of the out-of-context run of 6.10.1, and section 13
 counts them into the image. The per-line count of freed labels for the
 quarantine is a (Q+1)-entry ring of 10-bit counters in distributed RAM.
+
+Port B of the statistics table writes the accumulator and the run's edge flag
+at a run end, in D+1, and in every other cycle it can take a record read for
+the blob path (6.10.1). The port is in NORMAL write mode, so the word of a
+read stays on its output through later writes until the next read. Run ends
+are at least two slots apart, so a record read waits at most one cycle.
 
 6.10 Pipeline
 ~~~~~~~~~~~~~
@@ -440,8 +448,10 @@ allocation, and allocations are at least two slots apart.
 6.10.1 Core ports
 ^^^^^^^^^^^^^^^^^
 
-The core is the module ``fdf_labeler`` in the pix domain, with the parameters
-in the following table.
+The core is the module ``fdf_labeler_core`` in the pix domain, with the
+parameters in the following table. The module ``fdf_labeler`` is the same core
+with the record read port tied off, and the feature path and the unit
+testbenches of the core use it.
 
 =============  ======================================  ===================
 Parameter      Meaning                                 Feature / blob
@@ -490,7 +500,25 @@ close_label                  10          root of the closed region
 close_generation             6
 close_edge, close_overflow   1, 1        flags of 6.8
 close_stat                   STAT_WIDTH  the region's record
+read_valid                   1           a record read is asked for, held until
+                                         taken
+read_label                   10          label whose record is read
+read_taken                   1           the read is made in this cycle, which
+                                         has no statistics write
+read_stat                    STAT_WIDTH  the record, from the cycle after
+                                         read_taken until the next read
+read_edge                    1           edge flag of that record
 ===========================  ==========  ==========================================
+
+A record read of label L returns the record and the edge flag that the last
+close of L reported, as long as L has not been reissued since. The core
+writes the word of a label only at a run end of that label, so the word stays
+as the close left it until the first run end after L is reissued, which is
+Q + 1 lines after the close at the earliest (6.6). The overflow label is not
+quarantined, and its word can be rewritten in the line of its close. In
+simulation the core reports with ``$error`` a record read of a label whose
+word was written after its last close. With ``"none"`` the read port returns
+zero.
 
 After reset the free list holds labels 1 to 1,022 in order, every generation
 is 0 and no label is quarantined. A line cut by a reset leaves no state, and
@@ -521,10 +549,12 @@ while a blob is under 32,768 lines tall. A contribution must have a zero
 word for a missing reference, and its second reference must be valid only
 with the first and differ from it.
 
-Timed alone out of context at 100 MHz with ``make -C tb/labeler_smoke ooc``
-(seed 1), the feature configuration reaches 111.5 MHz and the blob
-configuration 92.1 MHz. The blob configuration is limited by the statistics
-merge (6.14).
+Timed alone out of context at 100 MHz with the commands of
+``make -C tb/labeler_smoke ooc`` on seeds 1 to 3, the feature configuration
+reaches 114.9, 110.9 and 116.6 MHz and the blob configuration 100.2, 100.1
+and 96.5 MHz. That run uses ``fdf_labeler``, so the read port is timed only
+in the blob path. The blob configuration is limited by the statistics merge
+(6.14).
 
 6.11 Line-time schedule
 ~~~~~~~~~~~~~~~~~~~~~~~

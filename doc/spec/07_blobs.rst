@@ -214,15 +214,24 @@ Memory              Depth   Width  Mode                                     EBRs
 ==================  ======  =====  =======================================  ====
 candidate delay     8,192   10     2048 x 9 and 16384 x 1                   5
 tracker             512     52     512 x 36, read-modify-write per column   2
-part statistics     1,024   103    1024 x 18                                6
 kept parts          512     57     512 x 36                                 2
 new parts           512     57     512 x 36                                 2
 settled part queue  512     24     512 x 36                                 1
 close queue         512     26     512 x 36                                 1
-total                                                                       19
+total                                                                       13
 ==================  ======  =====  =======================================  ====
 
-A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The part statistics keep the fields that a PART message needs for every closed part, by label, until the part has been handed to the stitch. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port, and the two queues hold the messages for the stitch. The blob path needs no multiplier, and its logic is counted in section 13.
+A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port, and the two queues hold the messages for the stitch. The blob path needs no multiplier, and its logic is counted in section 13.
+
+The path keeps no copy of the part statistics. When a part is sent, its record and edge flag are read by label from the statistics table of the blob labeler (6.10.1). The read is taken in the first cycle without a table write, at most one cycle after it is asked for. The record stays intact until the part has been sent for the following reasons.
+
+* After a close, the core writes the word of that label again only at a run end of the label, which needs the label to be reissued first.
+* A label freed in slot c is reissued in slot c + 35 at the earliest, because the quarantine is 34 lines and the core takes one line per slot (7.1, 6.6).
+* A part reaches the stitch at the latest in slot c + CLASS_DEADLINE + 2, which is c + 34 at the largest deadline (8.1), and its record is read before its PART message is offered. This leaves no slot to spare at the largest deadline, as in 8.1.
+
+The overflow label is not quarantined, and a new overflow region can rewrite its word in the slot of the close. The record and edge flag of an overflow part are therefore held in a 103-bit register at its close, and the path reads that register instead of the core. The register holds one part, so an overflow part must be sent before the next overflow close, which comes one slot later at the earliest.
+
+Both rules are asserted in simulation. The core reports a record read of a label whose word was written after its last close (6.10.1), and the path reports a label that closes again before its part has been sent.
 
 7.12 Limits
 ~~~~~~~~~~~

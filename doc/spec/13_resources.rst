@@ -1,7 +1,7 @@
 13 Resources
 ------------
 
-The design must fit one LFE5U-85F, which has 83,640 LUTs, 208 block RAMs (DP16KD of 18 Kbit) and 156 MULT18X18D multipliers. The figures below are those of the units as built, each from the run named with it in section 13.4. The SDRAM ring is not built and is counted from section 9. The image as built does not fit. It needs 285 block RAMs and about 92,000 LUTs.
+The design must fit one LFE5U-85F, which has 83,640 LUTs, 208 block RAMs (DP16KD of 18 Kbit) and 156 MULT18X18D multipliers. The figures below are those of the units as built, each from the run named with it in section 13.4. The SDRAM ring is not built and is counted from section 9. The image as built does not fit. It needs 261 block RAMs and about 92,000 LUTs.
 
 13.1 Block RAM
 ~~~~~~~~~~~~~~
@@ -16,26 +16,25 @@ difference and filter          2         4       8      filter out of context
 feature labeler core           7         4       28     labeler out of context
 feature path beyond its core   17        4       68     ``fdf_feature`` count
 blob labeler core              15        4       60     labeler out of context
-blob path beyond its core      19        4       76     blob path out of context
+blob path beyond its core      13        4       52     blob path out of context
 stitch and record builder      10        1       10     ``fdf_stitch`` count
 SDRAM ring, not built          4         1       4      section 9 (FIFO 2, map 2)
 Ethernet host port             6         1       6      host port out of context
 register file                  1         1       1      host port out of context
-total                                            285
+total                                            261
 =============================  ========  ======  =====  ==========================
 
-The image needs 285 block RAMs against 208, which is 77 more than the device holds. The requirement's estimate is 130. The labeler paths take 232 of the 285, the feature path 96 and the blob path 136.
+The image needs 261 block RAMs against 208, which is 53 more than the device holds. The requirement's estimate is 130. The labeler paths take 208 of the 261, the feature path 96 and the blob path 112. The blob path reads a closed part's record from the statistics table of its core (sections 6.10.1 and 7.11), which saved the six block RAMs per stripe of a separate copy.
 
 The savings that are known are listed below with their size over the image. None of them is adopted in this specification.
 
-* The blob path keeps a 103-bit copy of every closed part (6 per stripe), although section 7.4 lets the part read its record from the core's table until the stitch has taken it. Reading the core's table instead saves up to 24, but needs a third port on that table or a slot in its schedule.
 * A single waiting store, as section 7.5 describes it, in place of the kept and new parts of 7.11 saves 8.
 * A blob record of at most 108 bits in place of 137 saves 8. Section 6.14 names lines kept relative to the record as one way to narrow it.
 * Bringing the feature path beyond its core from 17 back to the 12 of section 5.10 saves 20.
 * Bringing the stitch from 10 back to the 6 of section 8.11 saves 4.
 * The counter totals of the register file fit in distributed RAM, which saves 1.
 
-Together these reach 65, which leaves the image 12 block RAMs over the device, so the memories of the labeler paths must be planned again before the image can be placed whole.
+Together these reach 41, which leaves the image 12 block RAMs over the device, so the memories of the labeler paths must be planned again before the image can be placed whole.
 
 13.2 Multipliers
 ~~~~~~~~~~~~~~~~

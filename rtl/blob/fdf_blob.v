@@ -426,9 +426,16 @@ module fdf_blob #(
     wire [9:0]   close_label;
     wire [5:0]   close_generation;
     wire [136:0] close_stat;
+    wire         closed_read, closed_taken, closed_edge;
+    wire [9:0]   closed_label;
+
+    // Only the fields of a PART message are read back
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [136:0] closed_stat;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     /* verilator lint_off PINCONNECTEMPTY */
-    fdf_labeler #(
+    fdf_labeler_core #(
         .FIRST_COLUMN (16),
         .LAST_COLUMN  (527),
         .QUARANTINE   (34),
@@ -462,7 +469,12 @@ module fdf_blob #(
         .close_generation          (close_generation),
         .close_edge                (close_edge),
         .close_overflow            (close_overflow),
-        .close_stat                (close_stat)
+        .close_stat                (close_stat),
+        .read_valid                (closed_read),
+        .read_label                (closed_label),
+        .read_taken                (closed_taken),
+        .read_stat                 (closed_stat),
+        .read_edge                 (closed_edge)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -561,6 +573,12 @@ module fdf_blob #(
         .close_stat       (close_stat),
         .row_end          (row_end),
         .row_slot         (row_slot),
+        .closed_read      (closed_read),
+        .closed_label     (closed_label),
+        .closed_taken     (closed_taken),
+        .closed_stat      (closed_stat[100:0]),
+        .closed_set       (closed_stat[136]),
+        .closed_edge      (closed_edge),
         .arrival_write    (arrival_write),
         .arrival_entry    (arrival_entry),
         .arrival_row_end  (arrival_row_end),

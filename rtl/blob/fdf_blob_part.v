@@ -17,6 +17,14 @@ module fdf_blob_part #(
     input  wire         row_end,
     input  wire [5:0]   row_slot,
 
+    // Records of closed parts, read from the blob labeler
+    output wire         closed_read,
+    output reg  [9:0]   closed_label,
+    input  wire         closed_taken,
+    input  wire [100:0] closed_stat,
+    input  wire         closed_set,
+    input  wire         closed_edge,
+
     // New parts for the waiting store
     output reg          arrival_write,
     output reg  [56:0]  arrival_entry,
@@ -128,19 +136,19 @@ module fdf_blob_part #(
     end
 
     // ========================================================================
-    // Part statistics, by label
+    // Record of the overflow part
     // ========================================================================
-    // word: edge, set, peak column, peak line, peak, right, left, bottom,
-    //       top, area. A label is reissued only after its part has left.
-    reg  [102:0] statistics [0:1023];
-    reg  [102:0] statistics_word;
-    reg  [9:0]   read_label;
+    // The overflow label is never quarantined, and the next overflow region
+    // can overwrite its word in the core within a slot, so the record of an
+    // overflow part is held here. The part must leave before the next
+    // overflow close, which the check at the end of this file reports.
+    localparam [9:0] OVERFLOW = 10'd1023;
 
-    always @(posedge pix_clk) begin
-        if (close_valid)
-            statistics[close_label] <= {close_edge, set, close_stat[100:0]};
-        statistics_word <= statistics[read_label];
-    end
+    reg [102:0] overflow_word;
+
+    always @(posedge pix_clk)
+        if (close_valid && close_label == OVERFLOW)
+            overflow_word <= {close_edge, set, close_stat[100:0]};
 
     // ========================================================================
     // Parts settled at their close, with an end word per blob row
@@ -193,15 +201,21 @@ module fdf_blob_part #(
     assign release_take = state == O_RELEASE;
     assign bypass_take  = state == O_BYPASS;
 
-    // Lines of the part are rebuilt from the newest line of its register set.
-    // The statistics word stays on the EBR output while read_label holds.
-    wire        load_set = statistics_word[101];
+    // The core takes a read only in a cycle without a table write. The
+    // lines of the part are rebuilt from the newest line of its register set.
+    reg          read_overflow;
+    reg  [102:0] part_word;
 
-    reg  [31:0] newest;
-    reg  [15:0] held_swath;
-    reg  [9:0]  held_threshold;
-    reg  [19:0] threshold_pair;
-    reg  [15:0] to_bottom, bottom_top, bottom_peak;
+    assign closed_read = state == O_READ && !read_overflow;
+
+    wire         part_set    = part_word[101];
+    wire [31:0]  part_newest = part_set ? set_line[63:32] : set_line[31:0];
+
+    reg  [31:0]  newest;
+    reg  [15:0]  held_swath;
+    reg  [9:0]   held_threshold;
+    reg  [19:0]  threshold_pair;
+    reg  [15:0]  to_bottom, bottom_top, bottom_peak;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -228,7 +242,8 @@ module fdf_blob_part #(
                     kept  <= settled[8:0];
                     state <= O_BYPASS;
                 end else begin
-                    read_label      <= settled[16:7];
+                    closed_label    <= settled[16:7];
+                    read_overflow   <= settled[16:7] == OVERFLOW;
                     send_generation <= settled[22:17];
                     send_class      <= settled[6:4];
                     send_flags      <= settled[3:0];
@@ -243,7 +258,8 @@ module fdf_blob_part #(
                 end
 
             O_CHOOSE: begin
-                read_label      <= choice[9:0];
+                closed_label    <= choice[9:0];
+                read_overflow   <= choice[9:0] == OVERFLOW;
                 send_generation <= choice[15:10];
                 resume          <= O_BYPASS;
                 case (choice_kind)
@@ -279,38 +295,40 @@ module fdf_blob_part #(
             O_READ: begin
                 threshold_pair <= {threshold_of(set_thresholds, 1'b1, send_class),
                                    threshold_of(set_thresholds, 1'b0, send_class)};
-                state          <= O_LOAD;
+                if (read_overflow || closed_taken)
+                    state <= O_LOAD;
             end
 
             O_LOAD: begin
-                newest         <= load_set ? set_line[63:32] : set_line[31:0];
-                held_swath     <= load_set ? set_swath[31:16] : set_swath[15:0];
-                held_threshold <= load_set ? threshold_pair[19:10] : threshold_pair[9:0];
-                state          <= O_DELTA;
+                part_word <= read_overflow ? overflow_word : {closed_edge, closed_set, closed_stat};
+                state     <= O_DELTA;
             end
 
             O_DELTA: begin
-                to_bottom   <= newest[15:0] - statistics_word[47:32];
-                bottom_top  <= statistics_word[47:32] - statistics_word[31:16];
-                bottom_peak <= statistics_word[47:32] - statistics_word[91:76];
-                state       <= O_FINAL;
+                newest         <= part_newest;
+                held_swath     <= part_set ? set_swath[31:16] : set_swath[15:0];
+                held_threshold <= part_set ? threshold_pair[19:10] : threshold_pair[9:0];
+                to_bottom      <= part_newest[15:0] - part_word[47:32];
+                bottom_top     <= part_word[47:32] - part_word[31:16];
+                bottom_peak    <= part_word[47:32] - part_word[91:76];
+                state          <= O_FINAL;
             end
 
             O_FINAL: begin
                 part_type        <= TYPE_PART;
                 part_valid       <= 1'b1;
-                part_label       <= read_label;
+                part_label       <= closed_label;
                 part_generation  <= send_generation;
-                part_edge        <= statistics_word[102];
+                part_edge        <= part_word[102];
                 part_swath       <= held_swath;
-                part_area        <= statistics_word[15:0];
+                part_area        <= part_word[15:0];
                 part_bottom      <= newest - {16'd0, to_bottom};
                 part_top         <= newest - {15'd0, {1'b0, to_bottom} + {1'b0, bottom_top}};
                 part_peak_line   <= newest - {15'd0, {1'b0, to_bottom} + {1'b0, bottom_peak}};
-                part_left        <= {STRIPE_BITS, statistics_word[56:48]};
-                part_right       <= {STRIPE_BITS, statistics_word[65:57]};
-                part_peak        <= statistics_word[75:66];
-                part_peak_column <= {STRIPE_BITS, statistics_word[100:92]};
+                part_left        <= {STRIPE_BITS, part_word[56:48]};
+                part_right       <= {STRIPE_BITS, part_word[65:57]};
+                part_peak        <= part_word[75:66];
+                part_peak_column <= {STRIPE_BITS, part_word[100:92]};
                 part_threshold   <= held_threshold;
                 part_class       <= send_class;
                 part_flags       <= {2'b00, send_flags[3], send_flags[2], 1'b0, send_flags[1], 1'b0, send_flags[0]};
@@ -330,7 +348,7 @@ module fdf_blob_part #(
     end
 
 `ifndef SYNTHESIS
-    // A label's statistics must not be overwritten before its part has left
+    // A label must not close again before its part has left
     reg [1023:0] unsent;
 
     always @(posedge pix_clk)
@@ -338,7 +356,7 @@ module fdf_blob_part #(
             unsent <= 1024'd0;
         end else begin
             if (state == O_LOAD)
-                unsent[read_label] <= 1'b0;
+                unsent[closed_label] <= 1'b0;
             if (state == O_CHOOSE && choice_kind == KIND_WAIT && !store_full)
                 unsent[choice[9:0]] <= 1'b1;
             if (close_valid) begin

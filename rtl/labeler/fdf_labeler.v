@@ -1,7 +1,8 @@
 // ============================================================================
 // fdf_labeler.v  streaming union-find labeler core
 // ============================================================================
-module fdf_labeler #(
+/* verilator lint_off DECLFILENAME */
+module fdf_labeler_core #(
     parameter integer FIRST_COLUMN = 4,
     parameter integer LAST_COLUMN  = 539,
     parameter integer QUARANTINE   = 48,
@@ -43,8 +44,16 @@ module fdf_labeler #(
     output reg  [5:0]            close_generation,
     output reg                   close_edge,
     output reg                   close_overflow,
-    output reg  [STAT_WIDTH-1:0] close_stat
+    output reg  [STAT_WIDTH-1:0] close_stat,
+
+    // Records of closed roots
+    input  wire                  read_valid,
+    input  wire [9:0]            read_label,
+    output wire                  read_taken,
+    output wire [STAT_WIDTH-1:0] read_stat,
+    output wire                  read_edge
 );
+/* verilator lint_on DECLFILENAME */
 
     localparam [9:0]   OVERFLOW       = 10'd1023;
     localparam [9:0]   LAST_SLOT      = 10'd543;
@@ -874,6 +883,7 @@ module fdf_labeler #(
     reg                  lag_east_survives;
     reg                  lag_run_end;
     reg  [9:0]           lag_run_root;
+    reg                  lag_run_edge;
     reg                  lag_run_overflow;
     reg                  lag_north_refresh;
     reg                  lag_east_refresh;
@@ -905,14 +915,75 @@ module fdf_labeler #(
     wire [STAT_WIDTH-1:0] west_kept        = lag_north_refresh ? accumulator_kept : north_stat;
     wire [STAT_WIDTH-1:0] north_kept       = lag_east_refresh ? accumulator_kept : lag_east_stat;
 
-    fdf_labeler_ram #(.ADDRESS_BITS(10), .WIDTH(STAT_WIDTH)) statistics (
-        .pix_clk       (pix_clk),
-        .write_enable  (lag_valid && lag_run_end),
-        .write_address (lag_run_root),
-        .write_data    (accumulator),
-        .read_address  (resolved_root),
-        .read_data     (stat_data)
-    );
+    // Port B writes the record and edge flag at a run end and serves record
+    // reads in the other cycles. A read word stays on the port until the
+    // next read, because the port holds its output during a write.
+    wire statistics_write = lag_valid && lag_run_end;
+
+    assign read_taken = read_valid && !statistics_write;
+
+    generate
+        if (HAS_STATISTICS) begin : records
+
+            (* no_rw_check *)
+            reg  [STAT_WIDTH:0] memory [0:1023];
+            reg  [STAT_WIDTH:0] resolve_word;
+            reg  [STAT_WIDTH:0] read_word;
+
+            wire [9:0] port_address = statistics_write ? lag_run_root : read_label;
+
+            always @(posedge pix_clk) begin
+                if (statistics_write)
+                    memory[port_address] <= {lag_run_edge, accumulator};
+                else if (read_valid)
+                    read_word <= memory[port_address];
+                resolve_word <= memory[resolved_root];
+`ifndef SYNTHESIS
+                // A collision returns a wrong word, as in fdf_labeler_ram
+                if (statistics_write && lag_run_root == resolved_root)
+                    resolve_word <= ~{lag_run_edge, accumulator};
+`endif
+            end
+
+            assign stat_data = resolve_word[STAT_WIDTH-1:0];
+            assign read_stat = read_word[STAT_WIDTH-1:0];
+            assign read_edge = read_word[STAT_WIDTH];
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused = resolve_word[STAT_WIDTH];
+            /* verilator lint_on UNUSEDSIGNAL */
+
+`ifndef SYNTHESIS
+            // A record read must find the word of the label's last close. The
+            // word is rewritten only at a run end of the label after it was
+            // reissued, and quarantine holds that off for QUARANTINE lines.
+            reg [1023:0] rewritten;
+
+            always @(posedge pix_clk)
+                if (pix_rst) begin
+                    rewritten <= {1024{1'b1}};
+                end else begin
+                    if (statistics_write)
+                        rewritten[lag_run_root] <= 1'b1;
+                    if (close)
+                        rewritten[west_root] <= 1'b0;
+                    if (read_taken && rewritten[read_label])
+                        $error("fdf_labeler: record of label %0d read after it was rewritten", read_label);
+                end
+`endif
+
+        end else begin : no_records
+
+            assign stat_data = {STAT_WIDTH{1'b0}};
+            assign read_stat = {STAT_WIDTH{1'b0}};
+            assign read_edge = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused = ^{read_valid, read_label, lag_run_root, lag_run_edge};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+        end
+    endgenerate
 
     // Records for the next merge, chosen by the decision now being made. A
     // run can only start after a slot without a run, and a record taken
@@ -941,6 +1012,7 @@ module fdf_labeler #(
         lag_east_survives  <= east_survives;
         lag_run_end        <= run_end;
         lag_run_root       <= run_root;
+        lag_run_edge       <= run_edge;
         lag_run_overflow   <= run_overflow;
         lag_north_refresh  <= north_refresh;
         lag_east_refresh   <= east_refresh;
@@ -1144,5 +1216,95 @@ module fdf_labeler #(
         close_overflow            <= event_close_overflow;
         close_stat                <= west_stat;
     end
+
+endmodule
+
+// ============================================================================
+// Core without record reads
+// ============================================================================
+module fdf_labeler #(
+    parameter integer FIRST_COLUMN = 4,
+    parameter integer LAST_COLUMN  = 539,
+    parameter integer QUARANTINE   = 48,
+    parameter         STATISTICS   = "none",
+    parameter integer STAT_WIDTH   = 1
+) (
+    input  wire                  pix_clk,
+    input  wire                  pix_rst,
+
+    input  wire                  pixel_valid,
+    input  wire                  pixel_first,
+    input  wire [31:0]           pixel_line,
+    input  wire                  pixel_set,
+    input  wire [STAT_WIDTH-1:0] pixel_stat,
+
+    output wire                  label_valid,
+    output wire                  label_first,
+    output wire [9:0]            label_slot,
+    output wire [9:0]            label_root,
+    output wire [5:0]            label_generation,
+
+    output wire                  union_valid,
+    output wire [31:0]           union_line,
+    output wire [9:0]            union_slot,
+    output wire [9:0]            union_absorbed,
+    output wire [5:0]            union_absorbed_generation,
+    output wire [9:0]            union_survivor,
+    output wire [5:0]            union_survivor_generation,
+    output wire                  union_edge,
+
+    output wire                  close_valid,
+    output wire [31:0]           close_line,
+    output wire [9:0]            close_slot,
+    output wire [9:0]            close_label,
+    output wire [5:0]            close_generation,
+    output wire                  close_edge,
+    output wire                  close_overflow,
+    output wire [STAT_WIDTH-1:0] close_stat
+);
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    fdf_labeler_core #(
+        .FIRST_COLUMN (FIRST_COLUMN),
+        .LAST_COLUMN  (LAST_COLUMN),
+        .QUARANTINE   (QUARANTINE),
+        .STATISTICS   (STATISTICS),
+        .STAT_WIDTH   (STAT_WIDTH)
+    ) core (
+        .pix_clk                   (pix_clk),
+        .pix_rst                   (pix_rst),
+        .pixel_valid               (pixel_valid),
+        .pixel_first               (pixel_first),
+        .pixel_line                (pixel_line),
+        .pixel_set                 (pixel_set),
+        .pixel_stat                (pixel_stat),
+        .label_valid               (label_valid),
+        .label_first               (label_first),
+        .label_slot                (label_slot),
+        .label_root                (label_root),
+        .label_generation          (label_generation),
+        .union_valid               (union_valid),
+        .union_line                (union_line),
+        .union_slot                (union_slot),
+        .union_absorbed            (union_absorbed),
+        .union_absorbed_generation (union_absorbed_generation),
+        .union_survivor            (union_survivor),
+        .union_survivor_generation (union_survivor_generation),
+        .union_edge                (union_edge),
+        .close_valid               (close_valid),
+        .close_line                (close_line),
+        .close_slot                (close_slot),
+        .close_label               (close_label),
+        .close_generation          (close_generation),
+        .close_edge                (close_edge),
+        .close_overflow            (close_overflow),
+        .close_stat                (close_stat),
+        .read_valid                (1'b0),
+        .read_label                (10'd0),
+        .read_taken                (),
+        .read_stat                 (),
+        .read_edge                 ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

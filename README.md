@@ -65,7 +65,7 @@ What is met and what is open, with the commit and run behind each figure:
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The image does not fit the device.** Whole-image synthesis needs 108,287 logic cells of 83,640 (129 %) and 283 block RAMs of 208 (runs/synth_image.md). The feature and blob paths are about twice their LUT estimates and take 23 and 34 block RAMs per stripe against 16 and 12. One reduction of the blob path's block RAM is in progress (a read port on the labeler core's statistics in place of the part statistics copy); the memories and fields of sections 5 to 7 have to be planned again against the device. The requirement's LUT and block RAM figures are estimates and are neither padded nor cut.
+1. **The image does not fit the device.** Whole-image synthesis of 2a9fadb needed 108,287 logic cells of 83,640 (129 %) and 283 block RAMs of 208 (runs/synth_image.md). The blob path now reads a closed part's record from its core's statistics table, which brings the image to 259 block RAMs (runs/ooc_blob.md, section 5). The feature and blob paths are still about twice their LUT estimates and take 24 and 28 block RAMs per stripe against 16 and 12. The requirement's LUT and block RAM figures are estimates and are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, because the static placer did not converge on it (its block RAM overlap stopped at 24 %).
 3. **Blob labeler core and blob path miss their out-of-context target** of 100 MHz: 92.1 MHz and 90.3 MHz on seed 1 (100.3 and 99.4 MHz for the core on seeds 2 and 3). The limit is the statistics merge loop of the blob record (runs/ooc_labeler.md). The pix clock itself is 75 MHz.
 4. **The first line after power-on is lost without a flag.** The receiver uses the first frame after training for word alignment and neither delivers nor reports its line, and the swath start flag on it is missed, so the following lines carry swath 0 and double-buffered registers are not copied to their live copies until the next swath start. Sections 2.6.5 and 14 require that line to be reported uninspected with cause bit 6, and the model predicts it; the aligner does not do it yet. The top-level record comparison fails on this (swath number 0 against 1).

@@ -100,3 +100,79 @@ The block RAMs of the own logic are listed in the next table. They come to 19 ag
 ## 4. Not checked
 
 The whole unit fails 100 MHz until the core's merge path is closed, and the figures of the core will change with it. nextpnr-ecp5 reported no hold figure for these runs, so hold is unchecked. The ports are unplaced, so the paths to the filter, the feature path and the stitch are not in these figures, and the four stripes were not placed together. Only seed 1 was run with the core.
+
+## 5. Block RAM reduction
+
+The image needs 285 block RAMs against the 208 of the device (specification, section 13), and one stripe's blob path took 34 of them, 15 in the labeler core and 19 beyond it. Six of the 19 held a 103-bit copy of the part statistics, written at every close, only because the core had no read port on its statistics table, which holds the same record until the label is reissued.
+
+The core now takes record reads on port B of that table in the cycles without a run-end write, and keeps the edge flag of the region beside the record (`fdf_labeler_core`, specification sections 6.9 and 6.10.1). `fdf_blob_part` reads the record by label when it sends a part, and holds only the record of an overflow part in a register, because the overflow label is not quarantined. Why a record is still intact when it is read is set out in section 7.11. Yosys still maps the table to 8 DP16KD, now with one read-write port in NORMAL mode. The part statistics memory and its transparent-read bypass (206 flip-flops) are gone, and the overflow register and the word captured for the PART message take the same number of flip-flops back.
+
+The counts per stripe before (the committed RTL) and after are given in the next table. They come from the command below, and the split between the core and the rest is from the same command with `-noflatten`.
+
+```
+yosys -p "read_verilog rtl/blob/*.v rtl/stripe/fdf_slot_tracker.v rtl/labeler/*.v;
+          synth_ecp5 -top fdf_blob -nowidelut; stat"
+```
+
+| Resource              | Before | After | Change |
+|-----------------------|-------:|------:|-------:|
+| DP16KD                | 34     | 28    | -6     |
+| DP16KD in the core    | 15     | 15    | 0      |
+| DP16KD beyond it      | 19     | 13    | -6     |
+| LUT4                  | 5,233  | 5,292 | +59    |
+| CCU2C                 | 498    | 498   | 0      |
+| LUTs (LUT4 + 2 CCU2C) | 6,229  | 6,288 | +59    |
+| TRELLIS_DPR16X4       | 119    | 119   | 0      |
+| Flip-flops            | 4,619  | 4,621 | +2     |
+
+Counted by module, the core grows by 15 LUT4 (the address multiplexer and enable of port B) and `fdf_blob_part` by 6, so most of the 59 of the flat count is the spread of ABC between two netlists. Placed on seed 1, the unit takes 7,370 TRELLIS_COMB and 5,057 flip-flops after the change against 7,366 and 5,055 before.
+
+The blob path with its core was placed and routed out of context with the commands of section 1 on seeds 1 to 6, before and after. The figures are given in the next table.
+
+| Seed | Before (MHz) | After (MHz) |
+|-----:|-------------:|------------:|
+| 1    | 95.21        | 97.93       |
+| 2    | 89.73        | 99.49       |
+| 3    | 95.60        | 102.12      |
+| 4    | 94.39        | 97.89       |
+| 5    | 96.91        | 84.00       |
+| 6    | 94.28        | 94.08       |
+| mean | 94.35        | 95.92       |
+
+The worst paths after the change are those of the core seen before (the statistics merge, and the equivalence read through the one-hop lookup to the statistics read address), except on seed 5. There the waiting store, which did not change, lost 3.8 ns in two long hops between the arrival reader and its block RAM:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.wait_store.arrival_limit_TRELLIS_FF_Q_1.Q
+Info:    routing  1.97  8.36 Net unit.wait_store.arrival_total_valid_LUT4_C_Z[2] (59,35) -> (45,45)
+Info:    routing  1.78 10.35 Net unit.wait_store.arrival_read (45,45) -> (60,33)
+Info: 2.90 ns logic, 9.01 ns routing
+ERROR: Max frequency for clock 'pix_clk': 84.00 MHz (FAIL at 100.00 MHz)
+```
+
+The spread between seeds and between netlists of the same logic is larger than the change. The committed RTL gave 93.42 MHz on seed 1 before a commit that only moved five declarations of the core and 95.21 MHz after it, against the 90.27 MHz of section 2. The unit still fails 100 MHz on seeds 1, 2 and 4 to 6.
+
+The other ways to save block RAM were weighed as listed below. Only the first was built, tested and placed, and the others were not built.
+
+| Idea | Saving per stripe | Cost or obstacle | Kept |
+|------|------------------:|------------------|------|
+| Row buffer of the core as 544 set bits in 9 DPR16X4, with the run index counted as the columns enter | 1 EBR, and 1 in every feature core | In the blob path +7 LUT4 (first form) or +29 LUT4 (second form, with a simpler count), +5 CCU2C and +9 DPR16X4. The second form adds 68 LUT4, 5 CCU2C and 9 DPR16X4 to the feature core alone, and the first form 95 TRELLIS_COMB and 9 RAMW to the placed unit on seed 1, which is about what a block RAM is worth. The four test targets passed on the first form. | no |
+| Blob record in the core with the bottom line kept as its parity, because it always equals the line of the record's last write | 1 EBR (138 to 123 bits, 8 to 7 EBRs) | The part needs its bottom line when it is sent, so 16 bits would have to travel through the waiting store and both queues, which have 10 and 12 spare bits. Fewer bits (the line modulo 64 or 1,024) add a bound on line jumps between segments (section 4.1). | no |
+| Tracker with the third-label age and the crowd age merged into their minimum, which is all that is compared | none (52 to 47 bits, still 2 EBRs at 512 x 36) | | no |
+| Kept parts and new parts in one memory, or the two queues in one EBR | 2 or 1 | Each needs a second write port, and a queue can hold 257 words of one slot, more than a 256-word half. | no |
+| Distributed RAM for a queue | none | Every memory of the path has 512 or more words, and a 512 x 24 queue would take 96 DPR16X4. | no |
+
+The two new checks were seen to fail on bad copies of the RTL, as the next table shows. The copies were run with `make -C tb/blob_smoke sim` and with stripe 1 of `make -C tb/unit_blob test`, with RTL pointing at the copy.
+
+| Copy | blob_smoke | unit_blob, stripe 1 |
+|------|------------|---------------------|
+| overflow part read from the core instead of its register | `%Error: fdf_labeler.v:971: ... record of label 1023 read after it was rewritten` | 26 passed, 0 failed |
+| settled part read one label off | `%Error: fdf_labeler.v:971: ... record of label 0 read after it was rewritten` | not run |
+| blob quarantine of 2 lines | FAIL, 1,096 errors against the model, no assertion | 25 passed, 1 failed, no assertion |
+
+The unit testbench never closes two overflow regions in a row, so it does not see the first copy. With a quarantine of 2 lines no record was read after it was rewritten, because with 1,022 labels in a first-in first-out list no label came back within the wait of its part. The tests therefore exercise the quarantine rule only where the free list runs nearly empty, and no case combines that with parts that wait for a class.
+
+After the change `make -C tb/unit_labeler test` gives 54 passed, 0 failed, `make -C tb/labeler_smoke lint sim` and `make -C tb/blob_smoke lint sim fail` pass, and `make -C tb/unit_blob test` gives 52 passed, 0 failed (26 on each build). The feature path testbenches, which use the same core, pass as well (`make -C tb/feature_smoke lint sim`, and 44 passed, 0 failed in `make -C tb/unit_feature test`). The lint of the whole image (`verilator --lint-only -Wall --top-module fdf_top` on rtl/files.f) passes, and the whole image, synthesized with the steps of flow/synth.ys including `check -assert`, needs 259 DP16KD, 70,049 LUT4 and 10,947 CCU2C.
+
+## 6. Not checked
+
+Hold was not reported, and the ports and the four stripes were not placed together, as in section 4. The whole image was synthesized but not placed with the change. An intact record relies on the bound of section 8.1 that a part reaches the stitch within CLASS_DEADLINE + 2 slots of its close, which leaves no slot to spare and holds only while the stitch keeps up. No testbench drives a backlog of the output sequencer long enough to break it. The overflow register likewise needs an overflow part to be sent before the next overflow close, a limit that the copy by label had as well.

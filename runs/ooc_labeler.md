@@ -72,3 +72,33 @@ The feature instance needs 7 block RAMs, against 17 in the table of core memorie
 ## 4. Not checked
 
 The ports are unplaced in an out-of-context run, so the distance to the feature and blob paths is not in these figures, and the eight cores of the image were not placed together. nextpnr-ecp5 reported no hold figure, so hold is unchecked here. Only the statistics kinds `"none"` and `"blob"` exist and were timed. The 175-bit feature record that the core memory table of the specification assumes was not built, because the feature path keeps its moments itself.
+
+## 5. Record read port
+
+The blob path kept a 103-bit copy of every closed part in 6 block RAMs per stripe, because the core had no read port on its statistics table. The table is now written and read through the same port B (`fdf_labeler_core`, specification sections 6.9 and 6.10.1). A record read is taken in any cycle without a run-end write, and the read word stays on the port until the next read. The word also holds the edge flag of the region, which fills one of the 7 spare bits of the 8 block RAMs. `fdf_labeler` is the same core with the read port tied off, so the feature path and the unit testbenches see the ports they had. In simulation the core reports a record read of a label whose word was written after its last close. The blob path side and the runs that made that check fail are in the run record of the residual blob path, section 5.
+
+The core alone was counted before (the committed RTL) and after with the command of section 1, with `fdf_labeler_core` as the top for the blob parameters so that the read port is kept. The counts are given in the next table.
+
+| Resource        | Feature before | Feature after | Blob before | Blob after |
+|-----------------|---------------:|--------------:|------------:|-----------:|
+| LUT4            | 872            | 860           | 3,412       | 3,424      |
+| CCU2C           | 87             | 87            | 229         | 229        |
+| DP16KD          | 7              | 7             | 15          | 15         |
+| TRELLIS_DPR16X4 | 12             | 12            | 44          | 44         |
+| Flip-flops      | 870            | 870           | 2,105       | 2,106      |
+
+The two instances were placed and routed with the commands of section 1 on seeds 1 to 3, before and after. This wrapper instantiates `fdf_labeler`, so the read port is not in these runs, and the blob path run times it. The figures are given in the next table.
+
+| Seed | Feature before | Feature after | Blob before | Blob after |
+|-----:|---------------:|--------------:|------------:|-----------:|
+| 1    | 121.92         | 114.88        | 101.21      | 100.16     |
+| 2    | 115.79         | 110.86        | 96.04       | 100.13     |
+| 3    | 117.84         | 116.62        | 103.53      | 96.46      |
+
+The logic of both instances is unchanged, and the worst paths are the ones of section 2: the decision to the equivalence write data in the feature instance, and the statistics merge or the equivalence read through the one-hop lookup in the blob instance. The figures move because the extra level of hierarchy gives ABC a slightly different netlist. The same runs on the core before the commit that moved five declarations gave 111.50, 117.59 and 116.47 MHz for the feature instance and 92.13, 100.30 and 99.36 MHz for the blob instance, which is the spread that a netlist of the same logic shows here.
+
+An attempt was made to shorten the merge loop without changing its function. The summed and ORed fields of the other record (area, reference valid bits, crowded, set tag) were cleared when its register was loaded, so that the union flag no longer gated them inside the merge and its fanout left the reference paths. On a netlist that also held the row buffer change of the blob run record, the blob instance reached 95.22, 95.00 and 99.33 MHz and the blob path 89.69, 93.92 and 94.11 MHz on seeds 1 to 3, which is no gain beyond the spread, and the change was dropped. The merge loop remains the limit of the blob instance.
+
+## 6. Not checked
+
+Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The read port is exercised only through the blob path testbenches, since the unit testbench of the core drives `fdf_labeler`.
