@@ -12,12 +12,16 @@ ECP5LIB := $(shell yosys-config --datdir)/ecp5
 # ============================================================================
 # CI
 # ============================================================================
-CI_CHECKS := model-test model-score lpf-check lpf-selftest tb-reset timing-selftest \
-             unit-filter unit-eth unit-labeler unit-feature unit-blob unit-stitch unit-link \
-             smoke-blob lint synth pin-check pack top-ci mutants
+CI_CHECKS := synth+pin-check+pack top-ci mutants model-test+model-score \
+             unit-feature unit-blob unit-labeler unit-link unit-stitch unit-eth \
+             unit-filter smoke-blob lint lpf-check lpf-selftest tb-reset timing-selftest
+CI_JOBS   := 4
 
+# The model is built once before the checks, which run side by side in
+# chains (scripts/run_checks.py).
 ci:
-	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
+	-$(MAKE) --no-print-directory model-build > /dev/null 2>&1
+	$(PYTHON) scripts/run_checks.py --jobs $(CI_JOBS) $(CI_CHECKS)
 
 # ============================================================================
 # Reference model
