@@ -604,28 +604,34 @@ module fdf_aligner #(
     reg         descriptor_pushed;
     reg         descriptor_taken;
 
-    // First line after power-on or a pix reset, the older of the two heads
-    wire        scan_older = scan_head[15:0] - reference_head[15:0] >= 16'h8000;
-    wire [15:0] initial_number_now =
-        scan_present && reference_present ?
-            (scan_older ? scan_head[15:0] : reference_head[15:0]) :
-        scan_present ? scan_head[15:0] : reference_head[15:0];
+    // First line after power-on or a pix reset, the older of the two heads,
+    // scan on a tie
+    wire        reference_older = reference_head[15:0] - scan_head[15:0] >= 16'h8000;
+    wire        initial_scan    = scan_present && (!reference_present || !reference_older);
+    wire [15:0] initial_number_now  = initial_scan ? scan_head[15:0] : reference_head[15:0];
+    wire        initial_retrain_now = initial_scan ? scan_head[F_RETRAIN] : reference_head[F_RETRAIN];
     wire        initial_start = (scan_present && scan_head[F_START]) ||
                                 (reference_present && reference_head[F_START]);
 
     reg  [15:0] initial_number;
+    reg         initial_behind;
     reg  [15:0] initial_step;
     reg  [31:0] initial_line;
     reg  [31:0] initial_last;
 
+    // The frame before a retrained head was used for word alignment and
+    // never committed. After power-on E starts on that line, so that it goes
+    // out as a gap with cause bit 6 instead of being lost unflagged.
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
             initial_number <= 16'd0;
+            initial_behind <= 1'b0;
             initial_step   <= 16'd0;
             initial_line   <= 32'd0;
             initial_last   <= 32'd0;
         end else begin
             initial_number <= initial_number_now;
+            initial_behind <= initial_retrain_now && initial_number_now != 16'd0;
             initial_step   <= initial_number_now - oldest_open_line[15:0];
             initial_line   <= oldest_open_line + {16'd0, initial_step};
             initial_last   <= oldest_open_line + {16'd0, initial_step} - 32'd1;
@@ -764,7 +770,7 @@ module fdf_aligner #(
                             submit_last <= initial_last;
                             submit      <= initial_line != oldest_open_line;
                         end else begin
-                            expected    <= {16'd0, initial_number};
+                            expected    <= {16'd0, initial_number} - {31'd0, initial_behind};
                             swath       <= 16'd0;
                         end
                     end

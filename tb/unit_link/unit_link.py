@@ -717,6 +717,17 @@ def check_common(report, test, events, entries):
     report.check("event counters", not problems, "; ".join(problems))
 
 
+def check_alignment_frame(report, events, lines):
+    # After power-on each link locks on its first frame and never commits
+    # it, so that line must go out blank with both stream bits and bit 6
+    key = (lines["a"][0]["swath"], lines["a"][0]["line"])
+    put_out = [item for item in events.lines if (item["swath"], item["line"]) == key and not item["pushed"]]
+    cause = cause_of(events.ranges, *key)
+    report.check("frame of word alignment reported with cause 0x43",
+                 len(put_out) == 1 and not put_out[0]["inspected"] and cause == SCAN | REF | RETRAIN,
+                 f"swath {key[0]} line {key[1]}, put out {len(put_out)} times, cause {cause:#04x}")
+
+
 def first_line_time(events, link, index):
     for item in events.slots:
         if item["link"] == link and item["index"] == index:
@@ -1037,6 +1048,7 @@ def run_test(name, simulator, timeout, tag):
             following[0]["after_reset"] = True
 
     check_common(report, test, events, entries)
+    check_alignment_frame(report, events, lines)
     if test.get("eye"):
         check_training_time(report, events)
     check_eye(report, events, ppm, float(plusargs.get("jitter", 150.0)), {**EYE_PHASES, **plusargs}, test["build"] == "full")
@@ -1074,6 +1086,8 @@ FAULTS = [
          find="6'd11", replace="6'd12"),
     dict(name="single_retrain", file="rtl/link/fdf_link_rx.v", test="train", build="full",
          find="line_done && !line_good && fail_once", replace="line_done && !line_good"),
+    dict(name="alignment_frame", file="rtl/link/fdf_aligner.v", test="skew", build="short",
+         find="{16'd0, initial_number} - {31'd0, initial_behind}", replace="{16'd0, initial_number}"),
 ]
 
 HARNESS_SOURCES = ["tb/unit_link/unit_link_top.v", "tb/unit_link/link_harness.cpp",
