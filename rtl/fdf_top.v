@@ -191,6 +191,7 @@ module fdf_top (
     fdf_link link (
         .eclk_a                   (lane_a_eclk),
         .lane_a_ddr_reset         (lane_a_ddr_reset),
+        .lane_a_halted            (lane_a_halted),
         .rx_a_clk                 (rx_a_clk),
         .rx_a_reset               (rx_a_rst),
         .rx_a_quiesce_request     (rx_a_quiesce_req),
@@ -198,6 +199,7 @@ module fdf_top (
         .link_a_lane              (link_a_lane_p),
         .eclk_b                   (lane_b_eclk),
         .lane_b_ddr_reset         (lane_b_ddr_reset),
+        .lane_b_halted            (lane_b_halted),
         .rx_b_clk                 (rx_b_clk),
         .rx_b_reset               (rx_b_rst),
         .rx_b_quiesce_request     (rx_b_quiesce_req),

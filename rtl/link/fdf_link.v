@@ -13,6 +13,7 @@ module fdf_link #(
     input  wire        rx_a_clk,
     input  wire        rx_a_reset,
     input  wire        lane_a_ddr_reset,
+    input  wire        lane_a_halted,
     input  wire        rx_a_quiesce_request,
     output wire        rx_a_quiesce_acknowledge,
     input  wire [3:0]  link_a_lane,
@@ -22,6 +23,7 @@ module fdf_link #(
     input  wire        rx_b_clk,
     input  wire        rx_b_reset,
     input  wire        lane_b_ddr_reset,
+    input  wire        lane_b_halted,
     input  wire        rx_b_quiesce_request,
     output wire        rx_b_quiesce_acknowledge,
     input  wire [3:0]  link_b_lane,
@@ -89,6 +91,14 @@ module fdf_link #(
     // ========================================================================
     // Link receivers
     // ========================================================================
+    // A link whose lane clock has stopped cannot answer a close, so its rx
+    // side counts as closed while the clock sequence holds it halted. The
+    // reset sequencer then asserts the rx reset asynchronously.
+    wire a_writer_closed, b_writer_closed;
+
+    assign rx_a_quiesce_acknowledge = a_writer_closed || lane_a_halted;
+    assign rx_b_quiesce_acknowledge = b_writer_closed || lane_b_halted;
+
     wire [1:0]   a_writer_state, a_reader_state;
     wire [4:0]   a_commit_gray, a_release_gray;
     wire [230:0] a_slot_status;
@@ -112,7 +122,7 @@ module fdf_link #(
         .rx_reset            (rx_a_reset),
         .ddr_reset           (lane_a_ddr_reset),
         .quiesce_request     (rx_a_quiesce_request),
-        .quiesce_acknowledge (rx_a_quiesce_acknowledge),
+        .quiesce_acknowledge (a_writer_closed),
         .lane_in             (link_a_lane),
         .reader_state        (a_reader_state),
         .writer_state        (a_writer_state),
@@ -148,7 +158,7 @@ module fdf_link #(
         .rx_reset            (rx_b_reset),
         .ddr_reset           (lane_b_ddr_reset),
         .quiesce_request     (rx_b_quiesce_request),
-        .quiesce_acknowledge (rx_b_quiesce_acknowledge),
+        .quiesce_acknowledge (b_writer_closed),
         .lane_in             (link_b_lane),
         .reader_state        (b_reader_state),
         .writer_state        (b_writer_state),

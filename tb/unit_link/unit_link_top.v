@@ -129,6 +129,7 @@ module unit_link_top #(
     ) dut (
         .eclk_a                   (eclk_a),
         .lane_a_ddr_reset         (ddr_reset_a),
+        .lane_a_halted            (halted_a),
         .rx_a_clk                 (rx_a_clk),
         .rx_a_reset               (rx_a_reset),
         .rx_a_quiesce_request     (rx_a_quiesce_request),
@@ -136,6 +137,7 @@ module unit_link_top #(
         .link_a_lane              (lane_a),
         .eclk_b                   (eclk_b),
         .lane_b_ddr_reset         (ddr_reset_b),
+        .lane_b_halted            (halted_b),
         .rx_b_clk                 (rx_b_clk),
         .rx_b_reset               (rx_b_reset),
         .rx_b_quiesce_request     (rx_b_quiesce_request),
