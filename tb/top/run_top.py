@@ -97,17 +97,18 @@ def case_settings(path):
 
 
 def counter_plusargs(faults):
-    """Expected CRC and relock counters, where the case makes them exact."""
-    losses = {"a": 0, "b": 0}
+    """Expected CRC and relock counters, where the case makes them exact.
+    The training after power-on is the first relock of each link."""
+    relocks = {"a": 1, "b": 1}
     crc = {"a": 0, "b": 0}
     for kind, fields in faults:
         if kind == "crc_fault":
             crc[fields["link"]] += 1
         elif kind in ("lane_fault", "clock_fault"):
             if int(fields["last"], 0) > int(fields["first"], 0):
-                losses[fields["link"]] += 1
-    arguments = ["+relocks_a=%d" % losses["a"], "+relocks_b=%d" % losses["b"]]
-    if losses["a"] == 0 and losses["b"] == 0:
+                relocks[fields["link"]] += 1
+    arguments = ["+relocks_a=%d" % relocks["a"], "+relocks_b=%d" % relocks["b"]]
+    if relocks["a"] == 1 and relocks["b"] == 1:
         arguments += ["+crc_a=%d" % crc["a"], "+crc_b=%d" % crc["b"]]
     return arguments
 
