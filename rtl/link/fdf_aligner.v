@@ -614,7 +614,6 @@ module fdf_aligner #(
                                 (reference_present && reference_head[F_START]);
 
     reg  [15:0] initial_number;
-    reg         initial_behind;
     reg  [15:0] initial_step;
     reg  [31:0] initial_line;
     reg  [31:0] initial_last;
@@ -625,13 +624,11 @@ module fdf_aligner #(
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
             initial_number <= 16'd0;
-            initial_behind <= 1'b0;
             initial_step   <= 16'd0;
             initial_line   <= 32'd0;
             initial_last   <= 32'd0;
         end else begin
-            initial_number <= initial_number_now;
-            initial_behind <= initial_retrain_now && initial_number_now != 16'd0;
+            initial_number <= initial_number_now - {15'd0, initial_retrain_now && initial_number_now != 16'd0};
             initial_step   <= initial_number_now - oldest_open_line[15:0];
             initial_line   <= oldest_open_line + {16'd0, initial_step};
             initial_last   <= oldest_open_line + {16'd0, initial_step} - 32'd1;
@@ -770,7 +767,7 @@ module fdf_aligner #(
                             submit_last <= initial_last;
                             submit      <= initial_line != oldest_open_line;
                         end else begin
-                            expected    <= {16'd0, initial_number} - {31'd0, initial_behind};
+                            expected    <= {16'd0, initial_number};
                             swath       <= 16'd0;
                         end
                     end

@@ -1087,7 +1087,8 @@ FAULTS = [
     dict(name="single_retrain", file="rtl/link/fdf_link_rx.v", test="train", build="full",
          find="line_done && !line_good && fail_once", replace="line_done && !line_good"),
     dict(name="alignment_frame", file="rtl/link/fdf_aligner.v", test="skew", build="short",
-         find="{16'd0, initial_number} - {31'd0, initial_behind}", replace="{16'd0, initial_number}"),
+         find="initial_number_now - {15'd0, initial_retrain_now && initial_number_now != 16'd0}",
+         replace="initial_number_now"),
 ]
 
 HARNESS_SOURCES = ["tb/unit_link/unit_link_top.v", "tb/unit_link/link_harness.cpp",
