@@ -9,8 +9,8 @@ RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
 TB     := link_serializer.v rgmii_host.v tb_fdf_top.v
 
-CI_MODES   := host resets selftest four_state
-OPEN_MODES := ranges relock resets_all regmap records clips
+CI_MODES   := host resets selftest four_state ranges records
+OPEN_MODES := relock resets_all regmap clips
 CI_RUNS    := short resets icarus
 
 # Lint warnings are off here. The RTL is linted on its own, and the models
