@@ -34,8 +34,10 @@ rx_a_clk                      in     1      none    rx_a, CLKDIVF output, 130 MH
 rx_a_reset                    in     1      rx_a    reset, asserted asynchronously or synchronously,
                                                     released synchronously
 lane_a_ddr_reset              in     1      async   reset of the link A CLKDIVF, resets its IDDRX2F
+lane_a_halted                 in     1      ref     lane clock of link A stopped, section 2.9
 rx_a_quiesce_request          in     1      async   close the slot crossing of link A
-rx_a_quiesce_acknowledge      out    1      rx_a    writer side of the crossing is closed
+rx_a_quiesce_acknowledge      out    1      async   writer side of the crossing is closed, or
+                                                    lane_a_halted
 link_a_lane                   in     4      eclk_a  data lanes 0 to 3, from the LVDS input buffers
 pix_clk                       in     1      none    pix, 75 MHz
 pix_reset                     in     1      pix     reset of the aligner and the read sides
@@ -341,7 +343,9 @@ E is 32 bits wide and is advanced by the 16-bit offsets of the heads, so the 16-
 * If a present head carries the start flag, a swath begins, with the swath number one above oldest_open_swath, or 1 after power-on.
 * Otherwise E takes the older present head's number. After power-on it is zero-extended in swath 0. After a pix reset with oldest_open_valid it becomes the first line at or after oldest_open_line with that low half, in swath oldest_open_swath.
 
-A link does not commit the frame on which it completes word alignment (section 2.3.4), so the first head of each stream after power-on carries the retrain flag and the line before it was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain and carries the retrain flag. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The current RTL does not report this line yet. It sets E to the head's own number, so the line of the alignment frame after power-on is neither put out nor reported.
+A link does not commit the frame on which it completes word alignment (section 2.3.4), so the first head of each stream after power-on carries the retrain flag and the line before it was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links trained before their first frame, that line is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either.
+
+The aligner applies this rule whenever rule 1 fires without oldest_open_valid. In the top level that happens only before the first line after power-on, because oldest_open_valid is set by that line and cleared by power-on alone.
 
 After a pix reset with oldest_open_valid, the lines from oldest_open_line to E - 1 are reported as one range with cause bit 5. When the first line starts a new swath, that range runs from oldest_open_line to 0xFFFFFFFF in oldest_open_swath. Every uninspected line then carries cause bit 5 until the first inspected line.
 
@@ -444,6 +448,8 @@ pix        the aligner restarts with E invalid and both crossings close on the p
            unread lines are lost, and the first decision follows section 2.6.5
 =========  ==============================================================================
 
+A link whose lane clock has stopped cannot answer a quiesce request, because its rx clock stops with it. rx_a_quiesce_acknowledge is therefore also asserted while lane_a_halted is high, so that the reset sequencer can assert the rx_a reset asynchronously during the stop, as the clock and reset plan requires. The pix side needs no close for this, because a pointer changed by a reset is never used before the reset is seen in the writer's flush state (section 2.5.1). The reset also clears link_a_locked, so the lock indicator and rules 6, 7 and 11 see link A down until it has trained again.
+
 A quiesce request closes the crossing on the requesting side in the same way, without resetting anything else. A line already taken by the aligner is read to the end even when the crossing closes, because the aligner holds its side down until the read is over.
 
 2.10 Budgets
@@ -478,7 +484,7 @@ D       extra wait of the first line of a new segment for the empty slot        
 
 With the leading stream L line periods ahead, the slot comes free in time while L <= 11 - (W + d + R + D) / 640. Without a wait (D = 0) this gives 9.16 lines, so every lead up to the 9 lines of rule 11 fits. The empty slot costs nothing when the aligner is waiting for the new segment anyway, as at a swath turnaround, because it is sent as soon as the break is certain. It costs one slot when the first line of the new segment is ready as soon as the break is known, which happens at back-to-back swaths and after a gap. D is then 1,152 - 640 = 512 cycles for lines that arrive on time, and at most 576 after a backlog, which gives a limit of 8.36 and 8.26 lines at that line. The specification's lead of 8 lines therefore fits with 0.26 line (166 pix cycles) in hand. A lead between about 8.3 and 9 lines at the first line of such a segment costs one line of the leading stream for lack of a slot, and that line is reported uninspected with cause bit 2. The wait is worked off by the 64 spare cycles of every line period in 576 / 64 = 9 line periods. ``make -C tb/link_smoke lead`` runs back-to-back swaths with link B 8.2 and 8.6 lines behind. At 8.2 lines every line is inspected, and at 8.6 lines line 11 of the new swath is lost on link A and reported with cause bits 0 and 2.
 
-The unit uses 24 block RAMs for the line stores and no multipliers. Its logic is counted in section 13.
+The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 5,677 LUT4, 869 CCU2C, 16 DPR16X4 and 4,603 flip-flops for the whole unit, of which the aligner takes 2,084 LUT4, 409 CCU2C and 1,255 flip-flops. Its logic is also counted in section 13.
 
 Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of context on LFE5U-85F-7BG554 with nextpnr-ecp5 (--out-of-context --placer static). The IDDRX2F and DELAYF cells are removed for these runs and their outputs become inputs, because nextpnr places them only next to a pad. The maximum frequencies are given below for seeds 1, 2 and 3.
 
@@ -486,10 +492,10 @@ Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of conte
 Module         Target  Maximum frequency (MHz)
 =============  ======  ===================================
 fdf_link_rx    173     194.8, 184.4, 181.4
-fdf_aligner    100     122.8, 126.5, 113.7
+fdf_aligner    100     114.3, 115.2, 115.0
 =============  ======  ===================================
 
-The receiver figures were taken before lane_a_ddr_reset was added. That input only reaches the IDDRX2F cells, which these runs remove, so the receiver was not run again.
+The receiver figures were taken before lane_a_ddr_reset was added. That input only reaches the IDDRX2F cells, which these runs remove, so the receiver was not run again. The aligner figures are those of the power-on rule of section 2.6.5, placed with one thread.
 
 Placed together in one out-of-context run (heap placer, seed 1), the whole unit reaches 107.2 MHz on pix but only 168.0 MHz on rx_a and 154.8 MHz on rx_b, so the receivers meet 173 MHz alone but not beside the stores and the aligner. The worst paths are the register enables of the lane sweep state machine.
 
@@ -499,3 +505,5 @@ Placed together in one out-of-context run (heap placer, seed 1), the whole unit 
 A smoke test (``make -C tb/link_smoke``) lints the unit and runs it in Icarus Verilog with behavioral models of DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF. Two sources serialize both links with lane skews up to 5 ns and a uniform data edge jitter of 150 ps either way. Link B lags link A by 2.3 lines. The IDDRX2F cells take the reset of their divider. The sources send 180 lines of one swath, 20 line periods of idle, 30 lines of a second swath and, right after it, 24 lines of a third swath in which lines 10 to 12 are never sent. The test checks every pixel of every stripe line, 544 valid cycles per line, the spacing of stripe_first, the order of line numbers, the swath flags, that no inspected line lies in a reported range, that the skipped lines are reported, the pushed lines after the swath, and every word of the ring port. It also checks that exactly one empty slot with the values of section 2.7 comes between the second and third swaths and after the skipped lines, that no new segment follows a swath line without one, and that the number of an empty slot lies in a reported range exactly when the line before it did not end its swath. It fails on a corrupted expected pixel. The ``lead`` target runs the same test with link B 8.2 and 8.6 lines behind and no line skipped, and checks the number of lines lost for lack of a slot (section 2.10).
 
 The smoke test does not cover lost lanes, failed CRCs, leads beyond eight lines, store overflow, resets in mid-traffic, the quiesce handshake or the report of an empty slot after a swath that did not end. Those rules are covered by the link unit testbench (``tb/unit_link``).
+
+The link unit testbench checks in every test that the frame of word alignment after power-on is put out once, uninspected, and reported with cause 0x43. The top-level testbench compares its range and defect records with the model, line 0 included, in the ranges and records modes of ``make -C tb/top ci``. The acknowledge of a halted rx side (section 2.9) is exercised only by the top-level relock run, because the unit testbench asserts the rx reset of a stopped lane clock by itself.

@@ -91,3 +91,38 @@ The figures before and after the change are compared below. LUT4, CCU2C, PFUMX a
 All three seeds meet 100 MHz. The worst path of seed 3 (2.33 ns logic, 6.47 ns routing) runs from the head classification through the range cause of the decision into the decision snapshot. Seed 2 ends on the clock enable of the column counter of the line engine.
 
 The receiver was not run again. The IDDRX2F reset of each lane now comes from a new input (`lane_a_ddr_reset`, `lane_b_ddr_reset`), but the receiver run removes the IDDRX2F cells, so its netlist is unchanged apart from an input that drives nothing. The whole-unit run of section 4 was not repeated either, and the crossing paths are still not timed.
+
+## 6. First line after power-on
+
+After power-on the aligner set E to the number of the first head, so the line of the frame on which both links completed word alignment was neither put out nor reported. In the top-level short case the first record received was `defect seq 0` where the model expects `range seq 0 cause 0x43 lines 0..0`, and every later sequence number was one short. The aligner now registers the first head's number one lower when that head carries the retrain flag and is not line 0, so the line goes out as a one-line gap with cause 0x43. Of two heads with the same number the scan head gives the flag, as in the model.
+
+The link now also acknowledges a close of rx_a or rx_b while `lane_a_halted` or `lane_b_halted` is high. The reset sequencer waits for that acknowledge before it asserts the rx reset of a stopped lane clock. The writer side cannot answer without its clock, so in the top-level relock run the reset never came and the lock indicator of link B stayed lit. This is an OR of two register outputs in `fdf_link` and does not touch either timed module.
+
+The resources were counted with the command below, on the aligner of commit 83e5d68 (before) and of this change (after), and likewise with `fdf_link` as top and all link files.
+
+```
+yosys -p "read_verilog -DSYNTHESIS rtl/common/fdf_sync_bits.v rtl/common/fdf_sync_flush.v \
+    rtl/link/fdf_slot_reader.v rtl/link/fdf_aligner.v; \
+    synth_ecp5 -top fdf_aligner -nowidelut; stat"
+```
+
+Timing used the synthesis and nextpnr commands of section 5, with the outputs under `build/link/ooc`, seeds 1, 2 and 3 and `--threads 1`. Both netlists were placed in the same session, because the figures of section 5 were taken with `--threads 2` and do not repeat with one thread.
+
+| Module      | Version | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | MULT18X18D | LUTs  |
+|-------------|---------|------------:|------------:|------------:|------:|------:|--------:|------:|-------:|-----------:|------:|
+| fdf_aligner | before  | 118.89 MHz  | 127.81 MHz  | 126.18 MHz  | 2,063 | 401   | 0       | 1,255 | 0      | 0          | 2,865 |
+| fdf_aligner | after   | 114.25 MHz  | 115.18 MHz  | 115.01 MHz  | 2,084 | 409   | 0       | 1,255 | 0      | 0          | 2,902 |
+| fdf_link    | before  | not run     |             |             | 5,650 | 865   | 16      | 4,603 | 24     | 0          | 7,380 |
+| fdf_link    | after   | not run     |             |             | 5,677 | 869   | 16      | 4,603 | 24     | 0          | 7,415 |
+
+LUTs counts LUT4 plus two for every CCU2C. The cost is the 16-bit decrement and the retrain flag select, 37 LUTs.
+
+```
+Info: Max frequency for clock 'pix_clk': 114.25 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'pix_clk': 115.18 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'pix_clk': 115.01 MHz (PASS at 100.00 MHz)
+```
+
+All three seeds still meet 100 MHz, with about 14 MHz less margin on seeds 2 and 3 than before. The worst path of seed 1 (3.48 ns logic, 5.28 ns routing) runs from the head offset of the classification stage through the decision's cause logic, as in section 5, and does not pass through the new logic. The lower figures are therefore taken to come from placement, but these runs cannot separate placement from the change.
+
+The receiver `fdf_link_rx` is unchanged and was not run again. The whole-unit run of section 4 was not repeated, the crossing paths are still not timed, and the acknowledge path from `lane_a_halted` into the sequencer's synchronizer is an asynchronous input that no run times.
