@@ -42,7 +42,7 @@ MODES = {
                    "text": "the range comparison fails on one changed expected byte"},
     "four_state": {"run": "icarus", "status": "ci",
                    "text": "150 us under Icarus, no unknown control output, host checks"},
-    "ranges":     {"run": "short",  "status": "open",
+    "ranges":     {"run": "short",  "status": "ci",
                    "text": "link lock, counters, range records against the model"},
     "relock":     {"run": "relock", "status": "open",
                    "text": "lost lane, lost lane clock and lead, relock time, fdf_model gaps"},
@@ -50,7 +50,7 @@ MODES = {
                    "text": "rx_a, rx_b, mem and eth_rx resets, reported ranges"},
     "regmap":     {"run": "short",  "status": "open",
                    "text": "register reset values, unused addresses, STATUS binding bit"},
-    "records":    {"run": "short",  "status": "open",
+    "records":    {"run": "short",  "status": "ci",
                    "text": "every record bit for bit in order, record latency"},
     "clips":      {"run": "short",  "status": "open",
                    "text": "every clip frame bit for bit in order"},
@@ -97,17 +97,18 @@ def case_settings(path):
 
 
 def counter_plusargs(faults):
-    """Expected CRC and relock counters, where the case makes them exact."""
-    losses = {"a": 0, "b": 0}
+    """Expected CRC and relock counters, where the case makes them exact.
+    The training after power-on is the first relock of each link."""
+    relocks = {"a": 1, "b": 1}
     crc = {"a": 0, "b": 0}
     for kind, fields in faults:
         if kind == "crc_fault":
             crc[fields["link"]] += 1
         elif kind in ("lane_fault", "clock_fault"):
             if int(fields["last"], 0) > int(fields["first"], 0):
-                losses[fields["link"]] += 1
-    arguments = ["+relocks_a=%d" % losses["a"], "+relocks_b=%d" % losses["b"]]
-    if losses["a"] == 0 and losses["b"] == 0:
+                relocks[fields["link"]] += 1
+    arguments = ["+relocks_a=%d" % relocks["a"], "+relocks_b=%d" % relocks["b"]]
+    if relocks["a"] == 1 and relocks["b"] == 1:
         arguments += ["+crc_a=%d" % crc["a"], "+crc_b=%d" % crc["b"]]
     return arguments
 
