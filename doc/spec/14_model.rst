@@ -255,7 +255,7 @@ The relock of a loss is predicted from the sweep timing of section 14.5, but it 
 * the reported block that holds the last faulted line of a loss ends at most 256 lines after that line, which is the relock rule of section 3.4 counted from the lane's return
 * every reported line outside the block of a loss is one that the model predicts uninspected by a rule that does not rest on the relock time
 
-The check does not require line 0 to be reported, because the current RTL does not report it (section 2.6.5). A missing range for line 0 shows up in the comparison of range records instead.
+The check does not require line 0 to be reported. The range of line 0 is compared with the other range records in the ranges and records modes of the top-level testbench.
 
 Given the same file with ``--gaps``, ``gen`` and ``score`` make the same check and stop on a failure. They then replace the predicted fate of every line from the first lost line of a loss to 256 lines after its last faulted line with the reported one, and predict the records from that. Records outside those windows are still predicted by the model alone, so the comparison of the testbench covers them in full.
 
@@ -358,4 +358,4 @@ Command                                                         Time     Result
 
 Each check was also seen to fail. ``score --require`` exits with 1 on ``ci_short.cfg`` with THRESHOLD_BAR set to 64, where 46.9 % of the bar-edge residuals are rejected. On ``unit_link_clock.cfg``, ``gaps`` fails a set of ranges that leaves out line 19 before the stopped lane clock, one that also reports line 1 and one that adds line 190. On ``ci_faults.cfg`` it fails a set that reports lines 49 to 55 as given up for lead, and a relock of link A that runs to line 360.
 
-The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases, but its range and relock comparisons are open modes that do not pass yet. The relock times in ``ci_faults.cfg`` are therefore still the model's prediction alone. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.
+The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases and compares ranges and records with the model, line 0 included, in CI. Its relock mode is still open, because the model merges the pushed blank lines and the gap that follows into one range where the RTL sends them as separate ranges (section 2.6.4), so the relock times in ``ci_faults.cfg`` are still the model's prediction alone. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.
