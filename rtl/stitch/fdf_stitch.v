@@ -110,17 +110,17 @@ module fdf_stitch #(
     // ========================================================================
     // Node words and statistics
     // ========================================================================
-    // word 0      used, root, stripe, label, generation, parent, rank, next,
-    //             open count, closed, uncertain, statistics 199:107
-    // word 1      statistics 106:0
+    // node        used 57, root 56, stripe 55:54, label 53:44,
+    //             generation 43:38, parent 37:30, rank 29:26, next 25:18,
+    //             open count 17:9, closed 8, uncertain 7, statistics slot 6:0
     // statistics  swath 199:184, area 183:160, top 159:128, left 127:117,
     //             peak 116:107, bottom 106:75, right 74:64, peak line 63:32,
     //             peak column 31:21, threshold 20:11, class 10:8,
     //             flags 7:4 (record bits 5, 4, 2, 0), stripes 3:0
-    function [143:0] node_fresh(input [1:0] stripe, input [9:0] label,
-                                input [5:0] generation, input [7:0] node);
+    function [57:0] node_fresh(input [1:0] stripe, input [9:0] label,
+                               input [5:0] generation, input [7:0] node);
         node_fresh = {1'b1, 1'b1, stripe, label, generation, node, 4'd0, node,
-                      9'd1, 1'b0, 1'b0, 93'd0};
+                      9'd1, 1'b0, 1'b0, 7'd0};
     endfunction
 
     // the swath of every part of one blob is the same, so into keeps its own
@@ -198,30 +198,38 @@ module fdf_stitch #(
     // ========================================================================
     // Boundary message queues
     // ========================================================================
+    // Stripes 0 and 1 share one block RAM, and stripes 2 and 3 the other.
+    reg  [1:0]   stripe;
     wire [3:0]   edge_queue_valid;
-    wire [34:0]  edge_queue_data [0:3];
-    reg  [3:0]   edge_queue_take;
+    wire [34:0]  edge_pair_data [0:1];
+    wire         edge_queue_take;
     wire [199:0] stripe_statistics [0:3];
     wire [3:0]   stripe_alone;
     wire [3:0]   stripe_end;
+    wire [139:0] edge_words;
 
     genvar stripe_index;
     generate
-        for (stripe_index = 0; stripe_index < 4; stripe_index = stripe_index + 1) begin : queue
-            fdf_stitch_fifo #(.WIDTH(35), .ADDRESS_BITS(9)) edge_queue (
-                .clk         (pix_clk),
-                .reset       (reset),
-                .write_valid (edge_valid[stripe_index]),
-                .write_ready (edge_ready[stripe_index]),
-                .write_data  ({edge_type[3*stripe_index +: 3],
-                               edge_label[10*stripe_index +: 10],
-                               edge_generation[6*stripe_index +: 6],
-                               edge_survivor[10*stripe_index +: 10],
-                               edge_survivor_generation[6*stripe_index +: 6]}),
-                .read_valid  (edge_queue_valid[stripe_index]),
-                .read_take   (edge_queue_take[stripe_index]),
-                .read_data   (edge_queue_data[stripe_index])
+        for (stripe_index = 0; stripe_index < 2; stripe_index = stripe_index + 1) begin : queue
+            fdf_stitch_fifo #(.WIDTH(35), .ADDRESS_BITS(8)) edge_queue (
+                .clk          (pix_clk),
+                .reset        (reset),
+                .write_valid  (edge_valid[2*stripe_index +: 2]),
+                .write_ready  (edge_ready[2*stripe_index +: 2]),
+                .write_data   (edge_words[70*stripe_index +: 70]),
+                .read_valid   (edge_queue_valid[2*stripe_index +: 2]),
+                .read_channel (stripe[0]),
+                .read_take    (edge_queue_take && stripe[1] == stripe_index[0]),
+                .read_data    (edge_pair_data[stripe_index])
             );
+        end
+
+        for (stripe_index = 0; stripe_index < 4; stripe_index = stripe_index + 1) begin : intake
+            assign edge_words[35*stripe_index +: 35] = {edge_type[3*stripe_index +: 3],
+                                                        edge_label[10*stripe_index +: 10],
+                                                        edge_generation[6*stripe_index +: 6],
+                                                        edge_survivor[10*stripe_index +: 10],
+                                                        edge_survivor_generation[6*stripe_index +: 6]};
 
             assign stripe_statistics[stripe_index] = {
                 part_swath[16*stripe_index +: 16],
@@ -276,13 +284,17 @@ module fdf_stitch #(
     always @(posedge pix_clk)
         map_q <= map_read_high ? map_high_q : map_low_q;
 
-    reg  [143:0] node_table [0:511];
+    // Rows 0 to 255 hold the nodes. Rows 256 to 511 hold 128 statistics
+    // slots of two rows each, for the sets that hold a closed part. Such a
+    // set has a closed node and an open root, so 128 slots are enough. A
+    // free slot keeps the next free slot in its first row.
+    reg  [99:0]  node_table [0:511];
     reg  [8:0]   node_read_address;
-    reg  [143:0] node_ram_q;
-    reg  [143:0] node_q;
+    reg  [99:0]  node_ram_q;
+    reg  [99:0]  node_q;
     reg          node_write;
     reg  [8:0]   node_write_address;
-    reg  [143:0] node_write_data;
+    reg  [99:0]  node_write_data;
 
     always @(posedge pix_clk) begin
         if (node_write)
@@ -341,113 +353,123 @@ module fdf_stitch #(
     // Engine state
     // ========================================================================
     // One-hot state, bit I_x set in state S_x
-    localparam integer I_CLEAR             = 0,
-                       I_SLOT              = 1,
-                       I_EDGE              = 2,
-                       I_EDGE_DISPATCH     = 3,
-                       I_REF_LOOKED        = 4,
-                       I_ALLOC_WAIT        = 5,
-                       I_ALLOC             = 6,
-                       I_EDGE_NEXT         = 7,
-                       I_UNION_A           = 8,
-                       I_UNION_B           = 9,
-                       I_UNION_VICTIM      = 10,
-                       I_UNION_FIND_A      = 11,
-                       I_UNION_FOUND_A     = 12,
-                       I_UNION_FOUND_B     = 13,
-                       I_REREAD            = 14,
-                       I_REREAD_WAIT       = 15,
-                       I_RENAME            = 16,
-                       I_CONTACT           = 17,
-                       I_CONTACT_FOUND_P   = 18,
-                       I_CONTACT_FOUND_Q   = 19,
-                       I_CONTACT_NEXT      = 20,
-                       I_PART              = 21,
-                       I_PART_DISPATCH     = 22,
-                       I_PART_LOOKED       = 23,
-                       I_PART_FIND         = 24,
-                       I_PART_FOUND        = 25,
-                       I_PART_WORD_WAIT    = 26,
-                       I_PART_MERGE        = 27,
-                       I_PART_APPLY        = 28,
-                       I_PART_APPLY_WORD   = 29,
-                       I_DECIDE            = 30,
-                       I_FREE_START        = 31,
-                       I_FREE_WAIT         = 32,
-                       I_FREE_STEP         = 33,
-                       I_SLOT_END          = 34,
-                       I_LOOKUP_MAP_WAIT   = 35,
-                       I_LOOKUP_MAP        = 36,
-                       I_LOOKUP_NODE_WAIT  = 37,
-                       I_LOOKUP_NODE       = 38,
-                       I_FIND_WAIT         = 39,
-                       I_FIND_CHECK        = 40,
-                       I_MARK_WRITE        = 41,
-                       I_LINK              = 42,
-                       I_LINK_GONE_WAIT    = 43,
-                       I_LINK_GONE         = 44,
-                       I_LINK_KEEP_WAIT    = 45,
-                       I_LINK_KEEP         = 46,
-                       I_LINK_MERGE        = 47,
-                       I_LINK_WRITE_KEEP   = 48,
-                       I_LINK_WRITE_WORD   = 49,
-                       I_PART_WORD         = 50,
-                       I_REREAD_GOT        = 51;
+    localparam integer I_CLEAR            = 0,
+                       I_SLOT             = 1,
+                       I_EDGE             = 2,
+                       I_EDGE_READ        = 3,
+                       I_EDGE_DISPATCH    = 4,
+                       I_REF_LOOKED       = 5,
+                       I_ALLOC_WAIT       = 6,
+                       I_ALLOC            = 7,
+                       I_EDGE_NEXT        = 8,
+                       I_UNION_A          = 9,
+                       I_UNION_B          = 10,
+                       I_UNION_VICTIM     = 11,
+                       I_UNION_FIND_A     = 12,
+                       I_UNION_FOUND_A    = 13,
+                       I_UNION_FOUND_B    = 14,
+                       I_REREAD           = 15,
+                       I_REREAD_WAIT      = 16,
+                       I_REREAD_GOT       = 17,
+                       I_RENAME           = 18,
+                       I_CONTACT          = 19,
+                       I_CONTACT_FOUND_P  = 20,
+                       I_CONTACT_FOUND_Q  = 21,
+                       I_CONTACT_NEXT     = 22,
+                       I_PART             = 23,
+                       I_PART_DISPATCH    = 24,
+                       I_PART_LOOKED      = 25,
+                       I_PART_FIND        = 26,
+                       I_PART_FOUND       = 27,
+                       I_PART_MERGE       = 28,
+                       I_PART_APPLY       = 29,
+                       I_SLOT_WAIT        = 30,
+                       I_SLOT_TAKE        = 31,
+                       I_PART_WRITE       = 32,
+                       I_DECIDE           = 33,
+                       I_FREE_START       = 34,
+                       I_FREE_WAIT        = 35,
+                       I_FREE_STEP        = 36,
+                       I_SLOT_END         = 37,
+                       I_LOOKUP_MAP_WAIT  = 38,
+                       I_LOOKUP_MAP       = 39,
+                       I_LOOKUP_NODE_WAIT = 40,
+                       I_LOOKUP_NODE      = 41,
+                       I_FIND_WAIT        = 42,
+                       I_FIND_CHECK       = 43,
+                       I_MARK_WRITE       = 44,
+                       I_LINK             = 45,
+                       I_LINK_KEEP        = 46,
+                       I_LINK_MERGE       = 47,
+                       I_LINK_WRITE_KEEP  = 48,
+                       I_LINK_FREE        = 49,
+                       I_STATS_FIRST      = 50,
+                       I_STATS_SECOND     = 51,
+                       I_STATS_WAIT       = 52,
+                       I_STATS_HIGH       = 53,
+                       I_STATS_LOW        = 54,
+                       I_WRITE_HIGH       = 55,
+                       I_WRITE_LOW        = 56;
 
-    localparam integer STATES = 52;
+    localparam integer STATES = 57;
     localparam [STATES-1:0] ONE = 1;
-    localparam [STATES-1:0] S_CLEAR             = ONE << I_CLEAR,
-                            S_SLOT              = ONE << I_SLOT,
-                            S_EDGE              = ONE << I_EDGE,
-                            S_EDGE_DISPATCH     = ONE << I_EDGE_DISPATCH,
-                            S_REF_LOOKED        = ONE << I_REF_LOOKED,
-                            S_ALLOC_WAIT        = ONE << I_ALLOC_WAIT,
-                            S_ALLOC             = ONE << I_ALLOC,
-                            S_EDGE_NEXT         = ONE << I_EDGE_NEXT,
-                            S_UNION_A           = ONE << I_UNION_A,
-                            S_UNION_B           = ONE << I_UNION_B,
-                            S_UNION_VICTIM      = ONE << I_UNION_VICTIM,
-                            S_UNION_FIND_A      = ONE << I_UNION_FIND_A,
-                            S_UNION_FOUND_A     = ONE << I_UNION_FOUND_A,
-                            S_UNION_FOUND_B     = ONE << I_UNION_FOUND_B,
-                            S_REREAD            = ONE << I_REREAD,
-                            S_REREAD_WAIT       = ONE << I_REREAD_WAIT,
-                            S_RENAME            = ONE << I_RENAME,
-                            S_CONTACT           = ONE << I_CONTACT,
-                            S_CONTACT_FOUND_P   = ONE << I_CONTACT_FOUND_P,
-                            S_CONTACT_FOUND_Q   = ONE << I_CONTACT_FOUND_Q,
-                            S_CONTACT_NEXT      = ONE << I_CONTACT_NEXT,
-                            S_PART              = ONE << I_PART,
-                            S_PART_DISPATCH     = ONE << I_PART_DISPATCH,
-                            S_PART_LOOKED       = ONE << I_PART_LOOKED,
-                            S_PART_FIND         = ONE << I_PART_FIND,
-                            S_PART_FOUND        = ONE << I_PART_FOUND,
-                            S_PART_WORD_WAIT    = ONE << I_PART_WORD_WAIT,
-                            S_PART_MERGE        = ONE << I_PART_MERGE,
-                            S_PART_APPLY        = ONE << I_PART_APPLY,
-                            S_PART_APPLY_WORD   = ONE << I_PART_APPLY_WORD,
-                            S_DECIDE            = ONE << I_DECIDE,
-                            S_FREE_START        = ONE << I_FREE_START,
-                            S_FREE_WAIT         = ONE << I_FREE_WAIT,
-                            S_FREE_STEP         = ONE << I_FREE_STEP,
-                            S_SLOT_END          = ONE << I_SLOT_END,
-                            S_LOOKUP_MAP_WAIT   = ONE << I_LOOKUP_MAP_WAIT,
-                            S_LOOKUP_MAP        = ONE << I_LOOKUP_MAP,
-                            S_LOOKUP_NODE_WAIT  = ONE << I_LOOKUP_NODE_WAIT,
-                            S_LOOKUP_NODE       = ONE << I_LOOKUP_NODE,
-                            S_FIND_WAIT         = ONE << I_FIND_WAIT,
-                            S_FIND_CHECK        = ONE << I_FIND_CHECK,
-                            S_MARK_WRITE        = ONE << I_MARK_WRITE,
-                            S_LINK              = ONE << I_LINK,
-                            S_LINK_GONE_WAIT    = ONE << I_LINK_GONE_WAIT,
-                            S_LINK_GONE         = ONE << I_LINK_GONE,
-                            S_LINK_KEEP_WAIT    = ONE << I_LINK_KEEP_WAIT,
-                            S_LINK_KEEP         = ONE << I_LINK_KEEP,
-                            S_LINK_MERGE        = ONE << I_LINK_MERGE,
-                            S_LINK_WRITE_KEEP   = ONE << I_LINK_WRITE_KEEP,
-                            S_LINK_WRITE_WORD   = ONE << I_LINK_WRITE_WORD,
-                            S_PART_WORD         = ONE << I_PART_WORD,
-                            S_REREAD_GOT        = ONE << I_REREAD_GOT;
+    localparam [STATES-1:0] S_CLEAR            = ONE << I_CLEAR,
+                            S_SLOT             = ONE << I_SLOT,
+                            S_EDGE             = ONE << I_EDGE,
+                            S_EDGE_READ        = ONE << I_EDGE_READ,
+                            S_EDGE_DISPATCH    = ONE << I_EDGE_DISPATCH,
+                            S_REF_LOOKED       = ONE << I_REF_LOOKED,
+                            S_ALLOC_WAIT       = ONE << I_ALLOC_WAIT,
+                            S_ALLOC            = ONE << I_ALLOC,
+                            S_EDGE_NEXT        = ONE << I_EDGE_NEXT,
+                            S_UNION_A          = ONE << I_UNION_A,
+                            S_UNION_B          = ONE << I_UNION_B,
+                            S_UNION_VICTIM     = ONE << I_UNION_VICTIM,
+                            S_UNION_FIND_A     = ONE << I_UNION_FIND_A,
+                            S_UNION_FOUND_A    = ONE << I_UNION_FOUND_A,
+                            S_UNION_FOUND_B    = ONE << I_UNION_FOUND_B,
+                            S_REREAD           = ONE << I_REREAD,
+                            S_REREAD_WAIT      = ONE << I_REREAD_WAIT,
+                            S_REREAD_GOT       = ONE << I_REREAD_GOT,
+                            S_RENAME           = ONE << I_RENAME,
+                            S_CONTACT          = ONE << I_CONTACT,
+                            S_CONTACT_FOUND_P  = ONE << I_CONTACT_FOUND_P,
+                            S_CONTACT_FOUND_Q  = ONE << I_CONTACT_FOUND_Q,
+                            S_CONTACT_NEXT     = ONE << I_CONTACT_NEXT,
+                            S_PART             = ONE << I_PART,
+                            S_PART_DISPATCH    = ONE << I_PART_DISPATCH,
+                            S_PART_LOOKED      = ONE << I_PART_LOOKED,
+                            S_PART_FIND        = ONE << I_PART_FIND,
+                            S_PART_FOUND       = ONE << I_PART_FOUND,
+                            S_PART_MERGE       = ONE << I_PART_MERGE,
+                            S_PART_APPLY       = ONE << I_PART_APPLY,
+                            S_SLOT_WAIT        = ONE << I_SLOT_WAIT,
+                            S_SLOT_TAKE        = ONE << I_SLOT_TAKE,
+                            S_PART_WRITE       = ONE << I_PART_WRITE,
+                            S_DECIDE           = ONE << I_DECIDE,
+                            S_FREE_START       = ONE << I_FREE_START,
+                            S_FREE_WAIT        = ONE << I_FREE_WAIT,
+                            S_FREE_STEP        = ONE << I_FREE_STEP,
+                            S_SLOT_END         = ONE << I_SLOT_END,
+                            S_LOOKUP_MAP_WAIT  = ONE << I_LOOKUP_MAP_WAIT,
+                            S_LOOKUP_MAP       = ONE << I_LOOKUP_MAP,
+                            S_LOOKUP_NODE_WAIT = ONE << I_LOOKUP_NODE_WAIT,
+                            S_LOOKUP_NODE      = ONE << I_LOOKUP_NODE,
+                            S_FIND_WAIT        = ONE << I_FIND_WAIT,
+                            S_FIND_CHECK       = ONE << I_FIND_CHECK,
+                            S_MARK_WRITE       = ONE << I_MARK_WRITE,
+                            S_LINK             = ONE << I_LINK,
+                            S_LINK_KEEP        = ONE << I_LINK_KEEP,
+                            S_LINK_MERGE       = ONE << I_LINK_MERGE,
+                            S_LINK_WRITE_KEEP  = ONE << I_LINK_WRITE_KEEP,
+                            S_LINK_FREE        = ONE << I_LINK_FREE,
+                            S_STATS_FIRST      = ONE << I_STATS_FIRST,
+                            S_STATS_SECOND     = ONE << I_STATS_SECOND,
+                            S_STATS_WAIT       = ONE << I_STATS_WAIT,
+                            S_STATS_HIGH       = ONE << I_STATS_HIGH,
+                            S_STATS_LOW        = ONE << I_STATS_LOW,
+                            S_WRITE_HIGH       = ONE << I_WRITE_HIGH,
+                            S_WRITE_LOW        = ONE << I_WRITE_LOW;
 
     reg  [STATES-1:0] state;
     reg          read_settled;
@@ -455,9 +477,10 @@ module fdf_stitch #(
     reg  [STATES-1:0] mark_return;
     reg  [STATES-1:0] link_return;
     reg  [STATES-1:0] decide_return;
+    reg  [STATES-1:0] stats_return;
+    reg  [STATES-1:0] write_return;
 
     reg  [10:0]  clear_index;
-    reg  [1:0]   stripe;
     reg  [1:0]   contact_boundary;
     reg  [1:0]   contact_pair;
 
@@ -471,6 +494,7 @@ module fdf_stitch #(
     reg  [7:0]   free_head;
     reg  [8:0]   free_count;
     reg  [8:0]   closed_sets;
+    reg  [6:0]   slot_free_head;
 
     // message in work
     reg          message_right;
@@ -490,32 +514,37 @@ module fdf_stitch #(
     reg  [1:0]   lookup_kind;
     reg  [7:0]   lookup_node;
     reg  [8:0]   lookup_entry;
-    reg  [143:0] lookup_word;
+    reg  [57:0]  lookup_word;
 
     reg  [1:0]   a_kind;
     reg  [7:0]   a_node;
     reg  [7:0]   a_entry_node;
-    reg  [143:0] a_word;
+    reg  [57:0]  a_word;
 
-    // find, with the representative's word 0
+    // find, with the representative's node word
     reg  [7:0]   find_node;
     reg  [3:0]   find_steps;
 
     // x is the set that is kept by a link, so it holds the higher rank
     reg  [7:0]   x_node;
-    reg  [143:0] x_word;
+    reg  [57:0]  x_word;
     reg  [7:0]   y_node;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [143:0] y_word;
+    reg  [57:0]  y_word;
     /* verilator lint_on UNUSEDSIGNAL */
     reg          link_decrement;
 
-    // statistics: x's word 1, and the part or the absorbed set's statistics
-    reg  [106:0] x_high;
+    // statistics of x, and of the part or the absorbed set
+    reg  [199:0] x_stats;
     reg  [199:0] other;
     reg  [199:0] merged;
     reg          merged_uncertain;
     reg  [8:0]   open_after;
+
+    // statistics slot transfers
+    reg  [6:0]   stats_slot;
+    reg          stats_into_other;
+    reg  [6:0]   write_slot;
 
     reg  [7:0]   free_node;
 
@@ -528,7 +557,9 @@ module fdf_stitch #(
     // ------------------------------------------------------------------------
     // Selections
     // ------------------------------------------------------------------------
-    wire [34:0] queue_word = edge_queue_data[stripe];
+    wire [34:0] queue_word = edge_pair_data[stripe[1]];
+
+    assign edge_queue_take = state[I_EDGE] && !reset && edge_queue_valid[stripe];
 
     wire [1:0]  contact_next = contact_boundary + 2'd1;
     wire [9:0]  contact_p = contact_pair == 2'd2 ? previous_right[contact_boundary] :
@@ -575,19 +606,19 @@ module fdf_stitch #(
     wire   part_take    = part_open && part_valid[stripe];
 
     // node_q fields
-    wire       q_used       = node_q[143];
-    wire       q_root       = node_q[142];
-    wire [1:0] q_stripe     = node_q[141:140];
-    wire [9:0] q_label      = node_q[139:130];
-    wire [5:0] q_generation = node_q[129:124];
-    wire [7:0] q_parent     = node_q[123:116];
-    wire [7:0] q_next       = node_q[111:104];
+    wire       q_used       = node_q[57];
+    wire       q_root       = node_q[56];
+    wire [1:0] q_stripe     = node_q[55:54];
+    wire [9:0] q_label      = node_q[53:44];
+    wire [5:0] q_generation = node_q[43:38];
+    wire [7:0] q_parent     = node_q[37:30];
+    wire [7:0] q_next       = node_q[25:18];
 
     wire lookup_hit = q_used && q_root && q_stripe == lookup_stripe &&
                       q_label == lookup_label && q_generation == lookup_generation;
 
-    wire         swap     = x_word[115:112] < node_q[115:112];
-    wire [199:0] combined = combine({x_word[92:0], x_high}, other);
+    wire         swap     = x_word[29:26] < node_q[29:26];
+    wire [199:0] combined = combine(x_stats, other);
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -598,7 +629,6 @@ module fdf_stitch #(
         node_write      <= 1'b0;
         map_write       <= 1'b0;
         map_write_both  <= 1'b0;
-        edge_queue_take <= 4'd0;
         status_pop      <= 1'b0;
         event_overflow  <= 1'b0;
         if (command_taken)
@@ -636,14 +666,16 @@ module fdf_stitch #(
                 map_write_both     <= 1'b1;
                 map_write_address  <= {1'b0, clear_index};
                 map_write_data     <= 9'd0;
-                node_write         <= clear_index < 11'd256;
-                node_write_address <= {clear_index[7:0], 1'b0};
-                node_write_data    <= {32'd0, clear_index[7:0] + 8'd1, 104'd0};
+                node_write         <= clear_index < 11'd384;
+                node_write_address <= clear_index[8] ? {1'b1, clear_index[6:0], 1'b0} : {1'b0, clear_index[7:0]};
+                node_write_data    <= clear_index[8] ? {93'd0, clear_index[6:0] + 7'd1} :
+                                                       {74'd0, clear_index[7:0] + 8'd1, 18'd0};
                 clear_index        <= clear_index + 11'd1;
                 if (clear_index == 11'd2047) begin
-                    free_head  <= 8'd0;
-                    free_count <= 9'd256;
-                    state      <= S_SLOT;
+                    free_head      <= 8'd0;
+                    free_count     <= 9'd256;
+                    slot_free_head <= 7'd0;
+                    state          <= S_SLOT;
                 end
             end
 
@@ -667,16 +699,18 @@ module fdf_stitch #(
             // LEFT, UNION and RIGHT of stripes 0 to 3
             // ----------------------------------------------------------------
             state[I_EDGE]:
-                if (edge_queue_valid[stripe] && !edge_queue_take[stripe]) begin
-                    edge_queue_take[stripe]     <= 1'b1;
-                    message_right               <= queue_word[34:32] == TYPE_RIGHT;
-                    message_union               <= queue_word[34:32] == TYPE_UNION;
-                    message_label               <= queue_word[31:22];
-                    message_generation          <= queue_word[21:16];
-                    message_survivor            <= queue_word[15:6];
-                    message_survivor_generation <= queue_word[5:0];
-                    state                       <= S_EDGE_DISPATCH;
-                end
+                if (edge_queue_take)
+                    state <= S_EDGE_READ;
+
+            state[I_EDGE_READ]: begin
+                message_right               <= queue_word[34:32] == TYPE_RIGHT;
+                message_union               <= queue_word[34:32] == TYPE_UNION;
+                message_label               <= queue_word[31:22];
+                message_generation          <= queue_word[21:16];
+                message_survivor            <= queue_word[15:6];
+                message_survivor_generation <= queue_word[5:0];
+                state                       <= S_EDGE_DISPATCH;
+            end
 
             state[I_EDGE_DISPATCH]: begin
                 lookup_stripe     <= stripe;
@@ -724,7 +758,7 @@ module fdf_stitch #(
                         ref_left[stripe] <= {REF_VICTIM, 8'd0};
                     state <= S_EDGE_NEXT;
                 end else begin
-                    node_read_address <= {free_head, 1'b0};
+                    node_read_address <= {1'b0, free_head};
                     state             <= S_ALLOC_WAIT;
                 end
 
@@ -738,8 +772,8 @@ module fdf_stitch #(
                 free_head          <= q_next;
                 free_count         <= free_count - 9'd1;
                 node_write         <= 1'b1;
-                node_write_address <= {free_head, 1'b0};
-                node_write_data    <= node_fresh(stripe, message_label, message_generation, free_head);
+                node_write_address <= {1'b0, free_head};
+                node_write_data    <= {42'd0, node_fresh(stripe, message_label, message_generation, free_head)};
                 map_write          <= 1'b1;
                 map_write_address  <= {stripe, message_label};
                 map_write_data     <= {free_head, 1'b0};
@@ -785,7 +819,7 @@ module fdf_stitch #(
                     if (lookup_kind == REF_NODE) begin
                         find_node         <= lookup_node;
                         find_steps        <= 4'd0;
-                        node_read_address <= {lookup_node, 1'b0};
+                        node_read_address <= {1'b0, lookup_node};
                         sub_return        <= S_MARK_WRITE;
                         mark_return       <= S_EDGE_NEXT;
                         state             <= S_FIND_WAIT;
@@ -798,13 +832,13 @@ module fdf_stitch #(
                     if (lookup_kind == REF_NODE) begin
                         y_node             <= lookup_node;
                         node_write         <= 1'b1;
-                        node_write_address <= {a_node, 1'b0};
-                        node_write_data    <= {a_word[143], 1'b0, a_word[141:0]};
+                        node_write_address <= {1'b0, a_node};
+                        node_write_data    <= {42'd0, a_word[57], 1'b0, a_word[55:0]};
                         state              <= S_UNION_FIND_A;
                     end else if (lookup_kind == REF_VICTIM) begin
                         find_node         <= a_node;
                         find_steps        <= 4'd0;
-                        node_read_address <= {a_node, 1'b0};
+                        node_read_address <= {1'b0, a_node};
                         sub_return        <= S_MARK_WRITE;
                         mark_return       <= S_REREAD;
                         state             <= S_FIND_WAIT;
@@ -824,17 +858,17 @@ module fdf_stitch #(
             state[I_UNION_FIND_A]: begin
                 find_node         <= a_node;
                 find_steps        <= 4'd0;
-                node_read_address <= {a_node, 1'b0};
+                node_read_address <= {1'b0, a_node};
                 sub_return        <= S_UNION_FOUND_A;
                 state             <= S_FIND_WAIT;
             end
 
             state[I_UNION_FOUND_A]: begin
                 x_node            <= find_node;
-                x_word            <= node_q;
+                x_word            <= node_q[57:0];
                 find_node         <= y_node;
                 find_steps        <= 4'd0;
-                node_read_address <= {y_node, 1'b0};
+                node_read_address <= {1'b0, y_node};
                 sub_return        <= S_UNION_FOUND_B;
                 state             <= S_FIND_WAIT;
             end
@@ -842,18 +876,18 @@ module fdf_stitch #(
             state[I_UNION_FOUND_B]:
                 if (find_node == x_node) begin
                     node_write         <= 1'b1;
-                    node_write_address <= {x_node, 1'b0};
-                    node_write_data    <= {x_word[143:104], x_word[103:95] - 9'd1, x_word[94:0]};
+                    node_write_address <= {1'b0, x_node};
+                    node_write_data    <= {42'd0, x_word[57:18], x_word[17:9] - 9'd1, x_word[8:0]};
                     state              <= S_EDGE_NEXT;
                 end else begin
                     if (swap) begin
                         x_node <= find_node;
-                        x_word <= node_q;
+                        x_word <= node_q[57:0];
                         y_node <= x_node;
                         y_word <= x_word;
                     end else begin
                         y_node <= find_node;
-                        y_word <= node_q;
+                        y_word <= node_q[57:0];
                     end
                     link_decrement <= 1'b1;
                     link_return    <= S_EDGE_NEXT;
@@ -862,7 +896,7 @@ module fdf_stitch #(
 
             // the absorbed node takes the survivor's label, after a mark
             state[I_REREAD]: begin
-                node_read_address <= {a_node, 1'b0};
+                node_read_address <= {1'b0, a_node};
                 state             <= S_REREAD_WAIT;
             end
 
@@ -873,15 +907,15 @@ module fdf_stitch #(
             end
 
             state[I_REREAD_GOT]: begin
-                a_word <= node_q;
+                a_word <= node_q[57:0];
                 state  <= S_RENAME;
             end
 
             state[I_RENAME]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {a_node, 1'b0};
-                node_write_data    <= {a_word[143:140], message_survivor, message_survivor_generation,
-                                       a_word[123:0]};
+                node_write_address <= {1'b0, a_node};
+                node_write_data    <= {42'd0, a_word[57:54], message_survivor, message_survivor_generation,
+                                       a_word[37:0]};
                 map_write          <= 1'b1;
                 map_write_address  <= {stripe, message_survivor};
                 map_write_data     <= {a_node, 1'b0};
@@ -895,20 +929,20 @@ module fdf_stitch #(
                 if (contact_p[9:8] == REF_NODE && contact_q[9:8] == REF_NODE) begin
                     find_node         <= contact_p[7:0];
                     find_steps        <= 4'd0;
-                    node_read_address <= {contact_p[7:0], 1'b0};
+                    node_read_address <= {1'b0, contact_p[7:0]};
                     sub_return        <= S_CONTACT_FOUND_P;
                     state             <= S_FIND_WAIT;
                 end else if (contact_p[9:8] == REF_NODE && contact_q[9:8] == REF_VICTIM) begin
                     find_node         <= contact_p[7:0];
                     find_steps        <= 4'd0;
-                    node_read_address <= {contact_p[7:0], 1'b0};
+                    node_read_address <= {1'b0, contact_p[7:0]};
                     sub_return        <= S_MARK_WRITE;
                     mark_return       <= S_CONTACT_NEXT;
                     state             <= S_FIND_WAIT;
                 end else if (contact_p[9:8] == REF_VICTIM && contact_q[9:8] == REF_NODE) begin
                     find_node         <= contact_q[7:0];
                     find_steps        <= 4'd0;
-                    node_read_address <= {contact_q[7:0], 1'b0};
+                    node_read_address <= {1'b0, contact_q[7:0]};
                     sub_return        <= S_MARK_WRITE;
                     mark_return       <= S_CONTACT_NEXT;
                     state             <= S_FIND_WAIT;
@@ -917,10 +951,10 @@ module fdf_stitch #(
 
             state[I_CONTACT_FOUND_P]: begin
                 x_node            <= find_node;
-                x_word            <= node_q;
+                x_word            <= node_q[57:0];
                 find_node         <= contact_q[7:0];
                 find_steps        <= 4'd0;
-                node_read_address <= {contact_q[7:0], 1'b0};
+                node_read_address <= {1'b0, contact_q[7:0]};
                 sub_return        <= S_CONTACT_FOUND_Q;
                 state             <= S_FIND_WAIT;
             end
@@ -931,12 +965,12 @@ module fdf_stitch #(
                 else begin
                     if (swap) begin
                         x_node <= find_node;
-                        x_word <= node_q;
+                        x_word <= node_q[57:0];
                         y_node <= x_node;
                         y_word <= x_word;
                     end else begin
                         y_node <= find_node;
-                        y_word <= node_q;
+                        y_word <= node_q[57:0];
                     end
                     link_decrement <= 1'b0;
                     link_return    <= S_CONTACT_NEXT;
@@ -1008,8 +1042,8 @@ module fdf_stitch #(
             state[I_PART_LOOKED]:
                 if (lookup_kind == REF_NODE) begin
                     node_write         <= 1'b1;
-                    node_write_address <= {lookup_node, 1'b0};
-                    node_write_data    <= {lookup_word[143], 1'b0, lookup_word[141:0]};
+                    node_write_address <= {1'b0, lookup_node};
+                    node_write_data    <= {42'd0, lookup_word[57], 1'b0, lookup_word[55:0]};
                     state              <= S_PART_FIND;
                 end else begin
                     if (lookup_kind == REF_VICTIM) begin
@@ -1026,63 +1060,72 @@ module fdf_stitch #(
             state[I_PART_FIND]: begin
                 find_node         <= lookup_node;
                 find_steps        <= 4'd0;
-                node_read_address <= {lookup_node, 1'b0};
+                node_read_address <= {1'b0, lookup_node};
                 sub_return        <= S_PART_FOUND;
                 state             <= S_FIND_WAIT;
             end
 
             state[I_PART_FOUND]: begin
-                x_node <= find_node;
-                x_word <= node_q;
-                if (node_q[94]) begin
-                    node_read_address <= {find_node, 1'b1};
-                    state             <= S_PART_WORD_WAIT;
-                end else
-                    state <= S_PART_MERGE;
-            end
-
-            state[I_PART_WORD_WAIT]: begin
-                read_settled <= !read_settled;
-                if (read_settled)
-                    state <= S_PART_WORD;
-            end
-
-            state[I_PART_WORD]: begin
-                x_high <= node_q[106:0];
-                state  <= S_PART_MERGE;
+                x_node           <= find_node;
+                x_word           <= node_q[57:0];
+                stats_slot       <= node_q[6:0];
+                stats_into_other <= 1'b0;
+                stats_return     <= S_PART_MERGE;
+                state            <= node_q[8] ? S_STATS_FIRST : S_PART_MERGE;
             end
 
             state[I_PART_MERGE]: begin
-                merged           <= x_word[94] ? combined : other;
-                merged_uncertain <= x_word[93];
-                open_after       <= x_word[103:95] - 9'd1;
+                merged           <= x_word[8] ? combined : other;
+                merged_uncertain <= x_word[7];
+                open_after       <= x_word[17:9] - 9'd1;
                 state            <= S_PART_APPLY;
             end
 
+            // a set that is decided returns its slot, and a set that takes
+            // its first closed part takes a slot from the free chain
             state[I_PART_APPLY]:
                 if (open_after == 9'd0) begin
-                    if (x_word[94])
-                        closed_sets <= closed_sets - 9'd1;
+                    if (x_word[8]) begin
+                        closed_sets        <= closed_sets - 9'd1;
+                        node_write         <= 1'b1;
+                        node_write_address <= {1'b1, x_word[6:0], 1'b0};
+                        node_write_data    <= {93'd0, slot_free_head};
+                        slot_free_head     <= x_word[6:0];
+                    end
                     decide_return <= S_FREE_START;
                     state         <= S_DECIDE;
                 end else begin
-                    if (!x_word[94])
-                        closed_sets <= closed_sets + 9'd1;
                     if (!oldest_valid || held_key < oldest_key) begin
                         oldest_valid <= 1'b1;
                         oldest_key   <= held_key;
                     end
-                    node_write         <= 1'b1;
-                    node_write_address <= {x_node, 1'b0};
-                    node_write_data    <= {x_word[143:104], open_after, 1'b1, x_word[93], merged[199:107]};
-                    state              <= S_PART_APPLY_WORD;
+                    write_slot        <= x_word[8] ? x_word[6:0] : slot_free_head;
+                    node_read_address <= {1'b1, slot_free_head, 1'b0};
+                    if (x_word[8])
+                        state <= S_PART_WRITE;
+                    else begin
+                        closed_sets <= closed_sets + 9'd1;
+                        state       <= S_SLOT_WAIT;
+                    end
                 end
 
-            state[I_PART_APPLY_WORD]: begin
+            state[I_SLOT_WAIT]: begin
+                read_settled <= !read_settled;
+                if (read_settled)
+                    state <= S_SLOT_TAKE;
+            end
+
+            state[I_SLOT_TAKE]: begin
+                slot_free_head <= node_q[6:0];
+                state          <= S_PART_WRITE;
+            end
+
+            state[I_PART_WRITE]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {x_node, 1'b1};
-                node_write_data    <= {37'd0, merged[106:0]};
-                state              <= S_PART;
+                node_write_address <= {1'b0, x_node};
+                node_write_data    <= {42'd0, x_word[57:18], open_after, 1'b1, x_word[7], write_slot};
+                write_return       <= S_PART;
+                state              <= S_WRITE_HIGH;
             end
 
             state[I_DECIDE]:
@@ -1097,7 +1140,7 @@ module fdf_stitch #(
             // a decided set returns every node of its ring to the free chain
             state[I_FREE_START]: begin
                 free_node         <= x_node;
-                node_read_address <= {x_node, 1'b0};
+                node_read_address <= {1'b0, x_node};
                 state             <= S_FREE_WAIT;
             end
 
@@ -1109,12 +1152,12 @@ module fdf_stitch #(
 
             state[I_FREE_STEP]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {free_node, 1'b0};
-                node_write_data    <= {32'd0, free_head, 104'd0};
+                node_write_address <= {1'b0, free_node};
+                node_write_data    <= {74'd0, free_head, 18'd0};
                 free_head          <= free_node;
                 free_count         <= free_count + 9'd1;
                 free_node          <= q_next;
-                node_read_address  <= {q_next, 1'b0};
+                node_read_address  <= {1'b0, q_next};
                 state              <= q_next == x_node ? S_PART : S_FREE_WAIT;
             end
 
@@ -1143,7 +1186,7 @@ module fdf_stitch #(
             state[I_LOOKUP_MAP]: begin
                 lookup_entry      <= map_q;
                 lookup_node       <= map_q[8:1];
-                node_read_address <= {map_q[8:1], 1'b0};
+                node_read_address <= {1'b0, map_q[8:1]};
                 if (map_q[0]) begin
                     lookup_kind <= REF_VICTIM;
                     state       <= sub_return;
@@ -1158,7 +1201,7 @@ module fdf_stitch #(
             end
 
             state[I_LOOKUP_NODE]: begin
-                lookup_word <= node_q;
+                lookup_word <= node_q[57:0];
                 lookup_kind <= lookup_hit ? REF_NODE : REF_NONE;
                 state       <= sub_return;
             end
@@ -1178,14 +1221,14 @@ module fdf_stitch #(
                 else begin
                     find_node         <= q_parent;
                     find_steps        <= find_steps + 4'd1;
-                    node_read_address <= {q_parent, 1'b0};
+                    node_read_address <= {1'b0, q_parent};
                     state             <= S_FIND_WAIT;
                 end
 
             state[I_MARK_WRITE]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {find_node, 1'b0};
-                node_write_data    <= {node_q[143:94], 1'b1, node_q[92:0]};
+                node_write_address <= {1'b0, find_node};
+                node_write_data    <= {42'd0, node_q[57:8], 1'b1, node_q[6:0]};
                 state              <= mark_return;
             end
 
@@ -1193,69 +1236,99 @@ module fdf_stitch #(
             // Link of two representatives x and y
             // ----------------------------------------------------------------
             state[I_LINK]: begin
-                other[199:107] <= y_word[92:0];
-                if (y_word[94]) begin
-                    node_read_address <= {y_node, 1'b1};
-                    state             <= S_LINK_GONE_WAIT;
-                end else
-                    state <= S_LINK_MERGE;
-            end
-
-            state[I_LINK_GONE_WAIT]: begin
-                read_settled <= !read_settled;
-                if (read_settled)
-                    state <= S_LINK_GONE;
-            end
-
-            state[I_LINK_GONE]: begin
-                other[106:0] <= node_q[106:0];
-                if (x_word[94]) begin
-                    node_read_address <= {x_node, 1'b1};
-                    state             <= S_LINK_KEEP_WAIT;
-                end else
-                    state <= S_LINK_MERGE;
-            end
-
-            state[I_LINK_KEEP_WAIT]: begin
-                read_settled <= !read_settled;
-                if (read_settled)
-                    state <= S_LINK_KEEP;
+                stats_slot       <= y_word[6:0];
+                stats_into_other <= 1'b1;
+                stats_return     <= S_LINK_KEEP;
+                state            <= y_word[8] ? S_STATS_FIRST : S_LINK_MERGE;
             end
 
             state[I_LINK_KEEP]: begin
-                x_high <= node_q[106:0];
-                state  <= S_LINK_MERGE;
+                stats_slot       <= x_word[6:0];
+                stats_into_other <= 1'b0;
+                stats_return     <= S_LINK_MERGE;
+                state            <= x_word[8] ? S_STATS_FIRST : S_LINK_MERGE;
             end
 
             state[I_LINK_MERGE]: begin
-                merged <= x_word[94] ? combined : other;
-                if (y_word[94] && x_word[94])
+                merged <= combined;
+                if (y_word[8] && x_word[8])
                     closed_sets <= closed_sets - 9'd1;
                 node_write         <= 1'b1;
-                node_write_address <= {y_node, 1'b0};
-                node_write_data    <= {y_word[143:124], x_node, y_word[115:112],
-                                       x_word[111:104], y_word[103:0]};
+                node_write_address <= {1'b0, y_node};
+                node_write_data    <= {42'd0, y_word[57:38], x_node, y_word[29:26],
+                                       x_word[25:18], y_word[17:0]};
                 state              <= S_LINK_WRITE_KEEP;
             end
 
+            // x keeps its own slot, or takes y's when it had none, so the
+            // statistics move only when both sets hold closed parts
             state[I_LINK_WRITE_KEEP]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {x_node, 1'b0};
-                node_write_data    <= {x_word[143:116],
-                                       x_word[115:112] + {3'd0, x_word[115:112] == y_word[115:112]},
-                                       y_word[111:104],
-                                       x_word[103:95] + y_word[103:95] - {8'd0, link_decrement},
-                                       x_word[94] | y_word[94],
-                                       x_word[93] | y_word[93],
-                                       y_word[94] ? merged[199:107] : x_word[92:0]};
-                state              <= y_word[94] ? S_LINK_WRITE_WORD : link_return;
+                node_write_address <= {1'b0, x_node};
+                node_write_data    <= {42'd0, x_word[57:30],
+                                       x_word[29:26] + {3'd0, x_word[29:26] == y_word[29:26]},
+                                       y_word[25:18],
+                                       x_word[17:9] + y_word[17:9] - {8'd0, link_decrement},
+                                       x_word[8] | y_word[8],
+                                       x_word[7] | y_word[7],
+                                       x_word[8] ? x_word[6:0] : y_word[6:0]};
+                write_slot         <= x_word[6:0];
+                write_return       <= S_LINK_FREE;
+                state              <= y_word[8] && x_word[8] ? S_WRITE_HIGH : link_return;
             end
 
-            state[I_LINK_WRITE_WORD]: begin
+            state[I_LINK_FREE]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {x_node, 1'b1};
-                node_write_data    <= {37'd0, merged[106:0]};
+                node_write_address <= {1'b1, y_word[6:0], 1'b0};
+                node_write_data    <= {93'd0, slot_free_head};
+                slot_free_head     <= y_word[6:0];
                 state              <= link_return;
+            end
+
+            // ----------------------------------------------------------------
+            // Statistics slot read and write
+            // ----------------------------------------------------------------
+            state[I_STATS_FIRST]: begin
+                node_read_address <= {1'b1, stats_slot, 1'b0};
+                state             <= S_STATS_SECOND;
+            end
+
+            state[I_STATS_SECOND]: begin
+                node_read_address <= {1'b1, stats_slot, 1'b1};
+                state             <= S_STATS_WAIT;
+            end
+
+            state[I_STATS_WAIT]:
+                state <= S_STATS_HIGH;
+
+            state[I_STATS_HIGH]: begin
+                if (stats_into_other)
+                    other[199:100] <= node_q[99:0];
+                else
+                    x_stats[199:100] <= node_q[99:0];
+                state <= S_STATS_LOW;
+            end
+
+            state[I_STATS_LOW]: begin
+                if (stats_into_other)
+                    other[99:0] <= node_q[99:0];
+                else
+                    x_stats[99:0] <= node_q[99:0];
+                state <= stats_return;
+            end
+
+            state[I_WRITE_HIGH]: begin
+                node_write         <= 1'b1;
+                node_write_address <= {1'b1, write_slot, 1'b0};
+                node_write_data    <= merged[199:100];
+                state              <= S_WRITE_LOW;
+            end
+
+            state[I_WRITE_LOW]: begin
+                node_write         <= 1'b1;
+                node_write_address <= {1'b1, write_slot, 1'b1};
+                node_write_data    <= merged[99:0];
+                state              <= write_return;
             end
 
             default:
@@ -1288,8 +1361,8 @@ module fdf_stitch #(
     always @(posedge pix_clk)
         if (!reset) begin
             if (state[I_REF_LOOKED] && lookup_kind == REF_NONE && !lookup_entry[0] &&
-                lookup_word[143] && lookup_word[142] && lookup_word[141:140] == stripe &&
-                lookup_word[139:130] == message_label)
+                lookup_word[57] && lookup_word[56] && lookup_word[55:54] == stripe &&
+                lookup_word[53:44] == message_label)
                 $error("fdf_stitch: label %0d of stripe %0d reissued before its part arrived",
                        message_label, stripe);
             if (state[I_UNION_B] && a_kind == REF_NONE && stripe != 2'd0 && stripe != 2'd3)
@@ -1299,15 +1372,15 @@ module fdf_stitch #(
                 $error("fdf_stitch: union with the overflow label in stripe %0d", stripe);
             if (state[I_PART_LOOKED] && lookup_kind == REF_NONE && stripe != 2'd0 && stripe != 2'd3)
                 $error("fdf_stitch: part of unknown label %0d in stripe %0d", held_label, stripe);
-            if (state[I_UNION_FOUND_B] && find_node == x_node && x_word[103:95] < 9'd2)
+            if (state[I_UNION_FOUND_B] && find_node == x_node && x_word[17:9] < 9'd2)
                 $error("fdf_stitch: open count below one after a union in one set");
-            if (state[I_PART_MERGE] && x_word[103:95] == 9'd0)
+            if (state[I_PART_MERGE] && x_word[17:9] == 9'd0)
                 $error("fdf_stitch: part closes into a set with no open root");
-            if (state[I_FREE_STEP] && node_q[142])
+            if (state[I_FREE_STEP] && node_q[56])
                 $error("fdf_stitch: node %0d freed while still a root", free_node);
             if (state[I_FIND_CHECK] && find_steps > 4'd8)
                 $error("fdf_stitch: find longer than eight steps");
-            if (state[I_EDGE] && edge_queue_valid[stripe] && !edge_queue_take[stripe] &&
+            if (state[I_EDGE_READ] &&
                 queue_word[34:32] != TYPE_LEFT && queue_word[34:32] != TYPE_UNION &&
                 queue_word[34:32] != TYPE_RIGHT)
                 $error("fdf_stitch: boundary message of unknown type in stripe %0d", stripe);

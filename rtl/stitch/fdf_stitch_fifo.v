@@ -1,61 +1,81 @@
 // ============================================================================
-// fdf_stitch_fifo.v  block RAM message queue, first word fall-through
+// fdf_stitch_fifo.v  two message queues sharing one block RAM
 // ============================================================================
 module fdf_stitch_fifo #(
     parameter integer WIDTH         = 34,
-    parameter integer ADDRESS_BITS  = 9
+    parameter integer ADDRESS_BITS  = 8
 ) (
-    input  wire             clk,
-    input  wire             reset,
+    input  wire               clk,
+    input  wire               reset,
 
-    input  wire             write_valid,
-    output wire             write_ready,
-    input  wire [WIDTH-1:0] write_data,
+    input  wire [1:0]         write_valid,
+    output wire [1:0]         write_ready,
+    input  wire [2*WIDTH-1:0] write_data,
 
-    output reg              read_valid,
-    input  wire             read_take,
-    output reg  [WIDTH-1:0] read_data
+    output wire [1:0]         read_valid,
+    input  wire               read_channel,
+    input  wire               read_take,
+    output reg  [WIDTH-1:0]   read_data
 );
 
-    localparam integer DEPTH = 1 << ADDRESS_BITS;
+    reg [WIDTH-1:0]        memory [0:(2 << ADDRESS_BITS)-1];
+    reg [ADDRESS_BITS:0]   write_pointer [0:1];
+    reg [ADDRESS_BITS:0]   read_pointer  [0:1];
+    reg                    favour;
 
-    reg [WIDTH-1:0]        memory [0:DEPTH-1];
-    reg [ADDRESS_BITS:0]   write_pointer;
-    reg [ADDRESS_BITS:0]   read_pointer;
+    wire [1:0] space;
+    genvar channel;
+    generate
+        for (channel = 0; channel < 2; channel = channel + 1) begin : pointers
+            assign space[channel] = write_pointer[channel] !=
+                                    {~read_pointer[channel][ADDRESS_BITS],
+                                     read_pointer[channel][ADDRESS_BITS-1:0]};
+            assign read_valid[channel] = write_pointer[channel] != read_pointer[channel];
+        end
+    endgenerate
 
-    wire full  = write_pointer == {~read_pointer[ADDRESS_BITS], read_pointer[ADDRESS_BITS-1:0]};
-    wire write = write_valid && write_ready;
-    wire take  = read_valid && read_take;
+    // Write arbitration
+    // One write per cycle, the channels taking turns when both offer. A
+    // stripe offers at most one message every other cycle on average, so
+    // neither side falls behind.
+    wire [1:0] offer  = reset ? 2'b00 : write_valid & space;
+    wire       second = offer[1] && (!offer[0] || favour);
+    assign write_ready = {second, offer[0] && !second};
 
-    wire [ADDRESS_BITS:0] read_next = read_pointer + {{ADDRESS_BITS{1'b0}}, take};
+    wire [ADDRESS_BITS-1:0] write_address = write_pointer[second][ADDRESS_BITS-1:0];
+    wire [ADDRESS_BITS-1:0] read_address  = read_pointer[read_channel][ADDRESS_BITS-1:0];
 
-    assign write_ready = !full && !reset;
-
-    // The output word is read at the edge that moves the read pointer. It is
-    // marked valid only when its write landed at an earlier edge, because a
-    // read and a write of one address in the same edge return the old word.
     always @(posedge clk) begin
-        if (write)
-            memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
-        read_data <= memory[read_next[ADDRESS_BITS-1:0]];
+        if (write_ready != 2'b00)
+            memory[{second, write_address}] <= second ? write_data[2*WIDTH-1:WIDTH] : write_data[WIDTH-1:0];
+        if (read_take)
+            read_data <= memory[{read_channel, read_address}];
     end
 
     always @(posedge clk)
         if (reset) begin
-            write_pointer <= {(ADDRESS_BITS+1){1'b0}};
-            read_pointer  <= {(ADDRESS_BITS+1){1'b0}};
-            read_valid    <= 1'b0;
+            write_pointer[0] <= {(ADDRESS_BITS+1){1'b0}};
+            write_pointer[1] <= {(ADDRESS_BITS+1){1'b0}};
+            read_pointer[0]  <= {(ADDRESS_BITS+1){1'b0}};
+            read_pointer[1]  <= {(ADDRESS_BITS+1){1'b0}};
+            favour           <= 1'b0;
         end else begin
-            if (write)
-                write_pointer <= write_pointer + 1'b1;
-            read_pointer <= read_next;
-            read_valid   <= write_pointer != read_next;
+            if (write_ready != 2'b00) begin
+                write_pointer[second] <= write_pointer[second] + 1'b1;
+                favour                <= !second;
+            end
+            if (read_take)
+                read_pointer[read_channel] <= read_pointer[read_channel] + 1'b1;
         end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!reset && write_valid && full)
-            $error("fdf_stitch_fifo: write to a full queue");
+        if (!reset) begin
+            if ((write_valid & ~space) != 2'b00)
+                $error("fdf_stitch_fifo: write to a full queue");
+            if (read_take && !read_valid[read_channel])
+                $error("fdf_stitch_fifo: read of an empty queue");
+        end
 `endif
 
 endmodule
