@@ -156,42 +156,56 @@ module fdf_stitch #(
     // ========================================================================
     // Line status queue
     // ========================================================================
-    // The registers in force are sampled a cycle after the status, because
-    // the live copies change in the cycle after the swath start.
-    reg         status_staged;
+    // The queue holds 64 entries of three 27-bit rows in node table rows 0
+    // to 255 of the upper block RAM, which the nodes leave free. A status is
+    // written one row per cycle whenever the engine does not write that block
+    // RAM. The registers in force are sampled a cycle after the status,
+    // because the live copies change in the cycle after the swath start.
     reg  [57:0] status_stage;
-    (* ram_style = "distributed" *)
-    reg  [80:0] status_memory [0:63];
+    reg         status_sample;
+    reg  [22:0] status_registers;
+    reg  [1:0]  status_rows;
     reg  [6:0]  status_write_pointer;
     reg  [6:0]  status_read_pointer;
-    wire [6:0]  status_count = status_write_pointer - status_read_pointer;
+    wire [6:0]  status_count   = status_write_pointer - status_read_pointer +
+                                 {6'd0, status_rows != 2'd0};
     wire        status_pending = status_write_pointer != status_read_pointer;
-    wire [80:0] status_head = status_memory[status_read_pointer[5:0]];
+    wire        status_write;
     reg         status_pop;
 
-    assign status_ready = !reset && status_count < 7'd63;
+    assign status_ready = !reset && status_count < 7'd63 &&
+                          (status_rows == 2'd0 || (status_rows == 2'd1 && status_write));
 
-    always @(posedge pix_clk)
-        if (status_staged)
-            status_memory[status_write_pointer[5:0]] <= {status_stage, clip_rate, clip_depth, control_clips};
+    wire [26:0] status_row_data = status_rows == 2'd3 ? status_stage[57:31] :
+                                  status_rows == 2'd2 ? status_stage[30:4]  :
+                                                        {status_stage[3:0], status_registers};
 
     always @(posedge pix_clk)
         if (reset) begin
-            status_staged        <= 1'b0;
+            status_sample        <= 1'b0;
+            status_rows          <= 2'd0;
             status_write_pointer <= 7'd0;
             status_read_pointer  <= 7'd0;
         end else begin
-            status_staged <= status_valid && status_ready;
-            status_stage  <= {status_row, status_swath, status_line, status_inspected, status_cause};
-            if (status_staged)
-                status_write_pointer <= status_write_pointer + 7'd1;
+            status_sample <= status_valid && status_ready;
+            if (status_sample)
+                status_registers <= {clip_rate, clip_depth, control_clips};
+            if (status_write) begin
+                status_rows <= status_rows - 2'd1;
+                if (status_rows == 2'd1)
+                    status_write_pointer <= status_write_pointer + 7'd1;
+            end
+            if (status_valid && status_ready) begin
+                status_stage <= {status_row, status_swath, status_line, status_inspected, status_cause};
+                status_rows  <= 2'd3;
+            end
             if (status_pop)
                 status_read_pointer <= status_read_pointer + 7'd1;
         end
 
 `ifndef SYNTHESIS
     always @(posedge pix_clk)
-        if (!reset && status_valid && !status_ready)
+        if (!reset && status_valid && status_count >= 7'd63)
             $error("fdf_stitch: line status queue overflow");
 `endif
 
@@ -284,23 +298,34 @@ module fdf_stitch #(
     always @(posedge pix_clk)
         map_q <= map_read_high ? map_high_q : map_low_q;
 
-    // Rows 0 to 255 hold the nodes. Rows 256 to 511 hold 128 statistics
-    // slots of two rows each, for the sets that hold a closed part. Such a
-    // set has a closed node and an open root, so 128 slots are enough. A
-    // free slot keeps the next free slot in its first row.
-    reg  [99:0]  node_table [0:511];
+    // Rows 0 to 255 hold the nodes in the lower 72 bits. Rows 256 to 511
+    // hold 128 statistics slots of two rows each, for the sets that hold a
+    // closed part. Such a set has a closed node and an open root, so 128
+    // slots are enough. A free slot keeps the next free slot in its first
+    // row. The upper 28 bits of rows 0 to 255 hold the line status queue.
+    reg  [71:0]  node_low  [0:511];
+    reg  [27:0]  node_high [0:511];
     reg  [8:0]   node_read_address;
-    reg  [99:0]  node_ram_q;
+    reg  [71:0]  node_low_q;
+    reg  [27:0]  node_high_q;
     reg  [99:0]  node_q;
     reg          node_write;
     reg  [8:0]   node_write_address;
     reg  [99:0]  node_write_data;
 
+    wire         node_high_write = node_write && node_write_address[8];
+    assign       status_write    = status_rows != 2'd0 && !node_high_write;
+
     always @(posedge pix_clk) begin
         if (node_write)
-            node_table[node_write_address] <= node_write_data;
-        node_ram_q <= node_table[node_read_address];
-        node_q     <= node_ram_q;
+            node_low[node_write_address] <= node_write_data[71:0];
+        if (node_high_write)
+            node_high[node_write_address] <= node_write_data[99:72];
+        else if (status_write)
+            node_high[{1'b0, status_write_pointer[5:0], 2'd3 - status_rows}] <= {1'b0, status_row_data};
+        node_low_q  <= node_low[node_read_address];
+        node_high_q <= node_high[node_read_address];
+        node_q      <= {node_high_q, node_low_q};
     end
 
     // ========================================================================
@@ -355,66 +380,76 @@ module fdf_stitch #(
     // One-hot state, bit I_x set in state S_x
     localparam integer I_CLEAR            = 0,
                        I_SLOT             = 1,
-                       I_EDGE             = 2,
-                       I_EDGE_READ        = 3,
-                       I_EDGE_DISPATCH    = 4,
-                       I_REF_LOOKED       = 5,
-                       I_ALLOC_WAIT       = 6,
-                       I_ALLOC            = 7,
-                       I_EDGE_NEXT        = 8,
-                       I_UNION_A          = 9,
-                       I_UNION_B          = 10,
-                       I_UNION_VICTIM     = 11,
-                       I_UNION_FIND_A     = 12,
-                       I_UNION_FOUND_A    = 13,
-                       I_UNION_FOUND_B    = 14,
-                       I_REREAD           = 15,
-                       I_REREAD_WAIT      = 16,
-                       I_REREAD_GOT       = 17,
-                       I_RENAME           = 18,
-                       I_CONTACT          = 19,
-                       I_CONTACT_FOUND_P  = 20,
-                       I_CONTACT_FOUND_Q  = 21,
-                       I_CONTACT_NEXT     = 22,
-                       I_PART             = 23,
-                       I_PART_DISPATCH    = 24,
-                       I_PART_LOOKED      = 25,
-                       I_PART_FIND        = 26,
-                       I_PART_FOUND       = 27,
-                       I_PART_MERGE       = 28,
-                       I_PART_APPLY       = 29,
-                       I_SLOT_WAIT        = 30,
-                       I_SLOT_TAKE        = 31,
-                       I_PART_WRITE       = 32,
-                       I_DECIDE           = 33,
-                       I_FREE_START       = 34,
-                       I_FREE_WAIT        = 35,
-                       I_FREE_STEP        = 36,
-                       I_SLOT_END         = 37,
-                       I_LOOKUP_MAP_WAIT  = 38,
-                       I_LOOKUP_MAP       = 39,
-                       I_LOOKUP_NODE_WAIT = 40,
-                       I_LOOKUP_NODE      = 41,
-                       I_FIND_WAIT        = 42,
-                       I_FIND_CHECK       = 43,
-                       I_MARK_WRITE       = 44,
-                       I_LINK             = 45,
-                       I_LINK_KEEP        = 46,
-                       I_LINK_MERGE       = 47,
-                       I_LINK_WRITE_KEEP  = 48,
-                       I_LINK_FREE        = 49,
-                       I_STATS_FIRST      = 50,
-                       I_STATS_SECOND     = 51,
-                       I_STATS_WAIT       = 52,
-                       I_STATS_HIGH       = 53,
-                       I_STATS_LOW        = 54,
-                       I_WRITE_HIGH       = 55,
-                       I_WRITE_LOW        = 56;
+                       I_STATUS_FIRST     = 2,
+                       I_STATUS_SECOND    = 3,
+                       I_STATUS_THIRD     = 4,
+                       I_STATUS_FOURTH    = 5,
+                       I_STATUS_LAST      = 6,
+                       I_EDGE             = 7,
+                       I_EDGE_READ        = 8,
+                       I_EDGE_DISPATCH    = 9,
+                       I_REF_LOOKED       = 10,
+                       I_ALLOC_WAIT       = 11,
+                       I_ALLOC            = 12,
+                       I_EDGE_NEXT        = 13,
+                       I_UNION_A          = 14,
+                       I_UNION_B          = 15,
+                       I_UNION_VICTIM     = 16,
+                       I_UNION_FIND_A     = 17,
+                       I_UNION_FOUND_A    = 18,
+                       I_UNION_FOUND_B    = 19,
+                       I_REREAD           = 20,
+                       I_REREAD_WAIT      = 21,
+                       I_REREAD_GOT       = 22,
+                       I_RENAME           = 23,
+                       I_CONTACT          = 24,
+                       I_CONTACT_FOUND_P  = 25,
+                       I_CONTACT_FOUND_Q  = 26,
+                       I_CONTACT_NEXT     = 27,
+                       I_PART             = 28,
+                       I_PART_DISPATCH    = 29,
+                       I_PART_LOOKED      = 30,
+                       I_PART_FIND        = 31,
+                       I_PART_FOUND       = 32,
+                       I_PART_MERGE       = 33,
+                       I_PART_APPLY       = 34,
+                       I_SLOT_WAIT        = 35,
+                       I_SLOT_TAKE        = 36,
+                       I_PART_WRITE       = 37,
+                       I_DECIDE           = 38,
+                       I_FREE_START       = 39,
+                       I_FREE_WAIT        = 40,
+                       I_FREE_STEP        = 41,
+                       I_SLOT_END         = 42,
+                       I_LOOKUP_MAP_WAIT  = 43,
+                       I_LOOKUP_MAP       = 44,
+                       I_LOOKUP_NODE_WAIT = 45,
+                       I_LOOKUP_NODE      = 46,
+                       I_FIND_WAIT        = 47,
+                       I_FIND_CHECK       = 48,
+                       I_MARK_WRITE       = 49,
+                       I_LINK             = 50,
+                       I_LINK_KEEP        = 51,
+                       I_LINK_MERGE       = 52,
+                       I_LINK_WRITE_KEEP  = 53,
+                       I_LINK_FREE        = 54,
+                       I_STATS_FIRST      = 55,
+                       I_STATS_SECOND     = 56,
+                       I_STATS_WAIT       = 57,
+                       I_STATS_HIGH       = 58,
+                       I_STATS_LOW        = 59,
+                       I_WRITE_HIGH       = 60,
+                       I_WRITE_LOW        = 61;
 
-    localparam integer STATES = 57;
+    localparam integer STATES = 62;
     localparam [STATES-1:0] ONE = 1;
     localparam [STATES-1:0] S_CLEAR            = ONE << I_CLEAR,
                             S_SLOT             = ONE << I_SLOT,
+                            S_STATUS_FIRST     = ONE << I_STATUS_FIRST,
+                            S_STATUS_SECOND    = ONE << I_STATUS_SECOND,
+                            S_STATUS_THIRD     = ONE << I_STATUS_THIRD,
+                            S_STATUS_FOURTH    = ONE << I_STATUS_FOURTH,
+                            S_STATUS_LAST      = ONE << I_STATUS_LAST,
                             S_EDGE             = ONE << I_EDGE,
                             S_EDGE_READ        = ONE << I_EDGE_READ,
                             S_EDGE_DISPATCH    = ONE << I_EDGE_DISPATCH,
@@ -686,13 +721,38 @@ module fdf_stitch #(
                 if (!command_valid && command_ready)
                     slot_oldest_valid <= 1'b0;
                 if (status_pending && !status_pop && command_free) begin
-                    status_pop     <= 1'b1;
-                    command_valid  <= 1'b1;
-                    command_slot   <= 1'b1;
-                    command_status <= status_head;
-                    stripe         <= 2'd0;
-                    state          <= S_EDGE;
+                    node_read_address <= {1'b0, status_read_pointer[5:0], 2'd0};
+                    state             <= S_STATUS_FIRST;
                 end
+            end
+
+            state[I_STATUS_FIRST]: begin
+                node_read_address <= {1'b0, status_read_pointer[5:0], 2'd1};
+                state             <= S_STATUS_SECOND;
+            end
+
+            state[I_STATUS_SECOND]: begin
+                node_read_address <= {1'b0, status_read_pointer[5:0], 2'd2};
+                state             <= S_STATUS_THIRD;
+            end
+
+            state[I_STATUS_THIRD]: begin
+                command_status[80:54] <= node_q[98:72];
+                state                 <= S_STATUS_FOURTH;
+            end
+
+            state[I_STATUS_FOURTH]: begin
+                command_status[53:27] <= node_q[98:72];
+                state                 <= S_STATUS_LAST;
+            end
+
+            state[I_STATUS_LAST]: begin
+                command_status[26:0] <= node_q[98:72];
+                status_pop           <= 1'b1;
+                command_valid        <= 1'b1;
+                command_slot         <= 1'b1;
+                stripe               <= 2'd0;
+                state                <= S_EDGE;
             end
 
             // ----------------------------------------------------------------

@@ -51,16 +51,17 @@ module fdf_stitch_record #(
     // ========================================================================
     // State
     // ========================================================================
-    localparam [2:0] R_IDLE   = 3'd0,
-                     R_LINE   = 3'd1,
-                     R_PROBE  = 3'd2,
-                     R_STEP   = 3'd3,
-                     R_COUNT  = 3'd4,
-                     R_DECIDE = 3'd5,
-                     R_SEND   = 3'd6,
-                     R_ACK    = 3'd7;
+    localparam [3:0] R_IDLE   = 4'd0,
+                     R_LINE   = 4'd1,
+                     R_PROBE  = 4'd2,
+                     R_STEP   = 4'd3,
+                     R_FOUND  = 4'd4,
+                     R_MATCH  = 4'd5,
+                     R_DECIDE = 4'd6,
+                     R_SEND   = 4'd7,
+                     R_ACK    = 4'd8;
 
-    reg  [2:0]   state;
+    reg  [3:0]   state;
     reg          after_range;
     reg          pending_clip;
 
@@ -107,36 +108,33 @@ module fdf_stitch_record #(
     wire [21:0] bucket_level = bucket_added > {1'b0, slot_full} ? slot_full : bucket_added[21:0];
 
     // ========================================================================
-    // Line status window
+    // Uninspected lines of the window
     // ========================================================================
-    // The 64 newest lines sit in a ring, oldest at window_head. Each entry
-    // carries the running count of uninspected lines up to and including it,
-    // so the uninspected lines between two entries are a difference of counts.
+    // Every line that enters takes the next index. The uninspected lines
+    // among the 64 newest sit in a ring with their index, oldest at gap_head,
+    // and one leaves the ring as the newest older line when the line 64
+    // indices after it enters.
     (* ram_style = "distributed" *)
-    reg  [55:0]  window [0:63];
-    reg  [5:0]   window_head;
-    reg  [6:0]   window_count;
-    reg  [6:0]   count_total;
-    reg  [6:0]   count_base;
+    reg  [54:0]  gaps [0:63];
+    reg  [5:0]   gap_head;
+    reg  [6:0]   gap_count;
+    reg  [6:0]   line_index;
     reg          older_valid;
     reg  [15:0]  older_swath;
     reg  [31:0]  older_line;
     reg  [15:0]  newest_swath;
     reg  [31:0]  newest_line;
 
-    wire [5:0]   window_tail   = window_head + window_count[5:0];
-    wire [6:0]   count_entered = count_total + {6'd0, held_uninspected};
 
     // ------------------------------------------------------------------------
-    // Search for the entries at or below a key
+    // Search for the newest uninspected line at or below bottom + 2
     // ------------------------------------------------------------------------
     // Lines enter in increasing swath and line order between pix resets, so
-    // the entries at or below (swath, x) form a prefix of the ring. Two binary
-    // searches of seven probes run side by side, one for the prefix at or
-    // below bottom + 2 and one for the prefix below top - 2.
+    // the entries at or below (swath, bottom + 2) form a prefix of the ring,
+    // found by a binary search of seven probes. The blob is near a gap when
+    // the last entry of that prefix is in its swath at or above top - 2.
     reg  [6:0]   search_step;
-    reg  [6:0]   position_high;
-    reg  [6:0]   position_low;
+    reg  [6:0]   position;
 
     wire [31:0]  blob_bottom_held = held_blob[106:75];
     wire [15:0]  blob_swath_held  = held_blob[199:184];
@@ -144,24 +142,19 @@ module fdf_stitch_record #(
     reg  signed [33:0] query_high;
     reg  signed [33:0] query_low;
 
-    // Each probe reads both entries into registers and compares them in the
-    // next cycle. The addresses of the next probes are formed for both
-    // outcomes of the compare, so the distributed RAM is always read from a
-    // registered address.
-    reg  [5:0]   high_address;
-    reg  [5:0]   low_address;
-    wire [55:0]  high_read = window[high_address];
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [55:0]  low_read  = window[low_address];
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Each probe reads the entry into a register and compares it in the next
+    // cycle. The address of the next probe is formed for both outcomes of
+    // the compare, so the distributed RAM is always read from a registered
+    // address.
+    reg  [5:0]   gap_address;
+    wire [54:0]  gap_read = gaps[gap_address];
+    wire [5:0]   gap_tail   = gap_head + gap_count[5:0];
+    wire         gap_leaves = gap_count != 7'd0 && gap_read[6:0] == line_index + 7'd64;
 
-    wire [6:0]   high_end  = position_high + search_step;
-    wire [6:0]   low_end   = position_low + search_step;
-    wire [6:0]   next_step = search_step >> 1;
-    wire [5:0]   high_taken_address = window_head + high_end[5:0] + next_step[5:0] - 6'd1;
-    wire [5:0]   high_kept_address  = window_head + position_high[5:0] + next_step[5:0] - 6'd1;
-    wire [5:0]   low_taken_address  = window_head + low_end[5:0] + next_step[5:0] - 6'd1;
-    wire [5:0]   low_kept_address   = window_head + position_low[5:0] + next_step[5:0] - 6'd1;
+    wire [6:0]   probe_end     = position + search_step;
+    wire [6:0]   next_step     = search_step >> 1;
+    wire [5:0]   taken_address = gap_head + probe_end[5:0] + next_step[5:0] - 6'd1;
+    wire [5:0]   kept_address  = gap_head + position[5:0] + next_step[5:0] - 6'd1;
 
     function at_most(input [47:0] entry, input [15:0] swath, input signed [33:0] bound);
         reg [15:0] offset;
@@ -171,26 +164,19 @@ module fdf_stitch_record #(
         end
     endfunction
 
-    reg  [47:0]  high_entry;
-    reg  [47:0]  low_entry;
-    reg          high_inside;
-    reg          low_inside;
+    reg  [47:0]  probe_entry;
+    reg          probe_inside;
 
-    wire         high_step = high_inside && at_most(high_entry, blob_swath_held, query_high);
-    wire         low_step  = low_inside && at_most(low_entry, blob_swath_held, query_low);
-
-    // running count at a prefix length, read at the prefix's last entry
-    wire [6:0]   count_high = position_high == 7'd0 ? count_base : high_read[54:48];
-    wire [6:0]   count_low  = position_low == 7'd0 ? count_base : low_read[54:48];
+    wire         probe_step = probe_inside && at_most(probe_entry, blob_swath_held, query_high);
 
     wire signed [33:0] older_signed = $signed({2'b00, older_line});
     wire         older_near = older_valid && older_swath == blob_swath_held &&
-                              older_signed <= query_high && older_signed >= query_low + 34'sd1;
+                              older_signed <= query_high && older_signed >= query_low;
 
-    reg  [6:0]   prefix_high;
-    reg  [6:0]   prefix_low;
+    reg          found_valid;
+    reg          window_hit;
     reg          older_hit;
-    wire         near_gap = prefix_high != prefix_low || older_hit;
+    wire         near_gap = window_hit || older_hit;
 
     // ========================================================================
     // Decision
@@ -230,8 +216,8 @@ module fdf_stitch_record #(
     // Sequencer
     // ========================================================================
     always @(posedge clk) begin
-        if (!pix_rst && !por_rst && state == R_LINE && held_row)
-            window[window_tail] <= {held_uninspected, count_entered, held_swath, held_line};
+        if (!pix_rst && !por_rst && state == R_LINE && held_row && held_uninspected)
+            gaps[gap_tail] <= {held_swath, held_line, line_index};
     end
 
     always @(posedge clk) begin
@@ -248,10 +234,9 @@ module fdf_stitch_record #(
             pending_clip    <= 1'b0;
             after_range     <= 1'b0;
             spacing         <= 3'd0;
-            window_head     <= 6'd0;
-            window_count    <= 7'd0;
-            count_total     <= 7'd0;
-            count_base      <= 7'd0;
+            gap_head        <= 6'd0;
+            gap_count       <= 7'd0;
+            line_index      <= 7'd0;
             older_valid     <= 1'b0;
             bucket          <= bucket_full(por_rst ? 6'd16 : depth_in_force);
         end else begin
@@ -269,7 +254,7 @@ module fdf_stitch_record #(
                         clips_enabled    <= slot_clips;
                         depth_in_force   <= slot_clip_depth;
                         bucket           <= bucket_level;
-                        high_address     <= window_head;
+                        gap_address      <= gap_head;
                         if (range_ends) begin
                             rec_data    <= range_record;
                             rec_line    <= range_last;
@@ -281,14 +266,12 @@ module fdf_stitch_record #(
                     end else if (blob[116:107] < blob[20:11])
                         event_rejected[blob[10:8]] <= 1'b1;
                     else begin
-                        search_step   <= 7'd64;
-                        position_high <= 7'd0;
-                        position_low  <= 7'd0;
-                        query_high    <= $signed({2'b00, blob[106:75]}) + 34'sd2;
-                        query_low     <= $signed({2'b00, blob[159:128]}) - 34'sd3;
-                        high_address  <= window_head + 6'd63;
-                        low_address   <= window_head + 6'd63;
-                        state         <= R_PROBE;
+                        search_step <= 7'd64;
+                        position    <= 7'd0;
+                        query_high  <= $signed({2'b00, blob[106:75]}) + 34'sd2;
+                        query_low   <= $signed({2'b00, blob[159:128]}) - 34'sd2;
+                        gap_address <= gap_head + 6'd63;
+                        state       <= R_PROBE;
                     end
                 end
 
@@ -305,47 +288,46 @@ module fdf_stitch_record #(
                         range_last_swath <= held_swath;
                         range_last       <= held_line;
                     end
-                    count_total  <= count_entered;
                     newest_swath <= held_swath;
                     newest_line  <= held_line;
-                    if (window_count == 7'd64) begin
-                        window_head <= window_head + 6'd1;
-                        count_base  <= high_read[54:48];
-                        if (high_read[55]) begin
-                            older_valid <= 1'b1;
-                            older_swath <= high_read[47:32];
-                            older_line  <= high_read[31:0];
-                        end
-                    end else
-                        window_count <= window_count + 7'd1;
+                    line_index   <= line_index + 7'd1;
+                    if (gap_leaves) begin
+                        gap_head    <= gap_head + 6'd1;
+                        older_valid <= 1'b1;
+                        older_swath <= gap_read[54:39];
+                        older_line  <= gap_read[38:7];
+                    end
+                    gap_count <= gap_count + {6'd0, held_uninspected} - {6'd0, gap_leaves};
                 end
                 state <= R_IDLE;
             end
 
             R_PROBE: begin
-                high_entry  <= high_read[47:0];
-                low_entry   <= low_read[47:0];
-                high_inside <= high_end <= window_count;
-                low_inside  <= low_end <= window_count;
-                state       <= R_STEP;
+                probe_entry  <= gap_read[54:7];
+                probe_inside <= probe_end <= gap_count;
+                state        <= R_STEP;
             end
 
             R_STEP: begin
-                if (high_step)
-                    position_high <= high_end;
-                if (low_step)
-                    position_low <= low_end;
-                high_address <= high_step ? high_taken_address : high_kept_address;
-                low_address  <= low_step ? low_taken_address : low_kept_address;
-                search_step  <= next_step;
-                state        <= search_step == 7'd1 ? R_COUNT : R_PROBE;
+                if (probe_step)
+                    position <= probe_end;
+                gap_address <= probe_step ? taken_address : kept_address;
+                search_step <= next_step;
+                state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
             end
 
-            R_COUNT: begin
-                prefix_high <= count_high;
-                prefix_low  <= count_low;
+            // the address now holds the last entry of the prefix
+            R_FOUND: begin
+                probe_entry <= gap_read[54:7];
+                found_valid <= position != 7'd0;
                 older_hit   <= older_near;
-                state       <= R_DECIDE;
+                state       <= R_MATCH;
+            end
+
+            R_MATCH: begin
+                window_hit <= found_valid && probe_entry[47:32] == blob_swath_held &&
+                              $signed({2'b00, probe_entry[31:0]}) >= query_low;
+                state      <= R_DECIDE;
             end
 
             R_DECIDE: begin
@@ -411,16 +393,21 @@ module fdf_stitch_record #(
     // ------------------------------------------------------------------------
     // Checks of the window's ordering rule and reach
     // ------------------------------------------------------------------------
+    reg         line_seen;
     wire [15:0] entering_offset = held_swath - newest_swath;
 
     always @(posedge clk)
-        if (!pix_rst && !por_rst) begin
-            if (state == R_LINE && held_row && window_count != 7'd0 &&
+        if (pix_rst || por_rst)
+            line_seen <= 1'b0;
+        else begin
+            if (state == R_LINE && held_row)
+                line_seen <= 1'b1;
+            if (state == R_LINE && held_row && line_seen &&
                 !(entering_offset == 16'd0 ? held_line > newest_line :
                   !entering_offset[15]))
                 $error("fdf_stitch_record: line %0d of swath %0d entered out of order",
                        held_line, held_swath);
-            if (state == R_COUNT && window_count != 7'd0 && newest_swath == blob_swath_held &&
+            if (state == R_FOUND && line_seen && newest_swath == blob_swath_held &&
                 $signed({2'b00, newest_line}) - 34'sd63 > query_high)
                 $error("fdf_stitch_record: bottom line %0d is older than the window",
                        blob_bottom_held);
