@@ -335,8 +335,11 @@ module fdf_stitch #(
     wire         command_ready;
     reg          command_slot;
     reg  [80:0]  command_status;
-    reg  [199:0] command_blob;
     reg          command_uncertain;
+
+    // The blob of a command is the merged statistics register itself, so it
+    // is written only while no command waits for the record builder.
+    reg  [199:0] merged;
 
     wire command_taken = command_valid && command_ready;
 
@@ -355,7 +358,7 @@ module fdf_stitch #(
         .slot_clip_rate      (command_status[22:7]),
         .slot_clip_depth     (command_status[6:1]),
         .slot_clips          (command_status[0]),
-        .blob                (command_blob),
+        .blob                (merged),
         .blob_uncertain      (command_uncertain),
         .rec_valid           (rec_valid),
         .rec_ready           (rec_ready),
@@ -551,10 +554,8 @@ module fdf_stitch #(
     reg  [8:0]   lookup_entry;
     reg  [57:0]  lookup_word;
 
-    reg  [1:0]   a_kind;
-    reg  [7:0]   a_node;
-    reg  [7:0]   a_entry_node;
-    reg  [57:0]  a_word;
+    reg  [1:0]   survivor_kind;
+    reg  [7:0]   survivor_node;
 
     // find, with the representative's node word
     reg  [7:0]   find_node;
@@ -572,7 +573,6 @@ module fdf_stitch #(
     // statistics of x, and of the part or the absorbed set
     reg  [199:0] x_stats;
     reg  [199:0] other;
-    reg  [199:0] merged;
     reg          merged_uncertain;
     reg  [8:0]   open_after;
 
@@ -772,11 +772,13 @@ module fdf_stitch #(
                 state                       <= S_EDGE_DISPATCH;
             end
 
+            // a union looks up its survivor first, so that the absorbed
+            // label's word is the one left in lookup_word
             state[I_EDGE_DISPATCH]: begin
                 lookup_stripe     <= stripe;
-                lookup_label      <= message_label;
-                lookup_generation <= message_generation;
-                map_read_address  <= {stripe, message_label};
+                lookup_label      <= message_union ? message_survivor : message_label;
+                lookup_generation <= message_union ? message_survivor_generation : message_generation;
+                map_read_address  <= {stripe, message_union ? message_survivor : message_label};
                 if (message_union) begin
                     sub_return <= S_UNION_A;
                     state      <= S_LOOKUP_MAP_WAIT;
@@ -859,46 +861,44 @@ module fdf_stitch #(
             // UNION of an absorbed label into its survivor
             // ----------------------------------------------------------------
             state[I_UNION_A]: begin
-                a_kind            <= lookup_kind;
-                a_node            <= lookup_node;
-                a_entry_node      <= lookup_entry[8:1];
-                a_word            <= lookup_word;
-                lookup_label      <= message_survivor;
-                lookup_generation <= message_survivor_generation;
-                map_read_address  <= {stripe, message_survivor};
+                survivor_kind     <= lookup_kind;
+                survivor_node     <= lookup_node;
+                lookup_label      <= message_label;
+                lookup_generation <= message_generation;
+                map_read_address  <= {stripe, message_label};
                 sub_return        <= S_UNION_B;
                 state             <= S_LOOKUP_MAP_WAIT;
             end
 
             state[I_UNION_B]:
-                case (a_kind)
+                case (lookup_kind)
                 REF_VICTIM: begin
                     map_write         <= 1'b1;
                     map_write_address <= {stripe, message_label};
-                    map_write_data    <= {a_entry_node, 1'b0};
-                    if (lookup_kind == REF_NODE) begin
-                        find_node         <= lookup_node;
+                    map_write_data    <= {lookup_entry[8:1], 1'b0};
+                    if (survivor_kind == REF_NODE) begin
+                        find_node         <= survivor_node;
                         find_steps        <= 4'd0;
-                        node_read_address <= {1'b0, lookup_node};
+                        node_read_address <= {1'b0, survivor_node};
                         sub_return        <= S_MARK_WRITE;
                         mark_return       <= S_EDGE_NEXT;
                         state             <= S_FIND_WAIT;
-                    end else if (lookup_kind == REF_NONE)
+                    end else if (survivor_kind == REF_NONE)
                         state <= S_UNION_VICTIM;
                     else
                         state <= S_EDGE_NEXT;
                 end
                 REF_NODE:
-                    if (lookup_kind == REF_NODE) begin
-                        y_node             <= lookup_node;
+                    if (survivor_kind == REF_NODE) begin
+                        y_node             <= survivor_node;
                         node_write         <= 1'b1;
-                        node_write_address <= {1'b0, a_node};
-                        node_write_data    <= {42'd0, a_word[57], 1'b0, a_word[55:0]};
+                        node_write_address <= {1'b0, lookup_node};
+                        node_write_data    <= {42'd0, lookup_word[57], 1'b0, lookup_word[55:0]};
                         state              <= S_UNION_FIND_A;
-                    end else if (lookup_kind == REF_VICTIM) begin
-                        find_node         <= a_node;
+                    end else if (survivor_kind == REF_VICTIM) begin
+                        find_node         <= lookup_node;
                         find_steps        <= 4'd0;
-                        node_read_address <= {1'b0, a_node};
+                        node_read_address <= {1'b0, lookup_node};
                         sub_return        <= S_MARK_WRITE;
                         mark_return       <= S_REREAD;
                         state             <= S_FIND_WAIT;
@@ -916,9 +916,9 @@ module fdf_stitch #(
             end
 
             state[I_UNION_FIND_A]: begin
-                find_node         <= a_node;
+                find_node         <= lookup_node;
                 find_steps        <= 4'd0;
-                node_read_address <= {1'b0, a_node};
+                node_read_address <= {1'b0, lookup_node};
                 sub_return        <= S_UNION_FOUND_A;
                 state             <= S_FIND_WAIT;
             end
@@ -956,7 +956,7 @@ module fdf_stitch #(
 
             // the absorbed node takes the survivor's label, after a mark
             state[I_REREAD]: begin
-                node_read_address <= {1'b0, a_node};
+                node_read_address <= {1'b0, lookup_node};
                 state             <= S_REREAD_WAIT;
             end
 
@@ -967,18 +967,18 @@ module fdf_stitch #(
             end
 
             state[I_REREAD_GOT]: begin
-                a_word <= node_q[57:0];
-                state  <= S_RENAME;
+                lookup_word <= node_q[57:0];
+                state       <= S_RENAME;
             end
 
             state[I_RENAME]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {1'b0, a_node};
-                node_write_data    <= {42'd0, a_word[57:54], message_survivor, message_survivor_generation,
-                                       a_word[37:0]};
+                node_write_address <= {1'b0, lookup_node};
+                node_write_data    <= {42'd0, lookup_word[57:54], message_survivor, message_survivor_generation,
+                                       lookup_word[37:0]};
                 map_write          <= 1'b1;
                 map_write_address  <= {stripe, message_survivor};
-                map_write_data     <= {a_node, 1'b0};
+                map_write_data     <= {lookup_node, 1'b0};
                 state              <= S_EDGE_NEXT;
             end
 
@@ -1068,7 +1068,7 @@ module fdf_stitch #(
                         staged_valid      <= 1'b0;
                         command_valid     <= 1'b1;
                         command_slot      <= 1'b0;
-                        command_blob      <= other;
+                        merged            <= other;
                         command_uncertain <= 1'b0;
                     end
                     if (!staged_end && (!slot_oldest_valid || held_key < slot_oldest_key)) begin
@@ -1105,7 +1105,7 @@ module fdf_stitch #(
                     node_write_address <= {1'b0, lookup_node};
                     node_write_data    <= {42'd0, lookup_word[57], 1'b0, lookup_word[55:0]};
                     state              <= S_PART_FIND;
-                end else begin
+                end else if (command_free) begin
                     if (lookup_kind == REF_VICTIM) begin
                         map_write         <= 1'b1;
                         map_write_address <= {stripe, held_label};
@@ -1134,12 +1134,13 @@ module fdf_stitch #(
                 state            <= node_q[8] ? S_STATS_FIRST : S_PART_MERGE;
             end
 
-            state[I_PART_MERGE]: begin
-                merged           <= x_word[8] ? combined : other;
-                merged_uncertain <= x_word[7];
-                open_after       <= x_word[17:9] - 9'd1;
-                state            <= S_PART_APPLY;
-            end
+            state[I_PART_MERGE]:
+                if (command_free) begin
+                    merged           <= x_word[8] ? combined : other;
+                    merged_uncertain <= x_word[7];
+                    open_after       <= x_word[17:9] - 9'd1;
+                    state            <= S_PART_APPLY;
+                end
 
             // a set that is decided returns its slot, and a set that takes
             // its first closed part takes a slot from the free chain
@@ -1192,7 +1193,6 @@ module fdf_stitch #(
                 if (command_free) begin
                     command_valid     <= 1'b1;
                     command_slot      <= 1'b0;
-                    command_blob      <= merged;
                     command_uncertain <= merged_uncertain;
                     state             <= decide_return;
                 end
@@ -1309,16 +1309,17 @@ module fdf_stitch #(
                 state            <= x_word[8] ? S_STATS_FIRST : S_LINK_MERGE;
             end
 
-            state[I_LINK_MERGE]: begin
-                merged <= combined;
-                if (y_word[8] && x_word[8])
-                    closed_sets <= closed_sets - 9'd1;
-                node_write         <= 1'b1;
-                node_write_address <= {1'b0, y_node};
-                node_write_data    <= {42'd0, y_word[57:38], x_node, y_word[29:26],
-                                       x_word[25:18], y_word[17:0]};
-                state              <= S_LINK_WRITE_KEEP;
-            end
+            state[I_LINK_MERGE]:
+                if (command_free) begin
+                    merged <= combined;
+                    if (y_word[8] && x_word[8])
+                        closed_sets <= closed_sets - 9'd1;
+                    node_write         <= 1'b1;
+                    node_write_address <= {1'b0, y_node};
+                    node_write_data    <= {42'd0, y_word[57:38], x_node, y_word[29:26],
+                                           x_word[25:18], y_word[17:0]};
+                    state              <= S_LINK_WRITE_KEEP;
+                end
 
             // x keeps its own slot, or takes y's when it had none, so the
             // statistics move only when both sets hold closed parts
@@ -1425,7 +1426,7 @@ module fdf_stitch #(
                 lookup_word[53:44] == message_label)
                 $error("fdf_stitch: label %0d of stripe %0d reissued before its part arrived",
                        message_label, stripe);
-            if (state[I_UNION_B] && a_kind == REF_NONE && stripe != 2'd0 && stripe != 2'd3)
+            if (state[I_UNION_B] && lookup_kind == REF_NONE && stripe != 2'd0 && stripe != 2'd3)
                 $error("fdf_stitch: union of unknown label %0d in stripe %0d", message_label, stripe);
             if (state[I_EDGE_DISPATCH] && message_union &&
                 (message_label == BLIND_LABEL || message_survivor == BLIND_LABEL))
