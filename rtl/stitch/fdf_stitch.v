@@ -270,7 +270,13 @@ module fdf_stitch #(
     // ========================================================================
     // Label map and node table
     // ========================================================================
+    // A block RAM read of the row written in the same cycle returns an
+    // undefined word. The engine never uses such a read, so the memories
+    // carry no_rw_check, which keeps Yosys from adding bypass logic, and the
+    // simulation returns X for them so that a use would show.
+    (* no_rw_check *)
     reg  [8:0]   map_low  [0:2047];
+    (* no_rw_check *)
     reg  [8:0]   map_high [0:2047];
     reg  [11:0]  map_read_address;
     reg          map_read_high;
@@ -290,6 +296,12 @@ module fdf_stitch #(
         map_low_q     <= map_low[map_read_address[10:0]];
         map_high_q    <= map_high[map_read_address[10:0]];
         map_read_high <= map_read_address[11];
+`ifndef SYNTHESIS
+        if (map_write && map_write_address[10:0] == map_read_address[10:0]) begin
+            map_low_q  <= 9'bx;
+            map_high_q <= 9'bx;
+        end
+`endif
     end
 
     // Block RAM outputs are registered once more in the fabric, because the
@@ -303,7 +315,9 @@ module fdf_stitch #(
     // closed part. Such a set has a closed node and an open root, so 128
     // slots are enough. A free slot keeps the next free slot in its first
     // row. The upper 28 bits of rows 0 to 255 hold the line status queue.
+    (* no_rw_check *)
     reg  [71:0]  node_low  [0:511];
+    (* no_rw_check *)
     reg  [27:0]  node_high [0:511];
     reg  [8:0]   node_read_address;
     reg  [71:0]  node_low_q;
@@ -326,6 +340,14 @@ module fdf_stitch #(
         node_low_q  <= node_low[node_read_address];
         node_high_q <= node_high[node_read_address];
         node_q      <= {node_high_q, node_low_q};
+`ifndef SYNTHESIS
+        if (node_write && node_write_address == node_read_address)
+            node_low_q <= 72'bx;
+        if ((node_high_write && node_write_address == node_read_address) ||
+            (!node_high_write && status_write &&
+             {1'b0, status_write_pointer[5:0], 2'd3 - status_rows} == node_read_address))
+            node_high_q <= 28'bx;
+`endif
     end
 
     // ========================================================================
@@ -403,48 +425,47 @@ module fdf_stitch #(
                        I_UNION_FOUND_B    = 19,
                        I_REREAD           = 20,
                        I_REREAD_WAIT      = 21,
-                       I_REREAD_GOT       = 22,
-                       I_RENAME           = 23,
-                       I_CONTACT          = 24,
-                       I_CONTACT_FOUND_P  = 25,
-                       I_CONTACT_FOUND_Q  = 26,
-                       I_CONTACT_NEXT     = 27,
-                       I_PART             = 28,
-                       I_PART_DISPATCH    = 29,
-                       I_PART_LOOKED      = 30,
-                       I_PART_FIND        = 31,
-                       I_PART_FOUND       = 32,
-                       I_PART_MERGE       = 33,
-                       I_PART_APPLY       = 34,
-                       I_SLOT_WAIT        = 35,
-                       I_SLOT_TAKE        = 36,
-                       I_PART_WRITE       = 37,
-                       I_DECIDE           = 38,
-                       I_FREE_START       = 39,
-                       I_FREE_WAIT        = 40,
-                       I_FREE_STEP        = 41,
-                       I_SLOT_END         = 42,
-                       I_LOOKUP_MAP_WAIT  = 43,
-                       I_LOOKUP_MAP       = 44,
-                       I_LOOKUP_NODE_WAIT = 45,
-                       I_LOOKUP_NODE      = 46,
-                       I_FIND_WAIT        = 47,
-                       I_FIND_CHECK       = 48,
-                       I_MARK_WRITE       = 49,
-                       I_LINK             = 50,
-                       I_LINK_KEEP        = 51,
-                       I_LINK_MERGE       = 52,
-                       I_LINK_WRITE_KEEP  = 53,
-                       I_LINK_FREE        = 54,
-                       I_STATS_FIRST      = 55,
-                       I_STATS_SECOND     = 56,
-                       I_STATS_WAIT       = 57,
-                       I_STATS_HIGH       = 58,
-                       I_STATS_LOW        = 59,
-                       I_WRITE_HIGH       = 60,
-                       I_WRITE_LOW        = 61;
+                       I_RENAME           = 22,
+                       I_CONTACT          = 23,
+                       I_CONTACT_FOUND_P  = 24,
+                       I_CONTACT_FOUND_Q  = 25,
+                       I_CONTACT_NEXT     = 26,
+                       I_PART             = 27,
+                       I_PART_DISPATCH    = 28,
+                       I_PART_LOOKED      = 29,
+                       I_PART_FIND        = 30,
+                       I_PART_FOUND       = 31,
+                       I_PART_MERGE       = 32,
+                       I_PART_APPLY       = 33,
+                       I_SLOT_WAIT        = 34,
+                       I_SLOT_TAKE        = 35,
+                       I_PART_WRITE       = 36,
+                       I_DECIDE           = 37,
+                       I_FREE_START       = 38,
+                       I_FREE_WAIT        = 39,
+                       I_FREE_STEP        = 40,
+                       I_SLOT_END         = 41,
+                       I_LOOKUP_MAP_WAIT  = 42,
+                       I_LOOKUP_MAP       = 43,
+                       I_LOOKUP_NODE_WAIT = 44,
+                       I_LOOKUP_NODE      = 45,
+                       I_FIND_WAIT        = 46,
+                       I_FIND_CHECK       = 47,
+                       I_MARK_WRITE       = 48,
+                       I_LINK             = 49,
+                       I_LINK_KEEP        = 50,
+                       I_LINK_MERGE       = 51,
+                       I_LINK_WRITE_KEEP  = 52,
+                       I_LINK_FREE        = 53,
+                       I_STATS_FIRST      = 54,
+                       I_STATS_SECOND     = 55,
+                       I_STATS_WAIT       = 56,
+                       I_STATS_HIGH       = 57,
+                       I_STATS_LOW        = 58,
+                       I_WRITE_HIGH       = 59,
+                       I_WRITE_LOW        = 60;
 
-    localparam integer STATES = 62;
+    localparam integer STATES = 61;
     localparam [STATES-1:0] ONE = 1;
     localparam [STATES-1:0] S_CLEAR            = ONE << I_CLEAR,
                             S_SLOT             = ONE << I_SLOT,
@@ -468,7 +489,6 @@ module fdf_stitch #(
                             S_UNION_FOUND_B    = ONE << I_UNION_FOUND_B,
                             S_REREAD           = ONE << I_REREAD,
                             S_REREAD_WAIT      = ONE << I_REREAD_WAIT,
-                            S_REREAD_GOT       = ONE << I_REREAD_GOT,
                             S_RENAME           = ONE << I_RENAME,
                             S_CONTACT          = ONE << I_CONTACT,
                             S_CONTACT_FOUND_P  = ONE << I_CONTACT_FOUND_P,
@@ -552,7 +572,6 @@ module fdf_stitch #(
     reg  [1:0]   lookup_kind;
     reg  [7:0]   lookup_node;
     reg  [8:0]   lookup_entry;
-    reg  [57:0]  lookup_word;
 
     reg  [1:0]   survivor_kind;
     reg  [7:0]   survivor_node;
@@ -772,8 +791,9 @@ module fdf_stitch #(
                 state                       <= S_EDGE_DISPATCH;
             end
 
-            // a union looks up its survivor first, so that the absorbed
-            // label's word is the one left in lookup_word
+            // A union looks up its survivor first, so that the absorbed
+            // label's word is the one left in node_q. Every write that
+            // modifies a looked-up node takes the word from node_q.
             state[I_EDGE_DISPATCH]: begin
                 lookup_stripe     <= stripe;
                 lookup_label      <= message_union ? message_survivor : message_label;
@@ -893,7 +913,7 @@ module fdf_stitch #(
                         y_node             <= survivor_node;
                         node_write         <= 1'b1;
                         node_write_address <= {1'b0, lookup_node};
-                        node_write_data    <= {42'd0, lookup_word[57], 1'b0, lookup_word[55:0]};
+                        node_write_data    <= {42'd0, node_q[57], 1'b0, node_q[55:0]};
                         state              <= S_UNION_FIND_A;
                     end else if (survivor_kind == REF_VICTIM) begin
                         find_node         <= lookup_node;
@@ -963,19 +983,14 @@ module fdf_stitch #(
             state[I_REREAD_WAIT]: begin
                 read_settled <= !read_settled;
                 if (read_settled)
-                    state <= S_REREAD_GOT;
-            end
-
-            state[I_REREAD_GOT]: begin
-                lookup_word <= node_q[57:0];
-                state       <= S_RENAME;
+                    state <= S_RENAME;
             end
 
             state[I_RENAME]: begin
                 node_write         <= 1'b1;
                 node_write_address <= {1'b0, lookup_node};
-                node_write_data    <= {42'd0, lookup_word[57:54], message_survivor, message_survivor_generation,
-                                       lookup_word[37:0]};
+                node_write_data    <= {42'd0, node_q[57:54], message_survivor, message_survivor_generation,
+                                       node_q[37:0]};
                 map_write          <= 1'b1;
                 map_write_address  <= {stripe, message_survivor};
                 map_write_data     <= {lookup_node, 1'b0};
@@ -1103,7 +1118,7 @@ module fdf_stitch #(
                 if (lookup_kind == REF_NODE) begin
                     node_write         <= 1'b1;
                     node_write_address <= {1'b0, lookup_node};
-                    node_write_data    <= {42'd0, lookup_word[57], 1'b0, lookup_word[55:0]};
+                    node_write_data    <= {42'd0, node_q[57], 1'b0, node_q[55:0]};
                     state              <= S_PART_FIND;
                 end else if (command_free) begin
                     if (lookup_kind == REF_VICTIM) begin
@@ -1261,7 +1276,6 @@ module fdf_stitch #(
             end
 
             state[I_LOOKUP_NODE]: begin
-                lookup_word <= node_q[57:0];
                 lookup_kind <= lookup_hit ? REF_NODE : REF_NONE;
                 state       <= sub_return;
             end
@@ -1422,8 +1436,7 @@ module fdf_stitch #(
     always @(posedge pix_clk)
         if (!reset) begin
             if (state[I_REF_LOOKED] && lookup_kind == REF_NONE && !lookup_entry[0] &&
-                lookup_word[57] && lookup_word[56] && lookup_word[55:54] == stripe &&
-                lookup_word[53:44] == message_label)
+                node_q[57] && node_q[56] && node_q[55:54] == stripe && node_q[53:44] == message_label)
                 $error("fdf_stitch: label %0d of stripe %0d reissued before its part arrived",
                        message_label, stripe);
             if (state[I_UNION_B] && lookup_kind == REF_NONE && stripe != 2'd0 && stripe != 2'd3)

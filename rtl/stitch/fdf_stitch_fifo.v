@@ -18,6 +18,7 @@ module fdf_stitch_fifo #(
     output reg  [WIDTH-1:0]   read_data
 );
 
+    (* no_rw_check *)
     reg [WIDTH-1:0]        memory [0:(2 << ADDRESS_BITS)-1];
     reg [ADDRESS_BITS:0]   write_pointer [0:1];
     reg [ADDRESS_BITS:0]   read_pointer  [0:1];
@@ -50,6 +51,10 @@ module fdf_stitch_fifo #(
             memory[{second, write_address}] <= second ? write_data[2*WIDTH-1:WIDTH] : write_data[WIDTH-1:0];
         if (read_take)
             read_data <= memory[{read_channel, read_address}];
+`ifndef SYNTHESIS
+        if (read_take && write_ready != 2'b00 && {second, write_address} == {read_channel, read_address})
+            read_data <= {WIDTH{1'bx}};
+`endif
     end
 
     always @(posedge clk)
