@@ -123,7 +123,12 @@ module fdf_stitch #(
                       9'd1, 1'b0, 1'b0, 7'd0};
     endfunction
 
-    // the swath of every part of one blob is the same, so into keeps its own
+    // The swath of every part of one blob is the same, so other's is kept.
+    // Each rule gives other's fields when into is STATS_EMPTY, so a part
+    // combined with an empty set comes out unchanged.
+    localparam [199:0] STATS_EMPTY = {16'd0, 24'd0, 32'hFFFFFFFF, 11'h7FF, 10'd0, 32'd0, 11'd0,
+                                      32'hFFFFFFFF, 11'h7FF, 10'h3FF, 3'd7, 4'd0, 4'd0};
+
     /* verilator lint_off UNUSEDSIGNAL */
     function [199:0] combine(input [199:0] into, input [199:0] other);
         reg [24:0] area_sum;
@@ -138,7 +143,7 @@ module fdf_stitch #(
             threshold_wins = other[20:11] < into[20:11] ||
                              (other[20:11] == into[20:11] && other[10:8] < into[10:8]);
 
-            combine[199:184] = into[199:184];
+            combine[199:184] = other[199:184];
             combine[183:160] = area_sum[24] ? 24'hFFFFFF : area_sum[23:0];
             combine[159:128] = other[159:128] < into[159:128] ? other[159:128] : into[159:128];
             combine[127:117] = other[127:117] < into[127:117] ? other[127:117] : into[127:117];
@@ -1068,7 +1073,10 @@ module fdf_stitch #(
             // ----------------------------------------------------------------
             // PARTs of stripes 0 to 3
             // ----------------------------------------------------------------
+            // x_stats is empty from here until a closed set is read, so
+            // that every part leaves through combined
             state[I_PART]: begin
+                x_stats <= STATS_EMPTY;
                 if (staged_valid) begin
                     if (staged_end) begin
                         staged_valid <= 1'b0;
@@ -1083,7 +1091,7 @@ module fdf_stitch #(
                         staged_valid      <= 1'b0;
                         command_valid     <= 1'b1;
                         command_slot      <= 1'b0;
-                        merged            <= other;
+                        merged            <= combined;
                         command_uncertain <= 1'b0;
                     end
                     if (!staged_end && (!slot_oldest_valid || held_key < slot_oldest_key)) begin
@@ -1126,7 +1134,7 @@ module fdf_stitch #(
                         map_write_address <= {stripe, held_label};
                         map_write_data    <= {lookup_entry[8:1], 1'b0};
                     end
-                    merged           <= other;
+                    merged           <= combined;
                     merged_uncertain <= lookup_kind == REF_VICTIM;
                     decide_return    <= S_PART;
                     state            <= S_DECIDE;
@@ -1151,7 +1159,7 @@ module fdf_stitch #(
 
             state[I_PART_MERGE]:
                 if (command_free) begin
-                    merged           <= x_word[8] ? combined : other;
+                    merged           <= combined;
                     merged_uncertain <= x_word[7];
                     open_after       <= x_word[17:9] - 9'd1;
                     state            <= S_PART_APPLY;
