@@ -112,7 +112,7 @@ module fdf_stitch #(
     // ========================================================================
     // node        used 57, root 56, stripe 55:54, label 53:44,
     //             generation 43:38, parent 37:30, rank 29:26, next 25:18,
-    //             open count 17:9, closed 8, uncertain 7, statistics slot 6:0
+    //             open count 17:9, closed 8, uncertain 7, statistics entry 6:0
     // statistics  swath 199:184, area 183:160, top 159:128, left 127:117,
     //             peak 116:107, bottom 106:75, right 74:64, peak line 63:32,
     //             peak column 31:21, threshold 20:11, class 10:8,
@@ -238,7 +238,7 @@ module fdf_stitch #(
                 .write_data   (edge_words[70*stripe_index +: 70]),
                 .read_valid   (edge_queue_valid[2*stripe_index +: 2]),
                 .read_channel (stripe[0]),
-                .read_take    (edge_queue_take && stripe[1] == stripe_index[0]),
+                .read_take    (edge_queue_take && stripe[1] == (stripe_index != 0)),
                 .read_data    (edge_pair_data[stripe_index])
             );
         end
@@ -316,10 +316,11 @@ module fdf_stitch #(
         map_q <= map_read_high ? map_high_q : map_low_q;
 
     // Rows 0 to 255 hold the nodes in the lower 72 bits. Rows 256 to 511
-    // hold 128 statistics slots of two rows each, for the sets that hold a
-    // closed part. Such a set has a closed node and an open root, so 128
-    // slots are enough. A free slot keeps the next free slot in its first
-    // row. The upper 28 bits of rows 0 to 255 hold the line status queue.
+    // hold 128 statistics entries of two rows each, for the sets that hold
+    // a closed part. Such a set has a closed node and an open root, so 128
+    // entries are enough. A free entry keeps the next free entry in its
+    // first row. The upper 28 bits of rows 0 to 255 hold the line status
+    // queue.
     (* no_rw_check *)
     reg  [71:0]  node_low  [0:511];
     (* no_rw_check *)
@@ -442,8 +443,8 @@ module fdf_stitch #(
                        I_PART_FOUND       = 31,
                        I_PART_MERGE       = 32,
                        I_PART_APPLY       = 33,
-                       I_SLOT_WAIT        = 34,
-                       I_SLOT_TAKE        = 35,
+                       I_CHAIN_WAIT       = 34,
+                       I_CHAIN_TAKE       = 35,
                        I_PART_WRITE       = 36,
                        I_DECIDE           = 37,
                        I_FREE_START       = 38,
@@ -506,8 +507,8 @@ module fdf_stitch #(
                             S_PART_FOUND       = ONE << I_PART_FOUND,
                             S_PART_MERGE       = ONE << I_PART_MERGE,
                             S_PART_APPLY       = ONE << I_PART_APPLY,
-                            S_SLOT_WAIT        = ONE << I_SLOT_WAIT,
-                            S_SLOT_TAKE        = ONE << I_SLOT_TAKE,
+                            S_CHAIN_WAIT       = ONE << I_CHAIN_WAIT,
+                            S_CHAIN_TAKE       = ONE << I_CHAIN_TAKE,
                             S_PART_WRITE       = ONE << I_PART_WRITE,
                             S_DECIDE           = ONE << I_DECIDE,
                             S_FREE_START       = ONE << I_FREE_START,
@@ -557,7 +558,7 @@ module fdf_stitch #(
     reg  [7:0]   free_head;
     reg  [8:0]   free_count;
     reg  [8:0]   closed_sets;
-    reg  [6:0]   slot_free_head;
+    reg  [6:0]   stats_free_head;
 
     // message in work
     reg          message_right;
@@ -600,10 +601,10 @@ module fdf_stitch #(
     reg          merged_uncertain;
     reg  [8:0]   open_after;
 
-    // statistics slot transfers
-    reg  [6:0]   stats_slot;
+    // statistics entry transfers
+    reg  [6:0]   stats_entry;
     reg          stats_into_other;
-    reg  [6:0]   write_slot;
+    reg  [6:0]   write_entry;
 
     reg  [7:0]   free_node;
 
@@ -733,7 +734,7 @@ module fdf_stitch #(
                 if (clear_index == 11'd2047) begin
                     free_head      <= 8'd0;
                     free_count     <= 9'd256;
-                    slot_free_head <= 7'd0;
+                    stats_free_head <= 7'd0;
                     state          <= S_SLOT;
                 end
             end
@@ -1151,7 +1152,7 @@ module fdf_stitch #(
             state[I_PART_FOUND]: begin
                 x_node           <= find_node;
                 x_word           <= node_q[57:0];
-                stats_slot       <= node_q[6:0];
+                stats_entry       <= node_q[6:0];
                 stats_into_other <= 1'b0;
                 stats_return     <= S_PART_MERGE;
                 state            <= node_q[8] ? S_STATS_FIRST : S_PART_MERGE;
@@ -1165,16 +1166,16 @@ module fdf_stitch #(
                     state            <= S_PART_APPLY;
                 end
 
-            // a set that is decided returns its slot, and a set that takes
-            // its first closed part takes a slot from the free chain
+            // a set that is decided returns its statistics entry, and a set
+            // that takes its first closed part takes one from the free chain
             state[I_PART_APPLY]:
                 if (open_after == 9'd0) begin
                     if (x_word[8]) begin
                         closed_sets        <= closed_sets - 9'd1;
                         node_write         <= 1'b1;
                         node_write_address <= {1'b1, x_word[6:0], 1'b0};
-                        node_write_data    <= {93'd0, slot_free_head};
-                        slot_free_head     <= x_word[6:0];
+                        node_write_data    <= {93'd0, stats_free_head};
+                        stats_free_head     <= x_word[6:0];
                     end
                     decide_return <= S_FREE_START;
                     state         <= S_DECIDE;
@@ -1183,31 +1184,31 @@ module fdf_stitch #(
                         oldest_valid <= 1'b1;
                         oldest_key   <= held_key;
                     end
-                    write_slot        <= x_word[8] ? x_word[6:0] : slot_free_head;
-                    node_read_address <= {1'b1, slot_free_head, 1'b0};
+                    write_entry        <= x_word[8] ? x_word[6:0] : stats_free_head;
+                    node_read_address <= {1'b1, stats_free_head, 1'b0};
                     if (x_word[8])
                         state <= S_PART_WRITE;
                     else begin
                         closed_sets <= closed_sets + 9'd1;
-                        state       <= S_SLOT_WAIT;
+                        state       <= S_CHAIN_WAIT;
                     end
                 end
 
-            state[I_SLOT_WAIT]: begin
+            state[I_CHAIN_WAIT]: begin
                 read_settled <= !read_settled;
                 if (read_settled)
-                    state <= S_SLOT_TAKE;
+                    state <= S_CHAIN_TAKE;
             end
 
-            state[I_SLOT_TAKE]: begin
-                slot_free_head <= node_q[6:0];
+            state[I_CHAIN_TAKE]: begin
+                stats_free_head <= node_q[6:0];
                 state          <= S_PART_WRITE;
             end
 
             state[I_PART_WRITE]: begin
                 node_write         <= 1'b1;
                 node_write_address <= {1'b0, x_node};
-                node_write_data    <= {42'd0, x_word[57:18], open_after, 1'b1, x_word[7], write_slot};
+                node_write_data    <= {42'd0, x_word[57:18], open_after, 1'b1, x_word[7], write_entry};
                 write_return       <= S_PART;
                 state              <= S_WRITE_HIGH;
             end
@@ -1318,14 +1319,14 @@ module fdf_stitch #(
             // Link of two representatives x and y
             // ----------------------------------------------------------------
             state[I_LINK]: begin
-                stats_slot       <= y_word[6:0];
+                stats_entry       <= y_word[6:0];
                 stats_into_other <= 1'b1;
                 stats_return     <= S_LINK_KEEP;
                 state            <= y_word[8] ? S_STATS_FIRST : S_LINK_MERGE;
             end
 
             state[I_LINK_KEEP]: begin
-                stats_slot       <= x_word[6:0];
+                stats_entry       <= x_word[6:0];
                 stats_into_other <= 1'b0;
                 stats_return     <= S_LINK_MERGE;
                 state            <= x_word[8] ? S_STATS_FIRST : S_LINK_MERGE;
@@ -1343,8 +1344,9 @@ module fdf_stitch #(
                     state              <= S_LINK_WRITE_KEEP;
                 end
 
-            // x keeps its own slot, or takes y's when it had none, so the
-            // statistics move only when both sets hold closed parts
+            // x keeps its own statistics entry, or takes y's when it had
+            // none, so the statistics move only when both sets hold closed
+            // parts
             state[I_LINK_WRITE_KEEP]: begin
                 node_write         <= 1'b1;
                 node_write_address <= {1'b0, x_node};
@@ -1355,7 +1357,7 @@ module fdf_stitch #(
                                        x_word[8] | y_word[8],
                                        x_word[7] | y_word[7],
                                        x_word[8] ? x_word[6:0] : y_word[6:0]};
-                write_slot         <= x_word[6:0];
+                write_entry         <= x_word[6:0];
                 write_return       <= S_LINK_FREE;
                 state              <= y_word[8] && x_word[8] ? S_WRITE_HIGH : link_return;
             end
@@ -1363,21 +1365,21 @@ module fdf_stitch #(
             state[I_LINK_FREE]: begin
                 node_write         <= 1'b1;
                 node_write_address <= {1'b1, y_word[6:0], 1'b0};
-                node_write_data    <= {93'd0, slot_free_head};
-                slot_free_head     <= y_word[6:0];
+                node_write_data    <= {93'd0, stats_free_head};
+                stats_free_head     <= y_word[6:0];
                 state              <= link_return;
             end
 
             // ----------------------------------------------------------------
-            // Statistics slot read and write
+            // Statistics entry read and write
             // ----------------------------------------------------------------
             state[I_STATS_FIRST]: begin
-                node_read_address <= {1'b1, stats_slot, 1'b0};
+                node_read_address <= {1'b1, stats_entry, 1'b0};
                 state             <= S_STATS_SECOND;
             end
 
             state[I_STATS_SECOND]: begin
-                node_read_address <= {1'b1, stats_slot, 1'b1};
+                node_read_address <= {1'b1, stats_entry, 1'b1};
                 state             <= S_STATS_WAIT;
             end
 
@@ -1402,14 +1404,14 @@ module fdf_stitch #(
 
             state[I_WRITE_HIGH]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {1'b1, write_slot, 1'b0};
+                node_write_address <= {1'b1, write_entry, 1'b0};
                 node_write_data    <= merged[199:100];
                 state              <= S_WRITE_LOW;
             end
 
             state[I_WRITE_LOW]: begin
                 node_write         <= 1'b1;
-                node_write_address <= {1'b1, write_slot, 1'b1};
+                node_write_address <= {1'b1, write_entry, 1'b1};
                 node_write_data    <= merged[99:0];
                 state              <= write_return;
             end
