@@ -110,15 +110,15 @@ module fdf_stitch_record #(
     // ========================================================================
     // Uninspected lines of the window
     // ========================================================================
-    // Every line that enters takes the next index. The uninspected lines
-    // among the 64 newest sit in a ring with their index, oldest at gap_head,
-    // and one leaves the ring as the newest older line when the line 64
-    // indices after it enters.
+    // The uninspected lines among the 64 newest sit in a ring, oldest at
+    // gap_head. A shift register marks which of the 64 newest lines are
+    // uninspected, so the ring's oldest entry leaves, as the newest older
+    // line, when its mark is shifted out.
     (* ram_style = "distributed" *)
-    reg  [54:0]  gaps [0:63];
+    reg  [47:0]  gaps [0:63];
     reg  [5:0]   gap_head;
     reg  [6:0]   gap_count;
-    reg  [6:0]   line_index;
+    reg  [63:0]  line_marks;
     reg          older_valid;
     reg  [15:0]  older_swath;
     reg  [31:0]  older_line;
@@ -147,9 +147,9 @@ module fdf_stitch_record #(
     // the compare, so the distributed RAM is always read from a registered
     // address.
     reg  [5:0]   gap_address;
-    wire [54:0]  gap_read = gaps[gap_address];
+    wire [47:0]  gap_read = gaps[gap_address];
     wire [5:0]   gap_tail   = gap_head + gap_count[5:0];
-    wire         gap_leaves = gap_count != 7'd0 && gap_read[6:0] == line_index + 7'd64;
+    wire         gap_leaves = line_marks[63];
 
     wire [6:0]   probe_end     = position + search_step;
     wire [6:0]   next_step     = search_step >> 1;
@@ -217,7 +217,7 @@ module fdf_stitch_record #(
     // ========================================================================
     always @(posedge clk) begin
         if (!pix_rst && !por_rst && state == R_LINE && held_row && held_uninspected)
-            gaps[gap_tail] <= {held_swath, held_line, line_index};
+            gaps[gap_tail] <= {held_swath, held_line};
     end
 
     always @(posedge clk) begin
@@ -236,7 +236,7 @@ module fdf_stitch_record #(
             spacing         <= 3'd0;
             gap_head        <= 6'd0;
             gap_count       <= 7'd0;
-            line_index      <= 7'd0;
+            line_marks      <= 64'd0;
             older_valid     <= 1'b0;
             bucket          <= bucket_full(por_rst ? 6'd16 : depth_in_force);
         end else begin
@@ -290,12 +290,12 @@ module fdf_stitch_record #(
                     end
                     newest_swath <= held_swath;
                     newest_line  <= held_line;
-                    line_index   <= line_index + 7'd1;
+                    line_marks   <= {line_marks[62:0], held_uninspected};
                     if (gap_leaves) begin
                         gap_head    <= gap_head + 6'd1;
                         older_valid <= 1'b1;
-                        older_swath <= gap_read[54:39];
-                        older_line  <= gap_read[38:7];
+                        older_swath <= gap_read[47:32];
+                        older_line  <= gap_read[31:0];
                     end
                     gap_count <= gap_count + {6'd0, held_uninspected} - {6'd0, gap_leaves};
                 end
@@ -303,7 +303,7 @@ module fdf_stitch_record #(
             end
 
             R_PROBE: begin
-                probe_entry  <= gap_read[54:7];
+                probe_entry  <= gap_read;
                 probe_inside <= probe_end <= gap_count;
                 state        <= R_STEP;
             end
@@ -318,7 +318,7 @@ module fdf_stitch_record #(
 
             // the address now holds the last entry of the prefix
             R_FOUND: begin
-                probe_entry <= gap_read[54:7];
+                probe_entry <= gap_read;
                 found_valid <= position != 7'd0;
                 older_hit   <= older_near;
                 state       <= R_MATCH;

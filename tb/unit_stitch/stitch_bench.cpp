@@ -1391,6 +1391,37 @@ std::vector<Case> cases()
         bench.require(count_type(bench.records(), 0x02) >= 12, "too few range records");
     }});
 
+    // More uninspected lines than the record builder's ring of 64 holds, and
+    // more than its 7-bit count, so that lines must drop out of the ring
+    list.push_back({"uninspected run longer than the window", [](Bench& bench) {
+        keep_all(bench);
+        Scene scene;
+        const int first = scene.segment(14, 0, 400);
+        scene.blank(1);
+        for (int line = 20; line < 200; ++line)
+            scene.uninspect(first + line, 0x01);
+
+        // one line past the run, beyond its reach, and well after it
+        scene.put(14, 201, 40, 90);
+        scene.put(14, 210, 80, 90);
+        scene.put(14, 320, 120, 90);
+
+        // bars decided long after the run, reaching its last line and missing it by one
+        for (int64_t y = 200; y <= 280; ++y)
+            scene.put(14, y, 600, 95);
+        for (int64_t y = 203; y <= 280; ++y)
+            scene.put(14, y, 700, 95);
+
+        scene.finish();
+        bench.play(scene);
+        bench.settle();
+        int near = 0;
+        for (const Record& record : bench.records())
+            near += record.bytes[0] == 0x01 && (record.bytes[1] & 0x02);
+        bench.require(near == 2, "near gap flags differ from the drawing");
+        bench.require(count_type(bench.records(), 0x01) == 5, "five defect records expected");
+    }});
+
     list.push_back({"token bucket, depths, rates and clips off", [](Bench& bench) {
         std::mt19937 rng(501);
         keep_all(bench);
