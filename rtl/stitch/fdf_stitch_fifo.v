@@ -12,7 +12,7 @@ module fdf_stitch_fifo #(
     output wire [1:0]         write_ready,
     input  wire [2*WIDTH-1:0] write_data,
 
-    output wire [1:0]         read_valid,
+    output reg  [1:0]         read_valid,
     input  wire               read_channel,
     input  wire               read_take,
     output reg  [WIDTH-1:0]   read_data
@@ -24,14 +24,21 @@ module fdf_stitch_fifo #(
     reg [ADDRESS_BITS:0]   read_pointer  [0:1];
     reg                    favour;
 
-    wire [1:0] space;
+    // The valid flags are registered from the next pointers, so that the
+    // reader's state decode starts at a flip-flop.
+    wire [1:0]            space;
+    wire [ADDRESS_BITS:0] write_next [0:1];
+    wire [ADDRESS_BITS:0] read_next  [0:1];
     genvar channel;
     generate
         for (channel = 0; channel < 2; channel = channel + 1) begin : pointers
             assign space[channel] = write_pointer[channel] !=
                                     {~read_pointer[channel][ADDRESS_BITS],
                                      read_pointer[channel][ADDRESS_BITS-1:0]};
-            assign read_valid[channel] = write_pointer[channel] != read_pointer[channel];
+            assign write_next[channel] = write_pointer[channel] +
+                                         {{ADDRESS_BITS{1'b0}}, write_ready[channel]};
+            assign read_next[channel]  = read_pointer[channel] +
+                                         {{ADDRESS_BITS{1'b0}}, read_take && read_channel == channel};
         end
     endgenerate
 
@@ -63,14 +70,16 @@ module fdf_stitch_fifo #(
             write_pointer[1] <= {(ADDRESS_BITS+1){1'b0}};
             read_pointer[0]  <= {(ADDRESS_BITS+1){1'b0}};
             read_pointer[1]  <= {(ADDRESS_BITS+1){1'b0}};
+            read_valid       <= 2'b00;
             favour           <= 1'b0;
         end else begin
-            if (write_ready != 2'b00) begin
-                write_pointer[second] <= write_pointer[second] + 1'b1;
-                favour                <= !second;
-            end
-            if (read_take)
-                read_pointer[read_channel] <= read_pointer[read_channel] + 1'b1;
+            write_pointer[0] <= write_next[0];
+            write_pointer[1] <= write_next[1];
+            read_pointer[0]  <= read_next[0];
+            read_pointer[1]  <= read_next[1];
+            read_valid       <= {write_next[1] != read_next[1], write_next[0] != read_next[0]};
+            if (write_ready != 2'b00)
+                favour <= !second;
         end
 
 `ifndef SYNTHESIS
