@@ -203,7 +203,7 @@ uninspected lines  64     48     distributed, one read port                     
 
 Rows 0 to 255 of the node table hold one node each. A node word has 58 bits, which are used, root, stripe (2), label (10), generation (6), parent (8), rank (4), ring (8), open count (9), closed, uncertain and a statistics entry (7). Rows 256 to 511 hold 128 statistics entries of two rows, and each entry holds the 200 bits of merged statistics (swath 16, area 24, top 32, bottom 32, left 11, right 11, peak 10, peak line 32, peak column 11, threshold 10, class 3, flags 4, stripes 4). A set takes an entry when a part closes into it while another root stays open. It returns the entry when it is decided, or when it is joined to a set that holds an entry of its own, whose entry then takes the merged statistics. A set that holds an entry has a closed node and an open root, so no more than 128 entries are ever in use. Free entries are chained through their first row.
 
-The nodes leave the upper 28 bits of rows 0 to 255 unused, and these hold the line status queue. Each of its 64 slots takes three rows of 27 bits (row, swath, line, inspected, cause and the registers in force). A status is written one row per cycle in the cycles in which the engine does not write the upper block RAM, and the status channel is not ready again until the last row is written. The next status is therefore taken three cycles after a handshake at the earliest, and at most 63 are held.
+The nodes leave the upper 28 bits of rows 0 to 255 unused, and these hold the line status queue. Each of its 64 entries takes three rows of 27 bits (row, swath, line, inspected, cause and the registers in force). A status is written one row per cycle in the cycles in which the engine does not write the upper block RAM, and the status channel is not ready again until the last row is written. The next status is therefore taken three cycles after a handshake at the earliest, and at most 63 are held.
 
 Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The line status queue limits the stitch to 63 slots behind the stripes, which is 126 LEFT and RIGHT messages per stripe, and leaves room for 130 unions.
 
@@ -216,15 +216,15 @@ The unit takes the resources in the next table, counted by ``synth_ecp5 -top fdf
 =================  =====
 Cell               Count
 =================  =====
-LUT4               3,314
-CCU2C              462
-TRELLIS_DPR16X4    56
-TRELLIS_FF         2,750
+LUT4               3,293
+CCU2C              478
+TRELLIS_DPR16X4    48
+TRELLIS_FF         2,810
 DP16KD             7
 MULT18X18D         0
 =================  =====
 
-This is 4,238 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
+This is 4,249 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
 
 The RTL is to take a PART without the edge flag in one cycle, a node read or write in two, and a message that needs two finds and a join in at most 40 cycles. The fixed work of a slot (six boundary labels and nine contacts) is then below 400 cycles, and a slot that gives more work than the 640 cycles of a line period runs on into the next one in the order of section 8.4, since the outputs are defined in slots. As built, a node read takes three cycles, a line status is read in six, a statistics entry is read in five and written in two, and a link moves statistics only when both sets hold an entry.
 

@@ -1290,7 +1290,7 @@ module fdf_stitch #(
             end
 
             // ----------------------------------------------------------------
-            // Find, with the representative's word 0 left in node_q
+            // Find, with the representative's word left in node_q
             // ----------------------------------------------------------------
             state[I_FIND_WAIT]: begin
                 read_settled <= !read_settled;

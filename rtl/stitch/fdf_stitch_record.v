@@ -125,7 +125,6 @@ module fdf_stitch_record #(
     reg  [15:0]  newest_swath;
     reg  [31:0]  newest_line;
 
-
     // ------------------------------------------------------------------------
     // Search for the newest uninspected line at or below bottom + 2
     // ------------------------------------------------------------------------

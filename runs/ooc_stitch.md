@@ -87,3 +87,60 @@ The unit is far above its estimate: 7,250 LUTs against 2,500 and 10 EBRs against
 The specification asks for a node read in two cycles and a message with two finds and a join in at most 40 cycles. A node read takes three cycles here. A union that links two sets takes 29 cycles, or 36 when both sets hold closed parts, plus three cycles for every parent step of its two finds. The soak runs show 20 to 24 cycles on average and 42 at most, but two finds of depth seven take up to 78. A part without the edge flag is taken in one cycle when the record builder rejects it. A kept part holds the record builder for about 20 cycles, which limits the unit to about 32 defect records per line period, close to the 31 per line that the link drains.
 
 The line status queue (63 slots) and the boundary queues (512 messages per stripe) only assert an overflow in simulation. Ready then goes low, and nothing defines what the aligner or a stripe does. The I/O paths of the unit, a power-on reset in mid-traffic, a pix reset inside a slot against the model, and a record refused by the host port in the smoke test were not checked here (the unit testbench covers the last two).
+
+## 6. Resource reduction
+
+### 6.1 Cause
+
+The unit took 5,814 LUTs (LUT4 and two per CCU2C), 196 distributed RAMs and 10 EBRs against an estimate of 2,500 LUTs and 6 EBRs. The netlist was synthesized with `-noflatten`, and every LUT was charged to the registers that its output reaches. Most of the logic sat behind wide registers. The 144-bit node word was copied into five registers and written from some fifteen sources, and the 200-bit merged statistics and command blob each had a multiplexer of their own. Yosys added bypass logic to every block RAM to give the old word on a read of a row written in the same cycle. The line status queue (64 x 81 bits) and the near-gap window (64 x 56 bits, two read ports) took the 196 distributed RAMs, and the status queue's read multiplexer alone took 243 LUTs. The four boundary queues took one EBR each.
+
+### 6.2 Fix
+
+The node word is now 58 bits. The 200 bits of statistics are kept only for sets that hold a closed part, in 128 entries of two rows in the upper half of the node table, so the table fits three EBRs. A link moves statistics only when both sets hold an entry. The line status queue moved into the upper 28 bits of the node rows, which the nodes leave unused, and the stripes share one queue EBR per pair. The near-gap window became a ring of the uninspected lines only, with one binary search and a 64-bit shift register that tells when a line leaves the window.
+
+The merged register is the record builder's command blob, and it is written only while no command waits. Every part passes through the combine logic against empty statistics, so that register has one source. A union looks up its survivor first, so the absorbed node's word is still in `node_q` when it is written back. The memories carry `no_rw_check`, because the engine never uses a read of a row written in the same cycle, and the simulation returns X for such a read.
+
+### 6.3 Results
+
+The figures before (commit 83e5d68) and after are given in the next table. The cell counts come from `yosys -p "read_verilog -DSYNTHESIS rtl/stitch/fdf_stitch_fifo.v rtl/stitch/fdf_stitch_record.v rtl/stitch/fdf_stitch.v; synth_ecp5 -top fdf_stitch -nowidelut; stat"`. Place and route used `make ooc-fdf_stitch OOC_CLOCKS="pix_clk:100"` (heap placer, seed 1) and the same nextpnr command with `--seed 2`. The first netlist was placed with the same command for this table.
+
+| Figure                        | Before   | After    | Estimate |
+|-------------------------------|---------:|---------:|---------:|
+| LUT4                          | 4,772    | 3,293    |          |
+| CCU2C                         | 521      | 478      |          |
+| LUTs (LUT4 + 2 x CCU2C)       | 5,814    | 4,249    | 2,500    |
+| TRELLIS_DPR16X4               | 196      | 48       |          |
+| TRELLIS_FF                    | 4,115    | 2,810    |          |
+| DP16KD                        | 10       | 7        | 6        |
+| TRELLIS_COMB, nextpnr seed 1  | 7,250    | 4,773    |          |
+| Fmax seed 1 (MHz)             | 104.05   | 103.66   | 100      |
+| Fmax seed 2 (MHz)             | not run  | 106.60   | 100      |
+
+Synthesized with `-noflatten`, the engine takes 2,464 LUT4, 209 CCU2C and 5 EBRs, the record builder 653 LUT4, 225 CCU2C and 48 DPR16X4, and each queue pair 87 LUT4, 20 CCU2C and 1 EBR. The slowest path of seed 1 runs from the pending range into the range record:
+
+```
+Info:   clk-to-q  0.46  0.46 Source record.range_cause_TRELLIS_FF_Q_2.Q
+Info:      setup  0.36  9.65 Source record.rec_data_TRELLIS_FF_Q_225.LSR
+Info: 2.69 ns logic, 6.96 ns routing
+Info: Max frequency for clock 'pix_clk': 103.66 MHz (PASS at 100.00 MHz)
+```
+
+### 6.4 Checks run on the final RTL
+
+| Command                                        | Result                                                  |
+|------------------------------------------------|---------------------------------------------------------|
+| `make unit-stitch`                             | 28 passed, 0 failed (one case added, below)             |
+| `make -C tb/unit_stitch fault`                 | planted contact fault caught, 16 passed, 11 failed     |
+| `make -C tb/stitch_smoke lint sim fail`        | clean, pass with 3 records and 2 clip requests, and the broken byte fails |
+| `make -C tb/stitch_smoke soak`                 | pass, 4,851 to 4,947 records per random scene, 255 with the node table full |
+| `make lint`                                    | clean                                                   |
+| `make -C tb/top ci`, Verilator at `-j 2`       | 66 passed, 0 failed, host mode with 25 records in 50 frames |
+| check_timing on seeds 1 and 2                  | pass, no hold violation                                 |
+
+The unit case "uninspected run longer than the window" gives 180 uninspected lines in a row and blobs one line past the run, beyond its reach and decided long after it. It fails on a copy whose near-gap compare is `>` in place of `>=` (2 errors in the case). The X returned on a colliding block RAM read was checked with a copy in which a union's find reads the absorbed node in the cycle of its write. Soak scene 1 then fails with "find longer than eight steps", while the same copy passes without the X.
+
+### 6.5 Not met and not checked
+
+The unit is still above its estimate, with 4,249 LUTs against 2,500 and 7 EBRs against 6. The part intake (a four-way select of 188 bits), the combine logic and the node write data remain the largest users at about 570, 400 and 390 LUTs. A single queue EBR for all four stripes would save one more EBR, but its write port would take only one message per cycle against up to two from four stripes, so a long run of unions at every other column in three or four stripes at once would overflow a stripe's own queue. It was not built.
+
+The boundary queues hold 256 messages per stripe instead of 512. The line status channel now refuses a status for three cycles after each handshake, and the worst line of the unit testbench leaves its last record after 51.2 line periods instead of 48.9, against the 63 slots of the status queue. When an uninspected line leaves the ring is visible only for a blob decided after its bottom line has left the 64 newest lines, which the stripes never do, so a copy that never drops a line still passes every test. No gate-level simulation, no seeds 3 and 4 after the last change and no run on the whole image were made.
