@@ -624,9 +624,42 @@ module tb_fdf_top;
 
     reg [8*40-1:0] check_name;
 
+    // Resets seen and ended since the last CONTROL write, and the response
+    // to that write. A requested reset starts once the response has been
+    // handed to eth_tx, so it can end before the response reaches the host.
+    reg [5:0]  resets_seen;
+    reg [5:0]  resets_ended;
+    reg [31:0] control_sequence;
+    reg        control_answered;
+    reg        control_good;
+    integer    domain_index;
+
+    initial begin
+        resets_seen      = 6'd0;
+        resets_ended     = 6'd0;
+        control_sequence = 32'd0;
+        control_answered = 1'b0;
+        control_good     = 1'b0;
+    end
+
+    always @(domain_reset)
+        for (domain_index = 0; domain_index < 6; domain_index = domain_index + 1)
+            if (domain_reset[domain_index] === 1'b1)
+                resets_seen[domain_index] = 1'b1;
+            else if (domain_reset[domain_index] === 1'b0 && resets_seen[domain_index])
+                resets_ended[domain_index] = 1'b1;
+
+    always @(host.response_sequence)
+        if (host.response_sequence == control_sequence && !control_answered) begin
+            control_answered = 1'b1;
+            control_good     = host.response_format_good && host.response_op == 8'h82 &&
+                               host.response_status == 8'h00 && host.response_header_count == 1;
+        end
+
     task exercise_reset(input integer domain);
         integer    waited;
         reg        asserted;
+        reg        late;
         reg        answered;
         begin
             if (domain == 4) begin
@@ -635,24 +668,30 @@ module tb_fdf_top;
                 host.sequence_gaps_allowed[3] = 1;
             end
             $fwrite(events_file, "%0t reset_request %0d\n", $time, domain);
+            resets_seen[domain]  = 1'b0;
+            resets_ended[domain] = 1'b0;
+            control_answered     = 1'b0;
+            control_good         = 1'b0;
+            request_sequence     = request_sequence + 32'd1;
+            control_sequence     = request_sequence;
             host.request_address[0] = 16'h0002;
             host.request_data[0]    = 32'h3 | (32'h100 << domain);
-            register_request(8'h02, 1, 0, 0, 50);
-            $sformat(check_name, "reset_%0s_request", domain_name(domain));
-            report(response_ok && response_status == 8'h00, check_name,
-                   response_ok ? "CONTROL write answered" : "CONTROL write not answered");
+            host.send_register_request(8'h02, 1, control_sequence, 0, 0);
 
             waited = 0;
-            while (domain_reset[domain] !== 1'b1 && waited < 4000) begin
+            while (resets_seen[domain] !== 1'b1 && waited < 4000) begin
                 #100000;
                 waited = waited + 1;
             end
-            asserted = domain_reset[domain] === 1'b1;
+            asserted = resets_seen[domain] === 1'b1;
             $sformat(check_name, "reset_%0s_asserted", domain_name(domain));
             report(asserted, check_name,
                    asserted ? "domain reset seen" : "domain reset not seen within 400 us");
 
+            // The access goes out while the CONTROL response may still be on
+            // its way, which the host model allows.
             if (asserted) begin
+                late = resets_ended[domain];
                 wait (domain_reset[domain] === 1'b0);
                 @(posedge rgmii_rxc);
                 host.request_address[0] = 16'h010C;
@@ -661,12 +700,22 @@ module tb_fdf_top;
                 answered = response_ok && response_status == 8'h00 &&
                            host.response_data[0] == case_value(16'h010C, 32'h4);
                 $sformat(check_name, "reset_%0s_first_access", domain_name(domain));
-                report(answered, check_name,
-                       answered ? "write started on the first receive clock edge after release, answered"
-                                : "write started on the first receive clock edge after release, not answered");
+                $sformat(text, "write started on %0s receive clock edge after release, %0s",
+                         late ? "a later" : "the first", answered ? "answered" : "not answered");
+                report(answered, check_name, text);
                 $sformat(check_name, "reset_%0s_registers_kept", domain_name(domain));
                 read_back_registers(check_name);
             end
+
+            waited = 0;
+            while (!control_answered && waited < 500) begin
+                #100000;
+                waited = waited + 1;
+            end
+            $sformat(check_name, "reset_%0s_request", domain_name(domain));
+            report(control_answered && control_good, check_name,
+                   !control_answered ? "CONTROL write not answered" :
+                   control_good ? "CONTROL write answered" : "CONTROL write answered, malformed");
 
             if (domain == 4) begin
                 #20000000;
