@@ -27,7 +27,9 @@ module fdf_regfile #(
                                            32'hFF, 32'hFFF, 32'h3F, 32'hFF, 32'hFF, 32'hF,
                                            32'h3F, 32'hF, 32'hFF},
     parameter [15:0]   CLIP_RATE_RESET  = 16'h22F3,
-    parameter [15:0]   CLIP_DEPTH_RESET = 16'd16
+    parameter [15:0]   CLIP_DEPTH_RESET = 16'd16,
+    // counters 0x200-0x20A, 0x210-0x217 and 0x220-0x22D
+    parameter [63:0]   COUNTER_USED     = 64'h00003FFF_00FF07FF
 ) (
     input  wire          pix_clk,
     input  wire          por_pix_rst,
@@ -44,7 +46,10 @@ module fdf_regfile #(
     input  wire          swath_start_pulse,
     input  wire [3:0]    status,
     input  wire [15:0]   swath_number,
+    // events of unused counter addresses are ignored
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0]   count_event,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire          control_inspect,
     output wire          control_clips,
@@ -248,12 +253,16 @@ module fdf_regfile #(
     // ------------------------------------------------------------------------
     // Event counters
     // ------------------------------------------------------------------------
-    // Totals are kept in a 64-word RAM. Events gather in small per-counter
-    // registers that a scanner adds into the RAM, one counter a cycle.
-    reg  [7:0]  pending    [0:COUNTERS-1];
-    reg  [COUNTERS-1:0] clear_flag;
+    // Totals are kept in a 64-word RAM. Every used counter has a free-running
+    // 8-bit tally, and a scanner adds one counter's tally growth since its
+    // last visit into the RAM each cycle. The tally seen at that visit is
+    // kept in a distributed RAM beside the totals.
     reg  [31:0] counter_ram [0:COUNTERS-1];
     reg  [31:0] counter_read;
+
+    (* ram_style = "distributed" *)
+    reg  [7:0]  seen_ram [0:COUNTERS-1];
+    reg  [7:0]  seen_read;
 
     localparam [1:0] C_IDLE = 2'd0,
                      C_READ = 2'd1,
@@ -264,61 +273,100 @@ module fdf_regfile #(
     reg  [5:0]  scan_index;
     reg         stage_valid;
     reg  [5:0]  stage_index;
-    reg  [7:0]  stage_amount;
-    reg         stage_clear;
+    reg         stage_fresh;
+    reg         clear_write;
+    reg  [5:0]  clear_index;
+    reg  [7:0]  tally_taken;
 
-    wire        counter_access = bus_strobe && in_counter;
+    wire        counter_access = bus_strobe && in_counter && COUNTER_USED[bus_address[5:0]];
     wire        scan_take      = access_state == C_IDLE && !counter_access;
     wire [5:0]  read_index     = access_state == C_READ ? access_index : scan_index;
 
-    // A clear acts at the end of its strobe cycle, so an event in that cycle
-    // is gathered after it and counts.
+    // A clear acts at the end of its strobe cycle. The tally of that cycle
+    // becomes the new start, so an event in the strobe cycle counts.
     wire        host_clear     = access_state == C_IDLE && counter_access && bus_write;
-    wire [5:0]  clear_index    = bus_address[5:0];
 
-    wire [32:0] stage_sum   = {1'b0, counter_read} + {25'd0, stage_amount};
-    wire [31:0] stage_value = stage_clear ? {24'd0, stage_amount} :
+    // tally and power-on flag of each used counter
+    wire [7:0]          tally [0:COUNTERS-1];
+    wire [COUNTERS-1:0] fresh;
+
+    genvar counter;
+    generate
+        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : event_tally
+            if (COUNTER_USED[counter]) begin : used
+                reg [7:0] value;
+                reg       unvisited;
+
+                always @(posedge pix_clk or posedge por_pix_rst)
+                    if (por_pix_rst)
+                        value <= 8'd0;
+                    else if (count_event[counter])
+                        value <= value + 8'd1;
+
+                // Both RAMs hold garbage after power-on until the scanner or a
+                // clear has written the counter once.
+                always @(posedge pix_clk or posedge por_pix_rst)
+                    if (por_pix_rst)
+                        unvisited <= 1'b1;
+                    else if ((scan_take && scan_index == counter) ||
+                             (clear_write && clear_index == counter))
+                        unvisited <= 1'b0;
+
+                assign tally[counter] = value;
+                assign fresh[counter] = unvisited;
+            end else begin : unused
+                assign tally[counter] = 8'd0;
+                assign fresh[counter] = 1'b1;
+            end
+        end
+    endgenerate
+
+    // the scanner and a clear share one tally select
+    wire [5:0] tally_index = counter_access ? bus_address[5:0] : scan_index;
+
+    // growth since the last visit, at most 255 events
+    wire [7:0]  growth      = tally_taken - (stage_fresh ? 8'd0 : seen_read);
+    wire [32:0] stage_sum   = {1'b0, counter_read} + {25'd0, growth};
+    wire [31:0] stage_value = stage_fresh ? {24'd0, growth} :
                               stage_sum[32] ? 32'hFFFFFFFF : stage_sum[31:0];
+
+    // A clear writes a zero total and its start tally in the cycle after
+    // its strobe, which the access state keeps free of scanner writes.
+    wire        ram_write     = stage_valid || clear_write;
+    wire [5:0]  write_index   = clear_write ? clear_index : stage_index;
+    wire [31:0] write_total   = clear_write ? 32'd0 : stage_value;
 
     always @(posedge pix_clk) begin
         counter_read <= counter_ram[read_index];
-        if (stage_valid)
-            counter_ram[stage_index] <= stage_value;
+        seen_read    <= seen_ram[scan_index];
+        if (ram_write) begin
+            counter_ram[write_index] <= write_total;
+            seen_ram[write_index]    <= tally_taken;
+        end
     end
-
-    integer counter;
 
     always @(posedge pix_clk or posedge por_pix_rst)
         if (por_pix_rst) begin
-            for (counter = 0; counter < COUNTERS; counter = counter + 1)
-                pending[counter] <= 8'd0;
-            // every total is marked cleared, so the RAM needs no reset
-            clear_flag   <= {COUNTERS{1'b1}};
-            scan_index   <= 6'd0;
-            stage_valid  <= 1'b0;
-            stage_index  <= 6'd0;
-            stage_amount <= 8'd0;
-            stage_clear  <= 1'b0;
+            scan_index  <= 6'd0;
+            stage_valid <= 1'b0;
+            stage_index <= 6'd0;
+            stage_fresh <= 1'b0;
+            clear_write <= 1'b0;
+            clear_index <= 6'd0;
+            tally_taken <= 8'd0;
         end else begin
-            for (counter = 0; counter < COUNTERS; counter = counter + 1)
-                if ((scan_take && scan_index == counter[5:0]) ||
-                    (host_clear && clear_index == counter[5:0]))
-                    pending[counter] <= {7'd0, count_event[counter]};
-                else if (count_event[counter] && pending[counter] != 8'hFF)
-                    pending[counter] <= pending[counter] + 8'd1;
+            tally_taken <= tally[tally_index];
 
             stage_valid <= scan_take;
             if (scan_take) begin
-                stage_index  <= scan_index;
-                stage_amount <= pending[scan_index];
-                stage_clear  <= clear_flag[scan_index];
-                scan_index   <= scan_index + 6'd1;
+                stage_index <= scan_index;
+                stage_fresh <= fresh[scan_index];
+                scan_index  <= scan_index + 6'd1;
             end
 
-            if (scan_take)
-                clear_flag[scan_index] <= 1'b0;
+            clear_write <= host_clear;
             if (host_clear)
-                clear_flag[clear_index] <= 1'b1;
+                clear_index <= bus_address[5:0];
         end
 
     // ------------------------------------------------------------------------
@@ -367,7 +415,7 @@ module fdf_regfile #(
                 access_state  <= C_IDLE;
                 bus_done      <= 1'b1;
                 bus_hit       <= 1'b1;
-                bus_read_data <= clear_flag[access_index] ? 32'd0 : counter_read;
+                bus_read_data <= fresh[access_index] ? 32'd0 : counter_read;
             end
             endcase
         end

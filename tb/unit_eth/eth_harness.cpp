@@ -1752,6 +1752,9 @@ void test_register_access(Bench& bench)
     bench.request(kHostA, 1, {{0x129, 0}}, {}, "read of unused feature address 0x129");
     bench.request(kHostA, 1, {{0x13F, 0}}, {}, "read of unused feature address 0x13F");
     bench.request(kHostA, 1, {{0x152, 0}}, {}, "read of 0x152");
+    bench.request(kHostA, 1, {{0x20B, 0}}, {}, "read of unused counter address 0x20B");
+    bench.request(kHostA, 1, {{0x22E, 0}}, {}, "read of unused counter address 0x22E");
+    bench.request(kHostA, 2, {{0x218, 0}}, {}, "write to unused counter address 0x218");
     bench.wait_responses();
 
     // status 2
