@@ -117,6 +117,7 @@ module eth_tx_frame #(
     reg  [15:0] entry_count;
     reg  [31:0] frame_sequence;
     reg  [9:0]  total_words;
+    reg  [3:0]  word_bytes;
     reg  [8:0]  discard_count;
     reg  [5:0]  record_count;
     reg         records_ready;
@@ -209,20 +210,18 @@ module eth_tx_frame #(
     reg         last_byte;
     reg         in_header;
     reg  [7:0]  header_value;
-    reg  [31:0] word_shift;
-    reg  [31:0] word_next;
+    reg  [63:0] word_shift;
+    reg  [63:0] word_next;
     reg         next_valid;
-    reg  [1:0]  byte_in_word;
+    reg  [3:0]  byte_in_word;
     reg         word_end;
     reg  [9:0]  words_fetched;
     reg  [9:0]  words_left;
     reg         fetch_pending;
     reg         fetch_arrive;
-    reg         half_pending;
-    reg         half_arrive;
     reg         sending;
 
-    assign byte_data = in_header ? header_value : word_shift[31:24];
+    assign byte_data = in_header ? header_value : word_shift[63:56];
     assign byte_last = last_byte;
 
     wire [7:0] header_select = quad_current[8*header_index[1:0] +: 8];
@@ -239,7 +238,7 @@ module eth_tx_frame #(
 
     always @(*) begin
         response_read_address = words_fetched[5:0];
-        record_read_word      = words_fetched[2:1];
+        record_read_word      = words_fetched[1:0];
     end
 
     // registered, so that a source moves its pointer only after the read
@@ -251,10 +250,9 @@ module eth_tx_frame #(
     assign clip_frame_taken = (state == S_WAIT && frame_done && kind == K_CLIP) ||
                               (state == S_DISCARD && discard_count == CLIP_LAST);
 
-    // a record word is sent as two 32-bit halves, upper half first
-    wire [31:0] record_half  = half_arrive ? record_read_data[31:0] : record_read_data[63:32];
-    wire [31:0] fetched_word = kind == K_RECORDS  ? record_half :
-                               kind == K_RESPONSE ? response_read_data : clip_read_data;
+    wire [63:0] fetched_word = kind == K_RECORDS  ? record_read_data :
+                               kind == K_RESPONSE ? {response_read_data, 32'd0} :
+                                                    {clip_read_data, 32'd0};
 
     wire finishing = state == S_WAIT && frame_done;
 
@@ -281,6 +279,7 @@ module eth_tx_frame #(
             entry_count        <= 16'd0;
             frame_sequence     <= 32'd0;
             total_words        <= 10'd0;
+            word_bytes         <= 4'd4;
             setup_step         <= 4'd0;
             checksum_addend    <= 16'd0;
             checksum_sum       <= 19'd0;
@@ -312,16 +311,14 @@ module eth_tx_frame #(
             response_length    <= 11'd0;
             in_header          <= 1'b1;
             header_value       <= 8'h00;
-            word_shift         <= 32'd0;
-            word_next          <= 32'd0;
+            word_shift         <= 64'd0;
+            word_next          <= 64'd0;
             next_valid         <= 1'b0;
-            byte_in_word       <= 2'd0;
+            byte_in_word       <= 4'd0;
             word_end           <= 1'b0;
             words_fetched      <= 10'd0;
             words_left         <= 10'd0;
             fetch_pending      <= 1'b0;
-            half_pending       <= 1'b0;
-            half_arrive        <= 1'b0;
             take_request       <= 1'b0;
             pop_request        <= 1'b0;
             fetch_arrive       <= 1'b0;
@@ -348,12 +345,10 @@ module eth_tx_frame #(
                              (record_available >= {3'd0, RECORDS_PER_FRAME} || record_flush);
 
             // word fetch
-            take_request  <= fetch_issue && kind == K_RECORDS && words_fetched[2:0] == 3'd7;
+            take_request  <= fetch_issue && kind == K_RECORDS && words_fetched[1:0] == 2'd3;
             pop_request   <= (fetch_issue && kind == K_CLIP) || state == S_DISCARD;
             fetch_pending <= fetch_issue;
             fetch_arrive  <= fetch_pending;
-            half_pending  <= words_fetched[0];
-            half_arrive   <= half_pending;
             if (fetch_issue) begin
                 words_fetched <= words_fetched + 10'd1;
                 words_left    <= words_left - 10'd1;
@@ -370,7 +365,7 @@ module eth_tx_frame #(
                 quad_index      <= 4'd13;
                 last_byte       <= 1'b0;
                 in_header       <= 1'b1;
-                byte_in_word    <= 2'd0;
+                byte_in_word    <= 4'd0;
                 words_fetched   <= 10'd0;
                 words_left      <= 10'd0;
                 next_valid      <= 1'b0;
@@ -406,8 +401,9 @@ module eth_tx_frame #(
                                       {11{choose_clip}} & CLIP_LENGTH;
                     payload_start  <= choose_arp ? 6'd42 : choose_response ? 6'd58 : 6'd50;
                     total_words    <= {10{choose_response}} & {3'd0, response_entries, 1'b0} |
-                                      {10{choose_records}} & {1'd0, record_count_q, 3'd0} |
+                                      {10{choose_records}} & {2'd0, record_count_q, 2'd0} |
                                       {10{choose_clip}} & CLIP_TOTAL;
+                    word_bytes     <= choose_records ? 4'd8 : 4'd4;
                     discard_count  <= 9'd0;
 
                     count_record_frame <= choose_records;
@@ -464,12 +460,12 @@ module eth_tx_frame #(
 
                     if (load_word) begin
                         word_shift   <= word_next;
-                        byte_in_word <= 2'd0;
-                        word_end     <= 1'b0;
+                        byte_in_word <= 4'd0;
+                        word_end     <= word_bytes == 4'd1;
                     end else if (!in_header) begin
-                        word_shift   <= {word_shift[23:0], 8'h00};
-                        byte_in_word <= byte_in_word + 2'd1;
-                        word_end     <= byte_in_word == 2'd2;
+                        word_shift   <= {word_shift[55:0], 8'h00};
+                        byte_in_word <= byte_in_word + 4'd1;
+                        word_end     <= byte_in_word + 4'd2 == word_bytes;
                     end
 
                     if (byte_last) begin
