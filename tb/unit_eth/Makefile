@@ -15,7 +15,7 @@ RUN_TIMEOUT := 600
 
 SHELL := /bin/bash
 
-.PHONY: all test fault clean
+.PHONY: all test fault counters counters_fault clean
 
 all: test
 
@@ -31,7 +31,7 @@ $(BUILD)/obj/eth_bench: $(RTL) $(MODELS) $(TOP) eth_harness.cpp
 # ----------------------------------------------------------------------------
 # The harness prints the tally line and exits non-zero on any failure. A
 # crash or a time-out also fails, because the exit status is kept.
-test: $(BUILD)/obj/eth_bench
+test: $(BUILD)/obj/eth_bench counters
 	timeout $(RUN_TIMEOUT) $(BUILD)/obj/eth_bench | tee $(BUILD)/test.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/test.log && [ $$status -eq 0 ]
@@ -60,6 +60,33 @@ fault: $(BUILD)/obj/eth_bench $(FAULT)/obj/eth_bench
 	ETH_TEST=$(FAULT_TEST) timeout $(RUN_TIMEOUT) $(FAULT)/obj/eth_bench > $(FAULT)/test.log; \
 	    status=$$?; cat $(FAULT)/test.log; \
 	    [ $$status -eq 1 ] && grep -Eq '^0 passed, 1 failed$$' $(FAULT)/test.log
+
+# ----------------------------------------------------------------------------
+# Register file counters against an event count
+# ----------------------------------------------------------------------------
+IVERILOG := iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array
+COUNTERS := $(ROOT)/rtl/fdf_regfile.v $(ROOT)/rtl/common/fdf_sync_bits.v
+
+$(BUILD)/counters.vvp: tb_regfile_counters.v $(COUNTERS)
+	mkdir -p $(BUILD)
+	$(IVERILOG) -o $@ $^
+
+counters: $(BUILD)/counters.vvp
+	vvp -n $< | tee $(BUILD)/counters.log
+	grep -q '^PASS: regfile_counters' $(BUILD)/counters.log
+
+# A copy in which a clear writes neither RAM must fail.
+$(FAULT)/fdf_regfile.v: $(ROOT)/rtl/fdf_regfile.v
+	mkdir -p $(FAULT)
+	sed 's/ram_write     = stage_valid || clear_write;/ram_write     = stage_valid;/' $< > $@
+	! cmp -s $< $@
+
+$(FAULT)/counters.vvp: tb_regfile_counters.v $(FAULT)/fdf_regfile.v $(ROOT)/rtl/common/fdf_sync_bits.v
+	$(IVERILOG) -o $@ $^
+
+counters_fault: $(FAULT)/counters.vvp
+	vvp -n $< > $(FAULT)/counters.log; cat $(FAULT)/counters.log
+	grep -q '^FAIL: regfile_counters' $(FAULT)/counters.log
 
 clean:
 	rm -rf $(BUILD)
