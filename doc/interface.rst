@@ -371,7 +371,7 @@ The reset rate of 0x22F3 is 8,947 / 65,536 = 0.1365 tokens per line, which is 15
 6.4 Counters
 ~~~~~~~~~~~~
 
-Counters are 32 bits wide and saturate at 0xFFFFFFFF. Writing any value clears a counter. When a clear and an event fall in the same cycle, the clear is applied first and the event is counted. Events of other clock domains are counted when they reach the pix domain, a few cycles after they happen. A read can miss the events of the last scan period of the register file (specification, section 10.8.3). The counters are listed below.
+Counters are 32 bits wide and saturate at 0xFFFFFFFF. Writing any value clears a counter. An address of 0x200 to 0x23F that the table below does not list is unused. When a clear and an event fall in the same cycle, the clear is applied first and the event is counted. Events of other clock domains are counted when they reach the pix domain, a few cycles after they happen. A read can miss the events of the last scan period of the register file (specification, section 10.8.3). The counters are listed below.
 
 =============  =========================  ==================================================================
 Address        Name                       Counts

@@ -241,7 +241,7 @@ The range port carries one swath number. A range from the record builder that ru
 10.8.1 Bus
 ^^^^^^^^^^
 
-An access is one cycle of ``bus_strobe``. A write takes effect at the end of the strobe cycle. ``bus_done`` comes one cycle after the strobe, or three cycles after it for a counter address. The register map of interface section 6 is implemented as follows:
+An access is one cycle of ``bus_strobe``. A write takes effect at the end of the strobe cycle. ``bus_done`` comes one cycle after the strobe, or three cycles after it for a used counter address. The register map of interface section 6 is implemented as follows:
 
 * ID, VERSION, STATUS and SWATH are read only. A write to them is accepted and ignored.
 * CONTROL keeps bits 1:0. Bits 13:8 are the reset requests of section 10.4 and read as zero.
@@ -249,9 +249,10 @@ An access is one cycle of ``bus_strobe``. A write takes effect at the end of the
 * Bits that a register does not have read as zero and ignore writes.
 * A read of a double-buffered register returns its shadow copy.
 * In 0x120 to 0x13F, an address whose word of FEATURE_MASK is zero is unused.
+* In 0x200 to 0x23F, an address whose bit of COUNTER_USED is zero is unused. Its ``count_event`` bit is ignored.
 * Every unused address answers ``bus_hit`` low, so a request that names it gets status 1.
 
-The reset values and FEATURE_MASK default to the values of the interface specification, sections 6.2 and 6.3.
+The reset values, FEATURE_MASK and COUNTER_USED default to the register map of the interface specification, sections 6.2 to 6.4.
 
 The register file is reset by power-on only. A pix reset leaves every register, shadow and live copy and counter as it was.
 
@@ -276,7 +277,11 @@ Register k occupies ``config_live[32k+31:32k]``. The reset values are parameters
 10.8.3 Counters
 ^^^^^^^^^^^^^^^
 
-The 64 counters at 0x200 to 0x23F are kept in the register file. ``count_event[n]`` adds one to counter n in each cycle in which it is high. A counter saturates at 0xFFFFFFFF, and a write of any value clears it. Events first gather in an 8-bit register per counter, and a scanner adds one counter's gathered events into a 64-word RAM every pix cycle. A read therefore returns the total without the events of up to the last scan period (64 pix cycles plus 3 for each counter access in between). A write acts at the end of its strobe cycle. A read that follows a clear returns zero until the scanner has passed the counter. An event in the strobe cycle of the clear is gathered after the clear and counts, so the counter then reads 1. A counter can take one event in every cycle without loss.
+The counters of interface section 6.4 are kept in the register file, 33 of the 64 addresses from 0x200 to 0x23F. ``count_event[n]`` adds one to counter n in each cycle in which it is high. A counter saturates at 0xFFFFFFFF, and a write of any value clears it.
+
+Every used counter has a free-running 8-bit tally of its events. A scanner visits one address of 0x200 to 0x23F in each pix cycle that no counter access takes. It adds the tally's growth since the last visit to the total in a 64-word block RAM, and it keeps the tally that it saw in a 64 x 8 distributed RAM. A counter access stops the scanner for three cycles, and the executor leaves at least three cycles between two accesses, so every counter is visited at least once in 131 pix cycles and its tally grows by less than 256 between visits. A read returns the total without the events since the last visit, which is up to 64 pix cycles plus 3 for each counter access in between.
+
+A clear acts at the end of its strobe cycle. In the next cycle the total is written as zero and the tally of the strobe cycle is kept as the start of the next growth, so an event in the strobe cycle counts and the counter then reads 1. A read that follows a clear returns zero until the scanner has passed the counter. Neither RAM is reset. A flag per counter, set by power-on, makes the first visit start from a zero total and a zero tally, and a read returns zero while the flag is set. A counter can take one event in every cycle without loss.
 
 10.9 Counter events of the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,6 +385,7 @@ request buffer         64 x 32         distributed      eth_rx    pix, 1 cycle
 response buffer        64 x 32         distributed      pix       eth_tx, 2 cycles
 range slots            4 x 104         distributed      pix       pix, 1 cycle
 counter totals         64 x 32         1 DP16KD         pix       pix, 1 cycle
+counter tallies seen   64 x 8          distributed      pix       pix, 1 cycle
 =====================  ==============  ===============  ========  =====================
 
 The port uses 6 EBRs, which is the 12 KB of the plan. The register file uses one more.
@@ -387,7 +393,7 @@ The port uses 6 EBRs, which is the 12 KB of the plan. The register file uses one
 10.13 Implementation results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eth_core`` and ``fdf_regfile`` were each placed and routed out of context on LFE5U-85F-7BG554 with ``make -C tb/eth_smoke ooc`` (nextpnr-ecp5 with ``--out-of-context --placer static --seed 1``). The figures of that run are given in the next table. The run record holds the history and seeds 2 to 4, on which ``eth_core`` also meets every target.
+``eth_core`` and ``fdf_regfile`` were each placed and routed out of context on LFE5U-85F-7BG554 with ``make -C tb/eth_smoke ooc`` (nextpnr-ecp5 with ``--out-of-context --placer static --seed 1``). The figures of that run are given in the next table. The run record holds the history and seeds 2 to 4 of ``eth_core``, which meet every target as well.
 
 ===============  ============  ==========  ========  ======  ======  =====
 Unit             Clock         Target MHz  Fmax MHz  Result  LUTs    EBR
@@ -396,10 +402,10 @@ Unit             Clock         Target MHz  Fmax MHz  Result  LUTs    EBR
                  eth_rx        167         176.7     met
                  mem           167         191.4     met
                  pix           100         125.5     met
-``fdf_regfile``  pix           100         102.4     met     3,343   1
+``fdf_regfile``  pix           100         102.5     met     2,490   1
 ===============  ============  ==========  ========  ======  ======  =====
 
-The LUT column is the TRELLIS_COMB count of nextpnr, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.09 ns, and its worst paths are mostly routing.
+The LUT column is the TRELLIS_COMB count of nextpnr, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.09 ns, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on seed 1. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3), which took it from 3,343 to 2,490 LUTs.
 
 10.14 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -410,7 +416,7 @@ The port and the register file pass ``verilator --lint-only -Wall`` (``make -C t
 Command                                  Scope                                                                  Result
 =======================================  =====================================================================  ============
 ``make -C tb/unit_eth test``             15 tests of the unit testbench in tb/unit_eth, written apart from      15 passed
-                                         the design: register access and field widths, frame errors, binding,
+                                         the design: register access and field widths, unused addresses of every block, frame errors, binding,
                                          address change, record batching, a record burst beyond the link
                                          rate, aligner ranges with merge and widening, the swath start copy,
                                          counters, clips, and resets of eth_tx, eth_rx, pix and mem alone
