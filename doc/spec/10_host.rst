@@ -416,11 +416,16 @@ The port and the register file pass ``verilator --lint-only -Wall`` (``make -C t
 Command                                  Scope                                                                  Result
 =======================================  =====================================================================  ============
 ``make -C tb/unit_eth test``             15 tests of the unit testbench in tb/unit_eth, written apart from      15 passed
-                                         the design: register access and field widths, unused addresses of every block, frame errors, binding,
-                                         address change, record batching, a record burst beyond the link
-                                         rate, aligner ranges with merge and widening, the swath start copy,
-                                         counters, clips, and resets of eth_tx, eth_rx, pix and mem alone
+                                         the design: register access and field widths, unused addresses,
+                                         frame errors, binding, address change, record batching, a record
+                                         burst beyond the link rate, aligner ranges with merge and widening,
+                                         the swath start copy, counters, clips, and resets of eth_tx, eth_rx,
+                                         pix and mem alone, then the counter check of ``counters``
 ``make -C tb/unit_eth fault``            the same testbench with a frame builder limited to 31 records          caught
+``make -C tb/unit_eth counters``         every counter total against a count of the events, after random        pass, 1,104
+                                         clears and reads under random and full-rate events                     checks
+``make -C tb/unit_eth counters_fault``   the same with a register file whose clears write no RAM                fails, as
+                                                                                                                required
 ``make -C tb/eth_smoke sim``             RGMII smoke test, every transmitted byte compared with frames that     pass
                                          the test builds itself, including one record frame after an eth_tx
                                          quiesce and reset
