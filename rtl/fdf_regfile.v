@@ -257,6 +257,10 @@ module fdf_regfile #(
     // 8-bit tally, and a scanner adds one counter's tally growth since its
     // last visit into the RAM each cycle. The tally seen at that visit is
     // kept in a distributed RAM beside the totals.
+    //
+    // Neither RAM is reset. The first pass after power-on writes every
+    // total and tally from zero, and a counter access that comes during it
+    // is held until it ends, so no access ever meets an unwritten word.
     reg  [31:0] counter_ram [0:COUNTERS-1];
     reg  [31:0] counter_read;
 
@@ -266,36 +270,41 @@ module fdf_regfile #(
 
     localparam [1:0] C_IDLE = 2'd0,
                      C_READ = 2'd1,
-                     C_DONE = 2'd2;
+                     C_DONE = 2'd2,
+                     C_HOLD = 2'd3;
 
     reg  [1:0]  access_state;
     reg  [5:0]  access_index;
+    reg         access_write;
+    reg         first_pass;
     reg  [5:0]  scan_index;
     reg         stage_valid;
     reg  [5:0]  stage_index;
     reg         stage_fresh;
     reg         clear_write;
-    reg  [5:0]  clear_index;
+    reg  [7:0]  clear_tally;
     reg  [7:0]  tally_taken;
 
     wire        counter_access = bus_strobe && in_counter && COUNTER_USED[bus_address[5:0]];
-    wire        scan_take      = access_state == C_IDLE && !counter_access;
+    wire        counter_start  = access_state == C_IDLE && counter_access;
+    wire        scan_take      = (access_state == C_IDLE && !counter_access) ||
+                                 (access_state == C_HOLD && first_pass);
     wire [5:0]  read_index     = access_state == C_READ ? access_index : scan_index;
 
     // A clear acts at the end of its strobe cycle. The tally of that cycle
-    // becomes the new start, so an event in the strobe cycle counts.
-    wire        host_clear     = access_state == C_IDLE && counter_access && bus_write;
+    // becomes the new start, so an event in the strobe cycle counts, even
+    // when the clear is held until the first pass has ended.
+    wire        clear_now      = (counter_start && bus_write && !first_pass) ||
+                                 (access_state == C_HOLD && !first_pass && access_write);
 
-    // tally and power-on flag of each used counter
+    // tally of each used counter
     wire [7:0]          tally [0:COUNTERS-1];
-    wire [COUNTERS-1:0] fresh;
 
     genvar counter;
     generate
         for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : event_tally
             if (COUNTER_USED[counter]) begin : used
                 reg [7:0] value;
-                reg       unvisited;
 
                 always @(posedge pix_clk or posedge por_pix_rst)
                     if (por_pix_rst)
@@ -303,20 +312,9 @@ module fdf_regfile #(
                     else if (count_event[counter])
                         value <= value + 8'd1;
 
-                // Both RAMs hold garbage after power-on until the scanner or a
-                // clear has written the counter once.
-                always @(posedge pix_clk or posedge por_pix_rst)
-                    if (por_pix_rst)
-                        unvisited <= 1'b1;
-                    else if ((scan_take && scan_index == counter) ||
-                             (clear_write && clear_index == counter))
-                        unvisited <= 1'b0;
-
                 assign tally[counter] = value;
-                assign fresh[counter] = unvisited;
             end else begin : unused
                 assign tally[counter] = 8'd0;
-                assign fresh[counter] = 1'b1;
             end
         end
     endgenerate
@@ -330,43 +328,47 @@ module fdf_regfile #(
     wire [31:0] stage_value = stage_fresh ? {24'd0, growth} :
                               stage_sum[32] ? 32'hFFFFFFFF : stage_sum[31:0];
 
-    // A clear writes a zero total and its start tally in the cycle after
-    // its strobe, which the access state keeps free of scanner writes.
+    // A clear writes a zero total and its start tally in the first cycle
+    // of C_READ, which the access state keeps free of scanner writes.
     wire        ram_write     = stage_valid || clear_write;
-    wire [5:0]  write_index   = clear_write ? clear_index : stage_index;
+    wire [5:0]  write_index   = clear_write ? access_index : stage_index;
     wire [31:0] write_total   = clear_write ? 32'd0 : stage_value;
+    wire [7:0]  write_tally   = clear_write ? clear_tally : tally_taken;
 
     always @(posedge pix_clk) begin
         counter_read <= counter_ram[read_index];
         seen_read    <= seen_ram[scan_index];
         if (ram_write) begin
             counter_ram[write_index] <= write_total;
-            seen_ram[write_index]    <= tally_taken;
+            seen_ram[write_index]    <= write_tally;
         end
     end
 
     always @(posedge pix_clk or posedge por_pix_rst)
         if (por_pix_rst) begin
+            first_pass  <= 1'b1;
             scan_index  <= 6'd0;
             stage_valid <= 1'b0;
             stage_index <= 6'd0;
             stage_fresh <= 1'b0;
             clear_write <= 1'b0;
-            clear_index <= 6'd0;
+            clear_tally <= 8'd0;
             tally_taken <= 8'd0;
         end else begin
             tally_taken <= tally[tally_index];
+            if (counter_start)
+                clear_tally <= tally[tally_index];
 
             stage_valid <= scan_take;
             if (scan_take) begin
                 stage_index <= scan_index;
-                stage_fresh <= fresh[scan_index];
+                stage_fresh <= first_pass;
                 scan_index  <= scan_index + 6'd1;
+                if (scan_index == 6'd63)
+                    first_pass <= 1'b0;
             end
 
-            clear_write <= host_clear;
-            if (host_clear)
-                clear_index <= bus_address[5:0];
+            clear_write <= clear_now;
         end
 
     // ------------------------------------------------------------------------
@@ -391,6 +393,7 @@ module fdf_regfile #(
         if (por_pix_rst) begin
             access_state  <= C_IDLE;
             access_index  <= 6'd0;
+            access_write  <= 1'b0;
             bus_done      <= 1'b0;
             bus_hit       <= 1'b0;
             bus_read_data <= 32'd0;
@@ -400,13 +403,18 @@ module fdf_regfile #(
             case (access_state)
             C_IDLE:
                 if (counter_access) begin
-                    access_state <= C_READ;
+                    access_state <= first_pass ? C_HOLD : C_READ;
                     access_index <= bus_address[5:0];
+                    access_write <= bus_write;
                 end else if (bus_strobe) begin
                     bus_done      <= 1'b1;
                     bus_hit       <= fixed_hit || buffered_hit;
                     bus_read_data <= fixed_hit || buffered_hit ? fixed_read : 32'd0;
                 end
+
+            C_HOLD:
+                if (!first_pass)
+                    access_state <= C_READ;
 
             C_READ:
                 access_state <= C_DONE;
@@ -415,7 +423,7 @@ module fdf_regfile #(
                 access_state  <= C_IDLE;
                 bus_done      <= 1'b1;
                 bus_hit       <= 1'b1;
-                bus_read_data <= fresh[access_index] ? 32'd0 : counter_read;
+                bus_read_data <= counter_read;
             end
             endcase
         end

@@ -141,13 +141,14 @@ module tb_regfile_counters;
         for (index = 0; index < 64; index = index + 1)
             expected[index] = 0;
 
-        // events from the first cycle after power-on, read before any visit
+        // events from the first cycle after power-on, accesses in the first pass
         mode = 2;
         repeat (4) @(posedge pix_clk);
         @(negedge pix_clk);
         por_pix_rst = 1'b0;
         access(1'b0, 16'h022D);
-        check(read_value == 0, "read before the first visit", 'h22D, read_value, 0);
+        check(read_value <= expected['h2D], "read in the first pass", 'h22D, read_value,
+              expected['h2D]);
         access(1'b1, 16'h0200);
         settle_and_compare;
 
