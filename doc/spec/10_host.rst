@@ -241,7 +241,7 @@ The range port carries one swath number. A range from the record builder that ru
 10.8.1 Bus
 ^^^^^^^^^^
 
-An access is one cycle of ``bus_strobe``. A write takes effect at the end of the strobe cycle. ``bus_done`` comes one cycle after the strobe, or three cycles after it for a used counter address. The register map of interface section 6 is implemented as follows:
+An access is one cycle of ``bus_strobe``. A write takes effect at the end of the strobe cycle. ``bus_done`` comes one cycle after the strobe, or three cycles after it for a used counter address. A counter access during the first scanner pass after power-on is held until that pass ends (10.8.3). The register map of interface section 6 is implemented as follows:
 
 * ID, VERSION, STATUS and SWATH are read only. A write to them is accepted and ignored.
 * CONTROL keeps bits 1:0. Bits 13:8 are the reset requests of section 10.4 and read as zero.
@@ -281,7 +281,9 @@ The counters of interface section 6.4 are kept in the register file, 33 of the 6
 
 Every used counter has a free-running 8-bit tally of its events. A scanner visits one address of 0x200 to 0x23F in each pix cycle that no counter access takes. It adds the tally's growth since the last visit to the total in a 64-word block RAM, and it keeps the tally that it saw in a 64 x 8 distributed RAM. A counter access stops the scanner for three cycles, and the executor leaves at least three cycles between two accesses, so every counter is visited at least once in 131 pix cycles and its tally grows by less than 256 between visits. A read returns the total without the events since the last visit, which is up to 64 pix cycles plus 3 for each counter access in between.
 
-A clear acts at the end of its strobe cycle. In the next cycle the total is written as zero and the tally of the strobe cycle is kept as the start of the next growth, so an event in the strobe cycle counts and the counter then reads 1. A read that follows a clear returns zero until the scanner has passed the counter. Neither RAM is reset. A flag per counter, set by power-on, makes the first visit start from a zero total and a zero tally, and a read returns zero while the flag is set. A counter can take one event in every cycle without loss.
+A clear acts at the end of its strobe cycle. In the next cycle the total is written as zero and the tally of the strobe cycle is kept as the start of the next growth, so an event in the strobe cycle counts and the counter then reads 1. A read that follows a clear returns zero until the scanner has passed the counter. A counter can take one event in every cycle without loss.
+
+Neither RAM is reset. The first pass of the scanner after power-on takes every total and seen tally as zero, so it writes both RAMs with the events counted since the reset. A counter access that arrives during that pass is held until the pass has ended, within 65 pix cycles of the power-on reset, and is then carried out. A held clear still takes the tally of its strobe cycle as its start.
 
 10.9 Counter events of the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,10 +404,10 @@ Unit             Clock         Target MHz  Fmax MHz  Result  LUTs    EBR
                  eth_rx        167         176.7     met
                  mem           167         191.4     met
                  pix           100         125.5     met
-``fdf_regfile``  pix           100         102.5     met     2,490   1
+``fdf_regfile``  pix           100         101.6     met     2,198   1
 ===============  ============  ==========  ========  ======  ======  =====
 
-The LUT column is the TRELLIS_COMB count of nextpnr, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.09 ns, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on seed 1. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3), which took it from 3,343 to 2,490 LUTs.
+The LUT column is the TRELLIS_COMB count of nextpnr, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.09 ns, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on seed 1. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3), which took it from 3,343 to 2,198 LUTs.
 
 10.14 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -422,7 +424,7 @@ Command                                  Scope                                  
                                          the swath start copy, counters, clips, and resets of eth_tx, eth_rx,
                                          pix and mem alone, then the counter check of ``counters``
 ``make -C tb/unit_eth fault``            the same testbench with a frame builder limited to 31 records          caught
-``make -C tb/unit_eth counters``         every counter total against a count of the events, after random        pass, 1,104
+``make -C tb/unit_eth counters``         every counter total against a count of the events, after random        pass, 1,106
                                          clears and reads under random and full-rate events                     checks
 ``make -C tb/unit_eth counters_fault``   the same with a register file whose clears write no RAM                fails, as
                                                                                                                 required

@@ -80,28 +80,28 @@ The eth_tx margin is small, 0.09 ns on seed 1 and 0.12 to 0.32 ns on the other s
 
 ## 6. Register file counters and the unused counter addresses
 
-The whole image needed about 108,000 logic cells against 83,640, and `fdf_regfile`, which no estimate covers, took 2,253 LUT4 and 310 CCU2C. Most of that was the 64 event counters. Each had an 8-bit pending register with a load path and a saturation test, the scanner read them through a 64:1 select, and two 64-bit flag vectors with indexed set and clear marked cleared totals. Only 33 of the 64 addresses are counters of the register map, yet all 64 had the full logic, and the unused ones answered status 0 where the interface specification asks for status 1 (top-level mode regmap, address 0x22E).
+The whole image needed about 108,000 logic cells against 83,640, and `fdf_regfile`, which no estimate covers, took 2,253 LUT4 and 310 CCU2C. Most of that was the 64 event counters. Each had an 8-bit pending register with a load path and a saturation test, the scanner read them through a 64:1 select, and a 64-bit flag vector with indexed set and clear marked cleared totals. Only 33 of the 64 addresses are counters of the register map, yet all 64 had the full logic, and the unused ones answered status 0 where the interface specification asks for status 1 (top-level mode regmap, address 0x22E).
 
-Only the used counters now have logic, each a free-running 8-bit tally with no load path. The scanner adds the growth of the tally since its last visit into the total RAM and keeps the tally it saw in a 64 x 8 distributed RAM. A clear writes a zero total and the tally of its strobe cycle into both RAMs in the next cycle, so no clear flag is needed, and one flag per counter covers the RAM contents after power-on. Unused addresses of 0x200 to 0x23F answer status 1. `tb/unit_eth/tb_regfile_counters.v` compares every counter with a count of the events after random clears, reads and full-rate bursts (`make -C tb/unit_eth counters`, 1,104 checks). It fails on the previous register file (248 errors, the unused addresses), on a copy whose clears write no RAM (`make -C tb/unit_eth counters_fault`, 761 errors) and on a copy without the power-on flag (unknown totals).
+Only the used counters now have logic, each a free-running 8-bit tally with no load path. The scanner adds the growth of the tally since its last visit into the total RAM and keeps the tally it saw in a 64 x 8 distributed RAM. A clear writes a zero total and the tally of its strobe cycle into both RAMs in the next cycle, so no clear flag is needed. Neither RAM is reset. The first scanner pass after power-on writes every counter from zero, and a counter access during that pass waits in a hold state until it ends. Unused addresses of 0x200 to 0x23F answer status 1. `tb/unit_eth/tb_regfile_counters.v` compares every counter with a count of the events after random clears, reads and full-rate bursts (`make -C tb/unit_eth counters`, 1,106 checks). It fails on the previous register file (248 errors, the unused addresses), on a copy whose clears write no RAM (`make -C tb/unit_eth counters_fault`, 765 errors) and on a copy without the hold state (an unknown total read in the first pass). An intermediate version kept a power-on flag per counter instead of the hold state. It needed 1,294 LUT4, 190 CCU2C and 1,277 flip-flops and placed at 2,490 TRELLIS_COMB and 102.52 MHz.
 
 The Yosys counts below are from `yosys -p "read_verilog -DSYNTHESIS rtl/fdf_regfile.v rtl/common/fdf_sync_bits.v; synth_ecp5 -top fdf_regfile -nowidelut; stat"`, and the placed figures from `make -C tb/eth_smoke ooc` with `--threads 1` given through NEXTPNR (seed 1). The before column is commit 83e5d68, rerun with the same commands.
 
 | `fdf_regfile`                 | before  | after   |
 |-------------------------------|--------:|--------:|
-| LUT4                          | 2,253   | 1,294   |
-| CCU2C                         | 310     | 190     |
+| LUT4                          | 2,253   | 1,154   |
+| CCU2C                         | 310     | 182     |
 | TRELLIS_DPR16X4               | 0       | 8       |
-| TRELLIS_FF                    | 1,541   | 1,277   |
+| TRELLIS_FF                    | 1,541   | 1,249   |
 | DP16KD                        | 1       | 1       |
 | MULT18X18D                    | 0       | 0       |
-| TRELLIS_COMB after placement  | 3,343   | 2,490   |
-| pix Fmax, seed 1 (MHz)        | 102.35  | 102.52  |
+| TRELLIS_COMB after placement  | 3,343   | 2,198   |
+| pix Fmax, seed 1 (MHz)        | 102.35  | 101.61  |
 
-Seeds 2 and 3 of the new netlist reach 102.49 and 100.44 MHz. The limit is still the read of the total RAM (clock to output 4.85 ns) through the saturating adder back to its write port.
+Seeds 2 and 3 of the new netlist reach 100.96 and 101.25 MHz. The limit is still the read of the total RAM (clock to output 4.85 ns) through the saturating adder back to its write port.
 
 ```
 Info: Max frequency for clock 'pix_clk': 102.35 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'pix_clk': 102.52 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'pix_clk': 101.61 MHz (PASS at 100.00 MHz)
 ```
 
 A 32-bit word register in `eth_tx_frame` was tried as well. It saved 45 LUT4 and 66 flip-flops, and all unit and smoke tests passed, but `eth_core` then missed eth_tx (158.70 MHz) and eth_rx (165.04 MHz) on seed 1, while seed 2 met both (168.12 and 170.33 MHz). The worst path moved to the clip frame count, which the change did not touch, so the change was taken back and `eth_core` is the netlist of section 3 again, with the figures given there (169.61, 176.74, 191.42 and 125.45 MHz on seed 1, rerun with `--threads 1`).
