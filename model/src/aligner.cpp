@@ -40,6 +40,27 @@ std::vector<GapRange> gap_ranges(const std::vector<LineFate>& lines)
     return ranges;
 }
 
+std::vector<DirectRange> direct_ranges(const Alignment& alignment)
+{
+    std::vector<DirectRange> result;
+    const uint32_t lines = uint32_t(alignment.lines.size());
+    for (const PortRange& port : alignment.port_ranges) {
+        bool open = false;
+        for (uint32_t n = port.first; n <= port.last && n < lines; ++n) {
+            if (alignment.lines[n].slot == LineSlot::row) {
+                open = false;
+                continue;
+            }
+            if (open)
+                result.back().range.last = n;
+            else
+                result.push_back({{n, n, port.cause}, port.ahead_of});
+            open = true;
+        }
+    }
+    return result;
+}
+
 namespace {
 
 // ============================================================================
@@ -194,11 +215,16 @@ void ReceiverModel::sweep_lanes(double begin, uint32_t last)
         hunt_[size_t(lane)] = from + kSweepBits + set_bits_;
     }
 
-    if (settings_.relock_lines > 0) {
-        uint32_t align = last + uint32_t(settings_.relock_lines);
+    // The frame before the first delivered line is the frame of word alignment
+    int64_t align = -1;
+    if (settings_.relock_lines > 0)
+        align = int64_t(last) + settings_.relock_lines;
+    for (const RelockLine& relock : settings_.relocks)
+        if (relock.link == plan_.link && relock.last == last)
+            align = int64_t(relock.delivered) - 1;
+    if (align >= 0)
         for (int lane = 0; lane < kLanes; ++lane)
-            hunt_[size_t(lane)] = align < lines ? start(align, lane) + kSyncBits - 1 : kNever;
-    }
+            hunt_[size_t(lane)] = align < int64_t(lines) ? start(uint32_t(align), lane) + kSyncBits - 1 : kNever;
 }
 
 // A fault before the link has relocked extends the loss that is open.
@@ -356,9 +382,19 @@ public:
     }
 
     std::vector<LineFate> run();
+    const std::vector<PortRange>& port_ranges() const { return port_ranges_; }
 
 private:
     enum class Class { absent, stale, at, ahead };
+
+    // Range holder of the range port
+    struct Held {
+        bool     valid    = false;
+        uint32_t first    = 0;
+        uint32_t last     = 0;
+        uint8_t  cause    = 0;
+        double   extended = 0;
+    };
 
     Class classify(int link) const
     {
@@ -389,6 +425,8 @@ private:
     void    apply_events(double now);
     bool    decide(double now);
     void    put_out(double now, uint32_t last, bool inspected, uint8_t cause, bool pushed);
+    void    hold(double now, uint32_t first, uint32_t last, bool inspected, uint8_t cause);
+    void    offer_held();
 
     uint32_t              lines_;
     std::vector<LineFate> fates_;
@@ -400,6 +438,10 @@ private:
     int64_t               last_line_   = -2;
     bool                  last_pushed_ = false;
     int                   pushed_      = 0;
+
+    Held                   held_;
+    std::vector<PortRange> port_ranges_;
+    std::vector<size_t>    awaiting_;       // offered ranges that no row slot carries
 };
 
 uint8_t AlignerModel::causes(const std::array<Class, 2>& heads, bool lead) const
@@ -453,12 +495,58 @@ void AlignerModel::put_out(double now, uint32_t last, bool inspected, uint8_t ca
         fate.put_out = true;
         fate.inspected = inspected;
         fate.cause = inspected ? 0 : cause;
+        fate.slot = n > expected_ ? LineSlot::skipped : pushed ? LineSlot::pushed : LineSlot::row;
     }
+    hold(now, uint32_t(expected_), last, inspected, cause);
     last_first_ = first;
     next_free_ = first;
     last_line_ = expected_;
     last_pushed_ = pushed;
     expected_ = int64_t(last) + 1;
+}
+
+// The holder extends an adjacent range of the same cause while it spans
+// fewer than 64 lines. It offers the held range when a range cannot extend
+// it, when an inspected line is put out, and two line periods (1,280 pix
+// cycles) after it was last extended. The output register is taken as free.
+void AlignerModel::hold(double now, uint32_t first, uint32_t last, bool inspected, uint8_t cause)
+{
+    if (held_.valid && now >= held_.extended + 2 * kPeriod)
+        offer_held();
+
+    if (inspected)
+        offer_held();
+    else if (held_.valid && first == held_.last + 1 && cause == held_.cause && held_.last - held_.first < 63) {
+        held_.last = last;
+        held_.extended = now;
+    } else {
+        offer_held();
+        held_ = Held{true, first, last, cause, now};
+    }
+
+    // A range that no row slot carries leaves before the next line's slot
+    for (size_t index : awaiting_)
+        port_ranges_[index].ahead_of = first;
+    awaiting_.clear();
+}
+
+// The lines of an offered range that no row slot carries leave when the
+// range reaches the line status, which holds back its first row slot until
+// then, so they go ahead of that slot.
+void AlignerModel::offer_held()
+{
+    if (!held_.valid)
+        return;
+    held_.valid = false;
+    PortRange range{held_.first, held_.last, held_.cause, kAfterSwath};
+    for (uint32_t n = held_.first; n <= held_.last && n < lines_; ++n)
+        if (fates_[n].slot == LineSlot::row) {
+            range.ahead_of = n;
+            break;
+        }
+    if (range.ahead_of == kAfterSwath)
+        awaiting_.push_back(port_ranges_.size());
+    port_ranges_.push_back(range);
 }
 
 // One decision of the rule table, on the heads at time 'now'. Returns false
@@ -576,6 +664,7 @@ std::vector<LineFate> AlignerModel::run()
             break;
         now = next;
     }
+    offer_held();
     return fates_;
 }
 
@@ -583,7 +672,8 @@ std::vector<LineFate> AlignerModel::run()
 // One timing of both links
 // ----------------------------------------------------------------------------
 struct Outcome {
-    std::vector<LineFate>  fates;
+    std::vector<LineFate>   fates;
+    std::vector<PortRange>  port_ranges;
     std::array<Receiver, 2> receivers;
 };
 
@@ -594,13 +684,15 @@ Outcome align_once(const LinkPlan& scan, const LinkPlan& reference, const Aligne
     outcome.receivers[kScanLink] = ReceiverModel(scan, settings, timing).run();
     outcome.receivers[kReferenceLink] = ReceiverModel(reference, settings, timing).run();
     const uint32_t lines = uint32_t(std::min(scan.lines.size(), reference.lines.size()));
-    outcome.fates = AlignerModel(outcome.receivers[kScanLink], outcome.receivers[kReferenceLink], lines).run();
+    AlignerModel aligner(outcome.receivers[kScanLink], outcome.receivers[kReferenceLink], lines);
+    outcome.fates = aligner.run();
+    outcome.port_ranges = aligner.port_ranges();
     return outcome;
 }
 
 bool same_fate(const LineFate& a, const LineFate& b)
 {
-    return a.put_out == b.put_out && a.inspected == b.inspected && a.cause == b.cause;
+    return a.put_out == b.put_out && a.inspected == b.inspected && a.cause == b.cause && a.slot == b.slot;
 }
 
 // Lines whose fate differs between two timings, as runs of lines.
@@ -637,6 +729,7 @@ Alignment align_lines(const LinkPlan& scan, const LinkPlan& reference, const Ali
     Alignment result;
     Outcome base = align_once(scan, reference, settings, Timing{});
     result.lines = base.fates;
+    result.port_ranges = base.port_ranges;
     for (const Receiver& receiver : base.receivers) {
         result.losses.insert(result.losses.end(), receiver.losses.begin(), receiver.losses.end());
         result.warnings.insert(result.warnings.end(), receiver.warnings.begin(), receiver.warnings.end());
@@ -756,10 +849,63 @@ void apply_reported_gaps(Alignment& alignment, const std::vector<GapRange>& repo
             fate.inspected = !uninspected;
             fate.cause = uninspected ? cause : 0;
             fate.put_out = true;
+            fate.slot = LineSlot::row;
             fate.relock = false;
             fate.scan_received = !(cause & kCauseScan);
             fate.reference_received = !(cause & kCauseReference);
         }
+}
+
+bool align_to_reported(Alignment& alignment, const std::vector<GapRange>& reported, const LinkPlan& scan,
+                       const LinkPlan& reference, const AlignerSettings& settings)
+{
+    const uint32_t lines = uint32_t(alignment.lines.size());
+    auto mismatches = [&](const std::vector<LineFate>& fates) {
+        int count = 0;
+        for (const LossEvent& loss : alignment.losses)
+            for (uint32_t n = loss.first; n <= loss_window_end(loss, lines); ++n) {
+                uint8_t cause = 0;
+                const bool uninspected = reported_line(reported, n, &cause);
+                const bool predicted = fates[n].put_out && !fates[n].inspected;
+                count += uninspected != predicted || (uninspected && cause != fates[n].cause);
+            }
+        return count;
+    };
+
+    // Start from the predicted relock of every loss, then move one loss at a
+    // time to the earliest line that leaves the fewest fates differing
+    AlignerSettings trial = settings;
+    for (const LossEvent& loss : alignment.losses)
+        trial.relocks.push_back({loss.link, loss.last, loss.relocked});
+    int best = mismatches(align_once(scan, reference, trial, Timing{}).fates);
+    for (int pass = 0; pass < 2 && best > 0; ++pass)
+        for (RelockLine& relock : trial.relocks) {
+            uint32_t chosen = relock.delivered;
+            const uint32_t latest = std::min(lines, relock.last + kRelockLimit + 1);
+            for (uint32_t line = relock.last + 1; line <= latest && best > 0; ++line) {
+                relock.delivered = line;
+                const int count = mismatches(align_once(scan, reference, trial, Timing{}).fates);
+                if (count < best) {
+                    best = count;
+                    chosen = line;
+                }
+            }
+            relock.delivered = chosen;
+        }
+    if (best > 0)
+        return false;
+
+    Alignment rerun = align_lines(scan, reference, trial);
+    alignment.lines = rerun.lines;
+    alignment.port_ranges = rerun.port_ranges;
+    for (LossEvent& loss : alignment.losses)
+        for (const RelockLine& relock : trial.relocks)
+            if (relock.link == loss.link && relock.last == loss.last)
+                loss.relocked = relock.delivered;
+    for (const LossEvent& loss : alignment.losses)
+        for (uint32_t n = loss.first; n <= loss_window_end(loss, lines); ++n)
+            alignment.lines[n].relock = false;
+    return true;
 }
 
 }  // namespace fdf

@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <map>
 #include <stdexcept>
 #include <string>
 #include <type_traits>
@@ -152,7 +153,11 @@ void plan_and_align(const Case& c, Run& run, const std::string& gaps_path, bool 
         std::cerr << "fdf_model: reported gaps: " << problem << "\n";
     if (!problems.empty() && strict)
         throw std::runtime_error("the reported uninspected ranges fail their check");
-    apply_reported_gaps(run.alignment, reported);
+    if (!align_to_reported(run.alignment, reported, run.plans[kScanLink], run.plans[kReferenceLink], c.aligner)) {
+        std::cerr << "fdf_model: warning: no relock line gives every reported fate, so the lines around each"
+                     " loss are taken as rows, and their pushed and skipped lines are not predicted\n";
+        apply_reported_gaps(run.alignment, reported);
+    }
 }
 
 void run_model(const Case& c, Run& run, const std::string& gaps_path)
@@ -182,18 +187,25 @@ void run_model(const Case& c, Run& run, const std::string& gaps_path)
             run.decisions.push_back(decision);
     };
 
+    // Lines that no row slot carries are sent from the aligner's ranges
+    // ahead of the slot that the model names for them
+    std::map<uint32_t, std::vector<UninspectedRange>> direct;
+    for (const DirectRange& piece : direct_ranges(run.alignment))
+        direct[piece.ahead_of].push_back({kSwathAfterPowerOn, piece.range.first, piece.range.last, piece.range.cause});
+
     AlignedLine line;
     line.swath = kSwathAfterPowerOn;
     auto push = [&](uint32_t n) {
         const LineFate& fate = run.alignment.lines[n];
-        if (!fate.put_out)
+        if (!fate.put_out || fate.slot == LineSlot::skipped)
             return;
         line.line = n;
         line.swath_start = false;
         line.swath_end = n + 1 == lines;
         line.inspected = fate.inspected;
         line.cause = fate.cause;
-        line.blank = false;
+        line.blank = fate.slot == LineSlot::pushed;
+        line.direct_ranges = std::move(direct[n]);
         if (fate.inspected) {
             std::copy_n(run.swath.scan_line(int(n)), kSwathColumns, line.scan.begin());
             std::copy_n(run.swath.reference_line(int(n)), kSwathColumns, line.reference.begin());
@@ -243,6 +255,7 @@ void run_model(const Case& c, Run& run, const std::string& gaps_path)
                 fate.inspected = false;
                 fate.cause = lost.cause;
                 fate.put_out = true;
+                fate.slot = LineSlot::row;
                 push(m);
             }
             for (uint32_t m = reset.resume; m < lines && !run.alignment.lines[m].inspected; ++m)
@@ -264,6 +277,7 @@ void run_model(const Case& c, Run& run, const std::string& gaps_path)
     line.scan.fill(0);
     line.reference.fill(0);
     for (int k = 0; k < run.drain_lines; ++k) {
+        line.direct_ranges = k == 0 ? std::move(direct[kAfterSwath]) : std::vector<UninspectedRange>{};
         pipeline.push_line(line);
         collect();
     }

@@ -215,6 +215,8 @@ void Pipeline::Impl::run_slot(const AlignedLine& line, bool new_segment)
             to.parts.push_back(p);
         }
     }
+    for (const UninspectedRange& range : line.direct_ranges)
+        stitch.send_direct(range);
     stitch.slot(stitched);
 
     for (const StitchDecision& d : stitch.take_decisions()) {

@@ -369,6 +369,19 @@ void Stitch::send_range()
     range_ = Range{};
 }
 
+void Stitch::send_direct(const UninspectedRange& range)
+{
+    Record record;
+    put(record, 0, 0x02, 1);
+    put(record, 1, range.cause, 1);
+    put(record, 4, sequence_++, 4);
+    put(record, 8, range.swath, 2);
+    put(record, 10, range.swath, 2);
+    put(record, 12, range.first, 4);
+    put(record, 16, range.last, 4);
+    records_.push_back(record);
+}
+
 void Stitch::line_status(const StitchSlot& slot)
 {
     const bool uninspected = slot.row && !slot.inspected;

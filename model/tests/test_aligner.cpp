@@ -2,6 +2,7 @@
 // test_aligner.cpp  line fates, losses, lead and reported ranges
 // ============================================================================
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -9,6 +10,7 @@
 #include "fdf/aligner.h"
 #include "fdf/link.h"
 #include "fdf/pipeline.h"
+#include "fdf/score.h"
 #include "scene.h"
 
 using namespace fdf;
@@ -234,6 +236,154 @@ void losses()
 }
 
 // ============================================================================
+// Both links lost
+// ============================================================================
+// Feeds the pipeline as the aligner puts the lines out and returns its
+// range records in order.
+std::vector<GapRange> host_ranges(const Alignment& alignment)
+{
+    std::map<uint32_t, std::vector<UninspectedRange>> direct;
+    for (const DirectRange& piece : direct_ranges(alignment))
+        direct[piece.ahead_of].push_back({0, piece.range.first, piece.range.last, piece.range.cause});
+
+    Pipeline pipeline{Config{}};
+    std::vector<GapRange> ranges;
+    auto collect = [&]() {
+        for (const Record& record : pipeline.take_records()) {
+            const DecodedRecord r = decode_record(record);
+            if (r.type == kUninspectedRecord)
+                ranges.push_back({r.first, r.last, r.flags});
+        }
+    };
+
+    AlignedLine line;
+    for (uint32_t n = 0; n < alignment.lines.size(); ++n) {
+        const LineFate& fate = alignment.lines[n];
+        if (!fate.put_out || fate.slot == LineSlot::skipped)
+            continue;
+        line.line = n;
+        line.inspected = fate.inspected;
+        line.cause = fate.cause;
+        line.blank = fate.slot == LineSlot::pushed;
+        line.direct_ranges = std::move(direct[n]);
+        pipeline.push_line(line);
+        collect();
+    }
+    line.blank = true;
+    line.direct_ranges = std::move(direct[kAfterSwath]);
+    for (int k = 0; k < pipeline.drain_lines(); ++k) {
+        pipeline.push_line(line);
+        line.direct_ranges.clear();
+        collect();
+    }
+    return ranges;
+}
+
+// Garbage on a scan lane for lines 30 to 33 and the reference lane clock
+// stopped for lines 44 to 46. The reference link alone delivers lines 30 to
+// 42. Both links are then silent, and the aligner pushes 64 blank slots
+// numbered 43 to 106. The scan link aligns on line 171 and delivers 172,
+// which is a gap of lines 107 to 171 while the reference link is down. Line
+// 107 goes out as a blank row, and the empty slot that follows carries 108.
+// The reference link delivers again from line 189.
+void both_links_lost()
+{
+    check::context("both links lost, pushed lines and a gap");
+    LinkSettings settings;
+    settings.faults.push_back(lane_fault(kScanLink, 2, 30, 33, true));
+    LinkFault clock;
+    clock.type = FaultType::clock;
+    clock.link = kReferenceLink;
+    clock.first = 44;
+    clock.last = 46;
+    settings.faults.push_back(clock);
+    Alignment alignment = align(settings, 0);
+
+    const uint8_t both = kCauseScan | kCauseReference | kCauseRetrain;
+    const uint8_t scan_down = kCauseScan | kCauseRetrain;
+    const uint8_t reference_down = kCauseReference | kCauseRetrain;
+    CHECK_EQ(alignment.losses.size(), 2u);
+    for (const LossEvent& loss : alignment.losses)
+        if (loss.link == kScanLink)
+            CHECK_EQ(loss.relocked, 172u);
+    expect_blocks(alignment, {{30, 42, scan_down}, {43, 171, both}, {172, 188, reference_down}});
+
+    int wrong = 0;
+    for (uint32_t n = 30; n <= 172; ++n) {
+        const LineSlot want = n >= 43 && n <= 106 ? LineSlot::pushed
+                            : n >= 108 && n <= 171 ? LineSlot::skipped : LineSlot::row;
+        if (alignment.lines[n].slot != want && wrong++ < 3)
+            CHECK_EQ(std::to_string(n) + " slot " + std::to_string(int(alignment.lines[n].slot)),
+                     std::to_string(n) + " slot " + std::to_string(int(want)));
+    }
+    CHECK_EQ(wrong, 0);
+
+    // The 64 pushes fill the holder, so the gap's range starts a range of
+    // its own. Both leave ahead of row 107, which waits for the gap's range.
+    std::vector<DirectRange> direct = direct_ranges(alignment);
+    CHECK_EQ(direct.size(), 2u);
+    if (direct.size() == 2) {
+        CHECK_EQ(direct[0].range.first, 43u);
+        CHECK_EQ(direct[0].range.last, 106u);
+        CHECK_EQ(direct[0].ahead_of, 107u);
+        CHECK_EQ(direct[1].range.first, 108u);
+        CHECK_EQ(direct[1].range.last, 171u);
+        CHECK_EQ(direct[1].ahead_of, 107u);
+    }
+
+    // The empty slot ends the record builder's range of row 107, which
+    // therefore leaves after the aligner's ranges.
+    check::context("both links lost, range records at the host");
+    const std::vector<GapRange> want = {{0, 0, kCauseAlignment}, {30, 42, scan_down}, {43, 106, both},
+                                        {108, 171, both},        {107, 107, both},      {172, 188, reference_down}};
+    std::vector<GapRange> got = host_ranges(alignment);
+    CHECK_EQ(got.size(), want.size());
+    for (size_t i = 0; i < std::min(got.size(), want.size()); ++i) {
+        check::context("both links lost, range record " + std::to_string(i));
+        CHECK_EQ(got[i].first, want[i].first);
+        CHECK_EQ(got[i].last, want[i].last);
+        CHECK_EQ(got[i].cause, want[i].cause);
+    }
+
+    // A relock eight lines later moves the end of the gap
+    check::context("both links lost, relock taken from the reported ranges");
+    const LinkPlan scan = plan_link(settings, kScanLink, kLines);
+    const LinkPlan reference = plan_link(settings, kReferenceLink, kLines);
+    AlignerSettings sweep;
+    Alignment later = alignment;
+    CHECK(align_to_reported(later, {{30, 42, scan_down}, {43, 179, both}, {180, 188, reference_down}}, scan,
+                            reference, sweep));
+    CHECK(later.lines[179].slot == LineSlot::skipped);
+    CHECK(later.lines[180].slot == LineSlot::row);
+    CHECK(later.lines[180].cause == reference_down);
+    direct = direct_ranges(later);
+    CHECK_EQ(direct.size(), 2u);
+    if (direct.size() == 2)
+        CHECK_EQ(direct[1].range.last, 179u);
+
+    // Bit 6 missing from one line: no relock gives it
+    check::context("both links lost, ranges that no relock gives");
+    Alignment odd = alignment;
+    CHECK(!align_to_reported(odd, {{30, 42, scan_down}, {43, 119, both}, {120, 120, kCauseScan | kCauseReference},
+                                   {121, 171, both}, {172, 188, reference_down}},
+                             scan, reference, sweep));
+    CHECK(odd.lines[108].slot == LineSlot::skipped);
+
+    // every line once
+    check::context("both links lost, each line reported once");
+    std::map<uint32_t, int> reported;
+    for (const GapRange& range : got)
+        for (uint32_t n = range.first; n <= range.last; ++n)
+            ++reported[n];
+    int repeated = 0;
+    for (uint32_t n = 30; n <= 188; ++n)
+        if (reported[n] != 1 && repeated++ < 3)
+            CHECK_EQ(std::to_string(n) + " reported " + std::to_string(reported[n]) + " times",
+                     std::to_string(n) + " reported once");
+    CHECK_EQ(repeated, 0);
+}
+
+// ============================================================================
 // Lead
 // ============================================================================
 // The late link lags by 8.5 lines, and by one more line from its line 40
@@ -353,6 +503,7 @@ int main()
 {
     clean_and_single();
     losses();
+    both_links_lost();
     lead();
     pix_reset();
     reported_ranges();

@@ -39,13 +39,20 @@ uint32_t extend_line(uint32_t last, uint16_t header_line);
 // ----------------------------------------------------------------------------
 // Line fates
 // ----------------------------------------------------------------------------
+enum class LineSlot : uint8_t {
+    row,        // a slot of its own, blank when uninspected
+    pushed,     // a blank slot pushed while both links were silent
+    skipped,    // the rest of a gap, in no slot
+};
+
 struct LineFate {
-    bool    inspected          = true;
-    uint8_t cause              = 0;
-    bool    put_out            = true;    // false: never reached the stripes or the range port
-    bool    relock             = false;   // fate rests on a predicted relock time
-    bool    scan_received      = true;    // written to the ring
-    bool    reference_received = true;
+    bool     inspected          = true;
+    uint8_t  cause              = 0;
+    bool     put_out            = true;    // false: never reached the stripes or the range port
+    LineSlot slot               = LineSlot::row;
+    bool     relock             = false;   // fate rests on a predicted relock time
+    bool     scan_received      = true;    // written to the ring
+    bool     reference_received = true;
 };
 
 struct GapRange {
@@ -63,14 +70,35 @@ struct LossEvent {
     uint32_t relocked = 0;       // first line delivered again, predicted
 };
 
+// A range as the aligner's range holder offers it. Its lines
+// that no row slot carries leave ahead of the slot of line 'ahead_of'.
+constexpr uint32_t kAfterSwath = UINT32_MAX;
+
+struct PortRange {
+    uint32_t first    = 0;
+    uint32_t last     = 0;
+    uint8_t  cause    = 0;
+    uint32_t ahead_of = kAfterSwath;
+};
+
+// The link of a loss delivers again from line 'delivered' in place of the
+// sweep timing. The loss is named by its link and last faulted line.
+struct RelockLine {
+    int      link      = kScanLink;
+    uint32_t last      = 0;
+    uint32_t delivered = 0;
+};
+
 struct AlignerSettings {
     // 0: relock from the sweep timing. Otherwise the link delivers again
     // relock_lines + 1 lines after the last faulted line.
     int relock_lines = 0;
+    std::vector<RelockLine> relocks;
 };
 
 struct Alignment {
     std::vector<LineFate>    lines;
+    std::vector<PortRange>   port_ranges;
     std::vector<LossEvent>   losses;
     std::vector<std::string> warnings;     // timing-dependent decisions
 };
@@ -80,6 +108,15 @@ Alignment align_lines(const LinkPlan& scan, const LinkPlan& reference, const Ali
 // Consecutive uninspected lines with the same cause form one range. Lines
 // that were never put out are left out.
 std::vector<GapRange> gap_ranges(const std::vector<LineFate>& lines);
+
+// Runs of consecutive lines of each port range that no row slot carries,
+// in the order in which they reach the host.
+struct DirectRange {
+    GapRange range;
+    uint32_t ahead_of = kAfterSwath;
+};
+
+std::vector<DirectRange> direct_ranges(const Alignment& alignment);
 
 // Lines lost to a reset of the pixel domain alone, up to the line before
 // the first one that reaches the aligner again.
@@ -92,6 +129,14 @@ GapRange pix_reset_range(uint32_t oldest_open_line, uint32_t first_new_line);
 std::vector<std::string> check_reported_gaps(const Alignment& alignment, const std::vector<GapRange>& reported);
 
 // Lines around each loss take the reported fate instead of the predicted one.
+// Every line of those windows is then taken as a row.
 void apply_reported_gaps(Alignment& alignment, const std::vector<GapRange>& reported);
+
+// Runs the aligner again with the relock of each loss moved to the line
+// that gives the reported fates, so that pushed and skipped lines and the
+// port ranges follow them. False, with the alignment unchanged, when no
+// relock line gives every reported fate.
+bool align_to_reported(Alignment& alignment, const std::vector<GapRange>& reported, const LinkPlan& scan,
+                       const LinkPlan& reference, const AlignerSettings& settings);
 
 }  // namespace fdf

@@ -123,6 +123,9 @@ public:
 
     void slot(const StitchSlot& slot);
 
+    // A range of lines that no row slot carried, numbered as it arrives.
+    void send_direct(const UninspectedRange& range);
+
     std::vector<Record>         take_records();
     std::vector<ClipRequest>    take_clips();
     std::vector<StitchDecision> take_decisions();

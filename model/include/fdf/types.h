@@ -63,6 +63,15 @@ struct Config {
 // ----------------------------------------------------------------------------
 // One line as the aligner hands it to the stripes
 // ----------------------------------------------------------------------------
+// Uninspected lines that no row slot carries (pushed lines and the rest of a
+// gap) reach the host from the aligner's ranges, not from the record builder.
+struct UninspectedRange {
+    uint16_t swath = 0;
+    uint32_t first = 0;
+    uint32_t last  = 0;
+    uint8_t  cause = 0;
+};
+
 struct AlignedLine {
     uint16_t swath       = 0;
     uint32_t line        = 0;       // 32-bit swath line
@@ -71,6 +80,7 @@ struct AlignedLine {
     bool     inspected   = true;    // false: difference and reference forced to zero
     uint8_t  cause       = 0;       // uninspected cause bits, record type 0x02
     bool     blank       = false;   // pushed by the aligner while both links are silent
+    std::vector<UninspectedRange> direct_ranges;   // sent ahead of this slot's records
     std::array<uint8_t, kSwathColumns> scan{};
     std::array<uint8_t, kSwathColumns> reference{};
 };
