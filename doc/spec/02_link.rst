@@ -391,7 +391,7 @@ stripe_line                         line before plus 1
 stripe_scan, stripe_ref             0
 ==================================  ===========================================================
 
-It differs from a push in two points. It does not advance E, so the next line keeps its own number, and it does not count towards the 64 pushed lines or restart the silence count. Its number is reported by the rule of a push, with cause bits 0 and 1 and any of bits 5 and 6 that section 2.6.7 sets, when the line before did not carry the end flag. This happens when a new swath cuts short one whose end line never came. After a gap of two or more lines the number is the second line of the gap, which is already in the gap's range and is not reported again. A blank slot ends a range in the record builder (section 8.7), so the lines of such a gap can reach the host in more than one range record, each line exactly once.
+It differs from a push in two points. It does not advance E, so the next line keeps its own number, and it does not count towards the 64 pushed lines or restart the silence count. Its number is reported by the rule of a push, with cause bits 0 and 1 and any of bits 5 and 6 that section 2.6.7 sets, when the line before did not carry the end flag. This happens when a new swath cuts short one whose end line never came. After a gap of two or more lines the number is the second line of the gap, which is already in the gap's range and is not reported again. Line E of such a gap is reported by the record builder, in the range that the empty slot ends (section 8.7), and lines E + 1 to m - 1, which have no row slot, are reported from the gap's range. The gap therefore reaches the host in two range records, lines E + 1 to m - 1 first, and each line exactly once.
 
 The signals of the stripe bus are given below. stripe_line, stripe_swath and the flags are set with stripe_first and held until the next stripe_first.
 
@@ -431,6 +431,8 @@ uninspected_cause      8      out   cause bits, interface specification 4.4
 =====================  =====  ====  ==============================================
 
 The aligner builds a range in a holder and offers it in an output register. A new range extends the held one when it has the same swath, starts on the line after the held range ends, and either has the same causes while the held range spans fewer than 64 lines, or the output register is still occupied. An extension ORs the causes. A range that cannot extend the held one moves the held range to the output register if that is free, and otherwise the aligner waits between lines until it is, so that no range is ever lost. The held range is offered when the next line put out is inspected, when a pushed line after the swath end is put out, or 1,280 pix cycles after it was last extended. pending_valid, pending_line and pending_swath show the oldest range in the holder or the output register, so that the unit that keeps oldest_open_line through a pix reset can include it.
+
+The ranges of this port give each row slot its cause bits, and the record builder reports the row slots (section 8.7). Only the lines that no row slot carries, which are pushed lines, the number of an empty slot and the rest of a gap, go to the host from these ranges, one range record for each run of such lines within one range.
 
 2.9 Resets
 ~~~~~~~~~~

@@ -151,6 +151,23 @@ Records leave the record builder in the order of section 8.4. An uninspected ran
 
 The record builder forms uninspected ranges from the line status of each slot. Consecutive slots whose lines are uninspected with equal cause bits make one range. A range is sent in the first slot whose line is inspected or has other cause bits, or that has no line. It runs on across a swath start, and it is then offered to the range port of the host port as one range per swath (section 10.7). A range at the end of a swath is sent in the first blank slot that the aligner pushes.
 
+Only lines that enter a row slot reach the record builder. A pushed line, the number of an empty slot and the lines of a gap after its first line have no row slot, and they are reported from the ranges of the aligner (section 2.8). The line status takes those ranges in order, gives each row slot the cause bits of the range that covers it, and passes every run of consecutive lines of one range that no row slot carries to the range port of the host port. A run that leaves in pieces, as around an empty slot, is merged again by the range store (section 10.7). An uninspected row slot is not handed to the stitch before its range has arrived, so such a run enters the record queue ahead of the records of the first row slot of its range, or ahead of those of the next slot when its range has no row slot. Every uninspected line is reported exactly once, but the lines of one loss can reach the host in several range records and out of line order.
+
+The next table gives the ranges of a loss of both links in the top-level relock run (tests/cases/top_relock.cfg), in the order in which they reach the host. Link A is lost at line 30, link B at line 43, and link A delivers again from line 172 while link B is still down.
+
+==========  =====  ==========================================================================
+Lines       Cause  Rule
+==========  =====  ==========================================================================
+43 to 106   0x43   64 pushed lines (section 2.6.6), which have no row slot. Sent from the
+                   aligner's range ahead of the records of the next slot, row slot 107.
+108 to 171  0x43   the gap of lines 107 to 171 under rule 11, less line 107, which has a row
+                   slot. Line 108 is the number of the empty slot. Sent from the aligner's
+                   range ahead of the records of row slot 107, which waits for that range.
+107         0x43   the gap's first line, sent as a blank row. The empty slot has no line and
+                   ends the record builder's range, which is sent in the stitch's work on
+                   that slot.
+==========  =====  ==========================================================================
+
 The host port takes a record in every cycle outside a pix reset and decides there whether it is kept (section 10.6). A record that it drops takes no sequence number, and its lines are reported by the host port as a range with cause bit 4 ahead of the next defect record it keeps (section 10.7). The record builder learns the outcome from ``rec_kept`` and sends no clip request for a dropped record, but the token is spent, so the bucket stays in line time. The model does not predict drops, which depend on the Ethernet link (section 14).
 
 8.8 Clip admission

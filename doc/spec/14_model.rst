@@ -213,10 +213,12 @@ lane back in a sweep      A silent lane that returns with fewer than 85 taps of 
 far head                  A head more than 128 lines behind E is released like a stale one,
                           and a head 4,096 or more lines ahead is taken as ahead. The design
                           would begin a swath in both cases.
-pushes and gaps           Each pushed line and each line of a gap is fed to the pipeline as
-                          an uninspected line in a slot of its own. The design sends a blank
-                          slot for a push and one blank line for a whole gap, so a record
-                          next to such lines can differ.
+pushes and gaps           A pushed line is fed to the pipeline as a blank slot, and a gap as
+                          its first line alone, as the design sends them. The pipeline puts
+                          the empty slot ahead of the next row, where the design sends it
+                          right after the gap, which gives the same order of slots.
+range holder              The holder of section 2.8 is kept on the decision times. Its
+                          output register is taken as free whenever a range is submitted.
 ``relock_lines``          When set, the link delivers again relock_lines + 1 lines after the
                           last faulted line of a loss, in place of the sweep timing.
 ========================  ===================================================================
@@ -242,7 +244,7 @@ The prediction is repeated with the earliest tap setting, and with every time of
 
 A lane that loses one frame only is taken as one faulted line. The sync time-out of two line periods can fire on such a gap, depending on where the receiver's timer stands, so the model warns and a case must not use single-line lane faults. Cause bit 2 (no free slot) and bit 4 (record queue full) depend on rates and are never predicted. A case must keep the pix clock and the Ethernet link fast enough that they cannot occur.
 
-Each uninspected line is passed to the pipeline with difference and reference forced to zero, and the record builder reports consecutive uninspected lines with the same cause bits as one range. After the last swath line the model pushes as many blank lines as the pipeline needs to emit every record of the swath, which the pipeline model gives as its drain count (52 lines). The design pushes blank lines for as long as both links stay silent after four line periods, and lines beyond the drain count change no record. A blank line carries the number of the last swath line.
+Each uninspected line that has a row slot is passed to the pipeline with difference and reference forced to zero, and the record builder reports consecutive uninspected rows with the same cause bits as one range (section 8.7). The lines of each held range that no row carries are sent as one range record for every run of consecutive lines, ahead of the records of the first row slot of that range, or of the next line put out when the range has no row. The design passes such a run on a cycle or two after the status of that row slot, ahead of the stitch's work on it. The margin to a defect record of that slot in the record queue has not been measured, and the relock run, which checks the order, has no defect record in that slot. Runs of two different ranges are taken as never merged by the range store of the host port. After the last swath line the model pushes as many blank lines as the pipeline needs to emit every record of the swath, which the pipeline model gives as its drain count (52 lines). The design pushes blank lines for as long as both links stay silent after four line periods, and lines beyond the drain count change no record. A blank line carries the number of the last swath line.
 
 After a reset of the pixel domain alone, the lines from the oldest unfinished line (section 11.3) up to the line before the first line that reaches the aligner again are reported as one range with cause bit 5 alone. The uninspected lines after that keep their own causes and gain bit 5, up to the first inspected line (section 2.6.5). For a ``pix_reset`` entry the model takes the oldest unfinished line from the pipeline after line N, or N + 1 when there is none, and takes line M as the first line that reaches the aligner again. It then resets the pipeline and feeds it the lost lines as uninspected lines, which makes the record builder report them as one range. The design reports the lines lost in the reset through the aligner instead (section 11.3), which can give more than one record, so a pix reset cannot yet be compared record by record. Records that the pipeline gave before the reset are kept, because a pix reset does not touch the record queue (section 10.11). Line M depends on when the reset ends, so the testbench must report it.
 
@@ -257,7 +259,7 @@ The relock of a loss is predicted from the sweep timing of section 14.5, but it 
 
 The check does not require line 0 to be reported. The range of line 0 is compared with the other range records in the ranges and records modes of the top-level testbench.
 
-Given the same file with ``--gaps``, ``gen`` and ``score`` make the same check and stop on a failure. They then replace the predicted fate of every line from the first lost line of a loss to 256 lines after its last faulted line with the reported one, and predict the records from that. Records outside those windows are still predicted by the model alone, so the comparison of the testbench covers them in full.
+Given the same file with ``--gaps``, ``gen`` and ``score`` make the same check and stop on a failure. The window of a loss runs from its first lost line to 256 lines after its last faulted line. The model then runs the aligner again with the line from which each lost link delivers again taken from the reported ranges, so that the pushed lines, the gaps and the held ranges follow them as well. That line is searched one loss at a time, from the predicted line over the 256 lines after the loss, for the fewest lines in the windows whose fate differs from the reported one, and the search is made twice over. When a rerun gives every reported fate, its fates replace the predicted ones. Otherwise the model warns, replaces the fate of every line in the windows with the reported one and takes every such line as a row, so that ranges which the design sends apart are merged. Records outside those windows are still predicted by the model alone, so the comparison of the testbench covers them in full.
 
 14.7 Ring and clips
 ~~~~~~~~~~~~~~~~~~~
@@ -343,19 +345,21 @@ acceptance.cfg    8,192    the acceptance swath, about 700 planted defects of 3 
 
 The runs of the model that this section relies on are listed in the next table, with their time on one core of the build machine. The acceptance figures themselves depend on the pipeline's register values and are given in section 7.10.
 
-==============================================================  =======  ===========================================
-Command                                                         Time     Result
-==============================================================  =======  ===========================================
-``fdf_model score tests/cases/ci_short.cfg --require``          0.1 s    figures met, exit status 0
-``fdf_model score tests/cases/ci_faults.cfg --require``         0.2 s    figures met, lines 40 to 46 given up for
-                                                                         lead
-``fdf_model score tests/cases/acceptance.cfg --require``        2.9 s    figures met, exit status 0
-``fdf_model gen tests/cases/acceptance.cfg OUTDIR``             3.7 s    70 MB of link files
-``fdf_model gaps tests/cases/ci_faults.cfg FILE``               0.0 s    passes the predicted ranges of both losses
-``fdf_model gaps tests/cases/unit_link_clock.cfg FILE``         0.0 s    passes the ranges of the link unit
-                                                                         testbench, lines 19 to 164
-==============================================================  =======  ===========================================
+==================================================================  =======  ===========================================
+Command                                                             Time     Result
+==================================================================  =======  ===========================================
+``fdf_model score tests/cases/ci_short.cfg --require``              0.1 s    figures met, exit status 0
+``fdf_model score tests/cases/ci_faults.cfg --require``             0.2 s    figures met, lines 40 to 46 given up for
+                                                                             lead
+``fdf_model score tests/cases/acceptance.cfg --require``            2.9 s    figures met, exit status 0
+``fdf_model gen tests/cases/acceptance.cfg OUTDIR``                 3.7 s    70 MB of link files
+``fdf_model gaps tests/cases/ci_faults.cfg FILE``                   0.0 s    passes the predicted ranges of both losses
+``fdf_model gaps tests/cases/unit_link_clock.cfg FILE``             0.0 s    passes the ranges of the link unit
+                                                                             testbench, lines 19 to 164
+``fdf_model gen tests/cases/top_relock.cfg OUTDIR --gaps FILE``     0.1 s    the 12 records that the top-level
+                                                                             relock run received, bit for bit
+==================================================================  =======  ===========================================
 
 Each check was also seen to fail. ``score --require`` exits with 1 on ``ci_short.cfg`` with THRESHOLD_BAR set to 64, where 46.9 % of the bar-edge residuals are rejected. On ``unit_link_clock.cfg``, ``gaps`` fails a set of ranges that leaves out line 19 before the stopped lane clock, one that also reports line 1 and one that adds line 190. On ``ci_faults.cfg`` it fails a set that reports lines 49 to 55 as given up for lead, and a relock of link A that runs to line 360.
 
-The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases and compares ranges and records with the model, line 0 included, in CI. Its relock mode is still open, because the model merges the pushed blank lines and the gap that follows into one range where the RTL sends them as separate ranges (section 2.6.4), so the relock times in ``ci_faults.cfg`` are still the model's prediction alone. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.
+The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases and compares ranges and records with the model, line 0 included, in CI. Its relock mode (``run_top.py check relock`` on the relock run) passes with 9 range records in order, among them the three of the loss of both links in section 8.7, and the 12 records of that run equal the model's, sequence numbers included. With every pushed and gap line fed as a row, as the model did before, that check fails at range 4, where the model merges lines 43 to 171 into one range. The relock times in ``ci_faults.cfg`` are still the model's prediction alone. The unit test ``test_aligner`` runs the same loss of both links through the aligner and the pipeline and checks the line slots, the three ranges and their order, that every line is reported once, and the search for the relock line. It has 121 checks, of which 13 fail when every put-out line is taken as a row. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.

@@ -33,3 +33,35 @@ The generator placed 57 to 59 of the 60 boundary bars requested per boundary and
 ## 3. Not covered
 
 The scores are those of the model. The RTL is compared with the model record by record in the top-level testbench on the short cases only (tests/cases/top_short.cfg), not on the acceptance swath.
+
+## 4. Ranges after a loss of both links
+
+The top-level relock run (tests/cases/top_relock.cfg) loses link A at line 30 and link B at line 43. It failed only in its range comparison. The RTL sent lines 43 to 171 as three range records, while the model predicted one. The model of 6ed122b, given the records that the run received, gives:
+
+```
+FAIL range_records: range 4 differs: received range seq 0 cause 0x43 swath 0..0 lines 43..106, expected range seq 0 cause 0x43 swath 0..0 lines 43..171
+```
+
+The RTL follows the specification here. Lines 43 to 106 are the 64 lines pushed while both links were silent, and they go through the stripes as blank slots. Line 172 of link A then opens a gap of lines 107 to 171. Line 107 goes out as a blank row and the empty slot after it carries 108, so lines 108 to 171 have no slot. Lines without a row slot are reported from the aligner's ranges, while the record builder reports line 107 when the empty slot ends its range, which is later. The model fed every pushed and gap line to the pipeline as a row, so its record builder merged them.
+
+The model now puts a pushed line in a blank slot and a gap's first line alone in a row, keeps the aligner's range holder, and sends the lines that no row carries as range records ahead of the first row slot of their range. With ranges reported by the testbench, it reruns the aligner with the relock line of each loss searched to give the reported fates. The records of the other cases are unchanged, except near the pushed lines of tests/cases/unit_link_pause.cfg, whose defect records no testbench compares.
+
+The run was made on commit 59afa29 with
+
+```
+make model-build
+make -C tb/top ../../build/top/relock/status.json
+python3 tb/top/run_top.py check relock ranges records
+```
+
+| Check | Before (6ed122b) | After (59afa29) |
+|---|---|---|
+| relock mode, range_records | fails at range 4 (43..171 expected) | 9 range records match |
+| relock run, all 12 records against `fdf_model gen --gaps` | not compared | equal, sequence numbers included |
+| `make model-test` | 10 passed, test_aligner 82 checks | 10 passed, test_aligner 121 checks |
+| `fdf_model gen` on the 18 other cases but acceptance | | records equal to before, except unit_link_pause |
+| acceptance score | 703 of 704, 4,768 of 4,978 | unchanged |
+
+The new part of test_aligner fails 13 of its checks when every put-out line is taken as a row again (a scratch copy of the model, not committed).
+
+Not checked: the order of a range of lines without a row slot against a defect record decided in the slot of the row that it goes ahead of, because the relock run has no such record. A gap without pushed lines before it has not been compared with the RTL. The fallback when no relock line gives the reported fates was run only in the unit test.
