@@ -15,7 +15,9 @@ module fdf_feature_classifier (
     input  wire         entry_valid,
     input  wire [9:0]   entry_label,
     input  wire [5:0]   entry_generation,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [177:0] entry_body,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Results of the previous batch
     output wire         results_done,
@@ -37,16 +39,22 @@ module fdf_feature_classifier (
     localparam integer B_RIGHT  = 28;
     localparam integer B_FIRST  = 38;
     localparam integer B_LAST   = 44;
-    localparam integer B_SU     = 50;
-    localparam integer B_SUU    = 73;
-    localparam integer B_SV     = 105;
-    localparam integer B_SVV    = 124;
-    localparam integer B_SUV    = 149;
+    localparam integer B_SUMS   = 50;
 
     localparam integer L_BAR_WIDTH    = 0;
     localparam integer L_BAR_LENGTH   = 4;
     localparam integer L_SERIF_AREA   = 12;
     localparam integer L_SERIF_EXTENT = 20;
+
+    // Stored entry
+    localparam integer E_AREA  = 0;
+    localparam integer E_SU    = 13;
+    localparam integer E_SUU   = 36;
+    localparam integer E_SV    = 68;
+    localparam integer E_SVV   = 87;
+    localparam integer E_SUV   = 112;
+    localparam integer E_SET   = 141;
+    localparam integer ENTRY   = 161;
 
     localparam [2:0] CLASS_BAR       = 3'd1;
     localparam [2:0] CLASS_SERIF     = 3'd2;
@@ -54,122 +62,102 @@ module fdf_feature_classifier (
     localparam [2:0] CLASS_MAIN      = 3'd4;
     localparam [2:0] CLASS_UNCERTAIN = 3'd7;
 
-    // Register file, the inputs of a feature in one of two banks
-    localparam [4:0] R_A    = 5'd0;
-    localparam [4:0] R_SU   = 5'd1;
-    localparam [4:0] R_SUU  = 5'd2;
-    localparam [4:0] R_SV   = 5'd3;
-    localparam [4:0] R_SVV  = 5'd4;
-    localparam [4:0] R_SUV  = 5'd5;
-    localparam [4:0] R_A2   = 5'd16;
-    localparam [4:0] R_P    = 5'd17;
-    localparam [4:0] R_Q    = 5'd18;
-    localparam [4:0] R_R    = 5'd19;
-    localparam [4:0] R_DPW  = 5'd20;
-    localparam [4:0] R_DQW  = 5'd21;
-    localparam [4:0] R_DPL  = 5'd22;
-    localparam [4:0] R_DQL  = 5'd23;
-    localparam [4:0] R_R12  = 5'd24;
-    localparam [4:0] R_12   = 5'd25;
-    localparam [4:0] R_WT0  = 5'd26;
-    localparam [4:0] R_WT1  = 5'd27;
-    localparam [4:0] R_LT0  = 5'd28;
-    localparam [4:0] R_LT1  = 5'd29;
-    localparam [4:0] R_NONE = 5'd31;
+    // x operands
+    localparam [2:0] X_AREA = 3'd0;
+    localparam [2:0] X_SU   = 3'd1;
+    localparam [2:0] X_SUU  = 3'd2;
+    localparam [2:0] X_SV   = 3'd3;
+    localparam [2:0] X_SVV  = 3'd4;
+    localparam [2:0] X_SUV  = 3'd5;
+    localparam [2:0] X_FILE = 3'd6;
 
-    // Limb patterns of one issue
-    localparam [1:0] LOW   = 2'd0;   // x0 y0, x0 y1, x1 y0, x1 y1
-    localparam [1:0] CROSS = 2'd1;   // x0 y2, x2 y0, x1 y2, x2 y1
-    localparam [1:0] HIGH  = 2'd2;   // x2 y2
-    localparam [1:0] WIDE  = 2'd3;   // x0 y0, x1 y0, x2 y0
+    // y operands
+    localparam [1:0] Y_AREA = 2'd0;
+    localparam [1:0] Y_SU   = 2'd1;
+    localparam [1:0] Y_SV   = 2'd2;
+    localparam [1:0] Y_FILE = 2'd3;
+
+    // x file words, at addresses 16 to 23
+    localparam [2:0] XF_A2  = 3'd0;
+    localparam [2:0] XF_P   = 3'd1;
+    localparam [2:0] XF_Q   = 3'd2;
+    localparam [2:0] XF_R   = 3'd3;
+    localparam [2:0] XF_DPW = 3'd4;
+    localparam [2:0] XF_DPL = 3'd5;
+    localparam [2:0] XF_R12 = 3'd6;
+
+    // y file words
+    localparam [2:0] YF_12  = 3'd0;
+    localparam [2:0] YF_WT0 = 3'd1;
+    localparam [2:0] YF_WT1 = 3'd2;
+    localparam [2:0] YF_LT0 = 3'd3;
+    localparam [2:0] YF_LT1 = 3'd4;
+    localparam [2:0] YF_DQW = 3'd5;
+    localparam [2:0] YF_DQL = 3'd6;
+    localparam [2:0] YF_R12 = 3'd7;
+
+    // Chain results
+    localparam [3:0] W_NONE = 4'd0;
+    localparam [3:0] W_A2   = 4'd1;
+    localparam [3:0] W_P    = 4'd2;
+    localparam [3:0] W_Q    = 4'd3;
+    localparam [3:0] W_R    = 4'd4;
+    localparam [3:0] W_DPW  = 4'd5;
+    localparam [3:0] W_DQW  = 4'd6;
+    localparam [3:0] W_R12  = 4'd7;
+    localparam [3:0] W_DPL  = 4'd8;
+    localparam [3:0] W_DQL  = 4'd9;
+
+    // Signs kept for the class
+    localparam [2:0] C_NONE = 3'd0;
+    localparam [2:0] C_AW   = 3'd1;
+    localparam [2:0] C_AL   = 3'd2;
+    localparam [2:0] C_DW   = 3'd3;
+    localparam [2:0] C_DL   = 3'd4;
+
+    // y limb of a row
+    localparam [1:0] LIMB_0     = 2'd0;
+    localparam [1:0] LIMB_1     = 2'd1;
+    localparam [1:0] LIMB_2     = 2'd2;
+    localparam [1:0] LIMB_SHORT = 2'd3;
 
     // A step is decoded in its own cycle and issued in the next. A chain's
     // result is written seven cycles after its last step and read by steps
-    // from the seventh on. The last write of a feature is in step 24, so the
-    // next feature's inputs are copied from step 25.
+    // from the seventh on.
     localparam [4:0] STEP_LAST = 5'd30;
-    localparam [4:0] COPY_STEP = 5'd25;
 
     integer k;
 
     // ========================================================================
-    // Limit terms
+    // Entries and results
     // ========================================================================
-    // Magnitudes of W squared minus 1 and L squared minus 1, by shift and add
-    // in two stages. A limit of 0 gives -1, whose sign is kept apart.
-    function [15:0] half_square(input [7:0] value, input integer first);
-        integer index;
-        begin
-            half_square = 16'd0;
-            for (index = first; index < first + 4; index = index + 1)
-                if (value[index])
-                    half_square = half_square + ({8'd0, value} << index);
-        end
-    endfunction
+    // The serif test needs only the register set of the entry, so it is made
+    // as the entry arrives and only its outcome is kept.
+    reg  [ENTRY-1:0] entries [0:15];
+    reg  [19:0]      results [0:31];
+    reg  [4:0]       received;
+    reg  [4:0]       started;
+    reg  [4:0]       decided;
+    reg  [4:0]       expected;
+    reg              bank;
 
-    reg [15:0] square_low  [0:3];
-    reg [15:0] square_high [0:3];
-    reg [15:0] square      [0:3];
-
-    wire [7:0] limit_value [0:3];
-
-    assign limit_value[0] = {4'd0, limits_0[L_BAR_WIDTH +: 4]};
-    assign limit_value[1] = {4'd0, limits_1[L_BAR_WIDTH +: 4]};
-    assign limit_value[2] = limits_0[L_BAR_LENGTH +: 8];
-    assign limit_value[3] = limits_1[L_BAR_LENGTH +: 8];
-
-    always @(posedge pix_clk)
-        for (k = 0; k < 4; k = k + 1) begin
-            square_low[k]  <= half_square(limit_value[k], 0);
-            square_high[k] <= half_square(limit_value[k], 4);
-            square[k]      <= square_low[k] + square_high[k];
-        end
-
-    wire w_negative_0 = limits_0[L_BAR_WIDTH +: 4] == 4'd0;
-    wire w_negative_1 = limits_1[L_BAR_WIDTH +: 4] == 4'd0;
-    wire l_negative_0 = limits_0[L_BAR_LENGTH +: 8] == 8'd0;
-    wire l_negative_1 = limits_1[L_BAR_LENGTH +: 8] == 8'd0;
-
-    function [51:0] term(input [15:0] value);
-        term = value == 16'd0 ? 52'd1 : {36'd0, value - 16'd1};
-    endfunction
-
-    // ========================================================================
-    // Entry and result buffers
-    // ========================================================================
-    reg  [193:0] entries [0:15];
-    reg  [19:0]  results [0:31];
-    reg  [4:0]   received;
-    reg  [4:0]   loaded;
-    reg  [4:0]   started;
-    reg  [4:0]   decided;
-    reg  [4:0]   expected;
-    reg          bank;
+    wire       arriving_set   = entry_body[B_SETTAG];
+    wire [7:0] serif_area     = arriving_set ? limits_1[L_SERIF_AREA +: 8] : limits_0[L_SERIF_AREA +: 8];
+    wire [5:0] serif_extent   = arriving_set ? limits_1[L_SERIF_EXTENT +: 6] : limits_0[L_SERIF_EXTENT +: 6];
+    wire [9:0] arriving_width = entry_body[B_RIGHT +: 10] - entry_body[B_LEFT +: 10] + 10'd1;
+    wire [6:0] arriving_height = {1'b0, entry_body[B_LAST +: 6] - entry_body[B_FIRST +: 6]} + 7'd1;
+    wire       arriving_serif = entry_body[B_AREA +: 13] <= {5'd0, serif_area} &&
+                                arriving_width <= {4'd0, serif_extent} &&
+                                arriving_height <= {1'b0, serif_extent};
 
     always @(posedge pix_clk)
         if (entry_valid)
-            entries[received[3:0]] <= {entry_label, entry_generation, entry_body};
+            entries[received[3:0]] <= {entry_label, entry_generation, arriving_serif, entry_body[B_STEP],
+                                       entry_body[B_TRUNC], arriving_set, entry_body[177:B_SUMS],
+                                       entry_body[B_AREA +: 13]};
 
     assign {result_label, result_generation, result_class, result_truncated} = results[result_address];
     assign results_done = decided == expected;
-
-    // ========================================================================
-    // Register file
-    // ========================================================================
-    // Values are signed and 52 bits wide, in limbs of 17, 17 and 18 bits.
-    // The six inputs of the next feature are copied from the entry buffer
-    // while the current one is in its determinant steps.
-    reg  [51:0] file_x [0:31];
-    reg  [51:0] file_y [0:31];
-    reg         file_we;
-    reg  [4:0]  file_at;
-    reg  [51:0] file_data;
-
-    always @(posedge pix_clk)
-        if (file_we) begin
-            file_x[file_at] <= file_data;
-            file_y[file_at] <= file_data;
-        end
 
     // ========================================================================
     // Sequencer
@@ -179,46 +167,32 @@ module fdf_feature_classifier (
     reg        issuing;
     reg  [4:0] step;
     reg        step_last;
-    reg        copied;
     reg  [3:0] current;
-    reg  [2:0] copy_field;
-    reg        copy_busy;
     reg        limits_ready;
     reg  [2:0] limit_step;
 
-    // A copy waits while loaded is ahead, so loaded is started or started + 1
-    // and copied marks the second case
     wire next_free   = !issuing || step_last;
-    wire start_ready = next_free && copied && limits_ready && !batch_start;
-    wire copy_window = !issuing || step >= COPY_STEP;
+    wire start_ready = next_free && started < received && limits_ready && !batch_start;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             received     <= 5'd0;
-            loaded       <= 5'd0;
             started      <= 5'd0;
             expected     <= 5'd0;
             bank         <= 1'b0;
             issuing      <= 1'b0;
             step         <= 5'd0;
             step_last    <= 1'b0;
-            copied       <= 1'b0;
             current      <= 4'd0;
-            copy_field   <= 3'd0;
-            copy_busy    <= 1'b0;
             limits_ready <= 1'b0;
             limit_step   <= 3'd0;
         end else if (batch_start) begin
             received     <= 5'd0;
-            loaded       <= 5'd0;
             started      <= 5'd0;
             expected     <= batch_count;
             bank         <= !bank;
             issuing      <= 1'b0;
             step_last    <= 1'b0;
-            copied       <= 1'b0;
-            copy_field   <= 3'd0;
-            copy_busy    <= 1'b0;
             limits_ready <= 1'b0;
             limit_step   <= 3'd0;
         end else begin
@@ -228,23 +202,8 @@ module fdf_feature_classifier (
             // Limit terms of both register sets and the constant 12
             if (!limits_ready) begin
                 limit_step <= limit_step + 3'd1;
-                if (limit_step == 3'd4)
+                if (limit_step == 3'd5)
                     limits_ready <= 1'b1;
-            end
-
-            // Inputs of the next feature to start, one field a cycle, into
-            // the bank the running feature does not use
-            if (!copy_busy && loaded < received && limits_ready && loaded <= started &&
-                (loaded == started ? copy_window : 1'b0)) begin
-                copy_busy  <= 1'b1;
-                copy_field <= 3'd0;
-            end else if (copy_busy) begin
-                copy_field <= copy_field + 3'd1;
-                if (copy_field == 3'd5) begin
-                    copy_busy <= 1'b0;
-                    loaded    <= loaded + 5'd1;
-                    copied    <= 1'b1;
-                end
             end
 
             if (start_ready) begin
@@ -253,7 +212,6 @@ module fdf_feature_classifier (
                 step_last <= 1'b0;
                 current   <= started[3:0];
                 started   <= started + 5'd1;
-                copied    <= 1'b0;
             end else if (issuing) begin
                 step      <= step + 5'd1;
                 step_last <= step == STEP_LAST - 5'd1;
@@ -263,195 +221,176 @@ module fdf_feature_classifier (
         end
     end
 
-    wire [12:0] copy_area = entries[loaded[3:0]][B_AREA +: 13];
-    wire [22:0] copy_su   = entries[loaded[3:0]][B_SU +: 23];
-    wire [31:0] copy_suu  = entries[loaded[3:0]][B_SUU +: 32];
-    wire [18:0] copy_sv   = entries[loaded[3:0]][B_SV +: 19];
-    wire [24:0] copy_svv  = entries[loaded[3:0]][B_SVV +: 25];
-    wire [28:0] copy_suv  = entries[loaded[3:0]][B_SUV +: 29];
-
-    reg  [51:0] copy_value;
-
-    always @(*)
-        case (copy_field)
-            3'd0:    copy_value = {39'd0, copy_area};
-            3'd1:    copy_value = {29'd0, copy_su};
-            3'd2:    copy_value = {20'd0, copy_suu};
-            3'd3:    copy_value = {33'd0, copy_sv};
-            3'd4:    copy_value = {27'd0, copy_svv};
-            default: copy_value = {23'd0, copy_suv};
-        endcase
-
-    // File writes: limit terms at a batch start, chain results, copies
-    wire        result_we;
-    wire [4:0]  result_at;
-    wire [51:0] result_value;
-
-    always @(*) begin
-        file_we   = 1'b0;
-        file_at   = R_NONE;
-        file_data = 52'd0;
-        if (!limits_ready) begin
-            file_we = 1'b1;
-            case (limit_step)
-                3'd0:    begin file_at = R_WT0; file_data = term(square[0]); end
-                3'd1:    begin file_at = R_WT1; file_data = term(square[1]); end
-                3'd2:    begin file_at = R_LT0; file_data = term(square[2]); end
-                3'd3:    begin file_at = R_LT1; file_data = term(square[3]); end
-                default: begin file_at = R_12;  file_data = 52'd12; end
-            endcase
-        end else if (result_we) begin
-            file_we   = 1'b1;
-            file_at   = result_at;
-            file_data = result_value;
-        end else if (copy_busy) begin
-            file_we   = 1'b1;
-            file_at   = {1'b0, loaded[0], copy_field};
-            file_data = copy_value;
-        end
-    end
-
     // ========================================================================
-    // Extents and flags of the issuing feature
+    // Issuing feature
     // ========================================================================
-    reg  [9:0]  f_label;
-    reg  [5:0]  f_generation;
-    reg  [12:0] f_area;
-    reg  [9:0]  f_width;
-    reg  [6:0]  f_height;
-    reg         f_truncated, f_step, f_set;
-    reg  [7:0]  f_serif_area;
-    reg  [5:0]  f_serif_extent;
+    wire [ENTRY-1:0] entry_now = entries[current];
 
-    wire [193:0] starting = entries[started[3:0]];
+    reg  [9:0] f_label;
+    reg  [5:0] f_generation;
+    reg        f_truncated, f_step, f_set, f_serif;
 
     always @(posedge pix_clk)
-        if (start_ready) begin
-            {f_label, f_generation} <= starting[193:178];
-            f_area         <= starting[B_AREA +: 13];
-            f_width        <= starting[B_RIGHT +: 10] - starting[B_LEFT +: 10] + 10'd1;
-            f_height       <= {1'b0, starting[B_LAST +: 6] - starting[B_FIRST +: 6]} + 7'd1;
-            f_truncated    <= starting[B_TRUNC];
-            f_step         <= starting[B_STEP];
-            f_set          <= starting[B_SETTAG];
-            f_serif_area   <= starting[B_SETTAG] ? limits_1[L_SERIF_AREA +: 8] : limits_0[L_SERIF_AREA +: 8];
-            f_serif_extent <= starting[B_SETTAG] ? limits_1[L_SERIF_EXTENT +: 6] : limits_0[L_SERIF_EXTENT +: 6];
-        end
+        if (issuing && step == 5'd0)
+            {f_label, f_generation, f_serif, f_step, f_truncated, f_set} <= entry_now[ENTRY-1:E_SET];
+
+    // ========================================================================
+    // Limit terms
+    // ========================================================================
+    // W W - 1 and L L - 1 are formed as (V - 1)(V + 1) on the third
+    // multiplier, which is idle while the terms are loaded. A limit of 0
+    // gives -1.
+    reg  [7:0] limit_value;
+
+    always @(*)
+        case (limit_step[1:0])
+            2'd0:    limit_value = limits_0[L_BAR_LENGTH +: 8];
+            2'd1:    limit_value = limits_1[L_BAR_LENGTH +: 8];
+            2'd2:    limit_value = {4'd0, limits_0[L_BAR_WIDTH +: 4]};
+            default: limit_value = {4'd0, limits_1[L_BAR_WIDTH +: 4]};
+        endcase
+
+    wire        limit_load  = !limits_ready && !limit_step[2];
+    wire [8:0]  limit_below = {1'b0, limit_value} - 9'd1;
+    wire [8:0]  limit_above = {1'b0, limit_value} + 9'd1;
 
     // ========================================================================
     // Steps
     // ========================================================================
     // With P = A Suu - Su Su, Q = A Svv - Sv Sv and R = A Suv - Su Sv, the
-    // bar and serif tests need p - T = 12 P - A A (W W - 1) and the like,
-    // r = 12 R, and the signs of (p - T)(q - T) - r r. The central moments
-    // do not depend on the base row of v, so stored sums are used as they
-    // are.
+    // tests need a = 12 P - A A (W W - 1), b = 12 Q - A A (W W - 1),
+    // r = 12 R and the sign of a b - r r, and the same with L. When
+    // a b - r r is positive, a and b have the same sign, so the sign of a
+    // stands in for the sign of the trace. The central moments do not
+    // depend on the base row of v, so stored sums are used as they are.
+    //
+    // A block step multiplies two values of up to 34 bits in one cycle. A
+    // row step multiplies a value of up to 52 bits by one 17-bit limb, and
+    // the rows of a product go from the low limb up, the accumulator moving
+    // down 17 bits before each new limb.
     reg        issue;
-    reg  [4:0] issue_x, issue_y;
-    reg  [1:0] issue_pattern;
-    reg        issue_negative, issue_first, issue_last;
-    reg  [4:0] issue_write;
-    reg  [1:0] issue_sign, issue_trace;
+    reg  [2:0] issue_x_source, issue_x_at;
+    reg  [1:0] issue_y_source;
+    reg  [2:0] issue_y_at;
+    reg        issue_block;
+    reg  [1:0] issue_limb;
+    reg        issue_negative, issue_first, issue_shift;
+    reg  [3:0] issue_write;
+    reg  [2:0] issue_capture;
 
-    wire [4:0] bx = {1'b0, current[0], 3'd0};
-    wire [4:0] wt = f_set ? R_WT1 : R_WT0;
-    wire [4:0] lt = f_set ? R_LT1 : R_LT0;
-    wire       wn = f_set ? w_negative_1 : w_negative_0;
-    wire       ln = f_set ? l_negative_1 : l_negative_0;
+    wire [2:0] width_term  = f_set ? YF_WT1 : YF_WT0;
+    wire [2:0] length_term = f_set ? YF_LT1 : YF_LT0;
 
-    task product(input [4:0] x, input [4:0] y, input [1:0] pattern, input negative, input first,
-                 input last, input [4:0] write);
+    task block(input [2:0] x_source, input [1:0] y_source, input negative, input first, input [3:0] write);
         begin
             issue          = 1'b1;
-            issue_x        = x;
-            issue_y        = y;
-            issue_pattern  = pattern;
+            issue_x_source = x_source;
+            issue_y_source = y_source;
+            issue_block    = 1'b1;
             issue_negative = negative;
             issue_first    = first;
-            issue_last     = last;
             issue_write    = write;
+        end
+    endtask
+
+    task row(input [2:0] x_at, input [2:0] y_at, input [1:0] limb, input negative, input first,
+             input shift, input [3:0] write, input [2:0] capture);
+        begin
+            issue          = 1'b1;
+            issue_x_source = X_FILE;
+            issue_x_at     = x_at;
+            issue_y_source = Y_FILE;
+            issue_y_at     = y_at;
+            issue_limb     = limb;
+            issue_negative = negative;
+            issue_first    = first;
+            issue_shift    = shift;
+            issue_write    = write;
+            issue_capture  = capture;
         end
     endtask
 
     always @(*) begin
         issue          = 1'b0;
-        issue_x        = R_NONE;
-        issue_y        = R_NONE;
-        issue_pattern  = LOW;
+        issue_x_source = X_FILE;
+        issue_x_at     = XF_A2;
+        issue_y_source = Y_FILE;
+        issue_y_at     = YF_12;
+        issue_block    = 1'b0;
+        issue_limb     = LIMB_0;
         issue_negative = 1'b0;
         issue_first    = 1'b1;
-        issue_last     = 1'b1;
-        issue_write    = R_NONE;
-        issue_sign     = 2'b00;
-        issue_trace    = 2'b00;
+        issue_shift    = 1'b0;
+        issue_write    = W_NONE;
+        issue_capture  = C_NONE;
         if (issuing)
             case (step)
-                5'd0:  product(bx + R_A,   bx + R_A,   LOW,   1'b0, 1'b1, 1'b1, R_A2);
-                5'd1:  product(bx + R_SUU, bx + R_A,   LOW,   1'b0, 1'b1, 1'b0, R_NONE);
-                5'd2:  product(bx + R_SU,  bx + R_SU,  LOW,   1'b1, 1'b0, 1'b1, R_P);
-                5'd3:  product(bx + R_SVV, bx + R_A,   LOW,   1'b0, 1'b1, 1'b0, R_NONE);
-                5'd4:  product(bx + R_SV,  bx + R_SV,  LOW,   1'b1, 1'b0, 1'b1, R_Q);
-                5'd5:  product(bx + R_SUV, bx + R_A,   LOW,   1'b0, 1'b1, 1'b0, R_NONE);
-                5'd6:  product(bx + R_SU,  bx + R_SV,  LOW,   1'b1, 1'b0, 1'b1, R_R);
-                5'd9:  product(R_P,        R_12,       WIDE,  1'b0, 1'b1, 1'b0, R_NONE);
-                5'd10: product(R_A2,       wt,         LOW,   !wn,  1'b0, 1'b1, R_DPW);
-                5'd11: product(R_Q,        R_12,       WIDE,  1'b0, 1'b1, 1'b0, R_NONE);
-                5'd12: product(R_A2,       wt,         LOW,   !wn,  1'b0, 1'b1, R_DQW);
-                5'd13: product(R_R,        R_12,       WIDE,  1'b0, 1'b1, 1'b1, R_R12);
-                5'd14: product(R_P,        R_12,       WIDE,  1'b0, 1'b1, 1'b0, R_NONE);
-                5'd15: product(R_A2,       lt,         LOW,   !ln,  1'b0, 1'b1, R_DPL);
-                5'd16: product(R_Q,        R_12,       WIDE,  1'b0, 1'b1, 1'b0, R_NONE);
-                5'd17: product(R_A2,       lt,         LOW,   !ln,  1'b0, 1'b1, R_DQL);
-                5'd19: begin
-                    product(R_DPW, R_DQW, LOW, 1'b0, 1'b1, 1'b0, R_NONE);
-                    issue_trace = 2'b01;
-                end
-                5'd20: product(R_DPW,      R_DQW,      CROSS, 1'b0, 1'b0, 1'b0, R_NONE);
-                5'd21: product(R_DPW,      R_DQW,      HIGH,  1'b0, 1'b0, 1'b0, R_NONE);
-                5'd22: product(R_R12,      R_R12,      LOW,   1'b1, 1'b0, 1'b0, R_NONE);
-                5'd23: product(R_R12,      R_R12,      CROSS, 1'b1, 1'b0, 1'b0, R_NONE);
-                5'd24: begin
-                    product(R_R12, R_R12, HIGH, 1'b1, 1'b0, 1'b1, R_NONE);
-                    issue_sign = 2'b01;
-                end
-                5'd25: begin
-                    product(R_DPL, R_DQL, LOW, 1'b0, 1'b1, 1'b0, R_NONE);
-                    issue_trace = 2'b10;
-                end
-                5'd26: product(R_DPL,      R_DQL,      CROSS, 1'b0, 1'b0, 1'b0, R_NONE);
-                5'd27: product(R_DPL,      R_DQL,      HIGH,  1'b0, 1'b0, 1'b0, R_NONE);
-                5'd28: product(R_R12,      R_R12,      LOW,   1'b1, 1'b0, 1'b0, R_NONE);
-                5'd29: product(R_R12,      R_R12,      CROSS, 1'b1, 1'b0, 1'b0, R_NONE);
-                5'd30: begin
-                    product(R_R12, R_R12, HIGH, 1'b1, 1'b0, 1'b1, R_NONE);
-                    issue_sign = 2'b10;
-                end
+                // Moments
+                5'd0:  block(X_AREA, Y_AREA, 1'b0, 1'b1, W_A2);
+                5'd1:  block(X_SUU,  Y_AREA, 1'b0, 1'b1, W_NONE);
+                5'd2:  block(X_SU,   Y_SU,   1'b1, 1'b0, W_P);
+                5'd3:  block(X_SVV,  Y_AREA, 1'b0, 1'b1, W_NONE);
+                5'd4:  block(X_SV,   Y_SV,   1'b1, 1'b0, W_Q);
+                5'd5:  block(X_SUV,  Y_AREA, 1'b0, 1'b1, W_NONE);
+                5'd6:  block(X_SU,   Y_SV,   1'b1, 1'b0, W_R);
+
+                // Diagonals less the limit terms, and r
+                5'd9:  row(XF_P,   YF_12,       LIMB_SHORT, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd10: row(XF_A2,  width_term,  LIMB_SHORT, 1'b1, 1'b0, 1'b0, W_DPW,  C_AW);
+                5'd11: row(XF_Q,   YF_12,       LIMB_SHORT, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd12: row(XF_A2,  width_term,  LIMB_SHORT, 1'b1, 1'b0, 1'b0, W_DQW,  C_NONE);
+                5'd13: row(XF_R,   YF_12,       LIMB_SHORT, 1'b0, 1'b1, 1'b0, W_R12,  C_NONE);
+                5'd14: row(XF_P,   YF_12,       LIMB_SHORT, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd15: row(XF_A2,  length_term, LIMB_SHORT, 1'b1, 1'b0, 1'b0, W_DPL,  C_AL);
+                5'd16: row(XF_Q,   YF_12,       LIMB_SHORT, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd17: row(XF_A2,  length_term, LIMB_SHORT, 1'b1, 1'b0, 1'b0, W_DQL,  C_NONE);
+
+                // Determinant with W
+                5'd19: row(XF_DPW, YF_DQW, LIMB_0, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd20: row(XF_R12, YF_R12, LIMB_0, 1'b1, 1'b0, 1'b0, W_NONE, C_NONE);
+                5'd21: row(XF_DPW, YF_DQW, LIMB_1, 1'b0, 1'b0, 1'b1, W_NONE, C_NONE);
+                5'd22: row(XF_R12, YF_R12, LIMB_1, 1'b1, 1'b0, 1'b0, W_NONE, C_NONE);
+                5'd23: row(XF_DPW, YF_DQW, LIMB_2, 1'b0, 1'b0, 1'b1, W_NONE, C_NONE);
+                5'd24: row(XF_R12, YF_R12, LIMB_2, 1'b1, 1'b0, 1'b0, W_NONE, C_DW);
+
+                // Determinant with L
+                5'd25: row(XF_DPL, YF_DQL, LIMB_0, 1'b0, 1'b1, 1'b0, W_NONE, C_NONE);
+                5'd26: row(XF_R12, YF_R12, LIMB_0, 1'b1, 1'b0, 1'b0, W_NONE, C_NONE);
+                5'd27: row(XF_DPL, YF_DQL, LIMB_1, 1'b0, 1'b0, 1'b1, W_NONE, C_NONE);
+                5'd28: row(XF_R12, YF_R12, LIMB_1, 1'b1, 1'b0, 1'b0, W_NONE, C_NONE);
+                5'd29: row(XF_DPL, YF_DQL, LIMB_2, 1'b0, 1'b0, 1'b1, W_NONE, C_NONE);
+                5'd30: row(XF_R12, YF_R12, LIMB_2, 1'b1, 1'b0, 1'b0, W_NONE, C_DL);
                 default: ;
             endcase
     end
 
     // Decoded step, issued in the next cycle
     reg        issue_q;
-    reg  [4:0] issue_x_q, issue_y_q;
-    reg  [1:0] issue_pattern_q;
-    reg        issue_negative_q, issue_first_q, issue_last_q;
-    reg  [4:0] issue_write_q;
-    reg  [1:0] issue_sign_q, issue_trace_q;
+    reg  [2:0] issue_x_source_q, issue_x_at_q;
+    reg  [1:0] issue_y_source_q;
+    reg  [2:0] issue_y_at_q;
+    reg        issue_block_q;
+    reg  [1:0] issue_limb_q;
+    reg        issue_negative_q, issue_first_q, issue_shift_q;
+    reg  [3:0] issue_write_q;
+    reg  [2:0] issue_capture_q;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
             issue_q <= 1'b0;
         else
             issue_q <= issue;
-        issue_x_q        <= issue_x;
-        issue_y_q        <= issue_y;
-        issue_pattern_q  <= issue_pattern;
+        issue_x_source_q <= issue_x_source;
+        issue_x_at_q     <= issue_x_at;
+        issue_y_source_q <= issue_y_source;
+        issue_y_at_q     <= issue_y_at;
+        issue_block_q    <= issue_block;
+        issue_limb_q     <= issue_limb;
         issue_negative_q <= issue_negative;
         issue_first_q    <= issue_first;
-        issue_last_q     <= issue_last;
+        issue_shift_q    <= issue_shift;
         issue_write_q    <= issue_write;
-        issue_sign_q     <= issue_sign;
-        issue_trace_q    <= issue_trace;
+        issue_capture_q  <= issue_capture;
     end
 
     // ========================================================================
@@ -460,13 +399,13 @@ module fdf_feature_classifier (
     localparam integer STAGES = 6;
 
     reg        t_valid    [1:STAGES];
-    reg  [1:0] t_pattern  [1:STAGES];
-    reg        t_negative [1:STAGES];
-    reg        t_first    [1:STAGES];
-    reg        t_last     [1:STAGES];
-    reg  [4:0] t_write    [1:STAGES];
-    reg  [1:0] t_sign     [1:STAGES];
-    reg  [1:0] t_trace    [1:STAGES];
+    reg        t_negative [1:STAGES-1];
+    reg        t_first    [1:STAGES-1];
+    reg        t_shift    [1:STAGES-1];
+    reg  [3:0] t_write    [1:STAGES];
+    reg  [2:0] t_capture  [1:STAGES];
+    reg        t_block;
+    reg  [1:0] t_limb;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -477,190 +416,237 @@ module fdf_feature_classifier (
             for (k = 2; k <= STAGES; k = k + 1)
                 t_valid[k] <= t_valid[k-1];
         end
-        t_pattern[1]  <= issue_pattern_q;
+        t_block       <= issue_block_q;
+        t_limb        <= issue_limb_q;
         t_negative[1] <= issue_negative_q;
         t_first[1]    <= issue_first_q;
-        t_last[1]     <= issue_last_q;
-        t_write[1]    <= issue_last_q ? issue_write_q : R_NONE;
-        t_sign[1]     <= issue_sign_q;
-        t_trace[1]    <= issue_trace_q;
-        for (k = 2; k <= STAGES; k = k + 1) begin
-            t_pattern[k]  <= t_pattern[k-1];
+        t_shift[1]    <= issue_shift_q;
+        t_write[1]    <= issue_write_q;
+        t_capture[1]  <= issue_capture_q;
+        for (k = 2; k < STAGES; k = k + 1) begin
             t_negative[k] <= t_negative[k-1];
             t_first[k]    <= t_first[k-1];
-            t_last[k]     <= t_last[k-1];
-            t_write[k]    <= t_write[k-1];
-            t_sign[k]     <= t_sign[k-1];
-            t_trace[k]    <= t_trace[k-1];
+            t_shift[k]    <= t_shift[k-1];
+        end
+        for (k = 2; k <= STAGES; k = k + 1) begin
+            t_write[k]   <= t_write[k-1];
+            t_capture[k] <= t_capture[k-1];
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Value files
+    // ------------------------------------------------------------------------
+    // Values are signed and 52 bits wide, in limbs of 17, 17 and 18 bits.
+    // The x words sit at addresses 16 to 23 because the smoke testbench
+    // reads P, Q and R at 17 to 19. Synthesis keeps only those 16 words.
+    reg  [51:0] file_x [0:31];
+    reg  [51:0] file_y [0:7];
+    reg         x_we, y_we;
+    reg  [2:0]  x_at, y_at;
+    reg  [51:0] file_data;
+
+    reg  signed [35:0] product_value [0:3];
+    reg  signed [71:0] running;
+
+    // File writes: limit terms after a batch start, then chain results
+    always @(*) begin
+        x_we      = 1'b0;
+        y_we      = 1'b0;
+        x_at      = XF_A2;
+        y_at      = YF_12;
+        file_data = running[51:0];
+        if (!limits_ready) begin
+            file_data = {{16{product_value[2][35]}}, product_value[2]};
+            y_we      = 1'b1;
+            case (limit_step)
+                3'd0: begin y_at = YF_12; file_data = 52'd12; end
+                3'd2: y_at = YF_LT0;
+                3'd3: y_at = YF_LT1;
+                3'd4: y_at = YF_WT0;
+                3'd5: y_at = YF_WT1;
+                default: y_we = 1'b0;
+            endcase
+        end else if (t_valid[6])
+            case (t_write[6])
+                W_A2:    begin x_we = 1'b1; x_at = XF_A2; end
+                W_P:     begin x_we = 1'b1; x_at = XF_P; end
+                W_Q:     begin x_we = 1'b1; x_at = XF_Q; end
+                W_R:     begin x_we = 1'b1; x_at = XF_R; end
+                W_DPW:   begin x_we = 1'b1; x_at = XF_DPW; end
+                W_DPL:   begin x_we = 1'b1; x_at = XF_DPL; end
+                W_DQW:   begin y_we = 1'b1; y_at = YF_DQW; end
+                W_DQL:   begin y_we = 1'b1; y_at = YF_DQL; end
+                W_R12:   begin x_we = 1'b1; x_at = XF_R12; y_we = 1'b1; y_at = YF_R12; end
+                default: ;
+            endcase
+    end
+
+    always @(posedge pix_clk) begin
+        if (x_we)
+            file_x[{2'b10, x_at}] <= file_data;
+        if (y_we)
+            file_y[y_at] <= file_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Stage 1, operands
+    // ------------------------------------------------------------------------
+    wire [12:0] e_area = entry_now[E_AREA +: 13];
+    wire [22:0] e_su   = entry_now[E_SU +: 23];
+    wire [31:0] e_suu  = entry_now[E_SUU +: 32];
+    wire [18:0] e_sv   = entry_now[E_SV +: 19];
+    wire [24:0] e_svv  = entry_now[E_SVV +: 25];
+    wire [28:0] e_suv  = entry_now[E_SUV +: 29];
+
     reg  [51:0] value_x, value_y;
 
     always @(posedge pix_clk) begin
-        value_x <= file_x[issue_x_q];
-        value_y <= file_y[issue_y_q];
+        case (issue_x_source_q)
+            X_AREA:  value_x <= {39'd0, e_area};
+            X_SU:    value_x <= {29'd0, e_su};
+            X_SUU:   value_x <= {20'd0, e_suu};
+            X_SV:    value_x <= {33'd0, e_sv};
+            X_SVV:   value_x <= {27'd0, e_svv};
+            X_SUV:   value_x <= {23'd0, e_suv};
+            default: value_x <= file_x[{2'b10, issue_x_at_q}];
+        endcase
+        case (issue_y_source_q)
+            Y_AREA:  value_y <= {39'd0, e_area};
+            Y_SU:    value_y <= {29'd0, e_su};
+            Y_SV:    value_y <= {33'd0, e_sv};
+            default: value_y <= file_y[issue_y_at_q];
+        endcase
     end
 
-    wire signed [52:0] trace_value = $signed({value_x[51], value_x}) + $signed({value_y[51], value_y});
-
+    // ------------------------------------------------------------------------
     // Stage 2, limbs
+    // ------------------------------------------------------------------------
     // Limbs 0 and 1 are zero-extended and limb 2 carries the sign, so every
-    // limb product fits a signed 18 x 18 multiplier.
-    wire [17:0] x_limb [0:2];
-    wire [17:0] y_limb [0:2];
+    // limb product fits a signed 18 x 18 multiplier. A short limb is the low
+    // 18 bits of a small signed value (12 or a limit term).
+    //
+    // Block: m0 = x0 y0, m1 = x1 y0, m2 = x0 y1, m3 = x1 y1
+    // Row:   m0 = x0 y,  m1 = x1 y,  m2 = 0,     m3 = x2 y
+    // so m0 has weight 1, m1 and m2 2^17, m3 2^34 in both.
+    wire [17:0] x_limb_0 = {1'b0, value_x[16:0]};
+    wire [17:0] x_limb_1 = {1'b0, value_x[33:17]};
+    wire [17:0] x_limb_2 = value_x[51:34];
+    wire [17:0] y_limb_1 = {1'b0, value_y[33:17]};
 
-    assign x_limb[0] = {1'b0, value_x[16:0]};
-    assign x_limb[1] = {1'b0, value_x[33:17]};
-    assign x_limb[2] = value_x[51:34];
-    assign y_limb[0] = {1'b0, value_y[16:0]};
-    assign y_limb[1] = {1'b0, value_y[33:17]};
-    assign y_limb[2] = value_y[51:34];
+    reg  [17:0] y_pick;
+
+    always @(*)
+        case (t_limb)
+            LIMB_0:  y_pick = {1'b0, value_y[16:0]};
+            LIMB_1:  y_pick = y_limb_1;
+            LIMB_2:  y_pick = value_y[51:34];
+            default: y_pick = value_y[17:0];
+        endcase
 
     reg  [17:0] mul_a [0:3];
     reg  [17:0] mul_b [0:3];
-    reg         trace_negative, trace_zero;
 
     always @(posedge pix_clk) begin
-        case (t_pattern[1])
-            LOW: begin
-                mul_a[0] <= x_limb[0]; mul_b[0] <= y_limb[0];
-                mul_a[1] <= x_limb[0]; mul_b[1] <= y_limb[1];
-                mul_a[2] <= x_limb[1]; mul_b[2] <= y_limb[0];
-                mul_a[3] <= x_limb[1]; mul_b[3] <= y_limb[1];
-            end
-            CROSS: begin
-                mul_a[0] <= x_limb[0]; mul_b[0] <= y_limb[2];
-                mul_a[1] <= x_limb[2]; mul_b[1] <= y_limb[0];
-                mul_a[2] <= x_limb[1]; mul_b[2] <= y_limb[2];
-                mul_a[3] <= x_limb[2]; mul_b[3] <= y_limb[1];
-            end
-            HIGH: begin
-                mul_a[0] <= x_limb[2]; mul_b[0] <= y_limb[2];
-                mul_a[1] <= 18'd0;     mul_b[1] <= 18'd0;
-                mul_a[2] <= 18'd0;     mul_b[2] <= 18'd0;
-                mul_a[3] <= 18'd0;     mul_b[3] <= 18'd0;
-            end
-            default: begin
-                mul_a[0] <= x_limb[0]; mul_b[0] <= y_limb[0];
-                mul_a[1] <= x_limb[1]; mul_b[1] <= y_limb[0];
-                mul_a[2] <= x_limb[2]; mul_b[2] <= y_limb[0];
-                mul_a[3] <= 18'd0;     mul_b[3] <= 18'd0;
-            end
-        endcase
-        trace_negative <= trace_value < 0;
-        trace_zero     <= trace_value == 53'sd0;
+        mul_a[0] <= x_limb_0;
+        mul_b[0] <= y_pick;
+        mul_a[1] <= x_limb_1;
+        mul_b[1] <= y_pick;
+        mul_a[2] <= limit_load ? {{9{limit_below[8]}}, limit_below} : x_limb_0;
+        mul_b[2] <= limit_load ? {9'd0, limit_above} : t_block ? y_limb_1 : 18'd0;
+        mul_a[3] <= t_block ? x_limb_1 : x_limb_2;
+        mul_b[3] <= t_block ? y_limb_1 : y_pick;
     end
 
+    // ------------------------------------------------------------------------
     // Stage 3, the four MULT18X18D
-    reg signed [35:0] product_value [0:3];
-
+    // ------------------------------------------------------------------------
     always @(posedge pix_clk)
         for (k = 0; k < 4; k = k + 1)
             product_value[k] <= $signed(mul_a[k]) * $signed(mul_b[k]);
 
-    // Stages 4 and 5, partial products
-    function signed [72:0] extend(input signed [35:0] value, input integer shift);
-        extend = $signed({{37{value[35]}}, value}) <<< shift;
-    endfunction
+    // ------------------------------------------------------------------------
+    // Stages 4 and 5, the row or block value
+    // ------------------------------------------------------------------------
+    wire signed [36:0] high_sum = $signed({product_value[3][35], product_value[3]}) +
+                                  $signed({{35{product_value[0][35]}}, product_value[0][35:34]});
+    wire signed [36:0] middle_sum = $signed({product_value[1][35], product_value[1]}) +
+                                    $signed({product_value[2][35], product_value[2]});
 
-    reg signed [72:0] part_a, part_b, placed;
+    reg  [70:0] part_outer;
+    reg  [36:0] part_middle;
+    reg  [71:0] placed;
+
+    wire signed [54:0] placed_high = $signed({part_outer[70], part_outer[70:17]}) +
+                                     $signed({{18{part_middle[36]}}, part_middle});
 
     always @(posedge pix_clk) begin
-        case (t_pattern[3])
-            LOW: begin
-                part_a <= extend(product_value[0], 0) + extend(product_value[3], 34);
-                part_b <= extend(product_value[1], 17) + extend(product_value[2], 17);
-            end
-            CROSS: begin
-                part_a <= extend(product_value[0], 0) + extend(product_value[1], 0);
-                part_b <= extend(product_value[2], 17) + extend(product_value[3], 17);
-            end
-            HIGH: begin
-                part_a <= extend(product_value[0], 0);
-                part_b <= 73'sd0;
-            end
-            default: begin
-                part_a <= extend(product_value[0], 0) + extend(product_value[2], 34);
-                part_b <= extend(product_value[1], 17);
-            end
-        endcase
-        placed <= part_a + part_b;
+        part_outer  <= {high_sum, product_value[0][33:0]};
+        part_middle <= middle_sum;
+        placed      <= {placed_high, part_outer[16:0]};
     end
 
+    // ------------------------------------------------------------------------
     // Stage 6, accumulate
-    // A cross issue is added at bit 34 and a high one at bit 68.
-    reg  signed [105:0] running;
-    reg  signed [105:0] aligned;
-
-    always @(*)
-        case (t_pattern[5])
-            CROSS:   aligned = $signed({{33{placed[72]}}, placed}) <<< 34;
-            HIGH:    aligned = $signed({{33{placed[72]}}, placed}) <<< 68;
-            default: aligned = $signed({{33{placed[72]}}, placed});
-        endcase
-
-    wire signed [105:0] base_value = t_first[5] ? 106'sd0 : running;
+    // ------------------------------------------------------------------------
+    // A subtraction inverts the addend and carries one in. Limb bits that
+    // leave on a shift only matter for a zero result, so they are ORed into
+    // a sticky bit.
+    reg                sticky;
+    wire signed [71:0] base_value = t_first[5] ? 72'sd0 : t_shift[5] ? running >>> 17 : running;
+    wire        [71:0] addend     = placed ^ {72{t_negative[5]}};
 
     always @(posedge pix_clk)
-        if (t_valid[5])
-            running <= t_negative[5] ? base_value - aligned : base_value + aligned;
+        if (t_valid[5]) begin
+            running <= base_value + $signed(addend) + $signed({71'd0, t_negative[5]});
+            sticky  <= !t_first[5] && (sticky || (t_shift[5] && running[16:0] != 17'd0));
+        end
 
-    // Stage 7, results and signs
-    assign result_we    = t_valid[6] && t_last[6] && t_write[6] != R_NONE;
-    assign result_at    = t_write[6];
-    assign result_value = running[51:0];
+    // ------------------------------------------------------------------------
+    // Stage 7, signs
+    // ------------------------------------------------------------------------
+    wire running_positive = !running[71] && (running != 72'sd0 || sticky);
 
-    reg det_w_positive, det_l_positive, trace_w_positive, trace_l_negative;
-    reg decide;
+    reg  a_w_positive, a_l_negative, det_w_positive, det_l_positive;
+    reg  decide;
 
     always @(posedge pix_clk) begin
-        if (t_valid[2] && t_trace[2][0])
-            trace_w_positive <= !trace_negative && !trace_zero;
-        if (t_valid[2] && t_trace[2][1])
-            trace_l_negative <= trace_negative;
-        if (t_valid[6] && t_sign[6][0])
-            det_w_positive <= !running[105] && running != 106'sd0;
-        if (t_valid[6] && t_sign[6][1])
-            det_l_positive <= !running[105] && running != 106'sd0;
+        if (t_valid[6])
+            case (t_capture[6])
+                C_AW:    a_w_positive   <= running_positive;
+                C_AL:    a_l_negative   <= running[71];
+                C_DW:    det_w_positive <= running_positive;
+                C_DL:    det_l_positive <= running_positive;
+                default: ;
+            endcase
         if (pix_rst)
             decide <= 1'b0;
         else
-            decide <= t_valid[6] && t_sign[6][1];
+            decide <= t_valid[6] && t_capture[6] == C_DL;
     end
 
     // ========================================================================
     // Class
     // ========================================================================
     // The next feature may have started issuing, so the deciding feature's
-    // extents are kept from its last issue
-    reg  [9:0]  d_label;
-    reg  [5:0]  d_generation;
-    reg  [12:0] d_area;
-    reg  [9:0]  d_width;
-    reg  [6:0]  d_height;
-    reg         d_truncated, d_step;
-    reg  [7:0]  d_serif_area;
-    reg  [5:0]  d_serif_extent;
-    reg  [3:0]  d_index;
+    // name and flags are kept from its last issue
+    reg  [9:0] d_label;
+    reg  [5:0] d_generation;
+    reg        d_truncated, d_step, d_serif;
+    reg  [3:0] d_index;
 
     always @(posedge pix_clk)
         if (issuing && step == STEP_LAST) begin
-            d_label        <= f_label;
-            d_generation   <= f_generation;
-            d_area         <= f_area;
-            d_width        <= f_width;
-            d_height       <= f_height;
-            d_truncated    <= f_truncated;
-            d_step         <= f_step;
-            d_serif_area   <= f_serif_area;
-            d_serif_extent <= f_serif_extent;
-            d_index        <= current;
+            d_label      <= f_label;
+            d_generation <= f_generation;
+            d_truncated  <= f_truncated;
+            d_step       <= f_step;
+            d_serif      <= f_serif;
+            d_index      <= current;
         end
 
-    wire thin        = !trace_w_positive || !det_w_positive;
-    wire long_enough = !trace_l_negative || !det_l_positive;
+    wire thin        = !(a_w_positive && det_w_positive);
+    wire long_enough = !(a_l_negative && det_l_positive);
 
     reg [2:0] code;
 
@@ -671,8 +657,7 @@ module fdf_feature_classifier (
             code = !long_enough ? CLASS_UNCERTAIN : thin ? CLASS_BAR : CLASS_MAIN;
         else if (thin && long_enough)
             code = CLASS_BAR;
-        else if (d_area <= {5'd0, d_serif_area} && d_width <= {4'd0, d_serif_extent} &&
-                 d_height <= {1'd0, d_serif_extent})
+        else if (d_serif)
             code = CLASS_SERIF;
         else
             code = CLASS_MAIN;
