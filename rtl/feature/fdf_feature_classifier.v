@@ -53,8 +53,8 @@ module fdf_feature_classifier (
     localparam integer E_SV    = 68;
     localparam integer E_SVV   = 87;
     localparam integer E_SUV   = 112;
-    localparam integer E_SET   = 141;
-    localparam integer ENTRY   = 161;
+    localparam integer E_NAME  = 141;
+    localparam integer ENTRY   = 157;
 
     localparam [2:0] CLASS_BAR       = 3'd1;
     localparam [2:0] CLASS_SERIF     = 3'd2;
@@ -131,30 +131,57 @@ module fdf_feature_classifier (
     // ========================================================================
     // Entries and results
     // ========================================================================
-    // The serif test needs only the register set of the entry, so it is made
-    // as the entry arrives and only its outcome is kept.
+    // The sums and the name are written as they arrive. The serif test needs
+    // only the register set of the entry, so it is made a cycle later from
+    // registered fields, and only its outcome is kept with the flags.
     reg  [ENTRY-1:0] entries [0:15];
+    reg  [3:0]       entry_flags [0:15];
     reg  [19:0]      results [0:31];
     reg  [4:0]       received;
+    reg  [4:0]       arrived;
     reg  [4:0]       started;
     reg  [4:0]       decided;
     reg  [4:0]       expected;
     reg              bank;
 
-    wire       arriving_set   = entry_body[B_SETTAG];
-    wire [7:0] serif_area     = arriving_set ? limits_1[L_SERIF_AREA +: 8] : limits_0[L_SERIF_AREA +: 8];
-    wire [5:0] serif_extent   = arriving_set ? limits_1[L_SERIF_EXTENT +: 6] : limits_0[L_SERIF_EXTENT +: 6];
-    wire [9:0] arriving_width = entry_body[B_RIGHT +: 10] - entry_body[B_LEFT +: 10] + 10'd1;
-    wire [6:0] arriving_height = {1'b0, entry_body[B_LAST +: 6] - entry_body[B_FIRST +: 6]} + 7'd1;
-    wire       arriving_serif = entry_body[B_AREA +: 13] <= {5'd0, serif_area} &&
-                                arriving_width <= {4'd0, serif_extent} &&
-                                arriving_height <= {1'b0, serif_extent};
-
     always @(posedge pix_clk)
         if (entry_valid)
-            entries[received[3:0]] <= {entry_label, entry_generation, arriving_serif, entry_body[B_STEP],
-                                       entry_body[B_TRUNC], arriving_set, entry_body[177:B_SUMS],
+            entries[received[3:0]] <= {entry_label, entry_generation, entry_body[177:B_SUMS],
                                        entry_body[B_AREA +: 13]};
+
+    reg         arrival_valid;
+    reg  [3:0]  arrival_index;
+    reg         arrival_set, arrival_truncated, arrival_step;
+    reg  [12:0] arrival_area;
+    reg  [9:0]  arrival_left, arrival_right;
+    reg  [5:0]  arrival_first, arrival_last;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            arrival_valid <= 1'b0;
+        else
+            arrival_valid <= entry_valid;
+        arrival_index     <= received[3:0];
+        arrival_set       <= entry_body[B_SETTAG];
+        arrival_truncated <= entry_body[B_TRUNC];
+        arrival_step      <= entry_body[B_STEP];
+        arrival_area      <= entry_body[B_AREA +: 13];
+        arrival_left      <= entry_body[B_LEFT +: 10];
+        arrival_right     <= entry_body[B_RIGHT +: 10];
+        arrival_first     <= entry_body[B_FIRST +: 6];
+        arrival_last      <= entry_body[B_LAST +: 6];
+    end
+
+    wire [7:0] serif_area     = arrival_set ? limits_1[L_SERIF_AREA +: 8] : limits_0[L_SERIF_AREA +: 8];
+    wire [5:0] serif_extent   = arrival_set ? limits_1[L_SERIF_EXTENT +: 6] : limits_0[L_SERIF_EXTENT +: 6];
+    wire [9:0] arrival_width  = arrival_right - arrival_left + 10'd1;
+    wire [6:0] arrival_height = {1'b0, arrival_last - arrival_first} + 7'd1;
+    wire       arrival_serif  = arrival_area <= {5'd0, serif_area} && arrival_width <= {4'd0, serif_extent} &&
+                                arrival_height <= {1'b0, serif_extent};
+
+    always @(posedge pix_clk)
+        if (arrival_valid)
+            entry_flags[arrival_index] <= {arrival_serif, arrival_step, arrival_truncated, arrival_set};
 
     assign {result_label, result_generation, result_class, result_truncated} = results[result_address];
     assign results_done = decided == expected;
@@ -172,11 +199,12 @@ module fdf_feature_classifier (
     reg  [2:0] limit_step;
 
     wire next_free   = !issuing || step_last;
-    wire start_ready = next_free && started < received && limits_ready && !batch_start;
+    wire start_ready = next_free && started < arrived && limits_ready && !batch_start;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             received     <= 5'd0;
+            arrived      <= 5'd0;
             started      <= 5'd0;
             expected     <= 5'd0;
             bank         <= 1'b0;
@@ -188,6 +216,7 @@ module fdf_feature_classifier (
             limit_step   <= 3'd0;
         end else if (batch_start) begin
             received     <= 5'd0;
+            arrived      <= 5'd0;
             started      <= 5'd0;
             expected     <= batch_count;
             bank         <= !bank;
@@ -198,6 +227,8 @@ module fdf_feature_classifier (
         end else begin
             if (entry_valid)
                 received <= received + 5'd1;
+            if (arrival_valid)
+                arrived <= arrived + 5'd1;
 
             // Limit terms of both register sets and the constant 12
             if (!limits_ready) begin
@@ -231,8 +262,10 @@ module fdf_feature_classifier (
     reg        f_truncated, f_step, f_set, f_serif;
 
     always @(posedge pix_clk)
-        if (issuing && step == 5'd0)
-            {f_label, f_generation, f_serif, f_step, f_truncated, f_set} <= entry_now[ENTRY-1:E_SET];
+        if (issuing && step == 5'd0) begin
+            {f_label, f_generation}               <= entry_now[ENTRY-1:E_NAME];
+            {f_serif, f_step, f_truncated, f_set} <= entry_flags[current];
+        end
 
     // ========================================================================
     // Limit terms
