@@ -117,7 +117,27 @@ For a straight bar w pixels wide and l pixels long, the eigenvalues of [p r; r q
 * thin, when the smaller eigenvalue is at most Tw, which holds exactly when p + q - 2 Tw <= 0 or (p - Tw)(q - Tw) - r r <= 0,
 * long, when the larger eigenvalue is at least Tl, which holds exactly when p + q - 2 Tl >= 0 or (p - Tl)(q - Tl) - r r <= 0.
 
-No root and no division is taken. The products are at most 49 by 49 bits, so a classification needs at most 64 partial products of 18 x 18 bits, which the four MULT18X18D of the classifier make in 16 cycles. Sixteen features in a stripe line of 576 cycles leave 36 cycles for each, more than twice what is needed.
+No root and no division is taken. When (p - T)(q - T) - r r is positive, p - T and q - T are nonzero and have the same sign, so the sign of p + q - 2 T is then the sign of p - T. The classifier therefore tests p - Tw <= 0 in place of the first condition of thin and p - Tl >= 0 in place of the first condition of long, which gives the same class for every input.
+
+Every operand is a signed integer of at most 52 bits, held as limbs of 17, 17 and 18 bits so that each limb product fits a signed MULT18X18D. The four multipliers are used in two kinds of step. A block step multiplies two values of at most 34 bits, two limbs each, in one cycle. A row step multiplies a value of up to three limbs by one limb of the other value on three multipliers. The rows of a determinant take the limbs of the second factor from the lowest up, and the accumulator moves down 17 bits before each new limb, which keeps it at 72 bits. The bits that leave it only decide whether the result is zero, and they are kept as one sticky bit. One step is issued per cycle in the order of the next table.
+
+=====  =====  ==========================================================  ============================
+Step   Kind   Product                                                     Result
+=====  =====  ==========================================================  ============================
+0      block  A A                                                         A squared
+1-2    block  A sum_uu - sum_u sum_u                                      P
+3-4    block  A sum_vv - sum_v sum_v                                      Q
+5-6    block  A sum_uv - sum_u sum_v                                      R
+9-10   row    12 P - A A (BAR_WIDTH squared - 1)                          p - Tw
+11-12  row    12 Q - A A (BAR_WIDTH squared - 1)                          q - Tw
+13     row    12 R                                                        r
+14-15  row    12 P - A A (BAR_LENGTH squared - 1)                         p - Tl
+16-17  row    12 Q - A A (BAR_LENGTH squared - 1)                         q - Tl
+19-24  row    (p - Tw)(q - Tw) - r r, three limbs of each second factor   sign and zero
+25-30  row    (p - Tl)(q - Tl) - r r                                      sign and zero
+=====  =====  ==========================================================  ============================
+
+A result is written seven cycles after its last step, and the first step that reads it is at least seven steps later, which is why steps 7, 8 and 18 issue nothing. A feature takes 31 cycles, and the next one starts in the cycle after step 30 while the last rows of the previous one are still in the pipeline. The limit terms BAR_WIDTH squared - 1 and BAR_LENGTH squared - 1 of both register sets are formed as (V - 1)(V + 1) on one multiplier in the first six cycles of a batch, while the pipeline is idle, so a limit of 0 gives -1. A batch of 16 features is done about 512 cycles after it starts (6 cycles of limit terms, 16 x 31 cycles of steps and 8 of pipeline), which leaves more than 60 cycles of the stripe line of 576.
 
 The class is then chosen by the first row of the next table that applies. The truncated flag is set whenever the feature has a pixel in column 4 or 539.
 
@@ -168,6 +188,14 @@ B line buffer            544           8      2048 x 9, one word of eight lines 
 feature statistics       1,024         173    1024 x 18, pseudo dual port              10
 class table              1,024         8      2048 x 9, true dual port                 1
 classifier queue         128           16     distributed RAM                          0
+classifier entries       16            157    distributed RAM                          0
+classifier entry flags   16            4      distributed RAM                          0
+classifier value files   8 and 8       52     distributed RAM, one per operand         0
+classifier results       2 x 16        20     distributed RAM                          0
 =======================  ============  =====  =======================================  ====
 
-The class table is read by the look-ups of section 7.5 on one port and written on the other by triggers, unions and the classifier's commits. The feature path uses 3 MULT18X18D for the moments and 4 for the classifier, and is estimated at 3,600 LUTs for binarization, opening, jog test and statistics, and 900 LUTs for the classifier, with 12 EBRs per stripe besides the tables of the core.
+The class table is read by the look-ups of section 7.5 on one port and written on the other by triggers, unions and the classifier's commits.
+
+A classifier entry holds the label, the generation, the area and the five sums of one feature of the batch. The entry flags hold its set tag, truncated and step flags and the outcome of the serif test of row 6, which is made as the entry arrives from the register set of its tag. The block steps read the area and the sums straight from the entry of the issuing feature. The value files hold A squared, P, Q, R, p - Tw, p - Tl and r for the first operand, and 12, the four limit terms, q - Tw, q - Tl and r for the second, so each is read once per cycle. The results are kept in two banks, one written by the running batch while the engine commits the other.
+
+The feature path uses 3 MULT18X18D for the moments and 4 for the classifier, and is estimated at 3,600 LUTs for binarization, opening, jog test and statistics, and 900 LUTs for the classifier, with 12 EBRs per stripe besides the tables of the core. The classifier as built uses no EBR. Synthesized alone with synth_ecp5 -nowidelut, it takes 741 LUT4, 154 CCU2C and 77 TRELLIS_DPR16X4, which is about 1,050 LUTs when a carry cell is counted as two.

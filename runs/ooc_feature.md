@@ -91,3 +91,63 @@ The checks run on the final RTL are listed in the next table.
 The unit is far above its budget. The labeler path takes 6,664 LUT4 and 1,003 carry cells against about 3,600 LUTs, and the classifier 1,468 LUT4 and 414 carry cells against 1,800. The engine alone holds 5,454 LUT4. The registered record copies of the pre-select stage and the union tests of every pairing were added for timing, and no pass has been made to reduce area. The unit's own EBRs are 16 against about 12, because the record body is 178 bits wide and takes 10.
 
 The margin is 0.3 % on seed 2 and 0.7 % on seed 3, so a small change elsewhere can move the unit below 100 MHz. Hold time was not checked. The full unit does not elaborate in Icarus, because the labeler core uses several signals before their declaration. The pixel-relative part of the union width test was not shown to matter apart from the crossed-edge test, and a copy without it passed `make sim`.
+
+## Classifier reduction
+
+### Cause
+
+The classifier of one stripe took 1,467 LUT4, 414 CCU2C, 117 TRELLIS_DPR16X4, 1,075 flip-flops and 4 MULT18X18D when synthesized alone with `-noflatten`, about 2,300 LUTs against the estimate of 900. The netlist showed three causes. The entry buffer was read at two addresses (copy and start), so its 194-bit words were built twice over the fields each port used, and the register file was written into two identical 32-word copies, one per multiplier operand. Together these held 107 of the 117 RAMs. The limit terms W W - 1 and L L - 1 were formed from the register sets by shift and add, four squares of two halves each. The rest went to the datapath, where each multiplier input chose among four limb patterns and the partial products were placed into 73-bit sums and a 106-bit accumulator at three offsets.
+
+### Fix
+
+The schedule keeps its 31 steps per feature and its seven-cycle result latency, so the overlap of features is unchanged. The steps are now of two kinds. A block step multiplies two values of two limbs in one cycle, and a row step multiplies a value of three limbs by one limb on three multipliers. Each multiplier then has a fixed first operand, and the products take fixed weights, so one 71-bit sum, one 72-bit sum and a 72-bit accumulator remain. The rows of a determinant go from the low limb up and the accumulator moves down 17 bits between limbs, with the bits that leave it kept as a sticky bit for the zero test. The trace test is replaced by the sign of p - T, which is equivalent whenever the determinant decides, and one sign and zero test serves all four captures.
+
+The block steps read the sums from the entry buffer at the issuing feature's address, so nothing is copied and the buffer has one read port. It keeps 157 bits per entry. The serif test is made a cycle after arrival from registered fields, and its outcome is stored with the flags in a 16 x 4 RAM. The value files are one per operand and hold eight words each. The limit terms are formed as (V - 1)(V + 1) on the third multiplier in the first six cycles of a batch. A first version wrote the serif outcome in the arrival cycle. Its path from the engine's record registers to the entry RAM set the limit on heap seed 2 (95.56 MHz, 7.80 ns of routing), and the register stage removed it.
+
+### Results
+
+The resources of the classifier alone are given in the next table, from `yosys -p "read_verilog -DSYNTHESIS rtl/feature/fdf_feature_classifier.v; synth_ecp5 -top fdf_feature_classifier -nowidelut -noflatten; stat"`. LUTs count a CCU2C as two.
+
+| Classifier | LUT4  | CCU2C | LUTs  | FF    | DPR16X4 | DP16KD | MULT18X18D |
+|------------|------:|------:|------:|------:|--------:|-------:|-----------:|
+| Before     | 1,467 | 414   | 2,295 | 1,075 | 117     | 0      | 4          |
+| After      | 741   | 154   | 1,049 | 867   | 77      | 0      | 4          |
+
+The unit was placed and routed with the commands of section 1 and `--threads 1`, which reproduces the earlier figures of all three seeds exactly, and with `make ooc-fdf_feature OOC_CLOCKS="pix_clk:100"` (heap placer) on seed 1 and by hand on seed 2. The next table gives Fmax in MHz and the cells that nextpnr reports.
+
+| Run                                  | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | FF    | RAMW |
+|--------------------------------------|-------:|-------:|-------:|-------------:|------:|-----:|
+| `fdf_feature_ooc`, static, before    | 102.91 | 100.32 | 100.67 | 12,891       | 6,417 | 191  |
+| `fdf_feature_ooc`, static, after     | 103.35 | 100.28 | 107.35 | 11,302       | 6,196 | 151  |
+| `make ooc-fdf_feature`, heap, before | 100.45 | 98.91  |        | 12,961       | 6,242 | 191  |
+| `make ooc-fdf_feature`, heap, after  | 97.95  | 89.87  |        | 11,346       | 6,021 | 151  |
+
+Every static run after the change passed `scripts/check_timing.py --clocks pix_clk:100` with no hold violation. The worst paths are all in the engine, and the slowest static seed reports the lines below.
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.engine.p_src_2[3]_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  9.97 Source unit.engine.j_record_TRELLIS_FF_Q_18.DI
+Info: 3.05 ns logic, 6.92 ns routing
+Info: Max frequency for clock 'pix_clk': 100.28 MHz (PASS at 100.00 MHz)
+```
+
+Both heap runs after the change fail on the same engine path, from `slot_number` through the row square of `centre` to `row_vv`, with 3.64 ns of logic and 6.57 or 7.49 ns of routing. The heap flow already failed seed 2 before the change (98.91 MHz, in the labeler core).
+
+### Checks
+
+The checks run on the final RTL are listed in the next table.
+
+| Command                                  | Result                                  |
+|------------------------------------------|-----------------------------------------|
+| `make -C tb/feature_smoke lint sim fail deep` | clean, pass (309 features' p, q and r), fails as required, pass |
+| `make unit-feature`                      | 22 passed, 0 failed                     |
+| `make -C tb/unit_feature soak`           | 200 passed, 0 failed                    |
+| `make unit-blob`                         | 26 and 26 passed, 0 failed              |
+| `make smoke-blob`                        | pass                                    |
+| `make lint`                              | clean                                   |
+
+The arithmetic was also driven alone in Verilator with random entries over the full width of every field, extreme values and pixel sets, and random limits including 0, against `classify_moments` of the model (seeds 1, 2 and 7, 20,000 batches each, about 170,000 features per seed, no mismatch). Three copies with a planted fault (no sticky bit, a shift of 16, a limit term in the wrong word) each gave several thousand mismatches. This bench is not in the repository.
+
+### Not checked
+
+The heap flow fails on both seeds, on an engine path that this change does not touch. The whole image was not synthesized or packed again. The batch time of about 512 cycles was measured on the stand-alone bench, not in the unit. The classifier queue in `fdf_feature_fifo` is unchanged, because its 128 x 16 bits need 32 RAMs at any organization and its read multiplexer follows from the depth.
