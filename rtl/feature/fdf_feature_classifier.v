@@ -298,7 +298,7 @@ module fdf_feature_classifier (
     // depend on the base row of v, so stored sums are used as they are.
     //
     // A block step multiplies two values of up to 34 bits in one cycle. A
-    // row step multiplies a value of up to 52 bits by one 17-bit limb, and
+    // row step multiplies a value of up to 52 bits by one limb, and
     // the rows of a product go from the low limb up, the accumulator moving
     // down 17 bits before each new limb.
     reg        issue;
@@ -326,14 +326,14 @@ module fdf_feature_classifier (
         end
     endtask
 
-    task row(input [2:0] x_at, input [2:0] y_at, input [1:0] limb, input negative, input first,
+    task row(input [2:0] x_word, input [2:0] y_word, input [1:0] limb, input negative, input first,
              input shift, input [3:0] write, input [2:0] capture);
         begin
             issue          = 1'b1;
             issue_x_source = X_FILE;
-            issue_x_at     = x_at;
+            issue_x_at     = x_word;
             issue_y_source = Y_FILE;
-            issue_y_at     = y_at;
+            issue_y_at     = y_word;
             issue_limb     = limb;
             issue_negative = negative;
             issue_first    = first;
