@@ -133,6 +133,13 @@ Info: Max frequency for clock 'pix_clk': 100.28 MHz (PASS at 100.00 MHz)
 
 Both heap runs after the change fail on the same engine path, from `slot_number` through the row square of `centre` to `row_vv`, with 3.64 ns of logic and 6.57 or 7.49 ns of routing. The heap flow already failed seed 2 before the change (98.91 MHz, in the labeler core).
 
+The whole image was synthesized with `make synth` and packed with the command of the `pack` target, before the change and after it. The four classifiers give back 6,532 logic cells after packing, as the next table shows. The image still does not fit.
+
+| Image  | LUT4   | CCU2C  | DPR16X4 | FF     | DP16KD | MULT18X18D | TRELLIS_COMB after packing |
+|--------|-------:|-------:|--------:|-------:|-------:|-----------:|---------------------------:|
+| Before | 70,049 | 10,947 | 1,558   | 63,939 | 259    | 116        | 108,473 (129 %)            |
+| After  | 67,065 | 9,891  | 1,398   | 63,055 | 259    | 116        | 101,941 (121 %)            |
+
 ### Checks
 
 The checks run on the final RTL are listed in the next table.
@@ -146,8 +153,8 @@ The checks run on the final RTL are listed in the next table.
 | `make smoke-blob`                        | pass                                    |
 | `make lint`                              | clean                                   |
 
-The arithmetic was also driven alone in Verilator with random entries over the full width of every field, extreme values and pixel sets, and random limits including 0, against `classify_moments` of the model (seeds 1, 2 and 7, 20,000 batches each, about 170,000 features per seed, no mismatch). Three copies with a planted fault (no sticky bit, a shift of 16, a limit term in the wrong word) each gave several thousand mismatches. This bench is not in the repository.
+The arithmetic was also driven alone in Verilator with random entries over the full width of every field, extreme values and pixel sets, and random limits including 0, against `classify_moments` of the model (seeds 1, 2 and 7, 20,000 batches each, about 185,000 features per seed, no mismatch). Three copies with a planted fault (no sticky bit, a shift of 16, a limit term in the wrong word) each gave several thousand mismatches. This bench is not in the repository.
 
 ### Not checked
 
-The heap flow fails on both seeds, on an engine path that this change does not touch. The whole image was not synthesized or packed again. The batch time of about 512 cycles was measured on the stand-alone bench, not in the unit. The classifier queue in `fdf_feature_fifo` is unchanged, because its 128 x 16 bits need 32 RAMs at any organization and its read multiplexer follows from the depth.
+The heap flow fails on both seeds, on an engine path that this change does not touch. The whole image was not placed. The batch time of about 512 cycles was measured on the stand-alone bench, not in the unit. The classifier queue in `fdf_feature_fifo` is unchanged, because its 128 x 16 bits need 32 RAMs at any organization and its read multiplexer follows from the depth.
