@@ -100,7 +100,7 @@ The classifier of one stripe took 1,467 LUT4, 414 CCU2C, 117 TRELLIS_DPR16X4, 1,
 
 ### Fix
 
-The schedule keeps its 31 steps per feature and its seven-cycle result latency, so the overlap of features is unchanged. The steps are now of two kinds. A block step multiplies two values of two limbs in one cycle, and a row step multiplies a value of three limbs by one limb on three multipliers. Each multiplier then has a fixed first operand, and the products take fixed weights, so one 71-bit sum, one 72-bit sum and a 72-bit accumulator remain. The rows of a determinant go from the low limb up and the accumulator moves down 17 bits between limbs, with the bits that leave it kept as a sticky bit for the zero test. The trace test is replaced by the sign of p - T, which is equivalent whenever the determinant decides, and one sign and zero test serves all four captures.
+The schedule keeps its 31 steps per feature and its seven-cycle result latency, so the overlap of features is unchanged. The steps are now of two kinds. A block step multiplies two values of two limbs in one cycle, and a row step multiplies a value of three limbs by one limb on three multipliers. Each multiplier then has a fixed first operand, and the products take fixed weights, so adders of 37, 37 and 55 bits and a 72-bit accumulator remain. The rows of a determinant go from the low limb up and the accumulator moves down 17 bits between limbs, with the bits that leave it kept as a sticky bit for the zero test. The trace test is replaced by the sign of p - T, which is equivalent whenever the determinant decides, and one sign and zero test serves all four captures.
 
 The block steps read the sums from the entry buffer at the issuing feature's address, so nothing is copied and the buffer has one read port. It keeps 157 bits per entry. The serif test is made a cycle after arrival from registered fields, and its outcome is stored with the flags in a 16 x 4 RAM. The value files are one per operand and hold eight words each. The limit terms are formed as (V - 1)(V + 1) on the third multiplier in the first six cycles of a batch. A first version wrote the serif outcome in the arrival cycle. Its path from the engine's record registers to the entry RAM set the limit on heap seed 2 (95.56 MHz, 7.80 ns of routing), and the register stage removed it.
 
@@ -133,7 +133,7 @@ Info: Max frequency for clock 'pix_clk': 100.28 MHz (PASS at 100.00 MHz)
 
 Both heap runs after the change fail on the same engine path, from `slot_number` through the row square of `centre` to `row_vv`, with 3.64 ns of logic and 6.57 or 7.49 ns of routing. The heap flow already failed seed 2 before the change (98.91 MHz, in the labeler core).
 
-The whole image was synthesized with `make synth` and packed with the command of the `pack` target, before the change and after it. The four classifiers give back 6,532 logic cells after packing, as the next table shows. The image still does not fit.
+The whole image was synthesized and packed with `make synth pin-check pack` after the change, and before it from a copy of commit 83e5d68 with `make synth` and the nextpnr command of the `pack` target. The four classifiers give back 6,532 logic cells after packing, as the next table shows. The image still does not fit.
 
 | Image  | LUT4   | CCU2C  | DPR16X4 | FF     | DP16KD | MULT18X18D | TRELLIS_COMB after packing |
 |--------|-------:|-------:|--------:|-------:|-------:|-----------:|---------------------------:|
@@ -144,14 +144,14 @@ The whole image was synthesized with `make synth` and packed with the command of
 
 The checks run on the final RTL are listed in the next table.
 
-| Command                                  | Result                                  |
-|------------------------------------------|-----------------------------------------|
-| `make -C tb/feature_smoke lint sim fail deep` | clean, pass (309 features' p, q and r), fails as required, pass |
-| `make unit-feature`                      | 22 passed, 0 failed                     |
-| `make -C tb/unit_feature soak`           | 200 passed, 0 failed                    |
-| `make unit-blob`                         | 26 and 26 passed, 0 failed              |
-| `make smoke-blob`                        | pass                                    |
-| `make lint`                              | clean                                   |
+| Command                                       | Result                                                      |
+|-----------------------------------------------|-------------------------------------------------------------|
+| `make -C tb/feature_smoke lint sim fail deep` | clean, pass (p, q and r of 309 features), fails as required, pass |
+| `make unit-feature`                           | 22 passed, 0 failed                                         |
+| `make -C tb/unit_feature soak`                | 200 passed, 0 failed                                        |
+| `make unit-blob`                              | 26 and 26 passed, 0 failed                                  |
+| `make smoke-blob`                             | pass                                                        |
+| `make lint`                                   | clean                                                       |
 
 The arithmetic was also driven alone in Verilator with random entries over the full width of every field, extreme values and pixel sets, and random limits including 0, against `classify_moments` of the model (seeds 1, 2 and 7, 20,000 batches each, about 185,000 features per seed, no mismatch). Three copies with a planted fault (no sticky bit, a shift of 16, a limit term in the wrong word) each gave several thousand mismatches. This bench is not in the repository.
 
