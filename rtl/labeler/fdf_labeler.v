@@ -126,13 +126,16 @@ module fdf_labeler_core #(
     reg  [STAT_WIDTH-1:0] stat_delay [0:7];
     reg  [STAT_WIDTH-1:0] contribution;
 
+    wire [STAT_WIDTH-1:0] contribution_next = HAS_STATISTICS ? stat_delay[stat_pointer - 3'd7]
+                                                             : {STAT_WIDTH{1'b0}};
+
     always @(posedge pix_clk) begin
         if (pix_rst)
             stat_pointer <= 3'd0;
         else
             stat_pointer <= stat_pointer + 3'd1;
         stat_delay[stat_pointer] <= pixel_stat;
-        contribution <= HAS_STATISTICS ? stat_delay[stat_pointer - 3'd7] : {STAT_WIDTH{1'b0}};
+        contribution <= contribution_next;
     end
 
     // ========================================================================
@@ -302,19 +305,15 @@ module fdf_labeler_core #(
     end
 
     // ========================================================================
-    // Resolve: one hop, F1, root state and statistics read
+    // Resolve: one hop, F1 and root state read
     // ========================================================================
     // F1 tests the registered final root, not the hop result. An entry that
     // is not a root already names a live root, so both tests agree, and the
     // equivalence word read in a write collision is never used.
     wire       final_absorbed = absorbed_valid && above_final_4 == forward_absorbed;
-    wire       final_is_run   = above_final_4 == run_root;
-    wire       parent_is_run  = equivalence_data[9:0] == run_root;
     wire       final_is_root  = equivalence_data[10];
     wire [9:0] resolved_root  = final_absorbed ? run_root :
                                 final_is_root  ? above_final_4 : equivalence_data[9:0];
-    wire       resolved_take  = forward_valid &&
-                                (final_absorbed || (final_is_root ? final_is_run : parent_is_run));
 
     wire        root_state_write;
     wire [9:0]  root_state_write_address;
@@ -872,25 +871,23 @@ module fdf_labeler_core #(
     // Statistics, one cycle behind the decision
     // ========================================================================
     // The merges feed no decision, so they run a cycle later on registered
-    // selects, and the window keeps a lagging copy of every record. Reads
-    // and forwards follow the control path one cycle later, except that the
-    // write-back also lags, so a record read at resolve is captured from the
-    // accumulator when its run was touched three slots back.
+    // selects, and the window keeps a lagging copy of every record. The
+    // record at a resolved root is read a cycle after the resolve, from the
+    // registered label, so the read sees every run end written back before
+    // the advance stage and A and F2 cover the rest.
     reg                  lag_valid;
-    reg                  lag_set;
-    reg                  lag_fresh;
     reg                  lag_merge;
     reg                  lag_east_survives;
+    reg                  lag_pixel;
     reg                  lag_run_end;
     reg  [9:0]           lag_run_root;
     reg                  lag_run_edge;
     reg                  lag_run_overflow;
     reg                  lag_north_refresh;
     reg                  lag_east_refresh;
-    reg                  lag_resolved_taken;
-    reg [STAT_WIDTH-1:0] lag_resolved_stat;
+    reg                  lag_from_run;
+    reg [STAT_WIDTH-1:0] join_stat;
     reg [STAT_WIDTH-1:0] lag_east_stat;
-    reg [STAT_WIDTH-1:0] lag_base_stat;
     reg [STAT_WIDTH-1:0] west_stat;
     reg [STAT_WIDTH-1:0] north_stat;
     reg [STAT_WIDTH-1:0] accumulator;
@@ -898,22 +895,6 @@ module fdf_labeler_core #(
 
     wire [STAT_WIDTH-1:0] stat_data;
     wire [STAT_WIDTH-1:0] merged_stat;
-
-    fdf_labeler_merge #(.STATISTICS(STATISTICS), .STAT_WIDTH(STAT_WIDTH)) merge_unit (
-        .base        (lag_base_stat),
-        .other       (lag_east_stat),
-        .other_valid (lag_merge),
-        .other_first (lag_east_survives),
-        .pixel       (contribution),
-        .merged      (merged_stat)
-    );
-
-    // The merge result passes one multiplexer to every register it loads
-    wire                  lag_merged       = lag_set && !lag_fresh;
-    wire [STAT_WIDTH-1:0] accumulator_kept = lag_set ? contribution : accumulator;
-    wire [STAT_WIDTH-1:0] accumulator_next = lag_merged ? merged_stat : accumulator_kept;
-    wire [STAT_WIDTH-1:0] west_kept        = lag_north_refresh ? accumulator_kept : north_stat;
-    wire [STAT_WIDTH-1:0] north_kept       = lag_east_refresh ? accumulator_kept : lag_east_stat;
 
     // Port B writes the record and edge flag at a run end and serves record
     // reads in the other cycles. A read word stays on the port until the
@@ -937,10 +918,10 @@ module fdf_labeler_core #(
                     memory[port_address] <= {lag_run_edge, accumulator};
                 else if (read_valid)
                     read_word <= memory[port_address];
-                resolve_word <= memory[resolved_root];
+                resolve_word <= memory[resolved_label];
 `ifndef SYNTHESIS
                 // A collision returns a wrong word, as in fdf_labeler_ram
-                if (statistics_write && lag_run_root == resolved_root)
+                if (statistics_write && lag_run_root == resolved_label)
                     resolve_word <= ~{lag_run_edge, accumulator};
 `endif
             end
@@ -985,44 +966,78 @@ module fdf_labeler_core #(
         end
     endgenerate
 
-    // Records for the next merge, chosen by the decision now being made. A
-    // run can only start after a slot without a run, and a record taken
-    // from the run is needed only then, so the accumulator register serves
-    // and only the continuing run waits for the merge of this cycle.
-    wire [STAT_WIDTH-1:0] west_stat_next     = lag_valid && lag_north_refresh ? accumulator : north_stat;
-    wire [STAT_WIDTH-1:0] north_stat_next    = lag_valid && lag_east_refresh  ? accumulator : lag_east_stat;
-    wire [STAT_WIDTH-1:0] overflow_stat_next = lag_valid && lag_run_end && lag_run_overflow ? accumulator
-                                                                                             : overflow_stat;
-    wire [STAT_WIDTH-1:0] east_stat_next     = east_take || east_taken ? accumulator : lag_resolved_stat;
-    wire [STAT_WIDTH-1:0] join_stat          = from_west  ? west_stat_next  :
-                                               from_north ? north_stat_next :
-                                               from_east  ? east_stat_next  : overflow_stat_next;
-    wire [STAT_WIDTH-1:0] base_kept          = start ? join_stat : accumulator_kept;
+    // Entering and joined records. A record taken from the run here is the
+    // accumulator before this cycle's merge. That is the run's record
+    // whenever it is used, because a run only starts after a slot without a
+    // run and a continuing run never merges its own region.
+    wire take_east   = east_take || east_taken;
+    wire start_fresh = start && (fresh_label || fresh_overflow);
+
+    wire [STAT_WIDTH-1:0] east_stat_next = take_east ? accumulator : stat_data;
+
+    wire join_run             = from_west && lag_north_refresh || from_north && lag_east_refresh ||
+                                from_east && take_east || join_overflow && lag_run_end && lag_run_overflow;
+    wire join_west            = from_west && !lag_north_refresh;
+    wire join_north           = from_north && !lag_east_refresh;
+    wire join_east            = from_east && !take_east;
+    wire join_overflow_record = join_overflow && !(lag_run_end && lag_run_overflow);
+    wire join_pixel           = fresh_label || fresh_overflow;
+
+    // The table word comes late from its block RAM, so it is chosen last.
+    // Keeping the other sources apart stops synthesis from folding it deeper.
+    (* keep *)
+    wire [STAT_WIDTH-1:0] join_other = {STAT_WIDTH{join_run}}             & accumulator   |
+                                       {STAT_WIDTH{join_west}}            & north_stat    |
+                                       {STAT_WIDTH{join_north}}           & lag_east_stat |
+                                       {STAT_WIDTH{join_overflow_record}} & overflow_stat |
+                                       {STAT_WIDTH{join_pixel}}           & contribution_next;
+
+    // A continuing run merges into the accumulator, a new run into the
+    // record chosen by its decision
+    wire [STAT_WIDTH-1:0] base_stat = lag_from_run ? accumulator : join_stat;
+
+    fdf_labeler_merge #(.STATISTICS(STATISTICS), .STAT_WIDTH(STAT_WIDTH)) merge_unit (
+        .pix_clk     (pix_clk),
+        .table_next  (stat_data),
+        .run_next    (accumulator),
+        .take_next   (take_east),
+        .pixel_next  (contribution_next),
+        .base        (base_stat),
+        .other       (lag_east_stat),
+        .other_valid (lag_merge),
+        .other_first (lag_east_survives),
+        .pixel       (contribution),
+        .pixel_valid (lag_pixel),
+        .merged      (merged_stat)
+    );
 
     always @(posedge pix_clk) begin
-        lag_resolved_taken <= resolved_take;
-        lag_resolved_stat  <= lag_resolved_taken || !HAS_STATISTICS ? accumulator : stat_data;
         lag_east_stat      <= east_stat_next;
-        lag_base_stat      <= !start && lag_valid && lag_merged ? merged_stat : base_kept;
+        join_stat          <= join_east ? stat_data : join_other;
 
         lag_valid          <= decide && !pix_rst;
-        lag_set            <= decide_set;
-        lag_fresh          <= start && (fresh_label || fresh_overflow);
         lag_merge          <= merge;
         lag_east_survives  <= east_survives;
+        lag_pixel          <= decide && decide_set && !start_fresh;
         lag_run_end        <= run_end;
         lag_run_root       <= run_root;
         lag_run_edge       <= run_edge;
         lag_run_overflow   <= run_overflow;
         lag_north_refresh  <= north_refresh;
         lag_east_refresh   <= east_refresh;
+        lag_from_run       <= !start;
     end
 
+    // With no pixel merged, the merge returns the base, so a run end or an
+    // idle slot keeps the accumulator. The window copies are refreshed from
+    // the accumulator, a merge late. A copy is only used at a run start, and
+    // the run end before it refreshes every copy still in the window with
+    // the run's final record.
     always @(posedge pix_clk) begin
+        accumulator <= merged_stat;
         if (lag_valid) begin
-            accumulator <= accumulator_next;
-            west_stat   <= lag_north_refresh && lag_merged ? merged_stat : west_kept;
-            north_stat  <= lag_east_refresh && lag_merged ? merged_stat : north_kept;
+            west_stat  <= lag_north_refresh ? accumulator : north_stat;
+            north_stat <= lag_east_refresh ? accumulator : lag_east_stat;
             if (lag_run_end && lag_run_overflow)
                 overflow_stat <= accumulator;
         end

@@ -1,20 +1,28 @@
 // ============================================================================
 // fdf_labeler_merge.v  statistics merge of up to three records
 // ============================================================================
-// The run's record, the other region's record when other_valid is set, and
-// the pixel's record are merged in that order, or with the other region's
-// record first when other_first is set. Only the feature references depend
-// on the order, so they alone are worked out for both orders. Comparators
-// run in parallel, and the result is exactly the sequential merge.
+// The base record, the other region's record and the pixel's record are
+// merged in that order, or with the other record first when other_first is
+// set. Only the feature references depend on the order. A record whose valid
+// input is low is left out, so with both low the base passes unchanged.
 module fdf_labeler_merge #(
     parameter         STATISTICS = "none",
     parameter integer STAT_WIDTH = 1
 ) (
+    input  wire                  pix_clk,
+
+    // Sources of the next merge's other and pixel records
+    input  wire [STAT_WIDTH-1:0] table_next,
+    input  wire [STAT_WIDTH-1:0] run_next,
+    input  wire                  take_next,
+    input  wire [STAT_WIDTH-1:0] pixel_next,
+
     input  wire [STAT_WIDTH-1:0] base,
     input  wire [STAT_WIDTH-1:0] other,
     input  wire                  other_valid,
     input  wire                  other_first,
     input  wire [STAT_WIDTH-1:0] pixel,
+    input  wire                  pixel_valid,
     output wire [STAT_WIDTH-1:0] merged
 );
 
@@ -22,6 +30,7 @@ module fdf_labeler_merge #(
     wire [STAT_WIDTH-1:0] second       = other;
     wire                  second_valid = other_valid;
     wire [STAT_WIDTH-1:0] third        = pixel;
+    wire                  third_valid  = pixel_valid;
 
     generate
         if (STATISTICS == "blob" && STAT_WIDTH == 137) begin : blob
@@ -46,8 +55,9 @@ module fdf_labeler_merge #(
             // Area
             // ================================================================
             wire [15:0] second_area = second_valid ? second[AREA+:16] : 16'd0;
+            wire [15:0] third_area  = third_valid ? third[AREA+:16] : 16'd0;
             wire [17:0] area_sum    = {2'b00, first[AREA+:16]} + {2'b00, second_area} +
-                                      {2'b00, third[AREA+:16]};
+                                      {2'b00, third_area};
 
             // ================================================================
             // Lines and columns
@@ -91,20 +101,20 @@ module fdf_labeler_merge #(
             wire [8:0]  pc_1  = first[PEAK_COLUMN+:9],  pc_2  = second[PEAK_COLUMN+:9],  pc_3  = third[PEAK_COLUMN+:9];
 
             wire top_2_wins  = second_valid && line_before(top_2, top_1);
-            wire top_3_on_1  = line_before(top_3, top_1);
-            wire top_3_on_2  = line_before(top_3, top_2);
+            wire top_3_on_1  = third_valid && line_before(top_3, top_1);
+            wire top_3_on_2  = third_valid && line_before(top_3, top_2);
             wire bot_2_wins  = second_valid && line_before(bot_1, bot_2);
-            wire bot_3_on_1  = line_before(bot_1, bot_3);
-            wire bot_3_on_2  = line_before(bot_2, bot_3);
+            wire bot_3_on_1  = third_valid && line_before(bot_1, bot_3);
+            wire bot_3_on_2  = third_valid && line_before(bot_2, bot_3);
             wire lft_2_wins  = second_valid && lft_2 < lft_1;
-            wire lft_3_on_1  = lft_3 < lft_1;
-            wire lft_3_on_2  = lft_3 < lft_2;
+            wire lft_3_on_1  = third_valid && lft_3 < lft_1;
+            wire lft_3_on_2  = third_valid && lft_3 < lft_2;
             wire rgt_2_wins  = second_valid && rgt_2 > rgt_1;
-            wire rgt_3_on_1  = rgt_3 > rgt_1;
-            wire rgt_3_on_2  = rgt_3 > rgt_2;
+            wire rgt_3_on_1  = third_valid && rgt_3 > rgt_1;
+            wire rgt_3_on_2  = third_valid && rgt_3 > rgt_2;
             wire pk_2_wins   = second_valid && peak_moves(pk_1, pl_1, pc_1, pk_2, pl_2, pc_2);
-            wire pk_3_on_1   = peak_moves(pk_1, pl_1, pc_1, pk_3, pl_3, pc_3);
-            wire pk_3_on_2   = peak_moves(pk_2, pl_2, pc_2, pk_3, pl_3, pc_3);
+            wire pk_3_on_1   = third_valid && peak_moves(pk_1, pl_1, pc_1, pk_3, pl_3, pc_3);
+            wire pk_3_on_2   = third_valid && peak_moves(pk_2, pl_2, pc_2, pk_3, pl_3, pc_3);
 
             wire top_3_wins  = top_2_wins ? top_3_on_2 : top_3_on_1;
             wire bot_3_wins  = bot_2_wins ? bot_3_on_2 : bot_3_on_1;
@@ -117,75 +127,59 @@ module fdf_labeler_merge #(
             // ================================================================
             // The merged set is the first two distinct valid references in
             // record order, and a third distinct one marks the blob crowded.
-            // A record's second reference is valid only with its first.
-            // Only the valid bits of a missing record are cleared, which keeps
-            // the gate off the data path.
-            wire [16:0] ref_item [0:5];
-            assign ref_item[0] = first[REF_FIRST+:17];
-            assign ref_item[1] = first[REF_SECOND+:17];
-            assign ref_item[2] = {second_valid && second[REF_FIRST+16],  second[REF_FIRST+:16]};
-            assign ref_item[3] = {second_valid && second[REF_SECOND+16], second[REF_SECOND+:16]};
-            assign ref_item[4] = third[REF_FIRST+:17];
-            assign ref_item[5] = third[REF_SECOND+:17];
+            // The other record's references are compared with the pixel's a
+            // cycle ahead, from both of its sources, because the table word
+            // arrives too late for the compare and the merge in one cycle.
 
-            // Equal valid pairs across records, shared by both orders
-            reg     ref_same [0:5][0:5];
-            integer item, earlier;
+            // Bit 2i+j is set when reference i of a equals reference j of b
+            function automatic [3:0] same_refs;
+                input [31:0] a;
+                input [31:0] b;
+                begin
+                    same_refs = {a[31:16] == b[31:16], a[31:16] == b[15:0],
+                                 a[15:0]  == b[31:16], a[15:0]  == b[15:0]};
+                end
+            endfunction
 
-            always @* begin
-                for (item = 0; item < 6; item = item + 1)
-                    for (earlier = 0; earlier < 6; earlier = earlier + 1)
-                        ref_same[item][earlier] = item / 2 != earlier / 2 &&
-                                                  ref_item[item][16] && ref_item[earlier][16] &&
-                                                  ref_item[item] == ref_item[earlier];
+            wire [31:0] table_refs = {table_next[REF_SECOND+:16], table_next[REF_FIRST+:16]};
+            wire [31:0] run_refs   = {run_next[REF_SECOND+:16],   run_next[REF_FIRST+:16]};
+            wire [31:0] pixel_refs = {pixel_next[REF_SECOND+:16], pixel_next[REF_FIRST+:16]};
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_next = ^{table_next, run_next, pixel_next};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            reg  [3:0] table_same, run_same;
+            reg        take;
+
+            always @(posedge pix_clk) begin
+                table_same <= same_refs(table_refs, pixel_refs);
+                run_same   <= same_refs(run_refs, pixel_refs);
+                take       <= take_next;
             end
 
-            wire [16:0] base_order_first,  base_order_second;
-            wire [16:0] other_order_first, other_order_second;
-            wire        base_order_crowded, other_order_crowded;
+            wire [3:0]  other_pixel_same = take ? run_same : table_same;
+            wire [16:0] ref_first, ref_second;
+            wire        ref_crowded;
 
-            fdf_labeler_merge_refs base_order (
-                .item_0      (ref_item[0]),
-                .item_1      (ref_item[1]),
-                .item_2      (ref_item[2]),
-                .item_3      (ref_item[3]),
-                .item_4      (ref_item[4]),
-                .item_5      (ref_item[5]),
-                .same_20     (ref_same[2][0]), .same_21 (ref_same[2][1]),
-                .same_30     (ref_same[3][0]), .same_31 (ref_same[3][1]),
-                .same_40     (ref_same[4][0]), .same_41 (ref_same[4][1]),
-                .same_42     (ref_same[4][2]), .same_43 (ref_same[4][3]),
-                .same_50     (ref_same[5][0]), .same_51 (ref_same[5][1]),
-                .same_52     (ref_same[5][2]), .same_53 (ref_same[5][3]),
-                .kept_first  (base_order_first),
-                .kept_second (base_order_second),
-                .crowded     (base_order_crowded)
+            fdf_labeler_merge_refs refs (
+                .base_first   (first[REF_FIRST+:17]),
+                .base_second  (first[REF_SECOND+:17]),
+                .other_first  (second[REF_FIRST+:17]),
+                .other_second (second[REF_SECOND+:17]),
+                .other_valid  (second_valid),
+                .other_leads  (other_first),
+                .pixel_first  (third[REF_FIRST+:17]),
+                .pixel_second (third[REF_SECOND+:17]),
+                .pixel_valid  (third_valid),
+                .same         (other_pixel_same),
+                .kept_first   (ref_first),
+                .kept_second  (ref_second),
+                .crowded      (ref_crowded)
             );
 
-            fdf_labeler_merge_refs other_order (
-                .item_0      (ref_item[2]),
-                .item_1      (ref_item[3]),
-                .item_2      (ref_item[0]),
-                .item_3      (ref_item[1]),
-                .item_4      (ref_item[4]),
-                .item_5      (ref_item[5]),
-                .same_20     (ref_same[0][2]), .same_21 (ref_same[0][3]),
-                .same_30     (ref_same[1][2]), .same_31 (ref_same[1][3]),
-                .same_40     (ref_same[4][2]), .same_41 (ref_same[4][3]),
-                .same_42     (ref_same[4][0]), .same_43 (ref_same[4][1]),
-                .same_50     (ref_same[5][2]), .same_51 (ref_same[5][3]),
-                .same_52     (ref_same[5][0]), .same_53 (ref_same[5][1]),
-                .kept_first  (other_order_first),
-                .kept_second (other_order_second),
-                .crowded     (other_order_crowded)
-            );
-
-            wire [16:0] ref_keep_first  = other_first ? other_order_first   : base_order_first;
-            wire [16:0] ref_keep_second = other_first ? other_order_second  : base_order_second;
-            wire        ref_crowded     = other_first ? other_order_crowded : base_order_crowded;
-
-            wire crowded = first[CROWDED] || (second_valid && second[CROWDED]) || third[CROWDED] ||
-                           ref_crowded;
+            wire crowded = first[CROWDED] || (second_valid && second[CROWDED]) ||
+                           (third_valid && third[CROWDED]) || ref_crowded;
 
             // ================================================================
             // Result
@@ -198,11 +192,11 @@ module fdf_labeler_merge #(
             assign merged[PEAK+:10]        = pk_3_wins  ? pk_3  : pk_2_wins  ? pk_2  : pk_1;
             assign merged[PEAK_LINE+:16]   = pk_3_wins  ? pl_3  : pk_2_wins  ? pl_2  : pl_1;
             assign merged[PEAK_COLUMN+:9]  = pk_3_wins  ? pc_3  : pk_2_wins  ? pc_2  : pc_1;
-            assign merged[REF_FIRST+:17]   = ref_keep_first;
-            assign merged[REF_SECOND+:17]  = ref_keep_second;
+            assign merged[REF_FIRST+:17]   = ref_first;
+            assign merged[REF_SECOND+:17]  = ref_second;
             assign merged[CROWDED]         = crowded;
             assign merged[SET_TAG]         = first[SET_TAG] || (second_valid && second[SET_TAG]) ||
-                                             third[SET_TAG];
+                                             (third_valid && third[SET_TAG]);
 
         end else if (STATISTICS == "none") begin : none
 
@@ -210,7 +204,8 @@ module fdf_labeler_merge #(
             assign merged = {STAT_WIDTH{1'b0}};
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused = ^{first, second, second_valid, other_first, third};
+            wire unused = ^{pix_clk, table_next, run_next, take_next, pixel_next,
+                            first, second, second_valid, other_first, third, third_valid};
             /* verilator lint_on UNUSEDSIGNAL */
 
         end else begin : unsupported

@@ -1,76 +1,122 @@
 // ============================================================================
-// fdf_labeler_merge_refs.v  first two distinct of six feature references
+// fdf_labeler_merge_refs.v  feature reference merge of three records
 // ============================================================================
-// Items come in pairs from three records. Within a record the second
-// reference is valid only with the first and differs from it, so only the
-// pairs across records are compared.
+// Within a record the second reference is valid only with the first and
+// differs from it. A missing reference is an all-zero word. Bit 2i+j of same
+// is set when other reference i and pixel reference j have equal label and
+// generation, counting from 0.
 module fdf_labeler_merge_refs (
-    input  wire [16:0] item_0,
-    input  wire [16:0] item_1,
-    input  wire [16:0] item_2,
-    input  wire [16:0] item_3,
-    input  wire [16:0] item_4,
-    input  wire [16:0] item_5,
-    input  wire        same_20, same_21,
-    input  wire        same_30, same_31,
-    input  wire        same_40, same_41, same_42, same_43,
-    input  wire        same_50, same_51, same_52, same_53,
-    output reg  [16:0] kept_first,
-    output reg  [16:0] kept_second,
+    input  wire [16:0] base_first,
+    input  wire [16:0] base_second,
+    input  wire [16:0] other_first,
+    input  wire [16:0] other_second,
+    input  wire        other_valid,
+    input  wire        other_leads,
+    input  wire [16:0] pixel_first,
+    input  wire [16:0] pixel_second,
+    input  wire        pixel_valid,
+    input  wire [3:0]  same,
+    output wire [16:0] kept_first,
+    output wire [16:0] kept_second,
     output wire        crowded
 );
 
-    // An item is new when it is valid and equals no valid item before it
-    wire [5:0] fresh;
-    assign fresh[0] = item_0[16];
-    assign fresh[1] = item_1[16];
-    assign fresh[2] = item_2[16] && !same_20 && !same_21;
-    assign fresh[3] = item_3[16] && !same_30 && !same_31;
-    assign fresh[4] = item_4[16] && !same_40 && !same_41 && !same_42 && !same_43;
-    assign fresh[5] = item_5[16] && !same_50 && !same_51 && !same_52 && !same_53;
+    // ========================================================================
+    // Other and pixel references without the base
+    // ========================================================================
+    // These depend only on the two records beside the accumulator, so they
+    // stay off the accumulator loop.
+    wire [15:0] other_1 = other_first[15:0],  other_2 = other_second[15:0];
+    wire [15:0] pixel_1 = pixel_first[15:0],  pixel_2 = pixel_second[15:0];
 
-    // One and two new items before each position, as flat sums of products
-    wire [5:1] one_before;
-    wire [5:1] two_before;
-    assign one_before[1] = fresh[0];
-    assign one_before[2] = fresh[0] || fresh[1];
-    assign one_before[3] = fresh[0] || fresh[1] || fresh[2];
-    assign one_before[4] = fresh[0] || fresh[1] || fresh[2] || fresh[3];
-    assign one_before[5] = fresh[0] || fresh[1] || fresh[2] || fresh[3] || fresh[4];
-    assign two_before[1] = 1'b0;
-    assign two_before[2] = fresh[0] && fresh[1];
-    assign two_before[3] = two_before[2] || (fresh[2] && one_before[2]);
-    assign two_before[4] = two_before[3] || (fresh[3] && one_before[3]);
-    assign two_before[5] = two_before[4] || (fresh[4] && one_before[4]);
+    wire other_1_valid = other_valid && other_first[16];
+    wire other_2_valid = other_valid && other_second[16];
+    wire pixel_1_valid = pixel_valid && pixel_first[16];
+    wire pixel_2_valid = pixel_valid && pixel_second[16];
 
-    // The first valid item is always new
-    always @* begin
-        if (item_0[16])
-            kept_first = item_0;
-        else if (item_2[16])
-            kept_first = item_2;
-        else if (item_4[16])
-            kept_first = item_4;
-        else
-            kept_first = 17'd0;
-    end
+    wire other_1_is_pixel_1 = same[0];
+    wire other_1_is_pixel_2 = same[1];
+    wire other_2_is_pixel_1 = same[2];
+    wire other_2_is_pixel_2 = same[3];
 
-    wire [5:1] second = fresh[5:1] & one_before & ~two_before;
+    // The joined list is the first two distinct references of other then
+    // pixel, and a third distinct one marks it crowded.
+    wire joined_1_other   = other_1_valid;
+    wire joined_1_pixel   = !other_1_valid && pixel_1_valid;
+    wire joined_2_other   = other_2_valid;
+    wire joined_2_pixel_1 = other_1_valid && !other_2_valid && pixel_1_valid && !other_1_is_pixel_1;
+    wire joined_2_pixel_2 = other_1_valid ? !other_2_valid && pixel_2_valid && !other_1_is_pixel_2 &&
+                                            !(pixel_1_valid && !other_1_is_pixel_1)
+                                          : pixel_2_valid;
 
-    always @* begin
-        kept_second = 17'd0;
-        if (second[1])
-            kept_second = item_1;
-        if (second[2])
-            kept_second = item_2;
-        if (second[3])
-            kept_second = item_3;
-        if (second[4])
-            kept_second = item_4;
-        if (second[5])
-            kept_second = item_5;
-    end
+    wire joined_1_valid = joined_1_other || joined_1_pixel;
+    wire joined_2_valid = joined_2_other || joined_2_pixel_1 || joined_2_pixel_2;
 
-    assign crowded = |(fresh[5:1] & two_before);
+    wire joined_crowded = other_2_valid ?
+                              (pixel_1_valid && !other_1_is_pixel_1 && !other_2_is_pixel_1) ||
+                              (pixel_2_valid && !other_1_is_pixel_2 && !other_2_is_pixel_2) :
+                              other_1_valid && pixel_2_valid && !other_1_is_pixel_1 && !other_1_is_pixel_2;
+
+    // ========================================================================
+    // Base against the joined list
+    // ========================================================================
+    wire [15:0] base_1 = base_first[15:0], base_2 = base_second[15:0];
+    wire        base_1_valid = base_first[16];
+    wire        base_2_valid = base_second[16];
+
+    wire base_1_is_joined_1 = base_1_valid && (joined_1_other   && base_1 == other_1 ||
+                                               joined_1_pixel   && base_1 == pixel_1);
+    wire base_2_is_joined_1 = base_2_valid && (joined_1_other   && base_2 == other_1 ||
+                                               joined_1_pixel   && base_2 == pixel_1);
+    wire base_1_is_joined_2 = base_1_valid && (joined_2_other   && base_1 == other_2 ||
+                                               joined_2_pixel_1 && base_1 == pixel_1 ||
+                                               joined_2_pixel_2 && base_1 == pixel_2);
+    wire base_2_is_joined_2 = base_2_valid && (joined_2_other   && base_2 == other_2 ||
+                                               joined_2_pixel_1 && base_2 == pixel_1 ||
+                                               joined_2_pixel_2 && base_2 == pixel_2);
+
+    wire base_1_new   = base_1_valid && !base_1_is_joined_1;
+    wire base_2_new   = base_2_valid && !base_2_is_joined_1;
+    wire joined_1_new = joined_1_valid && !base_1_is_joined_1 && !base_2_is_joined_1;
+    wire joined_2_new = joined_2_valid && !base_1_is_joined_2 && !base_2_is_joined_2;
+
+    // ========================================================================
+    // Kept references
+    // ========================================================================
+    // With the base first, the result is the first two distinct of the base
+    // then the joined list. With the other record first, which only matters
+    // when it holds a reference, its first reference leads the joined list,
+    // so the joined list stands for the other record.
+    wire other_order = other_leads && other_1_valid;
+
+    wire [16:0] joined_1 = {17{joined_1_other}}   & other_first |
+                           {17{joined_1_pixel}}   & pixel_first;
+    wire [16:0] joined_2 = {17{joined_2_other}}   & other_second |
+                           {17{joined_2_pixel_1}} & pixel_first  |
+                           {17{joined_2_pixel_2}} & pixel_second;
+
+    // The second reference is chosen last by the base's first reference
+    // meeting the head of the joined list, which is the latest signal.
+    wire [16:0] second_met   = base_2_valid && !(other_order && other_2_valid) ? base_second : joined_2;
+    wire [16:0] second_apart = other_order  ? (!other_2_valid && base_1_valid ? base_first : joined_2) :
+                               !base_1_valid ? joined_2    :
+                               base_2_valid  ? base_second : joined_1;
+
+    assign kept_first  = other_order || !base_1_valid ? joined_1 : base_first;
+    assign kept_second = base_1_is_joined_1 ? second_met : second_apart;
+
+    // ========================================================================
+    // Crowding
+    // ========================================================================
+    wire base_order_crowded  = base_2_valid ? joined_1_new || joined_2_new :
+                               base_1_valid && joined_1_new && !base_1_is_joined_2 && joined_2_valid;
+    wire other_order_crowded = other_2_valid ?
+                                   (base_1_valid && !base_1_is_joined_1 && !base_1_is_joined_2) ||
+                                   (base_2_valid && !base_2_is_joined_1 && !base_2_is_joined_2) :
+                                   (base_1_new && base_2_new) ||
+                                   ((base_1_new || base_2_new) && joined_2_valid &&
+                                    !base_1_is_joined_2 && !base_2_is_joined_2);
+
+    assign crowded = joined_crowded || (other_order ? other_order_crowded : base_order_crowded);
 
 endmodule
