@@ -250,14 +250,49 @@ module fdf_labeler_core #(
 
     wire [9:0] above_final_3 = has_link_3 ? final_data : link_3;
 
-    fdf_labeler_ram #(.ADDRESS_BITS(9), .WIDTH(10)) final_table (
-        .pix_clk       (pix_clk),
-        .write_enable  (above_run_3 != 9'd0),
-        .write_address (above_run_3),
-        .write_data    (above_final_3),
-        .read_address  (run_table_data[8:0]),
-        .read_data     (final_data)
-    );
+    // The final-root table also holds the quarantine ring, in its upper
+    // half. Port B writes the ring entry of a line at the line end and reads
+    // the entry due at the next line end in the cycle after. No final root
+    // is written in either cycle, and the word read stays on port B until
+    // the next ring read, because the port holds its output during writes.
+    wire                 final_write = above_run_3 != 9'd0;
+    wire [9:0]           ring_count;
+    reg                  ring_fetch;
+    reg  [RING_BITS-1:0] ring_pointer;
+    reg  [RING_BITS-1:0] ring_due;
+    reg  [9:0]           freed_in_line;
+    reg                  line_end;
+
+    generate
+        begin : final_table
+
+            (* no_rw_check *)
+            reg  [9:0] memory [0:1023];
+            reg  [9:0] read_word;
+            reg  [9:0] ring_word;
+
+            wire [9:0] ring_address = {1'b1, {(9-RING_BITS){1'b0}}, line_end ? ring_pointer : ring_due};
+            wire [9:0] port_address = final_write ? {1'b0, above_run_3} : ring_address;
+            wire [9:0] port_data    = line_end ? freed_in_line : above_final_3;
+
+            always @(posedge pix_clk) begin
+                if (line_end || final_write)
+                    memory[port_address] <= port_data;
+                else if (ring_fetch)
+                    ring_word <= memory[port_address];
+                read_word <= memory[{1'b0, run_table_data[8:0]}];
+`ifndef SYNTHESIS
+                // A collision returns a wrong word, as in fdf_labeler_ram
+                if (final_write && above_run_3 == run_table_data[8:0])
+                    read_word <= ~above_final_3;
+`endif
+            end
+
+            assign final_data = read_word;
+            assign ring_count = ring_word;
+
+        end
+    endgenerate
 
     always @(posedge pix_clk) begin
         above_run_3 <= above_run_2;
@@ -738,7 +773,6 @@ module fdf_labeler_core #(
     // ========================================================================
     // Decision registers
     // ========================================================================
-    reg line_end;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -1090,24 +1124,16 @@ module fdf_labeler_core #(
 
     // Labels freed in a line are released at the end of the line Q lines
     // later. Ring entries not yet written since reset count as zero. The
-    // entry due at the next line end is read ahead into a register, because
-    // only the line end writes the ring and never that entry.
-    reg  [9:0]           ring [0:RING-1];
-    reg  [RING_BITS-1:0] ring_pointer;
-    reg  [RING_BITS-1:0] ring_due;
-    reg  [9:0]           ring_count;
+    // entry due at the next line end is read ahead from the final-root
+    // table, because only the line end writes the ring and never that entry.
     reg                  ring_warm;
     reg  [5:0]           lines_done;
-    reg  [9:0]           freed_in_line;
     reg  [1:0]           freed_now;
 
     wire [9:0] released = RING == 1 ? freed_in_line : ring_warm ? ring_count : 10'd0;
 
-    always @(posedge pix_clk) begin
-        if (line_end)
-            ring[ring_pointer] <= freed_in_line;
-        ring_count <= ring[ring_due];
-    end
+    always @(posedge pix_clk)
+        ring_fetch <= line_end;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
