@@ -288,8 +288,15 @@ module fdf_labeler_core #(
 `endif
             end
 
+            // The port word comes late, so it is copied into a register
+            // before it meets the free count
+            reg [9:0] ring_held;
+
+            always @(posedge pix_clk)
+                ring_held <= ring_word;
+
             assign final_data = read_word;
-            assign ring_count = ring_word;
+            assign ring_count = ring_held;
 
         end
     endgenerate
@@ -654,7 +661,10 @@ module fdf_labeler_core #(
         end
         merge         = merge && decide && decide_set;
         meet_overflow = decide && decide_set && east_nonzero && !east_in && (overflow_now || east_overflow);
-        flag_write    = meet_overflow && overflow_now;
+        // A run that starts in the overflow region has no ordinary neighbor,
+        // so it never flags one. Only a continuing overflow run writes a
+        // flag, which keeps the root-state write enable to a few registers.
+        flag_write    = decide && decide_set && run_on && run_overflow && east_nonzero && !east_take;
         east_survives = merge && east_stamp_row && key_below;
 
         absorbed            = east_survives ? root_now : east_root;
@@ -1009,22 +1019,25 @@ module fdf_labeler_core #(
 
     wire [STAT_WIDTH-1:0] east_stat_next = take_east ? accumulator : stat_data;
 
-    wire join_run             = from_west && lag_north_refresh || from_north && lag_east_refresh ||
-                                from_east && take_east || join_overflow && lag_run_end && lag_run_overflow;
-    wire join_west            = from_west && !lag_north_refresh;
-    wire join_north           = from_north && !lag_east_refresh;
-    wire join_east            = from_east && !take_east;
-    wire join_overflow_record = join_overflow && !(lag_run_end && lag_run_overflow);
-    wire join_pixel           = fresh_label || fresh_overflow;
+    // The record a new run joins is the accumulator when the joined window
+    // entry was refreshed or taken from the run. That case is kept as a flag
+    // and the accumulator picked in the merge cycle, where it still holds
+    // the same record, so the join record only chooses among stored words.
+    wire join_run = from_west && lag_north_refresh || from_north && lag_east_refresh ||
+                    from_east && take_east || join_overflow && lag_run_end && lag_run_overflow;
 
-    // The table word comes late from its block RAM, so it is chosen last.
-    // Keeping the other sources apart stops synthesis from folding it deeper.
-    (* keep *)
-    wire [STAT_WIDTH-1:0] join_other = {STAT_WIDTH{join_run}}             & accumulator   |
-                                       {STAT_WIDTH{join_west}}            & north_stat    |
-                                       {STAT_WIDTH{join_north}}           & lag_east_stat |
-                                       {STAT_WIDTH{join_overflow_record}} & overflow_stat |
-                                       {STAT_WIDTH{join_pixel}}           & contribution_next;
+    // The selects below use window registers only, so the wide multiplexer
+    // does not wait for the decision. Without an ordinary neighbor a run
+    // joins the overflow region exactly when one is near or no label is
+    // free while the region lives. The table word comes late from its block
+    // RAM, so the register takes it through the last multiplexer.
+    wire east_only      = !west_ordinary && !north_ordinary && east_ordinary;
+    wire overflow_joins = west_overflow || north_overflow || east_overflow ||
+                          (!free_available && overflow_live);
+
+    wire [STAT_WIDTH-1:0] join_stored = west_ordinary  ? north_stat    :
+                                        north_ordinary ? lag_east_stat :
+                                        overflow_joins ? overflow_stat : contribution_next;
 
     // A continuing run merges into the accumulator, a new run into the
     // record chosen by its decision
@@ -1047,7 +1060,7 @@ module fdf_labeler_core #(
 
     always @(posedge pix_clk) begin
         lag_east_stat      <= east_stat_next;
-        join_stat          <= join_east ? stat_data : join_other;
+        join_stat          <= east_only ? stat_data : join_stored;
 
         lag_valid          <= decide && !pix_rst;
         lag_merge          <= merge;
@@ -1059,7 +1072,7 @@ module fdf_labeler_core #(
         lag_run_overflow   <= run_overflow;
         lag_north_refresh  <= north_refresh;
         lag_east_refresh   <= east_refresh;
-        lag_from_run       <= !start;
+        lag_from_run       <= !start || join_run;
     end
 
     // With no pixel merged, the merge returns the base, so a run end or an
