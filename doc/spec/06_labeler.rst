@@ -294,8 +294,9 @@ Last run          parity and label,   run 9            2K x 9, read A,      1   
                   2 x 1,024                            write B
 Run table         parity and run,     parent flag 1,   1K x 18, read A,     1        1
                   2 x 512             link 10          write B
-Final root        run, 512            label 10         512 of 1K x 18,      1        1
-                                                       read A, write B
+Final root and    run, 512, and       label 10, or     1K x 18, read A,     1        1
+quarantine ring   line, Q+1           count 10         write and ring
+                                                       read B
 Row buffer        column, 544         run index 9      1K x 18, read A,     1        1
                                                        write B
 Free queue        position, 1,024     label 10,        1K x 18, read A,     1        1
@@ -305,7 +306,13 @@ Total                                                                       7   
 
 The totals are those of the out-of-context run of 6.10.1, and section 13
 counts them into the image. The per-line count of freed labels for the
-quarantine is a (Q+1)-entry ring of 10-bit counters in distributed RAM.
+quarantine is a (Q+1)-entry ring of 10-bit counters, kept at addresses 512 and
+up of the final-root table. Port B writes the count of line y at the end of
+line y and reads the entry due at the next line end in the cycle after.
+Neither cycle writes a final root, because the last final root of a line is
+written at least 6 cycles before its line end and the first of the next line
+at least 4 cycles after it (6.10 and 6.11). The word read stays on port B
+through the final-root writes of the next line, as on the statistics table.
 
 Port B of the statistics table writes the accumulator and the run's edge flag
 at a run end, in D+1, and in every other cycle it can take a record read for
@@ -334,10 +341,10 @@ D-5    Run table   read parent flag and link
 D-4    Final root  read the parent's final root, or take the link
 D-3    Fetch       read the last-run table and the equivalence entry at F,
                    write F to the final-root table
-D-2    Resolve     one hop, forward F1, read root state and statistics at the
-                   root
-D-1    Advance     forward A, compare the entering root with every root that
-                   the decision in progress can leave
+D-2    Resolve     one hop, forward F1, read root state at the root
+D-1    Advance     forward A, read statistics at the root, compare the
+                   entering root with every root that the decision in
+                   progress can leave
 D      Decide      forward F2, window update, decision, writes of the
                    equivalence and root-state tables
 D+1    Merge       statistics merge, writes of the statistics, row buffer,
@@ -372,15 +379,15 @@ W     D      Window pixels north-west and north hold a root, root state,
              run's region as continued, and sets the overflow flag it wrote.
 ====  =====  ==================================================================
 
-F1 compares the final root F, which is held in a register, with the
-registered absorbed label, because by 6.4 an entry that is not a root already
-names the current root. A DP16KD read in the cycle that writes the same
-address returns an undefined word, and the tables are built without
-collision logic. Each such read is overridden: the equivalence word by F1,
-the root-state word by A (a run end writes the run root, and a flag write is
-forwarded whole), and the statistics word by a capture at resolve, described
-below. The simulation model of the tables returns a wrong word in a
-collision, so that a missing override fails the smoke test.
+F1 compares the final root F, which is held in a register, with the registered
+absorbed label, because by 6.4 an entry that is not a root already names the
+current root. A DP16KD read in the cycle that writes the same address returns
+an undefined word, and the tables are built without collision logic. Each such
+read is overridden: the equivalence word by F1, the root-state word by A (a
+run end writes the run root, and a flag write is forwarded whole), and the
+statistics word by A as well, because the only write-back in the cycle of its
+read is the run end of slot c-2. The simulation model of the tables returns a
+wrong word in a collision, so that a missing override fails the smoke test.
 
 The pipeline first specified read the equivalence table in D-2 and resolved
 in D-1, with the forwards of slot c-2 in the resolve stage. The read and the
@@ -405,17 +412,36 @@ writes are registered and land in D+1. At least 7 idle cycles must separate
 the last pixel of a line from the first pixel of the next, which is well
 inside the 32 end-of-line slots of 6.11.
 
-The statistics do not feed any decision and are merged in D+1. The run's
-record, the other region's record at a union and the pixel's record are
-merged in one step by comparators that work in parallel, which gives exactly
-the sequential merge of 6.7 in its order. The decision of slot c chooses and
-registers the records for the merge, so only the merge and one multiplexer
-lie in the accumulator loop. A record taken from the run in that choice (a
-run that starts next to a region whose run has just ended) is the
-accumulator register itself, because a run only starts after a slot without a
-run. The statistics write of a run end lands in D+1, so the statistics read
-at resolve takes the accumulator when the resolved root is the run root of
-slot c-3. The window keeps a lagging copy of every record.
+The statistics do not feed any decision and are merged in D+1. The
+statistics word is read in D-1 from the registered root, so it sees every
+run end written back before D-1. The run's record, the other region's record
+at a union and the pixel's record are merged in one step by comparators that
+work in parallel, which gives exactly the sequential merge of 6.7 in its
+order. A record that is not merged is left out, so a slot without a set pixel
+returns the accumulator unchanged and no multiplexer follows the merge. A
+continuing run merges into the accumulator. A starting run merges into a join
+record, which is chosen in D from the window copies, the entering word, the
+overflow record or, for a new label, the pixel's record, and registered. Its
+selects use window registers only, and the table word enters through the
+last multiplexer. When the joined entry belongs to the region of the last run
+(refreshed, or taken by A or F2), the merge takes the accumulator instead,
+which still holds that run's final record in D+1, because a run only starts
+after a slot without a run. The accumulator loop therefore holds one
+multiplexer and the merge.
+
+The window keeps a lagging copy of every record. The copies are refreshed
+from the accumulator, one merge late, because a copy is used only at a run
+start, and the run end before that start refreshes every copy still in the
+window with the run's final record. A closing region was not touched in the
+line, so its copy is the word read from the table.
+
+Only the feature references depend on the merge order. The entering
+record's references are compared with the pixel's in D, once as read from the
+table and once from the accumulator, and the take of A or F2 picks one result
+in D+1. From these the merge forms a joined list of at most two references
+without the base. The base references are compared with the entering and
+pixel references, and the kept second reference is chosen last, by whether
+the base's first reference heads the joined list.
 
 Each table needs at most one read and one write per cycle, as the following
 table shows. Two frees can fall in one slot (a union and a close), so the
@@ -428,11 +454,12 @@ Table           Read                            Write
 Equivalence     fetch, every above pixel        union, allocation
 Root state      resolve, every above pixel      run end, overflow flag by an
                                                 overflow run
-Statistics      resolve, every above pixel      run end, in D+1
+Statistics      advance, every above pixel      run end, in D+1
 Last run        fetch, every above pixel        run end, in D+1
 Run table       every above pixel               run end, parent at a union,
                                                 in D+1
-Final root      parent lookup                   fetch, every above pixel
+Final root      parent lookup, ring entry       fetch, every above pixel, ring
+                after the line end              entry at the line end
 Row buffer      column c+1                      column c, in D+1
 Free queue      entry after the head            freed labels
 ==============  ==============================  =================================
@@ -549,12 +576,31 @@ while a blob is under 32,768 lines tall. A contribution must have a zero
 word for a missing reference, and its second reference must be valid only
 with the first and differ from it.
 
-Timed alone out of context at 100 MHz with the commands of
-``make -C tb/labeler_smoke ooc`` on seeds 1 to 3, the feature configuration
-reaches 114.9, 110.9 and 116.6 MHz and the blob configuration 100.2, 100.1
-and 96.5 MHz. That run uses ``fdf_labeler``, so the read port is timed only
-in the blob path. The blob configuration is limited by the statistics merge
-(6.14).
+The core alone was counted with
+``yosys -p "read_verilog -DSYNTHESIS rtl/labeler/*.v; chparam ...; synth_ecp5 -top ... -nowidelut; stat"``,
+with the parameters of the blob instance on ``fdf_labeler_core`` and those of
+the feature instance on ``fdf_labeler``. The counts are given in the next
+table. The distributed RAM of the blob instance delays the pixel's record by
+8 cycles.
+
+================  =======  =====
+Resource          Feature  Blob
+================  =======  =====
+LUT4              873      2,572
+CCU2C             87       229
+TRELLIS_DPR16X4   0        35
+TRELLIS_FF        860      1,978
+DP16KD            7        15
+MULT18X18D        0        0
+================  =======  =====
+
+Timed alone out of context at 100 MHz with the nextpnr command of ``make -C
+tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration reaches
+114.0, 114.6, 112.3 and 108.0 MHz and the blob configuration 101.7, 105.0,
+108.1 and 107.7 MHz. That run uses ``fdf_labeler``, so the read port is timed
+only in the blob path, which reaches 102.9, 103.6, 103.3 and 105.9 MHz on the
+same seeds. The worst paths are the statistics merge and the decision to the
+equivalence and root-state writes (6.14).
 
 6.11 Line-time schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,9 +693,14 @@ ahead), the registered writes of the row buffer, run table and last-run
 table, read collisions (the model reads the old word), the comparisons that
 the RTL makes a cycle ahead for F2 and the window relations (the model
 compares labels in the decision), the one-cycle delay of the statistics
-merge and its capture at resolve, resets, consumer lookups, and more than
-one stripe. Forwarding that only matters at more than 5 columns is not
-exercised.
+merge, the statistics read in the advance stage, the registered join record,
+the window copies refreshed one merge late, the quarantine ring kept in the
+final-root table, resets, consumer lookups, and more than one stripe.
+Forwarding that only matters at more than 5 columns is not exercised. The
+statistics path and the ring were changed after the last model run, which
+was not repeated. The statistics feed no decision, and the ring releases the
+same counts at the same line ends as before. Both are covered by the smoke
+and unit testbenches, the ring with quarantines of 0, 1, 34 and 48 lines.
 
 The functional model (6.15) was compared during design with a flood-fill
 labeling on random, structured and nested-arch images and on every image of
@@ -725,15 +776,13 @@ otherwise.
   block RAMs of the blob instance (6.9). The image as built does not fit the
   device's block RAM (section 13), and a narrower record is one of the
   savings listed there.
-* Timing. The blob configuration reaches 92.1 MHz on seed 1 and 99.4 and
-  100.3 MHz on seeds 3 and 2, so it does not meet the 100 MHz target. The
-  limit is the accumulator loop of the statistics merge, in which the ordered
-  set of feature references and the order of peaks by f, line and column are
-  worked out for every pixel, and about three quarters of the path is
-  routing. The feature configuration has the same decision logic and reaches
-  111.5 to 117.6 MHz. A record whose references merge without order, or
-  lines kept relative to the record, would shorten the loop, and both are
-  changes to 7.4.
+* Timing. The blob configuration meets 100 MHz out of context on seeds 1 to
+  4, with a margin of 1.7 % on seed 1 (6.10.1). The worst paths are the
+  statistics merge, in which the order of peaks by f, line and column is
+  worked out for every pixel, and the decision to the equivalence and
+  root-state writes, which the feature configuration shares. About three
+  quarters of each is routing, and the figures move by several percent
+  between seeds. The cores have not been placed inside the whole image.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on
   the path length.
 

@@ -102,3 +102,92 @@ An attempt was made to shorten the merge loop without changing its function. The
 ## 6. Not checked
 
 Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The read port is exercised only through the blob path testbenches, since the unit testbench of the core drives `fdf_labeler`.
+
+## 7. Statistics path and quarantine ring
+
+### 7.1 Cause
+
+The blob instance and the blob path were rerun on the committed RTL with the nextpnr command of section 1, with `--threads 1` so that two runs could share the machine. Seed 1 gave 100.16 MHz and 97.93 MHz, the same as with three threads, and seeds 1 to 4 are in the table of 7.3. Two paths set the limit. The first was the accumulator loop, where the reference merge of three records in both orders took ten LUT levels behind the entering record and three quarters of the delay was routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.core.lag_east_stat_TRELLIS_FF_Q_126.Q
+Info:      setup  0.00  9.98 Source core.core.west_stat_TRELLIS_FF_Q_123.DI
+Info: 2.33 ns logic, 7.65 ns routing
+```
+
+The second ran from the equivalence block RAM through the one-hop lookup to the address of the eight statistics block RAMs, placed far apart:
+
+```
+Info:   clk-to-q  5.05  5.05 Source unit.labeler.equivalence.memory.0.0.DOB10
+Info:    routing  2.77 10.02 Net unit.labeler.resolved_root[9] (75,47) -> (60,70)
+Info:      setup  0.19 10.21 Source unit.labeler.records.memory.0.3.ADB13
+```
+
+Most of the blob core's LUTs beyond those of the feature core were multiplexers on the 137-bit records, about fourteen LUT4 per record bit, because the base record of a merge was chosen a cycle ahead from records that were themselves still being refreshed, and the accumulator, the base and both window copies each took the merge result through their own multiplexers.
+
+### 7.2 Fix
+
+The statistics word is now read in the advance stage from the registered root. The read then sees every run end written back before it, and the one written back in the same cycle belongs to slot c-2, whose record A already takes from the accumulator, so the capture register at resolve and its multiplexer are gone. The merge leaves out a record that is not merged, so the accumulator loads the merge result with no multiplexer behind it, and a slot without a set pixel keeps it. A continuing run merges into the accumulator and a starting run into a join record, which its decision registers. The window copies are refreshed from the accumulator one merge late, which is enough because a copy is read only at a run start and the run end before the start refreshes every copy still in the window. The feature references are merged through a joined list of the entering and pixel references, whose compares are made a cycle ahead from both the table word and the accumulator, and the kept second reference is chosen last by the one compare that depends on the accumulator. A scratch testbench outside the repository compared `fdf_labeler_merge` with the sequential merge of the unit testbench on 2,000,000 random record triples with colliding references and found no difference. It reported 364 differences in 200,000 triples on a copy with the other-first order of the second reference broken.
+
+Three more changes followed the reports of the later runs. The join record took the table word through five LUT levels, so the word now enters through the last multiplexer, and the case where the joined entry belongs to the last run is kept as a flag and resolved to the accumulator in the merge cycle. The root-state write enable waited on the whole start decision, although a starting run can never write an overflow flag, so the flag write is now decoded from the run registers alone. The quarantine ring moved from distributed RAM into the unused upper half of the final-root block RAM. Port B writes a line's count at the line end and reads the next entry in the cycle after, and the word is copied into a register before the free count adds it.
+
+The figures of each step are given in the next table (seed 1, `--threads 1`).
+
+| Step | Blob instance (MHz) | Blob path (MHz) | Worst path |
+|------|--------------------:|----------------:|------------|
+| Committed RTL | 100.16 | 97.93 | merge loop 9.98 ns; equivalence to statistics address 10.21 ns |
+| Read in advance, base chosen in the merge cycle | 88.16 | 79.35 | decision to root-state write enable 11.34 ns; base select through the merge 12.60 ns |
+| Join record registered, copies refreshed from the accumulator | 104.09 | 100.86 | base select through the references 9.61 ns; table word to join record 9.91 ns |
+| Second reference chosen last | 101.58 | 100.28 | table word to join record 9.84 ns; pixel references to crowded 9.97 ns |
+| Entering and pixel references compared a cycle ahead | 108.12 | 105.84 | decision to equivalence write data 9.25 ns; blob tracker 9.45 ns |
+| Ring in the final-root table | 105.81 | 104.57 | decision to equivalence write data 9.45 ns; blob tracker 9.56 ns |
+| Join record without the accumulator term | 102.13 | 96.76 | base select through the peak merge 9.79 ns; decision to root-state write enable 10.34 ns |
+| Flag write from the run registers | 101.40 | 101.26 | decision to window key 9.86 ns; base select through the merge 9.88 ns |
+| Ring word registered | 105.12 | 90.19 | table word to reference compare 9.51 ns; decision to window key 11.09 ns |
+| Join selects from window registers (final) | 101.71 | 102.85 | pixel record through the peak merge 9.83 ns; blob waiting store 9.72 ns |
+
+The step before the ring change also ran seed 2 (106.80 and 100.81 MHz), and the ring step ran seeds 2 to 4 (102.61, 106.47 and 97.90 MHz for the blob instance, 101.18, 100.29 and 105.04 MHz for the path). Its seed 4 failed on the join record (decision to join record, 10.21 ns), which the next step removed. As in section 2, a netlist that differs by a few gates moves by several percent, so a single seed decides little.
+
+The last two steps show the spread. The step that only registered the ring word lost 11 MHz in the blob path on seed 1, on a path through the decision logic that it did not touch, and the last step gained it back.
+
+### 7.3 Results
+
+The final netlists were placed and routed on seeds 1 to 4 with the same command as the committed RTL. The figures are given in the next table, with the committed RTL first.
+
+| Seed | Blob instance before | Blob instance after | Blob path before | Blob path after | Feature instance before | Feature instance after |
+|-----:|---------------------:|--------------------:|-----------------:|----------------:|------------------------:|-----------------------:|
+| 1    | 100.16 | 101.71 | 97.93  | 102.85 | 114.88 | 114.01 |
+| 2    | 100.13 | 105.02 | 99.49  | 103.63 | 110.86 | 114.63 |
+| 3    | 96.46  | 108.05 | 102.12 | 103.30 | 116.62 | 112.32 |
+| 4    | 99.33  | 107.68 | 97.89  | 105.90 | 112.21 | 107.98 |
+| mean | 99.02  | 105.62 | 99.36  | 103.92 | 113.64 | 112.24 |
+
+The blob instance and the blob path now meet 100 MHz on all four seeds. The feature instance moves within its spread, and its worst path is the decision to the equivalence write data before and after (8.91 ns and 9.26 ns on seed 4). The worst path of the blob instance on seed 1 runs from the pixel's record through the peak merge, and that of the blob path lies in the waiting store of the blob path:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.core.contribution_TRELLIS_FF_Q_66.Q
+Info:      setup  0.00  9.83 Source core.core.accumulator_TRELLIS_FF_Q_80.DI
+Info: 2.54 ns logic, 7.29 ns routing
+Info: Max frequency for clock 'pix_clk': 101.71 MHz (PASS at 100.00 MHz)
+```
+
+The core alone was counted with `yosys -p "read_verilog -DSYNTHESIS rtl/labeler/*.v; chparam ...; synth_ecp5 -top <core> -nowidelut; stat"`, with `fdf_labeler_core` and the blob parameters, and `fdf_labeler` and the feature parameters. The counts are given in the next table. A LUT figure is LUT4 plus two per CCU2C. The placed counts are those of nextpnr on seed 1 with the wrapper.
+
+| Resource            | Blob before | Blob after | Feature before | Feature after |
+|---------------------|------------:|-----------:|---------------:|--------------:|
+| LUT4                | 3,424       | 2,572      | 860            | 873           |
+| CCU2C               | 229         | 229        | 87             | 87            |
+| LUTs                | 3,882       | 3,030      | 1,034          | 1,047         |
+| TRELLIS_DPR16X4     | 44          | 35         | 12             | 0             |
+| TRELLIS_FF          | 2,106       | 1,978      | 870            | 860           |
+| DP16KD              | 15          | 15         | 7              | 7             |
+| MULT18X18D          | 0           | 0          | 0              | 0             |
+| TRELLIS_COMB placed | 4,320       | 3,467      | 1,219          | 1,095         |
+
+The feature core has 13 LUT4 more and 12 distributed RAMs fewer. The RAMs are worth about 36 logic cells once packed, so the placed core is smaller, by 124 TRELLIS_COMB on seed 1. Its logic changed only in the ring, the flag write and the statistics read, so the 13 LUT4 are the spread of ABC between netlists (the same core counted 836 and 837 LUT4 in two of the intermediate steps). The whole blob path placed on seed 1 takes 6,485 TRELLIS_COMB, 4,929 flip-flops and 110 RAMW cells, against 7,370, 5,057 and 119 before.
+
+`make unit-labeler` gives 54 passed, 0 failed, `make unit-blob` 52 passed, 0 failed and `make unit-feature` 22 passed, 0 failed. `make -C tb/labeler_smoke lint sim`, `make smoke-blob`, `make -C tb/feature_smoke lint sim` and `make lint` pass. The Verilator models were built with `-j 2` in place of the `-j 3` of the makefiles. Two bad copies of the core were run through the blob and feature smoke tests. With the take of A left out of the statistics read, the blob smoke test failed on 191 of 1,140 lines, and with the ring never read, the feature smoke test failed on 995 of 1,168 lines.
+
+### 7.4 Not checked
+
+Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again for the new statistics read, join record, window refresh and ring, and the specification lists them among what the model leaves out. The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 101.71 MHz blob and 114.01 MHz feature; `make -C tb/blob_smoke ooc`: 102.85 MHz).
