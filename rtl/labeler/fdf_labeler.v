@@ -263,43 +263,36 @@ module fdf_labeler_core #(
     reg  [9:0]           freed_in_line;
     reg                  line_end;
 
-    generate
-        begin : final_table
+    (* no_rw_check *)
+    reg  [9:0] final_memory [0:1023];
+    reg  [9:0] final_word;
+    reg  [9:0] ring_word;
+    reg  [9:0] ring_held;
 
-            (* no_rw_check *)
-            reg  [9:0] memory [0:1023];
-            reg  [9:0] read_word;
-            reg  [9:0] ring_word;
+    wire [9:0] ring_address  = {1'b1, {(9-RING_BITS){1'b0}}, line_end ? ring_pointer : ring_due};
+    wire [9:0] final_address = final_write ? {1'b0, above_run_3} : ring_address;
+    wire [9:0] final_data_in = line_end ? freed_in_line : above_final_3;
 
-            wire [9:0] ring_address = {1'b1, {(9-RING_BITS){1'b0}}, line_end ? ring_pointer : ring_due};
-            wire [9:0] port_address = final_write ? {1'b0, above_run_3} : ring_address;
-            wire [9:0] port_data    = line_end ? freed_in_line : above_final_3;
-
-            always @(posedge pix_clk) begin
-                if (line_end || final_write)
-                    memory[port_address] <= port_data;
-                else if (ring_fetch)
-                    ring_word <= memory[port_address];
-                read_word <= memory[{1'b0, run_table_data[8:0]}];
+    always @(posedge pix_clk) begin
+        if (line_end || final_write)
+            final_memory[final_address] <= final_data_in;
+        else if (ring_fetch)
+            ring_word <= final_memory[final_address];
+        final_word <= final_memory[{1'b0, run_table_data[8:0]}];
 `ifndef SYNTHESIS
-                // A collision returns a wrong word, as in fdf_labeler_ram
-                if (final_write && above_run_3 == run_table_data[8:0])
-                    read_word <= ~above_final_3;
+        // A collision returns a wrong word, as in fdf_labeler_ram
+        if (final_write && above_run_3 == run_table_data[8:0])
+            final_word <= ~above_final_3;
 `endif
-            end
+    end
 
-            // The port word comes late, so it is copied into a register
-            // before it meets the free count
-            reg [9:0] ring_held;
+    // The port word comes late, so it is copied into a register before it
+    // meets the free count
+    always @(posedge pix_clk)
+        ring_held <= ring_word;
 
-            always @(posedge pix_clk)
-                ring_held <= ring_word;
-
-            assign final_data = read_word;
-            assign ring_count = ring_held;
-
-        end
-    endgenerate
+    assign final_data = final_word;
+    assign ring_count = ring_held;
 
     always @(posedge pix_clk) begin
         above_run_3 <= above_run_2;
