@@ -586,7 +586,7 @@ table. The distributed RAM of the blob instance delays the pixel's record by
 ================  =======  =====
 Resource          Feature  Blob
 ================  =======  =====
-LUT4              873      2,572
+LUT4              832      2,579
 CCU2C             87       229
 TRELLIS_DPR16X4   0        35
 TRELLIS_FF        860      1,978
@@ -594,13 +594,13 @@ DP16KD            7        15
 MULT18X18D        0        0
 ================  =======  =====
 
-Timed alone out of context at 100 MHz with the nextpnr command of ``make -C
-tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration reaches
-114.0, 114.6, 112.3 and 108.0 MHz and the blob configuration 101.7, 105.0,
-108.1 and 107.7 MHz. That run uses ``fdf_labeler``, so the read port is timed
-only in the blob path, which reaches 102.9, 103.6, 103.3 and 105.9 MHz on the
-same seeds. The worst paths are the statistics merge and the decision to the
-equivalence and root-state writes (6.14).
+Timed alone out of context at 100 MHz with the nextpnr command of
+``make -C tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration
+reaches 119.5, 109.7, 113.6 and 116.1 MHz and the blob configuration 112.0,
+108.4, 108.2 and 108.1 MHz. That run uses ``fdf_labeler``, so the read port
+is timed only in the blob path, which reaches 107.8, 103.2, 98.8 and
+107.3 MHz on the same seeds. The worst paths are the statistics merge and the
+decision to the equivalence and root-state writes (6.14).
 
 6.11 Line-time schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,12 +777,13 @@ otherwise.
   device's block RAM (section 13), and a narrower record is one of the
   savings listed there.
 * Timing. The blob configuration meets 100 MHz out of context on seeds 1 to
-  4, with a margin of 1.7 % on seed 1 (6.10.1). The worst paths are the
-  statistics merge, in which the order of peaks by f, line and column is
-  worked out for every pixel, and the decision to the equivalence and
-  root-state writes, which the feature configuration shares. About three
-  quarters of each is routing, and the figures move by several percent
-  between seeds. The cores have not been placed inside the whole image.
+  4, with at least 8 % margin (6.10.1). The blob path with it misses on
+  seed 3 (98.8 MHz) on the accumulator loop of the statistics merge, in which
+  the order of peaks by f, line and column is worked out for every pixel. The
+  other worst paths are the decision to the equivalence and root-state
+  writes, which the feature configuration shares. About three quarters of
+  each is routing, and the figures move by several percent between seeds.
+  The cores have not been placed inside the whole image.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on
   the path length.
 

@@ -144,11 +144,12 @@ The figures of each step are given in the next table (seed 1, `--threads 1`).
 | Join record without the accumulator term | 102.13 | 96.76 | base select through the peak merge 9.79 ns; decision to root-state write enable 10.34 ns |
 | Flag write from the run registers | 101.40 | 101.26 | decision to window key 9.86 ns; base select through the merge 9.88 ns |
 | Ring word registered | 105.12 | 90.19 | table word to reference compare 9.51 ns; decision to window key 11.09 ns |
-| Join selects from window registers (final) | 101.71 | 102.85 | pixel record through the peak merge 9.83 ns; blob waiting store 9.72 ns |
+| Join selects from window registers | 101.71 | 102.85 | pixel record through the peak merge 9.83 ns; blob waiting store 9.72 ns |
+| Final-root memory declared in the module body (final) | 111.97 | 107.83 | join record through the merge 8.93 ns; blob tracker 9.27 ns |
 
 The step before the ring change also ran seed 2 (106.80 and 100.81 MHz), and the ring step ran seeds 2 to 4 (102.61, 106.47 and 97.90 MHz for the blob instance, 101.18, 100.29 and 105.04 MHz for the path). Its seed 4 failed on the join record (decision to join record, 10.21 ns), which the next step removed. As in section 2, a netlist that differs by a few gates moves by several percent, so a single seed decides little.
 
-The last two steps show the spread. The step that only registered the ring word lost 11 MHz in the blob path on seed 1, on a path through the decision logic that it did not touch, and the last step gained it back.
+The last steps show the spread. The step that only registered the ring word lost 11 MHz in the blob path on seed 1, on a path through the decision logic that it did not touch, and the last step, which changed no logic and only moved the final-root memory out of a bare generate block that Icarus warned about, gained 10 MHz in the blob instance.
 
 ### 7.3 Results
 
@@ -156,38 +157,38 @@ The final netlists were placed and routed on seeds 1 to 4 with the same command 
 
 | Seed | Blob instance before | Blob instance after | Blob path before | Blob path after | Feature instance before | Feature instance after |
 |-----:|---------------------:|--------------------:|-----------------:|----------------:|------------------------:|-----------------------:|
-| 1    | 100.16 | 101.71 | 97.93  | 102.85 | 114.88 | 114.01 |
-| 2    | 100.13 | 105.02 | 99.49  | 103.63 | 110.86 | 114.63 |
-| 3    | 96.46  | 108.05 | 102.12 | 103.30 | 116.62 | 112.32 |
-| 4    | 99.33  | 107.68 | 97.89  | 105.90 | 112.21 | 107.98 |
-| mean | 99.02  | 105.62 | 99.36  | 103.92 | 113.64 | 112.24 |
+| 1    | 100.16 | 111.97 | 97.93  | 107.83 | 114.88 | 119.45 |
+| 2    | 100.13 | 108.42 | 99.49  | 103.23 | 110.86 | 109.67 |
+| 3    | 96.46  | 108.24 | 102.12 | 98.84  | 116.62 | 113.62 |
+| 4    | 99.33  | 108.08 | 97.89  | 107.25 | 112.21 | 116.10 |
+| mean | 99.02  | 109.18 | 99.36  | 104.29 | 113.64 | 114.71 |
 
-The blob instance and the blob path now meet 100 MHz on all four seeds. The feature instance moves within its spread, and its worst path is the decision to the equivalence write data before and after (8.91 ns and 9.26 ns on seed 4). The worst path of the blob instance on seed 1 runs from the pixel's record through the peak merge, and that of the blob path lies in the waiting store of the blob path:
+The blob instance now meets 100 MHz on all four seeds and the blob path on seeds 1, 2 and 4. On seed 3 the blob path misses by 0.12 ns on the accumulator loop, from the base select through the merge, with 7.58 ns of its 10.12 ns in routing. The feature instance moves within its spread, and its worst path is the decision to the equivalence write data before and after. On seed 1 the worst path of the blob instance runs from the join record through the merge, and that of the blob path lies in the tracker of the blob path:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source core.core.contribution_TRELLIS_FF_Q_66.Q
-Info:      setup  0.00  9.83 Source core.core.accumulator_TRELLIS_FF_Q_80.DI
-Info: 2.54 ns logic, 7.29 ns routing
-Info: Max frequency for clock 'pix_clk': 101.71 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source core.core.join_stat_TRELLIS_FF_Q_72.Q
+Info:      setup  0.00  8.93 Source core.core.accumulator_TRELLIS_FF_Q_51.DI
+Info: 2.33 ns logic, 6.60 ns routing
+Info: Max frequency for clock 'pix_clk': 111.97 MHz (PASS at 100.00 MHz)
 ```
 
 The core alone was counted with `yosys -p "read_verilog -DSYNTHESIS rtl/labeler/*.v; chparam ...; synth_ecp5 -top <core> -nowidelut; stat"`, with `fdf_labeler_core` and the blob parameters, and `fdf_labeler` and the feature parameters. The counts are given in the next table. A LUT figure is LUT4 plus two per CCU2C. The placed counts are those of nextpnr on seed 1 with the wrapper.
 
 | Resource            | Blob before | Blob after | Feature before | Feature after |
 |---------------------|------------:|-----------:|---------------:|--------------:|
-| LUT4                | 3,424       | 2,572      | 860            | 873           |
+| LUT4                | 3,424       | 2,579      | 860            | 832           |
 | CCU2C               | 229         | 229        | 87             | 87            |
-| LUTs                | 3,882       | 3,030      | 1,034          | 1,047         |
+| LUTs                | 3,882       | 3,037      | 1,034          | 1,006         |
 | TRELLIS_DPR16X4     | 44          | 35         | 12             | 0             |
 | TRELLIS_FF          | 2,106       | 1,978      | 870            | 860           |
 | DP16KD              | 15          | 15         | 7              | 7             |
 | MULT18X18D          | 0           | 0          | 0              | 0             |
-| TRELLIS_COMB placed | 4,320       | 3,467      | 1,219          | 1,095         |
+| TRELLIS_COMB placed | 4,320       | 3,413      | 1,219          | 1,125         |
 
-The feature core has 13 LUT4 more and 12 distributed RAMs fewer. The RAMs are worth about 36 logic cells once packed, so the placed core is smaller, by 124 TRELLIS_COMB on seed 1. Its logic changed only in the ring, the flag write and the statistics read, so the 13 LUT4 are the spread of ABC between netlists (the same core counted 836 and 837 LUT4 in two of the intermediate steps). The whole blob path placed on seed 1 takes 6,485 TRELLIS_COMB, 4,929 flip-flops and 110 RAMW cells, against 7,370, 5,057 and 119 before.
+The feature core counted between 832 and 873 LUT4 over the last three steps, with the same logic, which is the spread of ABC between netlists that differ only in names. The whole blob path placed on seed 1 takes 6,483 TRELLIS_COMB, 4,929 flip-flops and 110 RAMW cells, against 7,370, 5,057 and 119 before.
 
 `make unit-labeler` gives 54 passed, 0 failed, `make unit-blob` 52 passed, 0 failed and `make unit-feature` 22 passed, 0 failed. `make -C tb/labeler_smoke lint sim`, `make smoke-blob`, `make -C tb/feature_smoke lint sim` and `make lint` pass. The Verilator models were built with `-j 2` in place of the `-j 3` of the makefiles. Two bad copies of the core were run through the blob and feature smoke tests. With the take of A left out of the statistics read, the blob smoke test failed on 191 of 1,140 lines, and with the ring never read, the feature smoke test failed on 995 of 1,168 lines.
 
 ### 7.4 Not checked
 
-Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again for the new statistics read, join record, window refresh and ring, and the specification lists them among what the model leaves out. The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 101.71 MHz blob and 114.01 MHz feature; `make -C tb/blob_smoke ooc`: 102.85 MHz).
+Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again for the new statistics read, join record, window refresh and ring, and the specification lists them among what the model leaves out. The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 111.97 MHz blob and 119.45 MHz feature; `make -C tb/blob_smoke ooc`: 107.83 MHz).
