@@ -783,7 +783,10 @@ otherwise.
   other worst paths are the decision to the equivalence and root-state
   writes, which the feature configuration shares. About three quarters of
   each is routing, and the figures move by several percent between seeds.
-  The cores have not been placed inside the whole image.
+  The cores have not been placed inside the whole image. Lines kept relative
+  to the record would shorten the peak compare of the loop, and references
+  merged without order would remove the order logic, but both are changes
+  to 7.4.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on
   the path length.
 
