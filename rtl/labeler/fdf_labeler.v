@@ -286,6 +286,14 @@ module fdf_labeler_core #(
 `endif
     end
 
+`ifndef SYNTHESIS
+    // Ring and final-root accesses share port B. They never meet while the
+    // last active column leaves idle cycles before the line end.
+    always @(posedge pix_clk)
+        if (!pix_rst && final_write && (line_end || ring_fetch))
+            $error("fdf_labeler: final-root write meets a quarantine ring access");
+`endif
+
     // The port word comes late, so it is copied into a register before it
     // meets the free count
     always @(posedge pix_clk)

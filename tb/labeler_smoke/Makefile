@@ -31,17 +31,20 @@ lint:
 # ----------------------------------------------------------------------------
 # One build per instance, each with its own model class name.
 $(BUILD)/feature/Vfeature: $(RTL) labeler_driver.cpp $(MODEL_SRC)
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(FEATURE) --prefix Vfeature -Mdir $(BUILD)/feature \
 	    -CFLAGS "-DVMODEL=Vfeature -DVMODEL_HEADER='\"Vfeature.h\"'" \
 	    $(RTL) $(abspath labeler_driver.cpp) $(MODEL_SRC) > $(BUILD)/feature_build.log
 
 $(BUILD)/blob/Vblob: $(RTL) labeler_driver.cpp $(MODEL_SRC)
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(BLOB) --prefix Vblob -Mdir $(BUILD)/blob \
 	    -CFLAGS "-DVMODEL=Vblob -DVMODEL_HEADER='\"Vblob.h\"' -DBLOB_STATISTICS" \
 	    $(RTL) $(abspath labeler_driver.cpp) $(MODEL_SRC) > $(BUILD)/blob_build.log
 
 # Quarantines of zero and one line exercise the release ring at its ends
 $(BUILD)/short%/Vshort: $(RTL) labeler_driver.cpp $(MODEL_SRC)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -GFIRST_COLUMN=4 -GLAST_COLUMN=539 -GQUARANTINE=$* -GSTATISTICS='"none"' -GSTAT_WIDTH=1 \
 	    --prefix Vshort -Mdir $(BUILD)/short$* \
 	    -CFLAGS "-DVMODEL=Vshort -DVMODEL_HEADER='\"Vshort.h\"' -DSHORT_QUARANTINE=$*" \
