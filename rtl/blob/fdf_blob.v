@@ -85,6 +85,11 @@ module fdf_blob #(
     output wire [2:0]   part_class,
     output wire [7:0]   part_flags,
 
+    // Oldest unfinished line, given after the END of each slot has left
+    output reg          oldest_open_valid,
+    output reg  [15:0]  oldest_open_swath,
+    output reg  [31:0]  oldest_open_line,
+
     // Counter events
     output wire         event_candidate,
     output wire         event_part,
@@ -287,13 +292,49 @@ module fdf_blob #(
 
     wire [4:0] feature_slot = context_slot[4:0] - 5'd4;
 
+    // Rows taken and not yet labeled as candidates, in slot order
+    reg  [4:0] pending_row [0:31];
+    reg  [5:0] pending_write, pending_read;
+    reg        context_late;
+
+    wire [4:0] pending_head = pending_row[pending_read[4:0]];
+
+    always @(posedge pix_clk) begin
+        if (record && record_row)
+            pending_row[pending_write[4:0]] <= record_slot[4:0];
+
+        if (pix_rst) begin
+            pending_write <= 6'd0;
+            pending_read  <= 6'd0;
+            context_late  <= 1'b0;
+        end else begin
+            if (record && record_row)
+                pending_write <= pending_write + 6'd1;
+            if (context_load && context_due)
+                pending_read <= pending_read + 6'd1;
+            context_late <= context_load;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && context_load && context_due && pending_head != context_source)
+            $error("fdf_blob: candidate row labeled out of order");
+`endif
+
+    // The line and set of a row are read for the candidate row of the slot
+    // and, a cycle later, for the oldest row still to be labeled.
+    wire [4:0] source_index = context_load ? context_source : pending_head;
+
     reg        context_track, context_clear;
     reg  [3:0] context_track_margin, context_track_segment;
     reg  [3:0] context_row_segment, context_row_margin;
     reg  [31:0] context_row_line;
     reg        context_row_set, context_row_all;
+    reg        pending_valid, pending_set;
+    reg  [31:0] pending_line;
 
-    always @(posedge pix_clk)
+    always @(posedge pix_clk) begin
         if (context_load) begin
             context_track         <= history_row[feature_slot];
             context_clear         <= history_row[feature_slot] && history_first[feature_slot];
@@ -301,10 +342,16 @@ module fdf_blob #(
             context_track_segment <= history_segment[feature_slot];
             context_row_segment   <= history_segment[context_source];
             context_row_margin    <= history_margin[context_source];
-            context_row_line      <= history_line[context_source];
-            context_row_set       <= history_set[context_source];
+            context_row_line      <= history_line[source_index];
+            context_row_set       <= history_set[source_index];
             context_row_all       <= history_all[context_source];
         end
+        if (context_late) begin
+            pending_valid <= pending_write != pending_read;
+            pending_line  <= history_line[source_index];
+            pending_set   <= history_set[source_index];
+        end
+    end
 
     // ========================================================================
     // Candidate delay writes
@@ -376,6 +423,18 @@ module fdf_blob #(
         end
     end
 
+    // Oldest row still to be labeled, taken for the blob row of this slot
+    reg         row_pending_valid, row_pending_set, row_newest_set;
+    reg  [31:0] row_pending_line;
+
+    always @(posedge pix_clk)
+        if (start) begin
+            row_pending_valid <= pending_valid;
+            row_pending_set   <= pending_set;
+            row_pending_line  <= pending_line;
+            row_newest_set    <= set_current;
+        end
+
 `ifndef SYNTHESIS
     always @(posedge pix_clk)
         if (!pix_rst && feature_valid && feature_first && (slot_start || record || context_load))
@@ -416,7 +475,7 @@ module fdf_blob #(
     // ========================================================================
     // Blob labeler
     // ========================================================================
-    wire         label_valid;
+    wire         label_valid, label_first;
     wire [9:0]   label_slot, label_root;
     wire [5:0]   label_generation;
     wire         union_valid, union_edge;
@@ -450,7 +509,7 @@ module fdf_blob #(
         .pixel_set                 (pixel_set),
         .pixel_stat                (pixel_stat),
         .label_valid               (label_valid),
-        .label_first               (),
+        .label_first               (label_first),
         .label_slot                (label_slot),
         .label_root                (label_root),
         .label_generation          (label_generation),
@@ -477,6 +536,226 @@ module fdf_blob #(
         .read_edge                 (closed_edge)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // ========================================================================
+    // Top lines of the open blob roots
+    // ========================================================================
+    // One word per label: valid, generation parity and top line modulo
+    // 65,536. A root takes the line of the row in which it first appears,
+    // and a union gives the survivor the older top of the two. A freed label
+    // needs no write, because it comes back with the other parity. Every
+    // open root has a pixel in the row just labeled, so the oldest top over
+    // that row's pixels is the oldest top of all open roots.
+    wire [15:0] open_row = row_line[15:0];
+
+    // Stage 0, reads. The root of the last pixel is held in top_current, so
+    // only a new root or the far side of a union is read.
+    reg  [9:0]  last_root;
+    wire        root_seen     = label_valid && label_root != 10'd0;
+    wire        read_survivor = union_valid && union_survivor != last_root;
+    wire        read_absorbed = union_valid && union_absorbed != last_root;
+    wire        read_root     = root_seen && !union_valid && label_root != last_root;
+    wire        read_a        = read_survivor || read_root;
+
+    always @(posedge pix_clk)
+        if (pix_rst || (label_valid && label_first))
+            last_root <= 10'd0;
+        else if (root_seen)
+            last_root <= label_root;
+
+    // Table, 1024 x 18 in one EBR. Reads take their ports first, and a word
+    // is written on a free port in the cycle that it is formed, or held
+    // while both ports read.
+    reg         top_sweep;
+    reg  [9:0]  top_sweep_label;
+    reg         hold_valid;
+    reg  [9:0]  hold_label;
+    reg  [17:0] hold_word;
+    wire        form_valid;
+    wire [9:0]  form_label;
+    wire [17:0] form_word;
+
+    wire        put_valid = hold_valid || form_valid;
+    wire [9:0]  put_label = hold_valid ? hold_label : form_label;
+    wire [17:0] put_word  = hold_valid ? hold_word : form_word;
+    wire        put_a     = put_valid && !read_a;
+    wire        put_b     = put_valid && read_a && !read_absorbed && !top_sweep;
+
+    wire [9:0]  address_a = read_a ? (union_valid ? union_survivor : label_root) : put_label;
+    wire [9:0]  address_b = read_absorbed ? union_absorbed : top_sweep ? top_sweep_label : put_label;
+
+    (* no_rw_check *)
+    reg  [17:0] open_top [0:1023];
+    reg  [17:0] top_read_a, top_read_b;
+
+    always @(posedge pix_clk) begin
+        if (put_a)
+            open_top[address_a] <= put_word;
+        top_read_a <= open_top[address_a];
+    end
+
+    always @(posedge pix_clk) begin
+        if (put_b || top_sweep)
+            open_top[address_b] <= top_sweep ? 18'd0 : put_word;
+        top_read_b <= open_top[address_b];
+    end
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            top_sweep       <= 1'b1;
+            top_sweep_label <= 10'd0;
+            hold_valid      <= 1'b0;
+        end else begin
+            if (top_sweep) begin
+                top_sweep_label <= top_sweep_label + 10'd1;
+                if (top_sweep_label == 10'd1023)
+                    top_sweep <= 1'b0;
+            end
+            hold_valid <= put_a || put_b ? hold_valid && form_valid : hold_valid || form_valid;
+            if ((put_a || put_b) == hold_valid) begin
+                hold_label <= form_label;
+                hold_word  <= form_word;
+            end
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && ((hold_valid && form_valid && !put_a && !put_b) ||
+                         (top_sweep && (root_seen || union_valid))))
+            $error("fdf_blob: open top write lost");
+`endif
+
+    // Stages 1 and 2, the words leave the EBR and are registered
+    reg  [1:0]  step_root, step_union, step_first, step_end, step_read_a, step_read_b;
+    reg  [9:0]  step_label_a [0:1];
+    reg  [9:0]  step_label_b [0:1];
+    reg  [1:0]  step_parity_a, step_parity_b;
+    reg  [17:0] word_a, word_b;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            step_root  <= 2'b00;
+            step_union <= 2'b00;
+            step_first <= 2'b00;
+            step_end   <= 2'b00;
+        end else begin
+            step_root  <= {step_root[0], root_seen};
+            step_union <= {step_union[0], union_valid};
+            step_first <= {step_first[0], label_valid && label_first};
+            step_end   <= {step_end[0], label_valid && label_slot == 10'd529};
+        end
+        step_read_a     <= {step_read_a[0], read_a};
+        step_read_b     <= {step_read_b[0], read_absorbed};
+        step_label_a[0] <= union_valid ? union_survivor : label_root;
+        step_label_a[1] <= step_label_a[0];
+        step_label_b[0] <= union_absorbed;
+        step_label_b[1] <= step_label_b[0];
+        step_parity_a   <= {step_parity_a[0], union_valid ? union_survivor_generation[0] : label_generation[0]};
+        step_parity_b   <= {step_parity_b[0], union_absorbed_generation[0]};
+        word_a          <= top_read_a;
+        word_b          <= top_read_b;
+    end
+
+    // Stage 3, a word formed in the last three cycles can still be on its way
+    // to the table, so it is forwarded, newest first
+    reg  [28:0] formed [0:2];
+
+    function [17:0] forward(input [9:0] label, input [17:0] word, input [28:0] first,
+                            input [28:0] second, input [28:0] third);
+        begin
+            forward = word;
+            if (third[28]  && third[27:18]  == label) forward = third[17:0];
+            if (second[28] && second[27:18] == label) forward = second[17:0];
+            if (first[28]  && first[27:18]  == label) forward = first[17:0];
+        end
+    endfunction
+
+    wire [17:0] seen_a  = forward(step_label_a[1], word_a, formed[0], formed[1], formed[2]);
+    wire [17:0] seen_b  = forward(step_label_b[1], word_b, formed[0], formed[1], formed[2]);
+    wire        known_a = !step_read_a[1] || (seen_a[17] && seen_a[16] == step_parity_a[1]);
+    wire        known_b = !step_read_b[1] || (seen_b[17] && seen_b[16] == step_parity_b[1]);
+
+    reg  [15:0] top_current;
+
+    wire [15:0] top_a   = !step_read_a[1] ? top_current : known_a ? seen_a[15:0] : open_row;
+    wire [15:0] top_b   = !step_read_b[1] ? top_current : known_b ? seen_b[15:0] : open_row;
+    wire [15:0] age_a   = open_row - top_a;
+    wire [15:0] age_b   = open_row - top_b;
+    wire        b_older = step_union[1] && age_b > age_a;
+    wire [15:0] top_new = b_older ? top_b : top_a;
+    wire        form    = step_union[1] || (step_root[1] && !known_a);
+
+    assign form_valid = form;
+    assign form_label = step_label_a[1];
+    assign form_word  = {1'b1, step_parity_a[1], top_new};
+
+    reg         step3_event, step3_first, step3_end;
+    reg  [15:0] step3_age;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            step3_event <= 1'b0;
+            step3_first <= 1'b0;
+            step3_end   <= 1'b0;
+            formed[0]   <= 29'd0;
+            formed[1]   <= 29'd0;
+            formed[2]   <= 29'd0;
+        end else begin
+            step3_event <= step_root[1] || step_union[1];
+            step3_first <= step_first[1];
+            step3_end   <= step_end[1];
+            formed[0]   <= {form_valid, form_label, form_word};
+            formed[1]   <= formed[0];
+            formed[2]   <= formed[1];
+        end
+        step3_age  <= b_older ? age_b : age_a;
+        if (step_root[1] || step_union[1])
+            top_current <= top_new;
+    end
+
+    // Stage 4, oldest top of the row. An open root is always older than a
+    // row still to be labeled, which counts only when no root is open.
+    reg         row_any;
+    reg  [15:0] row_age;
+
+    always @(posedge pix_clk)
+        if (pix_rst || step3_first) begin
+            row_any <= 1'b0;
+            row_age <= 16'd0;
+        end else if (step3_event && (!row_any || step3_age > row_age)) begin
+            row_any <= 1'b1;
+            row_age <= step3_age;
+        end
+
+    reg         partial_valid, partial_set, partial_newest;
+    reg  [31:0] partial_line;
+
+    always @(posedge pix_clk) begin
+        if (step3_end) begin
+            partial_valid  <= row_any || row_pending_valid;
+            partial_set    <= row_any ? row_set : row_pending_set;
+            partial_line   <= row_any ? row_line - {16'd0, row_age} : row_pending_line;
+            partial_newest <= row_newest_set;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // The row registers hold from the start of a feature row to the end of
+    // its blob row
+    reg row_open;
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            row_open <= 1'b0;
+        end else begin
+            if (start && row_open)
+                $error("fdf_blob: feature row started before the last blob row ended");
+            if (start)
+                row_open <= 1'b1;
+            else if (step3_end)
+                row_open <= 1'b0;
+        end
+`endif
 
     // ========================================================================
     // LEFT, UNION and RIGHT
@@ -557,10 +836,12 @@ module fdf_blob #(
     wire [63:0]  set_line       = {newest[1], newest[0]};
 
     wire        arrival_write, arrival_row_end;
-    wire [56:0] arrival_entry;
+    wire [71:0] arrival_entry;
     wire [8:0]  row_arrivals;
     wire        release_valid, release_take;
     wire [23:0] release_data;
+    wire        store_done, store_valid, store_set;
+    wire [31:0] store_line;
 
     fdf_blob_part #(.STRIPE(STRIPE)) part (
         .pix_clk          (pix_clk),
@@ -638,11 +919,121 @@ module fdf_blob #(
         .answer_uncertain   (answer_uncertain),
         .set_thresholds     (set_thresholds),
         .set_deadline       (set_deadline),
+        .set_line           (set_line),
+        .set_current        (set_current),
         .release_valid      (release_valid),
         .release_take       (release_take),
         .release_data       (release_data),
+        .oldest_done        (store_done),
+        .oldest_valid       (store_valid),
+        .oldest_set         (store_set),
+        .oldest_line        (store_line),
         .event_deadline     (event_deadline),
         .event_stale        (event_stale)
     );
+
+    // ========================================================================
+    // Oldest unfinished line
+    // ========================================================================
+    // The line of slot t is complete once the store has been read in slot
+    // t + 1, and it is given only after the END of slot t has left, so that
+    // the stitch then holds every part of slot t. The first store read after
+    // a reset is that of the slot before the first.
+    reg         partial_waiting, store_seen, store_pending;
+
+    wire        combine     = store_pending && partial_waiting;
+    wire        store_older = store_valid && (!partial_valid ||
+                              (store_set != partial_set ? store_set != partial_newest : store_line < partial_line));
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            partial_waiting <= 1'b0;
+            store_seen      <= 1'b0;
+            store_pending   <= 1'b0;
+        end else begin
+            if (store_done)
+                store_seen <= 1'b1;
+            if (store_done && store_seen)
+                store_pending <= 1'b1;
+            else if (combine)
+                store_pending <= 1'b0;
+            if (step3_end)
+                partial_waiting <= 1'b1;
+            else if (combine)
+                partial_waiting <= 1'b0;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && ((store_done && store_pending) || (step3_end && partial_waiting && !combine)))
+            $error("fdf_blob: oldest line of a slot out of step with the store");
+`endif
+
+    // A line waits for the END of its slot. While one waits, only the newest
+    // line formed after it is kept, which leaves an older line in place.
+    reg         given_waiting, given_valid, given_set;
+    reg  [31:0] given_line;
+    reg  [5:0]  given_tag;
+    reg         next_waiting, next_valid, next_set;
+    reg  [31:0] next_line;
+    reg  [5:0]  next_tag;
+    reg  [5:0]  slots_combined, slots_ended;
+
+    // The bench follows the given slots through these two registers
+    reg  [5:0]  oldest_slot  /* verilator public_flat_rd */;
+    reg  [7:0]  oldest_given /* verilator public_flat_rd */;
+
+    wire        slot_ended  = part_valid && part_ready && part_type == 3'd5;
+    wire [5:0]  given_since = slots_ended - given_tag;
+    wire        give        = given_waiting && given_since != 6'd0 && !given_since[5];
+    wire        formed_valid = partial_valid || store_valid;
+    wire        formed_set   = store_older ? store_set : partial_set;
+    wire [31:0] formed_line  = store_older ? store_line : partial_line;
+    wire        fill_given   = combine && (!given_waiting || (give && !next_waiting));
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            given_waiting     <= 1'b0;
+            next_waiting      <= 1'b0;
+            slots_combined    <= 6'd0;
+            slots_ended       <= 6'd0;
+            oldest_open_valid <= 1'b0;
+            oldest_given      <= 8'd0;
+        end else begin
+            if (combine)
+                slots_combined <= slots_combined + 6'd1;
+            if (slot_ended)
+                slots_ended <= slots_ended + 6'd1;
+            given_waiting <= fill_given || (given_waiting && !give) || (give && next_waiting);
+            next_waiting  <= (combine && !fill_given) || (next_waiting && !give);
+            if (give) begin
+                oldest_open_valid <= given_valid;
+                oldest_given      <= oldest_given + 8'd1;
+            end
+        end
+
+        if (fill_given) begin
+            given_tag   <= slots_combined;
+            given_valid <= formed_valid;
+            given_set   <= formed_set;
+            given_line  <= formed_line;
+        end else if (give && next_waiting) begin
+            given_tag   <= next_tag;
+            given_valid <= next_valid;
+            given_set   <= next_set;
+            given_line  <= next_line;
+        end
+        if (combine && !fill_given) begin
+            next_tag   <= slots_combined;
+            next_valid <= formed_valid;
+            next_set   <= formed_set;
+            next_line  <= formed_line;
+        end
+        if (give) begin
+            oldest_slot       <= given_tag;
+            oldest_open_swath <= given_set ? swath[1] : swath[0];
+            oldest_open_line  <= given_line;
+        end
+    end
 
 endmodule

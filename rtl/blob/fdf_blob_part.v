@@ -27,7 +27,7 @@ module fdf_blob_part #(
 
     // New parts for the waiting store
     output reg          arrival_write,
-    output reg  [56:0]  arrival_entry,
+    output reg  [71:0]  arrival_entry,
     output reg          arrival_row_end,
     output reg  [8:0]   row_arrivals,
 
@@ -129,7 +129,8 @@ module fdf_blob_part #(
             else if (close_valid && kind == KIND_WAIT)
                 arrivals <= arrivals + 9'd1;
         end
-        arrival_entry <= {set, row_slot, reference_1, reference_0, close_generation, close_label};
+        arrival_entry <= {close_stat[31:16], set, row_slot, reference_1, reference_0[15:0],
+                          close_generation, close_label};
         row_arrivals  <= arrivals;
         bypass_word   <= row_end ? {KIND_END, 24'd0} :
                          {kind, arrivals[7:0], close_generation, close_label};

@@ -7,7 +7,7 @@ module fdf_blob_wait (
 
     // Parts that close with feature labels, in close order
     input  wire         arrival_write,
-    input  wire [56:0]  arrival_entry,
+    input  wire [71:0]  arrival_entry,
     input  wire         row_end,
     input  wire [8:0]   row_arrivals,
 
@@ -28,18 +28,28 @@ module fdf_blob_wait (
     // Register sets
     input  wire [119:0] set_thresholds,
     input  wire [11:0]  set_deadline,
+    input  wire [63:0]  set_line,
+    input  wire         set_current,
 
     // Settled parts, and one end word per slot with the parts kept
     output wire         release_valid,
     input  wire         release_take,
     output wire [23:0]  release_data,
 
+    // Oldest top line of the parts read in the last slot
+    output reg          oldest_done,
+    output reg          oldest_valid,
+    output reg          oldest_set,
+    output reg  [31:0]  oldest_line,
+
     output reg          event_deadline,
     output reg          event_stale
 );
 
-    // Entry: set, close slot, second and first reference, generation, label
-    localparam integer ENTRY = 57;
+    // Entry: top line, set, close slot, second reference with its valid bit,
+    // first reference, generation, label. The first reference is always
+    // valid in the store.
+    localparam integer ENTRY = 72;
 
     function [9:0] threshold_of(input [119:0] sets, input set, input [2:0] class_code);
         reg [59:0] row;
@@ -190,7 +200,7 @@ module fdf_blob_wait (
     wire           head_valid  = prefetch_count != 3'd0;
     wire [ENTRY:0] head        = prefetch[prefetch_read_pointer];
     wire           head_end    = head[ENTRY];
-    wire           head_double = head[49];
+    wire           head_double = head[48];
     reg            head_second;
     reg            window_open;
 
@@ -258,9 +268,58 @@ module fdf_blob_wait (
             $error("fdf_blob_wait: look-ups out of step with the ready window");
 `endif
 
+    // ========================================================================
+    // Oldest top line of the store
+    // ========================================================================
+    // The parts read in one slot are the store as it stood after the slot
+    // before. A top line is rebuilt from the newest line of its register set,
+    // and a part of the set not in use is the older.
+    wire [16:0] read_word   = read_from_arrival ? arrival_word[71:55] : kept_word[71:55];
+    wire        read_set    = read_word[0];
+    wire [15:0] read_top    = read_word[16:1];
+    wire [31:0]      read_newest = read_set ? set_line[63:32] : set_line[31:0];
+
+    reg        fold_valid, fold_set;
+    reg [31:0] fold_line;
+    reg [1:0]  fold_end;
+    reg        best_valid, best_set;
+    reg [31:0] best_line;
+
+    wire fold_older = !best_valid || (fold_set != best_set ? fold_set != set_current : fold_line < best_line);
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            fold_valid   <= 1'b0;
+            fold_end     <= 2'b00;
+            best_valid   <= 1'b0;
+            oldest_done  <= 1'b0;
+            oldest_valid <= 1'b0;
+        end else begin
+            fold_valid  <= read_pending;
+            fold_end    <= {fold_end[0], push_end};
+            oldest_done <= fold_end[1];
+            if (reader == R_START && kept_total_valid)
+                best_valid <= 1'b0;
+            else if (fold_valid)
+                best_valid <= 1'b1;
+            if (fold_end[1])
+                oldest_valid <= best_valid;
+        end
+        fold_set  <= read_set;
+        fold_line <= {read_newest[31:16] - {15'd0, read_top > read_newest[15:0]}, read_top};
+        if (fold_valid && fold_older) begin
+            best_set  <= fold_set;
+            best_line <= fold_line;
+        end
+        if (fold_end[1]) begin
+            oldest_set  <= best_set;
+            oldest_line <= best_line;
+        end
+    end
+
     assign lookup_valid      = head_valid && !head_end;
-    assign lookup_label      = head_second ? head[42:33] : head[25:16];
-    assign lookup_generation = head_second ? head[48:43] : head[31:26];
+    assign lookup_label      = head_second ? head[41:32] : head[25:16];
+    assign lookup_generation = head_second ? head[47:42] : head[31:26];
 
     // ========================================================================
     // Parts waiting for their look-up results
@@ -271,7 +330,7 @@ module fdf_blob_wait (
 
     wire [ENTRY:0] flight_head   = flight[flight_read_pointer];
     wire           flight_valid  = flight_count != 5'd0;
-    wire           flight_double = flight_head[49];
+    wire           flight_double = flight_head[48];
 
     // A label that is not one hop from its root is taken as stale. Feature
     // flags are kept as record bits 5, 4, 2 and 0.
@@ -341,9 +400,9 @@ module fdf_blob_wait (
 
     // Thresholds and the deadline are looked up while the part is in flight
     wire [2:0] class_next  = flight_double ? first_class : answer_class;
-    wire       flight_set  = flight_head[56];
+    wire       flight_set  = flight_head[55];
     wire [5:0] slot_ahead  = slot + {5'd0, decide_valid && decide_end};
-    wire [5:0] waited      = slot_ahead - flight_head[55:50];
+    wire [5:0] waited      = slot_ahead - flight_head[54:49];
     wire [5:0] deadline    = flight_set ? set_deadline[11:6] : set_deadline[5:0];
 
     always @(posedge pix_clk) begin

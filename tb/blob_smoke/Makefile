@@ -11,13 +11,15 @@ RTL := $(wildcard $(ROOT)/rtl/blob/*.v) $(ROOT)/rtl/stripe/fdf_slot_tracker.v \
 BENCH_RTL := $(RTL) $(ROOT)/rtl/stripe/fdf_filter.v $(abspath blob_bench.v)
 MODEL_SRC := $(filter-out $(ROOT)/model/src/main.cpp,$(wildcard $(ROOT)/model/src/*.cpp))
 
-VERILATOR := verilator --cc --exe --build -j 3 -Wall -Wno-fatal --top-module blob_bench \
+VERILATOR := verilator --cc --exe --build -j 2 -Wall -Wno-fatal --top-module blob_bench \
              -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include -I$(ROOT)/model/src -I$(ROOT)/model/tests"
 
+SEED    ?= 1
+SEEDS   := 1 2 3 4
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-           --placer static --freq 100 --threads 3 --seed 1
+           --placer static --freq 100 --threads 1
 
-.PHONY: all lint sim fail ooc ooc-standin clean
+.PHONY: all lint sim fail ooc ooc-standin ooc-seeds ooc-standin-seeds clean
 
 all: lint sim fail
 
@@ -48,11 +50,29 @@ fail: $(BUILD)/obj/Vblob_bench
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis, place and route at 100 MHz
 # ----------------------------------------------------------------------------
-# ooc times the unit with the labeler core, ooc-standin without it.
+# ooc times the unit with the labeler core on SEED, ooc-standin without it.
+# The -seeds targets place seeds 1 to 4, two at a time with one thread each,
+# and fail when any seed misses 100 MHz.
 OWN_RTL := $(wildcard $(ROOT)/rtl/blob/*.v) $(ROOT)/rtl/stripe/fdf_slot_tracker.v
 
-ooc: $(BUILD)/fdf_blob_report.json
-ooc-standin: $(BUILD)/fdf_blob_standin_report.json
+ooc: $(BUILD)/fdf_blob_report_s$(SEED).json
+ooc-standin: $(BUILD)/fdf_blob_standin_report_s$(SEED).json
+
+ooc-seeds: $(BUILD)/fdf_blob.json
+	-$(MAKE) -k -j2 $(foreach seed,$(SEEDS),$(BUILD)/fdf_blob_report_s$(seed).json)
+	@failed=0; for seed in $(SEEDS); do \
+	    last=$$(grep 'Max frequency' $(BUILD)/fdf_blob_pnr_s$$seed.log | tail -1); \
+	    echo "seed $$seed: $$last"; \
+	    case "$$last" in *PASS*) ;; *) failed=1 ;; esac; \
+	done; [ $$failed -eq 0 ]
+
+ooc-standin-seeds: $(BUILD)/fdf_blob_standin.json
+	-$(MAKE) -k -j2 $(foreach seed,$(SEEDS),$(BUILD)/fdf_blob_standin_report_s$(seed).json)
+	@failed=0; for seed in $(SEEDS); do \
+	    last=$$(grep 'Max frequency' $(BUILD)/fdf_blob_standin_pnr_s$$seed.log | tail -1); \
+	    echo "seed $$seed: $$last"; \
+	    case "$$last" in *PASS*) ;; *) failed=1 ;; esac; \
+	done; [ $$failed -eq 0 ]
 
 $(BUILD)/fdf_blob.json: $(RTL) fdf_blob_ooc.v
 	mkdir -p $(BUILD)
@@ -64,11 +84,11 @@ $(BUILD)/fdf_blob_standin.json: $(OWN_RTL) labeler_standin.v fdf_blob_ooc.v
 	yosys -q -l $(BUILD)/fdf_blob_standin_synth.log \
 	    -p "read_verilog $^; synth_ecp5 -top fdf_blob_ooc -nowidelut -json $@; tee -q -o $(BUILD)/fdf_blob_standin_stat.txt stat"
 
-$(BUILD)/fdf_blob_report.json: $(BUILD)/fdf_blob.json
-	$(NEXTPNR) --json $< --report $@ -l $(BUILD)/fdf_blob_pnr.log
+$(BUILD)/fdf_blob_report_s%.json: $(BUILD)/fdf_blob.json
+	$(NEXTPNR) --seed $* --json $< --report $@ -l $(BUILD)/fdf_blob_pnr_s$*.log
 
-$(BUILD)/fdf_blob_standin_report.json: $(BUILD)/fdf_blob_standin.json
-	$(NEXTPNR) --json $< --report $@ -l $(BUILD)/fdf_blob_standin_pnr.log
+$(BUILD)/fdf_blob_standin_report_s%.json: $(BUILD)/fdf_blob_standin.json
+	$(NEXTPNR) --seed $* --json $< --report $@ -l $(BUILD)/fdf_blob_standin_pnr_s$*.log
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/smoke* $(BUILD)/fdf_blob*

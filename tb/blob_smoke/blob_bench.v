@@ -77,6 +77,10 @@ module blob_bench #(
     output wire [2:0]   part_class,
     output wire [7:0]   part_flags,
 
+    output wire         oldest_open_valid,
+    output wire [15:0]  oldest_open_swath,
+    output wire [31:0]  oldest_open_line,
+
     output wire [7:0]   events
 );
 
@@ -179,6 +183,9 @@ module blob_bench #(
         .part_threshold           (part_threshold),
         .part_class               (part_class),
         .part_flags               (part_flags),
+        .oldest_open_valid        (oldest_open_valid),
+        .oldest_open_swath        (oldest_open_swath),
+        .oldest_open_line         (oldest_open_line),
         .event_candidate          (events[0]),
         .event_part               (events[1]),
         .event_waiting            (events[2]),

@@ -48,6 +48,9 @@ module fdf_blob_ooc (
     input  wire         part_ready,
     output reg  [211:0] part_word,
 
+    output reg          oldest_valid,
+    output reg  [47:0]  oldest_word,
+
     output reg  [7:0]   events
 );
 
@@ -119,6 +122,9 @@ module fdf_blob_ooc (
     wire [10:0]  part_left_w, part_right_w, part_peak_column_w;
     wire [7:0]   part_flags_w;
     wire [7:0]   events_w;
+    wire         oldest_valid_w;
+    wire [15:0]  oldest_swath_w;
+    wire [31:0]  oldest_line_w;
 
     fdf_blob #(.STRIPE(1)) unit (
         .pix_clk                  (pix_clk),
@@ -185,6 +191,9 @@ module fdf_blob_ooc (
         .part_threshold           (part_threshold_w),
         .part_class               (part_class_w),
         .part_flags               (part_flags_w),
+        .oldest_open_valid        (oldest_valid_w),
+        .oldest_open_swath        (oldest_swath_w),
+        .oldest_open_line         (oldest_line_w),
         .event_candidate          (events_w[0]),
         .event_part               (events_w[1]),
         .event_waiting            (events_w[2]),
@@ -210,6 +219,8 @@ module fdf_blob_ooc (
                               part_area_w, part_top_w, part_bottom_w, part_left_w, part_right_w,
                               part_peak_w, part_peak_line_w, part_peak_column_w, part_threshold_w,
                               part_class_w, part_flags_w};
+        oldest_valid      <= oldest_valid_w;
+        oldest_word       <= {oldest_swath_w, oldest_line_w};
         events            <= events_w;
     end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 // Every output is a register fed from the pixel inputs, so that synthesis
 // keeps all of the unit's logic in place.
-module fdf_labeler #(
+module fdf_labeler_core #(
     parameter integer FIRST_COLUMN = 4,
     parameter integer LAST_COLUMN  = 539,
     parameter integer QUARANTINE   = 48,
@@ -41,10 +41,25 @@ module fdf_labeler #(
     output reg  [5:0]            close_generation,
     output reg                   close_edge,
     output reg                   close_overflow,
-    output reg  [STAT_WIDTH-1:0] close_stat
+    output reg  [STAT_WIDTH-1:0] close_stat,
+
+    input  wire                  read_valid,
+    input  wire [9:0]            read_label,
+    output wire                  read_taken,
+    output reg  [STAT_WIDTH-1:0] read_stat,
+    output reg                   read_edge
 );
 
     reg [9:0] slot;
+
+    // A read is refused in the cycles that a table write would take
+    assign read_taken = read_valid && !pixel_stat[73];
+
+    always @(posedge pix_clk)
+        if (read_taken) begin
+            read_stat <= pixel_stat ^ {{(STAT_WIDTH-10){1'b0}}, read_label};
+            read_edge <= ^read_label;
+        end
 
     always @(posedge pix_clk) begin
         slot                      <= pixel_first ? 10'd0 : slot + 10'd1;

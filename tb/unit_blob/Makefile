@@ -25,14 +25,14 @@ CXXFLAGS := -std=c++17 -O2 -I$(ROOT)/model/include -I$(ROOT)/model/src -I$(SCENE
 # Stripe 1 has neighbours on both sides, stripe 3 ends at the swath edge
 STRIPES := 1 3
 
-VERILATOR = verilator --cc --exe --build -j 3 -O2 --top-module blob_unit_top -GSTRIPE=$(1) -Wno-fatal \
+VERILATOR = verilator --cc --exe --build -j 2 -O2 --top-module blob_unit_top -GSTRIPE=$(1) -Wno-fatal \
             -CFLAGS "$(CXXFLAGS) -DBLOB_STRIPE=$(1)"
 
 RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault soak model clean
+.PHONY: all test fault fault-tie fault-oldest soak model clean
 
 all: test
 
@@ -75,7 +75,7 @@ test: model
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Planted fault
+# Planted faults
 # ----------------------------------------------------------------------------
 # A copy of the waiting store lets the higher class code win a tie of
 # thresholds, so a part beside a bar and a serif takes the serif. The case
@@ -83,7 +83,9 @@ test: model
 FAULT      := $(BUILD)/fault
 FAULT_CASE := blobs near two and three features
 
-fault: model
+fault: fault-tie fault-oldest
+
+fault-tie: model
 	$(MAKE) $(BUILD)/stripe1/blob_bench
 	mkdir -p $(FAULT)/obj
 	cp $(RTL) $(FAULT)/
@@ -99,6 +101,27 @@ fault: model
 	    status=$$?; cat $(FAULT)/test.log; \
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $(FAULT)/test.log
 	@echo "fault: planted tie fault caught"
+
+# A copy of the blob path gives the survivor of a union the younger of the
+# two top lines, so a U shape reports its oldest line too late.
+OLDEST_FAULT := $(BUILD)/fault_oldest
+OLDEST_CASE  := blobs at core columns 16 and 527
+
+fault-oldest: model
+	$(MAKE) $(BUILD)/stripe1/blob_bench
+	mkdir -p $(OLDEST_FAULT)/obj
+	cp $(RTL) $(OLDEST_FAULT)/
+	sed -i 's/step_union\[1\] \&\& age_b > age_a/step_union[1] \&\& age_b < age_a/' $(OLDEST_FAULT)/fdf_blob.v
+	! cmp -s $(OLDEST_FAULT)/fdf_blob.v $(ROOT)/rtl/blob/fdf_blob.v
+	$(call VERILATOR,1) -Mdir $(OLDEST_FAULT)/obj -o blob_bench $(addprefix $(OLDEST_FAULT)/,$(notdir $(RTL))) \
+	    $(TOP) $(abspath $(BENCH)) $(MODEL_OBJECTS) > $(OLDEST_FAULT)/build.log 2>&1
+	timeout $(RUN_TIMEOUT) $(BUILD)/stripe1/blob_bench --case="$(OLDEST_CASE)" > $(OLDEST_FAULT)/clean.log 2>&1; \
+	    status=$$?; cat $(OLDEST_FAULT)/clean.log; \
+	    [ $$status -eq 0 ] && grep -qx '1 passed, 0 failed' $(OLDEST_FAULT)/clean.log
+	timeout $(RUN_TIMEOUT) $(OLDEST_FAULT)/obj/blob_bench --case="$(OLDEST_CASE)" > $(OLDEST_FAULT)/test.log 2>&1; \
+	    status=$$?; cat $(OLDEST_FAULT)/test.log; \
+	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $(OLDEST_FAULT)/test.log
+	@echo "fault-oldest: planted union fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

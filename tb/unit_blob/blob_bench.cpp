@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "Vblob_unit_top.h"
+#include "Vblob_unit_top___024root.h"
 #include "verilated.h"
 
 #include "scene.h"
@@ -55,6 +56,9 @@ struct Reach {
     int resets      = 0;
     int lookups     = 0;
     int known       = 0;
+    int oldest      = 0;       // oldest lines compared
+    int oldest_open = 0;       // of them, lines of an open blob or a waiting part
+    int oldest_dropped = 0;    // lines dropped while an older one waited
 };
 
 using Goal = std::function<std::string(const Reach&)>;
@@ -71,6 +75,22 @@ struct EdgeMessage {
     uint16_t survivor = 0;
     uint8_t  survivor_generation = 0;
 };
+
+struct OldestLine {
+    uint64_t slot  = 0;
+    bool     valid = false;
+    uint16_t swath = 0;
+    uint32_t line  = 0;
+};
+
+std::string describe(const OldestLine& value)
+{
+    if (!value.valid)
+        return "none";
+    char text[40];
+    std::snprintf(text, sizeof text, "swath %u line %u", value.swath, value.line);
+    return text;
+}
 
 struct Answer {
     bool    stale = false;
@@ -166,6 +186,8 @@ private:
     void flush();
 
     void push_model(const BusLine& line);
+    void model_oldest(fdf::Stripe& stripe, const fdf::SlotHistory& history, bool before_slot);
+    void check_oldest();
     void close_edges(bool prefix);
     void close_parts(bool prefix);
     void close_window(bool prefix);
@@ -184,6 +206,10 @@ private:
     std::deque<Expected> edge_queue_;
     std::deque<Expected> part_queue_;
     std::deque<Expected> window_queue_;
+    std::deque<OldestLine> oldest_queue_;
+    uint8_t              oldest_given_ = 0;
+    const fdf::SlotHistory* last_history_ = nullptr;
+    int64_t              oldest_computed_ = -1;
 
     Group<EdgeMessage>   edges_;
     Group<fdf::BlobPart> parts_;
@@ -265,12 +291,13 @@ void Bench::sample()
     if (in_reset_) {
         if (reset_cycles_++ > 0 && (dut_->edge_valid || dut_->part_valid || dut_->lookup_ready ||
                                     dut_->lookup_valid || dut_->answer_valid || dut_->blob_events ||
-                                    dut_->feature_events))
+                                    dut_->feature_events || dut_->oldest_open_valid))
             error("output active during pix reset");
         return;
     }
     if (dut_->feature_fault)
         error("feature_fault asserted");
+    check_oldest();
 
     for (int i = 0; i < 8; ++i)
         blob_totals_[size_t(i)] += dut_->blob_events >> i & 1;
@@ -481,9 +508,79 @@ void Bench::close_window(bool prefix)
 // ----------------------------------------------------------------------------
 // Model
 // ----------------------------------------------------------------------------
+// The hook runs before the stripe takes slot n, so the stripe still holds
+// its state after slot n - 1, and the history is cut back to that slot.
+// This covers the empty slot that the model inserts ahead of a segment.
+void Bench::model_oldest(fdf::Stripe& stripe, const fdf::SlotHistory& history, bool before_slot)
+{
+    last_history_ = &history;
+    const int64_t slot = int64_t(history.newest()) - (before_slot ? 1 : 0);
+    if (slot <= oldest_computed_)
+        return;
+    oldest_computed_ = slot;
+    fdf::SlotHistory before = history;
+    before.newest_ = uint64_t(slot);
+    OldestLine value;
+    value.slot = uint64_t(slot);
+    const int64_t key = stripe.oldest_unfinished(before);
+    value.valid = key >= 0;
+    if (value.valid) {
+        value.swath = before.segment(uint64_t(key) >> 32).swath;
+        value.line = uint32_t(key & 0xFFFFFFFF);
+        bool open = false;
+        for (int64_t top : stripe.open_top_)
+            open = open || top == key;
+        for (const fdf::WaitingPart& waiting : stripe.waiting_)
+            open = open || waiting.top_key == key;
+        reach_.oldest_open += open;
+        if (verbose)
+            std::printf("      slot %llu model oldest %s (%s)\n", (unsigned long long)value.slot,
+                        describe(value).c_str(), open ? "blob" : "row");
+    }
+    oldest_queue_.push_back(value);
+}
+
+// Each slot's oldest line is given once, in slot order, after its END
+void Bench::check_oldest()
+{
+    const uint8_t given = dut_->rootp->blob_unit_top__DOT__blob__DOT__oldest_given;
+    if (given == oldest_given_)
+        return;
+    if (uint8_t(given - oldest_given_) != 1)
+        error("oldest line given " + std::to_string(uint8_t(given - oldest_given_)) + " times in a cycle");
+    oldest_given_ = given;
+    const unsigned slot = dut_->rootp->blob_unit_top__DOT__blob__DOT__oldest_slot;
+    if (oldest_queue_.empty()) {
+        if (!cutting_)
+            error("oldest line of slot " + std::to_string(slot) + " given with no slot to serve");
+        return;
+    }
+    // A line formed while the line before still waits for its END is
+    // dropped, and the older line stays on the outputs
+    while (oldest_queue_.size() > 1 && (oldest_queue_.front().slot & 63) != slot) {
+        oldest_queue_.pop_front();
+        ++reach_.oldest_dropped;
+    }
+    const OldestLine want = oldest_queue_.front();
+    oldest_queue_.pop_front();
+    ++reach_.oldest;
+    OldestLine got;
+    got.valid = dut_->oldest_open_valid;
+    got.swath = dut_->oldest_open_swath;
+    got.line = dut_->oldest_open_line;
+    if (slot != (want.slot & 63))
+        error("oldest line of slot " + std::to_string(slot) + " given, model slot " + std::to_string(want.slot));
+    else if (got.valid != want.valid || (want.valid && (got.swath != want.swath || got.line != want.line)))
+        error("slot " + std::to_string(want.slot) + " oldest line: model " + describe(want) + ", rtl " +
+              describe(got));
+}
+
 void Bench::push_model(const BusLine& line)
 {
-    for (const SlotRecord& record : model_->push(line)) {
+    const SlotHook hook = [this](fdf::Stripe& stripe, const fdf::SlotHistory& history, const BusLine&) {
+        model_oldest(stripe, history, true);
+    };
+    for (const SlotRecord& record : model_->push(line, hook)) {
         Expected expected;
         expected.slot = record.number;
         const fdf::StripeOutput& out = record.output;
@@ -525,6 +622,9 @@ void Bench::push_model(const BusLine& line)
         part_queue_.push_back(expected);
         window_queue_.push_back(expected);
     }
+
+    // The store can be read for the next slot before the next line comes
+    model_oldest(model_->stripe(), *last_history_, false);
 }
 
 // ----------------------------------------------------------------------------
@@ -576,6 +676,7 @@ void Bench::pix_reset(int cycles)
     edge_queue_.clear();
     part_queue_.clear();
     window_queue_.clear();
+    oldest_queue_.clear();
 
     in_reset_ = true;
     reset_cycles_ = 0;
@@ -594,11 +695,14 @@ void Bench::pix_reset(int cycles)
     in_reset_ = false;
     cutting_ = false;
     ready_before_ = false;
+    oldest_given_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__oldest_given;
     dut_->pix_rst = 0;
     dut_->stripe_valid = 0;
     dut_->stripe_first = 0;
 
     model_->reset();
+    last_history_ = nullptr;
+    oldest_computed_ = -1;
     ++reach_.resets;
     baseline();
 }
@@ -624,6 +728,9 @@ void Bench::flush()
               std::to_string(part_queue_.front().slot));
     if (!window_queue_.empty())
         error(std::to_string(window_queue_.size()) + " look-up windows never opened");
+    if (!oldest_queue_.empty())
+        error(std::to_string(oldest_queue_.size()) + " oldest lines never given, first of slot " +
+              std::to_string(oldest_queue_.front().slot));
 }
 
 // ----------------------------------------------------------------------------
@@ -740,10 +847,11 @@ bool Bench::run(const Case& test)
         error("case did not reach its condition: " + missed);
 
     std::printf("    %llu cycles, %d parts (none %d bar %d serif %d jog %d main %d uncertain %d), %d unions, "
-                "%d look-ups: %s\n",
+                "%d look-ups, %d oldest lines (%d of a blob, %d dropped): %s\n",
                 (unsigned long long)(cycles_ - start_cycles), reach_.parts, reach_.part_class[0],
                 reach_.part_class[1], reach_.part_class[2], reach_.part_class[3], reach_.part_class[4],
-                reach_.part_class[7], reach_.unions, reach_.lookups, errors_ ? "FAIL" : "pass");
+                reach_.part_class[7], reach_.unions, reach_.lookups, reach_.oldest, reach_.oldest_open,
+                reach_.oldest_dropped, errors_ ? "FAIL" : "pass");
     if (errors_ > kShownErrors)
         std::printf("    %d more errors\n", errors_ - kShownErrors);
     return errors_ == 0;

@@ -78,6 +78,11 @@ module blob_unit_top #(
     output wire [2:0]   answer_class,
     output wire [2:0]   answer_flags,
 
+    // Oldest unfinished line
+    output wire         oldest_open_valid,
+    output wire [15:0]  oldest_open_swath,
+    output wire [31:0]  oldest_open_line,
+
     // Counter events
     output wire [7:0]   blob_events,
     output wire [4:0]   feature_events,
@@ -240,6 +245,9 @@ module blob_unit_top #(
         .part_threshold           (part_threshold),
         .part_class               (part_class),
         .part_flags               (part_flags),
+        .oldest_open_valid        (oldest_open_valid),
+        .oldest_open_swath        (oldest_open_swath),
+        .oldest_open_line         (oldest_open_line),
         .event_candidate          (blob_events[0]),
         .event_part               (blob_events[1]),
         .event_waiting            (blob_events[2]),
