@@ -32,9 +32,9 @@ module fdf_blob_wait (
     input  wire         set_current,
 
     // Settled parts, and one end word per slot with the parts kept
-    output wire         release_valid,
+    output reg          release_valid,
     input  wire         release_take,
-    output wire [23:0]  release_data,
+    output reg  [23:0]  release_data,
 
     // Oldest top line of the parts read in the last slot
     output reg          oldest_done,
@@ -72,22 +72,37 @@ module fdf_blob_wait (
     // Kept parts and new parts are held apart, so that the settling of one
     // slot and the closes of the next never write the same memory. The new
     // parts of a slot past the store limit are written too and skipped later.
-    reg  [ENTRY-1:0] kept_memory    [0:511];
+    //
+    // Kept parts share their memory with the settled part queue, kept parts
+    // in words 0 to 255 and settled parts in words 256 to 511. A settling
+    // step writes one or the other, so port A is the only write port. Port B
+    // serves the reader first and the queue in the other cycles. The kept
+    // parts of a slot never overtake the reader, because a slot keeps at
+    // most as many parts as it has read.
+    reg  [ENTRY-1:0] shared_memory  [0:511];
     reg  [ENTRY-1:0] arrival_memory [0:511];
-    reg  [8:0]       kept_write_pointer, kept_read_pointer;
+    reg  [7:0]       kept_write_pointer, kept_read_pointer;
+    reg  [7:0]       settled_write_pointer, settled_read_pointer;
     reg  [8:0]       arrival_write_pointer, arrival_read_pointer;
-    reg  [ENTRY-1:0] kept_word, arrival_word;
+    reg  [ENTRY-1:0] shared_word, arrival_word;
 
-    reg              kept_write;
+    reg              kept_write, release_write;
     reg  [ENTRY-1:0] kept_entry;
+    reg  [23:0]      release_word;
     reg              kept_read, arrival_read;
+    wire             settled_read;
+
+    wire [8:0] shared_write_address = kept_write ? {1'b0, kept_write_pointer} : {1'b1, settled_write_pointer};
+    wire [8:0] shared_read_address  = kept_read ? {1'b0, kept_read_pointer} : {1'b1, settled_read_pointer};
 
     always @(posedge pix_clk) begin
-        if (kept_write)
-            kept_memory[kept_write_pointer] <= kept_entry;
-        if (kept_read)
-            kept_word <= kept_memory[kept_read_pointer];
+        if (kept_write || release_write)
+            shared_memory[shared_write_address] <= kept_write ? kept_entry : {{(ENTRY-24){1'b0}}, release_word};
+        if (kept_read || settled_read)
+            shared_word <= shared_memory[shared_read_address];
     end
+
+    wire [ENTRY-1:0] kept_word = shared_word;
 
     always @(posedge pix_clk) begin
         if (arrival_write)
@@ -211,7 +226,7 @@ module fdf_blob_wait (
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             reader                 <= R_START;
-            kept_read_pointer      <= 9'd0;
+            kept_read_pointer      <= 8'd0;
             arrival_read_pointer   <= 9'd0;
             read_pending           <= 1'b0;
             prefetch_write_pointer <= 4'd0;
@@ -236,7 +251,7 @@ module fdf_blob_wait (
                 if (kept_left == 9'd0)
                     reader <= R_ARRIVE;
                 else if (kept_read) begin
-                    kept_read_pointer <= kept_read_pointer + 9'd1;
+                    kept_read_pointer <= kept_read_pointer + 8'd1;
                     kept_left         <= kept_left - 9'd1;
                 end
             R_ARRIVE:
@@ -450,9 +465,6 @@ module fdf_blob_wait (
         end
     end
 
-    reg        release_write;
-    reg [23:0] release_word;
-
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             slot           <= 6'd0;
@@ -460,7 +472,7 @@ module fdf_blob_wait (
             release_write  <= 1'b0;
             settle_end     <= 1'b0;
             settle_kept    <= 9'd0;
-            kept_write_pointer <= 9'd0;
+            kept_write_pointer <= 8'd0;
             event_deadline <= 1'b0;
             event_stale    <= 1'b0;
         end else begin
@@ -471,7 +483,7 @@ module fdf_blob_wait (
             event_stale    <= decide_valid && !decide_end && stale;
 
             if (kept_write)
-                kept_write_pointer <= kept_write_pointer + 9'd1;
+                kept_write_pointer <= kept_write_pointer + 8'd1;
             if (settle_end)
                 settle_kept <= 9'd0;
             else if (kept_write)
@@ -488,17 +500,40 @@ module fdf_blob_wait (
     // ========================================================================
     // Settled parts to the output stage
     // ========================================================================
-    /* verilator lint_off PINCONNECTEMPTY */
-    fdf_blob_fifo #(.WIDTH(24), .ADDRESS_BITS(9)) release_queue (
-        .pix_clk     (pix_clk),
-        .pix_rst     (pix_rst),
-        .write_valid (release_write),
-        .write_data  (release_word),
-        .full        (),
-        .read_valid  (release_valid),
-        .read_take   (release_take),
-        .read_data   (release_data)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    reg  [8:0] settled_count;
+    reg        settled_fetch;
+
+    wire release_pop = release_valid && release_take;
+
+    assign settled_read = !kept_read && settled_count != 9'd0 && !settled_fetch && (!release_valid || release_pop);
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            settled_write_pointer <= 8'd0;
+            settled_read_pointer  <= 8'd0;
+            settled_count         <= 9'd0;
+            settled_fetch         <= 1'b0;
+            release_valid         <= 1'b0;
+        end else begin
+            if (release_write)
+                settled_write_pointer <= settled_write_pointer + 8'd1;
+            if (settled_read)
+                settled_read_pointer <= settled_read_pointer + 8'd1;
+            settled_count <= settled_count + {8'd0, release_write} - {8'd0, settled_read};
+            settled_fetch <= settled_read;
+            if (settled_fetch)
+                release_valid <= 1'b1;
+            else if (release_pop)
+                release_valid <= 1'b0;
+        end
+        if (settled_fetch)
+            release_data <= shared_word[23:0];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && ((release_write && settled_count == 9'd256) || (kept_write && release_write)))
+            $error("fdf_blob_wait: settled part queue overrun");
+`endif
 
 endmodule
