@@ -969,32 +969,30 @@ module fdf_blob #(
             $error("fdf_blob: oldest line of a slot out of step with the store");
 `endif
 
-    // A line waits for the END of its slot. While one waits, only the newest
-    // line formed after it is kept, which leaves an older line in place.
-    reg         given_waiting, given_valid, given_set;
-    reg  [31:0] given_line;
-    reg  [5:0]  given_tag;
+    // A line waits for the END of its slot. Behind it waits only the newest
+    // line formed since, so that a line in between is dropped and an older
+    // line stays in place.
     reg         next_waiting, next_valid, next_set;
     reg  [31:0] next_line;
     reg  [5:0]  next_tag;
+    reg         given_waiting, given_valid, given_set;
+    reg  [31:0] given_line;
+    reg  [5:0]  given_tag;
     reg  [5:0]  slots_combined, slots_ended;
 
     // The bench follows the given slots through these two registers
     reg  [5:0]  oldest_slot  /* verilator public_flat_rd */;
     reg  [7:0]  oldest_given /* verilator public_flat_rd */;
 
-    wire        slot_ended  = part_valid && part_ready && part_type == 3'd5;
-    wire [5:0]  given_since = slots_ended - given_tag;
-    wire        give        = given_waiting && given_since != 6'd0 && !given_since[5];
-    wire        formed_valid = partial_valid || store_valid;
-    wire        formed_set   = store_older ? store_set : partial_set;
-    wire [31:0] formed_line  = store_older ? store_line : partial_line;
-    wire        fill_given   = combine && (!given_waiting || (give && !next_waiting));
+    wire       slot_ended  = part_valid && part_ready && part_type == 3'd5;
+    wire [5:0] given_since = slots_ended - given_tag;
+    wire       give        = given_waiting && given_since != 6'd0 && !given_since[5];
+    wire       move        = next_waiting && (!given_waiting || give);
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
-            given_waiting     <= 1'b0;
             next_waiting      <= 1'b0;
+            given_waiting     <= 1'b0;
             slots_combined    <= 6'd0;
             slots_ended       <= 6'd0;
             oldest_open_valid <= 1'b0;
@@ -1004,30 +1002,25 @@ module fdf_blob #(
                 slots_combined <= slots_combined + 6'd1;
             if (slot_ended)
                 slots_ended <= slots_ended + 6'd1;
-            given_waiting <= fill_given || (given_waiting && !give) || (give && next_waiting);
-            next_waiting  <= (combine && !fill_given) || (next_waiting && !give);
+            next_waiting  <= combine || (next_waiting && !move);
+            given_waiting <= move || (given_waiting && !give);
             if (give) begin
                 oldest_open_valid <= given_valid;
                 oldest_given      <= oldest_given + 8'd1;
             end
         end
 
-        if (fill_given) begin
-            given_tag   <= slots_combined;
-            given_valid <= formed_valid;
-            given_set   <= formed_set;
-            given_line  <= formed_line;
-        end else if (give && next_waiting) begin
+        if (combine) begin
+            next_tag   <= slots_combined;
+            next_valid <= partial_valid || store_valid;
+            next_set   <= store_older ? store_set : partial_set;
+            next_line  <= store_older ? store_line : partial_line;
+        end
+        if (move) begin
             given_tag   <= next_tag;
             given_valid <= next_valid;
             given_set   <= next_set;
             given_line  <= next_line;
-        end
-        if (combine && !fill_given) begin
-            next_tag   <= slots_combined;
-            next_valid <= formed_valid;
-            next_set   <= formed_set;
-            next_line  <= formed_line;
         end
         if (give) begin
             oldest_slot       <= given_tag;

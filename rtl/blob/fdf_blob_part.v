@@ -212,11 +212,11 @@ module fdf_blob_part #(
     wire         part_set    = part_word[101];
     wire [31:0]  part_newest = part_set ? set_line[63:32] : set_line[31:0];
 
-    reg  [31:0]  newest;
+    reg  [15:0]  newest_high;
     reg  [15:0]  held_swath;
     reg  [9:0]   held_threshold;
     reg  [19:0]  threshold_pair;
-    reg  [15:0]  to_bottom, bottom_top, bottom_peak;
+    reg          wrap_bottom, wrap_top, wrap_peak;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -305,13 +305,15 @@ module fdf_blob_part #(
                 state     <= O_DELTA;
             end
 
+            // A line below the newest in its low half has passed a multiple
+            // of 65,536 on the way, which takes one from its high half.
             O_DELTA: begin
-                newest         <= part_newest;
+                newest_high    <= part_newest[31:16];
                 held_swath     <= part_set ? set_swath[31:16] : set_swath[15:0];
                 held_threshold <= part_set ? threshold_pair[19:10] : threshold_pair[9:0];
-                to_bottom      <= part_newest[15:0] - part_word[47:32];
-                bottom_top     <= part_word[47:32] - part_word[31:16];
-                bottom_peak    <= part_word[47:32] - part_word[91:76];
+                wrap_bottom    <= part_word[47:32] > part_newest[15:0];
+                wrap_top       <= part_word[31:16] > part_word[47:32];
+                wrap_peak      <= part_word[91:76] > part_word[47:32];
                 state          <= O_FINAL;
             end
 
@@ -323,9 +325,9 @@ module fdf_blob_part #(
                 part_edge        <= part_word[102];
                 part_swath       <= held_swath;
                 part_area        <= part_word[15:0];
-                part_bottom      <= newest - {16'd0, to_bottom};
-                part_top         <= newest - {15'd0, {1'b0, to_bottom} + {1'b0, bottom_top}};
-                part_peak_line   <= newest - {15'd0, {1'b0, to_bottom} + {1'b0, bottom_peak}};
+                part_bottom      <= {newest_high - {15'd0, wrap_bottom}, part_word[47:32]};
+                part_top         <= {newest_high - {14'd0, {1'b0, wrap_bottom} + {1'b0, wrap_top}}, part_word[31:16]};
+                part_peak_line   <= {newest_high - {14'd0, {1'b0, wrap_bottom} + {1'b0, wrap_peak}}, part_word[91:76]};
                 part_left        <= {STRIPE_BITS, part_word[56:48]};
                 part_right       <= {STRIPE_BITS, part_word[65:57]};
                 part_peak        <= part_word[75:66];
