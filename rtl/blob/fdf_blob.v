@@ -657,31 +657,45 @@ module fdf_blob #(
     end
 
     // Stage 3, a word formed in the last three cycles can still be on its way
-    // to the table, so it is forwarded, newest first
+    // to the table, so it is forwarded, newest first. The labels are compared
+    // a cycle ahead.
     reg  [28:0] formed [0:2];
+    reg  [2:0]  match_a, match_b;
 
-    function [17:0] forward(input [9:0] label, input [17:0] word, input [28:0] first,
-                            input [28:0] second, input [28:0] third);
+    always @(posedge pix_clk) begin
+        match_a <= {step_label_a[0] == formed[1][27:18], step_label_a[0] == formed[0][27:18],
+                    step_label_a[0] == step_label_a[1]};
+        match_b <= {step_label_b[0] == formed[1][27:18], step_label_b[0] == formed[0][27:18],
+                    step_label_b[0] == step_label_a[1]};
+    end
+
+    function [17:0] forward(input [2:0] match, input [17:0] word, input [18:0] first,
+                            input [18:0] second, input [18:0] third);
         begin
             forward = word;
-            if (third[28]  && third[27:18]  == label) forward = third[17:0];
-            if (second[28] && second[27:18] == label) forward = second[17:0];
-            if (first[28]  && first[27:18]  == label) forward = first[17:0];
+            if (match[2] && third[18])  forward = third[17:0];
+            if (match[1] && second[18]) forward = second[17:0];
+            if (match[0] && first[18])  forward = first[17:0];
         end
     endfunction
 
-    wire [17:0] seen_a  = forward(step_label_a[1], word_a, formed[0], formed[1], formed[2]);
-    wire [17:0] seen_b  = forward(step_label_b[1], word_b, formed[0], formed[1], formed[2]);
+    wire [18:0] formed_0 = {formed[0][28], formed[0][17:0]};
+    wire [18:0] formed_1 = {formed[1][28], formed[1][17:0]};
+    wire [18:0] formed_2 = {formed[2][28], formed[2][17:0]};
+    wire [17:0] seen_a   = forward(match_a, word_a, formed_0, formed_1, formed_2);
+    wire [17:0] seen_b   = forward(match_b, word_b, formed_0, formed_1, formed_2);
     wire        known_a = !step_read_a[1] || (seen_a[17] && seen_a[16] == step_parity_a[1]);
     wire        known_b = !step_read_b[1] || (seen_b[17] && seen_b[16] == step_parity_b[1]);
 
+    // A top line above the row in its low half lies before the last multiple
+    // of 65,536, so it is the older one
     reg  [15:0] top_current;
 
     wire [15:0] top_a   = !step_read_a[1] ? top_current : known_a ? seen_a[15:0] : open_row;
     wire [15:0] top_b   = !step_read_b[1] ? top_current : known_b ? seen_b[15:0] : open_row;
-    wire [15:0] age_a   = open_row - top_a;
-    wire [15:0] age_b   = open_row - top_b;
-    wire        b_older = step_union[1] && age_b > age_a;
+    wire        wrap_a  = top_a > open_row;
+    wire        wrap_b  = top_b > open_row;
+    wire        b_older = step_union[1] && (wrap_a != wrap_b ? wrap_b : top_b < top_a);
     wire [15:0] top_new = b_older ? top_b : top_a;
     wire        form    = step_union[1] || (step_root[1] && !known_a);
 
@@ -689,8 +703,8 @@ module fdf_blob #(
     assign form_label = step_label_a[1];
     assign form_word  = {1'b1, step_parity_a[1], top_new};
 
-    reg         step3_event, step3_first, step3_end;
-    reg  [15:0] step3_age;
+    reg         step3_event, step3_first, step3_end, step3_wrap;
+    reg  [15:0] step3_top;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -708,23 +722,26 @@ module fdf_blob #(
             formed[1]   <= formed[0];
             formed[2]   <= formed[1];
         end
-        step3_age  <= b_older ? age_b : age_a;
+        step3_top  <= top_new;
+        step3_wrap <= b_older ? wrap_b : wrap_a;
         if (step_root[1] || step_union[1])
             top_current <= top_new;
     end
 
     // Stage 4, oldest top of the row. An open root is always older than a
     // row still to be labeled, which counts only when no root is open.
-    reg         row_any;
-    reg  [15:0] row_age;
+    reg         row_any, row_wrap;
+    reg  [15:0] row_top;
+
+    wire step3_older = step3_wrap != row_wrap ? step3_wrap : step3_top < row_top;
 
     always @(posedge pix_clk)
-        if (pix_rst || step3_first) begin
+        if (pix_rst || step3_first)
             row_any <= 1'b0;
-            row_age <= 16'd0;
-        end else if (step3_event && (!row_any || step3_age > row_age)) begin
-            row_any <= 1'b1;
-            row_age <= step3_age;
+        else if (step3_event && (!row_any || step3_older)) begin
+            row_any  <= 1'b1;
+            row_wrap <= step3_wrap;
+            row_top  <= step3_top;
         end
 
     reg         partial_valid, partial_set, partial_newest;
@@ -734,7 +751,7 @@ module fdf_blob #(
         if (step3_end) begin
             partial_valid  <= row_any || row_pending_valid;
             partial_set    <= row_any ? row_set : row_pending_set;
-            partial_line   <= row_any ? row_line - {16'd0, row_age} : row_pending_line;
+            partial_line   <= row_any ? {row_line[31:16] - {15'd0, row_wrap}, row_top} : row_pending_line;
             partial_newest <= row_newest_set;
         end
     end

@@ -92,14 +92,22 @@ module fdf_blob_wait (
     reg              kept_read, arrival_read;
     wire             settled_read;
 
+    // Both memories are read in every cycle at their read pointers, and a
+    // word is used only when its read was asked for. The read enables would
+    // otherwise hang the reader's decision in front of the block RAMs.
+    localparam [1:0] R_START  = 2'd0,
+                     R_KEPT   = 2'd1,
+                     R_ARRIVE = 2'd2;
+
+    reg  [1:0] reader;
+
     wire [8:0] shared_write_address = kept_write ? {1'b0, kept_write_pointer} : {1'b1, settled_write_pointer};
-    wire [8:0] shared_read_address  = kept_read ? {1'b0, kept_read_pointer} : {1'b1, settled_read_pointer};
+    wire [8:0] shared_read_address  = reader == R_KEPT ? {1'b0, kept_read_pointer} : {1'b1, settled_read_pointer};
 
     always @(posedge pix_clk) begin
         if (kept_write || release_write)
             shared_memory[shared_write_address] <= kept_write ? kept_entry : {{(ENTRY-24){1'b0}}, release_word};
-        if (kept_read || settled_read)
-            shared_word <= shared_memory[shared_read_address];
+        shared_word <= shared_memory[shared_read_address];
     end
 
     wire [ENTRY-1:0] kept_word = shared_word;
@@ -107,8 +115,7 @@ module fdf_blob_wait (
     always @(posedge pix_clk) begin
         if (arrival_write)
             arrival_memory[arrival_write_pointer] <= arrival_entry;
-        if (arrival_read)
-            arrival_word <= arrival_memory[arrival_read_pointer];
+        arrival_word <= arrival_memory[arrival_read_pointer];
     end
 
     // ========================================================================
@@ -166,11 +173,6 @@ module fdf_blob_wait (
     // ========================================================================
     // Reader, one slot of look-ups: kept parts, new parts, end
     // ========================================================================
-    localparam [1:0] R_START  = 2'd0,
-                     R_KEPT   = 2'd1,
-                     R_ARRIVE = 2'd2;
-
-    reg  [1:0] reader;
     reg  [8:0] kept_left;
     reg  [8:0] arrival_limit;
     reg  [8:0] arrivals_read;
@@ -505,7 +507,7 @@ module fdf_blob_wait (
 
     wire release_pop = release_valid && release_take;
 
-    assign settled_read = !kept_read && settled_count != 9'd0 && !settled_fetch && (!release_valid || release_pop);
+    assign settled_read = reader != R_KEPT && settled_count != 9'd0 && !settled_fetch && (!release_valid || release_pop);
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin

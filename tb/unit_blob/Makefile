@@ -111,7 +111,7 @@ fault-oldest: model
 	$(MAKE) $(BUILD)/stripe1/blob_bench
 	mkdir -p $(OLDEST_FAULT)/obj
 	cp $(RTL) $(OLDEST_FAULT)/
-	sed -i 's/step_union\[1\] \&\& age_b > age_a/step_union[1] \&\& age_b < age_a/' $(OLDEST_FAULT)/fdf_blob.v
+	sed -i 's/wrap_b : top_b < top_a/wrap_b : top_b > top_a/' $(OLDEST_FAULT)/fdf_blob.v
 	! cmp -s $(OLDEST_FAULT)/fdf_blob.v $(ROOT)/rtl/blob/fdf_blob.v
 	$(call VERILATOR,1) -Mdir $(OLDEST_FAULT)/obj -o blob_bench $(addprefix $(OLDEST_FAULT)/,$(notdir $(RTL))) \
 	    $(TOP) $(abspath $(BENCH)) $(MODEL_OBJECTS) > $(OLDEST_FAULT)/build.log 2>&1
