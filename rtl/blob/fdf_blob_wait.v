@@ -291,14 +291,22 @@ module fdf_blob_wait (
     // The parts read in one slot are the store as it stood after the slot
     // before. A top line is rebuilt from the newest line of its register set,
     // and a part of the set not in use is the older.
-    wire [16:0] read_word   = read_from_arrival ? arrival_word[71:55] : kept_word[71:55];
-    wire        read_set    = read_word[0];
-    wire [15:0] read_top    = read_word[16:1];
-    wire [31:0]      read_newest = read_set ? set_line[63:32] : set_line[31:0];
+    reg         read_valid, read_set;
+    reg  [15:0] read_top;
+
+    wire [31:0] read_newest = read_set ? set_line[63:32] : set_line[31:0];
+
+    always @(posedge pix_clk) begin
+        {read_top, read_set} <= read_from_arrival ? arrival_word[71:55] : kept_word[71:55];
+        if (pix_rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= read_pending;
+    end
 
     reg        fold_valid, fold_set;
     reg [31:0] fold_line;
-    reg [1:0]  fold_end;
+    reg [2:0]  fold_end;
     reg        best_valid, best_set;
     reg [31:0] best_line;
 
@@ -307,19 +315,19 @@ module fdf_blob_wait (
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             fold_valid   <= 1'b0;
-            fold_end     <= 2'b00;
+            fold_end     <= 3'b000;
             best_valid   <= 1'b0;
             oldest_done  <= 1'b0;
             oldest_valid <= 1'b0;
         end else begin
-            fold_valid  <= read_pending;
-            fold_end    <= {fold_end[0], push_end};
-            oldest_done <= fold_end[1];
+            fold_valid  <= read_valid;
+            fold_end    <= {fold_end[1:0], push_end};
+            oldest_done <= fold_end[2];
             if (reader == R_START && kept_total_valid)
                 best_valid <= 1'b0;
             else if (fold_valid)
                 best_valid <= 1'b1;
-            if (fold_end[1])
+            if (fold_end[2])
                 oldest_valid <= best_valid;
         end
         fold_set  <= read_set;
@@ -328,7 +336,7 @@ module fdf_blob_wait (
             best_set  <= fold_set;
             best_line <= fold_line;
         end
-        if (fold_end[1]) begin
+        if (fold_end[2]) begin
             oldest_set  <= best_set;
             oldest_line <= best_line;
         end
