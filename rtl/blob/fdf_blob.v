@@ -564,16 +564,16 @@ module fdf_blob #(
             last_root <= label_root;
 
     // Table, 1024 x 18 in one EBR. Reads take their ports first, and a word
-    // is written on a free port in the cycle that it is formed, or held
+    // is written on a free port in the cycle after it is formed, or held
     // while both ports read.
     reg         top_sweep;
     reg  [9:0]  top_sweep_label;
     reg         hold_valid;
     reg  [9:0]  hold_label;
     reg  [17:0] hold_word;
-    wire        form_valid;
-    wire [9:0]  form_label;
-    wire [17:0] form_word;
+    reg         form_valid;
+    reg  [9:0]  form_label;
+    reg  [17:0] form_word;
 
     wire        put_valid = hold_valid || form_valid;
     wire [9:0]  put_label = hold_valid ? hold_label : form_label;
@@ -656,23 +656,27 @@ module fdf_blob #(
         word_b          <= top_read_b;
     end
 
-    // Stage 3, a word formed in the last three cycles can still be on its way
-    // to the table, so it is forwarded, newest first. The labels are compared
-    // a cycle ahead.
-    reg  [28:0] formed [0:2];
-    reg  [2:0]  match_a, match_b;
+    // Stage 3, a word formed in the four cycles before can still be on its
+    // way to the table, so it is forwarded, newest first. The labels are
+    // compared a cycle ahead. The word of the event just before needs no
+    // forwarding, because its label is the root that the next event holds in
+    // top_current.
+    reg  [28:0] formed [0:3];
+    reg  [3:0]  match_a, match_b;
+    reg  [9:0]  check_label, check_label_b;
 
     always @(posedge pix_clk) begin
-        match_a <= {step_label_a[0] == formed[1][27:18], step_label_a[0] == formed[0][27:18],
-                    step_label_a[0] == step_label_a[1]};
-        match_b <= {step_label_b[0] == formed[1][27:18], step_label_b[0] == formed[0][27:18],
-                    step_label_b[0] == step_label_a[1]};
+        match_a <= {step_label_a[0] == formed[2][27:18], step_label_a[0] == formed[1][27:18],
+                    step_label_a[0] == formed[0][27:18], step_label_a[0] == check_label};
+        match_b <= {step_label_b[0] == formed[2][27:18], step_label_b[0] == formed[1][27:18],
+                    step_label_b[0] == formed[0][27:18], step_label_b[0] == check_label};
     end
 
-    function [17:0] forward(input [2:0] match, input [17:0] word, input [18:0] first,
-                            input [18:0] second, input [18:0] third);
+    function [17:0] forward(input [3:0] match, input [17:0] word, input [18:0] first,
+                            input [18:0] second, input [18:0] third, input [18:0] fourth);
         begin
             forward = word;
+            if (match[3] && fourth[18]) forward = fourth[17:0];
             if (match[2] && third[18])  forward = third[17:0];
             if (match[1] && second[18]) forward = second[17:0];
             if (match[0] && first[18])  forward = first[17:0];
@@ -682,53 +686,89 @@ module fdf_blob #(
     wire [18:0] formed_0 = {formed[0][28], formed[0][17:0]};
     wire [18:0] formed_1 = {formed[1][28], formed[1][17:0]};
     wire [18:0] formed_2 = {formed[2][28], formed[2][17:0]};
-    wire [17:0] seen_a   = forward(match_a, word_a, formed_0, formed_1, formed_2);
-    wire [17:0] seen_b   = forward(match_b, word_b, formed_0, formed_1, formed_2);
-    wire        known_a = !step_read_a[1] || (seen_a[17] && seen_a[16] == step_parity_a[1]);
-    wire        known_b = !step_read_b[1] || (seen_b[17] && seen_b[16] == step_parity_b[1]);
+    wire [18:0] formed_3 = {formed[3][28], formed[3][17:0]};
+    wire [17:0] seen_a   = forward(match_a, word_a, formed_0, formed_1, formed_2, formed_3);
+    wire [17:0] seen_b   = forward(match_b, word_b, formed_0, formed_1, formed_2, formed_3);
+    wire        known_a  = seen_a[17] && seen_a[16] == step_parity_a[1];
+    wire        known_b  = seen_b[17] && seen_b[16] == step_parity_b[1];
 
-    // A top line above the row in its low half lies before the last multiple
-    // of 65,536, so it is the older one
+    reg         check_root, check_union, check_first, check_end, check_read_a, check_read_b;
+    reg         check_parity, check_fresh;
+    reg  [15:0] check_top_a, check_top_b;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            check_root  <= 1'b0;
+            check_union <= 1'b0;
+            check_first <= 1'b0;
+            check_end   <= 1'b0;
+        end else begin
+            check_root  <= step_root[1];
+            check_union <= step_union[1];
+            check_first <= step_first[1];
+            check_end   <= step_end[1];
+        end
+        check_read_a <= step_read_a[1];
+        check_read_b <= step_read_b[1];
+        check_label  <= step_label_a[1];
+        check_label_b <= step_label_b[1];
+        check_parity <= step_parity_a[1];
+        check_fresh  <= step_read_a[1] && !known_a;
+        check_top_a  <= known_a ? seen_a[15:0] : open_row;
+        check_top_b  <= known_b ? seen_b[15:0] : open_row;
+    end
+
+    // Stage 4, the older top of a union. A top line above the row in its low
+    // half lies before the last multiple of 65,536, so it is the older one.
     reg  [15:0] top_current;
 
-    wire [15:0] top_a   = !step_read_a[1] ? top_current : known_a ? seen_a[15:0] : open_row;
-    wire [15:0] top_b   = !step_read_b[1] ? top_current : known_b ? seen_b[15:0] : open_row;
+    wire [15:0] top_a   = check_read_a ? check_top_a : top_current;
+    wire [15:0] top_b   = check_read_b ? check_top_b : top_current;
     wire        wrap_a  = top_a > open_row;
     wire        wrap_b  = top_b > open_row;
-    wire        b_older = step_union[1] && (wrap_a != wrap_b ? wrap_b : top_b < top_a);
+    wire        b_older = check_union && (wrap_a != wrap_b ? wrap_b : top_b < top_a);
     wire [15:0] top_new = b_older ? top_b : top_a;
-    wire        form    = step_union[1] || (step_root[1] && !known_a);
-
-    assign form_valid = form;
-    assign form_label = step_label_a[1];
-    assign form_word  = {1'b1, step_parity_a[1], top_new};
+    wire        form    = check_union || (check_root && check_fresh);
 
     reg         step3_event, step3_first, step3_end, step3_wrap;
     reg  [15:0] step3_top;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
+            form_valid  <= 1'b0;
             step3_event <= 1'b0;
             step3_first <= 1'b0;
             step3_end   <= 1'b0;
             formed[0]   <= 29'd0;
             formed[1]   <= 29'd0;
             formed[2]   <= 29'd0;
+            formed[3]   <= 29'd0;
         end else begin
-            step3_event <= step_root[1] || step_union[1];
-            step3_first <= step_first[1];
-            step3_end   <= step_end[1];
-            formed[0]   <= {form_valid, form_label, form_word};
+            form_valid  <= form;
+            step3_event <= check_root || check_union;
+            step3_first <= check_first;
+            step3_end   <= check_end;
+            formed[0]   <= {form, check_label, 1'b1, check_parity, top_new};
             formed[1]   <= formed[0];
             formed[2]   <= formed[1];
+            formed[3]   <= formed[2];
         end
+        form_label <= check_label;
+        form_word  <= {1'b1, check_parity, top_new};
         step3_top  <= top_new;
         step3_wrap <= b_older ? wrap_b : wrap_a;
-        if (step_root[1] || step_union[1])
+        if (check_root || check_union)
             top_current <= top_new;
     end
 
-    // Stage 4, oldest top of the row. An open root is always older than a
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && formed[0][28] && ((check_read_a && check_label == formed[0][27:18]) ||
+                                          (check_read_b && check_label_b == formed[0][27:18])))
+            $error("fdf_blob: open top word read before the word just formed");
+`endif
+
+    // Stage 5, oldest top of the row. An open root is always older than a
     // row still to be labeled, which counts only when no root is open.
     reg         row_any, row_wrap;
     reg  [15:0] row_top;
