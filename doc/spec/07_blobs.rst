@@ -74,7 +74,7 @@ After the look-ups of a slot, each entry of the store is settled by the first of
 3. when the slot number has reached the close slot plus CLASS_DEADLINE plus 2, the part takes T(7), class 7 and the provisional flag,
 4. otherwise the part stays in the store.
 
-A part enters the store at the end of the slot in which it closed, so its first look-up is made in the next slot. The two slots added to the deadline are those that a feature queued at its own deadline takes to reach the class table (section 5.8), so a part never gives up on a feature that starts up to m lines below it. The store holds 256 entries, which is a wait of 32 lines times 8 closes per line. An entry holds the part's label and generation, its two feature labels with generations and its close slot modulo 64, which is 56 bits.
+A part enters the store at the end of the slot in which it closed, so its first look-up is made in the next slot. The two slots added to the deadline are those that a feature queued at its own deadline takes to reach the class table (section 5.8), so a part never gives up on a feature that starts up to m lines below it. The store holds 256 entries, which is a wait of 32 lines times 8 closes per line. An entry holds the part's label and generation, its two feature labels with generations, its close slot modulo 64, its register set and its top line modulo 65,536, which is 72 bits. The top line serves the oldest unfinished line of 7.7 only.
 
 At the end of each slot, every stripe hands the stitch its settled parts in store order, followed by the parts settled at their close in the order of their closes, and the stripes are taken in order 0 to 3. With the parts, a stripe hands on every union of its blob labeler whose absorbed label touched column 16 or 527, and the blob labels that its candidate row holds in columns 16 and 527 (section 8).
 
@@ -110,9 +110,30 @@ Bit    Flag             Set by the stripe when
 7.7 Oldest unfinished line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After every slot each stripe gives the oldest swath line, with its swath number, that still holds a result on its way to a record. This is the oldest of the lines whose candidate row has not been labeled yet, the top lines of the open blob roots, and the top lines of the parts in the waiting store. The oldest unfinished line of the pix domain (section 11.3) is the oldest over the four stripes and the stitch. Blob roots are created in raster order, so a first-in first-out list of new roots, whose head is dropped once its root has closed, gives the oldest top line without a search.
+After every slot each stripe gives the oldest swath line, with its swath number, that still holds a result on its way to a record. This is the oldest of the lines whose candidate row has not been labeled yet, the top lines of the open blob roots, and the top lines of the parts in the waiting store. Lines are compared by segment and then by line number. The oldest unfinished line of the pix domain (section 11.3) is the oldest over the four stripes and the stitch.
 
-A reset of pix empties the line buffers, the labelers, the tables and the stores of every stripe. The registers in force stay, and the first line after the reset starts a new segment.
+The blob path gives the line on the outputs in the next table.
+
+==================  ====  =====  ========================================================
+Port                Dir   Width  Function
+==================  ====  =====  ========================================================
+oldest_open_valid   out   1      a line is held, low when the stripe holds no unfinished
+                                 result and from a pix reset to the first line given
+oldest_open_swath   out   16     swath number of oldest_open_line
+oldest_open_line    out   32     oldest unfinished swath line
+==================  ====  =====  ========================================================
+
+The line of slot t is complete when the waiting store is read in slot t + 1, because that read takes exactly the parts that the store held after slot t. It is given once the stitch has accepted the END message of slot t. At every cycle each part of slot t is therefore held either by the stripe or by the stitch, whose own line covers the parts that it has taken (section 8). A line that is formed while the line before still waits for its END waits behind it, and a later one replaces it there. The outputs can therefore lag by a few slots while the stitch is slow, but they never show a line newer than the oldest result that the stripe holds.
+
+The three parts of the line are found as follows.
+
+* Rows taken but not yet labeled as candidates are listed in slot order, and the list drops its head when that row is labeled (7.1).
+* Each label has a word in a table of 1,024 x 18 bits: a valid bit, the parity of the label's generation and a top line modulo 65,536. A root takes the line of the row in which it first appears, and a union gives the survivor the older top line of the two. A freed label is not cleared, because it is issued again with the other parity. Every open root has a pixel in the row just labeled, so the oldest top line over the pixels of that row is the oldest over all open roots.
+* The store reader compares the top lines of the parts as it reads them in slot t + 1.
+
+An open root and a part in the store are both older than any row that is not labeled yet, so a row only counts when no root is open and the store is empty. A line whose low half is above the low half of the newest line of its register set has passed a multiple of 65,536, as in 7.4.
+
+A reset of pix empties the line buffers, the labelers, the tables and the stores of every stripe. The registers in force stay, and the first line after the reset starts a new segment. The label table is cleared in the 1,024 cycles after a reset, which end before the first candidate row after the reset is labeled, at least 4 slots later (7.1). The outputs go low, and the top level keeps the last line given before the reset (section 11.3).
 
 7.8 Registers
 ~~~~~~~~~~~~~
@@ -209,19 +230,41 @@ The same command on copies of the case file with the seeds 0x1111, 0x2222 and 0x
 
 The memories of the association and blob path in one stripe are listed in the next table, apart from the tables of the labeler core, which section 6.9 gives. They are the memories of the RTL as synthesized by ``make -C tb/blob_smoke ooc``.
 
-==================  ======  =====  =======================================  ====
-Memory              Depth   Width  Mode                                     EBRs
-==================  ======  =====  =======================================  ====
-candidate delay     8,192   10     2048 x 9 and 16384 x 1                   5
-tracker             512     52     512 x 36, read-modify-write per column   2
-kept parts          512     57     512 x 36                                 2
-new parts           512     57     512 x 36                                 2
-settled part queue  512     24     512 x 36                                 1
-close queue         512     26     512 x 36                                 1
-total                                                                       13
-==================  ======  =====  =======================================  ====
+=========================  ======  =====  =====================================  ====
+Memory                     Depth   Width  Mode                                   EBRs
+=========================  ======  =====  =====================================  ====
+candidate delay            8,192   10     2048 x 9 and 16384 x 1                 5
+tracker                    512     52     512 x 36, read-modify-write per column 2
+kept parts and settled     512     72     512 x 36, words 0 to 255 kept parts,   2
+part queue                                words 256 to 511 the queue
+new parts                  512     72     512 x 36                               2
+close queue                512     26     512 x 36                               1
+open top lines             1,024   18     1024 x 18, both ports read and write   1
+total                                                                            13
+=========================  ======  =====  =====================================  ====
 
-A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port, and the two queues hold the messages for the stitch. The blob path needs no multiplier, and its logic is counted in section 13.
+A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port. The blob path needs no multiplier, and its logic is counted in section 13.
+
+Kept parts take at most 256 words, because a slot keeps no more parts than it has read. The settled part queue holds 256 words against up to 257 that one slot can settle with its end word, so the output sequencer must not fall a whole slot of a full store behind. A settling step writes either a kept part or a settled part, so the memory needs one write port. The store reader has the read port first, and the queue takes the cycles that the reader leaves free.
+
+The logic of the path beyond its core is given by module in the next table. It is the count of ``synth_ecp5 -top fdf_blob -nowidelut -noflatten`` on the RTL of this revision, and a LUT figure is LUT4 plus two for every CCU2C.
+
+=================================================  =====  =====  =======  =====  ====
+Module                                             LUT4   CCU2C  DPR16X4  FF     EBRs
+=================================================  =====  =====  =======  =====  ====
+``fdf_blob``, slot context, edge messages, oldest  957    91     49       1,188  1
+line
+``fdf_blob_near``, candidate delay, association    409    65     4        544    7
+``fdf_blob_wait``, waiting store, settling         762    118    38       850    4
+``fdf_blob_part``, closes and PART messages        389    58     0        684    0
+``fdf_blob_fifo``, close queue                     59     10     0        84     1
+``fdf_slot_tracker``                               57     16     0        56     0
+total                                              2,633  358    91       3,406  13
+=================================================  =====  =====  =======  =====  ====
+
+The 3,349 LUTs include the oldest unfinished line of 7.7, which takes one EBR and most of the logic of ``fdf_blob``.
+
+The open top lines of 7.7 are held in a table of their own, because a union reads two words and a new root or a union writes one, in the same cycles as the pixels of the row. The root of the last pixel is kept with its top line in a register, so a run reads the table only at its first pixel and at a union. The words are read when the core reports the event and registered twice. In the third cycle a word that one of the four events before the last has formed is forwarded in their place, and in the fourth the older top of a union is chosen. The word formed is registered and written in the next cycle on a port that no read takes, or one cycle later. The event just before needs no forwarding, because the word that it forms is that of the root which the next event holds in the register. This is asserted in simulation.
 
 The path keeps no copy of the part statistics. When a part is sent, its record and edge flag are read by label from the statistics table of the blob labeler (6.10.1). The read is taken in the first cycle without a table write, at most one cycle after it is asked for. The record stays intact until the part has been sent for the following reasons.
 
@@ -244,3 +287,5 @@ The following cases are handled on the safe side and are counted, but they lose 
 * A part taller than 65,535 lines gets a wrong top line, because its lines are kept modulo 65,536.
 
 The counters printed by the acceptance run show no stale label, no full store, no provisional class and one crowded part.
+
+The oldest unfinished line of 7.7 errs towards the older line while the stitch is slow, because the lines formed while one waits for its END are dropped. Lines of the two register sets are ordered by the set in use, which holds while no more than two swaths have unfinished results, as the swath length of 7.8 ensures. A blob root or part taller than 65,535 lines gives a wrong top line, as above.

@@ -176,3 +176,83 @@ After the change `make -C tb/unit_labeler test` gives 54 passed, 0 failed, `make
 ## 6. Not checked
 
 Hold was not reported, and the ports and the four stripes were not placed together, as in section 4. The whole image was synthesized but not placed with the change. An intact record relies on the bound of section 8.1 that a part reaches the stitch within CLASS_DEADLINE + 2 slots of its close, which leaves no slot to spare and holds only while the stitch keeps up. No testbench drives a backlog of the output sequencer long enough to break it. The overflow register likewise needs an overflow part to be sent before the next overflow close, a limit that the copy by label had as well.
+
+## 7. Oldest unfinished line and the shared store memory
+
+### 7.1 Cause
+
+The specification (section 7.7) asks every stripe for the oldest swath line that still holds a result, so that a pix reset reports the lines from there on with cause bit 5. The blob path had no such output, and the top level took the line 64 slots behind the newest instead, which leaves a taller open blob without its range. The path beyond its core also held 13 block RAMs per stripe, and the waiting store had lost 3.8 ns on seed 5 in two hops between the arrival reader and its block RAM (section 5).
+
+### 7.2 Fix
+
+`fdf_blob` now gives `oldest_open_valid`, `oldest_open_swath` and `oldest_open_line`. The line of slot t is formed from three parts and given once the END of slot t has left, as section 7.7 of the specification sets out.
+
+* The rows taken and not yet labeled are kept as a list of slot numbers.
+* A 1024 x 18 table holds a top line per label, with a valid bit and the generation parity, so that a freed label needs no write. The oldest top over the pixels of each blob row is the oldest over the open roots.
+* Each store entry carries its top line (57 to 72 bits, still two block RAMs per memory), and the reader compares them as it reads the store in slot t + 1.
+
+The table costs one block RAM, which the settled part queue pays back. It now shares the kept parts' 512 x 72 memory, with the kept parts in words 0 to 255 and the queue in words 256 to 511, because a settling step writes one or the other. The store memories are read at their pointers in every cycle, so the reader's decision no longer drives a block RAM enable, and the part lines are rebuilt from the wrap of their low halves in place of three 32-bit subtractions.
+
+The first version of the table (commit 87d0593) reached 61.89 MHz on seed 1 and 59.23 MHz on seed 2 with the core. The path ran from a forwarding register through the forwarding multiplexer, two 16-bit subtractions and a compare into the table's data input:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.formed[2]_TRELLIS_FF_Q_27.Q
+Info:      setup  0.20  16.16 Source unit.open_top.0.0.DIA4
+Info: 4.90 ns logic, 11.26 ns routing
+```
+
+The tops are now compared by their wrap against the row, the forwarding labels are matched a cycle ahead, the union is resolved over two cycles and the formed word is registered before the write. The store's top line is registered before it is rebuilt, which had limited commit 0e877f1 without its core to 71.09 MHz on seed 1.
+
+### 7.3 Results
+
+The "after" figures come from `make -C tb/blob_smoke ooc-seeds` and `ooc-standin-seeds` on commit f672424, which run the nextpnr command of section 1 with one thread a run and two runs at a time. `make -C tb/blob_smoke ooc SEED=n` runs one seed, and the report of seed n is `build/blob/fdf_blob_report_sn.json`. The "before" figures come from the same synthesis and nextpnr commands on a copy of commit 83e5d68. Its stand-in still named the core module of an earlier revision, so the copy took the corrected stand-in of this revision. The figures are given in the next table.
+
+| Run                              | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|----------------------------------|-------:|-------:|-------:|-------:|
+| with the core, before (MHz)      | 97.93  | 99.49  | 102.12 | 97.89  |
+| with the core, after (MHz)       | 96.26  | 92.00  | 97.49  | 89.98  |
+| core replaced, before (MHz)      | 107.15 | 108.84 | 105.16 | 104.96 |
+| core replaced, after (MHz)       | 105.65 | 105.86 | 104.33 | 102.65 |
+
+With the core, the worst path of every run after the change lies in the core, in the statistics merge (seed 1) or from the equivalence EBR to `lag_resolved_taken` (seeds 2 to 4):
+
+```
+Info:   clk-to-q  5.05  5.05 Source unit.labeler.equivalence.memory.0.0.DOB10
+Info:      setup  0.00  11.11 Source unit.labeler.lag_resolved_taken_TRELLIS_FF_Q.DI
+Info: 6.50 ns logic, 4.61 ns routing
+ERROR: Max frequency for clock 'pix_clk': 89.98 MHz (FAIL at 100.00 MHz)
+```
+
+The unit's own logic meets 100 MHz on all four seeds without the core. Its worst paths start at the tracker EBR (seeds 1 to 3) and at the shared store memory (seed 4):
+
+```
+Info:   clk-to-q  4.85  4.85 Source unit.near.tracker.0.1.DOA13
+Info:      setup  0.36  9.47 Source unit.near.old_crowd_TRELLIS_FF_Q_4.LSR
+Info: Max frequency for clock 'pix_clk': 105.65 MHz (PASS at 100.00 MHz)
+```
+
+The unit grew by about 1,000 TRELLIS_COMB when placed (7,370 to 8,385 on seed 1, flip-flops 5,057 to 5,884), and the core's paths lengthened with it. The core is being retimed, so the figures with the core will change.
+
+The resources per stripe are given in the next table. They come from `yosys -p "read_verilog -DSYNTHESIS rtl/blob/*.v rtl/stripe/fdf_slot_tracker.v rtl/labeler/*.v; synth_ecp5 -top fdf_blob -nowidelut [-noflatten]; stat"`, the own logic from the `-noflatten` count without the core's modules.
+
+| Resource              | Whole unit, before | Whole unit, after | Own logic, before | Own logic, after |
+|-----------------------|-------------------:|------------------:|------------------:|-----------------:|
+| LUT4                  | 5,292              | 5,972             | 1,915             | 2,633            |
+| CCU2C                 | 498                | 583               | 273               | 358              |
+| LUTs (LUT4 + 2 CCU2C) | 6,288              | 7,138             | 2,461             | 3,349            |
+| TRELLIS_DPR16X4       | 119                | 131               | 79                | 91               |
+| TRELLIS_FF            | 4,621              | 5,399             | 2,652             | 3,406            |
+| DP16KD                | 28                 | 28                | 13                | 13               |
+| MULT18X18D            | 0                  | 0                 | 0                 | 0                |
+
+By module (LUTs as LUT4 + 2 CCU2C), `fdf_blob` went from 375 to 1,139 with 45 to 49 DPR16X4 (the oldest line), `fdf_blob_wait` from 742 to 998 with 30 to 38 DPR16X4 (the top line in the entry and its fold, the shared memory), `fdf_blob_part` from 556 to 505 (the line rebuild), and one `fdf_blob_fifo` of 76 is gone. The block RAMs are those of section 7.11 of the specification: the table adds one and the settled part queue no longer needs its own. The aim of 9 block RAMs beyond the core was not reached. The ideas of section 5 remain as weighed there, and the single waiting store still needs a second write port: the closes of a row and the settling of the next slot write in the same cycles, and the arrivals of one row would have to wait for a whole slot's settling to keep the store order.
+
+### 7.4 Tests
+
+All on the final RTL: `make unit-blob` gives 52 passed, 0 failed (26 on each build, 62 s from a clean build folder with `-j 2`), and every case now also compares the oldest line after each slot with `fdf::Stripe::oldest_unfinished` (78 to 234 lines a case, none dropped). `make -C tb/unit_blob fault` catches both planted faults, the new one being a union that keeps the younger top line (`slot 50 oldest line: model swath 0 line 24, rtl swath 0 line 28`). `make -C tb/unit_blob soak` gives 200 passed, 0 failed on each build. `make smoke-blob` passes, `make -C tb/blob_smoke fail` fails on its planted copy as it must, and `make unit-feature` gives 22 passed, 0 failed.
+
+`make lint` fails with three warnings, `PINMISSING` for `oldest_open_valid`, `oldest_open_swath` and `oldest_open_line` at the `fdf_blob` instance of `fdf_stripe`, because the stripe does not take the new outputs yet. The same lint on a copy of the RTL whose stripe connects the three outputs passes.
+
+### 7.5 Not checked
+
+Hold was not reported, and the ports and the four stripes were not placed together, as in sections 4 and 6. The whole image was not synthesized or placed with the change, and the top-level testbench was not run, because the top level does not take the new outputs. The oldest line is compared with the model only in the unit testbench. No test drives a stitch slow enough to drop a line, so the drop rule is exercised only by reasoning, and no test fills the 256-word settled part queue. Seed 5, on which the arrival reader lost its time before (section 5), was not run again. The claim that a word formed by the event just before never needs forwarding is asserted in simulation and held in every case, but it is not proved.
