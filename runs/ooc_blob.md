@@ -251,6 +251,8 @@ By module (LUTs as LUT4 + 2 CCU2C), `fdf_blob` went from 375 to 1,139 with 45 to
 
 All on the final RTL: `make unit-blob` gives 52 passed, 0 failed (26 on each build, 62 s from a clean build folder with `-j 2`), and every case now also compares the oldest line after each slot with `fdf::Stripe::oldest_unfinished` (78 to 234 lines a case, none dropped). `make -C tb/unit_blob fault` catches both planted faults, the new one being a union that keeps the younger top line (`slot 50 oldest line: model swath 0 line 24, rtl swath 0 line 28`). `make -C tb/unit_blob soak` gives 200 passed, 0 failed on each build. `make smoke-blob` passes, `make -C tb/blob_smoke fail` fails on its planted copy as it must, and `make unit-feature` gives 22 passed, 0 failed.
 
+`make synth` of the whole image on commit f672424 gives 255 DP16KD, 70,132 LUT4 and 10,883 CCU2C, against the 259, 70,049 and 10,947 of section 5, and `check -assert` reports no problem. Yosys removes the logic and the table of the oldest line there, because the stripe leaves the outputs open. Once they are wired, the image will need 259 block RAMs again and about 3,000 more LUTs.
+
 `make lint` fails with three warnings, `PINMISSING` for `oldest_open_valid`, `oldest_open_swath` and `oldest_open_line` at the `fdf_blob` instance of `fdf_stripe`, because the stripe does not take the new outputs yet. The same lint on a copy of the RTL whose stripe connects the three outputs passes.
 
 ### 7.5 Not checked
