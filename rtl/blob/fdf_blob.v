@@ -1037,10 +1037,6 @@ module fdf_blob #(
     reg  [5:0]  given_tag;
     reg  [5:0]  slots_combined, slots_ended;
 
-    // The bench follows the given slots through these two registers
-    reg  [5:0]  oldest_slot  /* verilator public_flat_rd */;
-    reg  [7:0]  oldest_given /* verilator public_flat_rd */;
-
     wire       slot_ended  = part_valid && part_ready && part_type == 3'd5;
     wire [5:0] given_since = slots_ended - given_tag;
     wire       give        = given_waiting && given_since != 6'd0 && !given_since[5];
@@ -1053,7 +1049,6 @@ module fdf_blob #(
             slots_combined    <= 6'd0;
             slots_ended       <= 6'd0;
             oldest_open_valid <= 1'b0;
-            oldest_given      <= 8'd0;
         end else begin
             if (combine)
                 slots_combined <= slots_combined + 6'd1;
@@ -1061,10 +1056,8 @@ module fdf_blob #(
                 slots_ended <= slots_ended + 6'd1;
             next_waiting  <= combine || (next_waiting && !move);
             given_waiting <= move || (given_waiting && !give);
-            if (give) begin
+            if (give)
                 oldest_open_valid <= given_valid;
-                oldest_given      <= oldest_given + 8'd1;
-            end
         end
 
         if (combine) begin
@@ -1080,10 +1073,23 @@ module fdf_blob #(
             given_line  <= next_line;
         end
         if (give) begin
-            oldest_slot       <= given_tag;
             oldest_open_swath <= given_set ? swath[1] : swath[0];
             oldest_open_line  <= given_line;
         end
     end
+
+`ifndef SYNTHESIS
+    // The unit testbench follows the slots given through these registers
+    reg  [5:0] oldest_slot  /* verilator public_flat_rd */;
+    reg  [7:0] oldest_given /* verilator public_flat_rd */;
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            oldest_given <= 8'd0;
+        end else if (give) begin
+            oldest_slot  <= given_tag;
+            oldest_given <= oldest_given + 8'd1;
+        end
+`endif
 
 endmodule
