@@ -7,7 +7,7 @@ module fdf_blob_wait (
 
     // Parts that close with feature labels, in close order
     input  wire         arrival_write,
-    input  wire [56:0]  arrival_entry,
+    input  wire [71:0]  arrival_entry,
     input  wire         row_end,
     input  wire [8:0]   row_arrivals,
 
@@ -28,18 +28,28 @@ module fdf_blob_wait (
     // Register sets
     input  wire [119:0] set_thresholds,
     input  wire [11:0]  set_deadline,
+    input  wire [63:0]  set_line,
+    input  wire         set_current,
 
     // Settled parts, and one end word per slot with the parts kept
-    output wire         release_valid,
+    output reg          release_valid,
     input  wire         release_take,
-    output wire [23:0]  release_data,
+    output reg  [23:0]  release_data,
+
+    // Oldest top line of the parts read in the last slot
+    output reg          oldest_done,
+    output reg          oldest_valid,
+    output reg          oldest_set,
+    output reg  [31:0]  oldest_line,
 
     output reg          event_deadline,
     output reg          event_stale
 );
 
-    // Entry: set, close slot, second and first reference, generation, label
-    localparam integer ENTRY = 57;
+    // Entry: top line, set, close slot, second reference with its valid bit,
+    // first reference, generation, label. The first reference is always
+    // valid in the store.
+    localparam integer ENTRY = 72;
 
     function [9:0] threshold_of(input [119:0] sets, input set, input [2:0] class_code);
         reg [59:0] row;
@@ -62,28 +72,50 @@ module fdf_blob_wait (
     // Kept parts and new parts are held apart, so that the settling of one
     // slot and the closes of the next never write the same memory. The new
     // parts of a slot past the store limit are written too and skipped later.
-    reg  [ENTRY-1:0] kept_memory    [0:511];
+    //
+    // Kept parts share their memory with the settled part queue, kept parts
+    // in words 0 to 255 and settled parts in words 256 to 511. A settling
+    // step writes one or the other, so port A is the only write port. Port B
+    // serves the reader first and the queue in the other cycles. The kept
+    // parts of a slot never overtake the reader, because a slot keeps at
+    // most as many parts as it has read.
+    reg  [ENTRY-1:0] shared_memory  [0:511];
     reg  [ENTRY-1:0] arrival_memory [0:511];
-    reg  [8:0]       kept_write_pointer, kept_read_pointer;
+    reg  [7:0]       kept_write_pointer, kept_read_pointer;
+    reg  [7:0]       settled_write_pointer, settled_read_pointer;
     reg  [8:0]       arrival_write_pointer, arrival_read_pointer;
-    reg  [ENTRY-1:0] kept_word, arrival_word;
+    reg  [ENTRY-1:0] shared_word, arrival_word;
 
-    reg              kept_write;
+    reg              kept_write, release_write;
     reg  [ENTRY-1:0] kept_entry;
+    reg  [23:0]      release_word;
     reg              kept_read, arrival_read;
+    wire             settled_read;
+
+    // Both memories are read in every cycle at their read pointers, and a
+    // word is used only when its read was asked for. The read enables would
+    // otherwise hang the reader's decision in front of the block RAMs.
+    localparam [1:0] R_START  = 2'd0,
+                     R_KEPT   = 2'd1,
+                     R_ARRIVE = 2'd2;
+
+    reg  [1:0] reader;
+
+    wire [8:0] shared_write_address = kept_write ? {1'b0, kept_write_pointer} : {1'b1, settled_write_pointer};
+    wire [8:0] shared_read_address  = reader == R_KEPT ? {1'b0, kept_read_pointer} : {1'b1, settled_read_pointer};
 
     always @(posedge pix_clk) begin
-        if (kept_write)
-            kept_memory[kept_write_pointer] <= kept_entry;
-        if (kept_read)
-            kept_word <= kept_memory[kept_read_pointer];
+        if (kept_write || release_write)
+            shared_memory[shared_write_address] <= kept_write ? kept_entry : {{(ENTRY-24){1'b0}}, release_word};
+        shared_word <= shared_memory[shared_read_address];
     end
+
+    wire [ENTRY-1:0] kept_word = shared_word;
 
     always @(posedge pix_clk) begin
         if (arrival_write)
             arrival_memory[arrival_write_pointer] <= arrival_entry;
-        if (arrival_read)
-            arrival_word <= arrival_memory[arrival_read_pointer];
+        arrival_word <= arrival_memory[arrival_read_pointer];
     end
 
     // ========================================================================
@@ -141,11 +173,6 @@ module fdf_blob_wait (
     // ========================================================================
     // Reader, one slot of look-ups: kept parts, new parts, end
     // ========================================================================
-    localparam [1:0] R_START  = 2'd0,
-                     R_KEPT   = 2'd1,
-                     R_ARRIVE = 2'd2;
-
-    reg  [1:0] reader;
     reg  [8:0] kept_left;
     reg  [8:0] arrival_limit;
     reg  [8:0] arrivals_read;
@@ -190,7 +217,7 @@ module fdf_blob_wait (
     wire           head_valid  = prefetch_count != 3'd0;
     wire [ENTRY:0] head        = prefetch[prefetch_read_pointer];
     wire           head_end    = head[ENTRY];
-    wire           head_double = head[49];
+    wire           head_double = head[48];
     reg            head_second;
     reg            window_open;
 
@@ -201,7 +228,7 @@ module fdf_blob_wait (
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             reader                 <= R_START;
-            kept_read_pointer      <= 9'd0;
+            kept_read_pointer      <= 8'd0;
             arrival_read_pointer   <= 9'd0;
             read_pending           <= 1'b0;
             prefetch_write_pointer <= 4'd0;
@@ -226,7 +253,7 @@ module fdf_blob_wait (
                 if (kept_left == 9'd0)
                     reader <= R_ARRIVE;
                 else if (kept_read) begin
-                    kept_read_pointer <= kept_read_pointer + 9'd1;
+                    kept_read_pointer <= kept_read_pointer + 8'd1;
                     kept_left         <= kept_left - 9'd1;
                 end
             R_ARRIVE:
@@ -258,9 +285,66 @@ module fdf_blob_wait (
             $error("fdf_blob_wait: look-ups out of step with the ready window");
 `endif
 
+    // ========================================================================
+    // Oldest top line of the store
+    // ========================================================================
+    // The parts read in one slot are the store as it stood after the slot
+    // before. A top line is rebuilt from the newest line of its register set,
+    // and a part of the set not in use is the older.
+    reg         read_valid, read_set;
+    reg  [15:0] read_top;
+
+    wire [31:0] read_newest = read_set ? set_line[63:32] : set_line[31:0];
+
+    always @(posedge pix_clk) begin
+        {read_top, read_set} <= read_from_arrival ? arrival_word[71:55] : kept_word[71:55];
+        if (pix_rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= read_pending;
+    end
+
+    reg        fold_valid, fold_set;
+    reg [31:0] fold_line;
+    reg [2:0]  fold_end;
+    reg        best_valid, best_set;
+    reg [31:0] best_line;
+
+    wire fold_older = !best_valid || (fold_set != best_set ? fold_set != set_current : fold_line < best_line);
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            fold_valid   <= 1'b0;
+            fold_end     <= 3'b000;
+            best_valid   <= 1'b0;
+            oldest_done  <= 1'b0;
+            oldest_valid <= 1'b0;
+        end else begin
+            fold_valid  <= read_valid;
+            fold_end    <= {fold_end[1:0], push_end};
+            oldest_done <= fold_end[2];
+            if (reader == R_START && kept_total_valid)
+                best_valid <= 1'b0;
+            else if (fold_valid)
+                best_valid <= 1'b1;
+            if (fold_end[2])
+                oldest_valid <= best_valid;
+        end
+        fold_set  <= read_set;
+        fold_line <= {read_newest[31:16] - {15'd0, read_top > read_newest[15:0]}, read_top};
+        if (fold_valid && fold_older) begin
+            best_set  <= fold_set;
+            best_line <= fold_line;
+        end
+        if (fold_end[2]) begin
+            oldest_set  <= best_set;
+            oldest_line <= best_line;
+        end
+    end
+
     assign lookup_valid      = head_valid && !head_end;
-    assign lookup_label      = head_second ? head[42:33] : head[25:16];
-    assign lookup_generation = head_second ? head[48:43] : head[31:26];
+    assign lookup_label      = head_second ? head[41:32] : head[25:16];
+    assign lookup_generation = head_second ? head[47:42] : head[31:26];
 
     // ========================================================================
     // Parts waiting for their look-up results
@@ -271,7 +355,7 @@ module fdf_blob_wait (
 
     wire [ENTRY:0] flight_head   = flight[flight_read_pointer];
     wire           flight_valid  = flight_count != 5'd0;
-    wire           flight_double = flight_head[49];
+    wire           flight_double = flight_head[48];
 
     // A label that is not one hop from its root is taken as stale. Feature
     // flags are kept as record bits 5, 4, 2 and 0.
@@ -341,9 +425,9 @@ module fdf_blob_wait (
 
     // Thresholds and the deadline are looked up while the part is in flight
     wire [2:0] class_next  = flight_double ? first_class : answer_class;
-    wire       flight_set  = flight_head[56];
+    wire       flight_set  = flight_head[55];
     wire [5:0] slot_ahead  = slot + {5'd0, decide_valid && decide_end};
-    wire [5:0] waited      = slot_ahead - flight_head[55:50];
+    wire [5:0] waited      = slot_ahead - flight_head[54:49];
     wire [5:0] deadline    = flight_set ? set_deadline[11:6] : set_deadline[5:0];
 
     always @(posedge pix_clk) begin
@@ -391,9 +475,6 @@ module fdf_blob_wait (
         end
     end
 
-    reg        release_write;
-    reg [23:0] release_word;
-
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             slot           <= 6'd0;
@@ -401,7 +482,7 @@ module fdf_blob_wait (
             release_write  <= 1'b0;
             settle_end     <= 1'b0;
             settle_kept    <= 9'd0;
-            kept_write_pointer <= 9'd0;
+            kept_write_pointer <= 8'd0;
             event_deadline <= 1'b0;
             event_stale    <= 1'b0;
         end else begin
@@ -412,7 +493,7 @@ module fdf_blob_wait (
             event_stale    <= decide_valid && !decide_end && stale;
 
             if (kept_write)
-                kept_write_pointer <= kept_write_pointer + 9'd1;
+                kept_write_pointer <= kept_write_pointer + 8'd1;
             if (settle_end)
                 settle_kept <= 9'd0;
             else if (kept_write)
@@ -429,17 +510,40 @@ module fdf_blob_wait (
     // ========================================================================
     // Settled parts to the output stage
     // ========================================================================
-    /* verilator lint_off PINCONNECTEMPTY */
-    fdf_blob_fifo #(.WIDTH(24), .ADDRESS_BITS(9)) release_queue (
-        .pix_clk     (pix_clk),
-        .pix_rst     (pix_rst),
-        .write_valid (release_write),
-        .write_data  (release_word),
-        .full        (),
-        .read_valid  (release_valid),
-        .read_take   (release_take),
-        .read_data   (release_data)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    reg  [8:0] settled_count;
+    reg        settled_fetch;
+
+    wire release_pop = release_valid && release_take;
+
+    assign settled_read = reader != R_KEPT && settled_count != 9'd0 && !settled_fetch && (!release_valid || release_pop);
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            settled_write_pointer <= 8'd0;
+            settled_read_pointer  <= 8'd0;
+            settled_count         <= 9'd0;
+            settled_fetch         <= 1'b0;
+            release_valid         <= 1'b0;
+        end else begin
+            if (release_write)
+                settled_write_pointer <= settled_write_pointer + 8'd1;
+            if (settled_read)
+                settled_read_pointer <= settled_read_pointer + 8'd1;
+            settled_count <= settled_count + {8'd0, release_write} - {8'd0, settled_read};
+            settled_fetch <= settled_read;
+            if (settled_fetch)
+                release_valid <= 1'b1;
+            else if (release_pop)
+                release_valid <= 1'b0;
+        end
+        if (settled_fetch)
+            release_data <= shared_word[23:0];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && ((release_write && settled_count == 9'd256) || (kept_write && release_write)))
+            $error("fdf_blob_wait: settled part queue overrun");
+`endif
 
 endmodule
