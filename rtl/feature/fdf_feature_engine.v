@@ -912,68 +912,14 @@ module fdf_feature_engine #(
         end
     end
 
-    // Extents tests of the joined record are needed for a push that finds
-    // the queue full. Every pairing of the two edges and ages is tested
-    // here, and the second cycle takes the pairing that the join picked.
-    wire        both_open    = x_open && y_open;
-    wire        take_x       = !x_open;
-
-    // Pick bits of the join, compared for each pairing. In a union of two
-    // copies, port 2 is the survivor x and port 1 the absorbed y.
-    wire [5:0]  pre1_last    = pre_last_1;
-    wire [5:0]  pre2_last    = pre_last_2;
-
-    function [3:0] picks(input [9:0] right_a, input [9:0] left_a, input [5:0] first_a, input [5:0] last_a,
-                         input [9:0] right_b, input [9:0] left_b, input [5:0] first_b, input [5:0] last_b);
-        picks = {last_a <= last_b, first_a >= first_b, left_a <= left_b, right_a >= right_b};
-    endfunction
-
-    wire [3:0] picks_acc_pre1  = picks(acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10], acc_age, acc_last,
-                                       pre_1[RIGHT +: 10], pre_1[LEFT +: 10], pre_age_1, pre1_last);
-    wire [3:0] picks_pre2_acc  = picks(pre_2[RIGHT +: 10], pre_2[LEFT +: 10], pre_age_2, pre2_last,
-                                       acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10], acc_age, acc_last);
-    wire [3:0] picks_pre2_pre1 = picks(pre_2[RIGHT +: 10], pre_2[LEFT +: 10], pre_age_2, pre2_last,
-                                       pre_1[RIGHT +: 10], pre_1[LEFT +: 10], pre_age_1, pre1_last);
-    wire [3:0] pick_bits       = p_src_2[3] == SRC_ACC ? picks_acc_pre1 :
-                                 p_src_1[3] == SRC_ACC ? picks_pre2_acc : picks_pre2_pre1;
-
-    wire        right_x      = take_x || (both_open && pick_bits[0]);
-    wire        left_x       = take_x || (both_open && pick_bits[1]);
-    wire        first_x      = take_x || (both_open && pick_bits[2]);
-    wire        newest_x     = take_x || (both_open && pick_bits[3]);
-
-    // Width tests of every pairing, so no selection precedes the compares
+    // The joined record keeps the later first line and the newer last line
+    // of its parts. Port 2 is the survivor x, port 1 the absorbed y.
+    wire       both_open  = x_open && y_open;
     wire       x_is_acc   = p_src_2[3] == SRC_ACC;
     wire       y_is_acc   = p_src_1[3] == SRC_ACC;
-    wire [2:0] acc_width  = span_tests(acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] pre1_width = span_tests(pre_1[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre2_width = span_tests(pre_2[RIGHT +: 10], pre_2[LEFT +: 10]);
-    wire [2:0] acc_pre1   = span_tests(acc_ctrl[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre1_acc   = span_tests(pre_1[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] acc_pre2   = span_tests(acc_ctrl[RIGHT +: 10], pre_2[LEFT +: 10]);
-    wire [2:0] pre2_acc   = span_tests(pre_2[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] pre2_pre1  = span_tests(pre_2[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre1_pre2  = span_tests(pre_1[RIGHT +: 10], pre_2[LEFT +: 10]);
-
-    wire [2:0] width_xx  = x_is_acc ? acc_width : pre2_width;
-    wire [2:0] width_yy  = y_is_acc ? acc_width : pre1_width;
-    wire [2:0] width_xy  = x_is_acc ? acc_pre1 : y_is_acc ? pre2_acc : pre2_pre1;
-    wire [2:0] width_yx  = x_is_acc ? pre1_acc : y_is_acc ? acc_pre2 : pre1_pre2;
-    // Height tests for each pairing, first age less last age
-    wire [2:0] acc_height  = span_tests({4'd0, acc_age},   {4'd0, acc_last});
-    wire [2:0] pre1_height = span_tests({4'd0, pre_age_1}, {4'd0, pre1_last});
-    wire [2:0] pre2_height = span_tests({4'd0, pre_age_2}, {4'd0, pre2_last});
-    wire [2:0] acc_first   = span_tests({4'd0, acc_age},   {4'd0, pre1_last});
-    wire [2:0] pre1_first  = span_tests({4'd0, pre_age_1}, {4'd0, acc_last});
-    wire [2:0] pre2_first  = span_tests({4'd0, pre_age_2}, {4'd0, acc_last});
-    wire [2:0] acc_first_2 = span_tests({4'd0, acc_age},   {4'd0, pre2_last});
-    wire [2:0] pre2_pre1_h = span_tests({4'd0, pre_age_2}, {4'd0, pre1_last});
-    wire [2:0] pre1_pre2_h = span_tests({4'd0, pre_age_1}, {4'd0, pre2_last});
-
-    wire [2:0] height_xx = x_is_acc ? acc_height : pre2_height;
-    wire [2:0] height_yy = y_is_acc ? acc_height : pre1_height;
-    wire [2:0] height_xy = x_is_acc ? acc_first : y_is_acc ? pre2_first : pre2_pre1_h;
-    wire [2:0] height_yx = x_is_acc ? pre1_first : y_is_acc ? acc_first_2 : pre1_pre2_h;
+    wire [5:0] last_x     = x_is_acc ? acc_last : pre_last_2;
+    wire [5:0] last_y     = y_is_acc ? acc_last : pre_last_1;
+    wire       newest_x   = !x_open || (both_open && last_x <= last_y);
 
     // Large width of each part at the union's column, for its own pixel
     function reaches(input [CTRL-1:0] record);
@@ -987,9 +933,7 @@ module fdf_feature_engine #(
 
 
     // Registered union
-    reg  [11:0]     j_widths, j_heights;
-    reg  [3:0]      j_picks;
-    reg  [5:0]      j_last;
+    reg  [5:0]      j_age, j_last;
     reg  [CTRL-1:0] j_record;
     reg             j_push, j_tall, j_step, j_reaches;
     reg  [9:0]      j_absorbed, j_survivor;
@@ -1018,10 +962,8 @@ module fdf_feature_engine #(
             j_move_2       <= pre_move_2 && p_src_2[3] != SRC_ACC;
             j_both         <= x_open && y_open;
             j_keep_x       <= !x_open;
-            j_widths       <= {width_xx, width_xy, width_yx, width_yy};
-            j_heights      <= {height_xx, height_xy, height_yx, height_yy};
-            j_picks        <= {right_x, left_x, first_x, newest_x};
-            j_last         <= newest_x ? (x_is_acc ? acc_last : pre2_last) : (y_is_acc ? acc_last : pre1_last);
+            j_age          <= joined_age;
+            j_last         <= newest_x ? last_x : last_y;
         end
     end
 
@@ -1042,10 +984,8 @@ module fdf_feature_engine #(
     wire       next_right  = x_column > j_record[RIGHT +: 10];
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
-    wire [2:0] j_width_tests  = j_picks[3] ? (j_picks[2] ? j_widths[11:9] : j_widths[8:6]) :
-                                             (j_picks[2] ? j_widths[5:3] : j_widths[2:0]);
-    wire [2:0] j_height_tests = j_picks[1] ? (j_picks[0] ? j_heights[11:9] : j_heights[8:6]) :
-                                             (j_picks[0] ? j_heights[5:3] : j_heights[2:0]);
+    wire [2:0] j_width_tests  = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
+    wire [2:0] j_height_tests = span_tests({4'd0, j_age}, {4'd0, j_last});
     wire       j_thin      = j_width_tests[0] || j_height_tests[0];
     wire       j_long      = j_width_tests[1] || j_height_tests[1];
     wire       j_extent    = j_width_tests[2] && j_height_tests[2];
