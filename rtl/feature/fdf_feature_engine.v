@@ -645,8 +645,6 @@ module fdf_feature_engine #(
     reg             pre_fresh;
     reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2;
     reg             pre_old_1, pre_tall_1;
-    reg  [2:0]      early_tests;
-    reg  [2:0]      log_tests [0:3];
 
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
@@ -701,24 +699,6 @@ module fdf_feature_engine #(
     wire [5:0]      early_age  = age(early_1[FIRST +: 6]);
     wire            from_ram_1 = p_src_1[2] == SRC_RAM1 || p_src_1[2] == SRC_RAM2;
 
-    // Extents tests of the accumulator and of the first read travel with
-    // them, so the provisional class of port 1 needs no subtraction late
-    wire [2:0] acc_tests = record_tests(acc_ctrl[CTRL-1:LEFT]);
-    wire [2:0] ram_tests = record_tests(ram_ctrl_q[CTRL-1:LEFT]);
-
-    reg  [2:0] early_test_select;
-
-    always @(*)
-        case (p_src_1[2])
-            SRC_RAM1:         early_test_select = ram_tests;
-            SRC_LOG1:         early_test_select = acc_tests;
-            SRC_LOG1 + 4'd1:  early_test_select = log_tests[0];
-            SRC_LOG1 + 4'd2:  early_test_select = log_tests[1];
-            SRC_LOG1 + 4'd3:  early_test_select = log_tests[2];
-            SRC_LOG5:         early_test_select = log_tests[3];
-            default:          early_test_select = 3'd0;
-        endcase
-
     // An open record is kept against the base row of the current line. A
     // stored one with an older base has its sums moved by the sums stage.
     always @(posedge pix_clk) begin
@@ -739,16 +719,10 @@ module fdf_feature_engine #(
         pre_last_2 <= p_src_2[2] == SRC_RAM2 ? raw_last : age(lines_2[11:6]);
         pre_old_1  <= early_age >= deadline;
         pre_tall_1 <= {2'd0, early_age} >= large_extent;
-        early_tests <= early_test_select;
     end
 
-    always @(posedge pix_clk) begin
-        log_tests[0] <= acc_tests;
-        for (i = 1; i < 4; i = i + 1)
-            log_tests[i] <= log_tests[i-1];
-    end
-
-    // Provisional class of port 1 from its tests
+    // Provisional class of port 1
+    wire [2:0] early_tests = record_tests(pre_1[CTRL-1:LEFT]);
     wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
     wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
                              pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
