@@ -913,7 +913,7 @@ module fdf_feature_engine #(
     reg  [9:0]      j_absorbed, j_survivor;
     reg  [5:0]      j_absorbed_gen;
     reg  [3:0]      j_src_1, j_src_2;
-    reg             j_move_1, j_move_2, j_both, j_keep_x;
+    reg             j_both, j_keep_x;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -932,8 +932,6 @@ module fdf_feature_engine #(
             j_survivor     <= p_survivor[3];
             j_src_1        <= p_src_1[3];
             j_src_2        <= p_src_2[3];
-            j_move_1       <= pre_move_1 && p_src_1[3] != SRC_ACC;
-            j_move_2       <= pre_move_2 && p_src_2[3] != SRC_ACC;
             j_both         <= x_open && y_open;
             j_keep_x       <= !x_open;
             j_age          <= joined_age;
@@ -1188,8 +1186,8 @@ module fdf_feature_engine #(
     reg  [SUMS-1:0] acc_sums;
     reg  [SUMS-1:0] log_sums [0:3];
 
-    // Operation of a column: sources, moves and whether its pixel is added
-    reg        d_valid, d_move_1, d_add;
+    // Operation of a column: sources and whether its pixel is added
+    reg        d_valid, d_add;
     reg  [3:0] d_src_1;
     reg  [9:0] d_column;
     reg [18:0] d_square;
@@ -1197,19 +1195,7 @@ module fdf_feature_engine #(
     reg        d_evict;
     reg  [9:0] d_evict_label;
 
-    reg  [3:0] n_src_1;
-    reg        n_move_1;
-
-    always @(*) begin
-        n_src_1  = SRC_NONE;
-        n_move_1 = 1'b0;
-        if (x_continue)
-            n_src_1 = SRC_ACC;
-        else if (!pre_fresh) begin
-            n_src_1  = p_src_1[3];
-            n_move_1 = pre_move_1;
-        end
-    end
+    wire [3:0] n_src_1 = x_continue ? SRC_ACC : pre_fresh ? SRC_NONE : p_src_1[3];
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -1220,7 +1206,6 @@ module fdf_feature_engine #(
             d_evict <= x_valid && p_evict[3];
         end
         d_src_1       <= u_finish ? SRC_ACC : n_src_1;
-        d_move_1      <= !u_finish && n_move_1;
         d_add         <= u_finish ? next_add : x_continue ? acc_ctrl[STATE +: 2] == OPEN : load_add;
         d_column      <= x_column;
         d_square      <= p_square[3];
@@ -1243,30 +1228,33 @@ module fdf_feature_engine #(
     wire       o_valid   = u_finish || d_valid;
     wire [3:0] o_src_1   = u_finish ? (j_both || !j_keep_x ? j_src_1 : SRC_NONE) : d_src_1;
     wire [3:0] o_src_2   = u_finish && (j_both || j_keep_x) ? j_src_2 : SRC_NONE;
-    wire       o_move_1  = u_finish ? j_both && j_move_1 : d_move_1;
-    wire       o_move_2  = u_finish && j_both && j_move_2;
     wire       o_add     = u_finish ? j_add : d_add;
     wire [9:0] o_column  = u_finish ? union_column : d_column;
     wire [18:0] o_square = u_finish ? union_square : d_square;
     wire [15:0] o_product = u_finish ? union_product : d_product;
 
-    // Sources one cycle ahead of the addition
+    // RAM word of each operand, moved to the current base while the column
+    // executes. A move is only flagged for an open part, and a union uses
+    // the sums of an open part only when the other part is open too, so the
+    // flag needs no union term.
     reg  [12:0]     ram_area_qq;
-    reg  [SUMS-1:0] ram_sums_1, ram_sums_2, moved_1, moved_2;
+    reg  [SUMS-1:0] ram_pick_1, ram_pick_2;
+
+    wire            second_word = p_src_2[3] == SRC_RAM2;
+    wire [SUMS-1:0] ram_word_2  = second_word ? ram_sums_q : ram_sums_qq;
+    wire [12:0]     ram_area_2  = second_word ? ram_ctrl_q[AREA +: 13] : ram_area_qq;
 
     always @(posedge pix_clk) begin
         ram_area_qq <= ram_ctrl_q[AREA +: 13];
-        ram_sums_1  <= ram_sums_qq;
-        ram_sums_2  <= ram_sums_q;
-        moved_1     <= rebase(ram_sums_qq, ram_area_qq);
-        moved_2     <= rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]);
+        ram_pick_1  <= pre_move_1 ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
+        ram_pick_2  <= pre_move_2 ? rebase(ram_word_2, ram_area_2) : ram_word_2;
     end
 
-    function [SUMS-1:0] early_sums(input [3:0] source, input move);
+    function [SUMS-1:0] early_sums(input [3:0] source, input [SUMS-1:0] ram_pick);
         begin
             case (source)
-                SRC_RAM1:         early_sums = move ? moved_1 : ram_sums_1;
-                SRC_RAM2:         early_sums = move ? moved_2 : ram_sums_2;
+                SRC_RAM1:         early_sums = ram_pick;
+                SRC_RAM2:         early_sums = ram_pick;
                 SRC_LOG1:         early_sums = acc_sums;
                 SRC_LOG1 + 4'd1:  early_sums = log_sums[0];
                 SRC_LOG1 + 4'd2:  early_sums = log_sums[1];
@@ -1299,8 +1287,8 @@ module fdf_feature_engine #(
         s_square      <= o_square;
         s_product     <= o_product;
         s_evict_label <= d_evict_label;
-        pre_sums_1    <= early_sums(o_src_1, o_move_1);
-        pre_sums_2    <= early_sums(o_src_2, o_move_2);
+        pre_sums_1    <= early_sums(o_src_1, ram_pick_1);
+        pre_sums_2    <= early_sums(o_src_2, ram_pick_2);
     end
 
     wire [SUMS-1:0] operand_sums_1 = s_src_1 == SRC_ACC ? acc_sums : pre_sums_1;
