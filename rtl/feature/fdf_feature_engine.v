@@ -1184,7 +1184,12 @@ module fdf_feature_engine #(
     // added in the next. A union's operands come from its first cycle and
     // its pixel from the second.
     reg  [SUMS-1:0] acc_sums;
-    reg  [SUMS-1:0] log_sums [0:3];
+
+    // Sums of the last sixteen cycles, for records evicted too recently to
+    // be read back from the table
+    (* ram_style = "distributed" *)
+    reg  [SUMS-1:0] log_sums [0:15];
+    reg  [3:0]      log_pointer;
 
     // Operation of a column: sources and whether its pixel is added
     reg        d_valid, d_add;
@@ -1250,20 +1255,24 @@ module fdf_feature_engine #(
         ram_pick_2  <= pre_move_2 ? rebase(ram_word_2, ram_area_2) : ram_word_2;
     end
 
-    function [SUMS-1:0] early_sums(input [3:0] source, input [SUMS-1:0] ram_pick);
+    function [SUMS-1:0] early_sums(input [3:0] source, input [SUMS-1:0] ram_pick, input [SUMS-1:0] logged);
         begin
             case (source)
                 SRC_RAM1:         early_sums = ram_pick;
                 SRC_RAM2:         early_sums = ram_pick;
                 SRC_LOG1:         early_sums = acc_sums;
-                SRC_LOG1 + 4'd1:  early_sums = log_sums[0];
-                SRC_LOG1 + 4'd2:  early_sums = log_sums[1];
-                SRC_LOG1 + 4'd3:  early_sums = log_sums[2];
-                SRC_LOG5:         early_sums = log_sums[3];
+                SRC_LOG1 + 4'd1,
+                SRC_LOG1 + 4'd2,
+                SRC_LOG1 + 4'd3,
+                SRC_LOG5:         early_sums = logged;
                 default:          early_sums = {SUMS{1'b0}};
             endcase
         end
     endfunction
+
+    // Source LOG1 + n was in the accumulator n cycles ago
+    wire [SUMS-1:0] logged_1 = log_sums[log_pointer - o_src_1 + SRC_LOG1];
+    wire [SUMS-1:0] logged_2 = log_sums[log_pointer - o_src_2 + SRC_LOG1];
 
     reg             s_valid, s_add, s_evict;
     reg  [3:0]      s_src_1, s_src_2;
@@ -1287,8 +1296,8 @@ module fdf_feature_engine #(
         s_square      <= o_square;
         s_product     <= o_product;
         s_evict_label <= d_evict_label;
-        pre_sums_1    <= early_sums(o_src_1, ram_pick_1);
-        pre_sums_2    <= early_sums(o_src_2, ram_pick_2);
+        pre_sums_1    <= early_sums(o_src_1, ram_pick_1, logged_1);
+        pre_sums_2    <= early_sums(o_src_2, ram_pick_2, logged_2);
     end
 
     wire [SUMS-1:0] operand_sums_1 = s_src_1 == SRC_ACC ? acc_sums : pre_sums_1;
@@ -1307,12 +1316,16 @@ module fdf_feature_engine #(
         sums_next[SUV +: 29] = operand_sums_1[SUV +: 29] + operand_sums_2[SUV +: 29] + contribution[SUV +: 29];
     end
 
-    always @(posedge pix_clk) begin
+    always @(posedge pix_clk)
         if (s_valid)
             acc_sums <= sums_next;
-        log_sums[0] <= acc_sums;
-        for (i = 1; i < 4; i = i + 1)
-            log_sums[i] <= log_sums[i-1];
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            log_pointer <= 4'd0;
+        else
+            log_pointer <= log_pointer + 4'd1;
+        log_sums[log_pointer] <= acc_sums;
     end
 
     // ========================================================================
