@@ -635,16 +635,35 @@ module fdf_feature_engine #(
     // ========================================================================
     // Operand records, selected the cycle before the column executes
     // ========================================================================
-    // Every source but the accumulator is a register or block RAM output one
-    // cycle ahead (first read, second read, eviction log), so the execute
-    // stage only chooses between the accumulator and these copies.
+    // Every source but the accumulator is a register, block RAM output or
+    // log entry one cycle ahead, so the execute stage only chooses between
+    // the accumulator and these copies.
     reg  [CTRL-1:0] acc_ctrl;
-    reg  [CTRL-1:0] log_ctrl [0:3];
+    reg  [CTRL-1:0] log_ctrl [0:1];
     reg  [CTRL-1:0] pre_1, pre_2;
     reg             pre_move_1, pre_move_2;
     reg             pre_fresh;
     reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2;
     reg             pre_old_1, pre_tall_1;
+
+    // Accumulator log of the last sixteen cycles, control and sums
+    reg  [3:0]      log_pointer;
+
+    always @(posedge pix_clk)
+        if (pix_rst)
+            log_pointer <= 4'd0;
+        else
+            log_pointer <= log_pointer + 4'd1;
+
+    (* ram_style = "distributed" *)
+    reg  [CTRL-1:0] ctrl_log [0:15];
+
+    always @(posedge pix_clk)
+        ctrl_log[log_pointer] <= acc_ctrl;
+
+    // Source LOG1 + n was in the accumulator n cycles ago
+    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_pointer - p_src_1[2] + SRC_LOG1];
+    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_pointer - p_src_2[2] + SRC_LOG1];
 
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
@@ -652,10 +671,10 @@ module fdf_feature_engine #(
                 SRC_RAM1:         early_ctrl = ram_ctrl_q;
                 SRC_RAM2:         early_ctrl = ram_ctrl_now;
                 SRC_LOG1:         early_ctrl = acc_ctrl;
-                SRC_LOG1 + 4'd1:  early_ctrl = log_ctrl[0];
-                SRC_LOG1 + 4'd2:  early_ctrl = log_ctrl[1];
-                SRC_LOG1 + 4'd3:  early_ctrl = log_ctrl[2];
-                SRC_LOG5:         early_ctrl = log_ctrl[3];
+                SRC_LOG1 + 4'd1,
+                SRC_LOG1 + 4'd2,
+                SRC_LOG1 + 4'd3,
+                SRC_LOG5:         early_ctrl = logged_ctrl_2;
                 default:          early_ctrl = {CTRL{1'b0}};
             endcase
         end
@@ -675,10 +694,10 @@ module fdf_feature_engine #(
         case (p_src_1[2])
             SRC_RAM1:         early_1 = ram_ctrl_q;
             SRC_LOG1:         early_1 = acc_ctrl;
-            SRC_LOG1 + 4'd1:  early_1 = log_ctrl[0];
-            SRC_LOG1 + 4'd2:  early_1 = log_ctrl[1];
-            SRC_LOG1 + 4'd3:  early_1 = log_ctrl[2];
-            SRC_LOG5:         early_1 = log_ctrl[3];
+            SRC_LOG1 + 4'd1,
+            SRC_LOG1 + 4'd2,
+            SRC_LOG1 + 4'd3,
+            SRC_LOG5:         early_1 = logged_ctrl_1;
             default:          early_1 = {CTRL{1'b0}};
         endcase
     wire [CTRL-1:0] early_2 = early_ctrl(p_src_2[2]);
@@ -689,10 +708,10 @@ module fdf_feature_engine #(
     always @(*)
         case (p_src_2[2])
             SRC_LOG1:         lines_2 = {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]};
-            SRC_LOG1 + 4'd1:  lines_2 = {log_ctrl[0][LAST +: 6], log_ctrl[0][FIRST +: 6]};
-            SRC_LOG1 + 4'd2:  lines_2 = {log_ctrl[1][LAST +: 6], log_ctrl[1][FIRST +: 6]};
-            SRC_LOG1 + 4'd3:  lines_2 = {log_ctrl[2][LAST +: 6], log_ctrl[2][FIRST +: 6]};
-            SRC_LOG5:         lines_2 = {log_ctrl[3][LAST +: 6], log_ctrl[3][FIRST +: 6]};
+            SRC_LOG1 + 4'd1,
+            SRC_LOG1 + 4'd2,
+            SRC_LOG1 + 4'd3,
+            SRC_LOG5:         lines_2 = {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
             default:          lines_2 = {ram_ctrl_q[LAST +: 6], ram_ctrl_q[FIRST +: 6]};
         endcase
 
@@ -1104,8 +1123,7 @@ module fdf_feature_engine #(
         end
 
         log_ctrl[0] <= acc_ctrl;
-        for (i = 1; i < 4; i = i + 1)
-            log_ctrl[i] <= log_ctrl[i-1];
+        log_ctrl[1] <= log_ctrl[0];
     end
 
     always @(posedge pix_clk)
@@ -1189,7 +1207,6 @@ module fdf_feature_engine #(
     // be read back from the table
     (* ram_style = "distributed" *)
     reg  [SUMS-1:0] log_sums [0:15];
-    reg  [3:0]      log_pointer;
 
     // Operation of a column: sources and whether its pixel is added
     reg        d_valid, d_add;
@@ -1320,13 +1337,8 @@ module fdf_feature_engine #(
         if (s_valid)
             acc_sums <= sums_next;
 
-    always @(posedge pix_clk) begin
-        if (pix_rst)
-            log_pointer <= 4'd0;
-        else
-            log_pointer <= log_pointer + 4'd1;
+    always @(posedge pix_clk)
         log_sums[log_pointer] <= acc_sums;
-    end
 
     // ========================================================================
     // Class table for look-ups
