@@ -468,19 +468,19 @@ module fdf_feature_engine #(
     // Operands and reads
     // ------------------------------------------------------------------------
     // Port 1 is the absorbed label of a union, the pixel label otherwise, or
-    // the closed label. Port 2 is the survivor of a union. The first read
-    // goes out three cycles before the column executes and a second one two
-    // cycles before, in the slot of the next column, which never reads.
+    // the closed label. Port 2 is the survivor of a union. Port 1 reads
+    // three cycles before the column executes and port 2 two cycles before,
+    // in the slot of the next column, which never reads.
     wire [3:0] look_1 = use_1 ? source_of(operand_1) : SRC_NONE;
     wire [3:0] look_2 = use_2 ? source_of(operand_2) : SRC_NONE;
     wire       read_1 = look_1 == SRC_RAM1;
     wire       read_2 = look_2 == SRC_RAM1;
     wire [3:0] src_1  = look_1;
-    wire [3:0] src_2  = read_2 && read_1 ? SRC_RAM2 : look_2;
+    wire [3:0] src_2  = read_2 ? SRC_RAM2 : look_2;
 
-    wire       first_read        = read_1 || read_2;
-    wire [9:0] first_read_label  = read_1 ? operand_1 : operand_2;
-    wire       second_read       = read_1 && read_2;
+    wire       first_read        = read_1;
+    wire [9:0] first_read_label  = operand_1;
+    wire       second_read       = read_2;
 
     reg        slot_taken;
 
@@ -668,7 +668,6 @@ module fdf_feature_engine #(
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
             case (source)
-                SRC_RAM1:         early_ctrl = ram_ctrl_q;
                 SRC_RAM2:         early_ctrl = ram_ctrl_now;
                 SRC_LOG1:         early_ctrl = acc_ctrl;
                 SRC_LOG1 + 4'd1,
@@ -685,7 +684,6 @@ module fdf_feature_engine #(
     wire [5:0] raw_first = age(ram_ctrl_now[FIRST +: 6]);
     wire [5:0] raw_last  = age(ram_ctrl_now[LAST +: 6]);
     wire       raw_move  = ram_ctrl_now[STATE +: 2] == OPEN && ram_ctrl_now[BASE] != row_base;
-    wire       held_move = ram_ctrl_q[STATE +: 2] == OPEN && ram_ctrl_q[BASE] != row_base;
 
     // Port 1 is always read first, so it never takes the second RAM word
     reg  [CTRL-1:0] early_1;
@@ -702,21 +700,12 @@ module fdf_feature_engine #(
         endcase
     wire [CTRL-1:0] early_2 = early_ctrl(p_src_2[2]);
 
-    // First and last lines of port 2 from every source but the second read
-    reg  [11:0]     lines_2;
-
-    always @(*)
-        case (p_src_2[2])
-            SRC_LOG1:         lines_2 = {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]};
-            SRC_LOG1 + 4'd1,
-            SRC_LOG1 + 4'd2,
-            SRC_LOG1 + 4'd3,
-            SRC_LOG5:         lines_2 = {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
-            default:          lines_2 = {ram_ctrl_q[LAST +: 6], ram_ctrl_q[FIRST +: 6]};
-        endcase
+    // First and last lines of port 2 from the log sources
+    wire [11:0]     lines_2 = p_src_2[2] == SRC_LOG1 ? {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]}
+                                                     : {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
 
     wire [5:0]      early_age  = age(early_1[FIRST +: 6]);
-    wire            from_ram_1 = p_src_1[2] == SRC_RAM1 || p_src_1[2] == SRC_RAM2;
+    wire            from_ram_1 = p_src_1[2] == SRC_RAM1;
 
     // An open record is kept against the base row of the current line. A
     // stored one with an older base has its sums moved by the sums stage.
@@ -728,7 +717,7 @@ module fdf_feature_engine #(
         if (early_2[STATE +: 2] == OPEN)
             pre_2[BASE] <= row_base;
         pre_move_1 <= from_ram_1 && early_1[STATE +: 2] == OPEN && early_1[BASE] != row_base;
-        pre_move_2 <= p_src_2[2] == SRC_RAM2 ? raw_move : p_src_2[2] == SRC_RAM1 && held_move;
+        pre_move_2 <= p_src_2[2] == SRC_RAM2 && raw_move;
         pre_fresh  <= {1'b0, p_label[2]} >= first_unused || early_1[GEN +: 6] != p_gen[2];
 
         // Port 1 never reads the second RAM word, so its age is formed here
@@ -1262,14 +1251,10 @@ module fdf_feature_engine #(
     reg  [12:0]     ram_area_qq;
     reg  [SUMS-1:0] ram_pick_1, ram_pick_2;
 
-    wire            second_word = p_src_2[3] == SRC_RAM2;
-    wire [SUMS-1:0] ram_word_2  = second_word ? ram_sums_q : ram_sums_qq;
-    wire [12:0]     ram_area_2  = second_word ? ram_ctrl_q[AREA +: 13] : ram_area_qq;
-
     always @(posedge pix_clk) begin
         ram_area_qq <= ram_ctrl_q[AREA +: 13];
         ram_pick_1  <= pre_move_1 ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
-        ram_pick_2  <= pre_move_2 ? rebase(ram_word_2, ram_area_2) : ram_word_2;
+        ram_pick_2  <= pre_move_2 ? rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]) : ram_sums_q;
     end
 
     function [SUMS-1:0] early_sums(input [3:0] source, input [SUMS-1:0] ram_pick, input [SUMS-1:0] logged);
