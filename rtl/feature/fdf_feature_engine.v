@@ -1187,9 +1187,11 @@ module fdf_feature_engine #(
     // ========================================================================
     // Sums, two cycles after the control part
     // ========================================================================
-    // The operands of column c are chosen one cycle after it executes and
-    // added in the next. A union's operands come from its first cycle and
-    // its pixel from the second.
+    // The operand of column c is chosen one cycle after it executes and
+    // added in the next. A union of two open parts adds one part with its
+    // own pixel and the other part with the next column, which only ever
+    // continues, so one operand path serves every column. The part held in
+    // the accumulator goes first.
     reg  [SUMS-1:0] acc_sums;
 
     // Sums of the last sixteen cycles, for records evicted too recently to
@@ -1236,52 +1238,69 @@ module fdf_feature_engine #(
             union_product <= p_product[3];
         end
 
-    wire       o_valid   = u_finish || d_valid;
-    wire [3:0] o_src_1   = u_finish ? (j_both || !j_keep_x ? j_src_1 : SRC_NONE) : d_src_1;
-    wire [3:0] o_src_2   = u_finish && (j_both || j_keep_x) ? j_src_2 : SRC_NONE;
+    // First and second part of a union
+    wire       first_is_y  = j_both ? j_src_1 == SRC_ACC : !j_keep_x;
+    wire [3:0] first_src   = first_is_y ? j_src_1 : j_src_2;
+    wire [3:0] second_src  = first_is_y ? j_src_2 : j_src_1;
+
+    reg        second_valid;
+    reg  [3:0] second_held;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            second_valid <= 1'b0;
+        else
+            second_valid <= u_finish && j_both;
+        second_held <= second_src;
+    end
+
+    wire       o_valid   = u_finish || d_valid || second_valid;
+    wire [3:0] o_src     = u_finish ? first_src : second_valid ? second_held : d_src_1;
+    wire       o_acc     = u_finish ? first_src == SRC_ACC : second_valid || d_src_1 == SRC_ACC;
     wire       o_add     = u_finish ? j_add : d_add;
     wire [9:0] o_column  = u_finish ? union_column : d_column;
     wire [18:0] o_square = u_finish ? union_square : d_square;
     wire [15:0] o_product = u_finish ? union_product : d_product;
 
-    // RAM word of each operand, moved to the current base while the column
-    // executes. A move is only flagged for an open part, and a union uses
-    // the sums of an open part only when the other part is open too, so the
-    // flag needs no union term.
+    // RAM word of each port, moved to the current base while the column
+    // executes and held until the next read. A move is only flagged for an
+    // open part, and a union uses the sums of an open part only when the
+    // other part is open too, so the flag needs no union term.
     reg  [12:0]     ram_area_qq;
     reg  [SUMS-1:0] ram_pick_1, ram_pick_2;
 
     always @(posedge pix_clk) begin
         ram_area_qq <= ram_ctrl_q[AREA +: 13];
-        ram_pick_1  <= pre_move_1 ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
-        ram_pick_2  <= pre_move_2 ? rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]) : ram_sums_q;
+        if (p_read_1[3])
+            ram_pick_1 <= pre_move_1 ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
+        if (p_read_2[3])
+            ram_pick_2 <= pre_move_2 ? rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]) : ram_sums_q;
     end
 
-    function [SUMS-1:0] early_sums(input [3:0] source, input [SUMS-1:0] ram_pick, input [SUMS-1:0] logged);
-        begin
-            case (source)
-                SRC_RAM1:         early_sums = ram_pick;
-                SRC_RAM2:         early_sums = ram_pick;
-                SRC_LOG1:         early_sums = acc_sums;
-                SRC_LOG1 + 4'd1,
-                SRC_LOG1 + 4'd2,
-                SRC_LOG1 + 4'd3,
-                SRC_LOG5:         early_sums = logged;
-                default:          early_sums = {SUMS{1'b0}};
-            endcase
-        end
-    endfunction
+    // Source LOG1 + n was in the accumulator n cycles before the operation,
+    // one cycle more for the second part of a union
+    wire [3:0]      log_back = o_src - SRC_LOG1 + {3'd0, second_valid};
+    wire [SUMS-1:0] logged   = log_sums[log_pointer - log_back];
 
-    // Source LOG1 + n was in the accumulator n cycles ago
-    wire [SUMS-1:0] logged_1 = log_sums[log_pointer - o_src_1 + SRC_LOG1];
-    wire [SUMS-1:0] logged_2 = log_sums[log_pointer - o_src_2 + SRC_LOG1];
+    reg  [SUMS-1:0] early_sums;
 
-    reg             s_valid, s_add, s_evict;
-    reg  [3:0]      s_src_1, s_src_2;
+    always @(*)
+        case (o_src)
+            SRC_RAM1:         early_sums = ram_pick_1;
+            SRC_RAM2:         early_sums = ram_pick_2;
+            SRC_LOG1:         early_sums = second_valid ? logged : acc_sums;
+            SRC_LOG1 + 4'd1,
+            SRC_LOG1 + 4'd2,
+            SRC_LOG1 + 4'd3,
+            SRC_LOG5:         early_sums = logged;
+            default:          early_sums = {SUMS{1'b0}};
+        endcase
+
+    reg             s_valid, s_add, s_evict, s_acc;
     reg  [9:0]      s_column, s_evict_label;
     reg  [18:0]     s_square;
     reg  [15:0]     s_product;
-    reg  [SUMS-1:0] pre_sums_1, pre_sums_2;
+    reg  [SUMS-1:0] pre_sums;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -1291,31 +1310,28 @@ module fdf_feature_engine #(
             s_valid <= o_valid;
             s_evict <= d_evict;
         end
-        s_src_1       <= o_src_1;
-        s_src_2       <= o_src_2;
+        s_acc         <= o_acc;
         s_add         <= o_add;
         s_column      <= o_column;
         s_square      <= o_square;
         s_product     <= o_product;
         s_evict_label <= d_evict_label;
-        pre_sums_1    <= early_sums(o_src_1, ram_pick_1, logged_1);
-        pre_sums_2    <= early_sums(o_src_2, ram_pick_2, logged_2);
+        pre_sums      <= early_sums;
     end
 
-    wire [SUMS-1:0] operand_sums_1 = s_src_1 == SRC_ACC ? acc_sums : pre_sums_1;
-    wire [SUMS-1:0] operand_sums_2 = s_src_2 == SRC_ACC ? acc_sums : pre_sums_2;
-    wire [SUMS-1:0] contribution   = s_add ? {13'd0, s_product, 13'd0, row_vv, 13'd0, row_v, 13'd0, s_square,
-                                              13'd0, s_column}
-                                           : {SUMS{1'b0}};
+    wire [SUMS-1:0] held_sums    = s_acc ? acc_sums : {SUMS{1'b0}};
+    wire [SUMS-1:0] contribution = s_add ? {13'd0, s_product, 13'd0, row_vv, 13'd0, row_v, 13'd0, s_square,
+                                            13'd0, s_column}
+                                         : {SUMS{1'b0}};
 
     reg [SUMS-1:0] sums_next;
 
     always @(*) begin
-        sums_next[SU +: 23]  = operand_sums_1[SU +: 23]  + operand_sums_2[SU +: 23]  + contribution[SU +: 23];
-        sums_next[SUU +: 32] = operand_sums_1[SUU +: 32] + operand_sums_2[SUU +: 32] + contribution[SUU +: 32];
-        sums_next[SV +: 19]  = operand_sums_1[SV +: 19]  + operand_sums_2[SV +: 19]  + contribution[SV +: 19];
-        sums_next[SVV +: 25] = operand_sums_1[SVV +: 25] + operand_sums_2[SVV +: 25] + contribution[SVV +: 25];
-        sums_next[SUV +: 29] = operand_sums_1[SUV +: 29] + operand_sums_2[SUV +: 29] + contribution[SUV +: 29];
+        sums_next[SU +: 23]  = held_sums[SU +: 23]  + pre_sums[SU +: 23]  + contribution[SU +: 23];
+        sums_next[SUU +: 32] = held_sums[SUU +: 32] + pre_sums[SUU +: 32] + contribution[SUU +: 32];
+        sums_next[SV +: 19]  = held_sums[SV +: 19]  + pre_sums[SV +: 19]  + contribution[SV +: 19];
+        sums_next[SVV +: 25] = held_sums[SVV +: 25] + pre_sums[SVV +: 25] + contribution[SVV +: 25];
+        sums_next[SUV +: 29] = held_sums[SUV +: 29] + pre_sums[SUV +: 29] + contribution[SUV +: 29];
     end
 
     always @(posedge pix_clk)
