@@ -264,16 +264,6 @@ module fdf_feature_engine #(
         end
     endfunction
 
-    // Record tests (both within serif extent, either long, either thin)
-    function [2:0] record_tests(input [CTRL-1:LEFT] record);
-        reg [2:0] width, height;
-        begin
-            width        = span_tests(record[RIGHT +: 10], record[LEFT +: 10]);
-            height       = span_tests({4'd0, record[LAST +: 6] - record[FIRST +: 6]}, 10'd0);
-            record_tests = {width[2] && height[2], width[1] || height[1], width[0] || height[0]};
-        end
-    endfunction
-
     // ========================================================================
     // Labeler results, matched by slot
     // ========================================================================
@@ -729,16 +719,6 @@ module fdf_feature_engine #(
         pre_tall_1 <= {2'd0, early_age} >= large_extent;
     end
 
-    // Provisional class of port 1
-    wire [2:0] early_tests = record_tests(pre_1[CTRL-1:LEFT]);
-    wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
-    wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
-                             pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
-                                             early_tests[0] ? CLASS_BAR : CLASS_MAIN) :
-                             early_tests[0] && early_tests[1] ? CLASS_BAR :
-                             early_serif ? CLASS_SERIF : CLASS_MAIN;
-    wire [5:0] early_class = {pre_1[TRUNC] ? FLAG_TRUNCATED | FLAG_PROVISIONAL : FLAG_PROVISIONAL, early_code};
-
     // ========================================================================
     // Execute
     // ========================================================================
@@ -947,6 +927,29 @@ module fdf_feature_engine #(
         end
     end
 
+    // Extents tests for a provisional class, of the joined record in a
+    // union's second cycle and of port 1 otherwise. Both only count for an
+    // open record, whose first line is at most 33 lines old.
+    wire       union_tests = union_pending;
+    wire [9:0] test_right  = union_tests ? j_record[RIGHT +: 10] : pre_1[RIGHT +: 10];
+    wire [9:0] test_left   = union_tests ? j_record[LEFT +: 10] : pre_1[LEFT +: 10];
+    wire [5:0] test_height = union_tests ? j_age - j_last : pre_1[LAST +: 6] - pre_1[FIRST +: 6];
+    wire [2:0] test_width  = span_tests(test_right, test_left);
+    wire [2:0] test_tall   = span_tests({4'd0, test_height}, 10'd0);
+    wire       test_thin   = test_width[0] || test_tall[0];
+    wire       test_long   = test_width[1] || test_tall[1];
+    wire       test_extent = test_width[2] && test_tall[2];
+
+    // Provisional class of port 1
+    wire [2:0] early_tests = {test_extent, test_long, test_thin};
+    wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
+    wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
+                             pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
+                                             early_tests[0] ? CLASS_BAR : CLASS_MAIN) :
+                             early_tests[0] && early_tests[1] ? CLASS_BAR :
+                             early_serif ? CLASS_SERIF : CLASS_MAIN;
+    wire [5:0] early_class = {pre_1[TRUNC] ? FLAG_TRUNCATED | FLAG_PROVISIONAL : FLAG_PROVISIONAL, early_code};
+
     // ------------------------------------------------------------------------
     // Union, second cycle: the union's pixel and the next column
     // ------------------------------------------------------------------------
@@ -964,11 +967,9 @@ module fdf_feature_engine #(
     wire       next_right  = x_column > j_record[RIGHT +: 10];
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
-    wire [2:0] j_width_tests  = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
-    wire [2:0] j_height_tests = span_tests({4'd0, j_age}, {4'd0, j_last});
-    wire       j_thin      = j_width_tests[0] || j_height_tests[0];
-    wire       j_long      = j_width_tests[1] || j_height_tests[1];
-    wire       j_extent    = j_width_tests[2] && j_height_tests[2];
+    wire       j_thin      = test_thin;
+    wire       j_long      = test_long;
+    wire       j_extent    = test_extent;
     wire       j_serif     = j_record[AREA +: 13] <= {5'd0, limit_area} && j_extent;
     wire [2:0] j_code      = j_record[STEP]  ? CLASS_JOG :
                              j_record[TRUNC] ? (!j_long ? CLASS_UNCERTAIN : j_thin ? CLASS_BAR : CLASS_MAIN) :
