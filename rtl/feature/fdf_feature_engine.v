@@ -635,6 +635,7 @@ module fdf_feature_engine #(
     reg             pre_fresh;
     reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2;
     reg             pre_old_1, pre_tall_1;
+    reg             pre_acc_1, pre_acc_2, pre_open_1, pre_open_2;
 
     // Accumulator log of the last sixteen cycles, control and sums
     reg  [3:0]      log_pointer;
@@ -706,6 +707,10 @@ module fdf_feature_engine #(
             pre_1[BASE] <= row_base;
         if (early_2[STATE +: 2] == OPEN)
             pre_2[BASE] <= row_base;
+        pre_acc_1  <= p_src_1[2] == SRC_ACC;
+        pre_acc_2  <= p_src_2[2] == SRC_ACC;
+        pre_open_1 <= early_1[STATE +: 2] == OPEN;
+        pre_open_2 <= early_2[STATE +: 2] == OPEN;
         pre_move_1 <= from_ram_1 && early_1[STATE +: 2] == OPEN && early_1[BASE] != row_base;
         pre_move_2 <= p_src_2[2] == SRC_RAM2 && raw_move;
         pre_fresh  <= {1'b0, p_label[2]} >= first_unused || early_1[GEN +: 6] != p_gen[2];
@@ -735,7 +740,7 @@ module fdf_feature_engine #(
     wire x_pixel    = x_valid && p_pixel[3];
     wire x_union    = x_valid && p_union[3];
     wire x_close_on = x_valid && p_close_on[3];
-    wire x_continue = p_src_1[3] == SRC_ACC;
+    wire x_continue = pre_acc_1;
     wire u_finish   = union_pending;
     wire u_start    = x_union;
     wire x_normal   = !u_finish && !u_start;
@@ -817,19 +822,24 @@ module fdf_feature_engine #(
     // ------------------------------------------------------------------------
     // Union, first cycle: the joined record
     // ------------------------------------------------------------------------
-    // The survivor is port 2, the absorbed label port 1.
-    wire [CTRL-1:0] union_x   = p_src_2[3] == SRC_ACC ? acc_ctrl : pre_2;
-    wire [CTRL-1:0] union_y   = p_src_1[3] == SRC_ACC ? acc_ctrl : pre_1;
-    wire [5:0]      age_x     = p_src_2[3] == SRC_ACC ? acc_age : pre_age_2;
-    wire [5:0]      age_y     = p_src_1[3] == SRC_ACC ? acc_age : pre_age_1;
-    wire            x_open    = union_x[STATE +: 2] == OPEN;
-    wire            y_open    = union_y[STATE +: 2] == OPEN;
+    // The survivor is port 2, the absorbed label port 1. Source and state
+    // flags of both copies are registered apart to keep the joined record's
+    // selects shallow.
+    wire            x_is_acc  = pre_acc_2;
+    wire            y_is_acc  = pre_acc_1;
+    wire            acc_open  = acc_ctrl[STATE +: 2] == OPEN;
+    wire [CTRL-1:0] union_x   = x_is_acc ? acc_ctrl : pre_2;
+    wire [CTRL-1:0] union_y   = y_is_acc ? acc_ctrl : pre_1;
+    wire [5:0]      age_x     = x_is_acc ? acc_age : pre_age_2;
+    wire [5:0]      age_y     = y_is_acc ? acc_age : pre_age_1;
+    wire            x_open    = x_is_acc ? acc_open : pre_open_2;
+    wire            y_open    = y_is_acc ? acc_open : pre_open_1;
 
     // The joined record is old or tall when either part is
-    wire            old_x     = p_src_2[3] == SRC_ACC ? acc_old : pre_old_2;
-    wire            old_y     = p_src_1[3] == SRC_ACC ? acc_old : pre_old_1;
-    wire            tall_x    = p_src_2[3] == SRC_ACC ? acc_tall : pre_tall_2;
-    wire            tall_y    = p_src_1[3] == SRC_ACC ? acc_tall : pre_tall_1;
+    wire            old_x     = x_is_acc ? acc_old : pre_old_2;
+    wire            old_y     = y_is_acc ? acc_old : pre_old_1;
+    wire            tall_x    = x_is_acc ? acc_tall : pre_tall_2;
+    wire            tall_y    = y_is_acc ? acc_tall : pre_tall_1;
 
     // Width of two open records, crossed terms against the limit
     wire [10:0] x_left_limit  = {1'b0, union_x[LEFT +: 10]} + {3'd0, large_extent};
@@ -877,8 +887,6 @@ module fdf_feature_engine #(
     // The joined record keeps the later first line and the newer last line
     // of its parts. Port 2 is the survivor x, port 1 the absorbed y.
     wire       both_open  = x_open && y_open;
-    wire       x_is_acc   = p_src_2[3] == SRC_ACC;
-    wire       y_is_acc   = p_src_1[3] == SRC_ACC;
     wire [5:0] last_x     = x_is_acc ? acc_last : pre_last_2;
     wire [5:0] last_y     = y_is_acc ? acc_last : pre_last_1;
     wire       newest_x   = !x_open || (both_open && last_x <= last_y);
@@ -894,14 +902,20 @@ module fdf_feature_engine #(
     wire       pre2_reaches = reaches(pre_2);
 
 
+    // Sums of a union are added in two parts, the accumulator's part or
+    // the only open part first
+    wire       first_is_y  = both_open ? y_is_acc : x_open;
+    wire [3:0] first_src   = first_is_y ? p_src_1[3] : p_src_2[3];
+    wire [3:0] second_src  = first_is_y ? p_src_2[3] : p_src_1[3];
+
     // Registered union
     reg  [5:0]      j_age, j_last;
     reg  [CTRL-1:0] j_record;
     reg             j_push, j_tall, j_step, j_reaches;
     reg  [9:0]      j_absorbed, j_survivor;
     reg  [5:0]      j_absorbed_gen;
-    reg  [3:0]      j_src_1, j_src_2;
-    reg             j_both, j_keep_x;
+    reg  [3:0]      j_first_src, j_second_src, j_first_address;
+    reg             j_both;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -918,10 +932,10 @@ module fdf_feature_engine #(
             j_absorbed     <= p_absorbed[3];
             j_absorbed_gen <= p_absorbed_gen[3];
             j_survivor     <= p_survivor[3];
-            j_src_1        <= p_src_1[3];
-            j_src_2        <= p_src_2[3];
-            j_both         <= x_open && y_open;
-            j_keep_x       <= !x_open;
+            j_first_src    <= first_src;
+            j_second_src   <= second_src;
+            j_first_address <= log_pointer + 4'd5 - first_src;
+            j_both         <= both_open;
             j_age          <= joined_age;
             j_last         <= newest_x ? last_x : last_y;
         end
@@ -929,13 +943,15 @@ module fdf_feature_engine #(
 
     // Extents tests for a provisional class, of the joined record in a
     // union's second cycle and of port 1 otherwise. Both only count for an
-    // open record, whose first line is at most 33 lines old.
+    // open record, whose first line is at most 33 lines old, so the height
+    // is the age of the first line less that of the last.
     wire       union_tests = union_pending;
     wire [9:0] test_right  = union_tests ? j_record[RIGHT +: 10] : pre_1[RIGHT +: 10];
     wire [9:0] test_left   = union_tests ? j_record[LEFT +: 10] : pre_1[LEFT +: 10];
-    wire [5:0] test_height = union_tests ? j_age - j_last : pre_1[LAST +: 6] - pre_1[FIRST +: 6];
+    wire [5:0] test_first  = union_tests ? j_age : pre_age_1;
+    wire [5:0] test_last   = union_tests ? j_last : pre_last_1;
     wire [2:0] test_width  = span_tests(test_right, test_left);
-    wire [2:0] test_tall   = span_tests({4'd0, test_height}, 10'd0);
+    wire [2:0] test_tall   = span_tests({4'd0, test_first}, {4'd0, test_last});
     wire       test_thin   = test_width[0] || test_tall[0];
     wire       test_long   = test_width[1] || test_tall[1];
     wire       test_extent = test_width[2] && test_tall[2];
@@ -1202,7 +1218,7 @@ module fdf_feature_engine #(
 
     // Operation of a column: sources and whether its pixel is added
     reg        d_valid, d_add;
-    reg  [3:0] d_src_1;
+    reg  [3:0] d_src_1, d_address;
     reg  [9:0] d_column;
     reg [18:0] d_square;
     reg [15:0] d_product;
@@ -1220,6 +1236,7 @@ module fdf_feature_engine #(
             d_evict <= x_valid && p_evict[3];
         end
         d_src_1       <= u_finish ? SRC_ACC : n_src_1;
+        d_address     <= log_pointer + 4'd5 - n_src_1;
         d_add         <= u_finish ? next_add : x_continue ? acc_ctrl[STATE +: 2] == OPEN : load_add;
         d_column      <= x_column;
         d_square      <= p_square[3];
@@ -1239,25 +1256,22 @@ module fdf_feature_engine #(
             union_product <= p_product[3];
         end
 
-    // First and second part of a union
-    wire       first_is_y  = j_both ? j_src_1 == SRC_ACC : !j_keep_x;
-    wire [3:0] first_src   = first_is_y ? j_src_1 : j_src_2;
-    wire [3:0] second_src  = first_is_y ? j_src_2 : j_src_1;
-
+    // Second part of a union
     reg        second_valid;
-    reg  [3:0] second_held;
+    reg  [3:0] second_held, second_address;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
             second_valid <= 1'b0;
         else
             second_valid <= u_finish && j_both;
-        second_held <= second_src;
+        second_held    <= j_second_src;
+        second_address <= log_pointer + 4'd4 - j_second_src;
     end
 
     wire       o_valid   = u_finish || d_valid || second_valid;
-    wire [3:0] o_src     = u_finish ? first_src : second_valid ? second_held : d_src_1;
-    wire       o_acc     = u_finish ? first_src == SRC_ACC : second_valid || d_src_1 == SRC_ACC;
+    wire [3:0] o_src     = u_finish ? j_first_src : second_valid ? second_held : d_src_1;
+    wire       o_acc     = u_finish ? j_first_src == SRC_ACC : second_valid || d_src_1 == SRC_ACC;
     wire       o_add     = u_finish ? j_add : d_add;
     wire [9:0] o_column  = u_finish ? union_column : d_column;
     wire [18:0] o_square = u_finish ? union_square : d_square;
@@ -1279,9 +1293,10 @@ module fdf_feature_engine #(
     end
 
     // Source LOG1 + n was in the accumulator n cycles before the operation,
-    // one cycle more for the second part of a union
-    wire [3:0]      log_back = o_src - SRC_LOG1 + {3'd0, second_valid};
-    wire [SUMS-1:0] logged   = log_sums[log_pointer - log_back];
+    // one cycle more for the second part of a union. The log address is
+    // formed a cycle ahead.
+    wire [3:0]      o_address = u_finish ? j_first_address : second_valid ? second_address : d_address;
+    wire [SUMS-1:0] logged    = log_sums[o_address];
 
     reg  [SUMS-1:0] early_sums;
 
