@@ -902,11 +902,16 @@ module fdf_feature_engine #(
     wire       pre2_reaches = reaches(pre_2);
 
 
-    // Sums of a union are added in two parts, the accumulator's part or
-    // the only open part first
-    wire       first_is_y  = both_open ? y_is_acc : x_open;
-    wire [3:0] first_src   = first_is_y ? p_src_1[3] : p_src_2[3];
-    wire [3:0] second_src  = first_is_y ? p_src_2[3] : p_src_1[3];
+    // Sums of a union are added in two parts. Port 1 goes first, because
+    // its RAM word arrives a cycle before that of port 2, unless port 2 is
+    // held in the accumulator. A part whose sums the join drops is left out.
+    wire       x_used      = both_open || !x_open;
+    wire       y_used      = x_open;
+    wire       x_first     = x_is_acc && x_used;
+    wire [3:0] used_src_1  = y_used ? p_src_1[3] : SRC_NONE;
+    wire [3:0] used_src_2  = x_used ? p_src_2[3] : SRC_NONE;
+    wire [3:0] first_src   = x_first ? used_src_2 : used_src_1;
+    wire [3:0] second_src  = x_first ? used_src_1 : used_src_2;
 
     // Registered union
     reg  [5:0]      j_age, j_last;
@@ -915,7 +920,7 @@ module fdf_feature_engine #(
     reg  [9:0]      j_absorbed, j_survivor;
     reg  [5:0]      j_absorbed_gen;
     reg  [3:0]      j_first_src, j_second_src, j_first_address;
-    reg             j_both;
+    reg             j_second;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -935,7 +940,7 @@ module fdf_feature_engine #(
             j_first_src    <= first_src;
             j_second_src   <= second_src;
             j_first_address <= log_pointer + 4'd5 - first_src;
-            j_both         <= both_open;
+            j_second       <= second_src != SRC_NONE;
             j_age          <= joined_age;
             j_last         <= newest_x ? last_x : last_y;
         end
@@ -1264,7 +1269,7 @@ module fdf_feature_engine #(
         if (pix_rst)
             second_valid <= 1'b0;
         else
-            second_valid <= u_finish && j_both;
+            second_valid <= u_finish && j_second;
         second_held    <= j_second_src;
         second_address <= log_pointer + 4'd4 - j_second_src;
     end
@@ -1277,19 +1282,21 @@ module fdf_feature_engine #(
     wire [18:0] o_square = u_finish ? union_square : d_square;
     wire [15:0] o_product = u_finish ? union_product : d_product;
 
-    // RAM word of each port, moved to the current base while the column
-    // executes and held until the next read. A move is only flagged for an
-    // open part, and a union uses the sums of an open part only when the
-    // other part is open too, so the flag needs no union term.
+    // RAM word of the last read, moved to the current base and held until
+    // the next read. Port 1 is taken while its column executes and port 2
+    // a cycle later. A move is only flagged for an open part, and a union
+    // uses the sums of an open part only when the other part is open too,
+    // so the flag needs no union term.
     reg  [12:0]     ram_area_qq;
-    reg  [SUMS-1:0] ram_pick_1, ram_pick_2;
+    reg  [SUMS-1:0] ram_pick;
+    reg             late_read, late_move;
 
     always @(posedge pix_clk) begin
         ram_area_qq <= ram_ctrl_q[AREA +: 13];
-        if (p_read_1[3])
-            ram_pick_1 <= pre_move_1 ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
-        if (p_read_2[3])
-            ram_pick_2 <= pre_move_2 ? rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]) : ram_sums_q;
+        late_read   <= p_read_2[3];
+        late_move   <= pre_move_2;
+        if (p_read_1[3] || late_read)
+            ram_pick <= (p_read_1[3] ? pre_move_1 : late_move) ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
     end
 
     // Source LOG1 + n was in the accumulator n cycles before the operation,
@@ -1302,8 +1309,8 @@ module fdf_feature_engine #(
 
     always @(*)
         case (o_src)
-            SRC_RAM1:         early_sums = ram_pick_1;
-            SRC_RAM2:         early_sums = ram_pick_2;
+            SRC_RAM1,
+            SRC_RAM2:         early_sums = ram_pick;
             SRC_LOG1:         early_sums = second_valid ? logged : acc_sums;
             SRC_LOG1 + 4'd1,
             SRC_LOG1 + 4'd2,
