@@ -914,7 +914,8 @@ module fdf_feature_engine #(
     wire [3:0] second_src  = x_first ? used_src_1 : used_src_2;
 
     // Registered union
-    reg  [5:0]      j_age, j_last;
+    reg  [5:0]      j_last;
+    reg  [2:0]      j_tall_tests;
     reg  [CTRL-1:0] j_record;
     reg             j_push, j_tall, j_step, j_reaches;
     reg  [9:0]      j_absorbed, j_survivor;
@@ -941,28 +942,21 @@ module fdf_feature_engine #(
             j_second_src   <= second_src;
             j_first_address <= log_pointer + 4'd5 - first_src;
             j_second       <= second_src != SRC_NONE;
-            j_age          <= joined_age;
             j_last         <= newest_x ? last_x : last_y;
+            j_tall_tests   <= span_tests({4'd0, joined_age}, {4'd0, newest_x ? last_x : last_y});
         end
     end
 
-    // Extents tests for a provisional class, of the joined record in a
-    // union's second cycle and of port 1 otherwise. Both only count for an
-    // open record, whose first line is at most 33 lines old, so the height
-    // is the age of the first line less that of the last.
-    wire       union_tests = union_pending;
-    wire [9:0] test_right  = union_tests ? j_record[RIGHT +: 10] : pre_1[RIGHT +: 10];
-    wire [9:0] test_left   = union_tests ? j_record[LEFT +: 10] : pre_1[LEFT +: 10];
-    wire [5:0] test_first  = union_tests ? j_age : pre_age_1;
-    wire [5:0] test_last   = union_tests ? j_last : pre_last_1;
-    wire [2:0] test_width  = span_tests(test_right, test_left);
-    wire [2:0] test_tall   = span_tests({4'd0, test_first}, {4'd0, test_last});
-    wire       test_thin   = test_width[0] || test_tall[0];
-    wire       test_long   = test_width[1] || test_tall[1];
-    wire       test_extent = test_width[2] && test_tall[2];
+    // Extents tests for a provisional class, of port 1 and of the joined
+    // record. They only count for an open record, whose first line is at
+    // most 33 lines old, so the height is the age of the first line less
+    // that of the last. The union's height is tested in its first cycle.
+    wire [2:0] early_width = span_tests(pre_1[RIGHT +: 10], pre_1[LEFT +: 10]);
+    wire [2:0] early_tall  = span_tests({4'd0, pre_age_1}, {4'd0, pre_last_1});
+    wire [2:0] early_tests = {early_width[2] && early_tall[2], early_width[1] || early_tall[1],
+                              early_width[0] || early_tall[0]};
 
     // Provisional class of port 1
-    wire [2:0] early_tests = {test_extent, test_long, test_thin};
     wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
     wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
                              pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
@@ -988,9 +982,10 @@ module fdf_feature_engine #(
     wire       next_right  = x_column > j_record[RIGHT +: 10];
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
-    wire       j_thin      = test_thin;
-    wire       j_long      = test_long;
-    wire       j_extent    = test_extent;
+    wire [2:0] j_width_tests = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
+    wire       j_thin      = j_width_tests[0] || j_tall_tests[0];
+    wire       j_long      = j_width_tests[1] || j_tall_tests[1];
+    wire       j_extent    = j_width_tests[2] && j_tall_tests[2];
     wire       j_serif     = j_record[AREA +: 13] <= {5'd0, limit_area} && j_extent;
     wire [2:0] j_code      = j_record[STEP]  ? CLASS_JOG :
                              j_record[TRUNC] ? (!j_long ? CLASS_UNCERTAIN : j_thin ? CLASS_BAR : CLASS_MAIN) :
