@@ -1300,19 +1300,11 @@ module fdf_feature_engine #(
     wire [3:0]      o_address = u_finish ? j_first_address : second_valid ? second_address : d_address;
     wire [SUMS-1:0] logged    = log_sums[o_address];
 
-    reg  [SUMS-1:0] early_sums;
-
-    always @(*)
-        case (o_src)
-            SRC_RAM1,
-            SRC_RAM2:         early_sums = ram_pick;
-            SRC_LOG1:         early_sums = second_valid ? logged : acc_sums;
-            SRC_LOG1 + 4'd1,
-            SRC_LOG1 + 4'd2,
-            SRC_LOG1 + 4'd3,
-            SRC_LOG5:         early_sums = logged;
-            default:          early_sums = {SUMS{1'b0}};
-        endcase
+    // A source without sums clears the register through its reset input
+    wire            o_ram      = o_src == SRC_RAM1 || o_src == SRC_RAM2;
+    wire            o_held     = o_src == SRC_LOG1 && !second_valid;
+    wire            o_none     = !o_ram && (o_src < SRC_LOG1 || o_src > SRC_LOG5);
+    wire [SUMS-1:0] early_sums = o_ram ? ram_pick : o_held ? acc_sums : logged;
 
     reg             s_valid, s_add, s_evict, s_acc;
     reg  [9:0]      s_column, s_evict_label;
@@ -1334,7 +1326,7 @@ module fdf_feature_engine #(
         s_square      <= o_square;
         s_product     <= o_product;
         s_evict_label <= d_evict_label;
-        pre_sums      <= early_sums;
+        pre_sums      <= o_none ? {SUMS{1'b0}} : early_sums;
     end
 
     wire [SUMS-1:0] held_sums    = s_acc ? acc_sums : {SUMS{1'b0}};
