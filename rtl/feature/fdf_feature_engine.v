@@ -1306,10 +1306,12 @@ module fdf_feature_engine #(
     wire            o_none     = !o_ram && (o_src < SRC_LOG1 || o_src > SRC_LOG5);
     wire [SUMS-1:0] early_sums = o_ram ? ram_pick : o_held ? acc_sums : logged;
 
-    reg             s_valid, s_add, s_evict, s_acc;
+    reg             s_valid, s_evict, s_acc;
     reg  [9:0]      s_column, s_evict_label;
     reg  [18:0]     s_square;
     reg  [15:0]     s_product;
+    reg  [5:0]      s_v;
+    reg  [11:0]     s_vv;
     reg  [SUMS-1:0] pre_sums;
 
     always @(posedge pix_clk) begin
@@ -1321,18 +1323,17 @@ module fdf_feature_engine #(
             s_evict <= d_evict;
         end
         s_acc         <= o_acc;
-        s_add         <= o_add;
-        s_column      <= o_column;
-        s_square      <= o_square;
-        s_product     <= o_product;
+        s_column      <= o_add ? o_column : 10'd0;
+        s_square      <= o_add ? o_square : 19'd0;
+        s_product     <= o_add ? o_product : 16'd0;
+        s_v           <= o_add ? row_v : 6'd0;
+        s_vv          <= o_add ? row_vv : 12'd0;
         s_evict_label <= d_evict_label;
         pre_sums      <= o_none ? {SUMS{1'b0}} : early_sums;
     end
 
     wire [SUMS-1:0] held_sums    = s_acc ? acc_sums : {SUMS{1'b0}};
-    wire [SUMS-1:0] contribution = s_add ? {13'd0, s_product, 13'd0, row_vv, 13'd0, row_v, 13'd0, s_square,
-                                            13'd0, s_column}
-                                         : {SUMS{1'b0}};
+    wire [SUMS-1:0] contribution = {13'd0, s_product, 13'd0, s_vv, 13'd0, s_v, 13'd0, s_square, 13'd0, s_column};
 
     reg [SUMS-1:0] sums_next;
 
