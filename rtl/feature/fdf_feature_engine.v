@@ -902,6 +902,16 @@ module fdf_feature_engine #(
     wire       pre2_reaches = reaches(pre_2);
 
 
+    // Height of the joined record, the span of every pairing of first and
+    // last line formed beside the picks. It only counts when both parts
+    // are open, and then the later first line is never below the newer
+    // last line.
+    wire       first_y    = (both_open && age_y > age_x) || (x_open && !y_open);
+    wire [5:0] span_xx    = age_x - last_x;
+    wire [5:0] span_xy    = age_x - last_y;
+    wire [5:0] span_yx    = age_y - last_x;
+    wire [5:0] span_yy    = age_y - last_y;
+
     // Sums of a union are added in two parts. Port 1 goes first, because
     // its RAM word arrives a cycle before that of port 2, unless port 2 is
     // held in the accumulator. A part whose sums the join drops is left out.
@@ -914,8 +924,7 @@ module fdf_feature_engine #(
     wire [3:0] second_src  = x_first ? used_src_1 : used_src_2;
 
     // Registered union
-    reg  [5:0]      j_last;
-    reg  [2:0]      j_tall_tests;
+    reg  [5:0]      j_last, j_span;
     reg  [CTRL-1:0] j_record;
     reg             j_push, j_tall, j_step, j_reaches;
     reg  [9:0]      j_absorbed, j_survivor;
@@ -943,14 +952,14 @@ module fdf_feature_engine #(
             j_first_address <= log_pointer + 4'd5 - first_src;
             j_second       <= second_src != SRC_NONE;
             j_last         <= newest_x ? last_x : last_y;
-            j_tall_tests   <= span_tests({4'd0, joined_age}, {4'd0, newest_x ? last_x : last_y});
+            j_span         <= first_y ? (newest_x ? span_yx : span_yy) : (newest_x ? span_xx : span_xy);
         end
     end
 
     // Extents tests for a provisional class, of port 1 and of the joined
     // record. They only count for an open record, whose first line is at
     // most 33 lines old, so the height is the age of the first line less
-    // that of the last. The union's height is tested in its first cycle.
+    // that of the last.
     wire [2:0] early_width = span_tests(pre_1[RIGHT +: 10], pre_1[LEFT +: 10]);
     wire [2:0] early_tall  = span_tests({4'd0, pre_age_1}, {4'd0, pre_last_1});
     wire [2:0] early_tests = {early_width[2] && early_tall[2], early_width[1] || early_tall[1],
@@ -983,6 +992,7 @@ module fdf_feature_engine #(
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
     wire [2:0] j_width_tests = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
+    wire [2:0] j_tall_tests  = span_tests({4'd0, j_span}, 10'd0);
     wire       j_thin      = j_width_tests[0] || j_tall_tests[0];
     wire       j_long      = j_width_tests[1] || j_tall_tests[1];
     wire       j_extent    = j_width_tests[2] && j_tall_tests[2];
