@@ -318,11 +318,21 @@ module fdf_feature #(
     // ========================================================================
     // Classifier
     // ========================================================================
+    // The classifier takes its own copy of the bar and serif limits, placed
+    // beside it, to shorten the route into its limit squares. A set is never
+    // used in the cycles after it is loaded, so the extra cycle is harmless.
+    reg [25:0] class_limits_0, class_limits_1;
+
+    always @(posedge pix_clk) begin
+        class_limits_0 <= limits_0[31:6];
+        class_limits_1 <= limits_1[31:6];
+    end
+
     fdf_feature_classifier classifier (
         .pix_clk           (pix_clk),
         .pix_rst           (pix_rst),
-        .limits_0          (limits_0[31:6]),
-        .limits_1          (limits_1[31:6]),
+        .limits_0          (class_limits_0),
+        .limits_1          (class_limits_1),
         .batch_start       (batch_start),
         .batch_count       (batch_count),
         .entry_valid       (entry_valid),
