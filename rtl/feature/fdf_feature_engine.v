@@ -699,7 +699,7 @@ module fdf_feature_engine #(
     wire            from_ram_1 = p_src_1[2] == SRC_RAM1;
 
     // An open record is kept against the base row of the current line. A
-    // stored one with an older base has its sums moved by the sums stage.
+    // stored one with an older base has its sums moved as they are picked.
     always @(posedge pix_clk) begin
         pre_1 <= early_1;
         pre_2 <= early_2;
@@ -884,8 +884,8 @@ module fdf_feature_engine #(
         end
     end
 
-    // The joined record keeps the later first line and the newer last line
-    // of its parts. Port 2 is the survivor x, port 1 the absorbed y.
+    // The joined record keeps the earlier first line and the later last
+    // line of its parts. Port 2 is the survivor x, port 1 the absorbed y.
     wire       both_open  = x_open && y_open;
     wire [5:0] last_x     = x_is_acc ? acc_last : pre_last_2;
     wire [5:0] last_y     = y_is_acc ? acc_last : pre_last_1;
@@ -901,11 +901,9 @@ module fdf_feature_engine #(
     wire       pre1_reaches = reaches(pre_1);
     wire       pre2_reaches = reaches(pre_2);
 
-
-    // Height of the joined record, the span of every pairing of first and
-    // last line formed beside the picks. It only counts when both parts
-    // are open, and then the later first line is never below the newer
-    // last line.
+    // Height of the joined record, from the spans of every pairing of first
+    // and last line formed beside the picks. It only counts when both parts
+    // are open, and then the span is never negative.
     wire       first_y    = (both_open && age_y > age_x) || (x_open && !y_open);
     wire [5:0] span_xx    = age_x - last_x;
     wire [5:0] span_xy    = age_x - last_y;
@@ -1217,8 +1215,7 @@ module fdf_feature_engine #(
     // The operand of column c is chosen one cycle after it executes and
     // added in the next. A union of two open parts adds one part with its
     // own pixel and the other part with the next column, which only ever
-    // continues, so one operand path serves every column. The part held in
-    // the accumulator goes first.
+    // continues, so one operand path serves every column.
     reg  [SUMS-1:0] acc_sums;
 
     // Sums of the last sixteen cycles, for records evicted too recently to
