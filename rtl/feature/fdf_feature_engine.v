@@ -1372,7 +1372,7 @@ module fdf_feature_engine #(
     reg  [15:0] w1_link,     w2_link,     h1_link,     h2_link;
     reg         w1_free_we,  w2_free_we,  h1_free_we,  h2_free_we;
     reg  [9:0]  w1_free_at,  w2_free_at,  h1_free_at,  h2_free_at;
-    reg  [16:0] w1_free,     w2_free,     h1_free,     h2_free;
+    reg  [16:0] w1_free,     w2_free;
     reg         w1_state_we, w2_state_we, h1_state_we, h2_state_we;
     reg  [9:0]  w1_state_at, w2_state_at, h1_state_at, h2_state_at;
     reg  [7:0]  w1_state,    w2_state,    h1_state,    h2_state;
@@ -1413,8 +1413,8 @@ module fdf_feature_engine #(
         {h1_link_we, h1_link_at, h1_link}    <= {w2_link_we, w2_link_at, w2_link};
         {h2_link_we, h2_link_at, h2_link}    <= {h1_link_we, h1_link_at, h1_link};
         {w2_free_we, w2_free_at, w2_free}    <= {w1_free_we, w1_free_at, w1_free};
-        {h1_free_we, h1_free_at, h1_free}    <= {w2_free_we, w2_free_at, w2_free};
-        {h2_free_we, h2_free_at, h2_free}    <= {h1_free_we, h1_free_at, h1_free};
+        {h1_free_we, h1_free_at}             <= {w2_free_we, w2_free_at};
+        {h2_free_we, h2_free_at}             <= {h1_free_we, h1_free_at};
         {w2_state_we, w2_state_at, w2_state} <= {w1_state_we, w1_state_at, w1_state};
         {h1_state_we, h1_state_at, h1_state} <= {w2_state_we, w2_state_at, w2_state};
         {h2_state_we, h2_state_at, h2_state} <= {h1_state_we, h1_state_at, h1_state};
@@ -1484,7 +1484,7 @@ module fdf_feature_engine #(
     reg        q_trunc  [0:4];
     reg  [9:0] q_root   [3:4];
     reg  [15:0] q_link  [3:4];
-    reg  [16:0] q_free  [3:4];
+    reg         q_expired [3:4];
     reg  [15:0] link_q_2_r;
     reg  [7:0]  state_q_r;
     reg  [15:0] link_q_1_r;
@@ -1521,9 +1521,12 @@ module fdf_feature_engine #(
 
     always @(*) view_address_1 = q_label[0];
 
-    // First entry: link and release of the label itself
+    // First entry: link and release of the label itself. A release still in
+    // the write history was made in this row, so it has not expired.
     reg [15:0] link_now;
-    reg [16:0] free_now;
+    wire       free_hit = (h2_free_we && h2_free_at == q_label[2]) || (h1_free_we && h1_free_at == q_label[2]) ||
+                          (w2_free_we && w2_free_at == q_label[2]);
+    wire       expired  = !free_hit && free_q_r[16] && row_stamp - free_q_r[15:0] > EXPIRY;
 
     always @(*) begin
         link_now = link_q_1_r;
@@ -1533,23 +1536,16 @@ module fdf_feature_engine #(
             link_now = h1_link;
         if (w2_link_we && w2_link_at == q_label[2])
             link_now = w2_link;
-        free_now = free_q_r;
-        if (h2_free_we && h2_free_at == q_label[2])
-            free_now = h2_free;
-        if (h1_free_we && h1_free_at == q_label[2])
-            free_now = h1_free;
-        if (w2_free_we && w2_free_at == q_label[2])
-            free_now = w2_free;
         view_address_2 = link_now[9:0];
     end
 
     always @(posedge pix_clk) begin
         q_root[3] <= link_now[9:0];
         q_link[3] <= link_now;
-        q_free[3] <= free_now;
+        q_expired[3] <= expired;
         q_root[4] <= q_root[3];
         q_link[4] <= q_link[3];
-        q_free[4] <= q_free[3];
+        q_expired[4] <= q_expired[3];
     end
 
     // Second entry: link and state of the parent, which must be a root
@@ -1565,11 +1561,10 @@ module fdf_feature_engine #(
             root_state = h2_state;
     end
 
-    wire [15:0] age_free  = row_stamp - q_free[4][15:0];
     wire        is_root   = root_link[9:0] == q_root[4];
     wire        stale     = q_label[4] == 10'd0 || q_label[4] == OVERFLOW_LABEL ||
                             q_link[4][15:10] != q_gen[4] ||
-                            (q_free[4][16] && age_free > EXPIRY);
+                            q_expired[4];
     wire        commit_ok = q_valid[4] && q_commit[4] && q_link[4][15:10] == q_gen[4] && is_root &&
                             root_state[1:0] == QUEUED;
 
