@@ -64,9 +64,11 @@ frozen           1       the feature was queued or classed, nothing more is adde
 set tag          1       register set of the feature's segment (section 7.8)
 ===============  ======  ===============================================================
 
-A pixel of a feature that is not frozen adds 1, u, v, u x u, v x v and u x v to the sums and widens the extents. The three products take three MULT18X18D per stripe.
+A pixel of a feature that is not frozen adds 1, u, v, u x u, v x v and u x v to the sums and widens the extents.
 
-When two features join and neither is frozen, the sums are added after the feature with the later first line is moved to the earlier origin. With s the difference of the first lines, that feature's sum_vv gains 2 s sum_v + s s area, its sum_uv gains s sum_u and its sum_v gains s area, in that order. s is below 32, so these are small products that are built from LUTs. When one of the two is frozen, the joined feature takes the frozen statistics and stays frozen. When both are frozen, the survivor keeps its own.
+When two features join and neither is frozen, the sums are added after the feature with the later first line is moved to the earlier origin. With s the difference of the first lines, that feature's sum_vv gains 2 s sum_v + s s area, its sum_uv gains s sum_u and its sum_v gains s area, in that order. When one of the two is frozen, the joined feature takes the frozen statistics and stays frozen. When both are frozen, the survivor keeps its own.
+
+The classifier only uses the central moments of section 5.8, which do not depend on the origin of v. The hardware therefore counts v from a base line instead of the first line, as section 5.11 describes, and needs neither multipliers nor origin shifts. The sums it hands to the classifier differ from those of this section by the shift of the origin, and p, q and r are the same.
 
 5.6 Classification triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,15 +161,68 @@ CLASS_DEADLINE takes values 1 to 32. The bound comes from the label quarantine. 
 5.10 Memories and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memories of the feature path in one stripe are listed in the next table, apart from the tables of the labeler core, which section 6 gives.
+The memories of the feature path in one stripe are listed in the next table, apart from the tables of the labeler core, which section 6 gives. Every block RAM is a DP16KD with one write and one read port, used without its output register.
 
-=======================  ============  =====  =======================================  ====
-Memory                   Depth         Width  Mode                                     EBRs
-=======================  ============  =====  =======================================  ====
-B line buffer            544           8      2048 x 9, one word of eight lines        1
-feature statistics       1,024         173    1024 x 18, pseudo dual port              10
-class table              1,024         8      2048 x 9, true dual port                 1
-classifier queue         128           16     distributed RAM                          0
-=======================  ============  =====  =======================================  ====
+=======================  ==========  ==========  ======================================  ====
+Memory                   Depth       Width       Mode                                    EBRs
+=======================  ==========  ==========  ======================================  ====
+B line buffer            544         8           2048 x 9, one word of eight lines       1
+record head              1,024       14          1024 x 18                               1
+record body              1,024       178         1024 x 18 each                          10
+link table, two copies   1,024       16          1024 x 18 each                          2
+release table            1,024       17          1024 x 18                               1
+state table              1,024       8           2048 x 9                                1
+accumulator log          16          192         distributed RAM, two control reads      0
+                                                 and one sums read
+result queues            32, 16, 16  26, 36, 27  distributed RAM (label, union, close)   0
+classifier queue         128         16          distributed RAM                         0
+=======================  ==========  ==========  ======================================  ====
 
-The class table is read by the look-ups of section 7.5 on one port and written on the other by triggers, unions and the classifier's commits. The feature path uses 3 MULT18X18D for the moments and 4 for the classifier, and is estimated at 3,600 LUTs for binarization, opening, jog test and statistics, and 900 LUTs for the classifier, with 12 EBRs per stripe besides the tables of the core.
+A record holds the control part of 64 bits (generation, state, class, flags, set tag, truncated, step, base, wide, area, extents, first and last line) and the sums part of 128 bits. The head is the generation with the state, class and flags, which a commit of the classifier rewrites alone. The sums take sum_u 23, sum_uu 32, sum_v 19, sum_vv 25 and sum_uv 29 bits. The three v sums are one or two bits wider than in section 5.5, because v counts from a base line and reaches 63.
+
+The link table holds the generation and parent of every label, the release table the slot in which a label was closed or absorbed, and the state table the state, class and flags of every root. A look-up reads the link and release entries of its label and, a cycle later, the link and state entries of the parent, so the link table is kept in two copies. The accumulator log takes 64 TRELLIS_DPR16X4, the result queues 30 and the classifier queue 32.
+
+The feature path thus takes 16 EBRs beyond its core, against an estimate of 12 (B line buffer 1, statistics 10, class table 1). The record of 192 bits needs 11 EBRs, because the estimate's 173-bit statistics leave out the generation, the state, the base and wide flags and the wider v sums. The look-up reads 33 bits at its label and 24 bits at the parent in the same cycle as the table writes of the executing column, which takes four EBRs however the fields are grouped, where the estimate counted one class table.
+
+The resources of one stripe are given in the next table, counted with ``yosys -p "read_verilog -DSYNTHESIS <files>; synth_ecp5 -top fdf_feature -nowidelut -noflatten; stat"`` on the files of ``make -C tb/feature_smoke lint``. LUTs are LUT4 plus twice CCU2C.
+
+=======================  =====  =====  =====  ========  ======  ==========
+Module                   LUT4   CCU2C  FF     DPR16X4   DP16KD  MULT18X18D
+=======================  =====  =====  =====  ========  ======  ==========
+record engine            2,748  496    2,983  64        15      0
+result and class queues  187    26     68     62        0       0
+fine structure           206    23     184    0         1       0
+top and slot tracker     131    32     327    0         0       0
+labeler core             874    87     876    12        7       0
+classifier               1,463  414    1,075  117       0       4
+=======================  =====  =====  =====  ========  ======  ==========
+
+The estimate for binarization, opening, jog test and statistics is 3,600 LUTs with 12 EBRs beyond the core. The fine structure, the top, the slot tracker and the record engine with its queues take 4,426 LUTs, 126 TRELLIS_DPR16X4 and 16 EBRs, and the engine alone 3,740 LUTs. The moments take no multiplier, because the squares and products of u and v are formed by additions as the row advances.
+
+5.11 Record engine pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record engine holds the statistics of the features. It takes the feature row from the fine structure and the labels, unions and closes of the core, matches them by column, and runs one column per pix cycle, FETCH_DELAY (20) cycles behind the fine row. A feature whose pixels a column touches is loaded into the accumulator, and it stays there while the following columns continue it. It is written back to the record table when another label is loaded, which is an eviction, and at the end of the row. The stages of a column are listed in the next table, with column c executing in cycle X.
+
+=====  ==============  ==================================================================
+Cycle  Stage           Work
+=====  ==============  ==================================================================
+X-5    match           results of column c taken from the heads of the result queues
+X-4    source          operand labels registered, source of each operand chosen
+                       (accumulator, record table or log)
+X-3    first read      record table read for port 1
+X-2    second read     record table read for port 2, in the slot of column c+1, which
+                       never reads
+X-1    pre-select      control words of both ports from the table output or the log,
+                       ages and flags registered
+X      execute         pixel, deadline and size checks, close, first cycle of a union,
+                       RAM sums of port 1 moved to the current base
+X+1    union second    union's pixel and column c+1 together, table writes formed,
+                       sums operand selected
+X+2    sums add        accumulator sums, eviction write of the record table
+X+3    tables          link, release and state tables written
+=====  ==============  ==================================================================
+
+Sums are kept against a base line. In a row taken in slot y, v is 32 plus y modulo 32, and a record whose sums were last updated before the base moved is moved back 32 lines as it is read, which only takes shifts of sum_v, sum_u and area. A union of two open features adds the first part with the union's pixel at X+2 and the second part with column c+1 at X+3, so the sums stage needs one operand. The part in the accumulator is added first, otherwise port 1, whose RAM word arrives a cycle before that of port 2. No eviction falls between the two parts, because column c+1 only continues the survivor.
+
+A record evicted within the last five columns is not yet in the table when a later column reads it. The control and sums words of the accumulator are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the table. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.

@@ -88,6 +88,54 @@ The checks run on the final RTL are listed in the next table.
 
 ## 6. What is not met or not checked
 
-The unit is far above its budget. The labeler path takes 6,664 LUT4 and 1,003 carry cells against about 3,600 LUTs, and the classifier 1,468 LUT4 and 414 carry cells against 1,800. The engine alone holds 5,454 LUT4. The registered record copies of the pre-select stage and the union tests of every pairing were added for timing, and no pass has been made to reduce area. The unit's own EBRs are 16 against about 12, because the record body is 178 bits wide and takes 10.
+The unit is far above its budget. The labeler path takes 6,664 LUT4 and 1,003 carry cells against about 3,600 LUTs, and the classifier 1,468 LUT4 and 414 carry cells against 1,800. The engine alone holds 5,454 LUT4. The registered record copies of the pre-select stage and the union tests of every pairing were added for timing. Section 7 records the area pass that followed. The unit's own EBRs are 16 against about 12, because the record body is 178 bits wide and takes 10.
 
 The margin is 0.3 % on seed 2 and 0.7 % on seed 3, so a small change elsewhere can move the unit below 100 MHz. Hold time was not checked. The full unit does not elaborate in Icarus, because the labeler core uses several signals before their declaration. The pixel-relative part of the union width test was not shown to matter apart from the crossed-edge test, and a copy without it passed `make sim`.
+
+## 7. Area pass
+
+The whole image did not fit the LFE5U-85F, and the feature path, four copies, was its largest unit. This pass cut the record engine without changing what the unit computes. The labeler core and the classifier were left as they were.
+
+The engine was synthesized alone with `-noflatten`, and each LUT4 and CCU2C of its netlist was charged to the registers that its output reaches. Before the pass the sums selects of the two operands took about 1,480 LUTs (LUT4 plus twice CCU2C), the extents tests of every pairing of a union about 1,700, the three-input sums adder 580, the control selects and the joined record about 1,300 and the two moved copies of the RAM sums 210. The selects were wide because every operand could come from the accumulator, two RAM words, a moved copy of each and five log registers.
+
+The fix, in the order of the commits:
+
+* The union's second cycle tests the registered joined record, and its height is formed in the first cycle from the spans of every pairing of first and last line, which are 6-bit subtractions.
+* The provisional tests of port 1 are made on the pre-selected record.
+* Port 2 always reads in its own slot, so it never takes the first RAM word.
+* The accumulator log of the last sixteen cycles is kept in distributed RAM, written every cycle and read by address.
+* The two parts of a union are added in successive sums operations, the accumulator's part or port 1 first, so one operand path, one log read and one held RAM word with one move serve every column.
+* Operand and pixel terms that add nothing are cleared through the reset inputs of their registers.
+* A look-up forwards only a hit for a release still in the write history, which was made in the current row and cannot have expired.
+* The union's sources and log addresses, and the open and source flags of both copies, are registered a cycle ahead for timing, and the classifier takes its own copy of the limits.
+
+The resources before and after are given in the next table, counted with the command of section 1 and `-noflatten`. LUTs are LUT4 plus twice CCU2C.
+
+| Part           | LUT4  | CCU2C | LUTs  | FF    | DPR16X4 | DP16KD | MULT18X18D |
+|----------------|------:|------:|------:|------:|--------:|-------:|-----------:|
+| Engine, before | 5,267 | 835   | 6,937 | 3,942 | 0       | 15     | 0          |
+| Engine, after  | 2,748 | 496   | 3,740 | 2,983 | 64      | 15     | 0          |
+| Unit, before   | 8,132 | 1,417 | 10,966| 6,420 | 191     | 23     | 4          |
+| Unit, after    | 5,609 | 1,078 | 7,765 | 5,513 | 255     | 23     | 4          |
+
+The out-of-context results, with the port registers, are given in the next table. Every run used `--threads 1`. The figures before are for the RTL at the start of the pass with the current labeler core.
+
+| Run                  | TRELLIS_COMB | TRELLIS_FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|----------------------|-------------:|-----------:|-------------:|-------------:|-------------:|-------------:|
+| Before               | 12,891       | 6,417      | 102.91       | 100.32       | not run      | not run      |
+| After                | 9,815        | 5,510      | 103.98       | 102.53       | 103.39       | 102.23       |
+
+The worst paths after the pass lie in the engine's state and record updates on seeds 1 and 4, in the labeler core on seed 2 (west key to the equivalence table) and in the classifier's limit squares on seed 3. The report lines of the slowest seed are below.
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.engine.limit_area_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.78 Source unit.engine.acc_ctrl_TRELLIS_FF_Q_37.DI
+Info: 2.33 ns logic, 7.45 ns routing
+Info: Max frequency for clock 'pix_clk': 102.23 MHz (PASS at 100.00 MHz)
+```
+
+Timing was checked on the way, and it took two fixes. Sharing one set of extents tests between port 1 and the union put a select and a carry chain in front of the state write (90.56 MHz on seed 1), and the union's sums select ran from its pick flags through the log address into distributed RAM (89.86 MHz on seed 2). One netlist of the pass, before the limit copy, passed seeds 3 and 4 (104.66 and 102.87 MHz) and failed seeds 1 and 2 in the classifier (98.93 and 88.24 MHz), in its limit squares and in its register file copy. The limit copy fixed the first. The second did not recur on the final netlist, but it shows that the classifier's own paths are close to the target on some placements.
+
+`make unit-feature` (22 passed, 0 failed) and `make -C tb/feature_smoke lint sim` passed after every step. On the final RTL, `make -C tb/feature_smoke sim` checked 313 slots, 119,870 look-ups and the moments of 309 features, `fail` failed as it must, and `deep`, `make -C tb/unit_feature fault`, `make unit-blob` (52 passed, 0 failed), `make smoke-blob` and `make lint` passed.
+
+The engine stays above the 3,500 LUTs aimed for, at 3,740 LUTs and 64 TRELLIS_DPR16X4, and the unit's own EBRs stay at 16 against the estimate of 12, for the reasons of the specification, section 5.10. The union's provisional class is only used when a union at its deadline finds the classifier queue full, and no testbench case was shown to reach it. Its tests were changed by reasoning only. The release forward rests on reasoning too, that the look-ups of a row start hundreds of cycles after the last table write of the previous row. Hold time was not checked, and seeds 2 and 3 were not run for every step.
