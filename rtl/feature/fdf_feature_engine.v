@@ -947,7 +947,7 @@ module fdf_feature_engine #(
             j_survivor     <= p_survivor[3];
             j_first_src    <= first_src;
             j_second_src   <= second_src;
-            j_first_address <= log_pointer + 4'd5 - first_src;
+            j_first_address <= log_pointer + 4'd4 - first_src;
             j_second       <= second_src != SRC_NONE;
             j_last         <= newest_x ? last_x : last_y;
             j_span         <= first_y ? (newest_x ? span_yx : span_yy) : (newest_x ? span_xx : span_xy);
@@ -1243,7 +1243,7 @@ module fdf_feature_engine #(
             d_evict <= x_valid && p_evict[3];
         end
         d_src_1       <= u_finish ? SRC_ACC : n_src_1;
-        d_address     <= log_pointer + 4'd5 - n_src_1;
+        d_address     <= log_pointer + 4'd4 - n_src_1;
         d_add         <= u_finish ? next_add : x_continue ? acc_ctrl[STATE +: 2] == OPEN : load_add;
         d_column      <= x_column;
         d_square      <= p_square[3];
@@ -1273,7 +1273,7 @@ module fdf_feature_engine #(
         else
             second_valid <= u_finish && j_second;
         second_held    <= j_second_src;
-        second_address <= log_pointer + 4'd4 - j_second_src;
+        second_address <= log_pointer + 4'd3 - j_second_src;
     end
 
     wire       o_valid   = u_finish || d_valid || second_valid;
@@ -1301,19 +1301,21 @@ module fdf_feature_engine #(
             ram_pick <= (p_read_1[3] ? pre_move_1 : late_move) ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
     end
 
-    // Source LOG1 + n was in the accumulator n cycles before the operation,
-    // one cycle more for the second part of a union. The log address is
-    // formed a cycle ahead.
+    // The log holds the sums after each cycle. Source LOG1 + n is the entry
+    // of n + 1 cycles before the operation, one more for the second part of
+    // a union. The log address is formed a cycle ahead.
     wire [3:0]      o_address = u_finish ? j_first_address : second_valid ? second_address : d_address;
     wire [SUMS-1:0] logged    = log_sums[o_address];
 
-    // A source without sums clears the register through its reset input
+    // A source without sums clears the register through its reset input.
+    // A cycle without an operation adds nothing to the accumulator, so the
+    // accumulator and the log take the adder output in every cycle.
     wire            o_ram      = o_src == SRC_RAM1 || o_src == SRC_RAM2;
-    wire            o_held     = o_src == SRC_LOG1 && !second_valid;
-    wire            o_none     = !o_ram && (o_src < SRC_LOG1 || o_src > SRC_LOG5);
-    wire [SUMS-1:0] early_sums = o_ram ? ram_pick : o_held ? acc_sums : logged;
+    wire            o_none     = !o_valid || !o_ram && (o_src < SRC_LOG1 || o_src > SRC_LOG5);
+    wire            o_pixel    = o_valid && o_add;
+    wire [SUMS-1:0] early_sums = o_ram ? ram_pick : logged;
 
-    reg             s_valid, s_evict, s_acc;
+    reg             s_evict, s_acc;
     reg  [9:0]      s_column, s_evict_label;
     reg  [18:0]     s_square;
     reg  [15:0]     s_product;
@@ -1322,19 +1324,16 @@ module fdf_feature_engine #(
     reg  [SUMS-1:0] pre_sums;
 
     always @(posedge pix_clk) begin
-        if (pix_rst) begin
-            s_valid <= 1'b0;
+        if (pix_rst)
             s_evict <= 1'b0;
-        end else begin
-            s_valid <= o_valid;
+        else
             s_evict <= d_evict;
-        end
-        s_acc         <= o_acc;
-        s_column      <= o_add ? o_column : 10'd0;
-        s_square      <= o_add ? o_square : 19'd0;
-        s_product     <= o_add ? o_product : 16'd0;
-        s_v           <= o_add ? row_v : 6'd0;
-        s_vv          <= o_add ? row_vv : 12'd0;
+        s_acc         <= !o_valid || o_acc;
+        s_column      <= o_pixel ? o_column : 10'd0;
+        s_square      <= o_pixel ? o_square : 19'd0;
+        s_product     <= o_pixel ? o_product : 16'd0;
+        s_v           <= o_pixel ? row_v : 6'd0;
+        s_vv          <= o_pixel ? row_vv : 12'd0;
         s_evict_label <= d_evict_label;
         pre_sums      <= o_none ? {SUMS{1'b0}} : early_sums;
     end
@@ -1352,12 +1351,10 @@ module fdf_feature_engine #(
         sums_next[SUV +: 29] = held_sums[SUV +: 29] + pre_sums[SUV +: 29] + contribution[SUV +: 29];
     end
 
-    always @(posedge pix_clk)
-        if (s_valid)
-            acc_sums <= sums_next;
-
-    always @(posedge pix_clk)
-        log_sums[log_pointer] <= acc_sums;
+    always @(posedge pix_clk) begin
+        acc_sums              <= sums_next;
+        log_sums[log_pointer] <= sums_next;
+    end
 
     // ========================================================================
     // Class table for look-ups
