@@ -655,19 +655,21 @@ module fdf_feature_engine #(
         else
             log_pointer <= log_pointer + 4'd1;
 
-    // The log holds the accumulator after each cycle, so source LOG1 + n
-    // is the entry of n + 1 cycles ago
     (* ram_style = "distributed" *)
     reg  [CTRL-1:0] ctrl_log [0:15];
 
-    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_pointer - p_src_1[2] + SRC_LOG1 - 4'd1];
-    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_pointer - p_src_2[2] + SRC_LOG1 - 4'd1];
+    always @(posedge pix_clk)
+        ctrl_log[log_pointer] <= acc_ctrl;
+
+    // Source LOG1 + n was in the accumulator n cycles ago
+    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_pointer - p_src_1[2] + SRC_LOG1];
+    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_pointer - p_src_2[2] + SRC_LOG1];
 
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
             case (source)
                 SRC_RAM2:         early_ctrl = ram_ctrl_now;
-                SRC_LOG1,
+                SRC_LOG1:         early_ctrl = acc_ctrl;
                 SRC_LOG1 + 4'd1,
                 SRC_LOG1 + 4'd2,
                 SRC_LOG1 + 4'd3,
@@ -689,7 +691,7 @@ module fdf_feature_engine #(
     always @(*)
         case (p_src_1[2])
             SRC_RAM1:         early_1 = ram_ctrl_q;
-            SRC_LOG1,
+            SRC_LOG1:         early_1 = acc_ctrl;
             SRC_LOG1 + 4'd1,
             SRC_LOG1 + 4'd2,
             SRC_LOG1 + 4'd3,
@@ -698,8 +700,9 @@ module fdf_feature_engine #(
         endcase
     wire [CTRL-1:0] early_2 = early_ctrl(p_src_2[2]);
 
-    // First and last lines of port 2 from the log
-    wire [11:0]     lines_2 = {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
+    // First and last lines of port 2 from the log sources
+    wire [11:0]     lines_2 = p_src_2[2] == SRC_LOG1 ? {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]}
+                                                     : {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
 
     wire [5:0]      early_age  = age(early_1[FIRST +: 6]);
     wire            from_ram_1 = p_src_1[2] == SRC_RAM1;
@@ -1125,16 +1128,11 @@ module fdf_feature_engine #(
             acc_last <= x_continue ? (acc_ctrl[STATE +: 2] == OPEN ? 6'd0 : acc_last) :
                         load_add || pre_fresh ? 6'd0 : pre_last_1;
 
-    wire [CTRL-1:0] ctrl_next = u_finish ? finished_next :
-                                x_normal && x_pixel ? (x_continue ? continued : load_result) : acc_ctrl;
-
     always @(posedge pix_clk) begin
-        acc_ctrl              <= ctrl_next;
-        ctrl_log[log_pointer] <= ctrl_next;
-    end
-
-    always @(posedge pix_clk) begin
-        if (x_normal && x_pixel) begin
+        if (u_finish) begin
+            acc_ctrl <= finished_next;
+        end else if (x_normal && x_pixel) begin
+            acc_ctrl  <= x_continue ? continued : load_result;
             acc_label <= p_label[3];
             if (!x_continue) begin
                 acc_old  <= loaded_old;
