@@ -264,12 +264,10 @@ module fdf_feature_engine #(
         end
     endfunction
 
-    // The same tests on a height that is already formed
-    function [2:0] height_tests(input [5:0] span);
+    // The same tests on a span that is already formed
+    function [2:0] formed_tests(input [9:0] span);
         begin
-            height_tests = {{4'd0, span} < limit_extent,
-                            length_zero || {4'd0, span} >= limit_length,
-                            {4'd0, span} < limit_width};
+            formed_tests = {span < limit_extent, length_zero || span >= limit_length, span < limit_width};
         end
     endfunction
 
@@ -643,6 +641,7 @@ module fdf_feature_engine #(
     reg             pre_move_1, pre_move_2;
     reg             pre_fresh;
     reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2, pre_span_1;
+    reg  [9:0]      pre_width_1;
     reg             pre_old_1, pre_tall_1;
     reg             pre_acc_1, pre_acc_2, pre_open_1, pre_open_2;
 
@@ -728,6 +727,7 @@ module fdf_feature_engine #(
         pre_age_1  <= early_age;
         pre_last_1 <= age(early_1[LAST +: 6]);
         pre_span_1 <= early_1[LAST +: 6] - early_1[FIRST +: 6];
+        pre_width_1 <= early_1[RIGHT +: 10] - early_1[LEFT +: 10];
         pre_age_2  <= p_src_2[2] == SRC_RAM2 ? raw_first : age(lines_2[5:0]);
         pre_last_2 <= p_src_2[2] == SRC_RAM2 ? raw_last : age(lines_2[11:6]);
         pre_old_1  <= early_age >= deadline;
@@ -968,8 +968,8 @@ module fdf_feature_engine #(
     // record. They only count for an open record, whose first line is at
     // most 33 lines old, so its height is the difference of its last and
     // first line modulo 64.
-    wire [2:0] early_width = span_tests(pre_1[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] early_tall  = height_tests(pre_span_1);
+    wire [2:0] early_width = formed_tests(pre_width_1);
+    wire [2:0] early_tall  = formed_tests({4'd0, pre_span_1});
     wire [2:0] early_tests = {early_width[2] && early_tall[2], early_width[1] || early_tall[1],
                               early_width[0] || early_tall[0]};
 
@@ -1000,7 +1000,7 @@ module fdf_feature_engine #(
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
     wire [2:0] j_width_tests = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
-    wire [2:0] j_tall_tests  = height_tests(j_span);
+    wire [2:0] j_tall_tests  = formed_tests({4'd0, j_span});
     wire       j_thin      = j_width_tests[0] || j_tall_tests[0];
     wire       j_long      = j_width_tests[1] || j_tall_tests[1];
     wire       j_extent    = j_width_tests[2] && j_tall_tests[2];
