@@ -107,6 +107,8 @@ The fix, in the order of the commits:
 * The two parts of a union are added in successive sums operations, the accumulator's part or port 1 first, so one operand path, one log read and one held RAM word with one move serve every column.
 * Operand and pixel terms that add nothing are cleared through the reset inputs of their registers.
 * A look-up forwards only a hit for a release still in the write history, which was made in the current row and cannot have expired.
+* The sums log takes the adder output of every cycle, an idle cycle adding nothing, so the sums select loses the accumulator input.
+* The union's span and port 1's width and height are registered, and their tests compare a register with the limits.
 * The union's sources and log addresses, and the open and source flags of both copies, are registered a cycle ahead for timing, and the classifier takes its own copy of the limits.
 
 The resources before and after are given in the next table, counted with the command of section 1 and `-noflatten`. LUTs are LUT4 plus twice CCU2C.
@@ -114,28 +116,30 @@ The resources before and after are given in the next table, counted with the com
 | Part           | LUT4  | CCU2C | LUTs  | FF    | DPR16X4 | DP16KD | MULT18X18D |
 |----------------|------:|------:|------:|------:|--------:|-------:|-----------:|
 | Engine, before | 5,267 | 835   | 6,937 | 3,942 | 0       | 15     | 0          |
-| Engine, after  | 2,748 | 496   | 3,740 | 2,983 | 64      | 15     | 0          |
+| Engine, after  | 2,497 | 497   | 3,491 | 2,998 | 64      | 15     | 0          |
 | Unit, before   | 8,132 | 1,417 | 10,966| 6,420 | 191     | 23     | 4          |
-| Unit, after    | 5,609 | 1,078 | 7,765 | 5,513 | 255     | 23     | 4          |
+| Unit, after    | 5,356 | 1,079 | 7,514 | 5,528 | 255     | 23     | 4          |
 
 The out-of-context results, with the port registers, are given in the next table. Every run used `--threads 1`. The figures before are for the RTL at the start of the pass with the current labeler core.
 
 | Run                  | TRELLIS_COMB | TRELLIS_FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
 |----------------------|-------------:|-----------:|-------------:|-------------:|-------------:|-------------:|
 | Before               | 12,891       | 6,417      | 102.91       | 100.32       | not run      | not run      |
-| After                | 9,815        | 5,510      | 103.98       | 102.53       | 103.39       | 102.23       |
+| After                | 9,587        | 5,525      | 101.90       | 105.63       | 104.26       | 105.09       |
 
-The worst paths after the pass lie in the engine's state and record updates on seeds 1 and 4, in the labeler core on seed 2 (west key to the equivalence table) and in the classifier's limit squares on seed 3. The report lines of the slowest seed are below.
+The worst paths after the pass lie in the classifier's limit squares on seeds 1, 3 and 4, and in the labeler core on seed 2 (run key to the equivalence table), so every path of the engine has more slack than these. The report lines of the slowest seed are below.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source unit.engine.limit_area_TRELLIS_FF_Q.Q
-Info:      setup  0.00  9.78 Source unit.engine.acc_ctrl_TRELLIS_FF_Q_37.DI
-Info: 2.33 ns logic, 7.45 ns routing
-Info: Max frequency for clock 'pix_clk': 102.23 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source unit.class_limits_1_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  9.81 Source unit.classifier.square_high[3]_TRELLIS_FF_Q_11.DI
+Info: 3.67 ns logic, 6.15 ns routing
+Info: Max frequency for clock 'pix_clk': 101.90 MHz (PASS at 100.00 MHz)
 ```
 
-Timing was checked on the way, and it took two fixes. Sharing one set of extents tests between port 1 and the union put a select and a carry chain in front of the state write (90.56 MHz on seed 1), and the union's sums select ran from its pick flags through the log address into distributed RAM (89.86 MHz on seed 2). One netlist of the pass, before the limit copy, passed seeds 3 and 4 (104.66 and 102.87 MHz) and failed seeds 1 and 2 in the classifier (98.93 and 88.24 MHz), in its limit squares and in its register file copy. The limit copy fixed the first. The second did not recur on the final netlist, but it shows that the classifier's own paths are close to the target on some placements.
+Timing was checked on the way. It took two fixes, and one saving was taken back. Sharing one set of extents tests between port 1 and the union put a select and a carry chain in front of the state write (90.56 MHz on seed 1), and the union's sums select ran from its pick flags through the log address into distributed RAM (89.86 MHz on seed 2). One netlist of the pass, before the limit copy, passed seeds 3 and 4 (104.66 and 102.87 MHz) and failed seeds 1 and 2 in the classifier (98.93 and 88.24 MHz), in its limit squares and in its register file copy. The limit copy brought the first above 100 MHz, and it is still the worst path on three of the four seeds. The second did not recur on the final netlist, but it shows that the classifier's own paths are close to the target on some placements. Writing the accumulator's next control word into the control log saved 66 LUT4, but it put the distributed RAM write at the end of the load and union paths (97.50 and 94.58 MHz on seeds 1 and 2), so it was reverted.
 
-`make unit-feature` (22 passed, 0 failed) and `make -C tb/feature_smoke lint sim` passed after every step. On the final RTL, `make -C tb/feature_smoke sim` checked 313 slots, 119,870 look-ups and the moments of 309 features, `fail` failed as it must, and `deep`, `make -C tb/unit_feature fault`, `make unit-blob` (52 passed, 0 failed), `make smoke-blob` and `make lint` passed.
+`make unit-feature` (22 passed, 0 failed) and `make -C tb/feature_smoke lint sim` passed after every step. On the final RTL, `make -C tb/feature_smoke sim` checked 313 slots, 119,870 look-ups and the moments of 309 features, `fail` failed as it must, and `deep`, `make -C tb/unit_feature fault`, `make unit-blob` (52 passed, 0 failed), `make smoke-blob` and `make lint` passed. `make -C tb/unit_feature soak` gave 200 passed, 0 failed (seed 1000).
 
-The engine stays above the 3,500 LUTs aimed for, at 3,740 LUTs and 64 TRELLIS_DPR16X4, and the unit's own EBRs stay at 16 against the estimate of 12, for the reasons of the specification, section 5.10. The union's provisional class is only used when a union at its deadline finds the classifier queue full, and no testbench case was shown to reach it. Its tests were changed by reasoning only. The release forward rests on reasoning too, that the look-ups of a row start hundreds of cycles after the last table write of the previous row. Hold time was not checked, and seeds 2 and 3 were not run for every step.
+The engine ends at 3,491 LUTs, under the 3,500 aimed for, but it now holds 64 TRELLIS_DPR16X4, which take about 190 more logic cells after packing. The unit's own EBRs stay at 16 against the estimate of 12, for the reasons of the specification, section 5.10.
+
+Three changes rest on reasoning that no test was shown to exercise. The union's provisional class is only used when a union at its deadline finds the classifier queue full. The formed spans assume that an open record's first line is at most 33 lines old. The release forward assumes that the look-ups of a row start hundreds of cycles after the last table write of the previous row. Hold time was not checked, and seeds 2 to 4 were not run for every step.
