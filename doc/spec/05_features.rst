@@ -225,4 +225,4 @@ X+3    tables          link, release and state tables written
 
 Sums are kept against a base line. In a row taken in slot y, v is 32 plus y modulo 32, and a record whose sums were last updated before the base moved is moved back 32 lines as it is read, which only takes shifts of sum_v, sum_u and area. A union of two open features adds the first part with the union's pixel at X+2 and the second part with column c+1 at X+3, so the sums stage needs one operand. The part in the accumulator is added first, otherwise port 1, whose RAM word arrives a cycle before that of port 2. No eviction falls between the two parts, because column c+1 only continues the survivor.
 
-A record evicted within the last five columns is not yet in the table when a later column reads it. The control and sums words of the accumulator are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the table. The sums log takes the adder output, so an eviction by the previous column is already in it, while the control log takes the accumulator register and the control word of that eviction is taken from the accumulator itself. Writing the next control word into the log was tried and put the distributed RAM write at the end of the longest paths. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.
+A record evicted within the last five columns is not yet in the table when a later column reads it. The control and sums words of the accumulator are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the table. The sums log takes the adder output, so an eviction by the previous column is already in it, while the control log takes the accumulator register and the control word of that eviction is taken from the accumulator itself. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.
