@@ -264,13 +264,10 @@ module fdf_feature_engine #(
         end
     endfunction
 
-    // Record tests (both within serif extent, either long, either thin)
-    function [2:0] record_tests(input [CTRL-1:LEFT] record);
-        reg [2:0] width, height;
+    // The same tests on a span that is already formed
+    function [2:0] formed_tests(input [9:0] span);
         begin
-            width        = span_tests(record[RIGHT +: 10], record[LEFT +: 10]);
-            height       = span_tests({4'd0, record[LAST +: 6] - record[FIRST +: 6]}, 10'd0);
-            record_tests = {width[2] && height[2], width[1] || height[1], width[0] || height[0]};
+            formed_tests = {span < limit_extent, length_zero || span >= limit_length, span < limit_width};
         end
     endfunction
 
@@ -468,19 +465,19 @@ module fdf_feature_engine #(
     // Operands and reads
     // ------------------------------------------------------------------------
     // Port 1 is the absorbed label of a union, the pixel label otherwise, or
-    // the closed label. Port 2 is the survivor of a union. The first read
-    // goes out three cycles before the column executes and a second one two
-    // cycles before, in the slot of the next column, which never reads.
+    // the closed label. Port 2 is the survivor of a union. Port 1 reads
+    // three cycles before the column executes and port 2 two cycles before,
+    // in the slot of the next column, which never reads.
     wire [3:0] look_1 = use_1 ? source_of(operand_1) : SRC_NONE;
     wire [3:0] look_2 = use_2 ? source_of(operand_2) : SRC_NONE;
     wire       read_1 = look_1 == SRC_RAM1;
     wire       read_2 = look_2 == SRC_RAM1;
     wire [3:0] src_1  = look_1;
-    wire [3:0] src_2  = read_2 && read_1 ? SRC_RAM2 : look_2;
+    wire [3:0] src_2  = read_2 ? SRC_RAM2 : look_2;
 
-    wire       first_read        = read_1 || read_2;
-    wire [9:0] first_read_label  = read_1 ? operand_1 : operand_2;
-    wire       second_read       = read_1 && read_2;
+    wire       first_read        = read_1;
+    wire [9:0] first_read_label  = operand_1;
+    wire       second_read       = read_2;
 
     reg        slot_taken;
 
@@ -635,29 +632,47 @@ module fdf_feature_engine #(
     // ========================================================================
     // Operand records, selected the cycle before the column executes
     // ========================================================================
-    // Every source but the accumulator is a register or block RAM output one
-    // cycle ahead (first read, second read, eviction log), so the execute
-    // stage only chooses between the accumulator and these copies.
+    // Every source but the accumulator is a register, block RAM output or
+    // log entry one cycle ahead, so the execute stage only chooses between
+    // the accumulator and these copies.
     reg  [CTRL-1:0] acc_ctrl;
-    reg  [CTRL-1:0] log_ctrl [0:3];
+    reg  [CTRL-1:0] log_ctrl [0:1];
     reg  [CTRL-1:0] pre_1, pre_2;
     reg             pre_move_1, pre_move_2;
     reg             pre_fresh;
-    reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2;
+    reg  [5:0]      pre_age_1, pre_last_1, pre_age_2, pre_last_2, pre_span_1;
+    reg  [9:0]      pre_width_1;
     reg             pre_old_1, pre_tall_1;
-    reg  [2:0]      early_tests;
-    reg  [2:0]      log_tests [0:3];
+    reg             pre_acc_1, pre_acc_2, pre_open_1, pre_open_2;
+
+    // Accumulator log of the last sixteen cycles, control and sums
+    reg  [3:0]      log_pointer;
+
+    always @(posedge pix_clk)
+        if (pix_rst)
+            log_pointer <= 4'd0;
+        else
+            log_pointer <= log_pointer + 4'd1;
+
+    (* ram_style = "distributed" *)
+    reg  [CTRL-1:0] ctrl_log [0:15];
+
+    always @(posedge pix_clk)
+        ctrl_log[log_pointer] <= acc_ctrl;
+
+    // Source LOG1 + n was in the accumulator n cycles ago
+    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_pointer - p_src_1[2] + SRC_LOG1];
+    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_pointer - p_src_2[2] + SRC_LOG1];
 
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
             case (source)
-                SRC_RAM1:         early_ctrl = ram_ctrl_q;
                 SRC_RAM2:         early_ctrl = ram_ctrl_now;
                 SRC_LOG1:         early_ctrl = acc_ctrl;
-                SRC_LOG1 + 4'd1:  early_ctrl = log_ctrl[0];
-                SRC_LOG1 + 4'd2:  early_ctrl = log_ctrl[1];
-                SRC_LOG1 + 4'd3:  early_ctrl = log_ctrl[2];
-                SRC_LOG5:         early_ctrl = log_ctrl[3];
+                SRC_LOG1 + 4'd1,
+                SRC_LOG1 + 4'd2,
+                SRC_LOG1 + 4'd3,
+                SRC_LOG5:         early_ctrl = logged_ctrl_2;
                 default:          early_ctrl = {CTRL{1'b0}};
             endcase
         end
@@ -668,7 +683,6 @@ module fdf_feature_engine #(
     wire [5:0] raw_first = age(ram_ctrl_now[FIRST +: 6]);
     wire [5:0] raw_last  = age(ram_ctrl_now[LAST +: 6]);
     wire       raw_move  = ram_ctrl_now[STATE +: 2] == OPEN && ram_ctrl_now[BASE] != row_base;
-    wire       held_move = ram_ctrl_q[STATE +: 2] == OPEN && ram_ctrl_q[BASE] != row_base;
 
     // Port 1 is always read first, so it never takes the second RAM word
     reg  [CTRL-1:0] early_1;
@@ -677,50 +691,23 @@ module fdf_feature_engine #(
         case (p_src_1[2])
             SRC_RAM1:         early_1 = ram_ctrl_q;
             SRC_LOG1:         early_1 = acc_ctrl;
-            SRC_LOG1 + 4'd1:  early_1 = log_ctrl[0];
-            SRC_LOG1 + 4'd2:  early_1 = log_ctrl[1];
-            SRC_LOG1 + 4'd3:  early_1 = log_ctrl[2];
-            SRC_LOG5:         early_1 = log_ctrl[3];
+            SRC_LOG1 + 4'd1,
+            SRC_LOG1 + 4'd2,
+            SRC_LOG1 + 4'd3,
+            SRC_LOG5:         early_1 = logged_ctrl_1;
             default:          early_1 = {CTRL{1'b0}};
         endcase
     wire [CTRL-1:0] early_2 = early_ctrl(p_src_2[2]);
 
-    // First and last lines of port 2 from every source but the second read
-    reg  [11:0]     lines_2;
-
-    always @(*)
-        case (p_src_2[2])
-            SRC_LOG1:         lines_2 = {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]};
-            SRC_LOG1 + 4'd1:  lines_2 = {log_ctrl[0][LAST +: 6], log_ctrl[0][FIRST +: 6]};
-            SRC_LOG1 + 4'd2:  lines_2 = {log_ctrl[1][LAST +: 6], log_ctrl[1][FIRST +: 6]};
-            SRC_LOG1 + 4'd3:  lines_2 = {log_ctrl[2][LAST +: 6], log_ctrl[2][FIRST +: 6]};
-            SRC_LOG5:         lines_2 = {log_ctrl[3][LAST +: 6], log_ctrl[3][FIRST +: 6]};
-            default:          lines_2 = {ram_ctrl_q[LAST +: 6], ram_ctrl_q[FIRST +: 6]};
-        endcase
+    // First and last lines of port 2 from the log sources
+    wire [11:0]     lines_2 = p_src_2[2] == SRC_LOG1 ? {acc_ctrl[LAST +: 6], acc_ctrl[FIRST +: 6]}
+                                                     : {logged_ctrl_2[LAST +: 6], logged_ctrl_2[FIRST +: 6]};
 
     wire [5:0]      early_age  = age(early_1[FIRST +: 6]);
-    wire            from_ram_1 = p_src_1[2] == SRC_RAM1 || p_src_1[2] == SRC_RAM2;
-
-    // Extents tests of the accumulator and of the first read travel with
-    // them, so the provisional class of port 1 needs no subtraction late
-    wire [2:0] acc_tests = record_tests(acc_ctrl[CTRL-1:LEFT]);
-    wire [2:0] ram_tests = record_tests(ram_ctrl_q[CTRL-1:LEFT]);
-
-    reg  [2:0] early_test_select;
-
-    always @(*)
-        case (p_src_1[2])
-            SRC_RAM1:         early_test_select = ram_tests;
-            SRC_LOG1:         early_test_select = acc_tests;
-            SRC_LOG1 + 4'd1:  early_test_select = log_tests[0];
-            SRC_LOG1 + 4'd2:  early_test_select = log_tests[1];
-            SRC_LOG1 + 4'd3:  early_test_select = log_tests[2];
-            SRC_LOG5:         early_test_select = log_tests[3];
-            default:          early_test_select = 3'd0;
-        endcase
+    wire            from_ram_1 = p_src_1[2] == SRC_RAM1;
 
     // An open record is kept against the base row of the current line. A
-    // stored one with an older base has its sums moved by the sums stage.
+    // stored one with an older base has its sums moved as they are picked.
     always @(posedge pix_clk) begin
         pre_1 <= early_1;
         pre_2 <= early_2;
@@ -728,34 +715,24 @@ module fdf_feature_engine #(
             pre_1[BASE] <= row_base;
         if (early_2[STATE +: 2] == OPEN)
             pre_2[BASE] <= row_base;
+        pre_acc_1  <= p_src_1[2] == SRC_ACC;
+        pre_acc_2  <= p_src_2[2] == SRC_ACC;
+        pre_open_1 <= early_1[STATE +: 2] == OPEN;
+        pre_open_2 <= early_2[STATE +: 2] == OPEN;
         pre_move_1 <= from_ram_1 && early_1[STATE +: 2] == OPEN && early_1[BASE] != row_base;
-        pre_move_2 <= p_src_2[2] == SRC_RAM2 ? raw_move : p_src_2[2] == SRC_RAM1 && held_move;
+        pre_move_2 <= p_src_2[2] == SRC_RAM2 && raw_move;
         pre_fresh  <= {1'b0, p_label[2]} >= first_unused || early_1[GEN +: 6] != p_gen[2];
 
         // Port 1 never reads the second RAM word, so its age is formed here
         pre_age_1  <= early_age;
         pre_last_1 <= age(early_1[LAST +: 6]);
+        pre_span_1 <= early_1[LAST +: 6] - early_1[FIRST +: 6];
+        pre_width_1 <= early_1[RIGHT +: 10] - early_1[LEFT +: 10];
         pre_age_2  <= p_src_2[2] == SRC_RAM2 ? raw_first : age(lines_2[5:0]);
         pre_last_2 <= p_src_2[2] == SRC_RAM2 ? raw_last : age(lines_2[11:6]);
         pre_old_1  <= early_age >= deadline;
         pre_tall_1 <= {2'd0, early_age} >= large_extent;
-        early_tests <= early_test_select;
     end
-
-    always @(posedge pix_clk) begin
-        log_tests[0] <= acc_tests;
-        for (i = 1; i < 4; i = i + 1)
-            log_tests[i] <= log_tests[i-1];
-    end
-
-    // Provisional class of port 1 from its tests
-    wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
-    wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
-                             pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
-                                             early_tests[0] ? CLASS_BAR : CLASS_MAIN) :
-                             early_tests[0] && early_tests[1] ? CLASS_BAR :
-                             early_serif ? CLASS_SERIF : CLASS_MAIN;
-    wire [5:0] early_class = {pre_1[TRUNC] ? FLAG_TRUNCATED | FLAG_PROVISIONAL : FLAG_PROVISIONAL, early_code};
 
     // ========================================================================
     // Execute
@@ -773,7 +750,7 @@ module fdf_feature_engine #(
     wire x_pixel    = x_valid && p_pixel[3];
     wire x_union    = x_valid && p_union[3];
     wire x_close_on = x_valid && p_close_on[3];
-    wire x_continue = p_src_1[3] == SRC_ACC;
+    wire x_continue = pre_acc_1;
     wire u_finish   = union_pending;
     wire u_start    = x_union;
     wire x_normal   = !u_finish && !u_start;
@@ -855,19 +832,24 @@ module fdf_feature_engine #(
     // ------------------------------------------------------------------------
     // Union, first cycle: the joined record
     // ------------------------------------------------------------------------
-    // The survivor is port 2, the absorbed label port 1.
-    wire [CTRL-1:0] union_x   = p_src_2[3] == SRC_ACC ? acc_ctrl : pre_2;
-    wire [CTRL-1:0] union_y   = p_src_1[3] == SRC_ACC ? acc_ctrl : pre_1;
-    wire [5:0]      age_x     = p_src_2[3] == SRC_ACC ? acc_age : pre_age_2;
-    wire [5:0]      age_y     = p_src_1[3] == SRC_ACC ? acc_age : pre_age_1;
-    wire            x_open    = union_x[STATE +: 2] == OPEN;
-    wire            y_open    = union_y[STATE +: 2] == OPEN;
+    // The survivor is port 2, the absorbed label port 1. Source and state
+    // flags of both copies are registered apart to keep the joined record's
+    // selects shallow.
+    wire            x_is_acc  = pre_acc_2;
+    wire            y_is_acc  = pre_acc_1;
+    wire            acc_open  = acc_ctrl[STATE +: 2] == OPEN;
+    wire [CTRL-1:0] union_x   = x_is_acc ? acc_ctrl : pre_2;
+    wire [CTRL-1:0] union_y   = y_is_acc ? acc_ctrl : pre_1;
+    wire [5:0]      age_x     = x_is_acc ? acc_age : pre_age_2;
+    wire [5:0]      age_y     = y_is_acc ? acc_age : pre_age_1;
+    wire            x_open    = x_is_acc ? acc_open : pre_open_2;
+    wire            y_open    = y_is_acc ? acc_open : pre_open_1;
 
     // The joined record is old or tall when either part is
-    wire            old_x     = p_src_2[3] == SRC_ACC ? acc_old : pre_old_2;
-    wire            old_y     = p_src_1[3] == SRC_ACC ? acc_old : pre_old_1;
-    wire            tall_x    = p_src_2[3] == SRC_ACC ? acc_tall : pre_tall_2;
-    wire            tall_y    = p_src_1[3] == SRC_ACC ? acc_tall : pre_tall_1;
+    wire            old_x     = x_is_acc ? acc_old : pre_old_2;
+    wire            old_y     = y_is_acc ? acc_old : pre_old_1;
+    wire            tall_x    = x_is_acc ? acc_tall : pre_tall_2;
+    wire            tall_y    = y_is_acc ? acc_tall : pre_tall_1;
 
     // Width of two open records, crossed terms against the limit
     wire [10:0] x_left_limit  = {1'b0, union_x[LEFT +: 10]} + {3'd0, large_extent};
@@ -912,68 +894,12 @@ module fdf_feature_engine #(
         end
     end
 
-    // Extents tests of the joined record are needed for a push that finds
-    // the queue full. Every pairing of the two edges and ages is tested
-    // here, and the second cycle takes the pairing that the join picked.
-    wire        both_open    = x_open && y_open;
-    wire        take_x       = !x_open;
-
-    // Pick bits of the join, compared for each pairing. In a union of two
-    // copies, port 2 is the survivor x and port 1 the absorbed y.
-    wire [5:0]  pre1_last    = pre_last_1;
-    wire [5:0]  pre2_last    = pre_last_2;
-
-    function [3:0] picks(input [9:0] right_a, input [9:0] left_a, input [5:0] first_a, input [5:0] last_a,
-                         input [9:0] right_b, input [9:0] left_b, input [5:0] first_b, input [5:0] last_b);
-        picks = {last_a <= last_b, first_a >= first_b, left_a <= left_b, right_a >= right_b};
-    endfunction
-
-    wire [3:0] picks_acc_pre1  = picks(acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10], acc_age, acc_last,
-                                       pre_1[RIGHT +: 10], pre_1[LEFT +: 10], pre_age_1, pre1_last);
-    wire [3:0] picks_pre2_acc  = picks(pre_2[RIGHT +: 10], pre_2[LEFT +: 10], pre_age_2, pre2_last,
-                                       acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10], acc_age, acc_last);
-    wire [3:0] picks_pre2_pre1 = picks(pre_2[RIGHT +: 10], pre_2[LEFT +: 10], pre_age_2, pre2_last,
-                                       pre_1[RIGHT +: 10], pre_1[LEFT +: 10], pre_age_1, pre1_last);
-    wire [3:0] pick_bits       = p_src_2[3] == SRC_ACC ? picks_acc_pre1 :
-                                 p_src_1[3] == SRC_ACC ? picks_pre2_acc : picks_pre2_pre1;
-
-    wire        right_x      = take_x || (both_open && pick_bits[0]);
-    wire        left_x       = take_x || (both_open && pick_bits[1]);
-    wire        first_x      = take_x || (both_open && pick_bits[2]);
-    wire        newest_x     = take_x || (both_open && pick_bits[3]);
-
-    // Width tests of every pairing, so no selection precedes the compares
-    wire       x_is_acc   = p_src_2[3] == SRC_ACC;
-    wire       y_is_acc   = p_src_1[3] == SRC_ACC;
-    wire [2:0] acc_width  = span_tests(acc_ctrl[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] pre1_width = span_tests(pre_1[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre2_width = span_tests(pre_2[RIGHT +: 10], pre_2[LEFT +: 10]);
-    wire [2:0] acc_pre1   = span_tests(acc_ctrl[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre1_acc   = span_tests(pre_1[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] acc_pre2   = span_tests(acc_ctrl[RIGHT +: 10], pre_2[LEFT +: 10]);
-    wire [2:0] pre2_acc   = span_tests(pre_2[RIGHT +: 10], acc_ctrl[LEFT +: 10]);
-    wire [2:0] pre2_pre1  = span_tests(pre_2[RIGHT +: 10], pre_1[LEFT +: 10]);
-    wire [2:0] pre1_pre2  = span_tests(pre_1[RIGHT +: 10], pre_2[LEFT +: 10]);
-
-    wire [2:0] width_xx  = x_is_acc ? acc_width : pre2_width;
-    wire [2:0] width_yy  = y_is_acc ? acc_width : pre1_width;
-    wire [2:0] width_xy  = x_is_acc ? acc_pre1 : y_is_acc ? pre2_acc : pre2_pre1;
-    wire [2:0] width_yx  = x_is_acc ? pre1_acc : y_is_acc ? acc_pre2 : pre1_pre2;
-    // Height tests for each pairing, first age less last age
-    wire [2:0] acc_height  = span_tests({4'd0, acc_age},   {4'd0, acc_last});
-    wire [2:0] pre1_height = span_tests({4'd0, pre_age_1}, {4'd0, pre1_last});
-    wire [2:0] pre2_height = span_tests({4'd0, pre_age_2}, {4'd0, pre2_last});
-    wire [2:0] acc_first   = span_tests({4'd0, acc_age},   {4'd0, pre1_last});
-    wire [2:0] pre1_first  = span_tests({4'd0, pre_age_1}, {4'd0, acc_last});
-    wire [2:0] pre2_first  = span_tests({4'd0, pre_age_2}, {4'd0, acc_last});
-    wire [2:0] acc_first_2 = span_tests({4'd0, acc_age},   {4'd0, pre2_last});
-    wire [2:0] pre2_pre1_h = span_tests({4'd0, pre_age_2}, {4'd0, pre1_last});
-    wire [2:0] pre1_pre2_h = span_tests({4'd0, pre_age_1}, {4'd0, pre2_last});
-
-    wire [2:0] height_xx = x_is_acc ? acc_height : pre2_height;
-    wire [2:0] height_yy = y_is_acc ? acc_height : pre1_height;
-    wire [2:0] height_xy = x_is_acc ? acc_first : y_is_acc ? pre2_first : pre2_pre1_h;
-    wire [2:0] height_yx = x_is_acc ? pre1_first : y_is_acc ? acc_first_2 : pre1_pre2_h;
+    // The joined record keeps the earlier first line and the later last
+    // line of its parts. Port 2 is the survivor x, port 1 the absorbed y.
+    wire       both_open  = x_open && y_open;
+    wire [5:0] last_x     = x_is_acc ? acc_last : pre_last_2;
+    wire [5:0] last_y     = y_is_acc ? acc_last : pre_last_1;
+    wire       newest_x   = !x_open || (both_open && last_x <= last_y);
 
     // Large width of each part at the union's column, for its own pixel
     function reaches(input [CTRL-1:0] record);
@@ -985,17 +911,34 @@ module fdf_feature_engine #(
     wire       pre1_reaches = reaches(pre_1);
     wire       pre2_reaches = reaches(pre_2);
 
+    // Height of the joined record, from the spans of every pairing of first
+    // and last line formed beside the picks. It only counts when both parts
+    // are open, and then the span is never negative.
+    wire       first_y    = (both_open && age_y > age_x) || (x_open && !y_open);
+    wire [5:0] span_xx    = age_x - last_x;
+    wire [5:0] span_xy    = age_x - last_y;
+    wire [5:0] span_yx    = age_y - last_x;
+    wire [5:0] span_yy    = age_y - last_y;
+
+    // Sums of a union are added in two parts. Port 1 goes first, because
+    // its RAM word arrives a cycle before that of port 2, unless port 2 is
+    // held in the accumulator. A part whose sums the join drops is left out.
+    wire       x_used      = both_open || !x_open;
+    wire       y_used      = x_open;
+    wire       x_first     = x_is_acc && x_used;
+    wire [3:0] used_src_1  = y_used ? p_src_1[3] : SRC_NONE;
+    wire [3:0] used_src_2  = x_used ? p_src_2[3] : SRC_NONE;
+    wire [3:0] first_src   = x_first ? used_src_2 : used_src_1;
+    wire [3:0] second_src  = x_first ? used_src_1 : used_src_2;
 
     // Registered union
-    reg  [11:0]     j_widths, j_heights;
-    reg  [3:0]      j_picks;
-    reg  [5:0]      j_last;
+    reg  [5:0]      j_last, j_span;
     reg  [CTRL-1:0] j_record;
     reg             j_push, j_tall, j_step, j_reaches;
     reg  [9:0]      j_absorbed, j_survivor;
     reg  [5:0]      j_absorbed_gen;
-    reg  [3:0]      j_src_1, j_src_2;
-    reg             j_move_1, j_move_2, j_both, j_keep_x;
+    reg  [3:0]      j_first_src, j_second_src, j_first_address;
+    reg             j_second;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -1012,18 +955,32 @@ module fdf_feature_engine #(
             j_absorbed     <= p_absorbed[3];
             j_absorbed_gen <= p_absorbed_gen[3];
             j_survivor     <= p_survivor[3];
-            j_src_1        <= p_src_1[3];
-            j_src_2        <= p_src_2[3];
-            j_move_1       <= pre_move_1 && p_src_1[3] != SRC_ACC;
-            j_move_2       <= pre_move_2 && p_src_2[3] != SRC_ACC;
-            j_both         <= x_open && y_open;
-            j_keep_x       <= !x_open;
-            j_widths       <= {width_xx, width_xy, width_yx, width_yy};
-            j_heights      <= {height_xx, height_xy, height_yx, height_yy};
-            j_picks        <= {right_x, left_x, first_x, newest_x};
-            j_last         <= newest_x ? (x_is_acc ? acc_last : pre2_last) : (y_is_acc ? acc_last : pre1_last);
+            j_first_src    <= first_src;
+            j_second_src   <= second_src;
+            j_first_address <= log_pointer + 4'd4 - first_src;
+            j_second       <= second_src != SRC_NONE;
+            j_last         <= newest_x ? last_x : last_y;
+            j_span         <= first_y ? (newest_x ? span_yx : span_yy) : (newest_x ? span_xx : span_xy);
         end
     end
+
+    // Extents tests for a provisional class, of port 1 and of the joined
+    // record. They only count for an open record, whose first line is at
+    // most 33 lines old, so its height is the difference of its last and
+    // first line modulo 64.
+    wire [2:0] early_width = formed_tests(pre_width_1);
+    wire [2:0] early_tall  = formed_tests({4'd0, pre_span_1});
+    wire [2:0] early_tests = {early_width[2] && early_tall[2], early_width[1] || early_tall[1],
+                              early_width[0] || early_tall[0]};
+
+    // Provisional class of port 1
+    wire       early_serif = pre_1[AREA +: 13] <= {5'd0, limit_area} && early_tests[2];
+    wire [2:0] early_code  = pre_1[STEP]  ? CLASS_JOG :
+                             pre_1[TRUNC] ? (!early_tests[1] ? CLASS_UNCERTAIN :
+                                             early_tests[0] ? CLASS_BAR : CLASS_MAIN) :
+                             early_tests[0] && early_tests[1] ? CLASS_BAR :
+                             early_serif ? CLASS_SERIF : CLASS_MAIN;
+    wire [5:0] early_class = {pre_1[TRUNC] ? FLAG_TRUNCATED | FLAG_PROVISIONAL : FLAG_PROVISIONAL, early_code};
 
     // ------------------------------------------------------------------------
     // Union, second cycle: the union's pixel and the next column
@@ -1042,13 +999,11 @@ module fdf_feature_engine #(
     wire       next_right  = x_column > j_record[RIGHT +: 10];
     wire       next_wide   = next_right && (below(j_record[LEFT +: 10], column_low) || extent_small);
     wire       next_large  = next_add && (j_area_one || (next_wide && j_tall));
-    wire [2:0] j_width_tests  = j_picks[3] ? (j_picks[2] ? j_widths[11:9] : j_widths[8:6]) :
-                                             (j_picks[2] ? j_widths[5:3] : j_widths[2:0]);
-    wire [2:0] j_height_tests = j_picks[1] ? (j_picks[0] ? j_heights[11:9] : j_heights[8:6]) :
-                                             (j_picks[0] ? j_heights[5:3] : j_heights[2:0]);
-    wire       j_thin      = j_width_tests[0] || j_height_tests[0];
-    wire       j_long      = j_width_tests[1] || j_height_tests[1];
-    wire       j_extent    = j_width_tests[2] && j_height_tests[2];
+    wire [2:0] j_width_tests = span_tests(j_record[RIGHT +: 10], j_record[LEFT +: 10]);
+    wire [2:0] j_tall_tests  = formed_tests({4'd0, j_span});
+    wire       j_thin      = j_width_tests[0] || j_tall_tests[0];
+    wire       j_long      = j_width_tests[1] || j_tall_tests[1];
+    wire       j_extent    = j_width_tests[2] && j_tall_tests[2];
     wire       j_serif     = j_record[AREA +: 13] <= {5'd0, limit_area} && j_extent;
     wire [2:0] j_code      = j_record[STEP]  ? CLASS_JOG :
                              j_record[TRUNC] ? (!j_long ? CLASS_UNCERTAIN : j_thin ? CLASS_BAR : CLASS_MAIN) :
@@ -1192,8 +1147,7 @@ module fdf_feature_engine #(
         end
 
         log_ctrl[0] <= acc_ctrl;
-        for (i = 1; i < 4; i = i + 1)
-            log_ctrl[i] <= log_ctrl[i-1];
+        log_ctrl[1] <= log_ctrl[0];
     end
 
     always @(posedge pix_clk)
@@ -1268,34 +1222,27 @@ module fdf_feature_engine #(
     // ========================================================================
     // Sums, two cycles after the control part
     // ========================================================================
-    // The operands of column c are chosen one cycle after it executes and
-    // added in the next. A union's operands come from its first cycle and
-    // its pixel from the second.
+    // The operand of column c is chosen one cycle after it executes and
+    // added in the next. A union of two open parts adds one part with its
+    // own pixel and the other part with the next column, which only ever
+    // continues, so one operand path serves every column.
     reg  [SUMS-1:0] acc_sums;
-    reg  [SUMS-1:0] log_sums [0:3];
 
-    // Operation of a column: sources, moves and whether its pixel is added
-    reg        d_valid, d_move_1, d_add;
-    reg  [3:0] d_src_1;
+    // Sums of the last sixteen cycles, for records evicted too recently to
+    // be read back from the table
+    (* ram_style = "distributed" *)
+    reg  [SUMS-1:0] log_sums [0:15];
+
+    // Operation of a column: sources and whether its pixel is added
+    reg        d_valid, d_add;
+    reg  [3:0] d_src_1, d_address;
     reg  [9:0] d_column;
     reg [18:0] d_square;
     reg [15:0] d_product;
     reg        d_evict;
     reg  [9:0] d_evict_label;
 
-    reg  [3:0] n_src_1;
-    reg        n_move_1;
-
-    always @(*) begin
-        n_src_1  = SRC_NONE;
-        n_move_1 = 1'b0;
-        if (x_continue)
-            n_src_1 = SRC_ACC;
-        else if (!pre_fresh) begin
-            n_src_1  = p_src_1[3];
-            n_move_1 = pre_move_1;
-        end
-    end
+    wire [3:0] n_src_1 = x_continue ? SRC_ACC : pre_fresh ? SRC_NONE : p_src_1[3];
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -1306,7 +1253,7 @@ module fdf_feature_engine #(
             d_evict <= x_valid && p_evict[3];
         end
         d_src_1       <= u_finish ? SRC_ACC : n_src_1;
-        d_move_1      <= !u_finish && n_move_1;
+        d_address     <= log_pointer + 4'd4 - n_src_1;
         d_add         <= u_finish ? next_add : x_continue ? acc_ctrl[STATE +: 2] == OPEN : load_add;
         d_column      <= x_column;
         d_square      <= p_square[3];
@@ -1326,91 +1273,97 @@ module fdf_feature_engine #(
             union_product <= p_product[3];
         end
 
-    wire       o_valid   = u_finish || d_valid;
-    wire [3:0] o_src_1   = u_finish ? (j_both || !j_keep_x ? j_src_1 : SRC_NONE) : d_src_1;
-    wire [3:0] o_src_2   = u_finish && (j_both || j_keep_x) ? j_src_2 : SRC_NONE;
-    wire       o_move_1  = u_finish ? j_both && j_move_1 : d_move_1;
-    wire       o_move_2  = u_finish && j_both && j_move_2;
+    // Second part of a union
+    reg        second_valid;
+    reg  [3:0] second_held, second_address;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            second_valid <= 1'b0;
+        else
+            second_valid <= u_finish && j_second;
+        second_held    <= j_second_src;
+        second_address <= log_pointer + 4'd3 - j_second_src;
+    end
+
+    wire       o_valid   = u_finish || d_valid || second_valid;
+    wire [3:0] o_src     = u_finish ? j_first_src : second_valid ? second_held : d_src_1;
+    wire       o_acc     = u_finish ? j_first_src == SRC_ACC : second_valid || d_src_1 == SRC_ACC;
     wire       o_add     = u_finish ? j_add : d_add;
     wire [9:0] o_column  = u_finish ? union_column : d_column;
     wire [18:0] o_square = u_finish ? union_square : d_square;
     wire [15:0] o_product = u_finish ? union_product : d_product;
 
-    // Sources one cycle ahead of the addition
+    // RAM word of the last read, moved to the current base and held until
+    // the next read. Port 1 is taken while its column executes and port 2
+    // a cycle later. A move is only flagged for an open part, and a union
+    // uses the sums of an open part only when the other part is open too,
+    // so the flag needs no union term.
     reg  [12:0]     ram_area_qq;
-    reg  [SUMS-1:0] ram_sums_1, ram_sums_2, moved_1, moved_2;
+    reg  [SUMS-1:0] ram_pick;
+    reg             late_read, late_move;
 
     always @(posedge pix_clk) begin
         ram_area_qq <= ram_ctrl_q[AREA +: 13];
-        ram_sums_1  <= ram_sums_qq;
-        ram_sums_2  <= ram_sums_q;
-        moved_1     <= rebase(ram_sums_qq, ram_area_qq);
-        moved_2     <= rebase(ram_sums_q, ram_ctrl_q[AREA +: 13]);
+        late_read   <= p_read_2[3];
+        late_move   <= pre_move_2;
+        if (p_read_1[3] || late_read)
+            ram_pick <= (p_read_1[3] ? pre_move_1 : late_move) ? rebase(ram_sums_qq, ram_area_qq) : ram_sums_qq;
     end
 
-    function [SUMS-1:0] early_sums(input [3:0] source, input move);
-        begin
-            case (source)
-                SRC_RAM1:         early_sums = move ? moved_1 : ram_sums_1;
-                SRC_RAM2:         early_sums = move ? moved_2 : ram_sums_2;
-                SRC_LOG1:         early_sums = acc_sums;
-                SRC_LOG1 + 4'd1:  early_sums = log_sums[0];
-                SRC_LOG1 + 4'd2:  early_sums = log_sums[1];
-                SRC_LOG1 + 4'd3:  early_sums = log_sums[2];
-                SRC_LOG5:         early_sums = log_sums[3];
-                default:          early_sums = {SUMS{1'b0}};
-            endcase
-        end
-    endfunction
+    // The log holds the sums after each cycle. Source LOG1 + n is the entry
+    // of n + 1 cycles before the operation, one more for the second part of
+    // a union. The log address is formed a cycle ahead.
+    wire [3:0]      o_address = u_finish ? j_first_address : second_valid ? second_address : d_address;
+    wire [SUMS-1:0] logged    = log_sums[o_address];
 
-    reg             s_valid, s_add, s_evict;
-    reg  [3:0]      s_src_1, s_src_2;
+    // A source without sums clears the register through its reset input.
+    // A cycle without an operation adds nothing to the accumulator, so the
+    // accumulator and the log take the adder output in every cycle.
+    wire            o_ram      = o_src == SRC_RAM1 || o_src == SRC_RAM2;
+    wire            o_none     = !o_valid || !o_ram && (o_src < SRC_LOG1 || o_src > SRC_LOG5);
+    wire            o_pixel    = o_valid && o_add;
+    wire [SUMS-1:0] early_sums = o_ram ? ram_pick : logged;
+
+    reg             s_evict, s_acc;
     reg  [9:0]      s_column, s_evict_label;
     reg  [18:0]     s_square;
     reg  [15:0]     s_product;
-    reg  [SUMS-1:0] pre_sums_1, pre_sums_2;
+    reg  [5:0]      s_v;
+    reg  [11:0]     s_vv;
+    reg  [SUMS-1:0] pre_sums;
 
     always @(posedge pix_clk) begin
-        if (pix_rst) begin
-            s_valid <= 1'b0;
+        if (pix_rst)
             s_evict <= 1'b0;
-        end else begin
-            s_valid <= o_valid;
+        else
             s_evict <= d_evict;
-        end
-        s_src_1       <= o_src_1;
-        s_src_2       <= o_src_2;
-        s_add         <= o_add;
-        s_column      <= o_column;
-        s_square      <= o_square;
-        s_product     <= o_product;
+        s_acc         <= !o_valid || o_acc;
+        s_column      <= o_pixel ? o_column : 10'd0;
+        s_square      <= o_pixel ? o_square : 19'd0;
+        s_product     <= o_pixel ? o_product : 16'd0;
+        s_v           <= o_pixel ? row_v : 6'd0;
+        s_vv          <= o_pixel ? row_vv : 12'd0;
         s_evict_label <= d_evict_label;
-        pre_sums_1    <= early_sums(o_src_1, o_move_1);
-        pre_sums_2    <= early_sums(o_src_2, o_move_2);
+        pre_sums      <= o_none ? {SUMS{1'b0}} : early_sums;
     end
 
-    wire [SUMS-1:0] operand_sums_1 = s_src_1 == SRC_ACC ? acc_sums : pre_sums_1;
-    wire [SUMS-1:0] operand_sums_2 = s_src_2 == SRC_ACC ? acc_sums : pre_sums_2;
-    wire [SUMS-1:0] contribution   = s_add ? {13'd0, s_product, 13'd0, row_vv, 13'd0, row_v, 13'd0, s_square,
-                                              13'd0, s_column}
-                                           : {SUMS{1'b0}};
+    wire [SUMS-1:0] held_sums    = s_acc ? acc_sums : {SUMS{1'b0}};
+    wire [SUMS-1:0] contribution = {13'd0, s_product, 13'd0, s_vv, 13'd0, s_v, 13'd0, s_square, 13'd0, s_column};
 
     reg [SUMS-1:0] sums_next;
 
     always @(*) begin
-        sums_next[SU +: 23]  = operand_sums_1[SU +: 23]  + operand_sums_2[SU +: 23]  + contribution[SU +: 23];
-        sums_next[SUU +: 32] = operand_sums_1[SUU +: 32] + operand_sums_2[SUU +: 32] + contribution[SUU +: 32];
-        sums_next[SV +: 19]  = operand_sums_1[SV +: 19]  + operand_sums_2[SV +: 19]  + contribution[SV +: 19];
-        sums_next[SVV +: 25] = operand_sums_1[SVV +: 25] + operand_sums_2[SVV +: 25] + contribution[SVV +: 25];
-        sums_next[SUV +: 29] = operand_sums_1[SUV +: 29] + operand_sums_2[SUV +: 29] + contribution[SUV +: 29];
+        sums_next[SU +: 23]  = held_sums[SU +: 23]  + pre_sums[SU +: 23]  + contribution[SU +: 23];
+        sums_next[SUU +: 32] = held_sums[SUU +: 32] + pre_sums[SUU +: 32] + contribution[SUU +: 32];
+        sums_next[SV +: 19]  = held_sums[SV +: 19]  + pre_sums[SV +: 19]  + contribution[SV +: 19];
+        sums_next[SVV +: 25] = held_sums[SVV +: 25] + pre_sums[SVV +: 25] + contribution[SVV +: 25];
+        sums_next[SUV +: 29] = held_sums[SUV +: 29] + pre_sums[SUV +: 29] + contribution[SUV +: 29];
     end
 
     always @(posedge pix_clk) begin
-        if (s_valid)
-            acc_sums <= sums_next;
-        log_sums[0] <= acc_sums;
-        for (i = 1; i < 4; i = i + 1)
-            log_sums[i] <= log_sums[i-1];
+        acc_sums              <= sums_next;
+        log_sums[log_pointer] <= sums_next;
     end
 
     // ========================================================================
@@ -1426,7 +1379,7 @@ module fdf_feature_engine #(
     reg  [15:0] w1_link,     w2_link,     h1_link,     h2_link;
     reg         w1_free_we,  w2_free_we,  h1_free_we,  h2_free_we;
     reg  [9:0]  w1_free_at,  w2_free_at,  h1_free_at,  h2_free_at;
-    reg  [16:0] w1_free,     w2_free,     h1_free,     h2_free;
+    reg  [16:0] w1_free,     w2_free;
     reg         w1_state_we, w2_state_we, h1_state_we, h2_state_we;
     reg  [9:0]  w1_state_at, w2_state_at, h1_state_at, h2_state_at;
     reg  [7:0]  w1_state,    w2_state,    h1_state,    h2_state;
@@ -1467,8 +1420,8 @@ module fdf_feature_engine #(
         {h1_link_we, h1_link_at, h1_link}    <= {w2_link_we, w2_link_at, w2_link};
         {h2_link_we, h2_link_at, h2_link}    <= {h1_link_we, h1_link_at, h1_link};
         {w2_free_we, w2_free_at, w2_free}    <= {w1_free_we, w1_free_at, w1_free};
-        {h1_free_we, h1_free_at, h1_free}    <= {w2_free_we, w2_free_at, w2_free};
-        {h2_free_we, h2_free_at, h2_free}    <= {h1_free_we, h1_free_at, h1_free};
+        {h1_free_we, h1_free_at}             <= {w2_free_we, w2_free_at};
+        {h2_free_we, h2_free_at}             <= {h1_free_we, h1_free_at};
         {w2_state_we, w2_state_at, w2_state} <= {w1_state_we, w1_state_at, w1_state};
         {h1_state_we, h1_state_at, h1_state} <= {w2_state_we, w2_state_at, w2_state};
         {h2_state_we, h2_state_at, h2_state} <= {h1_state_we, h1_state_at, h1_state};
@@ -1538,7 +1491,7 @@ module fdf_feature_engine #(
     reg        q_trunc  [0:4];
     reg  [9:0] q_root   [3:4];
     reg  [15:0] q_link  [3:4];
-    reg  [16:0] q_free  [3:4];
+    reg         q_expired [3:4];
     reg  [15:0] link_q_2_r;
     reg  [7:0]  state_q_r;
     reg  [15:0] link_q_1_r;
@@ -1575,9 +1528,12 @@ module fdf_feature_engine #(
 
     always @(*) view_address_1 = q_label[0];
 
-    // First entry: link and release of the label itself
+    // First entry: link and release of the label itself. A release still in
+    // the write history was made in this row, so it has not expired.
     reg [15:0] link_now;
-    reg [16:0] free_now;
+    wire       free_hit = (h2_free_we && h2_free_at == q_label[2]) || (h1_free_we && h1_free_at == q_label[2]) ||
+                          (w2_free_we && w2_free_at == q_label[2]);
+    wire       expired  = !free_hit && free_q_r[16] && row_stamp - free_q_r[15:0] > EXPIRY;
 
     always @(*) begin
         link_now = link_q_1_r;
@@ -1587,23 +1543,16 @@ module fdf_feature_engine #(
             link_now = h1_link;
         if (w2_link_we && w2_link_at == q_label[2])
             link_now = w2_link;
-        free_now = free_q_r;
-        if (h2_free_we && h2_free_at == q_label[2])
-            free_now = h2_free;
-        if (h1_free_we && h1_free_at == q_label[2])
-            free_now = h1_free;
-        if (w2_free_we && w2_free_at == q_label[2])
-            free_now = w2_free;
         view_address_2 = link_now[9:0];
     end
 
     always @(posedge pix_clk) begin
         q_root[3] <= link_now[9:0];
         q_link[3] <= link_now;
-        q_free[3] <= free_now;
+        q_expired[3] <= expired;
         q_root[4] <= q_root[3];
         q_link[4] <= q_link[3];
-        q_free[4] <= q_free[3];
+        q_expired[4] <= q_expired[3];
     end
 
     // Second entry: link and state of the parent, which must be a root
@@ -1619,11 +1568,10 @@ module fdf_feature_engine #(
             root_state = h2_state;
     end
 
-    wire [15:0] age_free  = row_stamp - q_free[4][15:0];
     wire        is_root   = root_link[9:0] == q_root[4];
     wire        stale     = q_label[4] == 10'd0 || q_label[4] == OVERFLOW_LABEL ||
                             q_link[4][15:10] != q_gen[4] ||
-                            (q_free[4][16] && age_free > EXPIRY);
+                            q_expired[4];
     wire        commit_ok = q_valid[4] && q_commit[4] && q_link[4][15:10] == q_gen[4] && is_root &&
                             root_state[1:0] == QUEUED;
 
