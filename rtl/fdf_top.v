@@ -311,6 +311,10 @@ module fdf_top (
 
     wire [12:0]  stripe_event [0:3];
 
+    wire [3:0]   stripe_open_valid;
+    wire [63:0]  stripe_open_swath;
+    wire [127:0] stripe_open_line;
+
     genvar stripe;
     generate
         for (stripe = 0; stripe < 4; stripe = stripe + 1) begin : pipeline
@@ -370,7 +374,10 @@ module fdf_top (
                 .part_threshold           (part_threshold[10*stripe +: 10]),
                 .part_class               (part_class[3*stripe +: 3]),
                 .part_flags               (part_flags[8*stripe +: 8]),
-                .count_event              (stripe_event[stripe])
+                .count_event              (stripe_event[stripe]),
+                .oldest_open_valid        (stripe_open_valid[stripe]),
+                .oldest_open_swath        (stripe_open_swath[16*stripe +: 16]),
+                .oldest_open_line         (stripe_open_line[32*stripe +: 32])
             );
         end
     endgenerate
@@ -551,26 +558,48 @@ module fdf_top (
     // ========================================================================
     // Oldest unfinished line
     // ========================================================================
-    // Kept through a pix reset for the aligner's cause 5 range. The stripes
-    // do not report their open blobs and waiting parts, so the keeper takes
-    // the line 64 slots behind the newest instead, which covers the
-    // candidate delay, the class wait and the stitch for blobs of ordinary
-    // height, together with the stitch's open sets and the aligner's
-    // pending range.
-    localparam [31:0] OPEN_REACH = 32'd64;
-
+    // Kept through a pix reset for the aligner's cause 5 range. The oldest
+    // of the stripes, the stitch and the aligner's pending range, or the line
+    // after the newest when none of them holds a line.
     reg  [47:0] newest_key;
     reg         newest_valid;
     reg  [47:0] oldest_key;
     reg         oldest_known;
 
-    wire [47:0] reach_key   = {newest_key[47:32],
-                               newest_key[31:0] < OPEN_REACH ? 32'd0 : newest_key[31:0] - OPEN_REACH};
+    wire [47:0] after_key   = {newest_key[47:32], newest_key[31:0] + 32'd1};
     wire [47:0] stitch_key  = {stitch_open_swath, stitch_open_line};
     wire [47:0] pending_key = {aligner_pending_swath, aligner_pending_line};
-    wire [47:0] reach_or_stitch = stitch_open_valid && stitch_key < reach_key ? stitch_key : reach_key;
-    wire [47:0] oldest_next = aligner_pending_valid && pending_key < reach_or_stitch ? pending_key
-                                                                                      : reach_or_stitch;
+
+    // Older of two keys with valid bits, as {valid, key}
+    function [48:0] older;
+        input [48:0] first;
+        input [48:0] second;
+        older = !second[48] || (first[48] && first[47:0] <= second[47:0]) ? first : second;
+    endfunction
+
+    wire [48:0] stripe_key_0 = {stripe_open_valid[0], stripe_open_swath[15:0],  stripe_open_line[31:0]};
+    wire [48:0] stripe_key_1 = {stripe_open_valid[1], stripe_open_swath[31:16], stripe_open_line[63:32]};
+    wire [48:0] stripe_key_2 = {stripe_open_valid[2], stripe_open_swath[47:32], stripe_open_line[95:64]};
+    wire [48:0] stripe_key_3 = {stripe_open_valid[3], stripe_open_swath[63:48], stripe_open_line[127:96]};
+
+    // A tree of three registered levels. The keys move once per slot, and a
+    // late key is an older one, so the lag only widens a cause 5 range.
+    reg  [48:0] older_01, older_23, older_side;
+    reg  [48:0] older_stripes, older_rest;
+
+    always @(posedge pix_clk) begin
+        older_01      <= older(stripe_key_0, stripe_key_1);
+        older_23      <= older(stripe_key_2, stripe_key_3);
+        older_side    <= older({stitch_open_valid, stitch_key}, {aligner_pending_valid, pending_key});
+        older_stripes <= older(older_01, older_23);
+        older_rest    <= older(older_side, {1'b1, after_key});
+    end
+
+    // older_rest is always valid, so the valid bit of the pick is not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [48:0] oldest_pick = older(older_stripes, older_rest);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [47:0] oldest_next = oldest_pick[47:0];
 
     always @(posedge pix_clk or posedge por_pix_rst)
         if (por_pix_rst) begin

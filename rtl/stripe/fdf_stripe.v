@@ -69,7 +69,12 @@ module fdf_stripe #(
     output wire [7:0]   part_flags,
 
     // Counter events, by offset from 0x220
-    output wire [12:0]  count_event
+    output wire [12:0]  count_event,
+
+    // Oldest line with unfinished results
+    output wire         oldest_open_valid,
+    output wire [15:0]  oldest_open_swath,
+    output wire [31:0]  oldest_open_line
 );
 
     // ========================================================================
@@ -249,7 +254,10 @@ module fdf_stripe #(
         .event_deadline           (parts_expired),
         .event_stale              (parts_stale),
         .event_overflow           (parts_overflowed),
-        .event_crowded            (parts_crowded)
+        .event_crowded            (parts_crowded),
+        .oldest_open_valid        (oldest_open_valid),
+        .oldest_open_swath        (oldest_open_swath),
+        .oldest_open_line         (oldest_open_line)
     );
 
     // ========================================================================
