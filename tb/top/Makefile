@@ -9,8 +9,8 @@ RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
 TB     := link_serializer.v rgmii_host.v tb_fdf_top.v
 
-CI_MODES   := host resets selftest four_state ranges records relock regmap
-OPEN_MODES := resets_all clips
+CI_MODES   := host resets selftest four_state ranges records relock regmap resets_all
+OPEN_MODES := clips
 CI_RUNS    := short resets relock icarus
 
 # Lint warnings are off here. The RTL is linted on its own, and the models
@@ -59,7 +59,7 @@ $(BUILD)/icarus/status.json: $(BUILD)/icarus/tb_fdf_top.vvp $(ROOT)/tests/cases/
 ci: $(foreach run,$(CI_RUNS),$(BUILD)/$(run)/status.json)
 	$(PYTHON) run_top.py check $(CI_MODES)
 
-open: $(foreach run,short resets,$(BUILD)/$(run)/status.json)
+open: $(BUILD)/short/status.json
 	$(PYTHON) run_top.py check $(OPEN_MODES)
 
 list:

@@ -46,7 +46,7 @@ MODES = {
                    "text": "link lock, counters, range records against the model"},
     "relock":     {"run": "relock", "status": "ci",
                    "text": "lost lane, lost lane clock and lead, relock time, fdf_model gaps"},
-    "resets_all": {"run": "resets", "status": "open",
+    "resets_all": {"run": "resets", "status": "ci",
                    "text": "rx_a, rx_b, mem and eth_rx resets, reported ranges"},
     "regmap":     {"run": "short",  "status": "ci",
                    "text": "register reset values, unused addresses, STATUS binding bit"},
