@@ -107,7 +107,7 @@ timing-selftest:
 # Targets are about a third above the unit's clock: pix 100, rx 173, eth and
 # mem 167.
 OOC_DIR   := $(FLOW_DIR)/ooc
-OOC_SYNTH  = synth_ecp5 -top $* -nowidelut -json $(OOC_DIR)/$*.json
+OOC_SYNTH  = synth_ecp5 -top $* -nowidelut -cmp2softlogic -json $(OOC_DIR)/$*.json
 
 ooc-%:
 	@test -n "$(OOC_CLOCKS)" || { echo "ooc: give OOC_CLOCKS=\"<port>:<MHz> ...\""; exit 1; }
