@@ -77,12 +77,12 @@ ooc-standin-seeds: $(BUILD)/fdf_blob_standin.json
 $(BUILD)/fdf_blob.json: $(RTL) fdf_blob_ooc.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/fdf_blob_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_blob_ooc -nowidelut -json $@; tee -q -o $(BUILD)/fdf_blob_stat.txt stat"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_blob_ooc -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/fdf_blob_stat.txt stat"
 
 $(BUILD)/fdf_blob_standin.json: $(OWN_RTL) labeler_standin.v fdf_blob_ooc.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/fdf_blob_standin_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_blob_ooc -nowidelut -json $@; tee -q -o $(BUILD)/fdf_blob_standin_stat.txt stat"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_blob_ooc -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/fdf_blob_standin_stat.txt stat"
 
 $(BUILD)/fdf_blob_report_s%.json: $(BUILD)/fdf_blob.json
 	$(NEXTPNR) --seed $* --json $< --report $@ -l $(BUILD)/fdf_blob_pnr_s$*.log

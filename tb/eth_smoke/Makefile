@@ -78,12 +78,12 @@ ooc: $(BUILD)/eth_core_report.json $(BUILD)/fdf_regfile_report.json
 $(BUILD)/eth_core.json: $(ETH_RTL) $(COMMON)
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/eth_core_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top eth_core -json $@"
+	    -p "read_verilog $^; synth_ecp5 -top eth_core -nowidelut -cmp2softlogic -json $@"
 
 $(BUILD)/fdf_regfile.json: $(REGFILE) $(COMMON)
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/fdf_regfile_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_regfile -json $@"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_regfile -nowidelut -cmp2softlogic -json $@"
 
 $(BUILD)/eth_core_clocks.py:
 	mkdir -p $(BUILD)

@@ -63,7 +63,7 @@ ooc: $(BUILD)/fdf_feature_report.json
 $(BUILD)/fdf_feature.json: $(RTL) fdf_feature_ooc.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/fdf_feature_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_feature_ooc -nowidelut -json $@; tee -q -o $(BUILD)/fdf_feature_stat.txt stat"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_feature_ooc -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/fdf_feature_stat.txt stat"
 
 $(BUILD)/fdf_feature_report.json: $(BUILD)/fdf_feature.json
 	$(NEXTPNR) --json $< --report $@ -l $(BUILD)/fdf_feature_pnr.log

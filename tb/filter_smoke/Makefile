@@ -43,7 +43,7 @@ ooc: $(BUILD)/fdf_filter_report.json
 $(BUILD)/fdf_filter.json: $(RTL) fdf_filter_ooc.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/fdf_filter_synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_filter_ooc -nowidelut -json $@; tee -q -o $(BUILD)/fdf_filter_stat.txt stat"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_filter_ooc -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/fdf_filter_stat.txt stat"
 
 $(BUILD)/fdf_filter_report.json: $(BUILD)/fdf_filter.json
 	$(NEXTPNR) --json $< --report $@ -l $(BUILD)/fdf_filter_pnr.log

@@ -91,7 +91,7 @@ $(BUILD)/ooc_%.json: $(RTL) fdf_labeler_ooc.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/ooc_$*_synth.log \
 	    -p "read_verilog -D$(shell echo $* | tr a-z A-Z) $(RTL) fdf_labeler_ooc.v; \
-	        synth_ecp5 -top fdf_labeler_ooc -nowidelut -json $@; tee -q -o $(BUILD)/ooc_$*_stat.txt stat"
+	        synth_ecp5 -top fdf_labeler_ooc -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/ooc_$*_stat.txt stat"
 
 .PRECIOUS: $(BUILD)/ooc_%.json
 

@@ -79,7 +79,7 @@ soak: $(TESTBENCH) $(DRIVER)
 $(BUILD)/fdf_stitch.json: $(RTL)
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/synth.log \
-	    -p "read_verilog $^; synth_ecp5 -top fdf_stitch -nowidelut -json $@; tee -q -o $(BUILD)/synth_stat.txt stat"
+	    -p "read_verilog $^; synth_ecp5 -top fdf_stitch -nowidelut -cmp2softlogic -json $@; tee -q -o $(BUILD)/synth_stat.txt stat"
 
 # Every seed must report the clock as passing, so a crash or a missing
 # report fails as well.
