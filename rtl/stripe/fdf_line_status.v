@@ -61,6 +61,8 @@ module fdf_line_status #(
     // A slot is written when it starts, before its cause is known. The
     // resolver fills in the causes in order, and the stitch reads up to it.
     // Entry: row, inspected, swath, line, clip rate, clip depth, clips.
+    // The entry memory has one read port, which the resolver and the status
+    // reader share, so that it maps to three 512 x 36 block RAMs.
     reg  [72:0] slot_memory  [0:DEPTH-1];
     reg  [7:0]  cause_memory [0:DEPTH-1];
 
@@ -116,18 +118,49 @@ module fdf_line_status #(
     assign uninspected_ready = !range_valid && !pix_rst;
 
     // ========================================================================
+    // Shared read port
+    // ========================================================================
+    // The resolver takes the port in the cycle in which it loads an entry,
+    // and the status reader fetches its next entry in a cycle that the
+    // resolver leaves free. The resolver loads at most every other cycle and
+    // an offer comes three cycles after a handshake or a resolve at the
+    // earliest, so the fetch is always done in time.
+    reg  [72:0] slot_word;
+    reg         word_resolver;
+    reg  [49:0] resolve_held;
+    reg         resolve_loaded;
+    reg         read_fetch, read_fetched;
+    reg  [72:0] read_entry;
+
+    wire        queued         = resolve_pointer != write_pointer;
+    wire        fetch_resolver = !resolve_loaded && queued;
+    wire        fetch_reader   = !fetch_resolver && !read_fetch && !read_fetched &&
+                                 read_pointer != write_pointer;
+    wire [DEPTH_BITS-1:0] fetch_address = fetch_resolver ? resolve_pointer[DEPTH_BITS-1:0]
+                                                         : read_pointer[DEPTH_BITS-1:0];
+
+    always @(posedge pix_clk)
+        if (fetch_resolver || fetch_reader)
+            slot_word <= slot_memory[fetch_address];
+
+    // The resolver keeps its entry once the reader has taken the port
+    always @(posedge pix_clk) begin
+        if (fetch_resolver)
+            word_resolver <= 1'b1;
+        else if (fetch_reader)
+            word_resolver <= 1'b0;
+        if (word_resolver)
+            resolve_held <= slot_word[72:23];
+    end
+
+    // ========================================================================
     // Resolver
     // ========================================================================
-    // the register values of the entry are read by the stitch side only
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [72:0] resolve_entry;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg         resolve_loaded;
+    wire [49:0] resolve_entry = word_resolver ? slot_word[72:23] : resolve_held;
 
-    wire        queued      = resolve_pointer != write_pointer;
-    wire        entry_row   = resolve_entry[72];
-    wire        entry_open  = resolve_entry[72] && !resolve_entry[71];
-    wire [47:0] entry_key   = resolve_entry[70:23];
+    wire        entry_row   = resolve_entry[49];
+    wire        entry_open  = resolve_entry[49] && !resolve_entry[48];
+    wire [47:0] entry_key   = resolve_entry[47:0];
     wire [31:0] line_before = entry_key[31:0] - 32'd1;
     wire [47:0] key_after   = entry_key + 48'd1;
 
@@ -178,10 +211,6 @@ module fdf_line_status #(
         end
 
     always @(posedge pix_clk)
-        if (!resolve_loaded)
-            resolve_entry <= slot_memory[resolve_pointer[DEPTH_BITS-1:0]];
-
-    always @(posedge pix_clk)
         if (resolve)
             cause_memory[resolve_pointer[DEPTH_BITS-1:0]] <= entry_cause;
 
@@ -226,7 +255,6 @@ module fdf_line_status #(
     // them. The stitch takes a full status queue as an overflow, so an
     // offer is shown only while it is ready. Its queue fills when the
     // aligner holds a long range back and many slots resolve at once.
-    reg  [72:0] read_entry;
     reg  [7:0]  read_cause;
     reg         read_loaded;
     reg  [1:0]  read_gap;
@@ -237,10 +265,29 @@ module fdf_line_status #(
 
     assign status_valid = handed;
 
-    always @(posedge pix_clk) begin
-        read_entry <= slot_memory[read_pointer[DEPTH_BITS-1:0]];
+    always @(posedge pix_clk)
         read_cause <= cause_memory[read_pointer[DEPTH_BITS-1:0]];
+
+    always @(posedge pix_clk) begin
+        if (pix_rst) begin
+            read_fetch   <= 1'b0;
+            read_fetched <= 1'b0;
+        end else begin
+            read_fetch <= fetch_reader;
+            if (handed)
+                read_fetched <= 1'b0;
+            else if (read_fetch)
+                read_fetched <= 1'b1;
+        end
+        if (read_fetch)
+            read_entry <= slot_word;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && read_loaded && !read_fetched)
+            $error("fdf_line_status: status offered before its entry was fetched");
+`endif
 
     always @(posedge pix_clk)
         if (pix_rst) begin
