@@ -105,8 +105,6 @@ module fdf_blob #(
                      TYPE_UNION = 3'd2,
                      TYPE_RIGHT = 3'd3;
 
-    integer index;
-
     // ========================================================================
     // Slots
     // ========================================================================
@@ -246,7 +244,6 @@ module fdf_blob #(
     reg  [31:0] history_line   [0:31];
     reg         history_set    [0:31];
     reg         history_all    [0:31];
-    reg         due            [0:31];
     reg  [4:0]  due_source     [0:31];
 
     wire [4:0] due_slot = record_slot[4:0] + 5'd4 + {1'b0, record_margin};
@@ -263,45 +260,23 @@ module fdf_blob #(
                 due_source[due_slot] <= record_slot[4:0];
         end
 
-    always @(posedge pix_clk)
-        if (pix_rst) begin
-            for (index = 0; index < 32; index = index + 1)
-                due[index] <= 1'b0;
-        end else if (record) begin
-            due[record_slot[4:0]] <= 1'b0;
-            if (record_row)
-                due[due_slot] <= 1'b1;
-        end
-
-    reg        context_load;
-    reg  [5:0] context_slot;
-    reg        context_due;
-    reg  [4:0] context_source;
-
-    always @(posedge pix_clk) begin
-        if (pix_rst)
-            context_load <= 1'b0;
-        else
-            context_load <= record;
-        if (record) begin
-            context_slot   <= record_slot;
-            context_due    <= due[record_slot[4:0]];
-            context_source <= due_source[record_slot[4:0]];
-        end
-    end
-
-    wire [4:0] feature_slot = context_slot[4:0] - 5'd4;
-
-    // Rows taken and not yet labeled as candidates, in slot order
-    reg  [4:0] pending_row [0:31];
+    // Rows taken and not yet labeled as candidates, in slot order, each
+    // with the slot in which it is labeled. Due slots rise with the rows,
+    // because a lower margin waits for blank slots (7.2), so only the head
+    // can be due.
+    reg  [9:0] pending_row [0:31];
     reg  [5:0] pending_write, pending_read;
     reg        context_late;
+    reg        context_load;
+    reg        context_due;
 
-    wire [4:0] pending_head = pending_row[pending_read[4:0]];
+    wire [4:0] pending_head = pending_row[pending_read[4:0]][4:0];
+    wire [4:0] pending_due  = pending_row[pending_read[4:0]][9:5];
+    wire       pending_any  = pending_write != pending_read;
 
     always @(posedge pix_clk) begin
         if (record && record_row)
-            pending_row[pending_write[4:0]] <= record_slot[4:0];
+            pending_row[pending_write[4:0]] <= {due_slot, record_slot[4:0]};
 
         if (pix_rst) begin
             pending_write <= 6'd0;
@@ -316,7 +291,34 @@ module fdf_blob #(
         end
     end
 
+    reg  [5:0] context_slot;
+    reg  [4:0] context_source;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            context_load <= 1'b0;
+        else
+            context_load <= record;
+        if (record) begin
+            context_slot   <= record_slot;
+            context_due    <= pending_any && pending_due == record_slot[4:0];
+            context_source <= due_source[record_slot[4:0]];
+        end
+    end
+
+    wire [4:0] feature_slot = context_slot[4:0] - 5'd4;
+
 `ifndef SYNTHESIS
+    // Due slot of the newest row, to check that due slots rise
+    reg  [4:0] last_due;
+
+    always @(posedge pix_clk)
+        if (!pix_rst && record && record_row) begin
+            if (pending_write != pending_read && (due_slot - last_due == 5'd0 || due_slot - last_due > 5'd16))
+                $error("fdf_blob: candidate row due before the row above it");
+            last_due <= due_slot;
+        end
+
     always @(posedge pix_clk)
         if (!pix_rst && context_load && context_due && pending_head != context_source)
             $error("fdf_blob: candidate row labeled out of order");
@@ -565,7 +567,8 @@ module fdf_blob #(
 
     // Table, 1024 x 18 in one EBR. Reads take their ports first, and a word
     // is written on a free port in the cycle after it is formed, or held
-    // while both ports read.
+    // while both ports read. Both ports take the cleared word of the sweep,
+    // which port A never writes because no label comes during the sweep.
     reg         top_sweep;
     reg  [9:0]  top_sweep_label;
     reg         hold_valid;
@@ -577,7 +580,7 @@ module fdf_blob #(
 
     wire        put_valid = hold_valid || form_valid;
     wire [9:0]  put_label = hold_valid ? hold_label : form_label;
-    wire [17:0] put_word  = hold_valid ? hold_word : form_word;
+    wire [17:0] put_word  = top_sweep ? 18'd0 : hold_valid ? hold_word : form_word;
     wire        put_a     = put_valid && !read_a;
     wire        put_b     = put_valid && read_a && !read_absorbed && !top_sweep;
 
@@ -596,7 +599,7 @@ module fdf_blob #(
 
     always @(posedge pix_clk) begin
         if (put_b || top_sweep)
-            open_top[address_b] <= top_sweep ? 18'd0 : put_word;
+            open_top[address_b] <= put_word;
         top_read_b <= open_top[address_b];
     end
 
@@ -658,37 +661,26 @@ module fdf_blob #(
 
     // Stage 3, a word formed in the four cycles before can still be on its
     // way to the table, so it is forwarded, newest first. The labels are
-    // compared a cycle ahead. The word of the event just before needs no
-    // forwarding, because its label is the root that the next event holds in
-    // top_current.
-    reg  [28:0] formed [0:3];
-    reg  [3:0]  match_a, match_b;
+    // compared and the newest valid match picked a cycle ahead. The word of
+    // the event just before needs no forwarding, because its label is the
+    // root that the next event holds in top_current.
+    reg  [27:0] formed [0:3];
+    reg  [3:0]  pick_a, pick_b;
     reg  [9:0]  check_label, check_label_b;
 
-    always @(posedge pix_clk) begin
-        match_a <= {step_label_a[0] == formed[2][27:18], step_label_a[0] == formed[1][27:18],
-                    step_label_a[0] == formed[0][27:18], step_label_a[0] == check_label};
-        match_b <= {step_label_b[0] == formed[2][27:18], step_label_b[0] == formed[1][27:18],
-                    step_label_b[0] == formed[0][27:18], step_label_b[0] == check_label};
-    end
-
-    function [17:0] forward(input [3:0] match, input [17:0] word, input [18:0] first,
-                            input [18:0] second, input [18:0] third, input [18:0] fourth);
+    function [17:0] forward(input [3:0] pick, input [17:0] word, input [16:0] first,
+                            input [16:0] second, input [16:0] third, input [16:0] fourth);
         begin
-            forward = word;
-            if (match[3] && fourth[18]) forward = fourth[17:0];
-            if (match[2] && third[18])  forward = third[17:0];
-            if (match[1] && second[18]) forward = second[17:0];
-            if (match[0] && first[18])  forward = first[17:0];
+            forward = pick == 4'd0 ? word :
+                      {1'b1, {17{pick[0]}} & first  | {17{pick[1]}} & second |
+                             {17{pick[2]}} & third  | {17{pick[3]}} & fourth};
         end
     endfunction
 
-    wire [18:0] formed_0 = {formed[0][28], formed[0][17:0]};
-    wire [18:0] formed_1 = {formed[1][28], formed[1][17:0]};
-    wire [18:0] formed_2 = {formed[2][28], formed[2][17:0]};
-    wire [18:0] formed_3 = {formed[3][28], formed[3][17:0]};
-    wire [17:0] seen_a   = forward(match_a, word_a, formed_0, formed_1, formed_2, formed_3);
-    wire [17:0] seen_b   = forward(match_b, word_b, formed_0, formed_1, formed_2, formed_3);
+    wire [17:0] seen_a   = forward(pick_a, word_a, formed[0][16:0], formed[1][16:0],
+                                   formed[2][16:0], formed[3][16:0]);
+    wire [17:0] seen_b   = forward(pick_b, word_b, formed[0][16:0], formed[1][16:0],
+                                   formed[2][16:0], formed[3][16:0]);
     wire        known_a  = seen_a[17] && seen_a[16] == step_parity_a[1];
     wire        known_b  = seen_b[17] && seen_b[16] == step_parity_b[1];
 
@@ -739,16 +731,16 @@ module fdf_blob #(
             step3_event <= 1'b0;
             step3_first <= 1'b0;
             step3_end   <= 1'b0;
-            formed[0]   <= 29'd0;
-            formed[1]   <= 29'd0;
-            formed[2]   <= 29'd0;
-            formed[3]   <= 29'd0;
+            formed[0]   <= 28'd0;
+            formed[1]   <= 28'd0;
+            formed[2]   <= 28'd0;
+            formed[3]   <= 28'd0;
         end else begin
             form_valid  <= form;
             step3_event <= check_root || check_union;
             step3_first <= check_first;
             step3_end   <= check_end;
-            formed[0]   <= {form, check_label, 1'b1, check_parity, top_new};
+            formed[0]   <= {form, check_label, check_parity, top_new};
             formed[1]   <= formed[0];
             formed[2]   <= formed[1];
             formed[3]   <= formed[2];
@@ -761,10 +753,30 @@ module fdf_blob #(
             top_current <= top_new;
     end
 
+    // One-hot pick of the newest formed word of the same label
+    function [3:0] lowest_hit(input [3:0] hit);
+        begin
+            lowest_hit = hit & ~(hit - 4'd1);
+        end
+    endfunction
+
+    wire [3:0] formed_next = {formed[2][27], formed[1][27], formed[0][27], form};
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            pick_a <= 4'd0;
+            pick_b <= 4'd0;
+        end else begin
+            pick_a <= lowest_hit(formed_next & {step_label_a[0] == formed[2][26:17], step_label_a[0] == formed[1][26:17],
+                                            step_label_a[0] == formed[0][26:17], step_label_a[0] == check_label});
+            pick_b <= lowest_hit(formed_next & {step_label_b[0] == formed[2][26:17], step_label_b[0] == formed[1][26:17],
+                                            step_label_b[0] == formed[0][26:17], step_label_b[0] == check_label});
+        end
+
 `ifndef SYNTHESIS
     always @(posedge pix_clk)
-        if (!pix_rst && formed[0][28] && ((check_read_a && check_label == formed[0][27:18]) ||
-                                          (check_read_b && check_label_b == formed[0][27:18])))
+        if (!pix_rst && formed[0][27] && ((check_read_a && check_label == formed[0][26:17]) ||
+                                          (check_read_b && check_label_b == formed[0][26:17])))
             $error("fdf_blob: open top word read before the word just formed");
 `endif
 
