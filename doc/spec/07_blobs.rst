@@ -127,7 +127,7 @@ The line of slot t is complete when the waiting store is read in slot t + 1, bec
 
 The three parts of the line are found as follows.
 
-* Rows taken but not yet labeled as candidates are listed in slot order, and the list drops its head when that row is labeled (7.1).
+* Rows taken but not yet labeled as candidates are listed in slot order, each with the slot in which its candidate row is labeled (7.1). A slot labels a candidate row when the head of the list is due in it, and the list then drops its head. Due slots rise along the list, because a lower margin waits for blank slots (7.2), so only the head can be due.
 * Each label has a word in a table of 1,024 x 18 bits: a valid bit, the parity of the label's generation and a top line modulo 65,536. A root takes the line of the row in which it first appears, and a union gives the survivor the older top line of the two. A freed label is not cleared, because it is issued again with the other parity. Every open root has a pixel in the row just labeled, so the oldest top line over the pixels of that row is the oldest over all open roots.
 * The store reader compares the top lines of the parts as it reads them in slot t + 1.
 

@@ -767,10 +767,14 @@ module fdf_blob #(
             pick_a <= 4'd0;
             pick_b <= 4'd0;
         end else begin
-            pick_a <= lowest_hit(formed_next & {step_label_a[0] == formed[2][26:17], step_label_a[0] == formed[1][26:17],
-                                            step_label_a[0] == formed[0][26:17], step_label_a[0] == check_label});
-            pick_b <= lowest_hit(formed_next & {step_label_b[0] == formed[2][26:17], step_label_b[0] == formed[1][26:17],
-                                            step_label_b[0] == formed[0][26:17], step_label_b[0] == check_label});
+            pick_a <= lowest_hit(formed_next & {step_label_a[0] == formed[2][26:17],
+                                                step_label_a[0] == formed[1][26:17],
+                                                step_label_a[0] == formed[0][26:17],
+                                                step_label_a[0] == check_label});
+            pick_b <= lowest_hit(formed_next & {step_label_b[0] == formed[2][26:17],
+                                                step_label_b[0] == formed[1][26:17],
+                                                step_label_b[0] == formed[0][26:17],
+                                                step_label_b[0] == check_label});
         end
 
 `ifndef SYNTHESIS

@@ -122,9 +122,10 @@ module fdf_line_status #(
     // ========================================================================
     // The resolver takes the port in the cycle in which it loads an entry,
     // and the status reader fetches its next entry in a cycle that the
-    // resolver leaves free. The resolver loads at most every other cycle and
-    // an offer comes three cycles after a handshake or a resolve at the
-    // earliest, so the fetch is always done in time.
+    // resolver leaves free. The resolver loads at most every other cycle,
+    // and an entry is loaded for its offer no earlier than three cycles
+    // after the last handshake or after the entry was written, so the fetch
+    // is always done in time.
     reg  [72:0] slot_word;
     reg         word_resolver;
     reg  [49:0] resolve_held;

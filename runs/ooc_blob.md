@@ -258,3 +258,72 @@ All on the final RTL: `make unit-blob` gives 52 passed, 0 failed (26 on each bui
 ### 7.5 Not checked
 
 Hold was not reported, and the ports and the four stripes were not placed together, as in sections 4 and 6. The whole image was not synthesized or placed with the change, and the top-level testbench was not run, because the top level does not take the new outputs. The oldest line is compared with the model only in the unit testbench. No test drives a stitch slow enough to drop a line, so the drop rule is exercised only by reasoning, and no test fills the 256-word settled part queue. Seed 5, on which the arrival reader lost its time before (section 5), was not run again. The claim that a word formed by the event just before never needs forwarding is asserted in simulation and held in every case, but it is not proved.
+
+## 8. Line status block RAM and the logic of fdf_blob
+
+### 8.1 Cause
+
+The whole image needs about 256 block RAMs against the 208 of the device and nearly all of its logic cells. `fdf_line_status` took 6 DP16KD for a 128 x 73 slot queue, because the resolver and the status reader each had a read port on it and Yosys built the memory twice at 512 x 36. In the blob path, `fdf_blob` alone had grown from about 375 to 1,140 LUTs with the oldest unfinished line of section 7.
+
+The LUTs of the previous `fdf_blob` were traced from each LUT4 and CCU2C to the flip-flops and block RAM inputs that it feeds, a shared cell being split evenly between them. The largest groups are given in the next table (LUT4 plus two per CCU2C, `synth_ecp5 -top fdf_blob -nowidelut` with the other modules as black boxes).
+
+| Logic                                                     | LUTs |
+|-----------------------------------------------------------|-----:|
+| forwarding of the open top table, data and checks         | 136  |
+| forwarding label compares                                 | 90   |
+| open top table address and write multiplexers             | 89   |
+| older top of a union, top_current and the formed word     | 125  |
+| due bits of the candidate row schedule and their read     | 109  |
+| part line and the store compare of the oldest line        | 97   |
+
+### 8.2 Fix
+
+The line status memory now has one read port. The resolver takes it in the cycle in which it loads an entry, and the status reader fetches the entry at its pointer in a cycle that the resolver leaves free and holds it in a register. The resolver keeps a copy of its 50 bits once the reader has taken the port. The memory maps to three 512 x 36 block RAMs, and the causes stay in distributed RAM.
+
+In `fdf_blob` the 32 due bits, with their set and clear decoders and the read multiplexer, are gone. The list of rows still to be labeled now holds each row's due slot beside its slot number, and a slot is due when it equals the due slot at the head of the list. Due slots rise along the list by the margin rule of specification section 7.2, which a new assertion checks. The forwarding of the open top table now picks the newest matching word a cycle ahead as a one-hot select, and both table ports take one write word, which is gated to zero during the clearing sweep.
+
+### 8.3 Results
+
+The counts before (commit 3873c4c) and after are given in the next table. They come from `yosys -p "read_verilog -DSYNTHESIS <files>; synth_ecp5 -top <module> -nowidelut [-noflatten]; stat"`, with rtl/stripe/fdf_line_status.v for the line status and the files of section 7.3 for the blob path.
+
+| Resource        | Line status, before | Line status, after | fdf_blob, before | fdf_blob, after | Blob unit, before | Blob unit, after |
+|-----------------|--------------------:|-------------------:|-----------------:|----------------:|------------------:|-----------------:|
+| LUT4            | 490                 | 528                | 958              | 803             | 5,230             | 5,075            |
+| CCU2C           | 107                 | 106                | 91               | 91              | 578               | 578              |
+| LUTs            | 704                 | 740                | 1,140            | 985             | 6,386             | 6,231            |
+| TRELLIS_DPR16X4 | 16                  | 16                 | 49               | 51              | 126               | 128              |
+| TRELLIS_FF      | 524                 | 599                | 1,188            | 1,151           | 5,384             | 5,347            |
+| DP16KD          | 6                   | 3                  | 1                | 1               | 28                | 28               |
+| MULT18X18D      | 0                   | 0                  | 0                | 0               | 0                 | 0                |
+
+The line status pays for the three block RAMs with 36 LUTs and 75 flip-flops, most of them the held entry of the reader and the resolver's copy. The fdf_blob and unit columns are from `-noflatten`. In `fdf_blob` the due schedule gives about 100 LUTs, the one-hot forwarding 40 and the shared write word 23, and the two more DPR16X4 hold the due slots of the list.
+
+The blob path was placed and routed out of context with its core replaced (`make -C tb/blob_smoke ooc-standin-seeds`, nextpnr-ecp5 `--placer static --freq 100 --threads 1`, two seeds at a time). The "before" run used the same target on a copy of commit 3873c4c. The figures are given in the next table.
+
+| Run                     | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | TRELLIS_FF |
+|-------------------------|-------:|-------:|-------:|-------:|-------------:|-----------:|
+| core replaced, before   | 95.27  | 107.69 | 105.27 | 106.30 | 4,021        | 3,753      |
+| core replaced, after    | 105.02 | 109.21 | 106.59 | 105.50 | 3,864        | 3,716      |
+
+Seed 1 failed before in the waiting store, which did not change, and it passes after. The worst paths after the change start at the tracker EBR of `fdf_blob_near` (seeds 1, 2 and 4) and at the arrival memory of the waiting store (seed 3):
+
+```
+Info:   clk-to-q  5.05  5.05 Source unit.wait_store.arrival_memory.0.1.DOB3
+Info: 5.67 ns logic, 4.83 ns routing
+ERROR: Max frequency for clock 'pix_clk': 95.27 MHz (FAIL at 100.00 MHz)        (before, seed 1)
+Info:   clk-to-q  4.85  4.85 Source unit.near.tracker.0.1.DOA6
+Info:      setup  0.36  9.52 Source unit.near.old_third_TRELLIS_FF_Q_3.LSR
+Info: Max frequency for clock 'pix_clk': 105.02 MHz (PASS at 100.00 MHz)        (after, seed 1)
+```
+
+Neither path lies in the logic that changed, so the gain on seed 1 is placement spread rather than a shorter path.
+
+### 8.4 Tests
+
+Both changes were compared with the previous RTL cycle by cycle. The line status was run against a copy of the previous module under random stimulus (slots as often as every three cycles, ranges around the newest line, random ready signals and pix resets) for 400,000 cycles on seeds 1 to 8 at a depth of 128 and on seeds 1, 5 and 9 at a depth of 8, with no difference on any output. Seed 5 fills the queue. A copy whose reader was also kept off the port while the resolver held an entry gave 357,981 differences and fired the new assertion that an entry is offered before it is fetched. `fdf_blob` was run in a copy of the unit testbench that holds the previous module beside the new one and stops at the first cycle in which any output differs. All 52 cases passed. Copies without forwarding, and with one slot never due, both stopped there on the first case, and a copy whose due slots alternate fired the new assertion on the due order. These checks ran from build/ and are not part of the repository.
+
+On the final RTL, `make unit-blob` gives 52 passed, 0 failed, `make -C tb/unit_blob fault` catches both planted faults, `make smoke-blob` passes, `make -C tb/blob_smoke fail` fails on its planted copy as it must, `make unit-stitch` gives 28 passed, 0 failed, and `make lint` passes. In the top-level testbench, `make -C tb/top -j2 ci` gives 89 passed, 0 failed, and `make -C tb/top -j2 open` gives 19 passed, 1 failed, the failure being `clips_exact`, because the SDRAM ring and clip cutter are not in the top level yet. The CI run was made before a change that only rewrapped two lines of `fdf_blob`, and the other runs after it.
+
+### 8.5 Not checked
+
+Hold was not reported, the whole unit was not placed with the labeler core, and the four stripes were not placed together. The line status has no testbench of its own and no timing run, so its figures are Yosys counts only, and the equivalence runs are kept nowhere in the repository. The whole image was not synthesized or placed with the changes. The table of section 7.11 of the specification still gives the module counts of the previous revision. An 18-bit store compare of the oldest line would save 8 more LUTs but holds only while both lines lie within 131,072 lines of each other, and it was not kept.
