@@ -10,7 +10,7 @@ FLOW_SEEDS  := 1 2 3 4
 RTL_FILES   := $(shell cat rtl/files.f)
 STAGE       := python3 scripts/stage.py
 
-.PHONY: synth pack pin-check pnr pnr-seeds placement timing-check timing-selftest lint
+.PHONY: synth synth-units pack pin-check pnr pnr-seeds placement timing-check timing-selftest lint
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -25,6 +25,18 @@ synth:
 	    END { split("LUT4 TRELLIS_FF DP16KD MULT18X18D", cell, " "); \
 	          for (i = 1; i <= 4; i++) printf "synth: %-11s %6d\n", cell[i], count[cell[i]] }' \
 	    $(FLOW_DIR)/synth_stat.txt
+
+# Per-unit counts of the image, from a synthesis that keeps the hierarchy
+synth-units:
+	@mkdir -p $(FLOW_DIR)
+	$(STAGE) --stamp $(FLOW_DIR)/units.stamp \
+	    --inputs rtl/files.f $(RTL_FILES) scripts/unit_counts.py \
+	    --outputs $(FLOW_DIR)/units_stat.txt $(FLOW_DIR)/units.txt -- \
+	    'yosys -q -l $(FLOW_DIR)/units.log -p "read_verilog $(RTL_FILES); \
+	        synth_ecp5 -top fdf_top -nowidelut -cmp2softlogic -noflatten; \
+	        tee -q -o $(FLOW_DIR)/units_stat.txt stat" && \
+	    python3 scripts/unit_counts.py $(FLOW_DIR)/units_stat.txt > $(FLOW_DIR)/units.txt'
+	@tail -n 1 $(FLOW_DIR)/units.txt
 
 # ----------------------------------------------------------------------------
 # Pins and packing
