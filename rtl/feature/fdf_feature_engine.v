@@ -2,8 +2,9 @@
 // fdf_feature_engine.v  feature records, triggers, class table and look-ups
 // ============================================================================
 module fdf_feature_engine #(
-    parameter integer QUARANTINE  = 48,
-    parameter integer FETCH_DELAY = 20
+    parameter integer QUARANTINE   = 48,
+    parameter integer FETCH_DELAY  = 20,
+    parameter integer POOL_ADDRESS = 9
 ) (
     input  wire         pix_clk,
     input  wire         pix_rst,
@@ -79,7 +80,8 @@ module fdf_feature_engine #(
     // ========================================================================
     // Record layout
     // ========================================================================
-    // Control part, bits 13:0 are the head kept in a block RAM of its own
+    // Control part. The head, bits 13:0, is kept per label with the slot, and
+    // bits 63:14 go to the slot's pool word with the sums.
     localparam integer GEN    = 0;
     localparam integer STATE  = 6;
     localparam integer CLASS  = 8;
@@ -94,8 +96,19 @@ module fdf_feature_engine #(
     localparam integer RIGHT  = 42;
     localparam integer FIRST  = 52;
     localparam integer LAST   = 58;
-    localparam integer CTRL   = 64;
+    localparam integer KEPT   = 64;
+    localparam integer SLOT   = 64;
+    localparam integer HOLD   = 73;
+    localparam integer CTRL   = 74;
     localparam integer HEAD   = 14;
+
+    // A queued record whose pool word is newer than the table carries HOLD
+    // until it is written back. HOLD is never stored and reads as 0, because
+    // a stored queued record may have given its slot back since.
+
+    // Head word: generation, state, and the slot or, once classified, the
+    // class and flags
+    localparam integer WORD   = 17;
 
     // Sums part, v counted from the base row of the record
     localparam integer SU   = 0;
@@ -104,7 +117,7 @@ module fdf_feature_engine #(
     localparam integer SVV  = 74;
     localparam integer SUV  = 99;
     localparam integer SUMS = 128;
-    localparam integer BODY = CTRL - HEAD + SUMS;
+    localparam integer BODY = KEPT - HEAD + SUMS;
 
     // Class limits
     localparam integer L_DEADLINE     = 0;
@@ -234,6 +247,11 @@ module fdf_feature_engine #(
             moved[SUV +: 29] = sums[SUV +: 29] - {1'b0, sums[SU +: 23], 5'd0};
             rebase           = moved;
         end
+    endfunction
+
+    function [WORD-1:0] head_word(input [8:0] slot, input [HEAD-1:0] head);
+        head_word = {head[GEN +: 6], head[STATE +: 2],
+                     head[STATE +: 2] == CLASSIFIED ? {3'd0, head[FLAGS +: 3], head[CLASS +: 3]} : slot};
     endfunction
 
     function [5:0] age(input [5:0] line);
@@ -465,9 +483,10 @@ module fdf_feature_engine #(
     // Operands and reads
     // ------------------------------------------------------------------------
     // Port 1 is the absorbed label of a union, the pixel label otherwise, or
-    // the closed label. Port 2 is the survivor of a union. Port 1 reads
-    // three cycles before the column executes and port 2 two cycles before,
-    // in the slot of the next column, which never reads.
+    // the closed label. Port 2 is the survivor of a union. Port 1 reads the
+    // head four cycles before the column executes and the pool word a cycle
+    // later, and port 2 one cycle behind it, in the slots of the next
+    // column, which never reads.
     wire [3:0] look_1 = use_1 ? source_of(operand_1) : SRC_NONE;
     wire [3:0] look_2 = use_2 ? source_of(operand_2) : SRC_NONE;
     wire       read_1 = look_1 == SRC_RAM1;
@@ -476,7 +495,6 @@ module fdf_feature_engine #(
     wire [3:0] src_2  = read_2 ? SRC_RAM2 : look_2;
 
     wire       first_read        = read_1;
-    wire [9:0] first_read_label  = operand_1;
     wire       second_read       = read_2;
 
     reg        slot_taken;
@@ -511,7 +529,6 @@ module fdf_feature_engine #(
     reg  [3:0]  p_src_1        [0:3];
     reg  [3:0]  p_src_2        [0:3];
     reg         p_read_1       [0:3];
-    reg  [9:0]  p_read_label_1 [0:3];
     reg         p_read_2       [0:3];
     reg  [9:0]  p_read_label_2 [0:3];
     reg         p_evict        [0:3];
@@ -546,7 +563,6 @@ module fdf_feature_engine #(
         p_src_1[0]        <= src_1;
         p_src_2[0]        <= src_2;
         p_read_1[0]       <= first_read;
-        p_read_label_1[0] <= first_read_label;
         p_read_2[0]       <= second_read;
         p_read_label_2[0] <= operand_2;
         p_evict[0]        <= evict_f;
@@ -572,7 +588,6 @@ module fdf_feature_engine #(
             p_src_1[i]        <= p_src_1[i-1];
             p_src_2[i]        <= p_src_2[i-1];
             p_read_1[i]       <= p_read_1[i-1];
-            p_read_label_1[i] <= p_read_label_1[i-1];
             p_read_2[i]       <= p_read_2[i-1];
             p_read_label_2[i] <= p_read_label_2[i-1];
             p_evict[i]        <= p_evict[i-1];
@@ -587,36 +602,52 @@ module fdf_feature_engine #(
     // ========================================================================
     // Record tables
     // ========================================================================
-    reg              rec_head_we;
-    reg  [9:0]       rec_head_address;
-    reg  [HEAD-1:0]  rec_head_data;
-    reg              rec_body_we;
-    reg  [9:0]       rec_body_address;
-    reg  [BODY-1:0]  rec_body_data;
-    reg  [9:0]       rec_read_address;
-    wire [HEAD-1:0]  rec_head_q;
-    wire [BODY-1:0]  rec_body_q;
+    reg              head_we;
+    reg  [9:0]       head_address;
+    reg  [WORD-1:0]  head_data;
+    reg  [9:0]       head_read_address;
+    wire [WORD-1:0]  head_q;
+    reg              pool_we;
+    reg  [POOL_ADDRESS-1:0] pool_address;
+    reg  [BODY-1:0]  pool_data;
+    reg  [POOL_ADDRESS-1:0] pool_read_address;
+    wire [BODY-1:0]  pool_q;
 
-    fdf_feature_ram #(.WIDTH(HEAD), .ADDRESS(10)) record_head (
+    fdf_feature_ram #(.WIDTH(WORD), .ADDRESS(10)) record_head (
         .clk           (pix_clk),
-        .write_enable  (rec_head_we),
-        .write_address (rec_head_address),
-        .write_data    (rec_head_data),
-        .read_address  (rec_read_address),
-        .read_data     (rec_head_q)
+        .write_enable  (head_we),
+        .write_address (head_address),
+        .write_data    (head_data),
+        .read_address  (head_read_address),
+        .read_data     (head_q)
     );
 
-    fdf_feature_ram #(.WIDTH(BODY), .ADDRESS(10)) record_body (
+    fdf_feature_ram #(.WIDTH(BODY), .ADDRESS(POOL_ADDRESS)) record_pool (
         .clk           (pix_clk),
-        .write_enable  (rec_body_we),
-        .write_address (rec_body_address),
-        .write_data    (rec_body_data),
-        .read_address  (rec_read_address),
-        .read_data     (rec_body_q)
+        .write_enable  (pool_we),
+        .write_address (pool_address),
+        .write_data    (pool_data),
+        .read_address  (pool_read_address),
+        .read_data     (pool_q)
     );
 
-    wire [CTRL-1:0] ram_ctrl_now = {rec_body_q[CTRL-HEAD-1:0], rec_head_q};
-    wire [SUMS-1:0] ram_sums_now = rec_body_q[BODY-1:CTRL-HEAD];
+    // Port 2 reads in the head slot of the next column
+    always @(*)
+        if (p_read_2[0] && p_valid[0])
+            head_read_address = p_read_label_2[0];
+        else
+            head_read_address = operand_1;
+
+    // The head arrives a cycle before its pool word and waits for it, with
+    // the class and flags of an unclassified record cleared
+    reg  [HEAD+8:0] head_held;
+    wire            head_classified = head_q[10:9] == CLASSIFIED;
+
+    always @(posedge pix_clk)
+        head_held <= {head_q[8:0], head_classified ? head_q[5:0] : 6'd0, head_q[10:9], head_q[16:11]};
+
+    wire [CTRL-1:0] ram_ctrl_now = {1'b0, head_held[HEAD +: 9], pool_q[KEPT-HEAD-1:0], head_held[HEAD-1:0]};
+    wire [SUMS-1:0] ram_sums_now = pool_q[BODY-1:KEPT-HEAD];
 
     reg  [CTRL-1:0] ram_ctrl_q;
     reg  [SUMS-1:0] ram_sums_q, ram_sums_qq;
@@ -627,7 +658,7 @@ module fdf_feature_engine #(
         ram_sums_qq <= ram_sums_q;
     end
 
-    assign entry_body = {ram_sums_q, ram_ctrl_q[CTRL-1:HEAD]};
+    assign entry_body = {ram_sums_q, ram_ctrl_q[KEPT-1:HEAD]};
 
     // ========================================================================
     // Operand records, selected the cycle before the column executes
@@ -735,6 +766,57 @@ module fdf_feature_engine #(
     end
 
     // ========================================================================
+    // Slot pool
+    // ========================================================================
+    // Slots never used since reset are issued in order first, as labels
+    // are, so the spare list needs no sweep. A returned slot is written to
+    // the spare list a cycle later and can be issued two cycles after that.
+    localparam [POOL_ADDRESS:0] POOL_SLOTS = 1 << POOL_ADDRESS;
+
+    wire                    slot_take;
+    reg                     take_1;
+    reg  [24:0]             taken_1;
+    reg                     return_valid;
+    reg  [8:0]              return_slot;
+    reg  [POOL_ADDRESS:0]   slots_issued;
+    reg  [POOL_ADDRESS:0]   spare_head, spare_tail;
+    reg                     spare_ready;
+    wire [POOL_ADDRESS-1:0] spare_q;
+
+    wire                    issue_new  = slots_issued != POOL_SLOTS;
+    wire                    slot_ready = issue_new || spare_ready;
+    wire [8:0]              new_slot   = issue_new ? {{(9-POOL_ADDRESS){1'b0}}, slots_issued[POOL_ADDRESS-1:0]}
+                                                   : {{(9-POOL_ADDRESS){1'b0}}, spare_q};
+    wire                    spare_pop  = slot_take && !issue_new && spare_ready;
+    wire [POOL_ADDRESS:0]   spare_next = spare_head + {{POOL_ADDRESS{1'b0}}, spare_pop};
+
+    // The head of the list is read every cycle. A read that meets the write
+    // of the same entry is marked not ready.
+    fdf_feature_ram #(.WIDTH(POOL_ADDRESS), .ADDRESS(POOL_ADDRESS)) spare_list (
+        .clk           (pix_clk),
+        .write_enable  (return_valid),
+        .write_address (spare_tail[POOL_ADDRESS-1:0]),
+        .write_data    (return_slot[POOL_ADDRESS-1:0]),
+        .read_address  (spare_next[POOL_ADDRESS-1:0]),
+        .read_data     (spare_q)
+    );
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            slots_issued <= {(POOL_ADDRESS+1){1'b0}};
+            spare_head   <= {(POOL_ADDRESS+1){1'b0}};
+            spare_tail   <= {(POOL_ADDRESS+1){1'b0}};
+            spare_ready  <= 1'b0;
+        end else begin
+            if (slot_take && issue_new)
+                slots_issued <= slots_issued + 1'b1;
+            spare_head  <= spare_next;
+            if (return_valid)
+                spare_tail <= spare_tail + 1'b1;
+            spare_ready <= spare_next != spare_tail;
+        end
+
+    // ========================================================================
     // Execute
     // ========================================================================
     // A union is finished in the cycle after its column, together with the
@@ -814,8 +896,9 @@ module fdf_feature_engine #(
     // ------------------------------------------------------------------------
     // Loaded or fresh record
     // ------------------------------------------------------------------------
-    // A fresh record is open, has no pixel yet and is 0 lines old.
-    wire        loaded_open = pre_fresh || pre_1[STATE +: 2] == OPEN;
+    // A fresh record is open, has no pixel yet and is 0 lines old. It takes
+    // a slot, and without one it is classed uncertain at once.
+    wire        loaded_open = pre_fresh ? slot_ready : pre_1[STATE +: 2] == OPEN;
     wire        loaded_old  = !pre_fresh && pre_old_1;
     wire        loaded_tall = pre_fresh ? extent_zero : pre_tall_1;
     wire [5:0]  loaded_age  = pre_fresh ? 6'd0 : pre_age_1;
@@ -1026,6 +1109,8 @@ module fdf_feature_engine #(
 
         finished_union = j_record;
         {finished_union[FLAGS +: 3], finished_union[CLASS +: 3], finished_union[STATE +: 2]} = union_state;
+        if (j_push)
+            finished_union[HOLD] = !queue_full;
         if (j_add) begin
             finished_union[AREA +: 13] = j_record[AREA +: 13] + 13'd1;
             if (j_left)
@@ -1091,9 +1176,17 @@ module fdf_feature_engine #(
             load_result[STEP]       = 1'b0;
             load_result[BASE]       = row_base;
             load_result[FIRST +: 6] = row_line;
+            load_result[SLOT +: 9]  = new_slot;
+            load_result[HOLD]       = 1'b0;
+            if (!slot_ready) begin
+                load_result[STATE +: 2] = CLASSIFIED;
+                load_result[CLASS +: 3] = CLASS_UNCERTAIN;
+                load_result[FLAGS +: 3] = FLAG_UNCERTAIN;
+            end
         end
         if (load_push) begin
             load_result[STATE +: 2] = QUEUED;
+            load_result[HOLD]       = !queue_full;
             if (queue_full) begin
                 load_result[STATE +: 2] = CLASSIFIED;
                 {load_result[FLAGS +: 3], load_result[CLASS +: 3]} = early_class;
@@ -1116,6 +1209,57 @@ module fdf_feature_engine #(
             load_result[FLAGS +: 3] = 3'd0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Slot returns
+    // ------------------------------------------------------------------------
+    // A record gives its slot back when it is classed, and a union gives back
+    // the slot of the part whose record the join drops. A queued record's
+    // slot stays with its queue entry until the batch has read it. Returns
+    // never meet, because a union's two cycles run no other column.
+    wire       load_return  = load_now && (load_large || (load_push && queue_full));
+    wire       next_return  = x_normal && x_pixel && x_continue && continue_large;
+    wire       close_return = x_normal && x_close_on && pre_1[STATE +: 2] == OPEN && (p_overflow[3] || queue_full);
+    wire       union_return = u_start && (x_open || y_open);
+    wire       join_return  = u_finish && ((j_push && queue_full) || j_large || next_large);
+
+    assign slot_take = load_now && pre_fresh;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            return_valid <= 1'b0;
+        else
+            return_valid <= load_return || next_return || close_return || union_return || join_return || take_1;
+        return_slot <= u_finish    ? j_record[SLOT +: 9] :
+                       u_start     ? (y_open ? union_y[SLOT +: 9] : union_x[SLOT +: 9]) :
+                       take_1      ? taken_1[8:0] :
+                       x_continue  ? acc_ctrl[SLOT +: 9] :
+                       slot_take   ? new_slot : pre_1[SLOT +: 9];
+    end
+
+`ifndef SYNTHESIS
+    // Pool checks: a slot is issued only when free and returned only when
+    // issued, and the pool never runs dry
+    reg [(1<<POOL_ADDRESS)-1:0] slot_issued;
+
+    always @(posedge pix_clk)
+        if (pix_rst)
+            slot_issued <= {(1<<POOL_ADDRESS){1'b0}};
+        else begin
+            if (return_valid) begin
+                if (!slot_issued[return_slot[POOL_ADDRESS-1:0]])
+                    $error("fdf_feature_engine: slot %0d returned but not issued", return_slot);
+                slot_issued[return_slot[POOL_ADDRESS-1:0]] <= 1'b0;
+            end
+            if (slot_take && slot_ready) begin
+                if (slot_issued[new_slot[POOL_ADDRESS-1:0]])
+                    $error("fdf_feature_engine: slot %0d issued twice", new_slot);
+                slot_issued[new_slot[POOL_ADDRESS-1:0]] <= 1'b1;
+            end
+            if (slot_take && !slot_ready)
+                $error("fdf_feature_engine: record pool empty, label %0d classed uncertain", p_label[3]);
+        end
+`endif
 
     // ------------------------------------------------------------------------
     // Accumulator, log and events
@@ -1326,7 +1470,7 @@ module fdf_feature_engine #(
     wire [SUMS-1:0] early_sums = o_ram ? ram_pick : logged;
 
     reg             s_evict, s_acc;
-    reg  [9:0]      s_column, s_evict_label;
+    reg  [9:0]      s_column;
     reg  [18:0]     s_square;
     reg  [15:0]     s_product;
     reg  [5:0]      s_v;
@@ -1344,7 +1488,6 @@ module fdf_feature_engine #(
         s_product     <= o_pixel ? o_product : 16'd0;
         s_v           <= o_pixel ? row_v : 6'd0;
         s_vv          <= o_pixel ? row_vv : 12'd0;
-        s_evict_label <= d_evict_label;
         pre_sums      <= o_none ? {SUMS{1'b0}} : early_sums;
     end
 
@@ -1600,13 +1743,15 @@ module fdf_feature_engine #(
     always @(posedge pix_clk)
         commit_generation <= root_link[15:10];
 
+    // The head is written a cycle ahead of the pool word, so that a head
+    // read six columns after the eviction finds it
     always @(*) begin
-        rec_head_we      = s_evict || commit_write;
-        rec_head_address = s_evict ? s_evict_label : commit_root;
-        rec_head_data    = s_evict ? log_ctrl[1][HEAD-1:0] : {commit_state, commit_generation};
-        rec_body_we      = s_evict;
-        rec_body_address = s_evict_label;
-        rec_body_data    = {acc_sums, log_ctrl[1][CTRL-1:HEAD]};
+        head_we      = d_evict || commit_write;
+        head_address = d_evict ? d_evict_label : commit_root;
+        head_data    = d_evict ? head_word(log_ctrl[0][SLOT +: 9], log_ctrl[0][HEAD-1:0]) : {commit_generation, CLASSIFIED, 3'd0, commit_state[7:2]};
+        pool_we      = s_evict && (log_ctrl[1][STATE +: 2] == OPEN || log_ctrl[1][HOLD]);
+        pool_address = log_ctrl[1][SLOT +: POOL_ADDRESS];
+        pool_data    = {acc_sums, log_ctrl[1][KEPT-1:HEAD]};
     end
 
     // ========================================================================
@@ -1614,13 +1759,13 @@ module fdf_feature_engine #(
     // ========================================================================
     // After the flush the previous batch is committed and the next one is
     // taken from the queue, both done well before the next row reads.
-    wire [15:0] queue_head;
+    wire [24:0] queue_head;
     wire        queue_empty;
     reg  [7:0]  queue_count;
     reg         take_active;
     reg  [4:0]  take_left;
-    reg         take_1, take_2;
-    reg  [15:0] taken_1, taken_2;
+    reg         take_2;
+    reg  [15:0] taken_2;
     reg         bank;
     reg  [4:0]  pending;
     reg         window_busy;
@@ -1634,26 +1779,25 @@ module fdf_feature_engine #(
     wire pop_now   = take_active && take_left != 5'd0;
     wire [4:0] queue_batch = queue_count > 8'd16 ? 5'd16 : queue_count[4:0];
 
-    fdf_feature_fifo #(.WIDTH(16), .ADDRESS(7)) class_queue (
+    fdf_feature_fifo #(.WIDTH(25), .ADDRESS(7)) class_queue (
         .clk       (pix_clk),
         .reset     (pix_rst),
         .push      (push_now && !queue_full),
-        .push_data (u_finish ? {j_survivor, j_record[GEN +: 6]} :
-                    close_push ? {p_closed[3], p_closed_gen[3]} : {p_label[3], p_gen[3]}),
+        .push_data (u_finish ? {j_survivor, j_record[GEN +: 6], j_record[SLOT +: 9]} :
+                    close_push ? {p_closed[3], p_closed_gen[3], pre_1[SLOT +: 9]} :
+                                 {p_label[3], p_gen[3], pre_1[SLOT +: 9]}),
         .pop       (pop_now),
         .empty     (queue_empty),
         .full      (queue_full),
         .head      (queue_head)
     );
 
-    always @(*) begin
-        if (p_read_1[0] && p_valid[0])
-            rec_read_address = p_read_label_1[0];
-        else if (p_read_2[1] && p_valid[1])
-            rec_read_address = p_read_label_2[1];
+    // Between rows the pool is read at the slot of each entry taken
+    always @(*)
+        if (take_1)
+            pool_read_address = taken_1[POOL_ADDRESS-1:0];
         else
-            rec_read_address = taken_1[15:6];
-    end
+            pool_read_address = head_q[POOL_ADDRESS-1:0];
 
     assign result_address = {!bank, commit_index[3:0]};
 
@@ -1732,14 +1876,15 @@ module fdf_feature_engine #(
             take_1      <= pop_now;
             taken_1     <= queue_head;
             take_2      <= take_1;
-            taken_2     <= taken_1;
+            taken_2     <= taken_1[24:9];
             entry_valid <= take_2;
 
             if (window_busy && !window_commit && !take_active && !take_1 && !take_2 && !entry_valid)
                 window_busy <= 1'b0;
 
             if ((fetch_start && (window_busy || flushing)) || fetch_late || read_clash ||
-                (close_here && (label_here || union_here)) || (pop_now && queue_empty))
+                (close_here && (label_here || union_here)) || (pop_now && queue_empty) ||
+                (slot_take && !slot_ready))
                 engine_fault <= 1'b1;
         end
         entry_label      <= taken_2[15:6];
