@@ -187,68 +187,97 @@ The memories of the feature path in one stripe are listed in the next table, apa
 Memory                   Depth       Width       Mode                                    EBRs
 =======================  ==========  ==========  ======================================  ====
 B line buffer            544         8           2048 x 9, one word of eight lines       1
-record head              1,024       14          1024 x 18                               1
-record body              1,024       178         1024 x 18 each                          10
+record head              1,024       17          1024 x 18                               1
+record pool              512         178         512 x 36 each                           5
+spare slot list          512         9           2048 x 9                                1
 link table, two copies   1,024       16          1024 x 18 each                          2
 release table            1,024       17          1024 x 18                               1
 state table              1,024       8           2048 x 9                                1
-accumulator log          16          192         distributed RAM, two control reads      0
+accumulator log          16          202         distributed RAM, two control reads      0
                                                  and one sums read
 result queues            32, 16, 16  26, 36, 27  distributed RAM (label, union, close)   0
-classifier queue         128         16          distributed RAM                         0
+classifier queue         128         25          distributed RAM                         0
 classifier entries       16          157         distributed RAM                         0
 classifier entry flags   16          4           distributed RAM                         0
 classifier value files   8 and 8     52          distributed RAM, one per operand        0
 classifier results       2 x 16      20          distributed RAM                         0
 =======================  ==========  ==========  ======================================  ====
 
-A record holds the control part of 64 bits (generation, state, class, flags, set tag, truncated, step, base, wide, area, extents, first and last line) and the sums part of 128 bits. The head is the generation with the state, class and flags, which a commit of the classifier rewrites alone. The sums take sum_u 23, sum_uu 32, sum_v 19, sum_vv 25 and sum_uv 29 bits. The three v sums are one or two bits wider than in section 5.5, because v counts from a base line and reaches 63.
+A record holds the control part of 64 bits (generation, state, class, flags, set tag, truncated, step, base, wide, area, extents, first and last line) and the sums part of 128 bits. The sums take sum_u 23, sum_uu 32, sum_v 19, sum_vv 25 and sum_uv 29 bits. The three v sums are one or two bits wider than in section 5.5, because v counts from a base line and reaches 63.
 
-The link table holds the generation and parent of every label, the release table the slot in which a label was closed or absorbed, and the state table the state, class and flags of every root. A look-up reads the link and release entries of its label and, a cycle later, the link and state entries of the parent, so the link table is kept in two copies. The accumulator log takes 64 TRELLIS_DPR16X4, the result queues 30 and the classifier queue 32.
+The sums and extents of a feature are needed only while it is open, or queued until its batch has read it. For the rest of its life a label needs only its generation, state, class and flags. The statistics are therefore kept in a pool of 512 slots, and a label holds a slot only while it needs one. The head of a label holds the generation, the state and a 9-bit field, which is the slot while the record is open or queued and the class and flags once it is classified. An open or queued record always has class 0 and no flags, so the shared field loses nothing. A commit of the classifier rewrites the head alone. The pool word of a slot holds the other 50 bits of the control part and the sums. The pool has one read port, which the two operand ports share as in section 5.11, and between rows it serves the classifier at the slots that the queue entries carry.
+
+The link table holds the generation and parent of every label, the release table the slot in which a label was closed or absorbed, and the state table the state, class and flags of every root. A look-up reads the link and release entries of its label and, a cycle later, the link and state entries of the parent, so the link table is kept in two copies. The accumulator log takes 70 TRELLIS_DPR16X4, the result queues 30 and the classifier queue 56.
 
 A classifier entry holds the label, the generation, the area and the five sums of one feature of the batch. The entry flags hold its set tag, truncated and step flags and the outcome of the serif test of row 6, which is made as the entry arrives from the register set of its tag. The block steps read the area and the sums straight from the entry of the issuing feature. The value files hold A squared, P, Q, R, p - Tw, p - Tl and r for the first operand, and 12, the four limit terms, q - Tw, q - Tl and r for the second, so each is read once per cycle. The results are kept in two banks, one written by the running batch while the engine commits the other.
 
-The feature path thus takes 16 EBRs beyond its core, against an estimate of 12 (B line buffer 1, statistics 10, class table 1). The record of 192 bits needs 11 EBRs, because the estimate's 173-bit statistics leave out the generation, the state, the base and wide flags and the wider v sums. The look-up reads 33 bits at its label and 24 bits at the parent in the same cycle as the table writes of the executing column, which takes four EBRs however the fields are grouped, where the estimate counted one class table.
+5.10.1 Record pool
+^^^^^^^^^^^^^^^^^^
+
+A record takes a slot when its feature gets its first pixel. The slots not used since reset are issued first, in order, and after them the spare slot list supplies the slots that were given back, first in first out, so neither needs a sweep after reset. The slot travels with the record through the accumulator and its log, and an eviction writes the pool word at that slot. A slot is given back in the cases of the next table, at most one in a cycle, because the two cycles of a union run no other column.
+
+=================================================  ==========================
+Event                                              Slot given back
+=================================================  ==========================
+feature classed large (section 5.6)                its own
+feature given a provisional class                  its own
+close with the overflow flag of an open root       its own
+union of two open features                         the absorbed feature's
+union of an open and a queued or classified one    the open feature's
+entry read from the pool by the classifier         the entry's
+=================================================  ==========================
+
+A queued feature keeps its slot until its batch has read the pool word, so every entry of the classifier queue carries its slot. A returned slot is written to the spare list in the next cycle and can be issued two cycles after that. A feature queued while its record is in the accumulator has newer sums than its pool word. Its record carries a hold flag, and its eviction writes the pool word as for an open record. A queued or classified record read back from the tables never writes its pool word, because its slot may have been issued again.
+
+The slots in use are bounded as follows. At the column c of a row, an open feature either holds a run of the current row that starts at c or before, or has not closed yet, and then its last run of the previous row ends at c - 1 or later (section 6.5). Runs of one row start and end at least two columns apart, so at most floor((c - 4) / 2) + 1 features are of the first kind and at most floor((540 - c) / 2) + 1 of the second. Their sum is at most 536 / 2 + 2 = 270 for every c. The classifier queue holds at most 128 features, each with its own slot, and a feature that finds the queue full keeps none. At most three returned slots are on their way to the spare list. The pool therefore never holds more than 270 + 128 + 3 = 401 slots, and 111 of the 512 are margin.
+
+A feature that finds no slot at its first pixel is classed 7 with the uncertain flag at once and never accumulates, so its residuals take the lowest threshold. The engine then asserts feature_fault, and in simulation an assertion stops the run. Simulation also checks that no slot is issued while in use or given back without being issued.
+
+5.10.2 Resources
+^^^^^^^^^^^^^^^^
 
 The resources of one stripe are given in the next table, counted with ``yosys -p "read_verilog -DSYNTHESIS <files>; synth_ecp5 -top fdf_feature -nowidelut -noflatten; stat"`` on the files of ``make -C tb/feature_smoke lint``. LUTs are LUT4 plus twice CCU2C.
 
 =======================  =====  =====  =====  ========  ======  ==========
 Module                   LUT4   CCU2C  FF     DPR16X4   DP16KD  MULT18X18D
 =======================  =====  =====  =====  ========  ======  ==========
-record engine            2,497  497    2,998  64        15      0
-result and class queues  187    26     68     62        0       0
+record engine            2,698  512    3,108  70        11      0
+result and class queues  241    26     68     86        0       0
 fine structure           206    23     184    0         1       0
 top and slot tracker     131    32     327    0         0       0
-labeler core             874    87     876    12        7       0
-classifier               741    154    867    77        0       4
+labeler core             878    87     876    0         7       0
+classifier               748    154    867    77        0       4
 =======================  =====  =====  =====  ========  ======  ==========
 
-The estimate for binarization, opening, jog test and statistics is 3,600 LUTs with 12 EBRs beyond the core. The fine structure, the top, the slot tracker and the record engine with its queues take 4,177 LUTs, 126 TRELLIS_DPR16X4 and 16 EBRs, and the engine alone 3,491 LUTs. The moments take no multiplier, because the squares and products of u and v are formed by additions as the row advances.
+The estimate for binarization, opening, jog test and statistics is 3,600 LUTs with 12 EBRs beyond the core. The feature path now takes exactly these 12 EBRs (B line buffer 1, records 7, look-up tables 4), although it groups them differently from the estimate, which counted 10 for the statistics and one class table. The look-up reads 33 bits at its label and 24 bits at the parent in the same cycle as the table writes of the executing column, which takes four EBRs however the fields are grouped. The fine structure, the top, the slot tracker and the record engine with its queues take 4,462 LUTs and 156 TRELLIS_DPR16X4, and the engine alone 3,722 LUTs. The moments take no multiplier, because the squares and products of u and v are formed by additions as the row advances.
 
 5.11 Record engine pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The record engine holds the statistics of the features. It takes the feature row from the fine structure and the labels, unions and closes of the core, matches them by column, and runs one column per pix cycle, FETCH_DELAY (20) cycles behind the fine row. A feature whose pixels a column touches is loaded into the accumulator, and it stays there while the following columns continue it. It is written back to the record table when another label is loaded, which is an eviction, and at the end of the row. The stages of a column are listed in the next table, with column c executing in cycle X.
+The record engine holds the statistics of the features. It takes the feature row from the fine structure and the labels, unions and closes of the core, matches them by column, and runs one column per pix cycle, FETCH_DELAY (20) cycles behind the fine row. A feature whose pixels a column touches is loaded into the accumulator, and it stays there while the following columns continue it. It is written back to the record tables when another label is loaded, which is an eviction, and at the end of the row. The stages of a column are listed in the next table, with column c executing in cycle X.
 
 =====  ==============  ==================================================================
 Cycle  Stage           Work
 =====  ==============  ==================================================================
 X-5    match           results of column c taken from the heads of the result queues
 X-4    source          operand labels registered, source of each operand chosen
-                       (accumulator, record table or log)
-X-3    first read      record table read for port 1
-X-2    second read     record table read for port 2, in the slot of column c+1, which
-                       never reads
-X-1    pre-select      control words of both ports from the table output or the log,
-                       ages and flags registered
+                       (accumulator, record tables or log), head read for port 1
+X-3    first read      pool read for port 1 at the slot from its head, head read for
+                       port 2 in the slot of column c+1, which never reads
+X-2    second read     pool read for port 2, again in the slot of column c+1
+X-1    pre-select      control words of both ports from the tables or the log, ages and
+                       flags registered
 X      execute         pixel, deadline and size checks, close, first cycle of a union,
-                       RAM sums of port 1 moved to the current base
+                       slot issued or given back, RAM sums of port 1 moved to the
+                       current base
 X+1    union second    union's pixel and column c+1 together, table writes formed,
-                       sums operand selected
-X+2    sums add        accumulator sums, eviction write of the record table
+                       sums operand selected, head write of an eviction
+X+2    sums add        accumulator sums, pool write of an eviction
 X+3    tables          link, release and state tables written
 =====  ==============  ==================================================================
 
+The head arrives a cycle before its pool word and is held for it. The pool address comes straight from the head output, so the second read of each port has no logic in front of its address apart from the select of the classifier's slot between rows.
+
 Sums are kept against a base line. In a row taken in slot y, v is 32 plus y modulo 32, and a record whose sums were last updated before the base moved is moved back 32 lines as it is read, which only takes shifts of sum_v, sum_u and area. A union of two open features adds the first part with the union's pixel at X+2 and the second part with column c+1 at X+3, so the sums stage needs one operand. The part in the accumulator is added first, otherwise port 1, whose RAM word arrives a cycle before that of port 2. No eviction falls between the two parts, because column c+1 only continues the survivor.
 
-A record evicted within the last five columns is not yet in the table when a later column reads it. The control and sums words of the accumulator are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the table. The sums log takes the adder output, so an eviction by the previous column is already in it, while the control log takes the accumulator register and the control word of that eviction is taken from the accumulator itself. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.
+A record evicted within the last five columns is not yet in the tables when a later column reads it. The control and sums words of the accumulator, with the slot and hold flag, are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the tables. The head of an eviction is written at X+1, a cycle ahead of its pool word, so that a column six columns later, which reads the head at its X-4, finds it. The sums log takes the adder output, so an eviction by the previous column is already in it, while the control log takes the accumulator register and the control word of that eviction is taken from the accumulator itself. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.

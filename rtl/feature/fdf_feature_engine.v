@@ -96,15 +96,16 @@ module fdf_feature_engine #(
     localparam integer RIGHT  = 42;
     localparam integer FIRST  = 52;
     localparam integer LAST   = 58;
+    localparam integer HEAD   = 14;
     localparam integer KEPT   = 64;
+
+    // Slot and hold flag, which only the accumulator side carries. A queued
+    // record whose pool word is newer than the tables has HOLD set until it
+    // is written back. HOLD is never stored and reads as 0, because a stored
+    // queued record may have given its slot back since.
     localparam integer SLOT   = 64;
     localparam integer HOLD   = 73;
     localparam integer CTRL   = 74;
-    localparam integer HEAD   = 14;
-
-    // A queued record whose pool word is newer than the table carries HOLD
-    // until it is written back. HOLD is never stored and reads as 0, because
-    // a stored queued record may have given its slot back since.
 
     // Head word: generation, state, and the slot or, once classified, the
     // class and flags
@@ -602,16 +603,16 @@ module fdf_feature_engine #(
     // ========================================================================
     // Record tables
     // ========================================================================
-    reg              head_we;
-    reg  [9:0]       head_address;
-    reg  [WORD-1:0]  head_data;
-    reg  [9:0]       head_read_address;
-    wire [WORD-1:0]  head_q;
-    reg              pool_we;
+    reg                     head_we;
+    reg  [9:0]              head_address;
+    reg  [WORD-1:0]         head_data;
+    reg  [9:0]              head_read_address;
+    wire [WORD-1:0]         head_q;
+    reg                     pool_we;
     reg  [POOL_ADDRESS-1:0] pool_address;
-    reg  [BODY-1:0]  pool_data;
+    reg  [BODY-1:0]         pool_data;
     reg  [POOL_ADDRESS-1:0] pool_read_address;
-    wire [BODY-1:0]  pool_q;
+    wire [BODY-1:0]         pool_q;
 
     fdf_feature_ram #(.WIDTH(WORD), .ADDRESS(10)) record_head (
         .clk           (pix_clk),
@@ -1217,11 +1218,11 @@ module fdf_feature_engine #(
     // the slot of the part whose record the join drops. A queued record's
     // slot stays with its queue entry until the batch has read it. Returns
     // never meet, because a union's two cycles run no other column.
-    wire       load_return  = load_now && (load_large || (load_push && queue_full));
-    wire       next_return  = x_normal && x_pixel && x_continue && continue_large;
-    wire       close_return = x_normal && x_close_on && pre_1[STATE +: 2] == OPEN && (p_overflow[3] || queue_full);
-    wire       union_return = u_start && (x_open || y_open);
-    wire       join_return  = u_finish && ((j_push && queue_full) || j_large || next_large);
+    wire       load_return     = load_now && (load_large || (load_push && queue_full));
+    wire       continue_return = x_normal && x_pixel && x_continue && continue_large;
+    wire       close_return    = x_normal && x_close_on && pre_1[STATE +: 2] == OPEN && (p_overflow[3] || queue_full);
+    wire       union_return    = u_start && (x_open || y_open);
+    wire       join_return     = u_finish && ((j_push && queue_full) || j_large || next_large);
 
     assign slot_take = load_now && pre_fresh;
 
@@ -1229,7 +1230,7 @@ module fdf_feature_engine #(
         if (pix_rst)
             return_valid <= 1'b0;
         else
-            return_valid <= load_return || next_return || close_return || union_return || join_return || take_1;
+            return_valid <= load_return || continue_return || close_return || union_return || join_return || take_1;
         return_slot <= u_finish    ? j_record[SLOT +: 9] :
                        u_start     ? (y_open ? union_y[SLOT +: 9] : union_x[SLOT +: 9]) :
                        take_1      ? taken_1[8:0] :
@@ -1238,23 +1239,23 @@ module fdf_feature_engine #(
     end
 
 `ifndef SYNTHESIS
-    // Pool checks: a slot is issued only when free and returned only when
-    // issued, and the pool never runs dry
-    reg [(1<<POOL_ADDRESS)-1:0] slot_issued;
+    // A slot is issued only when free and given back only when issued, and
+    // the pool never runs dry
+    reg [(1<<POOL_ADDRESS)-1:0] slot_in_use;
 
     always @(posedge pix_clk)
         if (pix_rst)
-            slot_issued <= {(1<<POOL_ADDRESS){1'b0}};
+            slot_in_use <= {(1<<POOL_ADDRESS){1'b0}};
         else begin
             if (return_valid) begin
-                if (!slot_issued[return_slot[POOL_ADDRESS-1:0]])
+                if (!slot_in_use[return_slot[POOL_ADDRESS-1:0]])
                     $error("fdf_feature_engine: slot %0d returned but not issued", return_slot);
-                slot_issued[return_slot[POOL_ADDRESS-1:0]] <= 1'b0;
+                slot_in_use[return_slot[POOL_ADDRESS-1:0]] <= 1'b0;
             end
             if (slot_take && slot_ready) begin
-                if (slot_issued[new_slot[POOL_ADDRESS-1:0]])
+                if (slot_in_use[new_slot[POOL_ADDRESS-1:0]])
                     $error("fdf_feature_engine: slot %0d issued twice", new_slot);
-                slot_issued[new_slot[POOL_ADDRESS-1:0]] <= 1'b1;
+                slot_in_use[new_slot[POOL_ADDRESS-1:0]] <= 1'b1;
             end
             if (slot_take && !slot_ready)
                 $error("fdf_feature_engine: record pool empty, label %0d classed uncertain", p_label[3]);

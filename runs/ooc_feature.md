@@ -210,3 +210,69 @@ The arithmetic was also driven alone in Verilator with random entries over the f
 ### Not checked
 
 The heap flow fails on both seeds, on an engine path that this change does not touch. The whole image was not placed. The batch time of about 512 cycles was measured on the stand-alone bench, not in the unit. The classifier queue in `fdf_feature_fifo` is unchanged, because its 128 x 16 bits need 32 RAMs at any organization and its read multiplexer follows from the depth.
+
+## 9. Record pool
+
+### Cause
+
+The whole image needs about 256 DP16KD against the 208 of the LFE5U-85F, so block RAM became the limit before logic. The record engine of each stripe held 15 of the 16 block RAMs that the feature path takes beyond its labeler core: the record head (1,024 x 14) in 1, the record body (1,024 x 178) in 10, the link table in 2, the release table in 1 and the state table in 1. The body was indexed by label, although a record's sums and extents are needed only while its feature is open, or queued until its batch has read it. For the rest of a label's life the state, class and flags are enough, and the state table and the head already hold them.
+
+### Fix
+
+The body moved into a pool of 512 slots, 5 DP16KD in 512 x 36 mode. The head keeps the generation, the state and a 9-bit field per label, which holds the slot while the record is open or queued and the class and flags once it is classified. An open or queued record always has class 0 and no flags, so nothing is lost. A slot is issued at a feature's first pixel, first from the slots not used since reset and then from a spare list of returned slots in one more block RAM. It is given back when the feature is classed large or provisional, when an open root closes with the overflow flag, when a union drops one part's record, and when the classifier has read a queued entry. Every classifier queue entry carries its slot, which widens the queue from 16 to 25 bits. A queued record that is still in the accumulator has a hold flag, so its eviction writes its pool word as an open record's would. The head of an eviction is written a cycle before the pool word, because a column six columns later reads the head at X-4, a cycle earlier than the old table read. The specification, section 5.10.1, derives the bound of 401 slots in use (270 open features, 128 queued, 3 on their way back), and a feature that finds no slot is classed 7 with the uncertain flag and asserts feature_fault.
+
+The first version gave back the wrong slot when an open root closed with a full queue. The select of the returned slot tested the fresh flag, which a close forms from label 0, so the slot about to be issued went back to the list as well, and the closed feature's own slot was lost. Two features then shared a slot. `make -C tb/feature_smoke sim` failed with 40 mismatches in the look-ups of one single-pixel feature in column 4, which read serif where the model gives class 7 with the uncertain flag. The select now tests the slot take itself. Simulation checks were added that stop the run when a slot is issued while in use, given back without being issued, or not available.
+
+### Results
+
+The resources before and after are given in the next table, from `yosys -p "read_verilog -DSYNTHESIS <files>; synth_ecp5 -top fdf_feature -nowidelut -noflatten; stat"` on the files of `make -C tb/feature_smoke lint`. The before figures are for commit 3873c4c. LUTs are LUT4 plus twice CCU2C.
+
+| Part                       | LUT4  | CCU2C | LUTs  | FF    | DPR16X4 | DP16KD | MULT18X18D |
+|----------------------------|------:|------:|------:|------:|--------:|-------:|-----------:|
+| Engine, before             | 2,489 | 497   | 3,483 | 2,998 | 64      | 15     | 0          |
+| Engine, after              | 2,698 | 512   | 3,722 | 3,108 | 70      | 11     | 0          |
+| Result and class queues, before | 187 | 26 | 239  | 68    | 62      | 0      | 0          |
+| Result and class queues, after  | 241 | 26 | 293  | 68    | 86      | 0      | 0          |
+| Unit, before               | 4,641 | 819   | 6,279 | 5,320 | 203     | 23     | 4          |
+| Unit, after                | 4,902 | 834   | 6,570 | 5,430 | 233     | 19     | 4          |
+
+The engine grows by 239 LUTs (6.9 %) and 6 TRELLIS_DPR16X4, and with the wider classifier queue by 293 LUTs (7.9 %) and 30 TRELLIS_DPR16X4, which come to about 90 more logic cells after packing. The engine's block RAMs fall from 15 to 11 (record head 1, record pool 5, spare slot list 1, link table 2, release table 1, state table 1), so the image saves 16.
+
+The unit was placed and routed out of context with the commands of section 1 (`fdf_feature_ooc`, static placer) and `--threads 1`, on seeds 1 to 4, after and on a copy of commit 3873c4c before. The next table gives Fmax in MHz and the cells that nextpnr reports.
+
+| Run    | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | FF    | RAMW | DP16KD |
+|--------|-------:|-------:|-------:|-------:|-------------:|------:|-----:|-------:|
+| Before | 103.95 | 104.07 | 105.81 | 95.14  | 7,916        | 5,305 | 203  | 23     |
+| After  | 102.13 | 100.89 | 102.46 | 100.25 | 8,387        | 5,415 | 233  | 19     |
+
+Every seed after the change passed `scripts/check_timing.py --clocks pix_clk:100`, hold included. The worst paths of seeds 1 and 4 run from the log pointer through the control log read to the deadline flag of port 1, those of seed 2 lie in the classifier's serif test, and seed 3 ends at the class queue write. The pool address path from the head output did not appear among them. The report lines of the slowest seed are below.
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.engine.log_pointer_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.98 Source unit.engine.pre_old_1_TRELLIS_FF_Q.DI
+Info: 2.93 ns logic, 7.05 ns routing
+Info: Max frequency for clock 'pix_clk': 100.25 MHz (PASS at 100.00 MHz)
+```
+
+### Checks
+
+The checks run on the final RTL are listed in the next table.
+
+| Command                                                   | Result                                                        |
+|-----------------------------------------------------------|---------------------------------------------------------------|
+| `make -C tb/feature_smoke lint sim fail deep`             | clean, pass (119,870 look-ups, moments of 309 features), fails as required, pass |
+| `make unit-feature`                                       | 22 passed, 0 failed                                           |
+| `make -C tb/unit_feature fault`                           | planted look-up fault caught                                  |
+| `make unit-blob`                                          | 26 and 26 passed, 0 failed                                    |
+| `make smoke-blob`                                         | pass                                                          |
+| `make lint`                                               | clean                                                         |
+| unit bench, copy with a pool of 64 slots, dense case      | stops at the first feature without a slot (label 65)          |
+| the same, `+verilator+error+limit+100000`                 | runs to the end, feature_fault asserted, case fails           |
+| unit bench, copy with the first version's return select   | stops in the dense case, slot 179 given back but not issued   |
+| unit bench, copy that reports the peak of slots in use    | 22 passed, peak of 380 slots in the case of rows of dots      |
+
+The three copies were built with Verilator from the unit bench sources into build/ and are not part of the repository. The placed netlist was made before two signals were renamed and the simulation checks were reworded, which leaves its logic unchanged, and the checks of the table ran on the final RTL.
+
+### Not checked
+
+Hold time was checked only on the four seeds of the table. The whole image was not synthesized or placed with the pool. The bound of 401 slots rests on the close rule of the labeler core and was not driven to its worst case by any test. A queued record that was pushed by a union while in the accumulator and is then absorbed, before its eviction, by a union with another queued or classified feature leaves its pool word unwritten, so its batch would read stale sums. Its commit is then dropped, because the root is no longer queued, but the classifier's p, q and r for it would differ from the model. By reading, the design before the pool had the same gap with the record body, and no test reaches the case.
