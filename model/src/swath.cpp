@@ -292,6 +292,11 @@ SwathParams swath_params(const CaseFile& file)
     read("edge_share", p.edge_share);
     read("near_share", p.near_share);
     span("near_distance", p.near_distance);
+    read("boundary_defects", p.boundary_defects);
+    read("spanning_defects", p.spanning_defects);
+    read("joining_defects", p.joining_defects);
+    span("join_depth", p.join_depth);
+    span("boundary_contrast", p.boundary_contrast);
 
     // sanity limits
     auto require = [&](bool condition, const std::string& message) {
@@ -313,6 +318,11 @@ SwathParams swath_params(const CaseFile& file)
     require(p.defect_contrast.low >= 1 && p.defect_contrast.high <= 255, "defect_contrast must lie in 1 to 255");
     require(p.open_share + p.pinhole_share + p.edge_share + p.near_share == 100, "defect shares must add to 100");
     require(p.array_pitch.low - p.assist_width.high >= 3, "array_pitch must leave 3 columns between bars");
+    require(p.boundary_defects >= 0 && p.spanning_defects >= 0 && p.joining_defects >= 0,
+            "stroke defect counts must not be negative");
+    require(p.join_depth.low >= 2 && p.join_depth.high <= 64, "join_depth must lie in 2 to 64");
+    require(p.boundary_contrast.low >= 60 && p.boundary_contrast.high <= 255 - p.background,
+            "boundary_contrast must lie in 60 to 255 minus the background");
     return p;
 }
 
@@ -336,7 +346,10 @@ const char* kind_name(DefectKind kind)
     case DefectKind::spot:      return "spot";
     case DefectKind::pinhole:   return "pinhole";
     case DefectKind::extension: return "extension";
-    default:                    return "intrusion";
+    case DefectKind::intrusion: return "intrusion";
+    case DefectKind::u_shape:   return "u_shape";
+    case DefectKind::span:      return "span";
+    default:                    return "join";
     }
 }
 
@@ -383,6 +396,7 @@ public:
           residual_rng_(params.seed ^ 0x7265736964ull),
           defect_rng_(params.seed ^ 0x646566656374ull),
           noise_rng_(params.seed ^ 0x6E6F697365ull),
+          stroke_rng_(params.seed ^ 0x7374726F6B65ull),
           lines_(params.lines),
           cells_(size_t((params.lines + kCell - 1) / kCell) * (kSwathColumns / kCell), 0),
           owner_(size_t(params.lines) * kSwathColumns, 0),
@@ -416,6 +430,9 @@ private:
     void place_defects();
     bool try_defect(int id);
     bool near_small(const std::vector<std::pair<int, int>>& pixels) const;
+    void plan_strokes();
+    bool reserve_stroke(Defect defect);
+    void paint_strokes();
 
     // rendering
     void render(Swath& swath);
@@ -430,6 +447,7 @@ private:
     SplitMix64           residual_rng_;
     SplitMix64           defect_rng_;
     SplitMix64           noise_rng_;
+    SplitMix64           stroke_rng_;
     int                  lines_;
     std::vector<uint8_t> cells_;
     std::vector<int32_t> owner_;     // feature id plus one, 0 background
@@ -438,6 +456,7 @@ private:
     std::vector<Feature> features_;
     std::vector<Residual> residuals_;
     std::vector<Defect>  defects_;
+    std::vector<Defect>  strokes_;
     std::vector<int>     mains_;     // defect hosts
     std::vector<int>     smalls_;
     std::vector<std::string> shortfalls_;
@@ -1012,6 +1031,158 @@ void Generator::place_defects()
 }
 
 // ----------------------------------------------------------------------------
+// Stroke defects across the stripe boundaries
+// ----------------------------------------------------------------------------
+// Strokes are one pixel wide, and every corner is cut by a diagonal of two
+// steps. The outer ring of the 5x5 kernel cancels a stroke pixel next to a
+// square corner, and even a cut corner comes out at about half the response
+// of a straight stroke, so every pixel of a diagonal step is painted at the
+// full contrast that the scan can show.
+Shape trace(const Shape& corners)
+{
+    Shape path{corners[0]};
+    for (size_t i = 1; i < corners.size(); ++i) {
+        int x = corners[i - 1].first, y = corners[i - 1].second;
+        const int to_x = corners[i].first, to_y = corners[i].second;
+        while (x != to_x || y != to_y) {
+            x += (to_x > x) - (to_x < x);
+            y += (to_y > y) - (to_y < y);
+            path.push_back({x, y});
+        }
+    }
+    return path;
+}
+
+Box path_box(const Shape& path)
+{
+    Box box{path[0].first, path[0].second, path[0].first, path[0].second};
+    for (const auto& point : path) {
+        box.left = std::min(box.left, point.first);
+        box.right = std::max(box.right, point.first);
+        box.top = std::min(box.top, point.second);
+        box.bottom = std::max(box.bottom, point.second);
+    }
+    return box;
+}
+
+bool Generator::reserve_stroke(Defect defect)
+{
+    defect.box = path_box(defect.points);
+    Box footprint = defect.box.grown(p_.clearance);
+    if (!inside(footprint) || !footprint_free(footprint))
+        return false;
+    take_footprint(footprint);
+    mark_zone(footprint, kDefectZone);
+    defect.pixels = int(defect.points.size());
+    strokes_.push_back(defect);
+    return true;
+}
+
+// Every stroke defect is reserved ahead of the layout, so that the motifs
+// are placed around it. The streams of the layout are not touched.
+void Generator::plan_strokes()
+{
+    SplitMix64& rng = stroke_rng_;
+    const int boundaries[3] = {512, 1024, 1536};
+    auto top_line = [&](int height) { return rng.uniform(p_.clearance, lines_ - height - p_.clearance); };
+    auto plant = [&](int count, const char* what, auto maker) {
+        int placed = 0;
+        for (int i = 0; i < count; ++i)
+            for (int attempt = 0; attempt < 400; ++attempt)
+                if (reserve_stroke(maker(i))) {
+                    ++placed;
+                    break;
+                }
+        if (placed < count)
+            shortfalls_.push_back(std::string(what) + " " + std::to_string(placed) + " of " + std::to_string(count));
+    };
+
+    // U shapes whose arm on the boundary column is the one absorbed
+    plant(p_.boundary_defects, "boundary defects", [&](int i) {
+        const int boundary = boundaries[i % 3];
+        const int tab = rng.uniform(3, 8);
+        const int height = rng.uniform(10, 16);
+        Defect defect;
+        defect.kind = DefectKind::u_shape;
+        defect.contrast = rng.uniform(p_.boundary_contrast.low, p_.boundary_contrast.high);
+        if ((i / 3) % 2 == 0) {
+            // U in the left stripe, right arm on its last column and a tab
+            // into the next stripe
+            const int right = boundary - 1;
+            const int left = right - rng.uniform(6, 12);
+            const int y = top_line(height);
+            const int bottom = y + height;
+            defect.points = trace({{left, y}, {left, bottom - 2}, {left + 2, bottom}, {right - 2, bottom},
+                                   {right, bottom - 2}, {right, y + 2}, {right + 2, y}, {right + 1 + tab, y}});
+        } else {
+            // U in the right stripe, its outer arm reaching back over the
+            // first column, and an inner arm that starts 4 lines lower
+            const int outer = boundary + rng.uniform(9, 14);
+            const int inner = boundary + 3;
+            const int y = top_line(height);
+            const int bottom = y + height;
+            defect.points = trace({{boundary - tab, y}, {outer - 2, y}, {outer, y + 2}, {outer, bottom - 2},
+                                   {outer - 2, bottom}, {inner + 2, bottom}, {inner, bottom - 2}, {inner, y + 4}});
+        }
+        return defect;
+    });
+
+    // horizontal strokes across one, two and three boundaries
+    plant(p_.spanning_defects, "spanning defects", [&](int i) {
+        const int crossed = i % 3 + 1;
+        const int first = rng.uniform(0, 3 - crossed);
+        const int left = boundaries[first] - rng.uniform(8, 96);
+        const int right = boundaries[first + crossed - 1] + rng.uniform(7, 95);
+        Defect defect;
+        defect.kind = DefectKind::span;
+        defect.contrast = rng.uniform(p_.boundary_contrast.low, p_.boundary_contrast.high);
+        const int y = top_line(1);
+        defect.points = trace({{left, y}, {right, y}});
+        return defect;
+    });
+
+    // one arm down a boundary column, the other arm in the next stripe,
+    // joined across the boundary only at the bottom
+    plant(p_.joining_defects, "joining defects", [&](int i) {
+        const int boundary = boundaries[i % 3];
+        const int depth = rng.uniform(p_.join_depth.low, p_.join_depth.high);
+        const int spread = rng.uniform(6, 10);
+        Defect defect;
+        defect.kind = DefectKind::join;
+        defect.contrast = rng.uniform(p_.boundary_contrast.low, p_.boundary_contrast.high);
+        const int y = top_line(depth + 2);
+        const int bottom = y + depth + 2;
+        Shape corners{{boundary - 1, y}, {boundary - 1, y + depth}, {boundary + 1, bottom},
+                      {boundary + spread - 2, bottom}, {boundary + spread, y + depth}, {boundary + spread, y}};
+        // mirrored about the boundary, the arm on the first column
+        if ((i / 3) % 2 == 1)
+            for (auto& corner : corners)
+                corner.first = 2 * boundary - 1 - corner.first;
+        defect.points = trace(corners);
+        return defect;
+    });
+}
+
+void Generator::paint_strokes()
+{
+    const int full = 255 - p_.background;
+    for (Defect defect : strokes_) {
+        const Shape& path = defect.points;
+        auto diagonal = [&](size_t from) {
+            return from + 1 < path.size() && path[from].first != path[from + 1].first &&
+                   path[from].second != path[from + 1].second;
+        };
+        for (size_t i = 0; i < path.size(); ++i) {
+            bool corner = diagonal(i) || (i > 0 && diagonal(i - 1));
+            delta_[size_t(path[i].second) * kSwathColumns + path[i].first] = int16_t(corner ? full : defect.contrast);
+        }
+        defect.id = int(defects_.size());
+        defect.near_small = near_small(defect.points);
+        defects_.push_back(defect);
+    }
+}
+
+// ----------------------------------------------------------------------------
 // Rendering
 // ----------------------------------------------------------------------------
 int16_t noise_sample(SplitMix64& rng, int sigma_tenths)
@@ -1086,6 +1257,7 @@ Swath Generator::run()
 {
     SplitMix64& rng = layout_rng_;
     const int boundaries[3] = {512, 1024, 1536};
+    plan_strokes();
 
     // pads across a boundary or with an edge inside a halo
     place(p_.boundary_pads, "boundary pads", [&](int i) {
@@ -1158,6 +1330,7 @@ Swath Generator::run()
 
     place_residuals();
     place_defects();
+    paint_strokes();
 
     Swath swath;
     swath.lines = lines_;

@@ -132,6 +132,13 @@ struct SwathParams {
     int  edge_share      = 20;
     int  near_share      = 25;
     Span near_distance   {2, 8};     // from an assist bar or serif
+
+    // stroke defects across the stripe boundaries
+    int  boundary_defects  = 0;
+    int  spanning_defects  = 0;
+    int  joining_defects   = 0;
+    Span join_depth        {6, 16};
+    Span boundary_contrast {185, 195};
 };
 
 SwathParams swath_params(const CaseFile& file);
@@ -140,7 +147,7 @@ SwathParams swath_params(const CaseFile& file);
 // Layout and ground truth
 // ----------------------------------------------------------------------------
 enum class FeatureKind : uint8_t { none = 0, main = 1, bar = 2, serif = 3, jog = 4 };
-enum class DefectKind : uint8_t { spot, pinhole, extension, intrusion };
+enum class DefectKind : uint8_t { spot, pinhole, extension, intrusion, u_shape, span, join };
 
 const char* kind_name(FeatureKind kind);
 const char* kind_name(DefectKind kind);
@@ -182,6 +189,7 @@ struct Defect {
     Box        box;
     int        contrast   = 0;       // signed, before blur
     bool       near_small = false;   // within the margin of a bar, serif or jog
+    std::vector<std::pair<int, int>> points;   // stroke defects only, as (x, y)
 };
 
 struct Swath {
