@@ -9,9 +9,10 @@ RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
 TB     := link_serializer.v rgmii_host.v tb_fdf_top.v
 
-CI_MODES   := host resets selftest four_state ranges records relock regmap resets_all
-OPEN_MODES := clips
-CI_RUNS    := short resets relock icarus
+CI_MODES   := host resets selftest four_state ranges records relock regmap resets_all crossing
+OPEN_MODES := clips crossing_offset
+CI_RUNS    := short resets relock icarus stitch
+OPEN_RUNS  := short stitch_offset
 
 # Lint warnings are off here. The RTL is linted on its own, and the models
 # and the testbench use delays and reals on purpose.
@@ -59,7 +60,7 @@ $(BUILD)/icarus/status.json: $(BUILD)/icarus/tb_fdf_top.vvp $(ROOT)/tests/cases/
 ci: $(foreach run,$(CI_RUNS),$(BUILD)/$(run)/status.json)
 	$(PYTHON) run_top.py check $(CI_MODES)
 
-open: $(BUILD)/short/status.json
+open: $(foreach run,$(OPEN_RUNS),$(BUILD)/$(run)/status.json)
 	$(PYTHON) run_top.py check $(OPEN_MODES)
 
 list:

@@ -20,6 +20,8 @@ SIM_TIMEOUT = 600
 LINE_PS     = 8533333.3
 RELOCK_MAX  = 256
 LATENCY_MAX = 2048
+STRIPE_CORE = 512
+STROKE_KINDS = ("u_shape", "span", "join")
 
 # ============================================================================
 # Runs and modes
@@ -31,6 +33,8 @@ RUNS = {
                "plusargs": ["+reset_plan=20:5,30:4,40:3,50:2,60:0,62:1"]},
     "icarus": {"case": "tests/cases/top_short.cfg",
                "plusargs": ["+limit_us=150", "+stop_at_limit"]},
+    "stitch":        {"case": "tests/cases/top_stitch.cfg", "plusargs": []},
+    "stitch_offset": {"case": "tests/cases/top_stitch_offset.cfg", "plusargs": []},
 }
 
 MODES = {
@@ -54,6 +58,10 @@ MODES = {
                    "text": "every record bit for bit in order, record latency"},
     "clips":      {"run": "short",  "status": "open",
                    "text": "every clip frame bit for bit in order"},
+    "crossing":   {"run": "stitch", "status": "ci",
+                   "text": "blobs across boundaries, dense bars, every record, one per crossing"},
+    "crossing_offset": {"run": "stitch_offset", "status": "open",
+                        "text": "the same scene with other lane skews and clock offsets"},
 }
 
 # Testbench checks by mode, as patterns on their names
@@ -69,6 +77,8 @@ SELECTION = {
     "relock":     LINK_CHECKS,
     "resets_all": r"reset_(rx_a|rx_b|mem|eth_rx)_\w+|time_limit",
     "regmap":     r"reset_values|unused_addresses|status_binding",
+    "crossing":   r"record_sequence|frame_sequence|time_limit",
+    "crossing_offset": r"record_sequence|frame_sequence|time_limit",
 }
 
 USAGE = """usage: run_top.py sim RUN | check MODE... | list
@@ -428,6 +438,78 @@ def check_clips(log, directory, expected_directory):
     log.report(len(expected) > 0, "clips_exact", "%d clip frames match" % len(expected))
 
 
+def stroke_defects(path):
+    """Planted defects across stripe boundaries, from the model's truth file."""
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 8 and words[0] == "defect" and words[2] in STROKE_KINDS:
+                found.append((int(words[1]), words[2], tuple(int(word) for word in words[4:8])))
+    return found
+
+
+def record_box(record):
+    top = field(record, 24, 4)
+    return (field(record, 18, 2), top, field(record, 20, 2), top + max(field(record, 22, 2), 1) - 1)
+
+
+def overlaps(first, second):
+    return (first[0] <= second[2] and second[0] <= first[2] and
+            first[1] <= second[3] and second[1] <= first[3])
+
+
+def crossing_fault(defects, records):
+    """The first planted defect that is not reported by exactly one defect
+    record, or whose record misses one of its stripes or pixels."""
+    for number, kind, box in defects:
+        where = "%s %d at columns %d..%d, lines %d..%d" % (kind, number, box[0], box[2], box[1], box[3])
+        over = [r for r in records if r[0] == 1 and overlaps(record_box(r), box)]
+        if len(over) != 1:
+            return "%s lies under %d defect records" % (where, len(over))
+        stripes = sum(1 << stripe for stripe in range(4)
+                      if box[0] < (stripe + 1) * STRIPE_CORE and box[2] >= stripe * STRIPE_CORE)
+        if over[0][3] != stripes:
+            return "%s has stripe field 0x%x, expected 0x%x" % (where, over[0][3], stripes)
+        cover = record_box(over[0])
+        if cover[0] > box[0] or cover[1] > box[1] or cover[2] < box[2] or cover[3] < box[3]:
+            return "%s is not covered by the box of %s" % (where, describe(over[0]))
+    return None
+
+
+def check_crossing(log, received, expected, expected_directory):
+    try:
+        defects = stroke_defects(os.path.join(expected_directory, "truth.txt"))
+    except OSError as error:
+        log.report(False, "crossing_records", "missing file: %s" % error)
+        return
+    if not defects:
+        log.report(False, "crossing_records", "the case plants no defect across a stripe boundary")
+        return
+
+    fault = crossing_fault(defects, received)
+    kinds = ", ".join("%d %s" % (sum(d[1] == kind for d in defects), kind) for kind in STROKE_KINDS)
+    log.report(fault is None, "crossing_records", fault or
+               "%d planted defects (%s), each in exactly one record over its stripes" % (len(defects), kinds))
+
+    # The check passes on the model's records and fails on a second copy of
+    # one of them or on a changed stripe field.
+    first = next((i for i, r in enumerate(expected)
+                  if r[0] == 1 and overlaps(record_box(r), defects[0][2])), None)
+    if first is None:
+        log.report(False, "crossing_selftest", "no expected record over %s %d" % defects[0][:2])
+        return
+    changed = bytearray(expected[first])
+    changed[3] ^= 0x01
+    baseline = crossing_fault(defects, expected) is None
+    doubled = crossing_fault(defects, expected + [expected[first]]) is not None
+    stripes = crossing_fault(defects, expected[:first] + [bytes(changed)] + expected[first + 1:]) is not None
+    log.report(baseline and doubled and stripes, "crossing_selftest",
+               "expected records %s, a doubled record %s, a changed stripe field %s" % (
+                   "pass" if baseline else "FAIL", "fails" if doubled else "PASSES",
+                   "fails" if stripes else "PASSES"))
+
+
 def check_selftest(log, received, expected):
     """The comparison passes on a copy of the received ranges and fails
     when one byte of one expected range is changed."""
@@ -498,6 +580,10 @@ def check_mode(log, mode):
     elif mode == "records":
         check_records(log, directory, received, expected)
         check_latency(log, directory, received)
+    elif mode in ("crossing", "crossing_offset"):
+        check_records(log, directory, received, expected)
+        check_latency(log, directory, received)
+        check_crossing(log, received, expected, expected_directory)
     elif mode == "clips":
         check_clips(log, directory, expected_directory)
 
@@ -507,7 +593,7 @@ def main(arguments):
         return simulate(arguments[1])
     if len(arguments) == 1 and arguments[0] == "list":
         for mode, entry in MODES.items():
-            print("%-9s %-5s %-7s %s" % (mode, entry["status"], entry["run"], entry["text"]))
+            print("%-15s %-5s %-13s %s" % (mode, entry["status"], entry["run"], entry["text"]))
         return 0
     if len(arguments) >= 2 and arguments[0] == "check" and all(m in MODES for m in arguments[1:]):
         log = Log()
