@@ -72,6 +72,11 @@ defect_contrast            30 170        defect contrast before blur
 open_share, pinhole_share  35, 20        percent of defects in open areas and inside main features
 edge_share, near_share     20, 25        percent on main edges and near a bar or serif
 near_distance              2 8           distance of a near defect from its bar or serif
+boundary_defects           0             U-shaped stroke defects across a stripe boundary
+spanning_defects           0             horizontal stroke defects across one to three boundaries
+joining_defects            0             stroke defects whose arms join below the boundary
+join_depth                 6 16          lines from the top of a joining defect to its join
+boundary_contrast          185 195       contrast of the straight pixels of a stroke defect
 =========================  ============  ==============================================================
 
 The link and fault settings are given in the next table. Link ``a`` is the scan link and link ``b`` the reference link.
@@ -120,7 +125,30 @@ Edge residuals are placed along the edges of assist bars, serifs and jogs. A res
 
 Planted defects are compact shapes of 1 to 9 pixels. Spots are placed in open areas at least 10 pixels from any feature, or 2 to 8 pixels from an assist bar or serif without touching it. A defect is flagged near a small feature when one of its pixels lies within ``margin`` pixels (in both directions) of a bar, serif or jog pixel. Pinholes are placed inside main features at least 3 pixels from their edges. Extensions and intrusions touch a main edge from outside or inside. Spots and extensions add the contrast and pinholes and intrusions subtract it. A defect lies at least the clearance away from every residual and every other defect.
 
-Each random stream (layout, residuals, defects, noise, garbage lane data) is a SplitMix64 generator seeded from the case seed, and the model uses no library distribution. Changing a defect setting therefore leaves the layout unchanged.
+Stroke defects are one pixel wide and test the stitch unit of section 8. They are placed before the motifs, each where its box grown by the clearance is free, so the motifs are placed around them and no residual or other defect comes within the clearance. Defect i of a kind takes stripe boundary B = 512 (1 + i mod 3), so B - 1 is the last core column of the left stripe and B the first core column of the right stripe. The kinds are described in the next table.
+
+=========  =================  ==========================================================================
+Kind       Setting            Shape
+=========  =================  ==========================================================================
+u_shape    boundary_defects   For even i div 3, a U in the left stripe with arms 6 to 12 columns apart
+                              and its bottom 10 to 16 lines below its top. Its right arm runs down
+                              column B - 1 and carries a tab of 3 to 8 columns into the right stripe
+                              along the top line. For odd i div 3, a U in the right stripe whose outer
+                              arm lies 9 to 14 columns right of B and turns back along its top line
+                              over column B into the left stripe, and whose inner arm on column B + 3
+                              starts 4 lines lower.
+span       spanning_defects   A stroke on one line across 1 + (i mod 3) boundaries, from 8 to 96
+                              columns left of the first boundary to 7 to 95 columns right of the last.
+join       joining_defects    An arm down column B - 1 for ``join_depth`` lines, a second arm 6 to 10
+                              columns right of B, and a bottom line that joins them across the
+                              boundary, mirrored about the boundary for odd i div 3.
+=========  =================  ==========================================================================
+
+In both kinds of U the bottom line starts under the inner arm, so the labeler of the stripe that holds the U keeps the inner arm and absorbs the arm on the boundary column (section 6.3). That arm carries the edge flag, which gives the case of finding R5 of the design review (section 2). The two parts of a join touch the boundary columns of their stripes on different lines and meet only at the bottom, ``join_depth`` + 1 lines below the top. The unit test ``test_swath`` checks these properties for ``top_stitch.cfg``, runs the blob labeler over the pixels of every U, and checks that each stroke defect gives exactly one record of the model, over its stripes and covering its box.
+
+The straight pixels of a stroke take a contrast drawn from ``boundary_contrast``. Every corner is cut by a diagonal of two steps, and the three pixels of that diagonal take the highest contrast that the scan can show over the background (215 with the default grey levels). The outer ring of the reset kernel cancels a stroke pixel next to a square corner, and a cut corner at the stroke contrast gives about half the response of a straight stroke, low enough for the noise to split a stroke into two candidates. The contrast range must lie within 60 and 255 minus the background. ``truth.txt`` lists stroke defects as defects of kind ``u_shape``, ``span`` and ``join``, with the contrast of their straight pixels.
+
+Each random stream (layout, residuals, defects, stroke defects, noise, garbage lane data) is a SplitMix64 generator seeded from the case seed, and the model uses no library distribution. Changing a defect setting therefore leaves the layout unchanged. A change of the stroke defect counts moves the motifs, while counts of zero leave every stream and every output file as before.
 
 14.4 Link files
 ~~~~~~~~~~~~~~~
