@@ -43,17 +43,17 @@ The findings are listed in the next table with their fixes and the test or run t
      - High
      - A main pad 3 columns inside the swath edge, padded with zeros, becomes a 3 x 100 strip in F and looks like an assist bar. A main edge at halo column 3 becomes a strip. A horizontal bar across a stripe boundary is truncated in both stripes, and the lowest threshold keeps about 22 % of bar-edge residuals.
      - The swath edge column is repeated into the missing halo. F is used only in stripe columns 4 to 539, and the margin is at most 12. A truncated feature is classed by its width when its visible length is enough.
-     - Model cases ci_short.cfg and acceptance.cfg, which place pads at the swath edge and in the halos and bars across each boundary, with bar-edge rejection scored separately for boundary bars (specification, section 7.10). Feature unit testbench (tb/unit_feature) against the model. The top-level records mode is open.
+     - Model cases ci_short.cfg and acceptance.cfg, which place pads at the swath edge and in the halos and bars across each boundary, with bar-edge rejection scored separately for boundary bars (specification, section 7.10). Feature unit testbench (tb/unit_feature) against the model. The top-level records mode compares every record of the short run with the model in CI, and the crossing mode does the same in CI for top_stitch.cfg, with bars and horizontal defects across one, two and three boundaries.
    * - R5
      - High
      - A U-shaped blob across a stripe boundary. The arm that touched the boundary is absorbed in its stripe, and the merged blob never closes. Reporting absorbed labels instead gives two records.
      - Each blob label carries a boundary-touch flag. Unions whose absorbed label has the flag are sent to the stitch, and only roots report a close.
-     - Murphi model of the stripe and stitch messages (formal/stitch.m). Stitch unit testbench (tb/unit_stitch), the U shape at every boundary both ways round and blobs across one to three boundaries, and the model's unit tests (model/tests/test_stitch.cpp). The top-level records mode is open.
+     - Murphi model of the stripe and stitch messages (formal/stitch.m). Stitch unit testbench (tb/unit_stitch), the U shape at every boundary both ways round and blobs across one to three boundaries, and the model's unit tests (model/tests/test_stitch.cpp, test_swath.cpp). The top-level crossing mode runs top_stitch.cfg in CI, with a U-shaped defect at each boundary both ways round whose boundary arm is absorbed, defects across one to three boundaries and arms that join below the boundary. It compares every record with the model and checks one record per crossing defect. The same swath with other lane offsets (top_stitch_offset.cfg) differs from the model at the range of line 0 and is open.
    * - R6
      - High
      - A 4 x 4 serif frees its label before its residuals have passed the candidate delay. The label is reused, the stale generation gives the lowest threshold, and the residual is kept. A class deadline of 256 lines fills the waiting store.
      - Freed labels are quarantined before a first-in first-out free list. The class is written into a class table. The class deadline is 32 lines, the waiting store is sized for it, and overflow is counted and flagged.
-     - Model cases ci_short.cfg and acceptance.cfg, with serif and bar residuals and dense bar arrays. Feature and blob unit testbenches (tb/unit_feature, tb/unit_blob), with serifs, bars and look-ups of quarantined labels. Labeler unit testbench, quarantine reuse at exactly Q+1 lines. A top-level case at the worst close rate is planned.
+     - Model cases ci_short.cfg and acceptance.cfg, with serif and bar residuals and dense bar arrays. Feature and blob unit testbenches (tb/unit_feature, tb/unit_blob), with serifs, bars and look-ups of quarantined labels. Labeler unit testbench, quarantine reuse at exactly Q+1 lines. The top-level crossing mode runs top_stitch.cfg in CI, with dense bar arrays, serifs and short bars with residuals, where 58 bars of one array close on the same line and 339 blob parts wait for their class (fdf_model score on that case). The waiting store never fills in that case, so the worst close rate is not reached at the top level.
    * - R7
      - Medium
      - The block RAM count of 136 is short. The candidate delay alone needs 5 EBRs per stripe, and a blob entry is 134 bits wide.
