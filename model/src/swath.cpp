@@ -1115,7 +1115,7 @@ void Generator::plan_strokes()
             defect.points = trace({{left, y}, {left, bottom - 2}, {left + 2, bottom}, {right - 2, bottom},
                                    {right, bottom - 2}, {right, y + 2}, {right + 2, y}, {right + 1 + tab, y}});
         } else {
-            // U in the right stripe, its outer arm reaching back over the
+            // U in the right stripe, its top line reaching back over the
             // first column, and an inner arm that starts 4 lines lower
             const int outer = boundary + rng.uniform(9, 14);
             const int inner = boundary + 3;
@@ -1257,6 +1257,7 @@ Swath Generator::run()
 {
     SplitMix64& rng = layout_rng_;
     const int boundaries[3] = {512, 1024, 1536};
+
     plan_strokes();
 
     // pads across a boundary or with an edge inside a halo
