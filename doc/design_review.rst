@@ -43,7 +43,7 @@ The findings are listed in the next table with their fixes and the test or run t
      - High
      - A main pad 3 columns inside the swath edge, padded with zeros, becomes a 3 x 100 strip in F and looks like an assist bar. A main edge at halo column 3 becomes a strip. A horizontal bar across a stripe boundary is truncated in both stripes, and the lowest threshold keeps about 22 % of bar-edge residuals.
      - The swath edge column is repeated into the missing halo. F is used only in stripe columns 4 to 539, and the margin is at most 12. A truncated feature is classed by its width when its visible length is enough.
-     - Model cases ci_short.cfg and acceptance.cfg, which place pads at the swath edge and in the halos and bars across each boundary, with bar-edge rejection scored separately for boundary bars (specification, section 7.10). Feature unit testbench (tb/unit_feature) against the model. The top-level records mode compares every record of the short run with the model in CI, and the crossing mode does the same in CI for top_stitch.cfg, with bars and horizontal defects across one, two and three boundaries.
+     - Model cases ci_short.cfg and acceptance.cfg, which place pads at the swath edge and in the halos and bars across each boundary, with bar-edge rejection scored separately for boundary bars (specification, section 7.10). Feature unit testbench (tb/unit_feature) against the model. The top-level records mode compares every record of the short run with the model in CI, and the crossing mode does the same in CI for top_stitch.cfg, with a bar across each boundary and horizontal defects across one, two and three boundaries.
    * - R5
      - High
      - A U-shaped blob across a stripe boundary. The arm that touched the boundary is absorbed in its stripe, and the merged blob never closes. Reporting absorbed labels instead gives two records.
