@@ -101,14 +101,18 @@ module fdf_link #(
 
     wire [1:0]   a_writer_state, a_reader_state;
     wire [4:0]   a_commit_gray, a_release_gray;
-    wire [230:0] a_slot_status;
+    wire [3:0]   a_head_slot, a_newest_slot;
+    wire [20:0]  a_head_status;
+    wire [15:0]  a_newest_line;
     wire [3:0]   a_write_enable;
     wire [47:0]  a_write_address;
     wire [15:0]  a_write_data;
 
     wire [1:0]   b_writer_state, b_reader_state;
     wire [4:0]   b_commit_gray, b_release_gray;
-    wire [230:0] b_slot_status;
+    wire [3:0]   b_head_slot, b_newest_slot;
+    wire [20:0]  b_head_status;
+    wire [15:0]  b_newest_line;
     wire [3:0]   b_write_enable;
     wire [47:0]  b_write_address;
     wire [15:0]  b_write_data;
@@ -128,7 +132,10 @@ module fdf_link #(
         .writer_state        (a_writer_state),
         .release_gray        (a_release_gray),
         .commit_gray         (a_commit_gray),
-        .slot_status         (a_slot_status),
+        .head_slot           (a_head_slot),
+        .head_status         (a_head_status),
+        .newest_slot         (a_newest_slot),
+        .newest_line         (a_newest_line),
         .store_write_enable  (a_write_enable),
         .store_write_address (a_write_address),
         .store_write_data    (a_write_data),
@@ -164,7 +171,10 @@ module fdf_link #(
         .writer_state        (b_writer_state),
         .release_gray        (b_release_gray),
         .commit_gray         (b_commit_gray),
-        .slot_status         (b_slot_status),
+        .head_slot           (b_head_slot),
+        .head_status         (b_head_status),
+        .newest_slot         (b_newest_slot),
+        .newest_line         (b_newest_line),
         .store_write_enable  (b_write_enable),
         .store_write_address (b_write_address),
         .store_write_data    (b_write_data),
@@ -232,7 +242,10 @@ module fdf_link #(
         .scan_reader_state      (a_reader_state),
         .scan_commit_gray       (a_commit_gray),
         .scan_release_gray      (a_release_gray),
-        .scan_slot_status       (a_slot_status),
+        .scan_head_slot_address        (a_head_slot),
+        .scan_head_status              (a_head_status),
+        .scan_newest_slot_address      (a_newest_slot),
+        .scan_newest_line              (a_newest_line),
         .scan_read_address      (a_read_address),
         .scan_read_data         (a_read_data),
         .reference_locked       (link_b_locked),
@@ -240,7 +253,10 @@ module fdf_link #(
         .reference_reader_state (b_reader_state),
         .reference_commit_gray  (b_commit_gray),
         .reference_release_gray (b_release_gray),
-        .reference_slot_status  (b_slot_status),
+        .reference_head_slot_address   (b_head_slot),
+        .reference_head_status         (b_head_status),
+        .reference_newest_slot_address (b_newest_slot),
+        .reference_newest_line         (b_newest_line),
         .reference_read_address (b_read_address),
         .reference_read_data    (b_read_data),
         .stripe_valid           (stripe_valid),

@@ -18,7 +18,10 @@ module fdf_link_rx #(
     output wire [1:0]    writer_state,
     input  wire [4:0]    release_gray,
     output reg  [4:0]    commit_gray,
-    output reg  [230:0]  slot_status,
+    input  wire [3:0]    head_slot,
+    output wire [20:0]   head_status,
+    input  wire [3:0]    newest_slot,
+    output wire [15:0]   newest_line,
 
     // Line store write ports
     output reg  [3:0]    store_write_enable,
@@ -43,7 +46,6 @@ module fdf_link_rx #(
     output wire [3:0]    lane_delay_limit
 );
 
-    localparam integer STATUS_BITS   = 21;
     localparam [4:0]   POINTER_FIRST = 5'd5;
     localparam [4:0]   POINTER_LAST  = 5'd26;
     localparam [4:0]   GRAY_FIRST    = POINTER_FIRST ^ (POINTER_FIRST >> 1);
@@ -576,24 +578,36 @@ module fdf_link_rx #(
     // Status of each slot, written in the verdict cycle of its line. The slot
     // is selected a cycle ahead. A write into a slot that is then not
     // committed is harmless, because the reader only looks at committed slots.
-    reg [10:0] status_select;
+    // The reader's two ports are asynchronous reads from the pix domain, and
+    // a slot is read there only once the commit pointer shows it committed.
+    reg        status_write;
+    reg [3:0]  status_slot;
+    reg [20:0] status_memory [0:15];
 
-    genvar slot;
-    generate
-        for (slot = 0; slot < 11; slot = slot + 1) begin : status
-            always @(posedge rx_clk or posedge rx_reset) begin
-                if (rx_reset) begin
-                    status_select[slot]                          <= 1'b0;
-                    slot_status[STATUS_BITS*slot +: STATUS_BITS] <= {STATUS_BITS{1'b0}};
-                end else begin
-                    status_select[slot] <= closing && writing && write_slot == slot;
-                    if (status_select[slot])
-                        slot_status[STATUS_BITS*slot +: STATUS_BITS] <=
-                            {gap_retrain, gap_overflow, line_good, header_end, header_start, header_line};
-                end
-            end
+    integer status_index;
+
+    initial begin
+        for (status_index = 0; status_index < 16; status_index = status_index + 1)
+            status_memory[status_index] = 21'd0;
+    end
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            status_write <= 1'b0;
+            status_slot  <= 4'd0;
+        end else begin
+            status_write <= closing && writing;
+            status_slot  <= write_slot;
         end
-    endgenerate
+    end
+
+    always @(posedge rx_clk) begin
+        if (status_write)
+            status_memory[status_slot] <= {gap_retrain, gap_overflow, line_good, header_end, header_start, header_line};
+    end
+
+    assign head_status = status_memory[head_slot];
+    assign newest_line = status_memory[newest_slot][15:0];
 
     // Pixel 4g+k arrives as byte g of lane k. Word 0 holds pixels 4g and
     // 4g+1, word 1 pixels 4g+2 and 4g+3, the even column in the low byte.

@@ -12,7 +12,10 @@ module fdf_slot_reader (
     output wire [1:0]   reader_state,
     input  wire [4:0]   commit_gray,
     output reg  [4:0]   release_gray,
-    input  wire [230:0] slot_status,
+    output wire [3:0]   status_head_slot,
+    input  wire [20:0]  status_head,
+    output wire [3:0]   status_newest_slot,
+    input  wire [15:0]  status_newest,
 
     // Aligner
     input  wire         take,
@@ -150,6 +153,9 @@ module fdf_slot_reader (
     // ========================================================================
     // Head and newest line
     // ========================================================================
+    assign status_head_slot   = take_slot;
+    assign status_newest_slot = newest_slot;
+
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             head_valid    <= 1'b0;
@@ -159,8 +165,8 @@ module fdf_slot_reader (
         end else begin
             head_valid    <= gate_open && available != 5'd0;
             head_slot     <= take_slot;
-            head_status   <= slot_status[21*take_slot +: 21];
-            newest_line   <= slot_status[21*newest_slot +: 16];
+            head_status   <= status_head;
+            newest_line   <= status_newest;
         end
     end
 
