@@ -2,9 +2,6 @@
 // fdf_lane_rx.v  one lane: delay sweep, deserializer, sync search
 // ============================================================================
 module fdf_lane_rx #(
-    parameter integer TAPS        = 128,
-    parameter integer DWELL       = 1200,
-    parameter integer SETTLE      = 16,
     parameter integer GOOD_RUN    = 12,
     parameter integer MIN_EYE     = 8,
     parameter integer LOST_CYCLES = 2218
@@ -15,6 +12,22 @@ module fdf_lane_rx #(
     input  wire       ddr_reset,
     input  wire       lane_in,
     input  wire       retrain,
+
+    // Sweep sequencer of the link
+    input  wire       sweep_load,
+    input  wire       sweep_dwell,
+    input  wire       sweep_judge,
+    input  wire       sweep_step,
+    input  wire       sweep_choose,
+    input  wire       sweep_turn,
+    input  wire       sweep_move,
+    input  wire [6:0] sweep_tap,
+    input  wire       sweep_settled,
+    input  wire       set_turn,
+    input  wire       set_move,
+    input  wire [6:0] set_tap,
+    input  wire       set_loaded,
+
     output reg  [3:0] nibble,
     output reg        sync_mark,
     output wire       locked,
@@ -26,25 +39,16 @@ module fdf_lane_rx #(
 
     localparam [31:0] SYNC_WORD = 32'h1ACFFC1D;
 
-    localparam integer TAP_LAST_VALUE    = TAPS - 1;
-    localparam integer DWELL_LAST_VALUE  = DWELL - 1;
     localparam integer SILENT_LAST_VALUE = LOST_CYCLES - 1;
 
-    localparam [6:0]  LAST_TAP    = TAP_LAST_VALUE[6:0];
-    localparam [10:0] DWELL_LAST  = DWELL_LAST_VALUE[10:0];
-    localparam [10:0] SETTLE_END  = SETTLE[10:0];
     localparam [3:0]  RUN_GOOD    = GOOD_RUN[3:0];
     localparam [7:0]  EYE_MIN     = MIN_EYE[7:0];
     localparam [11:0] SILENT_LAST = SILENT_LAST_VALUE[11:0];
 
-    localparam [2:0] S_LOAD   = 3'd0;
-    localparam [2:0] S_DWELL  = 3'd1;
-    localparam [2:0] S_JUDGE  = 3'd2;
-    localparam [2:0] S_STEP   = 3'd3;
-    localparam [2:0] S_CHOOSE = 3'd4;
-    localparam [2:0] S_SET    = 3'd5;
-    localparam [2:0] S_HUNT   = 3'd6;
-    localparam [2:0] S_LOCK   = 3'd7;
+    localparam [1:0] P_SWEEP = 2'd0;
+    localparam [1:0] P_SET   = 2'd1;
+    localparam [1:0] P_HUNT  = 2'd2;
+    localparam [1:0] P_LOCK  = 2'd3;
 
     // ========================================================================
     // Input delay and deserializer
@@ -151,34 +155,27 @@ module fdf_lane_rx #(
     // ========================================================================
     // Sweep, centering and sync search
     // ========================================================================
-    reg [2:0]  state;
-    reg [10:0] count;
-    reg [6:0]  tap;
-    reg [6:0]  target;
-    reg        loaded;
+    // The link steps every sweeping lane through the same taps in the same
+    // cycles, so only the window of good taps is kept here. A lane that
+    // found no eye stays with the sweep, which the link starts again after
+    // every choice.
+    reg [1:0]  phase;
     reg [3:0]  run;
-    reg        settled;
     reg        tap_good;
     reg [6:0]  window_start;
     reg [7:0]  window_length;
     reg [6:0]  best_start;
     reg [7:0]  best_length;
-    reg [11:0] silent;
-    reg        dwell_end;
     reg        window_longer;
+    reg [11:0] silent;
 
-    wire searching = state == S_HUNT || state == S_LOCK;
+    wire searching = phase == P_HUNT || phase == P_LOCK;
     wire sync_seen = |match;
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            state         <= S_LOAD;
-            count         <= 11'd0;
-            tap           <= 7'd0;
-            target        <= 7'd0;
-            loaded        <= 1'b0;
+            phase         <= P_SWEEP;
             run           <= 4'd0;
-            settled       <= 1'b0;
             tap_good      <= 1'b0;
             window_start  <= 7'd0;
             window_length <= 8'd0;
@@ -189,115 +186,79 @@ module fdf_lane_rx #(
             eye_center    <= 7'd0;
             eye_width     <= 8'd0;
         end else if (retrain) begin
-            state       <= S_LOAD;
-            count       <= 11'd0;
+            phase       <= P_SWEEP;
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
         end else begin
-            case (state)
+            case (phase)
 
-                // Tap 0 and a cleared window
-                S_LOAD: begin
-                    delay_loadn <= 1'b0;
-                    count       <= count + 11'd1;
-                    if (count == 11'd3) begin
-                        delay_loadn   <= 1'b1;
-                        tap           <= 7'd0;
-                        window_length <= 8'd0;
-                        best_length   <= 8'd0;
-                        run           <= 4'd0;
-                        settled       <= 1'b0;
-                        tap_good      <= 1'b0;
-                        count         <= 11'd0;
-                        state         <= S_DWELL;
+                P_SWEEP: begin
+
+                    // Tap 0 and a cleared window
+                    if (sweep_load) begin
+                        delay_loadn <= sweep_turn;
+                        if (sweep_turn) begin
+                            window_length <= 8'd0;
+                            best_length   <= 8'd0;
+                            run           <= 4'd0;
+                            tap_good      <= 1'b0;
+                        end
                     end
-                end
 
-                // A run of GOOD_RUN clean cycles of the idle pattern
-                S_DWELL: begin
-                    count <= count + 11'd1;
-                    if (count == SETTLE_END)
-                        settled <= 1'b1;
-                    if (settled) begin
+                    // A run of GOOD_RUN clean cycles of the idle pattern
+                    if (sweep_dwell && sweep_settled) begin
                         run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
                         if (clean && run == RUN_GOOD - 4'd1)
                             tap_good <= 1'b1;
                     end
-                    if (dwell_end) begin
-                        count <= 11'd0;
-                        state <= S_JUDGE;
-                    end
-                end
 
-                // Widest run of good taps so far
-                S_JUDGE: begin
-                    if (tap_good) begin
-                        window_length <= window_length + 8'd1;
-                        if (window_length == 8'd0)
-                            window_start <= tap;
-                        if (window_longer) begin
-                            best_length <= window_length + 8'd1;
-                            best_start  <= window_length == 8'd0 ? tap : window_start;
+                    // Widest run of good taps so far
+                    if (sweep_judge) begin
+                        if (tap_good) begin
+                            window_length <= window_length + 8'd1;
+                            if (window_length == 8'd0)
+                                window_start <= sweep_tap;
+                            if (window_longer) begin
+                                best_length <= window_length + 8'd1;
+                                best_start  <= window_length == 8'd0 ? sweep_tap : window_start;
+                            end
+                        end else begin
+                            window_length <= 8'd0;
                         end
-                    end else begin
-                        window_length <= 8'd0;
                     end
-                    state <= tap == LAST_TAP ? S_CHOOSE : S_STEP;
-                end
 
-                // One tap up, MOVE high for two cycles
-                S_STEP: begin
-                    delay_move <= count < 11'd2;
-                    count      <= count + 11'd1;
-                    if (count == 11'd3) begin
-                        delay_move <= 1'b0;
-                        tap        <= tap + 7'd1;
-                        run        <= 4'd0;
-                        settled    <= 1'b0;
-                        tap_good   <= 1'b0;
-                        count      <= 11'd0;
-                        state      <= S_DWELL;
+                    // One tap up, MOVE high for two cycles
+                    if (sweep_step) begin
+                        delay_move <= sweep_move;
+                        if (sweep_turn) begin
+                            run      <= 4'd0;
+                            tap_good <= 1'b0;
+                        end
                     end
-                end
 
-                // Middle of the widest run of good taps
-                S_CHOOSE: begin
-                    if (best_length < EYE_MIN) begin
-                        state <= S_LOAD;
-                    end else begin
-                        target     <= best_start + best_length[7:1];
+                    // Middle of the widest run of good taps
+                    if (sweep_choose && best_length >= EYE_MIN) begin
                         eye_center <= best_start + best_length[7:1];
                         eye_width  <= best_length;
-                        loaded     <= 1'b0;
-                        state      <= S_SET;
+                        phase      <= P_SET;
                     end
-                    count <= 11'd0;
                 end
 
                 // Reload tap 0, then step up to the chosen tap
-                S_SET: begin
-                    count <= count + 11'd1;
-                    if (!loaded) begin
-                        delay_loadn <= count == 11'd3;
-                        if (count == 11'd3) begin
-                            loaded <= 1'b1;
-                            tap    <= 7'd0;
-                            count  <= 11'd0;
-                        end
-                    end else if (tap == target) begin
+                P_SET: begin
+                    if (!set_loaded) begin
+                        delay_loadn <= set_turn;
+                    end else if (set_tap == eye_center) begin
                         delay_move <= 1'b0;
-                        count      <= 11'd0;
-                        state      <= S_HUNT;
+                        phase      <= P_HUNT;
                     end else begin
-                        delay_move <= count[1:0] < 2'd2;
-                        if (count[1:0] == 2'd3)
-                            tap <= tap + 7'd1;
+                        delay_move <= set_move;
                     end
                 end
 
-                S_HUNT: begin
+                P_HUNT: begin
                     if (|match)
-                        state <= S_LOCK;
+                        phase <= P_LOCK;
                 end
 
                 default: ;
@@ -306,15 +267,12 @@ module fdf_lane_rx #(
         end
     end
 
-    // Both only change at the end of a dwell, so they are decoded a cycle early
+    // Changes only at the end of a dwell, so it is decoded a cycle early
     always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            dwell_end     <= 1'b0;
+        if (rx_reset)
             window_longer <= 1'b0;
-        end else begin
-            dwell_end     <= state == S_DWELL && count == DWELL_LAST - 11'd1;
+        else
             window_longer <= window_length >= best_length;
-        end
     end
 
     // ========================================================================
@@ -355,6 +313,6 @@ module fdf_lane_rx #(
         end
     end
 
-    assign locked = state == S_LOCK;
+    assign locked = phase == P_LOCK;
 
 endmodule

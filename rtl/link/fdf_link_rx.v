@@ -53,8 +53,7 @@ module fdf_link_rx #(
     localparam L_TRAIN = 1'b0;
     localparam L_RUN   = 1'b1;
 
-    localparam [10:0] FRAME_LAST   = 11'd1039;
-    localparam [10:0] PAYLOAD_LAST = 11'd1031;
+    localparam [10:0] FRAME_LAST = 11'd1039;
 
     // ========================================================================
     // CRC steps, one nibble, most significant bit first
@@ -96,34 +95,149 @@ module fdf_link_rx #(
     endfunction
 
     // ========================================================================
+    // Sweep sequencer
+    // ========================================================================
+    // All four lanes sweep in the same cycles, so the dwell counter and the
+    // tap are kept once per link. After every choice the sequence starts
+    // again from LOAD, whether or not a lane still sweeps. The lanes that
+    // go on to SET leave CHOOSE together, so their reload and MOVE pulses
+    // are counted once per link as well, and the tap reached is the pulse
+    // count.
+    localparam integer TAP_LAST_VALUE   = 127;
+    localparam integer DWELL_LAST_VALUE = DWELL - 1;
+
+    localparam [6:0]  LAST_TAP   = TAP_LAST_VALUE[6:0];
+    localparam [10:0] DWELL_LAST = DWELL_LAST_VALUE[10:0];
+    localparam [10:0] SETTLE_END = 11'd16;
+
+    localparam [2:0] S_LOAD   = 3'd0;
+    localparam [2:0] S_DWELL  = 3'd1;
+    localparam [2:0] S_JUDGE  = 3'd2;
+    localparam [2:0] S_STEP   = 3'd3;
+    localparam [2:0] S_CHOOSE = 3'd4;
+
+    reg         retrain;
+    reg  [2:0]  sweep_state;
+    reg  [10:0] sweep_count;
+    reg  [6:0]  sweep_tap;
+    reg         sweep_settled;
+    reg         sweep_dwell_end;
+    reg  [8:0]  set_count;
+    reg         set_loaded;
+
+    wire        sweep_turn = sweep_count == 11'd3;
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            sweep_state   <= S_LOAD;
+            sweep_count   <= 11'd0;
+            sweep_tap     <= 7'd0;
+            sweep_settled <= 1'b0;
+        end else if (retrain) begin
+            sweep_state <= S_LOAD;
+            sweep_count <= 11'd0;
+        end else begin
+            case (sweep_state)
+                S_LOAD: begin
+                    sweep_count <= sweep_count + 11'd1;
+                    if (sweep_turn) begin
+                        sweep_tap     <= 7'd0;
+                        sweep_settled <= 1'b0;
+                        sweep_count   <= 11'd0;
+                        sweep_state   <= S_DWELL;
+                    end
+                end
+                S_DWELL: begin
+                    sweep_count <= sweep_count + 11'd1;
+                    if (sweep_count == SETTLE_END)
+                        sweep_settled <= 1'b1;
+                    if (sweep_dwell_end) begin
+                        sweep_count <= 11'd0;
+                        sweep_state <= S_JUDGE;
+                    end
+                end
+                S_JUDGE:
+                    sweep_state <= sweep_tap == LAST_TAP ? S_CHOOSE : S_STEP;
+                S_STEP: begin
+                    sweep_count <= sweep_count + 11'd1;
+                    if (sweep_turn) begin
+                        sweep_tap     <= sweep_tap + 7'd1;
+                        sweep_settled <= 1'b0;
+                        sweep_count   <= 11'd0;
+                        sweep_state   <= S_DWELL;
+                    end
+                end
+                default: begin
+                    sweep_count <= 11'd0;
+                    sweep_state <= S_LOAD;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset)
+            sweep_dwell_end <= 1'b0;
+        else
+            sweep_dwell_end <= sweep_state == S_DWELL && sweep_count == DWELL_LAST - 11'd1;
+    end
+
+    // Reload of tap 0 for four cycles, then one tap every four cycles
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b0;
+        end else if (sweep_state == S_CHOOSE) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b0;
+        end else if (!set_loaded && set_count == 9'd3) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b1;
+        end else begin
+            set_count <= set_count + 9'd1;
+        end
+    end
+
+    // ========================================================================
     // Lanes
     // ========================================================================
     wire [15:0] lane_nibble;
     wire [3:0]  lane_mark;
     wire [3:0]  lane_locked;
     wire [3:0]  lane_lost;
-    reg         retrain;
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : lane
             fdf_lane_rx #(
-                .DWELL       (DWELL),
-                .LOST_CYCLES (LOST_CYCLES)
+                .LOST_CYCLES   (LOST_CYCLES)
             ) receiver (
-                .eclk        (eclk),
-                .rx_clk      (rx_clk),
-                .rx_reset    (rx_reset),
-                .ddr_reset   (ddr_reset),
-                .lane_in     (lane_in[k]),
-                .retrain     (retrain),
-                .nibble      (lane_nibble[4*k +: 4]),
-                .sync_mark   (lane_mark[k]),
-                .locked      (lane_locked[k]),
-                .lost        (lane_lost[k]),
-                .eye_center  (lane_eye_center[7*k +: 7]),
-                .eye_width   (lane_eye_width[8*k +: 8]),
-                .delay_limit (lane_delay_limit[k])
+                .eclk          (eclk),
+                .rx_clk        (rx_clk),
+                .rx_reset      (rx_reset),
+                .ddr_reset     (ddr_reset),
+                .lane_in       (lane_in[k]),
+                .retrain       (retrain),
+                .sweep_load    (sweep_state == S_LOAD),
+                .sweep_dwell   (sweep_state == S_DWELL),
+                .sweep_judge   (sweep_state == S_JUDGE),
+                .sweep_step    (sweep_state == S_STEP),
+                .sweep_choose  (sweep_state == S_CHOOSE),
+                .sweep_turn    (sweep_turn),
+                .sweep_move    (!sweep_count[1]),
+                .sweep_tap     (sweep_tap),
+                .sweep_settled (sweep_settled),
+                .set_turn      (set_count == 9'd3),
+                .set_move      (!set_count[1]),
+                .set_tap       (set_count[8:2]),
+                .set_loaded    (set_loaded),
+                .nibble        (lane_nibble[4*k +: 4]),
+                .sync_mark     (lane_mark[k]),
+                .locked        (lane_locked[k]),
+                .lost          (lane_lost[k]),
+                .eye_center    (lane_eye_center[7*k +: 7]),
+                .eye_width     (lane_eye_width[8*k +: 8]),
+                .delay_limit   (lane_delay_limit[k])
             );
         end
     endgenerate
@@ -346,6 +460,10 @@ module fdf_link_rx #(
 
     wire        frame_start = !in_frame && &mark && !deskew_armed;
 
+    // Positions below 8 and below 1,031, decoded without a carry chain
+    wire        before_eight = position[10:3] == 8'd0;
+    wire        before_crc   = !position[10] || (position[9:3] == 7'd0 && position[2:0] != 3'd7);
+
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
             in_frame        <= 1'b0;
@@ -382,13 +500,13 @@ module fdf_link_rx #(
                 end
             end else begin
                 position        <= position + 11'd1;
-                at_header       <= position < 11'd6;
-                at_header_crc   <= position < 11'd5;
+                at_header       <= before_eight && !(position[2] && position[1]);
+                at_header_crc   <= before_eight && (!position[2] || position[1:0] == 2'd0);
                 at_header_check <= position == 11'd6;
                 at_choice       <= position == 11'd7;
                 at_take         <= position == 11'd8;
-                at_payload      <= position < PAYLOAD_LAST;
-                at_byte         <= !position[0] && position >= 11'd8 && position < PAYLOAD_LAST;
+                at_payload      <= before_crc;
+                at_byte         <= !position[0] && !before_eight && before_crc;
                 at_last         <= position == FRAME_LAST - 11'd1;
             end
         end
@@ -454,15 +572,34 @@ module fdf_link_rx #(
                              header_ok[1] ? candidate1 :
                              header_ok[2] ? candidate2 : candidate3;
 
-    // The compared fields are complete one nibble before the header CRC
+    // Lanes are compared nibble by nibble as the header arrives, over
+    // positions 0 to 3 and the two flag bits of position 4
     reg  [5:0]  pair_equal;
+
+    wire        compare_time = in_frame && at_header_crc && position[2:0] != 3'd5;
+
+    function nibble_match;
+        input       restart;
+        input       so_far;
+        input       flags_only;
+        input [3:0] first;
+        input [3:0] second;
+        begin
+            nibble_match = (restart || so_far) && first[3:2] == second[3:2] &&
+                           (flags_only || first[1:0] == second[1:0]);
+        end
+    endfunction
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
             pair_equal <= 6'd0;
-        else if (in_frame && at_header_check)
-            pair_equal <= {candidate2 == candidate3, candidate1 == candidate3, candidate1 == candidate2,
-                           candidate0 == candidate3, candidate0 == candidate2, candidate0 == candidate1};
+        else if (compare_time)
+            pair_equal <= {nibble_match(position[2:0] == 3'd0, pair_equal[5], position[2], nibble[11:8], nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[4], position[2], nibble[7:4],  nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[3], position[2], nibble[7:4],  nibble[11:8]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[2], position[2], nibble[3:0],  nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[1], position[2], nibble[3:0],  nibble[11:8]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[0], position[2], nibble[3:0],  nibble[7:4])};
     end
 
     wire        agree = (!header_ok[0] || !header_ok[1] || pair_equal[0]) &&
@@ -510,7 +647,7 @@ module fdf_link_rx #(
     // Slot take, line store writes and commit
     // ========================================================================
     reg         writing;
-    reg [11:0]  write_base;
+    reg [7:0]   write_base;
     reg         gap_overflow;
     reg         gap_retrain;
     reg         commit_pending;
@@ -535,7 +672,7 @@ module fdf_link_rx #(
             write_slot     <= 4'd0;
             commit_gray    <= GRAY_FIRST;
             writing        <= 1'b0;
-            write_base     <= 12'd0;
+            write_base     <= 8'd0;
             gap_overflow   <= 1'b0;
             gap_retrain    <= 1'b1;
             commit_pending <= 1'b0;
@@ -561,7 +698,7 @@ module fdf_link_rx #(
             end else if (take_time) begin
                 if (header_valid && gate_open && slot_free) begin
                     writing    <= 1'b1;
-                    write_base <= {write_slot, 8'd0} + {4'd0, write_slot, 4'd0};
+                    write_base <= {write_slot, 4'd0} + {4'd0, write_slot};
                 end else if (header_valid && gate_open) begin
                     gap_overflow   <= 1'b1;
                     overflow_event <= 1'b1;
@@ -631,13 +768,16 @@ module fdf_link_rx #(
     end
 
     // Stripe s keeps swath columns 512s-16 to 512s+527, so groups 128s-4 to
-    // 128s+131, at word 2g+8-256s of its slot
-    wire [11:0] word_index = {2'd0, group, second_word};
-    wire [9:0]  group_wide = {1'b0, group};
-    wire [47:0] stripe_address = {write_base + word_index - 12'd760,
-                                  write_base + word_index - 12'd504,
-                                  write_base + word_index - 12'd248,
-                                  write_base + word_index + 12'd8};
+    // 128s+131, at word 2g+8-256s of its slot. A slot is 17 times 16 words
+    // long, so the base is kept in units of 16 words, and the four stripes
+    // differ only in the upper bits.
+    wire [10:0] word_offset  = {1'b0, group, second_word} + 11'd8;
+    wire [7:0]  word_upper   = write_base + {1'b0, word_offset[10:4]};
+    wire [9:0]  group_wide   = {1'b0, group};
+    wire [47:0] stripe_address = {word_upper[7:4] - 4'd3, word_upper[3:0], word_offset[3:0],
+                                  word_upper[7:4] - 4'd2, word_upper[3:0], word_offset[3:0],
+                                  word_upper[7:4] - 4'd1, word_upper[3:0], word_offset[3:0],
+                                  word_upper, word_offset[3:0]};
     wire [3:0]  stripe_window  = {group_wide >= 10'd380,
                                   group_wide >= 10'd252 && group_wide < 10'd388,
                                   group_wide >= 10'd124 && group_wide < 10'd260,
