@@ -21,8 +21,8 @@ module fdf_aligner #(
     input  wire [20:0]  scan_head_status,
     output wire [3:0]   scan_newest_slot_address,
     input  wire [15:0]  scan_newest_line,
-    output reg  [47:0]  scan_read_address,
-    input  wire [63:0]  scan_read_data,
+    output reg  [51:0]  scan_read_address,
+    input  wire [31:0]  scan_read_data,
 
     // Reference stream
     input  wire         reference_locked,
@@ -34,8 +34,8 @@ module fdf_aligner #(
     input  wire [20:0]  reference_head_status,
     output wire [3:0]   reference_newest_slot_address,
     input  wire [15:0]  reference_newest_line,
-    output reg  [47:0]  reference_read_address,
-    input  wire [63:0]  reference_read_data,
+    output reg  [51:0]  reference_read_address,
+    input  wire [31:0]  reference_read_data,
 
     // Stripe bus
     output reg          stripe_valid,
@@ -214,8 +214,11 @@ module fdf_aligner #(
     wire [15:0] reference_offset = reference_head[15:0] - expected[15:0];
     wire [15:0] scan_spread      = scan_newest - expected[15:0];
     wire [15:0] reference_spread = reference_newest - expected[15:0];
+    // Only bits 15:5 are looked at, for 0 to 31 lines behind
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] scan_back        = previous_last - scan_head[15:0];
     wire [15:0] reference_back   = previous_last - reference_head[15:0];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire scan_near_behind      = scan_offset[15:7] == 9'h1FF;
     wire reference_near_behind = reference_offset[15:7] == 9'h1FF;
@@ -225,6 +228,15 @@ module fdf_aligner #(
     wire reference_in_range    = !reference_offset[15] && reference_offset[15:12] == 4'd0;
     wire scan_plain            = scan_present && !scan_head[F_START];
     wire reference_plain       = reference_present && !reference_head[F_START];
+
+    // 9 to 4,095 lines, decoded without a carry chain
+    function leading;
+        input [15:0] distance;
+        begin
+            leading = distance[15:12] == 4'd0 &&
+                      (distance[11:4] != 8'd0 || (distance[3] && distance[2:0] != 3'd0));
+        end
+    endfunction
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -265,9 +277,9 @@ module fdf_aligner #(
             reference_far <= running && reference_plain && !reference_near_behind && !reference_in_range;
 
             scan_remnant      <= running && scan_plain && !scan_near_behind && !scan_in_range &&
-                                 remnant_open && scan_back < 16'd32;
+                                 remnant_open && scan_back[15:5] == 11'd0;
             reference_remnant <= running && reference_plain && !reference_near_behind &&
-                                 !reference_in_range && remnant_open && reference_back < 16'd32;
+                                 !reference_in_range && remnant_open && reference_back[15:5] == 11'd0;
 
             scan_new      <= running && scan_present && scan_head[F_START] && !fresh;
             reference_new <= running && reference_present && reference_head[F_START] && !fresh;
@@ -284,12 +296,11 @@ module fdf_aligner #(
             scan_window      <= scan_plain && scan_offset[15:4] == 12'd0;
             reference_window <= reference_plain && reference_offset[15:4] == 12'd0;
 
-            scan_lead      <= !scan_spread[15] && scan_spread[15:12] == 4'd0 && scan_spread >= 16'd9;
-            reference_lead <= !reference_spread[15] && reference_spread[15:12] == 4'd0 &&
-                              reference_spread >= 16'd9;
+            scan_lead      <= leading(scan_spread);
+            reference_lead <= leading(reference_spread);
 
-            scan_lead_new      <= scan_newest[15:12] == 4'd0 && scan_newest >= 16'd9;
-            reference_lead_new <= reference_newest[15:12] == 4'd0 && reference_newest >= 16'd9;
+            scan_lead_new      <= leading(scan_newest);
+            reference_lead_new <= leading(reference_newest);
         end
     end
 
@@ -379,7 +390,8 @@ module fdf_aligner #(
     end
 
     // Gap: up to the nearer numbered head
-    wire        scan_nearer = !reference_ahead || (scan_ahead && scan_distance < reference_distance);
+    // Both distances are below 4,096 when they are compared
+    wire        scan_nearer = !reference_ahead || (scan_ahead && scan_distance[11:0] < reference_distance[11:0]);
     wire [15:0] gap_length_now = scan_nearer ? scan_distance : reference_distance;
     wire [31:0] gap_last_now   = scan_nearer ? scan_gap_last : reference_gap_last;
 
@@ -528,8 +540,10 @@ module fdf_aligner #(
                                 (!output_action ||
                                  (!empty_now && !descriptor_valid && (!range_wanted || range_ready)));
 
-    wire        extended_short = submit_last - held_first < 32'd63;
-    wire        submitted_short = submit_last - submit_first < 32'd63;
+    wire [31:0] extended_span   = submit_last - held_first;
+    wire [31:0] submitted_span  = submit_last - submit_first;
+    wire        extended_short  = extended_span[31:6] == 26'd0 && extended_span[5:0] != 6'd63;
+    wire        submitted_short = submitted_span[31:6] == 26'd0 && submitted_span[5:0] != 6'd63;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -646,6 +660,10 @@ module fdf_aligner #(
             initial_last   <= oldest_open_line + {16'd0, initial_step} - 32'd1;
         end
     end
+
+    // Swath number of a new swath, one incrementer for both cases
+    wire [15:0] swath_before = action == A_BEGIN ? swath : oldest_open_valid ? oldest_open_swath : 16'd0;
+    wire [15:0] swath_after  = swath_before + 16'd1;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -771,7 +789,7 @@ module fdf_aligner #(
                         submit_cause   <= C_RESET;
                         if (initial_start) begin
                             expected    <= 32'd0;
-                            swath       <= (oldest_open_valid ? oldest_open_swath : 16'd0) + 16'd1;
+                            swath       <= swath_after;
                             submit_last <= 32'hFFFFFFFF;
                         end else if (oldest_open_valid) begin
                             expected    <= initial_line;
@@ -795,7 +813,7 @@ module fdf_aligner #(
                     end
 
                     A_BEGIN: begin
-                        swath         <= swath + 16'd1;
+                        swath         <= swath_after;
                         expected      <= 32'd0;
                         fresh         <= 1'b1;
                         ended         <= 1'b0;
@@ -854,8 +872,8 @@ module fdf_aligner #(
     reg         current_start;
     reg         current_end;
     reg         current_pushed;
-    reg  [11:0] scan_base;
-    reg  [11:0] reference_base;
+    reg  [7:0]  scan_base;
+    reg  [7:0]  reference_base;
 
     wire engine_free = !engine_active || column == SLOT_LAST;
 
@@ -873,8 +891,8 @@ module fdf_aligner #(
             current_start          <= 1'b0;
             current_end            <= 1'b0;
             current_pushed         <= 1'b0;
-            scan_base              <= 12'd0;
-            reference_base         <= 12'd0;
+            scan_base              <= 8'd0;
+            reference_base         <= 8'd0;
             scan_finish            <= 1'b0;
             reference_finish       <= 1'b0;
         end else begin
@@ -891,9 +909,8 @@ module fdf_aligner #(
                 current_start          <= descriptor_start;
                 current_end            <= descriptor_end;
                 current_pushed         <= descriptor_pushed;
-                scan_base              <= {descriptor_scan_slot, 8'd0} + {4'd0, descriptor_scan_slot, 4'd0};
-                reference_base         <= {descriptor_reference_slot, 8'd0} +
-                                          {4'd0, descriptor_reference_slot, 4'd0};
+                scan_base              <= {descriptor_scan_slot, 4'd0} + {4'd0, descriptor_scan_slot};
+                reference_base         <= {descriptor_reference_slot, 4'd0} + {4'd0, descriptor_reference_slot};
             end else if (engine_active) begin
                 column <= column + 10'd1;
                 if (column == SLOT_LAST)
@@ -910,10 +927,11 @@ module fdf_aligner #(
     assign reference_hold = scan_hold;
 
     // Read addresses, with the outer halo of stripes 0 and 3 repeating the
-    // swath edge column
-    wire       reading = engine_active && column <= COLUMN_LAST;
-    wire [9:0] column_left  = column < 10'd16 ? 10'd16 : column;
-    wire [9:0] column_right = column > 10'd527 ? 10'd527 : column;
+    // swath edge column. A slot spans 544 columns, 17 times 32, so the base
+    // is kept in units of 32 columns and only the upper address bits add.
+    wire       reading = engine_active && (!column[9] || column[8:5] == 4'd0);
+    wire [9:0] column_left  = column[9:4] == 6'd0 ? 10'd16 : column;
+    wire [9:0] column_right = column[9] && column[8:4] != 5'd0 ? 10'd527 : column;
     wire [9:0] column_stripe [0:3];
 
     assign column_stripe[0] = column_left;
@@ -921,7 +939,6 @@ module fdf_aligner #(
     assign column_stripe[2] = column;
     assign column_stripe[3] = column_right;
 
-    reg  [3:0] select_1, select_2;
     reg        valid_1, valid_2;
     reg        first_1, first_2;
     reg        last_1, last_2;
@@ -929,10 +946,8 @@ module fdf_aligner #(
     always @(posedge pix_clk or posedge pix_reset) begin : read_side
         integer stripe;
         if (pix_reset) begin
-            scan_read_address      <= 48'd0;
-            reference_read_address <= 48'd0;
-            select_1               <= 4'd0;
-            select_2               <= 4'd0;
+            scan_read_address      <= 52'd0;
+            reference_read_address <= 52'd0;
             valid_1                <= 1'b0;
             valid_2                <= 1'b0;
             first_1                <= 1'b0;
@@ -941,11 +956,11 @@ module fdf_aligner #(
             last_2                 <= 1'b0;
         end else begin
             for (stripe = 0; stripe < 4; stripe = stripe + 1) begin
-                scan_read_address[12*stripe +: 12]      <= scan_base + {3'd0, column_stripe[stripe][9:1]};
-                reference_read_address[12*stripe +: 12] <= reference_base + {3'd0, column_stripe[stripe][9:1]};
-                select_1[stripe]                        <= column_stripe[stripe][0];
+                scan_read_address[13*stripe +: 13] <=
+                    {scan_base + {3'd0, column_stripe[stripe][9:5]}, column_stripe[stripe][4:0]};
+                reference_read_address[13*stripe +: 13] <=
+                    {reference_base + {3'd0, column_stripe[stripe][9:5]}, column_stripe[stripe][4:0]};
             end
-            select_2 <= select_1;
             valid_1  <= reading;
             valid_2  <= valid_1;
             first_1  <= reading && column == 10'd0;
@@ -983,12 +998,8 @@ module fdf_aligner #(
                 stripe_pushed      <= current_pushed;
             end
             for (stripe = 0; stripe < 4; stripe = stripe + 1) begin
-                stripe_scan[8*stripe +: 8] <=
-                    !(valid_2 && current_data) ? 8'd0 :
-                    select_2[stripe] ? scan_read_data[16*stripe + 8 +: 8] : scan_read_data[16*stripe +: 8];
-                stripe_ref[8*stripe +: 8] <=
-                    !(valid_2 && current_data) ? 8'd0 :
-                    select_2[stripe] ? reference_read_data[16*stripe + 8 +: 8] : reference_read_data[16*stripe +: 8];
+                stripe_scan[8*stripe +: 8] <= valid_2 && current_data ? scan_read_data[8*stripe +: 8] : 8'd0;
+                stripe_ref[8*stripe +: 8]  <= valid_2 && current_data ? reference_read_data[8*stripe +: 8] : 8'd0;
             end
         end
     end

@@ -197,8 +197,8 @@ module fdf_link #(
     // ========================================================================
     // Line stores, one per stripe and stream
     // ========================================================================
-    wire [47:0] a_read_address, b_read_address;
-    wire [63:0] a_read_data, b_read_data;
+    wire [51:0] a_read_address, b_read_address;
+    wire [31:0] a_read_data, b_read_data;
 
     genvar s;
     generate
@@ -209,8 +209,8 @@ module fdf_link #(
                 .write_address (a_write_address[12*s +: 12]),
                 .write_data    (a_write_data),
                 .read_clk      (pix_clk),
-                .read_address  (a_read_address[12*s +: 12]),
-                .read_data     (a_read_data[16*s +: 16])
+                .read_address  (a_read_address[13*s +: 13]),
+                .read_data     (a_read_data[8*s +: 8])
             );
 
             fdf_line_store reference_store (
@@ -219,8 +219,8 @@ module fdf_link #(
                 .write_address (b_write_address[12*s +: 12]),
                 .write_data    (b_write_data),
                 .read_clk      (pix_clk),
-                .read_address  (b_read_address[12*s +: 12]),
-                .read_data     (b_read_data[16*s +: 16])
+                .read_address  (b_read_address[13*s +: 13]),
+                .read_data     (b_read_data[8*s +: 8])
             );
         end
     endgenerate
