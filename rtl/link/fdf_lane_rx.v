@@ -111,8 +111,7 @@ module fdf_lane_rx #(
     // need not be a whole number of rx cycles, so the offset is found again
     // on every sync word.
     reg [3:0]  match;
-    reg [3:0]  lowest_match;
-    reg [15:0] candidate;
+    reg [1:0]  slip_found;
 
     wire [3:0] match_now;
 
@@ -123,34 +122,24 @@ module fdf_lane_rx #(
 
             assign match_now[s] = history[s+31:s] == SYNC_WORD &&
                                   (lead_in == 16'h5555 || lead_in == 16'hAAAA);
-
-            always @(posedge rx_clk or posedge rx_reset) begin
-                if (rx_reset)
-                    candidate[4*s +: 4] <= 4'd0;
-                else
-                    candidate[4*s +: 4] <= history[s+3:s];
-            end
         end
     endgenerate
 
-    // The lowest matching offset, kept one-hot for the nibble select
+    // The lowest matching offset
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            match        <= 4'd0;
-            lowest_match <= 4'd0;
+            match      <= 4'd0;
+            slip_found <= 2'd0;
         end else begin
-            match        <= match_now;
-            lowest_match <= match_now & ~{match_now[2:0], 1'b0} & ~{match_now[1:0], 2'b0} &
-                            ~{match_now[0], 3'b0};
+            match      <= match_now;
+            slip_found <= {!match_now[0] && !match_now[1], !match_now[0] && (match_now[1] || !match_now[2])};
         end
     end
 
+    // The nibble at bit offset n of the cycle before is history[n+7:n+4] now
     reg  [1:0] slip;
-    wire [1:0] slip_found = {lowest_match[2] | lowest_match[3], lowest_match[1] | lowest_match[3]};
-    wire [3:0] nibble_found = ({4{lowest_match[0]}} & candidate[3:0])  |
-                              ({4{lowest_match[1]}} & candidate[7:4])  |
-                              ({4{lowest_match[2]}} & candidate[11:8]) |
-                              ({4{lowest_match[3]}} & candidate[15:12]);
+    wire [1:0] slip_next = |match ? slip_found : slip;
+    wire [6:0] aligned   = history[10:4];
 
     // ========================================================================
     // Sweep, centering and sync search
@@ -307,8 +296,8 @@ module fdf_lane_rx #(
             nibble    <= 4'd0;
             sync_mark <= 1'b0;
         end else begin
-            slip      <= |match ? slip_found : slip;
-            nibble    <= |match ? nibble_found : candidate[4*slip +: 4];
+            slip      <= slip_next;
+            nibble    <= aligned[{1'b0, slip_next} +: 4];
             sync_mark <= searching && |match;
         end
     end
