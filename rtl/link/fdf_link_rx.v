@@ -55,6 +55,11 @@ module fdf_link_rx #(
 
     localparam [10:0] FRAME_LAST = 11'd1039;
 
+    // The CRC-32 register runs on over the received CRC and then holds this
+    // constant exactly when the received CRC was the complement of the
+    // register before it.
+    localparam [31:0] CRC32_RESIDUE = 32'hC704DD7B;
+
     // ========================================================================
     // CRC steps, one nibble, most significant bit first
     // ========================================================================
@@ -443,7 +448,6 @@ module fdf_link_rx #(
     reg [111:0] header;
     reg [31:0]  crc8_state;
     reg [127:0] crc32_state;
-    reg [111:0] crc_received;
     reg [3:0]   header_ok;
     reg [3:0]   crc_ok;
     reg         closing;
@@ -454,7 +458,6 @@ module fdf_link_rx #(
     reg         at_header_check;
     reg         at_choice;
     reg         at_take;
-    reg         at_payload;
     reg         at_byte;
     reg         at_last;
 
@@ -474,7 +477,6 @@ module fdf_link_rx #(
             at_header_check <= 1'b0;
             at_choice       <= 1'b0;
             at_take         <= 1'b0;
-            at_payload      <= 1'b0;
             at_byte         <= 1'b0;
             at_last         <= 1'b0;
         end else begin
@@ -487,7 +489,6 @@ module fdf_link_rx #(
                 at_header_check <= 1'b0;
                 at_choice       <= 1'b0;
                 at_take         <= 1'b0;
-                at_payload      <= 1'b0;
                 at_byte         <= 1'b0;
                 at_last         <= 1'b0;
             end else if (!in_frame) begin
@@ -496,7 +497,6 @@ module fdf_link_rx #(
                     position      <= 11'd0;
                     at_header     <= 1'b1;
                     at_header_crc <= 1'b1;
-                    at_payload    <= 1'b1;
                 end
             end else begin
                 position        <= position + 11'd1;
@@ -505,7 +505,6 @@ module fdf_link_rx #(
                 at_header_check <= position == 11'd6;
                 at_choice       <= position == 11'd7;
                 at_take         <= position == 11'd8;
-                at_payload      <= before_crc;
                 at_byte         <= !position[0] && !before_eight && before_crc;
                 at_last         <= position == FRAME_LAST - 11'd1;
             end
@@ -515,7 +514,8 @@ module fdf_link_rx #(
     // Per-lane header, CRC-8 over its first three bytes, CRC-32 over the frame
     generate
         for (k = 0; k < 4; k = k + 1) begin : check
-            wire [3:0] data = nibble[4*k +: 4];
+            wire [3:0]  data       = nibble[4*k +: 4];
+            wire [31:0] crc32_next = crc32_nibble(crc32_state[32*k +: 32], data);
 
             always @(posedge rx_clk or posedge rx_reset) begin
                 if (rx_reset) begin
@@ -523,7 +523,6 @@ module fdf_link_rx #(
                     header[28*k +: 28]       <= 28'd0;
                     crc8_state[8*k +: 8]     <= 8'd0;
                     crc32_state[32*k +: 32]  <= 32'd0;
-                    crc_received[28*k +: 28] <= 28'd0;
                     header_ok[k]             <= 1'b0;
                     crc_ok[k]                <= 1'b0;
                 end else if (in_frame) begin
@@ -539,13 +538,10 @@ module fdf_link_rx #(
                     if (at_header_check)
                         header_ok[k] <= crc8_state[8*k +: 8] == {header[28*k +: 4], data};
 
-                    if (at_payload)
-                        crc32_state[32*k +: 32] <= crc32_nibble(crc32_state[32*k +: 32], data);
-                    else
-                        crc_received[28*k +: 28] <= {crc_received[28*k +: 24], data};
+                    crc32_state[32*k +: 32] <= crc32_next;
 
                     if (at_last)
-                        crc_ok[k] <= ~crc32_state[32*k +: 32] == {crc_received[28*k +: 28], data};
+                        crc_ok[k] <= crc32_next == CRC32_RESIDUE;
                 end else begin
                     crc8_state[8*k +: 8]    <= 8'h00;
                     crc32_state[32*k +: 32] <= 32'hFFFFFFFF;
@@ -654,7 +650,7 @@ module fdf_link_rx #(
     reg         overflow_event;
     reg         group_ready;
     reg         second_word;
-    reg [8:0]   group;
+    reg [9:0]   store_group;
     reg [31:0]  group_bytes;
     reg         line_started;
     reg         ring_active;
@@ -752,13 +748,13 @@ module fdf_link_rx #(
         if (rx_reset) begin
             group_ready <= 1'b0;
             second_word <= 1'b0;
-            group       <= 9'd0;
+            store_group <= 10'd0;
             group_bytes <= 32'd0;
         end else begin
             group_ready <= byte_ready;
             second_word <= group_ready;
             if (byte_ready) begin
-                group       <= position[9:1] - 9'd4;
+                store_group <= position[10:1];
                 group_bytes <= {nibble_high[15:12], nibble[15:12],
                                 nibble_high[11:8],  nibble[11:8],
                                 nibble_high[7:4],   nibble[7:4],
@@ -768,20 +764,25 @@ module fdf_link_rx #(
     end
 
     // Stripe s keeps swath columns 512s-16 to 512s+527, so groups 128s-4 to
-    // 128s+131, at word 2g+8-256s of its slot. A slot is 17 times 16 words
-    // long, so the base is kept in units of 16 words, and the four stripes
-    // differ only in the upper bits.
-    wire [10:0] word_offset  = {1'b0, group, second_word} + 11'd8;
-    wire [7:0]  word_upper   = write_base + {1'b0, word_offset[10:4]};
-    wire [9:0]  group_wide   = {1'b0, group};
+    // 128s+131, at word 2g+8-256s of its slot. store_group is g+4, so the
+    // word is 2 store_group + 8 - 256s. A slot is 17 times 16 words long, so
+    // the base is kept in units of 16 words, and the four stripes differ
+    // only in the upper bits.
+    wire [10:0] word_offset = {store_group, second_word};
+    wire [7:0]  word_upper  = write_base + {1'b0, word_offset[10:4]};
+
     wire [47:0] stripe_address = {word_upper[7:4] - 4'd3, word_upper[3:0], word_offset[3:0],
                                   word_upper[7:4] - 4'd2, word_upper[3:0], word_offset[3:0],
                                   word_upper[7:4] - 4'd1, word_upper[3:0], word_offset[3:0],
                                   word_upper, word_offset[3:0]};
-    wire [3:0]  stripe_window  = {group_wide >= 10'd380,
-                                  group_wide >= 10'd252 && group_wide < 10'd388,
-                                  group_wide >= 10'd124 && group_wide < 10'd260,
-                                  group_wide < 10'd132};
+
+    // Windows of g+4 in units of 8 groups: below 17, 16 to 32, 32 to 48,
+    // from 48
+    wire [6:0]  eighth = store_group[9:3];
+    wire [3:0]  stripe_window = {eighth[6] || (eighth[5] && eighth[4]),
+                                 !eighth[6] && eighth[5] && (!eighth[4] || eighth[3:0] == 4'd0),
+                                 !eighth[6] && (eighth[5] ? eighth[4:0] == 5'd0 : eighth[4]),
+                                 eighth[6:5] == 2'd0 && (!eighth[4] || eighth[3:0] == 4'd0)};
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
@@ -843,7 +844,7 @@ module fdf_link_rx #(
 
             if (ring_active && (group_ready || second_word)) begin
                 ring_valid <= 1'b1;
-                ring_first <= group_ready && group == 9'd0;
+                ring_first <= group_ready && store_group == 10'd4;
                 ring_data  <= second_word ? group_bytes[31:16] : group_bytes[15:0];
             end
 
