@@ -474,14 +474,16 @@ module fdf_aligner #(
     // The blank slot goes out as soon as a swath begins or a gap has moved
     // E, while the aligner may still wait for the first line of the new
     // segment. A swath end alone needs nothing, because rule 3 begins a
-    // swath before any line that follows it.
+    // swath before any line that follows it. Outside a fresh swath, E only
+    // moves past the line after the last one by a gap of two or more lines,
+    // which last_covered records, so no line numbers are compared.
     reg        empty_now;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset)
             empty_now <= 1'b0;
         else
-            empty_now <= last_valid && !last_pushed && (fresh || expected != last_next);
+            empty_now <= last_valid && !last_pushed && (fresh || last_covered);
     end
 
     wire       empty_reported = !last_end && !last_covered;
