@@ -519,12 +519,10 @@ module fdf_link_rx #(
 
             always @(posedge rx_clk or posedge rx_reset) begin
                 if (rx_reset) begin
-                    nibble_high[4*k +: 4]    <= 4'd0;
-                    header[28*k +: 28]       <= 28'd0;
-                    crc8_state[8*k +: 8]     <= 8'd0;
-                    crc32_state[32*k +: 32]  <= 32'd0;
-                    header_ok[k]             <= 1'b0;
-                    crc_ok[k]                <= 1'b0;
+                    nibble_high[4*k +: 4] <= 4'd0;
+                    header[28*k +: 28]    <= 28'd0;
+                    header_ok[k]          <= 1'b0;
+                    crc_ok[k]             <= 1'b0;
                 end else if (in_frame) begin
                     if (!position[0])
                         nibble_high[4*k +: 4] <= data;
@@ -532,19 +530,25 @@ module fdf_link_rx #(
                     if (at_header)
                         header[28*k +: 28] <= {header[28*k +: 24], data};
 
-                    if (at_header_crc)
-                        crc8_state[8*k +: 8] <= crc8_nibble(crc8_state[8*k +: 8], data);
-
                     if (at_header_check)
                         header_ok[k] <= crc8_state[8*k +: 8] == {header[28*k +: 4], data};
 
-                    crc32_state[32*k +: 32] <= crc32_next;
-
                     if (at_last)
                         crc_ok[k] <= crc32_next == CRC32_RESIDUE;
-                end else begin
+                end
+            end
+
+            // No reset, because both registers are loaded in every cycle
+            // outside a frame, so the load maps onto the flip-flops' own
+            // synchronous set and clear
+            always @(posedge rx_clk) begin
+                if (!in_frame) begin
                     crc8_state[8*k +: 8]    <= 8'h00;
                     crc32_state[32*k +: 32] <= 32'hFFFFFFFF;
+                end else begin
+                    if (at_header_crc)
+                        crc8_state[8*k +: 8] <= crc8_nibble(crc8_state[8*k +: 8], data);
+                    crc32_state[32*k +: 32] <= crc32_next;
                 end
             end
         end
