@@ -163,17 +163,11 @@ module fdf_lane_rx #(
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            phase         <= P_SWEEP;
-            run           <= 4'd0;
-            tap_good      <= 1'b0;
-            window_start  <= 7'd0;
-            window_length <= 8'd0;
-            best_start    <= 7'd0;
-            best_length   <= 8'd0;
-            delay_loadn   <= 1'b0;
-            delay_move    <= 1'b0;
-            eye_center    <= 7'd0;
-            eye_width     <= 8'd0;
+            phase       <= P_SWEEP;
+            delay_loadn <= 1'b0;
+            delay_move  <= 1'b0;
+            eye_center  <= 7'd0;
+            eye_width   <= 8'd0;
         end else if (retrain) begin
             phase       <= P_SWEEP;
             delay_loadn <= 1'b0;
@@ -182,48 +176,12 @@ module fdf_lane_rx #(
             case (phase)
 
                 P_SWEEP: begin
-
-                    // Tap 0 and a cleared window
-                    if (sweep_load) begin
+                    if (sweep_load)
                         delay_loadn <= sweep_turn;
-                        if (sweep_turn) begin
-                            window_length <= 8'd0;
-                            best_length   <= 8'd0;
-                            run           <= 4'd0;
-                            tap_good      <= 1'b0;
-                        end
-                    end
-
-                    // A run of GOOD_RUN clean cycles of the idle pattern
-                    if (sweep_dwell && sweep_settled) begin
-                        run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
-                        if (clean && run == RUN_GOOD - 4'd1)
-                            tap_good <= 1'b1;
-                    end
-
-                    // Widest run of good taps so far
-                    if (sweep_judge) begin
-                        if (tap_good) begin
-                            window_length <= window_length + 8'd1;
-                            if (window_length == 8'd0)
-                                window_start <= sweep_tap;
-                            if (window_longer) begin
-                                best_length <= window_length + 8'd1;
-                                best_start  <= window_length == 8'd0 ? sweep_tap : window_start;
-                            end
-                        end else begin
-                            window_length <= 8'd0;
-                        end
-                    end
 
                     // One tap up, MOVE high for two cycles
-                    if (sweep_step) begin
+                    if (sweep_step)
                         delay_move <= sweep_move;
-                        if (sweep_turn) begin
-                            run      <= 4'd0;
-                            tap_good <= 1'b0;
-                        end
-                    end
 
                     // Middle of the widest run of good taps
                     if (sweep_choose && best_length >= EYE_MIN) begin
@@ -256,6 +214,52 @@ module fdf_lane_rx #(
         end
     end
 
+    // No reset, because the window is cleared at the end of LOAD before any
+    // tap is judged, and the clears then map onto the flip-flops' own
+    // synchronous reset
+    wire sweeping = phase == P_SWEEP && !retrain;
+
+    always @(posedge rx_clk) begin
+        if (sweeping) begin
+
+            // Tap 0 and a cleared window
+            if (sweep_load && sweep_turn) begin
+                window_length <= 8'd0;
+                best_length   <= 8'd0;
+                run           <= 4'd0;
+                tap_good      <= 1'b0;
+            end
+
+            // A run of GOOD_RUN clean cycles of the idle pattern
+            if (sweep_dwell && sweep_settled) begin
+                run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
+                if (clean && run == RUN_GOOD - 4'd1)
+                    tap_good <= 1'b1;
+            end
+
+            // Widest run of good taps so far
+            if (sweep_judge) begin
+                if (tap_good) begin
+                    window_length <= window_length + 8'd1;
+                    if (window_length == 8'd0)
+                        window_start <= sweep_tap;
+                    if (window_longer) begin
+                        best_length <= window_length + 8'd1;
+                        best_start  <= window_length == 8'd0 ? sweep_tap : window_start;
+                    end
+                end else begin
+                    window_length <= 8'd0;
+                end
+            end
+
+            // Next tap
+            if (sweep_step && sweep_turn) begin
+                run      <= 4'd0;
+                tap_good <= 1'b0;
+            end
+        end
+    end
+
     // Changes only at the end of a dwell, so it is decoded a cycle early
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
@@ -269,22 +273,23 @@ module fdf_lane_rx #(
     // ========================================================================
     // Idle cycles do not count, so a link that only idles between swaths is
     // not retrained and its first line after the turnaround is kept.
+    wire silent_end = searching && !retrain && !sync_seen && !clean && silent == SILENT_LAST;
+
     always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            silent <= 12'd0;
-            lost   <= 1'b0;
-        end else begin
+        if (rx_reset)
             lost <= 1'b0;
-            if (!searching || retrain || sync_seen) begin
-                silent <= 12'd0;
-            end else if (!clean) begin
-                silent <= silent + 12'd1;
-                if (silent == SILENT_LAST) begin
-                    lost   <= 1'b1;
-                    silent <= 12'd0;
-                end
-            end
-        end
+        else
+            lost <= silent_end;
+    end
+
+    // No reset, because the count is cleared in every cycle outside HUNT and
+    // LOCK and a reset puts the lane back into the sweep. The clear then maps
+    // onto the flip-flops' own synchronous reset.
+    always @(posedge rx_clk) begin
+        if (!searching || retrain || sync_seen || silent_end)
+            silent <= 12'd0;
+        else if (!clean)
+            silent <= silent + 12'd1;
     end
 
     // ========================================================================
