@@ -557,7 +557,6 @@ module fdf_aligner #(
             held_cause   <= 8'd0;
             held_short   <= 1'b0;
             held_closing <= 1'b0;
-            held_idle    <= 12'd0;
             out_valid    <= 1'b0;
             out_first    <= 32'd0;
             out_last     <= 32'd0;
@@ -568,7 +567,6 @@ module fdf_aligner #(
                 out_valid <= 1'b0;
 
             if (submit) begin
-                held_idle <= 12'd0;
                 if (can_extend) begin
                     held_last  <= submit_last;
                     held_next  <= submit_last + 32'd1;
@@ -599,14 +597,19 @@ module fdf_aligner #(
                 out_cause    <= held_cause;
                 held_valid   <= 1'b0;
                 held_closing <= 1'b0;
-                held_idle    <= 12'd0;
-            end else if (held_valid && held_idle != CLOSE_IDLE) begin
-                held_idle <= held_idle + 12'd1;
             end
 
             if (decide && ((action == A_PAIR && both_good) || (action == A_PUSH && ended)))
                 held_closing <= 1'b1;
         end
+    end
+
+    // No reset, because every range that enters the holder clears the count
+    always @(posedge pix_clk) begin
+        if (submit)
+            held_idle <= 12'd0;
+        else if (held_valid && held_idle != CLOSE_IDLE)
+            held_idle <= held_idle + 12'd1;
     end
 
     assign uninspected_valid = out_valid;
@@ -884,7 +887,6 @@ module fdf_aligner #(
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
             engine_active          <= 1'b0;
-            column                 <= 10'd0;
             current_data           <= 1'b0;
             current_scan_slot      <= 4'd0;
             current_reference_slot <= 4'd0;
@@ -902,7 +904,6 @@ module fdf_aligner #(
             reference_finish <= 1'b0;
             if (descriptor_taken) begin
                 engine_active          <= 1'b1;
-                column                 <= 10'd0;
                 current_data           <= descriptor_data;
                 current_scan_slot      <= descriptor_scan_slot;
                 current_reference_slot <= descriptor_reference_slot;
@@ -914,7 +915,6 @@ module fdf_aligner #(
                 scan_base              <= {descriptor_scan_slot, 4'd0} + {4'd0, descriptor_scan_slot};
                 reference_base         <= {descriptor_reference_slot, 4'd0} + {4'd0, descriptor_reference_slot};
             end else if (engine_active) begin
-                column <= column + 10'd1;
                 if (column == SLOT_LAST)
                     engine_active <= 1'b0;
                 if (column == FINISH_COLUMN && current_data) begin
@@ -923,6 +923,15 @@ module fdf_aligner #(
                 end
             end
         end
+    end
+
+    // No reset, because the column is only looked at while the engine is
+    // active, and every line starts it from 0
+    always @(posedge pix_clk) begin
+        if (descriptor_taken)
+            column <= 10'd0;
+        else if (engine_active)
+            column <= column + 10'd1;
     end
 
     assign scan_hold      = (engine_active && current_data) || (descriptor_valid && descriptor_data);

@@ -111,9 +111,6 @@ module fdf_slot_reader (
     reg  [10:0] done;
 
     wire        release_now = release_pointer != take_pointer && done[release_slot];
-    wire [5:0]  pointer_difference = {1'b0, write_pointer} - {1'b0, take_pointer};
-    wire [4:0]  available = pointer_difference[5] ? pointer_difference[4:0] + 5'd22
-                                                  : pointer_difference[4:0];
     wire [3:0]  write_slot = write_pointer >= 5'd16 ? write_pointer[3:0] : write_pointer[3:0] - 4'd5;
     wire [3:0]  newest_slot = write_slot == 4'd0 ? 4'd10 : write_slot - 4'd1;
 
@@ -163,7 +160,7 @@ module fdf_slot_reader (
             head_status   <= 21'd0;
             newest_line   <= 16'd0;
         end else begin
-            head_valid    <= gate_open && available != 5'd0;
+            head_valid    <= gate_open && write_pointer != take_pointer;
             head_slot     <= take_slot;
             head_status   <= status_head;
             newest_line   <= status_newest;
