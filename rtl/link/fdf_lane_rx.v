@@ -15,14 +15,14 @@ module fdf_lane_rx #(
 
     // Sweep sequencer of the link
     input  wire       sweep_load,
-    input  wire       sweep_dwell,
     input  wire       sweep_judge,
     input  wire       sweep_step,
     input  wire       sweep_choose,
-    input  wire       sweep_turn,
+    input  wire       sweep_start,
+    input  wire       tap_start,
+    input  wire       tap_judged,
     input  wire       sweep_move,
     input  wire [6:0] sweep_tap,
-    input  wire       sweep_settled,
     input  wire       set_turn,
     input  wire       set_move,
     input  wire [6:0] set_tap,
@@ -177,7 +177,7 @@ module fdf_lane_rx #(
 
                 P_SWEEP: begin
                     if (sweep_load)
-                        delay_loadn <= sweep_turn;
+                        delay_loadn <= sweep_start;
 
                     // One tap up, MOVE high for two cycles
                     if (sweep_step)
@@ -223,15 +223,13 @@ module fdf_lane_rx #(
         if (sweeping) begin
 
             // Tap 0 and a cleared window
-            if (sweep_load && sweep_turn) begin
+            if (sweep_start) begin
                 window_length <= 8'd0;
                 best_length   <= 8'd0;
-                run           <= 4'd0;
-                tap_good      <= 1'b0;
             end
 
             // A run of GOOD_RUN clean cycles of the idle pattern
-            if (sweep_dwell && sweep_settled) begin
+            if (tap_judged) begin
                 run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
                 if (clean && run == RUN_GOOD - 4'd1)
                     tap_good <= 1'b1;
@@ -253,7 +251,7 @@ module fdf_lane_rx #(
             end
 
             // Next tap
-            if (sweep_step && sweep_turn) begin
+            if (tap_start) begin
                 run      <= 4'd0;
                 tap_good <= 1'b0;
             end

@@ -57,7 +57,8 @@ module fdf_link_rx #(
 
     // The CRC-32 register runs on over the received CRC and then holds this
     // constant exactly when the received CRC was the complement of the
-    // register before it.
+    // register before it. It is compared in the cycle after the frame,
+    // before it is loaded again.
     localparam [31:0] CRC32_RESIDUE = 32'hC704DD7B;
 
     // ========================================================================
@@ -115,76 +116,77 @@ module fdf_link_rx #(
     localparam [10:0] DWELL_LAST = DWELL_LAST_VALUE[10:0];
     localparam [10:0] SETTLE_END = 11'd16;
 
-    localparam [2:0] S_LOAD   = 3'd0;
-    localparam [2:0] S_DWELL  = 3'd1;
-    localparam [2:0] S_JUDGE  = 3'd2;
-    localparam [2:0] S_STEP   = 3'd3;
-    localparam [2:0] S_CHOOSE = 3'd4;
-
     reg         retrain;
-    reg  [2:0]  sweep_state;
+    reg         sweep_load;
+    reg         sweep_dwell;
+    reg         sweep_judge;
+    reg         sweep_step;
+    reg         sweep_choose;
     reg  [10:0] sweep_count;
     reg  [6:0]  sweep_tap;
-    reg         sweep_settled;
     reg         sweep_dwell_end;
+    reg         sweep_start;
+    reg         tap_start;
+    reg         tap_judged;
     reg  [8:0]  set_count;
     reg         set_loaded;
 
-    wire        sweep_turn = sweep_count == 11'd3;
+    // The states are one-hot, because they fan out to every lane. LOAD and
+    // STEP count 0 to 3 only, so their last cycle needs the low bits alone.
+    wire        sweep_turn = sweep_count[1:0] == 2'b11;
+    wire        set_turn   = set_count[1:0] == 2'b11;
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            sweep_state   <= S_LOAD;
-            sweep_count   <= 11'd0;
-            sweep_tap     <= 7'd0;
-            sweep_settled <= 1'b0;
+            sweep_load   <= 1'b1;
+            sweep_dwell  <= 1'b0;
+            sweep_judge  <= 1'b0;
+            sweep_step   <= 1'b0;
+            sweep_choose <= 1'b0;
+            sweep_count  <= 11'd0;
+            sweep_tap    <= 7'd0;
         end else if (retrain) begin
-            sweep_state <= S_LOAD;
-            sweep_count <= 11'd0;
+            sweep_load   <= 1'b1;
+            sweep_dwell  <= 1'b0;
+            sweep_judge  <= 1'b0;
+            sweep_step   <= 1'b0;
+            sweep_choose <= 1'b0;
+            sweep_count  <= 11'd0;
         end else begin
-            case (sweep_state)
-                S_LOAD: begin
-                    sweep_count <= sweep_count + 11'd1;
-                    if (sweep_turn) begin
-                        sweep_tap     <= 7'd0;
-                        sweep_settled <= 1'b0;
-                        sweep_count   <= 11'd0;
-                        sweep_state   <= S_DWELL;
-                    end
-                end
-                S_DWELL: begin
-                    sweep_count <= sweep_count + 11'd1;
-                    if (sweep_count == SETTLE_END)
-                        sweep_settled <= 1'b1;
-                    if (sweep_dwell_end) begin
-                        sweep_count <= 11'd0;
-                        sweep_state <= S_JUDGE;
-                    end
-                end
-                S_JUDGE:
-                    sweep_state <= sweep_tap == LAST_TAP ? S_CHOOSE : S_STEP;
-                S_STEP: begin
-                    sweep_count <= sweep_count + 11'd1;
-                    if (sweep_turn) begin
-                        sweep_tap     <= sweep_tap + 7'd1;
-                        sweep_settled <= 1'b0;
-                        sweep_count   <= 11'd0;
-                        sweep_state   <= S_DWELL;
-                    end
-                end
-                default: begin
-                    sweep_count <= 11'd0;
-                    sweep_state <= S_LOAD;
-                end
-            endcase
+            sweep_judge  <= sweep_dwell && sweep_dwell_end;
+            sweep_step   <= (sweep_judge && sweep_tap != LAST_TAP) || (sweep_step && !sweep_turn);
+            sweep_choose <= sweep_judge && sweep_tap == LAST_TAP;
+            sweep_load   <= sweep_choose || (sweep_load && !sweep_turn);
+            sweep_dwell  <= ((sweep_load || sweep_step) && sweep_turn) || (sweep_dwell && !sweep_dwell_end);
+
+            if (sweep_load || sweep_dwell || sweep_step)
+                sweep_count <= sweep_count + 11'd1;
+            if (((sweep_load || sweep_step) && sweep_turn) || (sweep_dwell && sweep_dwell_end) || sweep_choose)
+                sweep_count <= 11'd0;
+            if (sweep_load && sweep_turn)
+                sweep_tap <= 7'd0;
+            if (sweep_step && sweep_turn)
+                sweep_tap <= sweep_tap + 7'd1;
         end
     end
 
+    // Strobes for the lanes, decoded a cycle ahead: the last cycle of LOAD,
+    // the last cycle of LOAD or STEP, and the judged part of a dwell
     always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset)
+        if (rx_reset) begin
             sweep_dwell_end <= 1'b0;
-        else
-            sweep_dwell_end <= sweep_state == S_DWELL && sweep_count == DWELL_LAST - 11'd1;
+            sweep_start     <= 1'b0;
+            tap_start       <= 1'b0;
+            tap_judged      <= 1'b0;
+        end else begin
+            sweep_dwell_end <= sweep_dwell && sweep_count == DWELL_LAST - 11'd1;
+            sweep_start     <= !retrain && sweep_load && sweep_count[1:0] == 2'b10;
+            tap_start       <= !retrain && (sweep_load || sweep_step) && sweep_count[1:0] == 2'b10;
+            if (retrain || (sweep_dwell && sweep_dwell_end))
+                tap_judged <= 1'b0;
+            else if (sweep_dwell && sweep_count == SETTLE_END)
+                tap_judged <= 1'b1;
+        end
     end
 
     // Reload of tap 0 for four cycles, then one tap every four cycles
@@ -192,10 +194,10 @@ module fdf_link_rx #(
         if (rx_reset) begin
             set_count  <= 9'd0;
             set_loaded <= 1'b0;
-        end else if (sweep_state == S_CHOOSE) begin
+        end else if (sweep_choose) begin
             set_count  <= 9'd0;
             set_loaded <= 1'b0;
-        end else if (!set_loaded && set_count == 9'd3) begin
+        end else if (!set_loaded && set_turn) begin
             set_count  <= 9'd0;
             set_loaded <= 1'b1;
         end else begin
@@ -223,16 +225,16 @@ module fdf_link_rx #(
                 .ddr_reset     (ddr_reset),
                 .lane_in       (lane_in[k]),
                 .retrain       (retrain),
-                .sweep_load    (sweep_state == S_LOAD),
-                .sweep_dwell   (sweep_state == S_DWELL),
-                .sweep_judge   (sweep_state == S_JUDGE),
-                .sweep_step    (sweep_state == S_STEP),
-                .sweep_choose  (sweep_state == S_CHOOSE),
-                .sweep_turn    (sweep_turn),
+                .sweep_load    (sweep_load),
+                .sweep_judge   (sweep_judge),
+                .sweep_step    (sweep_step),
+                .sweep_choose  (sweep_choose),
+                .sweep_start   (sweep_start),
+                .tap_start     (tap_start),
+                .tap_judged    (tap_judged),
                 .sweep_move    (!sweep_count[1]),
                 .sweep_tap     (sweep_tap),
-                .sweep_settled (sweep_settled),
-                .set_turn      (set_count == 9'd3),
+                .set_turn      (set_turn),
                 .set_move      (!set_count[1]),
                 .set_tap       (set_count[8:2]),
                 .set_loaded    (set_loaded),
@@ -449,7 +451,7 @@ module fdf_link_rx #(
     reg [31:0]  crc8_state;
     reg [127:0] crc32_state;
     reg [3:0]   header_ok;
-    reg [3:0]   crc_ok;
+    wire [3:0]  crc_ok;
     reg         closing;
 
     // Position strobes, registered for the position they describe
@@ -522,7 +524,6 @@ module fdf_link_rx #(
                     nibble_high[4*k +: 4] <= 4'd0;
                     header[28*k +: 28]    <= 28'd0;
                     header_ok[k]          <= 1'b0;
-                    crc_ok[k]             <= 1'b0;
                 end else if (in_frame) begin
                     if (!position[0])
                         nibble_high[4*k +: 4] <= data;
@@ -532,11 +533,10 @@ module fdf_link_rx #(
 
                     if (at_header_check)
                         header_ok[k] <= crc8_state[8*k +: 8] == {header[28*k +: 4], data};
-
-                    if (at_last)
-                        crc_ok[k] <= crc32_next == CRC32_RESIDUE;
                 end
             end
+
+            assign crc_ok[k] = crc32_state[32*k +: 32] == CRC32_RESIDUE;
 
             // No reset, because both registers are loaded in every cycle
             // outside a frame, so the load maps onto the flip-flops' own
