@@ -1081,7 +1081,7 @@ def run_test(name, simulator, timeout, tag):
 # passes on the unchanged RTL fails on the copy.
 FAULTS = [
     dict(name="edge_column", file="rtl/link/fdf_aligner.v", test="skew", build="short",
-         find="column < 10'd16 ? 10'd16 : column", replace="column < 10'd16 ? 10'd17 : column"),
+         find="column[9:4] == 6'd0 ? 10'd16 : column", replace="column[9:4] == 6'd0 ? 10'd17 : column"),
     dict(name="store_depth", file="rtl/link/fdf_link_rx.v", test="overflow", build="short",
          find="6'd11", replace="6'd12"),
     dict(name="single_retrain", file="rtl/link/fdf_link_rx.v", test="train", build="full",
