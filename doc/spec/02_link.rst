@@ -9,8 +9,10 @@ The unit is built from the modules listed in the next table.
 Module              Clocks                Function
 ==================  ====================  =========================================================
 fdf_link            all                   both receivers, the eight line stores and the aligner
-fdf_link_rx         eclk, rx              lane training, deskew, framing, checks, store write side
-fdf_lane_rx         eclk, rx              one lane: DELAYF, IDDRX2F, delay sweep, word alignment
+fdf_link_rx         eclk, rx              sweep sequencer, deskew, framing, checks, slot status,
+                                          store write side
+fdf_lane_rx         eclk, rx              one lane: DELAYF, IDDRX2F, window of good taps, word
+                                          alignment
 fdf_line_store      rx (write), pix       one stripe of one stream, 11 line slots
 fdf_slot_reader     pix                   read side of one stream's slots
 fdf_aligner         pix                   pairing, uninspected ranges, stripe bus
@@ -98,7 +100,7 @@ LOST_CYCLES        2,218 cycles  two line periods, section 2.2.4
 
 The judged part of a dwell is 1,183 cycles. A line period is 1,109.3 rx cycles with 61 or 62 idle cycles, so any 1,170 consecutive cycles hold a whole idle window. The judgement does not depend on where the dwell starts in the line.
 
-The lane steps through the states of the next table. Every lane of a link starts the sweep in the same cycle, so the four lanes are swept in parallel.
+The lane steps through the states of the next table. Every lane of a link starts the sweep in the same cycle, so the four lanes are swept in parallel. The dwell counter, the tap and the states LOAD to CHOOSE are therefore kept once per link in ``fdf_link_rx``, and each lane keeps only its run of clean cycles and its windows of good taps. After CHOOSE the link starts the sequence again from LOAD whether or not a lane still sweeps, and a lane whose eye was too narrow stays with it. The lanes that go on to SET leave CHOOSE in the same cycle, so the link also counts their reload and MOVE pulses once, and a lane leaves SET when the count of pulses reaches its chosen tap. The states are one-hot, and the last cycle of LOAD, the last cycle of STEP and the judged part of a dwell reach the lanes as strobes decoded a cycle ahead, because they fan out to all four lanes.
 
 ======  ==========================================================================
 State   Action
@@ -147,15 +149,19 @@ Positions         Content and action
 8                 header chosen
 9                 slot taken, section 2.3.5
 8 to 1,031        payload, byte i of lane k is pixel 4i+k
+0 to 4            line numbers and flags of the four lanes compared in pairs
 0 to 1,031        CRC-32/BZIP2 over header and payload, per lane
-1,032 to 1,039    received CRC-32
-verdict cycle     one cycle after position 1,039, the line is judged
+1,032 to 1,039    received CRC-32, run on through the same CRC register
+verdict cycle     one cycle after position 1,039, each CRC-32 register is compared
+                  with the residue 0xC704DD7B and the line is judged
 ================  =================================================================
 
 2.3.3 Header and line checks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The header is valid when at least one lane passes its CRC-8 and all lanes that pass agree on the line number and the start and end flags. The reserved bits 13:8 are ignored. The header of the lowest-numbered lane that passes is used. A line is good when all four lanes pass the CRC-8 and agree, and all four lanes pass the CRC-32. A line with a valid header is committed to its slot with its good flag, so that a single failed line reaches the aligner as a known bad line. A line without a valid header has no trustworthy line number and is not committed.
+
+Each pair of lanes is compared a nibble at a time as the header arrives, and the six results are ready at position 5. The CRC-32 of a lane passes when its register, run on over the eight received CRC nibbles, holds the residue 0xC704DD7B. Processing 32 bits is a bijection of the register, so this happens exactly when the received CRC is the complement of the register after position 1,031.
 
 2.3.4 Retraining
 ^^^^^^^^^^^^^^^^
@@ -194,7 +200,9 @@ ring_line extends the 16-bit header number to 32 bits on its own, because the al
 2.4.1 Organization
 ^^^^^^^^^^^^^^^^^^
 
-There is one store per stripe and stream, eight in all. A store holds 11 slots of 272 words of 16 bits, 2,992 words or 5,984 bytes, and is mapped to three DP16KD of 1,024 x 18. The eight stores use 24 block RAMs. Slot n starts at word 272n. Word w of a slot holds stripe columns 2w (bits 7:0) and 2w+1 (bits 15:8), and stripe s column c is swath column 512s - 16 + c.
+There is one store per stripe and stream, eight in all. A store holds 11 slots of 272 words of 16 bits, 2,992 words or 5,984 bytes, and is mapped to three DP16KD. The write port is 1,024 x 18 and takes a word per rx cycle. The read port is 2,048 x 9 and returns one stripe column per pix cycle, so no column select follows the block RAMs. The eight stores use 24 block RAMs. Slot n starts at word 272n and at column 544n. Word w of a slot holds stripe columns 2w (bits 7:0) and 2w+1 (bits 15:8), and stripe s column c is swath column 512s - 16 + c.
+
+A slot is 17 x 16 words and 17 x 32 columns long, so both sides keep the slot base as 17n. The writer adds it to the upper bits of the word offset and the aligner to the upper bits of the column, and the low 4 or 5 bits pass unchanged.
 
 The writer places pixel group g into stripe s when 128s - 4 <= g <= 128s + 131, at words 2g + 8 - 256s and 2g + 9 - 256s of the slot. Halo columns are thus written to both neighbouring stripes. Words 0 to 7 of stripe 0 and words 264 to 271 of stripe 3 are never written. The aligner reads swath column 0 or 2047 in their place, which repeats the swath edge column into the outer halo.
 
@@ -211,7 +219,7 @@ A store holds 11 lines for the following reasons:
 2.4.3 Slot status
 ^^^^^^^^^^^^^^^^^
 
-Every slot has a status word in registers of the rx domain. It is written once, in the verdict cycle of its line, and does not change while the slot is committed. Its fields are given below.
+Every slot has a status word in a 16 x 21 distributed RAM of the rx domain (TRELLIS_DPR16X4), one per link. It is written once, in the verdict cycle of its line, and does not change while the slot is committed. The slot reader reads it through two asynchronous ports, one at the slot of its head and one at the newest committed slot. The RAM is not reset. Its contents after power-on are zero, and a reset of either domain leaves them as they were, which does no harm because only committed slots are read. Its fields are given below.
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
@@ -234,7 +242,7 @@ The writer owns a commit pointer and the aligner a release pointer. Both count f
 
 A pointer crosses through two flip-flops into pix and three into rx, and then through one more register that holds the reset value while its own side of the crossing is not open. The state of the partner's flush handshake crosses through the synchronizer alone. A pointer that a reset has changed is therefore never used before the reset has been seen in the partner's state.
 
-The slot status crosses without a synchronizer. It is written one cycle before the commit pointer moves and is read by the aligner only for slots that the qualified commit pointer shows committed, at least three pix cycles later.
+The slot status crosses without a synchronizer. It is written one cycle before the commit pointer moves and is read by the aligner only for slots that the qualified commit pointer shows committed, at least three pix cycles later. The read address is a pix register and the read data is registered in pix, so the path through the RAM's read port lies in the pix domain.
 
 2.5.2 Flush handshake
 ^^^^^^^^^^^^^^^^^^^^^
@@ -437,7 +445,27 @@ The ranges of this port give each row slot its cause bits, and the record builde
 2.9 Resets
 ~~~~~~~~~~
 
-Every register of the unit is reset asynchronously by the reset of its own domain, except the event counters and the memories. The reset may be asserted asynchronously, and must be released synchronously. The effect of each reset alone is given in the next table.
+Every register of the unit is reset asynchronously by the reset of its own domain, except the event counters, the memories and the registers of the next table. Each of those is loaded before it is read after every reset, so its value through a reset is never seen, and its load uses the flip-flop's own synchronous set or reset. The reset may be asserted asynchronously, and must be released synchronously.
+
+The registers without a reset are listed below.
+
+=============  ===========  ====================================================================
+Register       Module       Loaded
+=============  ===========  ====================================================================
+crc8_state     fdf_link_rx  to 0 in every cycle outside a frame
+crc32_state    fdf_link_rx  to all ones in every cycle outside a frame
+silent         fdf_lane_rx  to 0 in every cycle outside HUNT and LOCK
+run            fdf_lane_rx  to 0 at the end of every LOAD, before the first tap is judged
+tap_good       fdf_lane_rx  as run
+window_length  fdf_lane_rx  as run
+best_length    fdf_lane_rx  as run
+window_start   fdf_lane_rx  with the first good tap of a window, before it is read
+best_start     fdf_lane_rx  with the first window longer than best_length, before it is read
+column         fdf_aligner  to 0 by every line the engine starts, read only while it runs
+held_idle      fdf_aligner  to 0 by every range that enters the holder, read only while held
+=============  ===========  ====================================================================
+
+The effect of each reset alone is given in the next table.
 
 =========  ==============================================================================
 Reset      Effect
@@ -486,20 +514,30 @@ D       extra wait of the first line of a new segment for the empty slot        
 
 With the leading stream L line periods ahead, the slot comes free in time while L <= 11 - (W + d + R + D) / 640. Without a wait (D = 0) this gives 9.16 lines, so every lead up to the 9 lines of rule 11 fits. The empty slot costs nothing when the aligner is waiting for the new segment anyway, as at a swath turnaround, because it is sent as soon as the break is certain. It costs one slot when the first line of the new segment is ready as soon as the break is known, which happens at back-to-back swaths and after a gap. D is then 1,152 - 640 = 512 cycles for lines that arrive on time, and at most 576 after a backlog, which gives a limit of 8.36 and 8.26 lines at that line. The specification's lead of 8 lines therefore fits with 0.26 line (166 pix cycles) in hand. A lead between about 8.3 and 9 lines at the first line of such a segment costs one line of the leading stream for lack of a slot, and that line is reported uninspected with cause bit 2. The wait is worked off by the 64 spare cycles of every line period in 576 / 64 = 9 line periods. ``make -C tb/link_smoke lead`` runs back-to-back swaths with link B 8.2 and 8.6 lines behind. At 8.2 lines every line is inspected, and at 8.6 lines line 11 of the new swath is lost on link A and reported with cause bits 0 and 2.
 
-The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 5,677 LUT4, 869 CCU2C, 16 DPR16X4 and 4,603 flip-flops for the whole unit, of which the aligner takes 2,084 LUT4, 409 CCU2C and 1,255 flip-flops. Its logic is also counted in section 13.
+The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 3,808 LUT4, 574 CCU2C, 36 DPR16X4 and 3,726 flip-flops for the whole unit, of which the aligner takes 1,374 LUT4, 306 CCU2C and 1,252 flip-flops. Of the distributed RAMs, 16 hold the deskew delay lines and 20 the slot status. Its logic is also counted in section 13.
 
-Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of context on LFE5U-85F-7BG554 with nextpnr-ecp5 (--out-of-context --placer static). The IDDRX2F and DELAYF cells are removed for these runs and their outputs become inputs, because nextpnr places them only next to a pad. The maximum frequencies are given below for seeds 1, 2 and 3.
+The logic of each module is given in the next table, from the same synthesis with -noflatten. A module's own logic excludes the modules it instantiates.
+
+==================  =====  ======  =====  =======  =====  ======
+Module              Count  LUT4    CCU2C  DPR16X4  FF     DP16KD
+==================  =====  ======  =====  =======  =====  ======
+fdf_lane_rx         8      143     20     0        138    0
+fdf_link_rx, own    2      624     50     18       644    0
+fdf_line_store      8      19      0      0        2      3
+fdf_slot_reader     2      126     15     0        81     0
+fdf_aligner, own    1      1,094   276    0        1,052  0
+==================  =====  ======  =====  =======  =====  ======
+
+Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of context on LFE5U-85F-7BG554 with nextpnr-ecp5 (--out-of-context --placer static --threads 1). The IDDRX2F and DELAYF cells are removed for these runs and their outputs become inputs, because nextpnr places them only next to a pad. The maximum frequencies are given below for seeds 1, 2 and 3.
 
 =============  ======  ===================================
 Module         Target  Maximum frequency (MHz)
 =============  ======  ===================================
-fdf_link_rx    173     194.8, 184.4, 181.4
-fdf_aligner    100     114.3, 115.2, 115.0
+fdf_link_rx    173     187.2, 194.0, 175.3
+fdf_aligner    100     112.9, 114.5, 116.2
 =============  ======  ===================================
 
-The receiver figures were taken before lane_a_ddr_reset was added. That input only reaches the IDDRX2F cells, which these runs remove, so the receiver was not run again. The aligner figures are those of the power-on rule of section 2.6.5, placed with one thread.
-
-Placed together in one out-of-context run (heap placer, seed 1), the whole unit reaches 107.2 MHz on pix but only 168.0 MHz on rx_a and 154.8 MHz on rx_b, so the receivers meet 173 MHz alone but not beside the stores and the aligner. The worst paths are the register enables of the lane sweep state machine.
+Placed together in one out-of-context run (heap placer, seed 1), the whole unit reaches 107.2 MHz on pix but only 168.0 MHz on rx_a and 154.8 MHz on rx_b, so the receivers meet 173 MHz alone but not beside the stores and the aligner. The worst paths are the register enables of the lane sweep state machine. That run was made before the sweep was shared between the lanes (Out-of-context timing of the link receiver and the aligner, section 7) and has not been repeated.
 
 2.11 Verification
 ~~~~~~~~~~~~~~~~~
