@@ -1,5 +1,5 @@
 // ============================================================================
-// fdf_lane_rx.v  one lane: delay sweep, deserializer, sync search
+// fdf_lane_rx.v  one lane: delay, deserializer, tap window, sync search
 // ============================================================================
 module fdf_lane_rx #(
     parameter integer GOOD_RUN    = 12,
