@@ -125,7 +125,7 @@ The lane keeps the last 51 received bits. At each of the four bit offsets it loo
 2.2.4 Loss of a lane
 ^^^^^^^^^^^^^^^^^^^^
 
-In HUNT and LOCK the lane counts rx cycles that are not clean idle. The count is cleared by a sync word and held during clean idle, so a link that only idles between swaths is not retrained and keeps the first line after the turnaround. When the count reaches 2,218 the lane reports that it is lost.
+In HUNT and LOCK the lane counts rx cycles that are not clean idle. The count is cleared by a sync word and held during clean idle, so a link that only idles between swaths is not retrained and keeps the first line after the turnaround. When the count reaches 2,218 the lane reports that it is lost. The count is kept in a 12-bit XNOR shift register (taps 12, 6, 4 and 1, period 4,095) that needs no carry chain, and the state that stands for 2,217 is derived from LOST_CYCLES when the design is elaborated. LOST_CYCLES must therefore not exceed 4,095.
 
 2.3 Link receiver
 ~~~~~~~~~~~~~~~~~

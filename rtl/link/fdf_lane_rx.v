@@ -258,12 +258,13 @@ module fdf_lane_rx #(
         end
     end
 
-    // Changes only at the end of a dwell, so it is decoded a cycle early
+    // Changes only at the end of a dwell, so it is decoded a cycle early. A
+    // window never grows past the best one, so reaching it is equality.
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
             window_longer <= 1'b0;
         else
-            window_longer <= window_length >= best_length;
+            window_longer <= window_length == best_length;
     end
 
     // ========================================================================
@@ -271,7 +272,25 @@ module fdf_lane_rx #(
     // ========================================================================
     // Idle cycles do not count, so a link that only idles between swaths is
     // not retrained and its first line after the turnaround is kept.
-    wire silent_end = searching && !retrain && !sync_seen && !clean && silent == SILENT_LAST;
+    //
+    // The count is a 12-bit XNOR shift register (taps 12, 6, 4 and 1, period
+    // 4,095) instead of a binary counter, because it needs no carry chain.
+    // It holds SILENT_STATE after exactly LOST_CYCLES - 1 counts, so
+    // LOST_CYCLES must not exceed 4,095.
+    function [11:0] silent_after;
+        input [11:0] steps;
+        integer      step;
+        begin
+            silent_after = 12'd0;
+            for (step = 0; step < steps; step = step + 1)
+                silent_after = {silent_after[10:0],
+                                ~(silent_after[11] ^ silent_after[5] ^ silent_after[3] ^ silent_after[0])};
+        end
+    endfunction
+
+    localparam [11:0] SILENT_STATE = silent_after(SILENT_LAST);
+
+    wire silent_end = searching && !retrain && !sync_seen && !clean && silent == SILENT_STATE;
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
@@ -287,7 +306,7 @@ module fdf_lane_rx #(
         if (!searching || retrain || sync_seen || silent_end)
             silent <= 12'd0;
         else if (!clean)
-            silent <= silent + 12'd1;
+            silent <= {silent[10:0], ~(silent[11] ^ silent[5] ^ silent[3] ^ silent[0])};
     end
 
     // ========================================================================
