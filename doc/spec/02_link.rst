@@ -514,14 +514,14 @@ D       extra wait of the first line of a new segment for the empty slot        
 
 With the leading stream L line periods ahead, the slot comes free in time while L <= 11 - (W + d + R + D) / 640. Without a wait (D = 0) this gives 9.16 lines, so every lead up to the 9 lines of rule 11 fits. The empty slot costs nothing when the aligner is waiting for the new segment anyway, as at a swath turnaround, because it is sent as soon as the break is certain. It costs one slot when the first line of the new segment is ready as soon as the break is known, which happens at back-to-back swaths and after a gap. D is then 1,152 - 640 = 512 cycles for lines that arrive on time, and at most 576 after a backlog, which gives a limit of 8.36 and 8.26 lines at that line. The specification's lead of 8 lines therefore fits with 0.26 line (166 pix cycles) in hand. A lead between about 8.3 and 9 lines at the first line of such a segment costs one line of the leading stream for lack of a slot, and that line is reported uninspected with cause bit 2. The wait is worked off by the 64 spare cycles of every line period in 576 / 64 = 9 line periods. ``make -C tb/link_smoke lead`` runs back-to-back swaths with link B 8.2 and 8.6 lines behind. At 8.2 lines every line is inspected, and at 8.6 lines line 11 of the new swath is lost on link A and reported with cause bits 0 and 2.
 
-The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 3,808 LUT4, 574 CCU2C, 36 DPR16X4 and 3,726 flip-flops for the whole unit, of which the aligner takes 1,374 LUT4, 306 CCU2C and 1,252 flip-flops. Of the distributed RAMs, 16 hold the deskew delay lines and 20 the slot status. Its logic is also counted in section 13.
+The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 3,840 LUT4, 494 CCU2C, 36 DPR16X4 and 3,726 flip-flops for the whole unit, of which the aligner takes 1,374 LUT4, 306 CCU2C and 1,252 flip-flops. Of the distributed RAMs, 16 hold the deskew delay lines and 20 the slot status. Its logic is also counted in section 13.
 
 The logic of each module is given in the next table, from the same synthesis with -noflatten. A module's own logic excludes the modules it instantiates.
 
 ==================  =====  ======  =====  =======  =====  ======
 Module              Count  LUT4    CCU2C  DPR16X4  FF     DP16KD
 ==================  =====  ======  =====  =======  =====  ======
-fdf_lane_rx         8      143     20     0        138    0
+fdf_lane_rx         8      150     10     0        138    0
 fdf_link_rx, own    2      624     50     18       644    0
 fdf_line_store      8      19      0      0        2      3
 fdf_slot_reader     2      126     15     0        81     0
@@ -533,7 +533,7 @@ Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of conte
 =============  ======  ===================================
 Module         Target  Maximum frequency (MHz)
 =============  ======  ===================================
-fdf_link_rx    173     187.2, 194.0, 175.3
+fdf_link_rx    173     196.5, 198.0, 182.7
 fdf_aligner    100     112.9, 114.5, 116.2
 =============  ======  ===================================
 

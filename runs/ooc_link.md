@@ -126,3 +126,67 @@ Info: Max frequency for clock 'pix_clk': 115.01 MHz (PASS at 100.00 MHz)
 All three seeds still meet 100 MHz, with about 14 MHz less margin on seeds 2 and 3 than before. The worst path of seed 1 (3.48 ns logic, 5.28 ns routing) runs from the head offset of the classification stage through the decision's cause logic, as in section 5, and does not pass through the new logic. The lower figures are therefore taken to come from placement, but these runs cannot separate placement from the change.
 
 The receiver `fdf_link_rx` is unchanged and was not run again. The whole-unit run of section 4 was not repeated, the crossing paths are still not timed, and the acknowledge path from `lane_a_halted` into the sequencer's synchronizer is an asynchronous input that no run times.
+
+## 7. Area of the receivers and the aligner
+
+The unit needed about 7,400 LUTs against the requirement's estimate of 3,000 for link receive and deskew. Hierarchical synthesis of `fdf_link` (`-noflatten`) put 1,880 LUTs in the aligner, 958 in each receiver, 300 in each of the eight lanes, 516 in each slot reader and 35 in each line store. The cones of the netlist, grouped by the registers they feed, showed where they went. Each slot reader chose its head and newest line from 231 registers of slot status through two 11-way multiplexers. Every lane kept its own copy of the dwell counter, the tap and the sweep states, although the four lanes of a link sweep in the same cycles. About 40 % of the aligner was carry chains, many of them compares of a line number or a column with a constant. The CRC registers of each lane were loaded through a multiplexer in front of every bit because they also carried the asynchronous reset.
+
+The following changes were made, none of which changes what the unit does at its ports:
+
+* the slot status is a 16 x 21 distributed RAM per link with two asynchronous read ports
+* the dwell counter, the tap and the one-hot sweep states are kept once per link, with one count for the reload and MOVE pulses of the lanes that go on to SET, and the lanes receive registered strobes
+* the lane nibble is taken from the bit history, the header lanes are compared a nibble at a time, and the CRC-32 is checked by its residue 0xC704DD7B in the cycle after the frame
+* the silence count of a lane is a 12-bit XNOR shift register, and the longer-window test is an equality, because a window never grows past the best one
+* the line stores are read a byte at a time (read port 2,048 x 9), and both sides add the slot base in units of 16 words or 32 columns to the upper address bits only
+* constant compares of positions, groups, columns, leads and spans are decoded from bits, and the empty slot is decided from `last_covered` instead of a 32-bit compare
+* registers that are always loaded before they are read after a reset lose the reset, so that their loads use the flip-flops' synchronous set and reset (Link receive and line alignment, section 2.9)
+
+The resources were counted with the command below, on commit 3873c4c (before) and on this change (after).
+
+```
+yosys -p "read_verilog -DSYNTHESIS rtl/common/fdf_sync_bits.v rtl/common/fdf_sync_flush.v \
+    rtl/common/fdf_sync_count.v rtl/link/*.v; synth_ecp5 -top fdf_link -nowidelut -noflatten; stat"
+```
+
+The figures are given per instance of each module, without the modules it instantiates. LUTs counts LUT4 plus two for every CCU2C.
+
+| Module          | Count | Version | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | LUTs  |
+|-----------------|------:|---------|------:|------:|--------:|------:|-------:|------:|
+| fdf_lane_rx     | 8     | before  | 230   | 35    | 0       | 164   | 0      | 300   |
+| fdf_lane_rx     | 8     | after   | 150   | 10    | 0       | 138   | 0      | 170   |
+| fdf_link_rx     | 2     | before  | 792   | 83    | 8       | 977   | 0      | 958   |
+| fdf_link_rx     | 2     | after   | 624   | 50    | 18      | 644   | 0      | 724   |
+| fdf_slot_reader | 2     | before  | 480   | 18    | 0       | 81    | 0      | 516   |
+| fdf_slot_reader | 2     | after   | 126   | 15    | 0       | 81    | 0      | 156   |
+| fdf_line_store  | 8     | before  | 35    | 0     | 0       | 2     | 3      | 35    |
+| fdf_line_store  | 8     | after   | 19    | 0     | 0       | 2     | 3      | 19    |
+| fdf_aligner     | 1     | before  | 1,134 | 373   | 0       | 1,055 | 0      | 1,880 |
+| fdf_aligner     | 1     | after   | 1,094 | 276   | 0       | 1,052 | 0      | 1,646 |
+| fdf_link, whole | 1     | before  | 5,880 | 879   | 16      | 4,679 | 24     | 7,638 |
+| fdf_link, whole | 1     | after   | 4,028 | 510   | 36      | 3,802 | 24     | 5,048 |
+
+Without `-noflatten` the whole unit goes from 5,669 LUT4, 869 CCU2C, 16 DPR16X4 and 4,603 flip-flops (7,407 LUTs) to 3,840 LUT4, 494 CCU2C, 36 DPR16X4 and 3,726 flip-flops (4,828 LUTs). The 20 new DPR16X4 cost about 60 more logic cells after packing, so the unit saves about 2,520 cells. After placement the receiver needs 1,672 TRELLIS_COMB instead of 2,542 and the aligner 2,211 instead of 3,156 (seed 1 of the runs below).
+
+Timing used the commands of sections 1 and 5 with `--threads 1`, seeds 1, 2 and 3, on both versions in the same session. The receiver netlist includes the slot status RAM.
+
+| Module      | Target  | Version | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
+|-------------|--------:|---------|------------:|------------:|------------:|
+| fdf_link_rx | 173 MHz | before  | 178.22 MHz  | 179.69 MHz  | 178.70 MHz  |
+| fdf_link_rx | 173 MHz | after   | 196.46 MHz  | 197.98 MHz  | 182.68 MHz  |
+| fdf_aligner | 100 MHz | before  | 114.25 MHz  | 115.18 MHz  | 115.01 MHz  |
+| fdf_aligner | 100 MHz | after   | 112.92 MHz  | 114.50 MHz  | 116.16 MHz  |
+
+```
+Info: Max frequency for clock 'rx_clk': 182.68 MHz (PASS at 173.00 MHz)
+Info: Max frequency for clock 'pix_clk': 112.92 MHz (PASS at 100.00 MHz)
+```
+
+Two intermediate versions of the receiver missed 173 MHz on one seed. With the sweep states decoded in every lane, seed 1 reached 168.98 MHz on a path from the state register through four LUT levels into the synchronous reset of a lane's run count. With the residue compared on the output of the last CRC-32 update, seed 2 reached 172.92 MHz. The registered strobes and the compare in the cycle after the frame removed both paths, and the figures above are those of the final netlist. The worst path of seed 3 now runs from the bit history through the sync word compare into the chosen bit offset, logic that this change did not touch. The worst path of the aligner on seed 1 is the cause logic of the decision, as in section 6.
+
+## 8. Checks of the area change
+
+`make unit-link` passed 341 of 341 checks, `make -C tb/unit_link fault` caught 4 of 4 planted faults, `make -C tb/link_smoke` passed its lint, run and corrupt targets, `make lint` reported no warning, and `make -C tb/top -j2 ci` passed 89 of 89 checks, including the four-state run. The planted fault `edge_column` now edits the bit decode of the stripe 0 clamp, which replaced the compare it used to edit.
+
+Both timed modules were also compared cycle by cycle with their previous versions (commit 3873c4c) in Icarus Verilog, on random stimulus, with every output compared in every cycle. The receiver testbench replaces DELAYF and IDDRX2F with models whose data depend on the tap, with eyes of 9 to 40 taps that are only 5 taps wide on some lanes for the first sweep, and sends framed lines with CRC faults, silent lanes and a stalled release pointer, with DWELL 48. On the final receiver, seeds 34 to 37 of 400,000 rx cycles each gave no difference, with 4 to 10 locks, 19 to 60 failed lines, 32 to 124 lines dropped for lack of a slot and one loss of a lane. The aligner testbench drives both crossings from writer models, with gaps, jumps, new swaths, failed lines, lock changes, pix resets and a stalled range port. On the final aligner, seeds 2 to 13 of 300,000 pix cycles each gave no difference, with 114 to 404 lines, 3 to 9 pix resets and 34 to 106 ranges. These testbenches need the previous RTL and are not part of the repository. Each failed on a planted difference: the receiver with the MOVE count of SET taken from the dwell counter, which was the first version of the shared sweep, and with other taps in the silence register, and the aligner with the empty slot decided from `fresh` alone.
+
+The following were not checked. The whole unit was not placed out of context again (section 4), the crossing paths are still not timed, `make -C tb/unit_link long` was not run, and the resource table of the resources section of the specification still holds the previous figures for the link.
