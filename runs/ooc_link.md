@@ -187,6 +187,6 @@ Two intermediate versions of the receiver missed 173 MHz on one seed. With the s
 
 `make unit-link` passed 341 of 341 checks, `make -C tb/unit_link fault` caught 4 of 4 planted faults, `make -C tb/link_smoke` passed its lint, run and corrupt targets, `make lint` reported no warning, and `make -C tb/top -j2 ci` passed 89 of 89 checks, including the four-state run. The planted fault `edge_column` now edits the bit decode of the stripe 0 clamp, which replaced the compare it used to edit.
 
-Both timed modules were also compared cycle by cycle with their previous versions (commit 3873c4c) in Icarus Verilog, on random stimulus, with every output compared in every cycle. The receiver testbench replaces DELAYF and IDDRX2F with models whose data depend on the tap, with eyes of 9 to 40 taps that are only 5 taps wide on some lanes for the first sweep, and sends framed lines with CRC faults, silent lanes and a stalled release pointer, with DWELL 48. On the final receiver, seeds 34 to 37 of 400,000 rx cycles each gave no difference, with 4 to 10 locks, 19 to 60 failed lines, 32 to 124 lines dropped for lack of a slot and one loss of a lane. The aligner testbench drives both crossings from writer models, with gaps, jumps, new swaths, failed lines, lock changes, pix resets and a stalled range port. On the final aligner, seeds 2 to 13 of 300,000 pix cycles each gave no difference, with 114 to 404 lines, 3 to 9 pix resets and 34 to 106 ranges. These testbenches need the previous RTL and are not part of the repository. Each failed on a planted difference: the receiver with the MOVE count of SET taken from the dwell counter, which was the first version of the shared sweep, and with other taps in the silence register, and the aligner with the empty slot decided from `fresh` alone.
+Both timed modules were also compared cycle by cycle with their previous versions (commit 3873c4c) in Icarus Verilog, on random stimulus, with every output compared in every cycle. The receiver testbench replaces DELAYF and IDDRX2F with models whose data depend on the tap, with eyes of 9 to 40 taps that are only 5 taps wide on some lanes for the first sweep, and sends framed lines with CRC faults, silent lanes and a stalled release pointer, with DWELL 48. On the final receiver, seeds 34 to 37 of 400,000 rx cycles each gave no difference, with 7 to 10 locks, 29 to 40 failed lines, 63 to 96 lines dropped for lack of a slot and one loss of a lane in all. The aligner testbench drives both crossings from writer models, with gaps, jumps, new swaths, failed lines, lock changes, pix resets and a stalled range port. On the final aligner, seeds 2 to 13 of 300,000 pix cycles each gave no difference, with 114 to 404 lines, 3 to 9 pix resets and 34 to 106 ranges. These testbenches need the previous RTL and are not part of the repository. Each failed on a planted difference: the receiver with the MOVE count of SET taken from the dwell counter, which was the first version of the shared sweep, and with other taps in the silence register, and the aligner with the empty slot decided from `fresh` alone.
 
 The following were not checked. The whole unit was not placed out of context again (section 4), the crossing paths are still not timed, `make -C tb/unit_link long` was not run, and the resource table of the resources section of the specification still holds the previous figures for the link.
