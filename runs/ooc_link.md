@@ -181,7 +181,7 @@ Info: Max frequency for clock 'rx_clk': 182.68 MHz (PASS at 173.00 MHz)
 Info: Max frequency for clock 'pix_clk': 112.92 MHz (PASS at 100.00 MHz)
 ```
 
-Two intermediate versions of the receiver missed 173 MHz on one seed. With the sweep states decoded in every lane, seed 1 reached 168.98 MHz on a path from the state register through four LUT levels into the synchronous reset of a lane's run count. With the residue compared on the output of the last CRC-32 update, seed 2 reached 172.92 MHz. The registered strobes and the compare in the cycle after the frame removed both paths, and the figures above are those of the final netlist. The worst path of seed 3 now runs from the bit history through the sync word compare into the chosen bit offset, logic that this change did not touch. The worst path of the aligner on seed 1 is the cause logic of the decision, as in section 6.
+Two intermediate versions of the receiver missed 173 MHz on one seed. With the sweep states decoded in every lane, seed 1 reached 168.98 MHz on a path from the state register through four LUT levels into the synchronous reset of a lane's run count. With the residue compared on the output of the last CRC-32 update, seed 2 reached 172.92 MHz. The registered strobes and the compare in the cycle after the frame removed both paths, and the figures above are those of the final netlist. The worst path of seed 3 now runs from the bit history through the sync word compare into the register of the lowest matching bit offset (1.88 ns logic, 3.60 ns routing). The worst path of the aligner on seed 1 is the cause logic of the decision, as in section 6.
 
 ## 8. Checks of the area change
 
