@@ -17,9 +17,12 @@ module fdf_aligner #(
     output wire [1:0]   scan_reader_state,
     input  wire [4:0]   scan_commit_gray,
     output wire [4:0]   scan_release_gray,
-    input  wire [230:0] scan_slot_status,
-    output reg  [47:0]  scan_read_address,
-    input  wire [63:0]  scan_read_data,
+    output wire [3:0]   scan_head_slot_address,
+    input  wire [20:0]  scan_head_status,
+    output wire [3:0]   scan_newest_slot_address,
+    input  wire [15:0]  scan_newest_line,
+    output reg  [51:0]  scan_read_address,
+    input  wire [31:0]  scan_read_data,
 
     // Reference stream
     input  wire         reference_locked,
@@ -27,9 +30,12 @@ module fdf_aligner #(
     output wire [1:0]   reference_reader_state,
     input  wire [4:0]   reference_commit_gray,
     output wire [4:0]   reference_release_gray,
-    input  wire [230:0] reference_slot_status,
-    output reg  [47:0]  reference_read_address,
-    input  wire [63:0]  reference_read_data,
+    output wire [3:0]   reference_head_slot_address,
+    input  wire [20:0]  reference_head_status,
+    output wire [3:0]   reference_newest_slot_address,
+    input  wire [15:0]  reference_newest_line,
+    output reg  [51:0]  reference_read_address,
+    input  wire [31:0]  reference_read_data,
 
     // Stripe bus
     output reg          stripe_valid,
@@ -115,47 +121,53 @@ module fdf_aligner #(
     reg  [3:0]  current_scan_slot, current_reference_slot;
 
     fdf_slot_reader scan_reader (
-        .clk           (pix_clk),
-        .reset         (pix_reset),
-        .close         (quiesce),
-        .hold          (scan_hold),
-        .writer_state  (scan_writer_state),
-        .reader_state  (scan_reader_state),
-        .commit_gray   (scan_commit_gray),
-        .release_gray  (scan_release_gray),
-        .slot_status   (scan_slot_status),
-        .take          (scan_take),
-        .take_done     (scan_take_done),
-        .finish        (scan_finish),
-        .finish_slot   (current_scan_slot),
-        .closed        (scan_closed),
-        .head_valid    (scan_present),
-        .head_slot     (scan_head_slot),
-        .head_status   (scan_head),
-        .newest_line   (scan_newest),
-        .commit_seen   (scan_commit_seen)
+        .clk                (pix_clk),
+        .reset              (pix_reset),
+        .close              (quiesce),
+        .hold               (scan_hold),
+        .writer_state       (scan_writer_state),
+        .reader_state       (scan_reader_state),
+        .commit_gray        (scan_commit_gray),
+        .release_gray       (scan_release_gray),
+        .status_head_slot   (scan_head_slot_address),
+        .status_head        (scan_head_status),
+        .status_newest_slot (scan_newest_slot_address),
+        .status_newest      (scan_newest_line),
+        .take               (scan_take),
+        .take_done          (scan_take_done),
+        .finish             (scan_finish),
+        .finish_slot        (current_scan_slot),
+        .closed             (scan_closed),
+        .head_valid         (scan_present),
+        .head_slot          (scan_head_slot),
+        .head_status        (scan_head),
+        .newest_line        (scan_newest),
+        .commit_seen        (scan_commit_seen)
     );
 
     fdf_slot_reader reference_reader (
-        .clk           (pix_clk),
-        .reset         (pix_reset),
-        .close         (quiesce),
-        .hold          (reference_hold),
-        .writer_state  (reference_writer_state),
-        .reader_state  (reference_reader_state),
-        .commit_gray   (reference_commit_gray),
-        .release_gray  (reference_release_gray),
-        .slot_status   (reference_slot_status),
-        .take          (reference_take),
-        .take_done     (reference_take_done),
-        .finish        (reference_finish),
-        .finish_slot   (current_reference_slot),
-        .closed        (reference_closed),
-        .head_valid    (reference_present),
-        .head_slot     (reference_head_slot),
-        .head_status   (reference_head),
-        .newest_line   (reference_newest),
-        .commit_seen   (reference_commit_seen)
+        .clk                (pix_clk),
+        .reset              (pix_reset),
+        .close              (quiesce),
+        .hold               (reference_hold),
+        .writer_state       (reference_writer_state),
+        .reader_state       (reference_reader_state),
+        .commit_gray        (reference_commit_gray),
+        .release_gray       (reference_release_gray),
+        .status_head_slot   (reference_head_slot_address),
+        .status_head        (reference_head_status),
+        .status_newest_slot (reference_newest_slot_address),
+        .status_newest      (reference_newest_line),
+        .take               (reference_take),
+        .take_done          (reference_take_done),
+        .finish             (reference_finish),
+        .finish_slot        (current_reference_slot),
+        .closed             (reference_closed),
+        .head_valid         (reference_present),
+        .head_slot          (reference_head_slot),
+        .head_status        (reference_head),
+        .newest_line        (reference_newest),
+        .commit_seen        (reference_commit_seen)
     );
 
     assign quiesce_acknowledge = scan_closed && reference_closed;
@@ -202,8 +214,11 @@ module fdf_aligner #(
     wire [15:0] reference_offset = reference_head[15:0] - expected[15:0];
     wire [15:0] scan_spread      = scan_newest - expected[15:0];
     wire [15:0] reference_spread = reference_newest - expected[15:0];
+    // Only bits 15:5 are looked at, for 0 to 31 lines behind
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] scan_back        = previous_last - scan_head[15:0];
     wire [15:0] reference_back   = previous_last - reference_head[15:0];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire scan_near_behind      = scan_offset[15:7] == 9'h1FF;
     wire reference_near_behind = reference_offset[15:7] == 9'h1FF;
@@ -213,6 +228,15 @@ module fdf_aligner #(
     wire reference_in_range    = !reference_offset[15] && reference_offset[15:12] == 4'd0;
     wire scan_plain            = scan_present && !scan_head[F_START];
     wire reference_plain       = reference_present && !reference_head[F_START];
+
+    // 9 to 4,095 lines, decoded without a carry chain
+    function leading;
+        input [15:0] distance;
+        begin
+            leading = distance[15:12] == 4'd0 &&
+                      (distance[11:4] != 8'd0 || (distance[3] && distance[2:0] != 3'd0));
+        end
+    endfunction
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -253,9 +277,9 @@ module fdf_aligner #(
             reference_far <= running && reference_plain && !reference_near_behind && !reference_in_range;
 
             scan_remnant      <= running && scan_plain && !scan_near_behind && !scan_in_range &&
-                                 remnant_open && scan_back < 16'd32;
+                                 remnant_open && scan_back[15:5] == 11'd0;
             reference_remnant <= running && reference_plain && !reference_near_behind &&
-                                 !reference_in_range && remnant_open && reference_back < 16'd32;
+                                 !reference_in_range && remnant_open && reference_back[15:5] == 11'd0;
 
             scan_new      <= running && scan_present && scan_head[F_START] && !fresh;
             reference_new <= running && reference_present && reference_head[F_START] && !fresh;
@@ -272,12 +296,11 @@ module fdf_aligner #(
             scan_window      <= scan_plain && scan_offset[15:4] == 12'd0;
             reference_window <= reference_plain && reference_offset[15:4] == 12'd0;
 
-            scan_lead      <= !scan_spread[15] && scan_spread[15:12] == 4'd0 && scan_spread >= 16'd9;
-            reference_lead <= !reference_spread[15] && reference_spread[15:12] == 4'd0 &&
-                              reference_spread >= 16'd9;
+            scan_lead      <= leading(scan_spread);
+            reference_lead <= leading(reference_spread);
 
-            scan_lead_new      <= scan_newest[15:12] == 4'd0 && scan_newest >= 16'd9;
-            reference_lead_new <= reference_newest[15:12] == 4'd0 && reference_newest >= 16'd9;
+            scan_lead_new      <= leading(scan_newest);
+            reference_lead_new <= leading(reference_newest);
         end
     end
 
@@ -367,7 +390,8 @@ module fdf_aligner #(
     end
 
     // Gap: up to the nearer numbered head
-    wire        scan_nearer = !reference_ahead || (scan_ahead && scan_distance < reference_distance);
+    // Both distances are below 4,096 when they are compared
+    wire        scan_nearer = !reference_ahead || (scan_ahead && scan_distance[11:0] < reference_distance[11:0]);
     wire [15:0] gap_length_now = scan_nearer ? scan_distance : reference_distance;
     wire [31:0] gap_last_now   = scan_nearer ? scan_gap_last : reference_gap_last;
 
@@ -450,14 +474,16 @@ module fdf_aligner #(
     // The blank slot goes out as soon as a swath begins or a gap has moved
     // E, while the aligner may still wait for the first line of the new
     // segment. A swath end alone needs nothing, because rule 3 begins a
-    // swath before any line that follows it.
+    // swath before any line that follows it. Outside a fresh swath, E only
+    // moves past the line after the last one by a gap of two or more lines,
+    // which last_covered records, so no line numbers are compared.
     reg        empty_now;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset)
             empty_now <= 1'b0;
         else
-            empty_now <= last_valid && !last_pushed && (fresh || expected != last_next);
+            empty_now <= last_valid && !last_pushed && (fresh || last_covered);
     end
 
     wire       empty_reported = !last_end && !last_covered;
@@ -516,8 +542,10 @@ module fdf_aligner #(
                                 (!output_action ||
                                  (!empty_now && !descriptor_valid && (!range_wanted || range_ready)));
 
-    wire        extended_short = submit_last - held_first < 32'd63;
-    wire        submitted_short = submit_last - submit_first < 32'd63;
+    wire [31:0] extended_span   = submit_last - held_first;
+    wire [31:0] submitted_span  = submit_last - submit_first;
+    wire        extended_short  = extended_span[31:6] == 26'd0 && extended_span[5:0] != 6'd63;
+    wire        submitted_short = submitted_span[31:6] == 26'd0 && submitted_span[5:0] != 6'd63;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -529,7 +557,6 @@ module fdf_aligner #(
             held_cause   <= 8'd0;
             held_short   <= 1'b0;
             held_closing <= 1'b0;
-            held_idle    <= 12'd0;
             out_valid    <= 1'b0;
             out_first    <= 32'd0;
             out_last     <= 32'd0;
@@ -540,7 +567,6 @@ module fdf_aligner #(
                 out_valid <= 1'b0;
 
             if (submit) begin
-                held_idle <= 12'd0;
                 if (can_extend) begin
                     held_last  <= submit_last;
                     held_next  <= submit_last + 32'd1;
@@ -571,14 +597,19 @@ module fdf_aligner #(
                 out_cause    <= held_cause;
                 held_valid   <= 1'b0;
                 held_closing <= 1'b0;
-                held_idle    <= 12'd0;
-            end else if (held_valid && held_idle != CLOSE_IDLE) begin
-                held_idle <= held_idle + 12'd1;
             end
 
             if (decide && ((action == A_PAIR && both_good) || (action == A_PUSH && ended)))
                 held_closing <= 1'b1;
         end
+    end
+
+    // No reset, because every range that enters the holder clears the count
+    always @(posedge pix_clk) begin
+        if (submit)
+            held_idle <= 12'd0;
+        else if (held_valid && held_idle != CLOSE_IDLE)
+            held_idle <= held_idle + 12'd1;
     end
 
     assign uninspected_valid = out_valid;
@@ -634,6 +665,10 @@ module fdf_aligner #(
             initial_last   <= oldest_open_line + {16'd0, initial_step} - 32'd1;
         end
     end
+
+    // Swath number of a new swath, one incrementer for both cases
+    wire [15:0] swath_before = action == A_BEGIN ? swath : oldest_open_valid ? oldest_open_swath : 16'd0;
+    wire [15:0] swath_after  = swath_before + 16'd1;
 
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
@@ -759,7 +794,7 @@ module fdf_aligner #(
                         submit_cause   <= C_RESET;
                         if (initial_start) begin
                             expected    <= 32'd0;
-                            swath       <= (oldest_open_valid ? oldest_open_swath : 16'd0) + 16'd1;
+                            swath       <= swath_after;
                             submit_last <= 32'hFFFFFFFF;
                         end else if (oldest_open_valid) begin
                             expected    <= initial_line;
@@ -783,7 +818,7 @@ module fdf_aligner #(
                     end
 
                     A_BEGIN: begin
-                        swath         <= swath + 16'd1;
+                        swath         <= swath_after;
                         expected      <= 32'd0;
                         fresh         <= 1'b1;
                         ended         <= 1'b0;
@@ -842,8 +877,8 @@ module fdf_aligner #(
     reg         current_start;
     reg         current_end;
     reg         current_pushed;
-    reg  [11:0] scan_base;
-    reg  [11:0] reference_base;
+    reg  [7:0]  scan_base;
+    reg  [7:0]  reference_base;
 
     wire engine_free = !engine_active || column == SLOT_LAST;
 
@@ -852,7 +887,6 @@ module fdf_aligner #(
     always @(posedge pix_clk or posedge pix_reset) begin
         if (pix_reset) begin
             engine_active          <= 1'b0;
-            column                 <= 10'd0;
             current_data           <= 1'b0;
             current_scan_slot      <= 4'd0;
             current_reference_slot <= 4'd0;
@@ -861,8 +895,8 @@ module fdf_aligner #(
             current_start          <= 1'b0;
             current_end            <= 1'b0;
             current_pushed         <= 1'b0;
-            scan_base              <= 12'd0;
-            reference_base         <= 12'd0;
+            scan_base              <= 8'd0;
+            reference_base         <= 8'd0;
             scan_finish            <= 1'b0;
             reference_finish       <= 1'b0;
         end else begin
@@ -870,7 +904,6 @@ module fdf_aligner #(
             reference_finish <= 1'b0;
             if (descriptor_taken) begin
                 engine_active          <= 1'b1;
-                column                 <= 10'd0;
                 current_data           <= descriptor_data;
                 current_scan_slot      <= descriptor_scan_slot;
                 current_reference_slot <= descriptor_reference_slot;
@@ -879,11 +912,9 @@ module fdf_aligner #(
                 current_start          <= descriptor_start;
                 current_end            <= descriptor_end;
                 current_pushed         <= descriptor_pushed;
-                scan_base              <= {descriptor_scan_slot, 8'd0} + {4'd0, descriptor_scan_slot, 4'd0};
-                reference_base         <= {descriptor_reference_slot, 8'd0} +
-                                          {4'd0, descriptor_reference_slot, 4'd0};
+                scan_base              <= {descriptor_scan_slot, 4'd0} + {4'd0, descriptor_scan_slot};
+                reference_base         <= {descriptor_reference_slot, 4'd0} + {4'd0, descriptor_reference_slot};
             end else if (engine_active) begin
-                column <= column + 10'd1;
                 if (column == SLOT_LAST)
                     engine_active <= 1'b0;
                 if (column == FINISH_COLUMN && current_data) begin
@@ -894,14 +925,24 @@ module fdf_aligner #(
         end
     end
 
+    // No reset, because the column is only looked at while the engine is
+    // active, and every line starts it from 0
+    always @(posedge pix_clk) begin
+        if (descriptor_taken)
+            column <= 10'd0;
+        else if (engine_active)
+            column <= column + 10'd1;
+    end
+
     assign scan_hold      = (engine_active && current_data) || (descriptor_valid && descriptor_data);
     assign reference_hold = scan_hold;
 
     // Read addresses, with the outer halo of stripes 0 and 3 repeating the
-    // swath edge column
-    wire       reading = engine_active && column <= COLUMN_LAST;
-    wire [9:0] column_left  = column < 10'd16 ? 10'd16 : column;
-    wire [9:0] column_right = column > 10'd527 ? 10'd527 : column;
+    // swath edge column. A slot spans 544 columns, 17 times 32, so the base
+    // is kept in units of 32 columns and only the upper address bits add.
+    wire       reading = engine_active && (!column[9] || column[8:5] == 4'd0);
+    wire [9:0] column_left  = column[9:4] == 6'd0 ? 10'd16 : column;
+    wire [9:0] column_right = column[9] && column[8:4] != 5'd0 ? 10'd527 : column;
     wire [9:0] column_stripe [0:3];
 
     assign column_stripe[0] = column_left;
@@ -909,7 +950,6 @@ module fdf_aligner #(
     assign column_stripe[2] = column;
     assign column_stripe[3] = column_right;
 
-    reg  [3:0] select_1, select_2;
     reg        valid_1, valid_2;
     reg        first_1, first_2;
     reg        last_1, last_2;
@@ -917,10 +957,8 @@ module fdf_aligner #(
     always @(posedge pix_clk or posedge pix_reset) begin : read_side
         integer stripe;
         if (pix_reset) begin
-            scan_read_address      <= 48'd0;
-            reference_read_address <= 48'd0;
-            select_1               <= 4'd0;
-            select_2               <= 4'd0;
+            scan_read_address      <= 52'd0;
+            reference_read_address <= 52'd0;
             valid_1                <= 1'b0;
             valid_2                <= 1'b0;
             first_1                <= 1'b0;
@@ -929,11 +967,11 @@ module fdf_aligner #(
             last_2                 <= 1'b0;
         end else begin
             for (stripe = 0; stripe < 4; stripe = stripe + 1) begin
-                scan_read_address[12*stripe +: 12]      <= scan_base + {3'd0, column_stripe[stripe][9:1]};
-                reference_read_address[12*stripe +: 12] <= reference_base + {3'd0, column_stripe[stripe][9:1]};
-                select_1[stripe]                        <= column_stripe[stripe][0];
+                scan_read_address[13*stripe +: 13] <=
+                    {scan_base + {3'd0, column_stripe[stripe][9:5]}, column_stripe[stripe][4:0]};
+                reference_read_address[13*stripe +: 13] <=
+                    {reference_base + {3'd0, column_stripe[stripe][9:5]}, column_stripe[stripe][4:0]};
             end
-            select_2 <= select_1;
             valid_1  <= reading;
             valid_2  <= valid_1;
             first_1  <= reading && column == 10'd0;
@@ -971,12 +1009,8 @@ module fdf_aligner #(
                 stripe_pushed      <= current_pushed;
             end
             for (stripe = 0; stripe < 4; stripe = stripe + 1) begin
-                stripe_scan[8*stripe +: 8] <=
-                    !(valid_2 && current_data) ? 8'd0 :
-                    select_2[stripe] ? scan_read_data[16*stripe + 8 +: 8] : scan_read_data[16*stripe +: 8];
-                stripe_ref[8*stripe +: 8] <=
-                    !(valid_2 && current_data) ? 8'd0 :
-                    select_2[stripe] ? reference_read_data[16*stripe + 8 +: 8] : reference_read_data[16*stripe +: 8];
+                stripe_scan[8*stripe +: 8] <= valid_2 && current_data ? scan_read_data[8*stripe +: 8] : 8'd0;
+                stripe_ref[8*stripe +: 8]  <= valid_2 && current_data ? reference_read_data[8*stripe +: 8] : 8'd0;
             end
         end
     end

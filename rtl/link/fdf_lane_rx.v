@@ -1,10 +1,7 @@
 // ============================================================================
-// fdf_lane_rx.v  one lane: delay sweep, deserializer, sync search
+// fdf_lane_rx.v  one lane: delay, deserializer, tap window, sync search
 // ============================================================================
 module fdf_lane_rx #(
-    parameter integer TAPS        = 128,
-    parameter integer DWELL       = 1200,
-    parameter integer SETTLE      = 16,
     parameter integer GOOD_RUN    = 12,
     parameter integer MIN_EYE     = 8,
     parameter integer LOST_CYCLES = 2218
@@ -15,6 +12,22 @@ module fdf_lane_rx #(
     input  wire       ddr_reset,
     input  wire       lane_in,
     input  wire       retrain,
+
+    // Sweep sequencer of the link
+    input  wire       sweep_load,
+    input  wire       sweep_judge,
+    input  wire       sweep_step,
+    input  wire       sweep_choose,
+    input  wire       sweep_start,
+    input  wire       tap_start,
+    input  wire       tap_judged,
+    input  wire       sweep_move,
+    input  wire [6:0] sweep_tap,
+    input  wire       set_turn,
+    input  wire       set_move,
+    input  wire [6:0] set_tap,
+    input  wire       set_loaded,
+
     output reg  [3:0] nibble,
     output reg        sync_mark,
     output wire       locked,
@@ -26,25 +39,16 @@ module fdf_lane_rx #(
 
     localparam [31:0] SYNC_WORD = 32'h1ACFFC1D;
 
-    localparam integer TAP_LAST_VALUE    = TAPS - 1;
-    localparam integer DWELL_LAST_VALUE  = DWELL - 1;
     localparam integer SILENT_LAST_VALUE = LOST_CYCLES - 1;
 
-    localparam [6:0]  LAST_TAP    = TAP_LAST_VALUE[6:0];
-    localparam [10:0] DWELL_LAST  = DWELL_LAST_VALUE[10:0];
-    localparam [10:0] SETTLE_END  = SETTLE[10:0];
     localparam [3:0]  RUN_GOOD    = GOOD_RUN[3:0];
     localparam [7:0]  EYE_MIN     = MIN_EYE[7:0];
     localparam [11:0] SILENT_LAST = SILENT_LAST_VALUE[11:0];
 
-    localparam [2:0] S_LOAD   = 3'd0;
-    localparam [2:0] S_DWELL  = 3'd1;
-    localparam [2:0] S_JUDGE  = 3'd2;
-    localparam [2:0] S_STEP   = 3'd3;
-    localparam [2:0] S_CHOOSE = 3'd4;
-    localparam [2:0] S_SET    = 3'd5;
-    localparam [2:0] S_HUNT   = 3'd6;
-    localparam [2:0] S_LOCK   = 3'd7;
+    localparam [1:0] P_SWEEP = 2'd0;
+    localparam [1:0] P_SET   = 2'd1;
+    localparam [1:0] P_HUNT  = 2'd2;
+    localparam [1:0] P_LOCK  = 2'd3;
 
     // ========================================================================
     // Input delay and deserializer
@@ -107,8 +111,7 @@ module fdf_lane_rx #(
     // need not be a whole number of rx cycles, so the offset is found again
     // on every sync word.
     reg [3:0]  match;
-    reg [3:0]  lowest_match;
-    reg [15:0] candidate;
+    reg [1:0]  slip_found;
 
     wire [3:0] match_now;
 
@@ -119,185 +122,90 @@ module fdf_lane_rx #(
 
             assign match_now[s] = history[s+31:s] == SYNC_WORD &&
                                   (lead_in == 16'h5555 || lead_in == 16'hAAAA);
-
-            always @(posedge rx_clk or posedge rx_reset) begin
-                if (rx_reset)
-                    candidate[4*s +: 4] <= 4'd0;
-                else
-                    candidate[4*s +: 4] <= history[s+3:s];
-            end
         end
     endgenerate
 
-    // The lowest matching offset, kept one-hot for the nibble select
+    // The lowest matching offset
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            match        <= 4'd0;
-            lowest_match <= 4'd0;
+            match      <= 4'd0;
+            slip_found <= 2'd0;
         end else begin
-            match        <= match_now;
-            lowest_match <= match_now & ~{match_now[2:0], 1'b0} & ~{match_now[1:0], 2'b0} &
-                            ~{match_now[0], 3'b0};
+            match      <= match_now;
+            slip_found <= {!match_now[0] && !match_now[1], !match_now[0] && (match_now[1] || !match_now[2])};
         end
     end
 
+    // The nibble at bit offset n of the cycle before is history[n+7:n+4] now
     reg  [1:0] slip;
-    wire [1:0] slip_found = {lowest_match[2] | lowest_match[3], lowest_match[1] | lowest_match[3]};
-    wire [3:0] nibble_found = ({4{lowest_match[0]}} & candidate[3:0])  |
-                              ({4{lowest_match[1]}} & candidate[7:4])  |
-                              ({4{lowest_match[2]}} & candidate[11:8]) |
-                              ({4{lowest_match[3]}} & candidate[15:12]);
+    wire [1:0] slip_next = |match ? slip_found : slip;
+    wire [6:0] aligned   = history[10:4];
 
     // ========================================================================
     // Sweep, centering and sync search
     // ========================================================================
-    reg [2:0]  state;
-    reg [10:0] count;
-    reg [6:0]  tap;
-    reg [6:0]  target;
-    reg        loaded;
+    // The link steps every sweeping lane through the same taps in the same
+    // cycles, so only the window of good taps is kept here. A lane that
+    // found no eye stays with the sweep, which the link starts again after
+    // every choice.
+    reg [1:0]  phase;
     reg [3:0]  run;
-    reg        settled;
     reg        tap_good;
     reg [6:0]  window_start;
     reg [7:0]  window_length;
     reg [6:0]  best_start;
     reg [7:0]  best_length;
-    reg [11:0] silent;
-    reg        dwell_end;
     reg        window_longer;
+    reg [11:0] silent;
 
-    wire searching = state == S_HUNT || state == S_LOCK;
+    wire searching = phase == P_HUNT || phase == P_LOCK;
     wire sync_seen = |match;
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            state         <= S_LOAD;
-            count         <= 11'd0;
-            tap           <= 7'd0;
-            target        <= 7'd0;
-            loaded        <= 1'b0;
-            run           <= 4'd0;
-            settled       <= 1'b0;
-            tap_good      <= 1'b0;
-            window_start  <= 7'd0;
-            window_length <= 8'd0;
-            best_start    <= 7'd0;
-            best_length   <= 8'd0;
-            delay_loadn   <= 1'b0;
-            delay_move    <= 1'b0;
-            eye_center    <= 7'd0;
-            eye_width     <= 8'd0;
+            phase       <= P_SWEEP;
+            delay_loadn <= 1'b0;
+            delay_move  <= 1'b0;
+            eye_center  <= 7'd0;
+            eye_width   <= 8'd0;
         end else if (retrain) begin
-            state       <= S_LOAD;
-            count       <= 11'd0;
+            phase       <= P_SWEEP;
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
         end else begin
-            case (state)
+            case (phase)
 
-                // Tap 0 and a cleared window
-                S_LOAD: begin
-                    delay_loadn <= 1'b0;
-                    count       <= count + 11'd1;
-                    if (count == 11'd3) begin
-                        delay_loadn   <= 1'b1;
-                        tap           <= 7'd0;
-                        window_length <= 8'd0;
-                        best_length   <= 8'd0;
-                        run           <= 4'd0;
-                        settled       <= 1'b0;
-                        tap_good      <= 1'b0;
-                        count         <= 11'd0;
-                        state         <= S_DWELL;
-                    end
-                end
+                P_SWEEP: begin
+                    if (sweep_load)
+                        delay_loadn <= sweep_start;
 
-                // A run of GOOD_RUN clean cycles of the idle pattern
-                S_DWELL: begin
-                    count <= count + 11'd1;
-                    if (count == SETTLE_END)
-                        settled <= 1'b1;
-                    if (settled) begin
-                        run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
-                        if (clean && run == RUN_GOOD - 4'd1)
-                            tap_good <= 1'b1;
-                    end
-                    if (dwell_end) begin
-                        count <= 11'd0;
-                        state <= S_JUDGE;
-                    end
-                end
+                    // One tap up, MOVE high for two cycles
+                    if (sweep_step)
+                        delay_move <= sweep_move;
 
-                // Widest run of good taps so far
-                S_JUDGE: begin
-                    if (tap_good) begin
-                        window_length <= window_length + 8'd1;
-                        if (window_length == 8'd0)
-                            window_start <= tap;
-                        if (window_longer) begin
-                            best_length <= window_length + 8'd1;
-                            best_start  <= window_length == 8'd0 ? tap : window_start;
-                        end
-                    end else begin
-                        window_length <= 8'd0;
-                    end
-                    state <= tap == LAST_TAP ? S_CHOOSE : S_STEP;
-                end
-
-                // One tap up, MOVE high for two cycles
-                S_STEP: begin
-                    delay_move <= count < 11'd2;
-                    count      <= count + 11'd1;
-                    if (count == 11'd3) begin
-                        delay_move <= 1'b0;
-                        tap        <= tap + 7'd1;
-                        run        <= 4'd0;
-                        settled    <= 1'b0;
-                        tap_good   <= 1'b0;
-                        count      <= 11'd0;
-                        state      <= S_DWELL;
-                    end
-                end
-
-                // Middle of the widest run of good taps
-                S_CHOOSE: begin
-                    if (best_length < EYE_MIN) begin
-                        state <= S_LOAD;
-                    end else begin
-                        target     <= best_start + best_length[7:1];
+                    // Middle of the widest run of good taps
+                    if (sweep_choose && best_length >= EYE_MIN) begin
                         eye_center <= best_start + best_length[7:1];
                         eye_width  <= best_length;
-                        loaded     <= 1'b0;
-                        state      <= S_SET;
+                        phase      <= P_SET;
                     end
-                    count <= 11'd0;
                 end
 
                 // Reload tap 0, then step up to the chosen tap
-                S_SET: begin
-                    count <= count + 11'd1;
-                    if (!loaded) begin
-                        delay_loadn <= count == 11'd3;
-                        if (count == 11'd3) begin
-                            loaded <= 1'b1;
-                            tap    <= 7'd0;
-                            count  <= 11'd0;
-                        end
-                    end else if (tap == target) begin
+                P_SET: begin
+                    if (!set_loaded) begin
+                        delay_loadn <= set_turn;
+                    end else if (set_tap == eye_center) begin
                         delay_move <= 1'b0;
-                        count      <= 11'd0;
-                        state      <= S_HUNT;
+                        phase      <= P_HUNT;
                     end else begin
-                        delay_move <= count[1:0] < 2'd2;
-                        if (count[1:0] == 2'd3)
-                            tap <= tap + 7'd1;
+                        delay_move <= set_move;
                     end
                 end
 
-                S_HUNT: begin
+                P_HUNT: begin
                     if (|match)
-                        state <= S_LOCK;
+                        phase <= P_LOCK;
                 end
 
                 default: ;
@@ -306,15 +214,57 @@ module fdf_lane_rx #(
         end
     end
 
-    // Both only change at the end of a dwell, so they are decoded a cycle early
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            dwell_end     <= 1'b0;
-            window_longer <= 1'b0;
-        end else begin
-            dwell_end     <= state == S_DWELL && count == DWELL_LAST - 11'd1;
-            window_longer <= window_length >= best_length;
+    // No reset, because the window is cleared at the end of LOAD before any
+    // tap is judged, and the clears then map onto the flip-flops' own
+    // synchronous reset
+    wire sweeping = phase == P_SWEEP && !retrain;
+
+    always @(posedge rx_clk) begin
+        if (sweeping) begin
+
+            // Tap 0 and a cleared window
+            if (sweep_start) begin
+                window_length <= 8'd0;
+                best_length   <= 8'd0;
+            end
+
+            // A run of GOOD_RUN clean cycles of the idle pattern
+            if (tap_judged) begin
+                run <= clean ? run + {3'd0, run != RUN_GOOD} : 4'd0;
+                if (clean && run == RUN_GOOD - 4'd1)
+                    tap_good <= 1'b1;
+            end
+
+            // Widest run of good taps so far
+            if (sweep_judge) begin
+                if (tap_good) begin
+                    window_length <= window_length + 8'd1;
+                    if (window_length == 8'd0)
+                        window_start <= sweep_tap;
+                    if (window_longer) begin
+                        best_length <= window_length + 8'd1;
+                        best_start  <= window_length == 8'd0 ? sweep_tap : window_start;
+                    end
+                end else begin
+                    window_length <= 8'd0;
+                end
+            end
+
+            // Next tap
+            if (tap_start) begin
+                run      <= 4'd0;
+                tap_good <= 1'b0;
+            end
         end
+    end
+
+    // Changes only at the end of a dwell, so it is decoded a cycle early. A
+    // window never grows past the best one, so reaching it is equality.
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset)
+            window_longer <= 1'b0;
+        else
+            window_longer <= window_length == best_length;
     end
 
     // ========================================================================
@@ -322,22 +272,41 @@ module fdf_lane_rx #(
     // ========================================================================
     // Idle cycles do not count, so a link that only idles between swaths is
     // not retrained and its first line after the turnaround is kept.
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            silent <= 12'd0;
-            lost   <= 1'b0;
-        end else begin
-            lost <= 1'b0;
-            if (!searching || retrain || sync_seen) begin
-                silent <= 12'd0;
-            end else if (!clean) begin
-                silent <= silent + 12'd1;
-                if (silent == SILENT_LAST) begin
-                    lost   <= 1'b1;
-                    silent <= 12'd0;
-                end
-            end
+    //
+    // The count is a 12-bit XNOR shift register (taps 12, 6, 4 and 1, period
+    // 4,095) instead of a binary counter, because it needs no carry chain.
+    // It holds SILENT_STATE after exactly LOST_CYCLES - 1 counts, so
+    // LOST_CYCLES must not exceed 4,095.
+    function [11:0] silent_after;
+        input [11:0] steps;
+        integer      step;
+        begin
+            silent_after = 12'd0;
+            for (step = 0; step < steps; step = step + 1)
+                silent_after = {silent_after[10:0],
+                                ~(silent_after[11] ^ silent_after[5] ^ silent_after[3] ^ silent_after[0])};
         end
+    endfunction
+
+    localparam [11:0] SILENT_STATE = silent_after(SILENT_LAST);
+
+    wire silent_end = searching && !retrain && !sync_seen && !clean && silent == SILENT_STATE;
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset)
+            lost <= 1'b0;
+        else
+            lost <= silent_end;
+    end
+
+    // No reset, because the count is cleared in every cycle outside HUNT and
+    // LOCK and a reset puts the lane back into the sweep. The clear then maps
+    // onto the flip-flops' own synchronous reset.
+    always @(posedge rx_clk) begin
+        if (!searching || retrain || sync_seen || silent_end)
+            silent <= 12'd0;
+        else if (!clean)
+            silent <= {silent[10:0], ~(silent[11] ^ silent[5] ^ silent[3] ^ silent[0])};
     end
 
     // ========================================================================
@@ -349,12 +318,12 @@ module fdf_lane_rx #(
             nibble    <= 4'd0;
             sync_mark <= 1'b0;
         end else begin
-            slip      <= |match ? slip_found : slip;
-            nibble    <= |match ? nibble_found : candidate[4*slip +: 4];
+            slip      <= slip_next;
+            nibble    <= aligned[{1'b0, slip_next} +: 4];
             sync_mark <= searching && |match;
         end
     end
 
-    assign locked = state == S_LOCK;
+    assign locked = phase == P_LOCK;
 
 endmodule

@@ -101,14 +101,18 @@ module fdf_link #(
 
     wire [1:0]   a_writer_state, a_reader_state;
     wire [4:0]   a_commit_gray, a_release_gray;
-    wire [230:0] a_slot_status;
+    wire [3:0]   a_head_slot, a_newest_slot;
+    wire [20:0]  a_head_status;
+    wire [15:0]  a_newest_line;
     wire [3:0]   a_write_enable;
     wire [47:0]  a_write_address;
     wire [15:0]  a_write_data;
 
     wire [1:0]   b_writer_state, b_reader_state;
     wire [4:0]   b_commit_gray, b_release_gray;
-    wire [230:0] b_slot_status;
+    wire [3:0]   b_head_slot, b_newest_slot;
+    wire [20:0]  b_head_status;
+    wire [15:0]  b_newest_line;
     wire [3:0]   b_write_enable;
     wire [47:0]  b_write_address;
     wire [15:0]  b_write_data;
@@ -128,7 +132,10 @@ module fdf_link #(
         .writer_state        (a_writer_state),
         .release_gray        (a_release_gray),
         .commit_gray         (a_commit_gray),
-        .slot_status         (a_slot_status),
+        .head_slot           (a_head_slot),
+        .head_status         (a_head_status),
+        .newest_slot         (a_newest_slot),
+        .newest_line         (a_newest_line),
         .store_write_enable  (a_write_enable),
         .store_write_address (a_write_address),
         .store_write_data    (a_write_data),
@@ -164,7 +171,10 @@ module fdf_link #(
         .writer_state        (b_writer_state),
         .release_gray        (b_release_gray),
         .commit_gray         (b_commit_gray),
-        .slot_status         (b_slot_status),
+        .head_slot           (b_head_slot),
+        .head_status         (b_head_status),
+        .newest_slot         (b_newest_slot),
+        .newest_line         (b_newest_line),
         .store_write_enable  (b_write_enable),
         .store_write_address (b_write_address),
         .store_write_data    (b_write_data),
@@ -187,8 +197,8 @@ module fdf_link #(
     // ========================================================================
     // Line stores, one per stripe and stream
     // ========================================================================
-    wire [47:0] a_read_address, b_read_address;
-    wire [63:0] a_read_data, b_read_data;
+    wire [51:0] a_read_address, b_read_address;
+    wire [31:0] a_read_data, b_read_data;
 
     genvar s;
     generate
@@ -199,8 +209,8 @@ module fdf_link #(
                 .write_address (a_write_address[12*s +: 12]),
                 .write_data    (a_write_data),
                 .read_clk      (pix_clk),
-                .read_address  (a_read_address[12*s +: 12]),
-                .read_data     (a_read_data[16*s +: 16])
+                .read_address  (a_read_address[13*s +: 13]),
+                .read_data     (a_read_data[8*s +: 8])
             );
 
             fdf_line_store reference_store (
@@ -209,8 +219,8 @@ module fdf_link #(
                 .write_address (b_write_address[12*s +: 12]),
                 .write_data    (b_write_data),
                 .read_clk      (pix_clk),
-                .read_address  (b_read_address[12*s +: 12]),
-                .read_data     (b_read_data[16*s +: 16])
+                .read_address  (b_read_address[13*s +: 13]),
+                .read_data     (b_read_data[8*s +: 8])
             );
         end
     endgenerate
@@ -219,53 +229,59 @@ module fdf_link #(
     // Aligner
     // ========================================================================
     fdf_aligner #(
-        .LINE_PERIOD            (LINE_PERIOD),
-        .SILENT_LINES           (SILENT_LINES),
-        .PUSH_LINES             (PUSH_LINES)
+        .LINE_PERIOD                   (LINE_PERIOD),
+        .SILENT_LINES                  (SILENT_LINES),
+        .PUSH_LINES                    (PUSH_LINES)
     ) aligner (
-        .pix_clk                (pix_clk),
-        .pix_reset              (pix_reset),
-        .quiesce_request        (pix_quiesce_request),
-        .quiesce_acknowledge    (pix_quiesce_acknowledge),
-        .scan_locked            (link_a_locked),
-        .scan_writer_state      (a_writer_state),
-        .scan_reader_state      (a_reader_state),
-        .scan_commit_gray       (a_commit_gray),
-        .scan_release_gray      (a_release_gray),
-        .scan_slot_status       (a_slot_status),
-        .scan_read_address      (a_read_address),
-        .scan_read_data         (a_read_data),
-        .reference_locked       (link_b_locked),
-        .reference_writer_state (b_writer_state),
-        .reference_reader_state (b_reader_state),
-        .reference_commit_gray  (b_commit_gray),
-        .reference_release_gray (b_release_gray),
-        .reference_slot_status  (b_slot_status),
-        .reference_read_address (b_read_address),
-        .reference_read_data    (b_read_data),
-        .stripe_valid           (stripe_valid),
-        .stripe_first           (stripe_first),
-        .stripe_last            (stripe_last),
-        .stripe_line            (stripe_line),
-        .stripe_swath           (stripe_swath),
-        .stripe_swath_start     (stripe_swath_start),
-        .stripe_swath_end       (stripe_swath_end),
-        .stripe_inspected       (stripe_inspected),
-        .stripe_scan            (stripe_scan),
-        .stripe_ref             (stripe_ref),
-        .stripe_pushed          (stripe_pushed),
-        .uninspected_valid      (uninspected_valid),
-        .uninspected_ready      (uninspected_ready),
-        .uninspected_first      (uninspected_first),
-        .uninspected_last       (uninspected_last),
-        .uninspected_swath      (uninspected_swath),
-        .uninspected_cause      (uninspected_cause),
-        .oldest_open_valid      (oldest_open_valid),
-        .oldest_open_line       (oldest_open_line),
-        .oldest_open_swath      (oldest_open_swath),
-        .pending_valid          (pending_valid),
-        .pending_line           (pending_line),
-        .pending_swath          (pending_swath)
+        .pix_clk                       (pix_clk),
+        .pix_reset                     (pix_reset),
+        .quiesce_request               (pix_quiesce_request),
+        .quiesce_acknowledge           (pix_quiesce_acknowledge),
+        .scan_locked                   (link_a_locked),
+        .scan_writer_state             (a_writer_state),
+        .scan_reader_state             (a_reader_state),
+        .scan_commit_gray              (a_commit_gray),
+        .scan_release_gray             (a_release_gray),
+        .scan_head_slot_address        (a_head_slot),
+        .scan_head_status              (a_head_status),
+        .scan_newest_slot_address      (a_newest_slot),
+        .scan_newest_line              (a_newest_line),
+        .scan_read_address             (a_read_address),
+        .scan_read_data                (a_read_data),
+        .reference_locked              (link_b_locked),
+        .reference_writer_state        (b_writer_state),
+        .reference_reader_state        (b_reader_state),
+        .reference_commit_gray         (b_commit_gray),
+        .reference_release_gray        (b_release_gray),
+        .reference_head_slot_address   (b_head_slot),
+        .reference_head_status         (b_head_status),
+        .reference_newest_slot_address (b_newest_slot),
+        .reference_newest_line         (b_newest_line),
+        .reference_read_address        (b_read_address),
+        .reference_read_data           (b_read_data),
+        .stripe_valid                  (stripe_valid),
+        .stripe_first                  (stripe_first),
+        .stripe_last                   (stripe_last),
+        .stripe_line                   (stripe_line),
+        .stripe_swath                  (stripe_swath),
+        .stripe_swath_start            (stripe_swath_start),
+        .stripe_swath_end              (stripe_swath_end),
+        .stripe_inspected              (stripe_inspected),
+        .stripe_scan                   (stripe_scan),
+        .stripe_ref                    (stripe_ref),
+        .stripe_pushed                 (stripe_pushed),
+        .uninspected_valid             (uninspected_valid),
+        .uninspected_ready             (uninspected_ready),
+        .uninspected_first             (uninspected_first),
+        .uninspected_last              (uninspected_last),
+        .uninspected_swath             (uninspected_swath),
+        .uninspected_cause             (uninspected_cause),
+        .oldest_open_valid             (oldest_open_valid),
+        .oldest_open_line              (oldest_open_line),
+        .oldest_open_swath             (oldest_open_swath),
+        .pending_valid                 (pending_valid),
+        .pending_line                  (pending_line),
+        .pending_swath                 (pending_swath)
     );
 
 endmodule

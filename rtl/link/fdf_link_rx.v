@@ -18,7 +18,10 @@ module fdf_link_rx #(
     output wire [1:0]    writer_state,
     input  wire [4:0]    release_gray,
     output reg  [4:0]    commit_gray,
-    output reg  [230:0]  slot_status,
+    input  wire [3:0]    head_slot,
+    output wire [20:0]   head_status,
+    input  wire [3:0]    newest_slot,
+    output wire [15:0]   newest_line,
 
     // Line store write ports
     output reg  [3:0]    store_write_enable,
@@ -43,7 +46,6 @@ module fdf_link_rx #(
     output wire [3:0]    lane_delay_limit
 );
 
-    localparam integer STATUS_BITS   = 21;
     localparam [4:0]   POINTER_FIRST = 5'd5;
     localparam [4:0]   POINTER_LAST  = 5'd26;
     localparam [4:0]   GRAY_FIRST    = POINTER_FIRST ^ (POINTER_FIRST >> 1);
@@ -51,8 +53,13 @@ module fdf_link_rx #(
     localparam L_TRAIN = 1'b0;
     localparam L_RUN   = 1'b1;
 
-    localparam [10:0] FRAME_LAST   = 11'd1039;
-    localparam [10:0] PAYLOAD_LAST = 11'd1031;
+    localparam [10:0] FRAME_LAST = 11'd1039;
+
+    // The CRC-32 register runs on over the received CRC and then holds this
+    // constant exactly when the received CRC was the complement of the
+    // register before it. It is compared in the cycle after the frame,
+    // before it is loaded again.
+    localparam [31:0] CRC32_RESIDUE = 32'hC704DD7B;
 
     // ========================================================================
     // CRC steps, one nibble, most significant bit first
@@ -94,34 +101,150 @@ module fdf_link_rx #(
     endfunction
 
     // ========================================================================
+    // Sweep sequencer
+    // ========================================================================
+    // All four lanes sweep in the same cycles, so the dwell counter and the
+    // tap are kept once per link. After every choice the sequence starts
+    // again from LOAD, whether or not a lane still sweeps. The lanes that
+    // go on to SET leave CHOOSE together, so their reload and MOVE pulses
+    // are counted once per link as well, and the tap reached is the pulse
+    // count.
+    localparam integer TAP_LAST_VALUE   = 127;
+    localparam integer DWELL_LAST_VALUE = DWELL - 1;
+
+    localparam [6:0]  LAST_TAP   = TAP_LAST_VALUE[6:0];
+    localparam [10:0] DWELL_LAST = DWELL_LAST_VALUE[10:0];
+    localparam [10:0] SETTLE_END = 11'd16;
+
+    reg         retrain;
+    reg         sweep_load;
+    reg         sweep_dwell;
+    reg         sweep_judge;
+    reg         sweep_step;
+    reg         sweep_choose;
+    reg  [10:0] sweep_count;
+    reg  [6:0]  sweep_tap;
+    reg         sweep_dwell_end;
+    reg         sweep_start;
+    reg         tap_start;
+    reg         tap_judged;
+    reg  [8:0]  set_count;
+    reg         set_loaded;
+
+    // The states are one-hot, because they fan out to every lane. LOAD and
+    // STEP count 0 to 3 only, so their last cycle needs the low bits alone.
+    wire        sweep_turn = sweep_count[1:0] == 2'b11;
+    wire        set_turn   = set_count[1:0] == 2'b11;
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            sweep_load   <= 1'b1;
+            sweep_dwell  <= 1'b0;
+            sweep_judge  <= 1'b0;
+            sweep_step   <= 1'b0;
+            sweep_choose <= 1'b0;
+            sweep_count  <= 11'd0;
+            sweep_tap    <= 7'd0;
+        end else if (retrain) begin
+            sweep_load   <= 1'b1;
+            sweep_dwell  <= 1'b0;
+            sweep_judge  <= 1'b0;
+            sweep_step   <= 1'b0;
+            sweep_choose <= 1'b0;
+            sweep_count  <= 11'd0;
+        end else begin
+            sweep_judge  <= sweep_dwell && sweep_dwell_end;
+            sweep_step   <= (sweep_judge && sweep_tap != LAST_TAP) || (sweep_step && !sweep_turn);
+            sweep_choose <= sweep_judge && sweep_tap == LAST_TAP;
+            sweep_load   <= sweep_choose || (sweep_load && !sweep_turn);
+            sweep_dwell  <= ((sweep_load || sweep_step) && sweep_turn) || (sweep_dwell && !sweep_dwell_end);
+
+            if (sweep_load || sweep_dwell || sweep_step)
+                sweep_count <= sweep_count + 11'd1;
+            if (((sweep_load || sweep_step) && sweep_turn) || (sweep_dwell && sweep_dwell_end) || sweep_choose)
+                sweep_count <= 11'd0;
+            if (sweep_load && sweep_turn)
+                sweep_tap <= 7'd0;
+            if (sweep_step && sweep_turn)
+                sweep_tap <= sweep_tap + 7'd1;
+        end
+    end
+
+    // Strobes for the lanes, decoded a cycle ahead: the last cycle of LOAD,
+    // the last cycle of LOAD or STEP, and the judged part of a dwell
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            sweep_dwell_end <= 1'b0;
+            sweep_start     <= 1'b0;
+            tap_start       <= 1'b0;
+            tap_judged      <= 1'b0;
+        end else begin
+            sweep_dwell_end <= sweep_dwell && sweep_count == DWELL_LAST - 11'd1;
+            sweep_start     <= !retrain && sweep_load && sweep_count[1:0] == 2'b10;
+            tap_start       <= !retrain && (sweep_load || sweep_step) && sweep_count[1:0] == 2'b10;
+            if (retrain || (sweep_dwell && sweep_dwell_end))
+                tap_judged <= 1'b0;
+            else if (sweep_dwell && sweep_count == SETTLE_END)
+                tap_judged <= 1'b1;
+        end
+    end
+
+    // Reload of tap 0 for four cycles, then one tap every four cycles
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b0;
+        end else if (sweep_choose) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b0;
+        end else if (!set_loaded && set_turn) begin
+            set_count  <= 9'd0;
+            set_loaded <= 1'b1;
+        end else begin
+            set_count <= set_count + 9'd1;
+        end
+    end
+
+    // ========================================================================
     // Lanes
     // ========================================================================
     wire [15:0] lane_nibble;
     wire [3:0]  lane_mark;
     wire [3:0]  lane_locked;
     wire [3:0]  lane_lost;
-    reg         retrain;
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : lane
             fdf_lane_rx #(
-                .DWELL       (DWELL),
-                .LOST_CYCLES (LOST_CYCLES)
+                .LOST_CYCLES   (LOST_CYCLES)
             ) receiver (
-                .eclk        (eclk),
-                .rx_clk      (rx_clk),
-                .rx_reset    (rx_reset),
-                .ddr_reset   (ddr_reset),
-                .lane_in     (lane_in[k]),
-                .retrain     (retrain),
-                .nibble      (lane_nibble[4*k +: 4]),
-                .sync_mark   (lane_mark[k]),
-                .locked      (lane_locked[k]),
-                .lost        (lane_lost[k]),
-                .eye_center  (lane_eye_center[7*k +: 7]),
-                .eye_width   (lane_eye_width[8*k +: 8]),
-                .delay_limit (lane_delay_limit[k])
+                .eclk          (eclk),
+                .rx_clk        (rx_clk),
+                .rx_reset      (rx_reset),
+                .ddr_reset     (ddr_reset),
+                .lane_in       (lane_in[k]),
+                .retrain       (retrain),
+                .sweep_load    (sweep_load),
+                .sweep_judge   (sweep_judge),
+                .sweep_step    (sweep_step),
+                .sweep_choose  (sweep_choose),
+                .sweep_start   (sweep_start),
+                .tap_start     (tap_start),
+                .tap_judged    (tap_judged),
+                .sweep_move    (!sweep_count[1]),
+                .sweep_tap     (sweep_tap),
+                .set_turn      (set_turn),
+                .set_move      (!set_count[1]),
+                .set_tap       (set_count[8:2]),
+                .set_loaded    (set_loaded),
+                .nibble        (lane_nibble[4*k +: 4]),
+                .sync_mark     (lane_mark[k]),
+                .locked        (lane_locked[k]),
+                .lost          (lane_lost[k]),
+                .eye_center    (lane_eye_center[7*k +: 7]),
+                .eye_width     (lane_eye_width[8*k +: 8]),
+                .delay_limit   (lane_delay_limit[k])
             );
         end
     endgenerate
@@ -327,9 +450,8 @@ module fdf_link_rx #(
     reg [111:0] header;
     reg [31:0]  crc8_state;
     reg [127:0] crc32_state;
-    reg [111:0] crc_received;
     reg [3:0]   header_ok;
-    reg [3:0]   crc_ok;
+    wire [3:0]  crc_ok;
     reg         closing;
 
     // Position strobes, registered for the position they describe
@@ -338,11 +460,14 @@ module fdf_link_rx #(
     reg         at_header_check;
     reg         at_choice;
     reg         at_take;
-    reg         at_payload;
     reg         at_byte;
     reg         at_last;
 
     wire        frame_start = !in_frame && &mark && !deskew_armed;
+
+    // Positions below 8 and below 1,031, decoded without a carry chain
+    wire        before_eight = position[10:3] == 8'd0;
+    wire        before_crc   = !position[10] || (position[9:3] == 7'd0 && position[2:0] != 3'd7);
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
@@ -354,7 +479,6 @@ module fdf_link_rx #(
             at_header_check <= 1'b0;
             at_choice       <= 1'b0;
             at_take         <= 1'b0;
-            at_payload      <= 1'b0;
             at_byte         <= 1'b0;
             at_last         <= 1'b0;
         end else begin
@@ -367,7 +491,6 @@ module fdf_link_rx #(
                 at_header_check <= 1'b0;
                 at_choice       <= 1'b0;
                 at_take         <= 1'b0;
-                at_payload      <= 1'b0;
                 at_byte         <= 1'b0;
                 at_last         <= 1'b0;
             end else if (!in_frame) begin
@@ -376,17 +499,15 @@ module fdf_link_rx #(
                     position      <= 11'd0;
                     at_header     <= 1'b1;
                     at_header_crc <= 1'b1;
-                    at_payload    <= 1'b1;
                 end
             end else begin
                 position        <= position + 11'd1;
-                at_header       <= position < 11'd6;
-                at_header_crc   <= position < 11'd5;
+                at_header       <= before_eight && !(position[2] && position[1]);
+                at_header_crc   <= before_eight && (!position[2] || position[1:0] == 2'd0);
                 at_header_check <= position == 11'd6;
                 at_choice       <= position == 11'd7;
                 at_take         <= position == 11'd8;
-                at_payload      <= position < PAYLOAD_LAST;
-                at_byte         <= !position[0] && position >= 11'd8 && position < PAYLOAD_LAST;
+                at_byte         <= !position[0] && !before_eight && before_crc;
                 at_last         <= position == FRAME_LAST - 11'd1;
             end
         end
@@ -395,17 +516,14 @@ module fdf_link_rx #(
     // Per-lane header, CRC-8 over its first three bytes, CRC-32 over the frame
     generate
         for (k = 0; k < 4; k = k + 1) begin : check
-            wire [3:0] data = nibble[4*k +: 4];
+            wire [3:0]  data       = nibble[4*k +: 4];
+            wire [31:0] crc32_next = crc32_nibble(crc32_state[32*k +: 32], data);
 
             always @(posedge rx_clk or posedge rx_reset) begin
                 if (rx_reset) begin
-                    nibble_high[4*k +: 4]    <= 4'd0;
-                    header[28*k +: 28]       <= 28'd0;
-                    crc8_state[8*k +: 8]     <= 8'd0;
-                    crc32_state[32*k +: 32]  <= 32'd0;
-                    crc_received[28*k +: 28] <= 28'd0;
-                    header_ok[k]             <= 1'b0;
-                    crc_ok[k]                <= 1'b0;
+                    nibble_high[4*k +: 4] <= 4'd0;
+                    header[28*k +: 28]    <= 28'd0;
+                    header_ok[k]          <= 1'b0;
                 end else if (in_frame) begin
                     if (!position[0])
                         nibble_high[4*k +: 4] <= data;
@@ -413,22 +531,24 @@ module fdf_link_rx #(
                     if (at_header)
                         header[28*k +: 28] <= {header[28*k +: 24], data};
 
-                    if (at_header_crc)
-                        crc8_state[8*k +: 8] <= crc8_nibble(crc8_state[8*k +: 8], data);
-
                     if (at_header_check)
                         header_ok[k] <= crc8_state[8*k +: 8] == {header[28*k +: 4], data};
+                end
+            end
 
-                    if (at_payload)
-                        crc32_state[32*k +: 32] <= crc32_nibble(crc32_state[32*k +: 32], data);
-                    else
-                        crc_received[28*k +: 28] <= {crc_received[28*k +: 24], data};
+            assign crc_ok[k] = crc32_state[32*k +: 32] == CRC32_RESIDUE;
 
-                    if (at_last)
-                        crc_ok[k] <= ~crc32_state[32*k +: 32] == {crc_received[28*k +: 28], data};
-                end else begin
+            // No reset, because both registers are loaded in every cycle
+            // outside a frame, so the load maps onto the flip-flops' own
+            // synchronous set and clear
+            always @(posedge rx_clk) begin
+                if (!in_frame) begin
                     crc8_state[8*k +: 8]    <= 8'h00;
                     crc32_state[32*k +: 32] <= 32'hFFFFFFFF;
+                end else begin
+                    if (at_header_crc)
+                        crc8_state[8*k +: 8] <= crc8_nibble(crc8_state[8*k +: 8], data);
+                    crc32_state[32*k +: 32] <= crc32_next;
                 end
             end
         end
@@ -452,15 +572,34 @@ module fdf_link_rx #(
                              header_ok[1] ? candidate1 :
                              header_ok[2] ? candidate2 : candidate3;
 
-    // The compared fields are complete one nibble before the header CRC
+    // Lanes are compared nibble by nibble as the header arrives, over
+    // positions 0 to 3 and the two flag bits of position 4
     reg  [5:0]  pair_equal;
+
+    wire        compare_time = in_frame && at_header_crc && position[2:0] != 3'd5;
+
+    function nibble_match;
+        input       restart;
+        input       so_far;
+        input       flags_only;
+        input [3:0] first;
+        input [3:0] second;
+        begin
+            nibble_match = (restart || so_far) && first[3:2] == second[3:2] &&
+                           (flags_only || first[1:0] == second[1:0]);
+        end
+    endfunction
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
             pair_equal <= 6'd0;
-        else if (in_frame && at_header_check)
-            pair_equal <= {candidate2 == candidate3, candidate1 == candidate3, candidate1 == candidate2,
-                           candidate0 == candidate3, candidate0 == candidate2, candidate0 == candidate1};
+        else if (compare_time)
+            pair_equal <= {nibble_match(position[2:0] == 3'd0, pair_equal[5], position[2], nibble[11:8], nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[4], position[2], nibble[7:4],  nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[3], position[2], nibble[7:4],  nibble[11:8]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[2], position[2], nibble[3:0],  nibble[15:12]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[1], position[2], nibble[3:0],  nibble[11:8]),
+                           nibble_match(position[2:0] == 3'd0, pair_equal[0], position[2], nibble[3:0],  nibble[7:4])};
     end
 
     wire        agree = (!header_ok[0] || !header_ok[1] || pair_equal[0]) &&
@@ -508,14 +647,14 @@ module fdf_link_rx #(
     // Slot take, line store writes and commit
     // ========================================================================
     reg         writing;
-    reg [11:0]  write_base;
+    reg [7:0]   write_base;
     reg         gap_overflow;
     reg         gap_retrain;
     reg         commit_pending;
     reg         overflow_event;
     reg         group_ready;
     reg         second_word;
-    reg [8:0]   group;
+    reg [9:0]   store_group;
     reg [31:0]  group_bytes;
     reg         line_started;
     reg         ring_active;
@@ -533,7 +672,7 @@ module fdf_link_rx #(
             write_slot     <= 4'd0;
             commit_gray    <= GRAY_FIRST;
             writing        <= 1'b0;
-            write_base     <= 12'd0;
+            write_base     <= 8'd0;
             gap_overflow   <= 1'b0;
             gap_retrain    <= 1'b1;
             commit_pending <= 1'b0;
@@ -559,7 +698,7 @@ module fdf_link_rx #(
             end else if (take_time) begin
                 if (header_valid && gate_open && slot_free) begin
                     writing    <= 1'b1;
-                    write_base <= {write_slot, 8'd0} + {4'd0, write_slot, 4'd0};
+                    write_base <= {write_slot, 4'd0} + {4'd0, write_slot};
                 end else if (header_valid && gate_open) begin
                     gap_overflow   <= 1'b1;
                     overflow_event <= 1'b1;
@@ -576,24 +715,36 @@ module fdf_link_rx #(
     // Status of each slot, written in the verdict cycle of its line. The slot
     // is selected a cycle ahead. A write into a slot that is then not
     // committed is harmless, because the reader only looks at committed slots.
-    reg [10:0] status_select;
+    // The reader's two ports are asynchronous reads from the pix domain, and
+    // a slot is read there only once the commit pointer shows it committed.
+    reg        status_write;
+    reg [3:0]  status_slot;
+    reg [20:0] status_memory [0:15];
 
-    genvar slot;
-    generate
-        for (slot = 0; slot < 11; slot = slot + 1) begin : status
-            always @(posedge rx_clk or posedge rx_reset) begin
-                if (rx_reset) begin
-                    status_select[slot]                          <= 1'b0;
-                    slot_status[STATUS_BITS*slot +: STATUS_BITS] <= {STATUS_BITS{1'b0}};
-                end else begin
-                    status_select[slot] <= closing && writing && write_slot == slot;
-                    if (status_select[slot])
-                        slot_status[STATUS_BITS*slot +: STATUS_BITS] <=
-                            {gap_retrain, gap_overflow, line_good, header_end, header_start, header_line};
-                end
-            end
+    integer status_index;
+
+    initial begin
+        for (status_index = 0; status_index < 16; status_index = status_index + 1)
+            status_memory[status_index] = 21'd0;
+    end
+
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            status_write <= 1'b0;
+            status_slot  <= 4'd0;
+        end else begin
+            status_write <= closing && writing;
+            status_slot  <= write_slot;
         end
-    endgenerate
+    end
+
+    always @(posedge rx_clk) begin
+        if (status_write)
+            status_memory[status_slot] <= {gap_retrain, gap_overflow, line_good, header_end, header_start, header_line};
+    end
+
+    assign head_status = status_memory[head_slot];
+    assign newest_line = status_memory[newest_slot][15:0];
 
     // Pixel 4g+k arrives as byte g of lane k. Word 0 holds pixels 4g and
     // 4g+1, word 1 pixels 4g+2 and 4g+3, the even column in the low byte.
@@ -601,13 +752,13 @@ module fdf_link_rx #(
         if (rx_reset) begin
             group_ready <= 1'b0;
             second_word <= 1'b0;
-            group       <= 9'd0;
+            store_group <= 10'd0;
             group_bytes <= 32'd0;
         end else begin
             group_ready <= byte_ready;
             second_word <= group_ready;
             if (byte_ready) begin
-                group       <= position[9:1] - 9'd4;
+                store_group <= position[10:1];
                 group_bytes <= {nibble_high[15:12], nibble[15:12],
                                 nibble_high[11:8],  nibble[11:8],
                                 nibble_high[7:4],   nibble[7:4],
@@ -617,17 +768,25 @@ module fdf_link_rx #(
     end
 
     // Stripe s keeps swath columns 512s-16 to 512s+527, so groups 128s-4 to
-    // 128s+131, at word 2g+8-256s of its slot
-    wire [11:0] word_index = {2'd0, group, second_word};
-    wire [9:0]  group_wide = {1'b0, group};
-    wire [47:0] stripe_address = {write_base + word_index - 12'd760,
-                                  write_base + word_index - 12'd504,
-                                  write_base + word_index - 12'd248,
-                                  write_base + word_index + 12'd8};
-    wire [3:0]  stripe_window  = {group_wide >= 10'd380,
-                                  group_wide >= 10'd252 && group_wide < 10'd388,
-                                  group_wide >= 10'd124 && group_wide < 10'd260,
-                                  group_wide < 10'd132};
+    // 128s+131, at word 2g+8-256s of its slot. store_group is g+4, so the
+    // word is 2 store_group + 8 - 256s. A slot is 17 times 16 words long, so
+    // the base is kept in units of 16 words, and the four stripes differ
+    // only in the upper bits.
+    wire [10:0] word_offset = {store_group, second_word};
+    wire [7:0]  word_upper  = write_base + {1'b0, word_offset[10:4]};
+
+    wire [47:0] stripe_address = {word_upper[7:4] - 4'd3, word_upper[3:0], word_offset[3:0],
+                                  word_upper[7:4] - 4'd2, word_upper[3:0], word_offset[3:0],
+                                  word_upper[7:4] - 4'd1, word_upper[3:0], word_offset[3:0],
+                                  word_upper, word_offset[3:0]};
+
+    // Windows of g+4 in units of 8 groups: below 17, 16 to 32, 32 to 48,
+    // from 48
+    wire [6:0]  eighth = store_group[9:3];
+    wire [3:0]  stripe_window = {eighth[6] || (eighth[5] && eighth[4]),
+                                 !eighth[6] && eighth[5] && (!eighth[4] || eighth[3:0] == 4'd0),
+                                 !eighth[6] && (eighth[5] ? eighth[4:0] == 5'd0 : eighth[4]),
+                                 eighth[6:5] == 2'd0 && (!eighth[4] || eighth[3:0] == 4'd0)};
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
@@ -689,7 +848,7 @@ module fdf_link_rx #(
 
             if (ring_active && (group_ready || second_word)) begin
                 ring_valid <= 1'b1;
-                ring_first <= group_ready && group == 9'd0;
+                ring_first <= group_ready && store_group == 10'd4;
                 ring_data  <= second_word ? group_bytes[31:16] : group_bytes[15:0];
             end
 
