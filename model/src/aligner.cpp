@@ -249,8 +249,17 @@ Receiver ReceiverModel::run()
     const uint32_t lines = uint32_t(plan_.lines.size());
     receiver_.lines.resize(lines);
 
-    // power-on training ends before line 0
+    // Power-on training ends before line 0. A link whose lanes lock on the
+    // sync words of line 0 in time for its deskew frames that line.
     hunt_.fill(-kNever);
+    if (settings_.power_on_first[size_t(plan_.link)] == 0 && lines > 0) {
+        double lock_bits = 0;
+        for (int lane = 0; lane < kLanes; ++lane)
+            lock_bits = std::max(lock_bits, start(0, lane) + kSyncBits);
+        lane_locked_.fill(true);
+        framing_ = true;
+        set_lock(lock_bits, true);
+    }
     int failed = 0;
     uint32_t first_failed = 0;
 
@@ -383,6 +392,8 @@ public:
 
     std::vector<LineFate> run();
     const std::vector<PortRange>& port_ranges() const { return port_ranges_; }
+    uint16_t swath() const { return swath_; }
+    const std::vector<std::string>& warnings() const { return warnings_; }
 
 private:
     enum class Class { absent, stale, at, ahead };
@@ -438,8 +449,10 @@ private:
     int64_t               last_line_   = -2;
     bool                  last_pushed_ = false;
     int                   pushed_      = 0;
+    uint16_t              swath_       = 0;
 
     Held                   held_;
+    std::vector<std::string> warnings_;
     std::vector<PortRange> port_ranges_;
     std::vector<size_t>    awaiting_;       // offered ranges that no row slot carries
 };
@@ -567,8 +580,11 @@ bool AlignerModel::decide(double now)
                 oldest = link;
         if (oldest < 0)
             return false;
+        // Only line 0 carries the start flag, and it begins swath 1
         expected_ = streams_[oldest].store.front();
-        if (expected_ > 0 && head_retrain(oldest))
+        if (expected_ == 0)
+            swath_ = 1;
+        else if (head_retrain(oldest))
             --expected_;
         return true;
     }
@@ -665,6 +681,13 @@ std::vector<LineFate> AlignerModel::run()
         now = next;
     }
     offer_held();
+
+    // The design would begin a swath on a start flag that comes after the
+    // first decision, which the model does not follow
+    for (int link = 0; link < 2; ++link)
+        if (swath_ == 0 && !streams_[link].receiver->lines.empty() && streams_[link].receiver->lines[0].present)
+            warnings_.push_back(std::string("link ") + link_name(link) +
+                                " delivers line 0 after the first decision, and its start flag is not followed");
     return fates_;
 }
 
@@ -672,9 +695,11 @@ std::vector<LineFate> AlignerModel::run()
 // One timing of both links
 // ----------------------------------------------------------------------------
 struct Outcome {
-    std::vector<LineFate>   fates;
-    std::vector<PortRange>  port_ranges;
-    std::array<Receiver, 2> receivers;
+    std::vector<LineFate>    fates;
+    std::vector<PortRange>   port_ranges;
+    std::array<Receiver, 2>  receivers;
+    uint16_t                 swath = 0;
+    std::vector<std::string> warnings;
 };
 
 Outcome align_once(const LinkPlan& scan, const LinkPlan& reference, const AlignerSettings& settings,
@@ -687,6 +712,8 @@ Outcome align_once(const LinkPlan& scan, const LinkPlan& reference, const Aligne
     AlignerModel aligner(outcome.receivers[kScanLink], outcome.receivers[kReferenceLink], lines);
     outcome.fates = aligner.run();
     outcome.port_ranges = aligner.port_ranges();
+    outcome.swath = aligner.swath();
+    outcome.warnings = aligner.warnings();
     return outcome;
 }
 
@@ -730,10 +757,12 @@ Alignment align_lines(const LinkPlan& scan, const LinkPlan& reference, const Ali
     Outcome base = align_once(scan, reference, settings, Timing{});
     result.lines = base.fates;
     result.port_ranges = base.port_ranges;
+    result.swath = base.swath;
     for (const Receiver& receiver : base.receivers) {
         result.losses.insert(result.losses.end(), receiver.losses.begin(), receiver.losses.end());
         result.warnings.insert(result.warnings.end(), receiver.warnings.begin(), receiver.warnings.end());
     }
+    result.warnings.insert(result.warnings.end(), base.warnings.begin(), base.warnings.end());
 
     compare_timing(base.fates, align_once(scan, reference, settings, Timing{0, 0}).fates,
                    "the tap that the delay sweep chooses", result.warnings);
@@ -906,6 +935,72 @@ bool align_to_reported(Alignment& alignment, const std::vector<GapRange>& report
         for (uint32_t n = loss.first; n <= loss_window_end(loss, lines); ++n)
             alignment.lines[n].relock = false;
     return true;
+}
+
+// ============================================================================
+// Power-on fate
+// ============================================================================
+namespace {
+
+// Lines from 0 up to the first one that both the design and the candidate
+// inspect must agree, and so must the swath of the range that holds line 0.
+bool same_power_on(const Outcome& outcome, const std::vector<GapRange>& reported)
+{
+    for (uint32_t n = 0; n < outcome.fates.size(); ++n) {
+        uint8_t cause = 0;
+        const bool uninspected = reported_line(reported, n, &cause);
+        const LineFate& fate = outcome.fates[n];
+        if (!uninspected && fate.inspected)
+            break;
+        if (uninspected == fate.inspected || cause != fate.cause)
+            return false;
+    }
+    for (const GapRange& range : reported)
+        if (range.first == 0 && range.swath != outcome.swath)
+            return false;
+    return true;
+}
+
+}  // namespace
+
+std::string power_on_text(const AlignerSettings& settings)
+{
+    std::string text;
+    for (int link = 0; link < 2; ++link) {
+        text += link == kScanLink ? "link A " : ", link B ";
+        text += settings.power_on_first[size_t(link)] == 0 ? "frames line 0" : "loses line 0 to word alignment";
+    }
+    return text;
+}
+
+std::vector<std::string> align_to_power_on(Alignment& alignment, const std::vector<GapRange>& reported,
+                                           const LinkPlan& scan, const LinkPlan& reference,
+                                           AlignerSettings& settings)
+{
+    // the model's own assumption first
+    const std::array<std::array<uint32_t, 2>, 4> candidates = {{{1, 1}, {0, 1}, {1, 0}, {0, 0}}};
+    for (const auto& candidate : candidates) {
+        AlignerSettings trial = settings;
+        trial.power_on_first = candidate;
+        if (!same_power_on(align_once(scan, reference, trial, Timing{}), reported))
+            continue;
+        settings = trial;
+        alignment = align_lines(scan, reference, settings);
+        return {};
+    }
+
+    std::ostringstream text;
+    text << "no power-on fate allowed for the links gives the reported ";
+    bool any = false;
+    for (const GapRange& range : reported)
+        if (range.first == 0) {
+            text << "range of lines 0 to " << range.last << " with cause 0x" << std::hex << int(range.cause)
+                 << std::dec << " in swath " << range.swath;
+            any = true;
+        }
+    if (!any)
+        text << "inspected line 0";
+    return {text.str()};
 }
 
 }  // namespace fdf

@@ -23,13 +23,9 @@ using namespace fdf;
 
 namespace {
 
-// Line 0 is the frame that word alignment uses after power-on, so the
-// aligner starts on line 1 without a swath start and calls the swath 0.
-constexpr uint16_t kSwathAfterPowerOn = 0;
-
 const char kUsage[] =
-    "usage: fdf_model gen CASE.cfg OUTDIR [--gaps RECORDS] [--images]\n"
-    "       fdf_model score CASE.cfg [--gaps RECORDS] [--require]\n"
+    "usage: fdf_model gen CASE.cfg OUTDIR [--gaps RECORDS] [--power-on RECORDS] [--images]\n"
+    "       fdf_model score CASE.cfg [--gaps RECORDS] [--power-on RECORDS] [--require]\n"
     "       fdf_model gaps CASE.cfg RECORDS\n";
 
 // ============================================================================
@@ -126,6 +122,7 @@ Case read_case(const std::string& path)
 struct Run {
     Swath                     swath;
     LinkPlan                  plans[2];
+    AlignerSettings           aligner;
     Alignment                 alignment;
     std::vector<Record>       records;
     std::vector<ClipFrame>    clips;
@@ -136,14 +133,35 @@ struct Run {
 
 std::vector<std::pair<uint16_t, uint32_t>> register_writes(const Config& config);
 
-void plan_and_align(const Case& c, Run& run, const std::string& gaps_path, bool strict)
+struct Reported {
+    std::string gaps;
+    std::string power_on;
+};
+
+void plan_and_align(const Case& c, Run& run, const Reported& reports, bool strict)
 {
     const uint32_t lines = uint32_t(c.swath.lines);
     run.plans[kScanLink] = plan_link(c.links, kScanLink, lines);
     run.plans[kReferenceLink] = plan_link(c.links, kReferenceLink, lines);
-    run.alignment = align_lines(run.plans[kScanLink], run.plans[kReferenceLink], c.aligner);
+    run.aligner = c.aligner;
+    run.alignment = align_lines(run.plans[kScanLink], run.plans[kReferenceLink], run.aligner);
+
+    // The power-on fate is settled ahead of the losses, whose search runs
+    // the aligner again with it
+    if (!reports.power_on.empty()) {
+        std::vector<std::string> problems = align_to_power_on(
+            run.alignment, read_reported_gaps(reports.power_on), run.plans[kScanLink], run.plans[kReferenceLink],
+            run.aligner);
+        for (const std::string& problem : problems)
+            std::cerr << "fdf_model: reported power-on: " << problem << "\n";
+        if (!problems.empty())
+            throw std::runtime_error("the reported power-on fate fails its check");
+        std::cout << "fdf_model: power-on taken from the design, " << power_on_text(run.aligner) << "\n";
+    }
     for (const std::string& warning : run.alignment.warnings)
         std::cerr << "fdf_model: warning: " << warning << "\n";
+
+    const std::string& gaps_path = reports.gaps;
     if (gaps_path.empty())
         return;
 
@@ -153,25 +171,26 @@ void plan_and_align(const Case& c, Run& run, const std::string& gaps_path, bool 
         std::cerr << "fdf_model: reported gaps: " << problem << "\n";
     if (!problems.empty() && strict)
         throw std::runtime_error("the reported uninspected ranges fail their check");
-    if (!align_to_reported(run.alignment, reported, run.plans[kScanLink], run.plans[kReferenceLink], c.aligner)) {
+    if (!align_to_reported(run.alignment, reported, run.plans[kScanLink], run.plans[kReferenceLink], run.aligner)) {
         std::cerr << "fdf_model: warning: no relock line gives every reported fate, so the lines around each"
                      " loss are taken as rows, and their pushed and skipped lines are not predicted\n";
         apply_reported_gaps(run.alignment, reported);
     }
 }
 
-void run_model(const Case& c, Run& run, const std::string& gaps_path)
+void run_model(const Case& c, Run& run, const Reported& reports)
 {
     run.swath = generate_swath(c.swath);
     for (const std::string& shortfall : run.swath.shortfalls)
         std::cerr << "fdf_model: warning: placed " << shortfall << "\n";
-    plan_and_align(c, run, gaps_path, true);
+    plan_and_align(c, run, reports, true);
 
     // The model applies the case's registers from the first line. The design
     // keeps them in the shadow copies until a swath start, which the first
-    // swath after power-on does not have.
+    // swath after power-on has only when a link framed line 0.
+    const uint16_t swath = run.alignment.swath;
     Pipeline pipeline(c.config);
-    if (register_writes(c.config) != register_writes(Config{}))
+    if (swath == 0 && register_writes(c.config) != register_writes(Config{}))
         std::cerr << "fdf_model: warning: the case sets registers, which the design applies only at a swath"
                      " start, and the first swath after power-on has none\n";
     Ring ring;
@@ -191,16 +210,18 @@ void run_model(const Case& c, Run& run, const std::string& gaps_path)
     // ahead of the slot that the model names for them
     std::map<uint32_t, std::vector<UninspectedRange>> direct;
     for (const DirectRange& piece : direct_ranges(run.alignment))
-        direct[piece.ahead_of].push_back({kSwathAfterPowerOn, piece.range.first, piece.range.last, piece.range.cause});
+        direct[piece.ahead_of].push_back({swath, piece.range.first, piece.range.last, piece.range.cause});
 
     AlignedLine line;
-    line.swath = kSwathAfterPowerOn;
+    line.swath = swath;
+    bool first_out = true;
     auto push = [&](uint32_t n) {
         const LineFate& fate = run.alignment.lines[n];
         if (!fate.put_out || fate.slot == LineSlot::skipped)
             return;
         line.line = n;
-        line.swath_start = false;
+        line.swath_start = first_out && swath != 0;
+        first_out = false;
         line.swath_end = n + 1 == lines;
         line.inspected = fate.inspected;
         line.cause = fate.cause;
@@ -458,11 +479,13 @@ int main(int argc, char** argv)
 {
     std::vector<std::string> arguments(argv + 1, argv + argc);
     std::vector<std::string> positional;
-    std::string gaps_path;
+    Reported reports;
     bool require = false, images = false;
     for (size_t i = 0; i < arguments.size(); ++i) {
         if (arguments[i] == "--gaps" && i + 1 < arguments.size())
-            gaps_path = arguments[++i];
+            reports.gaps = arguments[++i];
+        else if (arguments[i] == "--power-on" && i + 1 < arguments.size())
+            reports.power_on = arguments[++i];
         else if (arguments[i] == "--require")
             require = true;
         else if (arguments[i] == "--images")
@@ -483,7 +506,7 @@ int main(int argc, char** argv)
         if (command == "gen" && positional.size() == 3 && !require) {
             Case c = read_case(positional[1]);
             Run run;
-            run_model(c, run, gaps_path);
+            run_model(c, run, reports);
             generate(c, run, positional[2], images);
             std::cout << "fdf_model: " << c.swath.lines << " lines, " << run.records.size() << " records, "
                       << run.clips.size() / kClipParts << " clips written to " << positional[2] << "\n";
@@ -493,7 +516,7 @@ int main(int argc, char** argv)
             auto start = std::chrono::steady_clock::now();
             Case c = read_case(positional[1]);
             Run run;
-            run_model(c, run, gaps_path);
+            run_model(c, run, reports);
             Score score = score_swath(run.swath, run.alignment.lines, run.records, run.decisions);
             double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
             std::cout << "case " << c.file.name() << ", " << c.swath.lines << " lines, " << run.records.size()
@@ -504,10 +527,11 @@ int main(int argc, char** argv)
             std::cout << (met ? "acceptance figures met" : "acceptance figures NOT met") << "\n";
             return require && !met ? 1 : 0;
         }
-        if (command == "gaps" && positional.size() == 3 && !require && !images) {
+        if (command == "gaps" && positional.size() == 3 && !require && !images && reports.gaps.empty() &&
+            reports.power_on.empty()) {
             Case c = read_case(positional[1]);
             Run run;
-            plan_and_align(c, run, "", false);
+            plan_and_align(c, run, Reported{}, false);
             std::vector<std::string> problems =
                 check_reported_gaps(run.alignment, read_reported_gaps(positional[2]));
             for (const std::string& problem : problems)

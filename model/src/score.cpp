@@ -109,7 +109,7 @@ std::vector<GapRange> read_reported_gaps(const std::string& path)
             continue;
         if (decoded.last < decoded.first)
             throw std::runtime_error(path + ":" + std::to_string(number) + ": range ends before it starts");
-        ranges.push_back({decoded.first, decoded.last, decoded.flags});
+        ranges.push_back({decoded.first, decoded.last, decoded.flags, decoded.swath});
     }
     return ranges;
 }

@@ -497,6 +497,104 @@ void reported_ranges()
     CHECK(!replaced.lines[0].inspected);
 }
 
+// ============================================================================
+// Power-on fate reported by the design
+// ============================================================================
+struct PowerOn {
+    const char*           name;
+    std::vector<GapRange> reported;
+    uint32_t              scan_first;
+    uint32_t              reference_first;
+    uint16_t              swath;
+};
+
+void power_on()
+{
+    LinkSettings settings;
+    settings.skew[kScanLink] = {1, 0, 4, 2};
+    settings.skew[kReferenceLink] = {0, 3, 1, 6};
+    settings.ppm = {60, -90};
+    const LinkPlan scan = plan_link(settings, kScanLink, kLines);
+    const LinkPlan reference = plan_link(settings, kReferenceLink, kLines);
+    const Alignment predicted = align_lines(scan, reference, AlignerSettings{});
+    const uint8_t scan_only = kCauseReference | kCauseRetrain;
+    const uint8_t reference_only = kCauseScan | kCauseRetrain;
+
+    // both orders of locking, then the model's own assumption and a clean start
+    const PowerOn allowed[] = {
+        {"link A frames line 0", {{0, 0, scan_only, 1}}, 0, 1, 1},
+        {"link B frames line 0", {{0, 0, reference_only, 1}}, 1, 0, 1},
+        {"both links lose line 0", {{0, 0, kCauseAlignment, 0}}, 1, 1, 0},
+        {"both links frame line 0", {}, 0, 0, 1},
+    };
+    for (const PowerOn& c : allowed) {
+        check::context(std::string("power-on, ") + c.name);
+        Alignment alignment = predicted;
+        AlignerSettings aligner;
+        CHECK(align_to_power_on(alignment, c.reported, scan, reference, aligner).empty());
+        CHECK_EQ(aligner.power_on_first[kScanLink], c.scan_first);
+        CHECK_EQ(aligner.power_on_first[kReferenceLink], c.reference_first);
+        CHECK_EQ(alignment.swath, c.swath);
+        CHECK_EQ(alignment.lines[0].inspected, c.reported.empty());
+        CHECK_EQ(alignment.lines[0].cause, c.reported.empty() ? 0 : c.reported[0].cause);
+        CHECK(alignment.lines[0].slot == LineSlot::row);
+        CHECK_EQ(alignment.lines[0].scan_received, c.scan_first == 0);
+        CHECK_EQ(alignment.lines[0].reference_received, c.reference_first == 0);
+        if (c.reported.empty()) {
+            int uninspected = 0;
+            for (const LineFate& fate : alignment.lines)
+                uninspected += !fate.put_out || !fate.inspected;
+            CHECK_EQ(uninspected, 0);
+        } else {
+            expect_blocks(alignment, {{0, 0, c.reported[0].cause}});
+        }
+        std::vector<GapRange> ranges = host_ranges(alignment);
+        CHECK_EQ(ranges.size(), c.reported.size());
+        if (!ranges.empty() && !c.reported.empty()) {
+            CHECK_EQ(ranges[0].last, 0u);
+            CHECK_EQ(ranges[0].cause, c.reported[0].cause);
+        }
+        CHECK(alignment.warnings.empty());
+    }
+
+    // Only line 0 may be lost, by each link at most once, and a framed line 0
+    // begins swath 1
+    const PowerOn refused[] = {
+        {"scan line 0 framed in swath 0", {{0, 0, scan_only, 0}}, 1, 1, 0},
+        {"line 0 lost by both in swath 1", {{0, 0, kCauseAlignment, 1}}, 1, 1, 0},
+        {"lines 0 and 1 lost by both", {{0, 1, kCauseAlignment, 0}}, 1, 1, 0},
+        {"line 1 lost after a framed line 0", {{0, 1, scan_only, 1}}, 1, 1, 0},
+        {"bit 6 without a stream bit", {{0, 0, kCauseRetrain, 0}}, 1, 1, 0},
+        {"both stream bits without bit 6", {{0, 0, kCauseScan | kCauseReference, 0}}, 1, 1, 0},
+    };
+    for (const PowerOn& c : refused) {
+        check::context(std::string("power-on refused, ") + c.name);
+        Alignment alignment = predicted;
+        AlignerSettings aligner;
+        CHECK_EQ(align_to_power_on(alignment, c.reported, scan, reference, aligner).size(), 1u);
+        CHECK_EQ(aligner.power_on_first[kScanLink], 1u);
+        CHECK_EQ(aligner.power_on_first[kReferenceLink], 1u);
+        CHECK_EQ(alignment.swath, 0);
+        CHECK_EQ(alignment.lines[0].cause, kCauseAlignment);
+    }
+
+    // The reference link lags by 8.5 lines, so the scan lines up to line 7
+    // go out alone, from line 0 when the scan link frames it
+    check::context("power-on, link A frames line 0 and link B lags");
+    LinkSettings lagging;
+    lagging.delays.push_back({kReferenceLink, 0, 136});
+    const LinkPlan early = plan_link(lagging, kScanLink, kLines);
+    const LinkPlan late = plan_link(lagging, kReferenceLink, kLines);
+    Alignment alignment = align_lines(early, late, AlignerSettings{});
+    AlignerSettings aligner;
+    CHECK(align_to_power_on(alignment, {{0, 7, scan_only, 1}}, early, late, aligner).empty());
+    CHECK_EQ(aligner.power_on_first[kScanLink], 0u);
+    CHECK_EQ(alignment.swath, 1);
+    CHECK_EQ(alignment.lines[0].cause, scan_only);
+    CHECK_EQ(alignment.lines[7].cause, scan_only);
+    CHECK(alignment.lines[8].inspected);
+}
+
 }  // namespace
 
 int main()
@@ -507,5 +605,6 @@ int main()
     lead();
     pix_reset();
     reported_ranges();
+    power_on();
     return check::summary("test_aligner");
 }

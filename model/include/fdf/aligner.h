@@ -3,6 +3,7 @@
 // ============================================================================
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <string>
 #include <vector>
@@ -59,6 +60,7 @@ struct GapRange {
     uint32_t first = 0;
     uint32_t last  = 0;
     uint8_t  cause = 0;
+    uint16_t swath = 0;        // read from a range record, 0 in a prediction
 };
 
 // A loss that retrains a link: a lane lost for two lines or more, two failed
@@ -94,10 +96,15 @@ struct AlignerSettings {
     // relock_lines + 1 lines after the last faulted line.
     int relock_lines = 0;
     std::vector<RelockLine> relocks;
+
+    // First line that each link delivers after power-on. Line 0 is the frame
+    // of word alignment at 1, and is framed with its start flag at 0.
+    std::array<uint32_t, 2> power_on_first = {1, 1};
 };
 
 struct Alignment {
     std::vector<LineFate>    lines;
+    uint16_t                 swath = 0;    // 1 when the first head held line 0 and its start flag
     std::vector<PortRange>   port_ranges;
     std::vector<LossEvent>   losses;
     std::vector<std::string> warnings;     // timing-dependent decisions
@@ -138,5 +145,19 @@ void apply_reported_gaps(Alignment& alignment, const std::vector<GapRange>& repo
 // relock line gives every reported fate.
 bool align_to_reported(Alignment& alignment, const std::vector<GapRange>& reported, const LinkPlan& scan,
                        const LinkPlan& reference, const AlignerSettings& settings);
+
+// ----------------------------------------------------------------------------
+// Power-on fate reported by the design
+// ----------------------------------------------------------------------------
+// Each link either loses line 0 to word alignment or frames it. The first
+// setting whose lines up to the first inspected line, and swath, equal the
+// reported ones is stored in 'settings' and the alignment is run again with
+// it. Returns one line of text per violation, with the alignment unchanged.
+std::vector<std::string> align_to_power_on(Alignment& alignment, const std::vector<GapRange>& reported,
+                                           const LinkPlan& scan, const LinkPlan& reference,
+                                           AlignerSettings& settings);
+
+// "link A frames line 0, link B loses it to word alignment" and the like
+std::string power_on_text(const AlignerSettings& settings);
 
 }  // namespace fdf
