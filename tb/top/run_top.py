@@ -60,7 +60,7 @@ MODES = {
                    "text": "every clip frame bit for bit in order"},
     "crossing":   {"run": "stitch", "status": "ci",
                    "text": "blobs across boundaries, dense bars, every record, one per crossing"},
-    "crossing_offset": {"run": "stitch_offset", "status": "open",
+    "crossing_offset": {"run": "stitch_offset", "status": "ci",
                         "text": "the same scene with other lane skews and clock offsets"},
 }
 
@@ -281,6 +281,24 @@ def compare_ranges(log, name, received, expected):
     log.report(len(want) > 0, name, "%d range records match" % len(want)
                if want else "the case expects no range record, so nothing was compared")
     return len(want) > 0
+
+
+def predict(log, run, case, received, gaps):
+    """Model files for the power-on fate that the design reported, and with
+    gaps for its relock times too. None when the model refuses the ranges."""
+    directory = os.path.join(RUNS_DIRECTORY, run, "predicted")
+    os.makedirs(directory, exist_ok=True)
+    arguments = [MODEL, "gen", case, directory, "--power-on", received]
+    if gaps:
+        arguments += ["--gaps", received]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    if result.returncode != 0:
+        log.report(False, "prediction", "fdf_model gen exit %d, %s" % (
+            result.returncode, " ".join(result.stderr.strip().splitlines()[-2:])))
+        return None
+    taken = [line.split(", ", 1)[1] for line in result.stdout.splitlines() if "power-on taken" in line]
+    log.report(bool(taken), "prediction", taken[0] if taken else "no power-on fate printed")
+    return directory if taken else None
 
 
 def run_gaps(log, case, received):
@@ -553,26 +571,24 @@ def check_mode(log, mode):
     received_path = os.path.join(directory, "received_records.hex")
     try:
         received = read_hex_records(received_path)
+    except OSError as error:
+        log.report(False, mode, "missing file: %s" % error)
+        return
+    if mode == "relock":
+        run_gaps(log, case, received_path)
+        check_relock(log, directory, received)
+    if mode != "selftest":
+        expected_directory = predict(log, run, case, received_path, mode == "relock")
+        if expected_directory is None:
+            return
+    try:
         expected = read_hex_records(os.path.join(expected_directory, "records.hex"))
     except OSError as error:
         log.report(False, mode, "missing file: %s" % error)
         return
 
-    if mode == "ranges":
+    if mode in ("ranges", "relock"):
         compare_ranges(log, "range_records", received, expected)
-    elif mode == "relock":
-        run_gaps(log, case, received_path)
-        check_relock(log, directory, received)
-        regenerated = os.path.join(directory, "expected_gaps")
-        os.makedirs(regenerated, exist_ok=True)
-        result = subprocess.run([MODEL, "gen", case, regenerated, "--gaps", received_path],
-                                capture_output=True, text=True)
-        if result.returncode != 0:
-            log.report(False, "range_records", "fdf_model gen --gaps failed: %s" %
-                       " ".join(result.stderr.strip().splitlines()[-1:]))
-        else:
-            compare_ranges(log, "range_records",
-                           received, read_hex_records(os.path.join(regenerated, "records.hex")))
     elif mode == "resets_all":
         check_reset_ranges(log, directory, received, expected)
     elif mode == "selftest":
