@@ -343,7 +343,7 @@ E is 32 bits wide and is advanced by the 16-bit offsets of the heads, so the 16-
 * If a present head carries the start flag, a swath begins, with the swath number one above oldest_open_swath, or 1 after power-on.
 * Otherwise E takes the older present head's number. After power-on it is zero-extended in swath 0. After a pix reset with oldest_open_valid it becomes the first line at or after oldest_open_line with that low half, in swath oldest_open_swath.
 
-A link does not commit the frame on which it completes word alignment (section 2.3.4), so the first head of each stream after power-on carries the retrain flag and the line before it was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links trained before their first frame, that line is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either.
+A link does not commit the frame on which it completes word alignment (section 2.3.4), so the first head of each stream after power-on carries the retrain flag and the line before it was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links trained before their first frame, that line is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either. A link can also frame line 0 itself, depending on the phase of its lanes when they lock. That head carries the start flag, so rule 1 begins swath 1, and line 0 is put out from that stream alone with the other stream's bit and bit 6 (cause 0x42 when only link A framed it, 0x41 when only link B did), or paired when both links framed it.
 
 The aligner applies this rule whenever rule 1 fires without oldest_open_valid. In the top level that happens only before the first line after power-on, because oldest_open_valid is set by that line and cleared by power-on alone.
 

@@ -3,7 +3,7 @@
 
 The reference model is a C++17 program, ``fdf_model``, that predicts every record and clip frame the card sends for a swath, bit for bit. It generates a synthetic swath from a case file, encodes both streams as the lane frames of the interface specification (section 2), injects link faults, decides in line time which lines the card inspects, runs the stripe pipeline, stitch and record builder of sections 4 to 8, and cuts the expected clips from a model of the SDRAM ring. The same run scores the filter against the acceptance figures.
 
-The model works in line time. It predicts what the card sends and in which order, but not when. Every rule that would depend on the timing of the clocks is either fixed in this section as the model's own assumption or taken from the testbench, as section 14.6 describes.
+The model works in line time. It predicts what the card sends and in which order, but not when. Every rule that would depend on the timing of the clocks is either fixed in this section as the model's own assumption or taken from the testbench, as sections 14.6 and 14.7 describe.
 
 The model is built with ``make -C model``, which places ``fdf_model`` and the unit test binaries in ``build/model/``. The compiler flags are ``-std=c++17 -O2 -Wall -Wextra -Werror`` and no flag depends on the build machine. ``make -C model test`` runs every unit test binary and ends with the line ``N passed, N failed``. A crash, a time-out of 600 s or an empty test directory counts as a failure.
 
@@ -12,15 +12,24 @@ The model is built with ``make -C model``, which places ``fdf_model`` and the un
 
 The subcommands of ``fdf_model`` are listed in the next table. Exit status 2 means a usage or input error, such as an unknown setting in a case file.
 
-=================================================  ==========================================================
-Command                                            Function
-=================================================  ==========================================================
-``gen CASE.cfg OUTDIR [--gaps FILE] [--images]``   writes the files of section 14.8 into OUTDIR
-``score CASE.cfg [--gaps FILE] [--require]``       prints the acceptance figures and every miss, and with
-                                                   ``--require`` exits with 1 when a figure is below target
-``gaps CASE.cfg FILE``                             checks the uninspected ranges reported by the design after
-                                                   a forced link loss (section 14.6), exit status 1 on failure
-=================================================  ==========================================================
+============================================  ===============================================================
+Command                                       Function
+============================================  ===============================================================
+``gen CASE.cfg OUTDIR [OPTIONS] [--images]``  writes the files of section 14.9 into OUTDIR
+``score CASE.cfg [OPTIONS] [--require]``      prints the acceptance figures and every miss, and with
+                                              ``--require`` exits with 1 when a figure is below target
+``gaps CASE.cfg FILE``                        checks the uninspected ranges reported by the design after a
+                                              forced link loss (section 14.6), exit status 1 on failure
+============================================  ===============================================================
+
+The options of ``gen`` and ``score`` take the fates of lines from the design, and either or both may be given.
+
+=====================  ======================================================================
+Option                 Fates taken from FILE
+=====================  ======================================================================
+``--gaps FILE``        lines around each forced link loss, section 14.6
+``--power-on FILE``    lines up to the first inspected line after power-on, section 14.7
+=====================  ======================================================================
 
 FILE is a record file in the format of ``records.hex``, as the testbench dumps the records it received. Only its uninspected range records are read.
 
@@ -221,12 +230,14 @@ Section 2 leaves the points of the next table open or ambiguous, and the model s
 Point                     Model
 ========================  ===================================================================
 power-on training         Every link is taken as trained before line 0 arrives, so line 0 is
-                          the frame of word alignment on both links. A case replayed at the
-                          full dwell needs a preamble of at least 141 line periods (1.3 for
-                          the clock sequence, 139.0 for the sweep and 0.5 for the tap).
+                          the frame of word alignment on both links, unless ``--power-on``
+                          gives another fate (section 14.7). A case replayed at the full
+                          dwell needs a preamble of at least 141 line periods (1.3 for the
+                          clock sequence, 139.0 for the sweep and 0.5 for the tap).
 first line and swath      E starts at line 0 in swath 0 without a swath start. Line 0 is put
                           out as a gap and reported with cause bits 0, 1 and 6 (section
-                          2.6.5), and every later line of the swath carries swath 0.
+                          2.6.5), and every later line of the swath carries swath 0. When a
+                          link frames line 0, its start flag begins swath 1 instead.
 registers after           The model applies the registers of the case from line 0, while the
 power-on                  design keeps them in the shadow copies until a swath start. A case
                           that sets registers gives a warning, and its records cannot be
@@ -289,7 +300,27 @@ The check does not require line 0 to be reported. The range of line 0 is compare
 
 Given the same file with ``--gaps``, ``gen`` and ``score`` make the same check and stop on a failure. The window of a loss runs from its first lost line to 256 lines after its last faulted line. The model then runs the aligner again with the line from which each lost link delivers again taken from the reported ranges, so that the pushed lines, the gaps and the held ranges follow them as well. That line is searched one loss at a time, from the predicted line over the 256 lines after the loss, for the fewest lines in the windows whose fate differs from the reported one, and the search is made twice over. When a rerun gives every reported fate, its fates replace the predicted ones. Otherwise the model warns, replaces the fate of every line in the windows with the reported one and takes every such line as a row, so that ranges which the design sends apart are merged. Records outside those windows are still predicted by the model alone, so the comparison of the testbench covers them in full.
 
-14.7 Ring and clips
+14.7 Power-on fate reported by the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its power-up sweep a link locks on the sync words of line 0. Whether it frames that line or loses it to word alignment rests on the phase of its lanes against the rx clock, which the model does not simulate, much as it does not simulate relock times. Given the design's record file with ``--power-on``, ``gen`` and ``score`` take that fate from the reported ranges.
+
+Each link either frames line 0 or loses it, which gives the four settings of the next table. They are tried in the order of the table, and the first one whose fates agree with the reported ranges is taken. The first row is the model's own assumption of section 14.5.
+
+========  ========  =====================================  =====
+Link A    Link B    Line 0                                 Swath
+========  ========  =====================================  =====
+loses     loses     uninspected, cause 0x43                0
+frames    loses     uninspected, cause 0x42                1
+loses     frames    uninspected, cause 0x41                1
+frames    frames    inspected                              1
+========  ========  =====================================  =====
+
+A setting agrees when every line from line 0 up to the first line that both the design and the setting inspect has the same fate and cause bits, and the reported range that starts at line 0 carries the setting's swath. The lines that a leading link puts out alone while the other link locks are therefore compared too. A framed line 0 carries the start flag, so a swath begins (section 2.6.5) and every record of the run carries swath 1. The registers then take effect from line 0, as the model assumes, and the warning about registers of section 14.5 is not given. When no setting agrees, the run stops with exit status 2 and names the range of line 0. A line lost after line 0, line 0 lost on both links in swath 1, a framed line 0 in swath 0 and any other cause bits are refused this way.
+
+With both options the power-on fate is settled first, and the relock search of section 14.6 runs with it. A link that frames line 0 only after the aligner has started from a line 1 of the other link would begin a swath on the start flag, which the model does not follow, and it warns. Note that a design that leaves out the range of a lost line 0 is taken as framing line 0 on both links. Its records then carry swath 1 where a loss on both links would leave swath 0, but a loss on one link alone is seen only through the defect records of line 0.
+
+14.8 Ring and clips
 ~~~~~~~~~~~~~~~~~~~
 
 A scan line is written to the ring when link A delivered it with clean frames on all four lanes and link A was not retraining. This does not depend on the reference link or on lead drops. Line n is held in bank n mod 4 at row (n div 4) mod 8,192, and a row reads as valid only while it holds that very line, so a row left from 32,768 lines before reads as missing. The model follows the validity rules of section 9.5 for one swath.
@@ -310,7 +341,7 @@ clips lost at a full request queue or      not predicted, counted in CLIPS_LOST 
 a reset with requests in flight
 =========================================  =================================================================
 
-14.8 Output files
+14.9 Output files
 ~~~~~~~~~~~~~~~~~
 
 ``fdf_model gen`` writes the files listed below. Every text file starts with a comment line that names the case it was generated from, and every value is in hex unless the table says otherwise.
@@ -331,8 +362,8 @@ scan.pgm             scan image, with ``--images`` only
 
 ``truth.txt`` gives each feature with its kind, box, host feature and whether it crosses a stripe boundary, each residual with its feature, box, amplitude and crossing flag, and each defect with its kind, pixel count, box, signed contrast and whether it lies within the margin of a bar, serif or jog.
 
-14.9 Acceptance scoring
-~~~~~~~~~~~~~~~~~~~~~~~
+14.10 Acceptance scoring
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``fdf_model score`` runs the whole model over a case and compares the defect records with the ground truth. A record covers an item when the record's box (left to right, top to top + height - 1) overlaps the item's box. A planted defect survives when a defect record covers it, and a residual is rejected when no defect record covers it. Items on a line that was not inspected are left out of both counts.
 
@@ -351,7 +382,7 @@ defects of 1 or 2 pixels, serif and jog residuals        none      no
 
 The crossing subset is held to the same target so that a weakness at the stripe boundaries cannot hide in the total. A figure with no items fails. Every missed defect of 3 or more pixels and every kept bar residual is listed with the blobs that the pipeline decided over it, with their peak, threshold, class and flags. The count of defect records that cover no planted item is printed as well, because those are the false defects that the host would review.
 
-14.10 Test cases
+14.11 Test cases
 ~~~~~~~~~~~~~~~~
 
 The cases of the model are kept in ``tests/cases``. Their content is summarized in the next table.
@@ -368,26 +399,29 @@ acceptance.cfg    8,192    the acceptance swath, about 700 planted defects of 3 
                            about 5,000 bar-edge residuals, 350 of them on bars that cross a boundary
 ================  =======  ===========================================================================
 
-14.11 Runs
+14.12 Runs
 ~~~~~~~~~~
 
 The runs of the model that this section relies on are listed in the next table, with their time on one core of the build machine. The acceptance figures themselves depend on the pipeline's register values and are given in section 7.10.
 
-==================================================================  =======  ===========================================
-Command                                                             Time     Result
-==================================================================  =======  ===========================================
-``fdf_model score tests/cases/ci_short.cfg --require``              0.1 s    figures met, exit status 0
-``fdf_model score tests/cases/ci_faults.cfg --require``             0.2 s    figures met, lines 40 to 46 given up for
-                                                                             lead
-``fdf_model score tests/cases/acceptance.cfg --require``            2.9 s    figures met, exit status 0
-``fdf_model gen tests/cases/acceptance.cfg OUTDIR``                 3.7 s    70 MB of link files
-``fdf_model gaps tests/cases/ci_faults.cfg FILE``                   0.0 s    passes the predicted ranges of both losses
-``fdf_model gaps tests/cases/unit_link_clock.cfg FILE``             0.0 s    passes the ranges of the link unit
-                                                                             testbench, lines 19 to 164
-``fdf_model gen tests/cases/top_relock.cfg OUTDIR --gaps FILE``     0.1 s    the 12 records that the top-level
-                                                                             relock run received, bit for bit
-==================================================================  =======  ===========================================
+================================================================================  =======  ===========================================
+Command                                                                           Time     Result
+================================================================================  =======  ===========================================
+``fdf_model score tests/cases/ci_short.cfg --require``                            0.1 s    figures met, exit status 0
+``fdf_model score tests/cases/ci_faults.cfg --require``                           0.2 s    figures met, lines 40 to 46 given up for
+                                                                                           lead
+``fdf_model score tests/cases/acceptance.cfg --require``                          2.9 s    figures met, exit status 0
+``fdf_model gen tests/cases/acceptance.cfg OUTDIR``                               3.7 s    70 MB of link files
+``fdf_model gaps tests/cases/ci_faults.cfg FILE``                                 0.0 s    passes the predicted ranges of both losses
+``fdf_model gaps tests/cases/unit_link_clock.cfg FILE``                           0.0 s    passes the ranges of the link unit
+                                                                                           testbench, lines 19 to 164
+``fdf_model gen tests/cases/top_relock.cfg OUTDIR --power-on FILE --gaps FILE``   0.1 s    the 12 records that the top-level
+                                                                                           relock run received, bit for bit
+``fdf_model gen tests/cases/top_stitch_offset.cfg OUTDIR --power-on FILE``        0.1 s    the 64 records of the top-level
+                                                                                           crossing_offset run, bit for bit, link A
+                                                                                           framing line 0
+================================================================================  =======  ===========================================
 
-Each check was also seen to fail. ``score --require`` exits with 1 on ``ci_short.cfg`` with THRESHOLD_BAR set to 64, where 46.9 % of the bar-edge residuals are rejected. On ``unit_link_clock.cfg``, ``gaps`` fails a set of ranges that leaves out line 19 before the stopped lane clock, one that also reports line 1 and one that adds line 190. On ``ci_faults.cfg`` it fails a set that reports lines 49 to 55 as given up for lead, and a relock of link A that runs to line 360.
+Without ``--power-on``, every case of ``tests/cases`` (22 cases) gives the same files and messages as the model before that option was added, compared with ``diff -r``. Each check was also seen to fail. ``score --require`` exits with 1 on ``ci_short.cfg`` with THRESHOLD_BAR set to 64, where 46.9 % of the bar-edge residuals are rejected. On ``unit_link_clock.cfg``, ``gaps`` fails a set of ranges that leaves out line 19 before the stopped lane clock, one that also reports line 1 and one that adds line 190. On ``ci_faults.cfg`` it fails a set that reports lines 49 to 55 as given up for lead, and a relock of link A that runs to line 360. On ``top_stitch_offset.cfg``, ``gen --power-on`` stops with exit status 2 when the received range of line 0 is changed to swath 0, and on a range of lines 0 to 1 with cause 0x43.
 
-The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases and compares ranges and records with the model, line 0 included, in CI. Its relock mode (``run_top.py check relock`` on the relock run) passes with 9 range records in order, among them the three of the loss of both links in section 8.7, and the 12 records of that run equal the model's, sequence numbers included. With every pushed and gap line fed as a row, as the model did before, that check fails at range 4, where the model merges lines 43 to 171 into one range. The relock times in ``ci_faults.cfg`` are still the model's prediction alone. The unit test ``test_aligner`` runs the same loss of both links through the aligner and the pipeline and checks the line slots, the three ranges and their order, that every line is reported once, and the search for the relock line. It has 121 checks, of which 13 fail when every put-out line is taken as a row. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.
+The link unit testbench (``make -C tb/unit_link test``) feeds the model's link files to the RTL of section 2 and passes its ranges to ``fdf_model gaps``. Its ranges in the swath under test agree line for line and in every cause bit with the model's prediction in the ``train``, ``loss``, ``clock``, ``lead`` and ``lead_b`` tests, except at line 0. The lead-in lines of that testbench let the RTL receive line 0 of the swath under test, where the model reports the frame of word alignment. Its first swath, which starts with copies of the first lines in place of line 0, shows the lines of the leading link put out alone until the lagging link locks. The top-level testbench replays the link files of its own cases and compares ranges and records with the model, line 0 included, in CI. It takes the power-on fate from the records it received (section 14.7), and its runs have shown both links losing line 0 and link A alone framing it. Its relock mode (``run_top.py check relock`` on the relock run) passes with 9 range records in order, among them the three of the loss of both links in section 8.7, and the 12 records of that run equal the model's, sequence numbers included. With every pushed and gap line fed as a row, as the model did before, that check fails at range 4, where the model merges lines 43 to 171 into one range. The relock times in ``ci_faults.cfg`` are still the model's prediction alone. The unit test ``test_aligner`` runs the same loss of both links through the aligner and the pipeline and checks the line slots, the three ranges and their order, that every line is reported once, and the search for the relock line. Of its checks, 13 fail when every put-out line is taken as a row. Its power-on checks cover both orders of locking, both links losing line 0, both framing it, a lagging reference link and six refused fates. With a framed line 0 ignored and swath 0 kept, as the model had it before, 30 of its 211 checks fail. With the swath left out of the comparison of section 14.7, 5 fail, and when that comparison accepts every fate, 32 fail. The record builder of the model is compared with the RTL, records, ranges and clip requests included, by the stitch unit testbench (``tb/unit_stitch``). The clip frames of the model have not been compared with any RTL, because the SDRAM ring is not built.

@@ -249,8 +249,8 @@ Receiver ReceiverModel::run()
     const uint32_t lines = uint32_t(plan_.lines.size());
     receiver_.lines.resize(lines);
 
-    // Power-on training ends before line 0. A link whose lanes lock on the
-    // sync words of line 0 in time for its deskew frames that line.
+    // Power-on training ends before line 0. A link that frames line 0 is
+    // taken as locked from the end of its sync words.
     hunt_.fill(-kNever);
     if (settings_.power_on_first[size_t(plan_.link)] == 0 && lines > 0) {
         double lock_bits = 0;
@@ -451,10 +451,10 @@ private:
     int                   pushed_      = 0;
     uint16_t              swath_       = 0;
 
-    Held                   held_;
+    Held                     held_;
+    std::vector<PortRange>   port_ranges_;
+    std::vector<size_t>      awaiting_;       // offered ranges that no row slot carries
     std::vector<std::string> warnings_;
-    std::vector<PortRange> port_ranges_;
-    std::vector<size_t>    awaiting_;       // offered ranges that no row slot carries
 };
 
 uint8_t AlignerModel::causes(const std::array<Class, 2>& heads, bool lead) const

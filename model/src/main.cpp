@@ -188,9 +188,9 @@ void run_model(const Case& c, Run& run, const Reported& reports)
     // The model applies the case's registers from the first line. The design
     // keeps them in the shadow copies until a swath start, which the first
     // swath after power-on has only when a link framed line 0.
-    const uint16_t swath = run.alignment.swath;
+    const uint16_t first_swath = run.alignment.swath;
     Pipeline pipeline(c.config);
-    if (swath == 0 && register_writes(c.config) != register_writes(Config{}))
+    if (first_swath == 0 && register_writes(c.config) != register_writes(Config{}))
         std::cerr << "fdf_model: warning: the case sets registers, which the design applies only at a swath"
                      " start, and the first swath after power-on has none\n";
     Ring ring;
@@ -210,17 +210,17 @@ void run_model(const Case& c, Run& run, const Reported& reports)
     // ahead of the slot that the model names for them
     std::map<uint32_t, std::vector<UninspectedRange>> direct;
     for (const DirectRange& piece : direct_ranges(run.alignment))
-        direct[piece.ahead_of].push_back({swath, piece.range.first, piece.range.last, piece.range.cause});
+        direct[piece.ahead_of].push_back({first_swath, piece.range.first, piece.range.last, piece.range.cause});
 
     AlignedLine line;
-    line.swath = swath;
+    line.swath = first_swath;
     bool first_out = true;
     auto push = [&](uint32_t n) {
         const LineFate& fate = run.alignment.lines[n];
         if (!fate.put_out || fate.slot == LineSlot::skipped)
             return;
         line.line = n;
-        line.swath_start = first_out && swath != 0;
+        line.swath_start = first_out && first_swath != 0;
         first_out = false;
         line.swath_end = n + 1 == lines;
         line.inspected = fate.inspected;
