@@ -6,7 +6,7 @@ etna-fdf Design Review
 
 The plan of the card was reviewed against the requirements in one round, from three separate readings: ordinary operation, then limits with errors and mode changes, then the budgets. Each reading had only the requirements and the plan. It worked concrete cases through the plan step by step (rates, buffer depths, clock crossings, resources and pins), recomputed the budgets, and kept only faults that it could show with a failing case. A later reading of the fixed plan found five more cases, listed as S1 to S5. The plan was fixed for every finding, and no requirement was eased.
 
-The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D3.
+The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D4.
 
 The last column names the tests and runs that exist in the repository for each case. Their results are given in the section or run record that owns them. A case is marked planned where nothing exists yet.
 
@@ -156,9 +156,14 @@ The findings are listed in the next table with their fixes and the test or run t
      - Feature unit testbench, which counts the deep look-ups and compares each with the model.
    * - D3
      - High
-     - The units as built come to about 92,000 LUTs with the SDRAM ring at its estimate, against 83,640 in the device, before the top level and the stripe wrappers are counted. The feature path alone is about 39,500.
-     - None yet. The feature path and the blob path must be reduced before the image can be placed whole (specification, section 13.3).
-     - Counts and out-of-context runs of the specification, section 13.4. The synthesis of the whole image is planned.
+     - The units as built came to about 92,000 LUTs with the SDRAM ring at its estimate, against 83,640 logic cells in the device, and the first whole-image synthesis packed into 108,287 cells (129 %).
+     - Partly fixed. The record engine, classifier, labeler cores, stitch, link, register file and line status were rebuilt with the same behaviour, and constant comparisons go to LUTs in synthesis. The image now packs into 84,124 cells (100.6 %) before the ring is added (specification, section 13.3), so it still does not fit.
+     - ``make synth pack`` and ``make synth-units`` at commit 23cbec5 (runs/synth_image.md), and the unit run records in runs/.
+   * - D4
+     - High
+     - The memories of the plan need 237 block RAMs as built, and 241 with the SDRAM ring, against 208. The four stripes alone take 196, 49 each, because a table of 1,024 labels takes one block per port pair however narrow it is, and the blob statistics (1,024 records of 138 bits with a second port for record reads), the feature records and the 16-row candidate delay fill their blocks.
+     - Partly fixed. The blob part records are read from the core (24), the feature records sit in a pool of 512 slots (16), and the stitch and line status were replanned (6), from 283 to 237. The known savings that remain reach 15 and need changes of limits or formats. The labeler paths must be planned again against the device, for example with fewer labels or narrower records in the blob labeler (specification, section 13.1).
+     - ``make synth pack`` at commit 23cbec5 (runs/synth_image.md).
 
 3 Points left to the specification
 ----------------------------------

@@ -1,40 +1,56 @@
 13 Resources
 ------------
 
-The design must fit one LFE5U-85F, which has 83,640 LUTs, 208 block RAMs (DP16KD of 18 Kbit) and 156 MULT18X18D multipliers. The figures below are those of the units as built, each from the run named with it in section 13.4. The SDRAM ring is not built and is counted from section 9. The image as built does not fit. It needs 261 block RAMs and about 92,000 LUTs.
+The design must fit one LFE5U-85F, which has 83,640 logic cells (LUT4 sites), 208 block RAMs (DP16KD of 18 Kbit) and 156 MULT18X18D multipliers. The image as built does not fit. Synthesized and packed at commit 23cbec5 (``make synth pack``), it needs 84,124 logic cells (100.6 %) and 237 block RAMs (114 %) before the SDRAM ring is added. The per-unit figures below come from ``make synth-units`` on the same commit, which synthesizes the image with its hierarchy kept and counts every module's own cells.
+
+nextpnr packs a LUT4 into one logic cell, a CCU2C into two, and a TRELLIS_DPR16X4 into six (four in RAM mode and two for its write port), and it adds cells at the ends of carry chains. A figure of cells below is LUT4 + 2 CCU2C + 6 DPR16X4, which leaves out the carry-chain ends, so the units add up to 82,266 against the 84,124 of packing.
 
 13.1 Block RAM
 ~~~~~~~~~~~~~~
 
 The block RAMs of the units as built are listed in the next table. A unit with four copies has one per stripe, and the line stores are one per stripe and stream.
 
-=============================  ========  ======  =====  ==========================
-Unit                           Per copy  Copies  Total  Run
-=============================  ========  ======  =====  ==========================
-line stores                    3         8       24     link out of context
-difference and filter          2         4       8      filter out of context
-feature labeler core           7         4       28     labeler out of context
-feature path beyond its core   17        4       68     ``fdf_feature`` count
-blob labeler core              15        4       60     labeler out of context
-blob path beyond its core      13        4       52     blob path out of context
-stitch and record builder      10        1       10     ``fdf_stitch`` count
-SDRAM ring, not built          4         1       4      section 9 (FIFO 2, map 2)
-Ethernet host port             6         1       6      host port out of context
-register file                  1         1       1      host port out of context
-total                                            261
-=============================  ========  ======  =====  ==========================
+=============================  ========  ======  =====  ======================================
+Unit                           Per copy  Copies  Total  Memories
+=============================  ========  ======  =====  ======================================
+line stores                    3         8       24     11 lines of 544 columns (2.5)
+difference and filter          2         4       8      four older lines of d (4.4)
+feature labeler core           7         4       28     tables of 6.9
+feature record engine          11        4       44     head 1, record pool 5, spare slots 1,
+                                                        links 2, release 1, state 1 (5.10)
+fine structure                 1         4       4      B line buffer (5.10)
+blob labeler core              15        4       60     tables 7, statistics 8 (6.9)
+blob path beyond its core      13        4       52     candidate delay 5, tracker 2, waiting
+                                                        store 4, top lines 1, queue 1 (7.12)
+stitch and record builder      7         1       7      node table 5, queues 2 (8.11)
+line status                    3         1       3      slot queue (8.7)
+Ethernet host port             6         1       6      record queue 4, clip FIFO 2 (10)
+register file                  1         1       1      counter totals (10.8)
+total as built                                   237
+SDRAM ring, not built          4         1       4      FIFO 2, map 2 (section 9)
+=============================  ========  ======  =====  ======================================
 
-The image needs 261 block RAMs against 208, which is 53 more than the device holds. The requirement's estimate is 130. The labeler paths take 208 of the 261, the feature path 96 and the blob path 112. The blob path reads a closed part's record from the statistics table of its core (sections 6.10.1 and 7.11), which saved the six block RAMs per stripe of a separate copy.
+The image needs 241 block RAMs with the ring, 33 more than the device holds. The requirement's estimate is 130. The stripes take 196 of them, 49 per stripe, which alone leaves 12 for the line stores, the stitch, the host port and the ring.
 
-The savings that are known are listed below with their size over the image. None of them is adopted in this specification.
+Most of these memories are bound by their capacity or by their ports, not by their mapping. A table of 1,024 labels takes one DP16KD per read and write port pair however narrow it is, and the wide records fill their blocks: the feature record pool holds 512 records of 178 bits in 512 x 36 mode, the blob statistics hold 1,024 records of 138 bits in 1024 x 18 mode, because port B of that table also takes record reads (6.9), and the candidate delay holds 16 rows of 512 values of 10 bits. The reductions made so far are listed in the next table.
 
-* A single waiting store, as section 7.5 describes it, in place of the kept and new parts of 7.11 saves 8.
-* A blob record of at most 108 bits in place of 137 saves 8. Section 6.14 names lines kept relative to the record as one way to narrow it.
-* Bringing the feature path beyond its core from 17 back to the 12 of section 5.10 saves 20.
-* Bringing the stitch from 10 back to the 6 of section 8.11 saves 4.
-* The counter totals of the register file fit in distributed RAM, which saves 1.
+=========================================================  ======  ======================
+Change                                                     Saving  Section
+=========================================================  ======  ======================
+blob part records read from the core's table, not copied   24      6.10.1, 7.11
+feature records in a pool of 512 slots, not per label      16      5.10
+stitch node table and queues replanned                     3       8.11
+line status slot queue with one read port                  3       8.7
+=========================================================  ======  ======================
 
-Together these reach 41, which leaves the image 12 block RAMs over the device, so the memories of the labeler paths must be planned again before the image can be placed whole.
+The savings that are known and not made are listed below with their size over the image. Each of them changes a limit or a record format of this specification, and together they do not close the gap.
+
+* A blob record of at most 108 bits, with its lines kept relative to the record (6.14), in place of 138 saves 8.
+* A filter line buffer of 512 x 36 for the core columns, with the 32 halo columns in distributed RAM, saves 4 for about 400 logic cells.
+* A record queue of 128 records in the host port in place of 256 saves 2, and drops records sooner in a burst.
+* One block RAM for the four boundary queues of the stitch saves 1, with a shared write port that can overflow a stripe's queue.
+
+With all of them the image needs 226 block RAMs with the ring. The labeler paths must therefore be planned again against the device, with fewer labels or narrower records in the blob labeler (a statistics pool of 512 records in 512 x 36 mode needs the record reads moved off port B and the waiting store bounded so that open and waiting parts stay under 512), before the image can be placed whole.
 
 13.2 Multipliers
 ~~~~~~~~~~~~~~~~
@@ -54,58 +70,43 @@ The image uses 116 of the 156 multipliers, and 40 remain. The feature path as bu
 13.3 Logic
 ~~~~~~~~~~
 
-The requirement estimates each unit as given in the next table. The estimate is neither padded nor cut, and it stands beside the LUTs of the units as built. A unit of the estimate that is built as part of another unit is marked "in" that unit.
+The requirement estimates each unit as given in the next table. The estimate is neither padded nor cut, and it stands beside the logic cells of the units as built, from ``make synth-units`` at commit 23cbec5. The feature labeler row holds the labeler core, the fine structure and the record engine with its queues. The classify row holds the classifier, the association (``fdf_blob_near``) and the waiting store (``fdf_blob_wait``), and the blob row holds the blob labeler core, its merge logic and the rest of the blob path.
 
-===============================  =====  ========  ====  ====  ==============  ==========================
-Unit                             Count  LUTs      EBRs  MULT  LUTs as built   Run
-===============================  =====  ========  ====  ====  ==============  ==========================
-link receive and deskew          2      3,000     18    0     7,020           link out of context
-difference and filter            4      8,800     12    100   4 x 794         filter out of context
-feature labeler                  4      14,400    40    12    4 x 9,886       ``fdf_feature`` count
-residual blob labeler            4      11,200    24    0     4 x 6,302       blob path out of context
-classify and re-threshold        4      7,200     16    0     in the feature  none
-                                                              and blob paths
-stitch and record builder        1      2,500     6     0     5,549           ``fdf_stitch`` count
-SDRAM ring and clip cutter       1      2,500     8     0     not built       none
-Ethernet host port               1      3,000     6     0     5,774           host port out of context
-register file                    1      none      none  none  3,343           host port out of context
-total                                   52,600    130   112
-===============================  =====  ========  ====  ====  ==============  ==========================
+===============================  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Unit                             Count  Estimated   Estimated   Estimated   Built       Built       Built
+                                        LUTs        EBRs        MULT        cells       EBRs        MULT
+===============================  =====  ==========  ==========  ==========  ==========  ==========  ==========
+link receive and deskew          2      3,000       18          0           5,085       24          0
+difference and filter            4      8,800       12          100         4 x 704     8           100
+feature labeler                  4      14,400      40          12          4 x 6,269   76          0
+residual blob labeler            4      11,200      24          0           4 x 5,088   68          0
+classify and re-threshold        4      7,200       16          0           4 x 3,304   44          16
+stitch and record builder        1      2,500       6           0           4,506       7           0
+SDRAM ring and clip cutter       1      2,500       8           0           not built   4           0
+Ethernet host port               1      3,000       6           0           5,879       6           0
+register file                    1      none        none        none        1,384       1           0
+top, resets, line status,        1      none        none        none        3,952       3           0
+slot trackers, event sums
+total                                   52,600      130         112         82,266      241         116
+===============================  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
-The units as built come to 89,614 LUTs, and the ring at its estimate of 2,500 makes 92,114, which is 110 % of the device. The link includes the aligner, which the estimate does not list. The feature path alone is 39,544 against its estimate of 14,400 plus its share of classify and re-threshold. The count leaves out the top level, the stripe wrappers, the line status, record routing and event sums, and the clock and reset units, so the image is larger still. The LUTs of ``eth_core`` and ``fdf_regfile`` are TRELLIS_COMB counts after placement, which include the LUTs of distributed RAM. All other figures are Yosys counts without distributed RAM.
+The link row includes the aligner, which the estimate does not list, and the block RAM total includes the 4 of the ring. The four stripes with their slot trackers take 62,588 of the 82,266 cells, and every stripe unit is above its estimate: the feature labeler by 74 %, the blob labeler by 82 % and classify and re-threshold by 84 %. A stripe is about 15,650 cells, so the device leaves 21,052 cells beside the four stripes, against 19,678 used by the rest of the image as built and about 2,500 more for the ring, before the cells that nextpnr adds at carry-chain ends.
 
-Of the units timed out of context, the filter, the feature core, the link receiver, the aligner, the host port and the register file meet their targets on seed 1. The blob core and the blob path with it do not (section 6.14). The whole link unit did not finish placement out of context, and it met its clocks in the first full place and route, which held only the links, the host port and the register file. The feature path and the stitch have no out-of-context run.
+Each TRELLIS_DPR16X4 takes six logic cells after packing, and the image holds 1,642 of them (9,852 cells). The feature path alone holds 156 per stripe for its queues, its accumulator log and the classifier's files.
+
+The out-of-context timing of each unit is given in its run record and summarized in the README. The units that are timed at 100 MHz (pix), 173 MHz (rx) and 167 MHz (eth) meet their targets on most seeds. The blob path with its core misses on seed 4 (99.98 MHz), and the feature path passes by 0.3 % to 2.5 %.
 
 13.4 Runs
 ~~~~~~~~~
 
-The figures of this section come from the runs in the next table. The feature path and stitch rows are Yosys counts of one unit each on the RTL of this revision, made with the command below, where FILES are the files of ``rtl/files.f`` without the top level. They were not placed, so they say nothing about timing.
+The figures of this section come from the commands in the next table, all on commit 23cbec5 with Yosys 0.69 and nextpnr-ecp5 on this machine.
 
-::
+=================================  ==========================================================================
+Figure                             Command
+=================================  ==========================================================================
+packed logic cells and block RAMs  ``make synth pack`` (``build/flow/pack.log``, device utilisation)
+per-unit cells, block RAMs and     ``make synth-units`` (``build/flow/units.txt``), which runs synth_ecp5
+multipliers                        with ``-noflatten`` and the options of the image
+=================================  ==========================================================================
 
-    yosys -p "read_verilog -DSYNTHESIS FILES; synth_ecp5 -top UNIT -nowidelut; stat"
-
-=================================  =====  ======  ======  ========  ===========  ============================================
-Run                                LUT4   CCU2C   LUTs    DP16KD    MULT18X18D   Command or run record
-=================================  =====  ======  ======  ========  ===========  ============================================
-link out of context                5,378  821     7,020   24        0            Out-of-context timing of the link receiver
-(``fdf_link``)                                                                   and the aligner
-``fdf_feature`` count              7,414  1,236   9,886   24        4            the command above
-``fdf_stitch`` count               4,517  516     5,549   10        0            the command above
-filter out of context              246    274     794     2         25           ``make -C tb/filter_smoke ooc``, Difference
-                                                                                 and filter unit, out-of-context timing
-labeler out of context             858    87      1,032   7         0            ``make -C tb/labeler_smoke ooc``, Labeler
-(feature instance)                                                               core, out-of-context timing
-labeler out of context             3,419  229     3,877   15        0            as above
-(blob instance)
-blob path out of context           5,316  493     6,302   34        0            ``make -C tb/blob_smoke ooc``, Residual blob
-                                                                                 path, out-of-context timing
-host port out of context           n/a    n/a     5,774   6         0            ``make -C tb/eth_smoke ooc``, Ethernet host
-(``eth_core``)                                                                   port and register file, out-of-context timing
-host port out of context           n/a    n/a     3,343   1         0            as above
-(``fdf_regfile``)
-first full place and route         n/a    n/a     n/a     31        0            ``make synth`` and ``make pnr-seed-1``, First
-                                                                                 full place and route of the image
-=================================  =====  ======  ======  ========  ===========  ============================================
-
-A LUT count is the number of LUT4 cells plus two for every CCU2C. The blob path row holds its core, and the block RAMs of the core are subtracted in 13.1. The feature path row holds its core in the same way. The first full place and route placed 24 block RAMs in the line stores and 7 in the host port and register file, which confirms those rows of 13.1.
+The packed image holds 52,416 LUT4, 8,275 CCU2C, 1,626 TRELLIS_DPR16X4, 60,474 flip-flops, 237 DP16KD and 116 MULT18X18D. nextpnr reports 84,124 of 83,640 TRELLIS_COMB and 237 of 208 DP16KD, so no placement was attempted.

@@ -39,6 +39,7 @@ Targets outside CI:
 |---|---|
 | `make model` | the two Murphi protocol models (Debian package rumur) |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or seeds 1 to 4 side by side, with the timing check |
+| `make synth-units` | per-unit cells, block RAMs and multipliers of the image (`build/flow/units.txt`) |
 | `make open-tests` | the tests that fail today (see Known issues) |
 | `make -C tb/top open` | the top-level modes that do not pass yet |
 
@@ -55,25 +56,25 @@ What is met and what is open, with the commit and run behind each figure:
 | Planted defects of 3+ pixels kept (target 95 %) | 703 of 704, 99.9 % | runs/model_acceptance.md |
 | Assist-bar edge residuals rejected (target 80 %) | 4,768 of 4,978, 95.8 %; bars crossing a boundary 335 of 350, 95.7 % | runs/model_acceptance.md, misses in runs/model_acceptance_misses.md |
 | Units built and unit-tested | link receive and aligner, difference and filter, feature path, labeler core, blob path, stitch and record builder, host port and register file | unit testbenches in tb/unit_* |
-| Whole image synthesized and packed | 108,287 logic cells of 83,640 (129 %), 283 block RAMs of 208, 116 multipliers of 156: does not fit | 2a9fadb, runs/synth_image.md |
-| First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md |
-| Out-of-context timing, pix units at 100 MHz | filter 143.4, feature path 102.9, feature core 111.5, stitch 107.8, aligner 122.8, register file 102.4, blob core 92.1 (missed), blob path 90.3 (missed) | runs/ooc_*.md, seed 1 |
-| Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 194.8, eth_tx 169.6, eth_rx 176.7 | runs/ooc_link.md, runs/ooc_eth.md |
-| Top-level records against the model | order, sequence, flags, classes, lines and areas match on tests/cases/top_short.cfg; the swath number and the first line after power-on do not | `make -C tb/top open` |
+| Top-level records against the model | every record bit for bit, line 0 and uninspected ranges included, in the short, stitch (U shapes and blobs across one to three boundaries), stitch with other lane timing, relock and resets runs; worst record latency 43 lines | `make -C tb/top ci`, tb/top/README.rst |
+| Whole image synthesized and packed | 84,124 logic cells of 83,640 (100.6 %), 237 block RAMs of 208, 116 multipliers of 156: does not fit | 23cbec5, runs/synth_image.md section 4 |
+| First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
+| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 102.1, 100.9, 102.5, 100.3; blob path with its core 102.8, 105.8, 103.1, 99.98 (missed); blob core 112.0, 108.4, 108.2, 108.1; feature core 119.5, 109.7, 113.6, 116.1; stitch 103.7, 106.6; aligner 112.9, 114.5, 116.2; register file 101.6, 101.0, 101.3; filter 143.4 | runs/ooc_feature.md section 9, runs/ooc_blob.md section 9, runs/ooc_labeler.md, runs/ooc_stitch.md section 6, runs/ooc_link.md, runs/ooc_eth.md section 6, runs/ooc_filter.md |
+| Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 169.6, eth_rx 176.7 (seed 1) | runs/ooc_link.md, runs/ooc_eth.md |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The image does not fit the device.** Whole-image synthesis of 2a9fadb needed 108,287 logic cells of 83,640 (129 %) and 283 block RAMs of 208 (runs/synth_image.md). The blob path now reads a closed part's record from its core's statistics table, which brings the image to 259 block RAMs (runs/ooc_blob.md, section 5). The feature and blob paths are still about twice their LUT estimates and take 24 and 28 block RAMs per stripe against 16 and 12. The requirement's LUT and block RAM figures are estimates and are neither padded nor cut.
-2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, because the static placer did not converge on it (its block RAM overlap stopped at 24 %).
-3. **Blob labeler core and blob path miss their out-of-context target** of 100 MHz: 92.1 MHz and 90.3 MHz on seed 1 (100.3 and 99.4 MHz for the core on seeds 2 and 3). The limit is the statistics merge loop of the blob record (runs/ooc_labeler.md). The pix clock itself is 75 MHz.
-4. **The first line after power-on is lost without a flag.** The receiver uses the first frame after training for word alignment and neither delivers nor reports its line, and the swath start flag on it is missed, so the following lines carry swath 0 and double-buffered registers are not copied to their live copies until the next swath start. Sections 2.6.5 and 14 require that line to be reported uninspected with cause bit 6, and the model predicts it; the aligner does not do it yet. The top-level record comparison fails on this (swath number 0 against 1).
-5. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, and no clip frame is sent.
-6. **Top-level modes that fail** (`make -C tb/top open`): records_exact (item 4), range_records (ranges across a swath start leave as two records where the model has one, and the line 0 range is missing), relock, resets_all (CONTROL-requested resets of rx_a, rx_b, mem and eth_rx), regmap (the counter block 0x200 to 0x23F answers status 0 at unused addresses such as 0x22E) and clips (item 5).
-7. **Oldest unfinished line after a pix reset** is approximated in the top level as the newest line minus 64, together with the stitch's and the aligner's values, because the blob path has no output for it (section 7.7). A blob taller than that which is open at a pix reset can be left without its cause 5 range.
-8. **LUT estimates exceeded** by built units: link receive and aligner about 7,450 against 3,000, host port 5,688 against 3,000, stitch and record builder 5,982 against 2,500, and the register file (2,874) is in no estimate.
-9. **Pin timing** of the LVDS capture, SDRAM and RGMII interfaces rests on assumed figures, marked as assumed in the clock and reset plan; nextpnr does not time the pins.
-10. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
-11. **Models written from documentation.** The behavioral models of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation.
-12. **The union-find model** runs at 5 columns and leaves 51 s of its 300 s limit on a loaded machine; a 6-column model did not finish. What each model leaves out is in sections 6.12 and 8.12.
+1. **The image does not fit the device.** At commit 23cbec5 it packs into 84,124 logic cells of 83,640 (100.6 %) and needs 237 block RAMs of 208 (114 %), before the SDRAM ring (runs/synth_image.md, section 4). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
+2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
+3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seed 4 (99.98 MHz, runs/ooc_blob.md section 9). The feature path passes by 0.3 % to 2.5 %, the register file by 1 % to 1.6 %, and eth_tx by 0.09 ns on seed 1. None of these units is a third faster than its clock on every seed, which the full device will take back.
+4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
+5. **Line 0 after power-on depends on lane timing.** Which link loses line 0 to word alignment depends on the power-up delay sweep, which the model does not simulate, so the top-level testbench gives the model the fate that the design reported (`fdf_model gen --power-on`, specification section 14.7), with a check of the allowed fates. Only the order in which link A frames line 0 has been seen on the RTL. Section 2.3.4 says that a link frames from the sync marks after it locks, while in the stitch_offset run link A framed line 0 after locking about 116 ns into it; the wording of 2.3.4 has not been checked against the receiver.
+6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once, and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
+7. **Pin timing** of the LVDS capture, SDRAM and RGMII interfaces rests on assumed figures, marked as assumed in the clock and reset plan; nextpnr does not time the pins.
+8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate: the waiting store never fills. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
+9. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
+10. **Models written from documentation.** The behavioral models of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation.
+11. **The union-find model** runs at 5 columns and leaves 51 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It was not rerun for the retimed statistics path and quarantine ring of the labeler core. What each model leaves out is in sections 6.12 and 8.12.
+12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.

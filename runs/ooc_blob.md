@@ -327,3 +327,29 @@ On the final RTL, `make unit-blob` gives 52 passed, 0 failed, `make -C tb/unit_b
 ### 8.5 Not checked
 
 Hold was not reported, the whole unit was not placed with the labeler core, and the four stripes were not placed together. The line status has no testbench of its own and no timing run, so its figures are Yosys counts only, and the equivalence runs are kept nowhere in the repository. The whole image was not synthesized or placed with the changes. The table of section 7.11 of the specification still gives the module counts of the previous revision. An 18-bit store compare of the oldest line would save 8 more LUTs but holds only while both lines lie within 131,072 lines of each other, and it was not kept.
+
+## 9. Blob path with the retimed core
+
+The blob path was placed and routed out of context with its labeler core after the core was retimed (runs/ooc_labeler.md) and the path's own changes of sections 7 and 8, on the RTL of commit 23cbec5, with the synthesis options of the image (`-nowidelut -cmp2softlogic`):
+
+```
+make -C tb/blob_smoke ooc-seeds
+```
+
+| Seed | pix_clk (MHz) |
+|-----:|--------------:|
+| 1 | 102.82 |
+| 2 | 105.78 |
+| 3 | 103.14 |
+| 4 | 99.98 |
+
+Seed 4 misses 100 MHz by 2 ps. Its worst path is the statistics merge of the core into its accumulator, as on the seeds that missed before the retiming, and 77 % of it is routing:
+
+```
+Info:      logic  0.21  9.88 Source unit.labeler.merged_stat_LUT4_Z_8.F
+Info:      setup  0.00 10.00 Source unit.labeler.accumulator_TRELLIS_FF_Q_51.DI
+Info: 2.33 ns logic, 7.67 ns routing
+ERROR: Max frequency for clock 'pix_clk': 99.98 MHz (FAIL at 100.00 MHz)
+```
+
+Hold was not reported, and the four stripes were not placed together.
