@@ -42,7 +42,7 @@ module fdf_filter (
     localparam [9:0] CORE_FIRST   = 10'd16;
     localparam integer DEPTH      = 8;
 
-    integer age, row, tap, pair;
+    integer age, depth, row, tap, pair;
 
     // ========================================================================
     // Slot tags
@@ -95,9 +95,9 @@ module fdf_filter (
         if (slot_start) begin
             line_tag[0]  <= stripe_line;
             swath_tag[0] <= stripe_swath;
-            for (age = 1; age < 3; age = age + 1) begin
-                line_tag[age]  <= line_tag[age-1];
-                swath_tag[age] <= swath_tag[age-1];
+            for (depth = 1; depth < 3; depth = depth + 1) begin
+                line_tag[depth]  <= line_tag[depth-1];
+                swath_tag[depth] <= swath_tag[depth-1];
             end
         end
     end
