@@ -30,7 +30,7 @@ Test command: `make ci`
 | smoke-blob | blob path against the model over 17 scenes |
 | lint | Verilator -Wall over the whole image |
 | synth, pin-check, pack | whole-image synthesis, the LPF against the netlist's ports and clock nets, nextpnr packing |
-| top-ci | top-level testbench through the pins (host protocol, resets, self-test, four-state Icarus run) |
+| top-ci | top-level testbench through the pins: every record against the model on six runs (short, resets, relock, stitch, stitch with other lane timing, four-state Icarus), host protocol, register map, every domain reset, relock time, record latency |
 | mutants | planted faults of tests/mutations/table.tsv, each of which must be caught |
 
 Targets outside CI:
@@ -40,8 +40,7 @@ Targets outside CI:
 | `make model` | the two Murphi protocol models (Debian package rumur) |
 | `make pnr`, `make pnr-seeds` | place and route on the committed seed, or seeds 1 to 4 side by side, with the timing check |
 | `make synth-units` | per-unit cells, block RAMs and multipliers of the image (`build/flow/units.txt`) |
-| `make open-tests` | the tests that fail today (see Known issues) |
-| `make -C tb/top open` | the top-level modes that do not pass yet |
+| `make open-tests` | the top-level clip comparison, which fails until the SDRAM ring is built |
 
 Generated files go to `build/`.
 
