@@ -247,22 +247,22 @@ A tracker column holds two labels of 10 bits with their 6-bit generations and 5-
 
 Kept parts take at most 256 words, because a slot keeps no more parts than it has read. The settled part queue holds 256 words against up to 257 that one slot can settle with its end word, so the output sequencer must not fall a whole slot of a full store behind. A settling step writes either a kept part or a settled part, so the memory needs one write port. The store reader has the read port first, and the queue takes the cycles that the reader leaves free.
 
-The logic of the path beyond its core is given by module in the next table. It is the count of ``synth_ecp5 -top fdf_blob -nowidelut -noflatten`` on the RTL of this revision, and a LUT figure is LUT4 plus two for every CCU2C.
+The logic of the path beyond its core is given by module in the next table. It is the count of ``make synth-units`` at commit 23cbec5, which synthesizes the image with ``-noflatten`` and the options of the image, and a LUT figure is LUT4 plus two for every CCU2C.
 
 =================================================  =====  =====  =======  =====  ====
 Module                                             LUT4   CCU2C  DPR16X4  FF     EBRs
 =================================================  =====  =====  =======  =====  ====
-``fdf_blob``, slot context, edge messages, oldest  957    91     49       1,188  1
+``fdf_blob``, slot context, edge messages, oldest  809    91     51       1,151  1
 line
-``fdf_blob_near``, candidate delay, association    409    65     4        544    7
-``fdf_blob_wait``, waiting store, settling         762    118    38       850    4
-``fdf_blob_part``, closes and PART messages        389    58     0        684    0
+``fdf_blob_near``, candidate delay, association    404    64     4        544    7
+``fdf_blob_wait``, waiting store, settling         772    118    38       850    4
+``fdf_blob_part``, closes and PART messages        368    58     0        684    0
 ``fdf_blob_fifo``, close queue                     59     10     0        84     1
-``fdf_slot_tracker``                               57     16     0        56     0
-total                                              2,633  358    91       3,406  13
+``fdf_slot_tracker``                               62     16     0        56     0
+total                                              2,474  357    93       3,369  13
 =================================================  =====  =====  =======  =====  ====
 
-The 3,349 LUTs include the oldest unfinished line of 7.7, which takes one EBR and most of the logic of ``fdf_blob``.
+The 3,188 LUTs include the oldest unfinished line of 7.7, which takes one EBR and most of the logic of ``fdf_blob``.
 
 The open top lines of 7.7 are held in a table of their own, because a union reads two words and a new root or a union writes one, in the same cycles as the pixels of the row. The root of the last pixel is kept with its top line in a register, so a run reads the table only at its first pixel and at a union. The words are read when the core reports the event and registered twice. In the third cycle a word that one of the four events before the last has formed is forwarded in their place, and in the fourth the older top of a union is chosen. The word formed is registered and written in the next cycle on a port that no read takes, or one cycle later. The event just before needs no forwarding, because the word that it forms is that of the root which the next event holds in the register. This is asserted in simulation.
 
