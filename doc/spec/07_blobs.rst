@@ -230,18 +230,18 @@ The same command on copies of the case file with the seeds 0x1111, 0x2222 and 0x
 
 The memories of the association and blob path in one stripe are listed in the next table, apart from the tables of the labeler core, which section 6.9 gives. They are the memories of the RTL as synthesized by ``make -C tb/blob_smoke ooc``.
 
-=========================  ======  =====  =====================================  ====
-Memory                     Depth   Width  Mode                                   EBRs
-=========================  ======  =====  =====================================  ====
-candidate delay            8,192   10     2048 x 9 and 16384 x 1                 5
-tracker                    512     52     512 x 36, read-modify-write per column 2
-kept parts and settled     512     72     512 x 36, words 0 to 255 kept parts,   2
+=========================  ======  =====  ========================================  ====
+Memory                     Depth   Width  Mode                                      EBRs
+=========================  ======  =====  ========================================  ====
+candidate delay            8,192   10     2048 x 9 and 16384 x 1                    5
+tracker                    512     52     512 x 36, read-modify-write per column    2
+kept parts and settled     512     72     512 x 36, words 0 to 255 kept parts,      2
 part queue                                words 256 to 511 the queue
-new parts                  512     72     512 x 36                               2
-close queue                512     26     512 x 36                               1
-open top lines             1,024   18     1024 x 18, both ports read and write   1
-total                                                                            13
-=========================  ======  =====  =====================================  ====
+new parts                  512     72     512 x 36                                  2
+close queue                512     26     512 x 36                                  1
+open top lines             1,024   18     1024 x 18, both ports read and write      1
+total                                                                               13
+=========================  ======  =====  ========================================  ====
 
 A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port. The blob path needs no multiplier, and its logic is counted in section 13.
 
