@@ -133,7 +133,7 @@ In HUNT and LOCK the lane counts rx cycles that are not clean idle. The count is
 2.3.1 Deskew
 ^^^^^^^^^^^^
 
-Each lane passes through a 16-entry delay line in distributed RAM. The link measures the arrival of the four sync marks on every frame, counted in rx cycles from the first one. Lane k is then read from tap 15 - arrival(k), so the four sync marks leave the delay lines in the same cycle, 16 cycles after the first one arrived. The lanes may therefore be up to 15 rx cycles (60 bit times) apart. If a sync mark is missing 15 cycles after the first, the deskew fails, and the failure counts as a failed line. A sync mark can also leave early through the tap of the previous frame, so a frame starts only when the sync marks of all four lanes leave in the same cycle.
+Each lane passes through a 16-entry delay line in distributed RAM. The link measures the arrival of the four sync marks on every frame, counted in rx cycles from the first one. Lane k is then read from tap 15 - arrival(k), so the four sync marks leave the delay lines in the same cycle, 16 cycles after the first one arrived. The lanes may therefore be up to 15 rx cycles (60 bit times) apart. The arrivals are measured only while the link is locked (section 2.3.4). An rx reset sets every tap to 0, and a retrain keeps the taps of the last measurement. If a sync mark is missing 15 cycles after the first, the deskew fails, and the failure counts as a failed line. A sync mark can also leave early through the tap of the previous frame, so a frame starts only when the sync marks of all four lanes leave in the same cycle.
 
 2.3.2 Frame positions
 ^^^^^^^^^^^^^^^^^^^^^
@@ -163,10 +163,23 @@ The header is valid when at least one lane passes its CRC-8 and all lanes that p
 
 Each pair of lanes is compared a nibble at a time as the header arrives, and the six results are ready at position 5. The CRC-32 of a lane passes when its register, run on over the eight received CRC nibbles, holds the residue 0xC704DD7B. Processing 32 bits is a bijection of the register, so this happens exactly when the received CRC is the complement of the register after position 1,031.
 
-2.3.4 Retraining
-^^^^^^^^^^^^^^^^
+2.3.4 Lock and retraining
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The link is locked once all four lanes are in LOCK, and it frames from the next set of sync marks. It retrains, which sends all four lanes back to LOAD, on either of the following:
+A lane moves to LOCK on the first sync word that it finds in HUNT, and the link is locked one rx cycle after the last of its four lanes has done so. The frame whose sync word completes the word alignment in this way is called the alignment frame. link_a_locked shows the lock, and the lock LED follows it through a two-flop synchronizer in pix, one to two pix cycles later. Neither of them shows whether the alignment frame is committed.
+
+Framing and the deskew measurement of section 2.3.1 both start with the lock. The alignment frame is started, and is then checked and committed like any other frame, when both of the following hold:
+
+* its four sync marks leave the delay lines in the same cycle through the taps held at the lock
+* no lane delivers its sync mark of that frame after the lock
+
+Otherwise the alignment frame is lost without a trace in the store, and the link frames from the next frame, whose sync marks it measures. The second condition fails only when a lane locked on an earlier frame and its sync mark of the alignment frame comes later than that of the last lane to lock. That mark starts a measurement that cannot complete, so the deskew fails and the alignment frame counts as a failed line.
+
+After power-on or an rx reset every tap is 0, so the alignment frame is committed exactly when its four lanes complete its sync word in the same rx cycle, and the second condition then holds as well. After a retrain the taps of the last measurement are kept, so the first condition holds when the skew of the alignment frame in whole rx cycles equals the one last measured. Whether the four lanes complete a sync word in the same rx cycle depends on their skew, their chosen taps and the position of the word in the rx cycle. That position moves from line to line, because a line period is not a whole number of rx cycles, so the outcome belongs to each frame and not to the link.
+
+Taps of 0 also cost a later frame. When the first frame whose measurement completes after an rx reset has its four sync marks arrive in the same rx cycle, those marks leave the delay lines through the taps of 0 two cycles after they arrived, and the measurement has set every tap to 15 one cycle earlier. The framer therefore starts the frame and reads it 15 rx cycles early, so its header is taken from the idle before the sync word. The CRC-8 fails on every lane, so the frame is not committed and counts as a failed line. The frames after it are read through the measured taps. When the lanes lock on line 0 after power-on, this loses line 1 of a clean link whenever the four sync words of line 1 complete in one rx cycle, whatever the fate of line 0. When the alignment frame after an rx reset has also failed its deskew, the two failed lines in a row retrain the link.
+
+The link retrains, which sends all four lanes back to LOAD, on either of the following:
 
 * a lane reports that it is lost (section 2.2.4)
 * two failed lines in a row, where a failed line is a frame that started and was not good, or a deskew that failed
@@ -351,7 +364,9 @@ E is 32 bits wide and is advanced by the 16-bit offsets of the heads, so the 16-
 * If a present head carries the start flag, a swath begins, with the swath number one above oldest_open_swath, or 1 after power-on.
 * Otherwise E takes the older present head's number. After power-on it is zero-extended in swath 0. After a pix reset with oldest_open_valid it becomes the first line at or after oldest_open_line with that low half, in swath oldest_open_swath.
 
-A link does not commit the frame on which it completes word alignment (section 2.3.4), so the first head of each stream after power-on carries the retrain flag and the line before it was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links trained before their first frame, that line is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either. A link can also frame line 0 itself, depending on the phase of its lanes when they lock. That head carries the start flag, so rule 1 begins swath 1, and line 0 is put out from that stream alone with the other stream's bit and bit 6 (cause 0x42 when only link A framed it, 0x41 when only link B did), or paired when both links framed it.
+A link commits its alignment frame only under the conditions of section 2.3.4, so the first head of a stream after power-on, which always carries the retrain flag, can follow a line that was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links lost line 0, it is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either. A link that commits line 0 delivers its start flag, so rule 1 begins swath 1, and line 0 is put out from that stream alone with the other stream's bit and bit 6 (cause 0x42 when only link A committed it, 0x41 when only link B did), or paired when both links committed it.
+
+The rule covers one lost line before the first head. A link that also loses line 1 to the taps of 0 (section 2.3.4) has line 2 as its first head, and line 1 is then reported like any missing line. When both links lose line 0 and line 1 in this way, E starts at line 1, line 1 is reported with cause 0x43 in swath 0 and line 0 is never reported.
 
 The aligner applies this rule whenever rule 1 fires without oldest_open_valid. In the top level that happens only before the first line after power-on, because oldest_open_valid is set by that line and cleared by power-on alone.
 
@@ -496,10 +511,11 @@ sweep, 128 taps of 1,205 cycles less one step                   139.0
 chosen tap set, at most 4 + 4 x 127 cycles                      0.5
 word alignment on the next sync word                            1
 deskew and first good line on the frame after that              1
-total                                                           145.5
+first measured frame lost to taps of 0, after an rx reset       1
+total                                                           146.5
 ==============================================================  ============
 
-The required 256 line periods leave 110 in hand. A dwell of one line per tap would take 128 line periods for the sweep alone.
+The required 256 line periods leave 109.5 in hand. The budget does not hold when the alignment frame after an rx reset fails its deskew and the next frame is lost to the taps of 0, because the link then trains a second time (section 2.3.4). A dwell of one line per tap would take 128 line periods for the sweep alone.
 
 A store holds 11 lines (section 2.4.2). Line n + 11 of the leading stream needs the slot of line n, which comes free only after the aligner has read line n of both streams. The delays that set this are listed in the next table, in pix cycles of 13.33 ns.
 
@@ -546,4 +562,18 @@ A smoke test (``make -C tb/link_smoke``) lints the unit and runs it in Icarus Ve
 
 The smoke test does not cover lost lanes, failed CRCs, leads beyond eight lines, store overflow, resets in mid-traffic, the quiesce handshake or the report of an empty slot after a swath that did not end. Those rules are covered by the link unit testbench (``tb/unit_link``).
 
-The link unit testbench checks in every test that the frame of word alignment after power-on is put out once, uninspected, and reported with cause 0x43. The top-level testbench compares its range and defect records with the model, line 0 included, in the ranges and records modes of ``make -C tb/top ci``. The acknowledge of a halted rx side (section 2.9) is exercised only by the top-level relock run, because the unit testbench asserts the rx reset of a stopped lane clock by itself.
+The link unit testbench checks in every test that the alignment frame after power-on is put out once, uninspected, and reported with cause 0x43. Both links lose their alignment frame in every test of that testbench, so it does not reach the other outcomes of section 2.3.4. The top-level testbench compares its range and defect records with the model, line 0 included, in the ranges and records modes of ``make -C tb/top ci``. The acknowledge of a halted rx side (section 2.9) is exercised only by the top-level relock run, because the unit testbench asserts the rx reset of a stopped lane clock by itself.
+
+The lock and framing rules of section 2.3.4 were traced in the top-level runs stitch, stitch_offset, relock and resets by a probe bound into ``fdf_link_rx`` in a separate build of the top-level testbench. It printed the sync marks, the taps, the frame starts and the commits after every training. The runs marked skews 0 are ``top_stitch_offset.cfg`` with every lane skew set to 0 and link B at the offset given, and are not part of the repository. Every run of the stitch scene uses seed 0x5eed5706. The outcome at power-on is given in the next table, with the rx cycles over which the four lanes completed the sync word of line 0.
+
+========================  =====================  =====================  ============================================
+Run                       Link A, line 0         Link B, line 0         Ranges of lines 0 and 1
+========================  =====================  =====================  ============================================
+stitch                    3 cycles, lost         2 cycles, lost         line 0, cause 0x43, swath 0
+stitch_offset             1 cycle, committed     2 cycles, lost         line 0, cause 0x42, swath 1
+skews 0, B at -90 ppm     2 cycles, lost         1 cycle, committed     line 0 cause 0x41, line 1 cause 0x43, swath 1
+skews 0, B at 0 ppm       2 cycles, lost         2 cycles, lost         line 1 cause 0x43, swath 0, line 0 none
+skews 0, B at 60 ppm      2 cycles, lost         2 cycles, lost         line 1 cause 0x43, swath 0, line 0 none
+========================  =====================  =====================  ============================================
+
+In every run with skews 0, the sync words of line 1 completed in one rx cycle on both links, line 1 was lost to the taps of 0, and each link counted one failed line. The model refuses the fate of the run at -90 ppm. In the runs at 0 ppm and 60 ppm line 0 was never reported, the prediction check took that as line 0 committed on both links, and only the record comparison failed, at the range record of line 1. Both lock LEDs lit within line 0 in every run, whether or not line 0 was committed. In the relock and resets runs every alignment frame, after power-on, a retrain or an rx reset, arrived over two to six rx cycles and was lost. Link A kept its taps through the retrain of the relock run, but lane 3 of its alignment frame came one rx cycle earlier, relative to lane 0, than in the frame last measured. No run covers a committed alignment frame after a retrain, or an alignment frame that fails its deskew.
