@@ -35,6 +35,7 @@ RUNS = {
                "plusargs": ["+limit_us=150", "+stop_at_limit"]},
     "stitch":        {"case": "tests/cases/top_stitch.cfg", "plusargs": []},
     "stitch_offset": {"case": "tests/cases/top_stitch_offset.cfg", "plusargs": []},
+    "skew0":         {"case": "tests/cases/top_skew0.cfg", "plusargs": []},
 }
 
 MODES = {
@@ -62,6 +63,8 @@ MODES = {
                    "text": "blobs across boundaries, dense bars, every record, one per crossing"},
     "crossing_offset": {"run": "stitch_offset", "status": "ci",
                         "text": "the same scene with other lane skews and clock offsets"},
+    "skew0":      {"run": "skew0",  "status": "open",
+                   "text": "the same scene without lane skew, counters, ranges and every record"},
 }
 
 # Testbench checks by mode, as patterns on their names
@@ -79,6 +82,7 @@ SELECTION = {
     "regmap":     r"reset_values|unused_addresses|status_binding",
     "crossing":   r"record_sequence|frame_sequence|time_limit",
     "crossing_offset": r"record_sequence|frame_sequence|time_limit",
+    "skew0":      LINK_CHECKS + r"|record_sequence|frame_sequence",
 }
 
 USAGE = """usage: run_top.py sim RUN | check MODE... | list
@@ -587,13 +591,13 @@ def check_mode(log, mode):
         log.report(False, mode, "missing file: %s" % error)
         return
 
-    if mode in ("ranges", "relock"):
+    if mode in ("ranges", "relock", "skew0"):
         compare_ranges(log, "range_records", received, expected)
-    elif mode == "resets_all":
+    if mode == "resets_all":
         check_reset_ranges(log, directory, received, expected)
     elif mode == "selftest":
         check_selftest(log, received, expected)
-    elif mode == "records":
+    elif mode in ("records", "skew0"):
         check_records(log, directory, received, expected)
         check_latency(log, directory, received)
     elif mode in ("crossing", "crossing_offset"):

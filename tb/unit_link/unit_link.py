@@ -279,6 +279,11 @@ TESTS = {
     "skew": dict(
         build="short", parts=["unit_link_skew"], plusargs=dict(EYE_PHASES, tail=6), lead_rule=True,
         relocks={"a": 1, "b": 1}, line_errors=CLEAN, overflows=NONE),
+    "aligned": dict(
+        build="short", parts=["unit_link_aligned"], lead_in=0, alignment_committed=True, all_inspected=True,
+        plusargs=dict(phase_a0=350, phase_a1=350, phase_a2=350, phase_a3=350,
+                      phase_b0=550, phase_b1=550, phase_b2=550, phase_b3=550, tail=6),
+        relocks={"a": 1, "b": 1}, line_errors=CLEAN, overflows=NONE),
     "swaths": dict(
         build="short", parts=["unit_link_wrap", "unit_link_pause", "unit_link_next"], renumber={0: 65520}, lead_in=0,
         plusargs=dict(EYE_PHASES, tail=72), pushes=True, wrap=True,
@@ -717,12 +722,18 @@ def check_common(report, test, events, entries):
     report.check("event counters", not problems, "; ".join(problems))
 
 
-def check_alignment_frame(report, events, lines):
-    # After power-on each link locks on its first frame and never commits
-    # it, so that line must go out blank with both stream bits and bit 6
+def check_alignment_frame(report, test, events, lines):
+    # After power-on each link locks on its first frame. With skewed lanes
+    # neither link commits it, so that line must go out blank with both
+    # stream bits and bit 6. Lanes without skew commit it on both links.
     key = (lines["a"][0]["swath"], lines["a"][0]["line"])
     put_out = [item for item in events.lines if (item["swath"], item["line"]) == key and not item["pushed"]]
     cause = cause_of(events.ranges, *key)
+    if test.get("alignment_committed"):
+        report.check("frame of word alignment paired and inspected",
+                     len(put_out) == 1 and put_out[0]["inspected"] and not cause,
+                     f"swath {key[0]} line {key[1]}, put out {len(put_out)} times, cause {cause:#04x}")
+        return
     report.check("frame of word alignment reported with cause 0x43",
                  len(put_out) == 1 and not put_out[0]["inspected"] and cause == SCAN | REF | RETRAIN,
                  f"swath {key[0]} line {key[1]}, put out {len(put_out)} times, cause {cause:#04x}")
@@ -1048,7 +1059,12 @@ def run_test(name, simulator, timeout, tag):
             following[0]["after_reset"] = True
 
     check_common(report, test, events, entries)
-    check_alignment_frame(report, events, lines)
+    check_alignment_frame(report, test, events, lines)
+    if test.get("all_inspected"):
+        uninspected = [item["line"] for item in events.lines if not item["inspected"] and not item["pushed"]]
+        report.check("every line inspected, no range", not uninspected and not events.ranges,
+                     f"{len(uninspected)} uninspected lines{', first ' + str(uninspected[0]) if uninspected else ''}, "
+                     f"{len(events.ranges)} ranges")
     if test.get("eye"):
         check_training_time(report, events)
     check_eye(report, events, ppm, float(plusargs.get("jitter", 150.0)), {**EYE_PHASES, **plusargs}, test["build"] == "full")
