@@ -258,6 +258,10 @@ module fdf_link_rx #(
     // cycles after the first one came in. A sync word can also leave early
     // through the previous frame's tap, so a frame starts only when all four
     // leave together.
+    //
+    // The taps reset to 15, so that no sync mark leaves a delay line before
+    // the first measurement has set them. Taps of 0 would start a frame whose
+    // lanes arrive in one cycle 15 cycles early.
     reg [15:0]  lane_delay;
     reg [15:0]  arrival;
     reg [3:0]   arrived;
@@ -312,7 +316,7 @@ module fdf_link_rx #(
             started       <= 1'b0;
             retrain       <= 1'b0;
             fail_once     <= 1'b0;
-            lane_delay    <= 16'd0;
+            lane_delay    <= 16'hFFFF;
             arrival       <= 16'd0;
             arrived       <= 4'd0;
             deskew_timer  <= 4'd0;

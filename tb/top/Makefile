@@ -10,10 +10,10 @@ MODELS := $(wildcard $(ROOT)/tb/models/*.v)
 TB     := link_serializer.v rgmii_host.v tb_fdf_top.v
 
 CI_MODES   := host resets selftest four_state ranges records relock regmap resets_all crossing \
-              crossing_offset
-OPEN_MODES := clips skew0
-CI_RUNS    := short resets relock icarus stitch stitch_offset
-OPEN_RUNS  := short skew0
+              crossing_offset skew0
+OPEN_MODES := clips
+CI_RUNS    := short resets relock icarus stitch stitch_offset skew0
+OPEN_RUNS  := short
 
 # Lint warnings are off here. The RTL is linted on its own, and the models
 # and the testbench use delays and reals on purpose.

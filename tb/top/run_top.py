@@ -63,7 +63,7 @@ MODES = {
                    "text": "blobs across boundaries, dense bars, every record, one per crossing"},
     "crossing_offset": {"run": "stitch_offset", "status": "ci",
                         "text": "the same scene with other lane skews and clock offsets"},
-    "skew0":      {"run": "skew0",  "status": "open",
+    "skew0":      {"run": "skew0",  "status": "ci",
                    "text": "the same scene without lane skew, counters, ranges and every record"},
 }
 

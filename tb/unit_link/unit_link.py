@@ -1105,6 +1105,8 @@ FAULTS = [
     dict(name="alignment_frame", file="rtl/link/fdf_aligner.v", test="skew", build="short",
          find="initial_number_now - {15'd0, initial_retrain_now && initial_number_now != 16'd0}",
          replace="initial_number_now"),
+    dict(name="taps_reset", file="rtl/link/fdf_link_rx.v", test="aligned", build="short",
+         find="lane_delay    <= 16'hFFFF;", replace="lane_delay    <= 16'd0;"),
 ]
 
 HARNESS_SOURCES = ["tb/unit_link/unit_link_top.v", "tb/unit_link/link_harness.cpp",
