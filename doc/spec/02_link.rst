@@ -133,7 +133,7 @@ In HUNT and LOCK the lane counts rx cycles that are not clean idle. The count is
 2.3.1 Deskew
 ^^^^^^^^^^^^
 
-Each lane passes through a 16-entry delay line in distributed RAM. The link measures the arrival of the four sync marks on every frame, counted in rx cycles from the first one. Lane k is then read from tap 15 - arrival(k), so the four sync marks leave the delay lines in the same cycle, 16 cycles after the first one arrived. The lanes may therefore be up to 15 rx cycles (60 bit times) apart. The arrivals are measured only while the link is locked (section 2.3.4). An rx reset sets every tap to 0, and a retrain keeps the taps of the last measurement. If a sync mark is missing 15 cycles after the first, the deskew fails, and the failure counts as a failed line. A sync mark can also leave early through the tap of the previous frame, so a frame starts only when the sync marks of all four lanes leave in the same cycle.
+Each lane passes through a 16-entry delay line in distributed RAM. The link measures the arrival of the four sync marks on every frame, counted in rx cycles from the first one. Lane k is then read from tap 15 - arrival(k), so the four sync marks leave the delay lines in the same cycle, 16 cycles after the first one arrived. The lanes may therefore be up to 15 rx cycles (60 bit times) apart. The arrivals are measured only while the link is locked (section 2.3.4). An rx reset sets every tap to 15, and a retrain keeps the taps of the last measurement. The lane that arrives first is always given tap 15, so every set of taps, including the one after a reset, holds a tap of 15. If a sync mark is missing 15 cycles after the first, the deskew fails, and the failure counts as a failed line. A sync mark can also leave early through the tap of the previous frame, so a frame starts only when the sync marks of all four lanes leave in the same cycle.
 
 2.3.2 Frame positions
 ^^^^^^^^^^^^^^^^^^^^^
@@ -175,9 +175,9 @@ Framing and the deskew measurement of section 2.3.1 both start with the lock. Th
 
 Otherwise the alignment frame is lost without a trace in the store, and the link frames from the next frame, whose sync marks it measures. The second condition fails only when a lane locked on an earlier frame and its sync mark of the alignment frame comes later than that of the last lane to lock. That mark starts a measurement that cannot complete, so the deskew fails and the alignment frame counts as a failed line.
 
-After power-on or an rx reset every tap is 0, so the alignment frame is committed exactly when its four lanes complete its sync word in the same rx cycle, and the second condition then holds as well. After a retrain the taps of the last measurement are kept, so the first condition holds when the skew of the alignment frame in whole rx cycles equals the one last measured. Whether the four lanes complete a sync word in the same rx cycle depends on their skew, their chosen taps and the position of the word in the rx cycle. That position moves from line to line, because a line period is not a whole number of rx cycles, so the outcome belongs to each frame and not to the link.
+After power-on or an rx reset every tap is 15, so the alignment frame is committed exactly when its four lanes complete its sync word in the same rx cycle, and the second condition then holds as well. After a retrain the taps of the last measurement are kept, so the first condition holds when the skew of the alignment frame in whole rx cycles equals the one last measured. Whether the four lanes complete a sync word in the same rx cycle depends on their skew, their chosen taps and the position of the word in the rx cycle. That position moves from line to line, because a line period is not a whole number of rx cycles, so the outcome belongs to each frame and not to the link.
 
-Taps of 0 also cost a later frame. When the first frame whose measurement completes after an rx reset has its four sync marks arrive in the same rx cycle, those marks leave the delay lines through the taps of 0 two cycles after they arrived, and the measurement has set every tap to 15 one cycle earlier. The framer therefore starts the frame and reads it 15 rx cycles early, so its header is taken from the idle before the sync word. The CRC-8 fails on every lane, so the frame is not committed and counts as a failed line. The frames after it are read through the measured taps. When the lanes lock on line 0 after power-on, this loses line 1 of a clean link whenever the four sync words of line 1 complete in one rx cycle, whatever the fate of line 0. When the alignment frame after an rx reset has also failed its deskew, the two failed lines in a row retrain the link.
+Every frame that the link measures is read through its own taps. The measurement sets the taps at most 15 rx cycles after the first sync mark arrived, and a sync mark takes at least 16 cycles to leave through a tap of 15. Because every set of taps holds a tap of 15, the four sync marks cannot leave together before the new taps are in force. On a clean link that was trained before line 0 arrived, the first committed line is therefore line 0 or line 1. An alignment frame that fails its deskew is followed by a correctly read frame, so on a clean link it never causes a retrain.
 
 The link retrains, which sends all four lanes back to LOAD, on either of the following:
 
@@ -366,7 +366,7 @@ E is 32 bits wide and is advanced by the 16-bit offsets of the heads, so the 16-
 
 A link commits its alignment frame only under the conditions of section 2.3.4, so the first head of a stream after power-on, which always carries the retrain flag, can follow a line that was never delivered. That line must be reported, because an unflagged gap is a missed defect. After power-on, E is therefore set one below the number of the older present head when that head is plain, carries the retrain flag and is not line 0. Of two heads with the same number the scan head is used. The line is then put out as a gap under rule 10 or 11, with the bit of every stream that was training and bit 6 (section 2.6.7). When both links lost line 0, it is reported with cause 0x43. A start flag on that frame is lost with it, so no swath begins and the lines that follow carry swath 0 up to the next start flag. The double-buffered registers are then not copied to their live copies before that start flag either. A link that commits line 0 delivers its start flag, so rule 1 begins swath 1, and line 0 is put out from that stream alone with the other stream's bit and bit 6 (cause 0x42 when only link A committed it, 0x41 when only link B did), or paired when both links committed it.
 
-The rule covers one lost line before the first head. A link that also loses line 1 to the taps of 0 (section 2.3.4) has line 2 as its first head, and line 1 is then reported like any missing line. When both links lose line 0 and line 1 in this way, E starts at line 1, line 1 is reported with cause 0x43 in swath 0 and line 0 is never reported.
+The rule covers one lost line before the first head, and no line of swath 0 below the E that it sets is ever reported. Line 0 therefore goes unreported exactly when every head present when rule 1 fires is line 2 or later. Rule 1 does not wait for the other stream, so only the heads that have arrived by then count. A clean link that was trained before line 0 arrived commits line 0 or line 1 first (section 2.3.4). The case therefore needs each such link to fail line 1 as well, by a header that fails on every lane or by a failed deskew, or to have locked its lanes after line 0 was sent.
 
 The aligner applies this rule whenever rule 1 fires without oldest_open_valid. In the top level that happens only before the first line after power-on, because oldest_open_valid is set by that line and cleared by power-on alone.
 
@@ -511,11 +511,10 @@ sweep, 128 taps of 1,205 cycles less one step                   139.0
 chosen tap set, at most 4 + 4 x 127 cycles                      0.5
 word alignment on the next sync word                            1
 deskew and first good line on the frame after that              1
-first measured frame lost to taps of 0, after an rx reset       1
-total                                                           146.5
+total                                                           145.5
 ==============================================================  ============
 
-The required 256 line periods leave 109.5 in hand. The budget does not hold when the alignment frame after an rx reset fails its deskew and the next frame is lost to the taps of 0, because the link then trains a second time (section 2.3.4). A dwell of one line per tap would take 128 line periods for the sweep alone.
+The required 256 line periods leave 110.5 in hand. The frame after the alignment frame is read through its own taps whatever the reset or retrain before it (section 2.3.4), so a clean link needs one training. A dwell of one line per tap would take 128 line periods for the sweep alone.
 
 A store holds 11 lines (section 2.4.2). Line n + 11 of the leading stream needs the slot of line n, which comes free only after the aligner has read line n of both streams. The delays that set this are listed in the next table, in pix cycles of 13.33 ns.
 
@@ -530,7 +529,7 @@ D       extra wait of the first line of a new segment for the empty slot        
 
 With the leading stream L line periods ahead, the slot comes free in time while L <= 11 - (W + d + R + D) / 640. Without a wait (D = 0) this gives 9.16 lines, so every lead up to the 9 lines of rule 11 fits. The empty slot costs nothing when the aligner is waiting for the new segment anyway, as at a swath turnaround, because it is sent as soon as the break is certain. It costs one slot when the first line of the new segment is ready as soon as the break is known, which happens at back-to-back swaths and after a gap. D is then 1,152 - 640 = 512 cycles for lines that arrive on time, and at most 576 after a backlog, which gives a limit of 8.36 and 8.26 lines at that line. The specification's lead of 8 lines therefore fits with 0.26 line (166 pix cycles) in hand. A lead between about 8.3 and 9 lines at the first line of such a segment costs one line of the leading stream for lack of a slot, and that line is reported uninspected with cause bit 2. The wait is worked off by the 64 spare cycles of every line period in 576 / 64 = 9 line periods. ``make -C tb/link_smoke lead`` runs back-to-back swaths with link B 8.2 and 8.6 lines behind. At 8.2 lines every line is inspected, and at 8.6 lines line 11 of the new swath is lost on link A and reported with cause bits 0 and 2.
 
-The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 3,840 LUT4, 494 CCU2C, 36 DPR16X4 and 3,726 flip-flops for the whole unit, of which the aligner takes 1,374 LUT4, 306 CCU2C and 1,252 flip-flops. Of the distributed RAMs, 16 hold the deskew delay lines and 20 the slot status. Its logic is also counted in section 13.
+The unit uses 24 block RAMs for the line stores and no multipliers. Yosys (synth_ecp5 -nowidelut) counts 3,840 LUT4, 494 CCU2C, 36 DPR16X4 and 3,726 flip-flops for the whole unit, of which the aligner takes 1,374 LUT4, 306 CCU2C and 1,252 flip-flops. Of the distributed RAMs, 16 hold the deskew delay lines and 20 the slot status. Its logic is also counted in section 13. The reset value of the deskew taps (section 2.3.1) changes none of these counts, because it only selects the set or reset of 16 flip-flops.
 
 The logic of each module is given in the next table, from the same synthesis with -noflatten. A module's own logic excludes the modules it instantiates.
 
@@ -544,7 +543,7 @@ fdf_slot_reader     2      126     15     0        81     0
 fdf_aligner, own    1      1,094   276    0        1,052  0
 ==================  =====  ======  =====  =======  =====  ======
 
-Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of context on LFE5U-85F-7BG554 with nextpnr-ecp5 (--out-of-context --placer static --threads 1). The IDDRX2F and DELAYF cells are removed for these runs and their outputs become inputs, because nextpnr places them only next to a pad. The maximum frequencies are given below for seeds 1, 2 and 3.
+Each receiver is timed alone at 173 MHz and the aligner at 100 MHz, out of context on LFE5U-85F-7BG554 with nextpnr-ecp5 (--out-of-context --placer static --threads 1). The IDDRX2F and DELAYF cells are removed for these runs and their outputs become inputs, because nextpnr places them only next to a pad. The maximum frequencies are given below for seeds 1, 2 and 3. The receiver gave the same three figures with the taps reset to 0 and to 15.
 
 =============  ======  ===================================
 Module         Target  Maximum frequency (MHz)
@@ -562,18 +561,16 @@ A smoke test (``make -C tb/link_smoke``) lints the unit and runs it in Icarus Ve
 
 The smoke test does not cover lost lanes, failed CRCs, leads beyond eight lines, store overflow, resets in mid-traffic, the quiesce handshake or the report of an empty slot after a swath that did not end. Those rules are covered by the link unit testbench (``tb/unit_link``).
 
-The link unit testbench checks in every test that the alignment frame after power-on is put out once, uninspected, and reported with cause 0x43. Both links lose their alignment frame in every test of that testbench, so it does not reach the other outcomes of section 2.3.4. The top-level testbench compares its range and defect records with the model, line 0 included, in the ranges and records modes of ``make -C tb/top ci``. The acknowledge of a halted rx side (section 2.9) is exercised only by the top-level relock run, because the unit testbench asserts the rx reset of a stopped lane clock by itself.
+The link unit testbench checks in every test but one that the alignment frame after power-on is put out once, uninspected, and reported with cause 0x43. The exception is the aligned test, whose lanes have no skew and equal phases on each link, so that every frame arrives on all four lanes in one rx cycle. Both links then commit line 0 and line 1, and the test requires every line inspected, no range and no failed line on either link. The top-level testbench compares its range and defect records with the model, line 0 included, in the ranges, records, crossing, crossing_offset and skew0 modes of ``make -C tb/top ci``. The acknowledge of a halted rx side (section 2.9) is exercised only by the top-level relock run, because the unit testbench asserts the rx reset of a stopped lane clock by itself.
 
-The lock and framing rules of section 2.3.4 were traced in the top-level runs stitch, stitch_offset, relock and resets by a probe bound into ``fdf_link_rx`` in a separate build of the top-level testbench. It printed the sync marks, the taps, the frame starts and the commits after every training. The runs marked skews 0 are ``top_stitch_offset.cfg`` with every lane skew set to 0 and link B at the offset given, and are not part of the repository. Every run of the stitch scene uses seed 0x5eed5706. The outcome at power-on is given in the next table, with the rx cycles over which the four lanes completed the sync word of line 0.
+The skew0 run holds the stitch scene of ``top_stitch_offset.cfg`` with every lane skew set to 0 and link B at 0 ppm, and its mode also compares the CRC failure and relock counters of both links with the case. The outcome at power-on of the runs of the stitch scene (seed 0x5eed5706) is given in the next table, from the received ranges and the fate that the model accepted in ``make -C tb/top -j2 ci``.
 
-========================  =====================  =====================  ============================================
-Run                       Link A, line 0         Link B, line 0         Ranges of lines 0 and 1
-========================  =====================  =====================  ============================================
-stitch                    3 cycles, lost         2 cycles, lost         line 0, cause 0x43, swath 0
-stitch_offset             1 cycle, committed     2 cycles, lost         line 0, cause 0x42, swath 1
-skews 0, B at -90 ppm     2 cycles, lost         1 cycle, committed     line 0 cause 0x41, line 1 cause 0x43, swath 1
-skews 0, B at 0 ppm       2 cycles, lost         2 cycles, lost         line 1 cause 0x43, swath 0, line 0 none
-skews 0, B at 60 ppm      2 cycles, lost         2 cycles, lost         line 1 cause 0x43, swath 0, line 0 none
-========================  =====================  =====================  ============================================
+==============  ====================  ====================  ===================================
+Run             Link A, line 0        Link B, line 0        Range of line 0
+==============  ====================  ====================  ===================================
+stitch          lost                  lost                  cause 0x43, swath 0
+stitch_offset   committed             lost                  cause 0x42, swath 1
+skew0           lost                  lost                  cause 0x43, swath 0
+==============  ====================  ====================  ===================================
 
-In every run with skews 0, the sync words of line 1 completed in one rx cycle on both links, line 1 was lost to the taps of 0, and each link counted one failed line. The model refuses the fate of the run at -90 ppm. In the runs at 0 ppm and 60 ppm line 0 was never reported, the prediction check took that as line 0 committed on both links, and only the record comparison failed, at the range record of line 1. Both lock LEDs lit within line 0 in every run, whether or not line 0 was committed. In the relock and resets runs every alignment frame, after power-on, a retrain or an rx reset, arrived over two to six rx cycles and was lost. Link A kept its taps through the retrain of the relock run, but lane 3 of its alignment frame came one rx cycle earlier, relative to lane 0, than in the frame last measured. No run covers a committed alignment frame after a retrain, or an alignment frame that fails its deskew.
+Line 1 was committed on both links in every run, because no other range was received and CRC_FAILURES read 0 on both links. A probe bound into ``fdf_link_rx`` in a separate build of the top-level testbench, which is not part of the repository, traced the sync marks, taps, frame starts and commits of the stitch, stitch_offset, relock and resets runs on a receiver whose taps reset to 0. Every alignment frame was committed or lost as the two conditions of section 2.3.4 state. In the relock and resets runs every alignment frame, after power-on, a retrain or an rx reset, arrived over two to six rx cycles and was lost. The probe has not been run with the taps reset to 15. No run covers a committed alignment frame after a retrain or an rx reset, an alignment frame that fails its deskew, or a first head of line 2 or later (section 2.6.5).

@@ -190,3 +190,52 @@ Two intermediate versions of the receiver missed 173 MHz on one seed. With the s
 Both timed modules were also compared cycle by cycle with their previous versions (commit 3873c4c) in Icarus Verilog, on random stimulus, with every output compared in every cycle. The receiver testbench replaces DELAYF and IDDRX2F with models whose data depend on the tap, with eyes of 9 to 40 taps that are only 5 taps wide on some lanes for the first sweep, and sends framed lines with CRC faults, silent lanes and a stalled release pointer, with DWELL 48. On the final receiver, seeds 34 to 37 of 400,000 rx cycles each gave no difference, with 7 to 10 locks, 29 to 40 failed lines, 63 to 96 lines dropped for lack of a slot and one loss of a lane in all. The aligner testbench drives both crossings from writer models, with gaps, jumps, new swaths, failed lines, lock changes, pix resets and a stalled range port. On the final aligner, seeds 2 to 13 of 300,000 pix cycles each gave no difference, with 114 to 404 lines, 3 to 9 pix resets and 34 to 106 ranges. These testbenches need the previous RTL and are not part of the repository. Each failed on a planted difference: the receiver with the MOVE count of SET taken from the dwell counter, which was the first version of the shared sweep, and with other taps in the silence register, and the aligner with the empty slot decided from `fresh` alone.
 
 The following were not checked. The whole unit was not placed out of context again (section 4), the crossing paths are still not timed, `make -C tb/unit_link long` was not run, and the resource table of the resources section of the specification still holds the previous figures for the link.
+
+## 9. Deskew taps after a reset
+
+After power-on or an rx reset every deskew tap (`lane_delay`) was 0. When the first frame that the link measured had its four sync marks in one rx cycle, the marks left the delay lines two cycles after they arrived, still through the taps of 0, while the measurement had set every tap to 15 one cycle earlier. The framer started the frame and read it 15 rx cycles early, so the header came from the idle before the sync word, the CRC-8 failed on every lane and the line was lost and counted in CRC_FAILURES. With every lane skew of the stitch scene at 0 and link B at 0 ppm, both links lost line 0 to word alignment and line 1 to the taps. The aligner covers one lost line before the first head, so line 1 was reported with cause 0x43 and line 0 never.
+
+The taps now reset to 15. A measurement always gives tap 15 to the lane that arrived first, so every tap set holds a 15, and a mark cannot leave through it before the new taps are in force. The decision on the alignment frame is unchanged, because its marks all arrive before the lock and uniform taps keep their relative skew. Only its commit comes 14 rx cycles later. The argument is given in Link receive and line alignment, sections 2.3.1 and 2.3.4.
+
+The failure was made a test before the fix. `tests/cases/top_skew0.cfg` is the stitch scene with no lane skew and link B at 0 ppm, and the top-level mode skew0 checks the counters, the ranges and every record against the model. The link unit test `aligned` gives each link equal lane phases and no skew, and requires both links to commit line 0 and every line to be inspected. Its planted fault `taps_reset` puts the reset value back to 0. On the receiver with taps of 0 the two runs gave the following lines.
+
+```
+FAIL crc_failures_a: 0x204 reads 1, 0 expected
+FAIL crc_failures_b: 0x205 reads 1, 0 expected
+FAIL range_records: range 0 differs: received range seq 0 cause 0x43 swath 0..0 lines 1..1, expected none
+FAIL records_exact: record 0 differs: received range seq 0 cause 0x43 swath 0..0 lines 1..1, expected defect seq 0 flags 0x00 class 0 top 1 height 1 left 739 peak 69
+FAIL aligned event counters: link a line errors 1, expected 0 to 0; link b line errors 1, expected 0 to 0
+FAIL aligned every line inspected, no range: 1 uninspected lines, first 1, 1 ranges
+```
+
+With the taps reset to 15 the same runs gave the lines below.
+
+```
+PASS crc_failures_a: 0x204 reads 0, 0 expected
+PASS prediction: link A loses line 0 to word alignment, link B loses line 0 to word alignment
+PASS range_records: 1 range records match
+PASS records_exact: 64 records match
+PASS aligned frame of word alignment paired and inspected: swath 1 line 0, put out 1 times, cause 0x00
+PASS fault taps_reset in rtl/link/fdf_link_rx.v (1 edits), test aligned: event counters; every line inspected, no range
+```
+
+The resources were counted with the command below, and timing used the commands of section 1 with `--threads 1` and seeds 1, 2 and 3, on both versions in the same session.
+
+```
+yosys -p "read_verilog -DSYNTHESIS rtl/common/fdf_sync_bits.v rtl/common/fdf_sync_flush.v \
+    rtl/common/fdf_sync_count.v rtl/link/fdf_lane_rx.v rtl/link/fdf_link_rx.v; \
+    synth_ecp5 -top fdf_link_rx -nowidelut; stat"
+```
+
+| fdf_link_rx | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | MULT18X18D | TRELLIS_COMB |
+|-------------|------------:|------------:|------------:|------:|------:|--------:|------:|-------:|-----------:|-------------:|
+| taps 0      | 196.46 MHz  | 197.98 MHz  | 182.68 MHz  | 1,240 | 102   | 18      | 1,267 | 0      | 0          | 1,672        |
+| taps 15     | 196.46 MHz  | 197.98 MHz  | 182.68 MHz  | 1,240 | 102   | 18      | 1,267 | 0      | 0          | 1,672        |
+
+```
+Info: Max frequency for clock 'rx_clk': 182.68 MHz (PASS at 173.00 MHz)
+```
+
+The reset value only selects the set or reset of 16 flip-flops, so the netlists place alike. The whole unit (`fdf_link`, flat) still counts 3,840 LUT4, 494 CCU2C, 36 DPR16X4, 3,726 flip-flops and 24 DP16KD.
+
+`make unit-link` passed 366 of 366 checks, `make -C tb/unit_link fault` caught 5 of 5 planted faults, `make -C tb/link_smoke` passed its lint, run and corrupt targets, `make lint` passed, and `make -C tb/top -j2 ci` passed 142 of 142 checks, skew0 included. The following were not checked. The top-level runs with every lane skew 0 and link B at -90 ppm or 60 ppm were not repeated. No run has an rx reset or a retrain whose next frame arrives in one rx cycle, so the removal of the second retrain after an rx reset is reasoned, not simulated. The probe of Link receive and line alignment, section 2.11, was not run on the new receiver, `make -C tb/unit_link long` was not run, and the whole unit was not placed out of context again.
