@@ -106,7 +106,7 @@ yosys -p "read_verilog -DSYNTHESIS rtl/common/fdf_sync_bits.v rtl/common/fdf_syn
     synth_ecp5 -top fdf_aligner -nowidelut; stat"
 ```
 
-Timing used the synthesis and nextpnr commands of section 5, with the outputs under `build/link/ooc`, seeds 1, 2 and 3 and `--threads 1`. Both netlists were placed in the same session, because the figures of section 5 were taken with `--threads 2` and do not repeat with one thread.
+Timing used the synthesis and nextpnr commands of section 5, with the outputs under `build/link/ooc`, seeds 1, 2 and 3 and `--threads 1`. Both netlists were placed one after the other on the same tools, because the figures of section 5 were taken with `--threads 2` and do not repeat with one thread.
 
 | Module      | Version | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | MULT18X18D | LUTs  |
 |-------------|---------|------------:|------------:|------------:|------:|------:|--------:|------:|-------:|-----------:|------:|
@@ -167,7 +167,7 @@ The figures are given per instance of each module, without the modules it instan
 
 Without `-noflatten` the whole unit goes from 5,669 LUT4, 869 CCU2C, 16 DPR16X4 and 4,603 flip-flops (7,407 LUTs) to 3,840 LUT4, 494 CCU2C, 36 DPR16X4 and 3,726 flip-flops (4,828 LUTs). The 20 new DPR16X4 cost about 60 more logic cells after packing, so the unit saves about 2,520 cells. After placement the receiver needs 1,672 TRELLIS_COMB instead of 2,542 and the aligner 2,211 instead of 3,156 (seed 1 of the runs below).
 
-Timing used the commands of sections 1 and 5 with `--threads 1`, seeds 1, 2 and 3, on both versions in the same session. The receiver netlist includes the slot status RAM.
+Timing used the commands of sections 1 and 5 with `--threads 1`, seeds 1, 2 and 3, on both versions one after the other. The receiver netlist includes the slot status RAM.
 
 | Module      | Target  | Version | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
 |-------------|--------:|---------|------------:|------------:|------------:|
@@ -219,7 +219,7 @@ PASS aligned frame of word alignment paired and inspected: swath 1 line 0, put o
 PASS fault taps_reset in rtl/link/fdf_link_rx.v (1 edits), test aligned: event counters; every line inspected, no range
 ```
 
-The resources were counted with the command below, and timing used the commands of section 1 with `--threads 1` and seeds 1, 2 and 3, on both versions in the same session.
+The resources were counted with the command below, and timing used the commands of section 1 with `--threads 1` and seeds 1, 2 and 3, on both versions one after the other.
 
 ```
 yosys -p "read_verilog -DSYNTHESIS rtl/common/fdf_sync_bits.v rtl/common/fdf_sync_flush.v \
