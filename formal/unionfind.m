@@ -2,17 +2,27 @@
 -- unionfind.m  labeler read, resolve and write-back pipeline
 -- ============================================================================
 
+-- ----------------------------------------------------------------------------
+-- Size and design switches
+-- ----------------------------------------------------------------------------
+-- The switches select the pipeline as built. Each one flipped removes a
+-- path that the check must be seen to miss.
+
 const
-  COLUMNS  : 5;       -- active columns 1..COLUMNS, slots 0 and COLUMNS+1 idle
-  LABELS   : 3;       -- ordinary labels 1..LABELS
-  OVERFLOW : 4;       -- overflow label, LABELS + 1
-  RUNS     : 3;       -- runs per row, (COLUMNS + 1) / 2
-  AREAS    : 2;       -- areas are kept modulo AREAS
+  COLUMNS    : 5;     -- active columns 1..COLUMNS
+  LAST_SLOT  : 7;     -- slots 0, COLUMNS+1 and COLUMNS+2 idle
+  LABELS     : 3;     -- ordinary labels 1..LABELS
+  OVERFLOW   : 4;     -- overflow label, LABELS + 1
+  RUNS       : 3;     -- runs per row, (COLUMNS + 1) / 2
+  AREAS      : 2;     -- areas are kept modulo AREAS
   COMPONENTS : 6;     -- shadow components, RUNS from above and RUNS new
+  QUARANTINE : 1;     -- lines a freed label waits, at least 1
+
+  RECORD_TAKE_A : true;   -- statistics read takes the run's record through A
 
 type
-  column_t   : 0..COLUMNS + 1;
-  reach_t    : 0..COLUMNS + 5;
+  column_t   : 0..LAST_SLOT;
+  reach_t    : 0..LAST_SLOT + 4;
   active_t   : 1..COLUMNS;
   label_t    : 0..OVERFLOW;
   real_t     : 1..OVERFLOW;
@@ -23,6 +33,8 @@ type
   parity_t   : 0..1;
   count_t    : 0..LABELS;
   position_t : 0..LABELS - 1;
+  ring_t     : 0..QUARANTINE;
+  age_t      : 0..QUARANTINE + 1;
   owner_t    : enum { FREE, QUARANTINED, LIVE };
   event_t    : enum { NO_EVENT, UNION_EVENT, CLOSE_EVENT };
   above_id_t : 0..RUNS;
@@ -75,17 +87,27 @@ var
   -- row buffer
   row_buffer : array [active_t] of run_t;
 
-  -- free list and quarantine
+  -- free list
   fifo       : array [position_t] of ordinary_t;
   fifo_head  : position_t;
   fifo_count : count_t;
   free_count : count_t;
-  freed      : array [parity_t] of count_t;
   overflow_live : boolean;
+
+  -- quarantine ring, upper half of the final-root table
+  ring          : array [ring_t] of count_t;
+  ring_pointer  : ring_t;
+  ring_due      : ring_t;
+  ring_word     : count_t;
+  ring_held     : count_t;
+  ring_warm     : boolean;
+  lines_done    : ring_t;
+  freed_now     : 0..2;
+  freed_in_line : count_t;
 
   -- line time
   row        : parity_t;
-  column     : 0..COLUMNS + 2;
+  column     : 0..LAST_SLOT + 1;
   runs       : run_t;
 
   -- current run
@@ -114,10 +136,11 @@ var
   forward_flag     : boolean;
   forward_area     : area_t;
   forward_flagged  : label_t;     -- region flagged by an overflow run
+  record_write     : boolean;     -- run end of the last decision, written a cycle late
 
   -- ghost state
   owner      : array [ordinary_t] of owner_t;
-  age        : array [ordinary_t] of 0..2;    -- lines since the label was freed
+  age        : array [ordinary_t] of age_t;   -- lines since the label was freed
   last_event : event_t;       -- last event of the current decision
   tainted    : boolean;
 
@@ -150,7 +173,7 @@ function find(m : member_t) : member_t;
 var x : member_t;
 begin
   x := m;
-  for i : member_t do x := shadow_link[x]; endfor;
+  while shadow_link[x] != x do x := shadow_link[x]; endwhile;
   return x;
 end;
 
@@ -180,11 +203,21 @@ begin
   age[l] := 0;
   fifo[(fifo_head + fifo_count) % LABELS] := l;
   fifo_count := fifo_count + 1;
-  freed[row] := freed[row] + 1;
+  freed_now := freed_now + 1;
   undefine key[l];
   undefine stamp[l];
   undefine flag[l];
   undefine area[l];
+end;
+
+-- The statistics word of a run end is written in the cycle after its
+-- decision, from the forward registers that still hold the run's record.
+procedure write_record();
+begin
+  if record_write then
+    area[forward_root] := forward_area;
+    record_write := false;
+  endif;
 end;
 
 procedure clear_fetch(var f : fetch_t);
@@ -260,7 +293,6 @@ begin
       s.key := key[g];
       s.stamp := stamp[g];
       s.flag := flag[g];
-      s.area := area[g];
       s.joined := g != f.final | stamp[g] = row;
     else
       s.joined := g != f.final;
@@ -269,19 +301,29 @@ begin
 end;
 
 -- ============================================================================
--- Stage 2: advance, forwards of the decision two slots back
+-- Stage 2: advance, statistics read, forwards of the decision two slots back
 -- ============================================================================
+-- The statistics word is read at the registered root, before the rename.
+-- The run end of the decision two slots back is written to the same port
+-- in this cycle, and a read of that label returns a wrong word, as the
+-- simulation model of the table does. A must cover it.
 procedure advance(r : slot_t; var s : slot_t);
 begin
   s := r;
   if s.root != 0 then
+    if record_write & s.root = forward_root then
+      s.area := (forward_area + 1) % AREAS;
+    elsif !isundefined(area[s.root]) then
+      s.area := area[s.root];
+    endif;
+
     if s.root = forward_absorbed then s.root := forward_root; endif;
     assert is_root[s.root] "advanced root is a root";
     if s.root = forward_root then
       s.key := forward_key;
       s.stamp := row;
       s.flag := forward_flag;
-      s.area := forward_area;
+      if RECORD_TAKE_A then s.area := forward_area; endif;
       s.joined := true;
     endif;
     if s.root = forward_flagged then s.flag := true; endif;
@@ -294,6 +336,7 @@ end;
 procedure check_window(d : column_t);
 var id : array [0..3] of shadow_t;
     rt : array [0..3] of label_t;
+    component : array [0..3] of member_t;
 begin
   if !tainted then
     if d >= 1 then id[0] := above_id(d - 1); else id[0] := 0; endif;
@@ -307,11 +350,12 @@ begin
     for i : 0..3 do
       assert (id[i] = 0) = (rt[i] = 0) "window matches the image";
       assert rt[i] != OVERFLOW "no overflow label while untainted";
+      if id[i] != 0 then component[i] := find(id[i]); endif;
     endfor;
     for i : 0..3 do
       for j : 0..3 do
-        if id[i] != 0 & id[j] != 0 then
-          assert (rt[i] = rt[j]) = (find(id[i]) = find(id[j]))
+        if i < j & id[i] != 0 & id[j] != 0 then
+          assert (rt[i] = rt[j]) = (component[i] = component[j])
             "same root exactly for the same component";
         endif;
       endfor;
@@ -403,7 +447,7 @@ begin
       fifo_count := fifo_count - 1;
       free_count := free_count - 1;
       assert owner[join] = FREE "allocated label was free";
-      assert age[join] = 2 "label quarantined for a full line after the line it was freed in";
+      assert age[join] = QUARANTINE + 1 "label quarantined for Q lines after the line it was freed in";
       owner[join] := LIVE;
       undefine age[join];
       fresh := true;
@@ -462,7 +506,6 @@ begin
       flag[other] := true;
       key[other] := north_east.key;
       stamp[other] := north_east.stamp;
-      area[other] := north_east.area;
       if north_west.root = other then north_west.flag := true; endif;
       if north.root = other then north.flag := true; endif;
       north_east.flag := true;
@@ -522,7 +565,9 @@ begin
     undefine link_run[row][run_index];
   endif;
   last_run[row][run_root] := run_index;
-  area[run_root] := accumulator;
+  -- the old word is dead until the write lands, a read of it collides
+  record_write := true;
+  undefine area[run_root];
   key[run_root] := run_key;
   stamp[run_root] := row;
   flag[run_root] := run_flag;
@@ -640,6 +685,7 @@ var f : array [run_id_t] of label_t;
     map : array [member_t] of above_id_t;
     next : above_id_t;
     m : member_t;
+    component : array [active_t] of member_t;
     clean : boolean;
 begin
   -- every region that did not continue has closed
@@ -671,18 +717,34 @@ begin
     endif;
   endfor;
 
-  -- quarantine release, labels freed in the row before
-  released := freed[1 - row];
+  -- line end: release the count due, write this line's count into the ring
+  write_record();
+  if ring_warm then released := ring_held; else released := 0; endif;
   for i : position_t do
     if i >= free_count & i < free_count + released then
       owner[fifo[(fifo_head + i) % LABELS]] := FREE;
     endif;
   endfor;
   free_count := free_count + released;
-  freed[1 - row] := 0;
+
+  -- A free of the last slot would be counted in this cycle, and the line
+  -- end drops it, as the core does.
+  ring[ring_pointer] := freed_in_line;
+  freed_in_line := 0;
+  freed_now := 0;
+  ring_pointer := ring_due;
+  ring_due := (ring_due + 1) % (QUARANTINE + 1);
+  ring_warm := lines_done + 1 >= QUARANTINE;
+  if lines_done != QUARANTINE then lines_done := lines_done + 1; endif;
+
+  -- ring fetch in the next cycle, copy in the one after
+  ring_word := ring[ring_due];
+  ring_held := ring_word;
+  undefine ring[ring_pointer];
+
   for l : ordinary_t do
     if owner[l] != LIVE then
-      if age[l] < 2 then age[l] := age[l] + 1; endif;
+      if age[l] <= QUARANTINE then age[l] := age[l] + 1; endif;
       undefine parent[l];
       undefine is_root[l];
       undefine last_run[row][l];
@@ -690,12 +752,22 @@ begin
   endfor;
   if !overflow_live then undefine last_run[row][OVERFLOW]; endif;
 
+  -- exactly the labels freed Q or more lines ago are free
+  for i : position_t do
+    if i < fifo_count then
+      assert (i < free_count) = (age[fifo[(fifo_head + i) % LABELS]] = QUARANTINE + 1)
+        "quarantine ends exactly Q lines after the line of the free";
+    endif;
+  endfor;
+
   -- shadow: renumber this row's components for the next row
   undefine map;
+  undefine component;
   next := 0;
   for x : active_t do
     if shadow_row[x] != 0 then
       m := find(shadow_row[x]);
+      component[x] := m;
       if isundefined(map[m]) then
         next := next + 1;
         map[m] := next;
@@ -707,7 +779,7 @@ begin
     if shadow_row[x] = 0 then
       shadow_above[x] := 0;
     else
-      m := find(shadow_row[x]);
+      m := component[x];
       shadow_above[x] := map[m];
       shadow_above_area[map[m]] := shadow_area[m];
     endif;
@@ -759,6 +831,32 @@ begin
 end;
 
 -- ============================================================================
+-- One pixel slot
+-- ============================================================================
+procedure slot(pixel : boolean);
+var next_fetched : fetch_t;
+    next_resolved : slot_t;
+    next_advanced : slot_t;
+begin
+  fetch(column + 4, fetched, next_fetched);
+  resolve(fetched, next_resolved);
+  advance(resolved, next_advanced);
+
+  write_record();
+  freed_in_line := freed_in_line + freed_now;
+  freed_now := 0;
+
+  decide(column, pixel);
+  north_west := north;
+  north := north_east;
+  clear_slot(north_east);
+  advanced := next_advanced;
+  resolved := next_resolved;
+  fetched := next_fetched;
+  column := column + 1;
+end;
+
+-- ============================================================================
 -- Start state
 -- ============================================================================
 startstate "reset"
@@ -779,10 +877,18 @@ begin
   fifo_head := 0;
   fifo_count := LABELS;
   free_count := LABELS;
-  freed[0] := 0;
-  freed[1] := 0;
   overflow_live := false;
-  for l : ordinary_t do owner[l] := FREE; age[l] := 2; endfor;
+  for l : ordinary_t do owner[l] := FREE; age[l] := QUARANTINE + 1; endfor;
+
+  undefine ring;
+  ring_pointer := 0;
+  ring_due := 1;
+  undefine ring_word;
+  undefine ring_held;
+  ring_warm := false;
+  lines_done := 0;
+  freed_now := 0;
+  freed_in_line := 0;
 
   row := 0;
   runs := 0;
@@ -808,41 +914,33 @@ begin
   forward_flagged := 0;
   forward_root := 0;
   undefine forward_key; undefine forward_flag; undefine forward_area;
+  record_write := false;
   clear_fetch(fetched);
   clear_slot(resolved);
   clear_slot(advanced);
 end;
 
 -- ============================================================================
--- Transitions: one pixel slot per clock, then the end of line
+-- Transitions: one active slot per clock, then the line end
 -- ============================================================================
+-- The idle slots after the last active column, the line end and the idle
+-- slot 0 of the next line are one step, because nothing in them is chosen.
 ruleset pixel : boolean do
   rule "pixel slot"
-    column <= COLUMNS + 1 & (!pixel | (column >= 1 & column <= COLUMNS))
+    column <= COLUMNS & (!pixel | column >= 1)
   ==>
-  var next_fetched : fetch_t;
-      next_resolved : slot_t;
-      next_advanced : slot_t;
   begin
-    fetch(column + 4, fetched, next_fetched);
-    resolve(fetched, next_resolved);
-    advance(resolved, next_advanced);
-    decide(column, pixel);
-    north_west := north;
-    north := north_east;
-    clear_slot(north_east);
-    advanced := next_advanced;
-    resolved := next_resolved;
-    fetched := next_fetched;
-    column := column + 1;
+    slot(pixel);
   end;
 endruleset;
 
 rule "end of line"
-  column = COLUMNS + 2
+  column = COLUMNS + 1
 ==>
 begin
+  for x := COLUMNS + 1 to LAST_SLOT do slot(false); endfor;
   end_of_line();
+  slot(false);
 end;
 
 -- ============================================================================
@@ -857,7 +955,7 @@ invariant "free list and quarantine hold every label that is not live, once"
   endforall &
   forall i : position_t do
     forall j : position_t do
-      (i < fifo_count & j < fifo_count & i != j) ->
+      (i < j & j < fifo_count) ->
         fifo[(fifo_head + i) % LABELS] != fifo[(fifo_head + j) % LABELS]
     endforall
   endforall;
