@@ -628,22 +628,37 @@ line end      in the cycle after the decision of slot 543, the run table and
 
 The pipeline of 6.10 is modeled cycle by cycle in Murphi, with the
 equivalence, root-state, statistics, last-run, run, final-root and row-buffer
-tables, the free queue and the quarantine counts, the window, the pipeline
-registers and forwarding paths F1, A, F2 and W, and nothing else. The input pixel
-is chosen freely in every slot. A sequential shadow computes the true
-8-connected components of the image seen so far. The model is checked at the
-size in the following table.
+tables, the free queue, the quarantine ring, the window, the pipeline
+registers and forwarding paths F1, A, F2 and W, and nothing else. The
+statistics word is read in the advance stage at the registered root and
+written back in the cycle after the run end, so a read of the root written
+back by slot c-2 collides with that write and returns a wrong word, as the
+simulation model of the table does. Only A covers it. Frees are counted a
+cycle after their decision, the count of a line enters the ring at the line
+end, and the entry due at the next line end is read in the cycle after and
+held in a register. The input pixel is chosen freely in every active slot. The
+idle slots after the last active column, the line end and the idle slot 0 of
+the next line are taken as one step, because no input is chosen in them. A
+sequential shadow computes the true 8-connected components of the image seen
+so far. The model is checked at the size in the following table.
 
 ============================  ==========================================
 Parameter                     Value
 ============================  ==========================================
-Active columns                5 (slots 0 to 6, two idle)
+Active columns                5 (slots 0 to 7, slots 0, 6 and 7 idle)
 Ordinary labels               3, plus the overflow label
 Runs per line                 3
-Quarantine Q                  1 line
+Quarantine Q                  1 line, a ring of 2 entries
 Statistics                    area modulo 2
 Lines                         unbounded, line parity only
 ============================  ==========================================
+
+Slot 7 is needed because a close in slot 6 is counted in the next cycle, and a
+count that falls on the line end is dropped. The core has three such slots
+after its last close slot (540 for the feature instance). The parameter range
+of 6.10.1 allows LAST_COLUMN = 542, at which a close in slot 543 would be
+dropped from the count in the same way and its label would leave quarantine
+one batch late.
 
 The checks are the following.
 
@@ -651,7 +666,9 @@ The checks are the following.
   exactly the free and quarantined labels once each with the free ones at the
   head, a live label is a root, and at the end of every line every live label
   is the final root of a run of that line (no leak).
-* Quarantine. An allocated label was freed at least Q+1 line ends before.
+* Quarantine. At every line end a queued label is free exactly when it was
+  freed Q or more lines before, and an allocated label was freed at least
+  Q+1 line ends before.
 * Data. In every decision two window pixels have the same root exactly when
   they lie in the same true component. Every close is of a component that did
   not continue, happens once, and reports its true area. At the end of a line
@@ -660,47 +677,91 @@ The checks are the following.
 * Order. At most one union and one close per slot, the union first. Events
   leave at their decision, so slots are in order.
 * Deadlock. Rumur's deadlock detection, and the pixel transition is enabled in
-  every slot, so the pipeline always accepts the next pixel.
+  every active slot, so the pipeline always accepts the next pixel.
 
-Data checks are suspended on a path from the first overflow until the end of
-a line at which the overflow region is closed and no live region carries the
+Data checks are suspended on a path from the first overflow until the end of a
+line at which the overflow region is closed and no live region carries the
 overflow flag. Ownership, quarantine, order and deadlock are checked on every
 path.
 
-The run of ``make -C formal all`` on the pipeline of 6.10 explored
-43,325,568 states with 60,428,952 rules fired in 271 s on 3 threads and found
-no error. The machine was shared with a load of about 7, and the same model
-took 243 s at a lower load, so the margin to the 300 s limit of the target is
-small. The pipeline first specified explored 43,322,976 states in 239 s. For
-that pipeline, a run at 4 columns and 4 labels (statistics modulo 4) explored
-about 4.1 million states in about 35 s but could not reach findings 4 and 5
-of 6.13, and a run at 6 columns and 4 labels did not finish within 300 s.
+``make model`` passes, and its results are given in the next table, with the
+model before the retimed statistics read and ring for comparison. Both were
+run on 3 threads on a machine shared with other jobs.
 
-The target was seen to fail on each bad input tried: with the forwarding of
-F2 removed (assertion on the window), with the rename of A removed (assertion
-on the advanced root, after 1,374 states), with the take of A removed (close
-of a region that continued, after 7,136 states), with the slot guard
-shortened so that no transition is enabled (deadlock), with the time limit
-set to 5 s, with no model in the directory and with ``rumur`` missing. The
-two faults in A were run on the current model, the others on the pipeline
-first specified.
+==============================  ==========  ===========  ==========
+Model                           States      Rules fired  Time
+==============================  ==========  ===========  ==========
+Before, statistics read at D-2  43,325,568  60,428,952   229 s
+Retimed core                    31,271,032  48,374,447   217 s
+==============================  ==========  ===========  ==========
+
+The new model has fewer states because the tail of the line is one step, but
+each state costs more, so the margin to the 300 s limit of the target is still
+small. An earlier form of this model, with slot 7 as a step of its own,
+explored 54,936,848 states in 272 s. The pipeline first specified explored
+43,322,976 states in 239 s. For that pipeline, a run at 4 columns and 4 labels
+(statistics modulo 4) explored about 4.1 million states in about 35 s but
+could not reach findings 4 and 5 of 6.13, and a run at 6 columns and 4 labels
+did not finish within 300 s.
+
+``make -C formal fault MODEL=unionfind SWITCH=<name> VALUE=<value>`` runs a
+copy of the model with one switch set and passes only on a counterexample. The
+switches flipped on the current model gave the results in the next table.
+
+=====================  ==================================  ======  =====
+Switch                 Counterexample                      States  Time
+=====================  ==================================  ======  =====
+RECORD_TAKE_A = false  closed area matches, 4 lines        63,005  1 s
+LAST_SLOT = 6          quarantine ends exactly Q lines     4,656   0 s
+                       after the line of the free,
+                       3 lines
+=====================  ==================================  ======  =====
+
+The three checker threads race, so the states explored before a counterexample
+and the trace found vary between runs. A second run of each found another
+trace of the same assertion, after 196,321 and 9,345 states. In the first
+trace without the take of A, the run that ends at slot 2 of the third line
+below writes its record back in the cycle in which the statistics word of
+above pixel 5 is read, and the run that starts at column 5 joins the region
+with the wrong word. The region then closes in the fourth line with an area
+other than its true 7 pixels::
+
+   .#.#.
+   .##.#
+   #...#
+   .....
+
+In the first trace with LAST_SLOT = 6 the region of ``...##`` closes in slot 6
+of the next line, its free is dropped at the line end, and its label is still
+quarantined at the end of the line after.
+
+The target was also seen to fail, on earlier forms of the model, with the
+forwarding of F2 removed (assertion on the window), with the rename of A
+removed (assertion on the advanced root, after 1,374 states), with the take of
+A removed (close of a region that continued, after 7,136 states), with the slot guard shortened so that no transition is enabled
+(deadlock), with the time limit set to 5 s, with no model in the directory and
+with ``rumur`` missing. These were not repeated on the current model.
 
 The model leaves out the generation and edge fields, statistics other than an
 area checksum, the event payload beyond its order, Q other than 1, the free
 queue holding register, the multi-cycle timing of the static lookups (row
 buffer, run table, final root and last run are read in one step three cycles
-ahead), the registered writes of the row buffer, run table and last-run
-table, read collisions (the model reads the old word), the comparisons that
-the RTL makes a cycle ahead for F2 and the window relations (the model
-compares labels in the decision), the one-cycle delay of the statistics
-merge, the statistics read in the advance stage, the registered join record,
-the window copies refreshed one merge late, the quarantine ring kept in the
-final-root table, resets, consumer lookups, and more than one stripe.
-Forwarding that only matters at more than 5 columns is not exercised. The
-statistics path and the ring were changed after the last model run, which
-was not repeated. The statistics feed no decision, and the ring releases the
-same counts at the same line ends as before. Both are covered by the smoke
-and unit testbenches, the ring with quarantines of 0, 1, 34 and 48 lines.
+ahead), the registered writes of the row buffer, run table and last-run table,
+read collisions other than on the statistics word (the model reads the old
+word), and the comparisons that the RTL makes a cycle ahead for F2 and the
+window relations (the model compares labels in the decision). It merges
+statistics in the decision, so it leaves out the one-cycle delay of the merge,
+the registered join record and the window copies refreshed one merge late. F2
+and W take the record after the previous decision, where the core takes the
+accumulator one merge late and relies on the lagging copies. The overflow
+record is read from the table once the run end has been written, where the
+core keeps it in a register. The ring is kept apart from the final roots, so
+the sharing of port B is not checked, and the invariants are not checked
+between the steps that form the tail of a line. Resets, consumer lookups and
+more than one stripe are left out too. Forwarding that only matters at more
+than 5 columns is not exercised. The parts left out of the statistics path are
+covered by the smoke and unit testbenches, the ring with quarantines of 0, 1,
+34 and 48 lines.
 
 The functional model (6.15) was compared during design with a flood-fill
 labeling on random, structured and nested-arch images and on every image of

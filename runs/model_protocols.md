@@ -20,3 +20,53 @@ formal: 2 models passed
 ## 2. Notes
 
 The union-find model runs at 5 columns, 3 labels plus the overflow label, a quarantine of one line and area modulo 2, and it leaves 51 s to the five-minute limit on a loaded machine. A 6-column model did not finish within 300 s, so the model stays at 5 columns. What each model leaves out is listed in sections 6.12 and 8.12 of the specification. The planted faults that each model is seen to catch are listed there too; they were run by hand on copies of the models and are not part of `make model`.
+
+## 3. Retimed statistics read and quarantine ring
+
+### 3.1 Cause
+
+The labeler core was retimed after the run of section 1. Its statistics word is now read in the advance stage at the registered root, one cycle later than the model read it, and the write-back of slot c-2 that lands in the same cycle is covered only by the take of A. The per-line count of freed labels moved into the upper half of the final-root table, where port B writes it at the line end and reads the entry due at the next line end in the cycle after, and the frees are counted a cycle after their decision. The union-find model still read the statistics with the root state in the resolve stage, wrote them in the decision, and released the frees of a line from a per-parity counter, so it did not check the paths that the core now depends on.
+
+### 3.2 Fix
+
+The model reads the area in the advance stage at the resolved root before the rename, and writes it back in the cycle after the run end from the forward registers. A read of the root being written returns a wrong word, and only A (switch `RECORD_TAKE_A`) replaces it with the run's record. The overflow flag write no longer touches the statistics. Frees are counted a cycle late into a line count, which the line end writes into a ring of Q+1 entries, and the entry due is read in the next cycle and held in a register, as in the core. A new check at every line end requires that a queued label is free exactly when it was freed Q or more lines before, so a count that is lost or late fails. Because a close in the last slot would be counted on the line end and dropped, the model gained the idle slot 7 (switch `LAST_SLOT`), as the core has idle slots after its last close slot.
+
+The extra slot and the ring first took the model to 54,936,848 states in 272 s, too close to the limit. The idle tail of a line, the line end and the idle slot 0 of the next line now form one step, since no pixel is chosen in them. The old record word is undefined between the run end and its write, the shadow finds each component once per window rather than once per pair, and the distinct-entry invariant compares each pair once. These changes keep the checks as they were and remove repeated lookups, which took a large share of the run (check_window with its finds took 24 % of a sampled run in `perf`).
+
+A target was added that runs a copy of a model with one switch set and passes only on a counterexample:
+
+```
+make -C formal fault MODEL=unionfind SWITCH=RECORD_TAKE_A VALUE=false
+make -C formal fault MODEL=unionfind SWITCH=LAST_SLOT VALUE=6
+```
+
+### 3.3 Results
+
+Both models were run with `make model` on commit 2f7b2fc of formal/ (before: 66360b3), with the generated C compiled with -O2 -mcx16 and three checker threads, on a machine shared with other jobs. The results are given in the next table.
+
+| Run | Result | States | Rules fired | Wall time | Limit |
+|---|---|---:|---:|---:|---:|
+| stitch, before | pass | 5,249,458 | 7,412,340 | 34 s | 300 s |
+| unionfind, before | pass | 43,325,568 | 60,428,952 | 230 s | 300 s |
+| stitch, after | pass | 5,249,458 | 7,412,340 | 33 s | 300 s |
+| unionfind, after | pass | 31,271,032 | 48,374,447 | 218 s | 300 s |
+| unionfind, `RECORD_TAKE_A = false` | counterexample | 63,005 | 71,098 | 1 s | 300 s |
+| unionfind, `LAST_SLOT = 6` | counterexample | 4,656 | 4,655 | 0 s | 300 s |
+
+Each fault target was run twice. The three threads race, so the second runs found other traces of the same assertions, after 196,321 and 9,345 states. The make targets printed (paths shortened):
+
+```
+unionfind: pass, 31271032 states, 48374447 rules fired in 217s., wall 218 s
+unionfind_RECORD_TAKE_A_false: caught, Assertion failed: .../unionfind_RECORD_TAKE_A_false.m:602.5-71: closed area matches
+unionfind_RECORD_TAKE_A_false: 196321 states, 224249 rules fired in 1s., wall 1 s
+unionfind_LAST_SLOT_6: caught, Assertion failed: .../unionfind_LAST_SLOT_6.m:758.7-759.68: quarantine ends exactly Q lines after the line of the free
+unionfind_LAST_SLOT_6: 9345 states, 11412 rules fired in 0s., wall 0 s
+```
+
+The first counterexample without the take of A has four lines (`.#.#.`, `.##.#`, `#...#`, `.....`). The run that ends at slot 2 of the third line writes its record in the cycle in which the word of above pixel 5 is read, and the run at column 5 joins the region with the wrong word, so the region closes with a wrong area. The first counterexample with `LAST_SLOT = 6` closes the region of `...##` in slot 6 of the second line and drops its free at the line end.
+
+`make unit-labeler` gave 54 passed, 0 failed on the same tree, with the Verilator models built with `-j 2`. No RTL was changed.
+
+### 3.4 Not checked
+
+The model still merges statistics in the decision, so the one-cycle delay of the merge, the registered join record and the window copies refreshed one merge late are not modeled, and F2 and W take the record after the previous decision where the core takes the accumulator one merge late. The ring is kept apart from the final roots, so the sharing of port B is not checked. The invariants are not evaluated between the steps that form the tail of a line, although the assertions inside them are. The other planted faults that the specification lists for this model were not repeated on the new model. The counterexample without the take of A is not yet a directed case of the unit testbench. The margin to the limit is 82 s on this machine, and a heavily loaded machine can take it away, as the 249 s of section 1 shows.
