@@ -94,7 +94,7 @@ var
   free_count : count_t;
   overflow_live : boolean;
 
-  -- quarantine ring, upper half of the final-root table
+  -- quarantine ring
   ring          : array [ring_t] of count_t;
   ring_pointer  : ring_t;
   ring_due      : ring_t;
