@@ -191,4 +191,4 @@ The feature core counted between 832 and 873 LUT4 over the last three steps, wit
 
 ### 7.4 Not checked
 
-Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again for the new statistics read, join record, window refresh and ring, and the specification lists them among what the model leaves out. The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 111.97 MHz blob and 119.45 MHz feature; `make -C tb/blob_smoke ooc`: 107.83 MHz).
+Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again with this change. It was brought up to the new statistics read and quarantine count afterwards (runs/model_protocols.md, section 3), and the join record, the window refresh and the ring's share of the final-root port are still among what it leaves out (specification, section 6.12). The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 111.97 MHz blob and 119.45 MHz feature; `make -C tb/blob_smoke ooc`: 107.83 MHz).
