@@ -22,14 +22,15 @@ DEFINES_blob    := -DINSTANCE_BLOB
 
 INSTANCES := feature blob
 
-VERILATOR = verilator --cc --exe --build -j 3 -O2 --top-module fdf_labeler -Wno-fatal \
+VERILATOR_JOBS ?= 3
+VERILATOR = verilator --cc --exe --build -j $(VERILATOR_JOBS) -O2 --top-module fdf_labeler -Wno-fatal \
             $(PARAMS_$(1)) -CFLAGS "$(CXXFLAGS) $(DEFINES_$(1))"
 
 RUN_TIMEOUT := 120
 
 SHELL := /bin/bash
 
-.PHONY: all test fault model clean
+.PHONY: all test fault fault-record-take model clean
 
 all: test
 
@@ -90,6 +91,25 @@ fault: model
 	    status=$$?; cat $(FAULT)/test.log; \
 	    [ $$status -eq 1 ] && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(FAULT)/test.log
 	@echo "fault: planted edge flag fault caught"
+
+# A second copy reads the record of a root without A (east_taken), so the
+# word that collides with the write-back of slot c-2 is used. The target
+# passes only if the blob instance then fails the counterexample case.
+RECORD_FAULT := $(BUILD)/fault_record_take
+RECORD_CASE  := statistics read without the take of A
+
+fault-record-take: model
+	mkdir -p $(RECORD_FAULT)/obj
+	cp $(RTL) $(RECORD_FAULT)/
+	sed -i 's/wire take_east   = east_take || east_taken;/wire take_east   = east_take;/' \
+	    $(RECORD_FAULT)/fdf_labeler.v
+	! cmp -s $(RECORD_FAULT)/fdf_labeler.v $(ROOT)/rtl/labeler/fdf_labeler.v
+	$(call VERILATOR,blob) -Mdir $(RECORD_FAULT)/obj -o labeler_bench $(addprefix $(RECORD_FAULT)/,$(RTL_NAMES)) \
+	    $(abspath labeler_bench.cpp) $(MODEL_OBJECTS) > $(RECORD_FAULT)/build.log
+	timeout $(RUN_TIMEOUT) $(RECORD_FAULT)/obj/labeler_bench '+case=$(RECORD_CASE)' > $(RECORD_FAULT)/test.log 2>&1; \
+	    status=$$?; cat $(RECORD_FAULT)/test.log; \
+	    [ $$status -eq 1 ] && grep -Eq '^0 passed, 1 failed$$' $(RECORD_FAULT)/test.log
+	@echo "fault-record-take: statistics read without A caught"
 
 clean:
 	rm -rf $(BUILD)

@@ -830,12 +830,12 @@ void take_labels(Bench& bench, int count)
     }
 }
 
-// Finding pattern at the first active column
-std::vector<CloseEvent> run_pattern(Bench& bench, const std::vector<std::string>& pattern)
+// Finding pattern at an offset from the first active column
+std::vector<CloseEvent> run_pattern(Bench& bench, const std::vector<std::string>& pattern, int offset = 0)
 {
     std::vector<CloseEvent> closes;
     Image image;
-    draw(image, 0, kFirst, pattern);
+    draw(image, 0, kFirst + offset, pattern);
     image.blank(2);
     for (const Row& row : image.rows) {
         const fdf::LabelerLine& out = bench.line(row);
@@ -1028,6 +1028,27 @@ std::vector<Case> cases()
         if (closes.size() != 3 || !single || !region || !overflow)
             bench.fail("expected the top-left pixel unflagged (area 1), A flagged (area 6) and the overflow "
                        "region (area 3), got %zu closes", closes.size());
+    }});
+
+    // The trace's columns 1 to 5 are placed at the offset, so the last
+    // offset puts column 5 on the last active column and the close on the
+    // last close slot. The run that ends at trace slot 2 is written back in
+    // the cycle that reads the record of above pixel 5.
+    list.push_back({"statistics read without the take of A, six offsets", [](Bench& bench) {
+        const std::vector<std::string> pattern = {".#.#.", ".##.#", "#...#", "....."};
+        bench.require(count_set(pattern) == 7, "pattern area is not 7");
+        for (int offset : {0, 1, 2, 3, kActive / 2, kActive - 5}) {
+            const int unions = bench.seen().unions;
+            const auto closes = run_pattern(bench, pattern, offset);
+            bench.require(bench.seen().unions == unions + 1, "pattern made other than one union");
+            if (closes.size() != 1)
+                bench.fail("offset %d: %zu closes, expected one region", offset, closes.size());
+            else if (closes[0].slot != kFirst + offset + 5)
+                bench.fail("offset %d: close at slot %u, expected %d", offset, closes[0].slot, kFirst + offset + 5);
+            else if (kStatistics && closes[0].statistics.field[kArea] != 7)
+                bench.fail("offset %d: area %lld, expected 7", offset,
+                           (long long)closes[0].statistics.field[kArea]);
+        }
     }});
 
     // The findings are drawn for the pipeline of the model check, so the
