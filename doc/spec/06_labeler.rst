@@ -772,7 +772,8 @@ labeling on random, structured and nested-arch images and on every image of
 
 Each finding below is a pixel pattern that broke an earlier form of the design.
 Each is a directed case of the unit testbench ``tb/unit_labeler``, run on both
-instances. The patterns of findings 3 to 5 were drawn for the pipeline first
+instances, and so is the first counterexample of 6.12 without the take of A,
+at six column offsets. The patterns of findings 3 to 5 were drawn for the pipeline first
 specified, and in the RTL they take other forwarding paths, so the testbench
 also sweeps an absorbed region and an overflow flag across every distance. Rows are lines from top to bottom, ``#`` is
 set, and the active range starts at the left edge of the pattern unless said

@@ -70,3 +70,7 @@ The first counterexample without the take of A has four lines (`.#.#.`, `.##.#`,
 ### 3.4 Not checked
 
 The model still merges statistics in the decision, so the one-cycle delay of the merge, the registered join record and the window copies refreshed one merge late are not modeled, and F2 and W take the record after the previous decision where the core takes the accumulator one merge late. The ring is kept apart from the final roots, so the sharing of port B is not checked. The invariants are not evaluated between the steps that form the tail of a line, although the assertions inside them are. The other planted faults that the specification lists for this model were not repeated on the new model. The counterexample without the take of A is not yet a directed case of the unit testbench. The margin to the limit is 82 s on this machine, and a heavily loaded machine can take it away, as the 249 s of section 1 shows.
+
+### 3.5 Counterexample as a unit test
+
+The first trace without the take of A is now the case "statistics read without the take of A" of the labeler unit testbench (commit 03fea83), run on both instances with trace columns 1 to 5 placed at active-range offsets 0, 1, 2, 3, mid-range (256 blob, 268 feature) and the last five columns, so that its close falls in slots 21 to 24, 277 and 528 of the blob core. `make -C tb/unit_labeler fault-record-take` builds the blob instance from a copy of the core in which `take_east` no longer includes `east_taken`, the registered take of A that replaces the statistics word read in the advance stage, and it failed the case at all six offsets with 9 to 11 wrong fields per close (`close line 1003 slot 21 label 1: area 65530, expected 7`, then `0 passed, 1 failed`). On the same copy the whole blob bench gave 12 passed, 16 failed, and the feature instance, which keeps no record, passed all 28 cases. On the unchanged core `make unit-labeler` gave 56 passed, 0 failed. The second trace found by the racing threads and the `LAST_SLOT = 6` trace were not made into cases, and no RTL was changed.
