@@ -21,12 +21,12 @@ Test command: `make ci`
 
 | Check | What it runs |
 |---|---|
-| model-test | the reference model's unit tests (model/tests, 10 binaries) |
+| model-test | the reference model's unit tests (model/tests, 11 binaries) |
 | model-score | acceptance figures on the two CI swaths, failing below target |
 | lpf-check, lpf-selftest | LPF against the pin table and the Trellis package data, and 18 bad cases |
 | tb-reset | reset sequencer testbench |
 | timing-selftest | the timing and crossing checks on 19 bad reports |
-| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies |
+| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies; unit-labeler also runs the union-find model's counterexample on a copy of the core without forward A, which must fail |
 | smoke-blob | blob path against the model over 17 scenes |
 | lint | Verilator -Wall over the whole image |
 | synth, pin-check, pack | whole-image synthesis, the LPF against the netlist's ports and clock nets, nextpnr packing |
@@ -75,5 +75,5 @@ Every missed target, failing test and part not yet built, with its reason:
 8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate: the waiting store never fills. The model's power-on check takes a missing range for line 0 as line 0 framed by both links, so a design that lost line 0 on one link and left it unreported would be caught only by the defect records of line 0. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
 9. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
 10. **Models written from documentation.** The behavioral models of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation.
-11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is not yet a directed case of the labeler unit testbench. What each model leaves out is in sections 6.12 and 8.12.
+11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is a directed case of the labeler unit testbench, which CI also runs on a planted copy without that forward. What each model leaves out is in sections 6.12 and 8.12.
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.

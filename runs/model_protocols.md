@@ -69,7 +69,7 @@ The first counterexample without the take of A has four lines (`.#.#.`, `.##.#`,
 
 ### 3.4 Not checked
 
-The model still merges statistics in the decision, so the one-cycle delay of the merge, the registered join record and the window copies refreshed one merge late are not modeled, and F2 and W take the record after the previous decision where the core takes the accumulator one merge late. The ring is kept apart from the final roots, so the sharing of port B is not checked. The invariants are not evaluated between the steps that form the tail of a line, although the assertions inside them are. The other planted faults that the specification lists for this model were not repeated on the new model. The counterexample without the take of A is not yet a directed case of the unit testbench. The margin to the limit is 82 s on this machine, and a heavily loaded machine can take it away, as the 249 s of section 1 shows.
+The model still merges statistics in the decision, so the one-cycle delay of the merge, the registered join record and the window copies refreshed one merge late are not modeled, and F2 and W take the record after the previous decision where the core takes the accumulator one merge late. The ring is kept apart from the final roots, so the sharing of port B is not checked. The invariants are not evaluated between the steps that form the tail of a line, although the assertions inside them are. The other planted faults that the specification lists for this model were not repeated on the new model. The counterexample without the take of A became a directed case of the unit testbench afterwards (section 3.5). The margin to the limit is 82 s on this machine, and a heavily loaded machine can take it away, as the 249 s of section 1 shows.
 
 ### 3.5 Counterexample as a unit test
 
