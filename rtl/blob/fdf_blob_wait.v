@@ -130,18 +130,22 @@ module fdf_blob_wait (
     // ========================================================================
     // kept_total is the count left by the settling of the last slot, and
     // arrival_total the new parts of the last blob row. The reader takes each
-    // once per slot, and the producers never run two slots ahead of it.
+    // once per slot, and the producers never run two slots ahead of it. A
+    // slot whose end word found the settled part queue full reports the
+    // store as full, so kept_full then lets no new part in.
     reg        kept_total_valid, arrival_total_valid;
     reg  [8:0] kept_total, arrival_total;
+    reg        kept_full;
     reg  [8:0] arrivals_written;
     reg        take_kept_total, take_arrival_total;
-    reg        settle_end;
+    reg        settle_end, settle_full;
     reg  [8:0] settle_kept;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             kept_total_valid      <= 1'b1;
             kept_total            <= 9'd0;
+            kept_full             <= 1'b0;
             arrival_total_valid   <= 1'b1;
             arrival_total         <= 9'd0;
             arrivals_written      <= 9'd0;
@@ -152,6 +156,7 @@ module fdf_blob_wait (
             if (settle_end) begin
                 kept_total_valid <= 1'b1;
                 kept_total       <= settle_kept;
+                kept_full        <= settle_full;
             end
 
             if (take_arrival_total)
@@ -252,7 +257,7 @@ module fdf_blob_wait (
             R_START:
                 if (kept_total_valid) begin
                     kept_left     <= kept_total;
-                    arrival_limit <= 9'd256 - kept_total;
+                    arrival_limit <= kept_full ? 9'd0 : 9'd256 - kept_total;
                     arrivals_read <= 9'd0;
                     reader        <= R_KEPT;
                 end
@@ -512,22 +517,35 @@ module fdf_blob_wait (
         end
     end
 
+    // A settled part is written to the queue only while it leaves room for
+    // the end word of its slot, and stays in the store otherwise, to be
+    // settled again in the next slot. An end word that finds no room is
+    // counted in ends_full and sent once the queue is empty, and until then
+    // nothing else is written, so the queue never overruns however far the
+    // output falls behind.
+    reg        part_room, end_room;
+    reg  [7:0] ends_full;
+
+    wire release_part = settled && part_room;
+
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             slot           <= 6'd0;
             kept_write     <= 1'b0;
             release_write  <= 1'b0;
             settle_end     <= 1'b0;
+            settle_full    <= 1'b0;
             settle_kept    <= 9'd0;
             kept_write_pointer <= 8'd0;
             event_deadline <= 1'b0;
             event_stale    <= 1'b0;
         end else begin
-            kept_write     <= decide_valid && !decide_end && !settled;
-            release_write  <= decide_valid && (decide_end || settled);
+            kept_write     <= decide_valid && !decide_end && !release_part;
+            release_write  <= decide_valid && (decide_end ? end_room : release_part);
             settle_end     <= decide_valid && decide_end;
-            event_deadline <= decide_valid && !decide_end && !stale && !known && expired;
-            event_stale    <= decide_valid && !decide_end && stale;
+            settle_full    <= decide_valid && decide_end && !end_room;
+            event_deadline <= decide_valid && !decide_end && !stale && !known && expired && part_room;
+            event_stale    <= decide_valid && !decide_end && stale && part_room;
 
             if (kept_write)
                 kept_write_pointer <= kept_write_pointer + 8'd1;
@@ -551,8 +569,18 @@ module fdf_blob_wait (
     reg        settled_fetch;
 
     wire release_pop = release_valid && release_take;
+    wire release_free = !settled_fetch && (!release_valid || release_pop);
 
-    assign settled_read = reader != R_KEPT && settled_count != 9'd0 && !settled_fetch && (!release_valid || release_pop);
+    assign settled_read = reader != R_KEPT && settled_count != 9'd0 && release_free;
+
+    // A full end word reports 256 kept parts, so the output sends every new
+    // part of its row as one that found the store full.
+    wire full_end_send = ends_full != 8'd0 && settled_count == 9'd0 && !release_write && release_free;
+
+    // Room is judged from the words held and being written one cycle
+    // earlier, with one more word allowed for the decision of that cycle.
+    wire [8:0] queue_words = settled_count + {8'd0, release_write};
+    wire       slot_closing = decide_valid && decide_end;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -561,6 +589,9 @@ module fdf_blob_wait (
             settled_count         <= 9'd0;
             settled_fetch         <= 1'b0;
             release_valid         <= 1'b0;
+            ends_full             <= 8'd0;
+            part_room             <= 1'b0;
+            end_room              <= 1'b0;
         end else begin
             if (release_write)
                 settled_write_pointer <= settled_write_pointer + 8'd1;
@@ -568,19 +599,39 @@ module fdf_blob_wait (
                 settled_read_pointer <= settled_read_pointer + 8'd1;
             settled_count <= settled_count + {8'd0, release_write} - {8'd0, settled_read};
             settled_fetch <= settled_read;
-            if (settled_fetch)
+            if (settled_fetch || full_end_send)
                 release_valid <= 1'b1;
             else if (release_pop)
                 release_valid <= 1'b0;
+            ends_full <= ends_full + {7'd0, slot_closing && !end_room} - {7'd0, full_end_send};
+            part_room <= queue_words <= 9'd253 && ends_full == 8'd0 && !slot_closing;
+            end_room  <= queue_words <= 9'd254 && ends_full == 8'd0 && !slot_closing;
         end
         if (settled_fetch)
             release_data <= shared_word[28:0];
+        else if (full_end_send)
+            release_data <= {5'd0, 1'b1, 14'd0, 9'd256};
     end
 
 `ifndef SYNTHESIS
     always @(posedge pix_clk)
-        if (!pix_rst && ((release_write && settled_count == 9'd256) || (kept_write && release_write)))
+        if (!pix_rst && ((release_write && settled_count == 9'd256) || (kept_write && release_write) ||
+                         (slot_closing && !end_room && ends_full == 8'd255)))
             $error("fdf_blob_wait: settled part queue overrun");
+
+    // The unit testbench follows the model only until the first part held
+    // back or end word sent full
+    reg [15:0] parts_held    /* verilator public_flat_rd */;
+    reg [15:0] ends_sent_full /* verilator public_flat_rd */;
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            parts_held     <= 16'd0;
+            ends_sent_full <= 16'd0;
+        end else begin
+            parts_held     <= parts_held + {15'd0, decide_valid && !decide_end && settled && !part_room};
+            ends_sent_full <= ends_sent_full + {15'd0, slot_closing && !end_room};
+        end
 `endif
 
 endmodule

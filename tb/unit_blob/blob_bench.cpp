@@ -68,6 +68,10 @@ struct Reach {
     int oldest      = 0;       // oldest lines compared
     int oldest_open = 0;       // of them, lines of an open blob or a waiting part
     int oldest_dropped = 0;    // lines dropped while an older one waited
+    int held        = 0;       // settled parts that the RTL kept in its store
+    int full_ends   = 0;       // slots whose end word found the settled part queue full
+    int later_parts = 0;       // parts compared after the RTL left the model
+    int safer_parts = 0;       // of them, parts given the lowest threshold instead of the model's
 };
 
 using Goal = std::function<std::string(const Reach&)>;
@@ -141,12 +145,25 @@ std::string describe(const EdgeMessage& message)
     return text;
 }
 
-bool same_part(const fdf::BlobPart& a, const fdf::BlobPart& b)
+bool same_blob(const fdf::BlobPart& a, const fdf::BlobPart& b)
 {
     return a.label == b.label && a.generation == b.generation && a.edge == b.edge && a.swath == b.swath &&
            a.area == b.area && a.top == b.top && a.bottom == b.bottom && a.left == b.left && a.right == b.right &&
-           a.peak == b.peak && a.peak_line == b.peak_line && a.peak_column == b.peak_column &&
-           a.threshold == b.threshold && a.class_code == b.class_code && a.flags == b.flags;
+           a.peak == b.peak && a.peak_line == b.peak_line && a.peak_column == b.peak_column;
+}
+
+bool same_part(const fdf::BlobPart& a, const fdf::BlobPart& b)
+{
+    return same_blob(a, b) && a.threshold == b.threshold && a.class_code == b.class_code && a.flags == b.flags;
+}
+
+// A part that the RTL held back, or that found its store full behind a full
+// settled part queue, may be decided later with the lowest threshold
+bool same_or_safer(const fdf::BlobPart& model, const fdf::BlobPart& rtl)
+{
+    constexpr uint8_t kSafeFlags = fdf::kFlagProvisional | fdf::kFlagStoreFull | fdf::kFlagUncertain;
+    return same_part(model, rtl) || (same_blob(model, rtl) && rtl.class_code == 7 && (rtl.flags & kSafeFlags) &&
+                                     rtl.threshold <= model.threshold);
 }
 
 bool same_edge(const EdgeMessage& a, const EdgeMessage& b)
@@ -197,6 +214,8 @@ private:
     };
 
     bool covered(const fdf::BlobPart& part) const;
+    void follow_store();
+    void match_later(bool final);
 
     void apply_registers();
     void cycle();
@@ -241,6 +260,16 @@ private:
     Group<fdf::FeatureRef> window_;
     std::vector<Answer>  window_answers_;
     bool                 ready_before_ = false;
+
+    // Once the RTL holds a settled part back or sends an end word full, its
+    // look-ups, store and part order leave the model until the next reset,
+    // and parts are matched in any order against the model's.
+    bool                 later_ = false;
+    bool                 later_counters_ = false;
+    uint16_t             held_seen_ = 0;
+    uint16_t             full_seen_ = 0;
+    std::vector<fdf::BlobPart> model_later_;
+    std::vector<fdf::BlobPart> rtl_later_;
 
     std::array<uint64_t, 8> blob_totals_{};
     std::array<uint64_t, 5> feature_totals_{};
@@ -322,6 +351,7 @@ void Bench::sample()
     }
     if (dut_->feature_fault)
         error("feature_fault asserted");
+    follow_store();
     check_oldest();
 
     for (int i = 0; i < 8; ++i)
@@ -475,6 +505,53 @@ bool Bench::covered(const fdf::BlobPart& part) const
     return false;
 }
 
+// The RTL's counts of parts held back and of full end words
+void Bench::follow_store()
+{
+    const uint16_t held = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__parts_held;
+    const uint16_t full = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__ends_sent_full;
+    if (held == held_seen_ && full == full_seen_)
+        return;
+    reach_.held += uint16_t(held - held_seen_);
+    reach_.full_ends += uint16_t(full - full_seen_);
+    held_seen_ = held;
+    full_seen_ = full;
+    if (!later_ && verbose)
+        std::printf("      rtl leaves the model at cycle %llu\n", (unsigned long long)cycles_);
+    later_ = true;
+    later_counters_ = true;
+}
+
+// Every RTL part must match a model part, and at the end every model part
+// must have been sent or lie inside a LOST range
+void Bench::match_later(bool final)
+{
+    for (auto rtl = rtl_later_.begin(); rtl != rtl_later_.end();) {
+        auto model = std::find_if(model_later_.begin(), model_later_.end(),
+                                  [&](const fdf::BlobPart& part) { return same_or_safer(part, *rtl); });
+        if (model == model_later_.end()) {
+            ++rtl;
+            continue;
+        }
+        reach_.safer_parts += !same_part(*model, *rtl);
+        model_later_.erase(model);
+        rtl = rtl_later_.erase(rtl);
+        ++reach_.later_parts;
+    }
+    if (!final)
+        return;
+    for (const fdf::BlobPart& part : model_later_) {
+        if (covered(part))
+            ++reach_.lost_parts;
+        else
+            error("missing PART after the RTL left the model: " + describe(part));
+    }
+    for (const fdf::BlobPart& part : rtl_later_)
+        error("PART after the RTL left the model matches no model part: " + describe(part));
+    model_later_.clear();
+    rtl_later_.clear();
+}
+
 void Bench::close_parts(bool prefix)
 {
     if (!parts_.open)
@@ -484,6 +561,12 @@ void Bench::close_parts(bool prefix)
         return;
     const auto& want = parts_.expected.parts;
     const auto& got = parts_.items;
+    if (later_) {
+        model_later_.insert(model_later_.end(), want.begin(), want.end());
+        rtl_later_.insert(rtl_later_.end(), got.begin(), got.end());
+        match_later(false);
+        return;
+    }
     const std::string where = "slot " + std::to_string(parts_.expected.slot) + (prefix ? " (cut)" : "");
     size_t next = 0;
     for (size_t i = 0; i < want.size(); ++i) {
@@ -513,7 +596,7 @@ void Bench::close_window(bool prefix)
     if (!window_.open)
         return;
     window_.open = false;
-    if (!window_.served)
+    if (!window_.served || later_)
         return;
     const Expected& expected = window_.expected;
     const std::string where = "slot " + std::to_string(expected.slot) + (prefix ? " (cut)" : "");
@@ -614,7 +697,7 @@ void Bench::check_oldest()
     got.line = dut_->oldest_open_line;
     if (slot != (want.slot & 63))
         error("oldest line of slot " + std::to_string(slot) + " given, model slot " + std::to_string(want.slot));
-    else if (got.valid != want.valid || (want.valid && (got.swath != want.swath || got.line != want.line)))
+    else if (!later_ && (got.valid != want.valid || (want.valid && (got.swath != want.swath || got.line != want.line))))
         error("slot " + std::to_string(want.slot) + " oldest line: model " + describe(want) + ", rtl " +
               describe(got));
 }
@@ -723,6 +806,10 @@ void Bench::pix_reset(int cycles)
     close_edges(true);
     close_parts(true);
     close_window(true);
+    if (later_) {
+        model_later_.clear();
+        rtl_later_.clear();
+    }
     edge_queue_.clear();
     part_queue_.clear();
     window_queue_.clear();
@@ -746,6 +833,9 @@ void Bench::pix_reset(int cycles)
     cutting_ = false;
     ready_before_ = false;
     oldest_given_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__oldest_given;
+    held_seen_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__parts_held;
+    full_seen_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__ends_sent_full;
+    later_ = false;
     dut_->pix_rst = 0;
     dut_->stripe_valid = 0;
     dut_->stripe_first = 0;
@@ -788,6 +878,7 @@ void Bench::flush()
 // ----------------------------------------------------------------------------
 void Bench::baseline()
 {
+    later_counters_ = false;
     blob_base_ = blob_totals_;
     feature_base_ = feature_totals_;
     model_base_ = model_->counters();
@@ -814,10 +905,19 @@ void Bench::compare_counters()
         {"PROVISIONAL", {model.provisional - base.provisional, feature(3)}},
         {"FEATURE_OVERFLOWS", {model.feature_overflow - base.feature_overflow, feature(4)}},
     };
+    // A part held back can be settled by another rule, and one that found
+    // its store full behind a full queue counts as full and not as waiting
+    const std::string loose[] = {"BLOBS_WAITING", "STORE_FULL", "DEADLINE_EXPIRED", "STALE_LABELS"};
     for (const auto& [name, values] : pairs)
-        if (values.first != values.second)
+        if (values.first != values.second &&
+            !(later_counters_ && std::find(std::begin(loose), std::end(loose), name) != std::end(loose)))
             error(std::string(name) + ": model " + std::to_string(values.first) + ", rtl " +
                   std::to_string(values.second));
+    if (later_counters_ && model.blobs_waiting - base.blobs_waiting + model.store_full - base.store_full !=
+                               blob(2) + blob(3))
+        error("BLOBS_WAITING and STORE_FULL: model " +
+              std::to_string(model.blobs_waiting - base.blobs_waiting + model.store_full - base.store_full) +
+              ", rtl " + std::to_string(blob(2) + blob(3)));
 }
 
 void Bench::error(const std::string& text)
@@ -842,6 +942,9 @@ bool Bench::run(const Case& test)
     hold_first_ = test.hold_first;
     hold_last_ = test.hold_last;
     holding_ = false;
+    later_ = false;
+    model_later_.clear();
+    rtl_later_.clear();
     model_ = std::make_unique<ModelStripe>(kStripe, scene.config);
     const fdf::PipelineCounters start_counters = model_->counters();
     const uint64_t start_cycles = cycles_;
@@ -883,6 +986,7 @@ bool Bench::run(const Case& test)
     for (const Step& step : drain.steps)
         drive_line(step.line);
     flush();
+    match_later(true);
     compare_counters();
 
     const fdf::PipelineCounters& now = model_->counters();
@@ -908,6 +1012,9 @@ bool Bench::run(const Case& test)
                 reach_.oldest_dropped, errors_ ? "FAIL" : "pass");
     if (reach_.lost_ranges)
         std::printf("    %d model parts inside %d LOST ranges\n", reach_.lost_parts, reach_.lost_ranges);
+    if (reach_.held || reach_.full_ends)
+        std::printf("    %d parts held back, %d end words sent full, %d parts matched after (%d safer)\n",
+                    reach_.held, reach_.full_ends, reach_.later_parts, reach_.safer_parts);
     if (errors_ > kShownErrors)
         std::printf("    %d more errors\n", errors_ - kShownErrors);
     return errors_ == 0;
@@ -1027,6 +1134,39 @@ std::vector<Case> build_cases()
         cases.push_back({scene, need("full waiting store", [](const Reach& reach) {
                              return reach.counters.store_full > 0 && reach.store_full > 0;
                          })});
+    }
+
+    // A full store settled while the part port is held, so that the settled
+    // part queue must hold parts back and end slots full. Parts beside the
+    // lower bars close while the queue is full.
+    {
+        Scene scene = make_scene("full store settled behind a held stitch, identity kernel");
+        scene.config.filter_weight = identity_kernel();
+        scene.config.candidate_threshold = 20;
+        scene.config.threshold_base = 100;
+        scene.config.threshold_bar = 240;
+        scene.config.threshold_serif = 100;
+        scene.config.threshold_jog = 100;
+        scene.config.threshold_main = 100;
+        scene.config.threshold_lowest = 100;
+        constexpr int kRow = 30;
+        Picture picture(0, 80);
+        for (int left = 20; left <= 190; left += 10)
+            picture.box(kRow - 10, x(left), kRow + 4, x(left + 2));
+        for (int row = 0; row < 3; ++row)
+            for (int c = 18 + row % 2; c <= 189; c += 2)
+                picture.residual(kRow - 4 + 2 * row, x(c), kRow - 4 + 2 * row, x(c), 40);
+        for (int left = 20; left <= 60; left += 10)
+            picture.box(kRow + 8, x(left), kRow + 20, x(left + 2));
+        for (int c = 18; c <= 63; c += 2)
+            picture.residual(kRow + 12, x(c), kRow + 12, x(c), 40);
+        add_swath(scene, picture);
+        Case test{scene, need("parts held back and end words sent full", [](const Reach& reach) {
+                      return reach.counters.store_full > 0 && reach.held > 0 && reach.full_ends > 0;
+                  })};
+        test.hold_first = kRow + 2;
+        test.hold_last = kRow + 30;
+        cases.push_back(test);
     }
 
     // Class 0 and large features
