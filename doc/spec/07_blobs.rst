@@ -74,6 +74,8 @@ After the look-ups of a slot, each entry of the store is settled by the first of
 3. when the slot number has reached the close slot plus CLASS_DEADLINE plus 2, the part takes T(7), class 7 and the provisional flag,
 4. otherwise the part stays in the store.
 
+A part settled by the first three rules leaves the store only when the settled part queue (7.11) has room for it and for the end word of the slot. Otherwise it stays in the store in its place and is settled again in the next slot, and it counts in DEADLINE_EXPIRED or STALE_LABELS only in the slot in which it leaves. An end word that finds the queue full waits until the queue is empty and then reports the store as full, so the parts that close in that slot and would enter the store take T(7), class 7 and the store-full flag instead. No part leaves the store while such an end word waits. These rules act only while the stitch runs behind, and the model, which has no stitch rate, never applies them.
+
 A part enters the store at the end of the slot in which it closed, so its first look-up is made in the next slot. The two slots added to the deadline are those that a feature queued at its own deadline takes to reach the class table (section 5.8), so a part never gives up on a feature that starts up to m lines below it. The store holds 256 entries, which is a wait of 32 lines times 8 closes per line. An entry holds the part's label and generation, its two feature labels with generations, its close slot modulo 64, its register set and its top line modulo 65,536, which is 72 bits. The top line serves the oldest unfinished line of 7.7 only.
 
 At the end of each slot, every stripe hands the stitch its settled parts in store order, followed by the parts settled at their close in the order of their closes, and the stripes are taken in order 0 to 3. With the parts, a stripe hands on every union of its blob labeler whose absorbed label touched column 16 or 527, and the blob labels that its candidate row holds in columns 16 and 527 (section 8).
@@ -247,7 +249,16 @@ total                                                                           
 
 A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port. The blob path needs no multiplier, and its logic is counted in section 13.
 
-Kept parts take at most 256 words, because a slot keeps no more parts than it has read. The settled part queue holds 256 words against up to 257 that one slot can settle with its end word, so the output sequencer must not fall a whole slot of a full store behind. A settling step writes either a kept part or a settled part, so the memory needs one write port. The store reader has the read port first, and the queue takes the cycles that the reader leaves free.
+Kept parts take at most 256 words, because a slot keeps no more parts than it has read. The settled part queue holds 256 words, and up to 257 can be settled in one slot with the end word, so the queue decides room as given in the next table. Words are counted one cycle before the decision, with the word then being written included, and one more is allowed for the decision of that cycle.
+
+============  =================================  =============================================
+Word          Written when the count is at most  Otherwise
+============  =================================  =============================================
+settled part  253, and no full end word waits    the part stays in the store (7.5)
+end word      254, and no full end word waits    it becomes a full end word, counted up to 255
+============  =================================  =============================================
+
+A full end word takes no memory word. It carries 256 kept parts and is handed to the output from the counter once the queue is empty, which keeps the slot order because nothing is written while one waits. A settling step writes either a kept part or a settled part, so the memory needs one write port. The store reader has the read port first, and the queue takes the cycles that the reader leaves free.
 
 The logic of the path beyond its core is given by module in the next table. It is the count of ``make synth-units`` at commit 23cbec5, which synthesizes the image with ``-noflatten`` and the options of the image, and a LUT figure is LUT4 plus two for every CCU2C.
 
@@ -295,7 +306,9 @@ The oldest unfinished line of 7.7 errs towards the older line while the stitch i
 
 A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow. A lost word carries the register set of its row and not a swath tag, so its lines are taken as lines of the set's newest swath. Parts of an older swath of the same set, which exists only while swaths are shorter than 52 lines, are then reported under the newer swath number with wrong lines.
 
-A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
+A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition.
+
+Close slots are kept modulo 64, so a part that a full queue holds in the store until 64 slots after its close takes the swath tag of a later row, and its deadline count starts again. This needs the queue to be full at every settling of the part from its decision until then, which is at least 30 slots and happens only while the stitch stalls. More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
 7.13 Lost parts
 ~~~~~~~~~~~~~~~
