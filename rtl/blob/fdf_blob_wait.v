@@ -325,8 +325,15 @@ module fdf_blob_wait (
     reg  [4:0]  tagged_tag;
     reg  [15:0] tagged_top;
 
-    wire        tagged_last   = tagged_tag == (tagged_set ? set_tag[9:5] : set_tag[4:0]);
-    wire [31:0] tagged_newest = !tagged_last ? 32'h0000FFFF : tagged_set ? set_line[63:32] : set_line[31:0];
+    // The tag compare, the top line compare and the borrow are formed side
+    // by side and combined after them. Chained one after another they made
+    // the slowest path of the blob path.
+    wire [4:0]  tagged_newest_tag = tagged_set ? set_tag[9:5] : set_tag[4:0];
+    wire [31:0] tagged_newest     = tagged_set ? set_line[63:32] : set_line[31:0];
+    wire        tagged_last       = tagged_tag == tagged_newest_tag;
+    wire        tagged_wrap       = tagged_top > tagged_newest[15:0];
+    wire [15:0] tagged_before     = tagged_newest[31:16] - 16'd1;
+    wire [15:0] tagged_high       = !tagged_last ? 16'd0 : tagged_wrap ? tagged_before : tagged_newest[31:16];
 
     always @(posedge pix_clk) begin
         {read_top, read_set, read_close} <= read_from_arrival ? arrival_word[71:49] : kept_word[71:49];
@@ -373,7 +380,7 @@ module fdf_blob_wait (
                 oldest_valid <= best_valid;
         end
         fold_tag  <= tagged_tag;
-        fold_line <= {tagged_newest[31:16] - {15'd0, tagged_top > tagged_newest[15:0]}, tagged_top};
+        fold_line <= {tagged_high, tagged_top};
         if (fold_valid && fold_older) begin
             best_tag  <= fold_tag;
             best_line <= fold_line;
