@@ -528,8 +528,7 @@ module fdf_blob_wait (
     // the end word of its slot, and stays in the store otherwise, to be
     // settled again in the next slot. An end word that finds no room is
     // counted in ends_full and sent once the queue is empty, and until then
-    // nothing else is written, so the queue never overruns however far the
-    // output falls behind.
+    // nothing else is written, so the queue never overruns.
     reg        part_room, end_room;
     reg  [7:0] ends_full;
 
