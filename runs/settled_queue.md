@@ -22,7 +22,7 @@ With the assertion also removed, as in a synthesized image, the case runs to its
 
 ## 2. Fix
 
-A settled part now leaves the store only when the queue has room for it and for the end word of its slot (specification 7.5 and 7.11). Otherwise it is written back as a kept part and settled again in the next slot, so no part is dropped and the store-full and deadline rules still decide every part on the safe side. An end word that finds the queue full is counted instead of written, and it is handed to the output from that count once the queue is empty. It reports 256 kept parts, so the parts of that slot that would enter the store are sent at once with the lowest threshold and the store-full flag. Nothing is written while a full end word waits, which keeps the slot order. The queue therefore never overruns at any backlog of the stitch, and the assertion stays as a guard.
+A settled part now leaves the store only when the queue has room for it and for the end word of its slot (specification 7.5 and 7.11). Otherwise it is written back as a kept part and settled again in the next slot, so no part is dropped and the store-full and deadline rules still decide every part on the safe side. An end word that finds the queue full is counted instead of written, and it is handed to the output from that count once the queue is empty. It reports 256 kept parts, so the parts of that slot that would enter the store are sent at once with the lowest threshold and the store-full flag. Nothing is written while a full end word waits, which keeps the slot order. The queue therefore never overruns at any backlog that the stitch can reach, since it runs at most 63 slots behind and 255 full end words are counted, and the assertion stays as a guard for both.
 
 Room is judged from registered counts, one cycle ahead of the decision, so the fix adds no logic between the settling rules and the write enables beyond one AND gate. The cost is one word of the queue.
 
