@@ -35,7 +35,7 @@ The fold logic was also placed alone between registers with the nextpnr command 
 | 3 | 97.47 MHz, missed (`wait_store.tagged_set`) | 102.81 MHz (`labeler.delay_valid`) | 101.85 MHz (`wait_store.shared_memory`) |
 | 4 | 103.65 MHz (`wait_store.tagged_set`) | 102.69 MHz (`labeler.records`) | 103.36 MHz (`part.wrap_bottom`) |
 
-Synthesis gives 5,356 LUT4, 692 CCU2C, 170 TRELLIS_DPR16X4, 5,911 TRELLIS_FF and 28 DP16KD, against 5,313, 692, 170, 5,911 and 28 with the queue mend and 5,296, 683, 170, 5,899 and 28 at the parent. `make unit-blob` gives 64 passed, 0 failed, and `make smoke-blob` passes.
+Synthesis gives 5,356 LUT4, 692 CCU2C, 170 TRELLIS_DPR16X4, 5,911 TRELLIS_FF and 28 DP16KD, against 5,313, 692, 170, 5,911 and 28 with the queue mend and 5,296, 683, 170, 5,899 and 28 at the parent. `make unit-blob` gives 64 passed, 0 failed, `make smoke-blob` passes, and `make -C tb/top -j2 ci VERILATOR_JOBS=2` gives 372 passed, 0 failed.
 
 The first version was also placed. On the parent it gave 96.67 MHz on seed 3, missed, and 102.80 MHz on seed 4, and with the queue mend 106.13, 99.45 (missed), 104.07 and 100.32 MHz on seeds 1 to 4.
 

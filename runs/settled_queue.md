@@ -48,6 +48,7 @@ The suite figures are given in the next table.
 | `make -C tb/unit_blob fault` | not run | three planted faults caught |
 | `make -C tb/unit_blob soak` | not run | 200 passed, 0 failed on each build, no part held back |
 | `make smoke-blob` | not run | pass |
+| `make -C tb/top -j2 ci VERILATOR_JOBS=2` | not run | 372 passed, 0 failed, 21 runs in 22 minutes (RTL of 8c7e602, with the fold of runs/ooc_wait_fold.md) |
 
 `synth_ecp5 -nowidelut -cmp2softlogic` of fdf_blob_wait alone gives the counts in the next table.
 
@@ -61,4 +62,4 @@ The suite figures are given in the next table.
 
 ## 4. Not checked
 
-The top-level testbench and its directed test of this fault were not run here. The whole image was not synthesized or packed. No test holds a part until 64 slots after its close, whose limit specification 7.12 gives, and no test reaches more than a few full end words at once.
+The directed top-level test of this fault is not part of that run, and the top-level testbench does not observe whether a part was held back. The whole image was not synthesized or packed. No test holds a part until 64 slots after its close, whose limit specification 7.12 gives, and no test reaches more than a few full end words at once.
