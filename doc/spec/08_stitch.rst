@@ -156,7 +156,7 @@ Records leave the record builder in the order of section 8.4. An uninspected ran
 
 The record builder forms uninspected ranges from the line status of each slot. Consecutive slots whose lines are uninspected with equal cause bits make one range. A range is sent in the first slot whose line is inspected or has other cause bits, or that has no line. It runs on across a swath start, and it is then offered to the range port of the host port as one range per swath (section 10.7). A range at the end of a swath is sent in the first blank slot that the aligner pushes.
 
-Only lines that enter a row slot reach the record builder. A pushed line, the number of an empty slot and the lines of a gap after its first line have no row slot, and they are reported from the ranges of the aligner (section 2.8). The line status takes those ranges in order, gives each row slot the cause bits of the range that covers it, and passes every run of consecutive lines of one range that no row slot carries to the range port of the host port. A run that leaves in pieces, as around an empty slot, is merged again by the range store (section 10.7). An uninspected row slot is not handed to the stitch before its range has arrived, so such a run enters the record queue ahead of the records of the first row slot of its range, or ahead of those of the next slot when its range has no row slot. Every uninspected line is reported exactly once, but the lines of one loss can reach the host in several range records and out of line order.
+Only lines that enter a row slot reach the record builder. A pushed line, the number of an empty slot and the lines of a gap after its first line have no row slot, and they are reported from the ranges of the aligner (section 2.8). The line status takes those ranges in order, gives each row slot the cause bits of the range that covers it, and passes every run of consecutive lines of one range that no row slot carries to the range port of the host port. A run that leaves in pieces, as around an empty slot, is merged again by the range store (section 10.7). An uninspected row slot is not handed to the stitch before its range has arrived, so such a run enters the record queue ahead of the records of the first row slot of its range, or ahead of those of the next slot when its range has no row slot. Every uninspected line is reported exactly once, except that lines pending at a pix reset can be reported again in its cause 5 range (section 11.3), and the lines of one loss can reach the host in several range records and out of line order.
 
 The line status keeps every slot in a queue of 128 entries until the stitch has taken it. An entry of 73 bits (row, inspected, swath, line and the clip registers in force) is written in the cycle after the slot starts, and the 8 cause bits of a slot are written into a 128 x 8 distributed RAM when the slot is resolved. The entry memory has one read port, so it is held in three block RAMs of 512 x 36. The resolver takes that port in the cycle in which it loads an entry, and the status reader fetches the entry at its own pointer in a cycle that the resolver leaves free and holds it. The resolver keeps a copy of its entry when the reader takes the port. Because the resolver loads at most every other cycle, and a status is offered no earlier than three cycles after the last handshake and three cycles after its entry was written, the reader always holds its entry when the offer is formed.
 

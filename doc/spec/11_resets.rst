@@ -55,7 +55,7 @@ A reset of pix keeps the register file, the counters, the record sequence number
 
 A reset of pix discards the results of lines that were already accepted as good, such as a defect still in the candidate delay, a blob waiting for its class, or a record not yet written to the record queue. These lines must not be left looking inspected.
 
-The pix domain keeps the oldest unfinished line, which is the oldest swath line (with its swath number) that has an open or waiting blob, a candidate in the candidate delay, or a record not yet in the record queue. The top level forms it in every pix cycle as the oldest of the four stripes' oldest_open outputs (section 7.7), the stitch's own line (section 8.9) and the first line of the aligner's pending range (section 2.8), or as the line after the newest line handed to the stripes, pushed lines excepted, when none of them holds a line. The comparison takes three registered stages, so the value can be three cycles late, which only makes it older. It is held through a pix reset, and the value kept stays in force until the aligner has used it for its first decision after the reset. It is reset by power-on only. After a pix reset the aligner starts again and reports the lines from the oldest unfinished line up to the line before the first line that it puts out as an uninspected range with cause bit 5, one range per swath (section 2.6.5). Every uninspected line after that carries cause bit 5 as well, until the first inspected line, and reaches the host through the record builder (section 8.7). The lost lines can therefore arrive as more than one range record, which the host port merges only while both are pending (section 10.7).
+The pix domain keeps the oldest unfinished line, which is the oldest swath line (with its swath number) that has an open or waiting blob, a candidate in the candidate delay, or a record not yet in the record queue. The top level forms it in every pix cycle as the oldest of the four stripes' oldest_open outputs (section 7.7), the stitch's own line (section 8.9) and the first line of the aligner's pending range (section 2.8), or as the line after the newest line handed to the stripes, pushed lines excepted, when none of them holds a line. The comparison takes three registered stages, so the value can be three cycles late, which only makes it older. It is held through a pix reset, and the value kept stays in force until the aligner has used it for its first decision after the reset. It is reset by power-on only. After a pix reset the aligner starts again and reports the lines from the oldest unfinished line up to the line before the first line that it puts out as an uninspected range with cause bit 5, one range per swath (section 2.6.5). Lines of a range still pending at the reset can be reported again in this range. Every uninspected line after that carries cause bit 5 as well, until the first inspected line, and reaches the host through the record builder (section 8.7). The lost lines can therefore arrive as more than one range record, which the host port merges only while both are pending (section 10.7).
 
 11.4 Tests
 ~~~~~~~~~~

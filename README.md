@@ -71,7 +71,7 @@ Every missed target, failing test and part not yet built, with its reason:
 3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seeds 1 to 3 (99.43, 98.79 and 97.47 MHz, runs/ooc_blob.md section 11), with routing three quarters of every worst path. The feature path passes by 0.3 % to 2.5 %. Since the card addresses travel with responses and ARP replies, `eth_core` misses eth_tx at 167 MHz on seeds 1 to 3 (147.8 to 166.7 MHz) and eth_rx on all three, on paths that do not pass through the new registers. With 10-bit counter tallies the register file misses 100 MHz on seed 1 (99.25 MHz) on the saturating adder of the totals (runs/ooc_eth.md section 7). None of these units is a third faster than its clock on every seed, which the full device will take back.
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
-6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once, and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
+6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once except lines pending at a pix reset, which can come again in its cause 5 range (specification 11.3), and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
 7. **Every pin budget rests on assumed figures.** The clock and reset plan budgets the SDRAM (section 1.5), RGMII receive (1.6) and transmit (1.7) and the link capture (1.8), and marks as assumed every figure that was not found in the ECP5 documentation. RXD and RX_CTL pass a DELAYG in SCLK_CENTERED mode before their IDDRX1F cells, which leaves 0.6 ns of setup and 0.6 ns of hold at the receive pins, on an assumed pin window of 0.5 ns each side and the RGMII 2.0 limits of a PHY with its receive delay on. These margins also need the clock insertion delay of RXC to lie within 0.6 ns of the DELAYG delay, 39 taps or about 1.0 ns as set by nextpnr, and no figure for it was found. The other margins are also positive but thin: 0.2 ns on each side for RGMII transmit and for the link capture, and 0.6 ns for the SDRAM read capture. nextpnr does not time the pins, so no tool has checked any of them.
 8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate of the waiting store, which never fills; the burst case reaches that of the stitch and gives blob parts up (specification 7.13). The model's power-on check takes a missing range for line 0 as line 0 framed by both links, so a design that lost line 0 on one link and left it unreported would be caught only by the defect records of line 0. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
 9. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
