@@ -90,7 +90,7 @@ module fdf_labeler_core #(
         end
     end
 
-    reg        delay_valid  [1:DELAY];
+    reg        delay_valid  [1:DELAY-1];
     reg        delay_first  [1:DELAY];
     reg        delay_set    [1:DELAY];
     reg        delay_edge   [1:DELAY];
@@ -99,11 +99,11 @@ module fdf_labeler_core #(
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
-            for (stage = 1; stage <= DELAY; stage = stage + 1)
+            for (stage = 1; stage < DELAY; stage = stage + 1)
                 delay_valid[stage] <= 1'b0;
         end else begin
             delay_valid[1] <= input_valid;
-            for (stage = 2; stage <= DELAY; stage = stage + 1)
+            for (stage = 2; stage < DELAY; stage = stage + 1)
                 delay_valid[stage] <= delay_valid[stage-1];
         end
         delay_first[1]  <= pixel_first;
@@ -119,6 +119,22 @@ module fdf_labeler_core #(
         if (input_valid && pixel_first)
             line_taken <= pixel_line;
     end
+
+    // The last valid stage is held twice, once for the decision logic and
+    // once for the enables of the decision registers, so that neither waits
+    // on the fan-out of the other. Each copy is a kept register of its own,
+    // because Yosys merges equal flip-flops. Other duplicated registers below
+    // are kept for the same reason.
+    reg decide;
+    reg decide_enable;
+
+    (* keep *)
+    always @(posedge pix_clk)
+        decide <= !pix_rst && delay_valid[DELAY-1];
+
+    (* keep *)
+    always @(posedge pix_clk)
+        decide_enable <= !pix_rst && delay_valid[DELAY-1];
 
     // The contribution is merged one cycle after the decision. It is held
     // for DELAY + 1 cycles in distributed RAM rather than in flops.
@@ -141,7 +157,6 @@ module fdf_labeler_core #(
     // ========================================================================
     // Decision stage state
     // ========================================================================
-    wire       decide       = delay_valid[DELAY];
     wire       decide_first = delay_first[DELAY];
     wire       decide_set   = delay_set[DELAY];
     wire       decide_edge  = delay_edge[DELAY];
@@ -744,7 +759,7 @@ module fdf_labeler_core #(
     reg  [8:0] last_run_data_q;
 
     always @(posedge pix_clk) begin
-        row_buffer_write_q   <= decide && !pix_rst;
+        row_buffer_write_q   <= decide_enable && !pix_rst;
         row_buffer_address_q <= decide_slot;
         row_buffer_data_q    <= decide_set ? index_now : 9'd0;
         run_table_write_q    <= (run_end || parent_write) && !pix_rst;
@@ -804,15 +819,13 @@ module fdf_labeler_core #(
             west_run            <= 9'd0;
             north_run           <= 9'd0;
             north_nonzero       <= 1'b0;
-            west_ordinary       <= 1'b0;
-            north_ordinary      <= 1'b0;
             west_overflow       <= 1'b0;
             north_overflow      <= 1'b0;
             line_end            <= 1'b0;
         end else begin
-            line_end <= decide && decide_slot == LAST_SLOT;
+            line_end <= decide_enable && decide_slot == LAST_SLOT;
 
-            if (decide) begin
+            if (decide_enable) begin
                 if (start)
                     run_count <= index_new;
                 run_on         <= decide_set;
@@ -828,17 +841,15 @@ module fdf_labeler_core #(
                     overflow_live <= 1'b0;
 
                 west_run       <= north_run;
-                west_ordinary  <= north_ordinary;
                 west_overflow  <= north_overflow;
                 north_run      <= east_run;
                 north_nonzero  <= east_nonzero;
-                north_ordinary <= east_ordinary;
                 north_overflow <= east_overflow;
             end
 
             // A root that joins the run's region equals the run root after
             // the decision, and the others keep their relations.
-            if (decide) begin
+            if (decide_enable) begin
                 west_is_run    <= north_nonzero && north_post;
                 north_is_run   <= east_nonzero && east_post;
                 west_is_north  <= north_nonzero && east_nonzero &&
@@ -863,8 +874,33 @@ module fdf_labeler_core #(
         end
     end
 
+    // The ordinary flags of the window are held twice, once for the
+    // decision and once for the join record selects, which drive every bit
+    // of the record.
+    reg stat_west_ordinary, stat_north_ordinary;
+
+    (* keep *)
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            west_ordinary  <= 1'b0;
+            north_ordinary <= 1'b0;
+        end else if (decide_enable) begin
+            west_ordinary  <= north_ordinary;
+            north_ordinary <= east_ordinary;
+        end
+
+    (* keep *)
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            stat_west_ordinary  <= 1'b0;
+            stat_north_ordinary <= 1'b0;
+        end else if (decide_enable) begin
+            stat_west_ordinary  <= stat_north_ordinary;
+            stat_north_ordinary <= east_ordinary;
+        end
+
     always @(posedge pix_clk) begin
-        if (decide) begin
+        if (decide_enable) begin
             if (decide_set) begin
                 run_index      <= index_now;
                 run_root       <= root_next;
@@ -921,16 +957,12 @@ module fdf_labeler_core #(
     // registered label, so the read sees every run end written back before
     // the advance stage and A and F2 cover the rest.
     reg                  lag_valid;
-    reg                  lag_merge;
-    reg                  lag_east_survives;
-    reg                  lag_pixel;
     reg                  lag_run_end;
     reg  [9:0]           lag_run_root;
     reg                  lag_run_edge;
     reg                  lag_run_overflow;
     reg                  lag_north_refresh;
     reg                  lag_east_refresh;
-    reg                  lag_from_run;
     reg [STAT_WIDTH-1:0] join_stat;
     reg [STAT_WIDTH-1:0] lag_east_stat;
     reg [STAT_WIDTH-1:0] west_stat;
@@ -1032,48 +1064,43 @@ module fdf_labeler_core #(
     // joins the overflow region exactly when one is near or no label is
     // free while the region lives. The table word comes late from its block
     // RAM, so the register takes it through the last multiplexer.
-    wire east_only      = !west_ordinary && !north_ordinary && east_ordinary;
+    wire east_only      = !stat_west_ordinary && !stat_north_ordinary && east_ordinary;
     wire overflow_joins = west_overflow || north_overflow || east_overflow ||
                           (!free_available && overflow_live);
 
-    wire [STAT_WIDTH-1:0] join_stored = west_ordinary  ? north_stat    :
-                                        north_ordinary ? lag_east_stat :
-                                        overflow_joins ? overflow_stat : contribution_next;
+    wire [STAT_WIDTH-1:0] join_stored = stat_west_ordinary  ? north_stat    :
+                                        stat_north_ordinary ? lag_east_stat :
+                                        overflow_joins      ? overflow_stat : contribution_next;
 
     // A continuing run merges into the accumulator, a new run into the
     // record chosen by its decision
-    wire [STAT_WIDTH-1:0] base_stat = lag_from_run ? accumulator : join_stat;
-
     fdf_labeler_merge #(.STATISTICS(STATISTICS), .STAT_WIDTH(STAT_WIDTH)) merge_unit (
-        .pix_clk     (pix_clk),
-        .table_next  (stat_data),
-        .run_next    (accumulator),
-        .take_next   (take_east),
-        .pixel_next  (contribution_next),
-        .base        (base_stat),
-        .other       (lag_east_stat),
-        .other_valid (lag_merge),
-        .other_first (lag_east_survives),
-        .pixel       (contribution),
-        .pixel_valid (lag_pixel),
-        .merged      (merged_stat)
+        .pix_clk          (pix_clk),
+        .table_next       (stat_data),
+        .take_next        (take_east),
+        .pixel_next       (contribution_next),
+        .from_run_next    (!start || join_run),
+        .other_valid_next (merge),
+        .other_first_next (east_survives),
+        .pixel_valid_next (decide && decide_set && !start_fresh),
+        .accumulator      (accumulator),
+        .join_record      (join_stat),
+        .other            (lag_east_stat),
+        .pixel            (contribution),
+        .merged           (merged_stat)
     );
 
     always @(posedge pix_clk) begin
         lag_east_stat      <= east_stat_next;
         join_stat          <= east_only ? stat_data : join_stored;
 
-        lag_valid          <= decide && !pix_rst;
-        lag_merge          <= merge;
-        lag_east_survives  <= east_survives;
-        lag_pixel          <= decide && decide_set && !start_fresh;
+        lag_valid          <= decide_enable && !pix_rst;
         lag_run_end        <= run_end;
         lag_run_root       <= run_root;
         lag_run_edge       <= run_edge;
         lag_run_overflow   <= run_overflow;
         lag_north_refresh  <= north_refresh;
         lag_east_refresh   <= east_refresh;
-        lag_from_run       <= !start || join_run;
     end
 
     // With no pixel merged, the merge returns the base, so a run end or an
@@ -1115,6 +1142,8 @@ module fdf_labeler_core #(
         push_close_entry <= {west_generation, west_root};
     end
 
+    wire [1:0] freed_now = {1'b0, push_union_valid} + {1'b0, push_close_valid};
+
     wire        free_write      = push_union_valid || push_close_valid || push_held_valid;
     wire [15:0] free_write_data = push_held_valid ? push_held : push_union_valid ? push_union_entry
                                                                                  : push_close_entry;
@@ -1142,7 +1171,6 @@ module fdf_labeler_core #(
     // table, because only the line end writes the ring and never that entry.
     reg                  ring_warm;
     reg  [5:0]           lines_done;
-    reg  [1:0]           freed_now;
 
     wire [9:0] released = RING == 1 ? freed_in_line : ring_warm ? ring_count : 10'd0;
 
@@ -1159,7 +1187,6 @@ module fdf_labeler_core #(
             head_entry      <= 16'd1;
             push_held_valid <= 1'b0;
             freed_in_line   <= 10'd0;
-            freed_now       <= 2'd0;
             ring_pointer    <= {RING_BITS{1'b0}};
             ring_due        <= RING == 1 ? {RING_BITS{1'b0}} : {{(RING_BITS-1){1'b0}}, 1'b1};
             ring_warm       <= HOLD_LINES == 6'd0;
@@ -1180,7 +1207,6 @@ module fdf_labeler_core #(
             push_held       <= push_close_entry;
 
             // Frees are counted a cycle late, never across a line end
-            freed_now <= {1'b0, push_union} + {1'b0, push_close};
             if (line_end) begin
                 free_count     <= free_count + {1'b0, released};
                 free_available <= free_count != 11'd0 || released != 10'd0;
@@ -1227,7 +1253,7 @@ module fdf_labeler_core #(
             union_valid       <= 1'b0;
             close_valid       <= 1'b0;
         end else begin
-            event_label_valid <= decide;
+            event_label_valid <= decide_enable;
             event_union       <= merge;
             event_close       <= close;
             label_valid       <= event_label_valid;
@@ -1235,7 +1261,7 @@ module fdf_labeler_core #(
             close_valid       <= event_close;
         end
 
-        if (decide && decide_first)
+        if (decide_enable && decide_first)
             line_decided <= line_taken;
 
         event_first               <= decide_first;

@@ -2,35 +2,35 @@
 // fdf_labeler_merge.v  statistics merge of up to three records
 // ============================================================================
 // The base record, the other region's record and the pixel's record are
-// merged in that order, or with the other record first when other_first is
-// set. Only the feature references depend on the order. A record whose valid
-// input is low is left out, so with both low the base passes unchanged.
+// merged in that order, or with the other record first. Only the feature
+// references depend on the order. A record that is not merged is left out,
+// so with neither merged the base passes unchanged. The base is the
+// accumulator for a continuing run and the join record for a new one. The
+// selects and valid flags come a cycle ahead and are registered here.
 module fdf_labeler_merge #(
     parameter         STATISTICS = "none",
     parameter integer STAT_WIDTH = 1
 ) (
     input  wire                  pix_clk,
 
-    // Sources of the next merge's other and pixel records
+    // Sources and selects of the next merge
     input  wire [STAT_WIDTH-1:0] table_next,
-    input  wire [STAT_WIDTH-1:0] run_next,
     input  wire                  take_next,
     input  wire [STAT_WIDTH-1:0] pixel_next,
+    input  wire                  from_run_next,
+    input  wire                  other_valid_next,
+    input  wire                  other_first_next,
+    input  wire                  pixel_valid_next,
 
-    input  wire [STAT_WIDTH-1:0] base,
+    // Records of this merge
+    input  wire [STAT_WIDTH-1:0] accumulator,
+    input  wire [STAT_WIDTH-1:0] join_record,
     input  wire [STAT_WIDTH-1:0] other,
-    input  wire                  other_valid,
-    input  wire                  other_first,
     input  wire [STAT_WIDTH-1:0] pixel,
-    input  wire                  pixel_valid,
     output wire [STAT_WIDTH-1:0] merged
 );
 
-    wire [STAT_WIDTH-1:0] first        = base;
-    wire [STAT_WIDTH-1:0] second       = other;
-    wire                  second_valid = other_valid;
-    wire [STAT_WIDTH-1:0] third        = pixel;
-    wire                  third_valid  = pixel_valid;
+    genvar group, position;
 
     generate
         if (STATISTICS == "blob" && STAT_WIDTH == 137) begin : blob
@@ -50,14 +50,79 @@ module fdf_labeler_merge #(
             localparam integer REF_SECOND  = 118;
             localparam integer CROWDED     = 135;
             localparam integer SET_TAG     = 136;
+            localparam integer GROUPS      = 8;
+
+            // ================================================================
+            // Registered selects and flags
+            // ================================================================
+            // The base select drives every bit of the record, so it is held
+            // in one kept register per field group. Yosys would merge them
+            // otherwise.
+            reg [GROUPS-1:0] from_run;
+
+            for (group = 0; group < GROUPS; group = group + 1) begin : base_select
+                (* keep *)
+                always @(posedge pix_clk)
+                    from_run[group] <= from_run_next;
+            end
+
+            // Summed and ORed fields of the other and pixel records are
+            // cleared here when the record is not merged, so the valid bits
+            // reach only the comparisons.
+            function automatic [19:0] summed_fields;
+                input [STAT_WIDTH-1:0] record;
+                input                  valid;
+                begin
+                    summed_fields = valid ? {record[SET_TAG], record[CROWDED], record[REF_SECOND+16],
+                                             record[REF_FIRST+16], record[AREA+:16]} : 20'd0;
+                end
+            endfunction
+
+            wire [STAT_WIDTH-1:0] other_next = take_next ? accumulator : table_next;
+
+            reg        other_valid,  pixel_valid;
+            reg [19:0] other_summed, pixel_summed;
+            reg        other_leads;
+
+            always @(posedge pix_clk) begin
+                other_valid  <= other_valid_next;
+                other_summed <= summed_fields(other_next, other_valid_next);
+                other_leads  <= other_valid_next && other_next[REF_FIRST+16] && other_first_next;
+                pixel_valid  <= pixel_valid_next;
+                pixel_summed <= summed_fields(pixel_next, pixel_valid_next);
+            end
+
+            wire [15:0] other_area    = other_summed[15:0],  pixel_area    = pixel_summed[15:0];
+            wire        other_ref_1   = other_summed[16],    pixel_ref_1   = pixel_summed[16];
+            wire        other_ref_2   = other_summed[17],    pixel_ref_2   = pixel_summed[17];
+            wire        other_crowded = other_summed[18],    pixel_crowded = pixel_summed[18];
+            wire        other_tag     = other_summed[19],    pixel_tag     = pixel_summed[19];
+
+            // ================================================================
+            // Records
+            // ================================================================
+            wire [STAT_WIDTH-1:0] first;
+            wire [STAT_WIDTH-1:0] second       = other;
+            wire                  second_valid = other_valid;
+            wire [STAT_WIDTH-1:0] third        = pixel;
+            wire                  third_valid  = pixel_valid;
+
+            for (position = 0; position < STAT_WIDTH; position = position + 1) begin : base
+                localparam integer GROUP = position < TOP         ? 0 :
+                                           position < BOTTOM      ? 1 :
+                                           position < LEFT        ? 2 :
+                                           position < PEAK        ? 3 :
+                                           position < PEAK_COLUMN ? 4 :
+                                           position < REF_FIRST   ? 5 :
+                                           position < REF_SECOND  ? 6 : 7;
+
+                assign first[position] = from_run[GROUP] ? accumulator[position] : join_record[position];
+            end
 
             // ================================================================
             // Area
             // ================================================================
-            wire [15:0] second_area = second_valid ? second[AREA+:16] : 16'd0;
-            wire [15:0] third_area  = third_valid ? third[AREA+:16] : 16'd0;
-            wire [17:0] area_sum    = {2'b00, first[AREA+:16]} + {2'b00, second_area} +
-                                      {2'b00, third_area};
+            wire [17:0] area_sum = {2'b00, first[AREA+:16]} + {2'b00, other_area} + {2'b00, pixel_area};
 
             // ================================================================
             // Lines and columns
@@ -142,11 +207,14 @@ module fdf_labeler_merge #(
             endfunction
 
             wire [31:0] table_refs = {table_next[REF_SECOND+:16], table_next[REF_FIRST+:16]};
-            wire [31:0] run_refs   = {run_next[REF_SECOND+:16],   run_next[REF_FIRST+:16]};
+            wire [31:0] run_refs   = {accumulator[REF_SECOND+:16], accumulator[REF_FIRST+:16]};
             wire [31:0] pixel_refs = {pixel_next[REF_SECOND+:16], pixel_next[REF_FIRST+:16]};
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_next = ^{table_next, run_next, pixel_next};
+            wire unused_next = ^{table_next, pixel_next, other_next, second[AREA+:16], second[CROWDED],
+                                 second[SET_TAG], second[REF_FIRST+16], second[REF_SECOND+16],
+                                 third[AREA+:16], third[CROWDED], third[SET_TAG], third[REF_FIRST+16],
+                                 third[REF_SECOND+16]};
             /* verilator lint_on UNUSEDSIGNAL */
 
             reg  [3:0] table_same, run_same;
@@ -165,21 +233,18 @@ module fdf_labeler_merge #(
             fdf_labeler_merge_refs refs (
                 .base_first   (first[REF_FIRST+:17]),
                 .base_second  (first[REF_SECOND+:17]),
-                .other_first  (second[REF_FIRST+:17]),
-                .other_second (second[REF_SECOND+:17]),
-                .other_valid  (second_valid),
-                .other_leads  (other_first),
-                .pixel_first  (third[REF_FIRST+:17]),
-                .pixel_second (third[REF_SECOND+:17]),
-                .pixel_valid  (third_valid),
+                .other_first  ({other_ref_1, second[REF_FIRST+:16]}),
+                .other_second ({other_ref_2, second[REF_SECOND+:16]}),
+                .other_leads  (other_leads),
+                .pixel_first  ({pixel_ref_1, third[REF_FIRST+:16]}),
+                .pixel_second ({pixel_ref_2, third[REF_SECOND+:16]}),
                 .same         (other_pixel_same),
                 .kept_first   (ref_first),
                 .kept_second  (ref_second),
                 .crowded      (ref_crowded)
             );
 
-            wire crowded = first[CROWDED] || (second_valid && second[CROWDED]) ||
-                           (third_valid && third[CROWDED]) || ref_crowded;
+            wire crowded = first[CROWDED] || other_crowded || pixel_crowded || ref_crowded;
 
             // ================================================================
             // Result
@@ -195,8 +260,7 @@ module fdf_labeler_merge #(
             assign merged[REF_FIRST+:17]   = ref_first;
             assign merged[REF_SECOND+:17]  = ref_second;
             assign merged[CROWDED]         = crowded;
-            assign merged[SET_TAG]         = first[SET_TAG] || (second_valid && second[SET_TAG]) ||
-                                             (third_valid && third[SET_TAG]);
+            assign merged[SET_TAG]         = first[SET_TAG] || other_tag || pixel_tag;
 
         end else if (STATISTICS == "none") begin : none
 
@@ -204,8 +268,8 @@ module fdf_labeler_merge #(
             assign merged = {STAT_WIDTH{1'b0}};
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused = ^{pix_clk, table_next, run_next, take_next, pixel_next,
-                            first, second, second_valid, other_first, third, third_valid};
+            wire unused = ^{pix_clk, table_next, take_next, pixel_next, from_run_next, other_valid_next,
+                            other_first_next, pixel_valid_next, accumulator, join_record, other, pixel};
             /* verilator lint_on UNUSEDSIGNAL */
 
         end else begin : unsupported

@@ -2,19 +2,19 @@
 // fdf_labeler_merge_refs.v  feature reference merge of three records
 // ============================================================================
 // Within a record the second reference is valid only with the first and
-// differs from it. A missing reference is an all-zero word. Bit 2i+j of same
-// is set when other reference i and pixel reference j have equal label and
-// generation, counting from 0.
+// differs from it. A missing reference is an all-zero word, and the valid
+// bits of a record that is not merged are clear. Bit 2i+j of same is set when
+// other reference i and pixel reference j have equal label and generation,
+// counting from 0. other_leads is set when the other record comes first and
+// holds a reference.
 module fdf_labeler_merge_refs (
     input  wire [16:0] base_first,
     input  wire [16:0] base_second,
     input  wire [16:0] other_first,
     input  wire [16:0] other_second,
-    input  wire        other_valid,
     input  wire        other_leads,
     input  wire [16:0] pixel_first,
     input  wire [16:0] pixel_second,
-    input  wire        pixel_valid,
     input  wire [3:0]  same,
     output wire [16:0] kept_first,
     output wire [16:0] kept_second,
@@ -29,10 +29,10 @@ module fdf_labeler_merge_refs (
     wire [15:0] other_1 = other_first[15:0],  other_2 = other_second[15:0];
     wire [15:0] pixel_1 = pixel_first[15:0],  pixel_2 = pixel_second[15:0];
 
-    wire other_1_valid = other_valid && other_first[16];
-    wire other_2_valid = other_valid && other_second[16];
-    wire pixel_1_valid = pixel_valid && pixel_first[16];
-    wire pixel_2_valid = pixel_valid && pixel_second[16];
+    wire other_1_valid = other_first[16];
+    wire other_2_valid = other_second[16];
+    wire pixel_1_valid = pixel_first[16];
+    wire pixel_2_valid = pixel_second[16];
 
     wire other_1_is_pixel_1 = same[0];
     wire other_1_is_pixel_2 = same[1];
@@ -87,7 +87,7 @@ module fdf_labeler_merge_refs (
     // then the joined list. With the other record first, which only matters
     // when it holds a reference, its first reference leads the joined list,
     // so the joined list stands for the other record.
-    wire other_order = other_leads && other_1_valid;
+    wire other_order = other_leads;
 
     wire [16:0] joined_1 = {17{joined_1_other}}   & other_first |
                            {17{joined_1_pixel}}   & pixel_first;
