@@ -192,3 +192,80 @@ The feature core counted between 832 and 873 LUT4 over the last three steps, wit
 ### 7.4 Not checked
 
 Hold, the distance to the feature and blob paths and the eight cores placed together are unchecked, as in section 4. The Murphi model of the pipeline was not run again with this change. It was brought up to the new statistics read and quarantine count afterwards (runs/model_protocols.md, section 3), and the join record, the window refresh and the ring's share of the final-root port are still among what it leaves out (specification, section 6.12). The merge was compared with the sequential merge only in the scratch testbench of 7.2, which is not part of the repository, and on lines less than 32,768 apart. Seeds 2 to 4 were run with one thread only. On seed 1 the makefile targets, with three threads, gave the same figures as one thread (`make -C tb/labeler_smoke ooc`: 111.97 MHz blob and 119.45 MHz feature; `make -C tb/blob_smoke ooc`: 107.83 MHz).
+
+## 8. Merge selects and decision fan-out
+
+### 8.1 Cause
+
+With the lost part rules and the register set rule in the blob path, the blob path with its core missed the 100 MHz target on seeds 1 to 3 (residual blob path run record, section 11). The worst paths of seeds 1 and 2 started in the core, at the registered union flag (`lag_merge`) and at the base select of the merge (`lag_from_run`). Both were single flip-flops that drove the whole 137-bit record, and about three quarters of each path was routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.lag_from_run_TRELLIS_FF_Q.Q
+Info:    routing  1.88  2.34 Net unit.labeler.lag_from_run (55,51) -> (39,44)
+Info:      setup  0.00 10.12 Source unit.labeler.accumulator_TRELLIS_FF_Q_82.DI
+Info: 2.62 ns logic, 7.50 ns routing
+ERROR: Max frequency for clock 'pix_clk': 98.79 MHz (FAIL at 100.00 MHz)
+```
+
+The flip-flop fan-out of the synthesized blob path showed the same picture. The base select reached 188 loads, the valid stage of the decision 132, the ordinary flags of the window 174 and 164 (the decision and the 137-bit join record select), and the pixel and union flags of the merge 47 and 29. A first change that only moved the merge selects into the merge module gave 102.32, 96.45, 102.93 and 104.03 MHz on seeds 1 to 4. Seed 2 then failed on the decision valid stage, which took 2.19 ns to reach the decision logic and ran through the union and close logic into the count of freed labels.
+
+### 8.2 Fix
+
+The merge registers its own selects and valid flags from the decision cycle. The base select is held in one kept register per field group (eight copies), because Yosys merges equal flip-flops otherwise. The summed and ORed fields of the other and pixel records (area, reference valid bits, crowded, set tag) are cleared as they are registered when the record is not merged, so the valid flags reach only the comparisons, and the flag that puts the other record's references first is formed a cycle ahead. In the core the last valid stage is held twice, once for the decision logic and once for the register enables, and the join record selects take their own copy of the window's ordinary flags. The count of freed labels is formed from the registered push flags, which equal the old count register in every cycle, so the close logic no longer ends in it. The base select copies now have at most 42 loads, the decision's valid stage 5 and its ordinary flags 37 and 24. The enable copy of the valid stage keeps 134 loads and the join select copies of the ordinary flags 204 and 139, on paths of one or two LUTs.
+
+The behaviour is unchanged. A lockstep testbench outside the repository ran the committed core and the new one side by side in Verilator on random images with random records, both instances, and compared every output port in every cycle (sections 8.4 and 8.5).
+
+### 8.3 Results
+
+The blob path was placed with `make -C tb/blob_smoke ooc SEED=N` (`--threads 1`) on seeds 1 to 4, three runs at a time. The feature path was placed with the nextpnr command of `make -C tb/feature_smoke ooc` with `--threads 1` and `--seed N`, and the target itself (three threads, seed 1) gave the same 107.40 MHz after the change. The core alone was placed with the commands of section 1 and `--threads 1`, with the committed RTL before. The figures are given in the next table.
+
+| Seed | Blob path before | Blob path after | Blob instance before | Blob instance after | Feature instance before | Feature instance after | Feature path before | Feature path after |
+|-----:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|
+| 1    | 99.43  | 99.06  | 105.51 | 112.02 | 116.56 | 115.57 | 102.46 | 107.40 |
+| 2    | 98.79  | 101.69 | 107.25 | 108.94 | 106.21 | 115.77 | 101.07 | 103.48 |
+| 3    | 97.47  | 99.91  | 110.55 | 107.40 | 111.10 | 115.55 | 100.17 | 105.98 |
+| 4    | 103.65 | 102.17 | 107.17 | 108.73 | 115.05 | 115.63 | 103.90 | 102.24 |
+| mean | 99.84  | 100.71 | 107.62 | 109.27 | 112.23 | 115.63 | 101.90 | 104.78 |
+
+The worst paths of the blob path after the change are given in the next table.
+
+| Seed | Worst path | Logic, routing |
+|-----:|------------|---------------:|
+| 1 | `unit.start` to the near gap tracker of the blob path | 3.34 ns, 6.75 ns |
+| 2 | base select copy through the peak merge to `unit.labeler.accumulator` | 2.33 ns, 7.50 ns |
+| 3 | waiting store arrival memory to its prefetch RAM | 5.46 ns, 4.55 ns |
+| 4 | waiting store `tagged_tag` to `fold_line` | 3.11 ns, 6.68 ns |
+
+The core is the worst path of the blob path only on seed 2, where it passes. The misses of seeds 1 and 3 lie in the blob path's own logic, outside the core. On seed 2 the base select now reaches the merge in 0.96 ns, and the last net of the path takes 1.66 ns from the merge logic, placed near column 62, to the accumulator at column 41, which the window copies and the statistics table pull away:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.merge_unit.blob.from_run_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  9.83 Source unit.labeler.accumulator_TRELLIS_FF_Q_55.DI
+Info: 2.33 ns logic, 7.50 ns routing
+Info: Max frequency for clock 'pix_clk': 101.69 MHz (PASS at 100.00 MHz)
+```
+
+Seed 4 of the feature path is 1.66 MHz slower. Its worst path moved from the record engine to the core's decision to the equivalence write data, a path this change leaves in logic as it was, and the core alone in the feature instance gained on three of four seeds. The feature path is faster on the other three seeds and on the mean.
+
+Two further variants were placed and dropped. A second kept copy of the accumulator inside the merge, for the loop only, gave 102.05 and 96.26 MHz on seeds 1 and 2 of the blob path, because the path from the merge to the core's copy then set the limit. Comparing the base both as the accumulator and as the join record, with the select after the carry chains, added 82 CCU2C and 120 LUT4 to the core and gave 101.14, 95.62, 94.26 and 101.46 MHz on the blob path and 105.47, 112.69, 110.19 and 98.48 MHz for the blob instance alone. An intermediate step with seven select copies and the same core logic gave 104.43, 104.55, 97.07 and 100.94 MHz on the blob path, with seed 3 failing in the merge loop, which is the spread of netlists that differ by a few gates.
+
+The resources are given in the next table. The core alone was counted with the Yosys command of section 7.3 and the blob path with the synthesis of `make -C tb/blob_smoke ooc`. The placed counts are those of nextpnr on seed 1, with the wrapper for the core.
+
+| Resource | Blob core before | Blob core after | Feature core before | Feature core after | Blob path before | Blob path after |
+|----------|------:|------:|----:|----:|------:|------:|
+| LUT4     | 2,602 | 2,675 | 832 | 865 | 5,296 | 5,394 |
+| CCU2C    | 229   | 229   | 87  | 87  | 683   | 683   |
+| TRELLIS_FF | 1,978 | 2,006 | 860 | 859 | 5,899 | 5,928 |
+| TRELLIS_COMB placed | 3,408 | 3,461 | 1,075 | 1,069 | 8,188 | 8,286 |
+
+The blob core gains 28 flip-flops (the select copies, the cleared fields of the other and pixel records and the decision copies) and 73 LUT4. The feature path places 8,325 TRELLIS_COMB and 5,420 flip-flops against 8,323 and 5,421 before.
+
+### 8.4 Tests
+
+`make unit-labeler` gives 56 passed, 0 failed, with the planted fault of `fault-record-take` caught. `make unit-blob` gives 62 passed, 0 failed, `make unit-feature` 23 passed, 0 failed, and `make smoke-blob` passes. `make -C tb/labeler_smoke lint sim fault` passes, with the planted F1 removal caught. The Verilator models were built with `-j 2`. The full top-level testbench elaborates in Icarus.
+
+The lockstep testbench ran 4,000 lines of each instance, with about 2.17 million labels, 48,000 unions and 17,000 closes per run, 327 to 802 of the closes on overflow regions, and found no difference. It failed at once (637,069 differing cycles in 1,000 lines) on a copy of the new core whose pixel fields were never cleared.
+
+### 8.5 Not checked
+
+The seeds 1 and 3 of the blob path still miss 100 MHz, by 0.10 and 0.01 ns, on paths outside the core. The core's own margin in the blob path is seen only where its path is the worst one, which is seed 2 here. Hold was not reported. The lockstep testbench never produced a union and a close in the same slot, so the free count change rests on the identity of the two forms, and it did not catch a copy in which the other record led without a reference, so the ordering flag was checked only by the unit testbench's random records. The lockstep testbench is not part of the repository.
