@@ -412,21 +412,21 @@ writes are registered and land in D+1. At least 7 idle cycles must separate
 the last pixel of a line from the first pixel of the next, which is well
 inside the 32 end-of-line slots of 6.11.
 
-The statistics do not feed any decision and are merged in D+1. The
-statistics word is read in D-1 from the registered root, so it sees every
-run end written back before D-1. The run's record, the other region's record
-at a union and the pixel's record are merged in one step by comparators that
-work in parallel, which gives exactly the sequential merge of 6.7 in its
-order. A record that is not merged is left out, so a slot without a set pixel
-returns the accumulator unchanged and no multiplexer follows the merge. The
-summed and ORed fields of the other and pixel records are cleared as they
-are registered in D when the record is not merged, so the valid flags reach
-only the comparisons. A continuing run merges into the accumulator. A
-starting run merges into a join record, which is chosen in D from the window
-copies, the entering word, the overflow record or, for a new label, the
-pixel's record, and registered. Its selects use their own copies of the
-window's ordinary flags, and the table word enters through the last
-multiplexer. When the joined entry belongs to the region of the last run
+The statistics do not feed any decision and are merged in D+1. The statistics
+word is read in D-1 from the registered root, so it sees every run end
+written back before D-1. The run's record, the other region's record at a
+union and the pixel's record are merged in one step by comparators that work
+in parallel, which gives exactly the sequential merge of 6.7 in its order. A
+record that is not merged is left out, so a slot without a set pixel returns
+the accumulator unchanged and no multiplexer follows the merge. The summed
+and ORed fields of the other and pixel records are cleared as they are
+registered in D when the record is not merged, so the valid flags reach only
+the comparisons. A continuing run merges into the accumulator. A starting run
+merges into a join record, which is chosen in D from the window copies, the
+entering word, the overflow record or, for a new label, the pixel's record,
+and registered. Its selects use window registers only, with their own copies
+of the west and north ordinary flags, and the table word enters through the
+last multiplexer. When the joined entry belongs to the region of the last run
 (refreshed, or taken by A or F2), the merge takes the accumulator instead,
 which still holds that run's final record in D+1, because a run only starts
 after a slot without a run. The accumulator loop therefore holds one
