@@ -409,6 +409,7 @@ module fdf_blob #(
     reg  [31:0] row_line;
     reg  [5:0]  row_slot;
     reg  [4:0]  row_tag, row_before_tag;
+    reg  [15:0] row_before_line;
 
     wire [3:0] tracked_segment = context_clear ? context_track_segment : tracker_segment;
 
@@ -447,6 +448,7 @@ module fdf_blob #(
             row_slot         <= context_slot;
             row_tag          <= context_row_tag;
             row_before_tag   <= row_tag;
+            row_before_line  <= row_line[15:0];
         end
     end
 
@@ -954,6 +956,7 @@ module fdf_blob #(
         .row_end          (row_end),
         .row_slot         (row_slot),
         .close_tag        (row_before_tag),
+        .close_line       (row_before_line),
         .closed_read      (closed_read),
         .closed_label     (closed_label),
         .closed_taken     (closed_taken),

@@ -17,6 +17,7 @@ module fdf_blob_part #(
     input  wire         row_end,
     input  wire [5:0]   row_slot,
     input  wire [4:0]   close_tag,
+    input  wire [15:0]  close_line,
 
     // Records of closed parts, read from the blob labeler
     output wire         closed_read,
@@ -125,16 +126,17 @@ module fdf_blob_part #(
     reg         end_pending;
     reg         end_write;
 
-    // Lines of the parts lost at their close in this row, modulo 65,536
+    // Top line of the parts lost at their close in this row, modulo 65,536.
+    // Every part that closes in a row has the line before the close as its
+    // bottom line and the swath tag of that line, so the end word carries
+    // the bottom for the lost word ahead of it.
     reg         row_lost;
     reg         row_lost_set;
     reg  [15:0] row_lost_top;
-    reg  [15:0] row_lost_bottom;
+    reg  [15:0] end_line;
 
-    wire [15:0] close_top     = close_stat[31:16];
-    wire [15:0] close_bottom  = close_stat[47:32];
-    wire        top_earlier   = $signed(close_top - row_lost_top) < 16'sd0;
-    wire        bottom_later  = $signed(close_bottom - row_lost_bottom) > 16'sd0;
+    wire [15:0] close_top   = close_stat[31:16];
+    wire        top_earlier = $signed(close_top - row_lost_top) < 16'sd0;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -173,17 +175,20 @@ module fdf_blob_part #(
             row_lost_set <= set;
             if (!row_lost || top_earlier)
                 row_lost_top <= close_top;
-            if (!row_lost || bottom_later)
-                row_lost_bottom <= close_bottom;
         end
+
+        if (row_end)
+            end_line <= close_line;
 
         arrival_entry <= {close_stat[31:16], set, row_slot, reference_1, reference_0[15:0],
                           close_generation, close_label};
         row_arrivals  <= arrivals;
-        if (end_pending || (row_end && !row_lost))
-            bypass_word <= {10'd0, KIND_END, 24'd0};
+        if (end_pending)
+            bypass_word <= {10'd0, KIND_END, 8'd0, end_line};
+        else if (row_end && !row_lost)
+            bypass_word <= {10'd0, KIND_END, 8'd0, close_line};
         else if (row_end)
-            bypass_word <= {1'b1, row_lost_set, row_lost_top, row_lost_bottom, 2'b00};
+            bypass_word <= {1'b1, row_lost_set, row_lost_top, close_tag, 13'd0};
         else
             bypass_word <= {5'd0, close_tag, kind, arrivals[7:0], close_generation, close_label};
     end
@@ -246,9 +251,9 @@ module fdf_blob_part #(
     // flag and other than an overflow part is read and lost instead of sent.
     // Rows alone pile up while the stitch waits for the range of a link
     // loss, and a dense row alone keeps the output busy for a few slots, so
-    // neither loses parts. Lost lines of one register set gather in one
-    // range, which leaves as a LOST message before the END of the row or
-    // before a lost part of the other set.
+    // neither loses parts. Lost lines of one swath gather in one range,
+    // which leaves as a LOST message before the END of the row or before a
+    // lost part of another swath.
     localparam [3:0] O_RELEASE = 4'd0,
                      O_SETTLED = 4'd1,
                      O_BYPASS  = 4'd2,
@@ -297,9 +302,8 @@ module fdf_blob_part #(
     // The core takes a read only in a cycle without a table write. The
     // lines of the part are rebuilt from the newest line of its register
     // set when the part is of the set's newest swath. Any other swath of the
-    // set began and ended within 52 slots of the set's opening, so its lines
-    // lie below 65,536. Lines lost at their close are taken as lines of their
-    // set's newest swath.
+    // set ended before the set could be replaced, so its lines lie below
+    // 65,536.
     reg          read_overflow;
     reg          shed;
     reg  [102:0] part_word;
@@ -321,18 +325,28 @@ module fdf_blob_part #(
                                      part_word[31:16]};
     wire [31:0]  part_bottom_line = {newest_high - {15'd0, wrap_bottom}, part_word[47:32]};
 
+    // Lost word of the row, waiting for the bottom line in the end word
+    reg          row_loss;
+    reg  [21:0]  row_loss_word;
+
+    wire         row_loss_set = row_loss_word[21];
+    wire [15:0]  row_loss_top = row_loss_word[20:5];
+    wire [4:0]   row_loss_tag = row_loss_word[4:0];
+
     // Lost range of the output
     reg          lost;
-    reg          lost_set;
+    reg  [4:0]   lost_tag;
     reg  [15:0]  lost_swath;
     reg  [31:0]  lost_top;
     reg  [31:0]  lost_bottom;
+    reg          other_swath;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
             state            <= O_RELEASE;
             resume           <= O_RELEASE;
             kept             <= 9'd0;
+            row_loss         <= 1'b0;
             lost             <= 1'b0;
             part_valid       <= 1'b0;
             part_type        <= TYPE_PART;
@@ -379,15 +393,21 @@ module fdf_blob_part #(
                 shed            <= lagging;
                 resume          <= O_BYPASS;
                 if (choice_lost) begin
-                    part_word[101]   <= choice[34];
-                    send_tag         <= choice[34] ? set_tag[9:5] : set_tag[4:0];
-                    part_word[31:16] <= choice[33:18];
-                    part_word[47:32] <= choice[17:2];
-                    shed             <= 1'b1;
-                    state            <= O_DELTA;
+                    row_loss      <= 1'b1;
+                    row_loss_word <= choice[34:13];
+                    state         <= O_BYPASS;
                 end else case (choice_kind)
                 KIND_END:
-                    if (lost) begin
+                    if (row_loss) begin
+                        row_loss         <= 1'b0;
+                        part_word[101]   <= row_loss_set;
+                        send_tag         <= row_loss_tag;
+                        part_word[31:16] <= row_loss_top;
+                        part_word[47:32] <= choice[15:0];
+                        shed             <= 1'b1;
+                        resume           <= O_CHOOSE;
+                        state            <= O_DELTA;
+                    end else if (lost) begin
                         part_type   <= TYPE_LOST;
                         part_valid  <= 1'b1;
                         part_swath  <= lost_swath;
@@ -448,20 +468,21 @@ module fdf_blob_part #(
                 wrap_bottom    <= part_word[47:32] > part_newest[15:0];
                 wrap_top       <= part_word[31:16] > part_word[47:32];
                 wrap_peak      <= part_word[91:76] > part_word[47:32];
+                other_swath    <= lost && lost_tag != send_tag;
                 state          <= O_FINAL;
             end
 
             O_FINAL:
                 if (shed) begin
                     lost        <= 1'b1;
-                    lost_set    <= part_set;
+                    lost_tag    <= send_tag;
                     lost_swath  <= held_swath;
                     state       <= resume;
-                    if (!lost || part_top_line < lost_top || lost_set != part_set)
+                    if (!lost || part_top_line < lost_top || other_swath)
                         lost_top <= part_top_line;
-                    if (!lost || part_bottom_line > lost_bottom || lost_set != part_set)
+                    if (!lost || part_bottom_line > lost_bottom || other_swath)
                         lost_bottom <= part_bottom_line;
-                    if (lost && lost_set != part_set) begin
+                    if (other_swath) begin
                         part_type   <= TYPE_LOST;
                         part_valid  <= 1'b1;
                         part_swath  <= lost_swath;
@@ -503,8 +524,9 @@ module fdf_blob_part #(
     end
 
 `ifndef SYNTHESIS
-    // A label must not close again before its part has left, and the
-    // overflow records must not outrun their queue
+    // A label must not close again before its part has left, the overflow
+    // records must not outrun their queue, and a close must end on the line
+    // that the end word carries
     reg [1023:0] unsent;
     reg [4:0]    overflow_waiting;
 
@@ -524,6 +546,8 @@ module fdf_blob_part #(
             end
             if (end_pending && close_valid)
                 $error("fdf_blob_part: close in the cycle of a row's end word");
+            if (close_valid && close_stat[47:32] != close_line)
+                $error("fdf_blob_part: part closed with a bottom line other than the line before its close");
             overflow_waiting <= overflow_waiting + {4'd0, overflow_close} - {4'd0, overflow_load};
             if (overflow_close && overflow_waiting == 5'd16)
                 $error("fdf_blob_part: more than 16 overflow parts waiting");

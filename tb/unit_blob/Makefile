@@ -32,7 +32,7 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost soak model clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag soak model clean
 
 all: test
 
@@ -77,73 +77,70 @@ test: model
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
-# A copy of the waiting store lets the higher class code win a tie of
-# thresholds, so a part beside a bar and a serif takes the serif. The case
-# that holds such a part must pass on the RTL and fail on the copy.
-FAULT      := $(BUILD)/fault
-FAULT_CASE := blobs near two and three features
+# Each fault edits a copy of one RTL file. The named case must pass on the
+# RTL and fail on the copy.
+define plant
+	$(MAKE) $(BUILD)/stripe1/blob_bench
+	mkdir -p $($(1)_FAULT)/obj
+	cp $(RTL) $($(1)_FAULT)/
+	sed -i $($(1)_EDIT) $($(1)_FAULT)/$($(1)_FILE)
+	! cmp -s $($(1)_FAULT)/$($(1)_FILE) $(ROOT)/rtl/blob/$($(1)_FILE)
+	$(call VERILATOR,1) -Mdir $($(1)_FAULT)/obj -o blob_bench $(addprefix $($(1)_FAULT)/,$(notdir $(RTL))) \
+	    $(TOP) $(abspath $(BENCH)) $(MODEL_OBJECTS) > $($(1)_FAULT)/build.log 2>&1
+	timeout $(RUN_TIMEOUT) $(BUILD)/stripe1/blob_bench --case="$($(1)_CASE)" > $($(1)_FAULT)/clean.log 2>&1; \
+	    status=$$?; cat $($(1)_FAULT)/clean.log; \
+	    [ $$status -eq 0 ] && grep -qx '1 passed, 0 failed' $($(1)_FAULT)/clean.log
+	timeout $(RUN_TIMEOUT) $($(1)_FAULT)/obj/blob_bench --case="$($(1)_CASE)" > $($(1)_FAULT)/test.log 2>&1; \
+	    status=$$?; cat $($(1)_FAULT)/test.log; \
+	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
+endef
 
-fault: fault-tie fault-oldest fault-lost
+fault: fault-tie fault-oldest fault-lost fault-tag
+
+# The waiting store lets the higher class code win a tie of thresholds, so
+# a part beside a bar and a serif takes the serif.
+TIE_FAULT := $(BUILD)/fault
+TIE_FILE  := fdf_blob_wait.v
+TIE_EDIT  := 's/limit_b == limit_a \&\& class_b < class_a/limit_b == limit_a \&\& class_b > class_a/'
+TIE_CASE  := blobs near two and three features
 
 fault-tie: model
-	$(MAKE) $(BUILD)/stripe1/blob_bench
-	mkdir -p $(FAULT)/obj
-	cp $(RTL) $(FAULT)/
-	sed -i 's/limit_b == limit_a \&\& class_b < class_a/limit_b == limit_a \&\& class_b > class_a/' \
-	    $(FAULT)/fdf_blob_wait.v
-	! cmp -s $(FAULT)/fdf_blob_wait.v $(ROOT)/rtl/blob/fdf_blob_wait.v
-	$(call VERILATOR,1) -Mdir $(FAULT)/obj -o blob_bench $(addprefix $(FAULT)/,$(notdir $(RTL))) $(TOP) \
-	    $(abspath $(BENCH)) $(MODEL_OBJECTS) > $(FAULT)/build.log 2>&1
-	timeout $(RUN_TIMEOUT) $(BUILD)/stripe1/blob_bench --case="$(FAULT_CASE)" > $(FAULT)/clean.log 2>&1; \
-	    status=$$?; cat $(FAULT)/clean.log; \
-	    [ $$status -eq 0 ] && grep -qx '1 passed, 0 failed' $(FAULT)/clean.log
-	timeout $(RUN_TIMEOUT) $(FAULT)/obj/blob_bench --case="$(FAULT_CASE)" > $(FAULT)/test.log 2>&1; \
-	    status=$$?; cat $(FAULT)/test.log; \
-	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $(FAULT)/test.log
-	@echo "fault: planted tie fault caught"
+	$(call plant,TIE)
+	@echo "fault-tie: planted tie fault caught"
 
-# A copy of the blob path gives the survivor of a union the younger of the
-# two top lines, so a U shape reports its oldest line too late.
+# The survivor of a union takes the younger of the two top lines, so a U
+# shape reports its oldest line too late.
 OLDEST_FAULT := $(BUILD)/fault_oldest
+OLDEST_FILE  := fdf_blob.v
+OLDEST_EDIT  := 's/wrap_b : top_b < top_a/wrap_b : top_b > top_a/'
 OLDEST_CASE  := blobs at core columns 16 and 527
 
 fault-oldest: model
-	$(MAKE) $(BUILD)/stripe1/blob_bench
-	mkdir -p $(OLDEST_FAULT)/obj
-	cp $(RTL) $(OLDEST_FAULT)/
-	sed -i 's/wrap_b : top_b < top_a/wrap_b : top_b > top_a/' $(OLDEST_FAULT)/fdf_blob.v
-	! cmp -s $(OLDEST_FAULT)/fdf_blob.v $(ROOT)/rtl/blob/fdf_blob.v
-	$(call VERILATOR,1) -Mdir $(OLDEST_FAULT)/obj -o blob_bench $(addprefix $(OLDEST_FAULT)/,$(notdir $(RTL))) \
-	    $(TOP) $(abspath $(BENCH)) $(MODEL_OBJECTS) > $(OLDEST_FAULT)/build.log 2>&1
-	timeout $(RUN_TIMEOUT) $(BUILD)/stripe1/blob_bench --case="$(OLDEST_CASE)" > $(OLDEST_FAULT)/clean.log 2>&1; \
-	    status=$$?; cat $(OLDEST_FAULT)/clean.log; \
-	    [ $$status -eq 0 ] && grep -qx '1 passed, 0 failed' $(OLDEST_FAULT)/clean.log
-	timeout $(RUN_TIMEOUT) $(OLDEST_FAULT)/obj/blob_bench --case="$(OLDEST_CASE)" > $(OLDEST_FAULT)/test.log 2>&1; \
-	    status=$$?; cat $(OLDEST_FAULT)/test.log; \
-	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $(OLDEST_FAULT)/test.log
+	$(call plant,OLDEST)
 	@echo "fault-oldest: planted union fault caught"
 
-# A copy of the part output keeps the first top line of a lost range, so
-# parts lost later with an older top line fall outside the LOST message.
+# The part output keeps the first top line of a lost range, so parts lost
+# later with an older top line fall outside the LOST message.
 LOST_FAULT := $(BUILD)/fault_lost
+LOST_FILE  := fdf_blob_part.v
+LOST_EDIT  := 's/if (!lost || part_top_line < lost_top || other_swath)/if (!lost || other_swath)/'
 LOST_CASE  := parts of one to three lines lost
 
 fault-lost: model
-	$(MAKE) $(BUILD)/stripe1/blob_bench
-	mkdir -p $(LOST_FAULT)/obj
-	cp $(RTL) $(LOST_FAULT)/
-	sed -i 's/if (!lost || part_top_line < lost_top || lost_set != part_set)/if (!lost || lost_set != part_set)/' \
-	    $(LOST_FAULT)/fdf_blob_part.v
-	! cmp -s $(LOST_FAULT)/fdf_blob_part.v $(ROOT)/rtl/blob/fdf_blob_part.v
-	$(call VERILATOR,1) -Mdir $(LOST_FAULT)/obj -o blob_bench $(addprefix $(LOST_FAULT)/,$(notdir $(RTL))) \
-	    $(TOP) $(abspath $(BENCH)) $(MODEL_OBJECTS) > $(LOST_FAULT)/build.log 2>&1
-	timeout $(RUN_TIMEOUT) $(BUILD)/stripe1/blob_bench --case="$(LOST_CASE)" > $(LOST_FAULT)/clean.log 2>&1; \
-	    status=$$?; cat $(LOST_FAULT)/clean.log; \
-	    [ $$status -eq 0 ] && grep -qx '1 passed, 0 failed' $(LOST_FAULT)/clean.log
-	timeout $(RUN_TIMEOUT) $(LOST_FAULT)/obj/blob_bench --case="$(LOST_CASE)" > $(LOST_FAULT)/test.log 2>&1; \
-	    status=$$?; cat $(LOST_FAULT)/test.log; \
-	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $(LOST_FAULT)/test.log
+	$(call plant,LOST)
 	@echo "fault-lost: planted lost range fault caught"
+
+# The part output takes the swath of a row's lost word from the newest
+# swath of its register set, so the lines of a short swath are reported
+# under the swath that follows it.
+TAG_FAULT := $(BUILD)/fault_tag
+TAG_FILE  := fdf_blob_part.v
+TAG_EDIT  := 's/send_tag         <= row_loss_tag;/send_tag <= row_loss_set ? set_tag[9:5] : set_tag[4:0];/'
+TAG_CASE  := parts lost at their close in a short swath
+
+fault-tag: model
+	$(call plant,TAG)
+	@echo "fault-tag: planted lost word tag fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

@@ -6,6 +6,7 @@
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <optional>
 #include <string>
@@ -57,6 +58,7 @@ struct Reach {
     int overflow_parts = 0;
     int lost_ranges    = 0;    // LOST messages of the RTL
     int lost_parts     = 0;    // model parts that a LOST range covers
+    int lost_last_line = 0;    // of them, parts of the last line of an ended swath
     int two_labels  = 0;
     int wrapped     = 0;
     int swath_mask  = 0;       // bit s for a part of swath s modulo 32
@@ -197,6 +199,7 @@ private:
     };
 
     bool covered(const fdf::BlobPart& part) const;
+    uint32_t last_line_of(uint16_t swath) const;
 
     void apply_registers();
     void cycle();
@@ -251,6 +254,7 @@ private:
 
     uint16_t last_swath_   = 0;
     uint32_t last_line_    = 0;
+    std::map<uint16_t, uint32_t> swath_ends_;
     bool     in_reset_     = false;
     bool     cutting_      = false;    // a line that the reset will cut, unknown to the model
     int      reset_cycles_ = 0;
@@ -426,6 +430,9 @@ void Bench::sample()
         } else if (dut_->part_type == kTypeLost) {
             lost_.push_back({uint16_t(dut_->part_swath), dut_->part_top, dut_->part_bottom});
             ++reach_.lost_ranges;
+            if (verbose)
+                std::printf("      rtl LOST swath %u lines %u to %u\n", unsigned(dut_->part_swath), dut_->part_top,
+                            dut_->part_bottom);
             if (dut_->part_top > dut_->part_bottom)
                 error("LOST range with top " + std::to_string(dut_->part_top) + " below bottom " +
                       std::to_string(dut_->part_bottom));
@@ -475,6 +482,12 @@ bool Bench::covered(const fdf::BlobPart& part) const
     return false;
 }
 
+uint32_t Bench::last_line_of(uint16_t swath) const
+{
+    const auto end = swath_ends_.find(swath);
+    return end == swath_ends_.end() ? UINT32_MAX : end->second;
+}
+
 void Bench::close_parts(bool prefix)
 {
     if (!parts_.open)
@@ -493,6 +506,7 @@ void Bench::close_parts(bool prefix)
         }
         if (covered(want[i])) {
             ++reach_.lost_parts;
+            reach_.lost_last_line += want[i].bottom == last_line_of(want[i].swath);
             continue;
         }
         if (prefix && next >= got.size())
@@ -684,6 +698,8 @@ void Bench::drive_line(const BusLine& line, int cut)
 
     last_swath_ = line.swath;
     last_line_ = line.line;
+    if (line.swath_end && !line.pushed && cut < 0)
+        swath_ends_[line.swath] = line.line;
     holding_ = int64_t(line.line) >= hold_first_ && int64_t(line.line) <= hold_last_;
     dut_->stripe_line        = line.line;
     dut_->stripe_swath       = line.swath;
@@ -836,6 +852,7 @@ bool Bench::run(const Case& test)
     errors_ = 0;
     reach_ = Reach{};
     lost_.clear();
+    swath_ends_.clear();
     live_ = scene.config;
     shadow_ = scene.config;
     ready_percent_ = scene.ready_percent;
@@ -1244,6 +1261,23 @@ std::vector<Case> build_cases()
         }
         add_swath(scene, picture);
         cases.push_back({scene, need("a hundred lost parts", [](const Reach& reach) { return reach.lost_parts >= 100; })});
+    }
+    {
+        Scene scene = make_scene("parts lost at their close in a short swath that shares its register set, "
+                                 "identity kernel");
+        scene.config.filter_weight = identity_kernel();
+        scene.ready_percent = 5;
+        const int lines = 24;
+        Picture first(0, lines);
+        for (const int y : {lines - 5, lines - 3, lines - 1})
+            for (int c = 20 + (y == lines - 3); c <= 520; c += 2)
+                first.residual(y, x(c), y, x(c), c % 32 == 0 ? 110 : 40);
+        add_swath(scene, first);
+        add_blanks(scene, 1);
+        add_swath(scene, Picture(1, 40));
+        cases.push_back({scene, need("parts of the last line lost at their close", [](const Reach& reach) {
+                             return reach.lost_last_line > 0;
+                         })});
     }
 
     // Candidate threshold 0
