@@ -325,6 +325,16 @@ module fdf_top (
     wire [63:0]  stripe_open_swath;
     wire [127:0] stripe_open_line;
 
+    // Register set hold, the same for every slot tracker
+    wire [3:0]   stripe_set_busy;
+    reg          stripe_set_hold;
+
+    always @(posedge pix_clk)
+        if (pix_rst)
+            stripe_set_hold <= 1'b0;
+        else
+            stripe_set_hold <= |stripe_set_busy;
+
     genvar stripe;
     generate
         for (stripe = 0; stripe < 4; stripe = stripe + 1) begin : pipeline
@@ -340,6 +350,7 @@ module fdf_top (
                 .stripe_inspected         (stripe_inspected),
                 .stripe_detect            (stripe_detect),
                 .stripe_pushed            (stripe_pushed),
+                .stripe_set_hold          (stripe_set_hold),
                 .stripe_scan              (stripe_scan[8*stripe +: 8]),
                 .stripe_ref               (stripe_ref[8*stripe +: 8]),
                 .filter_weight            (live_weights),
@@ -388,7 +399,8 @@ module fdf_top (
                 .count_event              (stripe_event[stripe]),
                 .oldest_open_valid        (stripe_open_valid[stripe]),
                 .oldest_open_swath        (stripe_open_swath[16*stripe +: 16]),
-                .oldest_open_line         (stripe_open_line[32*stripe +: 32])
+                .oldest_open_line         (stripe_open_line[32*stripe +: 32]),
+                .set_busy                 (stripe_set_busy[stripe])
             );
         end
     endgenerate
@@ -727,9 +739,11 @@ module fdf_top (
     wire line_taken = stripe_valid && stripe_first;
 
     // The live copies change only at a swath start that opens a new register
-    // set in the stripes, so this counts slots as their slot trackers do.
+    // set in the stripes, so this counts slots and takes the set hold as
+    // their slot trackers do.
     reg  [5:0] set_age;
-    wire       swath_start_pulse = line_taken && stripe_swath_start && !stripe_pushed && set_age >= 6'd52;
+    wire       swath_start_pulse = line_taken && stripe_swath_start && !stripe_pushed && set_age >= 6'd52 &&
+                                   !stripe_set_hold;
 
     always @(posedge pix_clk)
         if (pix_rst)

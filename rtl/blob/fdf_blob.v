@@ -15,6 +15,7 @@ module fdf_blob #(
     input  wire         stripe_swath_start,
     input  wire         stripe_swath_end,
     input  wire         stripe_pushed,
+    input  wire         stripe_set_hold,
 
     // Filter stream
     input  wire         filter_valid,
@@ -90,6 +91,9 @@ module fdf_blob #(
     output reg  [15:0]  oldest_open_swath,
     output reg  [31:0]  oldest_open_line,
 
+    // A result of the set not in force can still be on its way to the stitch
+    output wire         set_busy,
+
     // Counter events
     output wire         event_candidate,
     output wire         event_part,
@@ -124,6 +128,7 @@ module fdf_blob #(
         .stripe_swath_start (stripe_swath_start),
         .stripe_swath_end   (stripe_swath_end),
         .stripe_pushed      (stripe_pushed),
+        .set_hold           (stripe_set_hold),
         .slot_start         (slot_start),
         .slot_row           (slot_row),
         .slot_first         (slot_first),
@@ -186,6 +191,41 @@ module fdf_blob #(
             swath_newest         <= taken_swath;
         end
     end
+
+    // ========================================================================
+    // Results of the set left behind
+    // ========================================================================
+    // A result of a line taken before an opening has reached its output
+    // queue by the end of the 50th slot after the opening, and the queues
+    // drain in slot order. The set left behind is therefore busy until the
+    // END of the blob row of that slot has been taken. The first opening
+    // after a reset leaves no set behind.
+    localparam [5:0] SWEEP_AGE = 6'd50;
+
+    reg        set_left;
+    reg        set_clear;
+    reg  [5:0] open_age;
+    wire       sweep_taken;
+
+    assign set_busy = !set_clear;
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            set_left  <= 1'b0;
+            set_clear <= 1'b1;
+            open_age  <= 6'd63;
+        end else begin
+            if (slot_start && slot_row && slot_new_set) begin
+                set_left  <= 1'b1;
+                set_clear <= !set_left;
+                open_age  <= 6'd0;
+            end else begin
+                if (sweep_taken)
+                    set_clear <= 1'b1;
+                if (slot_start && open_age != 6'd63)
+                    open_age <= open_age + 6'd1;
+            end
+        end
 
     // ========================================================================
     // Margin in force for each segment
@@ -410,6 +450,7 @@ module fdf_blob #(
     reg  [5:0]  row_slot;
     reg  [4:0]  row_tag, row_before_tag;
     reg  [15:0] row_before_line;
+    reg         row_sweep;
 
     wire [3:0] tracked_segment = context_clear ? context_track_segment : tracker_segment;
 
@@ -449,6 +490,7 @@ module fdf_blob #(
             row_tag          <= context_row_tag;
             row_before_tag   <= row_tag;
             row_before_line  <= row_line[15:0];
+            row_sweep        <= !set_clear && open_age == SWEEP_AGE;
         end
     end
 
@@ -957,6 +999,7 @@ module fdf_blob #(
         .row_slot         (row_slot),
         .close_tag        (row_before_tag),
         .close_line       (row_before_line),
+        .row_sweep        (row_sweep),
         .closed_read      (closed_read),
         .closed_label     (closed_label),
         .closed_taken     (closed_taken),
@@ -992,6 +1035,7 @@ module fdf_blob #(
         .part_threshold   (part_threshold),
         .part_class       (part_class),
         .part_flags       (part_flags),
+        .sweep_taken      (sweep_taken),
         .event_part       (event_part),
         .event_overflow   (event_overflow),
         .event_crowded    (event_crowded),

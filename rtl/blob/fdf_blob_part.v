@@ -18,6 +18,7 @@ module fdf_blob_part #(
     input  wire [5:0]   row_slot,
     input  wire [4:0]   close_tag,
     input  wire [15:0]  close_line,
+    input  wire         row_sweep,
 
     // Records of closed parts, read from the blob labeler
     output wire         closed_read,
@@ -63,6 +64,7 @@ module fdf_blob_part #(
     output reg  [9:0]   part_threshold,
     output reg  [2:0]   part_class,
     output reg  [7:0]   part_flags,
+    output wire         sweep_taken,
 
     output reg          event_part,
     output reg          event_overflow,
@@ -133,6 +135,7 @@ module fdf_blob_part #(
     reg         row_lost;
     reg         row_lost_set;
     reg  [15:0] row_lost_top;
+    reg         end_sweep;
     reg  [15:0] end_line;
 
     wire [15:0] close_top   = close_stat[31:16];
@@ -177,16 +180,18 @@ module fdf_blob_part #(
                 row_lost_top <= close_top;
         end
 
-        if (row_end)
-            end_line <= close_line;
+        if (row_end) begin
+            end_sweep <= row_sweep;
+            end_line  <= close_line;
+        end
 
         arrival_entry <= {close_stat[31:16], set, row_slot, reference_1, reference_0[15:0],
                           close_generation, close_label};
         row_arrivals  <= arrivals;
         if (end_pending)
-            bypass_word <= {10'd0, KIND_END, 8'd0, end_line};
+            bypass_word <= {10'd0, KIND_END, 7'd0, end_sweep, end_line};
         else if (row_end && !row_lost)
-            bypass_word <= {10'd0, KIND_END, 8'd0, close_line};
+            bypass_word <= {10'd0, KIND_END, 7'd0, row_sweep, close_line};
         else if (row_end)
             bypass_word <= {1'b1, row_lost_set, row_lost_top, close_tag, 13'd0};
         else
@@ -332,6 +337,8 @@ module fdf_blob_part #(
     wire         row_loss_set = row_loss_word[21];
     wire [15:0]  row_loss_top = row_loss_word[20:5];
     wire [4:0]   row_loss_tag = row_loss_word[4:0];
+
+    assign sweep_taken = end_taken && choice[16];
 
     // Lost range of the output
     reg          lost;

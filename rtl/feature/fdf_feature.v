@@ -17,6 +17,7 @@ module fdf_feature #(
     input  wire        stripe_swath_end,
     input  wire        stripe_inspected,
     input  wire        stripe_pushed,
+    input  wire        stripe_set_hold,
     input  wire [7:0]  stripe_ref,
 
     // Live registers
@@ -79,6 +80,7 @@ module fdf_feature #(
         .stripe_swath_start (stripe_swath_start),
         .stripe_swath_end   (stripe_swath_end),
         .stripe_pushed      (stripe_pushed),
+        .set_hold           (stripe_set_hold),
         .slot_start         (slot_start),
         .slot_row           (slot_row),
         .slot_first         (),

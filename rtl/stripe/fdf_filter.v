@@ -62,6 +62,7 @@ module fdf_filter (
         .stripe_swath_start (stripe_swath_start),
         .stripe_swath_end   (stripe_swath_end),
         .stripe_pushed      (stripe_pushed),
+        .set_hold           (1'b0),
         .slot_start         (slot_start),
         .slot_row           (slot_row),
         .slot_first         (),

@@ -12,6 +12,7 @@ module fdf_slot_tracker (
     input  wire        stripe_swath_start,
     input  wire        stripe_swath_end,
     input  wire        stripe_pushed,
+    input  wire        set_hold,
 
     output reg         slot_start,
     output reg         slot_row,
@@ -35,11 +36,13 @@ module fdf_slot_tracker (
 
     // A swath start opens a new register set only 52 slots or more after
     // the last one was opened, when every feature and part of the set that
-    // it replaces has left the stripe. fdf_top counts the same way.
+    // it replaces has left the stripe, and not while a blob path still holds
+    // a result of that set behind a slow stitch (set_hold). fdf_top counts
+    // the same way.
     localparam [5:0] SET_SLOTS = 6'd52;
 
     reg  [5:0] set_age;
-    wire       new_set = row && stripe_swath_start && set_age >= SET_SLOTS;
+    wire       new_set = row && stripe_swath_start && set_age >= SET_SLOTS && !set_hold;
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin

@@ -17,6 +17,7 @@ module fdf_stripe #(
     input  wire         stripe_inspected,
     input  wire         stripe_detect,
     input  wire         stripe_pushed,
+    input  wire         stripe_set_hold,
     input  wire [7:0]   stripe_scan,
     input  wire [7:0]   stripe_ref,
 
@@ -75,7 +76,10 @@ module fdf_stripe #(
     // Oldest line with unfinished results
     output wire         oldest_open_valid,
     output wire [15:0]  oldest_open_swath,
-    output wire [31:0]  oldest_open_line
+    output wire [31:0]  oldest_open_line,
+
+    // Register set left behind still in use
+    output wire         set_busy
 );
 
     // ========================================================================
@@ -147,6 +151,7 @@ module fdf_stripe #(
         .stripe_swath_end    (stripe_swath_end),
         .stripe_inspected    (stripe_inspected),
         .stripe_pushed       (stripe_pushed),
+        .stripe_set_hold     (stripe_set_hold),
         .stripe_ref          (stripe_ref),
         .reference_threshold (reference_threshold),
         .class_deadline      (class_deadline),
@@ -196,6 +201,7 @@ module fdf_stripe #(
         .stripe_swath_start       (stripe_swath_start),
         .stripe_swath_end         (stripe_swath_end),
         .stripe_pushed            (stripe_pushed),
+        .stripe_set_hold          (stripe_set_hold),
         .filter_valid             (filter_valid),
         .filter_first             (filter_first),
         .filter_last              (filter_last),
@@ -261,7 +267,8 @@ module fdf_stripe #(
         .event_crowded            (parts_crowded),
         .oldest_open_valid        (oldest_open_valid),
         .oldest_open_swath        (oldest_open_swath),
-        .oldest_open_line         (oldest_open_line)
+        .oldest_open_line         (oldest_open_line),
+        .set_busy                 (set_busy)
     );
 
     // ========================================================================

@@ -118,6 +118,13 @@ module blob_bench #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // The one stripe holds its own register sets, as fdf_top holds them
+    wire set_busy;
+    reg  set_hold;
+
+    always @(posedge pix_clk)
+        set_hold <= !pix_rst && set_busy;
+
     fdf_blob #(.STRIPE(STRIPE)) blob (
         .pix_clk                  (pix_clk),
         .pix_rst                  (pix_rst),
@@ -128,6 +135,7 @@ module blob_bench #(
         .stripe_swath_start       (stripe_swath_start),
         .stripe_swath_end         (stripe_swath_end),
         .stripe_pushed            (stripe_pushed),
+        .stripe_set_hold          (set_hold),
         .filter_valid             (filter_valid),
         .filter_first             (filter_first),
         .filter_last              (filter_last),
@@ -186,6 +194,7 @@ module blob_bench #(
         .oldest_open_valid        (oldest_open_valid),
         .oldest_open_swath        (oldest_open_swath),
         .oldest_open_line         (oldest_open_line),
+        .set_busy                 (set_busy),
         .event_candidate          (events[0]),
         .event_part               (events[1]),
         .event_waiting            (events[2]),

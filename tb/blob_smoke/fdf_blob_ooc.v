@@ -12,6 +12,8 @@ module fdf_blob_ooc (
     input  wire         stripe_swath_start,
     input  wire         stripe_swath_end,
     input  wire         stripe_pushed,
+    input  wire         set_hold,
+    output reg          set_busy,
 
     input  wire         filter_valid,
     input  wire         filter_first,
@@ -59,6 +61,7 @@ module fdf_blob_ooc (
     // ========================================================================
     reg         rst_q;
     reg         stripe_valid_q, stripe_first_q, stripe_swath_start_q, stripe_swath_end_q, stripe_pushed_q;
+    reg         set_hold_q;
     reg  [31:0] stripe_line_q;
     reg  [15:0] stripe_swath_q;
     reg         filter_valid_q, filter_first_q, filter_last_q, filter_candidate_q;
@@ -82,6 +85,7 @@ module fdf_blob_ooc (
         stripe_swath_start_q <= stripe_swath_start;
         stripe_swath_end_q   <= stripe_swath_end;
         stripe_pushed_q      <= stripe_pushed;
+        set_hold_q           <= set_hold;
         filter_valid_q       <= filter_valid;
         filter_first_q       <= filter_first;
         filter_last_q        <= filter_last;
@@ -123,6 +127,7 @@ module fdf_blob_ooc (
     wire [7:0]   part_flags_w;
     wire [7:0]   events_w;
     wire         oldest_valid_w;
+    wire         set_busy_w;
     wire [15:0]  oldest_swath_w;
     wire [31:0]  oldest_line_w;
 
@@ -136,6 +141,7 @@ module fdf_blob_ooc (
         .stripe_swath_start       (stripe_swath_start_q),
         .stripe_swath_end         (stripe_swath_end_q),
         .stripe_pushed            (stripe_pushed_q),
+        .stripe_set_hold          (set_hold_q),
         .filter_valid             (filter_valid_q),
         .filter_first             (filter_first_q),
         .filter_last              (filter_last_q),
@@ -194,6 +200,7 @@ module fdf_blob_ooc (
         .oldest_open_valid        (oldest_valid_w),
         .oldest_open_swath        (oldest_swath_w),
         .oldest_open_line         (oldest_line_w),
+        .set_busy                 (set_busy_w),
         .event_candidate          (events_w[0]),
         .event_part               (events_w[1]),
         .event_waiting            (events_w[2]),
@@ -221,6 +228,7 @@ module fdf_blob_ooc (
                               part_class_w, part_flags_w};
         oldest_valid      <= oldest_valid_w;
         oldest_word       <= {oldest_swath_w, oldest_line_w};
+        set_busy          <= set_busy_w;
         events            <= events_w;
     end
 

@@ -13,6 +13,7 @@ module fdf_feature_ooc (
     input  wire        stripe_swath_end,
     input  wire        stripe_inspected,
     input  wire        stripe_pushed,
+    input  wire        stripe_set_hold,
     input  wire [7:0]  stripe_ref,
 
     input  wire [7:0]  reference_threshold,
@@ -50,7 +51,7 @@ module fdf_feature_ooc (
     // Input registers
     // ========================================================================
     reg         rst_q;
-    reg         valid_q, first_q, start_q, end_q, inspected_q, pushed_q;
+    reg         valid_q, first_q, start_q, end_q, inspected_q, pushed_q, set_hold_q;
     reg  [31:0] line_q;
     reg  [15:0] swath_q;
     reg  [7:0]  ref_q;
@@ -76,6 +77,7 @@ module fdf_feature_ooc (
         end_q               <= stripe_swath_end;
         inspected_q         <= stripe_inspected;
         pushed_q            <= stripe_pushed;
+        set_hold_q          <= stripe_set_hold;
         ref_q               <= stripe_ref;
         threshold_q         <= reference_threshold;
         deadline_q          <= class_deadline;
@@ -114,6 +116,7 @@ module fdf_feature_ooc (
         .stripe_swath_end    (end_q),
         .stripe_inspected    (inspected_q),
         .stripe_pushed       (pushed_q),
+        .stripe_set_hold     (set_hold_q),
         .stripe_ref          (ref_q),
         .reference_threshold (threshold_q),
         .class_deadline      (deadline_q),

@@ -32,7 +32,7 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag soak model clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold soak model clean
 
 all: test
 
@@ -95,7 +95,7 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -141,6 +141,17 @@ TAG_CASE  := parts lost at their close in a short swath
 fault-tag: model
 	$(call plant,TAG)
 	@echo "fault-tag: planted lost word tag fault caught"
+
+# The blob path never marks the set left behind as busy, so a set reopens
+# while a part of its older swath waits behind a held stitch.
+HOLD_FAULT := $(BUILD)/fault_hold
+HOLD_FILE  := fdf_blob.v
+HOLD_EDIT  := 's/set_clear <= !set_left;/set_clear <= 1'"'"'b1;/'
+HOLD_CASE  := set reopened while a part of its older swath waits
+
+fault-hold: model
+	$(call plant,HOLD)
+	@echo "fault-hold: planted register set hold fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

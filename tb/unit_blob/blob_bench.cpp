@@ -63,6 +63,7 @@ struct Reach {
     int wrapped     = 0;
     int swath_mask  = 0;       // bit s for a part of swath s modulo 32
     int sets_opened = 0;       // swath starts that took the registers
+    int sets_held   = 0;       // swath starts that the model opened a set at and the RTL held
     int threshold_top = 0;     // parts with the threshold 1,023
     int resets      = 0;
     int lookups     = 0;
@@ -75,7 +76,9 @@ struct Reach {
 using Goal = std::function<std::string(const Reach&)>;
 
 // The part port can also be held low while the lines from hold_first to
-// hold_last are driven.
+// hold_last are driven, each given by line_key.
+int64_t line_key(uint16_t swath, uint32_t line) { return int64_t(swath) << 32 | line; }
+
 struct Case {
     Scene    scene;
     Goal     goal;
@@ -700,7 +703,8 @@ void Bench::drive_line(const BusLine& line, int cut)
     last_line_ = line.line;
     if (line.swath_end && !line.pushed && cut < 0)
         swath_ends_[line.swath] = line.line;
-    holding_ = int64_t(line.line) >= hold_first_ && int64_t(line.line) <= hold_last_;
+    const int64_t key = line_key(line.swath, line.line);
+    holding_ = key >= hold_first_ && key <= hold_last_;
     dut_->stripe_line        = line.line;
     dut_->stripe_swath       = line.swath;
     dut_->stripe_swath_start = line.swath_start;
@@ -708,6 +712,8 @@ void Bench::drive_line(const BusLine& line, int cut)
     dut_->stripe_inspected   = line.inspected;
     dut_->stripe_pushed      = line.pushed;
 
+    // The RTL takes the hold of the cycle before the line as fdf_top does
+    const bool held = dut_->set_hold;
     cutting_ = cut >= 0;
     const int columns = cut < 0 ? kStripeColumns : cut;
     for (int c = 0; c < columns; ++c) {
@@ -718,8 +724,12 @@ void Bench::drive_line(const BusLine& line, int cut)
         dut_->stripe_ref   = line.reference[size_t(c)];
         cycle();
         if (c == 0 && line.swath_start && cut < 0 && model_->opened_set()) {
-            live_ = shadow_;
-            ++reach_.sets_opened;
+            if (held) {
+                ++reach_.sets_held;
+            } else {
+                live_ = shadow_;
+                ++reach_.sets_opened;
+            }
         }
     }
     if (cut >= 0)
@@ -1243,8 +1253,8 @@ std::vector<Case> build_cases()
                 picture.residual(4 + 3 * row, x(c), 4 + 3 * row, x(c), 45);
         add_swath(scene, picture);
         Case test{scene, need("a hundred lost parts", [](const Reach& reach) { return reach.lost_parts >= 100; })};
-        test.hold_first = 16;
-        test.hold_last = 35;
+        test.hold_first = line_key(0, 16);
+        test.hold_last = line_key(0, 35);
         cases.push_back(test);
     }
     {
@@ -1278,6 +1288,32 @@ std::vector<Case> build_cases()
         cases.push_back({scene, need("parts of the last line lost at their close", [](const Reach& reach) {
                              return reach.lost_last_line > 0;
                          })});
+    }
+    {
+        // Swath 1 opens the second set and swath 2 would open the first
+        // again, while the part of swath 0 still waits behind the held port.
+        // The model has no stitch and opens the set at swath 2, so swath 2
+        // is kept free of candidates.
+        Scene scene = make_scene("set reopened while a part of its older swath waits behind a held stitch");
+        Picture first(0, 56);
+        first.residual(54, x(300), 55, x(301), 120);
+        add_swath(scene, first);
+        add_blanks(scene, 1);
+        const Picture second(1, 54);
+        add_lines(scene, second, 0, 4, true, false, 32);
+        fdf::Config written = scene.config;
+        written.threshold_base = 300;
+        written.threshold_lowest = 300;
+        add_config(scene, written);
+        add_lines(scene, second, 4, 50, false, true, 32);
+        add_blanks(scene, 1);
+        add_swath(scene, Picture(2, 12));
+        Case test{scene, need("a part of swath 0 and a set held", [](const Reach& reach) {
+                      return reach.swath_mask == 1 && reach.sets_held == 1;
+                  })};
+        test.hold_first = line_key(1, 0);
+        test.hold_last = line_key(2, 1);
+        cases.push_back(test);
     }
 
     // Candidate threshold 0

@@ -86,8 +86,16 @@ module blob_unit_top #(
     // Counter events
     output wire [7:0]   blob_events,
     output wire [4:0]   feature_events,
-    output wire         feature_fault
+    output wire         feature_fault,
+
+    // Register set hold, as fdf_top forms it from the stripes
+    output reg          set_hold
 );
+
+    wire set_busy;
+
+    always @(posedge pix_clk)
+        set_hold <= !pix_rst && set_busy;
 
     // ========================================================================
     // Difference and filter
@@ -144,6 +152,7 @@ module blob_unit_top #(
         .stripe_swath_end    (stripe_swath_end),
         .stripe_inspected    (stripe_inspected),
         .stripe_pushed       (stripe_pushed),
+        .stripe_set_hold     (set_hold),
         .stripe_ref          (stripe_ref),
         .reference_threshold (reference_threshold),
         .class_deadline      (class_deadline),
@@ -190,6 +199,7 @@ module blob_unit_top #(
         .stripe_swath_start       (stripe_swath_start),
         .stripe_swath_end         (stripe_swath_end),
         .stripe_pushed            (stripe_pushed),
+        .stripe_set_hold          (set_hold),
         .filter_valid             (filter_valid),
         .filter_first             (filter_first),
         .filter_last              (filter_last),
@@ -248,6 +258,7 @@ module blob_unit_top #(
         .oldest_open_valid        (oldest_open_valid),
         .oldest_open_swath        (oldest_open_swath),
         .oldest_open_line         (oldest_open_line),
+        .set_busy                 (set_busy),
         .event_candidate          (blob_events[0]),
         .event_part               (blob_events[1]),
         .event_waiting            (blob_events[2]),
