@@ -265,7 +265,7 @@ Bytes    Field         Content
 
 Registers are 32 bits wide and addressed by word. Bits outside a register's field read as zero and are ignored when written. Unused addresses read as zero and answer status 1, and writes to read-only registers are ignored. Every register is reset by the power-on reset alone.
 
-Registers marked B are double-buffered. A write goes to a shadow copy, and the shadows are copied to the live registers when the aligner hands the first line of a new swath to the stripes, whether or not line 0 itself arrived, provided that this comes 52 line slots or more after the last copy, or is the first swath start after power-on or a pix reset (specification 7.8). Registers written during a swath of 51 lines or more therefore apply from the next swath, and those written during a shorter one can wait several swaths. A read returns the shadow copy. STATUS bit 4 tells the host that a shadow copy is still waiting to be copied.
+Registers marked B are double-buffered. A write goes to a shadow copy, and the shadows are copied to the live registers when the aligner hands the first line of a new swath to the stripes, whether or not line 0 itself arrived, provided that this comes 52 line slots or more after the last copy and no result of the register set that it overwrites in the stripes still waits for the stitch, or is the first swath start after power-on or a pix reset (specification 7.8). Registers written during a swath of 51 lines or more therefore apply from the next swath, and those written during a shorter one, or while the stitch runs about a line behind the stripes, can wait several swaths. A read returns the shadow copy. STATUS bit 4 tells the host that a shadow copy is still waiting to be copied.
 
 6.1 Card, Ethernet and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

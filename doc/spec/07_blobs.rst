@@ -165,9 +165,26 @@ Address        Name                  Bits  Reset                  Function
 
 THRESHOLD_LOWEST is meant to be no higher than any other threshold, because it is the threshold of every doubtful part.
 
-A feature, a candidate row and a blob part keep the values of the segment in which they started, even after a later swath start. A stripe keeps two sets of values, and every feature, candidate row and part carries a one-bit tag that selects its set. A part reaches the stitch at most 51 slots after its last line (section 8.6), so a set must stay unchanged for that long. A swath start therefore opens the other set, with the registers written since, only 52 slots or more after the last opening, or as the first swath start after power-on or a pix reset. At any other swath start the new swath stays in the set in force, and the written registers wait, with STATUS bit 4 set. Swaths of 51 lines or more thus take the registers written during the swath before. The top level copies the shadow registers at the same swath starts (section 10.8.2), so every double-buffered register follows this rule.
+A feature, a candidate row and a blob part keep the values of the segment in which they started, even after a later swath start. A stripe keeps two sets of values, and every feature, candidate row and part carries a one-bit tag that selects its set. A result of the blob path reads its set until the stitch takes its PART or LOST message, which carries the swath, lines and threshold, so the stitch needs no set. A swath start opens the other set, with the registers written since, when both of the following hold, and it always opens a set as the first swath start after power-on or a pix reset.
 
-Since several swaths can share a set, a part also carries the low five bits of its swath number, its swath tag. The tag is that of the blob row labeled just before the part's close, kept per slot for 64 slots and found through the close slot of 7.5. The swath number is rebuilt from that of the newest row, which is at most 26 swaths ahead of any result in flight because swath starts are at least two slots apart (section 4.1). The lines of a part of the newest swath of its set are rebuilt from the newest line of the set as in 7.4. Any other swath of a set began and ended within 52 slots of the set's opening, so its lines are taken to lie below 65,536.
+1. The last opening was 52 slots or more before.
+2. Every stripe has handed the stitch the END of its blob row of the 50th slot after the last opening. The first opening after power-on or a pix reset leaves no set behind, so this condition holds until the second.
+
+At any other swath start the new swath stays in the set in force, and the written registers wait, with STATUS bit 4 set. Swaths of 51 lines or more thus take the registers written during the swath before, and registers written during shorter swaths wait for the first swath start 52 slots or more after the last opening. Behind a stitch that has not taken the END of condition 2 by then, they wait for the first swath start after it has. The top level copies the shadow registers at the same swath starts (section 10.8.2), so every double-buffered register follows this rule.
+
+Condition 1 covers the features and the open blobs of the set left behind, which never wait for the stitch. Condition 2 covers its parts and lost lines. The last line of the set left behind was taken in slot o - 1 at the latest, where o is the slot of the opening. Its candidate row is labeled at the latest in slot o + 15 (7.1), its parts close in the next blob row, and the waiting store settles a part at the latest in slot o + 16 + 34 (7.5). Every result of the set is then in the close queue or in the settled part queue by the end of slot o + 50. Both queues are read in slot order, the settled parts of a slot ahead of the closes and the END of its blob row (7.5), so no result of the set remains once that END has been taken. Each stripe marks the end word of the blob row of slot o + 50 and drives ``set_busy`` from the opening until the stitch takes that END. In the unit testbench with the stitch ready on every cycle, that END is taken 22 cycles into slot o + 51, so condition 2 delays an opening only when the stitch runs about a slot behind. The model has no stitch rate and applies condition 1 alone, so it predicts the sets of a swath start only where condition 2 holds.
+
+The ports of the rule are listed in the next table. The top level registers the OR of the four ``set_busy`` outputs as ``stripe_set_hold``, which every slot tracker and the register file sample with the swath start line.
+
+===================  ====  =====  =====================================================
+Port                 Dir   Width  Function
+===================  ====  =====  =====================================================
+stripe_set_hold      in    1      condition 2 fails, no set is opened
+set_busy             out   1      a result of the set left behind can still be in the
+                                  stripe, low from a pix reset to the second opening
+===================  ====  =====  =====================================================
+
+Since several swaths can share a set, a part also carries the low five bits of its swath number, its swath tag. The tag is that of the blob row labeled just before the part's close, kept per slot for 64 slots and found through the close slot of 7.5. The swath number is rebuilt from that of the newest row. Swath starts are at least two slots apart (section 4.1), so the newest row is at most 26 swaths ahead of a result that leaves 51 slots after its last line, and at most 31 ahead while the stitch runs no more than 11 slots behind. The lines of a part of the newest swath of its set are rebuilt from the newest line of the set as in 7.4. Any other swath of a set ended before the set could be replaced, within 52 slots of the set's opening or while condition 2 held the next opening, so its lines are taken to lie below 65,536.
 
 7.9 Counters
 ~~~~~~~~~~~~
@@ -287,13 +304,14 @@ The following cases are handled on the safe side and are counted, but they lose 
 * A part whose feature waited behind a long classifier queue, and is still unclassified when the part reaches its deadline, takes the lowest threshold with the provisional flag. Without a queue, a feature within the margin of a part is classified at most one slot before the part's deadline.
 * The last m - g candidate rows of a segment that another segment follows after g < m blank slots are crowded.
 * A part taller than 65,535 lines gets a wrong top line, because its lines are kept modulo 65,536.
-* A swath that shares its register set with a later swath and reaches line 65,536, which needs gaps of thousands of lines within 52 slots of the set's opening, gives its parts wrong lines, because they are taken to lie below 65,536 (7.8).
+* A swath that shares its register set with a later swath and reaches line 65,536, which needs gaps of thousands of lines within 52 slots of the set's opening or while the next opening is held, gives its parts wrong lines, because they are taken to lie below 65,536 (7.8).
+* A result that leaves the path after 32 or more later swath starts gets a wrong swath number, because its swath tag has five bits (7.8). This needs swaths of a few lines while the stitch runs more than 11 slots behind.
 
 The counters printed by the acceptance run show no stale label, no full store, no provisional class and one crowded part.
 
 The oldest unfinished line of 7.7 errs towards the older line while the stitch is slow, because the lines formed while one waits for its END are dropped. Lines of two swaths are ordered by how far their swath tags lie behind that of the newest row (7.8). A blob root or part taller than 65,535 lines gives a wrong top line, as above.
 
-A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow. A lost word carries the register set of its row and not a swath tag, so its lines are taken as lines of the set's newest swath. Parts of an older swath of the same set, which exists only while swaths are shorter than 52 lines, are then reported under the newer swath number with wrong lines.
+A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow.
 
 A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
@@ -315,9 +333,9 @@ output             6 or more blob rows wait for their END to be taken by the    
                    end words
 =================  ==============================================================  ============================
 
-The lines of the parts lost at their close in one blob row are kept modulo 65,536 and written as one lost word ahead of the row's end word. A lost word and an end word always fit, because no close is written from 508 words on. A part lost at the output has its record read for its lines as usual, and its statistics are not used.
+Every part that closes in a blob row ends on the line before the close and carries the swath tag of that line (7.8). The parts lost at their close in one row are therefore written as one lost word, which holds their register set, their swath tag and their smallest top line, ahead of the row's end word, which holds the bottom line. Both lines are kept modulo 65,536 and rebuilt as the lines of a part (7.8), so the range keeps its own swath and lines while later swaths of the same set pass through the path. A lost word and an end word always fit, because no close is written from 508 words on. A part lost at the output has its record read for its lines as usual, and its statistics are not used.
 
-Lost lines of one register set gather in one range, from the smallest top line to the largest bottom line. The range leaves as a LOST message with its swath, top line and bottom line, ahead of the END of the row or ahead of a lost part of the other register set. The stitch passes it on in its place among the PARTs, and the host port drops it as a record (8.6, 10.6), so that it counts once in RECORDS_DROPPED and its lines enter the cause 4 range that precedes the next accepted defect record.
+Lost lines of one swath gather in one range, from the smallest top line to the largest bottom line. The range leaves as a LOST message with its swath, top line and bottom line, ahead of the END of the row or ahead of a lost part of another swath. The stitch passes it on in its place among the PARTs, and the host port drops it as a record (8.6, 10.6), so that it counts once in RECORDS_DROPPED and its lines enter the cause 4 range that precedes the next accepted defect record.
 
 Rows alone pile up in the queue while the stitch waits for the range of a link loss, and a dense row alone keeps the output busy for a few slots, so neither loses parts. Behind a slow stitch the output rule keeps the stitch within about 8 slots of the stripes, which the quarantine of 7.4 covers. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
 

@@ -78,5 +78,5 @@ Every missed target, failing test and part not yet built, with its reason:
 10. **Models written from documentation.** The behavioral models of DELAYF, DELAYG, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation. The DELAYG model gives SCLK_CENTERED no delay, because the testbenches give RXC no clock insertion delay to cancel.
 11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is a directed case of the labeler unit testbench, which CI also runs on a planted copy without that forward. What each model leaves out is in sections 6.12 and 8.12.
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.
-13. **Limits of the fault mends, found by reasoning and not reached by a test.** A lost word of the blob path carries the register set of its row and not a swath tag, so parts of an older swath of the same set that are given up at their close are reported under the newer swath number with wrong lines; this needs swaths shorter than 52 lines while parts are given up (specification 7.12). The register set rule allows 52 slots from a part's close to its decision and does not allow for a stitch that runs behind, when the blob path's output reads the thresholds and swath of the set later than that; no test combines the two. Written registers can wait several swaths shorter than 52 lines before they take effect, with STATUS bit 4 set meanwhile (7.8). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. The settled part queue of the waiting store holds 256 words against up to 257 that a full store settles in one slot, so it overruns if the output falls a whole slot of a full store behind, as a stitch held for the range of a link loss could make it; a simulation assertion watches this, and no test reaches it (specification 7.11). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
+13. **Limits of the fault mends, found by reasoning and not reached by a test.** A register set is not opened again while a stripe still holds a result of it, so written registers wait, with STATUS bit 4 set, through swaths shorter than 52 lines and, behind a stitch that runs about a slot behind, until the next swath start after it has caught up (specification 7.8). The model applies only the 52-slot part of that rule, so when the stitch delays an opening that carries written registers, the records of the swath differ from the model's; the blob unit testbench reaches this with a held part port, and no top-level test does. A result that leaves the blob path after 32 or more later swath starts gets a wrong swath number, which needs swaths of a few lines behind a stitch more than 11 slots behind (7.12). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. The settled part queue of the waiting store holds 256 words against up to 257 that a full store settles in one slot, so it overruns if the output falls a whole slot of a full store behind, as a stitch held for the range of a link loss could make it; a simulation assertion watches this, and no test reaches it (specification 7.11). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.
