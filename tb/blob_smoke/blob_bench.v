@@ -118,7 +118,7 @@ module blob_bench #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // The one stripe holds its own register sets, as fdf_top holds them
+    // Register set hold of the one stripe, formed as fdf_top forms it
     wire set_busy;
     reg  set_hold;
 
