@@ -41,28 +41,36 @@ With the stitch ready on every cycle, the marked end word was taken 22 cycles in
 
 ## 3. Out-of-context timing
 
-`make -C tb/blob_smoke ooc SEED=1` placed the blob path with its core at 100 MHz. The worst path lies in the statistics merge of the labeler core in both runs, and none passes through the new logic.
+`make -C tb/blob_smoke ooc SEED=n` placed the blob path with its core at 100 MHz, at most two seeds at a time. The blob RTL of f454f96 equals that of 4435156, whose seeds are in runs/ooc_blob.md section 11, and seed 1 gave the same 99.43 MHz again on f454f96. No worst path passes through the new logic.
 
-| | f454f96 | 853593f |
+| Seed | f454f96 (MHz) | 853593f (MHz) | Worst path at 853593f | Logic, routing |
+|-----:|------:|------:|---|---:|
+| 1 | 99.43 (missed) | 100.09 | statistics merge of the labeler core | 2.54 ns, 7.45 ns |
+| 2 | 98.79 (missed) | 98.77 (missed) | waiting store EBR into its prefetch queue | 5.48 ns, 4.65 ns |
+| 3 | 97.47 (missed) | 104.18 | swath tag of the waiting store into its fold line | 3.11 ns, 6.49 ns |
+| 4 | 103.65 | 102.49 | statistics merge of the labeler core | 2.33 ns, 7.43 ns |
+
+```
+Info: Max frequency for clock 'pix_clk': 100.09 MHz (PASS at 100.00 MHz)
+Info: 2.54 ns logic, 7.45 ns routing
+ERROR: Max frequency for clock 'pix_clk': 98.77 MHz (FAIL at 100.00 MHz)
+```
+
+Synthesis of the path gives the counts below.
+
+| Cell | f454f96 | 853593f |
 |---|---:|---:|
-| pix_clk, seed 1 | 99.43 MHz (missed) | 100.09 MHz |
-| worst path logic, routing | 2.12 ns, 7.93 ns | 2.54 ns, 7.45 ns |
 | LUT4 | 5,296 | 5,298 |
 | CCU2C | 683 | 678 |
 | TRELLIS_DPR16X4 | 170 | 170 |
 | TRELLIS_FF | 5,899 | 5,955 |
 | DP16KD | 28 | 28 |
 
-```
-Info: Max frequency for clock 'pix_clk': 100.09 MHz (PASS at 100.00 MHz)
-Info: 2.54 ns logic, 7.45 ns routing
-```
-
-The lost word loses its bottom line and the output range its set comparison, which about pays for the end word's line and the held lost word. The 56 flip-flops are the held lost word, the lines of the end word and the hold. The spread between seeds is larger than the change (runs/ooc_blob.md section 5).
+The lost word no longer keeps a bottom line and the output range no longer compares sets, which about pays for the line of the end word and the held lost word. By count of the new registers, the 56 flip-flops are the held lost word, the lines of the end word, the hold and its two port registers. The spread between seeds is larger than the change (runs/ooc_blob.md section 5).
 
 ## 4. Whole image
 
-`make synth` on both commits gives the counts below. The image keeps 237 block RAMs and 116 multipliers. The 263 LUT4 added over four stripes are mostly the line of the end word, which was constant before, and the second source of the bottom line at the output.
+`make synth` on both commits gives the counts below. The image keeps 237 block RAMs and 116 multipliers. The 263 LUT4 added over four stripes were not traced by module. The widest new multiplexers are the line of the end word, which was constant before, and the second source of the bottom line at the output.
 
 | Cell | f454f96 | 853593f | Change |
 |---|---:|---:|---:|
@@ -74,4 +82,4 @@ The lost word loses its bottom line and the output range its set comparison, whi
 
 ## 5. Not checked
 
-Only seed 1 was placed, and the image was neither packed nor placed with the change. The model applies only the 52-slot part of the rule, so a top-level run in which the stitch delays an opening that carries written registers would give records that the model does not predict; no top-level case reaches it, and the unit case keeps the swath after the held opening free of candidates. A result that leaves the path after 32 or more later swath starts still gets a wrong swath number (specification 7.12), and no test drives it.
+The image was neither packed nor placed with the change, and hold was not reported for the path placed alone. The model applies only the 52-slot part of the rule, so a top-level run in which the stitch delays an opening that carries written registers would give records that the model does not predict; no top-level case reaches it, and the unit case keeps the swath after the held opening free of candidates. A result that leaves the path after 32 or more later swath starts still gets a wrong swath number (specification 7.12), and no test drives it.
