@@ -13,8 +13,9 @@ PORT    := $(ETH_RTL) $(ROOT)/rtl/eth/eth_host.v $(ROOT)/rtl/eth/eth_rgmii_rx.v 
 MODELS  := $(ROOT)/tb/models/DELAYG.v $(ROOT)/tb/models/IDDRX1F.v $(ROOT)/tb/models/ODDRX1F.v
 REGFILE := $(ROOT)/rtl/fdf_regfile.v
 
+SEED    ?= 1
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-           --placer static --threads 3 --seed 1
+           --placer static --threads 3 --seed $(SEED)
 
 .PHONY: all lint sim fail sim_ebr fail_ebr ooc clean
 
@@ -73,7 +74,9 @@ fail_ebr: $(BUILD)/eth_smoke_noreg.vvp
 # ----------------------------------------------------------------------------
 # Out-of-context place and route, eth_core and fdf_regfile
 # ----------------------------------------------------------------------------
-ooc: $(BUILD)/eth_core_report.json $(BUILD)/fdf_regfile_report.json
+# Reports and logs carry the seed, so seeds can be placed side by side once
+# the netlists are built.
+ooc: $(BUILD)/eth_core_report_s$(SEED).json $(BUILD)/fdf_regfile_report_s$(SEED).json
 
 $(BUILD)/eth_core.json: $(ETH_RTL) $(COMMON)
 	mkdir -p $(BUILD)
@@ -93,9 +96,9 @@ $(BUILD)/fdf_regfile_clocks.py:
 	mkdir -p $(BUILD)
 	printf 'ctx.addClock("pix_clk", 100)\n' > $@
 
-$(BUILD)/%_report.json: $(BUILD)/%.json $(BUILD)/%_clocks.py
+$(BUILD)/%_report_s$(SEED).json: $(BUILD)/%.json $(BUILD)/%_clocks.py
 	$(NEXTPNR) --json $< --pre-pack $(BUILD)/$*_clocks.py \
-	    --report $@ -l $(BUILD)/$*_pnr.log
+	    --report $@ -l $(BUILD)/$*_pnr_s$(SEED).log
 
 clean:
 	rm -rf $(BUILD)/eth_smoke* $(BUILD)/noreg $(BUILD)/eth_core* $(BUILD)/fdf_regfile*

@@ -8,8 +8,9 @@ RTL    := $(wildcard $(ROOT)/rtl/eth/*.v) $(wildcard $(ROOT)/rtl/common/*.v) $(R
 MODELS := $(ROOT)/tb/models/DELAYG.v $(ROOT)/tb/models/IDDRX1F.v $(ROOT)/tb/models/ODDRX1F.v
 TOP    := eth_unit_top.v
 
-VERILATOR := verilator --cc --exe --build -j 3 -O2 --top-module eth_unit_top -Wno-fatal \
-             -CFLAGS "-std=c++17 -O2"
+VERILATOR_JOBS ?= 3
+VERILATOR      := verilator --cc --exe --build -j $(VERILATOR_JOBS) -O2 --top-module eth_unit_top -Wno-fatal \
+                  -CFLAGS "-std=c++17 -O2"
 
 RUN_TIMEOUT := 600
 
