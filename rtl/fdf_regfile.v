@@ -254,16 +254,19 @@ module fdf_regfile #(
     // ------------------------------------------------------------------------
     // Event counters
     // ------------------------------------------------------------------------
-    // Totals are kept in a 64-word RAM. Every used counter has a free-running
-    // 10-bit tally, and a scanner adds one counter's tally growth since its
-    // last visit into the RAM each cycle. The tally seen at that visit is
-    // kept in a distributed RAM beside the totals. The stripe counters from
-    // 0x220 take up to four events a cycle, one from each stripe, and every
-    // other counter takes one.
+    // Totals are kept in a 64-word distributed RAM. Every used counter has a
+    // free-running 10-bit tally, and a scanner adds one counter's tally
+    // growth since its last visit into the RAM each cycle. The tally seen at
+    // that visit is kept in a second distributed RAM. The stripe counters
+    // from 0x220 take up to four events a cycle, one from each stripe, and
+    // every other counter takes one. The totals are not put in an EBR,
+    // because its clock to output (4.85 ns) ahead of the saturating add
+    // fills the pix period.
     //
     // Neither RAM is reset. The first pass after power-on writes every
     // total and tally from zero, and a counter access that comes during it
     // is held until it ends, so no access ever meets an unwritten word.
+    (* ram_style = "distributed" *)
     reg  [31:0] counter_ram [0:COUNTERS-1];
     reg  [31:0] counter_read;
 
