@@ -48,7 +48,7 @@ module eth_rx_parse #(
     reg         ended;
     reg         ended_good;
     reg         ended_bad;
-    reg  [10:0] position;
+    reg  [7:0]  position;
     reg         mac_match;
     reg         all_ones;
 
@@ -68,47 +68,132 @@ module eth_rx_parse #(
     reg         at_sequence;
     reg         at_entries;
     reg         at_header_word;
+    reg         at_length_need;
+    reg         at_checksum_fold;
+    reg         at_checksum_check;
+    reg         at_udp_total;
+    reg         at_lengths;
+    reg         at_op;
+    reg         at_count;
+    reg         at_count_check;
+
+    // Each header check is loaded with the value that the next byte must
+    // have, so that only a compare with frame_data remains in the cycle of
+    // the byte. The rules are taken from a one-hot mark of the current byte
+    // and not from the count, because a decode of the 11-bit count ahead of
+    // them took six LUT levels.
+    localparam integer MARKS = 42;
+
+    reg  [MARKS-1:0] header_mark;
+    reg         arp_check;
+    reg         arp_address;
+    reg  [7:0]  arp_value;
+    reg         ip_check;
+    reg         ip_address;
+    reg         ip_whole;
+    reg  [7:0]  ip_value;
+
+    // rule for the byte after byte n: check, card address, value
+    function [9:0] arp_rule(input [5:0] n);
+        case (n)
+        6'd13, 6'd16, 6'd19:        arp_rule = {2'b10, 8'h00};
+        6'd14, 6'd20:               arp_rule = {2'b10, 8'h01};
+        6'd15:                      arp_rule = {2'b10, 8'h08};
+        6'd17:                      arp_rule = {2'b10, 8'h06};
+        6'd18:                      arp_rule = {2'b10, 8'h04};
+        6'd37, 6'd38, 6'd39, 6'd40: arp_rule = {2'b11, 8'h00};
+        default:                    arp_rule = {2'b00, 8'h00};
+        endcase
+    endfunction
+
+    // the same with a flag for a compare of the whole byte
+    function [10:0] ip_rule(input [5:0] n);
+        case (n)
+        6'd13:                      ip_rule = {3'b101, 8'h45};
+        6'd19:                      ip_rule = {3'b100, 8'h00};
+        6'd20:                      ip_rule = {3'b101, 8'h00};
+        6'd22:                      ip_rule = {3'b101, 8'd17};
+        6'd29, 6'd30, 6'd31, 6'd32: ip_rule = {3'b111, 8'h00};
+        6'd35:                      ip_rule = {3'b101, REQUEST_PORT[15:8]};
+        6'd36:                      ip_rule = {3'b101, REQUEST_PORT[7:0]};
+        default:                    ip_rule = {3'b001, 8'h00};
+        endcase
+    endfunction
+
+    // Only the rules of the marked byte are ORed in, one mark is high.
+    reg  [9:0]  arp_next;
+    reg  [10:0] ip_next;
+
+    integer mark;
+
+    always @(*) begin
+        arp_next = 10'd0;
+        ip_next  = 11'd0;
+        for (mark = 0; mark < MARKS; mark = mark + 1) begin
+            arp_next = arp_next | ({10{header_mark[mark]}} & arp_rule(mark[5:0]));
+            ip_next  = ip_next | ({11{header_mark[mark]}} & ip_rule(mark[5:0]));
+        end
+    end
 
     // The card address rotates through these registers, so the byte that
     // the next frame byte must match is always at the top.
     reg  [47:0] mac_expected;
     reg  [31:0] ip_expected;
 
+    wire [7:0]  arp_expected = arp_address ? ip_expected[31:24] : arp_value;
+    wire [7:0]  ip_reference = ip_address ? ip_expected[31:24] : ip_value;
+
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
-            count           <= 11'd0;
-            data            <= 8'h00;
-            valid           <= 1'b0;
-            ended           <= 1'b0;
-            ended_good      <= 1'b0;
-            ended_bad       <= 1'b0;
-            position        <= 11'd0;
-            mac_match       <= 1'b0;
-            all_ones        <= 1'b0;
-            mac_expected    <= 48'd0;
-            ip_expected     <= 32'd0;
-            at_start        <= 1'b0;
-            arp_bad         <= 1'b0;
-            ip_bad          <= 1'b0;
-            at_dest         <= 1'b0;
-            at_source_mac   <= 1'b0;
-            at_ethertype    <= 1'b0;
-            at_total_length <= 1'b0;
-            at_arp_mac      <= 1'b0;
-            at_arp_ip       <= 1'b0;
-            at_source_ip    <= 1'b0;
-            at_source_port  <= 1'b0;
-            at_udp_length   <= 1'b0;
-            at_sequence     <= 1'b0;
-            at_entries      <= 1'b0;
-            at_header_word  <= 1'b0;
+            count             <= 11'd0;
+            data              <= 8'h00;
+            valid             <= 1'b0;
+            ended             <= 1'b0;
+            ended_good        <= 1'b0;
+            ended_bad         <= 1'b0;
+            position          <= 8'd0;
+            mac_match         <= 1'b0;
+            all_ones          <= 1'b0;
+            mac_expected      <= 48'd0;
+            ip_expected       <= 32'd0;
+            at_start          <= 1'b0;
+            arp_bad           <= 1'b0;
+            ip_bad            <= 1'b0;
+            at_dest           <= 1'b0;
+            at_source_mac     <= 1'b0;
+            at_ethertype      <= 1'b0;
+            at_total_length   <= 1'b0;
+            at_arp_mac        <= 1'b0;
+            at_arp_ip         <= 1'b0;
+            at_source_ip      <= 1'b0;
+            at_source_port    <= 1'b0;
+            at_udp_length     <= 1'b0;
+            at_sequence       <= 1'b0;
+            at_entries        <= 1'b0;
+            at_header_word    <= 1'b0;
+            at_length_need    <= 1'b0;
+            at_checksum_fold  <= 1'b0;
+            at_checksum_check <= 1'b0;
+            at_udp_total      <= 1'b0;
+            at_lengths        <= 1'b0;
+            at_op             <= 1'b0;
+            at_count          <= 1'b0;
+            at_count_check    <= 1'b0;
+            header_mark       <= {{(MARKS-1){1'b0}}, 1'b1};
+            arp_check         <= 1'b0;
+            arp_address       <= 1'b0;
+            arp_value         <= 8'h00;
+            ip_check          <= 1'b0;
+            ip_address        <= 1'b0;
+            ip_whole          <= 1'b1;
+            ip_value          <= 8'h00;
         end else begin
             data       <= frame_data;
             valid      <= frame_valid;
             ended      <= frame_end;
             ended_good <= frame_good;
             ended_bad  <= frame_bad;
-            position   <= count;
+            position   <= count[7:0];
             mac_match  <= frame_data == mac_expected[47:40];
             all_ones   <= frame_data == 8'hFF;
 
@@ -141,29 +226,36 @@ module eth_rx_parse #(
             at_entries      <= count >= 11'd50 && count < 11'd306;
             at_header_word  <= count >= 11'd15 && count <= 11'd33 && count[0];
 
-            // header checks
-            case (count)
-            11'd14, 11'd17, 11'd20: arp_bad <= frame_data != 8'h00;
-            11'd15, 11'd21:         arp_bad <= frame_data != 8'h01;
-            11'd16:                 arp_bad <= frame_data != 8'h08;
-            11'd18:                 arp_bad <= frame_data != 8'h06;
-            11'd19:                 arp_bad <= frame_data != 8'h04;
-            11'd38, 11'd39, 11'd40, 11'd41:
-                                    arp_bad <= frame_data != ip_expected[31:24];
-            default:                arp_bad <= 1'b0;
-            endcase
+            // single positions of the parser
+            at_length_need    <= count == 11'd18;
+            at_checksum_fold  <= count == 11'd35;
+            at_checksum_check <= count == 11'd36;
+            at_udp_total      <= count == 11'd40;
+            at_lengths        <= count == 11'd41;
+            at_op             <= count == 11'd42;
+            at_count          <= count == 11'd43;
+            at_count_check    <= count == 11'd44;
 
-            case (count)
-            11'd14:  ip_bad <= frame_data != 8'h45;
-            11'd20:  ip_bad <= frame_data[5:0] != 6'd0;
-            11'd21:  ip_bad <= frame_data != 8'h00;
-            11'd23:  ip_bad <= frame_data != 8'd17;
-            11'd30, 11'd31, 11'd32, 11'd33:
-                     ip_bad <= frame_data != ip_expected[31:24];
-            11'd36:  ip_bad <= frame_data != REQUEST_PORT[15:8];
-            11'd37:  ip_bad <= frame_data != REQUEST_PORT[7:0];
-            default: ip_bad <= 1'b0;
-            endcase
+            // header checks
+            arp_bad <= arp_check && frame_data != arp_expected;
+            ip_bad  <= ip_check && (frame_data[5:0] != ip_reference[5:0] ||
+                                    ip_whole && frame_data[7:6] != ip_reference[7:6]);
+
+            // rules of the next byte
+            if (frame_end) begin
+                header_mark <= {{(MARKS-1){1'b0}}, 1'b1};
+                arp_check   <= 1'b0;
+                ip_check    <= 1'b0;
+            end else if (frame_valid) begin
+                header_mark <= header_mark << 1;
+                arp_check   <= arp_next[9];
+                arp_address <= arp_next[8];
+                arp_value   <= arp_next[7:0];
+                ip_check    <= ip_next[10];
+                ip_address  <= ip_next[9];
+                ip_whole    <= ip_next[8];
+                ip_value    <= ip_next[7:0];
+            end
         end
 
     // ------------------------------------------------------------------------
@@ -183,7 +275,11 @@ module eth_rx_parse #(
     reg  [15:0] udp_length;
     reg  [16:0] needed_length;
     reg  [15:0] udp_total;
-    reg         lengths_agree;
+    reg         lengths_equal;
+    reg         udp_long;
+    reg  [12:0] udp_entries;
+    reg         udp_aligned;
+    reg         count_fits;
     reg         long_enough;
     reg         count_matches;
     reg         buffer_claimed;
@@ -200,11 +296,8 @@ module eth_rx_parse #(
 
     wire arp_accept        = is_arp && arp_fields_ok && (dest_card || dest_broadcast);
     wire request_candidate = is_ipv4 && dest_card && ip_fields_ok && checksum_ok;
-    wire length_consistent = long_enough && lengths_agree;
+    wire length_consistent = long_enough && lengths_equal && udp_long;
     wire op_known          = request_op == 8'd1 || request_op == 8'd2;
-
-    wire        count_legal         = request_count != 8'd0 && request_count <= 8'd32;
-    wire [15:0] expected_udp_length = 16'd16 + {5'd0, request_count, 3'b000};
 
     // ------------------------------------------------------------------------
     // Parser
@@ -224,7 +317,11 @@ module eth_rx_parse #(
             checksum_fold           <= 17'd0;
             needed_length           <= 17'd0;
             udp_total               <= 16'd0;
-            lengths_agree           <= 1'b0;
+            lengths_equal           <= 1'b0;
+            udp_long                <= 1'b0;
+            udp_entries             <= 13'd0;
+            udp_aligned             <= 1'b0;
+            count_fits              <= 1'b0;
             long_enough             <= 1'b0;
             count_matches           <= 1'b0;
             total_length            <= 16'd0;
@@ -305,26 +402,36 @@ module eth_rx_parse #(
                     udp_length <= {udp_length[7:0], data};
 
                 // checks on whole fields, a byte or two after each field
-                if (position == 11'd18)
+                if (at_length_need)
                     needed_length <= {1'b0, total_length} + 17'd18;
-                if (position == 11'd35)
+                if (at_checksum_fold)
                     checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-                if (position == 11'd36)
+                if (at_checksum_check)
                     checksum_ok <= checksum_final == 16'hFFFF;
-                if (position == 11'd40)
-                    udp_total <= udp_length + 16'd20;
-                if (position == 11'd41)
-                    lengths_agree <= total_length == udp_total && udp_length >= 16'd16;
-                if (position == 11'd44)
-                    count_matches <= count_legal && udp_length == expected_udp_length;
+                if (at_udp_total) begin
+                    udp_total   <= udp_length + 16'd20;
+                    udp_entries <= udp_length[15:3] - 13'd2;
+                    udp_aligned <= udp_length[2:0] == 3'd0;
+                end
+                if (at_lengths) begin
+                    lengths_equal <= total_length == udp_total;
+                    udp_long      <= udp_length >= 16'd16;
+                end
+
+                // the UDP length must be 16 + 8 x count, with 1 to 32 entries
+                if (at_count_check)
+                    count_matches <= count_fits && udp_aligned &&
+                                     udp_entries == {5'd0, request_count};
 
                 // request header
-                if (position == 11'd42) begin
+                if (at_op) begin
                     request_op     <= data;
                     buffer_claimed <= request_free;
                 end
-                if (position == 11'd43)
+                if (at_count) begin
                     request_count <= data;
+                    count_fits    <= data != 8'd0 && data <= 8'd32;
+                end
                 if (at_sequence)
                     request_sequence <= {request_sequence[23:0], data};
 
