@@ -18,12 +18,15 @@ module eth_mac_tx (
     output reg        tx_en
 );
 
-    localparam [2:0] S_IDLE     = 3'd0,
-                     S_PREAMBLE = 3'd1,
-                     S_DATA     = 3'd2,
-                     S_PAD      = 3'd3,
-                     S_FCS      = 3'd4,
-                     S_GAP      = 3'd5;
+    // one-hot state
+    localparam integer IDLE     = 0,
+                       PREAMBLE = 1,
+                       DATA     = 2,
+                       PAD      = 3,
+                       FCS      = 4,
+                       GAP      = 5;
+
+    localparam [5:0] S_IDLE = 6'b000001;
 
     localparam [5:0] MINIMUM_BYTES = 6'd60;
 
@@ -32,7 +35,7 @@ module eth_mac_tx (
     // ------------------------------------------------------------------------
     // Sequence: one byte a cycle into the output stage
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
+    reg  [5:0]  state;
     reg  [3:0]  count;
     reg  [5:0]  short;
 
@@ -46,8 +49,26 @@ module eth_mac_tx (
     reg data_phase;
 
     assign byte_ready  = data_phase;
-    assign mac_ready   = state == S_IDLE;
-    assign mac_sending = state != S_IDLE && state != S_GAP;
+    assign mac_ready   = state[IDLE];
+    assign mac_sending = !state[IDLE] && !state[GAP];
+
+    // next state, a sum of its transitions for each one-hot bit
+    wire preamble_done = count == 4'd7;
+    wire data_done     = byte_last;
+    wire pad_done      = short == 6'd1;
+    wire fcs_done      = count[1:0] == 2'd3;
+    wire gap_done      = count == GAP_BYTES - 4'd1;
+    wire pad_needed    = short[5:1] != 5'd0;
+
+    wire [5:0] state_next;
+
+    assign state_next[IDLE]     = (state[IDLE] && !frame_start) || (state[GAP] && gap_done);
+    assign state_next[PREAMBLE] = (state[IDLE] && frame_start) || (state[PREAMBLE] && !preamble_done);
+    assign state_next[DATA]     = (state[PREAMBLE] && preamble_done) || (state[DATA] && !data_done);
+    assign state_next[PAD]      = (state[DATA] && data_done && pad_needed) || (state[PAD] && !pad_done);
+    assign state_next[FCS]      = (state[DATA] && data_done && !pad_needed) ||
+                                  (state[PAD] && pad_done) || (state[FCS] && !fcs_done);
+    assign state_next[GAP]      = (state[FCS] && fcs_done) || (state[GAP] && !gap_done);
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
@@ -71,64 +92,52 @@ module eth_mac_tx (
             stage_byte      <= 8'h00;
             stage_fcs_index <= count[1:0];
 
-            case (state)
-            S_IDLE: begin
-                count <= 4'd0;
-                if (frame_start)
-                    state <= S_PREAMBLE;
-            end
+            state <= state_next;
 
-            S_PREAMBLE: begin
+            if (state[IDLE])
+                count <= 4'd0;
+
+            if (state[PREAMBLE]) begin
                 stage_enable <= 1'b1;
-                stage_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
-                stage_first  <= count == 4'd7;
+                stage_byte   <= preamble_done ? 8'hD5 : 8'h55;
+                stage_first  <= preamble_done;
                 count        <= count + 4'd1;
                 short        <= MINIMUM_BYTES;
-                if (count == 4'd7) begin
-                    state      <= S_DATA;
+                if (preamble_done)
                     data_phase <= 1'b1;
-                end
             end
 
-            S_DATA: begin
+            if (state[DATA]) begin
                 stage_enable <= 1'b1;
                 stage_summed <= 1'b1;
                 stage_byte   <= byte_data;
                 // short counts the bytes still missing to the minimum frame
                 if (short != 6'd0)
                     short <= short - 6'd1;
-                if (byte_last) begin
+                if (data_done) begin
                     count      <= 4'd0;
                     data_phase <= 1'b0;
-                    state      <= short[5:1] != 5'd0 ? S_PAD : S_FCS;
                 end
             end
 
-            S_PAD: begin
+            if (state[PAD]) begin
                 stage_enable <= 1'b1;
                 stage_summed <= 1'b1;
                 short        <= short - 6'd1;
-                if (short == 6'd1)
-                    state <= S_FCS;
             end
 
-            S_FCS: begin
+            if (state[FCS]) begin
                 stage_enable <= 1'b1;
                 stage_fcs    <= 1'b1;
                 count        <= count + 4'd1;
-                if (count[1:0] == 2'd3) begin
+                if (fcs_done) begin
                     count      <= 4'd0;
                     frame_done <= 1'b1;
-                    state      <= S_GAP;
                 end
             end
 
-            default: begin
+            if (state[GAP])
                 count <= count + 4'd1;
-                if (count == GAP_BYTES - 4'd1)
-                    state <= S_IDLE;
-            end
-            endcase
         end
 
     // ------------------------------------------------------------------------

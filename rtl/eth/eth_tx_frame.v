@@ -69,17 +69,20 @@ module eth_tx_frame #(
     output wire        idle
 );
 
-    localparam [1:0] K_ARP      = 2'd0,
-                     K_RESPONSE = 2'd1,
-                     K_RECORDS  = 2'd2,
-                     K_CLIP     = 2'd3;
+    // frame kind and state, both one-hot
+    localparam integer K_ARP      = 0,
+                       K_RESPONSE = 1,
+                       K_RECORDS  = 2,
+                       K_CLIP     = 3;
 
-    localparam [2:0] S_IDLE    = 3'd0,
-                     S_SETUP   = 3'd1,
-                     S_READY   = 3'd2,
-                     S_SEND    = 3'd3,
-                     S_WAIT    = 3'd4,
-                     S_DISCARD = 3'd5;
+    localparam integer IDLE    = 0,
+                       SETUP   = 1,
+                       READY   = 2,
+                       SEND    = 3,
+                       WAIT    = 4,
+                       DISCARD = 5;
+
+    localparam [5:0] S_IDLE = 6'b000001;
 
     localparam [5:0]  RECORDS_PER_FRAME = 6'd32;
     localparam [9:0]  CLIP_TOTAL        = CLIP_WORDS[9:0];
@@ -108,8 +111,8 @@ module eth_tx_frame #(
     // ------------------------------------------------------------------------
     // Selection
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
-    reg  [1:0]  kind;
+    reg  [5:0]  state;
+    reg  [3:0]  kind;
     reg  [47:0] sender_mac;
     reg  [31:0] sender_ip;
     reg  [47:0] dest_mac;
@@ -125,24 +128,32 @@ module eth_tx_frame #(
     reg  [9:0]  total_words;
     reg  [3:0]  word_bytes;
     reg  [8:0]  discard_count;
+    reg         discard_last;
     reg  [5:0]  record_count;
     reg         records_ready;
 
     // The choice of the next frame is made one-hot in the cycle before it is
-    // used, and the first cycle in S_IDLE is skipped so that a request just
+    // used, and the first idle cycle is skipped so that a request just
     // served has had time to fall. Lengths are prepared the same way.
     reg         choose_arp;
     reg         choose_response;
     reg         choose_records;
     reg         choose_clip;
+    reg  [3:0]  source;
     reg         pick;
     reg  [5:0]  record_count_q;
     reg  [10:0] record_length;
     reg  [10:0] response_length;
 
-    wire arp_wanted = arp_pending & ~hold;
-    wire choosing   = choose_arp | choose_response | choose_records | choose_clip;
-    wire starting   = pick & choosing;
+    // transmit order, a quiesce holds everything but responses
+    wire arp_wanted    = arp_pending & ~hold;
+    wire response_next = response_pending & ~arp_wanted;
+    wire records_next  = records_ready & ~hold & ~arp_pending & ~response_pending;
+    wire clip_next     = clip_frame_ready & ~hold & ~arp_pending & ~response_pending &
+                         ~records_ready;
+
+    wire choosing = choose_arp | choose_response | choose_records | choose_clip;
+    wire starting = pick & choosing;
 
     // ------------------------------------------------------------------------
     // IPv4 header checksum
@@ -232,15 +243,17 @@ module eth_tx_frame #(
 
     wire [7:0] header_select = quad_current[8*header_index[1:0] +: 8];
 
+    // sending is high exactly in SEND
     wire advance     = sending && byte_ready;
     wire next_header = more_header;
-    wire load_word   = advance && !next_header && (in_header || word_end);
+    wire word_due    = !next_header && (in_header || word_end);
+    wire load_word   = advance && word_due;
 
     // A fetch waits until the next word has been taken. Data comes two
     // cycles later, still a cycle ahead of need for four-byte words.
     wire fetch_wanted = words_left != 10'd0 && !next_valid && !fetch_pending && !fetch_arrive;
-    wire fetch_issue  = (state == S_SETUP || state == S_READY || state == S_SEND) &&
-                        kind != K_ARP && fetch_wanted;
+    wire fetch_issue  = (state[SETUP] || state[READY] || state[SEND]) &&
+                        !kind[K_ARP] && fetch_wanted;
 
     always @(*) begin
         response_read_address = words_fetched[5:0];
@@ -253,29 +266,45 @@ module eth_tx_frame #(
 
     assign record_take      = take_request;
     assign clip_pop         = pop_request;
-    assign clip_frame_taken = (state == S_WAIT && frame_done && kind == K_CLIP) ||
-                              (state == S_DISCARD && discard_count == CLIP_LAST);
+    assign clip_frame_taken = (state[WAIT] && frame_done && kind[K_CLIP]) ||
+                              (state[DISCARD] && discard_last);
 
-    wire [63:0] fetched_word = kind == K_RECORDS  ? record_read_data :
-                               kind == K_RESPONSE ? {response_read_data, 32'd0} :
-                                                    {clip_read_data, 32'd0};
+    wire [63:0] fetched_word = kind[K_RECORDS]  ? record_read_data :
+                               kind[K_RESPONSE] ? {response_read_data, 32'd0} :
+                                                  {clip_read_data, 32'd0};
 
-    wire finishing = state == S_WAIT && frame_done;
+    wire finishing = state[WAIT] && frame_done;
 
-    assign arp_sent          = finishing && kind == K_ARP;
-    assign response_sent     = finishing && kind == K_RESPONSE;
-    assign record_frame_done = finishing && kind == K_RECORDS;
+    assign arp_sent          = finishing && kind[K_ARP];
+    assign response_sent     = finishing && kind[K_RESPONSE];
+    assign record_frame_done = finishing && kind[K_RECORDS];
 
-    wire active = state != S_IDLE;
-    assign response_busy = active && kind == K_RESPONSE;
-    assign record_busy   = active && kind == K_RECORDS;
-    assign clip_busy     = active && kind == K_CLIP;
+    wire active = !state[IDLE];
+    assign response_busy = active && kind[K_RESPONSE];
+    assign record_busy   = active && kind[K_RECORDS];
+    assign clip_busy     = active && kind[K_CLIP];
     assign idle          = !active;
+
+    // next state, a sum of its transitions for each one-hot bit
+    wire start_here    = state[IDLE] && starting;
+    wire start_discard = choose_clip && !bound;
+    wire setup_done    = setup_step == 4'd8;
+    wire send_done     = advance && byte_last;
+
+    wire [5:0] state_next;
+
+    assign state_next[IDLE]    = (state[IDLE] && !starting) || (state[WAIT] && frame_done) ||
+                                 (state[DISCARD] && discard_last);
+    assign state_next[SETUP]   = (start_here && !start_discard) || (state[SETUP] && !setup_done);
+    assign state_next[READY]   = (state[SETUP] && setup_done) || (state[READY] && !mac_ready);
+    assign state_next[SEND]    = (state[READY] && mac_ready) || (state[SEND] && !send_done);
+    assign state_next[WAIT]    = (state[SEND] && send_done) || (state[WAIT] && !frame_done);
+    assign state_next[DISCARD] = (start_here && start_discard) || (state[DISCARD] && !discard_last);
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
             state              <= S_IDLE;
-            kind               <= K_ARP;
+            kind               <= 4'd0;
             sender_mac         <= 48'd0;
             sender_ip          <= 32'd0;
             dest_mac           <= 48'd0;
@@ -313,6 +342,7 @@ module eth_tx_frame #(
             choose_response    <= 1'b0;
             choose_records     <= 1'b0;
             choose_clip        <= 1'b0;
+            source             <= 4'd0;
             pick               <= 1'b0;
             record_count_q     <= 6'd0;
             record_length      <= 11'd0;
@@ -331,18 +361,17 @@ module eth_tx_frame #(
             pop_request        <= 1'b0;
             fetch_arrive       <= 1'b0;
             discard_count      <= 9'd0;
+            discard_last       <= CLIP_LAST == 9'd0;
         end else begin
             frame_start        <= 1'b0;
             count_record_frame <= 1'b0;
             count_clip_frame   <= 1'b0;
 
-            // transmit order, a quiesce holds everything but responses
             choose_arp      <= arp_wanted;
-            choose_response <= response_pending & ~arp_wanted;
-            choose_records  <= records_ready & ~hold & ~arp_pending & ~response_pending;
-            choose_clip     <= clip_frame_ready & ~hold & ~arp_pending & ~response_pending &
-                               ~records_ready;
-            pick            <= state == S_IDLE;
+            choose_response <= response_next;
+            choose_records  <= records_next;
+            choose_clip     <= clip_next;
+            pick            <= state[IDLE];
             record_count_q  <= record_count;
             record_length   <= {record_count + 6'd1, 5'd18};
             response_length <= 11'd58 + {2'd0, response_entries, 3'd0};
@@ -353,8 +382,8 @@ module eth_tx_frame #(
                              (record_available >= {3'd0, RECORDS_PER_FRAME} || record_flush);
 
             // word fetch
-            take_request  <= fetch_issue && kind == K_RECORDS && words_fetched[1:0] == 2'd3;
-            pop_request   <= (fetch_issue && kind == K_CLIP) || state == S_DISCARD;
+            take_request  <= fetch_issue && kind[K_RECORDS] && words_fetched[1:0] == 2'd3;
+            pop_request   <= (fetch_issue && kind[K_CLIP]) || state[DISCARD];
             fetch_pending <= fetch_issue;
             fetch_arrive  <= fetch_pending;
             if (fetch_issue) begin
@@ -367,8 +396,7 @@ module eth_tx_frame #(
             end else if (load_word)
                 next_valid <= 1'b0;
 
-            case (state)
-            S_IDLE: begin
+            if (state[IDLE]) begin
                 header_index    <= 6'd56;
                 quad_index      <= 4'd13;
                 last_byte       <= 1'b0;
@@ -382,51 +410,56 @@ module eth_tx_frame #(
                 checksum_sum    <= 19'h0C511;
                 is_arp          <= pick && choose_arp;
 
+                // The frame is described again in every idle cycle from the
+                // choice of that cycle, so the last load is the one of the
+                // cycle that starts it. Nothing reads these while idle, and
+                // their enables carry no start decision. source is a copy of
+                // the choice kept for these loads, so that the choice itself
+                // drives only the start.
+                source <= {clip_next, records_next, response_next, arp_wanted};
+
+                kind           <= source;
+                sender_mac     <= {48{source[K_ARP]}} & arp_card_mac |
+                                  {48{source[K_RESPONSE]}} & response_card_mac |
+                                  {48{source[K_RECORDS] | source[K_CLIP]}} & card_mac;
+                sender_ip      <= {32{source[K_ARP]}} & arp_card_ip |
+                                  {32{source[K_RESPONSE]}} & response_card_ip |
+                                  {32{source[K_RECORDS] | source[K_CLIP]}} & card_ip;
+                dest_mac       <= {48{source[K_ARP]}} & arp_mac |
+                                  {48{source[K_RESPONSE]}} & response_mac |
+                                  {48{source[K_RECORDS] | source[K_CLIP]}} & binding_mac;
+                dest_ip        <= {32{source[K_ARP]}} & arp_ip |
+                                  {32{source[K_RESPONSE]}} & response_ip |
+                                  {32{source[K_RECORDS] | source[K_CLIP]}} & binding_ip;
+                dest_port      <= {16{source[K_RESPONSE]}} & response_port |
+                                  {16{source[K_RECORDS] | source[K_CLIP]}} & binding_port;
+                stream         <= {6'd0, source[K_RECORDS] | source[K_CLIP],
+                                   source[K_RESPONSE] | source[K_CLIP]};
+                entry_count    <= {10'd0, {6{source[K_RESPONSE]}} & response_entries |
+                                          {6{source[K_RECORDS]}} & record_count_q |
+                                          {5'd0, source[K_CLIP]}};
+                frame_sequence <= {32{source[K_RESPONSE]}} & response_sequence |
+                                  {32{source[K_RECORDS]}} & record_frame_sequence |
+                                  {32{source[K_CLIP]}} & clip_frame_sequence;
+                frame_length   <= {11{source[K_ARP]}} & 11'd42 |
+                                  {11{source[K_RESPONSE]}} & response_length |
+                                  {11{source[K_RECORDS]}} & record_length |
+                                  {11{source[K_CLIP]}} & CLIP_LENGTH;
+                payload_start  <= source[K_ARP] ? 6'd42 : source[K_RESPONSE] ? 6'd58 : 6'd50;
+                total_words    <= {10{source[K_RESPONSE]}} & {3'd0, response_entries, 1'b0} |
+                                  {10{source[K_RECORDS]}} & {2'd0, record_count_q, 2'd0} |
+                                  {10{source[K_CLIP]}} & CLIP_TOTAL;
+                word_bytes     <= source[K_RECORDS] ? 4'd8 : 4'd4;
+                discard_count  <= 9'd0;
+                discard_last   <= CLIP_LAST == 9'd0;
+
                 if (starting) begin
-                    kind <= choose_arp      ? K_ARP      :
-                            choose_response ? K_RESPONSE :
-                            choose_records  ? K_RECORDS  : K_CLIP;
-
-                    sender_mac     <= {48{choose_arp}} & arp_card_mac |
-                                      {48{choose_response}} & response_card_mac |
-                                      {48{choose_records | choose_clip}} & card_mac;
-                    sender_ip      <= {32{choose_arp}} & arp_card_ip |
-                                      {32{choose_response}} & response_card_ip |
-                                      {32{choose_records | choose_clip}} & card_ip;
-                    dest_mac       <= {48{choose_arp}} & arp_mac |
-                                      {48{choose_response}} & response_mac |
-                                      {48{choose_records | choose_clip}} & binding_mac;
-                    dest_ip        <= {32{choose_arp}} & arp_ip |
-                                      {32{choose_response}} & response_ip |
-                                      {32{choose_records | choose_clip}} & binding_ip;
-                    dest_port      <= {16{choose_response}} & response_port |
-                                      {16{choose_records | choose_clip}} & binding_port;
-                    stream         <= {6'd0, choose_records | choose_clip,
-                                       choose_response | choose_clip};
-                    entry_count    <= {10'd0, {6{choose_response}} & response_entries |
-                                              {6{choose_records}} & record_count_q |
-                                              {5'd0, choose_clip}};
-                    frame_sequence <= {32{choose_response}} & response_sequence |
-                                      {32{choose_records}} & record_frame_sequence |
-                                      {32{choose_clip}} & clip_frame_sequence;
-                    frame_length   <= {11{choose_arp}} & 11'd42 |
-                                      {11{choose_response}} & response_length |
-                                      {11{choose_records}} & record_length |
-                                      {11{choose_clip}} & CLIP_LENGTH;
-                    payload_start  <= choose_arp ? 6'd42 : choose_response ? 6'd58 : 6'd50;
-                    total_words    <= {10{choose_response}} & {3'd0, response_entries, 1'b0} |
-                                      {10{choose_records}} & {2'd0, record_count_q, 2'd0} |
-                                      {10{choose_clip}} & CLIP_TOTAL;
-                    word_bytes     <= choose_records ? 4'd8 : 4'd4;
-                    discard_count  <= 9'd0;
-
                     count_record_frame <= choose_records;
                     count_clip_frame   <= choose_clip & bound;
-                    state              <= choose_clip & ~bound ? S_DISCARD : S_SETUP;
                 end
             end
 
-            S_SETUP: begin
+            if (state[SETUP]) begin
                 // terms are registered a step before they are added
                 setup_step      <= setup_step + 4'd1;
                 checksum_addend <= checksum_term;
@@ -438,66 +471,58 @@ module eth_tx_frame #(
                 end
                 if (setup_step == 4'd7)
                     checksum_fold <= {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
-                if (setup_step == 4'd8) begin
+                if (setup_done) begin
                     checksum     <= checksum_final;
                     header_value <= dest_mac[47:40];
                     quad_current <= header_bytes[32*14 +: 32];
                     bytes_left   <= frame_length - 11'd1;
                     header_left  <= payload_start - 6'd1;
                     more_header  <= payload_start != 6'd1;
-                    state        <= S_READY;
                 end
             end
 
-            S_READY:
-                if (mac_ready) begin
-                    frame_start <= 1'b1;
-                    sending     <= 1'b1;
-                    state       <= S_SEND;
+            if (state[READY] && mac_ready) begin
+                frame_start <= 1'b1;
+                sending     <= 1'b1;
+            end
+
+            if (advance) begin
+                bytes_left   <= bytes_left - 11'd1;
+                last_byte    <= bytes_left == 11'd1;
+                in_header    <= next_header;
+                header_value <= header_select;
+                header_index <= header_index - 6'd1;
+                if (header_index[1:0] == 2'd0) begin
+                    quad_current <= quad_next;
+                    quad_index   <= quad_index - 4'd1;
+                end
+                if (more_header) begin
+                    header_left <= header_left - 6'd1;
+                    more_header <= header_left[5:1] != 5'd0;
                 end
 
-            S_SEND:
-                if (advance) begin
-                    bytes_left   <= bytes_left - 11'd1;
-                    last_byte    <= bytes_left == 11'd1;
-                    in_header    <= next_header;
-                    header_value <= header_select;
-                    header_index <= header_index - 6'd1;
-                    if (header_index[1:0] == 2'd0) begin
-                        quad_current <= quad_next;
-                        quad_index   <= quad_index - 4'd1;
-                    end
-                    if (more_header) begin
-                        header_left <= header_left - 6'd1;
-                        more_header <= header_left[5:1] != 5'd0;
-                    end
-
-                    if (load_word) begin
-                        word_shift   <= word_next;
-                        byte_in_word <= 4'd0;
-                        word_end     <= word_bytes == 4'd1;
-                    end else if (!in_header) begin
-                        word_shift   <= {word_shift[55:0], 8'h00};
-                        byte_in_word <= byte_in_word + 4'd1;
-                        word_end     <= byte_in_word + 4'd2 == word_bytes;
-                    end
-
-                    if (byte_last) begin
-                        sending <= 1'b0;
-                        state   <= S_WAIT;
-                    end
+                // The word shifts in header bytes as well, where nothing
+                // reads it, so that its enable is advance alone.
+                if (word_due) begin
+                    word_shift   <= word_next;
+                    byte_in_word <= 4'd0;
+                    word_end     <= word_bytes == 4'd1;
+                end else begin
+                    word_shift   <= {word_shift[55:0], 8'h00};
+                    byte_in_word <= byte_in_word + 4'd1;
+                    word_end     <= byte_in_word + 4'd2 == word_bytes;
                 end
 
-            S_WAIT:
-                if (frame_done)
-                    state <= S_IDLE;
+                if (byte_last)
+                    sending <= 1'b0;
+            end
 
-            default: begin
+            if (state[DISCARD]) begin
                 discard_count <= discard_count + 9'd1;
-                if (discard_count == CLIP_LAST)
-                    state <= S_IDLE;
+                discard_last  <= discard_count == CLIP_LAST - 9'd1;
             end
-            endcase
+
+            state <= state_next;
         end
 
 endmodule
