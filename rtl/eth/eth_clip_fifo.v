@@ -35,6 +35,7 @@ module eth_clip_fifo #(
 
     localparam [10:0] DEPTH     = 11'd1024;
     localparam [8:0]  LAST_WORD = FRAME_WORDS[8:0] - 9'd1;
+    localparam        ONE_WORD  = LAST_WORD == 9'd0;
 
     function [10:0] to_gray(input [10:0] value);
         to_gray = value ^ {1'b0, value[10:1]};
@@ -72,10 +73,22 @@ module eth_clip_fifo #(
 
     reg  [1:0]  mode;
     reg  [8:0]  word_count;
+    reg         word_last;
     reg  [10:0] write_pointer;
+    reg  [10:0] write_following;
     wire [10:0] read_gray_at_mem;
     reg  [10:0] read_at_mem;
+    reg  [10:0] fill;
     reg         space;
+
+    // The read pointer is decoded from Gray in two cycles, the upper six bits
+    // first, as in the record queue.
+    reg  [5:0]  read_upper;
+    reg  [4:0]  read_lower_gray;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] upper_binary = from_gray({read_gray_at_mem[10:5], 5'd0});
+    wire [10:0] lower_binary = from_gray({5'd0, read_upper[0], read_lower_gray});
+    /* verilator lint_on UNUSEDSIGNAL */
 
     fdf_sync_bits #(.WIDTH(11), .STAGES(3)) sync_read (
         .clk(mem_clk), .reset(mem_rst),
@@ -85,7 +98,14 @@ module eth_clip_fifo #(
 
     wire accept      = clip_valid && clip_ready;
     wire store       = mem_open && space && (mode == M_PAD || (mode == M_NORMAL && accept));
-    wire frame_close = store && word_count == LAST_WORD;
+    // word_last is word_count == LAST_WORD, prepared with the count
+    wire frame_close = store && word_last;
+
+    // The fill level is registered for both outcomes of store, so that only
+    // a compare is left ahead of space. The read pointer in it is three
+    // cycles behind its synchronizer, which can only hold space back.
+    wire [10:0] fill_held   = write_pointer - read_at_mem;
+    wire [10:0] fill_stored = write_following - read_at_mem;
 
     // read data comes two cycles after its address
     eth_block_ram #(.WIDTH(32)) fifo_ram (
@@ -113,16 +133,26 @@ module eth_clip_fifo #(
 
     always @(posedge mem_clk or posedge mem_rst)
         if (mem_rst) begin
-            read_at_mem    <= 11'd0;
-            space          <= 1'b0;
-            mode           <= M_NORMAL;
-            word_count     <= 9'd0;
-            write_pointer  <= 11'd0;
+            read_upper      <= 6'd0;
+            read_lower_gray <= 5'd0;
+            read_at_mem     <= 11'd0;
+            fill            <= 11'd0;
+            space           <= 1'b0;
+            mode            <= M_NORMAL;
+            word_count      <= 9'd0;
+            word_last       <= ONE_WORD;
+            write_pointer   <= 11'd0;
+            write_following <= 11'd1;
         end else if (mem_clear) begin
-            read_at_mem    <= 11'd0;
-            space          <= 1'b0;
-            word_count     <= 9'd0;
-            write_pointer  <= 11'd0;
+            read_upper      <= 6'd0;
+            read_lower_gray <= 5'd0;
+            read_at_mem     <= 11'd0;
+            fill            <= 11'd0;
+            space           <= 1'b0;
+            word_count      <= 9'd0;
+            word_last       <= ONE_WORD;
+            write_pointer   <= 11'd0;
+            write_following <= 11'd1;
 
             // the source is still inside the frame that was cut
             if (mode == M_NORMAL && word_count != 9'd0)
@@ -130,14 +160,20 @@ module eth_clip_fifo #(
             else if (mode == M_PAD)
                 mode <= M_NORMAL;
         end else begin
+            read_upper      <= upper_binary[10:5];
+            read_lower_gray <= read_gray_at_mem[4:0];
+            read_at_mem     <= {read_upper, lower_binary[4:0]};
+            fill            <= store ? fill_stored : fill_held;
+
             // Space is judged a cycle late, so two words are kept in hand for
             // the writes that can happen before it catches up.
-            read_at_mem <= from_gray(read_gray_at_mem);
-            space       <= write_pointer - read_at_mem < DEPTH - 11'd2;
+            space <= fill < DEPTH - 11'd2;
 
             if (store) begin
-                write_pointer <= write_pointer + 11'd1;
-                word_count    <= frame_close ? 9'd0 : word_count + 9'd1;
+                write_pointer   <= write_following;
+                write_following <= write_following + 11'd1;
+                word_count      <= frame_close ? 9'd0 : word_count + 9'd1;
+                word_last       <= frame_close ? ONE_WORD : word_count == LAST_WORD - 9'd1;
             end
 
             case (mode)
@@ -159,11 +195,15 @@ module eth_clip_fifo #(
     // Read side
     // ------------------------------------------------------------------------
     reg  [2:0]  frames_read;
+    reg  [2:0]  frames_read_gray;
     wire [2:0]  frames_gray_at_tx;
     wire [2:0]  frames_at_tx = count_binary(frames_gray_at_tx);
     reg  [2:0]  lost_count;
 
-    initial frames_read = 3'd0;
+    initial begin
+        frames_read      = 3'd0;
+        frames_read_gray = 3'd0;
+    end
 
     fdf_sync_bits #(.WIDTH(3), .STAGES(3)) sync_frames (
         .clk(eth_tx_clk), .reset(1'b0),
@@ -171,15 +211,20 @@ module eth_clip_fifo #(
 
     wire [2:0] frames_held = frames_at_tx - frames_read;
 
-    assign frame_ready      = tx_open && frames_held != 3'd0;
+    // a frame is held when the counts differ, which the Gray codes show
+    // without a conversion
+    assign frame_ready      = tx_open && frames_gray_at_tx != frames_read_gray;
     assign event_frame_lost = lost_count != 3'd0;
 
     // frames still held while the crossing is cleared are lost
     always @(posedge eth_tx_clk)
-        if (tx_clear)
-            frames_read <= frames_at_tx;
-        else if (frame_taken)
-            frames_read <= frames_read + 3'd1;
+        if (tx_clear) begin
+            frames_read      <= frames_at_tx;
+            frames_read_gray <= frames_gray_at_tx;
+        end else if (frame_taken) begin
+            frames_read      <= frames_read + 3'd1;
+            frames_read_gray <= count_gray(frames_read + 3'd1);
+        end
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst)

@@ -162,7 +162,7 @@ module eth_record_queue (
     reg  [8:0]  release_gray;
     wire [8:0]  release_gray_at_pix;
     wire [8:0]  release_at_pix = from_gray(release_gray_at_pix);
-    wire [1:0]  head_item      = order[order_head];
+    reg  [1:0]  head_item;
     wire [8:0]  filled         = write_pointer - release_at_pix;
     wire        space          = filled < DEPTH;
     wire        item_done      = writing && write_word == 2'd3;
@@ -230,6 +230,7 @@ module eth_record_queue (
             rec_sequence         <= 32'd0;
             event_record_dropped <= 1'b0;
             writing              <= 1'b0;
+            head_item            <= 2'd0;
             write_word           <= 2'd0;
             write_pointer        <= 9'd0;
             write_gray           <= 9'd0;
@@ -245,6 +246,12 @@ module eth_record_queue (
 
             // numbering and staging
             next_sequence <= next_sequence + {30'd0, items_entering};
+
+            // The head item is registered, to keep the order mux off the path
+            // into the EBR. An item enters at least a cycle before its
+            // writing starts, and no entry meets the head while it is written,
+            // so the register is current whenever it is used.
+            head_item <= order[order_head];
 
             for (index = 0; index < 4; index = index + 1) begin
                 if (range_enter && tail == index[1:0])
@@ -339,6 +346,16 @@ module eth_record_queue (
     reg  [8:0] available_count;
     reg        flush_seen;
 
+    // The write pointer is decoded from Gray in two cycles, the upper five
+    // bits first, because the whole chain was mapped seven LUTs deep. The
+    // parity of the upper bits carries into the lower ones.
+    reg  [4:0] write_upper;
+    reg  [3:0] write_lower_gray;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] upper_binary = from_gray({write_gray_at_tx[8:4], 4'd0});
+    wire [8:0] lower_binary = from_gray({4'd0, write_upper[0], write_lower_gray});
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire [8:0] mark_distance = flush_mark_at_tx - read_index;
 
     // read data comes two cycles after its address
@@ -355,13 +372,17 @@ module eth_record_queue (
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
-            write_at_tx     <= 9'd0;
-            available_count <= 9'd0;
-            flush_seen      <= 1'b0;
+            write_upper      <= 5'd0;
+            write_lower_gray <= 4'd0;
+            write_at_tx      <= 9'd0;
+            available_count  <= 9'd0;
+            flush_seen       <= 1'b0;
         end else begin
-            write_at_tx     <= from_gray(write_gray_at_tx);
-            available_count <= tx_open ? write_at_tx - read_index : 9'd0;
-            flush_seen      <= tx_open && mark_distance != 9'd0 && mark_distance <= DEPTH;
+            write_upper      <= upper_binary[8:4];
+            write_lower_gray <= write_gray_at_tx[3:0];
+            write_at_tx      <= {write_upper, lower_binary[3:0]};
+            available_count  <= tx_open ? write_at_tx - read_index : 9'd0;
+            flush_seen       <= tx_open && mark_distance != 9'd0 && mark_distance <= DEPTH;
         end
 
     // The read and release pointers survive an eth_tx reset. Reading then
