@@ -279,7 +279,7 @@ Register k occupies ``config_live[32k+31:32k]``. The reset values are parameters
 
 The counters of interface section 6.4 are kept in the register file, 33 of the 64 addresses from 0x200 to 0x23F. ``count_event[n]`` adds one to counter n in each cycle in which it is high. The 13 stripe counters 0x220 to 0x22C take their events from ``stripe_count`` instead, three bits each, which adds 0 to 4 per cycle, the sum of the four stripes' events registered once in the top level. A counter saturates at 0xFFFFFFFF, and a write of any value clears it.
 
-Every used counter has a free-running 10-bit tally of its events. A scanner visits one address of 0x200 to 0x23F in each pix cycle that no counter access takes. It adds the tally's growth since the last visit to the total in a 64-word block RAM, and it keeps the tally that it saw in a 64 x 10 distributed RAM. A counter access stops the scanner for three cycles, and the executor leaves at least three cycles between two accesses, so every counter is visited at least once in 131 pix cycles and its tally grows by at most 4 x 131 = 524, less than 1,024, between visits. A read returns the total without the events since the last visit, which is up to 64 pix cycles plus 3 for each counter access in between.
+Every used counter has a free-running 10-bit tally of its events. A scanner visits one address of 0x200 to 0x23F in each pix cycle that no counter access takes. It adds the tally's growth since the last visit to the total in a 64 x 32 distributed RAM, and it keeps the tally that it saw in a 64 x 10 distributed RAM. A counter access stops the scanner for three cycles, and the executor leaves at least three cycles between two accesses, so every counter is visited at least once in 131 pix cycles and its tally grows by at most 4 x 131 = 524, less than 1,024, between visits. A read returns the total without the events since the last visit, which is up to 64 pix cycles plus 3 for each counter access in between.
 
 A clear acts at the end of its strobe cycle. In the next cycle the total is written as zero and the tally of the strobe cycle is kept as the start of the next growth, so an event in the strobe cycle counts and the counter then reads 1. A read that follows a clear returns zero until the scanner has passed the counter. A counter can take one event in every cycle, and a stripe counter four, without loss or delay beyond the scan.
 
@@ -388,28 +388,28 @@ clip FIFO              1,024 x 32      2 DP16KD         mem       eth_tx, 2 cycl
 request buffer         64 x 32         distributed      eth_rx    pix, 1 cycle
 response buffer        64 x 32         distributed      pix       eth_tx, 2 cycles
 range slots            4 x 104         distributed      pix       pix, 1 cycle
-counter totals         64 x 32         1 DP16KD         pix       pix, 1 cycle
-counter tallies seen   64 x 8          distributed      pix       pix, 1 cycle
+counter totals         64 x 32         distributed      pix       pix, 1 cycle
+counter tallies seen   64 x 10         distributed      pix       pix, 1 cycle
 =====================  ==============  ===============  ========  =====================
 
-The port uses 6 EBRs, which is the 12 KB of the plan. The register file uses one more.
+The port uses 6 EBRs, which is the 12 KB of the plan. The register file uses none, because the clock to output of an EBR without its output register (4.85 ns) left too little of the pix period for the saturating add of the counter totals.
 
 10.13 Implementation results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eth_core`` and ``fdf_regfile`` were each placed and routed out of context on LFE5U-85F-7BG554 with ``make -C tb/eth_smoke ooc`` (nextpnr-ecp5 with ``--out-of-context --placer static --seed 1``). The figures of that run are given in the next table. The run record holds the history and seeds 2 to 4 of ``eth_core``, which meet every target as well.
+``eth_core`` and ``fdf_regfile`` were each placed and routed out of context on LFE5U-85F-7BG554 with ``make -C tb/eth_smoke ooc SEED=n`` (nextpnr-ecp5 with ``--out-of-context --placer static``) on seeds 1 to 4. The lowest figure of the four seeds is given in the next table, and the run record holds every seed.
 
-===============  ============  ==========  ========  ======  ======  =====
-Unit             Clock         Target MHz  Fmax MHz  Result  LUTs    EBR
-===============  ============  ==========  ========  ======  ======  =====
-``eth_core``     eth_tx        167         169.6     met     5,774   6
-                 eth_rx        167         176.7     met
-                 mem           167         191.4     met
-                 pix           100         125.5     met
-``fdf_regfile``  pix           100         101.6     met     2,198   1
-===============  ============  ==========  ========  ======  ======  =====
+===============  ============  ==========  ================  ======  ======  =====
+Unit             Clock         Target MHz  Lowest Fmax MHz   Result  LUTs    EBR
+===============  ============  ==========  ================  ======  ======  =====
+``eth_core``     eth_tx        167         168.3             met     5,869   6
+                 eth_rx        167         198.7             met
+                 mem           167         199.2             met
+                 pix           100         122.3             met
+``fdf_regfile``  pix           100         115.8             met     2,197   0
+===============  ============  ==========  ================  ======  ======  =====
 
-The LUT column is the TRELLIS_COMB count of nextpnr, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.09 ns, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on seed 1. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3), which took it from 3,343 to 2,198 LUTs.
+The LUT column is the TRELLIS_COMB count of nextpnr on seed 1, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.05 ns on seed 1, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on one seed. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3).
 
 10.14 Verification
 ~~~~~~~~~~~~~~~~~~

@@ -59,8 +59,8 @@ What is met and what is open, with the commit and run behind each figure:
 | Directed top-level cases | 14 cases, each failing on the RTL before its mend, all pass: 216 passed, 0 failed with the CI modes | 0d694e1, runs/directed_faults.md |
 | Whole image synthesized and packed | 87,782 logic cells of 83,640 (105.0 %), 237 block RAMs of 208, 116 multipliers of 156: does not fit | e1ad981, `make ci` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
 | First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
-| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 102.1, 100.9, 102.5, 100.3; blob path with its core 99.43 (missed), 98.79 (missed), 97.47 (missed), 103.65; blob core 112.0, 108.4, 108.2, 108.1; feature core 119.5, 109.7, 113.6, 116.1; stitch 103.7, 106.6; aligner 113.9, 112.8, 123.5; register file 99.25 (missed), 102.1; filter 143.4 | runs/ooc_feature.md section 9, runs/ooc_blob.md section 11, runs/ooc_labeler.md, runs/ooc_stitch.md section 6, runs/ooc_link.md, runs/ooc_eth.md section 7, runs/ooc_filter.md |
-| Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 147.8, 152.6, 166.7 (missed), eth_rx 160.8, 161.1, 151.4 (missed) | runs/ooc_link.md, runs/ooc_eth.md section 7 |
+| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 102.1, 100.9, 102.5, 100.3; blob path with its core 99.43 (missed), 98.79 (missed), 97.47 (missed), 103.65; blob core 112.0, 108.4, 108.2, 108.1; feature core 119.5, 109.7, 113.6, 116.1; stitch 103.7, 106.6; aligner 113.9, 112.8, 123.5; register file 119.9, 121.3, 120.6, 115.8; filter 143.4 | runs/ooc_feature.md section 9, runs/ooc_blob.md section 11, runs/ooc_labeler.md, runs/ooc_stitch.md section 6, runs/ooc_link.md, runs/ooc_eth.md section 8, runs/ooc_filter.md |
+| Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 168.3, 189.6, 182.5, 191.6; eth_rx 214.2, 214.3, 202.7, 198.7; host port mem 199.2, 202.2, 202.5, 228.4 and pix 123.9, 128.2, 125.9, 122.3 | runs/ooc_link.md, runs/ooc_eth.md section 8 |
 
 ## Known issues
 
@@ -68,7 +68,7 @@ Every missed target, failing test and part not yet built, with its reason:
 
 1. **The image does not fit the device.** At commit e1ad981 it packs into 87,782 logic cells of 83,640 (105.0 %) and needs 237 block RAMs of 208 (114 %), before the SDRAM ring (`make ci`, synth and pack). It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
-3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seeds 1 to 3 (99.43, 98.79 and 97.47 MHz, runs/ooc_blob.md section 11), with routing three quarters of every worst path. The feature path passes by 0.3 % to 2.5 %. Since the card addresses travel with responses and ARP replies, `eth_core` misses eth_tx at 167 MHz on seeds 1 to 3 (147.8 to 166.7 MHz) and eth_rx on all three, on paths that do not pass through the new registers. With 10-bit counter tallies the register file misses 100 MHz on seed 1 (99.25 MHz) on the saturating adder of the totals (runs/ooc_eth.md section 7). None of these units is a third faster than its clock on every seed, which the full device will take back.
+3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seeds 1 to 3 (99.43, 98.79 and 97.47 MHz, runs/ooc_blob.md section 11), with routing three quarters of every worst path. The feature path passes by 0.3 % to 2.5 %. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8). None of these units is a third faster than its clock on every seed, which the full device will take back.
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
 6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once, and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).

@@ -6,13 +6,13 @@
 
 ```
 yosys -p "read_verilog <unit sources> rtl/common/fdf_sync_bits.v rtl/common/fdf_sync_count.v;
-          synth_ecp5 -top eth_core -json build/eth/eth_core.json"
+          synth_ecp5 -top eth_core -nowidelut -cmp2softlogic -json build/eth/eth_core.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --threads 3 \
              --seed 1 --json build/eth/eth_core.json --pre-pack build/eth/eth_core_clocks.py \
-             --report build/eth/eth_core_report.json
+             --report build/eth/eth_core_report_s1.json
 ```
 
-Seeds 2, 3 and 4 were run by hand with the same nextpnr command on the same netlist.
+`make -C tb/eth_smoke ooc SEED=n` places seed n, and its reports and logs carry the seed. Before section 8, seeds 2, 3 and 4 were run by hand with the same nextpnr command on the same netlist.
 
 ## 2. First version
 
@@ -141,3 +141,80 @@ ERROR: Max frequency for clock 'pix_clk': 99.25 MHz (FAIL at 100.00 MHz)
 ```
 
 In the whole image (`make synth`) the two fixes and the other changes of the same series take LUT4 from 52,336 to 52,407 and TRELLIS_FF from 60,474 to 60,735, with 237 DP16KD and 116 MULT18X18D before and after. The image was not packed.
+
+## 8. Margins restored after the card addresses and the stripe counters
+
+After the changes of section 7, `eth_core` missed eth_tx on every seed and eth_rx on three of four, and the register file missed 100 MHz on seed 1, although the worst eth_rx path did not pass through any new logic. The reports showed why the margins were so easily lost. The worst paths were five to seven LUTs deep with fanouts of up to 250, so a different placement moved them by 10 % to 20 %. Before the series, eth_rx had already missed 167 MHz on seed 2 (148.94 MHz, section 7). The causes and fixes are listed below, and every fix went into the next run.
+
+* eth_rx. The byte count was decoded and compared with the frame byte in one cycle for `arp_bad` and `ip_bad` (seven LUTs). The checks now compare the byte with a value, a check flag and a card address select loaded in the cycle before, from a rule table indexed by a one-hot mark of the current byte. A first version took the rules from the count and was still six LUTs deep. The parser's single positions are flags, and the UDP length check no longer has an adder before its compare.
+* eth_tx. The frame choice drove the start decision into about 250 enables, 80 of them the new sender addresses, and the binary state of the builder was decoded into every send-side enable. The frame description is now loaded in every idle cycle from a copy of the choice, with the idle state bit as its only enable. The builder and the MAC have one-hot states whose next state is a sum of transitions per bit. The decode of the record write pointer from Gray was a chain of seven LUTs (146.99 MHz on seed 4 of step 3) and now takes two cycles. `frame_ready` compares Gray frame counts instead of converting and subtracting them.
+* mem. `space` took the difference of the pointers and its compare in one cycle. The read pointer is decoded in two cycles, and the fill level is a register loaded for both outcomes of `store`, so only the compare is left. The first version of this took the fill from the decoder output and fell to 157.16 MHz (step 6).
+* pix. The head item of the record queue was selected from the order ahead of the 16:1 word select into the EBR (99.82 MHz on seed 4 of step 1). It is now a register, which is exact because an item enters at least a cycle before its writing starts.
+* `fdf_regfile`. The totals EBR has no output register, and its clock to output (4.85 ns) came before the saturating add. The totals are now a distributed RAM with the same read register.
+
+The port keeps its behaviour at the pins. Only the crossings got later: the record write pointer by one eth_tx cycle and the clip read pointer by two mem cycles, which can hold back records and clip words but never lets more in. The seed 1 figures of the steps are given in the next table, eth_core only.
+
+| Step                                                                      | eth_tx (MHz) | eth_rx (MHz) | mem (MHz) | pix (MHz) |
+|---------------------------------------------------------------------------|-------------:|-------------:|----------:|----------:|
+| Before (ad61633)                                                          | 154.46       | 150.94       | 177.81    | 103.18    |
+| 1: checks from rules by count, one-hot builder, description loaded idle   | 179.60       | 187.20       | 187.02    | 109.81    |
+| 2: registered head item, Gray frame compare, clip frame end flag          | 163.93       | 166.20       | 185.60    | 120.86    |
+| 3: rules by one-hot byte mark, copy of the choice for the loads           | 182.15       | 189.25       | 204.21    | 121.98    |
+| 4: builder next state as a sum of transitions                             | 161.19       | 204.96       | 194.86    | 125.34    |
+| 5: Gray decodes in two cycles                                             | 166.03       | 180.83       | 169.06    | 124.25    |
+| 6: fill register from the decoder, one-hot MAC, word shift on advance     | 175.22       | 188.01       | 157.16    | 123.43    |
+| 7: fill register from the decoded read pointer                            | 176.30       | 193.39       | 212.27    | 121.49    |
+| 8: rule OR in an always block (final)                                     | 168.29       | 214.18       | 199.24    | 123.89    |
+
+Step 8 has the logic of step 7. The rule masks had been built by two constant functions in a generate loop, which Verilator 5.046 accepts, but a single function for both tables made it abort with an internal fault, so the final form ORs the rules of the marked byte in an `always` block. Steps 2 and 4 lost eth_tx on seed 1, and step 2 eth_rx as well, although they cut logic, which shows how much of the figure is placement.
+
+The final figures of every seed are given in the next tables, with 9ffef9f (before the changes of section 7) and ad61633 (the head before this series) rerun on the same seeds with `make -C tb/eth_smoke ooc`.
+
+| `eth_core`    | Seed | eth_tx (MHz) | eth_rx (MHz) | mem (MHz) | pix (MHz) |
+|---------------|-----:|-------------:|-------------:|----------:|----------:|
+| 9ffef9f       | 1    | 163.61       | 175.93       | 189.86    | 105.60    |
+|               | 2    | 144.03       | 148.94       | 176.09    | 105.21    |
+|               | 3    | 171.26       | 171.79       | 182.72    | 109.16    |
+|               | 4    | 149.99       | 155.26       | 180.60    | 104.07    |
+| ad61633       | 1    | 154.46       | 150.94       | 177.81    | 103.18    |
+|               | 2    | 146.65       | 181.32       | 201.49    | 104.16    |
+|               | 3    | 148.06       | 156.01       | 195.85    | 105.57    |
+|               | 4    | 141.98       | 158.35       | 206.74    | 108.32    |
+| after         | 1    | 168.29       | 214.18       | 199.24    | 123.89    |
+|               | 2    | 189.61       | 214.27       | 202.22    | 128.24    |
+|               | 3    | 182.45       | 202.72       | 202.51    | 125.93    |
+|               | 4    | 191.57       | 198.65       | 228.36    | 122.26    |
+
+| `fdf_regfile`, seed | pix before (MHz) | pix after (MHz) |
+|--------------------:|-----------------:|----------------:|
+| 1                   | 99.25            | 119.92          |
+| 2                   | 102.08           | 121.29          |
+| 3                   | 100.52           | 120.58          |
+| 4                   | 101.94           | 115.81          |
+
+Every clock meets its target on all four seeds and is faster than at 9ffef9f on every seed, and the register file is faster than before the changes of section 7 (100.15 MHz on seed 1). The seed 1 report lines before and after are below.
+
+```
+ERROR: Max frequency for clock 'eth_rx_clk': 150.94 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock 'eth_tx_clk': 154.46 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock 'pix_clk': 99.25 MHz (FAIL at 100.00 MHz)
+```
+
+```
+Info: Max frequency for clock 'eth_rx_clk': 214.18 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'eth_tx_clk': 168.29 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'pix_clk': 119.92 MHz (PASS at 100.00 MHz)
+```
+
+The resources from `synth_ecp5 -nowidelut -cmp2softlogic` are given in the next table.
+
+| Unit          | Run    | LUT4  | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---------------|--------|------:|------:|-----------:|----------------:|-------:|
+| `eth_core`    | before | 4,113 | 534   | 4,959      | 90              | 6      |
+| `eth_core`    | after  | 3,993 | 543   | 5,092      | 90              | 6      |
+| `fdf_regfile` | before | 1,079 | 193   | 1,321      | 12              | 1      |
+| `fdf_regfile` | after  | 1,397 | 193   | 1,281      | 44              | 0      |
+
+`make -C tb/unit_eth test` (16 of 16), `fault`, `counters` and `counters_fault`, and `make -C tb/eth_smoke all` pass or fail as they must. `make -C tb/top -j3 VERILATOR_JOBS=2 ci`, whose runs all use the host port, ends with 372 passed, 0 failed. The open mode clips still fails, because the clip cutter is not in the top level. Four copies of `eth_rx_parse` with one rule changed (IPv4 version not checked, UDP port low byte not checked, the fragment byte compared whole, a wrong ARP opcode byte) each fail `make -C tb/unit_eth test`.
+
+What is left. The eth_tx margin on seed 1 is 0.05 ns, and its worst path runs from `byte_ready` through `advance` and the header byte select into the send registers (1.50 ns logic, 4.44 ns routing), so a change elsewhere in `eth_core` can move it below 167 MHz again. The clip FIFO's lost frame count in eth_tx is still six LUTs deep in the synthesized netlist, although no seed has shown it as the worst path. The register file takes 318 more LUT4 and 32 more TRELLIS_DPR16X4 for the EBR it gives back, which the whole image, above its LUT count, has to pay. The crossings were not checked against the bound of the crossing specification, and the whole image was not synthesized or placed with these changes.
