@@ -66,7 +66,7 @@ What is met and what is open, with the commit and run behind each figure:
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The image does not fit the device.** At commit e1ad981 it packs into 87,782 logic cells of 83,640 (105.0 %) and needs 237 block RAMs of 208 (114 %), before the SDRAM ring (`make ci`, synth and pack). It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
+1. **The image does not fit the device.** At commit e1ad981 it packs into 87,782 logic cells of 83,640 (105.0 %) and needs 237 block RAMs of 208 (114 %), before the SDRAM ring (`make ci`, synth and pack). It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
 3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seeds 1 to 3 (99.43, 98.79 and 97.47 MHz, runs/ooc_blob.md section 11), with routing three quarters of every worst path. The feature path passes by 0.3 % to 2.5 %. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8). None of these units is a third faster than its clock on every seed, which the full device will take back.
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).

@@ -215,6 +215,16 @@ The resources from `synth_ecp5 -nowidelut -cmp2softlogic` are given in the next 
 | `fdf_regfile` | before | 1,079 | 193   | 1,321      | 12              | 1      |
 | `fdf_regfile` | after  | 1,397 | 193   | 1,281      | 44              | 0      |
 
+The whole image was synthesized and packed with `make pack` (pins checked, packing passed) and counted by unit with `make synth-units`, on ad61633 and on the result. The figures are given in the next table. The hierarchical count falls by 99 cells, because the registered head item saves 349 cells in the record queue while the register file grows by 89 and the builder, MAC, parser and clip FIFO by 161. In both `make synth-units` runs 27 ABC calls ended with status 134, so their counts are less certain than the flattened ones. The flattened image grows by 1,506 logic cells instead. A third synthesis of the result with the register file of ad61633 packed into 88,123 cells, so about 1,200 of them come from the distributed totals RAM once the image is flattened, and about 300 from the port.
+
+| Image                                  | ad61633 | result  |
+|----------------------------------------|--------:|--------:|
+| `make synth`, LUT4                     | 53,922  | 55,158  |
+| `make synth`, TRELLIS_FF               | 61,484  | 61,544  |
+| `make pack`, TRELLIS_COMB of 83,640    | 87,818  | 89,324  |
+| `make pack`, DP16KD of 208             | 237     | 236     |
+| `make synth-units`, image cells        | 86,036  | 85,937  |
+
 `make -C tb/unit_eth test` (16 of 16), `fault`, `counters` and `counters_fault`, and `make -C tb/eth_smoke all` pass or fail as they must. `make -C tb/top -j3 VERILATOR_JOBS=2 ci`, whose runs all use the host port, ends with 372 passed, 0 failed. The open mode clips still fails, because the clip cutter is not in the top level. Four copies of `eth_rx_parse` with one rule changed (IPv4 version not checked, UDP port low byte not checked, the fragment byte compared whole, a wrong ARP opcode byte) each fail `make -C tb/unit_eth test`.
 
-What is left. The eth_tx margin on seed 1 is 0.05 ns, and its worst path runs from `byte_ready` through `advance` and the header byte select into the send registers (1.50 ns logic, 4.44 ns routing), so a change elsewhere in `eth_core` can move it below 167 MHz again. The clip FIFO's lost frame count in eth_tx is still six LUTs deep in the synthesized netlist, although no seed has shown it as the worst path. The register file takes 318 more LUT4 and 32 more TRELLIS_DPR16X4 for the EBR it gives back, which the whole image, above its LUT count, has to pay. The crossings were not checked against the bound of the crossing specification, and the whole image was not synthesized or placed with these changes.
+What is left. The eth_tx margin on seed 1 is 0.05 ns, and its worst path runs from `byte_ready` through `advance` and the header byte select into the send registers (1.50 ns logic, 4.44 ns routing), so a change elsewhere in `eth_core` can move it below 167 MHz again. The clip FIFO's lost frame count in eth_tx is still six LUTs deep in the synthesized netlist, although no seed has shown it as the worst path. The register file gives back one EBR for 318 LUT4 and 32 TRELLIS_DPR16X4 out of context and about 1,200 logic cells in the flattened image, which is already above its LUT count. An EBR with its output register would keep the cells but needs another scanner stage, and was not tried. The crossings were not checked against the bound of the crossing specification, and the whole image was synthesized and packed but not placed.
