@@ -933,6 +933,13 @@ def expect_register(fields, results):
     return True, ", ".join("%s reads %s" % (name, value) for name, value in fields.items())
 
 
+def counted(chosen, count, kind):
+    detail = "%d %s records match, %d expected" % (len(chosen), kind, count)
+    if chosen and len(chosen) != count:
+        detail += ", first: " + describe(chosen[0])
+    return len(chosen) == count, detail
+
+
 def expect_records(fields, records):
     count = number(fields["count"], "count")
     low, high = span(fields.get("lines", "0..0xFFFFFFFF"), "lines")
@@ -943,10 +950,7 @@ def expect_records(fields, records):
               and left <= field(r, 18, 2) and field(r, 20, 2) <= right
               and ("class" not in fields or r[2] == number(fields["class"], "class"))
               and ("flags" not in fields or r[1] == number(fields["flags"], "flags"))]
-    detail = "%d defect records match, %d expected" % (len(chosen), count)
-    if chosen and len(chosen) != count:
-        detail += ", first: " + describe(chosen[0])
-    return len(chosen) == count, detail
+    return counted(chosen, count, "defect")
 
 
 def expect_range(fields, records):
@@ -969,23 +973,43 @@ def expect_covered(fields, records, or_record):
         {field(r, 8, 2) for r in records} | {field(r, 10, 2) for r in records if r[0] == 2})
     low, high = span(fields["lines"], "lines")
     cause = number(fields.get("cause", "0"), "cause")
+
+    # With columns, a defect record covers only the columns of its box
+    columns = [None]
+    if "columns" in fields:
+        left, right = span(fields["columns"], "columns")
+        step = number(fields.get("column_step", "1"), "column_step")
+        if step < 1 or left > right:
+            raise CaseError("columns must rise and column_step be 1 or more")
+        columns = list(range(left, right + 1, step))
+    elif "column_step" in fields:
+        raise CaseError("column_step without columns")
+
     best = None
     for swath in swaths:
-        spans = range_spans(records, swath, cause)
-        if or_record:
-            spans = merge(spans + [record_lines(r) for r in records
-                                   if r[0] == 1 and field(r, 8, 2) == swath])
-        missing = first_outside(spans, low, high)
+        missing = None
+        for column in columns:
+            spans = range_spans(records, swath, cause)
+            if or_record:
+                spans = merge(spans + [record_lines(r) for r in records
+                                       if r[0] == 1 and field(r, 8, 2) == swath and
+                                       (column is None or field(r, 18, 2) <= column <= field(r, 20, 2))])
+            line = first_outside(spans, low, high)
+            if line is not None:
+                missing = (line, column)
+                break
         if missing is None:
-            return True, "swath %d lines %d..%d covered" % (swath, low, high)
-        if best is None or missing > best[1]:
-            best = (swath, missing)
+            return True, "swath %d lines %d..%d covered%s" % (
+                swath, low, high, " in %d columns" % len(columns) if columns[0] is not None else "")
+        if best is None or missing[0] > best[1]:
+            best = (swath,) + missing
     if best is None:
         return False, "no record received"
+    place = "line %d%s" % (best[1], " column %d" % best[2] if best[2] is not None else "")
     if "swath" not in fields and best[1] == low:
-        return False, "line %d is not covered in any swath" % low
-    return False, "swath %d line %d is not covered%s" % (
-        best[0], best[1], " by a range with cause bits 0x%02x" % cause if cause else "")
+        return False, "%s is not covered in any swath" % place
+    return False, "swath %d %s is not covered%s" % (
+        best[0], place, " by a range with cause bits 0x%02x" % cause if cause else "")
 
 
 def expect_uncovered(fields, records):
@@ -995,6 +1019,25 @@ def expect_uncovered(fields, records):
         first <= high and low <= last for first, last in range_spans([r], swath))]
     return not hits, "%d ranges overlap swath %d lines %d..%d%s" % (
         len(hits), swath, low, high, ", first: " + describe(hits[0]) if hits else "")
+
+
+def expect_ranges(fields, records):
+    count = number(fields["count"], "count")
+    cause = number(fields.get("cause", "0"), "cause")
+    chosen = [r for r in records if r[0] == 2 and r[1] & cause == cause and
+              ("swath" not in fields or
+               field(r, 8, 2) <= number(fields["swath"], "swath") <= field(r, 10, 2))]
+    return counted(chosen, count, "range")
+
+
+def expect_ranges_inside(fields, records):
+    swath = number(fields["swath"], "swath")
+    low, high = span(fields["lines"], "lines")
+    ends = [(r, line) for r in records if r[0] == 2
+            for end, line in ((8, field(r, 12, 4)), (10, field(r, 16, 4))) if field(r, end, 2) == swath]
+    outside = [r for r, line in ends if not low <= line <= high]
+    return not outside, "%d range ends in swath %d, %d outside lines %d..%d%s" % (
+        len(ends), swath, len(outside), low, high, ", first: " + describe(outside[0]) if outside else "")
 
 
 def loss_end(changes, table, link):
@@ -1033,8 +1076,10 @@ EXPECT_FIELDS = {
     "records": (("swath", "lines", "columns", "count", "class", "flags"), ("count",)),
     "range": (("swath", "lines", "cause"), ("swath", "lines", "cause")),
     "covered": (("swath", "lines", "cause"), ("swath", "lines")),
-    "covered_or_record": (("swath", "lines", "cause"), ("lines",)),
+    "covered_or_record": (("swath", "lines", "cause", "columns", "column_step"), ("lines",)),
     "uncovered": (("swath", "lines"), ("swath", "lines")),
+    "ranges": (("swath", "cause", "count"), ("count",)),
+    "ranges_inside": (("swath", "lines"), ("swath", "lines")),
     "model": ((), ()),
     "relock": (("link", "within"), ("link", "within")),
 }
@@ -1060,6 +1105,10 @@ def evaluate_expect(words, number_of_line, data):
         return expect_covered(fields, data["records"](), kind == "covered_or_record")
     if kind == "uncovered":
         return expect_uncovered(fields, data["records"]())
+    if kind == "ranges":
+        return expect_ranges(fields, data["records"]())
+    if kind == "ranges_inside":
+        return expect_ranges_inside(fields, data["records"]())
     if kind == "relock":
         return expect_relock(fields, data["events"](), data["times"]())
     return data["model"]()
@@ -1174,11 +1223,28 @@ def check_expect_selftest(log):
                       ("covered swath=2 lines=4..9 cause=0x20", data())],
         "covered_or_record": [("covered_or_record swath=2 lines=0..9", data()),
                               ("covered_or_record lines=0..6", data()),
+                              ("covered_or_record swath=2 lines=3..5 columns=200..201", data()),
+                              ("covered_or_record swath=1 lines=5..6 columns=100..101 column_step=1",
+                               data()),
                               ("covered_or_record swath=2 lines=0..10", data()),
-                              ("covered_or_record swath=1 lines=0..9", data())],
+                              ("covered_or_record swath=1 lines=0..9", data()),
+                              ("covered_or_record swath=2 lines=3 columns=199..201", data()),
+                              ("covered_or_record swath=1 lines=5..6 columns=96..104 column_step=4",
+                               data()),
+                              ("covered_or_record swath=2 lines=3 column_step=2", data())],
         "uncovered": [("uncovered swath=1 lines=1..32", data()),
                       ("uncovered swath=1 lines=30..33", data()),
                       ("uncovered swath=2 lines=0..3", data())],
+        "ranges":    [("ranges cause=0x10 count=1", data()), ("ranges swath=2 count=2", data()),
+                      ("ranges swath=1 cause=0x01 count=2", data()),
+                      ("ranges cause=0x10 count=0", data()), ("ranges swath=2 cause=0x01 count=2", data()),
+                      ("ranges swath=3 count=1", data()), ("ranges cause=0x10", data())],
+        "ranges_inside": [("ranges_inside swath=1 lines=0..34", data()),
+                          ("ranges_inside swath=2 lines=2..9", data()),
+                          ("ranges_inside swath=1 lines=0..33", data()),
+                          ("ranges_inside swath=2 lines=3..9", data()),
+                          ("ranges_inside swath=2 lines=2..8", data()),
+                          ("ranges_inside swath=2", data())],
         "model":     [("model", data()), ("model", data(model=plain[:1] + [bytes(changed)] + plain[2:])),
                       ("model", data(model=plain + plain[:1]))],
         "relock":    [("relock link=b within=256", data()), ("relock link=b within=99", data()),
@@ -1191,8 +1257,8 @@ def check_expect_selftest(log):
     }
     # the first entries of a kind pass, the rest fail (the unparsed
     # entries of the last row pass only in their first, well-formed form)
-    good = {"register": 2, "records": 2, "range": 1, "covered": 2, "covered_or_record": 2,
-            "uncovered": 1, "model": 1, "relock": 1, "entry": 1}
+    good = {"register": 2, "records": 2, "range": 1, "covered": 2, "covered_or_record": 4,
+            "uncovered": 1, "ranges": 3, "ranges_inside": 2, "model": 1, "relock": 1, "entry": 1}
     for kind, entries in trials.items():
         wrong = []
         for index, (text, inputs) in enumerate(entries):
