@@ -30,7 +30,7 @@ Test command: `make ci`
 | smoke-blob | blob path against the model over 17 scenes |
 | lint | Verilator -Wall over the whole image |
 | synth, pin-check, pack | whole-image synthesis, the LPF against the netlist's ports and clock nets, nextpnr packing |
-| top-ci | top-level testbench through the pins: every record against the model on seven runs (short, resets, relock, stitch, stitch with other lane timing, lanes without skew, four-state Icarus), host protocol, register map, every domain reset, relock time, record latency, and fourteen directed cases (short swaths, lost start and end lines, line jumps, record bursts, timed register writes, resets and lane clock stops) checked against the rules of the specification |
+| top-ci | top-level testbench through the pins: every record against the model on seven runs (short, resets, relock, stitch, stitch with other lane timing, lanes without skew, four-state Icarus), host protocol, register map, every domain reset, relock time, record latency, and eighteen directed cases (short swaths, lost start and end lines, line jumps, record bursts, a full waiting store, timed register writes, resets and lane clock stops) checked against the rules of the specification |
 | mutants | planted faults of tests/mutations/table.tsv, each of which must be caught |
 
 Targets outside CI:
@@ -73,10 +73,11 @@ Every missed target, failing test and part not yet built, with its reason:
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
 6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once, and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
 7. **Every pin budget rests on assumed figures.** The clock and reset plan budgets the SDRAM (section 1.5), RGMII receive (1.6) and transmit (1.7) and the link capture (1.8), and marks as assumed every figure that was not found in the ECP5 documentation. RXD and RX_CTL pass a DELAYG in SCLK_CENTERED mode before their IDDRX1F cells, which leaves 0.6 ns of setup and 0.6 ns of hold at the receive pins, on an assumed pin window of 0.5 ns each side and the RGMII 2.0 limits of a PHY with its receive delay on. These margins also need the clock insertion delay of RXC to lie within 0.6 ns of the DELAYG delay, 39 taps or about 1.0 ns as set by nextpnr, and no figure for it was found. The other margins are also positive but thin: 0.2 ns on each side for RGMII transmit and for the link capture, and 0.6 ns for the SDRAM read capture. nextpnr does not time the pins, so no tool has checked any of them.
-8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate of the waiting store, which never fills; the burst case reaches that of the stitch and gives blob parts up (specification 7.13). The model's power-on check takes a missing range for line 0 as line 0 framed by both links, so a design that lost line 0 on one link and left it unreported would be caught only by the defect records of line 0. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
+8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate of the waiting store, which fills only in the settled_queue case of item 15; the burst case reaches that of the stitch and gives blob parts up (specification 7.13). The model's power-on check takes a missing range for line 0 as line 0 framed by both links, so a design that lost line 0 on one link and left it unreported would be caught only by the defect records of line 0. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
 9. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
 10. **Models written from documentation.** The behavioral models of DELAYF, DELAYG, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation. The DELAYG model gives SCLK_CENTERED no delay, because the testbenches give RXC no clock insertion delay to cancel.
 11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is a directed case of the labeler unit testbench, which CI also runs on a planted copy without that forward. What each model leaves out is in sections 6.12 and 8.12.
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.
-13. **Limits of the fault mends, found by reasoning and not reached by a test.** A lost word of the blob path carries the register set of its row and not a swath tag, so parts of an older swath of the same set that are given up at their close are reported under the newer swath number with wrong lines; this needs swaths shorter than 52 lines while parts are given up (specification 7.12). The register set rule allows 52 slots from a part's close to its decision and does not allow for a stitch that runs behind, when the blob path's output reads the thresholds and swath of the set later than that; no test combines the two. Written registers can wait several swaths shorter than 52 lines before they take effect, with STATUS bit 4 set meanwhile (7.8). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. The settled part queue of the waiting store holds 256 words against up to 257 that a full store settles in one slot, so it overruns if the output falls a whole slot of a full store behind, as a stitch held for the range of a link loss could make it; a simulation assertion watches this, and no test reaches it (specification 7.11). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
+13. **Limits of the fault mends, found by reasoning.** A lost word of the blob path carries the register set of its row and not a swath tag, so parts of an older swath of the same set that are given up at their close are reported under the newer swath number with wrong lines; this needs swaths shorter than 52 lines while parts are given up (specification 7.12). The register set rule allows 52 slots from a part's close to its decision and does not allow for a stitch that runs behind, when the blob path's output reads the thresholds and swath of the set later than that; no test combines the two. Written registers can wait several swaths shorter than 52 lines before they take effect, with STATUS bit 4 set meanwhile (7.8). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. The settled part queue of the waiting store holds 256 words against up to 257 that a full store settles in one slot, so it overruns if the output falls a whole slot of a full store behind, as a stitch held for the range of a link loss could make it; a simulation assertion watches this, and the settled_queue case of item 15 reaches it with a slow stitch alone (specification 7.11). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.
+15. **Four directed top-level cases fail on the blob path.** top_settled_queue stops on the settled part queue overrun of item 13, because the stitch runs behind a stripe whose full waiting store settles at once. top_short_lost loses a kept part on the last line of a 24-line swath and reports its line under the next swath number, the lost word case of item 13. top_record_rate and top_record_rate_full give parts up at 30 and 31 kept blobs per line, which specification 3.7 requires to be sent whole, because the output rule of specification 7.13 gives parts up while the stitch passes fewer parts per line period than the link carries records. tb/top/README.rst section 5 and runs/directed_blob_cases.md give the failing lines.

@@ -36,6 +36,17 @@ The settled_queue case was also run on a diagnostic build with SYNTHESIS defined
 
 The `expect model` entry of both record rate cases passes on the present RTL, because the comparison passes over a record whose lines lie in a received cause 4 range. The cases fail on the range and counter entries.
 
-## 3. Not checked
+## 3. Passing runs
 
-No RTL that meets these rules exists yet, so no case has been seen to pass. The settled_queue case asks for every part to be decided, and the present RTL gives up no part at this input. A mend that gave waiting parts up at the output and reported them in a cause 4 range would fail the case, although 7.13 allows it. Each case was run at one value of its free parameter, with one set of link skews and clock offsets. The register set that reopens while a part of its older swath waits at the output, the second case of the swath tag limit, is not covered.
+No RTL on the main line meets these rules yet, so the passing side was shown on two builds that were made for the purpose and are not committed. The RTL of commit 82f3229, before the lost part rules, gives up no part, and on it the short_lost and both record rate cases pass. The present RTL with the settled part queue moved into a memory of its own of 1,024 words passes the settled_queue case.
+
+| Case | Build | Result |
+|------|-------|--------|
+| settled_queue | present RTL, 1,024-word settled part queue | REJECTED[0] 40, REJECTED[1] 256, REJECTED[7] 463, one record, 14 passed |
+| short_lost | RTL of commit 82f3229 | 48 kept parts recorded, no range beyond its swath, 16 passed |
+| record_rate | RTL of commit 82f3229 | 3,000 records, no cause 0x10 range, RECORDS_DROPPED 0, 14 passed |
+| record_rate_full | RTL of commit 82f3229 | 3,100 records, no cause 0x10 range, RECORDS_DROPPED 0, 14 passed |
+
+## 4. Not checked
+
+The passing runs show that the entries accept a design that loses nothing. No design that reports a lost part of the short swath as a range of swath 1 has been run, so that path of the short_lost entries rests on expect_selftest alone. The settled_queue case asks for every part to be decided, and the present RTL gives up no part at this input. A mend that gave waiting parts up at the output and reported them in a cause 4 range would fail the case, although 7.13 allows it. Each case was run at one value of its free parameter, with one set of link skews and clock offsets. The register set that reopens while a part of its older swath waits at the output, the second case of the swath tag limit, is not covered.
