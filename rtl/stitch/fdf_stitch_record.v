@@ -131,11 +131,33 @@ module fdf_stitch_record #(
     // Search for the newest uninspected line at or below bottom + 2
     // ------------------------------------------------------------------------
     // Lines enter in increasing swath and line order between pix resets, so
-    // the entries at or below (swath, bottom + 2) form a prefix of the ring,
-    // found by a binary search of seven probes. The blob is near a gap when
-    // the last entry of that prefix is in its swath at or above top - 2.
+    // the entries at or below (swath, bottom + 2) form a prefix of the ring.
+    // The newest entry is probed first, since a blob usually lies below every
+    // gap of the window, and only when it lies above does a binary search
+    // over the older entries follow. An empty ring needs no probe.
     reg  [6:0]   search_step;
     reg  [6:0]   position;
+    reg          newest_probe;
+    reg  [6:0]   older_step;
+
+    // The prefix found for the last (swath, bottom) holds until the next
+    // line enters, and parts settled at their close in one slot share
+    // their bottom line.
+    reg          cache_valid;
+    reg  [15:0]  cache_swath;
+    reg  [31:0]  cache_bottom;
+    reg  [6:0]   cache_position;
+    wire         cache_hit = cache_valid && cache_swath == blob[199:184] && cache_bottom == blob[106:75];
+
+    function [6:0] top_bit(input [5:0] count);
+        integer bit_index;
+        begin
+            top_bit = 7'd0;
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                if (count[bit_index])
+                    top_bit = 7'd1 << bit_index;
+        end
+    endfunction
 
     wire [31:0]  blob_bottom_held = held_blob[106:75];
     wire [15:0]  blob_swath_held  = held_blob[199:184];
@@ -244,6 +266,7 @@ module fdf_stitch_record #(
             gap_count       <= 7'd0;
             line_marks      <= 64'd0;
             older_valid     <= 1'b0;
+            cache_valid     <= 1'b0;
             bucket          <= bucket_full(por_rst ? 6'd16 : depth_in_force);
         end else begin
             case (state)
@@ -274,18 +297,21 @@ module fdf_stitch_record #(
                     else if (blob[116:107] < blob[20:11])
                         event_rejected[blob[10:8]] <= 1'b1;
                     else begin
-                        search_step <= 7'd64;
-                        position    <= 7'd0;
-                        query_high  <= $signed({2'b00, blob[106:75]}) + 34'sd2;
-                        query_low   <= $signed({2'b00, blob[159:128]}) - 34'sd2;
-                        gap_address <= gap_head + 6'd63;
-                        state       <= R_PROBE;
+                        search_step  <= gap_count;
+                        position     <= cache_hit ? cache_position : 7'd0;
+                        newest_probe <= 1'b1;
+                        older_step   <= top_bit(gap_count[5:0] - 6'd1);
+                        query_high   <= $signed({2'b00, blob[106:75]}) + 34'sd2;
+                        query_low    <= $signed({2'b00, blob[159:128]}) - 34'sd2;
+                        gap_address  <= cache_hit ? gap_head + cache_position[5:0] - 6'd1 : gap_tail - 6'd1;
+                        state        <= cache_hit || gap_count == 7'd0 ? R_FOUND : R_PROBE;
                     end
                 end
 
             // range and window update for the slot's line
             R_LINE: begin
                 if (held_row) begin
+                    cache_valid  <= 1'b0;
                     if (held_uninspected) begin
                         if (!range_open) begin
                             range_open  <= 1'b1;
@@ -316,17 +342,32 @@ module fdf_stitch_record #(
                 state        <= R_STEP;
             end
 
-            R_STEP: begin
-                if (probe_step)
-                    position <= probe_end;
-                gap_address <= probe_step ? taken_address : kept_address;
-                search_step <= next_step;
-                state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
-            end
+            R_STEP:
+                if (newest_probe) begin
+                    newest_probe <= 1'b0;
+                    search_step  <= older_step;
+                    if (probe_step) begin
+                        position <= gap_count;
+                        state    <= R_FOUND;
+                    end else begin
+                        gap_address <= gap_head + older_step[5:0] - 6'd1;
+                        state       <= older_step == 7'd0 ? R_FOUND : R_PROBE;
+                    end
+                end else begin
+                    if (probe_step)
+                        position <= probe_end;
+                    gap_address <= probe_step ? taken_address : kept_address;
+                    search_step <= next_step;
+                    state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
+                end
 
             // the address now holds the last entry of the prefix
             R_FOUND: begin
-                probe_entry <= gap_read;
+                cache_valid    <= 1'b1;
+                cache_swath    <= blob_swath_held;
+                cache_bottom   <= blob_bottom_held;
+                cache_position <= position;
+                probe_entry    <= gap_read;
                 found_valid <= position != 7'd0;
                 older_hit   <= older_near;
                 state       <= R_MATCH;

@@ -12,7 +12,8 @@ MODEL_OBJECTS := $(MODEL_BUILD)/obj/labeler.o $(MODEL_BUILD)/obj/stitch.o
 
 CXXFLAGS := -std=c++17 -O2 -I$(abspath $(ROOT)/model/include)
 
-VERILATOR := verilator --cc --exe --build -j 3 -O2 --top-module fdf_stitch -Wno-fatal -CFLAGS "$(CXXFLAGS)"
+VERILATOR_JOBS ?= 2
+VERILATOR := verilator --cc --exe --build -j $(VERILATOR_JOBS) -O2 --top-module fdf_stitch -Wno-fatal -CFLAGS "$(CXXFLAGS)"
 
 RUN_TIMEOUT := 120
 

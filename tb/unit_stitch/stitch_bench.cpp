@@ -487,6 +487,7 @@ public:
         host_sequence_ = 0;
         observed_ = Observed{};
         max_backlog_ = 0;
+        max_behind_ = 0;
         status_refused_ = 0;
         expected_lost_ = 0;
         counters_exact_ = true;
@@ -546,6 +547,8 @@ public:
 
     int errors() const { return errors_; }
     int max_backlog() const { return max_backlog_; }
+    int max_behind() const { return max_behind_; }
+    void clear_behind() { max_behind_ = 0; }
     uint64_t expected_lost() const { return expected_lost_; }
     uint64_t status_refused() const { return status_refused_; }
     unsigned long long now() const { return cycle_; }
@@ -577,8 +580,35 @@ public:
         cycles(slot_cycles);
     }
 
+    // Every slot offered at once, so the stitch runs at its own rate.
+    // Returns the cycles until the last message has been taken, and counts
+    // the part messages.
+    unsigned long long play_unpaced(const Scene& scene, size_t* parts = nullptr)
+    {
+        const unsigned long long start = cycle_;
+        for (const SceneSlot& entry : scene.slots) {
+            // no more than two slots ahead, so the line status queue of the
+            // RTL never fills
+            while (std::count_if(part_queue_[3].begin(), part_queue_[3].end(),
+                                 [](const PartMessage& m) { return m.end; }) >= 2)
+                cycle(false);
+            StitchSlot slot = entry.status;
+            stripes_.slot(entry, slot);
+            for (const fdf::StitchStripe& stripe : slot.stripe)
+                if (parts)
+                    *parts += stripe.parts.size();
+            push(slot);
+        }
+        while (!queues_empty())
+            cycle(false);
+        return cycle_ - start;
+    }
+
     void push(const StitchSlot& slot)
     {
+        const auto behind = std::count_if(part_queue_[3].begin(), part_queue_[3].end(),
+                                          [](const PartMessage& m) { return m.end; });
+        max_behind_ = std::max(max_behind_, int(behind));
         status_queue_.push_back(slot);
         for (int s = 0; s < kStripes; ++s) {
             const fdf::StitchStripe& in = slot.stripe[size_t(s)];
@@ -983,6 +1013,7 @@ private:
     unsigned long long  cycle_           = 0;
     int                 cycles_in_reset_ = 0;
     int                 max_backlog_     = 0;
+    int                 max_behind_      = 0;
     uint64_t            status_refused_  = 0;
     unsigned long long  last_record_cycle_ = 0;
     std::vector<Record> refused_;
@@ -1023,6 +1054,54 @@ int count_defects(const std::vector<Record>& records, uint32_t area, uint8_t str
     return int(std::count_if(records.begin(), records.end(), [&](const Record& r) {
         return r.bytes[0] == 0x01 && word_at(r, 28) == area && r.bytes[3] == stripes;
     }));
+}
+
+// ============================================================================
+// Rate scenes
+// ============================================================================
+constexpr int kRecordsPerLine = 62;   // twice the 31 records of the link
+
+// Lines of one-pixel blobs, parts per line spread over the four stripes
+// and clear of the boundary columns, or blobs of two pixels across the
+// first parts boundaries on every other line. Gaps puts an uninspected
+// line every gaps lines, and bars runs a blob down every boundary.
+Scene rate_scene(uint16_t swath, int lines, int parts, int gaps, bool edge = false, bool bars = false)
+{
+    Scene scene;
+    scene.segment(swath, 0, lines);
+    scene.blank(1);
+    for (int y = 0; y < lines; ++y) {
+        if (edge) {
+            for (int boundary = 1; boundary <= parts && y % 2 == 0; ++boundary)
+                for (int x = 512 * boundary - 1; x <= 512 * boundary; ++x)
+                    scene.put(swath, y, x, 120);
+            continue;
+        }
+        for (int k = 0; k < parts; ++k) {
+            const int column = 8 + (k % 4) * 512 + (k / 4) * 496 / ((parts + 3) / 4) + 2 * (y % 4);
+            scene.put(swath, y, column, uint16_t(100 + k));
+        }
+    }
+    if (bars)
+        for (int y = 0; y < lines; ++y)
+            for (int boundary = 1; boundary < 4; ++boundary)
+                for (int x = 512 * boundary - 1; x <= 512 * boundary; ++x)
+                    scene.put(swath, y, x, 60);
+    if (gaps)
+        for (int y = 3; y < lines; y += gaps)
+            scene.uninspect(y, 1);
+    scene.finish();
+    return scene;
+}
+
+// Cycles of one part message of a kind, over the fixed work of its slots
+double rate_cycles(Bench& bench, const Scene& scene, double empty, const char* kind)
+{
+    size_t parts = 0;
+    const double total = double(bench.play_unpaced(scene, &parts));
+    const double each = (total - empty * double(scene.slots.size())) / double(parts);
+    std::printf("  rate: %-26s %6.1f cycles, %6.1f per line period\n", kind, each, (kSlotCycles - empty) / each);
+    return each;
 }
 
 // ============================================================================
@@ -1325,6 +1404,54 @@ std::vector<Case> cases()
         if (bench.status_refused())
             bench.fail("line status refused in %llu cycles, the stitch held up the pipeline",
                        (unsigned long long)bench.status_refused());
+    }});
+
+    // ------------------------------------------------------------------------
+    // Record rate
+    // ------------------------------------------------------------------------
+    list.push_back({"record rate of every kind of slot work", [](Bench& bench) {
+        // Each scene is fed without slot pacing and compared with empty rows
+        // of the same length, which gives the fixed work of a slot and the
+        // cycles of each part.
+        keep_all(bench);
+        bench.stripes().policy().delay = [](int, const fdf::CloseEvent&) { return 0; };
+        const int lines = 200;
+        const Scene rows = rate_scene(30, lines, 0, 0);
+        const double empty = double(bench.play_unpaced(rows)) / double(rows.slots.size());
+        const Scene tall = rate_scene(31, lines, 0, 0, false, true);
+        const double busy = double(bench.play_unpaced(tall)) / double(tall.slots.size());
+        std::printf("  rate: fixed work %.1f cycles per slot, %.1f with a blob down every boundary\n", empty, busy);
+        rate_cycles(bench, rate_scene(32, lines, 32, 0, false, true), busy, "kept part beside bars");
+        const double kept = rate_cycles(bench, rate_scene(33, lines, 32, 0), empty, "kept part");
+        rate_cycles(bench, rate_scene(34, lines, 32, 8), empty, "kept part, older gaps");
+        rate_cycles(bench, rate_scene(35, lines, 3, 0, true), empty, "edge part, two per blob");
+        bench.stripes().policy().threshold[0] = 1023;
+        rate_cycles(bench, rate_scene(36, lines, 32, 0), empty, "rejected part");
+        bench.stripes().policy().threshold[0] = 1;
+        bench.stripes().policy().delay = [](int, const fdf::CloseEvent& close) { return 8 + close.label % 24; };
+        rate_cycles(bench, rate_scene(38, lines, 32, 8), empty, "kept part, newer gaps");
+        bench.settle();
+        const double per_line = (kSlotCycles - empty) / kept;
+        if (per_line < kRecordsPerLine)
+            bench.fail("%.1f kept parts per line period, below %d", per_line, kRecordsPerLine);
+    }});
+
+    list.push_back({"record burst at twice the link rate", [](Bench& bench) {
+        // 62 kept parts per line for 100 lines in line periods of 640
+        // cycles. The stitch keeps up when every slot is done before the
+        // slot after the next is offered.
+        keep_all(bench);
+        bench.stripes().policy().delay = [](int, const fdf::CloseEvent&) { return 0; };
+        Scene clear;
+        clear.blank(4);
+        bench.play(clear);
+        bench.clear_behind();
+        bench.play(rate_scene(37, 100, kRecordsPerLine, 0));
+        bench.settle();
+        std::printf("  burst: the stitch ran at most %d slots behind\n", bench.max_behind());
+        if (bench.max_behind() > 1)
+            bench.fail("the stitch ran %d slots behind", bench.max_behind());
+        bench.require(count_type(bench.records(), 0x01) == 100 * kRecordsPerLine, "burst records missing");
     }});
 
     // ------------------------------------------------------------------------
