@@ -96,6 +96,10 @@ A record takes 1,098 / 32 = 34.3 bytes on the wire in a full frame. Records are 
 3.7 Record bursts
 ~~~~~~~~~~~~~~~~~
 
-Records are produced when blobs close, and closes are not spread evenly. The worst line closes a one-pixel blob on every other column, which is 1,024 records in one line period. No queue of useful size holds such a line, so the design reports what it cannot send instead. A burst of r records per line over L lines is sent without loss when (r - 31) x L stays within the 256 records of the record queue. At 40 records per line the queue fills after 29 lines, and 100 lines of such a burst (128 KB) exceed the 107 KB that the link carries in that time. Every record dropped at the full queue is counted, and its lines are merged into an uninspected range with cause bit 4, which is kept in reserved storage that cannot overflow (section 10). The stitch and record builder take fewer parts per line period than such a burst closes, so a stripe that falls behind gives up parts and reports their lines in the same way (section 7.13).
+Records are produced when blobs close, and closes are not spread evenly. The worst line closes a one-pixel blob on every other column, which is 1,024 records in one line period. No queue of useful size holds such a line, so the design reports what it cannot send instead. A burst of r records per line over L lines is sent without loss when (r - 31) x L stays within the 256 records of the record queue. At 40 records per line the queue fills after 29 lines, and 100 lines of such a burst (128 KB) exceed the 107 KB that the link carries in that time. Every record dropped at the full queue is counted, and its lines are merged into an uninspected range with cause bit 4, which is kept in reserved storage that cannot overflow (section 10).
+
+The record queue is the only limit on such a burst, because the path from the stripes to the queue passes parts faster than the link sends records. A part without the edge flag takes at most 8 pix cycles, set by the stripe's output, and every slot takes 73 cycles of fixed work in the stitch, or 180 when a blob runs down every boundary (section 8.11). The path therefore passes (640 - 180) / 8 = 57 parts per line period at the least and (640 - 73) / 8 = 70 without boundary blobs, against the 31 records of the link. A burst within the rule above leaves at most 256 records more than the link has sent, so the stitch runs at most 256 / 57 + 1 = 5.5 slots behind the stripes. A stripe gives up parts only when the stitch runs 6 slots behind (section 7.13), so no part of such a burst is given up. Beyond the rule records are lost in any case. A stripe then gives parts up only after more than 5 x 57 = 285 parts have arrived beyond the rate of the path, and their lines are reported in the same cause 4 range.
+
+Two kinds of part pass more slowly. A kept part whose blob ends above an uninspected line among the 64 newest takes up to 21 cycles when the record before it has another bottom line, which is 27 parts per line period, while the near-gap search runs (section 8.11). This happens only within 64 lines after an uninspected line. A blob across a boundary takes about 80 cycles for its two parts, which is 7 such blobs per line period. Blobs that cross one boundary touch it in separate rows, so a steady stream of them closes at most one per boundary every two lines, 1.5 per line period, but a burst of tall crossing blobs that close together is not covered by the rule above, and their edge parts are never given up.
 
 While records take the link, clip frames wait in the 4 KB clip buffer and clip requests wait in their queue (section 9). The clips are delayed, not lost, unless the request queue fills.

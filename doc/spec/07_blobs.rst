@@ -300,7 +300,7 @@ A record read more than 8 slots after its part was released, as after the stitch
 7.13 Lost parts
 ~~~~~~~~~~~~~~~
 
-The stitch and record builder pass fewer kept parts per line period than the stripes can close in a burst (3.7). A part that the path cannot pass on in time is lost, and its lines are reported in place of its record. The rules are given in the next table.
+The stitch and record builder pass at least 57 parts without the edge flag per line period (3.7), but the stripes can close many more in a burst. A part that the path cannot pass on in time is lost, and its lines are reported in place of its record. The rules are given in the next table.
 
 =================  ==============================================================  ============================
 Where              Condition                                                       Parts that are lost
@@ -311,7 +311,7 @@ close              the close queue holds 448 words or more                      
                                                                                    other than an overflow part
 close              the close queue holds 508 words or more                         every part
 output             6 or more blob rows wait for their END to be taken by the       parts without the edge flag,
-                   stitch, and the close queue holds 64 words or more besides      other than an overflow part
+                   stitch, and the close queue holds 24 words or more besides      other than an overflow part
                    end words
 =================  ==============================================================  ============================
 
@@ -319,6 +319,6 @@ The lines of the parts lost at their close in one blob row are kept modulo 65,53
 
 Lost lines of one register set gather in one range, from the smallest top line to the largest bottom line. The range leaves as a LOST message with its swath, top line and bottom line, ahead of the END of the row or ahead of a lost part of the other register set. The stitch passes it on in its place among the PARTs, and the host port drops it as a record (8.6, 10.6), so that it counts once in RECORDS_DROPPED and its lines enter the cause 4 range that precedes the next accepted defect record.
 
-Rows alone pile up in the queue while the stitch waits for the range of a link loss, and a dense row alone keeps the output busy for a few slots, so neither loses parts. Behind a slow stitch the output rule keeps the stitch within about 8 slots of the stripes, which the quarantine of 7.4 covers. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
+Rows alone pile up in the queue while the stitch waits for the range of a link loss, and a dense row alone keeps the output busy for a few slots, so neither loses parts. Once the output rule applies, each stripe sends at most the 24 part words left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots, so a record is read at most 7.7 slots after its part was released, which the quarantine of 7.4 covers. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
 
 A lost part still counts in BLOB_PARTS and in the counters of its close. The model has no stitch rate and loses no part, so lost parts are checked in the unit testbenches, where every part that the model gives and the path does not must lie in a LOST range.

@@ -231,7 +231,16 @@ The nodes leave the upper 28 bits of rows 0 to 255 unused, and these hold the li
 
 Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The line status queue limits the stitch to 63 slots behind the stripes, which is 126 LEFT and RIGHT messages per stripe, and leaves room for 130 unions.
 
-For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring, which a binary search of seven probes finds. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
+For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
+
+The prefix is found as follows, in the order given:
+
+* an empty ring gives an empty prefix without a probe,
+* a blob whose swath and bottom line equal those of the last kept blob takes that blob's prefix, unless a line has entered since,
+* the newest entry is probed, and when it lies at or below (swath, bottom + 2) the prefix is the whole ring,
+* otherwise a binary search over the n - 1 older entries of a ring of n entries makes one probe for each bit of n - 1.
+
+A probe takes two cycles. Parts settled at their close in one slot share their bottom line, so in a burst of closes only the first record of a slot can need a search.
 
 A block RAM read of the row written in the same cycle returns an undefined word. The engine never uses such a read, and the simulation returns X for it so that a use would show.
 
@@ -240,17 +249,34 @@ The unit takes the resources in the next table, counted by ``synth_ecp5 -top fdf
 =================  =====
 Cell               Count
 =================  =====
-LUT4               3,293
-CCU2C              478
+LUT4               3,529
+CCU2C              483
 TRELLIS_DPR16X4    48
-TRELLIS_FF         2,810
+TRELLIS_FF         2,877
 DP16KD             7
 MULT18X18D         0
 =================  =====
 
-This is 4,249 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
+This is 4,495 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
 
-The RTL is to take a PART without the edge flag in one cycle, a node read or write in two, and a message that needs two finds and a join in at most 40 cycles. The fixed work of a slot (six boundary labels and nine contacts) is then below 400 cycles, and a slot that gives more work than the 640 cycles of a line period runs on into the next one in the order of section 8.4, since the outputs are defined in slots. As built, a node read takes three cycles, a line status is read in six, a statistics entry is read in five and written in two, and a link moves statistics only when both sets hold an entry.
+The RTL is to take a PART without the edge flag in one cycle, a node read or write in two, and a message that needs two finds and a join in at most 40 cycles. As built, a node read takes three cycles, a line status is read in six, a statistics entry is read in five and written in two, and a link moves statistics only when both sets hold an entry. A slot that gives more work than the 640 cycles of a line period runs on into the next one in the order of section 8.4, since the outputs are defined in slots.
+
+The cycles that the unit spends on each kind of work are given in the next table. They are measured by the record rate case of ``tb/unit_stitch``, which offers the messages of 200 slots as fast as the unit takes them and subtracts the fixed work of the same slots without parts. The part rate assumes that the rest of the 640 cycles of a line period goes to parts of that kind.
+
+======================================================  ======  =================
+Work                                                    Cycles  Parts per line
+                                                                period
+======================================================  ======  =================
+fixed work of a slot, no boundary label                 73
+fixed work of a slot, a blob down every boundary        180
+kept part without the edge flag                         6.2     91
+kept part, blob down every boundary                     6.6     70
+kept part, an uninspected line in 8, other bottoms      13.5    42
+rejected part without the edge flag                     0.7
+part with the edge flag, two per blob                   40.1    14
+======================================================  ======  =================
+
+The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part waits for the near-gap search only when its bottom line differs from that of the record before it and an uninspected line newer than its bottom line is among the 64 newest lines. It then needs up to 6.2 + 2 x 7 = 21 cycles with a full ring, which gives 27 parts per line period.
 
 8.12 Protocol model
 ~~~~~~~~~~~~~~~~~~~

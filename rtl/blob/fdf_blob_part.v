@@ -244,6 +244,9 @@ module fdf_blob_part #(
     // While LAG_LIMIT rows or more wait for their END and the close queue
     // holds OUTPUT_LEVEL words besides end words, a part without the edge
     // flag and other than an overflow part is read and lost instead of sent.
+    // The stitch takes the OUTPUT_LEVEL words left in each of the four
+    // stripes in less than two slots, so every record is still read within
+    // the 8 slots of lag that the quarantine covers.
     // Rows alone pile up while the stitch waits for the range of a link
     // loss, and a dense row alone keeps the output busy for a few slots, so
     // neither loses parts. Lost lines of one register set gather in one
@@ -260,7 +263,7 @@ module fdf_blob_part #(
                      O_SEND    = 4'd8;
 
     localparam [9:0] LAG_LIMIT    = 10'd6;
-    localparam [9:0] OUTPUT_LEVEL = 10'd64;
+    localparam [9:0] OUTPUT_LEVEL = 10'd24;
 
     reg  [3:0]  state;
     reg  [3:0]  resume;
