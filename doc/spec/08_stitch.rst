@@ -236,11 +236,11 @@ For the near gap flag of section 8.6 the record builder keeps the uninspected li
 The prefix is found as follows, in the order given:
 
 * an empty ring gives an empty prefix without a probe,
-* a blob whose swath and bottom line equal those of the last kept blob takes that blob's prefix, unless a line has entered since,
+* when no line has entered since the last search, a blob whose (swath, bottom + 2) lies at or above the last entry of that search's prefix and below the entry after it takes the same prefix, in one cycle,
 * the newest entry is probed, and when it lies at or below (swath, bottom + 2) the prefix is the whole ring,
 * otherwise a binary search over the n - 1 older entries of a ring of n entries makes one probe for each bit of n - 1.
 
-A probe takes two cycles. Parts settled at their close in one slot share their bottom line, so in a burst of closes only the first record of a slot can need a search.
+A probe takes two cycles. The entry after the prefix is the last one that a search probed and found above the bound. In a burst, only a blob whose bottom line lies on the other side of an uninspected line from the bottom line of the last search needs a search of its own. The simulation counts every prefix again entry by entry and reports a difference.
 
 A block RAM read of the row written in the same cycle returns an undefined word. The engine never uses such a read, and the simulation returns X for it so that a use would show.
 
@@ -249,15 +249,15 @@ The unit takes the resources in the next table, counted by ``synth_ecp5 -top fdf
 =================  =====
 Cell               Count
 =================  =====
-LUT4               3,529
-CCU2C              483
+LUT4               3,556
+CCU2C              536
 TRELLIS_DPR16X4    48
-TRELLIS_FF         2,877
+TRELLIS_FF         2,978
 DP16KD             7
 MULT18X18D         0
 =================  =====
 
-This is 4,495 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
+This is 4,628 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
 
 The RTL is to take a PART without the edge flag in one cycle, a node read or write in two, and a message that needs two finds and a join in at most 40 cycles. As built, a node read takes three cycles, a line status is read in six, a statistics entry is read in five and written in two, and a link moves statistics only when both sets hold an entry. A slot that gives more work than the 640 cycles of a line period runs on into the next one in the order of section 8.4, since the outputs are defined in slots.
 
@@ -271,12 +271,13 @@ fixed work of a slot, no boundary label                 73
 fixed work of a slot, a blob down every boundary        180
 kept part without the edge flag                         6.2     91
 kept part, blob down every boundary                     6.6     70
-kept part, an uninspected line in 8, other bottoms      13.5    42
+kept part, an uninspected line in 8, parts at close    7.3     77
+kept part, the same, parts 8 to 31 slots late           10.8    52
 rejected part without the edge flag                     0.7
 part with the edge flag, two per blob                   40.1    14
 ======================================================  ======  =================
 
-The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part waits for the near-gap search only when its bottom line differs from that of the record before it and an uninspected line newer than its bottom line is among the 64 newest lines. It then needs up to 6.2 + 2 x 7 = 21 cycles with a full ring, which gives 27 parts per line period.
+The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part takes one cycle more while the ring holds an entry, and it waits for the search only when an uninspected line newer than its bottom line is among the 64 newest lines, and a line has entered since the last search or such a line lies between its bottom line and that of the last search. It then needs up to 8 + 2 x 7 = 22 cycles with a full ring, which gives 26 parts per line period.
 
 8.12 Protocol model
 ~~~~~~~~~~~~~~~~~~~

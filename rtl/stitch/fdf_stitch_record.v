@@ -61,7 +61,8 @@ module fdf_stitch_record #(
                      R_DECIDE = 4'd6,
                      R_SEND   = 4'd7,
                      R_ACK    = 4'd8,
-                     R_LOST   = 4'd9;
+                     R_LOST   = 4'd9,
+                     R_CACHE  = 4'd10;
 
     reg  [3:0]   state;
     reg          after_range;
@@ -140,14 +141,19 @@ module fdf_stitch_record #(
     reg          newest_probe;
     reg  [6:0]   older_step;
 
-    // The prefix found for the last (swath, bottom) holds until the next
-    // line enters, and parts settled at their close in one slot share
-    // their bottom line.
+    // A search also gives the entries on both sides of the prefix's end,
+    // the last one found at or below the bound and the last one probed
+    // above it. Until the next line enters, every bound between the two
+    // has the same prefix, so most blobs of a slot need no search.
+    reg          searched;
+    reg          above_valid;
+    reg  [47:0]  above_entry;
     reg          cache_valid;
-    reg  [15:0]  cache_swath;
-    reg  [31:0]  cache_bottom;
     reg  [6:0]   cache_position;
-    wire         cache_hit = cache_valid && cache_swath == blob[199:184] && cache_bottom == blob[106:75];
+    reg          cache_below_valid;
+    reg  [47:0]  cache_below;
+    reg          cache_above_valid;
+    reg  [47:0]  cache_above;
 
     function [6:0] top_bit(input [5:0] count);
         integer bit_index;
@@ -191,6 +197,9 @@ module fdf_stitch_record #(
     reg          probe_inside;
 
     wire         probe_step = probe_inside && at_most(probe_entry, blob_swath_held, query_high);
+
+    wire         cache_hit = (!cache_below_valid || at_most(cache_below, blob_swath_held, query_high)) &&
+                             (!cache_above_valid || !at_most(cache_above, blob_swath_held, query_high));
 
     wire signed [33:0] older_signed = $signed({2'b00, older_line});
     wire         older_near = older_valid && older_swath == blob_swath_held &&
@@ -298,13 +307,15 @@ module fdf_stitch_record #(
                         event_rejected[blob[10:8]] <= 1'b1;
                     else begin
                         search_step  <= gap_count;
-                        position     <= cache_hit ? cache_position : 7'd0;
+                        position     <= 7'd0;
                         newest_probe <= 1'b1;
                         older_step   <= top_bit(gap_count[5:0] - 6'd1);
+                        searched     <= gap_count != 7'd0;
+                        above_valid  <= 1'b0;
                         query_high   <= $signed({2'b00, blob[106:75]}) + 34'sd2;
                         query_low    <= $signed({2'b00, blob[159:128]}) - 34'sd2;
-                        gap_address  <= cache_hit ? gap_head + cache_position[5:0] - 6'd1 : gap_tail - 6'd1;
-                        state        <= cache_hit || gap_count == 7'd0 ? R_FOUND : R_PROBE;
+                        gap_address  <= gap_tail - 6'd1;
+                        state        <= gap_count == 7'd0 ? R_FOUND : cache_valid ? R_CACHE : R_PROBE;
                     end
                 end
 
@@ -336,13 +347,26 @@ module fdf_stitch_record #(
                 state <= R_IDLE;
             end
 
+            R_CACHE:
+                if (cache_hit) begin
+                    searched    <= 1'b0;
+                    position    <= cache_position;
+                    gap_address <= gap_head + cache_position[5:0] - 6'd1;
+                    state       <= R_FOUND;
+                end else
+                    state <= R_PROBE;
+
             R_PROBE: begin
                 probe_entry  <= gap_read;
                 probe_inside <= probe_end <= gap_count;
                 state        <= R_STEP;
             end
 
-            R_STEP:
+            R_STEP: begin
+                if (probe_inside && !probe_step) begin
+                    above_valid <= 1'b1;
+                    above_entry <= probe_entry;
+                end
                 if (newest_probe) begin
                     newest_probe <= 1'b0;
                     search_step  <= older_step;
@@ -360,14 +384,19 @@ module fdf_stitch_record #(
                     search_step <= next_step;
                     state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
                 end
+            end
 
             // the address now holds the last entry of the prefix
             R_FOUND: begin
-                cache_valid    <= 1'b1;
-                cache_swath    <= blob_swath_held;
-                cache_bottom   <= blob_bottom_held;
-                cache_position <= position;
-                probe_entry    <= gap_read;
+                if (searched) begin
+                    cache_valid       <= 1'b1;
+                    cache_position    <= position;
+                    cache_below_valid <= position != 7'd0;
+                    cache_below       <= gap_read;
+                    cache_above_valid <= above_valid;
+                    cache_above       <= above_entry;
+                end
+                probe_entry <= gap_read;
                 found_valid <= position != 7'd0;
                 older_hit   <= older_near;
                 state       <= R_MATCH;
@@ -452,6 +481,21 @@ module fdf_stitch_record #(
     reg         line_seen;
     wire [15:0] entering_offset = held_swath - newest_swath;
 
+    // The prefix that the search finds is counted again entry by entry
+    function [6:0] prefix_count(input [5:0] head, input [6:0] count, input [15:0] swath,
+                                input signed [33:0] bound);
+        integer entry_index;
+        reg [5:0] address;
+        begin
+            prefix_count = 7'd0;
+            for (entry_index = 0; entry_index < 64; entry_index = entry_index + 1) begin
+                address = head + entry_index[5:0];
+                if (entry_index < count && at_most(gaps[address], swath, bound))
+                    prefix_count = prefix_count + 7'd1;
+            end
+        end
+    endfunction
+
     // The reach is counted in lines that entered, because a jump of the
     // line numbers enters one line only.
     reg  [47:0] entered [0:63];
@@ -477,6 +521,10 @@ module fdf_stitch_record #(
                   !entering_offset[15]))
                 $error("fdf_stitch_record: line %0d of swath %0d entered out of order",
                        held_line, held_swath);
+            if (state == R_FOUND && position != prefix_count(gap_head, gap_count, blob_swath_held, query_high))
+                $error("fdf_stitch_record: prefix of %0d entries found for bottom line %0d, %0d counted",
+                       position, blob_bottom_held,
+                       prefix_count(gap_head, gap_count, blob_swath_held, query_high));
             if (state == R_FOUND && entered_count[6] && entered_oldest[47:32] == blob_swath_held &&
                 $signed({2'b00, entered_oldest[31:0]}) > query_high)
                 $error("fdf_stitch_record: bottom line %0d is older than the window",

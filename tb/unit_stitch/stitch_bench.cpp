@@ -1423,13 +1423,13 @@ std::vector<Case> cases()
         std::printf("  rate: fixed work %.1f cycles per slot, %.1f with a blob down every boundary\n", empty, busy);
         rate_cycles(bench, rate_scene(32, lines, 32, 0, false, true), busy, "kept part beside bars");
         const double kept = rate_cycles(bench, rate_scene(33, lines, 32, 0), empty, "kept part");
-        rate_cycles(bench, rate_scene(34, lines, 32, 8), empty, "kept part, older gaps");
+        rate_cycles(bench, rate_scene(34, lines, 32, 8), empty, "kept part, gaps, at close");
         rate_cycles(bench, rate_scene(35, lines, 3, 0, true), empty, "edge part, two per blob");
         bench.stripes().policy().threshold[0] = 1023;
         rate_cycles(bench, rate_scene(36, lines, 32, 0), empty, "rejected part");
         bench.stripes().policy().threshold[0] = 1;
         bench.stripes().policy().delay = [](int, const fdf::CloseEvent& close) { return 8 + close.label % 24; };
-        rate_cycles(bench, rate_scene(38, lines, 32, 8), empty, "kept part, newer gaps");
+        rate_cycles(bench, rate_scene(38, lines, 32, 8), empty, "kept part, gaps, late parts");
         bench.settle();
         const double per_line = (kSlotCycles - empty) / kept;
         if (per_line < kRecordsPerLine)
