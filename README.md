@@ -59,7 +59,7 @@ What is met and what is open, with the commit and run behind each figure:
 | Directed top-level cases | 14 cases, each failing on the RTL before its mend, all pass: 216 passed, 0 failed with the CI modes | 0d694e1, runs/directed_faults.md |
 | Whole image synthesized and packed | 87,782 logic cells of 83,640 (105.0 %), 237 block RAMs of 208, 116 multipliers of 156: does not fit | e1ad981, `make ci` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
 | First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
-| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 102.1, 100.9, 102.5, 100.3; blob path with its core 99.43 (missed), 98.79 (missed), 97.47 (missed), 103.65; blob core 112.0, 108.4, 108.2, 108.1; feature core 119.5, 109.7, 113.6, 116.1; stitch 103.7, 106.6; aligner 113.9, 112.8, 123.5; register file 99.25 (missed), 102.1; filter 143.4 | runs/ooc_feature.md section 9, runs/ooc_blob.md section 11, runs/ooc_labeler.md, runs/ooc_stitch.md section 6, runs/ooc_link.md, runs/ooc_eth.md section 7, runs/ooc_filter.md |
+| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 102.1, 100.9, 102.5, 100.3; blob path with its core 99.43 (missed), 98.79 (missed), 97.47 (missed), 103.65; blob core 112.0, 108.4, 108.2, 108.1; feature core 119.5, 109.7, 113.6, 116.1; stitch 108.1, 104.5; aligner 113.9, 112.8, 123.5; register file 99.25 (missed), 102.1; filter 143.4 | runs/ooc_feature.md section 9, runs/ooc_blob.md section 11, runs/ooc_labeler.md, runs/record_rate.md section 3, runs/ooc_link.md, runs/ooc_eth.md section 7, runs/ooc_filter.md |
 | Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 147.8, 152.6, 166.7 (missed), eth_rx 160.8, 161.1, 151.4 (missed) | runs/ooc_link.md, runs/ooc_eth.md section 7 |
 
 ## Known issues
