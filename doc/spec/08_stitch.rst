@@ -263,19 +263,18 @@ The RTL is to take a PART without the edge flag in one cycle, a node read or wri
 
 The cycles that the unit spends on each kind of work are given in the next table. They are measured by the record rate case of ``tb/unit_stitch``, which offers the messages of 200 slots as fast as the unit takes them and subtracts the fixed work of the same slots without parts. The part rate assumes that the rest of the 640 cycles of a line period goes to parts of that kind.
 
-======================================================  ======  =================
-Work                                                    Cycles  Parts per line
-                                                                period
-======================================================  ======  =================
-fixed work of a slot, no boundary label                 73
-fixed work of a slot, a blob down every boundary        180
-kept part without the edge flag                         6.2     91
-kept part, blob down every boundary                     6.6     70
-kept part, an uninspected line in 8, parts at close    7.3     77
-kept part, the same, parts 8 to 31 slots late           10.8    52
-rejected part without the edge flag                     0.7
-part with the edge flag, two per blob                   40.1    14
-======================================================  ======  =================
+===================================================  ======  =====================
+Work                                                 Cycles  Parts per line period
+===================================================  ======  =====================
+fixed work of a slot, no boundary label              73
+fixed work of a slot, a blob down every boundary     180
+kept part without the edge flag                      6.2     91
+kept part, blob down every boundary                  6.6     70
+kept part, an uninspected line in 8, parts at close  7.3     77
+kept part, the same, parts 8 to 31 slots late        10.8    52
+rejected part without the edge flag                  0.7
+part with the edge flag, two per blob                40.1    14
+===================================================  ======  =====================
 
 The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part takes one cycle more while the ring holds an entry, and it waits for the search only when an uninspected line newer than its bottom line is among the 64 newest lines, and a line has entered since the last search or such a line lies between its bottom line and that of the last search. It then needs up to 8 + 2 x 7 = 22 cycles with a full ring, which gives 26 parts per line period.
 

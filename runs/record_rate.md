@@ -64,9 +64,11 @@ The checks run on 64f311c are given in the next table.
 | `make smoke-blob` | pass |
 | `make -C tb/stitch_smoke lint sim fail` | clean, pass with 3 records, the broken byte fails |
 | `make -C tb/top ci`, with the two cases of section 1 added | 398 passed, 0 failed |
+| `make lint` | clean |
+| `make pack` | 88,199 TRELLIS_COMB of 83,640 (105.5 %), 237 DP16KD of 208, pins and LPF agree |
 
 The unit-blob, smoke-blob and stitch smoke runs were made on 77987d0, whose blob path is that of 64f311c. On 77987d0 the top-level CI gave 372 passed, 0 failed.
 
 ## 4. Not checked
 
-The rate of the path was measured on the stitch alone. The 7 or 8 cycles of the stripe's output come from its state sequence and were not measured, and no top-level case runs a burst near 57 parts per line period. No test measures how late a record is read behind a stitch that holds 24 words in every stripe, so the bound of 7.7 slots rests on the sum above. A kept part that needs a search of a full ring takes up to 22 cycles, 26 parts per line period, and a blob across a boundary takes about 80 cycles; specification 3.7 lists both, and no test drives a burst of either. The static placer leaves 0.4 % of margin on seed 1. The case files of section 1 were not committed, because the top-level test of this fault is written separately.
+The rate of the path was measured on the stitch alone. The 7 or 8 cycles of the stripe's output come from its state sequence and were not measured, and no top-level case runs a burst near 57 parts per line period. No test measures how late a record is read behind a stitch that holds 24 words in every stripe, so the bound of 7.7 slots rests on the sum above. A kept part that needs a search of a full ring takes up to 22 cycles, 26 parts per line period, and a blob across a boundary takes about 80 cycles; specification 3.7 lists both, and no test drives a burst of either. The static placer leaves 0.4 % of margin on seed 1. The image was not packed at ad61633, so its growth from this change is known only from the unit's cell counts. The case files of section 1 were not committed, because the top-level test of this fault is written separately.
