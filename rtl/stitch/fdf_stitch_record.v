@@ -61,7 +61,8 @@ module fdf_stitch_record #(
                      R_DECIDE = 4'd6,
                      R_SEND   = 4'd7,
                      R_ACK    = 4'd8,
-                     R_LOST   = 4'd9;
+                     R_LOST   = 4'd9,
+                     R_CACHE  = 4'd10;
 
     reg  [3:0]   state;
     reg          after_range;
@@ -131,11 +132,38 @@ module fdf_stitch_record #(
     // Search for the newest uninspected line at or below bottom + 2
     // ------------------------------------------------------------------------
     // Lines enter in increasing swath and line order between pix resets, so
-    // the entries at or below (swath, bottom + 2) form a prefix of the ring,
-    // found by a binary search of seven probes. The blob is near a gap when
-    // the last entry of that prefix is in its swath at or above top - 2.
+    // the entries at or below (swath, bottom + 2) form a prefix of the ring.
+    // The newest entry is probed first, since a blob usually lies below every
+    // gap of the window, and only when it lies above does a binary search
+    // over the older entries follow. An empty ring needs no probe.
     reg  [6:0]   search_step;
     reg  [6:0]   position;
+    reg          newest_probe;
+    reg  [6:0]   older_step;
+
+    // A search also gives the entries on both sides of the prefix's end,
+    // the last one found at or below the bound and the last one probed
+    // above it. Until the next line enters, every bound between the two
+    // has the same prefix, so most blobs of a slot need no search.
+    reg          searched;
+    reg          above_valid;
+    reg  [47:0]  above_entry;
+    reg          cache_valid;
+    reg  [6:0]   cache_position;
+    reg          cache_below_valid;
+    reg  [47:0]  cache_below;
+    reg          cache_above_valid;
+    reg  [47:0]  cache_above;
+
+    function [6:0] top_bit(input [5:0] count);
+        integer bit_index;
+        begin
+            top_bit = 7'd0;
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                if (count[bit_index])
+                    top_bit = 7'd1 << bit_index;
+        end
+    endfunction
 
     wire [31:0]  blob_bottom_held = held_blob[106:75];
     wire [15:0]  blob_swath_held  = held_blob[199:184];
@@ -169,6 +197,9 @@ module fdf_stitch_record #(
     reg          probe_inside;
 
     wire         probe_step = probe_inside && at_most(probe_entry, blob_swath_held, query_high);
+
+    wire         cache_hit = (!cache_below_valid || at_most(cache_below, blob_swath_held, query_high)) &&
+                             (!cache_above_valid || !at_most(cache_above, blob_swath_held, query_high));
 
     wire signed [33:0] older_signed = $signed({2'b00, older_line});
     wire         older_near = older_valid && older_swath == blob_swath_held &&
@@ -244,6 +275,7 @@ module fdf_stitch_record #(
             gap_count       <= 7'd0;
             line_marks      <= 64'd0;
             older_valid     <= 1'b0;
+            cache_valid     <= 1'b0;
             bucket          <= bucket_full(por_rst ? 6'd16 : depth_in_force);
         end else begin
             case (state)
@@ -274,18 +306,23 @@ module fdf_stitch_record #(
                     else if (blob[116:107] < blob[20:11])
                         event_rejected[blob[10:8]] <= 1'b1;
                     else begin
-                        search_step <= 7'd64;
-                        position    <= 7'd0;
-                        query_high  <= $signed({2'b00, blob[106:75]}) + 34'sd2;
-                        query_low   <= $signed({2'b00, blob[159:128]}) - 34'sd2;
-                        gap_address <= gap_head + 6'd63;
-                        state       <= R_PROBE;
+                        search_step  <= gap_count;
+                        position     <= 7'd0;
+                        newest_probe <= 1'b1;
+                        older_step   <= top_bit(gap_count[5:0] - 6'd1);
+                        searched     <= gap_count != 7'd0;
+                        above_valid  <= 1'b0;
+                        query_high   <= $signed({2'b00, blob[106:75]}) + 34'sd2;
+                        query_low    <= $signed({2'b00, blob[159:128]}) - 34'sd2;
+                        gap_address  <= gap_tail - 6'd1;
+                        state        <= gap_count == 7'd0 ? R_FOUND : cache_valid ? R_CACHE : R_PROBE;
                     end
                 end
 
             // range and window update for the slot's line
             R_LINE: begin
                 if (held_row) begin
+                    cache_valid  <= 1'b0;
                     if (held_uninspected) begin
                         if (!range_open) begin
                             range_open  <= 1'b1;
@@ -310,6 +347,15 @@ module fdf_stitch_record #(
                 state <= R_IDLE;
             end
 
+            R_CACHE:
+                if (cache_hit) begin
+                    searched    <= 1'b0;
+                    position    <= cache_position;
+                    gap_address <= gap_head + cache_position[5:0] - 6'd1;
+                    state       <= R_FOUND;
+                end else
+                    state <= R_PROBE;
+
             R_PROBE: begin
                 probe_entry  <= gap_read;
                 probe_inside <= probe_end <= gap_count;
@@ -317,15 +363,39 @@ module fdf_stitch_record #(
             end
 
             R_STEP: begin
-                if (probe_step)
-                    position <= probe_end;
-                gap_address <= probe_step ? taken_address : kept_address;
-                search_step <= next_step;
-                state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
+                if (probe_inside && !probe_step) begin
+                    above_valid <= 1'b1;
+                    above_entry <= probe_entry;
+                end
+                if (newest_probe) begin
+                    newest_probe <= 1'b0;
+                    search_step  <= older_step;
+                    if (probe_step) begin
+                        position <= gap_count;
+                        state    <= R_FOUND;
+                    end else begin
+                        gap_address <= gap_head + older_step[5:0] - 6'd1;
+                        state       <= older_step == 7'd0 ? R_FOUND : R_PROBE;
+                    end
+                end else begin
+                    if (probe_step)
+                        position <= probe_end;
+                    gap_address <= probe_step ? taken_address : kept_address;
+                    search_step <= next_step;
+                    state       <= search_step == 7'd1 ? R_FOUND : R_PROBE;
+                end
             end
 
             // the address now holds the last entry of the prefix
             R_FOUND: begin
+                if (searched) begin
+                    cache_valid       <= 1'b1;
+                    cache_position    <= position;
+                    cache_below_valid <= position != 7'd0;
+                    cache_below       <= gap_read;
+                    cache_above_valid <= above_valid;
+                    cache_above       <= above_entry;
+                end
                 probe_entry <= gap_read;
                 found_valid <= position != 7'd0;
                 older_hit   <= older_near;
@@ -411,6 +481,21 @@ module fdf_stitch_record #(
     reg         line_seen;
     wire [15:0] entering_offset = held_swath - newest_swath;
 
+    // The prefix that the search finds is counted again entry by entry
+    function [6:0] prefix_count(input [5:0] head, input [6:0] count, input [15:0] swath,
+                                input signed [33:0] bound);
+        integer entry_index;
+        reg [5:0] address;
+        begin
+            prefix_count = 7'd0;
+            for (entry_index = 0; entry_index < 64; entry_index = entry_index + 1) begin
+                address = head + entry_index[5:0];
+                if (entry_index < count && at_most(gaps[address], swath, bound))
+                    prefix_count = prefix_count + 7'd1;
+            end
+        end
+    endfunction
+
     // The reach is counted in lines that entered, because a jump of the
     // line numbers enters one line only.
     reg  [47:0] entered [0:63];
@@ -436,6 +521,10 @@ module fdf_stitch_record #(
                   !entering_offset[15]))
                 $error("fdf_stitch_record: line %0d of swath %0d entered out of order",
                        held_line, held_swath);
+            if (state == R_FOUND && position != prefix_count(gap_head, gap_count, blob_swath_held, query_high))
+                $error("fdf_stitch_record: prefix of %0d entries found for bottom line %0d, %0d counted",
+                       position, blob_bottom_held,
+                       prefix_count(gap_head, gap_count, blob_swath_held, query_high));
             if (state == R_FOUND && entered_count[6] && entered_oldest[47:32] == blob_swath_held &&
                 $signed({2'b00, entered_oldest[31:0]}) > query_high)
                 $error("fdf_stitch_record: bottom line %0d is older than the window",
