@@ -6,6 +6,7 @@
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <optional>
 #include <string>
@@ -57,10 +58,12 @@ struct Reach {
     int overflow_parts = 0;
     int lost_ranges    = 0;    // LOST messages of the RTL
     int lost_parts     = 0;    // model parts that a LOST range covers
+    int lost_last_line = 0;    // of them, parts of the last line of an ended swath
     int two_labels  = 0;
     int wrapped     = 0;
     int swath_mask  = 0;       // bit s for a part of swath s modulo 32
     int sets_opened = 0;       // swath starts that took the registers
+    int sets_held   = 0;       // swath starts that the model opened a set at and the RTL held
     int threshold_top = 0;     // parts with the threshold 1,023
     int resets      = 0;
     int lookups     = 0;
@@ -77,7 +80,9 @@ struct Reach {
 using Goal = std::function<std::string(const Reach&)>;
 
 // The part port can also be held low while the lines from hold_first to
-// hold_last are driven.
+// hold_last are driven, each given by line_key.
+int64_t line_key(uint16_t swath, uint32_t line) { return int64_t(swath) << 32 | line; }
+
 struct Case {
     Scene    scene;
     Goal     goal;
@@ -216,6 +221,7 @@ private:
     bool covered(const fdf::BlobPart& part) const;
     void follow_store();
     void match_later(bool final);
+    uint32_t last_line_of(uint16_t swath) const;
 
     void apply_registers();
     void cycle();
@@ -280,6 +286,7 @@ private:
 
     uint16_t last_swath_   = 0;
     uint32_t last_line_    = 0;
+    std::map<uint16_t, uint32_t> swath_ends_;
     bool     in_reset_     = false;
     bool     cutting_      = false;    // a line that the reset will cut, unknown to the model
     int      reset_cycles_ = 0;
@@ -456,6 +463,9 @@ void Bench::sample()
         } else if (dut_->part_type == kTypeLost) {
             lost_.push_back({uint16_t(dut_->part_swath), dut_->part_top, dut_->part_bottom});
             ++reach_.lost_ranges;
+            if (verbose)
+                std::printf("      rtl LOST swath %u lines %u to %u\n", unsigned(dut_->part_swath), dut_->part_top,
+                            dut_->part_bottom);
             if (dut_->part_top > dut_->part_bottom)
                 error("LOST range with top " + std::to_string(dut_->part_top) + " below bottom " +
                       std::to_string(dut_->part_bottom));
@@ -552,6 +562,12 @@ void Bench::match_later(bool final)
     rtl_later_.clear();
 }
 
+uint32_t Bench::last_line_of(uint16_t swath) const
+{
+    const auto end = swath_ends_.find(swath);
+    return end == swath_ends_.end() ? UINT32_MAX : end->second;
+}
+
 void Bench::close_parts(bool prefix)
 {
     if (!parts_.open)
@@ -576,6 +592,7 @@ void Bench::close_parts(bool prefix)
         }
         if (covered(want[i])) {
             ++reach_.lost_parts;
+            reach_.lost_last_line += want[i].bottom == last_line_of(want[i].swath);
             continue;
         }
         if (prefix && next >= got.size())
@@ -767,7 +784,10 @@ void Bench::drive_line(const BusLine& line, int cut)
 
     last_swath_ = line.swath;
     last_line_ = line.line;
-    holding_ = int64_t(line.line) >= hold_first_ && int64_t(line.line) <= hold_last_;
+    if (line.swath_end && !line.pushed && cut < 0)
+        swath_ends_[line.swath] = line.line;
+    const int64_t key = line_key(line.swath, line.line);
+    holding_ = key >= hold_first_ && key <= hold_last_;
     dut_->stripe_line        = line.line;
     dut_->stripe_swath       = line.swath;
     dut_->stripe_swath_start = line.swath_start;
@@ -775,6 +795,8 @@ void Bench::drive_line(const BusLine& line, int cut)
     dut_->stripe_inspected   = line.inspected;
     dut_->stripe_pushed      = line.pushed;
 
+    // The RTL takes the hold of the cycle before the line as fdf_top does
+    const bool held = dut_->set_hold;
     cutting_ = cut >= 0;
     const int columns = cut < 0 ? kStripeColumns : cut;
     for (int c = 0; c < columns; ++c) {
@@ -785,8 +807,12 @@ void Bench::drive_line(const BusLine& line, int cut)
         dut_->stripe_ref   = line.reference[size_t(c)];
         cycle();
         if (c == 0 && line.swath_start && cut < 0 && model_->opened_set()) {
-            live_ = shadow_;
-            ++reach_.sets_opened;
+            if (held) {
+                ++reach_.sets_held;
+            } else {
+                live_ = shadow_;
+                ++reach_.sets_opened;
+            }
         }
     }
     if (cut >= 0)
@@ -936,6 +962,7 @@ bool Bench::run(const Case& test)
     errors_ = 0;
     reach_ = Reach{};
     lost_.clear();
+    swath_ends_.clear();
     live_ = scene.config;
     shadow_ = scene.config;
     ready_percent_ = scene.ready_percent;
@@ -1164,8 +1191,8 @@ std::vector<Case> build_cases()
         Case test{scene, need("parts held back and end words sent full", [](const Reach& reach) {
                       return reach.counters.store_full > 0 && reach.held > 0 && reach.full_ends > 0;
                   })};
-        test.hold_first = kRow + 2;
-        test.hold_last = kRow + 30;
+        test.hold_first = line_key(0, kRow + 2);
+        test.hold_last = line_key(0, kRow + 30);
         cases.push_back(test);
     }
 
@@ -1366,8 +1393,8 @@ std::vector<Case> build_cases()
                 picture.residual(4 + 3 * row, x(c), 4 + 3 * row, x(c), 45);
         add_swath(scene, picture);
         Case test{scene, need("a hundred lost parts", [](const Reach& reach) { return reach.lost_parts >= 100; })};
-        test.hold_first = 16;
-        test.hold_last = 35;
+        test.hold_first = line_key(0, 16);
+        test.hold_last = line_key(0, 35);
         cases.push_back(test);
     }
     {
@@ -1384,6 +1411,49 @@ std::vector<Case> build_cases()
         }
         add_swath(scene, picture);
         cases.push_back({scene, need("a hundred lost parts", [](const Reach& reach) { return reach.lost_parts >= 100; })});
+    }
+    {
+        Scene scene = make_scene("parts lost at their close in a short swath that shares its register set, "
+                                 "identity kernel");
+        scene.config.filter_weight = identity_kernel();
+        scene.ready_percent = 5;
+        const int lines = 24;
+        Picture first(0, lines);
+        for (const int y : {lines - 5, lines - 3, lines - 1})
+            for (int c = 20 + (y == lines - 3); c <= 520; c += 2)
+                first.residual(y, x(c), y, x(c), c % 32 == 0 ? 110 : 40);
+        add_swath(scene, first);
+        add_blanks(scene, 1);
+        add_swath(scene, Picture(1, 40));
+        cases.push_back({scene, need("parts of the last line lost at their close", [](const Reach& reach) {
+                             return reach.lost_last_line > 0;
+                         })});
+    }
+    {
+        // Swath 1 opens the second set and swath 2 would open the first
+        // again, while the part of swath 0 still waits behind the held port.
+        // The model has no stitch and opens the set at swath 2, so swath 2
+        // is kept free of candidates.
+        Scene scene = make_scene("set reopened while a part of its older swath waits behind a held stitch");
+        Picture first(0, 56);
+        first.residual(54, x(300), 55, x(301), 120);
+        add_swath(scene, first);
+        add_blanks(scene, 1);
+        const Picture second(1, 54);
+        add_lines(scene, second, 0, 4, true, false, 32);
+        fdf::Config written = scene.config;
+        written.threshold_base = 300;
+        written.threshold_lowest = 300;
+        add_config(scene, written);
+        add_lines(scene, second, 4, 50, false, true, 32);
+        add_blanks(scene, 1);
+        add_swath(scene, Picture(2, 12));
+        Case test{scene, need("a part of swath 0 and a set held", [](const Reach& reach) {
+                      return reach.swath_mask == 1 && reach.sets_held == 1;
+                  })};
+        test.hold_first = line_key(1, 0);
+        test.hold_last = line_key(2, 1);
+        cases.push_back(test);
     }
 
     // Candidate threshold 0

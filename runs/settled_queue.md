@@ -50,6 +50,16 @@ The suite figures are given in the next table.
 | `make smoke-blob` | not run | pass |
 | `make -C tb/top -j2 ci VERILATOR_JOBS=2` | not run | 372 passed, 0 failed, 21 runs in 22 minutes (RTL of 8c7e602, with the fold of runs/ooc_wait_fold.md) |
 
+After commit 2d86254 was merged in, the directed top-level case of this fault passes, which stops on the overrun assertion at 2d86254 itself:
+
+```
+PASS expect_register: case line 64, REJECTED[0] reads 40, REJECTED[1] reads 256, REJECTED[7] reads 463
+PASS expect_records: case line 65, 1 defect records match, 1 expected
+14 passed, 0 failed
+```
+
+On the merge, `make -C tb/unit_blob test` gives 68 passed, 0 failed, the soak 200 passed on each build, and `make smoke-blob` passes. Of the planted faults, `fault-tag` is not caught, as at 2d86254 without this change, and the other four are.
+
 `synth_ecp5 -nowidelut -cmp2softlogic` of fdf_blob_wait alone gives the counts in the next table.
 
 | Cells | Before | After |
