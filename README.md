@@ -80,4 +80,3 @@ Every missed target, failing test and part not yet built, with its reason:
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.
 13. **Limits of the fault mends, found by reasoning and not reached by a test.** A register set is not opened again while a stripe still holds a result of it, so written registers wait, with STATUS bit 4 set, through swaths shorter than 52 lines and, behind a stitch that runs about a slot behind, until the next swath start after it has caught up (specification 7.8). The model applies only the 52-slot part of that rule, so when the stitch delays an opening that carries written registers, the records of the swath differ from the model's; the blob unit testbench reaches this with a held part port, and no top-level test does. A result that leaves the blob path after 32 or more later swath starts gets a wrong swath number, which needs swaths of a few lines behind a stitch more than 11 slots behind (7.12). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. A part that a full settled part queue holds back in the waiting store past the 50th slot after the opening of the next register set is not covered by the register set hold, so a reopened set can give it new thresholds, and one held until 64 slots after its close takes the swath tag of a later row and restarts its deadline count; both need the queue to stay full over many slots, and no test reaches them (specification 7.12). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.
-15. **Three directed top-level cases fail on the blob path.** top_short_lost loses a kept part on the last line of a 24-line swath and reports its line under the next swath number, the lost word case of item 13. top_record_rate and top_record_rate_full give parts up at 30 and 31 kept blobs per line, which specification 3.7 requires to be sent whole, because the output rule of specification 7.13 gives parts up while the stitch passes fewer parts per line period than the link carries records. tb/top/README.rst section 5 and runs/directed_blob_cases.md give the failing lines.

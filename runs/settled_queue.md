@@ -58,7 +58,7 @@ PASS expect_records: case line 65, 1 defect records match, 1 expected
 14 passed, 0 failed
 ```
 
-On the merge, `make -C tb/unit_blob test` gives 68 passed, 0 failed, the soak 200 passed on each build, and `make smoke-blob` passes. Of the planted faults, `fault-tag` is not caught, as at 2d86254 without this change, and the other four are.
+On the merge, `make -C tb/top -j2 ci VERILATOR_JOBS=2` gives 432 passed, 0 failed over 25 runs, among them all four directed cases of the blob path, `make -C tb/unit_blob test` gives 68 passed, 0 failed, the soak 200 passed on each build, and `make smoke-blob` passes. Of the planted faults, `fault-tag` is not caught, as at 2d86254 without this change, and the other four are.
 
 `synth_ecp5 -nowidelut -cmp2softlogic` of fdf_blob_wait alone gives the counts in the next table.
 
