@@ -221,6 +221,7 @@ private:
     bool covered(const fdf::BlobPart& part) const;
     void follow_store();
     void match_later(bool final);
+    void check_lost_lines();
     uint32_t last_line_of(uint16_t swath) const;
 
     void apply_registers();
@@ -513,6 +514,17 @@ bool Bench::covered(const fdf::BlobPart& part) const
         if (range.swath == part.swath && range.top <= part.top && part.bottom <= range.bottom)
             return true;
     return false;
+}
+
+// Every LOST range must lie within the lines of its own swath
+void Bench::check_lost_lines()
+{
+    for (const LostRange& range : lost_) {
+        const uint32_t last = last_line_of(range.swath);
+        if (last != UINT32_MAX && range.bottom > last)
+            error("LOST range of swath " + std::to_string(range.swath) + " ends on line " +
+                  std::to_string(range.bottom) + " after the swath's last line " + std::to_string(last));
+    }
 }
 
 // The RTL's counts of parts held back and of full end words
@@ -1014,6 +1026,7 @@ bool Bench::run(const Case& test)
         drive_line(step.line);
     flush();
     match_later(true);
+    check_lost_lines();
     compare_counters();
 
     const fdf::PipelineCounters& now = model_->counters();
