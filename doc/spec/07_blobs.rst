@@ -170,11 +170,13 @@ THRESHOLD_LOWEST is meant to be no higher than any other threshold, because it i
 A feature, a candidate row and a blob part keep the values of the segment in which they started, even after a later swath start. A stripe keeps two sets of values, and every feature, candidate row and part carries a one-bit tag that selects its set. A result of the blob path reads its set until the stitch takes its PART or LOST message, which carries the swath, lines and threshold, so the stitch needs no set. A swath start opens the other set, with the registers written since, when both of the following hold, and it always opens a set as the first swath start after power-on or a pix reset.
 
 1. The last opening was 52 slots or more before.
-2. Every stripe has handed the stitch the END of its blob row of the 50th slot after the last opening. The first opening after power-on or a pix reset leaves no set behind, so this condition holds until the second.
+2. Every stripe has handed the stitch the END of its blob row of the 50th slot after the last opening, and the END of every later row that it has marked for a part held back in its waiting store. The first opening after power-on or a pix reset leaves no set behind, so this condition holds until the second.
 
 At any other swath start the new swath stays in the set in force, and the written registers wait, with STATUS bit 4 set. Swaths of 51 lines or more thus take the registers written during the swath before, and registers written during shorter swaths wait for the first swath start 52 slots or more after the last opening. Behind a stitch that has not taken the END of condition 2 by then, they wait for the first swath start after it has. The top level copies the shadow registers at the same swath starts (section 10.8.2), so every double-buffered register follows this rule.
 
 Condition 1 covers the features and the open blobs of the set left behind, which never wait for the stitch. Condition 2 covers its parts and lost lines. The last line of the set left behind was taken in slot o - 1 at the latest, where o is the slot of the opening. Its candidate row is labeled at the latest in slot o + 15 (7.1), its parts close in the next blob row, and the waiting store settles a part at the latest in slot o + 16 + 34 (7.5). Every result of the set is then in the close queue or in the settled part queue by the end of slot o + 50. Both queues are read in slot order, the settled parts of a slot ahead of the closes and the END of its blob row (7.5), so no result of the set remains once that END has been taken. Each stripe marks the end word of the blob row of slot o + 50 and drives ``set_busy`` from the opening until the stitch takes that END. In the unit testbench with the stitch ready on every cycle, that END is taken 22 cycles into slot o + 51, so condition 2 delays an opening only when the stitch runs about a slot behind. The model has no stitch rate and applies condition 1 alone, so it predicts the sets of a swath start only where condition 2 holds.
+
+A part that a full settled part queue holds back in the store (7.11) can leave after slot o + 50. Every slot in which the store holds back a part or an end word therefore also marks the END of the second blob row that starts after the hold, from slot o + 51 on. A part held back in the settling of slot t is written at the earliest in the settling of slot t + 1, which comes ahead of the END of blob row t + 1, and the second row that starts after the hold is row t + 1 or a later one. The part is held again at every settling until it is written, so the last mark follows it. ``set_busy`` stays high until every marked END has been taken and no mark is due.
 
 The ports of the rule are listed in the next table. The top level registers the OR of the four ``set_busy`` outputs as ``stripe_set_hold``, which every slot tracker and the register file sample with the swath start line.
 
@@ -326,7 +328,7 @@ A part that the path gives up behind a slow stitch is reported by its lines and 
 
 A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition.
 
-A part that a full queue holds in the store past slot o + 50 of 7.8 is not covered by condition 2 there, so its set can be opened again before the part has been handed on, and the part then takes the thresholds of the new set. This needs the queue to be full at the settling of slot o + 50 and again whenever the held part is settled until a swath start opens the set. Close slots are kept modulo 64, so a part that a full queue holds in the store until 64 slots after its close takes the swath tag of a later row, and its deadline count starts again. This needs the queue to be full at every settling of the part from its decision until then, which is at least 30 slots and happens only while the stitch stalls. More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
+Close slots are kept modulo 64, so a part that a full queue holds in the store until 64 slots after its close takes the swath tag of a later row, and its deadline count starts again. This needs the queue to be full at every settling of the part from its decision until then, which is at least 30 slots and happens only while the stitch stalls. More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
 7.13 Lost parts
 ~~~~~~~~~~~~~~~

@@ -200,12 +200,25 @@ module fdf_blob #(
     // drain in slot order. The set left behind is therefore busy until the
     // END of the blob row of that slot has been taken. The first opening
     // after a reset leaves no set behind.
+    //
+    // A part that the waiting store holds back for a full settled part
+    // queue can leave later than that. Every hold therefore marks the END
+    // of the second blob row after it as well, which follows the decision
+    // that writes the part, and the set is clear only once the last mark
+    // has been taken and no hold is pending.
     localparam [5:0] SWEEP_AGE = 6'd50;
 
     reg        set_left;
     reg        set_clear;
     reg  [5:0] open_age;
+    reg  [9:0] marks_out;
+    reg  [1:0] hold_rows;
     wire       sweep_taken;
+    wire       settle_held;
+
+    wire mark_row  = feature_valid && feature_first && !set_clear &&
+                     (open_age == SWEEP_AGE || (open_age > SWEEP_AGE && hold_rows == 2'd1));
+    wire last_mark = sweep_taken && marks_out == 10'd1 && !mark_row && hold_rows == 2'd0 && !settle_held;
 
     assign set_busy = !set_clear;
 
@@ -214,16 +227,25 @@ module fdf_blob #(
             set_left  <= 1'b0;
             set_clear <= 1'b1;
             open_age  <= 6'd63;
+            marks_out <= 10'd0;
+            hold_rows <= 2'd0;
         end else begin
             if (slot_start && slot_row && slot_new_set) begin
                 set_left  <= 1'b1;
                 set_clear <= !set_left;
                 open_age  <= 6'd0;
+                marks_out <= 10'd0;
+                hold_rows <= 2'd0;
             end else begin
-                if (sweep_taken)
+                if (last_mark)
                     set_clear <= 1'b1;
                 if (slot_start && open_age != 6'd63)
                     open_age <= open_age + 6'd1;
+                marks_out <= marks_out + {9'd0, mark_row} - {9'd0, sweep_taken};
+                if (settle_held)
+                    hold_rows <= 2'd2;
+                else if (feature_valid && feature_first && hold_rows != 2'd0)
+                    hold_rows <= hold_rows - 2'd1;
             end
         end
 
@@ -490,7 +512,7 @@ module fdf_blob #(
             row_tag          <= context_row_tag;
             row_before_tag   <= row_tag;
             row_before_line  <= row_line[15:0];
-            row_sweep        <= !set_clear && open_age == SWEEP_AGE;
+            row_sweep        <= mark_row;
         end
     end
 
@@ -1081,7 +1103,8 @@ module fdf_blob #(
         .oldest_tag         (store_tag),
         .oldest_line        (store_line),
         .event_deadline     (event_deadline),
-        .event_stale        (event_stale)
+        .event_stale        (event_stale),
+        .settle_held        (settle_held)
     );
 
     // ========================================================================

@@ -50,7 +50,10 @@ module fdf_blob_wait (
     output reg  [31:0]  oldest_line,
 
     output reg          event_deadline,
-    output reg          event_stale
+    output reg          event_stale,
+
+    // A settled part or an end word held back in this slot
+    output reg          settle_held
 );
 
     // Entry: top line, set, close slot, second reference with its valid bit,
@@ -545,6 +548,7 @@ module fdf_blob_wait (
             kept_write_pointer <= 8'd0;
             event_deadline <= 1'b0;
             event_stale    <= 1'b0;
+            settle_held    <= 1'b0;
         end else begin
             kept_write     <= decide_valid && !decide_end && !release_part;
             release_write  <= decide_valid && (decide_end ? end_room : release_part);
@@ -552,6 +556,7 @@ module fdf_blob_wait (
             settle_full    <= decide_valid && decide_end && !end_room;
             event_deadline <= decide_valid && !decide_end && !stale && !known && expired && part_room;
             event_stale    <= decide_valid && !decide_end && stale && part_room;
+            settle_held    <= decide_valid && (decide_end ? !end_room : settled && !part_room);
 
             if (kept_write)
                 kept_write_pointer <= kept_write_pointer + 8'd1;

@@ -32,7 +32,7 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold soak model clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held soak model clean
 
 all: test
 
@@ -95,7 +95,7 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag fault-hold
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -152,6 +152,17 @@ HOLD_CASE  := set reopened while a part of its older swath waits
 fault-hold: model
 	$(call plant,HOLD)
 	@echo "fault-hold: planted register set hold fault caught"
+
+# A part held back in the waiting store marks no later row, so the set of
+# its swath reopens before the part has left.
+HELD_FAULT := $(BUILD)/fault_held
+HELD_FILE  := fdf_blob.v
+HELD_EDIT  := 's/hold_rows <= 2'"'"'d2;/hold_rows <= 2'"'"'d0;/'
+HELD_CASE  := set reopened while parts of its older swath are held back in the store, release 52
+
+fault-held: model
+	$(call plant,HELD)
+	@echo "fault-held: planted held part mark fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

@@ -1088,6 +1088,45 @@ std::array<int8_t, 25> identity_kernel()
     return weight;
 }
 
+// Swath 0, then swath 1 with the registers written on its line 4, then a
+// flat swath 2 of 12 lines, one blank slot apart
+void add_reopening(Scene& scene, const Picture& first, int second_lines, const fdf::Config& written)
+{
+    add_swath(scene, first);
+    add_blanks(scene, 1);
+    const Picture second(1, second_lines);
+    add_lines(scene, second, 0, 4, true, false, 32);
+    add_config(scene, written);
+    add_lines(scene, second, 4, second_lines - 4, false, true, 32);
+    add_blanks(scene, 1);
+    add_swath(scene, Picture(2, 12));
+}
+
+// f equal to the difference, and a bar threshold above the dots beside the
+// bars of add_dots_beside_bars
+void held_stitch_config(fdf::Config& config)
+{
+    config.filter_weight = identity_kernel();
+    config.candidate_threshold = 20;
+    config.threshold_base = 100;
+    config.threshold_bar = 240;
+    config.threshold_serif = 100;
+    config.threshold_jog = 100;
+    config.threshold_main = 100;
+    config.threshold_lowest = 100;
+}
+
+// 18 bars on lines row - 10 to row + 4 and 258 dots between them on lines
+// row - 4, row - 2 and row, which wait for the bar class
+void add_dots_beside_bars(Picture& picture, int row)
+{
+    for (int left = 20; left <= 190; left += 10)
+        picture.box(row - 10, x(left), row + 4, x(left + 2));
+    for (int line = 0; line < 3; ++line)
+        for (int c = 18 + line % 2; c <= 189; c += 2)
+            picture.residual(row - 4 + 2 * line, x(c), row - 4 + 2 * line, x(c), 40);
+}
+
 // Vertical bar with residual spots beside it, every pitch lines
 void bar_with_residuals(Picture& picture, int top, int left, int width, int length, int pitch, int distance, int amplitude)
 {
@@ -1181,21 +1220,10 @@ std::vector<Case> build_cases()
     // lower bars close while the queue is full.
     {
         Scene scene = make_scene("full store settled behind a held stitch, identity kernel");
-        scene.config.filter_weight = identity_kernel();
-        scene.config.candidate_threshold = 20;
-        scene.config.threshold_base = 100;
-        scene.config.threshold_bar = 240;
-        scene.config.threshold_serif = 100;
-        scene.config.threshold_jog = 100;
-        scene.config.threshold_main = 100;
-        scene.config.threshold_lowest = 100;
+        held_stitch_config(scene.config);
         constexpr int kRow = 30;
         Picture picture(0, 80);
-        for (int left = 20; left <= 190; left += 10)
-            picture.box(kRow - 10, x(left), kRow + 4, x(left + 2));
-        for (int row = 0; row < 3; ++row)
-            for (int c = 18 + row % 2; c <= 189; c += 2)
-                picture.residual(kRow - 4 + 2 * row, x(c), kRow - 4 + 2 * row, x(c), 40);
+        add_dots_beside_bars(picture, kRow);
         for (int left = 20; left <= 60; left += 10)
             picture.box(kRow + 8, x(left), kRow + 20, x(left + 2));
         for (int c = 18; c <= 63; c += 2)
@@ -1450,22 +1478,39 @@ std::vector<Case> build_cases()
         Scene scene = make_scene("set reopened while a part of its older swath waits behind a held stitch");
         Picture first(0, 56);
         first.residual(54, x(300), 55, x(301), 120);
-        add_swath(scene, first);
-        add_blanks(scene, 1);
-        const Picture second(1, 54);
-        add_lines(scene, second, 0, 4, true, false, 32);
         fdf::Config written = scene.config;
         written.threshold_base = 300;
         written.threshold_lowest = 300;
-        add_config(scene, written);
-        add_lines(scene, second, 4, 50, false, true, 32);
-        add_blanks(scene, 1);
-        add_swath(scene, Picture(2, 12));
+        add_reopening(scene, first, 54, written);
         Case test{scene, need("a part of swath 0 and a set held", [](const Reach& reach) {
                       return reach.swath_mask == 1 && reach.sets_held == 1;
                   })};
         test.hold_first = line_key(1, 0);
         test.hold_last = line_key(2, 1);
+        cases.push_back(test);
+    }
+
+    // Parts of swath 0 held back in the store by a full settled part queue
+    // past slot o + 50 of the opening at swath 1. Swath 2 would open the set
+    // of swath 0 again with higher thresholds, which the held parts must not
+    // take. Swath 2 is kept free of candidates, as above.
+    for (const int release : {50, 51, 52}) {
+        Scene scene = make_scene("set reopened while parts of its older swath are held back in the store, release " +
+                                 std::to_string(release));
+        held_stitch_config(scene.config);
+        constexpr int kRow = 66;
+        Picture first(0, 72);
+        add_dots_beside_bars(first, kRow);
+        fdf::Config written = scene.config;
+        written.threshold_base = 300;
+        written.threshold_bar = 300;
+        written.threshold_lowest = 300;
+        add_reopening(scene, first, 57, written);
+        Case test{scene, need("parts held back and a set held", [](const Reach& reach) {
+                      return reach.held > 0 && reach.sets_held == 1;
+                  })};
+        test.hold_first = line_key(0, kRow + 2);
+        test.hold_last = line_key(1, release);
         cases.push_back(test);
     }
 

@@ -78,5 +78,5 @@ Every missed target, failing test and part not yet built, with its reason:
 10. **Models written from documentation.** The behavioral models of DELAYF, DELAYG, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation. The DELAYG model gives SCLK_CENTERED no delay, because the testbenches give RXC no clock insertion delay to cancel.
 11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is a directed case of the labeler unit testbench, which CI also runs on a planted copy without that forward. What each model leaves out is in sections 6.12 and 8.12.
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.
-13. **Limits of the fault mends, found by reasoning and not reached by a test.** A register set is not opened again while a stripe still holds a result of it, so written registers wait, with STATUS bit 4 set, through swaths shorter than 52 lines and, behind a stitch that runs about a slot behind, until the next swath start after it has caught up (specification 7.8). The model applies only the 52-slot part of that rule, so when the stitch delays an opening that carries written registers, the records of the swath differ from the model's; the blob unit testbench reaches this with a held part port, and no top-level test does. A result that leaves the blob path after 32 or more later swath starts gets a wrong swath number, which needs swaths of a few lines behind a stitch more than 11 slots behind (7.12). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. A part that a full settled part queue holds back in the waiting store past the 50th slot after the opening of the next register set is not covered by the register set hold, so a reopened set can give it new thresholds, and one held until 64 slots after its close takes the swath tag of a later row and restarts its deadline count; both need the queue to stay full over many slots, and no test reaches them (specification 7.12). More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
+13. **Limits of the fault mends, found by reasoning and not reached by a test.** A register set is not opened again while a stripe still holds a result of it, so written registers wait, with STATUS bit 4 set, through swaths shorter than 52 lines and, behind a stitch that runs about a slot behind, until the next swath start after it has caught up (specification 7.8). The model applies only the 52-slot part of that rule, so when the stitch delays an opening that carries written registers, the records of the swath differ from the model's; the blob unit testbench reaches this with a held part port, and no top-level test does. A result that leaves the blob path after 32 or more later swath starts gets a wrong swath number, which needs swaths of a few lines behind a stitch more than 11 slots behind (7.12). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. A part that a full settled part queue holds back in the waiting store keeps its register set busy through marks on later rows, an argument that no test drives to its limit (specification 7.8), and one held until 64 slots after its close takes the swath tag of a later row and restarts its deadline count, which needs the queue to stay full over at least 30 slots (7.12). A probe of the blob unit testbench with the part port held for about 60 slots reached it, and the parts left under the next swath number with the uncertain flag (runs/settled_queue.md section 5); no committed test reaches it. More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.

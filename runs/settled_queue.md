@@ -73,3 +73,25 @@ On the merge, `make -C tb/top -j2 ci VERILATOR_JOBS=2` gives 432 passed, 0 faile
 ## 4. Not checked
 
 The directed top-level test of this fault is not part of that run, and the top-level testbench does not observe whether a part was held back. The whole image was not synthesized or packed. No test holds a part until 64 slots after its close, whose limit specification 7.12 gives, and no test reaches more than a few full end words at once.
+
+## 5. Register set hold for parts held back
+
+The register set hold of specification 7.8 marked only the END of the blob row of slot o + 50. A part that the full queue holds back in the store can still be there after that END has been taken, so a swath start could open its set again and the part would take the new thresholds. Each slot in which the store holds back a part or an end word now also marks the END of the second blob row that starts after it, from slot o + 51 on, and the set stays busy until the last mark has been taken and no mark is due. The store gives the hold on a new output, `settle_held`.
+
+The new unit case holds the part port from swath 0 line 68 to swath 1 line 50, 51 or 52, so that the parts of swath 0 beside the bars stay in the store past slot o + 50 of the opening at swath 1, and writes thresholds of 300 in swath 1 for the opening at swath 2. With the marks taken out (`fault-held`), release 52 gives the held parts the new thresholds:
+
+```
+PART after the RTL left the model matches no model part: label 168 gen 1 edge 0 swath 0 area 1 top 64 bottom 64 left 677 right 677 peak 40 at 64,677 threshold 300 class 7 flags 0x20
+0 passed, 1 failed
+```
+
+Releases 50 and 51 open the set at swath 2 without the marks and hold it with them. With the marks every release passes and the swath start is held.
+
+| Run | Before | After |
+|-----|--------|-------|
+| `make -C tb/unit_blob test` | 68 passed | 74 passed, 0 failed |
+| `make -C tb/unit_blob fault` | `fault-tag` not caught | six of six caught |
+
+`fault-tag` went uncaught once the output rule of 24 words gave more parts up at the output, whose ranges covered the same parts under the right swath. The unit testbench now also fails a LOST range that ends after the last line of its swath, and `fault-tag` is caught again.
+
+A probe with swath 0 of 80 lines and the port held to swath 1 line 54 kept parts in the store for more than 64 slots after their close. They left under swath 1, with the uncertain flag of a stale label, where the model gives swath 0. This is the limit of specification 7.12 on close slots kept modulo 64, and it needs the stitch to stall for about 60 slots. It is not mended, and the probe is not a committed case.
