@@ -6,7 +6,7 @@ etna-fdf Design Review
 
 The plan of the card was reviewed against the requirements in one round, from three separate readings: ordinary operation, then limits with errors and mode changes, then the budgets. Each reading had only the requirements and the plan. It worked concrete cases through the plan step by step (rates, buffer depths, clock crossings, resources and pins), recomputed the budgets, and kept only faults that it could show with a failing case. A later reading of the fixed plan found five more cases, listed as S1 to S5. The plan was fixed for every finding, and no requirement was eased.
 
-The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D7.
+The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D10.
 
 The last column names the tests and runs that exist in the repository for each case. Their results are given in the section or run record that owns them. A case is marked planned where nothing exists yet.
 
@@ -179,6 +179,21 @@ The findings are listed in the next table with their fixes and the test or run t
      - Rows of dots that run the blob labels out while the stitch is slow. The record of an overflow part sat in one register, and the next overflow close overwrote it before the part was sent, so the part left with another region's statistics.
      - The records of overflow parts are queued, 16 deep, in close order (specification, section 7.11).
      - Blob path unit testbench, overflow parts queued behind a slow stitch. Top-level directed case overflow, in CI, every record against the model.
+   * - D8
+     - High
+     - A full waiting store of 256 parts beside bars, settled at once while the stitch runs behind the stripe under dense rows. The settled part queue held 256 words against the 257 that one slot settles, a word was overwritten, and one or two parts were never decided, counted or reported.
+     - A settled part is queued only while it leaves room for the end word of its slot and otherwise stays in the store to be settled again. An end word without room is counted and sent once the queue is empty, with its row's new parts taking the store-full flag. Every slot with a part held back also marks a later blob row, so the register set of a held part is not opened again before the part has left (specification, sections 7.5, 7.8 and 7.11).
+     - Blob path unit testbench, a full store settled behind a held stitch and a set reopened while parts are held back, with a planted fault in the marks. Top-level directed case settled_queue, in CI. runs/settled_queue.md.
+   * - D9
+     - High
+     - A swath of 24 lines whose last line gives parts up at their close, followed after one blank slot by a swath in the same register set. The lost word carried the register set and no swath tag, so its range was reported under the next swath with wrapped line numbers, and a kept defect went unreported.
+     - The lost word holds the register set, the swath tag and the smallest top line, and the row's end word gives the bottom line. A register set is opened again only once every stripe has handed on the END of its blob row of the 50th slot after the last opening (specification, sections 7.8 and 7.13).
+     - Blob path unit testbench, parts lost at their close in a short swath and a set reopened behind a held stitch, each with a planted fault. Top-level directed case short_lost, in CI. runs/lost_word_tags.md.
+   * - D10
+     - High
+     - 30 and 31 kept one-pixel blobs per line over 100 lines, within the record rate of specification 3.7. The record builder searched the near-gap window in seven 2-cycle probes for every part, so the stitch passed about 29 parts per line period, and the output rule gave parts up.
+     - The near-gap search is skipped when the window holds no uninspected line and is otherwise shortened, and the output rule gives parts up from 24 words. The stitch passes at least 57 kept parts per line period (specification, sections 3.7, 7.13 and 8.11).
+     - Stitch unit testbench, rate and burst cases. Top-level directed cases record_rate and record_rate_full, in CI. runs/record_rate.md.
 
 3 Points left to the specification
 ----------------------------------
