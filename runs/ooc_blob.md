@@ -402,3 +402,25 @@ The register set rule of specification 7.8 and the lost part rules of section 10
 | 4 | 103.65 MHz | `unit.wait_store.tagged_set` | 3.79 ns, 5.86 ns |
 
 Routing takes three quarters of every worst path, so the unit is bound by its spread rather than by logic depth. Synthesis gives 5,296 LUT4, 683 CCU2C, 170 TRELLIS_DPR16X4, 5,899 TRELLIS_FF and 28 DP16KD. The pix clock of the card is 75 MHz, so every seed holds 30 % over it, short of the third that the full device takes back. Hold was not reported.
+
+## 12. After the settled part queue, lost word and record rate mends
+
+At commit eb6ea10 the blob path holds the registered merge selects of the labeler core (runs/ooc_labeler.md section 8), the side-by-side fold of the store reader (runs/ooc_wait_fold.md), the swath-tagged lost words and register set hold (runs/lost_word_tags.md), the room rule of the settled part queue with its row marks (runs/settled_queue.md) and the output rule of 24 words (runs/record_rate.md). `tb/blob_smoke` placed it with its core on seeds 1 to 4 side by side with the commands of section 9.
+
+| Seed | 9ffef9f | 4435156 (section 11) | eb6ea10 | Worst path starts at | Logic, routing |
+|-----:|--------:|---------------------:|--------:|----------------------|---------------:|
+| 1 | 102.82 | 99.43 (missed) | 101.60 | `unit.labeler.accumulator` | 2.33 ns, 7.51 ns |
+| 2 | not run | 98.79 (missed) | 102.34 | `unit.labeler.north_key` | 2.88 ns, 6.89 ns |
+| 3 | not run | 97.47 (missed) | 103.87 | `unit.part.bypass_queue.read_pointer` | 2.82 ns, 6.80 ns |
+| 4 | 99.98 (missed) | 103.65 | 103.96 | `unit.near.tracker` block RAM | 6.63 ns, 2.99 ns |
+
+Every seed meets 100 MHz. The worst path of seed 3 runs from the read pointer of the close queue through its fill compare to the write enable of the overflow record queue (specification 7.11), and the others lie in the labeler core and in the tracker block RAM of the association. Seed 1 is 1.2 MHz below its figure at 9ffef9f. Its worst path runs from the accumulator of the labeler core through ten LUT levels of the feature reference merge back into the accumulator:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.accumulator_TRELLIS_FF_Q_94.Q
+Info:      setup  0.00  9.84 Source unit.labeler.accumulator_TRELLIS_FF_Q_120.DI
+Info: 2.33 ns logic, 7.51 ns routing
+Info: Max frequency for clock 'pix_clk': 101.60 MHz (PASS at 100.00 MHz)
+```
+
+Synthesis gives 5,468 LUT4, 693 CCU2C, 170 TRELLIS_DPR16X4, 6,009 TRELLIS_FF and 28 DP16KD. Hold was not reported. The pix clock of the card is 75 MHz, so every seed holds 35 % to 39 % over it.
