@@ -442,10 +442,12 @@ line, so its copy is the word read from the table.
 Only the feature references depend on the merge order. The entering
 record's references are compared with the pixel's in D, once as read from the
 table and once from the accumulator, and the take of A or F2 picks one result
-in D+1. From these the merge forms a joined list of at most two references
-without the base. The base references are compared with the entering and
-pixel references, and the kept second reference is chosen last, by whether
-the base's first reference heads the joined list.
+in D+1. The table word leaves its block RAM late, so its compares are
+registered in byte halves, which are joined in D+1. From these the merge forms
+a joined list of at most two references without the base. The base
+references are compared with the entering and pixel references, and the kept
+second reference is chosen last, by whether the base's first reference heads
+the joined list.
 
 Each table needs at most one read and one write per cycle, as the following
 table shows. Two frees can fall in one slot (a union and a close), so the

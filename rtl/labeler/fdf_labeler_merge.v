@@ -206,6 +206,16 @@ module fdf_labeler_merge #(
                 end
             endfunction
 
+            // Bit 2i+j is set when byte half i of a equals byte half j of b
+            function automatic [3:0] same_halves;
+                input [15:0] a;
+                input [15:0] b;
+                begin
+                    same_halves = {a[15:8] == b[15:8], a[15:8] == b[7:0],
+                                   a[7:0]  == b[15:8], a[7:0]  == b[7:0]};
+                end
+            endfunction
+
             wire [31:0] table_refs = {table_next[REF_SECOND+:16], table_next[REF_FIRST+:16]};
             wire [31:0] run_refs   = {accumulator[REF_SECOND+:16], accumulator[REF_FIRST+:16]};
             wire [31:0] pixel_refs = {pixel_next[REF_SECOND+:16], pixel_next[REF_FIRST+:16]};
@@ -217,15 +227,21 @@ module fdf_labeler_merge #(
                                  third[REF_SECOND+16]};
             /* verilator lint_on UNUSEDSIGNAL */
 
-            reg  [3:0] table_same, run_same;
+            // The table word leaves its block RAM late, so its compares are
+            // registered in byte halves and joined after the register.
+            reg  [3:0] table_same_high, table_same_low, run_same;
             reg        take;
 
             always @(posedge pix_clk) begin
-                table_same <= same_refs(table_refs, pixel_refs);
-                run_same   <= same_refs(run_refs, pixel_refs);
-                take       <= take_next;
+                table_same_high <= same_halves({table_refs[31:24], table_refs[15:8]},
+                                               {pixel_refs[31:24], pixel_refs[15:8]});
+                table_same_low  <= same_halves({table_refs[23:16], table_refs[7:0]},
+                                               {pixel_refs[23:16], pixel_refs[7:0]});
+                run_same        <= same_refs(run_refs, pixel_refs);
+                take            <= take_next;
             end
 
+            wire [3:0]  table_same       = table_same_high & table_same_low;
             wire [3:0]  other_pixel_same = take ? run_same : table_same;
             wire [16:0] ref_first, ref_second;
             wire        ref_crowded;

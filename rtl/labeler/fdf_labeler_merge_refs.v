@@ -64,21 +64,19 @@ module fdf_labeler_merge_refs (
     wire        base_1_valid = base_first[16];
     wire        base_2_valid = base_second[16];
 
-    wire base_1_is_joined_1 = base_1_valid && (joined_1_other   && base_1 == other_1 ||
-                                               joined_1_pixel   && base_1 == pixel_1);
-    wire base_2_is_joined_1 = base_2_valid && (joined_1_other   && base_2 == other_1 ||
-                                               joined_1_pixel   && base_2 == pixel_1);
-    wire base_1_is_joined_2 = base_1_valid && (joined_2_other   && base_1 == other_2 ||
-                                               joined_2_pixel_1 && base_1 == pixel_1 ||
-                                               joined_2_pixel_2 && base_1 == pixel_2);
-    wire base_2_is_joined_2 = base_2_valid && (joined_2_other   && base_2 == other_2 ||
-                                               joined_2_pixel_1 && base_2 == pixel_1 ||
-                                               joined_2_pixel_2 && base_2 == pixel_2);
+    wire base_1_is_other_1 = base_1 == other_1,  base_2_is_other_1 = base_2 == other_1;
+    wire base_1_is_other_2 = base_1 == other_2,  base_2_is_other_2 = base_2 == other_2;
+    wire base_1_is_pixel_1 = base_1 == pixel_1,  base_2_is_pixel_1 = base_2 == pixel_1;
+    wire base_1_is_pixel_2 = base_1 == pixel_2,  base_2_is_pixel_2 = base_2 == pixel_2;
 
-    wire base_1_new   = base_1_valid && !base_1_is_joined_1;
-    wire base_2_new   = base_2_valid && !base_2_is_joined_1;
-    wire joined_1_new = joined_1_valid && !base_1_is_joined_1 && !base_2_is_joined_1;
-    wire joined_2_new = joined_2_valid && !base_1_is_joined_2 && !base_2_is_joined_2;
+    wire base_1_is_joined_1 = base_1_valid && (joined_1_other   && base_1_is_other_1 ||
+                                               joined_1_pixel   && base_1_is_pixel_1);
+    wire base_1_is_joined_2 = base_1_valid && (joined_2_other   && base_1_is_other_2 ||
+                                               joined_2_pixel_1 && base_1_is_pixel_1 ||
+                                               joined_2_pixel_2 && base_1_is_pixel_2);
+    wire base_2_is_joined_2 = base_2_valid && (joined_2_other   && base_2_is_other_2 ||
+                                               joined_2_pixel_1 && base_2_is_pixel_1 ||
+                                               joined_2_pixel_2 && base_2_is_pixel_2);
 
     // ========================================================================
     // Kept references
@@ -108,15 +106,39 @@ module fdf_labeler_merge_refs (
     // ========================================================================
     // Crowding
     // ========================================================================
-    wire base_order_crowded  = base_2_valid ? joined_1_new || joined_2_new :
-                               base_1_valid && joined_1_new && !base_1_is_joined_2 && joined_2_valid;
-    wire other_order_crowded = other_2_valid ?
-                                   (base_1_valid && !base_1_is_joined_1 && !base_1_is_joined_2) ||
-                                   (base_2_valid && !base_2_is_joined_1 && !base_2_is_joined_2) :
-                                   (base_1_new && base_2_new) ||
-                                   ((base_1_new || base_2_new) && joined_2_valid &&
-                                    !base_1_is_joined_2 && !base_2_is_joined_2);
+    // Crowding is a sum of terms, each pairing a weight formed from the valid
+    // bits and the order with the compares that make a reference new, so the
+    // compares do not pass through the order selects.
+    wire base_1_apart   = !base_1_valid ||
+                          !((joined_1_other && base_1_is_other_1) || (joined_2_other && base_1_is_other_2) ||
+                            ((joined_1_pixel || joined_2_pixel_1) && base_1_is_pixel_1) ||
+                            (joined_2_pixel_2 && base_1_is_pixel_2));
+    wire base_2_apart   = !base_2_valid ||
+                          !((joined_1_other && base_2_is_other_1) || (joined_2_other && base_2_is_other_2) ||
+                            ((joined_1_pixel || joined_2_pixel_1) && base_2_is_pixel_1) ||
+                            (joined_2_pixel_2 && base_2_is_pixel_2));
+    wire joined_1_apart = !(base_1_valid && joined_1_other && base_1_is_other_1) &&
+                          !(base_1_valid && joined_1_pixel && base_1_is_pixel_1) &&
+                          !(base_2_valid && joined_1_other && base_2_is_other_1) &&
+                          !(base_2_valid && joined_1_pixel && base_2_is_pixel_1);
+    wire joined_2_apart = !base_1_is_joined_2 && !base_2_is_joined_2;
 
-    assign crowded = joined_crowded || (other_order ? other_order_crowded : base_order_crowded);
+    wire weight_joined_1        = !other_order && base_2_valid && joined_1_valid ||
+                                  other_order && !other_2_valid && base_1_valid && base_2_valid;
+    wire weight_joined_2        = !other_order && base_2_valid && joined_2_valid;
+    wire weight_base_1          = !other_order && !base_2_valid && base_1_valid && joined_1_valid &&
+                                  joined_2_valid ||
+                                  other_order && other_2_valid && base_1_valid;
+    wire weight_base_2          = other_order && other_2_valid && base_2_valid;
+    wire weight_base_1_joined_2 = other_order && !other_2_valid && base_1_valid && joined_2_valid;
+    wire weight_base_2_joined_2 = other_order && !other_2_valid && base_2_valid && joined_2_valid;
+
+    assign crowded = joined_crowded ||
+                     weight_joined_1        && joined_1_apart ||
+                     weight_joined_2        && joined_2_apart ||
+                     weight_base_1          && base_1_apart   ||
+                     weight_base_2          && base_2_apart   ||
+                     weight_base_1_joined_2 && base_1_apart   && !base_2_is_joined_2 ||
+                     weight_base_2_joined_2 && base_2_apart   && !base_1_is_joined_2;
 
 endmodule
