@@ -425,9 +425,9 @@ the comparisons. A continuing run merges into the accumulator. A starting run
 merges into a join record, which is chosen in D from the window copies, the
 entering word, the overflow record or, for a new label, the pixel's record,
 and registered. Its selects use window registers only, with their own copies
-of the west and north ordinary flags, and the table word enters through the
-last multiplexer. When the joined entry belongs to the region of the last run
-(refreshed, or taken by A or F2), the merge takes the accumulator instead,
+of the window's ordinary and overflow flags, and the table word enters through
+the last multiplexer. When the joined entry belongs to the region of the last
+run (refreshed, or taken by A or F2), the merge takes the accumulator instead,
 which still holds that run's final record in D+1, because a run only starts
 after a slot without a run. The accumulator loop therefore holds one
 multiplexer and the merge. The select of that multiplexer is registered once

@@ -472,8 +472,6 @@ module fdf_labeler_core #(
         east_last          <= resolved_last;
         east_label         <= entering_label;
         east_nonzero       <= resolved_run != 9'd0;
-        east_ordinary      <= resolved_run != 9'd0 && resolved_label != OVERFLOW;
-        east_overflow      <= resolved_run != 9'd0 && resolved_label == OVERFLOW;
         east_key_in        <= advance_key;
         east_stamp_in      <= advance_stamp;
         east_flag_in       <= advance_flag;
@@ -819,8 +817,6 @@ module fdf_labeler_core #(
             west_run            <= 9'd0;
             north_run           <= 9'd0;
             north_nonzero       <= 1'b0;
-            west_overflow       <= 1'b0;
-            north_overflow      <= 1'b0;
             line_end            <= 1'b0;
         end else begin
             line_end <= decide_enable && decide_slot == LAST_SLOT;
@@ -841,10 +837,8 @@ module fdf_labeler_core #(
                     overflow_live <= 1'b0;
 
                 west_run       <= north_run;
-                west_overflow  <= north_overflow;
                 north_run      <= east_run;
                 north_nonzero  <= east_nonzero;
-                north_overflow <= east_overflow;
             end
 
             // A root that joins the run's region equals the run root after
@@ -874,19 +868,36 @@ module fdf_labeler_core #(
         end
     end
 
-    // The ordinary flags of the window are held twice, once for the
-    // decision and once for the join record selects, which drive every bit
-    // of the record.
-    reg stat_west_ordinary, stat_north_ordinary;
+    // The ordinary and overflow flags of the window are held twice, once
+    // for the decision and once for the join record selects, which drive
+    // every bit of the record.
+    reg stat_west_ordinary, stat_north_ordinary, stat_east_ordinary;
+    reg stat_west_overflow, stat_north_overflow, stat_east_overflow;
+
+    (* keep *)
+    always @(posedge pix_clk) begin
+        east_ordinary <= resolved_run != 9'd0 && resolved_label != OVERFLOW;
+        east_overflow <= resolved_run != 9'd0 && resolved_label == OVERFLOW;
+    end
+
+    (* keep *)
+    always @(posedge pix_clk) begin
+        stat_east_ordinary <= resolved_run != 9'd0 && resolved_label != OVERFLOW;
+        stat_east_overflow <= resolved_run != 9'd0 && resolved_label == OVERFLOW;
+    end
 
     (* keep *)
     always @(posedge pix_clk)
         if (pix_rst) begin
             west_ordinary  <= 1'b0;
             north_ordinary <= 1'b0;
+            west_overflow  <= 1'b0;
+            north_overflow <= 1'b0;
         end else if (decide_enable) begin
             west_ordinary  <= north_ordinary;
             north_ordinary <= east_ordinary;
+            west_overflow  <= north_overflow;
+            north_overflow <= east_overflow;
         end
 
     (* keep *)
@@ -894,9 +905,13 @@ module fdf_labeler_core #(
         if (pix_rst) begin
             stat_west_ordinary  <= 1'b0;
             stat_north_ordinary <= 1'b0;
+            stat_west_overflow  <= 1'b0;
+            stat_north_overflow <= 1'b0;
         end else if (decide_enable) begin
             stat_west_ordinary  <= stat_north_ordinary;
-            stat_north_ordinary <= east_ordinary;
+            stat_north_ordinary <= stat_east_ordinary;
+            stat_west_overflow  <= stat_north_overflow;
+            stat_north_overflow <= stat_east_overflow;
         end
 
     always @(posedge pix_clk) begin
@@ -1064,8 +1079,8 @@ module fdf_labeler_core #(
     // joins the overflow region exactly when one is near or no label is
     // free while the region lives. The table word comes late from its block
     // RAM, so the register takes it through the last multiplexer.
-    wire east_only      = !stat_west_ordinary && !stat_north_ordinary && east_ordinary;
-    wire overflow_joins = west_overflow || north_overflow || east_overflow ||
+    wire east_only      = !stat_west_ordinary && !stat_north_ordinary && stat_east_ordinary;
+    wire overflow_joins = stat_west_overflow || stat_north_overflow || stat_east_overflow ||
                           (!free_available && overflow_live);
 
     wire [STAT_WIDTH-1:0] join_stored = stat_west_ordinary  ? north_stat    :
