@@ -269,3 +269,85 @@ The lockstep testbench ran 4,000 lines of each instance, with about 2.17 million
 ### 8.5 Not checked
 
 The seeds 1 and 3 of the blob path still miss 100 MHz, by 0.10 and 0.01 ns, on paths outside the core. The core's own margin in the blob path is seen only where its path is the worst one, which is seed 2 here. Hold was not reported. The lockstep testbench never produced a union and a close in the same slot, so the free count change rests on the identity of the two forms, and it did not catch a copy in which the other record led without a reference, so the ordering flag was checked only by the unit testbench's random records. The lockstep testbench is not part of the repository.
+
+## 9. Reference crowding, table compares and join select flags
+
+### 9.1 Cause
+
+After the lost part rules, the swath tags and the register set counters of the blob path, the blob path with its core gave 101.60, 102.34, 103.87 and 103.96 MHz on seeds 1 to 4 (`make -C tb/blob_smoke ooc`), against 102.82 MHz on seed 1 before those changes. The worst path of seed 1 was the accumulator loop of the statistics merge. It ran from a base reference through its compares with the other and pixel references, the joined list and the crowding terms back into the crowded bit, ten LUT4 and three quarters routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.accumulator_TRELLIS_FF_Q_94.Q
+Info:      setup  0.00  9.84 Source unit.labeler.accumulator_TRELLIS_FF_Q_120.DI
+Info: 2.33 ns logic, 7.51 ns routing
+Info: Max frequency for clock 'pix_clk': 101.60 MHz (PASS at 100.00 MHz)
+```
+
+The worst path of seed 2 ran from `north_key` through the survivor compare and the union selects into the write data of the equivalence table (9.77 ns). Counted on the synthesized netlist, the crowded bit was 9 LUT levels from the nearest flip-flops, as were the peak fields.
+
+### 9.2 Fix
+
+The crowding of the reference merge is written as a sum of terms, each pairing a weight formed from the valid bits and the order with the compares that make a reference new, so the compares no longer pass through the order selects. The function is the same for every input, including records that break the rule that a second reference comes only with a first one. A SAT proof of the old and new `fdf_labeler_merge_refs` in Yosys (`miter -equiv`, `sat -verify -prove trigger 0`) found no difference, and it failed on a copy with one compare swapped. The crowded bit is now 8 LUT levels deep, and so are the peak fields.
+
+The table word leaves its block RAM 5.05 ns after the clock, and its compares with the pixel references then took four LUT levels. On seed 1 of the first variant that path set the limit (9.97 ns). These compares are registered in byte halves and joined after the register, where the joined list has time to spare.
+
+The join record selects had their own copies of the west and north ordinary flags, but still used the decision's overflow flags and east ordinary flag, which drive every bit of the 137-bit join record. They now take their own kept copies of all six window flags. A first form left the decision's flags in plain registers, so Yosys merged each pair into one flip-flop and the netlist kept no copy. That variant is shown in the next table and was dropped.
+
+### 9.3 Results
+
+The blob path was placed with `make -C tb/blob_smoke ooc SEED=N` on seeds 1 to 4, four runs at a time, after each step. The figures of eb6ea10 come from the same target run on that commit. The steps are given in the next table.
+
+| Step | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------|-------:|-------:|-------:|-------:|
+| eb6ea10 | 101.60 | 102.34 | 103.87 | 103.96 |
+| Crowding as a sum of terms | 100.27 | 107.62 | 98.83 | 104.44 |
+| Every base compare made a cycle ahead (dropped) | 89.70 | 92.64 | 97.72 | 88.68 |
+| Table compares in byte halves alone (dropped) | 105.55 | 101.79 | 99.58 | 102.80 |
+| Sum of terms and byte halves | 100.13 | 104.79 | 100.34 | 100.51 |
+| Flag copies merged by Yosys (dropped) | 102.47 | 101.77 | 102.17 | 107.08 |
+| Same with a flat survivor select (dropped) | 97.96 | 102.85 | 98.15 | 107.32 |
+| Kept flag copies (final) | 103.35 | 105.76 | 106.52 | 102.70 |
+| Same with the run compares also in bytes (dropped) | 98.94 | 97.87 | 102.54 | 107.24 |
+
+The variant that made every base compare a cycle ahead compared the next base, which is this merge's result or the next join record, with the next other and pixel references, and kept the compares with the table word apart from their selects. It moved the loop into paths from the decision's base select and from the delayed pixel record through those compares, which took 11.15 ns on seed 1. The flat survivor select wrote the east root's survival as one term per key compare and put it last on the equivalence write data. It failed on seeds 1 and 3, on a path of the waiting store and on a run table write. The last variant formed the accumulator's compares with the pixel references from byte compares as well, so that one helper function served both. It added 23 LUT4 and failed on seeds 1 and 2, so the RTL keeps a 16-bit and an 8-bit compare function side by side.
+
+The worst paths of the final netlist are given in the next table.
+
+| Seed | Fmax (MHz) | Worst path | Logic, routing |
+|-----:|-----------:|------------|---------------:|
+| 1 | 103.35 | `north_key` through the survivor compare to the equivalence write data | 3.09 ns, 6.59 ns |
+| 2 | 105.76 | near tracker block RAM to `old_age_1` of the blob path | 6.50 ns, 2.95 ns |
+| 3 | 106.52 | `north_key` through the survivor compare to the equivalence write data | 3.03 ns, 6.36 ns |
+| 4 | 102.70 | `north_key` through the survivor compare to the equivalence write data | 2.96 ns, 6.77 ns |
+
+The merge loop is the worst path on no seed. Seed 4 is 1.26 MHz slower than at eb6ea10, where its worst path lay in the near tracker of the blob path. The seed 1 report lines are below.
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.north_key_TRELLIS_FF_Q.Q
+Info:      setup  0.20  9.68 Source unit.labeler.equivalence.memory.0.0.DIA0
+Info: 3.09 ns logic, 6.59 ns routing
+Info: Max frequency for clock 'pix_clk': 103.35 MHz (PASS at 100.00 MHz)
+```
+
+The blob path takes 5,495 LUT4, 693 CCU2C and 6,017 flip-flops against 5,468, 693 and 6,009 before (Yosys), and nextpnr places 8,419 TRELLIS_COMB against 8,392 on seed 1. The eight new flip-flops are the byte halves of the table compares and the four flag copies.
+
+The feature path was synthesized with the commands of `make -C tb/feature_smoke ooc` on eb6ea10 and on the final RTL, and placed with its nextpnr command with `--threads 1` and `--seed N`. Its own target (three threads, seed 1) gave 97.26 MHz before and 104.35 MHz after, the same as seed 1 with one thread. The figures are given in the next table.
+
+| Seed | Feature path before | Feature path after |
+|-----:|--------------------:|-------------------:|
+| 1    | 97.26               | 104.35             |
+| 2    | 102.87              | 105.39             |
+| 3    | 100.18              | 104.55             |
+| 4    | 93.55               | 99.30              |
+
+The merge changes do not reach the feature path, which has no blob record, and its join record is unused, so the flag copies are removed there. Its netlist differs by 35 LUT4 (4,822 against 4,787) and the same 5,421 flip-flops.
+
+### 9.4 Tests
+
+`make unit-labeler` gives 56 passed, 0 failed, with the planted fault of `fault-record-take` caught. `make unit-blob` gives 74 passed, 0 failed, `make unit-feature` 23 passed, 0 failed, and `make smoke-blob` passes. `make -C tb/labeler_smoke lint sim fault` passes, with the planted F1 removal caught. The Verilator models were built with `-j 2`, and the core elaborates in Icarus.
+
+The lockstep testbench of section 8 ran the core of eb6ea10 and the final core side by side, both instances, and compared every output port in every cycle. The blob instance ran 4,000 lines on four seeds and 20,000 lines on one (14.2 million cycles, 234,000 unions, 80,000 closes, 1,566 of them on overflow regions and 32,710 crowded), and the feature instance 4,000 lines, with no difference. It failed on a copy that joined only the high bytes of the table compares (349 differing cycles in 1,000 lines) and on a copy whose join select never saw the north overflow flag (1,900).
+
+### 9.5 Not checked
+
+The lockstep testbench did not catch a copy whose crowding dropped one compare from the term of an other record that leads with a single reference, in 5,000 lines. That term rests on the SAT proof of the merge module, which does not cover the registers around it. The decision path from `north_key` through the survivor compare to the equivalence write data is now the worst path on three seeds, with 0.32 ns of margin on seed 1, and it was not changed. The seed-to-seed spread of the blob path is several percent and each figure is one sample. Hold was not reported.
