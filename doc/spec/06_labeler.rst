@@ -425,9 +425,9 @@ the comparisons. A continuing run merges into the accumulator. A starting run
 merges into a join record, which is chosen in D from the window copies, the
 entering word, the overflow record or, for a new label, the pixel's record,
 and registered. Its selects use window registers only, with their own copies
-of the west and north ordinary flags, and the table word enters through the
-last multiplexer. When the joined entry belongs to the region of the last run
-(refreshed, or taken by A or F2), the merge takes the accumulator instead,
+of the window's ordinary and overflow flags, and the table word enters through
+the last multiplexer. When the joined entry belongs to the region of the last
+run (refreshed, or taken by A or F2), the merge takes the accumulator instead,
 which still holds that run's final record in D+1, because a run only starts
 after a slot without a run. The accumulator loop therefore holds one
 multiplexer and the merge. The select of that multiplexer is registered once
@@ -442,10 +442,12 @@ line, so its copy is the word read from the table.
 Only the feature references depend on the merge order. The entering
 record's references are compared with the pixel's in D, once as read from the
 table and once from the accumulator, and the take of A or F2 picks one result
-in D+1. From these the merge forms a joined list of at most two references
-without the base. The base references are compared with the entering and
-pixel references, and the kept second reference is chosen last, by whether
-the base's first reference heads the joined list.
+in D+1. The table word leaves its block RAM late, so its compares are
+registered in byte halves, which are joined in D+1. From these the merge forms
+a joined list of at most two references without the base. The base
+references are compared with the entering and pixel references, and the kept
+second reference is chosen last, by whether the base's first reference heads
+the joined list.
 
 Each table needs at most one read and one write per cycle, as the following
 table shows. Two frees can fall in one slot (a union and a close), so the
