@@ -424,3 +424,14 @@ Info: Max frequency for clock 'pix_clk': 101.60 MHz (PASS at 100.00 MHz)
 ```
 
 Synthesis gives 5,468 LUT4, 693 CCU2C, 170 TRELLIS_DPR16X4, 6,009 TRELLIS_FF and 28 DP16KD. Hold was not reported. The pix clock of the card is 75 MHz, so every seed holds 35 % to 39 % over it.
+
+At commit 0c54c5e the labeler core writes the reference crowding as a flat sum of terms, registers the table compares in byte halves and gives the join record selects kept copies of the window flags (runs/ooc_labeler.md section 9). The same target then gives the figures of the next table.
+
+| Seed | eb6ea10 | 0c54c5e | Worst path of 0c54c5e |
+|-----:|--------:|--------:|-----------------------|
+| 1 | 101.60 | 103.35 | `unit.labeler.north_key` through the survivor compare to the equivalence write data |
+| 2 | 102.34 | 105.76 | near tracker block RAM to its age registers |
+| 3 | 103.87 | 106.52 | as seed 1 |
+| 4 | 103.96 | 102.70 | as seed 1 |
+
+Every seed is above 100 MHz and above its figure of 9ffef9f where one exists (102.82 MHz on seed 1, 99.98 MHz on seed 4).
