@@ -351,3 +351,76 @@ The lockstep testbench of section 8 ran the core of eb6ea10 and the final core s
 ### 9.5 Not checked
 
 The lockstep testbench did not catch a copy whose crowding dropped one compare from the term of an other record that leads with a single reference, in 5,000 lines. That term rests on the SAT proof of the merge module, which does not cover the registers around it. The decision path from `north_key` through the survivor compare to the equivalence write data is now the worst path on three seeds, with 0.32 ns of margin on seed 1, and it was not changed. The seed-to-seed spread of the blob path is several percent and each figure is one sample. Hold was not reported.
+
+## 10. Survivor compare keys
+
+### 10.1 Cause
+
+At 0c54c5e the feature path missed 100 MHz on seed 4, and the blob path with its core passed with less margin on seeds 1 and 4 than on the others. On seeds 1 and 4 of the feature path and seeds 1, 3 and 4 of the blob path the worst path ran from a window key (`west_key` or `north_key`) through the survivor compare and the survivor select into the write data of the equivalence table. The key registers also drive the join key, the root-state write data and the window shift, and about 70 % of the path is routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.labeler.core.west_key_TRELLIS_FF_Q.Q
+Info:      setup  0.20 10.07 Source unit.labeler.core.equivalence.memory.0.0.DIA8
+Info: 2.88 ns logic, 7.19 ns routing
+ERROR: Max frequency for clock 'pix_clk': 99.30 MHz (FAIL at 100.00 MHz)
+```
+
+### 10.2 Variants
+
+Every variant keeps the core's behaviour. The survivor compares take their keys from copies of the key registers (east entry, run, west and north), each copy updated by the same rule as its original, and the originals and the copies sit in separate kept blocks because Yosys merges equal flip-flops otherwise. The variants differ in which keys are copied and where the copy chain takes its values. Four of them also put the survivor select last on the equivalence write data, after a select formed from the early signals. The variants are given in the next table.
+
+| Variant | Change against 0c54c5e | LUT4, flip-flops (blob path) |
+|---------|------------------------|-----------------------------:|
+| A | kept copies of the four keys, the north copy shifted from the run and east copies | 5,556, 6,053 |
+| B | A, survivor select last on the equivalence write data | 5,539, 6,053 |
+| D | copies of the west and north keys only | 5,535, 6,035 |
+| E | A, north copy shifted from the shared east key select | 5,570, 6,053 |
+| F | A, kept copy of the F2 take flag for the compares | 5,490, 6,054 |
+| G | A without the east key copy | 5,522, 6,044 |
+| H | F, north copy shifted from the shared east key select | 5,489, 6,054 |
+| J | F, survivor select last on the equivalence write data | 5,561, 6,054 |
+| K | A with the originals in plain registers | 5,512, 6,017 |
+| L | A, west copy shifted from `north_key` | 5,516, 6,053 |
+| M | H, survivor select last on the equivalence write data | 5,560, 6,054 |
+| N | E, survivor select last on the equivalence write data | 5,507, 6,053 |
+
+0c54c5e takes 5,495 LUT4 and 6,017 flip-flops. In K the copies and the originals were merged, as the flip-flop count shows.
+
+### 10.3 Results
+
+The blob path was placed with `make -C tb/blob_smoke ooc SEED=N` and the feature path with the nextpnr command of `make -C tb/feature_smoke ooc` with `--threads 1` and `--seed N`, six runs at a time. 0c54c5e was run again with the same commands and gave the same figures as section 9.3. The figures in MHz are given in the next table. The other seeds of B were not run after its feature seed 4 failed.
+
+| Variant | Feature 1 | Feature 2 | Feature 3 | Feature 4 | Blob 1 | Blob 2 | Blob 3 | Blob 4 |
+|---------|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|
+| 0c54c5e | 104.35 | 105.39 | 104.55 | 99.30  | 103.35 | 105.76 | 106.52 | 102.70 |
+| A       | 100.25 | 102.43 | 98.91  | 102.23 | 106.07 | 103.35 | 100.96 | 105.34 |
+| B       | not run | not run | not run | 93.79 | 106.42 | not run | not run | 103.15 |
+| D       | 97.55  | 91.05  | 95.81  | 93.28  | 104.40 | 99.68  | 100.95 | 92.97  |
+| E       | 101.96 | 99.27  | 95.50  | 102.13 | 106.80 | 104.46 | 108.03 | 100.53 |
+| F       | 101.07 | 100.69 | 97.11  | 96.74  | 102.67 | 108.57 | 100.57 | 102.05 |
+| G       | 97.96  | 92.58  | 105.46 | 102.17 | 102.22 | 94.85  | 102.75 | 101.10 |
+| H       | 99.85  | 101.03 | 98.19  | 101.81 | 106.20 | 107.46 | 100.16 | 106.09 |
+| J       | 106.19 | 103.77 | 103.72 | 98.49  | 103.79 | 105.61 | 104.82 | 99.56  |
+| K       | 100.01 | 103.47 | 104.99 | 95.31  | 105.40 | 107.33 | 105.41 | 104.93 |
+| L       | 104.76 | 98.05  | 94.05  | 98.88  | 104.79 | 102.94 | 104.64 | 106.27 |
+| M       | 93.92  | 103.38 | 104.55 | 97.56  | 97.16  | 99.62  | 102.44 | 102.33 |
+| N       | 98.76  | 101.46 | 100.75 | 97.28  | 100.07 | 104.18 | 103.09 | 108.94 |
+
+No variant gives 100 MHz on all eight runs with seed 1 of the blob path at 102.82 MHz or more, so the RTL is unchanged. A comes closest. Its decision path is the worst path on none of the eight runs, and seed 4 of the feature path gains 2.93 MHz, but seed 3 of the feature path fails in the classifier, outside the core:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.classifier.arrival_last_TRELLIS_FF_Q.Q
+Info:      setup  0.00 10.11 Source unit.classifier.entry_flags.0.0$DPRAM_COMB3.WD
+Info: 3.24 ns logic, 6.87 ns routing
+ERROR: Max frequency for clock 'pix_clk': 98.91 MHz (FAIL at 100.00 MHz)
+```
+
+Of the 91 runs of the variants, 29 miss 100 MHz, and 26 of those fail outside the core, in the record engine (`log_pointer` to `pre_tall_1`, `slots_issued` to the class queue), the classifier's `entry_flags` write and the waiting store's prefetch RAM. The core is the worst path on 15 runs, 10 of them on the decision path. Three of these fail. In K the merged copies give 95.31 MHz on feature seed 4. M, which puts the survivor select last, moves the limit into the copy chain, from a compare key through `key_next` into the next key copy (93.92 MHz on feature seed 1 and 97.16 MHz on blob seed 1). The same netlist spreads by up to 14 % across the four seeds (G on the feature path), more than any of these changes gains.
+
+### 10.4 Tests
+
+A lockstep testbench like that of section 8, built against the core at 0c54c5e, ran A in the blob instance for 4,000 lines (2.86 million cycles, 46,133 unions, 17,348 closes) and found no difference. It failed at cycle 10,979 on a copy of A whose west compare took the north copy. It did not catch copies of A whose north copy ignored the refresh or the F2 take, or whose west copy ignored the refresh, in 1,000 lines, nor the second and third in 8,000 lines. Entries of the run's region are refreshed at every decision of the run, so a refresh mostly rewrites the key a copy already holds, but it was not shown that these terms can never reach a compare. The unit and smoke testbenches were not run, because no RTL was committed.
+
+### 10.5 Not checked
+
+The feature instance was not run in the lockstep testbench. Each figure is one placement, and the variants were compared on four seeds only. The core's own margin on the decision path is seen only where it is the worst path. Hold was not reported.
