@@ -68,7 +68,7 @@ Every missed target, failing test and part not yet built, with its reason:
 
 1. **The image does not fit the device.** At commit eb6ea10 it packs into 89,340 logic cells of 83,640 (106.8 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`make ci`, synth and pack). It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
-3. **Out-of-context margins.** At commit 0c54c5e the blob path with its core meets 100 MHz on seeds 1 to 4 (103.35, 105.76, 106.52 and 102.70 MHz, runs/ooc_blob.md section 12), but the feature path misses it on seed 4 (104.35, 105.39, 104.55 and 99.30 MHz, runs/ooc_labeler.md section 9), where it met it before the recent fault mends. Both are limited by the same path of the labeler core, from the decision's window key through the survivor compare into the equivalence table's write data, about two thirds routing, and they move by 3 % to 5 % between netlists that differ by a few gates. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8). None of these units is a third faster than its clock on every seed, which the full device will take back.
+3. **Out-of-context margins.** At commit 0c54c5e the blob path with its core meets 100 MHz on seeds 1 to 4 (103.35, 105.76, 106.52 and 102.70 MHz, runs/ooc_blob.md section 12), but the feature path misses it on seed 4 (104.35, 105.39, 104.55 and 99.30 MHz, runs/ooc_labeler.md section 9), where it met it before the recent fault mends. Both are limited there by the same path of the labeler core, from the decision's window key through the survivor compare into the equivalence table's write data, about two thirds routing. Three rounds of changes to the core were placed on every seed of both paths (runs/ooc_labeler.md sections 8 to 10). The best of the last round, kept copies of the window keys for the survivor compares, lifts feature seed 4 to 102.23 MHz but fails feature seed 3 at 98.91 MHz in the classifier, and of its twelve variants none met every seed, so the RTL stays at 0c54c5e. Most of the misses of those runs lie outside the core, in the feature engine, the classifier and the waiting store, and one netlist moved by up to 14 % across seeds. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8). None of these units is a third faster than its clock on every seed, which the full device will take back.
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
 6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once except lines pending at a pix reset, which can come again in its cause 5 range (specification 11.3), and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
