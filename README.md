@@ -17,7 +17,7 @@ etna-fdf is a four-channel false-defect filter for a die-to-database photomask i
 
 Test command: `make ci`
 
-`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 8 min 4 s on this machine at commit 826cb03 (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and eighteen directed runs, six at a time (469 s), and whole-image synthesis (363 s) with the pin check and packing.
+`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 7 min 24 s on this machine at commit e3bfab0 (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and eighteen directed runs, six at a time (431 s), and whole-image synthesis (324 s) with the pin check and packing.
 
 | Check | What it runs |
 |---|---|
