@@ -211,7 +211,7 @@ The sums and extents of a feature are needed only while it is open, or queued un
 
 The link table holds the generation and parent of every label, the release table the slot in which a label was closed or absorbed, and the state table the state, class and flags of every root. A look-up reads the link and release entries of its label and, a cycle later, the link and state entries of the parent, so the link table is kept in two copies. The accumulator log takes 70 TRELLIS_DPR16X4, the result queues 30 and the classifier queue 56.
 
-A classifier entry holds the label, the generation, the area and the five sums of one feature of the batch. The entry flags hold its set tag, truncated and step flags and the outcome of the serif test of row 6, which is made as the entry arrives from the register set of its tag. The block steps read the area and the sums straight from the entry of the issuing feature. The value files hold A squared, P, Q, R, p - Tw, p - Tl and r for the first operand, and 12, the four limit terms, q - Tw, q - Tl and r for the second, so each is read once per cycle. The results are kept in two banks, one written by the running batch while the engine commits the other.
+A classifier entry holds the label, the generation, the area and the five sums of one feature of the batch. The entry flags hold its set tag, truncated and step flags and the outcome of the serif test of row 6, which is made from the register set of its tag in the two cycles after the entry arrives, before the entry can start. The block steps read the area and the sums straight from the entry of the issuing feature. The value files hold A squared, P, Q, R, p - Tw, p - Tl and r for the first operand, and 12, the four limit terms, q - Tw, q - Tl and r for the second, so each is read once per cycle. The results are kept in two banks, one written by the running batch while the engine commits the other.
 
 5.10.1 Record pool
 ^^^^^^^^^^^^^^^^^^

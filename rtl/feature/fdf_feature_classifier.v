@@ -132,8 +132,10 @@ module fdf_feature_classifier (
     // Entries and results
     // ========================================================================
     // The sums and the name are written as they arrive. The serif test needs
-    // only the register set of the entry, so it is made a cycle later from
-    // registered fields, and only its outcome is kept with the flags.
+    // only the register set of the entry, so it is made from registered
+    // fields over the two cycles after arrival, and only its outcome is kept
+    // with the flags. The flags are written two cycles after the entry, the
+    // cycle before a start at the earliest reads them.
     reg  [ENTRY-1:0] entries [0:15];
     reg  [3:0]       entry_flags [0:15];
     reg  [19:0]      results [0:31];
@@ -176,12 +178,31 @@ module fdf_feature_classifier (
     wire [5:0] serif_extent   = arrival_set ? limits_1[L_SERIF_EXTENT +: 6] : limits_0[L_SERIF_EXTENT +: 6];
     wire [9:0] arrival_width  = arrival_right - arrival_left + 10'd1;
     wire [6:0] arrival_height = {1'b0, arrival_last - arrival_first} + 7'd1;
-    wire       arrival_serif  = arrival_area <= {5'd0, serif_area} && arrival_width <= {4'd0, serif_extent} &&
-                                arrival_height <= {1'b0, serif_extent};
+
+    reg        tested_valid;
+    reg  [3:0] tested_index;
+    reg        tested_set, tested_truncated, tested_step;
+    reg        tested_area, tested_width, tested_height;
+
+    always @(posedge pix_clk) begin
+        if (pix_rst)
+            tested_valid <= 1'b0;
+        else
+            tested_valid <= arrival_valid;
+        tested_index     <= arrival_index;
+        tested_set       <= arrival_set;
+        tested_truncated <= arrival_truncated;
+        tested_step      <= arrival_step;
+        tested_area      <= arrival_area <= {5'd0, serif_area};
+        tested_width     <= arrival_width <= {4'd0, serif_extent};
+        tested_height    <= arrival_height <= {1'b0, serif_extent};
+    end
+
+    wire tested_serif = tested_area && tested_width && tested_height;
 
     always @(posedge pix_clk)
-        if (arrival_valid)
-            entry_flags[arrival_index] <= {arrival_serif, arrival_step, arrival_truncated, arrival_set};
+        if (tested_valid)
+            entry_flags[tested_index] <= {tested_serif, tested_step, tested_truncated, tested_set};
 
     assign {result_label, result_generation, result_class, result_truncated} = results[result_address];
     assign results_done = decided == expected;
@@ -266,6 +287,24 @@ module fdf_feature_classifier (
             {f_label, f_generation}               <= entry_now[ENTRY-1:E_NAME];
             {f_serif, f_step, f_truncated, f_set} <= entry_flags[current];
         end
+
+`ifndef SYNTHESIS
+    // Every start reads flags written since the entry's index was last read
+    reg [15:0] flags_fresh;
+
+    always @(posedge pix_clk)
+        if (pix_rst)
+            flags_fresh <= 16'd0;
+        else begin
+            if (issuing && step == 5'd0) begin
+                if (!flags_fresh[current])
+                    $error("fdf_feature_classifier: entry %0d started before its flags were written", current);
+                flags_fresh[current] <= 1'b0;
+            end
+            if (tested_valid)
+                flags_fresh[tested_index] <= 1'b1;
+        end
+`endif
 
     // ========================================================================
     // Limit terms

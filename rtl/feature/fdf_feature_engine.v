@@ -692,9 +692,25 @@ module fdf_feature_engine #(
     always @(posedge pix_clk)
         ctrl_log[log_pointer] <= acc_ctrl;
 
-    // Source LOG1 + n was in the accumulator n cycles ago
-    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_pointer - p_src_1[2] + SRC_LOG1];
-    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_pointer - p_src_2[2] + SRC_LOG1];
+    // Source LOG1 + n was in the accumulator n cycles ago. The read
+    // addresses are formed a cycle ahead from the sources of the stage
+    // before and the next log pointer.
+    reg  [3:0]      log_read_1, log_read_2;
+
+    always @(posedge pix_clk) begin
+        log_read_1 <= (pix_rst ? 4'd0 : log_pointer + 4'd1) - p_src_1[1] + SRC_LOG1;
+        log_read_2 <= (pix_rst ? 4'd0 : log_pointer + 4'd1) - p_src_2[1] + SRC_LOG1;
+    end
+
+    wire [CTRL-1:0] logged_ctrl_1 = ctrl_log[log_read_1];
+    wire [CTRL-1:0] logged_ctrl_2 = ctrl_log[log_read_2];
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && (log_read_1 != log_pointer - p_src_1[2] + SRC_LOG1 ||
+                         log_read_2 != log_pointer - p_src_2[2] + SRC_LOG1))
+            $error("fdf_feature_engine: log read address out of step with its source");
+`endif
 
     function [CTRL-1:0] early_ctrl(input [3:0] source);
         begin
@@ -780,16 +796,22 @@ module fdf_feature_engine #(
     reg                     return_valid;
     reg  [8:0]              return_slot;
     reg  [POOL_ADDRESS:0]   slots_issued;
+    reg                     issue_new;          // slots_issued != POOL_SLOTS
     reg  [POOL_ADDRESS:0]   spare_head, spare_tail;
     reg                     spare_ready;
     wire [POOL_ADDRESS-1:0] spare_q;
 
-    wire                    issue_new  = slots_issued != POOL_SLOTS;
     wire                    slot_ready = issue_new || spare_ready;
     wire [8:0]              new_slot   = issue_new ? {{(9-POOL_ADDRESS){1'b0}}, slots_issued[POOL_ADDRESS-1:0]}
                                                    : {{(9-POOL_ADDRESS){1'b0}}, spare_q};
     wire                    spare_pop  = slot_take && !issue_new && spare_ready;
     wire [POOL_ADDRESS:0]   spare_next = spare_head + {{POOL_ADDRESS{1'b0}}, spare_pop};
+
+`ifndef SYNTHESIS
+    always @(posedge pix_clk)
+        if (!pix_rst && issue_new != (slots_issued != POOL_SLOTS))
+            $error("fdf_feature_engine: issue flag out of step with the issued count");
+`endif
 
     // The head of the list is read every cycle. A read that meets the write
     // of the same entry is marked not ready.
@@ -805,12 +827,16 @@ module fdf_feature_engine #(
     always @(posedge pix_clk)
         if (pix_rst) begin
             slots_issued <= {(POOL_ADDRESS+1){1'b0}};
+            issue_new    <= 1'b1;
             spare_head   <= {(POOL_ADDRESS+1){1'b0}};
             spare_tail   <= {(POOL_ADDRESS+1){1'b0}};
             spare_ready  <= 1'b0;
         end else begin
-            if (slot_take && issue_new)
+            if (slot_take && issue_new) begin
                 slots_issued <= slots_issued + 1'b1;
+                if (slots_issued == POOL_SLOTS - 1'b1)
+                    issue_new <= 1'b0;
+            end
             spare_head  <= spare_next;
             if (return_valid)
                 spare_tail <= spare_tail + 1'b1;
