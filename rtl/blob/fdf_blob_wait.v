@@ -194,12 +194,18 @@ module fdf_blob_wait (
     reg        read_pending;
     reg        read_from_arrival;
 
-    // Prefetch queue in front of the look-up port, at most four deep
+    // Prefetch queue in front of the look-up port. A read word is registered
+    // before it is written to the queue, because the block RAM output is too
+    // late for the distributed RAM write. Five words in flight cover the
+    // three cycles from read to queue head, and the check below stops a run
+    // in which the ready window finds the queue empty.
     reg  [ENTRY:0] prefetch [0:15];
     reg  [3:0]     prefetch_write_pointer, prefetch_read_pointer;
     reg  [2:0]     prefetch_count;
+    reg            fetched_valid;
+    reg  [ENTRY:0] fetched_word;
 
-    wire       room           = prefetch_count + {2'b00, read_pending} < 3'd4;
+    wire       room           = prefetch_count + {2'b00, read_pending} + {2'b00, fetched_valid} < 3'd5;
     wire [8:0] arrivals_ready = arrival_total_valid ? arrival_total : arrivals_written;
     wire       arrivals_done  = arrival_total_valid &&
                                 (arrivals_read == arrival_limit || arrivals_read == arrival_total);
@@ -222,10 +228,12 @@ module fdf_blob_wait (
         endcase
     end
 
-    always @(posedge pix_clk)
-        if (read_pending || push_end)
-            prefetch[prefetch_write_pointer] <= read_pending ? {1'b0, read_from_arrival ? arrival_word : kept_word}
-                                                             : {1'b1, {ENTRY{1'b0}}};
+    always @(posedge pix_clk) begin
+        fetched_word <= read_pending ? {1'b0, read_from_arrival ? arrival_word : kept_word}
+                                     : {1'b1, {ENTRY{1'b0}}};
+        if (fetched_valid)
+            prefetch[prefetch_write_pointer] <= fetched_word;
+    end
 
     // The end word of a slot is held back from the port and taken when the
     // ready window of the slot closes.
@@ -246,6 +254,7 @@ module fdf_blob_wait (
             kept_read_pointer      <= 8'd0;
             arrival_read_pointer   <= 9'd0;
             read_pending           <= 1'b0;
+            fetched_valid          <= 1'b0;
             prefetch_write_pointer <= 4'd0;
             prefetch_read_pointer  <= 4'd0;
             prefetch_count         <= 3'd0;
@@ -254,6 +263,7 @@ module fdf_blob_wait (
         end else begin
             window_open       <= lookup_ready;
             read_pending      <= kept_read || arrival_read;
+            fetched_valid     <= read_pending || push_end;
             read_from_arrival <= arrival_read;
 
             case (reader)
@@ -283,11 +293,11 @@ module fdf_blob_wait (
                 reader <= R_START;
             endcase
 
-            if (read_pending || push_end)
+            if (fetched_valid)
                 prefetch_write_pointer <= prefetch_write_pointer + 4'd1;
             if (pop)
                 prefetch_read_pointer <= prefetch_read_pointer + 4'd1;
-            prefetch_count <= prefetch_count + {2'b00, read_pending || push_end} - {2'b00, pop};
+            prefetch_count <= prefetch_count + {2'b00, fetched_valid} - {2'b00, pop};
 
             if (take)
                 head_second <= !pop;
