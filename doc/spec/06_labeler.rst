@@ -341,29 +341,34 @@ D-5    Run table   read parent flag and link
 D-4    Final root  read the parent's final root, or take the link
 D-3    Fetch       read the last-run table and the equivalence entry at F,
                    write F to the final-root table
-D-2    Resolve     one hop, forward F1, read root state at the root
+D-2    Resolve     one hop, forwards F1 and P, read root state at the root
 D-1    Advance     forward A, read statistics at the root, compare the
                    entering root with every root that the decision in
                    progress can leave
-D      Decide      forward F2, window update, decision, writes of the
-                   equivalence and root-state tables
-D+1    Merge       statistics merge, writes of the statistics, row buffer,
-                   run table and last-run table
+D      Decide      forward F2, window update, decision, write of the
+                   root-state table
+D+1    Merge       statistics merge, writes of the equivalence,
+                   statistics, row buffer, run table and last-run table
 D+2    Output      labels, unions and closes
 =====  ==========  ===========================================================
 
-A read issued in cycle k returns data in cycle k+1 and sees the writes of
-every decision made before cycle k. The equivalence read therefore misses the
-decisions of slots c-3 to c-1, and the root-state read misses slots c-2 and
-c-1. The forwarding paths in the next table make the pipeline behave as the
-sequential rules of 6.3 to 6.5. No other bypass exists and the pipeline has
-no stall.
+A read issued in cycle k returns data in cycle k+1. The root-state read sees
+the writes of every decision made before cycle k. The equivalence word of a
+decision is written a cycle after it, so the equivalence read sees the
+decisions made before cycle k-1, and forward P adds the word of the decision
+in cycle k-1. The equivalence read therefore misses the decisions of slots c-3
+to c-1, and the root-state read misses slots c-2 and c-1. The forwarding paths
+in the next table make the pipeline behave as the sequential rules of 6.3 to
+6.5. No other bypass exists and the pipeline has no stall.
 
 ====  =====  ==================================================================
 Name  Cycle  Rule
 ====  =====  ==================================================================
 F1    D-2    If the final root equals the label absorbed at slot c-3, take
              the root of slot c-3's run instead.
+P     D-2    Otherwise, if the final root equals the address of the
+             equivalence word written in D-3, which is the word of slot c-4,
+             take that word instead of the table's.
 A     D-1    From slot c-2: an absorbed label is replaced by that slot's run
              root. A root equal to that run root (run still open, or just
              written back) takes leftmost run, stamp, flags and generation
@@ -381,12 +386,14 @@ W     D      Window pixels north-west and north hold a root, root state,
 
 F1 compares the final root F, which is held in a register, with the registered
 absorbed label, because by 6.4 an entry that is not a root already names the
-current root. A DP16KD read in the cycle that writes the same address returns
-an undefined word, and the tables are built without collision logic. Each such
-read is overridden: the equivalence word by F1, the root-state word by A (a
-run end writes the run root, and a flag write is forwarded whole), and the
-statistics word by A as well, because the only write-back in the cycle of its
-read is the run end of slot c-2. The simulation model of the tables returns a
+current root. P compares F with the registered address of the delayed write.
+A DP16KD read in the cycle that writes the same address returns an undefined
+word, and the tables are built without collision logic. Each such read is
+overridden: the equivalence word, which can meet the delayed write of slot
+c-4, by P, the root-state word by A (a run end writes the run root, and a flag
+write is forwarded whole), and the statistics word by A as well, because the
+only write-back in the cycle of its read is the run end of slot c-2. F1 takes
+precedence over P. The simulation model of the tables returns a
 wrong word in a collision, so that a missing override fails the smoke test.
 
 The pipeline first specified read the equivalence table in D-2 and resolved
@@ -406,9 +413,12 @@ root that joins the run's region equals the run root afterwards and every
 other root keeps its relations. The survivor comparisons of leftmost runs
 are made for every case in parallel.
 
-The equivalence and root-state tables are written in D. The row buffer, the
-run table and the last-run table are read only in the next line, so their
-writes are registered and land in D+1. At least 7 idle cycles must separate
+The root-state table is written in D. The equivalence word is registered in
+D and written in D+1, so that the survivor compare and select end in
+registers rather than at the block RAM's data inputs, and P stands in for the
+write in the cycle between. The row buffer, the run table and the last-run
+table are read only in the next line, so their writes are registered and land
+in D+1. At least 7 idle cycles must separate
 the last pixel of a line from the first pixel of the next, which is well
 inside the 32 end-of-line slots of 6.11.
 
@@ -635,8 +645,10 @@ line end      in the cycle after the decision of slot 543, the run table and
 The pipeline of 6.10 is modeled cycle by cycle in Murphi, with the
 equivalence, root-state, statistics, last-run, run, final-root and row-buffer
 tables, the free queue, the quarantine ring, the window, the pipeline
-registers and forwarding paths F1, A, F2 and W, and nothing else. The
-statistics word is read in the advance stage at the registered root and
+registers and forwarding paths F1, P, A, F2 and W, and nothing else. The
+equivalence word is written in the step after its decision, and a read of
+that label in the same step returns a wrong word (root bit inverted, no
+parent), which only P covers. The statistics word is read in the advance stage at the registered root and
 written back in the cycle after the run end, so a read of the root written
 back by slot c-2 collides with that write and returns a wrong word, as the
 simulation model of the table does. Only A covers it. Frees are counted a
@@ -699,9 +711,26 @@ Model                           States      Rules fired  Time
 ==============================  ==========  ===========  ==========
 Before, statistics read at D-2  43,325,568  60,428,952   229 s
 Retimed core                    31,271,032  48,374,447   217 s
+Delayed equivalence write       31,292,416  48,403,967   193 s
 ==============================  ==========  ===========  ==========
 
-The new model has fewer states because the tail of the line is one step, but
+P never acts at this size. The read that meets the delayed write of slot c-4
+is that of above pixel c+1, and a union whose absorbed root is the final root
+of an above pixel cannot be decided before column 2, so the read would be that
+of pixel 7. A copy of the model at 7 columns without P stops on the assertion
+that one hop reaches a root after 7,859 states, with the image below. The new
+label at column 2 absorbs the region of the first line, and its word is
+written in the cycle of the read for above pixel 7::
+
+   ..#####
+   ##.....
+
+With P, the 7-column copy passed searches bounded to 18, 27 and 36 steps
+(13,849,173 states at 36, in 88 s), which is deeper than the 13 steps of the
+trace but not a proof. The full 7-column search does not finish within the
+time limit, and the copy is not part of ``make model``.
+
+The retimed model has fewer states because the tail of the line is one step, but
 each state costs more, so the margin to the 300 s limit of the target is still
 small. An earlier form of this model, with slot 7 as a step of its own,
 explored 54,936,848 states in 272 s. The pipeline first specified explored
@@ -753,8 +782,7 @@ area checksum, the event payload beyond its order, Q other than 1, the free
 queue holding register, the multi-cycle timing of the static lookups (row
 buffer, run table, final root and last run are read in one step three cycles
 ahead), the registered writes of the row buffer, run table and last-run table,
-read collisions other than on the statistics word (the model reads the old
-word), and the comparisons that the RTL makes a cycle ahead for F2 and the
+read collisions on the root-state word (the model reads the old word), and the comparisons that the RTL makes a cycle ahead for F2 and the
 window relations (the model compares labels in the decision). It merges
 statistics in the decision, so it leaves out the one-cycle delay of the merge,
 the registered join record and the window copies refreshed one merge late. F2

@@ -331,11 +331,31 @@ module fdf_labeler_core #(
     wire [10:0] equivalence_write_data;
     wire [10:0] equivalence_data;
 
+    // The equivalence word of a decision is written a cycle late, so the
+    // decision ends in registers. A read in the cycle of that write is given
+    // the registered word in the cycle after, so every read sees the words
+    // of all earlier decisions, as with a write in the decision cycle.
+    reg         equivalence_write_q;
+    reg  [9:0]  equivalence_address_q;
+    reg  [10:0] equivalence_data_q;
+    reg         pending_write;
+    reg  [9:0]  pending_address;
+    reg  [10:0] pending_data;
+
+    always @(posedge pix_clk) begin
+        equivalence_write_q   <= equivalence_write;
+        equivalence_address_q <= equivalence_write_address;
+        equivalence_data_q    <= equivalence_write_data;
+        pending_write         <= equivalence_write_q;
+        pending_address       <= equivalence_address_q;
+        pending_data          <= equivalence_data_q;
+    end
+
     fdf_labeler_ram #(.ADDRESS_BITS(10), .WIDTH(11)) equivalence (
         .pix_clk       (pix_clk),
-        .write_enable  (equivalence_write),
-        .write_address (equivalence_write_address),
-        .write_data    (equivalence_write_data),
+        .write_enable  (equivalence_write_q),
+        .write_address (equivalence_address_q),
+        .write_data    (equivalence_data_q),
         .read_address  (above_final_3),
         .read_data     (equivalence_data)
     );
@@ -363,15 +383,25 @@ module fdf_labeler_core #(
     end
 
     // ========================================================================
-    // Resolve: one hop, F1 and root state read
+    // Resolve: one hop, F1, P and root state read
     // ========================================================================
     // F1 tests the registered final root, not the hop result. An entry that
-    // is not a root already names a live root, so both tests agree, and the
-    // equivalence word read in a write collision is never used.
+    // is not a root already names a live root, so both tests agree. P gives
+    // the word of the delayed write that met the read, whose RAM word is
+    // undefined.
     wire       final_absorbed = absorbed_valid && above_final_4 == forward_absorbed;
-    wire       final_is_root  = equivalence_data[10];
-    wire [9:0] resolved_root  = final_absorbed ? run_root :
-                                final_is_root  ? above_final_4 : equivalence_data[9:0];
+    wire       final_pending  = pending_write && above_final_4 == pending_address;
+    wire       final_is_root  = final_pending ? pending_data[10] : equivalence_data[10];
+
+    // The forwards are chosen from registers ahead of the late block RAM
+    // word, and kept apart so that the word passes one LUT to the root-state
+    // read address.
+    (* keep *) wire       final_forward = final_absorbed || final_pending;
+    (* keep *) wire [9:0] forward_root  = final_absorbed   ? run_root :
+                                          pending_data[10] ? above_final_4 : pending_data[9:0];
+    (* keep *) wire [9:0] other_root    = final_forward ? forward_root : above_final_4;
+
+    wire [9:0] resolved_root = final_forward || equivalence_data[10] ? other_root : equivalence_data[9:0];
 
     wire        root_state_write;
     wire [9:0]  root_state_write_address;
@@ -472,7 +502,6 @@ module fdf_labeler_core #(
         east_last          <= resolved_last;
         east_label         <= entering_label;
         east_nonzero       <= resolved_run != 9'd0;
-        east_key_in        <= advance_key;
         east_stamp_in      <= advance_stamp;
         east_flag_in       <= advance_flag;
         east_edge_in       <= advance_edge;
@@ -522,10 +551,14 @@ module fdf_labeler_core #(
     wire [5:0] east_generation = east_take ? run_generation : east_generation_in;
     wire       east_joined     = east_take || east_joined_in;
 
-    // Survivor comparisons for every case
-    wire east_below_run    = east_key_in < run_key;
-    wire east_below_west   = east_take ? run_key < west_key  : east_key_in < west_key;
-    wire east_below_north  = east_take ? run_key < north_key : east_key_in < north_key;
+    // Survivor comparisons for every case, on the compare copies of the keys
+    reg  [8:0] compare_east_key_in, compare_run_key, compare_west_key, compare_north_key;
+
+    wire east_below_run    = compare_east_key_in < compare_run_key;
+    wire east_below_west   = east_take ? compare_run_key < compare_west_key
+                                       : compare_east_key_in < compare_west_key;
+    wire east_below_north  = east_take ? compare_run_key < compare_north_key
+                                       : compare_east_key_in < compare_north_key;
 
     wire west_stamp_row    = west_stamp == row;
     wire north_stamp_row   = north_stamp == row;
@@ -779,8 +812,9 @@ module fdf_labeler_core #(
     assign last_run_write_address    = last_run_address_q;
     assign last_run_write_data       = last_run_data_q;
 
-    // Equivalence and root state, written in the decision cycle. The survivor
-    // select is the latest signal, so it comes last on the write address.
+    // Equivalence word, registered before its write, and root state, written
+    // in the decision cycle. The survivor select is the latest signal, so it
+    // comes last on the write address.
     wire [9:0] fresh_root    = fresh_label ? head_entry[9:0] : OVERFLOW;
     wire [9:0] east_or_fresh = start && !from_west && !from_north ? fresh_root : east_root;
 
@@ -923,7 +957,6 @@ module fdf_labeler_core #(
                 run_first      <= first_now;
                 run_has_parent <= has_parent_next;
                 run_parent     <= parent_next;
-                run_key        <= key_next;
                 run_leftmost   <= leftmost_next;
                 run_flag       <= flag_next;
                 run_edge       <= edge_next;
@@ -946,7 +979,6 @@ module fdf_labeler_core #(
             // Window shift with renames, overflow flags and refreshes
             west_last        <= north_last;
             west_root        <= decide_set && north_post ? root_next : north_root;
-            west_key         <= north_refresh ? key_next        : north_key;
             west_stamp       <= north_refresh ? row             : north_stamp;
             west_flag        <= north_refresh ? flag_next       : north_flag || (flag_write && north_is_east);
             west_edge        <= north_refresh ? edge_next       : north_edge;
@@ -954,12 +986,39 @@ module fdf_labeler_core #(
             west_joined      <= north_joined || north_refresh;
             north_last       <= east_last;
             north_root       <= decide_set && east_post ? root_next : east_root;
-            north_key        <= east_refresh ? key_next         : east_key;
             north_stamp      <= east_refresh ? row              : east_stamp_row ? row : ~row;
             north_flag       <= east_refresh ? flag_next        : east_flag || flag_write;
             north_edge       <= east_refresh ? edge_next        : east_edge;
             north_generation <= east_refresh ? generation_next  : east_generation;
             north_joined     <= east_joined || east_refresh;
+        end
+    end
+
+    // The keys of the window and the run are held twice. The originals feed
+    // the join key, the root state and the window shift, and the compare
+    // copies, updated by the same rules, feed only the survivor compares, so
+    // that the two groups can be placed apart. Both sit in kept blocks,
+    // because equal flip-flops are merged otherwise.
+    (* keep *)
+    always @(posedge pix_clk) begin
+        east_key_in <= advance_key;
+        if (decide_enable) begin
+            if (decide_set)
+                run_key <= key_next;
+            west_key  <= north_refresh ? key_next : north_key;
+            north_key <= east_refresh  ? key_next : east_key;
+        end
+    end
+
+    (* keep *)
+    always @(posedge pix_clk) begin
+        compare_east_key_in <= advance_key;
+        if (decide_enable) begin
+            if (decide_set)
+                compare_run_key <= key_next;
+            compare_west_key  <= north_refresh ? key_next : compare_north_key;
+            compare_north_key <= east_refresh  ? key_next :
+                                 east_take     ? compare_run_key : compare_east_key_in;
         end
     end
 
