@@ -69,6 +69,18 @@ var
   parent     : array [real_t] of label_t;
   is_root    : array [real_t] of boolean;
 
+  -- equivalence word of the last decision, written a cycle late
+  equivalence_write   : boolean;
+  equivalence_address : real_t;
+  equivalence_root    : boolean;
+  equivalence_parent  : label_t;
+
+  -- word written in the last cycle, for P
+  pending_write   : boolean;
+  pending_address : real_t;
+  pending_root    : boolean;
+  pending_parent  : label_t;
+
   -- root state table
   key        : array [real_t] of run_t;
   stamp      : array [real_t] of parity_t;
@@ -177,6 +189,13 @@ begin
   return x;
 end;
 
+-- root bit with the registered write applied, for the checks only
+function root_bit(l : real_t) : boolean;
+begin
+  if equivalence_write & equivalence_address = l then return equivalence_root; endif;
+  return is_root[l];
+end;
+
 function live_count() : count_t;
 var n : count_t;
 begin
@@ -220,6 +239,40 @@ begin
   endif;
 end;
 
+procedure register_equivalence(l : real_t; root : boolean; survivor : label_t);
+begin
+  assert !equivalence_write "one equivalence write per decision";
+  equivalence_write := true;
+  equivalence_address := l;
+  equivalence_root := root;
+  if root then undefine equivalence_parent; else equivalence_parent := survivor; endif;
+end;
+
+-- The equivalence word of a decision is written in the cycle after it and
+-- then held one more cycle for P.
+procedure write_equivalence();
+begin
+  pending_write := equivalence_write;
+  undefine pending_address;
+  undefine pending_root;
+  undefine pending_parent;
+  if equivalence_write then
+    is_root[equivalence_address] := equivalence_root;
+    if equivalence_root then
+      undefine parent[equivalence_address];
+    else
+      parent[equivalence_address] := equivalence_parent;
+    endif;
+    pending_address := equivalence_address;
+    pending_root := equivalence_root;
+    if !equivalence_root then pending_parent := equivalence_parent; endif;
+  endif;
+  equivalence_write := false;
+  undefine equivalence_address;
+  undefine equivalence_root;
+  undefine equivalence_parent;
+end;
+
 procedure clear_fetch(var f : fetch_t);
 begin
   undefine f;
@@ -236,6 +289,9 @@ end;
 -- ============================================================================
 -- Stage 0: run table, final table and last run lookups, equivalence read
 -- ============================================================================
+-- The read shares its cycle with the delayed write of the decision four
+-- slots back. A read of that label returns a wrong word, the root bit
+-- inverted and no parent, and P must cover it.
 procedure fetch(x : reach_t; previous : fetch_t; var f : fetch_t);
 var t : run_t;
     r : label_t;
@@ -260,17 +316,22 @@ begin
       f.last := last_run[1 - row][r] = t;
     endif;
     f.final := r;
-    f.root := is_root[r];
-    if !is_root[r] then f.parent := parent[r]; endif;
+    if equivalence_write & equivalence_address = r then
+      f.root := !equivalence_root;
+    else
+      f.root := is_root[r];
+      if !is_root[r] then f.parent := parent[r]; endif;
+    endif;
   endif;
 end;
 
 -- ============================================================================
--- Stage 1: resolve one hop, F1 on the final root, root state read
+-- Stage 1: resolve one hop, F1 and P on the final root, root state read
 -- ============================================================================
--- The forwards seen here are those of the decision three slots back. F1
--- tests the final root itself, so the equivalence word read while that
--- decision writes it is never used.
+-- F1 takes the union of the decision three slots back, which the read did
+-- not see. P takes the word written in the cycle of the read, by the
+-- decision four slots back. Both test the final root itself, and F1 comes
+-- first because its union is the later one.
 procedure resolve(f : fetch_t; var s : slot_t);
 var g : label_t;
 begin
@@ -278,12 +339,14 @@ begin
   if f.run != 0 then
     if f.final = forward_absorbed then
       g := forward_root;
+    elsif pending_write & f.final = pending_address then
+      if pending_root then g := f.final; else g := pending_parent; endif;
     elsif f.root then
       g := f.final;
     else
       g := f.parent;
     endif;
-    assert is_root[g] "one hop reaches a root";
+    assert root_bit(g) "one hop reaches a root";
     assert g = OVERFLOW | owner[g] = LIVE "resolved root is live";
     s.run := f.run;
     s.final := f.final;
@@ -318,7 +381,7 @@ begin
     endif;
 
     if s.root = forward_absorbed then s.root := forward_root; endif;
-    assert is_root[s.root] "advanced root is a root";
+    assert root_bit(s.root) "advanced root is a root";
     if s.root = forward_root then
       s.key := forward_key;
       s.stamp := row;
@@ -466,8 +529,7 @@ begin
   endif;
 
   if fresh then
-    is_root[join] := true;
-    undefine parent[join];
+    register_equivalence(join, true, 0);
     run_flag := join = OVERFLOW;
     if join = OVERFLOW then overflow_live := true; tainted := true; endif;
     accumulator := 0;
@@ -545,8 +607,7 @@ begin
   run_flag := run_flag | north_east.flag;
 
   note_event(UNION_EVENT);
-  is_root[absorbed] := false;
-  parent[absorbed] := survivor;
+  register_equivalence(absorbed, false, survivor);
   undefine last_run[row][absorbed];
   release(absorbed);
   run_root := survivor;
@@ -702,7 +763,7 @@ begin
   for t : run_id_t do
     if t <= runs then
       if has_parent[row][t] then f[t] := f[link_run[row][t]]; else f[t] := link_label[row][t]; endif;
-      assert is_root[f[t]] "final is a root";
+      assert root_bit(f[t]) "final is a root";
     endif;
   endfor;
   for l : real_t do
@@ -719,6 +780,7 @@ begin
 
   -- line end: release the count due, write this line's count into the ring
   write_record();
+  write_equivalence();
   if ring_warm then released := ring_held; else released := 0; endif;
   for i : position_t do
     if i >= free_count & i < free_count + released then
@@ -843,6 +905,7 @@ begin
   advance(resolved, next_advanced);
 
   write_record();
+  write_equivalence();
   freed_in_line := freed_in_line + freed_now;
   freed_now := 0;
 
@@ -915,6 +978,10 @@ begin
   forward_root := 0;
   undefine forward_key; undefine forward_flag; undefine forward_area;
   record_write := false;
+  equivalence_write := false;
+  undefine equivalence_address; undefine equivalence_root; undefine equivalence_parent;
+  pending_write := false;
+  undefine pending_address; undefine pending_root; undefine pending_parent;
   clear_fetch(fetched);
   clear_slot(resolved);
   clear_slot(advanced);
@@ -961,7 +1028,7 @@ invariant "free list and quarantine hold every label that is not live, once"
   endforall;
 
 invariant "a live label is a root"
-  forall l : ordinary_t do owner[l] = LIVE -> is_root[l] endforall;
+  forall l : ordinary_t do owner[l] = LIVE -> root_bit(l) endforall;
 
 invariant "the current run holds a live root"
   run_on -> (run_root = OVERFLOW | owner[run_root] = LIVE);

@@ -74,3 +74,34 @@ The model still merges statistics in the decision, so the one-cycle delay of the
 ### 3.5 Counterexample as a unit test
 
 The first trace without the take of A is now the case "statistics read without the take of A" of the labeler unit testbench (commit 03fea83), run on both instances with trace columns 1 to 5 placed at active-range offsets 0, 1, 2, 3, mid-range (256 blob, 268 feature) and the last five columns, so that its close falls in slots 21 to 24, 277 and 528 of the blob core. `make -C tb/unit_labeler fault-record-take` builds the blob instance from a copy of the core in which `take_east` no longer includes `east_taken`, the registered take of A that replaces the statistics word read in the advance stage, and it failed the case at all six offsets with 9 to 11 wrong fields per close (`close line 1003 slot 21 label 1: area 65530, expected 7`, then `0 passed, 1 failed`). On the same copy the whole blob bench gave 12 passed, 16 failed, and the feature instance, which keeps no record, passed all 28 cases. On the unchanged core `make unit-labeler` gave 56 passed, 0 failed. The second trace found by the racing threads and the `LAST_SLOT = 6` trace were not made into cases, and no RTL was changed.
+
+## 4. Delayed equivalence write
+
+### 4.1 Cause
+
+The labeler core now registers the equivalence word of a decision and writes it a cycle later, so that the survivor compare and select end in registers rather than at the block RAM's data inputs (runs/ooc_labeler.md section 11). The read of the fetch stage then meets the delayed write of slot c-4, and a new forward P in the resolve stage replaces the undefined word with the registered one. The model wrote the equivalence word in the decision step and had no P.
+
+### 4.2 Fix
+
+The decision's word (valid, address, root bit, parent) is held in the model's registers, written to the table in the next step and kept one more step for P. A read of that address in the step of the write gets a wrong word, the root bit inverted and no parent, so any use of the parent is an undefined read. The resolve stage tests F1, then P, then the table word. The checks that read the root bit see the table with the pending write applied, so they keep their meaning, and a new assertion allows one equivalence write per decision.
+
+### 4.3 Results
+
+`make -C formal` was run on the new model and `make -C formal MODEL_DIR=<copy of the old model>` on the old one, three checker threads, on a machine shared with place-and-route and Verilator jobs.
+
+| Run | Result | States | Rules fired | Wall time | Limit |
+|---|---|---:|---:|---:|---:|
+| unionfind, before | pass | 31,271,032 | 48,374,447 | 178 s | 300 s |
+| unionfind, after | pass | 31,292,416 | 48,403,967 | 193 s | 300 s |
+| stitch, after | pass | 5,249,458 | 7,412,340 | 26 s | 300 s |
+| unionfind, `RECORD_TAKE_A = false` | counterexample | 65,805 | | | 300 s |
+| unionfind, `LAST_SLOT = 6` | counterexample | 12,812 | | | 300 s |
+| unionfind without P, 5 columns | pass | 31,292,416 | | | |
+| unionfind without P, 7 columns | counterexample | 7,859 | | | |
+| unionfind with P, 7 columns, bound 36 steps | pass (bounded) | 13,849,173 | | 88 s | |
+
+At 5 columns P never acts, and the copy without it explores the same states. The read that meets the write of slot c-4 is that of above pixel c+1, and a union that absorbs the final root of an above pixel needs c-4 to be at least 2, so the first such read is that of pixel 7. At 7 columns (9 slots, 4 runs per line) the copy without P stops on "one hop reaches a root" with the image `..#####` over `##.....`, where the new label at column 2 absorbs the region of the first line and its word is written in the cycle of the read for above pixel 7. The 7-column copies were compiled by hand with `rumur --quiet --threads 3 [--bound N]` and `cc -O2 -mcx16 -pthread`, and they are not part of `make model`.
+
+### 4.4 Not checked
+
+`make model` does not exercise P at its size, and the 7-column model with P was searched only to 36 steps, about three times the depth of the counterexample, because the full search does not finish within the limit. P is exercised by the labeler unit testbench, whose random cases fail in large numbers when P is removed from the core (34 of 56 cases with `final_pending` held low).
