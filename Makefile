@@ -62,7 +62,7 @@ unit-eth:
 	$(MAKE) -C tb/unit_eth test
 
 unit-labeler: model-build
-	$(MAKE) -C tb/unit_labeler test fault-record-take
+	$(MAKE) -C tb/unit_labeler test fault-record-take fault-pending
 
 unit-stitch: model-build
 	$(MAKE) -C tb/unit_stitch test

@@ -30,7 +30,7 @@ RUN_TIMEOUT := 120
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-record-take model clean
+.PHONY: all test fault fault-record-take fault-pending model clean
 
 all: test
 
@@ -110,6 +110,25 @@ fault-record-take: model
 	    status=$$?; cat $(RECORD_FAULT)/test.log; \
 	    [ $$status -eq 1 ] && grep -Eq '^0 passed, 1 failed$$' $(RECORD_FAULT)/test.log
 	@echo "fault-record-take: statistics read without A caught"
+
+# A third copy drops forward P, so the equivalence word read in the cycle of
+# the delayed write of slot c-4 is used as read. The target passes only if
+# the blob instance then fails the counterexample case of that read.
+PENDING_FAULT := $(BUILD)/fault_pending
+PENDING_CASE  := equivalence read in the cycle of the delayed write
+
+fault-pending: model
+	mkdir -p $(PENDING_FAULT)/obj
+	cp $(RTL) $(PENDING_FAULT)/
+	sed -i "s/wire       final_pending  = pending_write && above_final_4 == pending_address;/wire       final_pending  = 1'b0;/" \
+	    $(PENDING_FAULT)/fdf_labeler.v
+	! cmp -s $(PENDING_FAULT)/fdf_labeler.v $(ROOT)/rtl/labeler/fdf_labeler.v
+	$(call VERILATOR,blob) -Mdir $(PENDING_FAULT)/obj -o labeler_bench $(addprefix $(PENDING_FAULT)/,$(RTL_NAMES)) \
+	    $(abspath labeler_bench.cpp) $(MODEL_OBJECTS) > $(PENDING_FAULT)/build.log
+	timeout $(RUN_TIMEOUT) $(PENDING_FAULT)/obj/labeler_bench '+case=$(PENDING_CASE)' > $(PENDING_FAULT)/test.log 2>&1; \
+	    status=$$?; cat $(PENDING_FAULT)/test.log; \
+	    [ $$status -eq 1 ] && grep -Eq '^0 passed, 1 failed$$' $(PENDING_FAULT)/test.log
+	@echo "fault-pending: equivalence read without P caught"
 
 clean:
 	rm -rf $(BUILD)

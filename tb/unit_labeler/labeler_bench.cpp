@@ -1051,6 +1051,42 @@ std::vector<Case> cases()
         }
     }});
 
+    // The trace's columns 1 to 7 are placed at the offset. The union at
+    // trace column 2 absorbs the region above, and its equivalence word is
+    // written in the cycle that reads the word of above pixel 7, so only P
+    // gives that pixel its root.
+    list.push_back({"equivalence read in the cycle of the delayed write, seven offsets", [](Bench& bench) {
+        const std::vector<std::string> pattern = {"..#####", "##....."};
+        bench.require(count_set(pattern) == 7, "pattern area is not 7");
+        for (int offset : {0, 1, 2, 3, kActive / 2, kActive - 8, kActive - 7}) {
+            const int x0 = kFirst + offset;
+            Image image;
+            draw(image, 0, x0, pattern);
+            image.blank(2);
+
+            uint16_t above = 0;
+            std::vector<UnionEvent> unions;
+            std::vector<CloseEvent> closes;
+            for (int y = 0; y < image.lines(); ++y) {
+                const fdf::LabelerLine& out = bench.line(image.rows[size_t(y)]);
+                if (y == 0)
+                    above = out.label[size_t(x0 + 6)];
+                unions.insert(unions.end(), out.unions.begin(), out.unions.end());
+                closes.insert(closes.end(), out.closes.begin(), out.closes.end());
+            }
+
+            bench.require(unions.size() == 1 && unions[0].slot == x0 + 1 && unions[0].absorbed == above,
+                          "the region above was not absorbed at trace column 2");
+            if (closes.size() != 1)
+                bench.fail("offset %d: %zu closes, expected one region", offset, closes.size());
+            else if (closes[0].slot != x0 + 2)
+                bench.fail("offset %d: close at slot %u, expected %d", offset, closes[0].slot, x0 + 2);
+            else if (kStatistics && closes[0].statistics.field[kArea] != 7)
+                bench.fail("offset %d: area %lld, expected 7", offset,
+                           (long long)closes[0].statistics.field[kArea]);
+        }
+    }});
+
     // The findings are drawn for the pipeline of the model check, so the
     // same hazards are also swept over every distance to the next read.
     list.push_back({"absorbed region read in flight, distances 0 to 12", [](Bench& bench) {

@@ -26,7 +26,7 @@ Test command: `make ci`
 | lpf-check, lpf-selftest | LPF against the pin table and the Trellis package data, and 18 bad cases |
 | tb-reset | reset sequencer testbench |
 | timing-selftest | the timing and crossing checks on 19 bad reports |
-| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies; unit-labeler also runs the union-find model's counterexample on a copy of the core without forward A, which must fail |
+| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies; unit-labeler also runs the union-find model's counterexamples on copies of the core without forward A and without forward P, which must fail |
 | smoke-blob | blob path against the model over 17 scenes |
 | lint | Verilator -Wall over the whole image |
 | synth, pin-check, pack | whole-image synthesis, the LPF against the netlist's ports and clock nets, nextpnr packing |
