@@ -17,7 +17,7 @@ etna-fdf is a four-channel false-defect filter for a die-to-database photomask i
 
 Test command: `make ci`
 
-`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 7 min 24 s on this machine at commit e3bfab0 (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and eighteen directed runs, six at a time (431 s), and whole-image synthesis (324 s) with the pin check and packing.
+`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 7 min 26 s on this machine at commit ca10d7e (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and eighteen directed runs, six at a time (431 s), and whole-image synthesis (361 s) with the pin check and packing.
 
 | Check | What it runs |
 |---|---|
@@ -51,24 +51,24 @@ What is met and what is open, with the commit and run behind each figure:
 | Item | Figure | Commit, run |
 |---|---|---|
 | Pin, bank and clock plan | frozen; LPF, pin table and package data agree (88 port bits) | 8a0dfbf, `make lpf-check` |
-| Protocol models | stitch 5.2 M states in 33 s, union-find pipeline with the retimed statistics read and quarantine count 31.3 M states in 217 s, both pass | runs/model_protocols.md section 3 |
+| Protocol models | stitch 5.2 M states in 26 s, union-find pipeline with the retimed statistics read, quarantine count and delayed equivalence write 31.3 M states in 193 s, both pass | runs/model_protocols.md section 4 |
 | Planted defects of 3+ pixels kept (target 95 %) | 703 of 704, 99.9 % | runs/model_acceptance.md |
 | Assist-bar edge residuals rejected (target 80 %) | 4,768 of 4,978, 95.8 %; bars crossing a boundary 335 of 350, 95.7 % | runs/model_acceptance.md, misses in runs/model_acceptance_misses.md |
 | Units built and unit-tested | link receive and aligner, difference and filter, feature path, labeler core, blob path, stitch and record builder, host port and register file | unit testbenches in tb/unit_* |
 | Top-level records against the model | every record bit for bit, line 0 and uninspected ranges included, in the short, stitch (U shapes and blobs across one to three boundaries), stitch with other lane timing, lanes without skew, relock and resets runs; worst record latency 43 lines in the short run | `make -C tb/top ci`, tb/top/README.rst |
-| Directed top-level cases | 18 cases, each failing on the RTL before its mend, all pass: 432 passed, 0 failed with the CI modes | eb6ea10, `make ci` (top-ci); runs/directed_faults.md, runs/directed_blob_cases.md |
-| Whole image synthesized and packed | 89,340 logic cells of 83,640 (106.8 %), 236 block RAMs of 208, 116 multipliers of 156: does not fit | eb6ea10, `make ci` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
+| Directed top-level cases | 18 cases, each failing on the RTL before its mend, all pass: 432 passed, 0 failed with the CI modes | ca10d7e, `make ci` (top-ci); runs/directed_faults.md, runs/directed_blob_cases.md |
+| Whole image synthesized and packed | 89,771 logic cells of 83,640 (107.3 %), 236 block RAMs of 208, 116 multipliers of 156: does not fit | ca10d7e, `make ci` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
 | First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
-| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 104.35, 105.39, 104.55, 99.30 (missed); blob path with its core 103.35, 105.76, 106.52, 102.70; blob core 112.0, 108.9, 107.4, 108.7; feature core 115.6, 115.8, 115.6, 115.6; stitch 108.1, 104.5; aligner 113.9, 112.8, 123.5; register file 119.9, 121.3, 120.6, 115.8; filter 143.4 | runs/ooc_labeler.md section 9, runs/ooc_blob.md section 12, runs/record_rate.md section 3, runs/ooc_link.md, runs/ooc_eth.md section 8, runs/ooc_filter.md |
+| Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 104.74, 107.93, 109.15, 107.72; blob path with its core 109.22, 104.38, 104.33, 110.56; blob core 117.66, 115.09, 112.26, 111.33; feature core 109.54, 108.18, 113.03, 112.52; stitch 108.1, 104.5; aligner 113.9, 112.8, 123.5; register file 119.9, 121.3, 120.6, 115.8; filter 143.4 | 0727d58, runs/ooc_labeler.md section 11, runs/ooc_blob.md section 12, runs/record_rate.md section 3, runs/ooc_link.md, runs/ooc_eth.md section 8, runs/ooc_filter.md |
 | Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 168.3, 189.6, 182.5, 191.6; eth_rx 214.2, 214.3, 202.7, 198.7; host port mem 199.2, 202.2, 202.5, 228.4 and pix 123.9, 128.2, 125.9, 122.3 | runs/ooc_link.md, runs/ooc_eth.md section 8 |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The image does not fit the device.** At commit eb6ea10 it packs into 89,340 logic cells of 83,640 (106.8 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`make ci`, synth and pack). It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
+1. **The image does not fit the device.** At commit ca10d7e it packs into 89,771 logic cells of 83,640 (107.3 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`make ci`, synth and pack). The timing repairs of runs/ooc_labeler.md section 11 added 431 cells to the 89,340 of commit eb6ea10, most of them registers of the delayed equivalence write, the key copies and the waiting store's read word. It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
-3. **Out-of-context margins.** At commit 0c54c5e the blob path with its core meets 100 MHz on seeds 1 to 4 (103.35, 105.76, 106.52 and 102.70 MHz, runs/ooc_blob.md section 12), but the feature path misses it on seed 4 (104.35, 105.39, 104.55 and 99.30 MHz, runs/ooc_labeler.md section 9), where it met it before the recent fault mends. Both are limited there by the same path of the labeler core, from the decision's window key through the survivor compare into the equivalence table's write data, about two thirds routing. Three rounds of changes to the core were placed on every seed of both paths (runs/ooc_labeler.md sections 8 to 10). The best of the last round, kept copies of the window keys for the survivor compares, lifts feature seed 4 to 102.23 MHz but fails feature seed 3 at 98.91 MHz in the classifier, and of its twelve variants none met every seed, so the RTL stays at 0c54c5e. Most of the misses of those runs lie outside the core, in the feature engine, the classifier and the waiting store, and one netlist moved by up to 14 % across seeds. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8). None of these units is a third faster than its clock on every seed, which the full device will take back.
+3. **Out-of-context margins.** At commit 0727d58 the feature path meets 100 MHz on seeds 1 to 4 (104.74, 107.93, 109.15 and 107.72 MHz) and so does the blob path with its core (109.22, 104.38, 104.33 and 110.56 MHz), runs/ooc_labeler.md section 11. The feature path is faster on every seed than before the recent fault mends (9ffef9f), and the blob path on seeds 1, 3 and 4, but blob seed 2 is 1.40 MHz below its 105.78 MHz there, on the association's tracker block RAM into its age registers, a path that the mends and this work left unchanged. The margins are 4 to 10 %, about two thirds of each worst path is routing, and one netlist moved by up to 14 % across seeds in earlier runs, so the full device can take them back. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8).
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
 6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once except lines pending at a pix reset, which can come again in its cause 5 range (specification 11.3), and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
@@ -76,8 +76,10 @@ Every missed target, failing test and part not yet built, with its reason:
 8. **Weaknesses found by reasoning and not reached by a test.** A record queued by a union while in the feature engine's accumulator and then absorbed by another union before its eviction is never written to its pool slot, so the classifier reads stale sums for it; the result is dropped, as before the slot pool. The slot bound of 401 of 512 (section 5.10), the labeler's quarantine ring beside the final roots, the line status reader and the blob path's due order rest on arguments that simulation assertions watch, and no test drives them to their limits. The top-level cases do not reach the worst close rate of the waiting store, which fills only in the settled_queue case; the burst case reaches that of the stitch and gives blob parts up (specification 7.13). The model's power-on check takes a missing range for line 0 as line 0 framed by both links, so a design that lost line 0 on one link and left it unreported would be caught only by the defect records of line 0. The oldest unfinished line is kept three cycles late, which is on the safe side but can start a cause 5 range one line earlier than the model if a pix reset falls within three cycles of a slot change.
 9. **Planted faults M002 and M004** are listed as equivalent in tests/mutations/table.tsv, with the reason, and two more faults were drawn in their files.
 10. **Models written from documentation.** The behavioral models of DELAYF, DELAYG, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, EHXPLLL and DP16KD in tb/models and tb/eth_smoke were written from the ECP5 documentation and are not checked against hardware. The DELAYF tap step of 25 ps is taken from the documentation. The DELAYG model gives SCLK_CENTERED no delay, because the testbenches give RXC no clock insertion delay to cancel.
-11. **The union-find model** runs at 5 columns and leaves 82 s of its 300 s limit on a loaded machine; a 6-column model did not finish. It follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexample without forward A on the statistics read is a directed case of the labeler unit testbench, which CI also runs on a planted copy without that forward. What each model leaves out is in sections 6.12 and 8.12.
+11. **The union-find model** runs at 5 columns and leaves 107 s of its 300 s limit on a loaded machine; a 6-column model did not finish. At that size forward P, which covers the delayed equivalence write, never acts; a 7-column copy without P fails and the same copy with P was searched only to 36 steps (runs/model_protocols.md section 4). The model follows the retimed statistics read and quarantine count of the core, but merges statistics inside the decision, so the one-cycle merge delay, the registered join record and the sharing of the final-root port by the quarantine ring are not checked (section 6.12). Its counterexamples without forward A and without forward P are directed cases of the labeler unit testbench, which CI also runs on planted copies without each forward. What each model leaves out is in sections 6.12 and 8.12.
 12. **Unit run records made before the synthesis options changed.** The whole image and every out-of-context target now synthesize with `-nowidelut -cmp2softlogic`. The figures of runs/ recorded before that change were made without `-cmp2softlogic`, and the host port and register file runs with wide LUTs.
 13. **Limits of the fault mends, found by reasoning and not reached by a test.** A register set is not opened again while a stripe still holds a result of it, so written registers wait, with STATUS bit 4 set, through swaths shorter than 52 lines and, behind a stitch that runs about a slot behind, until the next swath start after it has caught up (specification 7.8). The model applies only the 52-slot part of that rule, so when the stitch delays an opening that carries written registers, the records of the swath differ from the model's; the blob unit testbench reaches this with a held part port, and no top-level test does. A result that leaves the blob path after 32 or more later swath starts gets a wrong swath number, which needs swaths of a few lines behind a stitch more than 11 slots behind (7.12). Lines given up in several stripes on one row reach the host as one cause 4 range per stripe, three identical ranges in the burst case, and RECORDS_DROPPED counts one per range, not one per part. A part that a full settled part queue holds back in the waiting store keeps its register set busy through marks on later rows, an argument that no test drives to its limit (specification 7.8), and item 15 gives what happens to a part held for 64 slots or more. More than 16 overflow parts waiting in one stripe overwrite the oldest record, and an edge part given up at 508 words leaves its stitch node open until a pix reset (7.12). In the aligner, a stream that is still unlocked when rule 1 of 2.6.5 fires and then delivers lines below E has them released unread, a lead of more than nine lines at a swath change can begin extra swaths, and after a pix reset the first head is placed correctly only while the oldest unfinished line lies below the lagging stream's next line.
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.
 15. **A part held in the waiting store for 64 slots or more leaves under a later swath.** Close slots are kept modulo 64, so a part that a full settled part queue holds back in the store until 64 slots after its close takes the swath tag of a later row and starts its deadline count again (specification 7.12). A probe of the blob unit testbench, with swath 0 of 80 lines and the part port held for about 60 slots, reached it: the held parts left as parts of swath 1 with the uncertain flag of a stale label, where the model gives swath 0 (runs/settled_queue.md section 5). It needs the stitch to stall for most of the 63 slots that it can run behind, and no committed test or top-level case reaches it. The entry of the store has no spare bit for a wider close slot, and no mend was made.
+16. **A close and an overflow pixel in one column upset the feature engine.** When the overflow region meets an ordinary region, the labeler core reports a close of the ordinary label in the same column as a pixel of the overflow label, or the close of the overflow label beside an ordinary pixel or union, as specification 6.5 and 6.6 allow. The record engine assumes that a close never shares a column with a label or a union: port 1 reads the record of the overflow label for the close, the closing feature takes its flags from that record, the wrong slot is given back to the spare list, and `feature_fault` is set. A lockstep probe with random images reached it in the old and the new RTL alike, and legal 60-line images reproduced it, one of them with 20 look-up answers that differ from the model (class 7 with the uncertain flag but without the truncated flag), runs/ooc_labeler.md section 11.5. No committed test reaches it, and it was not mended.
+17. **Overflow close of a queued or classified feature.** Specification 5.7 says that a feature already queued or classified keeps its state when it closes with the overflow flag, but the model and the RTL class it 7 with the uncertain flag in every case. The disagreement was found by reading while the fault of item 16 was probed, and neither side was changed.
