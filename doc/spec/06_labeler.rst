@@ -612,11 +612,13 @@ MULT18X18D        0        0
 
 Timed alone out of context at 100 MHz with the nextpnr command of
 ``make -C tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration
-reaches 119.5, 109.7, 113.6 and 116.1 MHz and the blob configuration 112.0,
-108.4, 108.2 and 108.1 MHz. That run uses ``fdf_labeler``, so the read port
-is timed only in the blob path, which reaches 107.8, 103.2, 98.8 and
-107.3 MHz on the same seeds. The worst paths are the statistics merge and the
-decision to the equivalence and root-state writes (6.14).
+reaches 109.5, 108.2, 113.0 and 112.5 MHz and the blob configuration 117.7,
+115.1, 112.3 and 111.3 MHz. That run uses ``fdf_labeler``, so the read port
+is timed only in the blob path, which reaches 109.2, 104.4, 104.3 and
+110.6 MHz on the same seeds, with its worst paths outside the core (commit
+0727d58, runs/ooc_labeler.md section 11). The worst
+path of the feature configuration runs from the registered absorbed label
+through F1 and the forward select to the root-state read address (6.14).
 
 6.11 Line-time schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,17 +874,13 @@ otherwise.
   block RAMs of the blob instance (6.9). The image as built does not fit the
   device's block RAM (section 13), and a narrower record is one of the
   savings listed there.
-* Timing. The blob configuration meets 100 MHz out of context on seeds 1 to
-  4, with at least 8 % margin (6.10.1). The blob path with it misses on
-  seed 3 (98.8 MHz) on the accumulator loop of the statistics merge, in which
-  the order of peaks by f, line and column is worked out for every pixel. The
-  other worst paths are the decision to the equivalence and root-state
-  writes, which the feature configuration shares. About three quarters of
-  each is routing, and the figures move by several percent between seeds.
-  The cores have not been placed inside the whole image. Lines kept relative
-  to the record would shorten the peak compare of the loop, and references
-  merged without order would remove the order logic, but both are changes
-  to 7.4.
+* Timing. Both configurations meet 100 MHz out of context on seeds 1 to 4
+  with at least 8 % margin, and the feature and blob paths that hold them
+  with at least 4 % (6.10.1). The equivalence word is written a cycle late
+  and the survivor compares take copies of the keys, so no path of the core
+  was the worst of either path on those seeds. About two thirds of each path
+  is routing, the figures move by several percent between seeds, and the
+  cores have not been placed inside the whole image.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on
   the path length.
 
