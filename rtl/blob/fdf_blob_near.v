@@ -169,8 +169,8 @@ module fdf_blob_near (
     // Tracker, one read-modify-write per core column and slot
     // ========================================================================
     // word: crowd age, third age, second age and label, first age and label.
-    // The column is read at stage 0 and aged into a register at stage 1,
-    // because the EBR output alone takes half the cycle.
+    // The column is read at stage 0 into registers at stage 1 and aged at
+    // stage 2, because the EBR output alone takes half the cycle.
     reg  [51:0] tracker [0:511];
     reg  [51:0] tracker_read;
     reg         tracker_write;
@@ -184,16 +184,22 @@ module fdf_blob_near (
     end
 
     reg  [15:0] old_0, old_1;
-    reg  [4:0]  old_age_0, old_age_1, old_third, old_crowd;
+    reg  [4:0]  stored_age_0, stored_age_1, stored_third, stored_crowd;
 
     always @(posedge pix_clk) begin
-        old_0     <= track_clear ? 16'd0     : tracker_read[15:0];
-        old_age_0 <= track_clear ? AGE_NEVER : older(tracker_read[20:16]);
-        old_1     <= track_clear ? 16'd0     : tracker_read[36:21];
-        old_age_1 <= track_clear ? AGE_NEVER : older(tracker_read[41:37]);
-        old_third <= track_clear ? AGE_NEVER : older(tracker_read[46:42]);
-        old_crowd <= track_clear ? AGE_NEVER : older(tracker_read[51:47]);
+        old_0        <= track_clear ? 16'd0     : tracker_read[15:0];
+        stored_age_0 <= track_clear ? AGE_NEVER : tracker_read[20:16];
+        old_1        <= track_clear ? 16'd0     : tracker_read[36:21];
+        stored_age_1 <= track_clear ? AGE_NEVER : tracker_read[41:37];
+        stored_third <= track_clear ? AGE_NEVER : tracker_read[46:42];
+        stored_crowd <= track_clear ? AGE_NEVER : tracker_read[51:47];
     end
+
+    // A cleared age stays AGE_NEVER when aged
+    wire [4:0] old_age_0 = older(stored_age_0);
+    wire [4:0] old_age_1 = older(stored_age_1);
+    wire [4:0] old_third = older(stored_third);
+    wire [4:0] old_crowd = older(stored_crowd);
 
     // ========================================================================
     // Stage 2, merge the column's list with the labels of this row
