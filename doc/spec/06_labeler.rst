@@ -614,9 +614,9 @@ Timed alone out of context at 100 MHz with the nextpnr command of
 ``make -C tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration
 reaches 109.5, 108.2, 113.0 and 112.5 MHz and the blob configuration 117.7,
 115.1, 112.3 and 111.3 MHz. That run uses ``fdf_labeler``, so the read port
-is timed only in the blob path, which reaches 109.2, 104.4, 104.3 and
-110.6 MHz on the same seeds, with its worst paths outside the core (commit
-0727d58, runs/ooc_labeler.md section 11). The worst
+is timed only in the blob path, which reaches 110.0, 107.8, 106.8 and
+112.2 MHz on the same seeds (commits 0727d58 and 7ef4488, runs/ooc_labeler.md
+section 11). The worst
 path of the feature configuration runs from the registered absorbed label
 through F1 and the forward select to the root-state read address (6.14).
 
@@ -877,9 +877,11 @@ otherwise.
 * Timing. Both configurations meet 100 MHz out of context on seeds 1 to 4
   with at least 8 % margin, and the feature and blob paths that hold them
   with at least 4 % (6.10.1). The equivalence word is written a cycle late
-  and the survivor compares take copies of the keys, so no path of the core
-  was the worst of either path on those seeds. About two thirds of each path
-  is routing, the figures move by several percent between seeds, and the
+  and the survivor compares take copies of the keys. The blob path's worst
+  paths now lie in the core, from the record and root-state block RAMs, the
+  merge's base select and the forward select, and the feature path's in its
+  record engine. About two thirds of each path is routing where no block RAM
+  starts it, the figures move by several percent between seeds, and the
   cores have not been placed inside the whole image.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on
   the path length.

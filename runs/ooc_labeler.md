@@ -446,7 +446,7 @@ Outside the core, the control log read addresses are formed a cycle ahead from t
 
 ### 11.3 Results
 
-The feature path was placed with the nextpnr command of `make -C tb/feature_smoke ooc` with `--threads 1` and `--seed N`, and the blob path with `make -C tb/blob_smoke ooc SEED=N`, eight runs at a time. 0c54c5e was run again on this machine and gave the figures of section 9.3 exactly, and 9ffef9f, the commit before the lost part rules, the swath tags and the register set counters, gave the blob path figures of runs/ooc_blob.md (102.82 and 99.98 MHz on seeds 1 and 4). The steps are given in the next table in MHz. Seeds 5 and 6 were placed for the last three steps only. The final step is the RTL of commit 0727d58.
+The feature path was placed with the nextpnr command of `make -C tb/feature_smoke ooc` with `--threads 1` and `--seed N`, and the blob path with `make -C tb/blob_smoke ooc SEED=N`, eight runs at a time. 0c54c5e was run again on this machine and gave the figures of section 9.3 exactly, and 9ffef9f, the commit before the lost part rules, the swath tags and the register set counters, gave the blob path figures of runs/ooc_blob.md (102.82 and 99.98 MHz on seeds 1 and 4). The steps are given in the next table in MHz. Seeds 5 and 6 were placed for the last four steps only. The key copies are the RTL of the feature path at commit 0727d58, and the last step, which changes only the association of the blob path, that of commit 7ef4488.
 
 | Step | Feature 1 | 2 | 3 | 4 | 5 | 6 | Blob 1 | 2 | 3 | 4 | 5 | 6 |
 |------|------:|------:|------:|------:|------:|------:|------:|------:|------:|------:|------:|------:|
@@ -456,11 +456,14 @@ The feature path was placed with the nextpnr command of `make -C tb/feature_smok
 | Delayed write with P instead of the key copies | 105.13 | 104.96 | 109.87 | 104.56 | 104.24 | 108.25 | 107.33 | 101.79 | 103.38 | 105.13 | 104.35 | 106.18 |
 | Forwards written ahead of the word (dropped) | 108.21 | 104.25 | 109.03 | 103.37 | | | 98.83 | 105.40 | 106.77 | 107.61 | | |
 | Forwards in kept nets | 108.97 | 107.11 | 101.42 | 110.29 | 109.49 | 107.82 | 100.30 | 106.94 | 103.23 | 107.35 | 103.93 | 104.53 |
-| Key copies added back (final) | 104.74 | 107.93 | 109.15 | 107.72 | 110.28 | 104.99 | 109.22 | 104.38 | 104.33 | 110.56 | 106.78 | 105.26 |
+| Key copies added back | 104.74 | 107.93 | 109.15 | 107.72 | 110.28 | 104.99 | 109.22 | 104.38 | 104.33 | 110.56 | 106.78 | 105.26 |
+| Association ages aged after their register (final) | | | | | | | 110.04 | 107.77 | 106.83 | 112.23 | 105.36 | 107.08 |
 
-With the key copies alone, the limit moved from the copies into the equivalence write on three feature seeds (about 7.3 ns of routing), and the issue flag reached the class queue's write enable through 7.49 ns of routing on feature seed 3, so the flag did not pay on that placement. The waiting store's prefetch write set the limit on blob seeds 2 to 4. With the delayed write, blob seed 2 was limited by the equivalence word through two LUTs to the root-state read address, 5.86 ns of logic with the 5.05 ns clock to output. Writing the forwards ahead in plain RTL left the two LUTs, and blob seed 1 failed on it at 98.83 MHz with 4.47 ns of routing. The kept nets reduced it to one LUT, after which the window key loop (`north_key` through the survivor compare into `north_key`, 7.29 ns of routing) set blob seed 1 at 100.30 MHz, and the key copies removed that.
+With the key copies alone, the limit moved from the copies into the equivalence write on three feature seeds (about 7.3 ns of routing), and the pool's issue flag reached the class queue's write enable through 7.49 ns of routing on feature seed 3, so the flag did not pay on that placement. The waiting store's prefetch write set the limit on blob seeds 2 to 4. With the delayed write, blob seed 2 was limited by the equivalence word through two LUTs to the root-state read address, 5.86 ns of logic with the 5.05 ns clock to output. Writing the forwards ahead in plain RTL left the two LUTs, and blob seed 1 failed on it at 98.83 MHz with 4.47 ns of routing. The kept nets reduced it to one LUT, after which the window key loop (`north_key` through the survivor compare into `north_key`, 7.29 ns of routing) set blob seed 1 at 100.30 MHz, and the key copies removed that.
 
-The worst paths of the final netlist are given in the next table. None lies in the core.
+With the key copies the core was the worst path on none of the eight runs. Blob seeds 1, 2 and 4 were set by the association's tracker block RAM, whose ages passed the saturating increment on their way into the stage 1 registers, and the all-ones test reached the registers' reset inputs through two LUTs behind the 5.05 ns clock to output (6.44 to 6.63 ns of logic). The registers now take the stored ages and stage 2 ages them. A cleared age stays AGE_NEVER when aged, so every value is the same.
+
+The worst paths of the final netlists are given in the next table.
 
 | Run | Fmax (MHz) | Worst path | Logic, routing |
 |-----|-----------:|------------|---------------:|
@@ -468,20 +471,20 @@ The worst paths of the final netlist are given in the next table. None lies in t
 | Feature 2 | 107.93 | engine label queue output register to `use_1` | 2.12 ns, 7.14 ns |
 | Feature 3 | 109.15 | engine `column_low` to `v0_state` | 2.33 ns, 6.83 ns |
 | Feature 4 | 107.72 | engine `j_record` to `acc_ctrl` | 2.62 ns, 6.66 ns |
-| Blob 1 | 109.22 | association tracker block RAM to `old_age_0` | 6.63 ns, 2.53 ns |
-| Blob 2 | 104.38 | association tracker block RAM to `old_crowd` | 6.44 ns, 3.14 ns |
-| Blob 3 | 104.33 | waiting store arrival memory to `read_top` | 5.46 ns, 4.12 ns |
-| Blob 4 | 110.56 | association tracker block RAM to `old_age_0` | 6.50 ns, 2.54 ns |
+| Blob 1 | 110.04 | core record block RAM to the merge's table compare | 5.88 ns, 3.21 ns |
+| Blob 2 | 107.77 | merge base select copy to the core's accumulator | 2.12 ns, 7.16 ns |
+| Blob 3 | 106.83 | core root-state block RAM to `compare_east_key_in` | 5.46 ns, 3.90 ns |
+| Blob 4 | 112.23 | `forward_absorbed` through F1 to the root-state read address | 2.11 ns, 6.80 ns |
 
-Every run of the final netlist meets 100 MHz, and its slowest is 104.33 MHz. The feature path is faster than at 0c54c5e and at 9ffef9f on every seed. The blob path is faster than at 9ffef9f on seeds 1, 3 and 4, and 1.40 MHz slower on seed 2, where the association's tracker block RAM through the age test to the reset input of `old_crowd` sets the limit. That path and its module are the same at 9ffef9f. Against 0c54c5e the blob path is 1.38 and 2.19 MHz slower on seeds 2 and 3, on the association and on the waiting store's read word into `read_top`, which were not changed.
+Every run of the final netlists meets 100 MHz, and the slowest is 104.74 MHz. Both paths are faster than at 9ffef9f and at 0c54c5e on every seed of both. The feature path is limited by its record engine and the blob path by its labeler core, about two thirds routing where no block RAM starts the path.
 
 The report lines of the slowest run are below.
 
 ```
-Info:   clk-to-q  5.05  5.05 Source unit.wait_store.arrival_memory.0.1.DOB6
-Info:      setup  0.00  9.59 Source unit.wait_store.read_top_TRELLIS_FF_Q_5.M
-Info: 5.46 ns logic, 4.12 ns routing
-Info: Max frequency for clock 'pix_clk': 104.33 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source unit.engine.j_record_TRELLIS_FF_Q_34.Q
+Info:      setup  0.00  9.55 Source unit.engine.acc_ctrl_TRELLIS_FF_Q_11.DI
+Info: 2.75 ns logic, 6.80 ns routing
+Info: Max frequency for clock 'pix_clk': 104.74 MHz (PASS at 100.00 MHz)
 ```
 
 The labeler core alone was placed with the commands of `make -C tb/labeler_smoke ooc` and `--threads 1`. The blob instance gives 117.66, 115.09, 112.26 and 111.33 MHz on seeds 1 to 4 and the feature instance 109.54, 108.18, 113.03 and 112.52 MHz, against 112.0, 108.9, 107.4, 108.7 and 115.6, 115.8, 115.6, 115.6 MHz at 0c54c5e (section 8.3). The feature instance's worst path on seed 2 runs from `forward_absorbed` through the F1 compare and the kept forward nets to the root-state read address, 2.31 ns of logic and 6.93 ns of routing. With the forwards in plain RTL it gave 120.18, 119.23, 119.19 and 116.69 MHz.
@@ -493,13 +496,13 @@ The resources are given in the next table, from the synthesis of the two targets
 | Feature path, 0c54c5e | 4,822 | 788 | 5,421 | 233 | 19 |
 | Feature path, final | 4,860 | 788 | 5,521 | 233 | 19 |
 | Blob path, 0c54c5e | 5,495 | 693 | 6,017 | 170 | 28 |
-| Blob path, final | 5,535 | 693 | 6,171 | 170 | 28 |
+| Blob path, final | 5,537 | 693 | 6,171 | 170 | 28 |
 
 The flip-flops are the two stages of the equivalence word (44), the key copies (36), the registered word of the waiting store (74 in the blob path), the serif test stage and the log addresses.
 
 ### 11.4 Tests
 
-`make unit-labeler` gives 58 passed, 0 failed, with the new case of the delayed write (tb/unit_labeler/README.rst) and the planted faults of `fault-record-take` and `fault-pending` caught. A copy of the core with P removed failed 34 of the 56 earlier cases as well. `make unit-feature` gives 23 passed, `make -C tb/feature_smoke sim deep` passes, `make unit-blob` 74 passed and `make smoke-blob` passes. The Murphi model was brought in line with the delayed write (runs/model_protocols.md section 4). The clean run of `.ci/run` on the final RTL is given in the README.
+`make unit-labeler` gives 58 passed, 0 failed, with the new case of the delayed write (tb/unit_labeler/README.rst) and the planted faults of `fault-record-take` and `fault-pending` caught. A copy of the core with P removed failed 34 of the 56 earlier cases as well. `make unit-feature` gives 23 passed, `make -C tb/feature_smoke sim deep` passes, `make unit-blob` 74 passed and `make smoke-blob` passes, the last two again after the change of the association. The Murphi model was brought in line with the delayed write (runs/model_protocols.md section 4). The clean run of `.ci/run` on the final RTL is given in the README.
 
 A lockstep testbench outside the repository drove the core of 0c54c5e and the new core side by side in Verilator, both instances, on random images of 5 to 60 % density with shapes, noise, dot fields and combs, and compared every output port in every cycle, and did the same for the whole feature unit with random register limits and look-ups. Four seeds of 4,000 lines each (about 2.5 million cycles, 2,800 to 16,400 unions and 39,000 to 58,000 closes per core run, 47,000 to 55,000 classified features per feature run) and a stress run of the feature unit found no difference. It caught a copy with a survivor compare reversed (within 6,300 cycles on each core bench) and a copy with the serif area test made strict (on three of four seeds), and a snapshot of the core taken while the forward was being written, with a one-bit forward root, failed on every bench. Reversing `<` into `<=` in the survivor compares was not caught, probably because two live roots never share a key, which was not shown.
 
