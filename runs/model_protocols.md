@@ -87,7 +87,12 @@ The decision's word (valid, address, root bit, parent) is held in the model's re
 
 ### 4.3 Results
 
-`make -C formal` was run on the new model and `make -C formal MODEL_DIR=<copy of the old model>` on the old one, three checker threads, on a machine shared with place-and-route and Verilator jobs.
+`make -C formal` was run on the new model and `make -C formal MODEL_DIR=<copy of the old model>` on the old one, three checker threads, on a machine shared with place-and-route and Verilator jobs. `make model` on commit 054b2cd, whose formal/ is that of 69a3ef0, gave the same states again in 192 s for the union-find model on a quieter machine:
+
+```
+unionfind: pass, 31292416 states, 48403967 rules fired in 192s., wall 192 s
+formal: 2 models passed
+```
 
 | Run | Result | States | Rules fired | Wall time | Limit |
 |---|---|---:|---:|---:|---:|
