@@ -101,7 +101,7 @@ queued or classified         queued or classified         classified, class 7 wi
 
 The flags of the two features are ORed. A class 7 is given the lowest threshold by section 7, so a feature whose parts were classed apart is treated as doubtful.
 
-A feature that closes with the overflow flag while still open takes class 7 with the uncertain flag. A feature already queued or classified keeps its state.
+A feature that closes with the overflow flag takes class 7 with the uncertain flag, whatever its state.
 
 5.8 Classifier
 ~~~~~~~~~~~~~~

@@ -82,4 +82,3 @@ Every missed target, failing test and part not yet built, with its reason:
 14. **ABC aborts in two syntheses of the aligner.** ABC's `&mfs` step aborts on the present aligner in the flow's out-of-context target and in the per-unit count of `make synth-units`, and Yosys goes on with the netlist that ABC wrote before that step, so the aligner's figures in runs/ooc_link.md section 10 and specification 2.10 come from such a netlist. Small edits elsewhere in the module make the abort come and go. The whole-image synthesis of CI does not hit it.
 15. **A part held in the waiting store for 64 slots or more leaves under a later swath.** Close slots are kept modulo 64, so a part that a full settled part queue holds back in the store until 64 slots after its close takes the swath tag of a later row and starts its deadline count again (specification 7.12). A probe of the blob unit testbench, with swath 0 of 80 lines and the part port held for about 60 slots, reached it: the held parts left as parts of swath 1 with the uncertain flag of a stale label, where the model gives swath 0 (runs/settled_queue.md section 5). It needs the stitch to stall for most of the 63 slots that it can run behind, and no committed test or top-level case reaches it. The entry of the store has no spare bit for a wider close slot, and no mend was made.
 16. **A close and an overflow pixel in one column upset the feature engine.** When the overflow region meets an ordinary region, the labeler core reports a close of the ordinary label in the same column as a pixel of the overflow label, or the close of the overflow label beside an ordinary pixel or union, as specification 6.5 and 6.6 allow. The record engine assumes that a close never shares a column with a label or a union: port 1 reads the record of the overflow label for the close, the closing feature takes its flags from that record, the wrong slot is given back to the spare list, and `feature_fault` is set. A lockstep probe with random images reached it in the old and the new RTL alike, and legal 60-line images reproduced it, one of them with 20 look-up answers that differ from the model (class 7 with the uncertain flag but without the truncated flag), runs/ooc_labeler.md section 11.5. No committed test reaches it, and it was not mended.
-17. **Overflow close of a queued or classified feature.** Specification 5.7 says that a feature already queued or classified keeps its state when it closes with the overflow flag, but the model and the RTL class it 7 with the uncertain flag in every case. The disagreement was found by reading while the fault of item 16 was probed, and neither side was changed.
