@@ -65,7 +65,7 @@ The core reports the close of every root label. The part then takes its threshol
 * A part with no label in its near set takes T(0), class 0.
 * A part with one or two labels enters the waiting store. A part that finds 256 entries in the store, counting the parts that closed earlier in the same slot, takes T(7), class 7 and the store-full flag instead. Entries settled in a slot leave the store at the end of that slot and count until then.
 
-The store is examined in every slot. Its labels are looked up one per pix cycle, in store order and first label before second, and look-up k is made just before feature pixel 4 + k of that slot (section 5.4). A look-up is stale when the label's generation no longer matches or the label has left its quarantine. A look-up of the overflow label is stale. Otherwise it follows the label to its root and reads the class table. A class is known when the root is classified.
+The store is examined in every slot, one entry after another in store order, and cycle k of the examination comes just before feature pixel 4 + k of that slot (section 5.4). A waiting part takes one cycle for each of its labels, first label before second, and looks the label up in it. A part held back (see below) takes one cycle and makes no look-up. While no part is held back, look-up k is therefore made just before feature pixel 4 + k, and every held part ahead of a waiting part makes its look-ups one cycle later. A look-up is stale when the label's generation no longer matches or the label has left its quarantine. A look-up of the overflow label is stale. Otherwise it follows the label to its root and reads the class table. A class is known when the root is classified.
 
 After the look-ups of a slot, each entry of the store is settled by the first of these rules that applies:
 
@@ -74,9 +74,9 @@ After the look-ups of a slot, each entry of the store is settled by the first of
 3. when the slot number has reached the close slot plus CLASS_DEADLINE plus 2, the part takes T(7), class 7 and the provisional flag,
 4. otherwise the part stays in the store.
 
-A part settled by the first three rules leaves the store only when the settled part queue (7.11) has room for it and for the end word of the slot. Otherwise it stays in the store in its place and is settled again in the next slot, and it counts in DEADLINE_EXPIRED or STALE_LABELS only in the slot in which it leaves. An end word that finds the queue full waits until the queue is empty and then reports the store as full, so the parts that close in that slot and would enter the store take T(7), class 7 and the store-full flag instead. No part leaves the store while such an end word waits. These rules act only while the stitch runs behind, and the model, which has no stitch rate, never applies them.
+A part settled by the first three rules leaves the store only when the settled part queue (7.11) has room for it and for the end word of the slot. Otherwise it is held back in the store in its place. A held part keeps the class, flags and rule of its first settling, its swath tag (7.8) and its top line, and is examined in every later slot without a look-up until the queue has room, when it leaves with them. It counts in DEADLINE_EXPIRED or STALE_LABELS only in the slot in which it leaves. An end word that finds the queue full waits until the queue is empty and then reports the store as full, so the parts that close in that slot and would enter the store take T(7), class 7 and the store-full flag instead. No part leaves the store while such an end word waits. These rules act only while the stitch runs behind, and the model, which has no stitch rate, never applies them.
 
-A part enters the store at the end of the slot in which it closed, so its first look-up is made in the next slot. The two slots added to the deadline are those that a feature queued at its own deadline takes to reach the class table (section 5.8), so a part never gives up on a feature that starts up to m lines below it. The store holds 256 entries, which is a wait of 32 lines times 8 closes per line. An entry holds the part's label and generation, its two feature labels with generations, its close slot modulo 64, its register set and its top line modulo 65,536, which is 72 bits. The top line serves the oldest unfinished line of 7.7 only.
+A part enters the store at the end of the slot in which it closed, so its first look-up is made in the next slot. The two slots added to the deadline are those that a feature queued at its own deadline takes to reach the class table (section 5.8), so a part never gives up on a feature that starts up to m lines below it. The store holds 256 entries, which is a wait of 32 lines times 8 closes per line. An entry holds the part's label and generation, its two feature labels with generations, its close slot modulo 64, its register set and its top line modulo 65,536, which is 72 bits. The top line serves the oldest unfinished line of 7.7 only. A held part needs neither its feature labels nor its close slot, and its entry holds its class, flags, rule and swath tag in their place. A mark beside each kept entry tells the two forms apart (7.11).
 
 At the end of each slot, every stripe hands the stitch its settled parts in store order, followed by the parts settled at their close in the order of their closes, and the stripes are taken in order 0 to 3. With the parts, a stripe hands on every union of its blob labeler whose absorbed label touched column 16 or 527, and the blob labels that its candidate row holds in columns 16 and 527 (section 8).
 
@@ -131,7 +131,7 @@ The three parts of the line are found as follows.
 
 * Rows taken but not yet labeled as candidates are listed in slot order, each with the slot in which its candidate row is labeled (7.1). A slot labels a candidate row when the head of the list is due in it, and the list then drops its head. Due slots rise along the list, because a lower margin waits for blank slots (7.2), so only the head can be due.
 * Each label has a word in a table of 1,024 x 18 bits: a valid bit, the parity of the label's generation and a top line modulo 65,536. A root takes the line of the row in which it first appears, and a union gives the survivor the older top line of the two. A freed label is not cleared, because it is issued again with the other parity. Every open root has a pixel in the row just labeled, so the oldest top line over the pixels of that row is the oldest over all open roots.
-* The store reader compares the top lines of the parts as it reads them in slot t + 1.
+* The store reader compares the top lines of the parts as it reads them in slot t + 1, each with the swath tag of its close slot, or with the tag in the entry of a held part (7.5).
 
 An open root and a part in the store are both older than any row that is not labeled yet, so a row only counts when no root is open and the store is empty. The top line of a part in the store is rebuilt from its low half as the lines of a part are (7.8).
 
@@ -188,7 +188,7 @@ set_busy             out   1      a result of the set left behind can still be i
                                   stripe, low from a pix reset to the second opening
 ===================  ====  =====  =====================================================
 
-Since several swaths can share a set, a part also carries the low five bits of its swath number, its swath tag. The tag is that of the blob row labeled just before the part's close, kept per slot for 64 slots and found through the close slot of 7.5. The swath number is rebuilt from that of the newest row. Swath starts are at least two slots apart (section 4.1), so the newest row is at most 26 swaths ahead of a result that leaves 51 slots after its last line, and at most 31 ahead while the stitch runs no more than 11 slots behind. The lines of a part of the newest swath of its set are rebuilt from the newest line of the set as in 7.4. Any other swath of a set ended before the set could be replaced, within 52 slots of the set's opening or while condition 2 held the next opening, so its lines are taken to lie below 65,536.
+Since several swaths can share a set, a part also carries the low five bits of its swath number, its swath tag. The tag is that of the blob row labeled just before the part's close, kept per slot for 64 slots and found through the close slot of 7.5 while the part waits. A part held back in the store keeps the tag of its first settling in its entry. The swath number is rebuilt from that of the newest row. Swath starts are at least two slots apart (section 4.1), so the newest row is at most 26 swaths ahead of a result that leaves 51 slots after its last line, and at most 31 ahead while the stitch runs no more than 11 slots behind. The lines of a part of the newest swath of its set are rebuilt from the newest line of the set as in 7.4. Any other swath of a set ended before the set could be replaced, within 52 slots of the set's opening or while condition 2 held the next opening, so its lines are taken to lie below 65,536.
 
 7.9 Counters
 ~~~~~~~~~~~~
@@ -266,14 +266,14 @@ open top lines             1,024   18     1024 x 18, both ports read and write  
 total                                                                               13
 =========================  ======  =====  ========================================  ====
 
-A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port. The blob path needs no multiplier, and its logic is counted in section 13.
+A tracker column holds two labels of 10 bits with their 6-bit generations and 5-bit ages, and the 5-bit ages of the third label and of the crowd mark. Ages count slots and stop at 31, which is more than twice the largest margin. The waiting store of 7.5 is held as kept parts and new parts, so that the closes of one slot and the settling of the next never share a write port. Each kept word has a mark in a distributed RAM of 256 x 1 bits, written with the word, which is set for a held part. The blob path needs no multiplier, and its logic is counted in section 13.
 
 Kept parts take at most 256 words, because a slot keeps no more parts than it has read. The settled part queue holds 256 words, and up to 257 can be settled in one slot with the end word, so the queue decides room as given in the next table. Words are counted one cycle before the decision, with the word then being written included, and one more is allowed for the decision of that cycle.
 
 ============  =================================  =============================================
 Word          Written when the count is at most  Otherwise
 ============  =================================  =============================================
-settled part  253, and no full end word waits    the part stays in the store (7.5)
+settled part  253, and no full end word waits    the part is held back in the store (7.5)
 end word      254, and no full end word waits    it becomes a full end word, counted up to 255
 ============  =================================  =============================================
 
@@ -326,9 +326,9 @@ The oldest unfinished line of 7.7 errs towards the older line while the stitch i
 
 A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow.
 
-A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition.
+A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition. At r closes per line in the stripe that takes 1,021 / r lines, lost parts included.
 
-Close slots are kept modulo 64, so a part that a full queue holds in the store until 64 slots after its close takes the swath tag of a later row, and its deadline count starts again. This needs the queue to be full at every settling of the part from its decision until then, which is at least 30 slots and happens only while the stitch stalls. More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
+More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
 7.13 Lost parts
 ~~~~~~~~~~~~~~~

@@ -59,7 +59,15 @@ module fdf_blob_wait (
     // Entry: top line, set, close slot, second reference with its valid bit,
     // first reference, generation, label. The first reference is always
     // valid in the store.
+    //
+    // A part held back keeps its first decision in place of the references
+    // and the close slot: swath tag in bits 53 to 49, deadline rule in bit
+    // 24, stale rule in bit 23, flags in bits 22 to 19 and class in bits 18
+    // to 16. A mark beside the kept word tells the two forms apart, and the
+    // words of the reader and the queues carry it in bit HELD.
     localparam integer ENTRY = 72;
+    localparam integer HELD  = ENTRY;
+    localparam integer LAST  = ENTRY + 1;
 
     function [9:0] threshold_of(input [119:0] sets, input set, input [2:0] class_code);
         reg [59:0] row;
@@ -91,6 +99,9 @@ module fdf_blob_wait (
     // most as many parts as it has read.
     reg  [ENTRY-1:0] shared_memory  [0:511];
     reg  [ENTRY-1:0] arrival_memory [0:511];
+    (* ram_style = "distributed" *)
+    reg              held_marks     [0:255];
+    reg              kept_held, kept_word_held;
     reg  [7:0]       kept_write_pointer, kept_read_pointer;
     reg  [7:0]       settled_write_pointer, settled_read_pointer;
     reg  [8:0]       arrival_write_pointer, arrival_read_pointer;
@@ -118,6 +129,12 @@ module fdf_blob_wait (
         if (kept_write || release_write)
             shared_memory[shared_write_address] <= kept_write ? kept_entry : {{(ENTRY-29){1'b0}}, release_word};
         shared_word <= shared_memory[shared_read_address];
+    end
+
+    always @(posedge pix_clk) begin
+        if (kept_write)
+            held_marks[kept_write_pointer] <= kept_held;
+        kept_word_held <= held_marks[kept_read_pointer];
     end
 
     wire [ENTRY-1:0] kept_word = shared_word;
@@ -199,11 +216,11 @@ module fdf_blob_wait (
     // late for the distributed RAM write. Five words in flight cover the
     // three cycles from read to queue head, and the check below stops a run
     // in which the ready window finds the queue empty.
-    reg  [ENTRY:0] prefetch [0:15];
-    reg  [3:0]     prefetch_write_pointer, prefetch_read_pointer;
-    reg  [2:0]     prefetch_count;
-    reg            fetched_valid;
-    reg  [ENTRY:0] fetched_word;
+    reg  [LAST:0] prefetch [0:15];
+    reg  [3:0]    prefetch_write_pointer, prefetch_read_pointer;
+    reg  [2:0]    prefetch_count;
+    reg           fetched_valid;
+    reg  [LAST:0] fetched_word;
 
     wire       room           = prefetch_count + {2'b00, read_pending} + {2'b00, fetched_valid} < 3'd5;
     wire [8:0] arrivals_ready = arrival_total_valid ? arrival_total : arrivals_written;
@@ -229,24 +246,28 @@ module fdf_blob_wait (
     end
 
     always @(posedge pix_clk) begin
-        fetched_word <= read_pending ? {1'b0, read_from_arrival ? arrival_word : kept_word}
-                                     : {1'b1, {ENTRY{1'b0}}};
+        fetched_word <= !read_pending     ? {2'b10, {ENTRY{1'b0}}} :
+                        read_from_arrival ? {2'b00, arrival_word} : {1'b0, kept_word_held, kept_word};
         if (fetched_valid)
             prefetch[prefetch_write_pointer] <= fetched_word;
     end
 
     // The end word of a slot is held back from the port and taken when the
-    // ready window of the slot closes.
-    wire           head_valid  = prefetch_count != 3'd0;
-    wire [ENTRY:0] head        = prefetch[prefetch_read_pointer];
-    wire           head_end    = head[ENTRY];
-    wire           head_double = head[48];
-    reg            head_second;
-    reg            window_open;
+    // ready window of the slot closes. A held part takes one cycle of the
+    // window without a look-up, so the window keeps one cycle per word read.
+    wire          head_valid  = prefetch_count != 3'd0;
+    wire [LAST:0] head        = prefetch[prefetch_read_pointer];
+    wire          head_end    = head[LAST];
+    wire          head_held   = head[HELD];
+    wire          head_double = head[48];
+    reg           head_second;
+    reg           window_open;
 
     wire window_close = window_open && !lookup_ready;
-    wire take         = lookup_ready && head_valid && !head_end;
-    wire pop          = (take && (!head_double || head_second)) || (window_close && head_valid && head_end);
+    wire take         = lookup_ready && head_valid && !head_end && !head_held;
+    wire pass         = lookup_ready && head_valid && head_held;
+    wire pop          = (take && (!head_double || head_second)) || pass ||
+                        (window_close && head_valid && head_end);
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -314,9 +335,10 @@ module fdf_blob_wait (
     // Swath tags of the parts
     // ========================================================================
     // A part closes in the blob row after its bottom row, so the tag of the
-    // row before is kept under the slot of every blob row. A part waits at
-    // most 36 slots after its close, well within the 64 slots kept. The
-    // table is read only from registered close slots.
+    // row before is kept under the slot of every blob row. A part is decided
+    // at most 36 slots after its close, well within the 64 slots kept, and
+    // a part held back after that carries its tag in its entry. The table
+    // is read only from registered close slots.
     reg  [4:0] close_tags [0:63];
 
     always @(posedge pix_clk)
@@ -331,7 +353,7 @@ module fdf_blob_wait (
     // when the part is of the set's newest swath, and lies below 65,536
     // otherwise, as in fdf_blob_part. Of two swaths, the one whose tag lies
     // further behind the newest is the older.
-    reg         read_valid, read_set;
+    reg         read_valid, read_set, read_held;
     reg  [5:0]  read_close;
     reg  [15:0] read_top;
     reg         tagged_valid, tagged_set;
@@ -350,9 +372,10 @@ module fdf_blob_wait (
 
     always @(posedge pix_clk) begin
         {read_top, read_set, read_close} <= read_from_arrival ? arrival_word[71:49] : kept_word[71:49];
+        read_held  <= !read_from_arrival && kept_word_held;
         tagged_set <= read_set;
         tagged_top <= read_top;
-        tagged_tag <= close_tags[read_close];
+        tagged_tag <= read_held ? read_close[4:0] : close_tags[read_close];
         if (pix_rst) begin
             read_valid   <= 1'b0;
             tagged_valid <= 1'b0;
@@ -404,20 +427,20 @@ module fdf_blob_wait (
         end
     end
 
-    assign lookup_valid      = head_valid && !head_end;
+    assign lookup_valid      = head_valid && !head_end && !head_held;
     assign lookup_label      = head_second ? head[41:32] : head[25:16];
     assign lookup_generation = head_second ? head[47:42] : head[31:26];
 
     // ========================================================================
     // Parts waiting for their look-up results
     // ========================================================================
-    reg  [ENTRY:0] flight [0:15];
-    reg  [3:0]     flight_write_pointer, flight_read_pointer;
-    reg  [4:0]     flight_count;
+    reg  [LAST:0] flight [0:15];
+    reg  [3:0]    flight_write_pointer, flight_read_pointer;
+    reg  [4:0]    flight_count;
 
-    wire [ENTRY:0] flight_head   = flight[flight_read_pointer];
-    wire           flight_valid  = flight_count != 5'd0;
-    wire           flight_double = flight_head[48];
+    wire [LAST:0] flight_head   = flight[flight_read_pointer];
+    wire          flight_valid  = flight_count != 5'd0;
+    wire          flight_double = flight_head[48];
 
     // A label that is not one hop from its root is taken as stale. Feature
     // flags are kept as record bits 5, 4, 2 and 0.
@@ -429,10 +452,12 @@ module fdf_blob_wait (
     reg  [2:0] first_class;
     reg  [3:0] first_flags;
 
-    wire flight_end  = flight_valid && flight_head[ENTRY];
-    wire flight_done = flight_valid && !flight_head[ENTRY] && answer_valid &&
+    // A held part leaves in its place without an answer
+    wire flight_end  = flight_valid && flight_head[LAST];
+    wire flight_held = flight_valid && !flight_head[LAST] && flight_head[HELD];
+    wire flight_done = flight_valid && !flight_head[LAST] && !flight_head[HELD] && answer_valid &&
                        (!flight_double || have_first);
-    wire flight_pop  = flight_end || flight_done;
+    wire flight_pop  = flight_end || flight_held || flight_done;
 
     always @(posedge pix_clk) begin
         if (pop)
@@ -468,14 +493,14 @@ module fdf_blob_wait (
 `ifndef SYNTHESIS
     always @(posedge pix_clk)
         if (!pix_rst && ((pop && flight_count == 5'd16) || (answer_valid && !flight_valid) ||
-                         (answer_valid && flight_end)))
+                         (answer_valid && flight_end) || (answer_valid && flight_held)))
             $error("fdf_blob_wait: answer without a waiting part, or too many in flight");
 `endif
 
     // ========================================================================
     // Settle, one part per cycle
     // ========================================================================
-    reg              decide_valid, decide_end;
+    reg              decide_valid, decide_end, decide_held;
     reg  [ENTRY-1:0] decide_entry;
     reg              decide_double;
     reg              stale_a, known_a, stale_b, known_b;
@@ -485,12 +510,19 @@ module fdf_blob_wait (
     reg              expired;
     reg  [5:0]       slot;
 
-    // Thresholds and the deadline are looked up while the part is in flight
+    // Thresholds and the deadline are looked up while the part is in flight.
+    // A held part enters the rules with its first decision, which they give
+    // back unchanged.
     wire [2:0] class_next  = flight_double ? first_class : answer_class;
     wire       flight_set  = flight_head[55];
     wire [5:0] slot_ahead  = slot + {5'd0, decide_valid && decide_end};
     wire [5:0] waited      = slot_ahead - flight_head[54:49];
     wire [5:0] deadline    = flight_set ? set_deadline[11:6] : set_deadline[5:0];
+
+    wire       held_expired = flight_head[24];
+    wire       held_stale   = flight_head[23];
+    wire [3:0] held_flags   = flight_head[22:19];
+    wire [2:0] held_class   = flight_head[18:16];
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -498,19 +530,20 @@ module fdf_blob_wait (
         else
             decide_valid <= flight_pop;
         decide_end    <= flight_end;
+        decide_held   <= flight_head[HELD];
         decide_entry  <= flight_head[ENTRY-1:0];
         decide_double <= flight_double;
-        stale_a       <= flight_double ? first_stale : answer_lost;
-        known_a       <= flight_double ? first_known : answer_known;
-        class_a       <= class_next;
-        flags_a       <= flight_double ? first_flags : answer_mark;
+        stale_a       <= flight_held ? held_stale : flight_double ? first_stale : answer_lost;
+        known_a       <= flight_held ? !held_stale && !held_expired : flight_double ? first_known : answer_known;
+        class_a       <= flight_held ? held_class : class_next;
+        flags_a       <= flight_held ? held_flags : flight_double ? first_flags : answer_mark;
         stale_b       <= answer_lost;
         known_b       <= answer_known;
         class_b       <= answer_class;
         flags_b       <= answer_mark;
         limit_a       <= threshold_of(set_thresholds, flight_set, class_next);
         limit_b       <= threshold_of(set_thresholds, flight_set, answer_class);
-        expired       <= waited >= deadline + 6'd2;
+        expired       <= flight_held ? held_expired : waited >= deadline + 6'd2;
     end
 
     wire choose_b = decide_double && (limit_b < limit_a || (limit_b == limit_a && class_b < class_a));
@@ -538,14 +571,15 @@ module fdf_blob_wait (
     end
 
     // A settled part is written to the queue only while it leaves room for
-    // the end word of its slot, and stays in the store otherwise, to be
-    // settled again in the next slot. An end word that finds no room is
-    // counted in ends_full and sent once the queue is empty, and until then
-    // nothing else is written, so the queue never overruns.
+    // the end word of its slot, and stays in the store otherwise, held with
+    // its decision and tag until the queue has room. An end word that finds
+    // no room is counted in ends_full and sent once the queue is empty, and
+    // until then nothing else is written, so the queue never overruns.
     reg        part_room, end_room;
     reg  [7:0] ends_full;
 
     wire release_part = settled && part_room;
+    wire [4:0] settle_tag = decide_held ? decide_entry[53:49] : close_tags[decide_entry[54:49]];
 
     always @(posedge pix_clk) begin
         if (pix_rst) begin
@@ -578,9 +612,15 @@ module fdf_blob_wait (
             if (decide_valid && decide_end)
                 slot <= slot + 6'd1;
         end
-        kept_entry   <= decide_entry;
         release_word <= decide_end ? {5'd0, 1'b1, 14'd0, settle_kept + {8'd0, kept_write}} :
-                        {close_tags[decide_entry[54:49]], 1'b0, decide_entry[15:0], settled_class, settled_flags};
+                        {settle_tag, 1'b0, decide_entry[15:0], settled_class, settled_flags};
+
+        // Decision of a part held back, in place of its references
+        kept_held  <= settled;
+        kept_entry <= decide_entry;
+        if (settled)
+            kept_entry[54:16] <= {1'b0, settle_tag, 24'd0, !stale && !known && expired, stale, settled_flags,
+                                  settled_class};
     end
 
     // ========================================================================
@@ -641,17 +681,50 @@ module fdf_blob_wait (
             $error("fdf_blob_wait: settled part queue overrun");
 
     // The unit testbench follows the model only until the first part held
-    // back or end word sent full
+    // back or end word sent full, and counts the look-ups made behind a held
+    // part in the same window
     reg [15:0] parts_held    /* verilator public_flat_rd */;
     reg [15:0] ends_sent_full /* verilator public_flat_rd */;
+    reg [15:0] lookups_behind_held /* verilator public_flat_rd */;
+    reg        window_passed;
 
     always @(posedge pix_clk)
         if (pix_rst) begin
-            parts_held     <= 16'd0;
-            ends_sent_full <= 16'd0;
+            parts_held          <= 16'd0;
+            ends_sent_full      <= 16'd0;
+            lookups_behind_held <= 16'd0;
+            window_passed       <= 1'b0;
         end else begin
-            parts_held     <= parts_held + {15'd0, decide_valid && !decide_end && settled && !part_room};
-            ends_sent_full <= ends_sent_full + {15'd0, slot_closing && !end_room};
+            parts_held          <= parts_held + {15'd0, decide_valid && !decide_end && settled && !part_room};
+            ends_sent_full      <= ends_sent_full + {15'd0, slot_closing && !end_room};
+            lookups_behind_held <= lookups_behind_held + {15'd0, take && window_passed};
+            window_passed       <= lookup_ready && (window_passed || pass);
+        end
+
+    // A held part must leave with the decision and tag of its first hold
+    reg [1023:0] held_valid;
+    reg [17:0]   held_decision [0:1023];
+
+    wire [9:0]  held_label    = kept_entry[9:0];
+    wire [17:0] held_now      = {kept_entry[15:10], kept_entry[53:49], kept_entry[18:16], kept_entry[22:19]};
+    wire [9:0]  release_label = release_word[16:7];
+    wire [17:0] release_now   = {release_word[22:17], release_word[28:24], release_word[6:4], release_word[3:0]};
+
+    always @(posedge pix_clk)
+        if (pix_rst) begin
+            held_valid <= 1024'd0;
+        end else begin
+            if (kept_write && kept_held) begin
+                if (held_valid[held_label] && held_decision[held_label] != held_now)
+                    $error("fdf_blob_wait: part %0d held again with another decision", held_label);
+                held_valid[held_label]    <= 1'b1;
+                held_decision[held_label] <= held_now;
+            end
+            if (release_write && !release_word[23] && held_valid[release_label]) begin
+                if (held_decision[release_label] != release_now)
+                    $error("fdf_blob_wait: held part %0d left with another decision", release_label);
+                held_valid[release_label] <= 1'b0;
+            end
         end
 `endif
 
