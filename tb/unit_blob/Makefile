@@ -32,7 +32,8 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held soak model clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision soak model \
+        clean
 
 all: test
 
@@ -95,7 +96,7 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -163,6 +164,18 @@ HELD_CASE  := set reopened while parts of its older swath are held back in the s
 fault-held: model
 	$(call plant,HELD)
 	@echo "fault-held: planted held part mark fault caught"
+
+# A part held back in the waiting store is written back as a waiting part,
+# so it is looked up and settled again in every slot, and after 64 slots
+# its close slot names a later row.
+DECISION_FAULT := $(BUILD)/fault_decision
+DECISION_FILE  := fdf_blob_wait.v
+DECISION_EDIT  := -e 's/kept_held  <= settled;/kept_held  <= 1'"'"'b0;/' -e 's/^        if (settled)$$/        if (1'"'"'b0)/'
+DECISION_CASE  := parts held back in the store for 70 slots
+
+fault-decision: model
+	$(call plant,DECISION)
+	@echo "fault-decision: planted held decision fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

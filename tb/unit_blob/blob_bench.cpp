@@ -72,6 +72,8 @@ struct Reach {
     int oldest_open = 0;       // of them, lines of an open blob or a waiting part
     int oldest_dropped = 0;    // lines dropped while an older one waited
     int held        = 0;       // settled parts that the RTL kept in its store
+    int held_slots  = 0;       // slots in which the RTL kept a settled part in its store
+    int behind_held = 0;       // look-ups that the RTL made after a held part in the same window
     int full_ends   = 0;       // slots whose end word found the settled part queue full
     int later_parts = 0;       // parts compared after the RTL left the model
     int safer_parts = 0;       // of them, parts given the lowest threshold instead of the model's
@@ -88,6 +90,7 @@ struct Case {
     Goal     goal;
     int64_t  hold_first = -1;
     int64_t  hold_last  = -1;
+    bool     exact_later = false;   // parts sent after the RTL left the model keep the model's decision
 };
 
 struct EdgeMessage {
@@ -162,8 +165,9 @@ bool same_part(const fdf::BlobPart& a, const fdf::BlobPart& b)
     return same_blob(a, b) && a.threshold == b.threshold && a.class_code == b.class_code && a.flags == b.flags;
 }
 
-// A part that the RTL held back, or that found its store full behind a full
-// settled part queue, may be decided later with the lowest threshold
+// A part that found its store full behind a full settled part queue, or
+// whose waiting labels were looked up later than in the model, may take the
+// lowest threshold instead
 bool same_or_safer(const fdf::BlobPart& model, const fdf::BlobPart& rtl)
 {
     constexpr uint8_t kSafeFlags = fdf::kFlagProvisional | fdf::kFlagStoreFull | fdf::kFlagUncertain;
@@ -252,6 +256,7 @@ private:
     int64_t                         hold_first_ = -1;
     int64_t                         hold_last_  = -1;
     bool                            holding_ = false;
+    bool                            exact_later_ = false;
 
     std::deque<Expected> edge_queue_;
     std::deque<Expected> part_queue_;
@@ -275,6 +280,8 @@ private:
     bool                 later_counters_ = false;
     uint16_t             held_seen_ = 0;
     uint16_t             full_seen_ = 0;
+    uint16_t             held_window_ = 0;
+    uint16_t             behind_seen_ = 0;
     std::vector<fdf::BlobPart> model_later_;
     std::vector<fdf::BlobPart> rtl_later_;
 
@@ -370,6 +377,8 @@ void Bench::sample()
     // Look-up windows, one per slot
     const bool ready = dut_->lookup_ready;
     if (ready && !ready_before_) {
+        reach_.held_slots += held_seen_ != held_window_;
+        held_window_ = held_seen_;
         close_window(false);
         window_.open = true;
         window_.items.clear();
@@ -530,6 +539,9 @@ void Bench::check_lost_lines()
 // The RTL's counts of parts held back and of full end words
 void Bench::follow_store()
 {
+    const uint16_t behind = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__lookups_behind_held;
+    reach_.behind_held += uint16_t(behind - behind_seen_);
+    behind_seen_ = behind;
     const uint16_t held = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__parts_held;
     const uint16_t full = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__ends_sent_full;
     if (held == held_seen_ && full == full_seen_)
@@ -549,8 +561,9 @@ void Bench::follow_store()
 void Bench::match_later(bool final)
 {
     for (auto rtl = rtl_later_.begin(); rtl != rtl_later_.end();) {
-        auto model = std::find_if(model_later_.begin(), model_later_.end(),
-                                  [&](const fdf::BlobPart& part) { return same_or_safer(part, *rtl); });
+        auto model = std::find_if(model_later_.begin(), model_later_.end(), [&](const fdf::BlobPart& part) {
+            return exact_later_ ? same_part(part, *rtl) : same_or_safer(part, *rtl);
+        });
         if (model == model_later_.end()) {
             ++rtl;
             continue;
@@ -712,8 +725,14 @@ void Bench::check_oldest()
         return;
     }
     // A line formed while the line before still waits for its END is
-    // dropped, and the older line stays on the outputs
-    while (oldest_queue_.size() > 1 && (oldest_queue_.front().slot & 63) != slot) {
+    // dropped, and the older line stays on the outputs. Behind a stitch held
+    // for more than 64 slots the slot number repeats in the queue, and the
+    // newest slot with that number is the one given.
+    size_t match = 0;
+    for (size_t i = 0; i < oldest_queue_.size(); ++i)
+        if ((oldest_queue_[i].slot & 63) == slot)
+            match = i;
+    for (; match > 0; --match) {
         oldest_queue_.pop_front();
         ++reach_.oldest_dropped;
     }
@@ -873,6 +892,8 @@ void Bench::pix_reset(int cycles)
     oldest_given_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__oldest_given;
     held_seen_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__parts_held;
     full_seen_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__ends_sent_full;
+    held_window_ = held_seen_;
+    behind_seen_ = dut_->rootp->blob_unit_top__DOT__blob__DOT__wait_store__DOT__lookups_behind_held;
     later_ = false;
     dut_->pix_rst = 0;
     dut_->stripe_valid = 0;
@@ -981,6 +1002,7 @@ bool Bench::run(const Case& test)
     hold_first_ = test.hold_first;
     hold_last_ = test.hold_last;
     holding_ = false;
+    exact_later_ = test.exact_later;
     later_ = false;
     model_later_.clear();
     rtl_later_.clear();
@@ -1053,8 +1075,10 @@ bool Bench::run(const Case& test)
     if (reach_.lost_ranges)
         std::printf("    %d model parts inside %d LOST ranges\n", reach_.lost_parts, reach_.lost_ranges);
     if (reach_.held || reach_.full_ends)
-        std::printf("    %d parts held back, %d end words sent full, %d parts matched after (%d safer)\n",
-                    reach_.held, reach_.full_ends, reach_.later_parts, reach_.safer_parts);
+        std::printf("    %d parts held back in %d slots, %d look-ups behind them, %d end words sent full, %d parts "
+                    "matched after (%d safer)\n",
+                    reach_.held, reach_.held_slots, reach_.behind_held, reach_.full_ends, reach_.later_parts,
+                    reach_.safer_parts);
     if (errors_ > kShownErrors)
         std::printf("    %d more errors\n", errors_ - kShownErrors);
     return errors_ == 0;
@@ -1511,6 +1535,52 @@ std::vector<Case> build_cases()
                   })};
         test.hold_first = line_key(0, kRow + 2);
         test.hold_last = line_key(1, release);
+        cases.push_back(test);
+    }
+
+    // Parts beside the bars decided at once and held back in the store for
+    // more than 64 slots, across the start of a flat swath 1. Each must
+    // leave with its own decision, swath and lines.
+    {
+        Scene scene = make_scene("parts held back in the store for 70 slots across a swath start, identity kernel");
+        held_stitch_config(scene.config);
+        constexpr int kRow = 66;
+        Picture first(0, 80);
+        add_dots_beside_bars(first, kRow);
+        add_swath(scene, first);
+        add_blanks(scene, 1);
+        add_swath(scene, Picture(1, 100));
+        Case test{scene, need("parts of swath 0 alone, held back in 64 slots or more", [](const Reach& reach) {
+                      return reach.swath_mask == 1 && reach.held_slots >= 64;
+                  })};
+        test.hold_first = line_key(0, kRow + 2);
+        test.hold_last = line_key(1, 70);
+        test.exact_later = true;
+        cases.push_back(test);
+    }
+
+    // Parts beside short bars are decided while the queue is full and held
+    // back ahead of parts beside two tall bars on their left, which close
+    // later in each row and still wait for their class, so that held parts
+    // and look-ups share the windows of the following slots
+    {
+        Scene scene = make_scene("held parts ahead of waiting parts in the store, identity kernel");
+        held_stitch_config(scene.config);
+        constexpr int kRow = 66;
+        Picture first(0, 100);
+        for (int left = 40; left <= 240; left += 10)
+            first.box(kRow - 10, x(left), kRow + 4, x(left + 2));
+        for (const int left : {20, 30})
+            first.box(kRow - 10, x(left), kRow + 16, x(left + 2));
+        for (int line = 0; line < 2; ++line)
+            for (int c = 18 + line; c <= 249; c += 2)
+                first.residual(kRow - 4 + 2 * line, x(c), kRow - 4 + 2 * line, x(c), 40);
+        add_swath(scene, first);
+        Case test{scene, need("look-ups behind held parts", [](const Reach& reach) {
+                      return reach.held > 0 && reach.behind_held > 0;
+                  })};
+        test.hold_first = line_key(0, 5);
+        test.hold_last = line_key(0, 95);
         cases.push_back(test);
     }
 
