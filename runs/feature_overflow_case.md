@@ -27,10 +27,10 @@ The pattern was worked out from the rules of specification 6.5 and 6.6 and check
 The runs were made with `make -C tb/top VERILATOR_JOBS=2 ../../build/top/feature_overflow/status.json` and `python3 run_top.py check feature_overflow`, two simulations at a time. A diagnostic run took `TOP_PLUSARGS=+verilator+error+limit+1000` and its own directory in `TOP_RUNS`, so that `$error` does not end it. A control case, the same file without the image=both paint entries of lines 14, 15, 16 and 20 and with the counters that the model gives for it, was run beside it and is not committed.
 
 ```
-FAIL simulation: run feature_overflow, exit 1 after 31.8 s, no closing line, [1533761443] %Error: fdf_stripe.v:299: Assertion failed in tb_fdf_top.dut.pipeline[0].unit: fdf_stripe 0: feature engine fault
-FAIL expect_model: case line 99, the run did not finish
-FAIL expect_register: case line 102, the run did not finish
+FAIL simulation: run feature_overflow, exit 1 after 33.2 s, no closing line, [1533761443] %Error: fdf_stripe.v:299: Assertion failed in tb_fdf_top.dut.pipeline[0].unit: fdf_stripe 0: feature engine fault
+FAIL expect_model: case line 100, the run did not finish
 FAIL expect_register: case line 103, the run did not finish
+FAIL expect_register: case line 104, the run did not finish
 ```
 
 The fault rises in all four stripes in the same cycle, at 1,533.76 us, while link A sends line 19, 19.7 line periods after it began line 0. In the diagnostic run the engine then reports `slot 0 returned but not issued` in stripe 0 at 1,533.81 us, in stripes 1 to 3 at 1,579.18 us, in all four at 1,586.00 us and in stripes 1 to 3 at 1,705.82 us. The run ends with the counters as expected and 13 of the 17 records equal to the model's. The four defects beside the L differ only in their flags:
@@ -44,7 +44,7 @@ The results are given in the next table.
 
 | Run | Run time | Checks | Result |
 |-----|----------|--------|--------|
-| feature_overflow | 31.8 s | 1 passed, 4 failed | stops on the engine fault at 1,533.76 us |
+| feature_overflow | 33.2 s | 1 passed, 4 failed | stops on the engine fault at 1,533.76 us |
 | feature_overflow, diagnostic | 63.1 s | 13 passed, 1 failed | 17 records, 4 with flags 0x20 where the model gives 0x24, counters as expected |
 | control, no overflow run | 56.2 s | 13 passed, 0 failed | 5 records as the model gives them, FEATURE_OVERFLOWS 8 |
 
