@@ -280,6 +280,8 @@ X+3    tables          link, release and state tables written
 
 The head arrives a cycle before its pool word and is held for it. The pool address comes straight from the head output, so the second read of each port has no logic in front of its address apart from the select of the classifier's slot between rows.
 
+Port 1 reads the absorbed label of a union, otherwise the label of an ordinary pixel, otherwise the closed label, and port 2 reads the survivor of the union. A close shares its column with a pixel or a union only where the overflow region meets an ordinary region (sections 6.5 and 6.6). The core then reports either the close of an ordinary label beside a pixel of the overflow label, or the close of the overflow label beside an ordinary pixel or a union. The overflow label has no record, and neither its pixels nor its close change the record or class tables, so port 1 takes the ordinary label of such a column, and apart from the counters the column runs as if the overflow event were absent. The close of an ordinary label cannot share its column with an ordinary pixel or a union, because that pixel touches the last run of the closing region and would have continued it. The engine asserts feature_fault if it sees one.
+
 Sums are kept against a base line. In a row taken in slot y, v is 32 plus y modulo 32, and a record whose sums were last updated before the base moved is moved back 32 lines as it is read, which only takes shifts of sum_v, sum_u and area. A union of two open features adds the first part with the union's pixel at X+2 and the second part with column c+1 at X+3, so the sums stage needs one operand. The part in the accumulator is added first, otherwise port 1, whose RAM word arrives a cycle before that of port 2. No eviction falls between the two parts, because column c+1 only continues the survivor.
 
 A record evicted within the last five columns is not yet in the tables when a later column reads it. The control and sums words of the accumulator, with the slot and hold flag, are therefore written every cycle into a 16-entry log in distributed RAM, and the source stage reads the entry of the matching eviction instead of the tables. The head of an eviction is written at X+1, a cycle ahead of its pool word, so that a column six columns later, which reads the head at its X-4, finds it. The sums log takes the adder output, so an eviction by the previous column is already in it, while the control log takes the accumulator register and the control word of that eviction is taken from the accumulator itself. Look-up k is taken while column k+3 executes and sees the tables as they stand after that column. Its link entry is completed from a history of the last three table writes. A release in that history was made in the current row and has not expired, so only a hit is forwarded for the release entry. The answer leaves six cycles after the request.

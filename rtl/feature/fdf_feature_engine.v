@@ -366,6 +366,8 @@ module fdf_feature_engine #(
     wire       label_take_now   = fetch_pixel_slot && !label_empty && label_head[25:16] == fetch_column;
     wire       union_take_now   = fetch_pixel_slot && !union_empty && union_head[35:26] == fetch_column;
     wire       close_take_now   = fetch_pixel_slot && !close_empty && close_head[26:17] == fetch_column;
+    wire       label_ordinary   = label_take_now && label_head[15:6] != OVERFLOW_LABEL;
+    wire       close_ordinary   = close_take_now && close_head[16:7] != OVERFLOW_LABEL;
 
     assign label_take = label_take_now;
     assign union_take = union_take_now;
@@ -373,7 +375,7 @@ module fdf_feature_engine #(
 
     // The matched results are registered before the schedule below, with
     // the labels of the two operand ports
-    reg        here_valid, flush_here, label_here, union_here, close_here;
+    reg        here_valid, flush_here, union_here, close_here;
     reg        here_ordinary, here_close_on;
     reg  [9:0] operand_1, operand_2;
     reg        use_1, use_2;
@@ -390,7 +392,6 @@ module fdf_feature_engine #(
         if (pix_rst) begin
             here_valid <= 1'b0;
             flush_here <= 1'b0;
-            label_here <= 1'b0;
             union_here <= 1'b0;
             close_here <= 1'b0;
             here_ordinary <= 1'b0;
@@ -398,20 +399,18 @@ module fdf_feature_engine #(
             use_1      <= 1'b0;
             use_2      <= 1'b0;
         end else begin
-            here_ordinary <= label_take_now && label_head[15:6] != OVERFLOW_LABEL;
-            here_close_on <= close_take_now && close_head[16:7] != OVERFLOW_LABEL;
-            use_1      <= union_take_now || (label_take_now && label_head[15:6] != OVERFLOW_LABEL) ||
-                          (close_take_now && close_head[16:7] != OVERFLOW_LABEL);
+            here_ordinary <= label_ordinary;
+            here_close_on <= close_ordinary;
+            use_1      <= union_take_now || label_ordinary || close_ordinary;
             use_2      <= union_take_now;
             here_valid <= fetch_active;
             flush_here <= fetch_active && fetch_column == FLUSH_COLUMN;
-            label_here <= label_take_now;
             union_here <= union_take_now;
             close_here <= close_take_now;
         end
         here_column       <= fetch_column;
         operand_1         <= union_take_now ? union_head[25:16] :
-                             label_take_now ? label_head[15:6] : close_head[16:7];
+                             label_ordinary ? label_head[15:6] : close_head[16:7];
         operand_2         <= union_head[9:0];
         here_root         <= label_take_now ? label_head[15:6] : 10'd0;
         here_gen          <= label_take_now ? label_head[5:0] : 6'd0;
@@ -483,8 +482,11 @@ module fdf_feature_engine #(
     // ------------------------------------------------------------------------
     // Operands and reads
     // ------------------------------------------------------------------------
-    // Port 1 is the absorbed label of a union, the pixel label otherwise, or
-    // the closed label. Port 2 is the survivor of a union. Port 1 reads the
+    // Port 1 is the absorbed label of a union, otherwise the label of an
+    // ordinary pixel, otherwise the closed label. Port 2 is the survivor of a
+    // union. The core reports a close in the column of a pixel or a union
+    // only where the overflow region meets an ordinary one, and then one of
+    // the two is the overflow label, which has no record. Port 1 reads the
     // head four cycles before the column executes and the pool word a cycle
     // later, and port 2 one cycle behind it, in the slots of the next
     // column, which never reads.
@@ -1910,7 +1912,7 @@ module fdf_feature_engine #(
                 window_busy <= 1'b0;
 
             if ((fetch_start && (window_busy || flushing)) || fetch_late || read_clash ||
-                (close_here && (label_here || union_here)) || (pop_now && queue_empty) ||
+                (here_close_on && (here_ordinary || union_here)) || (pop_now && queue_empty) ||
                 (slot_take && !slot_ready))
                 engine_fault <= 1'b1;
         end
