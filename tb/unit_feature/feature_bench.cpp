@@ -41,6 +41,11 @@ struct Reach {
     int truncated_bar       = 0;
     int truncated_uncertain = 0;
     int truncated_main      = 0;
+
+    // Closes that share their column with the overflow label
+    int close_by_overflow_pixel  = 0;  // ordinary close, overflow pixel
+    int overflow_close_by_pixel  = 0;  // overflow close, ordinary pixel
+    int overflow_close_by_union  = 0;  // overflow close, union
 };
 
 using Goal = std::function<std::string(const Reach&)>;
@@ -331,6 +336,18 @@ void Bench::plan_lookups(fdf::Stripe& stripe, const fdf::SlotHistory& history, c
     trial.process(history, line.scan, line.reference);
     stripe.counters_ = saved;
     const fdf::LabelerLine& events = trial.feature_labeler_.out_;
+
+    for (const fdf::CloseEvent& event : events.closes) {
+        const uint16_t pixel = trial.feature_label_[event.slot];
+        const bool joined = std::any_of(events.unions.begin(), events.unions.end(),
+                                        [&](const fdf::UnionEvent& u) { return u.slot == event.slot; });
+        if (event.label != fdf::kOverflowLabel)
+            reach_.close_by_overflow_pixel += pixel == fdf::kOverflowLabel;
+        else if (joined)
+            ++reach_.overflow_close_by_union;
+        else
+            reach_.overflow_close_by_pixel += pixel != 0 && pixel != fdf::kOverflowLabel;
+    }
 
     // A label handed out in this row is looked up only once it exists,
     // because no consumer can hold it earlier.
@@ -873,6 +890,74 @@ std::vector<Case> build_cases()
                 picture.box(line, x(interior, c), line, x(interior, c));
         add_swath(scene, picture);
         cases.push_back({scene, need("overflow label", [](const Reach& reach) { return reach.counters.feature_overflow > 0; })});
+    }
+
+    // Bars take their labels on line 2 and rows of dots take the rest by
+    // line 12. No label is free again before line 54, so every run that
+    // starts in between takes the overflow label.
+    {
+        Scene scene = make_scene("closes beside the overflow label", interior);
+        Picture picture(0, 60);
+        for (int line = 4; line <= 12; line += 2)
+            for (int c = 100; c <= 538; c += 2)
+                picture.box(line, x(interior, c), line, x(interior, c));
+
+        // Truncated bar, classified at its deadline, closed beside an
+        // overflow pixel
+        picture.box(2, x(interior, 4), 2, x(interior, 8));
+        picture.box(2, x(interior, 8), 44, x(interior, 8));
+        picture.box(45, x(interior, 5), 45, x(interior, 12));
+
+        // Open bar closed beside an overflow pixel
+        picture.box(2, x(interior, 20), 30, x(interior, 20));
+        picture.box(31, x(interior, 16), 31, x(interior, 24));
+
+        // Overflow run closed beside an ordinary pixel
+        picture.box(2, x(interior, 42), 50, x(interior, 42));
+        picture.box(39, x(interior, 32), 39, x(interior, 40));
+        picture.box(40, x(interior, 41), 40, x(interior, 41));
+
+        // Overflow run closed beside a union
+        picture.box(2, x(interior, 60), 25, x(interior, 60));
+        picture.box(2, x(interior, 70), 24, x(interior, 70));
+        picture.box(24, x(interior, 62), 24, x(interior, 68));
+        picture.box(25, x(interior, 60), 25, x(interior, 69));
+        add_swath(scene, picture);
+        cases.push_back({scene, need("each close beside the overflow label, a truncated class 7 answered",
+                                     [](const Reach& reach) {
+                                         return reach.close_by_overflow_pixel >= 2 &&
+                                                reach.overflow_close_by_pixel > 0 &&
+                                                reach.overflow_close_by_union > 0 && reach.truncated_uncertain > 0;
+                                     })});
+    }
+
+    // Random bars from line 2, the rest of the labels used up by dots, and
+    // runs below that take the overflow label
+    for (const int seed : {34, 36}) {
+        Scene scene = make_scene("random bars and overflow runs, seed " + std::to_string(seed), interior,
+                                 uint64_t(seed));
+        fdf::SplitMix64 random{uint64_t(seed)};
+        Picture picture(0, 60);
+        std::vector<bool> near(kStripeColumns, false);
+        for (int k = 0; k < 40; ++k) {
+            const int c = random.uniform(4, 539);
+            picture.box(2, x(interior, c), random.uniform(14, 52), x(interior, c));
+            for (int d = std::max(c - 2, 0); d <= c + 2; ++d)
+                near[size_t(d)] = true;
+        }
+        for (int line = 4; line <= 12; line += 2)
+            for (int c = 4; c <= 538; c += 2)
+                if (!near[size_t(c)])
+                    picture.box(line, x(interior, c), line, x(interior, c));
+        for (int k = 0; k < 160; ++k) {
+            const int line = random.uniform(14, 53);
+            const int c = random.uniform(0, 539);
+            picture.box(line, x(interior, c), line, x(interior, c + random.uniform(0, 20)));
+        }
+        add_swath(scene, picture);
+        cases.push_back({scene, need("ordinary closes beside overflow pixels", [](const Reach& reach) {
+                             return reach.close_by_overflow_pixel >= 4;
+                         })});
     }
 
     // Register sets
