@@ -326,7 +326,7 @@ The oldest unfinished line of 7.7 errs towards the older line while the stitch i
 
 A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow.
 
-A record read more than 8 slots after its part was released, as after the stitch has waited for the range of a link loss, is intact only while the stripe has not handed out its other 1,021 labels since the close (6.6). A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition.
+The output rule of 7.13 does not count rows of slots with an uninspected line. A part released before or during a wait of the stitch for the range of a link loss is therefore read more than 8 slots after its release, as late as the end of the wait plus the time that the stitch takes for the rows of the loss. Its record stays intact as long as the stripe has not issued its label again. The rows of a loss label no candidates apart from the first 4 + m, so labels are issued again only after the loss, and the first-in first-out free list (6.6) then hands out every label that was free or quarantined at the part's close before that label. A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition.
 
 Close slots are kept modulo 64, so a part that a full queue holds in the store until 64 slots after its close takes the swath tag of a later row, and its deadline count starts again. This needs the queue to be full at every settling of the part from its decision until then, which is at least 30 slots and happens only while the stitch stalls. More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). At r closes per line in the stripe that takes 1,021 / r lines, lost parts included. More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
@@ -343,15 +343,19 @@ close              the close queue holds 448 words or more                      
                                                                                    7.5, without the edge flag,
                                                                                    other than an overflow part
 close              the close queue holds 508 words or more                         every part
-output             6 or more blob rows wait for their END to be taken by the       parts without the edge flag,
-                   stitch, and the close queue holds 24 words or more besides      other than an overflow part
-                   end words
+output             6 or more blob rows of slots with an inspected line wait for    parts without the edge flag,
+                   their END to be taken by the stitch, and the close queue        other than an overflow part
+                   holds 24 words of parts or more
 =================  ==============================================================  ============================
 
 Every part that closes in a blob row ends on the line before the close and carries the swath tag of that line (7.8). The parts lost at their close in one row are therefore written as one lost word, which holds their register set, their swath tag and their smallest top line, ahead of the row's end word, which holds the bottom line. Both lines are kept modulo 65,536 and rebuilt as the lines of a part (7.8), so the range keeps its own swath and lines while later swaths of the same set pass through the path. A lost word and an end word always fit, because no close is written from 508 words on. A part lost at the output has its record read for its lines as usual, and its statistics are not used.
 
 Lost lines of one swath gather in one range, from the smallest top line to the largest bottom line. The range leaves as a LOST message with its swath, top line and bottom line, ahead of the END of the row or ahead of a lost part of another swath. The stitch passes it on in its place among the PARTs, and the host port drops it as a record (8.6, 10.6), so that it counts once in RECORDS_DROPPED and its lines enter the cause 4 range that precedes the next accepted defect record.
 
-Rows alone pile up in the queue while the stitch waits for the range of a link loss, and a dense row alone keeps the output busy for a few slots, so neither loses parts. Once the output rule applies, each stripe sends at most the 24 part words left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots, so a record is read at most 7.7 slots after its part was released, which the quarantine of 7.4 covers. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
+The output rule counts only the rows of slots whose line was inspected. The stitch takes no row of a slot with an uninspected line before the range of that line has arrived (8.7), so while it waits for the range of a link loss the rows of the loss pile up however fast the stitch runs. They include the first 4 + m rows of the loss, which still label candidate rows of lines taken before it, and rows that hand on parts released from the store. The end word of each row carries a bit for an uninspected line, and the count of rows goes down only when the stitch takes an END without that bit. The words of parts are counted in every row, and the word of a part that enters the store counts as well, because the store releases that part later. A dense row alone keeps the output busy for a few slots and loses no parts.
+
+Once the output rule applies, each stripe sends at most the 24 words of parts left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots. A record is therefore read at most 6 + 1.7 = 7.7 slots after its part was released, not counting slots with an uninspected line, and the quarantine of 7.4 covers this when no such slot lies in between. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
+
+After a wait for a range, the stitch takes the rows of the loss at 73 cycles of fixed work each (8.11) together with their parts, while rows of inspected lines pile up behind them again. Parts close only in the first 4 + m + 1 rows of a loss, whose candidate rows are the last 4 + m lines before it and the first line of the loss. The first 4 + m + 1 rows after the loss hold no part for the same reason, so every word of a part in the queue then lies in those first rows of the loss. Six rows of inspected lines wait about 3,700 pix cycles after the range has come, at the end of the sixth slot. A part of the rows of the loss can therefore be lost only when the stitch has not read those rows by then, which needs more than (3,700 - 73 x (5 + m)) / 8 parts closed or released in them, at 8 cycles a part. That is about 380 parts, or 42 per line over the 5 + m lines before the loss, at the default margin of 4, and 310 parts, or 18 per line, at a margin of 12.
 
 A lost part still counts in BLOB_PARTS and in the counters of its close. The model has no stitch rate and loses no part, so lost parts are checked in the unit testbenches, where every part that the model gives and the path does not must lie in a LOST range.

@@ -14,6 +14,7 @@ module fdf_blob #(
     input  wire [15:0]  stripe_swath,
     input  wire         stripe_swath_start,
     input  wire         stripe_swath_end,
+    input  wire         stripe_inspected,
     input  wire         stripe_pushed,
     input  wire         stripe_set_hold,
 
@@ -138,11 +139,13 @@ module fdf_blob #(
 
     reg [31:0] taken_line;
     reg [15:0] taken_swath;
+    reg        taken_inspected;
 
     always @(posedge pix_clk)
         if (stripe_valid && stripe_first) begin
-            taken_line  <= stripe_line;
-            taken_swath <= stripe_swath;
+            taken_line      <= stripe_line;
+            taken_swath     <= stripe_swath;
+            taken_inspected <= stripe_inspected;
         end
 
     // Slot numbers count from 0 after a reset, in step with the feature path
@@ -292,7 +295,7 @@ module fdf_blob #(
     // slot_start, and its context read a cycle later again.
     reg         record;
     reg  [5:0]  record_slot;
-    reg         record_row, record_first, record_set;
+    reg         record_row, record_first, record_set, record_uninspected;
     reg  [4:0]  record_tag;
     reg  [3:0]  record_segment, record_margin;
     reg  [31:0] record_line;
@@ -302,14 +305,15 @@ module fdf_blob #(
             record <= 1'b0;
         else
             record <= slot_start;
-        record_slot    <= slot_next;
-        record_row     <= slot_row;
-        record_first   <= slot_first;
-        record_set     <= set_next;
-        record_tag     <= taken_swath[4:0];
-        record_segment <= slot_segment;
-        record_margin  <= slot_margin;
-        record_line    <= taken_line;
+        record_slot        <= slot_next;
+        record_row         <= slot_row;
+        record_first       <= slot_first;
+        record_uninspected <= slot_row && !taken_inspected;
+        record_set         <= set_next;
+        record_tag         <= taken_swath[4:0];
+        record_segment     <= slot_segment;
+        record_margin      <= slot_margin;
+        record_line        <= taken_line;
     end
 
     reg         history_row    [0:31];
@@ -370,6 +374,7 @@ module fdf_blob #(
 
     reg  [5:0] context_slot;
     reg  [4:0] context_source;
+    reg        context_uninspected;
 
     always @(posedge pix_clk) begin
         if (pix_rst)
@@ -377,9 +382,10 @@ module fdf_blob #(
         else
             context_load <= record;
         if (record) begin
-            context_slot   <= record_slot;
-            context_due    <= pending_any && pending_due == record_slot[4:0];
-            context_source <= due_source[record_slot[4:0]];
+            context_slot        <= record_slot;
+            context_uninspected <= record_uninspected;
+            context_due         <= pending_any && pending_due == record_slot[4:0];
+            context_source      <= due_source[record_slot[4:0]];
         end
     end
 
@@ -473,6 +479,7 @@ module fdf_blob #(
     reg  [4:0]  row_tag, row_before_tag;
     reg  [15:0] row_before_line;
     reg         row_sweep;
+    reg         row_uninspected;
 
     wire [3:0] tracked_segment = context_clear ? context_track_segment : tracker_segment;
 
@@ -513,6 +520,7 @@ module fdf_blob #(
             row_before_tag   <= row_tag;
             row_before_line  <= row_line[15:0];
             row_sweep        <= mark_row;
+            row_uninspected  <= context_uninspected;
         end
     end
 
@@ -1022,6 +1030,7 @@ module fdf_blob #(
         .close_tag        (row_before_tag),
         .close_line       (row_before_line),
         .row_sweep        (row_sweep),
+        .row_uninspected  (row_uninspected),
         .closed_read      (closed_read),
         .closed_label     (closed_label),
         .closed_taken     (closed_taken),

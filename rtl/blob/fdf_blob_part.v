@@ -19,6 +19,7 @@ module fdf_blob_part #(
     input  wire [4:0]   close_tag,
     input  wire [15:0]  close_line,
     input  wire         row_sweep,
+    input  wire         row_uninspected,
 
     // Records of closed parts, read from the blob labeler
     output wire         closed_read,
@@ -126,7 +127,8 @@ module fdf_blob_part #(
     reg         bypass_write;
     reg  [35:0] bypass_word;
     reg         end_pending;
-    reg         end_write;
+    reg         end_counted;
+    reg         part_write;
 
     // Top line of the parts lost at their close in this row, modulo 65,536.
     // Every part that closes in a row has the line before the close as its
@@ -136,6 +138,7 @@ module fdf_blob_part #(
     reg         row_lost_set;
     reg  [15:0] row_lost_top;
     reg         end_sweep;
+    reg         end_uninspected;
     reg  [15:0] end_line;
 
     wire [15:0] close_top   = close_stat[31:16];
@@ -148,7 +151,8 @@ module fdf_blob_part #(
             arrival_row_end <= 1'b0;
             bypass_write    <= 1'b0;
             end_pending     <= 1'b0;
-            end_write       <= 1'b0;
+            end_counted     <= 1'b0;
+            part_write      <= 1'b0;
             row_lost        <= 1'b0;
             event_part      <= 1'b0;
             event_overflow  <= 1'b0;
@@ -158,7 +162,8 @@ module fdf_blob_part #(
             arrival_row_end <= row_end;
             bypass_write    <= (close_valid && !close_lost) || row_end || end_pending;
             end_pending     <= row_end && row_lost;
-            end_write       <= (row_end && !row_lost) || end_pending;
+            end_counted     <= (row_end && !row_lost && !row_uninspected) || (end_pending && !end_uninspected);
+            part_write      <= close_valid && !close_lost;
             event_part      <= close_valid;
             event_overflow  <= close_valid && close_overflow;
             event_crowded   <= close_valid && crowded && !close_overflow;
@@ -181,17 +186,18 @@ module fdf_blob_part #(
         end
 
         if (row_end) begin
-            end_sweep <= row_sweep;
-            end_line  <= close_line;
+            end_sweep       <= row_sweep;
+            end_uninspected <= row_uninspected;
+            end_line        <= close_line;
         end
 
         arrival_entry <= {close_stat[31:16], set, row_slot, reference_1, reference_0[15:0],
                           close_generation, close_label};
         row_arrivals  <= arrivals;
         if (end_pending)
-            bypass_word <= {10'd0, KIND_END, 7'd0, end_sweep, end_line};
+            bypass_word <= {10'd0, KIND_END, 6'd0, end_uninspected, end_sweep, end_line};
         else if (row_end && !row_lost)
-            bypass_word <= {10'd0, KIND_END, 7'd0, row_sweep, close_line};
+            bypass_word <= {10'd0, KIND_END, 6'd0, row_uninspected, row_sweep, close_line};
         else if (row_end)
             bypass_word <= {1'b1, row_lost_set, row_lost_top, close_tag, 13'd0};
         else
@@ -251,17 +257,17 @@ module fdf_blob_part #(
     // ========================================================================
     // Output, settled parts of the slot, then parts settled at close, then END
     // ========================================================================
-    // While LAG_LIMIT rows or more wait for their END and the close queue
-    // holds OUTPUT_LEVEL words besides end words, a part without the edge
-    // flag and other than an overflow part is read and lost instead of sent.
-    // The stitch takes the OUTPUT_LEVEL words left in each of the four
+    // While LAG_LIMIT rows of inspected slots or more wait for their END
+    // and the close queue holds OUTPUT_LEVEL part words, a part without the
+    // edge flag and other than an overflow part is read and lost instead of
+    // sent. The stitch takes the OUTPUT_LEVEL words left in each of the four
     // stripes in less than two slots, so every record is still read within
     // the 8 slots of lag that the quarantine covers.
-    // Rows alone pile up while the stitch waits for the range of a link
-    // loss, and a dense row alone keeps the output busy for a few slots, so
-    // neither loses parts. Lost lines of one swath gather in one range,
-    // which leaves as a LOST message before the END of the row or before a
-    // lost part of another swath.
+    // Rows of uninspected slots are not counted, because the stitch waits
+    // for the range of such a slot however fast it runs. The word of a
+    // waiting part counts, because the store releases that part later. Lost
+    // lines of one swath gather in one range, which leaves as a LOST message
+    // before the END of the row or before a lost part of another swath.
     localparam [3:0] O_RELEASE = 4'd0,
                      O_SETTLED = 4'd1,
                      O_BYPASS  = 4'd2,
@@ -295,17 +301,22 @@ module fdf_blob_part #(
     assign release_take = state == O_RELEASE;
     assign bypass_take  = state == O_BYPASS;
 
-    // Rows whose END has not been taken
+    // Rows of inspected slots whose END has not been taken, and words of
+    // parts in the close queue
     reg  [9:0]  rows_waiting;
-    wire        end_taken = state == O_SEND && part_ready && part_type == TYPE_END;
-    wire        lagging   = rows_waiting >= LAG_LIMIT &&
-                            {1'b0, queue_level} >= {1'b0, rows_waiting} + {1'b0, OUTPUT_LEVEL};
+    reg  [9:0]  part_words;
+    wire        end_taken  = state == O_SEND && part_ready && part_type == TYPE_END;
+    wire        part_taken = bypass_take && bypass_valid && !bypass_data[35] && bypass_data[25:24] != KIND_END;
+    wire        lagging    = rows_waiting >= LAG_LIMIT && part_words >= OUTPUT_LEVEL;
 
     always @(posedge pix_clk)
-        if (pix_rst)
+        if (pix_rst) begin
             rows_waiting <= 10'd0;
-        else
-            rows_waiting <= rows_waiting + {9'd0, end_write} - {9'd0, end_taken};
+            part_words   <= 10'd0;
+        end else begin
+            rows_waiting <= rows_waiting + {9'd0, end_counted} - {9'd0, end_taken && !choice[17]};
+            part_words   <= part_words + {9'd0, part_write} - {9'd0, part_taken};
+        end
 
     // The core takes a read only in a cycle without a table write. The
     // lines of the part are rebuilt from the newest line of its register
@@ -535,8 +546,9 @@ module fdf_blob_part #(
 
 `ifndef SYNTHESIS
     // A label must not close again before its part has left, the overflow
-    // records must not outrun their queue, and a close must end on the line
-    // that the end word carries
+    // records must not outrun their queue, a close must end on the line
+    // that the end word carries, and the part words counted must lie in the
+    // close queue
     reg [1023:0] unsent;
     reg [4:0]    overflow_waiting;
 
@@ -556,6 +568,8 @@ module fdf_blob_part #(
             end
             if (end_pending && close_valid)
                 $error("fdf_blob_part: close in the cycle of a row's end word");
+            if (part_words > queue_level)
+                $error("fdf_blob_part: more part words counted than the close queue holds");
             if (close_valid && close_stat[47:32] != close_line)
                 $error("fdf_blob_part: part closed with a bottom line other than the line before its close");
             overflow_waiting <= overflow_waiting + {4'd0, overflow_close} - {4'd0, overflow_load};

@@ -200,6 +200,7 @@ module fdf_stripe #(
         .stripe_swath             (stripe_swath),
         .stripe_swath_start       (stripe_swath_start),
         .stripe_swath_end         (stripe_swath_end),
+        .stripe_inspected         (stripe_inspected),
         .stripe_pushed            (stripe_pushed),
         .stripe_set_hold          (stripe_set_hold),
         .filter_valid             (filter_valid),

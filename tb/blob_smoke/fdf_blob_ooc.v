@@ -11,6 +11,7 @@ module fdf_blob_ooc (
     input  wire [15:0]  stripe_swath,
     input  wire         stripe_swath_start,
     input  wire         stripe_swath_end,
+    input  wire         stripe_inspected,
     input  wire         stripe_pushed,
     input  wire         set_hold,
     output reg          set_busy,
@@ -60,7 +61,8 @@ module fdf_blob_ooc (
     // Input registers
     // ========================================================================
     reg         rst_q;
-    reg         stripe_valid_q, stripe_first_q, stripe_swath_start_q, stripe_swath_end_q, stripe_pushed_q;
+    reg         stripe_valid_q, stripe_first_q, stripe_swath_start_q, stripe_swath_end_q, stripe_inspected_q,
+                stripe_pushed_q;
     reg         set_hold_q;
     reg  [31:0] stripe_line_q;
     reg  [15:0] stripe_swath_q;
@@ -84,6 +86,7 @@ module fdf_blob_ooc (
         stripe_swath_q       <= stripe_swath;
         stripe_swath_start_q <= stripe_swath_start;
         stripe_swath_end_q   <= stripe_swath_end;
+        stripe_inspected_q   <= stripe_inspected;
         stripe_pushed_q      <= stripe_pushed;
         set_hold_q           <= set_hold;
         filter_valid_q       <= filter_valid;
@@ -140,6 +143,7 @@ module fdf_blob_ooc (
         .stripe_swath             (stripe_swath_q),
         .stripe_swath_start       (stripe_swath_start_q),
         .stripe_swath_end         (stripe_swath_end_q),
+        .stripe_inspected         (stripe_inspected_q),
         .stripe_pushed            (stripe_pushed_q),
         .stripe_set_hold          (set_hold_q),
         .filter_valid             (filter_valid_q),

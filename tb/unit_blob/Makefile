@@ -32,7 +32,7 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held soak model clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-range soak model clean
 
 all: test
 
@@ -95,7 +95,7 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-range
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -163,6 +163,17 @@ HELD_CASE  := set reopened while parts of its older swath are held back in the s
 fault-held: model
 	$(call plant,HELD)
 	@echo "fault-held: planted held part mark fault caught"
+
+# Every row counts toward the lag of the output rule, so parts settled
+# behind a stitch that waits for the range of a link loss are given up.
+RANGE_FAULT := $(BUILD)/fault_range
+RANGE_FILE  := fdf_blob.v
+RANGE_EDIT  := 's/record_uninspected <= slot_row \&\& !taken_inspected;/record_uninspected <= 1'"'"'b0;/'
+RANGE_CASE  := parts settled behind a stitch held for the range
+
+fault-range: model
+	$(call plant,RANGE)
+	@echo "fault-range: planted lag count fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI

@@ -1439,6 +1439,32 @@ std::vector<Case> build_cases()
         cases.push_back(test);
     }
     {
+        // The stitch waits for the range of a link loss from line 43 to the
+        // swath end. Parts of line 38 are settled by the bar class while
+        // rows of line 40 lie behind them, and none may be given up.
+        Scene scene = make_scene("parts settled behind a stitch held for the range of a link loss, identity kernel");
+        held_stitch_config(scene.config);
+        scene.config.threshold_bar = 60;
+        constexpr int kLine = 41;
+        constexpr int kLoss = kLine + 2;
+        Picture picture(0, 104);
+        for (int left = 20; left <= 500; left += 10)
+            picture.box(kLine - 10, x(left), kLine + 1, x(left + 2));
+        for (int c = 444, k = 0; c <= 522; c += 2, ++k)
+            picture.residual(kLine - 1, x(c), kLine - 1, x(c), k % 8 == 3 || c >= 506 ? 110 : 40);
+        for (int c = 104; c <= 122; c += 2)
+            picture.residual(kLine - 3, x(c), kLine - 3, x(c), 110);
+        for (int y = kLoss; y < picture.lines(); ++y)
+            picture.uninspected(y);
+        add_swath(scene, picture);
+        Case test{scene, need("parts of the bar class and no part lost", [](const Reach& reach) {
+                      return reach.part_class[1] >= 40 && reach.lost_ranges == 0;
+                  })};
+        test.hold_first = line_key(0, kLoss);
+        test.hold_last = line_key(0, uint32_t(picture.lines() - 1));
+        cases.push_back(test);
+    }
+    {
         Scene scene = make_scene("parts of one to three lines lost behind a slow stitch, identity kernel");
         scene.config.filter_weight = identity_kernel();
         scene.ready_percent = 3;

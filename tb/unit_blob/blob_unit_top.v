@@ -198,6 +198,7 @@ module blob_unit_top #(
         .stripe_swath             (stripe_swath),
         .stripe_swath_start       (stripe_swath_start),
         .stripe_swath_end         (stripe_swath_end),
+        .stripe_inspected         (stripe_inspected),
         .stripe_pushed            (stripe_pushed),
         .stripe_set_hold          (set_hold),
         .filter_valid             (filter_valid),
