@@ -100,6 +100,4 @@ Records are produced when blobs close, and closes are not spread evenly. The wor
 
 The record queue is the only limit on such a burst, because the path from the stripes to the queue passes parts faster than the link sends records. A part without the edge flag takes at most 8 pix cycles, set by the stripe's output, and every slot takes 73 cycles of fixed work in the stitch, or 180 when a blob runs down every boundary (section 8.11). The path therefore passes (640 - 180) / 8 = 57 parts per line period at the least and (640 - 73) / 8 = 70 without boundary blobs, against the 31 records of the link. A burst within the rule above leaves at most 256 records more than the link has sent, so the stitch runs at most 256 / 57 + 1 = 5.5 slots behind the stripes. A stripe gives up parts only when the stitch runs 6 slots behind (section 7.13), so no part of such a burst is given up. Beyond the rule records are lost in any case. A stripe then gives parts up only after more than 5 x 57 = 285 parts have arrived beyond the rate of the path, and their lines are reported in the same cause 4 range.
 
-Two kinds of part pass more slowly. A kept part whose blob ends above an uninspected line among the 64 newest can need a search of the near-gap window, and it then takes up to 22 cycles, which is 26 parts per line period (section 8.11). This happens only within 64 lines after an uninspected line. A blob across a boundary takes about 80 cycles for its two parts, which is 7 such blobs per line period. Blobs that cross one boundary touch it in separate rows, so a steady stream of them closes at most one per boundary every two lines, 1.5 per line period, but a burst of tall crossing blobs that close together is not covered by the rule above, and their edge parts are never given up.
-
 While records take the link, clip frames wait in the 4 KB clip buffer and clip requests wait in their queue (section 9). The clips are delayed, not lost, unless the request queue fills.
