@@ -32,8 +32,8 @@ RUN_TIMEOUT := 150
 
 SHELL := /bin/bash
 
-.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision soak model \
-        clean
+.PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision \
+        fault-range soak model clean
 
 all: test
 
@@ -96,7 +96,7 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision fault-range
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -176,6 +176,17 @@ DECISION_CASE  := parts held back in the store for 70 slots
 fault-decision: model
 	$(call plant,DECISION)
 	@echo "fault-decision: planted held decision fault caught"
+
+# Every row counts toward the lag of the output rule, so parts settled
+# behind a stitch that waits for the range of a link loss are given up.
+RANGE_FAULT := $(BUILD)/fault_range
+RANGE_FILE  := fdf_blob.v
+RANGE_EDIT  := 's/record_uninspected <= slot_row \&\& !taken_inspected;/record_uninspected <= 1'"'"'b0;/'
+RANGE_CASE  := parts settled behind a stitch held for the range
+
+fault-range: model
+	$(call plant,RANGE)
+	@echo "fault-range: planted lag count fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI
