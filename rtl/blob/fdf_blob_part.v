@@ -306,8 +306,11 @@ module fdf_blob_part #(
     reg  [9:0]  rows_waiting;
     reg  [9:0]  part_words;
     wire        end_taken  = state == O_SEND && part_ready && part_type == TYPE_END;
-    wire        part_taken = bypass_take && bypass_valid && !bypass_data[35] && bypass_data[25:24] != KIND_END;
-    wire        lagging    = rows_waiting >= LAG_LIMIT && part_words >= OUTPUT_LEVEL;
+    // The count follows the registered queue head a cycle after the take,
+    // because the block RAM output is too late for the counter.
+    wire        part_taken = state == O_CHOOSE && !choice_lost && choice_kind != KIND_END;
+    wire        lagging    = rows_waiting >= LAG_LIMIT &&
+                             (part_taken ? part_words > OUTPUT_LEVEL : part_words >= OUTPUT_LEVEL);
 
     always @(posedge pix_clk)
         if (pix_rst) begin
@@ -568,7 +571,7 @@ module fdf_blob_part #(
             end
             if (end_pending && close_valid)
                 $error("fdf_blob_part: close in the cycle of a row's end word");
-            if (part_words > queue_level)
+            if (part_words > queue_level + {9'd0, part_taken})
                 $error("fdf_blob_part: more part words counted than the close queue holds");
             if (close_valid && close_stat[47:32] != close_line)
                 $error("fdf_blob_part: part closed with a bottom line other than the line before its close");
