@@ -147,7 +147,15 @@ Bit    Flag           Set when
 5      uncertain      the set met a victim, or the part was a victim (ORed with the stripes' bit 5)
 =====  =============  ===============================================================================
 
-For the near gap flag the record builder keeps the status of the 64 newest lines that entered the pipeline, and the newest uninspected line, with its swath, that has dropped out of those 64. A line that has not entered yet counts as inspected. This is exact, because the slot that decides a blob comes at most 4 + 12 + 1 + 34 = 51 lines after the blob's bottom line entered (sections 7.1 and 7.5). Bottom + 2 is therefore always among the 64 newest lines, and the lines older than those 64 matter only through the newest uninspected one. The reach is counted in lines that entered, not in line numbers, because a forward jump of the line numbers enters one line only.
+For the near gap flag the record builder keeps the status of the 64 newest lines that entered the pipeline and the 32 newest runs of uninspected lines that have dropped out of those 64. A run is a sequence of uninspected lines of one swath that entered one after another, whatever their line numbers, and it is kept as its swath, first line and last line. A line that has not entered yet counts as inspected. The window and the runs count lines that entered, not line numbers, because a forward jump of the line numbers enters one line only. A blob never spans a run, because its own lines entered inspected, so a run meets the lines from top - 2 to bottom + 2 exactly when its first or last line does.
+
+A part is normally decided at most 4 + 12 + 1 + 34 = 51 lines after its bottom line entered (sections 7.1 and 7.5), so bottom + 2 is among the 64 newest lines and the older lines matter only through the newest uninspected one. A part that a full settled part queue holds back in the waiting store (7.5) is decided in the slot in which it leaves, which can be far later. Its flag is exact while fewer than 32 runs that start above bottom + 2 have dropped out when it is decided. The list is sized as follows:
+
+* A part is held back while the stitch stands still for the range of a loss (8.7) and until it has caught up. The part was settled at most 51 lines after its bottom line and found the queue full, so at most 48 lines lie between bottom + 2 and the first lost line. These lines hold at most 24 runs, because two runs are parted by an inspected line.
+* Every row slot from the first lost line to the end of its range is uninspected, which adds one run, and one more at each swath start within the loss.
+* The stitch catches up at several slots per line period (8.11), so a held part leaves while the lines after the loss are still among the 64 newest.
+
+This gives 25 runs for a loss within one swath. The remaining 7 cover a loss across swath starts or a further loss before the held parts have left. When every kept run starts above bottom + 2 and runs have been evicted, the flag cannot be known and is set, and the simulation reports it.
 
 8.7 Record order and uninspected ranges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,6 +231,8 @@ label map          4,096  9      2048 x 9, one per pair of stripes              
 node table         512    100    512 x 36 pseudo dual port, three side by side    3     0
 boundary queues    1,024  35     512 x 36 pseudo dual port, one per stripe pair   2     0
 uninspected lines  64     48     distributed, one read port                       0     48
+run starts         32     48     distributed, one read port                       0     24
+run ends           32     32     distributed, one read port                       0     16
 =================  =====  =====  ===============================================  ====  ========
 
 Rows 0 to 255 of the node table hold one node each. A node word has 58 bits, which are used, root, stripe (2), label (10), generation (6), parent (8), rank (4), ring (8), open count (9), closed, uncertain and a statistics entry (7). Rows 256 to 511 hold 128 statistics entries of two rows, and each entry holds the 200 bits of merged statistics (swath 16, area 24, top 32, bottom 32, left 11, right 11, peak 10, peak line 32, peak column 11, threshold 10, class 3, flags 4, stripes 4). A set takes an entry when a part closes into it while another root stays open. It returns the entry when it is decided, or when it is joined to a set that holds an entry of its own, whose entry then takes the merged statistics. A set that holds an entry has a closed node and an open root, so no more than 128 entries are ever in use. Free entries are chained through their first row.
@@ -233,6 +243,8 @@ Each boundary queue holds 256 messages of one stripe. The two stripes of a pair 
 
 For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
 
+The runs of section 8.6 are held in two distributed RAMs of 32 words, one with the swath and first line of each run and one with its last line. A line that leaves the ring is written in the next cycle. It extends the newest run when the line that left before it was also uninspected and lies in the same swath, and otherwise it starts a new run, which evicts the oldest when 32 are kept. The newest run therefore ends at the dropped line. A blob reads the runs only when its prefix is empty and its (swath, bottom + 2) lies below the dropped line. It reads them newest first, one a cycle, until a run starts at or below (swath, bottom + 2), and it is near a gap when that run lies in its swath and ends at or above top - 2. Such a blob takes one cycle more than the others for each run read, and one cycle more to end the search, so at most 33. When every kept run starts above the bound and a run has been evicted, the flag is set.
+
 The prefix is found as follows, in the order given:
 
 * an empty ring gives an empty prefix without a probe,
@@ -240,7 +252,7 @@ The prefix is found as follows, in the order given:
 * the newest entry is probed, and when it lies at or below (swath, bottom + 2) the prefix is the whole ring,
 * otherwise a binary search over the n - 1 older entries of a ring of n entries makes one probe for each bit of n - 1.
 
-A probe takes two cycles. The entry after the prefix is the last one that a search probed and found above the bound. In a burst, only a blob whose bottom line lies on the other side of an uninspected line from the bottom line of the last search needs a search of its own. The simulation counts every prefix again entry by entry and reports a difference.
+A probe takes two cycles. The entry after the prefix is the last one that a search probed and found above the bound. In a burst, only a blob whose bottom line lies on the other side of an uninspected line from the bottom line of the last search needs a search of its own. The simulation counts every prefix again entry by entry, and it compares the flag of every kept blob with a history of the uninspected lines that entered since the reset, which holds 65,536 lines. It reports a difference, a flag that was set because its runs were evicted, and a blob that lies below the history.
 
 A block RAM read of the row written in the same cycle returns an undefined word. The engine never uses such a read, and the simulation returns X for it so that a use would show.
 
@@ -249,15 +261,15 @@ The unit takes the resources in the next table, counted by ``synth_ecp5 -top fdf
 =================  =====
 Cell               Count
 =================  =====
-LUT4               3,556
-CCU2C              536
-TRELLIS_DPR16X4    48
-TRELLIS_FF         2,978
+LUT4               3,734
+CCU2C              599
+TRELLIS_DPR16X4    88
+TRELLIS_FF         3,104
 DP16KD             7
 MULT18X18D         0
 =================  =====
 
-This is 4,628 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6.
+This is 4,932 LUTs (LUT4 and two per CCU2C) against the estimate of 2,500, and 7 EBRs against 6. The runs of section 8.6 take 40 of the DPR16X4 cells, 178 LUT4, 63 CCU2C and 126 flip-flops.
 
 The RTL is to take a PART without the edge flag in one cycle, a node read or write in two, and a message that needs two finds and a join in at most 40 cycles. As built, a node read takes three cycles, a line status is read in six, a statistics entry is read in five and written in two, and a link moves statistics only when both sets hold an entry. A slot that gives more work than the 640 cycles of a line period runs on into the next one in the order of section 8.4, since the outputs are defined in slots.
 
@@ -276,7 +288,7 @@ rejected part without the edge flag                  0.7
 part with the edge flag, two per blob                40.1    14
 ===================================================  ======  =====================
 
-The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part takes one cycle more while the ring holds an entry, and it waits for the search only when an uninspected line newer than its bottom line is among the 64 newest lines, and a line has entered since the last search or such a line lies between its bottom line and that of the last search. It then needs up to 8 + 2 x 7 = 22 cycles with a full ring, which gives 26 parts per line period.
+The output of a stripe takes 7 or 8 cycles for every part that it sends, and it prepares the next part while the stitch works on the last one, so a part without the edge flag passes the whole path in at most 8 cycles. A kept part takes one cycle more while the ring holds an entry, and it waits for the search only when an uninspected line newer than its bottom line is among the 64 newest lines, and a line has entered since the last search or such a line lies between its bottom line and that of the last search. It then needs up to 8 + 2 x 7 = 22 cycles with a full ring, which gives 26 parts per line period. A blob decided after bottom + 2 has left the 64 newest lines can also read the runs, which only a part held back in the waiting store is.
 
 8.12 Protocol model
 ~~~~~~~~~~~~~~~~~~~

@@ -62,7 +62,8 @@ module fdf_stitch_record #(
                      R_SEND   = 4'd7,
                      R_ACK    = 4'd8,
                      R_LOST   = 4'd9,
-                     R_CACHE  = 4'd10;
+                     R_CACHE  = 4'd10,
+                     R_SCAN   = 4'd11;
 
     reg  [3:0]   state;
     reg          after_range;
@@ -127,6 +128,36 @@ module fdf_stitch_record #(
     reg  [31:0]  older_line;
     reg  [15:0]  newest_swath;
     reg  [31:0]  newest_line;
+
+    // ------------------------------------------------------------------------
+    // Runs of uninspected lines that left the window
+    // ------------------------------------------------------------------------
+    // A run is a sequence of uninspected lines of one swath that entered one
+    // after another, kept as its first and last line. The newest run ends at
+    // the older line above and grows in place while lines keep leaving the
+    // window uninspected. A blob never spans a run, because its own lines
+    // entered inspected, so a run meets its reach exactly when the run's
+    // first or last line does.
+    localparam integer RUNS = 32;
+
+    (* ram_style = "distributed" *)
+    reg  [47:0]  run_starts [0:RUNS-1];
+    (* ram_style = "distributed" *)
+    reg  [31:0]  run_ends [0:RUNS-1];
+    reg  [15:0]  run_swath;
+    reg  [4:0]   run_newest;
+    reg  [5:0]   run_count;
+    reg          run_evicted;
+    reg          dropped_marked;
+
+    // A line that leaves the window is written to the runs in the next
+    // cycle, from the older line, to keep the window read out of the write
+    // enables
+    reg          run_pending;
+    reg          run_follows;
+
+    wire         run_extend = run_follows && older_swath == run_swath;
+    wire [4:0]   run_index  = run_extend ? run_newest : run_newest + 5'd1;
 
     // ------------------------------------------------------------------------
     // Search for the newest uninspected line at or below bottom + 2
@@ -208,7 +239,26 @@ module fdf_stitch_record #(
     reg          found_valid;
     reg          window_hit;
     reg          older_hit;
-    wire         near_gap = window_hit || older_hit;
+    reg          late_hit;
+    wire         near_gap = window_hit || older_hit || late_hit;
+
+    // ------------------------------------------------------------------------
+    // Search of the runs for a late blob
+    // ------------------------------------------------------------------------
+    // Only a blob whose window prefix is empty and whose bound lies below the
+    // older line needs the runs. They are read newest first, one a cycle, up
+    // to the first that starts at or below the bound. When every kept run
+    // starts above it and runs were evicted, the flag is set.
+    reg          late;
+    reg  [4:0]   scan_address;
+    reg  [5:0]   scan_left;
+    reg          scan_loaded;
+    reg  [47:0]  scan_start;
+    reg  [31:0]  scan_end;
+
+    wire         scan_hit  = scan_loaded && at_most(scan_start, blob_swath_held, query_high);
+    wire         scan_near = scan_start[47:32] == blob_swath_held &&
+                             $signed({2'b00, scan_end}) >= query_low;
 
     // ========================================================================
     // Decision
@@ -255,6 +305,11 @@ module fdf_stitch_record #(
     always @(posedge clk) begin
         if (!pix_rst && !por_rst && state == R_LINE && held_row && held_uninspected)
             gaps[gap_tail] <= {held_swath, held_line};
+        if (!pix_rst && !por_rst && run_pending) begin
+            run_ends[run_index] <= older_line;
+            if (!run_extend)
+                run_starts[run_index] <= {older_swath, older_line};
+        end
     end
 
     always @(posedge clk) begin
@@ -275,9 +330,24 @@ module fdf_stitch_record #(
             gap_count       <= 7'd0;
             line_marks      <= 64'd0;
             older_valid     <= 1'b0;
+            run_newest      <= 5'd0;
+            run_count       <= 6'd0;
+            run_evicted     <= 1'b0;
+            run_pending     <= 1'b0;
+            dropped_marked  <= 1'b0;
             cache_valid     <= 1'b0;
             bucket          <= bucket_full(por_rst ? 6'd16 : depth_in_force);
         end else begin
+            if (run_pending) begin
+                run_pending <= 1'b0;
+                run_swath   <= older_swath;
+                if (!run_extend) begin
+                    run_newest  <= run_index;
+                    run_count   <= run_count + {5'd0, run_count != RUNS[5:0]};
+                    run_evicted <= run_evicted || run_count == RUNS[5:0];
+                end
+            end
+
             case (state)
             R_IDLE:
                 if (take_command) begin
@@ -336,6 +406,9 @@ module fdf_stitch_record #(
                     newest_swath <= held_swath;
                     newest_line  <= held_line;
                     line_marks   <= {line_marks[62:0], held_uninspected};
+                    dropped_marked <= gap_leaves;
+                    run_pending    <= gap_leaves;
+                    run_follows    <= dropped_marked;
                     if (gap_leaves) begin
                         gap_head    <= gap_head + 6'd1;
                         older_valid <= 1'b1;
@@ -396,16 +469,38 @@ module fdf_stitch_record #(
                     cache_above_valid <= above_valid;
                     cache_above       <= above_entry;
                 end
-                probe_entry <= gap_read;
-                found_valid <= position != 7'd0;
-                older_hit   <= older_near;
-                state       <= R_MATCH;
+                probe_entry  <= gap_read;
+                found_valid  <= position != 7'd0;
+                older_hit    <= older_near;
+                late         <= position == 7'd0 && older_valid &&
+                                !at_most({older_swath, older_line}, blob_swath_held, query_high);
+                late_hit     <= 1'b0;
+                scan_address <= run_newest;
+                scan_left    <= run_count;
+                scan_loaded  <= 1'b0;
+                state        <= R_MATCH;
             end
 
             R_MATCH: begin
                 window_hit <= found_valid && probe_entry[47:32] == blob_swath_held &&
                               $signed({2'b00, probe_entry[31:0]}) >= query_low;
-                state      <= R_DECIDE;
+                state      <= late ? R_SCAN : R_DECIDE;
+            end
+
+            R_SCAN: begin
+                scan_start   <= run_starts[scan_address];
+                scan_end     <= run_ends[scan_address];
+                scan_address <= scan_address - 5'd1;
+                scan_loaded  <= scan_left != 6'd0;
+                if (scan_left != 6'd0)
+                    scan_left <= scan_left - 6'd1;
+                if (scan_hit) begin
+                    late_hit <= scan_near;
+                    state    <= R_DECIDE;
+                end else if (scan_left == 6'd0) begin
+                    late_hit <= run_evicted;
+                    state    <= R_DECIDE;
+                end
             end
 
             R_DECIDE: begin
@@ -476,7 +571,7 @@ module fdf_stitch_record #(
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------------
-    // Checks of the window's ordering rule and reach
+    // Checks of the entry order, the search and the near gap flag
     // ------------------------------------------------------------------------
     reg         line_seen;
     wire [15:0] entering_offset = held_swath - newest_swath;
@@ -496,25 +591,47 @@ module fdf_stitch_record #(
         end
     endfunction
 
-    // The reach is counted in lines that entered, because a jump of the
-    // line numbers enters one line only.
-    reg  [47:0] entered [0:63];
-    reg  [5:0]  entered_next;
-    reg  [6:0]  entered_count;
-    wire [47:0] entered_oldest = entered[entered_next];
+    // Every uninspected line seen since the reset, as the definition of the
+    // near gap flag reads
+    localparam integer SEEN = 65536;
+
+    reg  [47:0] seen_lines [0:SEEN-1];
+    reg  [15:0] seen_next;
+    reg  [16:0] seen_count;
+    reg         scan_inexact;
+
+    // The newest seen line at or below the bound decides the flag
+    function seen_near(input [15:0] swath, input signed [33:0] low, input signed [33:0] high);
+        integer    seen_index;
+        reg        done;
+        reg [47:0] entry;
+        begin
+            seen_near = 1'b0;
+            done      = 1'b0;
+            for (seen_index = 0; seen_index < seen_count && !done; seen_index = seen_index + 1) begin
+                entry = seen_lines[seen_next - 16'd1 - seen_index[15:0]];
+                if (at_most(entry, swath, high)) begin
+                    done      = 1'b1;
+                    seen_near = entry[47:32] == swath && $signed({2'b00, entry[31:0]}) >= low;
+                end
+            end
+        end
+    endfunction
 
     always @(posedge clk)
         if (pix_rst || por_rst) begin
-            line_seen     <= 1'b0;
-            entered_next  <= 6'd0;
-            entered_count <= 7'd0;
+            line_seen  <= 1'b0;
+            seen_next  <= 16'd0;
+            seen_count <= 17'd0;
         end else begin
             if (state == R_LINE && held_row) begin
-                line_seen              <= 1'b1;
-                entered[entered_next]  <= {held_swath, held_line};
-                entered_next           <= entered_next + 6'd1;
-                if (!entered_count[6])
-                    entered_count <= entered_count + 7'd1;
+                line_seen <= 1'b1;
+                if (held_uninspected) begin
+                    seen_lines[seen_next] <= {held_swath, held_line};
+                    seen_next             <= seen_next + 16'd1;
+                    if (seen_count != SEEN[16:0])
+                        seen_count <= seen_count + 17'd1;
+                end
             end
             if (state == R_LINE && held_row && line_seen &&
                 !(entering_offset == 16'd0 ? held_line > newest_line :
@@ -525,10 +642,23 @@ module fdf_stitch_record #(
                 $error("fdf_stitch_record: prefix of %0d entries found for bottom line %0d, %0d counted",
                        position, blob_bottom_held,
                        prefix_count(gap_head, gap_count, blob_swath_held, query_high));
-            if (state == R_FOUND && entered_count[6] && entered_oldest[47:32] == blob_swath_held &&
-                $signed({2'b00, entered_oldest[31:0]}) > query_high)
-                $error("fdf_stitch_record: bottom line %0d is older than the window",
-                       blob_bottom_held);
+
+            if (state == R_FOUND)
+                scan_inexact <= 1'b0;
+            if (state == R_SCAN && !scan_hit && scan_left == 6'd0 && run_evicted) begin
+                scan_inexact <= 1'b1;
+                $error("fdf_stitch_record: near gap of bottom line %0d of swath %0d is not exact, its runs were evicted",
+                       blob_bottom_held, blob_swath_held);
+            end
+            if (state == R_DECIDE && !scan_inexact) begin
+                if (seen_count == SEEN[16:0] && !at_most(seen_lines[seen_next], blob_swath_held, query_high))
+                    $error("fdf_stitch_record: bottom line %0d lies below the lines kept for the check",
+                           blob_bottom_held);
+                else if (near_gap != seen_near(blob_swath_held, query_low, query_high))
+                    $error("fdf_stitch_record: near gap %0d of bottom line %0d of swath %0d, the lines seen give %0d",
+                           near_gap, blob_bottom_held, blob_swath_held,
+                           seen_near(blob_swath_held, query_low, query_high));
+            end
         end
 `endif
 
