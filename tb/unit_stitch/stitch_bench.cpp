@@ -494,6 +494,8 @@ public:
         refused_.clear();
         last_records_.clear();
         refuse_ = nullptr;
+        modeled_ = true;
+        expected_rtl_errors_ = 0;
         clip_ready_ = nullptr;
         stall_percent_ = 0;
 
@@ -540,8 +542,8 @@ public:
             check_oldest();
         }
         const int rtl_errors = context_->errorCount() - rtl_errors_;
-        if (rtl_errors)
-            fail("%d RTL assertions fired", rtl_errors);
+        if (rtl_errors != expected_rtl_errors_)
+            fail("%d RTL assertions fired, %d expected", rtl_errors, expected_rtl_errors_);
         return errors_ == 0;
     }
 
@@ -560,6 +562,11 @@ public:
     Stripes& stripes() { return stripes_; }
 
     void set_stall(int percent) { stall_percent_ = percent; }
+    void expect_rtl_errors(int count) { expected_rtl_errors_ = count; }
+
+    // Slots that the model never sees, for stimulus outside its reach. Their
+    // records are kept for the case to judge and not compared.
+    void set_unmodeled() { modeled_ = false; }
     void set_refuse(std::function<bool(uint64_t)> refuse) { refuse_ = std::move(refuse); }
     void set_clip_ready(std::function<bool(uint64_t)> ready) { clip_ready_ = std::move(ready); }
 
@@ -622,6 +629,8 @@ public:
             part_queue_[size_t(s)].push_back({true, StitchPart{}});
         }
 
+        if (!modeled_)
+            return;
         model_.slot(slot);
         for (const Record& record : model_.take_records())
             expected_records_.push_back(record);
@@ -850,6 +859,8 @@ private:
             got.bytes[size_t(4 + i)] = uint8_t(host_sequence_ >> (24 - 8 * i));
         ++host_sequence_;
         last_records_.push_back(got);
+        if (!modeled_)
+            return;
 
         // Dropped records are reported by the host port, never here
         if (got.bytes[0] == 0x02 && (got.bytes[1] & 0x10))
@@ -1009,6 +1020,8 @@ private:
 
     Observed            observed_;
     bool                counters_exact_  = true;
+    bool                modeled_         = true;
+    int                 expected_rtl_errors_ = 0;
     uint64_t            expected_lost_   = 0;
     unsigned long long  cycle_           = 0;
     int                 cycles_in_reset_ = 0;
@@ -1054,6 +1067,137 @@ int count_defects(const std::vector<Record>& records, uint32_t area, uint8_t str
     return int(std::count_if(records.begin(), records.end(), [&](const Record& r) {
         return r.bytes[0] == 0x01 && word_at(r, 28) == area && r.bytes[3] == stripes;
     }));
+}
+
+// ============================================================================
+// Late parts
+// ============================================================================
+// Hand-made parts handed to the stitch in a chosen slot, long after their
+// lines entered, as a part held back in a waiting store is. The model
+// decides every part within 51 lines and cannot follow, so the near gap flag
+// is judged by its definition.
+struct LatePart {
+    uint16_t swath;
+    uint32_t top;
+    uint32_t bottom;
+    uint16_t swath_at;    // the part is taken in the slot of this line
+    uint32_t line_at;
+};
+
+class LateScene {
+public:
+    void lines(uint16_t swath, uint32_t first, int count)
+    {
+        for (int i = 0; i < count; ++i) {
+            StitchSlot slot;
+            slot.row = true;
+            slot.swath = swath;
+            slot.line = first + uint32_t(i);
+            slot.clips = false;
+            slot_of_[{swath, slot.line}] = slots_.size();
+            slots_.push_back(slot);
+        }
+    }
+
+    void blank(int count)
+    {
+        for (int i = 0; i < count; ++i) {
+            StitchSlot slot;
+            slot.clips = false;
+            slots_.push_back(slot);
+        }
+    }
+
+    void uninspect(uint16_t swath, uint32_t first, uint32_t last, uint32_t step = 1)
+    {
+        for (uint32_t line = first; line <= last; line += step) {
+            StitchSlot& slot = slots_.at(slot_of_.at({swath, line}));
+            slot.inspected = false;
+            slot.cause = 0x01;
+            uninspected_.push_back({swath, line});
+        }
+    }
+
+    // A line of the blob's swath from top - 2 to bottom + 2 was seen uninspected
+    bool near(const LatePart& part) const
+    {
+        return std::any_of(uninspected_.begin(), uninspected_.end(), [&](const auto& line) {
+            return line.first == part.swath && int64_t(line.second) >= int64_t(part.top) - 2 &&
+                   int64_t(line.second) <= int64_t(part.bottom) + 2;
+        });
+    }
+
+    // Part k in stripe 0, told apart by its left column
+    void place(const std::vector<LatePart>& parts)
+    {
+        for (size_t k = 0; k < parts.size(); ++k) {
+            const LatePart& late = parts[k];
+            StitchPart part;
+            part.label = uint16_t(1 + k);
+            part.swath = late.swath;
+            part.area = late.bottom - late.top + 1;
+            part.top = late.top;
+            part.bottom = late.bottom;
+            part.left = part.right = part.peak_column = column(k);
+            part.peak = 400;
+            part.peak_line = late.top;
+            part.threshold = 100;
+            slots_.at(slot_of_.at({late.swath_at, late.line_at})).stripe[0].parts.push_back(part);
+        }
+    }
+
+    static uint16_t column(size_t k) { return uint16_t(20 + 8 * k); }
+
+    void play(Bench& bench) const
+    {
+        for (const StitchSlot& slot : slots_) {
+            bench.push(slot);
+            bench.cycles(kSlotCycles);
+        }
+        bench.settle();
+    }
+
+private:
+    std::vector<StitchSlot>                               slots_;
+    std::map<std::pair<uint16_t, uint32_t>, size_t>       slot_of_;
+    std::vector<std::pair<uint16_t, uint32_t>>            uninspected_;
+};
+
+// Every part gives one defect record with its lines and the expected near
+// gap flag, which is the definition's unless the part is listed as flagged
+void check_late(Bench& bench, const LateScene& scene, const std::vector<LatePart>& parts,
+                const std::vector<size_t>& flagged = {})
+{
+    std::vector<int> seen(parts.size(), 0);
+    for (const Record& record : bench.records()) {
+        if (record.bytes[0] != 0x01)
+            continue;
+        const uint16_t left = uint16_t(record.bytes[20] << 8 | record.bytes[21]);
+        size_t k = 0;
+        while (k < parts.size() && LateScene::column(k) != left)
+            ++k;
+        if (k == parts.size()) {
+            bench.fail("record of unknown left column %u", left);
+            continue;
+        }
+        ++seen[k];
+        const LatePart& part = parts[k];
+        const uint16_t swath = uint16_t(record.bytes[8] << 8 | record.bytes[9]);
+        const uint32_t height = uint32_t(record.bytes[22] << 8 | record.bytes[23]);
+        const uint32_t top = word_at(record, 24);
+        const bool near = record.bytes[1] & 0x02;
+        const bool want = scene.near(part) ||
+                          std::find(flagged.begin(), flagged.end(), k) != flagged.end();
+        if (swath != part.swath || top != part.top || height != part.bottom - part.top + 1)
+            bench.fail("part %zu: record of swath %u lines %u to %u, expected swath %u lines %u to %u", k, swath,
+                       top, top + height - 1, part.swath, part.top, part.bottom);
+        if (near != want)
+            bench.fail("part %zu, swath %u lines %u to %u taken at line %u: near gap %d, expected %d", k,
+                       part.swath, part.top, part.bottom, part.line_at, near, want);
+    }
+    for (size_t k = 0; k < parts.size(); ++k)
+        if (seen[k] != 1)
+            bench.fail("part %zu gave %d records", k, seen[k]);
 }
 
 // ============================================================================
@@ -1615,6 +1759,65 @@ std::vector<Case> cases()
             near += record.bytes[0] == 0x01 && (record.bytes[1] & 0x02);
         bench.require(count_type(bench.records(), 0x01) == 27, "27 defect records expected");
         bench.require(near == 9, "near gap flags differ from the drawing");
+    }});
+
+    // Parts taken long after their lines left the newest 64, with dropped
+    // runs on both sides of their reach, one of them inside it, and up to
+    // 22 dropped runs between a part's reach and its decision
+    list.push_back({"late parts and the runs that left the window", [](Bench& bench) {
+        bench.set_unmodeled();
+        LateScene scene;
+        scene.lines(39, 0, 50);
+        scene.uninspect(39, 45, 46);
+        scene.blank(2);
+        scene.lines(40, 0, 300);
+        scene.blank(2);
+        scene.uninspect(40, 60, 63);
+        scene.uninspect(40, 90, 93);
+        scene.uninspect(40, 102, 103);
+        scene.uninspect(40, 105, 107);
+        scene.uninspect(40, 115, 117);
+        scene.uninspect(40, 125, 126);
+        scene.uninspect(40, 130, 160, 2);
+        scene.uninspect(40, 200, 205);
+        scene.uninspect(40, 240, 240);
+        const std::vector<LatePart> parts = {
+            {40, 96, 100, 40, 250},   // the run from bottom + 2, dropped
+            {40, 95, 98, 40, 250},    // the run to top - 2
+            {40, 96, 99, 40, 250},    // between two runs, each one line out of reach
+            {40, 119, 122, 40, 250},
+            {40, 120, 122, 40, 250},
+            {40, 70, 80, 40, 250},    // below 21 runs that start above its reach
+            {40, 10, 20, 40, 250},    // below every run
+            {40, 236, 238, 40, 250},  // inside the window
+            {40, 190, 195, 40, 250},  // above the older line
+            {39, 40, 43, 40, 250},    // the swath before
+            {39, 30, 35, 40, 250},
+            {40, 190, 198, 40, 280},  // its bound inside the newest dropped run
+            {40, 40, 44, 40, 120},
+        };
+        scene.place(parts);
+        scene.play(bench);
+        check_late(bench, scene, parts);
+    }});
+
+    // More runs between reach and decision than the list keeps: the flag is
+    // set, and the simulation reports that it is not exact
+    list.push_back({"late part beyond the runs kept", [](Bench& bench) {
+        bench.set_unmodeled();
+        bench.expect_rtl_errors(1);
+        LateScene scene;
+        scene.lines(41, 0, 200);
+        scene.blank(2);
+        scene.uninspect(41, 20, 98, 2);
+        const std::vector<LatePart> parts = {
+            {41, 10, 12, 41, 199},
+            {41, 93, 93, 41, 199},
+            {41, 150, 152, 41, 199},
+        };
+        scene.place(parts);
+        scene.play(bench);
+        check_late(bench, scene, parts, {0});
     }});
 
     list.push_back({"token bucket, depths, rates and clips off", [](Bench& bench) {
