@@ -243,7 +243,7 @@ Each boundary queue holds 256 messages of one stripe. The two stripes of a pair 
 
 For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
 
-The runs of section 8.6 are held in two distributed RAMs of 32 words, one with the swath and first line of each run and one with its last line. A line that leaves the ring is written in the next cycle. It extends the newest run when the line that left before it was also uninspected and lies in the same swath, and otherwise it starts a new run, which evicts the oldest when 32 are kept. The newest run therefore ends at the dropped line. A blob reads the runs only when its prefix is empty and its (swath, bottom + 2) lies below the dropped line. It reads them newest first, one a cycle, until a run starts at or below (swath, bottom + 2), and it is near a gap when that run lies in its swath and ends at or above top - 2. Such a blob takes one cycle more than the others for each run read, and one cycle more to end the search, so at most 33. When every kept run starts above the bound and a run has been evicted, the flag is set.
+The runs of section 8.6 are held in two distributed RAMs of 32 words, one with the swath and first line of each run and one with its last line. A line that leaves the ring is written in the next cycle. It extends the newest run when the line that left before it was also uninspected and lies in the same swath, and otherwise it starts a new run, which evicts the oldest when 32 are kept. The newest run therefore ends at the dropped line. A blob reads the runs only when its prefix is empty and its (swath, bottom + 2) lies below the dropped line. It reads them newest first, one a cycle, until a run starts at or below (swath, bottom + 2), and it is near a gap when that run lies in its swath and ends at or above top - 2. Such a blob takes one cycle more than the others for each run read, and one cycle more to end the search, so at most 33.
 
 The prefix is found as follows, in the order given:
 
