@@ -63,7 +63,8 @@ module fdf_stitch_record #(
                      R_ACK    = 4'd8,
                      R_LOST   = 4'd9,
                      R_CACHE  = 4'd10,
-                     R_SCAN   = 4'd11;
+                     R_SCAN   = 4'd11,
+                     R_RANGE  = 4'd12;
 
     reg  [3:0]   state;
     reg          after_range;
@@ -229,8 +230,12 @@ module fdf_stitch_record #(
 
     wire         probe_step = probe_inside && at_most(probe_entry, blob_swath_held, query_high);
 
-    wire         cache_hit = (!cache_below_valid || at_most(cache_below, blob_swath_held, query_high)) &&
-                             (!cache_above_valid || !at_most(cache_above, blob_swath_held, query_high));
+    // The cache is compared with the blob as it is taken, so that the
+    // compare ends in a register ahead of the state decision.
+    wire signed [33:0] blob_high = $signed({2'b00, blob[106:75]}) + 34'sd2;
+    wire         cache_hit_next = (!cache_below_valid || at_most(cache_below, blob[199:184], blob_high)) &&
+                                  (!cache_above_valid || !at_most(cache_above, blob[199:184], blob_high));
+    reg          cache_hit;
 
     wire signed [33:0] older_signed = $signed({2'b00, older_line});
     wire         older_near = older_valid && older_swath == blob_swath_held &&
@@ -363,14 +368,7 @@ module fdf_stitch_record #(
                         depth_in_force   <= slot_clip_depth;
                         bucket           <= bucket_level;
                         gap_address      <= gap_head;
-                        if (range_ends) begin
-                            rec_data    <= range_record;
-                            rec_line    <= range_last;
-                            range_open  <= 1'b0;
-                            after_range <= 1'b1;
-                            state       <= R_SEND;
-                        end else
-                            state <= R_LINE;
+                        state            <= range_ends ? R_RANGE : R_LINE;
                     end else if (command_lost)
                         state <= R_LOST;
                     else if (blob[116:107] < blob[20:11])
@@ -383,6 +381,7 @@ module fdf_stitch_record #(
                         searched     <= gap_count != 7'd0;
                         above_valid  <= 1'b0;
                         query_high   <= $signed({2'b00, blob[106:75]}) + 34'sd2;
+                        cache_hit    <= cache_hit_next;
                         query_low    <= $signed({2'b00, blob[159:128]}) - 34'sd2;
                         gap_address  <= gap_tail - 6'd1;
                         state        <= gap_count == 7'd0 ? R_FOUND : cache_valid ? R_CACHE : R_PROBE;
@@ -517,6 +516,15 @@ module fdf_stitch_record #(
                 rec_data    <= defect_record;
                 rec_line    <= held_blob[106:75];
                 after_range <= 1'b0;
+                state       <= R_SEND;
+            end
+
+            // a range that the slot ends leaves ahead of the slot's line
+            R_RANGE: begin
+                rec_data    <= range_record;
+                rec_line    <= range_last;
+                range_open  <= 1'b0;
+                after_range <= 1'b1;
                 state       <= R_SEND;
             end
 
