@@ -182,7 +182,7 @@ The findings are listed in the next table with their fixes and the test or run t
    * - D8
      - High
      - A full waiting store of 256 parts beside bars, settled at once while the stitch runs behind the stripe under dense rows. The settled part queue held 256 words against the 257 that one slot settles, a word was overwritten, and one or two parts were never decided, counted or reported.
-     - A settled part is queued only while it leaves room for the end word of its slot and otherwise stays in the store to be settled again. An end word without room is counted and sent once the queue is empty, with its row's new parts taking the store-full flag. Every slot with a part held back also marks a later blob row, so the register set of a held part is not opened again before the part has left (specification, sections 7.5, 7.8 and 7.11).
+     - A settled part is queued only while it leaves room for the end word of its slot and otherwise stays in the store with its first decision, swath tag and top line until the queue has room. An end word without room is counted and sent once the queue is empty, with its row's new parts taking the store-full flag. Every slot with a part held back also marks a later blob row, so the register set of a held part is not opened again before the part has left (specification, sections 7.5, 7.8 and 7.11).
      - Blob path unit testbench, a full store settled behind a held stitch and a set reopened while parts are held back, with a planted fault in the marks. Top-level directed case settled_queue, in CI. runs/settled_queue.md.
    * - D9
      - High

@@ -52,4 +52,8 @@ The control shows that the dot field, the labels that run out, the provisional c
 
 ## 4. Not checked
 
-No mended RTL was run, so the case has not been seen to pass. The first fault stops the normal run, so the union beside the overflow close on line 16 and the closes on line 20 act on the present RTL only in the diagnostic run, and which of the three kinds raised each fault was not traced inside the engine. The pattern exercises the two kinds of close of the fault report at fixed columns in every stripe, at one margin, one set of link skews and one power-on fate (link A framing line 0). A close of the overflow label beside a pixel without a union, and a close of a feature that was queued but not yet classed, are not in the case.
+The first fault stops the normal run, so the union beside the overflow close on line 16 and the closes on line 20 act on the present RTL only in the diagnostic run, and which of the three kinds raised each fault was not traced inside the engine. The pattern exercises the two kinds of close of the fault report at fixed columns in every stripe, at one margin, one set of link skews and one power-on fate (link A framing line 0). A close of the overflow label beside a pixel without a union, and a close of a feature that was queued but not yet classed, are not in the case.
+
+## 5. Result after the mend
+
+At commit 7873586 the record engine reads the closed label on port 1 when a close shares its column with an overflow pixel, and its fault check is kept for the combinations that the labeler core never reports (specification 5.11). The top-ci check of `make ci` on that commit passed the case: the run ended normally after 69.8 s, all 17 records equal the model's with sequence numbers, and the six counters read the values of the case file.

@@ -65,4 +65,15 @@ A copy of each case with swath 2 cut to 40 lines gave the same failing entries i
 
 ## 3. Not checked
 
-No mended RTL was run, so the cases have not yet been seen to pass. top_loss_held_parts also shows the fault of top_loss_lost_parts, as a cause 0x10 range for line 45, whose parts are all rejected. It has no entry on lost parts, so that it turns on the held parts alone. When the fault was first seen with a lane held from the middle of a frame, the held parts had flags 0x22, where this run gives 0x20, and link B locked again at swath 2 line 80, which the whole silent frames of these cases do not reach. Each case was run with one lane, one value of P (41 and 48) and one set of link skews and clock offsets.
+top_loss_held_parts also shows the fault of top_loss_lost_parts, as a cause 0x10 range for line 45, whose parts are all rejected. It has no entry on lost parts, so that it turns on the held parts alone. When the fault was first seen with a lane held from the middle of a frame, the held parts had flags 0x22, where this run gives 0x20, and link B locked again at swath 2 line 80, which the whole silent frames of these cases do not reach. Each case was run with one lane, one value of P (41 and 48) and one set of link skews and clock offsets.
+
+## 4. Results after the mends
+
+At commit 7873586 the output rule of the blob path counts only the part words of the close queue and the rows of slots with an inspected line, and a part that the waiting store holds back keeps its first decision, swath tag and top line (specification 7.5 and 7.13). The top-ci check of `make ci` on that commit passed both cases with every entry.
+
+| Case | Run time | Result |
+|------|----------|--------|
+| top_loss_lost_parts | 105.3 s | every entry passes: 17 defect records, the six of line 38 among them, no cause 0x10 range, RECORDS_DROPPED 0, range of swath 1 lines 43 to 103 with cause 0x42 |
+| top_loss_held_parts | 97.7 s | every entry passes: 28 defect records, columns 1,000 and 1,002 of line 47 in swath 1 with class 1 and flags 0x00, none in swath 2 |
+
+The relock of link B in these cases rests on a DELAYF model whose delay was wrong above one bit time under Verilator (runs/relock_after_silent_lane.md).

@@ -435,3 +435,29 @@ At commit 0c54c5e the labeler core writes the reference crowding as a flat sum o
 | 4 | 103.96 | 102.70 | as seed 1 |
 
 Every seed is above 100 MHz and above its figure of 9ffef9f where one exists (102.82 MHz on seed 1, 99.98 MHz on seed 4).
+
+## 13. After the output rule and held part mends
+
+At commit 7873586 the output rule counts only the part words of the close queue and the rows of slots with an inspected line, with a bit of slot status carried in every end word, and a part held back in the waiting store keeps its first decision, swath tag and top line, marked in a 256 x 1 distributed RAM beside the kept words (specification 7.5, 7.11 and 7.13). The blob path with its core was synthesized with the commands of `make -C tb/blob_smoke ooc` and placed with its nextpnr command and `--threads 1` on seeds 1 to 8 side by side. The RTL of commit 8526bc9, which is that of 7ef4488 for this unit, was placed the same way on this machine and gave the figures of section 12 and runs/ooc_labeler.md section 11 exactly.
+
+| Seed | 8526bc9 | 6237f0a | 7873586 | Worst path of 7873586 starts at | Logic, routing |
+|-----:|--------:|--------:|--------:|---------------------------------|---------------:|
+| 1 | 110.04 | 97.29 (missed) | 104.05 | `unit.wait_store.class_a` | 2.12 ns, 7.49 ns |
+| 2 | 107.77 | 102.15 | 110.50 | `unit.labeler.compare_run_key` | 2.68 ns, 6.37 ns |
+| 3 | 106.83 | 93.07 (missed) | 99.51 (missed) | `unit.labeler.merge_unit.blob.from_run` | 2.12 ns, 7.93 ns |
+| 4 | 112.23 | 98.39 (missed) | 108.52 | `unit.labeler.equivalence` block RAM | 5.65 ns, 3.56 ns |
+| 5 | 105.36 | not run | 107.08 | | |
+| 6 | 107.08 | not run | 107.87 | | |
+| 7 | 104.57 | not run | 103.48 | | |
+| 8 | 105.16 | not run | 105.19 | | |
+
+At 6237f0a the count of part words was lowered straight from the close queue's block RAM output through the word's kind decode into its carry chain, which was the worst path of seeds 1, 3 and 4:
+
+```
+Info:   clk-to-q  5.05  5.05 Source unit.part.bypass_queue.memory.0.0.DOB6
+Info:                          Sink unit.part.part_write_CCU2C_B0_A0_LUT4_Z.D
+```
+
+Commit 7873586 lowers the count from the registered queue head a cycle later and compares one word higher while that word is pending, so the rule decides as before (`make unit-blob` 80 passed, 0 failed). Seed 3 then misses 100 MHz by 0.05 ns on the statistics merge loop of the labeler core, which neither change touched, with 7.93 ns of routing. Seed 1 runs from the settling decision of the waiting store, which now also writes the decision of a held part into its kept word, into the settled word. Over seeds 1 to 8 the path averages 105.8 MHz against 107.4 MHz at 8526bc9.
+
+Synthesis gives 5,617 LUT4, 689 CCU2C, 186 TRELLIS_DPR16X4, 6,194 TRELLIS_FF and 28 DP16KD, against 5,537, 693, 170, 6,171 and 28 at 8526bc9. Hold was not reported. The pix clock of the card is 75 MHz, so the slowest seed holds 33 % over it.

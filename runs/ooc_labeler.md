@@ -511,3 +511,16 @@ A lockstep testbench outside the repository drove the core of 0c54c5e and the ne
 Each figure is one placement. Hold was not reported. The five words in flight of the waiting store rest on the testbenches' check that the ready window never finds the queue empty (unit, smoke and top-level benches), not on a bound worked out for every slot. The lockstep testbench applied no pix reset in the middle of traffic and held `stripe_set_hold` low, and it compared neither the blob path nor the stitch. The RTL comments were reworded after the placements, with the logic unchanged.
 
 The random feature runs of the lockstep testbench raised `feature_fault` in both copies, in the old RTL as in the new. The labeler core reports a close of an ordinary label in the same column as a pixel of the overflow label, or the reverse, when the overflow region meets an ordinary region, and the record engine assumes that a close never shares a column with a label or a union. Port 1 then reads the record of the overflow label for the close, so the closing feature's flags are taken from the wrong record and the wrong slot is given back. A probe with legal 60-line images reproduced it, and in one of them 20 look-up answers differ from the model (class 7 with the uncertain flag but without the truncated flag). This is a fault of the feature path that the timing work did not touch, and it is listed in the README's known issues.
+
+## 12. Feature path after the close beside the overflow label
+
+Commit 393ae12 brings in the record engine that reads the closed label on port 1 when a close shares its column with an overflow pixel, and a fault check narrowed to the combinations that the labeler core never reports (specification 5.11). Its port 1 select uses the ordinary decode that the engine already formed for `here_ordinary` and `use_1`. The feature path was synthesized with the commands of `make -C tb/feature_smoke ooc` (4,859 LUT4 and 5,520 flip-flops, against 4,860 and 5,521 before) and placed with its nextpnr command and `--threads 1` on seeds 1 to 4.
+
+| Seed | 0727d58 | 393ae12 | Worst path of 393ae12 starts at |
+|-----:|--------:|--------:|---------------------------------|
+| 1 | 104.74 | 105.02 | `unit.labeler.core.compare_west_key` |
+| 2 | 107.93 | 106.80 | `unit.engine.close_queue.pop` |
+| 3 | 109.15 | 105.64 | `unit.engine.class_queue.read_pointer` |
+| 4 | 107.72 | 106.78 | `unit.labeler.core.compare_west_key` |
+
+The same figures came from the runs on commit 7873586, whose feature path is the same. `operand_1` is the worst path on no seed, and seed 3 is set by the class queue's read pointer, which the change does not touch. Hold was not reported.

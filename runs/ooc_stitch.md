@@ -144,3 +144,16 @@ The unit case "uninspected run longer than the window" gives 180 uninspected lin
 The unit is still above its estimate, with 4,249 LUTs against 2,500 and 7 EBRs against 6. The part intake (a four-way select of 188 bits), the combine logic and the node write data remain the largest users at about 570, 400 and 390 LUTs. A single queue EBR for all four stripes would save one more EBR, but its write port would take only one message per cycle against up to two from four stripes, so a long run of unions at every other column in three or four stripes at once would overflow a stripe's own queue. It was not built.
 
 The boundary queues hold 256 messages per stripe instead of 512. The line status channel now refuses a status for three cycles after each handshake, and the worst line of the unit testbench leaves its last record after 51.2 line periods instead of 48.9, against the 63 slots of the status queue. When an uninspected line leaves the ring is visible only for a blob decided after its bottom line has left the 64 newest lines, which the stripes never do, so a copy that never drops a line still passes every test. No gate-level simulation, no seeds 3 and 4 after the last change and no run on the whole image were made.
+
+## 7. Runs of late blobs in the record builder
+
+At commit caeaf9e the record builder keeps up to 32 runs of uninspected lines that have left its 64-line window, so that the near gap flag of a blob decided after its lines left the window stays exact (specification 8.6). The unit was synthesized with the commands of `make -C tb/stitch_smoke ooc` and placed with its nextpnr command and `--threads 1` on seeds 1 to 4, four runs at a time. The RTL of 8526bc9 was placed the same way.
+
+| Seed | 8526bc9 | caeaf9e | 5d17080 | Worst path of 5d17080 starts at |
+|-----:|--------:|--------:|--------:|---------------------------------|
+| 1 | 100.37 | 95.01 (missed) | 106.69 | `merged` |
+| 2 | 103.40 | 99.05 (missed) | 104.18 | `queue[1].edge_queue.read_pointer` |
+| 3 | 104.99 | 95.71 (missed) | 106.00 | `stripe` |
+| 4 | 102.86 | 109.48 | 106.84 | `queue[1].edge_queue.read_pointer` |
+
+At caeaf9e seed 1 ran from the slot fields through the decision that a slot ends the open range into the reset input of `rec_data`, and seed 3 from `query_high` through the two 34-bit compares of the search cache into the clear of `position`, each with about 7.8 ns of routing in 10.5 ns. Commit 5d17080 compares the cache with the blob as it is taken and registers the result, and loads a range record in a state of its own after R_IDLE, which costs range records one cycle. The rate figures of `make unit-stitch` are unchanged: fixed work 73.3 cycles per slot and 180.1 with a blob down every boundary, 6.2 to 10.8 cycles per part. The record builder is the worst path on no seed. The unit with the stitch engine synthesizes to 3,757 LUT4, 578 CCU2C, 88 TRELLIS_DPR16X4, 3,104 TRELLIS_FF and 7 DP16KD. Hold was not reported.
