@@ -17,7 +17,7 @@ etna-fdf is a four-channel false-defect filter for a die-to-database photomask i
 
 Test command: `make ci`
 
-`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 7 min 32 s on this machine at commit 7ef4488 (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and eighteen directed runs, six at a time (440 s), and whole-image synthesis (381 s) with the pin check and packing.
+`make ci` builds the model, then runs the checks below in four chains side by side and ends with `checks: N passed, N failed`. It needs Yosys, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13, g++ and Python 3; `.ci/run` installs the Debian packages and stops if a tool is missing. A clean run of `.ci/run` with an empty HOME took 10 min 12 s on this machine at commit f18ddf0 (20 passed, 0 failed). The longest chains are the top-level testbench with its Verilator build, seven runs and twenty-one directed runs, six at a time (593 s, 485 passed, 0 failed), and whole-image synthesis (536 s) with the pin check and packing.
 
 | Check | What it runs |
 |---|---|
@@ -57,7 +57,7 @@ What is met and what is open, with the commit and run behind each figure:
 | Units built and unit-tested | link receive and aligner, difference and filter, feature path, labeler core, blob path, stitch and record builder, host port and register file | unit testbenches in tb/unit_* |
 | Top-level records against the model | every record bit for bit, line 0 and uninspected ranges included, in the short, stitch (U shapes and blobs across one to three boundaries), stitch with other lane timing, lanes without skew, relock and resets runs; worst record latency 43 lines in the short run | `make -C tb/top ci`, tb/top/README.rst |
 | Directed top-level cases | 21 cases, each failing on the RTL before its mend, all pass: 485 passed, 0 failed with the CI modes | 7873586, `make ci` (top-ci); runs/directed_faults.md, runs/directed_blob_cases.md, runs/loss_hold_cases.md, runs/feature_overflow_case.md |
-| Whole image synthesized and packed | 89,813 logic cells of 83,640 (107.4 %), 236 block RAMs of 208, 116 multipliers of 156: does not fit | 7ef4488, `make ci` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
+| Whole image synthesized and packed | 90,891 logic cells of 83,640 (108.7 %), 236 block RAMs of 208, 116 multipliers of 156: does not fit | f18ddf0, `.ci/run` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
 | First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
 | Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 105.02, 106.80, 105.64, 106.78; blob path with its core 104.05, 110.50, 99.51 (missed), 108.52; blob core 117.66, 115.09, 112.26, 111.33; feature core 109.54, 108.18, 113.03, 112.52; stitch 106.69, 104.18, 106.00, 106.84; aligner 113.9, 112.8, 123.5; register file 119.9, 121.3, 120.6, 115.8; filter 143.4 | 393ae12, 7873586 and 5d17080, runs/ooc_labeler.md sections 11 and 12, runs/ooc_blob.md section 13, runs/ooc_stitch.md section 7, runs/ooc_link.md, runs/ooc_eth.md section 8, runs/ooc_filter.md |
 | Out-of-context timing, rx at 173 MHz and eth at 167 MHz | link receiver 196.5, 198.0, 182.7; eth_tx 168.3, 189.6, 182.5, 191.6; eth_rx 214.2, 214.3, 202.7, 198.7; host port mem 199.2, 202.2, 202.5, 228.4 and pix 123.9, 128.2, 125.9, 122.3 | runs/ooc_link.md, runs/ooc_eth.md section 8 |
@@ -66,7 +66,7 @@ What is met and what is open, with the commit and run behind each figure:
 
 Every missed target, failing test and part not yet built, with its reason:
 
-1. **The image does not fit the device.** At commit 7ef4488 it packs into 89,813 logic cells of 83,640 (107.4 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`make ci`, synth and pack). The timing repairs of runs/ooc_labeler.md section 11 added 473 cells to the 89,340 of commit eb6ea10, most of them registers of the delayed equivalence write, the key copies and the waiting store's read word. It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
+1. **The image does not fit the device.** At commit f18ddf0 it packs into 90,891 logic cells of 83,640 (108.7 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`.ci/run`, synth and pack). The held part marks of the waiting store, the part word count of the blob output and the run list of the record builder added 1,078 cells to the 89,813 of commit 7ef4488. The timing repairs of runs/ooc_labeler.md section 11 added 473 cells to the 89,340 of commit eb6ea10, most of them registers of the delayed equivalence write, the key copies and the waiting store's read word. It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
 3. **Out-of-context margins.** The blob path with its core misses 100 MHz on seed 3 at commit 7873586 (99.51 MHz, 0.05 ns) on the statistics merge loop of the labeler core, a path that the mends of the output rule and the held parts did not touch, with 7.93 ns of its 10.05 ns in routing. Seeds 1, 2 and 4 give 104.05, 110.50 and 108.52 MHz and seeds 5 to 8 103.48 to 107.87 MHz, an average of 105.8 MHz over eight seeds against 107.4 MHz before those mends (runs/ooc_blob.md section 13). The feature path meets 100 MHz on seeds 1 to 4 at commit 393ae12 (105.02 to 106.80 MHz, runs/ooc_labeler.md section 12), and the stitch at commit 5d17080 (104.18 to 106.84 MHz, runs/ooc_stitch.md section 7). The margins are 4 to 10 %, about two thirds of each worst path is routing where no block RAM starts it, and one netlist moved by up to 14 % across seeds in earlier runs, so the full device can take them back. `eth_core` meets every clock on seeds 1 to 4, but eth_tx only by 0.05 ns on seed 1 (168.3 MHz, runs/ooc_eth.md section 8).
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
