@@ -52,7 +52,7 @@ The control shows that the dot field, the labels that run out, the provisional c
 
 ## 4. Not checked
 
-The first fault stops the normal run, so the union beside the overflow close on line 16 and the closes on line 20 act on the present RTL only in the diagnostic run, and which of the three kinds raised each fault was not traced inside the engine. The pattern exercises the two kinds of close of the fault report at fixed columns in every stripe, at one margin, one set of link skews and one power-on fate (link A framing line 0). A close of the overflow label beside a pixel without a union, and a close of a feature that was queued but not yet classed, are not in the case.
+The first fault stops the normal run, so the union beside the overflow close on line 16 and the closes on line 20 act on the present RTL only in the diagnostic run, and which of the three kinds raised each fault was not traced inside the engine. The pattern exercises the two kinds of close of the fault at fixed columns in every stripe, at one margin, one set of link skews and one power-on fate (link A framing line 0). A close of the overflow label beside a pixel without a union, and a close of a feature that was queued but not yet classed, are not in the case.
 
 ## 5. Result after the mend
 
