@@ -4,7 +4,7 @@
 
 When the feature labeler of a stripe has no free label, a run without an ordinary neighbour takes the overflow label, and the overflow region meets ordinary regions without a union (specification 6.6). The labeler core then reports the close of an ordinary root in a column that holds a pixel of the overflow label, or the close of the overflow label in a column that holds an ordinary pixel or union. Specifications 5.4, 5.7 and 5.10.1 give the closing feature its own class, flags and pool slot in either case. The record engine of the feature path sets `feature_fault` whenever a close shares its column with a label or a union, and the simulation stops there.
 
-The case tests/cases/top_feature_overflow.cfg builds this from paint entries alone, with the registers of the fault report (f equal to the difference, CANDIDATE_THRESHOLD 20, MARGIN 4, CLASS_DEADLINE 32, class thresholds 100 to 130, THRESHOLD_BAR 240, THRESHOLD_LOWEST 40, CONTROL 3). Its scene is given in the next table, in columns counted from the first core column of every stripe (stripe 3 loses what lies beyond swath column 2,047).
+The case tests/cases/top_feature_overflow.cfg builds this from paint entries alone, with the registers of the fault (f equal to the difference, CANDIDATE_THRESHOLD 20, MARGIN 4, CLASS_DEADLINE 32, class thresholds 100 to 130, THRESHOLD_BAR 240, THRESHOLD_LOWEST 40, CONTROL 3). Its scene is given in the next table, in columns counted from the first core column of every stripe (stripe 3 loses what lies beyond swath column 2,047).
 
 | Lines | Content | Labeler events |
 |-------|---------|----------------|
