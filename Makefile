@@ -59,7 +59,7 @@ unit-filter: model-build
 	$(MAKE) -C tb/unit_filter test
 
 unit-eth:
-	$(MAKE) -C tb/unit_eth test
+	$(MAKE) -C tb/unit_eth test fault_hold
 
 unit-labeler: model-build
 	$(MAKE) -C tb/unit_labeler test fault-record-take fault-pending

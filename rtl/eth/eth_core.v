@@ -138,14 +138,15 @@ module eth_core #(
         .b_close(eth_tx_quiesce & ~response_waiting & ~response_busy), .b_busy(response_busy),
         .b_open(response_tx_open), .b_clear(response_tx_clear), .b_flushed(response_tx_flushed));
 
-    wire queue_tx_open, queue_tx_clear, queue_tx_flushed;
+    wire queue_pix_open, queue_tx_open, queue_tx_clear, queue_tx_flushed;
 
     // The pix side of the record queue never closes, because the queue keeps
-    // its contents through resets of both domains.
+    // its contents through resets of both domains. Its open flag tells the
+    // queue that eth_tx is neither reset nor quiesced.
     /* verilator lint_off PINCONNECTEMPTY */
     eth_cdc_guard #(.A_STAGES(2), .B_STAGES(3)) guard_queue (
         .a_clk(pix_clk), .a_rst(por_pix_rst), .a_close(1'b0), .a_busy(1'b0),
-        .a_open(), .a_clear(), .a_flushed(),
+        .a_open(queue_pix_open), .a_clear(), .a_flushed(),
         .b_clk(eth_tx_clk), .b_rst(eth_tx_rst), .b_close(eth_tx_quiesce), .b_busy(record_busy),
         .b_open(queue_tx_open), .b_clear(queue_tx_clear), .b_flushed(queue_tx_flushed));
     /* verilator lint_on PINCONNECTEMPTY */
@@ -361,7 +362,7 @@ module eth_core #(
 
     eth_record_queue record_queue (
         .pix_clk(pix_clk), .pix_rst(pix_rst), .por_pix_rst(por_pix_rst),
-        .bound(bound), .line_pulse(line_pulse),
+        .bound(bound), .crossing_open(queue_pix_open), .line_pulse(line_pulse),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
         .rec_line(rec_line), .rec_kept(rec_kept), .rec_sequence(rec_sequence),
         .pending_valid(pending_valid), .pending_swath(pending_swath),

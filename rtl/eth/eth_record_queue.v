@@ -10,6 +10,7 @@ module eth_record_queue (
     input  wire         pix_rst,
     input  wire         por_pix_rst,
     input  wire         bound,
+    input  wire         crossing_open,
     input  wire         line_pulse,
 
     input  wire         rec_valid,
@@ -105,8 +106,6 @@ module eth_record_queue (
     reg  [2:0]   order_count;
     reg  [31:0]  next_sequence;
 
-    assign rec_ready = ~pix_rst;
-
     wire arrival    = rec_valid & rec_ready;
     wire lost       = rec_data[255:248] == 8'h04;
     wire slot_free  = ~slot_valid[0] | ~slot_valid[1];
@@ -138,8 +137,14 @@ module eth_record_queue (
     wire gathered    = gather_valid | dropped;
     wire range_enter = pending_valid & ~range_held;
     wire drop_enter  = gathered & ~drop_held;
-    wire keep        = arrival & bound & slot_free & ~lost & (~gathered | drop_enter);
+    wire room        = slot_free & (~gathered | drop_enter);
+    wire keep        = arrival & bound & room & ~lost;
     wire drop        = arrival & ~keep;
+
+    // A defect record that finds no room waits while eth_tx drains the
+    // queue to a host. Without a binding or with eth_tx closed nothing
+    // drains, so it is dropped instead and the record builder never stalls.
+    assign rec_ready = ~pix_rst & ~(bound & crossing_open & ~room & ~lost);
 
     assign pending_take = ~range_held;
 
@@ -408,5 +413,14 @@ module eth_record_queue (
                 release_gray    <= to_gray(release_pointer + 9'd1);
             end
         end
+
+`ifndef SYNTHESIS
+    // With a binding, only lost records and records met by a closed eth_tx
+    // may be dropped
+    always @(posedge pix_clk)
+        if (!por_pix_rst && drop && bound && crossing_open && !lost)
+            $error("eth_record_queue: defect record of line %0d dropped while the queue drains to the host",
+                   rec_line);
+`endif
 
 endmodule

@@ -16,7 +16,7 @@ RUN_TIMEOUT := 600
 
 SHELL := /bin/bash
 
-.PHONY: all test fault counters counters_fault clean
+.PHONY: all test fault fault_hold counters counters_fault clean
 
 all: test
 
@@ -61,6 +61,27 @@ fault: $(BUILD)/obj/eth_bench $(FAULT)/obj/eth_bench
 	ETH_TEST=$(FAULT_TEST) timeout $(RUN_TIMEOUT) $(FAULT)/obj/eth_bench > $(FAULT)/test.log; \
 	    status=$$?; cat $(FAULT)/test.log; \
 	    [ $$status -eq 1 ] && grep -Eq '^0 passed, 1 failed$$' $(FAULT)/test.log
+
+# A copy of the record queue that never holds a record back drops the
+# records of a burst with a binding. The target passes only if the burst
+# test stops on the queue's own check of such drops.
+HOLD       := $(BUILD)/hold
+HOLD_RTL   := $(filter-out %/eth_record_queue.v,$(RTL)) $(HOLD)/eth_record_queue.v
+HOLD_CHECK := eth_record_queue: defect record of line
+
+$(HOLD)/eth_record_queue.v: $(ROOT)/rtl/eth/eth_record_queue.v
+	mkdir -p $(HOLD)
+	sed 's/^    assign rec_ready = .*;$$/    assign rec_ready = ~pix_rst;/' $< > $@
+	! cmp -s $< $@
+
+$(HOLD)/obj/eth_bench: $(HOLD_RTL) $(MODELS) $(TOP) eth_harness.cpp
+	mkdir -p $(HOLD)/obj
+	$(VERILATOR) -Mdir $(HOLD)/obj -o eth_bench $(TOP) $(HOLD_RTL) $(MODELS) $(abspath eth_harness.cpp)
+
+fault_hold: $(HOLD)/obj/eth_bench
+	ETH_TEST=record_burst timeout $(RUN_TIMEOUT) $(HOLD)/obj/eth_bench > $(HOLD)/test.log 2>&1; \
+	    status=$$?; cat $(HOLD)/test.log; \
+	    [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '$(HOLD_CHECK)' $(HOLD)/test.log
 
 # ----------------------------------------------------------------------------
 # Register file counters against an event count

@@ -35,6 +35,11 @@ constexpr int      kLinePeriod  = 640;         // pix cycles
 constexpr int      kClipWords   = 260;
 constexpr int      kReportLimit = 15;
 
+// pix cycles for a close of eth_tx to reach the record queue, and the
+// longest hold of a record while eth_tx runs (about three full frames)
+constexpr int      kClosedSeen  = 16;
+constexpr int      kHoldLimit   = 2400;
+
 struct Host {
     uint64_t mac;
     uint32_t ip;
@@ -1055,8 +1060,7 @@ public:
         range_taken_ = dut_->range_valid && dut_->range_ready;
         if (dut_->line_pulse)
             line_pulses_.push_back(now_);
-        if (dut_->rec_valid && !dut_->rec_ready && !dut_->pix_rst)
-            fail("rec_ready low outside a pix reset");
+        check_record_hold();
         if (dut_->pix_rst && (dut_->rec_ready || dut_->range_ready))
             fail("pix port ready while pix is in reset");
         if (record_taken_)
@@ -1070,6 +1074,34 @@ public:
             pending_ = false;
             if (dut_->bus_strobe && dut_->bus_write && live_index(dut_->bus_address) >= 0)
                 pending_ = true;
+        }
+    }
+
+    // Outside a pix reset the port holds a record back only while a binding
+    // exists and eth_tx is open, and only until eth_tx frees queue space.
+    // Once eth_tx is seen closed, records must be dropped instead.
+    void check_record_hold()
+    {
+        const bool held = dut_->rec_valid && !dut_->rec_ready && !dut_->pix_rst;
+        const bool closed = dut_->eth_tx_rst || dut_->eth_tx_quiesce_req;
+        closed_cycles_ = closed ? closed_cycles_ + 1 : 0;
+        held_cycles_ = held ? held_cycles_ + 1 : 0;
+        held_total_ += held;
+        if (!held) {
+            hold_reported_ = false;
+            return;
+        }
+        if (hold_reported_)
+            return;
+        if (!bound_model_) {
+            fail("rec_ready low outside a pix reset before any binding");
+            hold_reported_ = true;
+        } else if (closed_cycles_ > kClosedSeen) {
+            fail("record held back %d pix cycles after eth_tx closed", closed_cycles_);
+            hold_reported_ = true;
+        } else if (held_cycles_ > kHoldLimit) {
+            fail("record held back for more than %d pix cycles with eth_tx open", kHoldLimit);
+            hold_reported_ = true;
         }
     }
 
@@ -1581,6 +1613,10 @@ public:
     RecordItem taken_record_;
     int record_wait_ = 0;
     bool record_taken_ = false;
+    int closed_cycles_ = 0;
+    int held_cycles_ = 0;
+    uint64_t held_total_ = 0;
+    bool hold_reported_ = false;
     std::deque<RangeItem> ranges_;
     std::optional<RangeItem> range_active_, taken_range_;
     int range_wait_ = 0;
@@ -1897,12 +1933,22 @@ void test_binding(Bench& bench)
                 "%zu records dropped and %zu accepted before binding", bench.dropped_.size(), bench.accepted_.size());
     bench.check(bench.clip_frames_ == 0 && bench.record_frames_ == 0, "frames sent before any binding");
 
+    // Records back to back before any binding are dropped without a hold,
+    // while their ranges wait in the queue
+    for (int k = 0; k < 20; ++k)
+        bench.offer_record(7, 200 + 2 * uint32_t(k), 1, 0);
+    bench.run_until([&] { return bench.pix_idle(); }, Bench::us(40), "a record burst before binding");
+    bench.run_for(Bench::us(5));
+    bench.check(bench.dropped_.size() == 23 && bench.accepted_.empty(),
+                "%zu records dropped and %zu accepted before binding, expected 23 and 0", bench.dropped_.size(),
+                bench.accepted_.size());
+
     // no binding by reads or refusals
     bench.request(kHostB, 1, {{0x003, 0}}, {}, "STATUS read before binding");
     bench.request(kHostC, 2, {{0x119, 1}, {0x014, 1}}, {}, "refused write");
     bench.request(kHostA, 1, {{0x003, 0}}, {}, "STATUS still unbound");
     bench.wait_responses();
-    expect_counters(bench, {{0x201, 0}, {0x202, 3}}, "drops counted before binding");
+    expect_counters(bench, {{0x201, 0}, {0x202, 23}}, "drops counted before binding");
 
     // binding to host A
     bench.request(kHostA, 2, {{0x11A, 41}}, {}, "binding write from host A");
@@ -2048,21 +2094,31 @@ void test_record_burst(Bench& bench)
     bench.lines_on_ = true;
 
     // Records are offered at about four per microsecond, and the link
-    // carries about three.
+    // carries about three. With a binding the port holds them back rather
+    // than drop them, and only the lost records are dropped.
     uint32_t top = 10;
+    int lost = 0;
     for (int k = 0; k < 3000; ++k) {
         const uint16_t height = uint16_t(bench.random_() % 4);
         bench.offer_record(9, top, height, int(bench.random_() % 5) + 15);
+        if (k % 700 == 400) {
+            bench.records_.back().bytes[0] = 0x04;
+            ++lost;
+        }
         top += 1 + uint32_t(bench.random_() % 3);
         if (k % 300 == 150)
             bench.offer_range(9, top + 1, top + 2, 0x01, 3);
     }
     drain(bench, Bench::us(4000));
-    bench.check(!bench.dropped_.empty(), "no record dropped in the burst");
-    std::printf("  %s: %zu records accepted, %zu dropped, %d record frames\n", bench.name_.c_str(),
-                bench.accepted_.size(), bench.dropped_.size(), bench.record_frames_);
+    bench.check(bench.held_total_ > 0, "no record held back in the burst");
+    bench.check(bench.dropped_.size() == size_t(lost) && bench.accepted_.size() == size_t(3000 - lost),
+                "%zu records accepted and %zu dropped, expected %d and the %d lost records",
+                bench.accepted_.size(), bench.dropped_.size(), 3000 - lost, lost);
+    std::printf("  %s: %zu records accepted, %zu dropped, held back for %llu pix cycles, %d record frames\n",
+                bench.name_.c_str(), bench.accepted_.size(), bench.dropped_.size(),
+                (unsigned long long)bench.held_total_, bench.record_frames_);
     bench.check_records(false);
-    expect_counters(bench, {{0x202, uint32_t(bench.dropped_.size())}}, "RECORDS_DROPPED after the burst");
+    expect_counters(bench, {{0x202, uint32_t(lost)}}, "RECORDS_DROPPED after the burst");
 }
 
 void test_aligner_ranges(Bench& bench)
