@@ -316,27 +316,29 @@ module fdf_blob #(
         record_line        <= taken_line;
     end
 
-    reg         history_row    [0:31];
-    reg         history_first  [0:31];
-    reg  [3:0]  history_segment[0:31];
-    reg  [3:0]  history_margin [0:31];
-    reg  [31:0] history_line   [0:31];
-    reg         history_set    [0:31];
-    reg  [4:0]  history_tag    [0:31];
-    reg         history_all    [0:31];
-    reg  [4:0]  due_source     [0:31];
+    reg         history_row         [0:31];
+    reg         history_first       [0:31];
+    reg  [3:0]  history_segment     [0:31];
+    reg  [3:0]  history_margin      [0:31];
+    reg  [31:0] history_line        [0:31];
+    reg         history_set         [0:31];
+    reg  [4:0]  history_tag         [0:31];
+    reg         history_all         [0:31];
+    reg         history_uninspected [0:31];
+    reg  [4:0]  due_source          [0:31];
 
     wire [4:0] due_slot = record_slot[4:0] + 5'd4 + {1'b0, record_margin};
 
     always @(posedge pix_clk)
         if (record) begin
-            history_row[record_slot[4:0]]     <= record_row;
-            history_first[record_slot[4:0]]   <= record_first;
-            history_segment[record_slot[4:0]] <= record_segment;
-            history_margin[record_slot[4:0]]  <= record_margin;
-            history_line[record_slot[4:0]]    <= record_line;
-            history_set[record_slot[4:0]]     <= record_set;
-            history_tag[record_slot[4:0]]     <= record_tag;
+            history_row[record_slot[4:0]]         <= record_row;
+            history_first[record_slot[4:0]]       <= record_first;
+            history_segment[record_slot[4:0]]     <= record_segment;
+            history_margin[record_slot[4:0]]      <= record_margin;
+            history_line[record_slot[4:0]]        <= record_line;
+            history_set[record_slot[4:0]]         <= record_set;
+            history_tag[record_slot[4:0]]         <= record_tag;
+            history_uninspected[record_slot[4:0]] <= record_uninspected;
             if (record_row)
                 due_source[due_slot] <= record_slot[4:0];
         end
@@ -415,7 +417,7 @@ module fdf_blob #(
     reg  [3:0] context_track_margin, context_track_segment;
     reg  [3:0] context_row_segment, context_row_margin;
     reg  [31:0] context_row_line;
-    reg        context_row_set, context_row_all;
+    reg        context_row_set, context_row_all, context_row_blank;
     reg  [4:0] context_row_tag;
     reg        pending_valid;
     reg  [4:0] pending_tag;
@@ -433,6 +435,7 @@ module fdf_blob #(
             context_row_set       <= history_set[source_index];
             context_row_tag       <= history_tag[source_index];
             context_row_all       <= history_all[context_source];
+            context_row_blank     <= history_uninspected[context_source];
         end
         if (context_late) begin
             pending_valid <= pending_write != pending_read;
@@ -520,7 +523,7 @@ module fdf_blob #(
             row_before_tag   <= row_tag;
             row_before_line  <= row_line[15:0];
             row_sweep        <= mark_row;
-            row_uninspected  <= context_uninspected;
+            row_uninspected  <= context_uninspected || (context_due && context_row_blank);
         end
     end
 

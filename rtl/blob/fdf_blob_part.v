@@ -264,10 +264,13 @@ module fdf_blob_part #(
     // stripes in less than two slots, so every record is still read within
     // the 8 slots of lag that the quarantine covers.
     // Rows of uninspected slots are not counted, because the stitch waits
-    // for the range of such a slot however fast it runs. The word of a
-    // waiting part counts, because the store releases that part later. Lost
-    // lines of one swath gather in one range, which leaves as a LOST message
-    // before the END of the row or before a lost part of another swath.
+    // for the range of such a slot however fast it runs, and neither are
+    // the rows that label the blank candidate row of such a slot, because
+    // they issue no label. The end word carries one bit for both. The word
+    // of a waiting part counts, because the store releases that part later.
+    // Lost lines of one swath gather in one range, which leaves as a LOST
+    // message before the END of the row or before a lost part of another
+    // swath.
     localparam [3:0] O_RELEASE = 4'd0,
                      O_SETTLED = 4'd1,
                      O_BYPASS  = 4'd2,
