@@ -418,7 +418,7 @@ module eth_record_queue (
     // With a binding, only lost records and records met by a closed eth_tx
     // may be dropped
     always @(posedge pix_clk)
-        if (!por_pix_rst && drop && bound && crossing_open && !lost)
+        if (drop && bound && crossing_open && !lost)
             $error("eth_record_queue: defect record of line %0d dropped while the queue drains to the host",
                    rec_line);
 `endif
