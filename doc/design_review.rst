@@ -6,7 +6,7 @@ etna-fdf Design Review
 
 The plan of the card was reviewed against the requirements in one round, from three separate readings: ordinary operation, then limits with errors and mode changes, then the budgets. Each reading had only the requirements and the plan. It worked concrete cases through the plan step by step (rates, buffer depths, clock crossings, resources and pins), recomputed the budgets, and kept only faults that it could show with a failing case. A later reading of the fixed plan found five more cases, listed as S1 to S5. The plan was fixed for every finding, and no requirement was eased.
 
-The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D10.
+The model checks and the work on the units found further cases, which the specification records as model findings, as disagreements that were settled, or as open problems. They are listed as M1 to M5 (the union-find pipeline), P3 to P6 (the stitch protocol, whose findings F1 and F2 are the case of R5) and D1 to D11.
 
 The last column names the tests and runs that exist in the repository for each case. Their results are given in the section or run record that owns them. A case is marked planned where nothing exists yet.
 
@@ -87,8 +87,8 @@ The findings are listed in the next table with their fixes and the test or run t
    * - S3
      - High
      - Records dropped at a full queue leave their lines reported as inspected. 40 kept blobs closing per line for 100 lines make 128 KB, and gigabit Ethernet carries 107 KB in that time. An uninspected range can be lost the same way.
-     - A dropped record's line extent is merged into a pending uninspected range, held in reserved storage that cannot overflow and sent ahead of defect records.
-     - Host port unit testbench (tb/unit_eth), a record burst beyond the link rate. Stitch unit testbench, the worst line with 1,024 records, which passes at commit 9ffef9f with the line status never refused and the last record 51.2 line periods after the line (tb/unit_stitch). The top-level directed case burst, in CI, closes 170 blobs on every third line and checks every record against the model or a cause 4 range.
+     - A dropped record's line extent is merged into a pending uninspected range, held in reserved storage that cannot overflow and sent ahead of defect records. With a host binding the port now holds the record builder at a full queue instead (D11), and a burst beyond the rule of specification 3.7 is given up at the blob output, whose lost lines take the same path.
+     - Host port unit testbench (tb/unit_eth), a record burst beyond the link rate held back at the port. Stitch unit testbench, the worst line with 1,024 records, which passes at commit 9ffef9f with the line status never refused and the last record 51.2 line periods after the line (tb/unit_stitch). The top-level directed case burst, in CI, closes 170 blobs on every third line and checks every record against the model or a cause 4 range.
    * - S4
      - High
      - A pix reset discards defects from lines already accepted as good, such as a defect in the candidate delay or a blob waiting for its class.
@@ -194,6 +194,11 @@ The findings are listed in the next table with their fixes and the test or run t
      - 30 and 31 kept one-pixel blobs per line over 100 lines, within the record rate of specification 3.7. The record builder searched the near-gap window in seven 2-cycle probes for every part, so the stitch passed about 29 parts per line period, and the output rule gave parts up.
      - The near-gap search is skipped when the window holds no uninspected line and is otherwise shortened, and the output rule gives parts up from 24 words. The stitch passes at least 57 kept parts per line period (specification, sections 3.7, 7.13 and 8.11).
      - Stitch unit testbench, rate and burst cases. Top-level directed cases record_rate and record_rate_full, in CI. runs/record_rate.md.
+   * - D11
+     - High
+     - MARGIN 12, 28 kept one-pixel blobs on each of lines 30 to 45 of a swath of 216 lines, and no frame of link B for lines 48 to 88. The parts of lines 31 to 45 close in rows of the loss, and the stitch waits for the range until line 89 is put out. It then passed them at up to 70 per line period while the link takes 31, the record queue dropped records that found both staging slots full, and 446 of 448 records arrived with two cause 4 ranges of line 45. With 30 blobs per line on lines 29 to 44 and lines 47 to 105 lost, 463 of 480 arrived. The output rule of the blob path had only 6 line periods after the range for the same parts, because the rows that label the blank lines of the loss were counted.
+     - With a host binding and eth_tx open, the host port holds ``rec_ready`` low while its staging has no room, and drops records only without a binding, while eth_tx is closed and for lost records. The output rule no longer counts the 4 + m rows that label blank candidate rows, which gives the stitch 4 + m + 6 line periods after the range. The limits that remain are given in specification, sections 7.12 and 7.13, and the stitch lag in 8.11.
+     - Host port unit testbench, record_burst and binding, every test checking the hold, and fault_hold, which must stop on the check of a record dropped with a binding. Blob and stitch unit testbenches and the top-level CI set. runs/record_hold.md.
 
 3 Points left to the specification
 ----------------------------------

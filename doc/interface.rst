@@ -231,9 +231,10 @@ Bit    Cause
 1      reference line missing or failed its CRC
 2      no free line store slot
 3      one stream led the other by more than eight lines
-4      defect records of these lines were dropped, because the record queue
-       was full or no host binding existed, or blob parts of these lines were
-       given up behind a busy record builder
+4      defect records of these lines were dropped, because no host binding
+       existed or the record queue was full while the Ethernet transmit domain
+       was closed for a reset, or blob parts of these lines were given up
+       behind a busy record builder or a full record queue
 5      results of these lines were lost to a reset of the pixel domain
 6      a link was retraining
 7      reserved, zero
@@ -385,9 +386,9 @@ Address        Name                       Counts
 0x201          CLIPS_LOST                 admitted clip requests lost at a full request queue or a reset of
                                           pix or mem, plus one for every clip frame lost from the clip buffer
                                           at a reset of mem or eth_tx
-0x202          RECORDS_DROPPED            defect records dropped at a full record queue or sent before any
-                                          host binding existed, plus one for every range of blob parts given
-                                          up in a stripe
+0x202          RECORDS_DROPPED            defect records sent before any host binding existed or dropped at a
+                                          full record queue while the Ethernet transmit domain was closed for
+                                          a reset, plus one for every range of blob parts given up in a stripe
 0x203          UNINSPECTED_LINES          lines handed to the stripes as uninspected, pushed lines and the
                                           number of an empty slot included while the swath has not ended.
                                           The lines of a gap after its first line and the lines reported
@@ -477,8 +478,10 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - A freed feature label waits 48 lines in quarantine before the free list reissues it, which covers the candidate delay, the class deadline and two slots (specification, section 5.9), so a blob that looks it up in that time finds the old feature's class. A look-up that finds another generation, or a label that has left quarantine, is stale. It gives the lowest threshold and sets flag bit 5. A label is never freed and reissued in the same line.
    * - Two records at the record queue
      - Defect records enter the record queue in the order in which the record builder hands them over (specification, section 8.7). Record sequence numbers follow the order of entry. When several items enter in one cycle, a range from the aligner comes first, then the cause 4 range of dropped records, then the defect record. An uninspected range of a slot comes before the defect records of that slot, and the cause 4 range that covers a dropped record comes before the next defect record that the queue accepts.
+   * - Defect record at a full record queue
+     - With a host binding, and while the Ethernet transmit domain is not closed for a reset, the record waits in the record builder until the queue has room, and nothing is dropped. The record builder and the stitch stop meanwhile, and the stripes give up blob parts that cannot wait (cause bit 4, specification, sections 7.13 and 10.6). Without a binding, or while that domain is closed, the record is dropped and counted in RECORDS_DROPPED.
    * - Record drop while an uninspected range is pending
-     - The dropped record's lines are merged into the pending range with cause bit 4, which then runs from the earlier first line to the later last line, with their swath numbers. A range with other cause bits stays as it is. The cause 4 range has a register of its own, and the aligner's ranges are held in four slots, the last of which is widened when all are in use, so no range is lost (specification, section 10.7). The cause 4 range enters the queue ahead of the next defect record that the queue accepts, and a record that arrives while it cannot enter is dropped into it as well.
+     - The dropped record's lines are merged into the pending range with cause bit 4, which then runs from the earlier first line to the later last line, with their swath numbers. A range with other cause bits stays as it is. The cause 4 range has a register of its own, and the aligner's ranges are held in four slots, the last of which is widened when all are in use, so no range is lost (specification, section 10.7). The cause 4 range enters the queue ahead of the next defect record that the queue accepts. A defect record that arrives while it cannot enter waits as at a full queue, or is dropped into it when no binding exists or the Ethernet transmit domain is closed.
    * - Records in the record queue at a reset of the Ethernet transmit domain
      - The queue keeps them. Sending resumes at the first record that has not left in a whole frame, so no record is lost and none is sent twice. Clip frames held at the reset are lost and counted in CLIPS_LOST.
    * - Clip request at a full request queue

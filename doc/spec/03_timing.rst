@@ -31,7 +31,7 @@ Each domain absorbs the offset at its own boundary as follows:
 * rx_a and rx_b are divided from their own lane clocks, so link receive has no offset against its data.
 * The aligner starts a stripe line only when both streams have delivered it, and pix waits between lines. The line stores hold 11 lines per stream, which covers an eight-line lead, one line of phase between the links, and one line each being read and written (section 2).
 * The mem domain writes a scan line in at most 551 of its 1,066.7 cycles per line (section 9).
-* The host port is decoupled by its record queue and clip buffer, and records never stall the pixel pipeline (section 10).
+* The host port is decoupled by its record queue and clip buffer. A full record queue can hold up the stitch and record builder, but never the stripes (section 10.6).
 
 3.3 Receive side
 ~~~~~~~~~~~~~~~~
@@ -63,13 +63,15 @@ close reported in the next slot                        1
 waiting store, at most the class deadline plus 2       34
 end-of-line work overlapped with the next line         1
 stitch, a merged blob closes with its last part        1
+stitch waiting for the range of a link loss            65
+records held upstream of a full record queue           26
 record batching, a frame at least every 4 lines        4
 record queue drained at 31 records per line            9
 clip or response frame already on the wire             2
-total                                                  72
+total                                                  163
 =====================================================  =============
 
-The total of 72 line periods is 614 us and leaves 1,976 line periods of margin, with the margin m at its largest value of 12 (section 7.1) and the class deadline at 32 (section 7.5). The queue term assumes a full record queue of 256 records (8 KB), drained at the full link rate because records are sent before clips. A record that finds the queue full is dropped, and its lines are reported in an uninspected range that is sent ahead of the defect records, so that the bound applies to the range record in its place. The bound assumes that a host binding exists. Before the first accepted register write no record is sent, and every record is counted as dropped (interface specification, section 3.1).
+The total of 163 line periods is 1.39 ms and leaves 1,885 line periods of margin, with the margin m at its largest value of 12 (section 7.1) and the class deadline at 32 (section 7.5). The stitch takes no row of a lost line before the aligner has offered its range, which the aligner does at the latest when the range has reached 64 lines (section 2.8), so the wait ends 65 line periods after the first lost line at the latest. The queue term assumes a full record queue of 256 records (8 KB), drained at the full link rate because records are sent before clips. While the queue is full and a host binding exists, records wait in the record builder and the stitch instead of being dropped (section 10.6). After a wait for a range they wait at most until the output rule of section 7.13 applies, 4 + m + 6 = 22 line periods after the range, and then for the 24 words of parts that each stripe still passes, 96 records at 31 per line period or 3.1 line periods more. Without a wait the output rule applies after 6 line periods, so the upstream term is 26 in either case. A part that a stripe gives up is reported by a range record in its place, to which the bound applies. The bound assumes that a host binding exists. Before the first accepted register write no record is sent, and every record is counted as dropped (interface specification, section 3.1).
 
 3.6 Ethernet throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -96,8 +98,12 @@ A record takes 1,098 / 32 = 34.3 bytes on the wire in a full frame. Records are 
 3.7 Record bursts
 ~~~~~~~~~~~~~~~~~
 
-Records are produced when blobs close, and closes are not spread evenly. The worst line closes a one-pixel blob on every other column, which is 1,024 records in one line period. No queue of useful size holds such a line, so the design reports what it cannot send instead. A burst of r records per line over L lines is sent without loss when (r - 31) x L stays within the 256 records of the record queue. At 40 records per line the queue fills after 29 lines, and 100 lines of such a burst (128 KB) exceed the 107 KB that the link carries in that time. Every record dropped at the full queue is counted, and its lines are merged into an uninspected range with cause bit 4, which is kept in reserved storage that cannot overflow (section 10).
+Records are produced when blobs close, and closes are not spread evenly. The worst line closes a one-pixel blob on every other column, which is 1,024 records in one line period. No queue of useful size holds such a line, so the design reports what it cannot send instead. A burst of r records per line over L lines is sent without loss when (r - 31) x L stays within the 256 records of the record queue. At 40 records per line the queue fills after 29 lines, and 100 lines of such a burst (128 KB) exceed the 107 KB that the link carries in that time.
 
-The record queue is the only limit on such a burst, because the path from the stripes to the queue passes parts faster than the link sends records. A part without the edge flag takes at most 8 pix cycles, set by the stripe's output, and every slot takes 73 cycles of fixed work in the stitch, or 180 when a blob runs down every boundary (section 8.11). The path therefore passes (640 - 180) / 8 = 57 parts per line period at the least and (640 - 73) / 8 = 70 without boundary blobs, against the 31 records of the link. A burst within the rule above leaves at most 256 records more than the link has sent, so the stitch runs at most 256 / 57 + 1 = 5.5 slots behind the stripes. A stripe gives up parts only when the stitch runs 6 slots behind (section 7.13), so no part of such a burst is given up. Beyond the rule records are lost in any case. A stripe then gives parts up only after more than 5 x 57 = 285 parts have arrived beyond the rate of the path, and their lines are reported in the same cause 4 range.
+The record queue is the only limit on such a burst, because the path from the stripes to the queue passes parts faster than the link sends records. A part without the edge flag takes at most 8 pix cycles, set by the stripe's output, and every slot takes 73 cycles of fixed work in the stitch, or 180 when a blob runs down every boundary (section 8.11). The path therefore passes (640 - 180) / 8 = 57 parts per line period at the least and (640 - 73) / 8 = 70 without boundary blobs, against the 31 records of the link. A burst within the rule above leaves at most 256 records more than the link has sent, so the queue always has room and the stitch runs at most 256 / 57 + 1 = 5.5 slots behind the stripes. A stripe gives up parts only when 6 counted rows wait for the stitch (section 7.13), so no part of such a burst is given up.
+
+Beyond the rule the queue fills. With a host binding the host port then holds the record builder until the queue has room, rather than drop records (section 10.6), and the stitch passes records at the 31 per line period of the link. While it is held the stitch works on no slot, the stripes go on and their messages queue up, and the stitch falls behind them until 6 counted rows wait. The stripes then give up the parts that they cannot pass in time (section 7.13), so a burst beyond the rule is given up at the blob output and not at the record queue. Each stripe gathers the lines of its lost parts into LOST messages, which the host port counts in RECORDS_DROPPED and reports in an uninspected range with cause bit 4. That range is kept in reserved storage that cannot overflow and is sent ahead of the next defect record (section 10.7). A record is dropped at the queue itself only without a host binding or while eth_tx is closed for a reset.
+
+The stitch is also held while it waits for the range of a link loss (section 8.7), and the parts of the first 5 + m rows of the loss then wait in the stripes. Once the range has come, the stitch passes them at the rate of the link behind a full queue. The rows of the loss and the 4 + m rows after it are not counted, so the stitch has 4 + m + 6 line periods for them. Section 7.13 shows that this is enough for a burst within the rule and gives its limits.
 
 While records take the link, clip frames wait in the 4 KB clip buffer and clip requests wait in their queue (section 9). The clips are delayed, not lost, unless the request queue fills.

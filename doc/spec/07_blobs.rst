@@ -318,7 +318,7 @@ The following cases are handled on the safe side and are counted, but they lose 
 * The last m - g candidate rows of a segment that another segment follows after g < m blank slots are crowded.
 * A part taller than 65,535 lines gets a wrong top line, because its lines are kept modulo 65,536.
 * A swath that shares its register set with a later swath and reaches line 65,536, which needs gaps of thousands of lines within 52 slots of the set's opening or while the next opening is held, gives its parts wrong lines, because they are taken to lie below 65,536 (7.8).
-* A result that leaves the path after 32 or more later swath starts gets a wrong swath number, because its swath tag has five bits (7.8). This needs swaths of a few lines while the stitch runs more than 11 slots behind.
+* A result that leaves the path after 32 or more later swath starts gets a wrong swath number, because its swath tag has five bits (7.8). This needs swaths of a few lines while the stitch runs more than 11 slots behind, as it does while it waits for the range of a link loss (8.11).
 
 The counters printed by the acceptance run show no stale label, no full store, no provisional class and one crowded part.
 
@@ -326,9 +326,9 @@ The oldest unfinished line of 7.7 errs towards the older line while the stitch i
 
 A part that the path gives up behind a slow stitch is reported by its lines and not by a record (7.13). An edge part or an overflow part that finds 508 words in the close queue is given up too, and the stitch then keeps the node of such an edge part open until a pix reset, so the rest of its blob is not decided. A waiting part given up at its close still enters the store, and its record can still follow.
 
-The output rule of 7.13 does not count rows of slots with an uninspected line. A part released before or during a wait of the stitch for the range of a link loss is therefore read more than 8 slots after its release, as late as the end of the wait plus the time that the stitch takes for the rows of the loss. Its record stays intact as long as the stripe has not issued its label again. The rows of a loss label no candidates apart from the first 4 + m, so labels are issued again only after the loss, and the first-in first-out free list (6.6) then hands out every label that was free or quarantined at the part's close before that label. A part held back in the store by a full settled part queue (7.5) is read later still, under the same condition. A record read late for any other reason is intact only while the stripe has not handed out its other 1,021 labels since the close, which at r closes per line in the stripe takes 1,021 / r lines, lost parts included.
+The output rule of 7.13 counts neither the rows of slots with an uninspected line nor the 4 + m rows after them that label their blank candidate rows. A part released before or during a wait of the stitch for the range of a link loss is therefore read more than 8 slots after its release, as late as the end of the wait plus the time that the stitch and the host port take for the rows of the loss and their records. Its record stays intact as long as the stripe has not issued its label again. The rows of a loss label no candidates apart from the first 4 + m, and the 4 + m rows after it label blank lines, so labels are issued again only from the row that labels the first line after the loss. The first-in first-out free list (6.6) then hands out, before that label, every label that was free or quarantined at the part's close. These are at least 1,022 - 258 = 764 labels, because at most 512 / 2 + 2 = 258 roots, the part's own among them, are open at once over 512 columns (counted as in 5.10), and a row issues at most 256 labels, so the record is intact when it is read before the third row that issues labels after the loss begins. Within the rule of 3.7 the parts of the first 5 + m rows of a loss are read before that (7.13). A part that the store releases in a later row of the loss can be read up to 4 + m + 6 line periods after the range, while up to six rows issue labels, and its record is then intact only while its stripe issues fewer than 764 labels in those rows, about 128 a row. A part held back in the store by a full settled part queue (7.5) is read later still, under the same conditions. A record read late for any other reason is intact only while the stripe has not handed out its other 1,021 labels since the close, which at r closes per line in the stripe takes 1,021 / r lines, lost parts included.
 
-More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 63 slots behind the stripes (8.11). More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
+More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 90 slots behind the stripes (8.11). More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
 7.13 Lost parts
 ~~~~~~~~~~~~~~~
@@ -343,19 +343,25 @@ close              the close queue holds 448 words or more                      
                                                                                    7.5, without the edge flag,
                                                                                    other than an overflow part
 close              the close queue holds 508 words or more                         every part
-output             6 or more blob rows of slots with an inspected line wait for    parts without the edge flag,
-                   their END to be taken by the stitch, and the close queue        other than an overflow part
-                   holds 24 words of parts or more
+output             6 or more counted blob rows (below) wait for their END to be    parts without the edge flag,
+                   taken by the stitch, and the close queue holds 24 words of      other than an overflow part
+                   parts or more
 =================  ==============================================================  ============================
 
 Every part that closes in a blob row ends on the line before the close and carries the swath tag of that line (7.8). The parts lost at their close in one row are therefore written as one lost word, which holds their register set, their swath tag and their smallest top line, ahead of the row's end word, which holds the bottom line. Both lines are kept modulo 65,536 and rebuilt as the lines of a part (7.8), so the range keeps its own swath and lines while later swaths of the same set pass through the path. A lost word and an end word always fit, because no close is written from 508 words on. A part lost at the output has its record read for its lines as usual, and its statistics are not used.
 
 Lost lines of one swath gather in one range, from the smallest top line to the largest bottom line. The range leaves as a LOST message with its swath, top line and bottom line, ahead of the END of the row or ahead of a lost part of another swath. The stitch passes it on in its place among the PARTs, and the host port drops it as a record (8.6, 10.6), so that it counts once in RECORDS_DROPPED and its lines enter the cause 4 range that precedes the next accepted defect record.
 
-The output rule counts only the rows of slots whose line was inspected. The stitch takes no row of a slot with an uninspected line before the range of that line has arrived (8.7), so while it waits for the range of a link loss the rows of the loss pile up however fast the stitch runs. They include the first 4 + m rows of the loss, which still label candidate rows of lines taken before it, and rows that hand on parts released from the store. The end word of each row carries a bit for an uninspected line, and the count of rows goes down only when the stitch takes an END without that bit. The words of parts are counted in every row, and the word of a part that enters the store counts as well, because the store releases that part later. A dense row alone keeps the output busy for a few slots and loses no parts.
+The output rule counts a blob row only when the line of its own slot and the line of the candidate row that it labels (7.1) were both inspected. The stitch takes no row of a slot with an uninspected line before the range of that line has arrived (8.7), so while it waits for the range of a link loss the rows of the loss pile up however fast the stitch runs. They include the first 4 + m rows of the loss, which still label candidate rows of lines taken before it, and rows that hand on parts released from the store. The 4 + m rows after the loss label the blank candidate rows of its lines, in which f is 0 and no pixel is a candidate while CANDIDATE_THRESHOLD is above 0, so they issue no label and close no part. As for the rows of a loss, no record can be overwritten in them, and parts released from the store rely on the free list (7.12). The end word of each row carries one bit for both kinds of row, and the count of rows goes down only when the stitch takes an END without that bit. The words of parts are counted in every row, and the word of a part that enters the store counts as well, because the store releases that part later. A dense row alone keeps the output busy for a few slots and loses no parts.
 
-Once the output rule applies, each stripe sends at most the 24 words of parts left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots. A record is therefore read at most 6 + 1.7 = 7.7 slots after its part was released, not counting slots with an uninspected line, and the quarantine of 7.4 covers this when no such slot lies in between. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
+Once the output rule applies, each stripe sends at most the 24 words of parts left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots while the host port takes their records at once. A record is therefore read at most 6 + 1.7 = 7.7 slots after its part was released, not counting the slots of rows that are not counted, and the quarantine of 7.4 covers this when no such slot lies in between. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Beyond the rule the record queue is full as well, and the host port takes the 96 records at the link's 31 per line period (10.6), so a record can be read up to 6 + 96 / 31 = 9.1 slots after its part was released. That is one slot more than the quarantine covers at a class deadline of 32, and a part that the store releases at a deadline above 30 can then find its label issued again. This needs a free list that is empty when the label leaves quarantine, which takes (1,022 - 258) / 42 = 18 or more closes per line in the stripe, and the core reports such a read (6.10.1). Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
 
-After a wait for a range, the stitch takes the rows of the loss at 73 cycles of fixed work each (8.11) together with their parts, while rows of inspected lines pile up behind them again. Parts close only in the first 4 + m + 1 rows of a loss, whose candidate rows are the last 4 + m lines before it and the first line of the loss. The first 4 + m + 1 rows after the loss hold no part for the same reason, so every word of a part in the queue then lies in those first rows of the loss. Six rows of inspected lines wait about 3,700 pix cycles after the range has come, at the end of the sixth slot. A part of the rows of the loss can therefore be lost only when the stitch has not read those rows by then, which needs more than (3,700 - 73 x (5 + m)) / 8 parts closed or released in them, at 8 cycles a part. That is about 380 parts, or 42 per line over the 5 + m lines before the loss, at the default margin of 4, and 310 parts, or 18 per line, at a margin of 12.
+After a wait for a range, the stitch takes the rows of the loss at 73 cycles of fixed work each, or up to 180 for its first 4 + m rows (8.11), together with their parts, and the host port takes their records at the link's 31 per line period once its queue is full (10.6). The range comes when the first line after the loss is put out (2.8). The rows of the loss and the 4 + m rows after it are not counted, so the output rule applies at the earliest when the sixth counted row after them has ended, 4 + m + 6 line periods after the range, which is 14 at the default margin of 4 and 22 at a margin of 12.
+
+Parts close only in the first 5 + m rows of a loss, whose candidate rows are the last 4 + m lines before it and the first line of the loss, and the rule of 3.7 allows N = 31 x (5 + m) + 256 records in those rows, 535 at margin 4 and 783 at margin 12. A wait of 9 line periods or more drains the record queue. The stitch then passes these parts at 57 per line period (3.7) until the queue is full and at 31 from then on, so the last of them has entered the queue max(N / 57, (N - 256) / 31) line periods after the range, 9.4 and 17.0, inside the 14 and 22. The first row after the loss that issues labels starts 4 + m line periods after the range, so these parts are also read before the second such row has ended (7.12). The margins rest on the queue being empty when the range comes, and a shorter wait, which leaves records of earlier rows in the queue, is not covered by this count.
+
+A stripe keeps the parts of those rows that are settled at their close only while its close queue holds fewer than 448 words (the first rule of the table). During the wait the queue also holds one end word for every row since the stitch stopped, so a stripe keeps about 430 words of parts of the first 5 + m rows, and a burst within the rule that closes more than that in one stripe loses the rest at its close.
+
+The store can also release parts in the later rows of the loss, parts that closed before the loss or in its first rows and waited for their class. The stitch reaches them at 73 cycles a row after the parts of the first rows, and once the 4 + m + 6 line periods have passed, the output rule gives them up when 24 words of parts that closed after the loss wait in their stripe. After N records in the first rows of a loss of 64 lines, the stitch reaches about row 50 of the loss in time at margin 4 and row 60 at margin 12. In all at most 256 + 31 x (10 + m) records of the rows of a loss, 690 at margin 4 and 938 at margin 12, enter the record queue before the output rule applies.
 
 A lost part still counts in BLOB_PARTS and in the counters of its close. The model has no stitch rate and loses no part, so lost parts are checked in the unit testbenches, where every part that the model gives and the path does not must lie in a LOST range.

@@ -153,7 +153,7 @@ A part is normally decided at most 4 + 12 + 1 + 34 = 51 lines after its bottom l
 
 * A part is held back while the stitch stands still for the range of a loss (8.7) and until it has caught up. The part was settled at most 51 lines after its bottom line and found the queue full, so at most 48 lines lie between bottom + 2 and the first lost line. These lines hold at most 24 runs, because two runs are parted by an inspected line.
 * Every row slot from the first lost line to the end of its range is uninspected, which adds one run, and one more at each swath start within the loss.
-* The stitch catches up at several slots per line period (8.11), so a held part leaves while the lines after the loss are still among the 64 newest.
+* Within the rule of 3.7 the stitch has caught up about 25 line periods after the range, after the parts of the first rows of the loss at the rate of the link and the other rows at several slots per line period (7.13, 8.11), so a held part leaves while the lines after the loss are still among the 64 newest.
 
 This gives 25 runs for a loss within one swath. The remaining 7 cover a loss across swath starts or a further loss before the held parts have left. When every kept run starts above bottom + 2 and runs have been evicted, the flag cannot be known and is set, and the simulation reports it.
 
@@ -183,7 +183,7 @@ Lines       Cause  Rule
                    that slot.
 ==========  =====  ==========================================================================
 
-The host port takes a record in every cycle outside a pix reset and decides there whether it is kept (section 10.6). A record that it drops takes no sequence number, and its lines are reported by the host port as a range with cause bit 4 ahead of the next defect record it keeps (section 10.7). The record builder learns the outcome from ``rec_kept`` and sends no clip request for a dropped record, but the token is spent, so the bucket stays in line time. The model does not predict drops, which depend on the Ethernet link (section 14).
+While a host binding exists and its record queue drains, the host port takes a defect record only when its staging has room, and the record builder waits with the record until then (section 10.6). The stitch then works on no slot and falls behind the stripes, which never wait. The host port decides whether a record that it takes is kept. A record that it drops, which is a lost record, a record before the first accepted write or a record that finds no room while eth_tx is closed, takes no sequence number, and its lines are reported by the host port as a range with cause bit 4 ahead of the next defect record it keeps (section 10.7). The record builder learns the outcome from ``rec_kept`` and sends no clip request for a dropped record, but the token is spent, so the bucket stays in line time. The records, their order and the clip decisions do not depend on the wait, because they are decided in slots, unless the wait makes a stripe give parts up (section 7.13). The model does not predict drops or waits, which depend on the Ethernet link (section 14).
 
 8.8 Clip admission
 ~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ Rows 0 to 255 of the node table hold one node each. A node word has 58 bits, whi
 
 The nodes leave the upper 28 bits of rows 0 to 255 unused, and these hold the line status queue. Each of its 64 entries takes three rows of 27 bits (row, swath, line, inspected, cause and the registers in force). A status is written one row per cycle in the cycles in which the engine does not write the upper block RAM, and the status channel is not ready again until the last row is written. The next status is therefore taken three cycles after a handshake at the earliest, and at most 63 are held.
 
-Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The line status queue limits the stitch to 63 slots behind the stripes, which is 126 LEFT and RIGHT messages per stripe, and leaves room for 130 unions.
+Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The stitch holds at most 63 line statuses, and the line status queue of 8.7 keeps the slots that it has not taken yet, up to 128. A stitch that runs s slots behind the stripes holds 2s LEFT and RIGHT messages of each stripe. Within the rule of 3.7 the stitch runs at most 6 slots behind, and about 65 while it waits for the range of a link loss and then passes the parts stored up in the wait (7.13), because the aligner offers a range at the latest when it has reached 64 lines (2.8). Beyond the rule the output rule of 7.13 applies 4 + m + 6 line periods after the range at the latest, and the stitch then passes the last 96 words of parts in 3.1 line periods, so it runs at most about 64 + 22 + 4 = 90 slots behind. At 90 slots the line status queue keeps 27 slots, each boundary queue holds 180 LEFT and RIGHT messages of a stripe and leaves room for 76 unions, and the full end words of 7.11 stay below their limit of 255.
 
 For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
 

@@ -50,7 +50,8 @@ mdio                        inout   1       released (high impedance)
 phy_reset_n                 out     1       PHY reset, low after power-on
 line_pulse                  in      1       one pix cycle per line processed
 rec_valid                   in      1       defect record offered
-rec_ready                   out     1       record taken when both are high
+rec_ready                   out     1       record taken when both are high, low while a
+                                            record must wait for room (10.6)
 rec_data                    in      256     record, byte 0 in bits 255:248
 rec_line                    in      32      swath line the record belongs to
 rec_kept                    out     1       the record taken in the previous cycle was accepted
@@ -201,7 +202,16 @@ The record frames and the clip frames each have a frame sequence number, which s
 10.6 Records
 ~~~~~~~~~~~~
 
-``rec_ready`` is low only while ``pix_rst`` is high, so the port never holds up the record builder. A record taken is accepted when all of the following hold: a host binding exists, one of the two staging slots is free, and no gathered drop extent (10.7) is waiting for the dropped-range register. A lost record (type 0x04, section 8.6) is never accepted. An accepted record gets the next record sequence number, which is written into bytes 4 to 7 of the record and shown on ``rec_sequence`` with ``rec_kept`` in the next cycle. Every other record taken is dropped. It counts one dropped record, gets no sequence number, and its line extent goes into the gathering range. The line extent of a record is given in the next table.
+A defect record has room in the staging when one of the two staging slots is free and no gathered drop extent (10.7) is waiting for the dropped-range register. ``rec_ready`` is low while ``pix_rst`` is high, and also while all of the following hold, so that the record builder waits with its record:
+
+* a host binding exists,
+* the record crossing is open at its pix side,
+* the staging has no room,
+* the record offered is not a lost record (type 0x04, section 8.6).
+
+The record crossing is closed at its pix side from the time eth_tx raises its close flag for a reset or a quiesce until both sides have opened again (10.11), which the pix side sees within four pix cycles of the flag. Without a binding nothing leaves the queue, and while eth_tx is closed nothing drains it, so a record that waited then would hold the stitch for as long as the binding or the reset takes. A record is dropped in those cases instead, as is every lost record. With a binding and eth_tx open, eth_tx releases queue space at the end of every record frame, and the transmit order of 10.5 puts a record frame behind at most the frame on the wire, an ARP reply and a register response while the host sends no more requests. ``rec_ready`` then stays low for at most 1,114 + 84 + 338 + 1,098 = 2,634 byte times, or 1,580 pix cycles.
+
+A record taken is accepted when a host binding exists, the staging has room and it is not a lost record. An accepted record gets the next record sequence number, which is written into bytes 4 to 7 of the record and shown on ``rec_sequence`` with ``rec_kept`` in the next cycle. Every other record taken is dropped: a lost record, a record before the first accepted write, and a record that finds no room while eth_tx is closed. It counts one dropped record, gets no sequence number, and its line extent goes into the gathering range. The line extent of a record is given in the next table.
 
 ==========  ====================================================================
 Bound       Value
@@ -216,14 +226,14 @@ The staging holds two defect records, one range from the range store and the dro
 
 The record queue holds 256 records. A record frame holds up to 32 records. Records are sent when 32 are waiting, and at every fourth ``line_pulse`` the port marks the records accepted so far. Marked records go out at once, in a shorter frame if need be, so a record waits at most four lines for its frame while the link is free. Queue space is released when the frame's FCS has been sent.
 
-Range records can enter the queue before a host binding exists, and they wait there. Defect records are dropped until the first accepted write.
+Range records can enter the queue before a host binding exists, and they wait there. Defect records are dropped until the first accepted write. The simulation reports a defect record dropped while a binding exists and the crossing is open.
 
 10.7 Uninspected ranges
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Uninspected ranges come from two sources. The aligner port offers ranges of one swath each, which the range store holds until they enter the staging. Dropped records are merged into a single gathering range in the record queue, with cause 0x10, from the smallest first key to the largest last key. A key is the swath number above the 32-bit swath line.
 
-The gathering range is moved into the dropped-range register of the staging, and numbered, in the first cycle in which that register is free. A dropped record reaches the gathering range one cycle after it was taken. Because a record is accepted only when no gathered extent is left waiting (10.6), the cause 0x10 range that covers a dropped record always has a lower sequence number than the next accepted defect record. While the dropped-range register waits for queue space, further drops gather behind it, and a record that arrives then is dropped as well. The gathering range leaves as one record. When it runs across a swath start, bytes 10 and 11 carry the swath of its last line (interface specification, section 4.4).
+The gathering range is moved into the dropped-range register of the staging, and numbered, in the first cycle in which that register is free. A dropped record reaches the gathering range one cycle after it was taken. Because a record is accepted only when no gathered extent is left waiting (10.6), the cause 0x10 range that covers a dropped record always has a lower sequence number than the next accepted defect record. While the dropped-range register waits for queue space, further drops gather behind it, and a defect record that arrives then waits, or is dropped into the gathering range when no binding exists or eth_tx is closed. The gathering range leaves as one record. When it runs across a swath start, bytes 10 and 11 carry the swath of its last line (interface specification, section 4.4).
 
 The range store keeps aligner ranges in four slots that cannot overflow. ``range_ready`` is high while the store is idle and ``pix_rst`` is low. Each range taken occupies the store for eight pix cycles, and it is placed by the rules below, in order:
 
@@ -402,14 +412,14 @@ The port uses 6 EBRs, which is the 12 KB of the plan. The register file uses non
 ===============  ============  ==========  ================  ======  ======  =====
 Unit             Clock         Target MHz  Lowest Fmax MHz   Result  LUTs    EBR
 ===============  ============  ==========  ================  ======  ======  =====
-``eth_core``     eth_tx        167         168.3             met     5,869   6
-                 eth_rx        167         198.7             met
-                 mem           167         199.2             met
-                 pix           100         122.3             met
+``eth_core``     eth_tx        167         174.4             met     5,844   6
+                 eth_rx        167         194.2             met
+                 mem           167         203.5             met
+                 pix           100         120.7             met
 ``fdf_regfile``  pix           100         115.8             met     2,197   0
 ===============  ============  ==========  ================  ======  ======  =====
 
-The LUT column is the TRELLIS_COMB count of nextpnr on seed 1, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The eth_tx margin is 0.05 ns on seed 1, and its worst paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on one seed. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3).
+The LUT column is the TRELLIS_COMB count of nextpnr on seed 1, which includes carry cells and the LUTs of distributed RAM. The port is above the 3,000 LUTs of the estimate. The larger parts are the transmit builder, the record staging, the range store and the receive checks. The lowest eth_tx margin is 0.25 ns, on seed 3, and the worst eth_tx paths are mostly routing, so a small change anywhere in ``eth_core`` can lose eth_tx on one seed. The register file is in no estimate. Its counters are kept as tallies that a scanner adds into RAM (10.8.3).
 
 10.14 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -421,12 +431,18 @@ Command                                  Scope                                  
 =======================================  =====================================================================  ============
 ``make -C tb/unit_eth test``             16 tests of the unit testbench in tb/unit_eth, written apart from the  16 passed
                                          design: register access and field widths, unused addresses, frame
-                                         errors, binding, address change, address change with record frames
-                                         back to back (response and ARP reply), record batching, a record
-                                         burst beyond the link rate, aligner ranges with merge and widening,
-                                         the swath start copy, counters, clips, and resets of eth_tx, eth_rx,
-                                         pix and mem alone, then the counter check of ``counters``
+                                         errors, binding with a record burst before it, address change,
+                                         address change with record frames back to back (response and ARP
+                                         reply), record batching, a record burst beyond the link rate held
+                                         back at the port, aligner ranges with merge and widening, the swath
+                                         start copy, counters, clips, and resets of eth_tx, eth_rx, pix and
+                                         mem alone, then the counter check of ``counters``. Every test checks
+                                         that ``rec_ready`` is low outside a pix reset only with a binding,
+                                         never 16 pix cycles after eth_tx closed, and never for more than
+                                         2,400 pix cycles
 ``make -C tb/unit_eth fault``            the same testbench with a frame builder limited to 31 records          caught
+``make -C tb/unit_eth fault_hold``       the record burst on a record queue that never holds a record back,     stops, as
+                                         which must stop on the check of a record dropped with a binding        required
 ``make -C tb/unit_eth counters``         every counter total against a count of the events, after random        pass, 1,149
                                          clears and reads under random and full-rate events, up to four a       checks
                                          cycle on the stripe counters

@@ -47,7 +47,7 @@ The savings that are known and not made are listed below with their size over th
 
 * A blob record of at most 108 bits, with its lines kept relative to the record (6.14), in place of 138 saves 8.
 * A filter line buffer of 512 x 36 for the core columns, with the 32 halo columns in distributed RAM, saves 4 for about 400 logic cells.
-* A record queue of 128 records in the host port in place of 256 saves 2, and drops records sooner in a burst.
+* A record queue of 128 records in the host port in place of 256 saves 2, and holds the stitch sooner in a burst, which halves the burst that 3.7 allows.
 * One block RAM for the four boundary queues of the stitch saves 1, with a shared write port that can overflow a stripe's queue.
 
 With all of them the image needs 226 block RAMs with the ring. The labeler paths must therefore be planned again against the device, with fewer labels or narrower records in the blob labeler (a statistics pool of 512 records in 512 x 36 mode needs the record reads moved off port B and the waiting store bounded so that open and waiting parts stay under 512), before the image can be placed whole.

@@ -228,3 +228,36 @@ The whole image was synthesized and packed with `make pack` (pins checked, packi
 `make -C tb/unit_eth test` (16 of 16), `fault`, `counters` and `counters_fault`, and `make -C tb/eth_smoke all` pass or fail as they must. `make -C tb/top -j3 VERILATOR_JOBS=2 ci`, whose runs all use the host port, ends with 372 passed, 0 failed. The open mode clips still fails, because the clip cutter is not in the top level. Four copies of `eth_rx_parse` with one rule changed (IPv4 version not checked, UDP port low byte not checked, the fragment byte compared whole, a wrong ARP opcode byte) each fail `make -C tb/unit_eth test`.
 
 What is left. The eth_tx margin on seed 1 is 0.05 ns, and its worst path runs from `byte_ready` through `advance` and the header byte select into the send registers (1.50 ns logic, 4.44 ns routing), so a change elsewhere in `eth_core` can move it below 167 MHz again. The clip FIFO's lost frame count in eth_tx is still six LUTs deep in the synthesized netlist, although no seed has shown it as the worst path. The register file gives back one EBR for 318 LUT4 and 32 TRELLIS_DPR16X4 out of context and about 1,200 logic cells in the flattened image, which is already above its LUT count. An EBR with its output register would keep the cells but needs another scanner stage, and was not tried. The crossings were not checked against the bound of the crossing specification, and the whole image was synthesized and packed but not placed.
+
+## 9. Record queue that holds the record builder
+
+The record queue now holds `rec_ready` low while a binding exists, the record crossing is open at its pix side and the staging has no room (specification 10.6, commit b01e9b9). This adds a few gates from the staging flags and the guard's open flag to `rec_ready`, and a simulation check that synthesis leaves out. The netlist was built once with `make -C tb/eth_smoke ../../build/eth/eth_core.json ../../build/eth/fdf_regfile.json`, and seeds 1 to 4 were then placed side by side with `make -C tb/eth_smoke ooc SEED=n` and one nextpnr thread each, given on the command line as `NEXTPNR="nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --threads 1 --seed n"`. The register file, whose RTL did not change, gave the figures of section 8 to the second decimal on every seed, so the thread count does not change the result of the static placer.
+
+| `eth_core` | Seed | eth_tx (MHz) | eth_rx (MHz) | mem (MHz) | pix (MHz) |
+|------------|-----:|-------------:|-------------:|----------:|----------:|
+| section 8  | 1    | 168.29       | 214.18       | 199.24    | 123.89    |
+|            | 2    | 189.61       | 214.27       | 202.22    | 128.24    |
+|            | 3    | 182.45       | 202.72       | 202.51    | 125.93    |
+|            | 4    | 191.57       | 198.65       | 228.36    | 122.26    |
+| b01e9b9    | 1    | 188.32       | 213.54       | 214.22    | 123.52    |
+|            | 2    | 179.18       | 195.20       | 206.48    | 120.69    |
+|            | 3    | 174.40       | 195.35       | 221.83    | 125.85    |
+|            | 4    | 186.19       | 194.17       | 203.50    | 121.20    |
+
+| `fdf_regfile`, seed | pix (MHz) |
+|--------------------:|----------:|
+| 1                   | 119.92    |
+| 2                   | 121.29    |
+| 3                   | 120.58    |
+| 4                   | 115.81    |
+
+Every clock meets its target on all four seeds. The lowest eth_tx figure is now 174.40 MHz on seed 3, a margin of 0.25 ns, where section 8 had 0.05 ns on seed 1, and the worst eth_tx path of seed 3 still starts in the frame builder's fetch logic and is mostly routing. The seed 3 report lines are below.
+
+```
+Info: Max frequency for clock    'mem_clk': 221.83 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    'pix_clk': 125.85 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'eth_rx_clk': 195.35 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'eth_tx_clk': 174.40 MHz (PASS at 167.00 MHz)
+```
+
+`synth_ecp5 -nowidelut -cmp2softlogic` gives 3,968 LUT4, 543 CCU2C, 5,092 TRELLIS_FF, 90 TRELLIS_DPR16X4 and 6 DP16KD, and nextpnr counts 5,844 TRELLIS_COMB on every seed. The crossings were again not checked against the bound of the crossing specification.
