@@ -257,12 +257,13 @@ module fdf_blob_part #(
     // ========================================================================
     // Output, settled parts of the slot, then parts settled at close, then END
     // ========================================================================
-    // While LAG_LIMIT rows of inspected slots or more wait for their END
-    // and the close queue holds OUTPUT_LEVEL part words, a part without the
-    // edge flag and other than an overflow part is read and lost instead of
-    // sent. The stitch takes the OUTPUT_LEVEL words left in each of the four
-    // stripes in less than two slots, so every record is still read within
-    // the 8 slots of lag that the quarantine covers.
+    // While LAG_LIMIT counted rows or more wait for their END and the close
+    // queue holds OUTPUT_LEVEL part words, a part without the edge flag and
+    // other than an overflow part is read and lost instead of sent. The
+    // stitch takes the OUTPUT_LEVEL words left in each of the four stripes
+    // in less than two slots, so every record is still read within the 8
+    // slots of lag that the quarantine covers. A full record queue that
+    // holds the stitch at the link's rate stretches this to about 9 slots.
     // Rows of uninspected slots are not counted, because the stitch waits
     // for the range of such a slot however fast it runs, and neither are
     // the rows that label the blank candidate row of such a slot, because
