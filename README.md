@@ -26,7 +26,7 @@ Test command: `make ci`
 | lpf-check, lpf-selftest | LPF against the pin table and the Trellis package data, and 18 bad cases |
 | tb-reset | reset sequencer testbench |
 | timing-selftest | the timing and crossing checks on 19 bad reports |
-| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies; unit-labeler also runs the union-find model's counterexamples on copies of the core without forward A and without forward P, which must fail |
+| unit-filter, unit-eth, unit-labeler, unit-feature, unit-blob, unit-stitch, unit-link | independent unit testbenches, compared with the model where it applies; unit-labeler also runs the union-find model's counterexamples on copies of the core without forward A and without forward P, which must fail, and unit-eth a record queue that never holds a record back, which must stop on the queue's check of dropped records |
 | smoke-blob | blob path against the model over 17 scenes |
 | lint | Verilator -Wall over the whole image |
 | synth, pin-check, pack | whole-image synthesis, the LPF against the netlist's ports and clock nets, nextpnr packing |
@@ -56,7 +56,7 @@ What is met and what is open, with the commit and run behind each figure:
 | Assist-bar edge residuals rejected (target 80 %) | 4,768 of 4,978, 95.8 %; bars crossing a boundary 335 of 350, 95.7 % | runs/model_acceptance.md, misses in runs/model_acceptance_misses.md |
 | Units built and unit-tested | link receive and aligner, difference and filter, feature path, labeler core, blob path, stitch and record builder, host port and register file | unit testbenches in tb/unit_* |
 | Top-level records against the model | every record bit for bit, line 0 and uninspected ranges included, in the short, stitch (U shapes and blobs across one to three boundaries), stitch with other lane timing, lanes without skew, relock and resets runs; worst record latency 43 lines in the short run | `make -C tb/top ci`, tb/top/README.rst |
-| Directed top-level cases | 21 cases, each failing on the RTL before its mend, all pass: 485 passed, 0 failed with the CI modes | 7873586, `make ci` (top-ci); runs/directed_faults.md, runs/directed_blob_cases.md, runs/loss_hold_cases.md, runs/feature_overflow_case.md |
+| Directed top-level cases | 21 cases, each failing on the RTL before its mend, all pass: 485 passed, 0 failed with the CI modes | e93da5e, `make top-ci` (7 min 30 s); runs/record_hold.md, runs/directed_faults.md, runs/directed_blob_cases.md, runs/loss_hold_cases.md, runs/feature_overflow_case.md |
 | Whole image synthesized and packed | 90,891 logic cells of 83,640 (108.7 %), 236 block RAMs of 208, 116 multipliers of 156: does not fit | f18ddf0, `.ci/run` (synth, pack); 84,124 at 23cbec5, runs/synth_image.md section 4 |
 | First place and route (link, aligner, host port and register file only) | every clock met on seed 1, no hold violation | runs/pnr_first.md (older RTL) |
 | Out-of-context timing, pix units at 100 MHz (MHz by seed) | feature path 105.02, 106.80, 105.64, 106.78; blob path with its core 104.05, 110.50, 99.51 (missed), 108.52; blob core 117.66, 115.09, 112.26, 111.33; feature core 109.54, 108.18, 113.03, 112.52; stitch 106.69, 104.18, 106.00, 106.84; aligner 113.9, 112.8, 123.5; register file 119.9, 121.3, 120.6, 115.8; filter 143.4 | 393ae12, 7873586 and 5d17080, runs/ooc_labeler.md sections 11 and 12, runs/ooc_blob.md section 13, runs/ooc_stitch.md section 7, runs/ooc_link.md, runs/ooc_eth.md section 8, runs/ooc_filter.md |

@@ -44,7 +44,7 @@ Two directed cases of the top-level CI set changed their figures with the port h
 | top_address | defect records received | 1,183 | 1,441 |
 | top_address | cause 0x10 ranges | 37 | 12 |
 
-In top_burst every RECORDS_DROPPED event now comes from a LOST message of the blob output, one per range of parts given up, and none from the record queue. The checks are given in the next table.
+In top_burst every RECORDS_DROPPED event now comes from a LOST message of the blob output, one per range of parts given up, and none from the record queue. The checks are given in the next table, all on e93da5e.
 
 | Run | Result |
 |-----|--------|
@@ -53,7 +53,7 @@ In top_burst every RECORDS_DROPPED event now comes from a LOST message of the bl
 | `make unit-stitch` | 34 passed, 0 failed |
 | `make smoke-blob` | pass |
 | `make lint`, `make -C tb/eth_smoke all` | clean, pass |
-| `make top-ci` | 485 passed, 0 failed, as on fe1c973 |
+| `make top-ci` | 485 passed, 0 failed, as on fe1c973, on e93da5e with the simulator built again (7 min 30 s) |
 
 Three planted copies of the record queue were run on the unit testbench by hand and each failed as it must: one that also holds with eth_tx closed (reset_eth_tx, a record held 17 pix cycles after eth_tx closed), one that holds without a binding (binding, rec_ready low before any binding) and one that always holds with a binding (record_batching, a record held more than 2,400 pix cycles).
 
