@@ -190,6 +190,7 @@ struct AcceptedRecord {
 struct DroppedRecord {
     Interval extent;
     uint64_t pix_cycle = 0;
+    uint8_t  type = 0;
 };
 
 struct TakenRange {
@@ -1055,10 +1056,22 @@ public:
         range_taken_ = dut_->range_valid && dut_->range_ready;
         if (dut_->line_pulse)
             line_pulses_.push_back(now_);
-        if (dut_->rec_valid && !dut_->rec_ready && !dut_->pix_rst)
-            fail("rec_ready low outside a pix reset");
+        // A test that lets the port hold records back allows rec_ready low
+        // only while a host binding exists
+        if (dut_->rec_valid && !dut_->rec_ready && !dut_->pix_rst) {
+            if (!hold_allowed_)
+                fail("rec_ready low outside a pix reset");
+            else if (!bound_model_)
+                fail("rec_ready low without a host binding");
+            else
+                ++held_cycles_;
+        }
         if (dut_->pix_rst && (dut_->rec_ready || dut_->range_ready))
             fail("pix port ready while pix is in reset");
+        if (dut_->pix_rst) {
+            ++pix_reset_cycles_;
+            ready_in_reset_ += dut_->rec_ready;
+        }
         if (record_taken_)
             taken_record_ = *record_active_;
         if (range_taken_)
@@ -1092,7 +1105,8 @@ public:
                 accepted_[sequence] = a;
                 kept_order_.push_back(sequence);
             } else {
-                dropped_.push_back({record_extent(taken_record_.bytes, taken_record_.line), cycle});
+                dropped_.push_back(
+                    {record_extent(taken_record_.bytes, taken_record_.line), cycle, taken_record_.bytes[0]});
             }
             record_active_.reset();
         } else if (dut_->rec_kept) {
@@ -1592,6 +1606,11 @@ public:
     int releases_ = 0;
     std::map<unsigned, int> reset_request_cycles_;
 
+    bool hold_allowed_ = false;
+    uint64_t held_cycles_ = 0;
+    uint64_t pix_reset_cycles_ = 0;
+    uint64_t ready_in_reset_ = 0;
+
     std::map<uint32_t, AcceptedRecord> accepted_;
     std::vector<uint32_t> kept_order_;
     std::vector<DroppedRecord> dropped_;
@@ -2065,6 +2084,123 @@ void test_record_burst(Bench& bench)
     expect_counters(bench, {{0x202, uint32_t(bench.dropped_.size())}}, "RECORDS_DROPPED after the burst");
 }
 
+// ----------------------------------------------------------------------------
+// Records held back while a host binding exists
+// ----------------------------------------------------------------------------
+// A lost record holds only the swath, the top line and the height, with the
+// bottom line on rec_line
+RecordItem lost_item(Bench& bench, uint16_t swath, uint32_t top, uint16_t height)
+{
+    const std::array<uint8_t, 32> source = bench.make_record(swath, top, height);
+    RecordItem item;
+    item.bytes[0] = 0x04;
+    for (const size_t k : {8, 9, 22, 23, 24, 25, 26, 27})
+        item.bytes[k] = source[k];
+    item.line = height ? top + height - 1 : top;
+    return item;
+}
+
+bool same_but_sequence(const std::array<uint8_t, 32>& a, const std::array<uint8_t, 32>& b)
+{
+    return std::equal(a.begin(), a.begin() + 4, b.begin()) && std::equal(a.begin() + 8, a.end(), b.begin() + 8);
+}
+
+void test_record_hold(Bench& bench)
+{
+    bench.power_on();
+    bind_host(bench, kHostA);
+    clear_counters(bench, {0x202});
+    bench.hold_allowed_ = true;
+    bench.lines_on_ = true;
+
+    // A record in every pix cycle, about twenty times the rate at which the
+    // link drains the queue, with a lost record among every 200
+    std::vector<std::array<uint8_t, 32>> defects;
+    int lost = 0;
+    uint32_t top = 10;
+    for (int k = 0; k < 800; ++k) {
+        const uint16_t height = uint16_t(bench.random_() % 4);
+        bench.offer_record(9, top, height, 0);
+        if (k % 200 == 120) {
+            bench.records_.back() = lost_item(bench, 9, top, height);
+            ++lost;
+        } else {
+            defects.push_back(bench.records_.back().bytes);
+        }
+        top += 1 + uint32_t(bench.random_() % 3);
+    }
+
+    // pix resets while the queue has room and while a record is held back
+    auto pix_reset = [&](const char* when) {
+        const uint64_t reset_before = bench.pix_reset_cycles_;
+        const uint64_t ready_before = bench.ready_in_reset_;
+        bench.reset_domain(Bench::kPix, 40);
+        bench.check(bench.pix_reset_cycles_ > reset_before && bench.ready_in_reset_ == ready_before,
+                    "rec_ready high in %llu of %llu cycles of the pix reset %s",
+                    (unsigned long long)(bench.ready_in_reset_ - ready_before),
+                    (unsigned long long)(bench.pix_reset_cycles_ - reset_before), when);
+    };
+    bench.run_until([&] { return bench.accepted_.size() >= 50; }, Bench::us(50), "50 records accepted");
+    pix_reset("with room in the queue");
+    bench.run_until([&] { return bench.held_cycles_ >= 2000; }, Bench::us(300), "rec_ready held low for 2,000 cycles");
+    pix_reset("with a record held back");
+
+    drain(bench, Bench::us(3000));
+    bench.check(bench.held_cycles_ > 0, "rec_ready never held a record back");
+
+    // every defect record accepted once, in the order offered
+    std::vector<std::array<uint8_t, 32>> kept;
+    int lost_kept = 0, defects_dropped = 0, lost_dropped = 0;
+    for (const auto& [sequence, a] : bench.accepted_) {
+        if (a.bytes[0] == 0x04)
+            ++lost_kept;
+        else
+            kept.push_back(a.bytes);
+    }
+    for (const DroppedRecord& d : bench.dropped_)
+        (d.type == 0x04 ? lost_dropped : defects_dropped)++;
+    size_t order = 0;
+    while (order < kept.size() && order < defects.size() && same_but_sequence(kept[order], defects[order]))
+        ++order;
+    bench.check(defects_dropped == 0, "%d defect records dropped with a binding", defects_dropped);
+    bench.check(kept.size() == defects.size() && order == defects.size(),
+                "%zu of %zu defect records accepted, the first %zu in the order offered", kept.size(), defects.size(),
+                order);
+    bench.check(lost_kept == 0 && lost_dropped == lost, "%d of %d lost records dropped, %d accepted", lost_dropped,
+                lost, lost_kept);
+
+    // one sequence from zero without a gap, ranges included
+    uint32_t next = 0;
+    for (const auto& entry : bench.wire_) {
+        if (entry.first != next) {
+            bench.fail("record sequence %u on the wire where %u was next", entry.first, next);
+            break;
+        }
+        ++next;
+    }
+    std::printf("  %s: %zu records accepted, %zu dropped, rec_ready held low in %llu cycles\n", bench.name_.c_str(),
+                bench.accepted_.size(), bench.dropped_.size(), (unsigned long long)bench.held_cycles_);
+    bench.check_records(false);
+    expect_counters(bench, {{0x202, uint32_t(lost)}}, "RECORDS_DROPPED, the lost records alone");
+}
+
+void test_record_unbound(Bench& bench)
+{
+    bench.power_on();
+    bench.hold_allowed_ = true;
+
+    // a record in every pix cycle before any binding
+    for (int k = 0; k < 60; ++k)
+        bench.offer_record(3, 100 + 2 * uint32_t(k), 1, 0);
+    bench.run_until([&] { return bench.pix_idle(); }, Bench::us(20), "records without a binding");
+    bench.check(bench.dropped_.size() == 60 && bench.accepted_.empty(),
+                "%zu records dropped and %zu accepted without a binding", bench.dropped_.size(),
+                bench.accepted_.size());
+    bench.check(bench.held_cycles_ == 0, "rec_ready low in %llu cycles without a binding",
+                (unsigned long long)bench.held_cycles_);
+    expect_counters(bench, {{0x202, 60}}, "RECORDS_DROPPED without a binding");
+}
+
 void test_aligner_ranges(Bench& bench)
 {
     bench.power_on();
@@ -2351,6 +2487,8 @@ int main(int argc, char** argv)
         {"address_under_records", test_address_under_records},
         {"record_batching", test_record_batching},
         {"record_burst", test_record_burst},
+        {"record_hold", test_record_hold},
+        {"record_unbound", test_record_unbound},
         {"aligner_ranges", test_aligner_ranges},
         {"swath_start_copy", test_swath_start_copy},
         {"counters", test_counters},
