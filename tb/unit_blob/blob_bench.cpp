@@ -77,6 +77,7 @@ struct Reach {
     int full_ends   = 0;       // slots whose end word found the settled part queue full
     int later_parts = 0;       // parts compared after the RTL left the model
     int safer_parts = 0;       // of them, parts given the lowest threshold instead of the model's
+    int waiting_rows = 0;      // most rows of inspected slots waiting as an END is taken
 };
 
 using Goal = std::function<std::string(const Reach&)>;
@@ -196,6 +197,7 @@ public:
 private:
     struct Expected {
         uint64_t slot = 0;
+        bool     counted = true;   // slot without an uninspected line
         std::vector<EdgeMessage>     edges;
         std::vector<fdf::BlobPart>   parts;
         std::vector<fdf::FeatureRef> requests;
@@ -469,6 +471,10 @@ void Bench::sample()
             part.flags = dut_->part_flags;
             parts_.items.push_back(part);
         } else if (dut_->part_type == kTypeEnd) {
+            int waiting = 0;
+            for (const Expected& row : part_queue_)
+                waiting += row.counted;
+            reach_.waiting_rows = std::max(reach_.waiting_rows, waiting);
             close_parts(false);
         } else if (dut_->part_type == kTypeLost) {
             lost_.push_back({uint16_t(dut_->part_swath), dut_->part_top, dut_->part_bottom});
@@ -758,6 +764,7 @@ void Bench::push_model(const BusLine& line)
     for (const SlotRecord& record : model_->push(line, hook)) {
         Expected expected;
         expected.slot = record.number;
+        expected.counted = record.inserted || line.pushed || line.inspected;
         const fdf::StripeOutput& out = record.output;
         expected.edges.push_back({kTypeLeft, out.left_label, out.left_generation, 0, 0});
         for (const fdf::BlobUnion& join : out.unions)
@@ -1486,6 +1493,42 @@ std::vector<Case> build_cases()
                   })};
         test.hold_first = line_key(0, kLoss);
         test.hold_last = line_key(0, uint32_t(picture.lines() - 1));
+        cases.push_back(test);
+    }
+    {
+        // The stitch waits for the range of a loss of 30 lines and then
+        // takes parts at about 31 a line period, the link rate. With margin
+        // 12 the 408 parts of the 17 lines before the loss close in its
+        // first rows, and the close queue keeps them whole below 448 words.
+        // The first 16 rows after the loss label candidate rows of lost
+        // lines, so they must not count toward the 6 rows of the output
+        // rule. Counted from the end of the loss, rows of inspected slots
+        // pile up beyond 6 before the stitch has taken the parts.
+        Scene scene = make_scene("parts of the first rows of a loss behind a stitch at the link rate, margin 12, "
+                                 "identity kernel");
+        held_stitch_config(scene.config);
+        scene.config.margin = 12;
+        scene.ready_percent = 7;
+        constexpr int kLoss = 40;
+        constexpr int kLossLines = 30;
+        Picture picture(0, 110);
+        for (int y = kLoss - 17; y < kLoss; ++y)
+            for (int c = 24 + 10 * (y % 2); c <= 494; c += 20)
+                picture.residual(y, x(c), y, x(c), 110);
+        for (int y = kLoss; y < kLoss + kLossLines; ++y)
+            picture.uninspected(y);
+        add_swath(scene, picture);
+        const Goal goal = [](const Reach& reach) {
+            if (reach.parts == 408 && reach.lost_ranges == 0 && reach.waiting_rows > 6 && reach.waiting_rows < 22)
+                return std::string();
+            return "408 parts, none lost, with 7 to 21 rows of inspected slots waiting (" +
+                   std::to_string(reach.parts) + " parts, " + std::to_string(reach.lost_parts) + " in " +
+                   std::to_string(reach.lost_ranges) + " LOST ranges, " + std::to_string(reach.waiting_rows) +
+                   " rows)";
+        };
+        Case test{scene, goal};
+        test.hold_first = line_key(0, kLoss);
+        test.hold_last = line_key(0, kLoss + kLossLines - 1);
         cases.push_back(test);
     }
     {
