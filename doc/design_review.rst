@@ -192,7 +192,7 @@ The findings are listed in the next table with their fixes and the test or run t
    * - D10
      - High
      - 30 and 31 kept one-pixel blobs per line over 100 lines, within the record rate of specification 3.7. The record builder searched the near-gap window in seven 2-cycle probes for every part, so the stitch passed about 29 parts per line period, and the output rule gave parts up.
-     - The near-gap search is skipped when the window holds no uninspected line and is otherwise shortened, and the output rule gives parts up from 24 words. The stitch passes at least 57 kept parts per line period (specification, sections 3.7, 7.13 and 8.11).
+     - The near-gap search is skipped when the window holds no uninspected line and is otherwise shortened, and the output rule gives parts up from 12 words. The stitch passes at least 57 kept parts per line period (specification, sections 3.7, 7.13 and 8.11).
      - Stitch unit testbench, rate and burst cases. Top-level directed cases record_rate and record_rate_full, in CI. runs/record_rate.md.
    * - D11
      - High

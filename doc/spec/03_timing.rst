@@ -64,14 +64,14 @@ waiting store, at most the class deadline plus 2       34
 end-of-line work overlapped with the next line         1
 stitch, a merged blob closes with its last part        1
 stitch waiting for the range of a link loss            65
-records held upstream of a full record queue           26
+records held upstream of a full record queue           24
 record batching, a frame at least every 4 lines        4
 record queue drained at 31 records per line            9
 clip or response frame already on the wire             2
-total                                                  163
+total                                                  161
 =====================================================  =============
 
-The total of 163 line periods is 1.39 ms and leaves 1,885 line periods of margin, with the margin m at its largest value of 12 (section 7.1) and the class deadline at 32 (section 7.5). The stitch takes no row of a lost line before the aligner has offered its range, which the aligner does at the latest when the range has reached 64 lines (section 2.8), so the wait ends 65 line periods after the first lost line at the latest. The queue term assumes a full record queue of 256 records (8 KB), drained at the full link rate because records are sent before clips. While the queue is full and a host binding exists, records wait in the record builder and the stitch instead of being dropped (section 10.6). After a wait for a range they wait at most until the output rule of section 7.13 applies, 4 + m + 6 = 22 line periods after the range, and then for the 24 words of parts that each stripe still passes, 96 records at 31 per line period or 3.1 line periods more. Without a wait the output rule applies after 6 line periods, so the upstream term is 26 in either case. A part that a stripe gives up is reported by a range record in its place, to which the bound applies. The bound assumes that a host binding exists. Before the first accepted register write no record is sent, and every record is counted as dropped (interface specification, section 3.1).
+The total of 161 line periods is 1.37 ms and leaves 1,887 line periods of margin, with the margin m at its largest value of 12 (section 7.1) and the class deadline at 32 (section 7.5). The stitch takes no row of a lost line before the aligner has offered its range, which the aligner does at the latest when the range has reached 64 lines (section 2.8), so the wait ends 65 line periods after the first lost line at the latest. The queue term assumes a full record queue of 256 records (8 KB), drained at the full link rate because records are sent before clips. While the queue is full and a host binding exists, records wait in the record builder and the stitch instead of being dropped (section 10.6). After a wait for a range they wait at most until the output rule of section 7.13 applies, 4 + m + 6 = 22 line periods after the range, and then for the 12 words of parts that each stripe still passes, 48 records at 31 per line period or 1.6 line periods more, 24 in all. Without a wait the output rule applies after 6 line periods, so the term is smaller. A part that a stripe gives up is reported by a range record in its place, to which the bound applies. The bound assumes that a host binding exists. Before the first accepted register write no record is sent, and every record is counted as dropped (interface specification, section 3.1).
 
 3.6 Ethernet throughput
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,7 +328,7 @@ A part that the path gives up behind a slow stitch is reported by its lines and 
 
 The output rule of 7.13 counts neither the rows of slots with an uninspected line nor the 4 + m rows after them that label their blank candidate rows. A part released before or during a wait of the stitch for the range of a link loss is therefore read more than 8 slots after its release, as late as the end of the wait plus the time that the stitch and the host port take for the rows of the loss and their records. Its record stays intact as long as the stripe has not issued its label again. The rows of a loss label no candidates apart from the first 4 + m, and the 4 + m rows after it label blank lines, so labels are issued again only from the row that labels the first line after the loss. The first-in first-out free list (6.6) then hands out, before that label, every label that was free or quarantined at the part's close. These are at least 1,022 - 258 = 764 labels, because at most 512 / 2 + 2 = 258 roots, the part's own among them, are open at once over 512 columns (counted as in 5.10), and a row issues at most 256 labels, so the record is intact when it is read before the third row that issues labels after the loss begins. Within the rule of 3.7 the parts of the first 5 + m rows of a loss are read before that (7.13). A part that the store releases in a later row of the loss can be read up to 4 + m + 6 line periods after the range, while up to six rows issue labels, and its record is then intact only while its stripe issues fewer than 764 labels in those rows, about 128 a row. A part held back in the store by a full settled part queue (7.5) is read later still, under the same conditions. A record read late for any other reason is intact only while the stripe has not handed out its other 1,021 labels since the close, which at r closes per line in the stripe takes 1,021 / r lines, lost parts included.
 
-More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 90 slots behind the stripes (8.11). More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
+More than 255 full end words waiting at once would overrun their counter, which the simulation reports, but the stitch runs at most 88 slots behind the stripes (8.11). More than 16 overflow parts wait at once only if the labels run out in 16 slots while the stitch is held, and the 17th overwrites the oldest record. The simulation reports both cases (6.10.1 and 7.11), and no test reaches either.
 
 7.13 Lost parts
 ~~~~~~~~~~~~~~~
@@ -344,7 +344,7 @@ close              the close queue holds 448 words or more                      
                                                                                    other than an overflow part
 close              the close queue holds 508 words or more                         every part
 output             6 or more counted blob rows (below) wait for their END to be    parts without the edge flag,
-                   taken by the stitch, and the close queue holds 24 words of      other than an overflow part
+                   taken by the stitch, and the close queue holds 12 words of      other than an overflow part
                    parts or more
 =================  ==============================================================  ============================
 
@@ -354,7 +354,7 @@ Lost lines of one swath gather in one range, from the smallest top line to the l
 
 The output rule counts a blob row only when the line of its own slot and the line of the candidate row that it labels (7.1) were both inspected. The stitch takes no row of a slot with an uninspected line before the range of that line has arrived (8.7), so while it waits for the range of a link loss the rows of the loss pile up however fast the stitch runs. They include the first 4 + m rows of the loss, which still label candidate rows of lines taken before it, and rows that hand on parts released from the store. The 4 + m rows after the loss label the blank candidate rows of its lines, in which f is 0 and no pixel is a candidate while CANDIDATE_THRESHOLD is above 0, so they issue no label and close no part. As for the rows of a loss, no record can be overwritten in them, and parts released from the store rely on the free list (7.12). The end word of each row carries one bit for both kinds of row, and the count of rows goes down only when the stitch takes an END without that bit. The words of parts are counted in every row, and the word of a part that enters the store counts as well, because the store releases that part later. A dense row alone keeps the output busy for a few slots and loses no parts.
 
-Once the output rule applies, each stripe sends at most the 24 words of parts left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). With 180 cycles of fixed work in every slot, the stitch takes the words of all four stripes in 4 x 24 x 8 / (640 - 180) = 1.7 slots while the host port takes their records at once. A record is therefore read at most 6 + 1.7 = 7.7 slots after its part was released, not counting the slots of rows that are not counted, and the quarantine of 7.4 covers this when no such slot lies in between. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Beyond the rule the record queue is full as well, and the host port takes the 96 records at the link's 31 per line period (10.6), so a record can be read up to 6 + 96 / 31 = 9.1 slots after its part was released. That is one slot more than the quarantine covers at a class deadline of 32, and a part that the store releases at a deadline above 30 can then find its label issued again. This needs a free list that is empty when the label leaves quarantine, which takes (1,022 - 258) / 42 = 18 or more closes per line in the stripe, and the core reports such a read (6.10.1). Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
+Once the output rule applies, each stripe sends at most the 12 words of parts left in its queue besides edge and overflow parts, and every part that it sends takes at most 8 cycles (8.11). Beyond the rule the record queue is full as well, and the host port takes the records of the 48 words of all four stripes at the link's 31 per line period (10.6), which takes 48 / 31 = 1.6 slots, longer than the 4 x 12 x 8 / (640 - 180) = 0.8 slots of the stitch itself. A record is therefore read at most 6 + 1.6 = 7.6 slots after its part was released, not counting the slots of rows that are not counted, and the quarantine of 7.4 covers this when no such slot lies in between. A burst within the rule of 3.7 never leaves the stitch 6 slots behind. Edge parts are never lost at the output, because the stitch holds nodes for them, and overflow parts keep their records in their own queue (7.11).
 
 After a wait for a range, the stitch takes the rows of the loss at 73 cycles of fixed work each, or up to 180 for its first 4 + m rows (8.11), together with their parts, and the host port takes their records at the link's 31 per line period once its queue is full (10.6). The range comes when the first line after the loss is put out (2.8). The rows of the loss and the 4 + m rows after it are not counted, so the output rule applies at the earliest when the sixth counted row after them has ended, 4 + m + 6 line periods after the range, which is 14 at the default margin of 4 and 22 at a margin of 12.
 
@@ -362,6 +362,6 @@ Parts close only in the first 5 + m rows of a loss, whose candidate rows are the
 
 A stripe keeps the parts of those rows that are settled at their close only while its close queue holds fewer than 448 words (the first rule of the table). During the wait the queue also holds one end word for every row since the stitch stopped, so a stripe keeps about 430 words of parts of the first 5 + m rows, and a burst within the rule that closes more than that in one stripe loses the rest at its close.
 
-The store can also release parts in the later rows of the loss, parts that closed before the loss or in its first rows and waited for their class. The stitch reaches them at 73 cycles a row after the parts of the first rows, and once the 4 + m + 6 line periods have passed, the output rule gives them up when 24 words of parts that closed after the loss wait in their stripe. After N records in the first rows of a loss of 64 lines, the stitch reaches about row 50 of the loss in time at margin 4 and row 60 at margin 12. In all at most 256 + 31 x (10 + m) records of the rows of a loss, 690 at margin 4 and 938 at margin 12, enter the record queue before the output rule applies.
+The store can also release parts in the later rows of the loss, parts that closed before the loss or in its first rows and waited for their class. The stitch reaches them at 73 cycles a row after the parts of the first rows, and once the 4 + m + 6 line periods have passed, the output rule gives them up when 12 words of parts that closed after the loss wait in their stripe. After N records in the first rows of a loss of 64 lines, the stitch reaches about row 50 of the loss in time at margin 4 and row 60 at margin 12. In all at most 256 + 31 x (10 + m) records of the rows of a loss, 690 at margin 4 and 938 at margin 12, enter the record queue before the output rule applies.
 
 A lost part still counts in BLOB_PARTS and in the counters of its close. The model has no stitch rate and loses no part, so lost parts are checked in the unit testbenches, where every part that the model gives and the path does not must lie in a LOST range.

@@ -239,7 +239,7 @@ Rows 0 to 255 of the node table hold one node each. A node word has 58 bits, whi
 
 The nodes leave the upper 28 bits of rows 0 to 255 unused, and these hold the line status queue. Each of its 64 entries takes three rows of 27 bits (row, swath, line, inspected, cause and the registers in force). A status is written one row per cycle in the cycles in which the engine does not write the upper block RAM, and the status channel is not ready again until the last row is written. The next status is therefore taken three cycles after a handshake at the earliest, and at most 63 are held.
 
-Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The stitch holds at most 63 line statuses, and the line status queue of 8.7 keeps the slots that it has not taken yet, up to 128. A stitch that runs s slots behind the stripes holds 2s LEFT and RIGHT messages of each stripe. Within the rule of 3.7 the stitch runs at most 6 slots behind, and about 65 while it waits for the range of a link loss and then passes the parts stored up in the wait (7.13), because the aligner offers a range at the latest when it has reached 64 lines (2.8). Beyond the rule the output rule of 7.13 applies 4 + m + 6 line periods after the range at the latest, and the stitch then passes the last 96 words of parts in 3.1 line periods, so it runs at most about 64 + 22 + 4 = 90 slots behind. At 90 slots the line status queue keeps 27 slots, each boundary queue holds 180 LEFT and RIGHT messages of a stripe and leaves room for 76 unions, and the full end words of 7.11 stay below their limit of 255.
+Each boundary queue holds 256 messages of one stripe. The two stripes of a pair share the write port of their block RAM and take turns when both offer. A stripe gives no more than one message every other cycle on average (section 6), so neither stripe of a pair falls behind. The stitch holds at most 63 line statuses, and the line status queue of 8.7 keeps the slots that it has not taken yet, up to 128. A stitch that runs s slots behind the stripes holds 2s LEFT and RIGHT messages of each stripe. Within the rule of 3.7 the stitch runs at most 6 slots behind, and about 65 while it waits for the range of a link loss and then passes the parts stored up in the wait (7.13), because the aligner offers a range at the latest when it has reached 64 lines (2.8). Beyond the rule the output rule of 7.13 applies 4 + m + 6 line periods after the range at the latest, and the stitch then passes the last 48 words of parts in 1.6 line periods, so it runs at most about 64 + 22 + 2 = 88 slots behind. At 88 slots the line status queue keeps 25 slots, each boundary queue holds 176 LEFT and RIGHT messages of a stripe and leaves room for 80 unions, and the full end words of 7.11 stay below their limit of 255.
 
 For the near gap flag of section 8.6 the record builder keeps the uninspected lines among the 64 newest lines in a ring, oldest first, each with its swath and line. A 64-bit shift register marks which of the 64 newest lines were uninspected. When a marked line is shifted out, the oldest entry leaves the ring and becomes the newest uninspected line that has dropped out. Because lines enter in increasing order, the entries at or below (swath, bottom + 2) form a prefix of the ring. The blob is near a gap when the last entry of that prefix lies in its swath at or above top - 2, or when the dropped line lies in the range. The dropped line, the token bucket and the pending range are registers.
 

@@ -260,10 +260,10 @@ module fdf_blob_part #(
     // While LAG_LIMIT counted rows or more wait for their END and the close
     // queue holds OUTPUT_LEVEL part words, a part without the edge flag and
     // other than an overflow part is read and lost instead of sent. The
-    // stitch takes the OUTPUT_LEVEL words left in each of the four stripes
-    // in less than two slots, so every record is still read within the 8
-    // slots of lag that the quarantine covers. A full record queue that
-    // holds the stitch at the link's rate stretches this to about 9 slots.
+    // OUTPUT_LEVEL words left in each of the four stripes pass in 1.6 slots
+    // even while a full record queue holds the stitch at the link's 31
+    // records per line, so every record is still read within the 8 slots
+    // of lag that the quarantine covers.
     // Rows of uninspected slots are not counted, because the stitch waits
     // for the range of such a slot however fast it runs, and neither are
     // the rows that label the blank candidate row of such a slot, because
@@ -283,7 +283,7 @@ module fdf_blob_part #(
                      O_SEND    = 4'd8;
 
     localparam [9:0] LAG_LIMIT    = 10'd6;
-    localparam [9:0] OUTPUT_LEVEL = 10'd24;
+    localparam [9:0] OUTPUT_LEVEL = 10'd12;
 
     reg  [3:0]  state;
     reg  [3:0]  resume;

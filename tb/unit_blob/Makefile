@@ -33,7 +33,7 @@ RUN_TIMEOUT := 150
 SHELL := /bin/bash
 
 .PHONY: all test fault fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision \
-        fault-range soak model clean
+        fault-range fault-blank soak model clean
 
 all: test
 
@@ -96,7 +96,8 @@ define plant
 	    [ $$status -eq 1 ] && grep -qx '0 passed, 1 failed' $($(1)_FAULT)/test.log
 endef
 
-fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision fault-range
+fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-decision fault-range \
+       fault-blank
 
 # The waiting store lets the higher class code win a tie of thresholds, so
 # a part beside a bar and a serif takes the serif.
@@ -187,6 +188,18 @@ RANGE_CASE  := parts settled behind a stitch held for the range
 fault-range: model
 	$(call plant,RANGE)
 	@echo "fault-range: planted lag count fault caught"
+
+# The rows that label the blank candidate rows after a loss count toward the
+# lag, so parts stored up behind a stitch held by a full record queue are
+# given up.
+BLANK_FAULT := $(BUILD)/fault_blank
+BLANK_FILE  := fdf_blob.v
+BLANK_EDIT  := 's/row_uninspected  <= context_uninspected || (context_due \&\& context_row_blank);/row_uninspected  <= context_uninspected;/'
+BLANK_CASE  := parts of the first rows of a loss behind a stitch at the link rate, margin 12, identity kernel
+
+fault-blank: model
+	$(call plant,BLANK)
+	@echo "fault-blank: planted blank row count fault caught"
 
 # ----------------------------------------------------------------------------
 # Random soak, outside CI
