@@ -128,32 +128,51 @@ module fdf_labeler_merge #(
             // Lines and columns
             // ================================================================
             // Lines are kept modulo 65,536 and ordered by their difference,
-            // which is exact while a blob is under 32,768 lines tall.
+            // which is exact while a blob is under 32,768 lines tall. The
+            // difference less one takes the place of an equality tree, so the
+            // order is read from two carry chains side by side.
             function automatic line_before;
                 input [15:0] a;
                 input [15:0] b;
                 /* verilator lint_off UNUSEDSIGNAL */
                 reg   [15:0] step;
+                reg   [16:0] short_step;
                 /* verilator lint_on UNUSEDSIGNAL */
                 begin
                     step        = b - a;
-                    line_before = !step[15] && a != b;
+                    short_step  = {b, 1'b0} - {a, 1'b1};
+                    line_before = !step[15] && !short_step[16];
                 end
             endfunction
 
             // b takes the peak from a: larger f, then earlier line, then
-            // smaller column
+            // smaller column. A record that is not merged never takes it.
+            // Line and column are ordered by the sign of one 25-bit
+            // difference, which is exact unless the lines lie 32,768 or more
+            // apart, and then the sign of the line difference keeps the peak
+            // in place, as the line order does. Both
+            // peak orders are written as differences, because Yosys builds a
+            // pair of opposite compares from one carry chain and an equality
+            // tree.
             function automatic peak_moves;
                 input [9:0]  a_peak;
                 input [15:0] a_line;
                 input [8:0]  a_column;
+                input        b_valid;
                 input [9:0]  b_peak;
                 input [15:0] b_line;
                 input [8:0]  b_column;
+                /* verilator lint_off UNUSEDSIGNAL */
+                reg   [11:0] peak_rise, peak_fall;
+                reg   [15:0] line_step;
+                reg   [25:0] place_step;
+                /* verilator lint_on UNUSEDSIGNAL */
                 begin
-                    peak_moves = b_peak > a_peak ||
-                            (b_peak == a_peak &&
-                             (line_before(b_line, a_line) || (b_line == a_line && b_column < a_column)));
+                    peak_rise  = {2'b01, a_peak} - {1'b0, b_valid, b_peak};
+                    peak_fall  = {1'b0, b_valid, b_peak} - {2'b01, a_peak};
+                    line_step  = a_line - b_line;
+                    place_step = {a_line, a_column, 1'b0} - {b_line, b_column, 1'b1};
+                    peak_moves = peak_rise[11] || (!peak_fall[11] && !line_step[15] && !place_step[25]);
                 end
             endfunction
 
@@ -177,9 +196,9 @@ module fdf_labeler_merge #(
             wire rgt_2_wins  = second_valid && rgt_2 > rgt_1;
             wire rgt_3_on_1  = third_valid && rgt_3 > rgt_1;
             wire rgt_3_on_2  = third_valid && rgt_3 > rgt_2;
-            wire pk_2_wins   = second_valid && peak_moves(pk_1, pl_1, pc_1, pk_2, pl_2, pc_2);
-            wire pk_3_on_1   = third_valid && peak_moves(pk_1, pl_1, pc_1, pk_3, pl_3, pc_3);
-            wire pk_3_on_2   = third_valid && peak_moves(pk_2, pl_2, pc_2, pk_3, pl_3, pc_3);
+            wire pk_2_wins   = peak_moves(pk_1, pl_1, pc_1, second_valid, pk_2, pl_2, pc_2);
+            wire pk_3_on_1   = peak_moves(pk_1, pl_1, pc_1, third_valid, pk_3, pl_3, pc_3);
+            wire pk_3_on_2   = peak_moves(pk_2, pl_2, pc_2, third_valid, pk_3, pl_3, pc_3);
 
             wire top_3_wins  = top_2_wins ? top_3_on_2 : top_3_on_1;
             wire bot_3_wins  = bot_2_wins ? bot_3_on_2 : bot_3_on_1;
