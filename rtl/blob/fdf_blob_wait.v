@@ -546,7 +546,9 @@ module fdf_blob_wait (
         expired       <= flight_held ? held_expired : waited >= deadline + 6'd2;
     end
 
-    wire choose_b = decide_double && (limit_b < limit_a || (limit_b == limit_a && class_b < class_a));
+    // One compare of the joined keys orders parts by threshold, then by
+    // class code, and keeps an equality tree off the settle path
+    wire choose_b = decide_double && {limit_b, class_b} < {limit_a, class_a};
     wire stale    = stale_a || (decide_double && stale_b);
     wire known    = known_a && (!decide_double || known_b);
 
