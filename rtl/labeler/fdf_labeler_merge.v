@@ -128,32 +128,27 @@ module fdf_labeler_merge #(
             // Lines and columns
             // ================================================================
             // Lines are kept modulo 65,536 and ordered by their difference,
-            // which is exact while a blob is under 32,768 lines tall. The
-            // difference less one takes the place of an equality tree, so the
-            // order is read from two carry chains side by side.
+            // which is exact while a blob is under 32,768 lines tall.
             function automatic line_before;
                 input [15:0] a;
                 input [15:0] b;
                 /* verilator lint_off UNUSEDSIGNAL */
                 reg   [15:0] step;
-                reg   [16:0] short_step;
                 /* verilator lint_on UNUSEDSIGNAL */
                 begin
                     step        = b - a;
-                    short_step  = {b, 1'b0} - {a, 1'b1};
-                    line_before = !step[15] && !short_step[16];
+                    line_before = !step[15] && a != b;
                 end
             endfunction
 
             // b takes the peak from a: larger f, then earlier line, then
             // smaller column. A record that is not merged never takes it.
             // Line and column are ordered by the sign of one 25-bit
-            // difference, which is exact unless the lines lie 32,768 or more
-            // apart, and then the sign of the line difference keeps the peak
-            // in place, as the line order does. Both
-            // peak orders are written as differences, because Yosys builds a
-            // pair of opposite compares from one carry chain and an equality
-            // tree.
+            // difference. That sign is exact unless the lines lie 32,768 or
+            // more apart, and then the sign of the line difference keeps the
+            // peak in place, as the line order does. Both peak orders are
+            // written as differences, because Yosys otherwise builds the pair
+            // of opposite compares from one carry chain and an equality tree.
             function automatic peak_moves;
                 input [9:0]  a_peak;
                 input [15:0] a_line;
