@@ -1126,13 +1126,6 @@ module fdf_labeler_core #(
 
     wire [STAT_WIDTH-1:0] east_stat_next = take_east ? accumulator : stat_data;
 
-    // The record a new run joins is the accumulator when the joined window
-    // entry was refreshed or taken from the run. That case is kept as a flag
-    // and the accumulator picked in the merge cycle, where it still holds
-    // the same record, so the join record only chooses among stored words.
-    wire join_run = from_west && lag_north_refresh || from_north && lag_east_refresh ||
-                    from_east && take_east || join_overflow && lag_run_end && lag_run_overflow;
-
     // The selects below use window registers only, so the wide multiplexer
     // does not wait for the decision. Without an ordinary neighbor a run
     // joins the overflow region exactly when one is near or no label is
@@ -1145,6 +1138,17 @@ module fdf_labeler_core #(
     wire [STAT_WIDTH-1:0] join_stored = stat_west_ordinary  ? north_stat    :
                                         stat_north_ordinary ? lag_east_stat :
                                         overflow_joins      ? overflow_stat : contribution_next;
+
+    // The record a new run joins is the accumulator when the joined window
+    // entry was refreshed or taken from the run. That case is kept as a flag
+    // and the accumulator picked in the merge cycle, where it still holds
+    // the same record, so the join record only chooses among stored words.
+    // The flag takes the same window copies as the selects, because the
+    // base select it feeds reaches every field group of the merge and must
+    // not wait for the decision's own join.
+    wire join_run = stat_west_ordinary  ? lag_north_refresh :
+                    stat_north_ordinary ? lag_east_refresh  :
+                    stat_east_ordinary  ? take_east         : overflow_joins && lag_run_end && lag_run_overflow;
 
     // A continuing run merges into the accumulator, a new run into the
     // record chosen by its decision
