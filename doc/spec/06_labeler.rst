@@ -431,7 +431,9 @@ record that is not merged is left out, so a slot without a set pixel returns
 the accumulator unchanged and no multiplexer follows the merge. The summed
 and ORed fields of the other and pixel records are cleared as they are
 registered in D when the record is not merged, so the valid flags reach only
-the comparisons. A continuing run merges into the accumulator. A starting run
+the comparisons. The peak compare reads the signs of four differences formed
+side by side (f both ways, line, and line with column), so it needs no
+equality tree. A continuing run merges into the accumulator. A starting run
 merges into a join record, which is chosen in D from the window copies, the
 entering word, the overflow record or, for a new label, the pixel's record,
 and registered. Its selects use window registers only, with their own copies
@@ -441,7 +443,9 @@ run (refreshed, or taken by A or F2), the merge takes the accumulator instead,
 which still holds that run's final record in D+1, because a run only starts
 after a slot without a run. The accumulator loop therefore holds one
 multiplexer and the merge. The select of that multiplexer is registered once
-per field group of the record to keep its fan-out local.
+per field group of the record to keep its fan-out local, and the flag for the
+accumulator case is formed from the same flag copies as the join record
+selects, not from the decision.
 
 The window keeps a lagging copy of every record. The copies are refreshed
 from the accumulator, one merge late, because a copy is used only at a run
