@@ -103,7 +103,7 @@ fault: fault-tie fault-oldest fault-lost fault-tag fault-hold fault-held fault-d
 # a part beside a bar and a serif takes the serif.
 TIE_FAULT := $(BUILD)/fault
 TIE_FILE  := fdf_blob_wait.v
-TIE_EDIT  := 's/limit_b == limit_a \&\& class_b < class_a/limit_b == limit_a \&\& class_b > class_a/'
+TIE_EDIT  := 's/{limit_b, class_b} < {limit_a, class_a}/{limit_b, ~class_b} < {limit_a, ~class_a}/'
 TIE_CASE  := blobs near two and three features
 
 fault-tie: model
