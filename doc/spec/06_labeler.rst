@@ -616,11 +616,11 @@ MULT18X18D        0        0
 
 Timed alone out of context at 100 MHz with the nextpnr command of
 ``make -C tb/labeler_smoke ooc`` on seeds 1 to 4, the feature configuration
-reaches 109.5, 108.2, 113.0 and 112.5 MHz and the blob configuration 117.7,
-115.1, 112.3 and 111.3 MHz. That run uses ``fdf_labeler``, so the read port
-is timed only in the blob path, which reaches 110.0, 107.8, 106.8 and
-112.2 MHz on the same seeds (commits 0727d58 and 7ef4488, runs/ooc_labeler.md
-section 11). The worst
+reaches 116.5, 120.4, 121.2 and 112.9 MHz and the blob configuration 114.7,
+103.5, 114.5 and 112.0 MHz. That run uses ``fdf_labeler``, so the read port
+is timed only in the blob path, which reaches 103.7, 107.2, 112.0 and
+111.9 MHz on the same seeds (commit b19a14f, runs/ooc_labeler.md section 13
+and runs/ooc_blob.md section 14). The worst
 path of the feature configuration runs from the registered absorbed label
 through F1 and the forward select to the root-state read address (6.14).
 
@@ -878,13 +878,14 @@ otherwise.
   block RAMs of the blob instance (6.9). The image as built does not fit the
   device's block RAM (section 13), and a narrower record is one of the
   savings listed there.
-* Timing. Both configurations meet 100 MHz out of context on seeds 1 to 4
-  with at least 8 % margin, and the feature and blob paths that hold them
-  with at least 4 % (6.10.1). The equivalence word is written a cycle late
-  and the survivor compares take copies of the keys. The blob path's worst
-  paths now lie in the core, from the record and root-state block RAMs, the
-  merge's base select and the forward select, and the feature path's in its
-  record engine. About two thirds of each path is routing where no block RAM
+* Timing. Both configurations and the feature and blob paths that hold
+  them meet 100 MHz out of context on seeds 1 to 4 with at least 3.5 %
+  margin (6.10.1). The equivalence word is written a cycle late, the
+  survivor compares take copies of the keys and the merge orders peaks and
+  lines by differences formed side by side. The blob path's worst paths now
+  start at block RAM outputs of the core, the waiting store and the near
+  stage, and at the survivor keys, and the feature path's at the survivor
+  keys and in its record engine. About two thirds of each path is routing where no block RAM
   starts it, the figures move by several percent between seeds, and the
   cores have not been placed inside the whole image.
 * Lookup depth. A consumer that follows parent pointers (6.8) has no bound on

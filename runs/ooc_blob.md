@@ -461,3 +461,24 @@ Info:                          Sink unit.part.part_write_CCU2C_B0_A0_LUT4_Z.D
 Commit 7873586 lowers the count from the registered queue head a cycle later and compares one word higher while that word is pending, so the rule decides as before (`make unit-blob` 80 passed, 0 failed). Seed 3 then misses 100 MHz by 0.05 ns on the statistics merge loop of the labeler core, which neither change touched, with 7.93 ns of routing. Seed 1 runs from the settling decision of the waiting store, which now also writes the decision of a held part into its kept word, into the settled word. Over seeds 1 to 8 the path averages 105.8 MHz against 107.4 MHz at 8526bc9.
 
 Synthesis gives 5,617 LUT4, 689 CCU2C, 186 TRELLIS_DPR16X4, 6,194 TRELLIS_FF and 28 DP16KD, against 5,537, 693, 170, 6,171 and 28 at 8526bc9. Hold was not reported. The pix clock of the card is 75 MHz, so the slowest seed holds 33 % over it.
+
+## 14. Shallower merge loop, joined part choice and the held record port
+
+At commit b19a14f the statistics merge of the labeler core orders peaks, lines and columns by the signs of differences formed side by side, its join flag is formed from the window copies that already drive the join-record selects, and the waiting store chooses between its two answers by one compare of the joined limit and class (specification 6.10). The same commit holds the output rule that leaves out the rows labelling blank candidate rows after a loss and gives parts up from 12 part words (7.13). The blob path with its core was synthesized with the commands of `make -C tb/blob_smoke ooc` and placed with its nextpnr command and `--threads 1` on seeds 1 to 8 side by side. The RTL of fe1c973, which is that of 7873586 for this unit, was placed the same way on this machine and gave 104.05 and 99.51 MHz on seeds 1 and 3 again.
+
+| Seed | 7873586 | b19a14f | Worst path of b19a14f starts at | Logic, routing |
+|-----:|--------:|--------:|---------------------------------|---------------:|
+| 1 | 104.05 | 103.65 | `unit.wait_store.arrival_memory` block RAM | 5.46 ns, 4.19 ns |
+| 2 | 110.50 | 107.23 | `unit.near.near_1` | 2.12 ns, 7.20 ns |
+| 3 | 99.51 (missed) | 111.96 | `unit.wait_store.arrival_memory` block RAM | 5.46 ns, 3.47 ns |
+| 4 | 108.52 | 111.92 | `unit.labeler.records` block RAM | 5.67 ns, 3.27 ns |
+| 5 | 107.08 | 109.58 | `unit.labeler.compare_north_key` | 2.68 ns, 6.44 ns |
+| 6 | 107.87 | 106.96 | `unit.labeler.records` block RAM | 5.67 ns, 3.68 ns |
+| 7 | 103.48 | 109.11 | `unit.near.delay` block RAM | 5.67 ns, 3.49 ns |
+| 8 | 105.19 | 106.55 | `unit.near.delay` block RAM | 5.67 ns, 3.71 ns |
+
+The merge loop that limited seed 3 ran from the registered base select through the base multiplexer, the peak compare and the three-way result select into the accumulator, nine levels with 7.93 ns of routing. Yosys had folded the two opposite peak compares into one carry chain and an equality tree. The peak order now reads the signs of four differences formed in parallel (f both ways, the line, and the line with the column as one 25-bit value), and the join flag drops from seven or eight levels to four. The waiting store's choice of the lower limit, then the lower class, was a compare, an equality tree and a class compare in series, and seed 1's worst path at 7873586 ran through it. Every seed now meets 100 MHz, the slowest by 3.5 %, and the mean of seeds 1 to 8 is 108.4 MHz against 105.8 MHz at 7873586. The worst paths of five seeds now start at a block RAM output without its output register.
+
+The old and new merge were compared by a SymbiYosys miter over every input, which passes and fails at step 1 on a copy without the 32,768-line wrap term. The waiting store's choice was proven equal by Yosys `equiv_induct` over all 77,928 points, and the join flag by k-induction on the core. Those scratch runs are not part of the repository. `make unit-labeler`, `make unit-blob`, `make smoke-blob` and `make unit-feature` pass.
+
+Synthesis gives 5,536 LUT4, 738 CCU2C, 188 TRELLIS_DPR16X4, 6,195 TRELLIS_FF and 28 DP16KD, against 5,617, 689, 186, 6,194 and 28 at 7873586. The peak compares take most of the 49 added CCU2C. The same logic with one comment block moved in `fdf_labeler.v` synthesized to a netlist 60 LUT4 apart and placed at 107.02, 110.30, 106.00, 113.10, 100.95, 96.26, 105.91 and 106.97 MHz on seeds 1 to 8, missing on seed 6 on the part queue's pointers into the overflow word write enable. The margins therefore move by several percent with the netlist's names alone, and the full device can take them back. Hold was not reported.

@@ -260,4 +260,6 @@ Info: Max frequency for clock 'eth_rx_clk': 195.35 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'eth_tx_clk': 174.40 MHz (PASS at 167.00 MHz)
 ```
 
+The same netlist placed on seeds 1 to 4 at commit b19a14f, whose host port RTL is that of b01e9b9, gave the same figures to the second decimal.
+
 `synth_ecp5 -nowidelut -cmp2softlogic` gives 3,968 LUT4, 543 CCU2C, 5,092 TRELLIS_FF, 90 TRELLIS_DPR16X4 and 6 DP16KD, and nextpnr counts 5,844 TRELLIS_COMB on every seed. The crossings were again not checked against the bound of the crossing specification.

@@ -524,3 +524,16 @@ Commit 393ae12 brings in the record engine that reads the closed label on port 1
 | 4 | 107.72 | 106.78 | `unit.labeler.core.compare_west_key` |
 
 The same figures came from the runs on commit 7873586, whose feature path is the same. `operand_1` is the worst path on no seed, and seed 3 is set by the class queue's read pointer, which the change does not touch. Hold was not reported.
+
+## 13. Cores and feature path after the shallower merge loop
+
+Commit b19a14f forms the blob merge's peak order from differences side by side and its join flag from the window copies of the join selects (specification 6.10, runs/ooc_blob.md section 14). The join flag is formed in `fdf_labeler.v`, which both configurations share, so both cores and the feature path were placed again. The cores were synthesized with the commands of `make -C tb/labeler_smoke ooc` and the feature path with those of `make -C tb/feature_smoke ooc`, and each was placed with its nextpnr command, `--threads 1` and seeds 1 to 4 side by side.
+
+| Seed | Blob core, 7ef4488 | Blob core, b19a14f | Feature core, 7ef4488 | Feature core, b19a14f | Feature path, 393ae12 | Feature path, b19a14f |
+|-----:|--------:|--------:|--------:|--------:|--------:|--------:|
+| 1 | 117.66 | 114.68 | 109.54 | 116.50 | 105.02 | 104.09 |
+| 2 | 115.09 | 103.46 | 108.18 | 120.37 | 106.80 | 107.78 |
+| 3 | 112.26 | 114.50 | 113.03 | 121.21 | 105.64 | 106.52 |
+| 4 | 111.33 | 111.97 | 112.52 | 112.88 | 106.78 | 105.93 |
+
+The feature configuration's logic is unchanged, and its figures moved in both directions with the netlist. The blob core's seed 2 runs from the survivor key compare `compare_west_key` into the enable of `run_parent`, with 2.89 ns of logic and 6.78 ns of routing, a path that the change does not touch. The feature path's worst paths start at `compare_north_key` of the core on seeds 1 and 4, at the record engine's `j_record` on seed 2 and at the spare list's block RAM on seed 3. Every figure meets 100 MHz, the lowest by 3.5 %. Hold was not reported.

@@ -22,7 +22,7 @@ assign rec_ready = ~pix_rst & ~(bound & crossing_open & ~room & ~lost);
 
 `room` is a free staging slot with no gathered drop extent waiting for the dropped-range register, and `crossing_open` is the pix side's open flag of the record crossing's guard, which falls within four pix cycles of the close flag of eth_tx. A lost record is never held, so LOST messages keep the stitch moving. Without a binding, or while eth_tx is reset or quiesced, nothing drains the queue, and records are dropped and gathered into a cause 4 range as before. A simulation check reports a defect record dropped with a binding while the crossing is open.
 
-The output rule of the blob path no longer counts a row whose candidate row comes from a slot with an uninspected line (commit 45b44e0). The end word's uninspected bit carries both cases, so the stitch has 4 + m + 6 line periods after the range, 22 here, before any part of the loss can be given up at the output. Specification 3.5, 3.7, 7.12, 7.13, 8.7, 8.11 and 10.6 give the new rules, the latency bound of 163 line periods and what remains.
+The output rule of the blob path no longer counts a row whose candidate row comes from a slot with an uninspected line (commit 45b44e0). The end word's uninspected bit carries both cases, so the stitch has 4 + m + 6 line periods after the range, 22 here, before any part of the loss can be given up at the output. Beyond the rule of 3.7 the stitch now takes the part words left in the four stripes at the link's 31 records per line period. With the old level of 24 words that took 96 / 31 = 3.1 slots, so a record could be read 9.1 slots after its part's release, one slot more than the quarantine covers at a class deadline of 32. Commit 30352bf gives parts up from 12 words, which brings the read within 6 + 48 / 31 = 7.6 slots. Specification 3.5, 3.7, 7.12, 7.13, 8.7, 8.11 and 10.6 give the new rules, the latency bound of 161 line periods and what remains.
 
 ## 3. Runs
 
@@ -59,4 +59,4 @@ Three planted copies of the record queue were run on the unit testbench by hand 
 
 ## 4. Not checked
 
-The directed top-level case of the scenes of section 1 is not part of this change. No run reaches the limits that specification 7.12 and 7.13 now give: a stripe that closes more than about 430 parts in the first 5 + m rows of a loss, a wait shorter than 9 line periods with a burst behind it, parts released from the waiting store late in a long loss, a burst beyond the rule whose records are read 9.1 slots after their release, and the stitch about 90 slots behind beyond the rule. The quarantine and free list arguments for records read late rest on the core's simulation check, which no test drives to its limit.
+The scene of section 1 became the directed case top_loss_queue_hold, with the case top_loss_output_hold beside it (runs/loss_queue_cases.md). No run reaches the limits that specification 7.12 and 7.13 now give: a stripe that closes more than about 430 parts in the first 5 + m rows of a loss, a wait shorter than 9 line periods with a burst behind it, parts released from the waiting store late in a long loss, a burst beyond the rule whose records are read 7.6 slots after their release, and the stitch about 88 slots behind beyond the rule. No test measures how late a record is read behind a held stitch. The quarantine and free list arguments for records read late rest on the core's simulation check, which no test drives to its limit.
