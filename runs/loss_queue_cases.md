@@ -101,6 +101,28 @@ On the scratch host port, four further copies each planted one fault, and each w
 
 Four existing tests of tb/unit_eth fail on the scratch host port: address_under_records, record_burst, reset_eth_tx and reset_mem. They check that `rec_ready` is low only in a pix reset, and record_burst also that records are dropped in a burst, which is the rule of 10.6 that the hold replaces.
 
-## 5. Not checked
+## 5. Results after the mend
+
+The mend holds the record builder at the host port (commits b01e9b9 and 66a149b), leaves the rows that label blank candidate rows out of the output rule (45b44e0) and gives parts up from 12 part words (30352bf). A clean `.ci/run` with an empty HOME at commit d9dc9b1 ran both cases in top-ci, which gave 593 passed and 0 failed.
+
+```
+PASS expect_records: case line 105, 448 defect records match, 448 expected
+PASS expect_ranges: case line 107, 0 range records match, 0 expected
+PASS expect_register: case line 108, RECORDS_DROPPED reads 0
+PASS expect_records: case line 112, 782 defect records match, 782 expected
+PASS expect_ranges: case line 117, 0 range records match, 0 expected
+PASS expect_register: case line 118, RECORDS_DROPPED reads 0
+```
+
+| Test | fe1c973 | d9dc9b1 |
+|------|---------|---------|
+| top_loss_queue_hold | 46 passed, 9 failed, 446 of 448 records | every entry passes, 448 of 448 records, 74.4 s |
+| top_loss_output_hold | 13 passed, 18 failed, 567 of 782 records | every entry passes, 782 of 782 records, 73.4 s |
+| unit_eth record_hold, record_unbound | record_hold fails | 18 passed, 0 failed |
+| unit_blob, parts of the first rows of a loss | fails on both builds | 82 passed, 0 failed |
+
+`make -C tb/unit_blob fault-blank` plants the old count of rows in `fdf_blob.v` and must fail the unit case, which it does.
+
+## 6. Not checked
 
 The cases were run with one set of link skews and clock offsets. Where the causes change from 0x0a to 0x02 follows link A's lead, and the case gives it exactly. The model predicts nothing for a case with pieces, so the records are checked by line, column, class and flags, and not against `fdf_model gen`. The top-level cases do not observe `rec_ready`, and no top-level case has inspected rows right behind the range of a loss, because a retrained link B locks again only after the range has been given out at 64 lines. The rows after the range are therefore first the nine lost rows of the lead and then the rows of inspected slots. Without a host binding no top-level case was run.
