@@ -429,12 +429,15 @@ The port and the register file pass ``verilator --lint-only -Wall`` (``make -C t
 =======================================  =====================================================================  ============
 Command                                  Scope                                                                  Result
 =======================================  =====================================================================  ============
-``make -C tb/unit_eth test``             16 tests of the unit testbench in tb/unit_eth, written apart from the  16 passed
+``make -C tb/unit_eth test``             18 tests of the unit testbench in tb/unit_eth, written apart from the  18 passed
                                          design: register access and field widths, unused addresses, frame
                                          errors, binding with a record burst before it, address change,
                                          address change with record frames back to back (response and ARP
                                          reply), record batching, a record burst beyond the link rate held
-                                         back at the port, aligner ranges with merge and widening, the swath
+                                         back at the port, a burst with lost records held back in order with
+                                         contiguous sequence numbers and pix resets while held, a burst
+                                         without a binding that is dropped and never held, aligner ranges
+                                         with merge and widening, the swath
                                          start copy, counters, clips, and resets of eth_tx, eth_rx, pix and
                                          mem alone, then the counter check of ``counters``. Every test checks
                                          that ``rec_ready`` is low outside a pix reset only with a binding,
