@@ -87,7 +87,7 @@ The findings are listed in the next table with their fixes and the test or run t
    * - S3
      - High
      - Records dropped at a full queue leave their lines reported as inspected. 40 kept blobs closing per line for 100 lines make 128 KB, and gigabit Ethernet carries 107 KB in that time. An uninspected range can be lost the same way.
-     - A dropped record's line extent is merged into a pending uninspected range, held in reserved storage that cannot overflow and sent ahead of defect records. With a host binding the port now holds the record builder at a full queue instead (D11), and a burst beyond the rule of specification 3.7 is given up at the blob output, whose lost lines take the same path.
+     - A dropped record's line extent is merged into a pending uninspected range, held in reserved storage that cannot overflow and sent ahead of defect records. With a host binding the port holds the record builder at a full queue instead (D11), and a burst beyond the rule of specification 3.7 is given up at the blob output, whose lost lines take the same path.
      - Host port unit testbench (tb/unit_eth), a record burst beyond the link rate held back at the port. Stitch unit testbench, the worst line with 1,024 records, which passes at commit 9ffef9f with the line status never refused and the last record 51.2 line periods after the line (tb/unit_stitch). The top-level directed case burst, in CI, closes 170 blobs on every third line and checks every record against the model or a cause 4 range.
    * - S4
      - High
@@ -197,8 +197,8 @@ The findings are listed in the next table with their fixes and the test or run t
    * - D11
      - High
      - MARGIN 12, 28 kept one-pixel blobs on each of lines 30 to 45 of a swath of 216 lines, and no frame of link B for lines 48 to 88. The parts of lines 31 to 45 close in rows of the loss, and the stitch waits for the range until line 89 is put out. It then passed them at up to 70 per line period while the link takes 31, the record queue dropped records that found both staging slots full, and 446 of 448 records arrived with two cause 4 ranges of line 45. With 30 blobs per line on lines 29 to 44 and lines 47 to 105 lost, 463 of 480 arrived. The output rule of the blob path had only 6 line periods after the range for the same parts, because the rows that label the blank lines of the loss were counted.
-     - With a host binding and eth_tx open, the host port holds ``rec_ready`` low while its staging has no room, and drops records only without a binding, while eth_tx is closed and for lost records. The output rule no longer counts the 4 + m rows that label blank candidate rows, which gives the stitch 4 + m + 6 line periods after the range. The limits that remain are given in specification, sections 7.12 and 7.13, and the stitch lag in 8.11.
-     - Host port unit testbench, record_burst and binding, every test checking the hold, and fault_hold, which must stop on the check of a record dropped with a binding. Blob and stitch unit testbenches and the top-level CI set. runs/record_hold.md.
+     - With a host binding and eth_tx open, the host port holds ``rec_ready`` low while its staging has no room, and drops records only without a binding, while eth_tx is closed and for lost records. The output rule does not count the 4 + m rows that label blank candidate rows, which gives the stitch 4 + m + 6 line periods after the range, and gives parts up from 12 part words, so that a record read behind a held stitch stays within the quarantine. The limits that remain are given in specification, sections 7.12 and 7.13, and the stitch lag in 8.11.
+     - Host port unit testbench, record_burst, record_hold, record_unbound and binding, every test checking the hold, and fault_hold, which must stop on the check of a record dropped with a binding. Blob unit testbench, parts of the first rows of a loss behind a stitch at the link rate, with the planted fault fault-blank. Top-level directed cases loss_queue_hold and loss_output_hold, in CI. runs/record_hold.md, runs/loss_queue_cases.md.
 
 3 Points left to the specification
 ----------------------------------
