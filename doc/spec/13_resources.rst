@@ -94,7 +94,7 @@ The link row includes the aligner, which the estimate does not list, and the blo
 
 Each TRELLIS_DPR16X4 takes six logic cells after packing, and the image holds 1,642 of them (9,852 cells). The feature path alone holds 156 per stripe for its queues, its accumulator log and the classifier's files.
 
-The out-of-context timing of each unit is given in its run record and summarized in the README. The units that are timed at 100 MHz (pix), 173 MHz (rx) and 167 MHz (eth) meet their targets on seeds 1 to 4. The blob path with its core and the feature path pass by 3.5 % to 13 % at commit b19a14f.
+The out-of-context timing of each unit is given in its run record and summarized in the README. The units that are timed at 100 MHz (pix), 173 MHz (rx) and 167 MHz (eth) meet their targets on every seed that was run. The blob path with its core and the feature path pass by 3.5 % to 13 % at commit b19a14f.
 
 13.4 Runs
 ~~~~~~~~~

@@ -68,7 +68,7 @@ Every missed target, failing test and part not yet built, with its reason:
 
 1. **The image does not fit the device.** At commit d9dc9b1 it packs into 91,103 logic cells of 83,640 (108.9 %) and needs 236 block RAMs of 208 (113 %), before the SDRAM ring (`.ci/run`, synth and pack). The held record port, the count of rows that label blank candidate rows and the shallower merge loop of the labeler core added 212 cells to the 90,891 of commit f18ddf0. The held part marks of the waiting store, the part word count of the blob output and the run list of the record builder added 1,078 cells to the 89,813 of commit 7ef4488. The timing repairs of runs/ooc_labeler.md section 11 added 473 cells to the 89,340 of commit eb6ea10, most of them registers of the delayed equivalence write, the key copies and the waiting store's read word. It packed into 87,782 cells and 237 block RAMs at commit e1ad981. It packed into 84,124 cells at commit 23cbec5 (runs/synth_image.md, section 4); the lost part rules of the blob path with its queue of overflow records (runs/blob_part_loss.md, section 3), the register set rule (runs/register_sets.md) and the exact counters added the rest, with the block RAMs unchanged. The counter totals of the register file in distributed RAM add about 1,200 cells to the packed image and free one block RAM (runs/ooc_eth.md section 8). The area passes took it from 108,287 cells and 283 block RAMs without a change of behaviour. Block RAM is the harder limit: the four stripes take 196, and most of their memories are bound by their ports or their capacity. The savings that are known and not made reach 15 block RAMs and change limits or formats (specification, section 13.1, design review D3 and D4), so the labeler paths must be planned again. Every stripe unit is 74 % to 84 % above its LUT estimate, and the link, the stitch, the host port and the register file are above theirs or outside the estimate (section 13.3). The estimates are neither padded nor cut.
 2. **No place and route of the whole image**, so no clock, hold or crossing figure of the full device exists, no release run on four seeds, no placement picture, no gate-level smoke test and no line coverage figure. runs/pnr_first.md is the place and route of the link, aligner, host port and register file alone, with the heap placer, on older RTL.
-3. **Out-of-context margins.** Every pix unit meets 100 MHz on seeds 1 to 4, but not with the third of margin that the full device can take back. At commit b19a14f the blob path with its core gives 103.65 to 111.96 MHz on seeds 1 to 4 and 106.55 to 109.58 MHz on seeds 5 to 8, with the statistics merge loop of the labeler core made shallower (runs/ooc_blob.md section 14). The same logic with one comment block moved placed at 96.26 MHz on seed 6, on the part queue's pointers into the overflow word write enable, so a netlist that differs only in its names can miss by several percent. The worst paths of five of its eight seeds start at block RAM outputs without output registers. The feature path gives 104.09 to 107.78 MHz and the cores 103.46 to 121.21 MHz at the same commit (runs/ooc_labeler.md section 13), and the stitch 104.18 to 106.84 MHz at commit 5d17080 (runs/ooc_stitch.md section 7). The margins are 3.5 to 13 %, and about two thirds of each worst path that no block RAM starts is routing. `eth_core` meets every clock on seeds 1 to 4, eth_tx by 0.25 ns at the least (174.4 MHz on seed 3, runs/ooc_eth.md section 9).
+3. **Out-of-context margins.** Every pix unit meets 100 MHz on every seed that was run, but not with the third of margin that the full device can take back. At commit b19a14f the blob path with its core gives 103.65 to 111.96 MHz on seeds 1 to 4 and 106.55 to 109.58 MHz on seeds 5 to 8, with the statistics merge loop of the labeler core made shallower (runs/ooc_blob.md section 14). The same logic with one comment block moved placed at 96.26 MHz on seed 6, on the part queue's pointers into the overflow word write enable, so a netlist that differs only in its names can miss by several percent. The worst paths of five of its eight seeds start at block RAM outputs without output registers. The feature path gives 104.09 to 107.78 MHz and the cores 103.46 to 121.21 MHz at the same commit (runs/ooc_labeler.md section 13), and the stitch 104.18 to 106.84 MHz at commit 5d17080 (runs/ooc_stitch.md section 7). The margins are 3.5 to 13 %, and about two thirds of each worst path that no block RAM starts is routing. `eth_core` meets every clock on seeds 1 to 4, eth_tx by 0.25 ns at the least (174.4 MHz on seed 3, runs/ooc_eth.md section 9).
 4. **SDRAM ring and clip cutter not built.** The SDRAM pins hold the bus idle (CKE low, CS_N high, DQ released) with sdram_clk running. Every admitted clip request is counted in CLIPS_LOST, no clip frame is sent, and the top-level clips mode fails (`make -C tb/top open`).
 5. **Line 0 after power-on depends on lane timing.** A link commits the frame on which it completes word alignment only when its four lanes finish that sync word in the same rx cycle (specification, section 2.3.4), so which link loses line 0 depends on the lane phases, which the model does not simulate. The top-level testbench therefore gives the model the fate that the design reported (`fdf_model gen --power-on`, section 14.7), with a check of the allowed fates. The top level has shown link A framing line 0 and both links losing it, and the link unit testbench both links framing it. Line 0 still goes unreported when every stream head present at the aligner's first line is line 2 or later, which needs each link that trained before line 0 to fail line 1 as well or to lock after line 0 was sent (section 2.6.5). A sync mark that arrives exactly 16 rx cycles after the first lane's is taken as a complete measurement, which leaves the link locked without framing and without counting a failed line; this is outside the skew that section 2.3 allows and is not tested.
 6. **Range records after a loss** can reach the host as several records out of line order (specification, section 2.7), each line exactly once except lines pending at a pix reset, which can come again in its cause 5 range (specification 11.3), and the host must join them. The near-gap flag of a record does not see pushed and skipped lines, because they never enter the record builder's window (8.6).
